@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work.
+Each finding below comes with a failing case worked through the plan, the
+fix now in the specification, and the testbench run (``+test=NAME``) or
+flow run that shows it. A second reading of the plan (S1 to S6) added cases
+on short beats, time, egress, key reuse, reset assertion and configuration.
+
+.. list-table:: Serious findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A command on stream 6 and its response on stream 7 never meet when
+       the key holds the stream index.
+     - serious
+     - Streams 2q and 2q+1 are the two directions of connection q. Commands
+       only on even and responses only on odd streams, key (stream bits
+       9:1, CID).
+     - ``pairing``, ``workload``
+   * - R2
+     - A boundary at offset 25 to 31 leaves PLEN in the next beat, and a
+       one-beat tracker loses sync.
+     - serious
+     - Offsets -7 to 31 and a header-pending state that lasts until the
+       eight common-header bytes are in.
+     - ``boundaries``
+   * - R3
+     - Back-to-back 28-byte responses outrun pairing; a FIFO-driven
+       ``in_ready`` drops the ingress rate and throws streams out of sync.
+     - serious
+     - FIFO room never lowers ``in_ready``; drop, count and notify; no loss
+       at 34 bytes per record or more.
+     - ``workload`` (both phases)
+   * - R4
+     - One hash over 2,048 two-way sets loses 9% of inserts at 1,024
+       commands and 29% at 2,048.
+     - serious
+     - Two-choice placement in banks b and b+4, insert into the emptier
+       set; every lost insert reported.
+     - ``overflow``, loss curve in ``plan.rst``
+   * - R5
+     - With no beats the core time stands still and no command ages out.
+     - serious
+     - The time base advances 0.64 ns per idle cycle and sends a time
+       record every 1,024 idle cycles.
+     - ``aging``
+   * - R6
+     - One domain's reset leaves the other FIFO pointer stale, so old
+       entries are replayed or garbage is read.
+     - serious
+     - Each reset, synchronized into the other domain, clears both
+       pointers; records made while the core is in reset are counted.
+     - ``seg_reset``, ``core_reset``
+   * - R7
+     - An OCC gate whose test enable takes ``scan_en`` passes PLL edges in
+       shift and extra pulses at capture.
+     - serious
+     - Test enable tied low; the enable comes only from the pulse counter.
+     - OCC simulation (``make occ-sim``)
+   * - R8
+     - The first capture pulse arrives before ``scan_en`` has settled at
+       every scan flop.
+     - serious
+     - A fixed wait of 16 PLL cycles after the synchronized fall of
+       ``scan_en``; the ``scan_en`` tree's latest arrival stays below it.
+     - OCC simulation, ``scan_en`` arrival script
+   * - R9
+     - Header-only streams end segments inside headers so often that 64
+       fixed slots overflow and a third of the capsules are lost.
+     - serious
+     - Pool allocated by 256-bit word: 64 long or 192 short fragments; an
+       empty pool sends the stream to hunt and counts.
+     - ``straddle``
+   * - R10
+     - Clock pins after the ingress pins put the farthest flop 414 um away,
+       about 436 ps of insertion against 380.
+     - serious
+     - Clock pins at the midline, SLVT OCC cells and clock buffers, trunks
+       on M6 and M7; about 280 ps.
+     - insertion and skew script at every clock tree
+   * - S1
+     - A PDU starting at byte 31 followed by a 3-byte beat leaves PLEN
+       incomplete; a 76-byte span can touch five beats.
+     - serious
+     - Headers are judged when their span is complete, from a 128-byte
+       window shifted by byte count; the pending state lasts until eight
+       bytes are in.
+     - ``boundaries`` (short beats)
+   * - S2
+     - A segment sent again carries an older capture time; the time base
+       steps back and aging retires fresh commands.
+     - serious
+     - The time base and the core time move forward only; ages are signed
+       and a negative age counts as 0.
+     - ``aging``
+   * - S3
+     - A receiver that waits for ``out_valid`` before raising ``out_ready``
+       hangs when ``out_ready`` is the output register's load enable.
+     - serious
+     - The output register loads whenever it is empty or its record
+       moves; ``out_valid`` never waits.
+     - ``egress``
+   * - S4
+     - A reused CID stores a second entry with the same key, and the
+       response joins the older one.
+     - serious
+     - A command whose key is stored replaces the entry in place and
+       reports the old one as REPLACED.
+     - ``pairing``
+   * - S5
+     - An asynchronous reset assertion changes ``in_ready`` inside the
+       hub's setup window and clears ``out_data`` before ``out_valid``.
+     - serious
+     - Reset assertion is synchronized too; ``in_ready`` clears one edge
+       before the segment logic enters reset.
+     - ``seg_reset``, ``core_reset``, crossing check
+   * - S6
+     - With the FIFO full, an accepted configuration write or read is
+       dropped and never answered.
+     - serious
+     - Answers wait in a queue of four with priority for FIFO room; every
+       access is answered once.
+     - ``config``
+
+.. list-table:: Minor findings
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Fix or reason
+   * - A command record with a 48-bit time needs 132 bits.
+     - A 125-bit record and a 123-bit entry with 40-bit time; latency
+       modulo 2\ :sup:`40` ns.
+   * - Save and restore of a straddle fragment can fall in one cycle on
+       the single port.
+     - One posted write slot with forwarding.
+   * - An aging retire competes with pairing for a bank and with egress
+       for the output.
+     - Aging issues only when egress has room and no capsule waits.
+   * - A registered ``in_ready`` could be high in the first reset cycle.
+     - ``in_ready`` clears from the reset synchronizer's second stage.
+   * - ``out_ready`` registered inside the block breaks valid/ready.
+     - ``out_ready`` is sampled directly at the output register.
