@@ -1,0 +1,18 @@
+# Checks of the RTL and the test run
+
+RTL_FILES := $(shell python3 scripts/design_files.py rtl)
+SIGNOFF_CONFIG := signoff/puffbird_cpe.toml
+
+.PHONY: check lint unit signoff-function signoff-early-synth
+
+check:
+	bash scripts/check.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module puffbird_cpe $(RTL_FILES) tb/models/*.sv
+
+unit:
+	bash tests/unit/run.sh
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/function

@@ -1,0 +1,65 @@
+#!/bin/bash
+# Project test run
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/check
+mkdir -p "$log_dir"
+passed=0
+failed=0
+missed=0
+
+# Look up an own row of signoff/pending (key without a colon)
+listed_reason() {
+    awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' signoff/pending 2>/dev/null
+}
+
+# Run one step and judge it
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        local outcome=pass
+    else
+        local outcome=fail
+    fi
+    local reason
+    reason=$(listed_reason "$name")
+    local seconds=$((SECONDS - started))
+    if [ "$outcome" = pass ] && [ -n "$reason" ]; then
+        echo "FAIL $name (${seconds} s): passes but is still listed in signoff/pending"
+        failed=$((failed + 1))
+    elif [ "$outcome" = pass ]; then
+        echo "PASS $name (${seconds} s)"
+        passed=$((passed + 1))
+    elif [ -n "$reason" ]; then
+        echo "MISS $name (${seconds} s): listed in signoff/pending: $reason"
+        tail -n 5 "$log_dir/$name.log" | sed 's/^/    /'
+        missed=$((missed + 1))
+    else
+        echo "FAIL $name (${seconds} s); last lines of $log_dir/$name.log:"
+        tail -n 20 "$log_dir/$name.log" | sed 's/^/    /'
+        failed=$((failed + 1))
+    fi
+}
+
+steps=${CHECK_STEPS:-"lint unit bench signoff-function flow early floorplan eqcheck"}
+
+for name in $steps; do
+    case $name in
+        lint) step lint make lint ;;
+        unit) step unit make unit ;;
+        bench) step bench bash tests/bench/run.sh ;;
+        signoff-function) step signoff-function make signoff-function ;;
+        flow) step flow make route ;;
+        early) step early make early ;;
+        floorplan) step floorplan make check-floorplan ;;
+        eqcheck) step eqcheck make eqcheck ;;
+        *) step "$name" make "$name" ;;
+    esac
+done
+
+echo "$passed passed, $failed failed, $missed skipped"
+[ "$failed" -eq 0 ]
