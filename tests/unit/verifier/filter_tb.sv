@@ -1,0 +1,421 @@
+// Filter and lane testbench
+
+`timescale 1ns/1ps
+
+module filter_tb #(
+  parameter int VERIFIERS = 4
+);
+  import puffbird_pkg::*;
+
+  typedef struct {
+    logic [38:0] plausible;
+    logic [38:0][1:0] span;
+    logic [38:0][23:0] plen;
+  } head_t;
+
+  typedef struct {
+    logic [VERIFIERS-1:0] valid;
+    logic [VERIFIERS-1:0][6:0] start;
+    logic [VERIFIERS-1:0][1:0] span;
+    logic [VERIFIERS-1:0] digest_ok;
+    logic [VERIFIERS-1:0][7:0] pdu_type;
+    int candidates;
+  } lanes_t;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic window_valid = 1'b0;
+  logic [1023:0] window = '0;
+  logic [6:0] tail_count = '0;
+  logic [5:0] beat_count = 6'd1;
+  logic [38:0] head_plausible;
+  logic [77:0] head_span;
+  logic [935:0] head_plen;
+  logic [VERIFIERS-1:0] lane_valid;
+  logic [7*VERIFIERS-1:0] lane_start;
+  logic [2*VERIFIERS-1:0] lane_span;
+  logic [1023:0] window_delay [FILTER_LANE_LATENCY];
+
+  logic [VERIFIERS-1:0] result_valid;
+  logic [VERIFIERS-1:0][6:0] result_start;
+  logic [VERIFIERS-1:0][1:0] result_span;
+  logic [VERIFIERS-1:0] result_digest_checked;
+  logic [VERIFIERS-1:0] result_digest_ok;
+  logic [VERIFIERS-1:0][7:0] result_type;
+
+  head_t head_pending [$];
+  lanes_t lane_pending [$];
+  lanes_t result_pending [$];
+  int checks = 0;
+  int errors = 0;
+  int cycles = 0;
+  int full_beats = 0;
+  int lanes_used [VERIFIERS+1];
+  int digest_hits = 0;
+  int rule_hits [8];
+
+  filter #(.VERIFIERS(VERIFIERS)) dut (.*);
+
+  // Window delay of the segment pipeline
+  always_ff @(posedge clk) begin
+    window_delay[0] <= window;
+    for (int stage = 1; stage < FILTER_LANE_LATENCY; stage++) begin
+      window_delay[stage] <= window_delay[stage-1];
+    end
+  end
+
+  for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_lane
+    logic [7:0] unused_flags;
+    logic [23:0] unused_plen;
+    logic [15:0] unused_cid;
+    logic [7:0] unused_opcode;
+    logic [31:0] unused_nsid_dw0;
+    logic [15:0] unused_nlb_status;
+
+    verifier u_verifier (
+      .clk(clk),
+      .rst_n(rst_n),
+      .window(window_delay[FILTER_LANE_LATENCY-1]),
+      .lane_valid(lane_valid[lane]),
+      .lane_start(lane_start[7*lane +: 7]),
+      .lane_span(lane_span[2*lane +: 2]),
+      .result_valid(result_valid[lane]),
+      .result_start(result_start[lane]),
+      .result_span(result_span[lane]),
+      .result_digest_checked(result_digest_checked[lane]),
+      .result_digest_ok(result_digest_ok[lane]),
+      .result_type(result_type[lane]),
+      .result_flags(unused_flags),
+      .result_plen(unused_plen),
+      .result_cid(unused_cid),
+      .result_opcode(unused_opcode),
+      .result_nsid_dw0(unused_nsid_dw0),
+      .result_nlb_status(unused_nlb_status)
+    );
+  end
+
+  always #0.32 clk = ~clk;
+
+  function automatic logic [7:0] byte_at(input int index);
+    return window[8*index +: 8];
+  endfunction
+
+  function automatic logic [31:0] crc_serial(input int first, input int count);
+    logic [31:0] state;
+    logic [7:0] data;
+    state = 32'hFFFFFFFF;
+    for (int index = first; index < first + count; index++) begin
+      data = byte_at(index);
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        state = (state[0] ^ data[bit_index]) ? (state >> 1) ^ 32'h82F63B78 : state >> 1;
+      end
+    end
+    return ~state;
+  endfunction
+
+  // Plausibility rules as written in the interface specification
+  function automatic bit plausible_at(input int start, output int span, output int hlen);
+    logic [7:0] pdu_type;
+    logic [7:0] flags;
+    logic [31:0] plen;
+    pdu_type = byte_at(start);
+    flags = byte_at(start + 1);
+    plen = window[8*(start + 4) +: 32];
+    case (pdu_type)
+      8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h09: hlen = 24;
+      8'h04: hlen = 72;
+      default: hlen = 0;
+    endcase
+    span = hlen + (flags[0] ? 4 : 0);
+    if (hlen == 0) return 0;
+    if (byte_at(start + 2) != 8'(hlen)) return 0;
+    if (flags[7:4] != 0) return 0;
+    if (plen >= 32'h0100_0000) return 0;
+    return plen >= 32'(span);
+  endfunction
+
+  function automatic bit present(input int first, input int count);
+    return first >= 96 - int'(tail_count) && first + count - 1 <= 95 + int'(beat_count);
+  endfunction
+
+  task automatic expect_current();
+    head_t head;
+    lanes_t lanes;
+    int span;
+    int hlen;
+    int lane;
+
+    for (int offset = 0; offset < 39; offset++) begin
+      int start;
+      start = 89 + offset;
+      head.plausible[offset] = start + 7 <= 127 && present(start, 8) && plausible_at(start, span, hlen);
+      head.span[offset] = {hlen == 72, span % 8 == 4};
+      head.plen[offset] = start + 7 <= 127 ? window[8*(start + 4) +: 24] : 24'd0;
+    end
+
+    lanes.valid = '0;
+    lanes.start = '0;
+    lanes.span = '0;
+    lanes.digest_ok = '0;
+    lanes.pdu_type = '0;
+    lanes.candidates = 0;
+    lane = 0;
+    for (int start = 21; start < 128; start++) begin
+      if (start + 7 > 127 || !plausible_at(start, span, hlen)) continue;
+      if (!window_valid || !present(start, span) || start + span - 1 < 96) continue;
+      lanes.candidates++;
+      if (lane < VERIFIERS) begin
+        lanes.valid[lane] = 1'b1;
+        lanes.start[lane] = 7'(start);
+        lanes.span[lane] = {hlen == 72, span % 8 == 4};
+        lanes.pdu_type[lane] = byte_at(start);
+        lanes.digest_ok[lane] = span % 8 == 4 && crc_serial(start, hlen) == window[8*(start + hlen) +: 32];
+        if (lanes.digest_ok[lane]) digest_hits++;
+        lane++;
+      end
+    end
+    lanes_used[lane]++;
+    head_pending.push_back(head);
+    lane_pending.push_back(lanes);
+    result_pending.push_back(lanes);
+  endtask
+
+  task automatic compare();
+    head_t head;
+    lanes_t lanes;
+
+    if (head_pending.size() >= FILTER_DECODE_LATENCY) begin
+      head = head_pending.pop_front();
+      checks++;
+      if (head_plausible !== head.plausible) begin
+        errors++;
+        $display("FAIL cycle %0d: head_plausible %010x expected %010x", cycles, head_plausible, head.plausible);
+      end else begin
+        for (int offset = 0; offset < 39; offset++) begin
+          if (head.plausible[offset] &&
+              (head_span[2*offset +: 2] !== head.span[offset] || head_plen[24*offset +: 24] !== head.plen[offset])) begin
+            errors++;
+            $display("FAIL cycle %0d: offset %0d span %b plen %06x expected %b %06x", cycles, offset - 7,
+                     head_span[2*offset +: 2], head_plen[24*offset +: 24], head.span[offset], head.plen[offset]);
+          end
+        end
+      end
+    end
+
+    if (lane_pending.size() >= FILTER_LANE_LATENCY) begin
+      lanes = lane_pending.pop_front();
+      checks++;
+      if (lane_valid !== lanes.valid) begin
+        errors++;
+        $display("FAIL cycle %0d: lane_valid %b expected %b (%0d candidates)", cycles, lane_valid, lanes.valid,
+                 lanes.candidates);
+      end
+      for (int lane = 0; lane < VERIFIERS; lane++) begin
+        if (lanes.valid[lane] &&
+            (lane_start[7*lane +: 7] !== lanes.start[lane] || lane_span[2*lane +: 2] !== lanes.span[lane])) begin
+          errors++;
+          $display("FAIL cycle %0d: lane %0d start %0d span %b expected %0d %b", cycles, lane, lane_start[7*lane +: 7],
+                   lane_span[2*lane +: 2], lanes.start[lane], lanes.span[lane]);
+        end
+      end
+    end
+
+    if (result_pending.size() >= FILTER_LANE_LATENCY + VERIFIER_LATENCY) begin
+      lanes = result_pending.pop_front();
+      checks++;
+      if (result_valid !== lanes.valid || result_digest_ok !== lanes.digest_ok) begin
+        errors++;
+        $display("FAIL cycle %0d: results valid %b digest_ok %b expected %b %b", cycles, result_valid,
+                 result_digest_ok, lanes.valid, lanes.digest_ok);
+      end
+      for (int lane = 0; lane < VERIFIERS; lane++) begin
+        if (lanes.valid[lane] && (result_start[lane] !== lanes.start[lane] || result_span[lane] !== lanes.span[lane] ||
+                                  result_type[lane] !== lanes.pdu_type[lane])) begin
+          errors++;
+          $display("FAIL cycle %0d: result %0d start %0d type %02x expected %0d %02x", cycles, lane,
+                   result_start[lane], result_type[lane], lanes.start[lane], lanes.pdu_type[lane]);
+        end
+      end
+    end
+  endtask
+
+  task automatic step();
+    expect_current();
+    @(posedge clk);
+    #0.1;
+    cycles++;
+    compare();
+  endtask
+
+  // Write a header with a valid digest, breaking one rule on request
+  task automatic plant(input int start, input bit long_header, input bit digest, input int rule);
+    int hlen;
+    int span;
+    logic [31:0] plen;
+    logic [7:0] pdu_type;
+    logic [7:0] short_types [6];
+
+    short_types = '{8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h09};
+    hlen = long_header ? 72 : 24;
+    span = hlen + (digest ? 4 : 0);
+    pdu_type = long_header ? 8'h04 : short_types[$urandom_range(0, 5)];
+    plen = 32'($urandom_range(span, span + 4000));
+    if ($urandom_range(0, 7) == 0) plen = 32'(span);
+    if ($urandom_range(0, 15) == 0) plen = 32'h00FF_FFFF;
+
+    for (int index = 0; index < hlen && start + index < 128; index++) begin
+      window[8*(start + index) +: 8] = 8'($urandom);
+    end
+    window[8*start +: 8] = pdu_type;
+    window[8*(start + 1) +: 8] = {4'd0, 3'($urandom), digest};
+    window[8*(start + 2) +: 8] = 8'(hlen);
+    window[8*(start + 4) +: 32] = plen;
+    rule_hits[rule]++;
+
+    case (rule)
+      1: window[8*start +: 8] = 8'($urandom_range(0, 1)) | (long_header ? 8'h08 : 8'h0A);
+      2: window[8*(start + 2) +: 8] = long_header ? 8'd24 : 8'd72;
+      3: window[8*(start + 1) + 4 + $urandom_range(0, 3)] = 1'b1;
+      4: window[8*(start + 4) +: 32] = 32'(span - 1);
+      5: window[8*(start + 4) +: 32] = 32'h0100_0000 + plen;
+      6: window[8*start +: 8] = long_header ? 8'h05 : 8'h04;
+      default: ;
+    endcase
+
+    if (digest && start + hlen + 3 < 128) begin
+      window[8*(start + hlen) +: 32] = crc_serial(start, hlen);
+    end
+  endtask
+
+  function automatic int random_start(input bit long_header, input bit digest);
+    int span;
+    span = (long_header ? 72 : 24) + (digest ? 4 : 0);
+    if ($urandom_range(0, 3) == 0) return $urandom_range(21, 120);
+    return $urandom_range(97 - span, 128 - span);
+  endfunction
+
+  task automatic random_window();
+    int plants;
+    for (int index = 0; index < 32; index++) begin
+      window[32*index +: 32] = $urandom;
+    end
+    plants = $urandom_range(0, 6);
+    for (int index = 0; index < plants; index++) begin
+      bit long_header;
+      bit digest;
+      long_header = $urandom_range(0, 2) == 0;
+      digest = $urandom_range(0, 3) != 0;
+      plant(random_start(long_header, digest), long_header, digest, $urandom_range(0, 3) == 0 ? $urandom_range(1, 6) : 0);
+    end
+    window_valid = $urandom_range(0, 15) != 0;
+    tail_count = $urandom_range(0, 3) == 0 ? 7'($urandom_range(0, 96)) : 7'd96;
+    beat_count = $urandom_range(0, 3) == 0 ? 6'($urandom_range(1, 32)) : 6'd32;
+  endtask
+
+  // Plausible headers every eight bytes, more than any lane count
+  task automatic crowded_window();
+    for (int index = 0; index < 32; index++) begin
+      window[32*index +: 32] = $urandom;
+    end
+    for (int start = 21 + $urandom_range(0, 3); start <= 56; start += 8) begin
+      bit digest;
+      digest = start <= 52 && (start < 25 || $urandom_range(0, 1) == 1);
+      plant(start, 1'b1, digest, 0);
+    end
+    for (int start = 69 + $urandom_range(0, 3); start <= 120; start += 8) begin
+      bit digest;
+      digest = start <= 100 && (start < 73 || $urandom_range(0, 1) == 1);
+      plant(start, 1'b0, digest, 0);
+    end
+    window_valid = 1'b1;
+    tail_count = 7'd96;
+    beat_count = 6'd32;
+  endtask
+
+  // One clean header per window, so its digest survives
+  task automatic single_window(input int start, input bit long_header, input bit digest);
+    for (int index = 0; index < 32; index++) begin
+      window[32*index +: 32] = $urandom;
+    end
+    plant(start, long_header, digest, 0);
+    window_valid = 1'b1;
+    tail_count = 7'd96;
+    beat_count = 6'd32;
+  endtask
+
+  initial begin
+    int unused;
+    int seed;
+    seed = 1;
+    unused = $value$plusargs("seed=%d", seed);
+    unused = $urandom(seed);
+    $display("filter_tb: VERIFIERS %0d, seed %0d, latencies %0d/%0d/%0d", VERIFIERS, seed, FILTER_DECODE_LATENCY,
+             FILTER_LANE_LATENCY, VERIFIER_LATENCY);
+
+    repeat (3) @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    checks++;
+    if (lane_valid !== '0 || head_plausible !== '0 || result_valid !== '0 || result_digest_ok !== '0) begin
+      errors++;
+      $display("FAIL outputs after reset: lanes %b heads %b results %b", lane_valid, head_plausible, result_valid);
+    end
+
+    for (int start = 21; start <= 104; start++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        bit long_header;
+        bit digest;
+        long_header = kind >= 2;
+        digest = kind % 2 == 1;
+        if (start + (long_header ? 71 : 23) + (digest ? 4 : 0) < 96) continue;
+        if (start + (long_header ? 71 : 23) + (digest ? 4 : 0) > 127) continue;
+        single_window(start, long_header, digest);
+        step();
+      end
+    end
+    $display("ok   single headers: %0d checks, %0d errors", checks, errors);
+
+    for (int index = 0; index < 400; index++) begin
+      crowded_window();
+      step();
+    end
+    $display("ok   crowded windows: %0d checks, %0d errors", checks, errors);
+
+    for (int index = 0; index < 6000; index++) begin
+      random_window();
+      step();
+    end
+    $display("ok   random windows: %0d checks, %0d errors", checks, errors);
+
+    window_valid = 1'b0;
+    repeat (FILTER_LANE_LATENCY + VERIFIER_LATENCY + 1) step();
+
+    for (int lanes = 0; lanes <= VERIFIERS; lanes++) begin
+      $display("filter_tb: %0d beats used %0d lanes", lanes_used[lanes], lanes);
+      if (lanes_used[lanes] == 0) begin
+        errors++;
+        $display("FAIL no beat used %0d lanes", lanes);
+      end
+    end
+    for (int rule = 1; rule <= 6; rule++) begin
+      if (rule_hits[rule] == 0) begin
+        errors++;
+        $display("FAIL rule %0d never broken", rule);
+      end
+    end
+    $display("filter_tb: %0d matching digests through the lanes", digest_hits);
+    if (errors == 0) begin
+      $display("PASS filter_tb VERIFIERS=%0d: %0d checks", VERIFIERS, checks);
+    end else begin
+      $display("FAIL filter_tb VERIFIERS=%0d: %0d of %0d checks failed", VERIFIERS, errors, checks);
+    end
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $display("FAIL filter_tb: watchdog");
+    $finish;
+  end
+
+endmodule

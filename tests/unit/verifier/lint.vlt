@@ -1,0 +1,13 @@
+`verilator_config
+
+// Shared constants are used by other units
+lint_off -rule UNUSEDPARAM -file "*puffbird_pkg.sv"
+
+// Bytes 0 to 20 of the window can never hold a header whose span ends in the beat
+lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'window'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/verifier.sv" -match "*'window'*"
+
+// Plausibility ignores PDO and flag bits 3:1, and lane candidates need no PLEN
+lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'bytes'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'flags'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'header'[23:0]*"
