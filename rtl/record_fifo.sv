@@ -171,8 +171,10 @@ module record_fifo (
     end
   end
 
-  assign wr_room        = wr_room_q;
-  assign wr_core_active = core_active_wr && wr_state_q == RUNNING;
+  // Both fall as soon as a flush from the read side is seen, so no write is
+  // ignored without the write side knowing
+  assign wr_room        = wr_room_q && !core_flush_seen_wr;
+  assign wr_core_active = core_active_wr && wr_state_q == RUNNING && !core_flush_seen_wr;
 
   // Clear the type of an empty slot, so the read side skips it
   always_comb begin
