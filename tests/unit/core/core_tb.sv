@@ -1,0 +1,744 @@
+// Core unit testbench
+`timescale 1ns / 1ps
+
+module core_tb;
+  import puffbird_pkg::*;
+
+  typedef struct {
+    bit          valid;
+    bit [9:0]    stream;
+    bit [15:0]   cid;
+    bit [7:0]    opcode;
+    bit [31:0]   nsid;
+    bit [15:0]   nlb;
+    bit [39:0]   when;
+  } entry_t;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         rst_early_n = 1'b0;
+  logic         rd_valid = 1'b0;
+  logic [127:0] rd_record = '0;
+  logic         rd_pop;
+  logic         ready;
+  logic         out_valid;
+  logic [255:0] out_data;
+  logic         out_ready = 1'b1;
+
+  core dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rst_early_n (rst_early_n),
+    .scan_en     (1'b0),
+    .rd_valid    (rd_valid),
+    .rd_record   (rd_record),
+    .rd_pop      (rd_pop),
+    .ready       (ready),
+    .out_valid   (out_valid),
+    .out_data    (out_data),
+    .out_ready   (out_ready)
+  );
+
+  always #0.5 clk = ~clk;
+
+  // Reference table and registers
+  entry_t      table_model [8][256][2];
+  bit [47:0]   core_time;
+  bit [38:0]   age_limit;
+  int unsigned joined;
+  int unsigned timeouts;
+  int unsigned unmatched;
+  int unsigned overflows;
+  int unsigned replaced;
+  int unsigned capsules;
+
+  // Traffic and expected records
+  bit [127:0]  records [$];
+  bit [255:0]  expected [$];
+  int          errors;
+  int          checked;
+  int          cycles;
+  int          busy_cycles;
+  int          pops;
+  int          stall_cycles;
+  int          ready_random;
+  string       test;
+
+  // Hash of a key into its two sets
+  function automatic void key_sets(input bit [24:0] x, output bit [1:0] bank,
+                                   output bit [7:0] set_a, output bit [7:0] set_b);
+    bank  = x[1:0] ^ x[11:10] ^ x[21:20];
+    set_a = x[9:2] ^ x[19:12] ^ {5'd0, x[24:22]};
+    set_b = {x[5:2], x[9:6]} ^ {x[15:12], x[19:16]} ^ {x[24:22], 5'd0};
+  endfunction
+
+  function automatic bit [24:0] make_key(input bit [9:0] stream, input bit [15:0] cid);
+    return {stream[9:1], cid};
+  endfunction
+
+  function automatic bit [127:0] cmd_record(input bit [9:0] stream, input bit [15:0] cid,
+                                            input bit [39:0] when);
+    bit [127:0] rec;
+    rec = '0;
+    rec[124:122] = RECORD_CMD;
+    rec[121:112] = {stream[9:1], 1'b0};
+    rec[111:96]  = cid;
+    rec[95:88]   = 8'(cid * 7 + 1);
+    rec[87:56]   = {cid, 6'd0, stream};
+    rec[55:40]   = ~cid;
+    rec[39:0]    = when;
+    return rec;
+  endfunction
+
+  function automatic bit [127:0] resp_record(input bit [9:0] stream, input bit [15:0] cid,
+                                             input bit [39:0] when);
+    bit [127:0] rec;
+    rec = '0;
+    rec[124:122] = RECORD_RESP;
+    rec[121:112] = {stream[9:1], 1'b1};
+    rec[111:96]  = cid;
+    rec[87:56]   = {16'hd0d0, cid};
+    rec[55:40]   = cid ^ 16'h5a5a;
+    rec[39:0]    = when;
+    return rec;
+  endfunction
+
+  function automatic bit [127:0] config_record(input bit write, input bit [7:0] address,
+                                               input bit [15:0] tag, input bit [31:0] data,
+                                               input bit [39:0] when);
+    bit [127:0] rec;
+    rec = '0;
+    rec[124:122] = RECORD_CONFIG;
+    rec[111:96]  = tag;
+    rec[95:88]   = address;
+    rec[87:56]   = data;
+    rec[41:40]   = write ? 2'b01 : 2'b10;
+    rec[39:0]    = when;
+    return rec;
+  endfunction
+
+  function automatic bit [127:0] time_record(input bit [47:0] when);
+    bit [127:0] rec;
+    rec = '0;
+    rec[124:122] = RECORD_TIME;
+    rec[87:56]   = when[47:16];
+    rec[55:40]   = when[15:0];
+    rec[39:0]    = when[39:0];
+    return rec;
+  endfunction
+
+  function automatic bit [255:0] entry_record(input bit [3:0] kind, input entry_t entry,
+                                              input bit [15:0] status, input bit [47:0] second,
+                                              input bit [39:0] latency);
+    bit [255:0] rec;
+    rec = '0;
+    rec[255:252] = kind;
+    rec[251:242] = entry.stream;
+    rec[241:226] = entry.cid;
+    rec[225:218] = entry.opcode;
+    rec[217:186] = entry.nsid;
+    rec[185:170] = entry.nlb;
+    rec[169:154] = status;
+    rec[153:114] = entry.when;
+    rec[113:66]  = second;
+    rec[65:26]   = latency;
+    return rec;
+  endfunction
+
+  function automatic entry_t record_entry(input bit [127:0] rec);
+    entry_t entry;
+    entry.valid  = 1'b1;
+    entry.stream = rec[121:112];
+    entry.cid    = rec[111:96];
+    entry.opcode = rec[95:88];
+    entry.nsid   = rec[87:56];
+    entry.nlb    = rec[55:40];
+    entry.when   = rec[39:0];
+    return entry;
+  endfunction
+
+  function automatic bit positive40(input bit [39:0] value);
+    return !value[39] && value != '0;
+  endfunction
+
+  // Move the core time forward to a record's time
+  function automatic void advance_time(input bit [127:0] rec);
+    bit [47:0] full;
+    bit [39:0] diff;
+    if (rec[124:122] == RECORD_TIME) begin
+      full = {rec[87:56], rec[55:40]};
+      if ($signed(full - core_time) > 0) begin
+        core_time = full;
+      end
+    end else begin
+      diff = rec[39:0] - core_time[39:0];
+      if (positive40(diff)) begin
+        core_time = core_time + {{8{diff[39]}}, diff};
+      end
+    end
+  endfunction
+
+  function automatic bit [31:0] read_register(input bit [7:0] address);
+    case (address)
+      REG_AGE_LIMIT_LO: return age_limit[31:0];
+      REG_AGE_LIMIT_HI: return {25'd0, age_limit[38:32]};
+      REG_JOINED:       return joined;
+      REG_TIMEOUTS:     return timeouts;
+      REG_UNMATCHED:    return unmatched;
+      REG_OVERFLOWS:    return overflows;
+      REG_REPLACED:     return replaced;
+      REG_CAPSULES:     return capsules;
+      REG_CORE_TIME_LO: return core_time[31:0];
+      REG_CORE_TIME_HI: return {16'd0, core_time[47:32]};
+      default:          return '0;
+    endcase
+  endfunction
+
+  // One record through the reference, one at a time
+  function automatic void model_record(input bit [127:0] rec);
+    bit [24:0]  key;
+    bit [1:0]   bank;
+    bit [7:0]   sets [2];
+    bit [255:0] out;
+    int         found_slot;
+    int         found_way;
+    int         count [2];
+    int         slot;
+    entry_t     old;
+    bit [47:0]  second;
+
+    advance_time(rec);
+    key = make_key(rec[121:112], rec[111:96]);
+    key_sets(key, bank, sets[0], sets[1]);
+    second = {core_time[47:40], rec[39:0]};
+    found_slot = -1;
+    found_way = -1;
+    for (int s = 0; s < 2; s++) begin
+      count[s] = 0;
+      for (int w = 0; w < 2; w++) begin
+        entry_t e;
+        e = table_model[s * 4 + bank][sets[s]][w];
+        if (e.valid) begin
+          count[s]++;
+          if (make_key(e.stream, e.cid) == key) begin
+            found_slot = s;
+            found_way = w;
+          end
+        end
+      end
+    end
+
+    case (rec[124:122])
+      RECORD_CMD: begin
+        capsules++;
+        if (found_slot >= 0) begin
+          old = table_model[found_slot * 4 + bank][sets[found_slot]][found_way];
+          expected.push_back(entry_record(KIND_REPLACED, old, '0, second, rec[39:0] - old.when));
+          table_model[found_slot * 4 + bank][sets[found_slot]][found_way] = record_entry(rec);
+          replaced++;
+        end else begin
+          slot = count[1] < count[0] ? 1 : 0;
+          if (count[slot] == 2) begin
+            old = record_entry(rec);
+            expected.push_back(entry_record(KIND_OVERFLOW, old, '0, second, '0));
+            overflows++;
+          end else begin
+            int way;
+            way = table_model[slot * 4 + bank][sets[slot]][0].valid ? 1 : 0;
+            table_model[slot * 4 + bank][sets[slot]][way] = record_entry(rec);
+          end
+        end
+      end
+      RECORD_RESP: begin
+        capsules++;
+        if (found_slot >= 0) begin
+          old = table_model[found_slot * 4 + bank][sets[found_slot]][found_way];
+          expected.push_back(entry_record(KIND_JOINED, old, rec[55:40], second,
+                                          rec[39:0] - old.when));
+          table_model[found_slot * 4 + bank][sets[found_slot]][found_way].valid = 1'b0;
+          joined++;
+        end else begin
+          out = '0;
+          out[255:252] = KIND_UNMATCHED;
+          out[251:242] = rec[121:112];
+          out[241:226] = rec[111:96];
+          out[217:186] = rec[87:56];
+          out[169:154] = rec[55:40];
+          out[113:66]  = second;
+          expected.push_back(out);
+          unmatched++;
+        end
+      end
+      RECORD_CONFIG: begin
+        out = '0;
+        out[239:232] = rec[95:88];
+        out[231:216] = rec[111:96];
+        if (rec[41:40] == 2'b10) begin
+          out[255:252] = KIND_READBACK;
+          out[31:0] = read_register(rec[95:88]);
+        end else begin
+          out[255:252] = KIND_ACK;
+          out[31:0] = rec[87:56];
+          if (rec[95:88] == REG_AGE_LIMIT_LO) age_limit[31:0] = rec[87:56];
+          if (rec[95:88] == REG_AGE_LIMIT_HI) age_limit[38:32] = rec[62:56];
+        end
+        expected.push_back(out);
+      end
+      RECORD_DROP: begin
+        out = '0;
+        out[255:252] = KIND_DROP;
+        out[31:0] = rec[87:56];
+        expected.push_back(out);
+      end
+      RECORD_READBACK, RECORD_ACK: begin
+        out = '0;
+        out[255:252] = rec[124:122] == RECORD_READBACK ? KIND_READBACK : KIND_ACK;
+        out[239:232] = rec[95:88];
+        out[231:216] = rec[111:96];
+        out[31:0] = rec[87:56];
+        expected.push_back(out);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // A TIMEOUT from the design must name a stored, expired entry
+  task automatic check_timeout(input bit [255:0] got);
+    bit [24:0] key;
+    bit [1:0]  bank;
+    bit [7:0]  sets [2];
+    bit [39:0] age;
+    bit        matched;
+    matched = 1'b0;
+    key = make_key(got[251:242], got[241:226]);
+    key_sets(key, bank, sets[0], sets[1]);
+    for (int s = 0; s < 2; s++) begin
+      for (int w = 0; w < 2; w++) begin
+        entry_t e;
+        e = table_model[s * 4 + bank][sets[s]][w];
+        if (!matched && e.valid && make_key(e.stream, e.cid) == key) begin
+          age = core_time[39:0] - e.when;
+          if (got != entry_record(KIND_TIMEOUT, e, '0, core_time, age)) begin
+            $display("FAIL: TIMEOUT fields %h", got);
+            errors++;
+          end else if (!positive40(age) || {1'b0, age} <= {2'b0, age_limit} || age_limit == 0) begin
+            $display("FAIL: TIMEOUT of an entry aged %0d, limit %0d", age, age_limit);
+            errors++;
+          end
+          table_model[s * 4 + bank][sets[s]][w].valid = 1'b0;
+          timeouts++;
+          matched = 1'b1;
+        end
+      end
+    end
+    if (!matched) begin
+      $display("FAIL: TIMEOUT of no stored entry %h", got);
+      errors++;
+    end
+  endtask
+
+  // Feed the FIFO side, one record a pop
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (rd_valid && rd_pop) begin
+        model_record(rd_record);
+        pops++;
+        void'(records.pop_front());
+      end
+      #0.1;
+      rd_valid  = records.size() != 0;
+      rd_record = records.size() != 0 ? records[0] : '0;
+    end
+  end
+
+  // Receiver
+  bit [255:0] held;
+  bit         holding;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      cycles++;
+      if (rd_valid) begin
+        busy_cycles++;
+        if (!rd_pop) stall_cycles++;
+      end
+      if (rst_n && out_valid && out_ready) begin
+        if (out_data[255:252] == KIND_TIMEOUT) begin
+          check_timeout(out_data);
+        end else if (expected.size() == 0) begin
+          $display("FAIL: unexpected record %h", out_data);
+          errors++;
+        end else begin
+          bit [255:0] want;
+          want = expected.pop_front();
+          if (out_data !== want) begin
+            $display("FAIL: record\n  got  %h\n  want %h", out_data, want);
+            errors++;
+          end
+          checked++;
+        end
+      end
+      if (rst_n && holding && !(out_valid && out_data == held)) begin
+        $display("FAIL: out_data changed or out_valid fell before the record moved");
+        errors++;
+      end
+      holding = out_valid && !out_ready;
+      held = out_data;
+      #0.2;
+      if (ready_random != 0) begin
+        out_ready = ($urandom_range(99) < ready_random);
+      end
+    end
+  end
+
+  // Keys that share both sets with a given key
+  task automatic find_partners(input bit [24:0] key, input int wanted, output bit [24:0] keys [$]);
+    bit [1:0] bank0;
+    bit [1:0] bank1;
+    bit [7:0] a0;
+    bit [7:0] a1;
+    bit [7:0] b0;
+    bit [7:0] b1;
+    keys = {};
+    key_sets(key, bank0, a0, b0);
+    for (int q = 0; q < 512 && keys.size() < wanted; q++) begin
+      for (int cid = 0; cid < 65536 && keys.size() < wanted; cid++) begin
+        bit [24:0] other;
+        other = {9'(q), 16'(cid)};
+        key_sets(other, bank1, a1, b1);
+        if (other != key && bank1 == bank0 && a1 == a0 && b1 == b0) begin
+          keys.push_back(other);
+        end
+      end
+    end
+  endtask
+
+  // Keys that share set A only
+  task automatic find_set_a(input bit [24:0] key, input int wanted, output bit [24:0] keys [$]);
+    bit [1:0] bank0;
+    bit [1:0] bank1;
+    bit [7:0] a0;
+    bit [7:0] a1;
+    bit [7:0] b0;
+    bit [7:0] b1;
+    keys = {};
+    key_sets(key, bank0, a0, b0);
+    for (int cid = 0; cid < 65536 && keys.size() < wanted; cid++) begin
+      bit [24:0] other;
+      other = {key[24:16], 16'(cid)};
+      key_sets(other, bank1, a1, b1);
+      if (other != key && bank1 == bank0 && a1 == a0 && b1 != b0) begin
+        keys.push_back(other);
+      end
+    end
+  endtask
+
+  task automatic wait_drained(input int limit);
+    int waited;
+    waited = 0;
+    while ((records.size() != 0 || expected.size() != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (40) @(posedge clk);
+    if (records.size() != 0 || expected.size() != 0) begin
+      $display("FAIL: %0d records not taken, %0d records not delivered", records.size(),
+               expected.size());
+      errors++;
+    end
+  endtask
+
+  task automatic reset_all();
+    rst_n = 1'b0;
+    rst_early_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #0.1;
+    rst_early_n = 1'b1;
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < 256; s++) begin
+        table_model[b][s][0].valid = 1'b0;
+        table_model[b][s][1].valid = 1'b0;
+      end
+    end
+    core_time = '0;
+    age_limit = AGE_LIMIT_RESET;
+    {joined, timeouts, unmatched, overflows, replaced, capsules} = '0;
+    wait (ready);
+    @(posedge clk);
+  endtask
+
+  task automatic read_counters(input bit [39:0] when);
+    bit [7:0] addresses [10] = '{REG_AGE_LIMIT_LO, REG_AGE_LIMIT_HI, REG_JOINED, REG_TIMEOUTS,
+                                 REG_UNMATCHED, REG_OVERFLOWS, REG_REPLACED, REG_CAPSULES,
+                                 REG_CORE_TIME_LO, REG_CORE_TIME_HI};
+    foreach (addresses[index]) begin
+      records.push_back(config_record(1'b0, addresses[index], 16'(index), '0, when));
+    end
+    records.push_back(config_record(1'b0, 8'hc3, 16'hbeef, '0, when));
+  endtask
+
+  // Tests
+
+  task automatic test_pairing();
+    bit [39:0] when;
+    int        start_pops;
+    int        start_busy;
+    when = 40'd1000;
+    $display("pairing: random capsules on a small key space");
+    for (int index = 0; index < 4000; index++) begin
+      bit [9:0]  stream;
+      bit [15:0] cid;
+      stream = 10'($urandom_range(7) * 2);
+      cid    = 16'($urandom_range(40));
+      when   = when + 40'($urandom_range(3));
+      if ($urandom_range(1)) begin
+        records.push_back(cmd_record(stream, cid, when));
+      end else begin
+        records.push_back(resp_record(stream, cid, when));
+      end
+      if ($urandom_range(200) == 0) begin
+        records.push_back(time_record({8'd0, when + 40'd5}));
+      end
+      if ($urandom_range(300) == 0) begin
+        records.push_back(config_record(1'b0, REG_JOINED, 16'(index), '0, when));
+      end
+    end
+    wait_drained(20000);
+
+    $display("pairing: full rate on random keys");
+    start_pops = pops;
+    start_busy = busy_cycles;
+    for (int index = 0; index < 4000; index++) begin
+      bit [9:0]  stream;
+      bit [15:0] cid;
+      stream = 10'($urandom_range(1023));
+      cid    = 16'($urandom);
+      when   = when + 1;
+      records.push_back(index % 2 ? resp_record(stream, cid, when) : cmd_record(stream, cid, when));
+    end
+    wait_drained(20000);
+    $display("pairing: %0d records in %0d busy cycles", pops - start_pops, busy_cycles - start_busy);
+    if ((pops - start_pops) * 100 < (busy_cycles - start_busy) * 97) begin
+      $display("FAIL: fewer than 0.97 records a cycle");
+      errors++;
+    end
+    read_counters(when);
+    wait_drained(2000);
+  endtask
+
+  task automatic test_same_set();
+    bit [24:0] base;
+    bit [24:0] keys [$];
+    bit [39:0] when;
+    when = 40'd5000;
+    base = make_key(10'd6, 16'd77);
+    find_set_a(base, 6, keys);
+    $display("same_set: back-to-back capsules in one set, insert and delete in flight");
+    for (int round = 0; round < 40; round++) begin
+      // command then its response in the next cycle
+      records.push_back(cmd_record({base[24:16], 1'b0}, base[15:0], when));
+      records.push_back(resp_record({base[24:16], 1'b1}, base[15:0], when + 1));
+      // fill set A from several keys, then replace and join them
+      foreach (keys[index]) begin
+        records.push_back(cmd_record({keys[index][24:16], 1'b0}, keys[index][15:0], when + 2));
+      end
+      records.push_back(cmd_record({keys[1][24:16], 1'b0}, keys[1][15:0], when + 3));
+      records.push_back(cmd_record({keys[1][24:16], 1'b0}, keys[1][15:0], when + 4));
+      foreach (keys[index]) begin
+        records.push_back(resp_record({keys[index][24:16], 1'b1}, keys[index][15:0], when + 5));
+      end
+      records.push_back(resp_record({base[24:16], 1'b1}, base[15:0], when + 6));
+      when = when + 10;
+    end
+    wait_drained(20000);
+  endtask
+
+  task automatic test_overflow();
+    bit [24:0] base;
+    bit [24:0] keys [$];
+    bit [39:0] when;
+    when = 40'd9000;
+    base = make_key(10'd20, 16'd1234);
+    find_partners(base, 5, keys);
+    $display("overflow: five commands that share both sets");
+    records.push_back(cmd_record({base[24:16], 1'b0}, base[15:0], when));
+    for (int index = 0; index < 4; index++) begin
+      records.push_back(cmd_record({keys[index][24:16], 1'b0}, keys[index][15:0], when));
+    end
+    records.push_back(config_record(1'b0, REG_OVERFLOWS, 16'h0f0f, '0, when));
+    for (int index = 0; index < 4; index++) begin
+      records.push_back(resp_record({keys[index][24:16], 1'b1}, keys[index][15:0], when + 1));
+    end
+    records.push_back(resp_record({base[24:16], 1'b1}, base[15:0], when + 2));
+    wait_drained(2000);
+    if (overflows != 1) begin
+      $display("FAIL: %0d overflows", overflows);
+      errors++;
+    end
+  endtask
+
+  task automatic test_stall();
+    bit [39:0] when;
+    int        start_stalls;
+    when = 40'd20000;
+    $display("stall: every capsule in one bank pair, so the write buffers fill");
+    start_stalls = stall_cycles;
+    for (int index = 0; index < 3000; index++) begin
+      bit [24:0] key;
+      bit [1:0]  bank;
+      bit [7:0]  set_a;
+      bit [7:0]  set_b;
+      do begin
+        key = {9'($urandom_range(511)), 16'($urandom)};
+        key_sets(key, bank, set_a, set_b);
+      end while (bank != 2'd2);
+      when = when + 1;
+      records.push_back($urandom_range(1) ? cmd_record({key[24:16], 1'b0}, key[15:0], when)
+                                          : resp_record({key[24:16], 1'b1}, key[15:0], when));
+    end
+    wait_drained(20000);
+    $display("stall: %0d cycles without a pop", stall_cycles - start_stalls);
+    if (stall_cycles == start_stalls) begin
+      $display("FAIL: no stall seen");
+      errors++;
+    end
+  endtask
+
+  task automatic test_aging();
+    bit [39:0] when;
+    $display("aging: commands age out once time moves past the limit");
+    when = 40'd100000;
+    records.push_back(config_record(1'b1, REG_AGE_LIMIT_LO, 16'd1, 32'd5000, when));
+    for (int index = 0; index < 300; index++) begin
+      records.push_back(cmd_record(10'($urandom_range(511) * 2), 16'($urandom), when));
+      when = when + 10;
+    end
+    // an older time must not retire fresh commands
+    records.push_back(time_record(48'd10));
+    wait_drained(5000);
+    repeat (5000) @(posedge clk);
+    if (timeouts != 0) begin
+      $display("FAIL: %0d timeouts before the limit", timeouts);
+      errors++;
+    end
+    records.push_back(time_record({8'd0, when + 40'd4000}));
+    wait_drained(1000);
+    repeat (2200) @(posedge clk);
+    records.push_back(time_record({8'd0, when + 40'd9000}));
+    wait_drained(1000);
+    repeat (4500) @(posedge clk);
+    $display("aging: %0d timeouts", timeouts);
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < 256; s++) begin
+        for (int w = 0; w < 2; w++) begin
+          if (table_model[b][s][w].valid) begin
+            $display("FAIL: entry of time %0d left at core time %0d", table_model[b][s][w].when,
+                     core_time);
+            errors++;
+          end
+        end
+      end
+    end
+    $display("aging: a limit of 0 stops aging");
+    records.push_back(config_record(1'b1, REG_AGE_LIMIT_LO, 16'd2, 32'd0, when));
+    records.push_back(cmd_record(10'd40, 16'd9, when));
+    records.push_back(time_record({8'd1, when}));
+    wait_drained(1000);
+    repeat (4500) @(posedge clk);
+    if (!table_model[0][0][0].valid && timeouts != 300) begin
+      $display("FAIL: %0d timeouts", timeouts);
+      errors++;
+    end
+    read_counters(when);
+    wait_drained(1000);
+  endtask
+
+  task automatic test_egress();
+    bit [39:0] when;
+    $display("egress: random back-pressure, records held until they move");
+    ready_random = 40;
+    when = 40'd77;
+    for (int index = 0; index < 3000; index++) begin
+      bit [127:0] rec;
+      when = when + 1;
+      case ($urandom_range(4))
+        0: rec = cmd_record(10'($urandom_range(15) * 2), 16'($urandom_range(20)), when);
+        1, 2: rec = resp_record(10'($urandom_range(15) * 2), 16'($urandom_range(20)), when);
+        3: begin
+          rec = '0;
+          rec[124:122] = 3'(RECORD_DROP + $urandom_range(2));
+          rec[111:96] = 16'($urandom);
+          rec[95:88] = 8'($urandom);
+          rec[87:56] = $urandom;
+          rec[39:0] = when;
+        end
+        default: rec = config_record(1'b0, REG_CAPSULES, 16'(index), '0, when);
+      endcase
+      records.push_back(rec);
+    end
+    wait_drained(40000);
+
+    $display("egress: a receiver that raises out_ready only after out_valid");
+    ready_random = 0;
+    out_ready = 1'b0;
+    for (int index = 0; index < 200; index++) begin
+      records.push_back(resp_record(10'd3, 16'(index), when));
+      records.push_back(config_record(1'b0, REG_UNMATCHED, 16'(index), '0, when));
+    end
+    for (int index = 0; index < 400; index++) begin
+      int waited;
+      waited = 0;
+      while (!out_valid && waited < 50) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!out_valid) begin
+        $display("FAIL: out_valid waits for out_ready");
+        errors++;
+        break;
+      end
+      #0.2;
+      out_ready = 1'b1;
+      @(posedge clk);
+      #0.2;
+      out_ready = 1'b0;
+    end
+    out_ready = 1'b1;
+    wait_drained(2000);
+  endtask
+
+  // Watchdog
+  initial begin
+    #2000000;
+    $display("FAIL: watchdog");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "pairing";
+    reset_all();
+    case (test)
+      "pairing":  test_pairing();
+      "same_set": test_same_set();
+      "overflow": test_overflow();
+      "stall":    test_stall();
+      "aging":    test_aging();
+      "egress":   test_egress();
+      default: begin
+        $display("FAIL: no test %s", test);
+        errors++;
+      end
+    endcase
+    $display("%s: %0d records checked, %0d errors", test, checked, errors);
+    if (errors == 0) $display("PASS");
+    else $display("FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,220 @@
+// Record FIFO unit testbench
+`timescale 1ns / 1ps
+
+module fifo_tb;
+
+  logic         seg_clk = 1'b0;
+  logic         core_clk = 1'b0;
+  logic         seg_rst_n = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         wr_en = 1'b0;
+  logic [1:0]   wr_slots = '0;
+  logic [255:0] wr_data = '0;
+  logic         wr_room;
+  logic         wr_core_active;
+  logic         rd_core_ready = 1'b0;
+  logic         rd_valid;
+  logic [127:0] rd_record;
+  logic         rd_pop = 1'b0;
+
+  record_fifo dut (
+    .wr_clk         (seg_clk),
+    .seg_rst_n      (seg_rst_n),
+    .wr_en          (wr_en),
+    .wr_slots       (wr_slots),
+    .wr_data        (wr_data),
+    .wr_room        (wr_room),
+    .wr_core_active (wr_core_active),
+    .rd_clk         (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rd_core_ready  (rd_core_ready),
+    .rd_valid       (rd_valid),
+    .rd_record      (rd_record),
+    .rd_pop         (rd_pop)
+  );
+
+  always #0.32 seg_clk = ~seg_clk;
+  always #0.339 core_clk = ~core_clk;
+
+  int unsigned next_id = 1;
+  int unsigned written [$];
+  int unsigned lossy_limit;
+  int unsigned last_id;
+  int          received;
+  int          errors;
+  int          write_percent = 100;
+  int          pop_percent = 100;
+  bit          writing;
+
+  function automatic bit [127:0] make_record(input int unsigned id);
+    bit [127:0] rec;
+    rec = {$urandom, $urandom, $urandom, $urandom};
+    rec[127:125] = '0;
+    rec[124:122] = 3'(1 + id % 7);
+    rec[31:0] = id;
+    return rec;
+  endfunction
+
+  // Writer, in seg_clk
+  always @(posedge seg_clk) begin
+    bit [127:0] first;
+    bit [127:0] second;
+    #0.05;
+    wr_en = 1'b0;
+    if (writing && seg_rst_n && wr_room && $urandom_range(99) < write_percent) begin
+      first = make_record(next_id);
+      wr_slots = 2'b01;
+      wr_data = {128'(~0), first};
+      written.push_back(next_id);
+      next_id++;
+      if ($urandom_range(1)) begin
+        second = make_record(next_id);
+        wr_slots = 2'b11;
+        wr_data[255:128] = second;
+        written.push_back(next_id);
+        next_id++;
+      end
+      wr_en = 1'b1;
+    end
+  end
+
+  // Reader, in core_clk; every record in order, none replayed, none lost
+  // but those written before a reset
+  always @(posedge core_clk) begin
+    if (rd_valid && rd_pop) begin
+      int unsigned id;
+      id = rd_record[31:0];
+      while (written.size() != 0 && written[0] < id) begin
+        if (written[0] > lossy_limit) begin
+          $display("FAIL: record %0d lost", written[0]);
+          errors++;
+        end
+        void'(written.pop_front());
+      end
+      if (written.size() == 0 || written[0] != id || rd_record[124:122] != 3'(1 + id % 7)) begin
+        $display("FAIL: record %0d read, expected %0d", id, written.size() ? written[0] : 0);
+        errors++;
+      end else begin
+        void'(written.pop_front());
+      end
+      received++;
+    end
+    #0.05;
+    rd_pop = core_rst_n && $urandom_range(99) < pop_percent;
+  end
+
+  // Core ready some cycles after its reset, as after the table clear
+  always @(posedge core_clk) begin
+    int count;
+    if (!core_rst_n) begin
+      count = 0;
+      rd_core_ready <= 1'b0;
+    end else if (count < 20) begin
+      count++;
+    end else begin
+      rd_core_ready <= 1'b1;
+    end
+  end
+
+  task automatic drain_all();
+    writing = 1'b0;
+    repeat (200) @(posedge core_clk);
+    if (written.size() != 0) begin
+      $display("FAIL: %0d records never read", written.size());
+      errors++;
+      written = {};
+    end
+    writing = 1'b1;
+  endtask
+
+  task automatic reset_seg();
+    @(posedge seg_clk);
+    #0.05 seg_rst_n = 1'b0;
+    lossy_limit = next_id;
+    repeat (3) @(posedge seg_clk);
+    #0.05 seg_rst_n = 1'b1;
+  endtask
+
+  // Records written before the write side learns of a core reset go with
+  // the flush
+  always @(negedge wr_core_active) begin
+    lossy_limit = next_id;
+  end
+
+  task automatic reset_core();
+    @(posedge core_clk);
+    #0.05 core_rst_n = 1'b0;
+    repeat (3) @(posedge core_clk);
+    #0.05 core_rst_n = 1'b1;
+  endtask
+
+  initial begin
+    repeat (4) @(posedge core_clk);
+    #0.05;
+    seg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    wait (wr_core_active);
+    if (rd_valid) begin
+      $display("FAIL: a record after reset");
+      errors++;
+    end
+    writing = 1'b1;
+
+    $display("fifo: full rate both sides");
+    repeat (2000) @(posedge seg_clk);
+    drain_all();
+
+    $display("fifo: slow reader fills the FIFO");
+    pop_percent = 20;
+    repeat (2000) @(posedge seg_clk);
+    if (wr_room) begin
+      $display("FAIL: room while the reader is slow");
+      errors++;
+    end
+    pop_percent = 100;
+    drain_all();
+
+    $display("fifo: random rates");
+    write_percent = 50;
+    pop_percent = 60;
+    repeat (3000) @(posedge seg_clk);
+    drain_all();
+
+    for (int round = 0; round < 6; round++) begin
+      $display("fifo: segment reset alone in mid-traffic, round %0d", round);
+      pop_percent = round % 2 ? 30 : 100;
+      repeat (300 + 17 * round) @(posedge seg_clk);
+      reset_seg();
+      repeat (300) @(posedge seg_clk);
+      pop_percent = 100;
+      drain_all();
+
+      $display("fifo: core reset alone in mid-traffic, round %0d", round);
+      pop_percent = round % 2 ? 100 : 30;
+      repeat (300 + 13 * round) @(posedge seg_clk);
+      reset_core();
+      if (wr_core_active) begin
+        repeat (4) @(posedge seg_clk);
+        if (wr_core_active) begin
+          $display("FAIL: core still active in its reset");
+          errors++;
+        end
+      end
+      repeat (300) @(posedge seg_clk);
+      pop_percent = 100;
+      drain_all();
+    end
+
+    $display("fifo: %0d records read, %0d errors", received, errors);
+    if (errors == 0) $display("PASS");
+    else $display("FAIL");
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
