@@ -29,6 +29,8 @@ module filter
   localparam int HEAD_FIRST = 89;
   localparam int HEAD_COUNT = 39;
   localparam int HEAD_LAST_COMPLETE = 120;
+  localparam int HEAD_BYTES_FIRST = HEAD_FIRST + 4;
+  localparam int HEAD_BYTES = HEAD_LAST_COMPLETE + 7 - HEAD_BYTES_FIRST;
   localparam int ENTRY_BITS = 9;
 
   typedef struct packed {
@@ -117,6 +119,17 @@ module filter
   endfunction
 
   // Decode for the tracker
+  logic [8*HEAD_BYTES-1:0] head_bytes_q;
+  logic [HEAD_BYTES_FIRST-1:HEAD_FIRST+1] head_digest_low_q;
+
+  // PLEN and HDGSTF are plain window bits, so they are held once and shared by the offsets
+  always_ff @(posedge clk) begin
+    head_bytes_q <= window[8*HEAD_BYTES_FIRST +: 8*HEAD_BYTES];
+    for (int index = HEAD_FIRST + 1; index < HEAD_BYTES_FIRST; index++) begin
+      head_digest_low_q[index] <= window[8*index];
+    end
+  end
+
   for (genvar offset = 0; offset < HEAD_COUNT; offset++) begin : g_head
     localparam int START = HEAD_FIRST + offset;
 
@@ -124,8 +137,8 @@ module filter
       header_t header;
       logic present;
       logic plausible_q;
-      logic [1:0] span_q;
-      logic [23:0] plen_q;
+      logic long_header_q;
+      logic digest;
 
       assign header = decode_header(window[8*START +: 64]);
       assign present = (START >= 96 || tail_count >= 7'(96 - START)) && beat_count >= 6'(START - 88);
@@ -139,13 +152,18 @@ module filter
       end
 
       always_ff @(posedge clk) begin
-        span_q <= {header.long_header, header.digest};
-        plen_q <= header.plen;
+        long_header_q <= header.long_header;
+      end
+
+      if (START + 1 < HEAD_BYTES_FIRST) begin : g_digest_low
+        assign digest = head_digest_low_q[START + 1];
+      end else begin : g_digest_shared
+        assign digest = head_bytes_q[8*(START + 1 - HEAD_BYTES_FIRST)];
       end
 
       assign head_plausible[offset] = plausible_q;
-      assign head_span[2*offset +: 2] = span_q;
-      assign head_plen[24*offset +: 24] = plen_q;
+      assign head_span[2*offset +: 2] = {long_header_q, digest};
+      assign head_plen[24*offset +: 24] = head_bytes_q[8*(START + 4 - HEAD_BYTES_FIRST) +: 24];
     end else begin : g_incomplete
       assign head_plausible[offset] = 1'b0;
       assign head_span[2*offset +: 2] = 2'b00;

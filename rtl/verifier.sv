@@ -73,10 +73,11 @@ module verifier
   assign shift = lane_span[1] ? SHIFT_BITS'(lane_start - 7'(SOURCE_FIRST))
                               : SHIFT_BITS'(lane_start - 7'(SOURCE_FIRST + SHORT_OFFSET));
 
-  // Shift by the low bits first, which settle earliest
+  // Shift by the high bits first, on a source that narrows at each step
   assign shifted[0] = window[8*SOURCE_FIRST +: 8*SOURCE_BYTES];
   for (genvar stage = 0; stage < SHIFT_BITS; stage++) begin : g_shift
-    assign shifted[stage+1] = shift[stage] ? shifted[stage] >> (8 << stage) : shifted[stage];
+    localparam int DISTANCE = 1 << (SHIFT_BITS - 1 - stage);
+    assign shifted[stage+1] = shift[SHIFT_BITS-1-stage] ? shifted[stage] >> (8 * DISTANCE) : shifted[stage];
   end
 
   always_ff @(posedge clk) begin

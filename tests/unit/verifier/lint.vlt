@@ -7,7 +7,9 @@ lint_off -rule UNUSEDPARAM -file "*puffbird_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'window'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/verifier.sv" -match "*'window'*"
 
-// Plausibility ignores PDO and flag bits 3:1, and lane candidates need no PLEN
+// Plausibility ignores PDO and flag bits 3:1
 lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'bytes'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'flags'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'header'[23:0]*"
+
+// Each decode site reads only the header fields it needs
+lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'header'*"
