@@ -23,6 +23,7 @@ module aging (
 );
 
   logic [10:0] sweep_q;
+  logic [39:0] core_time_q;
   logic [39:0] threshold_q;
   logic [2:0]  settle_q;
 
@@ -40,9 +41,10 @@ module aging (
   assign request  = ready && age_limit != '0;
   assign position = sweep_q;
 
-  // An entry expires when its age exceeds the limit: age - limit is taken
-  // from this threshold, one cycle behind the core time.
+  // An entry expires when its age exceeds the limit. Both are taken from a
+  // copy of the core time one cycle old, which can only delay a retirement.
   always_ff @(posedge clk) begin
+    core_time_q <= core_time;
     threshold_q <= core_time - {1'b0, age_limit};
   end
 
@@ -65,7 +67,7 @@ module aging (
     logic [39:0] age;
     logic [39:0] over;
 
-    assign age            = core_time - check_time[index];
+    assign age            = core_time_q - check_time[index];
     assign over           = threshold_q - check_time[index];
     assign expired[index] = !age[39] && age != '0 && !over[39] && over != '0;
   end

@@ -30,6 +30,7 @@ module config_core
   output logic        limit_write
 );
 
+  logic [5:0]  events_q;
   logic [31:0] joined_q;
   logic [31:0] timeouts_q;
   logic [31:0] unmatched_q;
@@ -41,10 +42,20 @@ module config_core
   logic [38:0] age_limit_q;
   logic        limit_write_q;
   logic [7:0]  read_address_q;
-  logic [40:0] short_diff;
-  logic [47:0] full_diff;
+  logic [1:0]  short_sign;
+  logic        full_sign;
 
-  // Counters
+  // Counters, one cycle behind the outcomes; a read comes one cycle after
+  // its access, so it still sees every outcome before it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events_q <= '0;
+    end else begin
+      events_q <= {count_joined, count_timeout, count_unmatched, count_overflow, count_replaced,
+                   count_capsule};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       joined_q    <= '0;
@@ -54,29 +65,29 @@ module config_core
       replaced_q  <= '0;
       capsules_q  <= '0;
     end else begin
-      joined_q    <= joined_q + 32'(count_joined);
-      timeouts_q  <= timeouts_q + 32'(count_timeout);
-      unmatched_q <= unmatched_q + 32'(count_unmatched);
-      overflows_q <= overflows_q + 32'(count_overflow);
-      replaced_q  <= replaced_q + 32'(count_replaced);
-      capsules_q  <= capsules_q + 32'(count_capsule);
+      joined_q    <= joined_q + 32'(events_q[5]);
+      timeouts_q  <= timeouts_q + 32'(events_q[4]);
+      unmatched_q <= unmatched_q + 32'(events_q[3]);
+      overflows_q <= overflows_q + 32'(events_q[2]);
+      replaced_q  <= replaced_q + 32'(events_q[1]);
+      capsules_q  <= capsules_q + 32'(events_q[0]);
     end
   end
 
   // Move the core time forward only. A 40-bit time that is ahead but lower
   // than the low bits has wrapped, which carries into the upper 8 bits.
-  assign short_diff = {1'b0, time_value[39:0]} - {1'b0, core_time_q[39:0]};
-  assign full_diff  = time_value - core_time_q;
+  assign short_sign = 2'(({1'b0, time_value[39:0]} - {1'b0, core_time_q[39:0]}) >> 39);
+  assign full_sign  = 1'((time_value - core_time_q) >> 47);
 
   always_comb begin
     core_time_next = core_time_q;
     if (time_valid) begin
       if (time_full) begin
-        if (!full_diff[47] && full_diff != '0) begin
+        if (!full_sign && time_value != core_time_q) begin
           core_time_next = time_value;
         end
-      end else if (!short_diff[39] && short_diff[39:0] != '0) begin
-        core_time_next = {core_time_q[47:40] + 8'(short_diff[40]), time_value[39:0]};
+      end else if (!short_sign[0] && time_value[39:0] != core_time_q[39:0]) begin
+        core_time_next = {core_time_q[47:40] + 8'(short_sign[1]), time_value[39:0]};
       end
     end
   end

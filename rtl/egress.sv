@@ -33,63 +33,70 @@ module egress #(
   logic [255:0]           out_data_q;
   logic                   out_move;
   logic                   out_load;
-  logic                   queue_pop;
-  logic                   queue_push;
-  logic                   bypass;
+  logic [255:0]           next_out;
+  logic [CREDIT_BITS-1:0] credit_base;
+  logic                   queue_empty;
+  logic [INDEX_BITS-1:0]  head_step;
+  logic [INDEX_BITS-1:0]  tail_step;
+  logic [INDEX_BITS:0]    count_if_load;
+  logic [INDEX_BITS:0]    count_if_hold;
+  logic [INDEX_BITS-1:0]  tail_if_load;
+  logic [INDEX_BITS-1:0]  tail_if_hold;
 
-  // Credits cover the queue and the output register
+  // Credits cover the queue and the output register. Each register below
+  // takes one of two values made ahead, chosen late by out_ready.
+  assign credit_base = credit_q + CREDIT_BITS'(release_credit) - CREDIT_BITS'(reserve);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= CREDIT_BITS'(CREDITS);
     end else begin
-      credit_q <= credit_q + CREDIT_BITS'(release_credit) + CREDIT_BITS'(out_move) -
-                  CREDIT_BITS'(reserve);
+      credit_q <= out_move ? credit_base + 1'b1 : credit_base;
     end
   end
 
   assign has_credit = credit_q != '0;
 
-  // Load the output register whenever it is empty or its record moves
-  assign out_move   = out_valid_q && out_ready;
-  assign out_load   = !out_valid_q || out_ready;
-  assign queue_pop  = out_load && count_q != '0;
-  assign bypass     = out_load && count_q == '0 && record_valid;
-  assign queue_push = record_valid && !bypass;
+  // Load the output register whenever it is empty or its record moves; an
+  // empty queue passes the record straight to it
+  assign out_move    = out_valid_q && out_ready;
+  assign out_load    = !out_valid_q || out_ready;
+  assign queue_empty = count_q == '0;
+  assign next_out    = queue_empty ? record : queue_q[head_q];
+
+  assign head_step     = (head_q == INDEX_BITS'(QUEUE_DEPTH - 1)) ? '0 : head_q + 1'b1;
+  assign tail_step     = (tail_q == INDEX_BITS'(QUEUE_DEPTH - 1)) ? '0 : tail_q + 1'b1;
+  assign count_if_hold = count_q + (INDEX_BITS + 1)'(record_valid);
+  assign count_if_load = queue_empty ? '0 : count_q - (INDEX_BITS + 1)'(!record_valid);
+  assign tail_if_hold  = record_valid ? tail_step : tail_q;
+  assign tail_if_load  = record_valid && !queue_empty ? tail_step : tail_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+      head_q      <= '0;
+      tail_q      <= '0;
+      count_q     <= '0;
     end else if (out_load) begin
-      out_valid_q <= count_q != '0 || record_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      out_data_q <= queue_q[head_q];
-    end else if (bypass) begin
-      out_data_q <= record;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_q  <= '0;
-      tail_q  <= '0;
-      count_q <= '0;
+      out_valid_q <= !queue_empty || record_valid;
+      head_q      <= queue_empty ? head_q : head_step;
+      tail_q      <= tail_if_load;
+      count_q     <= count_if_load;
     end else begin
-      if (queue_pop) begin
-        head_q <= (head_q == INDEX_BITS'(QUEUE_DEPTH - 1)) ? '0 : head_q + 1'b1;
-      end
-      if (queue_push) begin
-        tail_q <= (tail_q == INDEX_BITS'(QUEUE_DEPTH - 1)) ? '0 : tail_q + 1'b1;
-      end
-      count_q <= count_q + (INDEX_BITS + 1)'(queue_push) - (INDEX_BITS + 1)'(queue_pop);
+      tail_q  <= tail_if_hold;
+      count_q <= count_if_hold;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (out_load) begin
+      out_data_q <= next_out;
+    end
+  end
+
+  // Write every record at the tail; only the pointers depend on out_ready
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
       queue_q[tail_q] <= record;
     end
   end

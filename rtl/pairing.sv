@@ -225,6 +225,9 @@ module pairing
       .decide_valid (c_valid_q && c_op_q.slot_en[SLOT]),
       .decide_bank  (c_op_q.bank),
       .decide_set   (SLOT == 1 ? c_op_q.set_b : c_op_q.set_a),
+      .decide_write (write),
+      .decide_slot  (write_slot),
+      .decide_way   (write_way),
       .update_valid (update_valid_q),
       .update_bank  (update_bank_q),
       .update_set   (update_set_q),
@@ -241,14 +244,9 @@ module pairing
     );
   end
 
-  // Capture the two sets read in the previous cycle, and apart from them the
-  // times to check for expiry: the aging step's set, or a new entry
+  // Capture the two sets read in the previous cycle
   logic [1:0][ENTRY_BITS-1:0] capture_a_q;
   logic [1:0][ENTRY_BITS-1:0] capture_b_q;
-  logic [1:0][39:0]           capture_time_q;
-  logic [2:0]                 r_aging_bank;
-
-  assign r_aging_bank = {r_op_q.slot_en[1], r_op_q.bank};
 
   always_ff @(posedge clk) begin
     if (r_valid_q && r_op_q.slot_en[0]) begin
@@ -258,10 +256,6 @@ module pairing
     if (r_valid_q && r_op_q.slot_en[1]) begin
       capture_b_q[0] <= bank_way0[{1'b1, r_op_q.bank}];
       capture_b_q[1] <= bank_way1[{1'b1, r_op_q.bank}];
-    end
-    if (r_valid_q) begin
-      capture_time_q[0] <= r_op_q.aging ? bank_way0[r_aging_bank][39:0] : r_op_q.record[39:0];
-      capture_time_q[1] <= bank_way1[r_aging_bank][39:0];
     end
   end
 
@@ -297,7 +291,10 @@ module pairing
   // Keep the set of an aging step, or the set where the key was found
   assign e_slot_sel = e_op_q.aging ? e_op_q.slot_en[1] : e_match[1] != 2'b00;
 
-  assign check_time = capture_time_q;
+  // Times to check: the aging step's set, or a new entry
+  assign check_time[0] = !e_op_q.aging ? e_op_q.record[39:0] :
+                         e_op_q.slot_en[1] ? e_slot_b[0][39:0] : e_slot_a[0][39:0];
+  assign check_time[1] = e_op_q.slot_en[1] ? e_slot_b[1][39:0] : e_slot_a[1][39:0];
 
   assign e_same_c[0] = c_valid_q && e_op_q.slot_en[0] && c_op_q.slot_en[0] &&
                        c_op_q.bank == e_op_q.bank && c_op_q.set_a == e_op_q.set_a;
@@ -319,6 +316,18 @@ module pairing
   logic [1:0]                  c_same_u_q;
   logic                        c_key_eq_c_q;
   logic                        c_key_eq_u_q;
+
+  // Time of the record, ready for the core time update
+  logic        c_time_valid_q;
+  logic        c_time_full_q;
+  logic [47:0] c_time_value_q;
+
+  always_ff @(posedge clk) begin
+    c_time_valid_q <= !e_op_q.aging && e_op_q.record[124:122] != 3'd0;
+    c_time_full_q  <= e_op_q.record[124:122] == RECORD_TIME;
+    c_time_value_q <= e_op_q.record[124:122] == RECORD_TIME ?
+                      {e_op_q.record[87:56], e_op_q.record[55:40]} : {8'd0, e_op_q.record[39:0]};
+  end
 
   always_ff @(posedge clk) begin
     c_valid_flags_q <= e_valid;
@@ -531,10 +540,9 @@ module pairing
   assign count_timeout   = retire;
   assign count_capsule   = is_cmd || is_resp;
 
-  assign time_valid  = c_valid_q && !c_op_q.aging && c_type != 3'd0;
-  assign time_full   = c_type == RECORD_TIME;
-  assign time_value  = c_type == RECORD_TIME ? {c_op_q.record[87:56], c_op_q.record[55:40]}
-                                             : {8'd0, c_op_q.record[39:0]};
+  assign time_valid = c_valid_q && c_time_valid_q;
+  assign time_full  = c_time_full_q;
+  assign time_value = c_time_value_q;
 
   assign access_valid   = c_valid_q && !c_op_q.aging && c_type == RECORD_CONFIG;
   assign access_write   = c_op_q.record[41:40] != 2'b10;
@@ -549,7 +557,7 @@ module pairing
   logic                  o_config_q;
   logic [121:0]          o_op_record_q;
   logic [121:0]          o_entry_q;
-  logic [39:0]           o_late;
+  logic [39:0]           o_late_q;
   logic [39:0]           o_latency;
   logic [47:0]           o_second;
   logic [31:0]           o_value;
@@ -565,18 +573,20 @@ module pairing
     end
   end
 
+  // The later time of the latency is the core time for a TIMEOUT, which an
+  // aging step leaves unchanged
   always_ff @(posedge clk) begin
     o_kind_q      <= kind;
     o_config_q    <= c_type == RECORD_CONFIG && !c_op_q.aging;
     o_op_record_q <= c_op_q.record[121:0];
     o_entry_q     <= old_entry;
+    o_late_q      <= c_op_q.aging ? core_time[39:0] : c_op_q.record[39:0];
   end
 
   // An operation that reserved room and made no record gives it back
   assign release_credit = o_valid_q && !o_record_q;
 
-  assign o_late    = o_kind_q == KIND_TIMEOUT ? core_time[39:0] : o_op_record_q[39:0];
-  assign o_latency = o_late - o_entry_q[39:0];
+  assign o_latency = o_late_q - o_entry_q[39:0];
   assign o_second  = o_kind_q == KIND_TIMEOUT ? core_time : {core_time[47:40], o_op_record_q[39:0]};
   assign o_value   = o_config_q && o_kind_q == KIND_READBACK ? read_value : o_op_record_q[87:56];
 

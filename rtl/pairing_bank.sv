@@ -14,10 +14,13 @@ module pairing_bank #(
   input  logic         read_en,
   input  logic [7:0]   read_set,
 
-  // operation in the decide stage, whose update comes next
+  // operation in the decide stage and the update that it makes
   input  logic         decide_valid,
   input  logic [1:0]   decide_bank,
   input  logic [7:0]   decide_set,
+  input  logic         decide_write,
+  input  logic         decide_slot,
+  input  logic         decide_way,
 
   // newest update, one cycle old
   input  logic         update_valid,
@@ -168,8 +171,7 @@ module pairing_bank #(
   for (genvar way = 0; way < 2; way++) begin : gen_way
     logic                    direct_here;
     logic                    drain_here;
-    logic                    decide_hit_q;
-    logic                    update_hit;
+    logic                    update_hit_q;
     logic                    posted_hit_q;
     logic [BUFFER_DEPTH-1:0] buffer_hit_q;
     logic                    forward;
@@ -191,7 +193,8 @@ module pairing_bank #(
     // Find, along with the read, every newer state of the set: the update of
     // the decide stage, the update to be posted, and the buffer
     always_ff @(posedge clk) begin
-      decide_hit_q <= decide_valid && decide_bank == BANK[1:0] && decide_set == read_set;
+      update_hit_q <= decide_valid && decide_write && decide_slot == BANK[2] &&
+                      decide_way == 1'(way) && decide_bank == BANK[1:0] && decide_set == read_set;
       posted_hit_q <= update_here && update_way == 1'(way) && update_set == read_set;
       for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
         if (written[entry]) begin
@@ -203,9 +206,6 @@ module pairing_bank #(
       end
     end
 
-    assign update_hit = decide_hit_q && update_valid && update_bank[2] == BANK[2] &&
-                        update_way == 1'(way);
-
     always_comb begin
       forward_data = '0;
       for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
@@ -216,12 +216,12 @@ module pairing_bank #(
       if (posted_hit_q) begin
         forward_data = posted_entry;
       end
-      if (update_hit) begin
+      if (update_hit_q) begin
         forward_data = update_entry;
       end
     end
 
-    assign forward         = update_hit || posted_hit_q || buffer_hit_q != '0;
+    assign forward         = update_hit_q || posted_hit_q || buffer_hit_q != '0;
     assign read_entry[way] = forward ? forward_data : ram_rdata[way][122:0];
   end
 
