@@ -19,6 +19,8 @@ module filter
   output logic [2*VERIFIERS-1:0] lane_span
 );
 
+  // Only starts 21..56 can end a 72 or 76 byte span in the beat, and only 69..104 a 24 or 28 byte one.
+  // The selection tree takes them as leaves 0..35 and 64..99, so bit 6 of a leaf tells the length.
   localparam int LANES = VERIFIERS;
   localparam int LEAVES = 128;
   localparam int LEVELS = 7;

@@ -170,8 +170,11 @@ module verifier
   // Drop the parts ahead of a short header, whose bytes are not its own
   always_comb begin
     residue = sum_span_q[1] ? SEED_LONG : SEED_SHORT;
-    for (int index = 0; index < PARTS; index++) begin
-      residue ^= index < SHORT_PARTS ? part_q[index] & {32{sum_span_q[1]}} : part_q[index];
+    for (int index = 0; index < SHORT_PARTS; index++) begin
+      residue ^= part_q[index] & {32{sum_span_q[1]}};
+    end
+    for (int index = SHORT_PARTS; index < PARTS; index++) begin
+      residue ^= part_q[index];
     end
   end
 
