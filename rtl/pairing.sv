@@ -200,6 +200,38 @@ module pairing
     c_op_q <= e_op_q;
   end
 
+  // Decide stage signals, which the banks also take
+  logic [1:0][1:0] forward_update;
+  logic [1:0][1:0] forward_posted;
+  logic [1:0][1:0] way_valid;
+  logic [1:0][1:0] way_match;
+  logic [1:0]      way_expired;
+  logic [2:0]      c_type;
+  logic            is_cmd;
+  logic            is_resp;
+  logic            is_aging;
+  logic            found;
+  logic            found_slot;
+  logic            found_way;
+  logic [1:0]      count_a;
+  logic [1:0]      count_b;
+  logic            insert_slot;
+  logic            insert_way;
+  logic            sets_full;
+  logic            aging_slot;
+  logic [1:0]      due;
+  logic            retire;
+  logic            retire_way;
+  logic            write;
+  logic            write_slot;
+  logic            write_way;
+  logic            write_valid;
+  logic            old_slot;
+  logic            old_way;
+  logic [121:0]    old_entry;
+  logic [3:0]      kind;
+  logic            makes_record;
+
   // Banks
 
   logic [7:0][ENTRY_BITS-1:0] bank_way0;
@@ -345,37 +377,6 @@ module pairing
   //
   // The two updates made in the last two cycles are not in the flags yet.
   // Take their valid, match and expiry flags in place of the captured ones.
-
-  logic [1:0][1:0] forward_update;
-  logic [1:0][1:0] forward_posted;
-  logic [1:0][1:0] way_valid;
-  logic [1:0][1:0] way_match;
-  logic [1:0]      way_expired;
-  logic [2:0]      c_type;
-  logic            is_cmd;
-  logic            is_resp;
-  logic            is_aging;
-  logic            found;
-  logic            found_slot;
-  logic            found_way;
-  logic [1:0]      count_a;
-  logic [1:0]      count_b;
-  logic            insert_slot;
-  logic            insert_way;
-  logic            sets_full;
-  logic            aging_slot;
-  logic [1:0]      due;
-  logic            retire;
-  logic            retire_way;
-  logic            write;
-  logic            write_slot;
-  logic            write_way;
-  logic            write_valid;
-  logic            old_slot;
-  logic            old_way;
-  logic [121:0]          old_entry;
-  logic [3:0]      kind;
-  logic            makes_record;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
