@@ -416,7 +416,8 @@ module core_tb;
     end
   endtask
 
-  // Keys that share set A only
+  // Keys that share set A only; within one connection the two sets go
+  // together, so the search runs over connections too
   task automatic find_set_a(input bit [24:0] key, input int wanted, output bit [24:0] keys [$]);
     bit [1:0] bank0;
     bit [1:0] bank1;
@@ -426,12 +427,15 @@ module core_tb;
     bit [7:0] b1;
     keys = {};
     key_sets(key, bank0, a0, b0);
-    for (int cid = 0; cid < 65536 && keys.size() < wanted; cid++) begin
-      bit [24:0] other;
-      other = {key[24:16], 16'(cid)};
-      key_sets(other, bank1, a1, b1);
-      if (other != key && bank1 == bank0 && a1 == a0 && b1 != b0) begin
-        keys.push_back(other);
+    for (int q = 0; q < 512 && keys.size() < wanted; q++) begin
+      for (int cid = 0; cid < 4096 && keys.size() < wanted; cid++) begin
+        bit [24:0] other;
+        other = {9'(q), 16'(cid)};
+        key_sets(other, bank1, a1, b1);
+        if (bank1 == bank0 && a1 == a0 && b1 != b0 && (keys.size() == 0 || b1 != b0 + 1)) begin
+          keys.push_back(other);
+          break;
+        end
       end
     end
   endtask
@@ -557,6 +561,10 @@ module core_tb;
       when = when + 10;
     end
     wait_drained(20000);
+    if (keys.size() != 6 || replaced == 0 || overflows == 0) begin
+      $display("FAIL: %0d keys, %0d replaced, %0d overflows", keys.size(), replaced, overflows);
+      errors++;
+    end
   endtask
 
   task automatic test_overflow();
