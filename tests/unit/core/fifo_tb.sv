@@ -45,6 +45,7 @@ module fifo_tb;
   int          write_percent = 100;
   int          pop_percent = 100;
   bit          writing;
+  int          idle_reads;
 
   function automatic bit [127:0] make_record(input int unsigned id);
     bit [127:0] rec;
@@ -160,8 +161,17 @@ module fifo_tb;
     end
     writing = 1'b1;
 
-    $display("fifo: full rate both sides");
-    repeat (2000) @(posedge seg_clk);
+    $display("fifo: full rate both sides, one record a read cycle");
+    repeat (300) @(posedge seg_clk);
+    idle_reads = 0;
+    repeat (1000) begin
+      @(posedge core_clk);
+      idle_reads += int'(!rd_valid);
+    end
+    if (idle_reads != 0) begin
+      $display("FAIL: %0d read cycles without a record while the FIFO fills", idle_reads);
+      errors++;
+    end
     drain_all();
 
     $display("fifo: slow reader fills the FIFO");
