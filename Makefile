@@ -1,0 +1,186 @@
+# Puffbird-CPE build
+
+include tools/tools.mk
+-include mk/check.mk
+
+DESIGN_TOP := puffbird_cpe
+VERIFIERS ?= 4
+RTL_FILES ?= $(shell python3 scripts/design_files.py rtl)
+SIGNOFF_CONFIG ?= signoff/puffbird_cpe.toml
+
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+export DESIGN_TOP VERIFIERS
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_BUILD := $(abspath $(BUILD))
+export CONSTRAINTS_DIR := $(abspath constraints)
+export THREADS := 8
+
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/setup.tcl flow/lib.tcl
+
+.PHONY: all synth floorplan power place cts route finish gds early checks check-floorplan check-clocks \
+    check-slvt check-scan-enable FORCE
+.DELETE_ON_ERROR:
+
+all: gds
+
+# Record a stage's inputs by content; the file changes, and the stage runs again, only when they do
+define inputs
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Run one layout step, keeping its log
+define layout
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(2)"
+	@$(PNR) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth: FORCE
+	$(call inputs,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,VERIFIERS=$(VERIFIERS) $(SYNTH_EFFORT))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	@printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/rtl.f
+	@echo "synth: $(SYNTH_SCRIPT)"
+	@RTL_LIST=$(abspath $(SYNTH_DIR))/rtl.f SYNTH_DIR=$(abspath $(SYNTH_DIR)) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    SYNTH_SDC=$(abspath constraints/func.sdc) \
+	    $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 || { tail -n 30 $(LOGS)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(LOGS)/synth.log
+
+# Floorplan, with the scan swap
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(STAMPS)/floorplan: FORCE
+	$(call inputs,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/scan.tcl flow/floorplan.tcl,)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call layout,floorplan,flow/floorplan.tcl)
+
+# Power grid
+power: $(BUILD)/3_power.odb
+
+$(STAMPS)/power: FORCE
+	$(call inputs,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/power.tcl,)
+
+$(BUILD)/3_power.odb: $(STAMPS)/power
+	$(call layout,power,flow/power.tcl)
+
+# Placement, with the scan chains
+place: $(BUILD)/4_place.odb
+
+$(STAMPS)/place: FORCE
+	$(call inputs,$(BUILD)/3_power.odb $(SDC_FILES) $(FLOW_COMMON) flow/scan.tcl flow/place.tcl,)
+
+$(BUILD)/4_place.odb: $(STAMPS)/place
+	$(call layout,place,flow/place.tcl)
+
+# Clock trees
+cts: $(BUILD)/5_cts.odb
+
+$(STAMPS)/cts: FORCE
+	$(call inputs,$(BUILD)/4_place.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl,)
+
+$(BUILD)/5_cts.odb: $(STAMPS)/cts
+	$(call layout,cts,flow/cts.tcl)
+
+# Routing
+route: $(BUILD)/6_route.odb
+
+$(STAMPS)/route: FORCE
+	$(call inputs,$(BUILD)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl,)
+
+$(BUILD)/6_route.odb: $(STAMPS)/route
+	$(call layout,route,flow/route.tcl)
+
+# Fill, extraction and the final database
+finish: $(BUILD)/6_final.odb
+
+$(STAMPS)/finish: FORCE
+	$(call inputs,$(BUILD)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl,)
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish
+	$(call layout,finish,flow/finish.tcl)
+
+# GDS, merged with the cells' drawn layouts
+gds: $(BUILD)/6_final.gds
+
+$(STAMPS)/gds: FORCE
+	$(call inputs,$(BUILD)/6_final.odb flow/gds.py,)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds
+	@echo "gds: flow/gds.py"
+	@python3 flow/gds.py $(BUILD)/6_final.def $@ > $(LOGS)/gds.log 2>&1 || { tail -n 30 $(LOGS)/gds.log; exit 1; }
+
+# Early sign-off on the placed layout
+early: $(BUILD)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(BUILD)/early
+
+# Physical checks of the project's own
+REPORTS := $(BUILD)/reports
+STA := openroad -exit -no_init -threads $(THREADS)
+FINAL_SPEF := $(BUILD)/6_final.spef
+
+checks: check-floorplan check-clocks check-slvt check-scan-enable
+
+check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_place.odb
+	LAYOUT_DEF=$(BUILD)/2_floorplan.def $(STA) scripts/check_floorplan.tcl
+	LAYOUT_DEF=$(BUILD)/4_place.def $(STA) scripts/check_floorplan.tcl
+
+check-clocks: $(BUILD)/6_final.odb
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/clock_tree.txt
+	@failed=0; for mode in func shift capture; do for corner in ss ff; do \
+	    LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_SPEF=$(FINAL_SPEF) MODE=$$mode CORNER=$$corner \
+	    REPORT=$(REPORTS)/clock_tree.txt $(STA) scripts/clock_tree.tcl > $(LOGS)/clock_tree_$${mode}_$${corner}.log 2>&1 \
+	    || failed=1; done; done; cat $(REPORTS)/clock_tree.txt; exit $$failed
+
+check-slvt: $(BUILD)/6_final.odb
+	python3 scripts/slvt_share.py $(BUILD)/6_final.def
+
+check-scan-enable: $(BUILD)/6_final.odb
+	@mkdir -p $(REPORTS)
+	LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_SPEF=$(FINAL_SPEF) REPORT=$(REPORTS)/scan_enable.txt \
+	    $(STA) scripts/scan_enable.tcl
+
+# Each check fails on a bad input made from the layout by a script in tests/cases
+CASES := $(BUILD)/cases
+
+.PHONY: test-checks test-check-floorplan test-check-clocks test-check-slvt test-check-scan-enable
+test-checks: test-check-floorplan test-check-clocks test-check-slvt test-check-scan-enable
+
+# Run a case script on a layout, then its check, which must fail with the given words
+define bad_case
+	@mkdir -p $(CASES)
+	@LAYOUT_DEF=$(2) BAD_DEF=$(CASES)/$(1).def $(STA) tests/cases/$(1).tcl > $(CASES)/$(1).log 2>&1 \
+	    || { tail -n 20 $(CASES)/$(1).log; exit 1; }
+	@if LAYOUT_DEF=$(CASES)/$(1).def REPORT=$(CASES)/$(1).txt $(3) > $(CASES)/$(1).check.log 2>&1; then \
+	    echo "FAIL $(1): the check passed a bad layout"; exit 1; fi
+	@grep -E '$(4)' $(CASES)/$(1).check.log || { echo "FAIL $(1): the check failed for another reason"; \
+	    tail -n 20 $(CASES)/$(1).check.log; exit 1; }
+	@echo "PASS $(1): the check fails on the bad layout"
+endef
+
+test-check-floorplan: $(BUILD)/4_place.odb
+	$(call bad_case,floorplan_moved,$(BUILD)/4_place.def,$(STA) scripts/check_floorplan.tcl,^FAIL .*(north pins|pairing macros))
+
+test-check-clocks: $(BUILD)/6_final.odb
+	$(call bad_case,clock_late_leaf,$(BUILD)/6_final.def,MODE=func CORNER=ss $(STA) scripts/clock_tree.tcl,[0-9] FAIL)
+
+test-check-slvt: $(BUILD)/6_final.odb
+	$(call bad_case,slvt_everywhere,$(BUILD)/6_final.def,python3 scripts/slvt_share.py $(CASES)/slvt_everywhere.def,^FAIL SLVT)
+
+test-check-scan-enable: $(BUILD)/6_final.odb
+	$(call bad_case,scan_enable_slow,$(BUILD)/6_final.def,$(STA) scripts/scan_enable.tcl,^FAIL scan_en)

@@ -1,0 +1,29 @@
+# Clock trees
+
+source [file join [file dirname [info script]] lib.tcl]
+
+start_stage 4_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Build each domain's tree from its OCC output with SLVT buffers
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -max_skew 30
+detailed_placement
+
+# Read the constraints again, so the port budgets count from the built trees
+set ::clock_tree_built 1
+foreach mode $modes {
+    read_sdc -mode $mode $constraints_dir/$mode.sdc
+}
+set_mode [lindex $modes 0]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+report_slack 5_cts
+report_clock_latency -clocks [all_clocks]
+save_stage 5_cts

@@ -1,0 +1,25 @@
+# Placement
+
+source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+start_stage 3_power
+
+set place_density 0.60
+
+# Place once for the chain order, then stitch
+global_placement -density $place_density -skip_io
+stitch_scan_chains $scan_chains $build/reports/scan_chains.txt
+
+# Place again with the chains and timing in view
+global_placement -density $place_density -timing_driven
+
+# Buffer the ports, then the scan enable tree with the other high fanout nets
+buffer_ports -inputs -outputs
+repair_design -case_ports
+detailed_placement
+check_placement
+
+report_slack 4_place
+foreach scene {func_ss capture_ss} { report_units 4_place $scene }
+save_stage 4_place

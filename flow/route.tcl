@@ -1,0 +1,22 @@
+# Routing
+
+source [file join [file dirname [info script]] lib.tcl]
+
+start_stage 5_cts 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_route -congestion_report_file $build/reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 3
+repair_timing -hold -hold_margin 3
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64
+check_antennas -report_file $build/reports/antenna.rpt
+
+report_slack 6_route
+save_stage 6_route

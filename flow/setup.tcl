@@ -1,0 +1,39 @@
+# Block settings
+
+set design_top puffbird_cpe
+set platform $::env(PLATFORM_DIR)
+set build $::env(FLOW_BUILD)
+set threads $::env(THREADS)
+
+# Libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavor {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64}
+set corners {ss ff}
+set corner_tag(ss) SS
+set corner_tag(ff) FF
+set flavors {RVT LVT SLVT}
+
+# Cells kept out of every step
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*}
+
+# Modes, the main one first
+set modes {func capture shift}
+set constraints_dir $::env(CONSTRAINTS_DIR)
+
+# Outline
+set utilization 0.62
+set aspect 1.4
+set core_margin 1.08
+set site_width 0.054
+set row_height 0.27
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M6-M7
+set pin_layer_north M5
+set pin_layer_west M4
+
+# Scan
+set scan_chains 24
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
