@@ -1,0 +1,92 @@
+# Clock insertion delay and skew
+
+# Usage: LAYOUT_DEF=FILE [LAYOUT_SPEF=FILE] MODE=func|shift|capture CORNER=ss|ff REPORT=FILE \
+#     openroad -exit scripts/clock_tree.tcl
+# Each domain is the set of flops below one OCC. Insertion delay is the latest arrival of the rising clock edge
+# at a flop, counted from the clock pin; skew is the spread of those latest arrivals within the domain.
+set here [file dirname [info script]]
+source [file join $here .. flow setup.tcl]
+source [file join $here .. flow scan.tcl]
+
+set insertion_limit 380.0
+set skew_limit 60.0
+set mode $::env(MODE)
+set corner $::env(CORNER)
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach master $macro_masters { read_lef $platform/lef/$master.lef }
+foreach flavor $flavors {
+    foreach group {SEQ_${flavor}_$corner_tag($corner)_nldm_220123.lib INVBUF_${flavor}_$corner_tag($corner)_nldm_220122.lib.gz
+                   SIMPLE_${flavor}_$corner_tag($corner)_nldm_211120.lib.gz AO_${flavor}_$corner_tag($corner)_nldm_211120.lib.gz
+                   OA_${flavor}_$corner_tag($corner)_nldm_211120.lib.gz} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+    }
+}
+foreach master $macro_masters { read_liberty $platform/lib/NLDM/$master.lib }
+read_def $::env(LAYOUT_DEF)
+
+set ::clock_tree_built 1
+read_sdc $constraints_dir/$mode.sdc
+# OpenSTA passes no rising edge through a clock gate whose enable is held high, as test_mode = 0 holds the OCC
+# gates in func. Lift that case: the mux select stays low through scan_en, so the clock paths are the same.
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports test_mode]
+}
+set_propagated_clock [all_clocks]
+if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
+    read_spef $::env(LAYOUT_SPEF)
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# Latest rising-edge arrival at a clock pin, in ps
+proc latest_rise {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set arrival [expr {[[$paths next] arrival] * 1e12}]
+        if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    $paths finish
+    return $latest
+}
+
+# Time the design once, so that the arrivals exist
+worst_slack -max
+
+set block [ord::get_db_block]
+set arrivals [dict create]
+set untimed 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    set domain [clock_domain [$inst findITerm CLK]]
+    if {$domain eq ""} continue
+    set arrival [latest_rise [get_pins "[$inst getName]/CLK"]]
+    if {$arrival eq ""} {
+        incr untimed
+        continue
+    }
+    dict lappend arrivals $domain $arrival
+}
+
+set failures 0
+set out [open $::env(REPORT) a]
+dict for {domain times} $arrivals {
+    set latest [tcl::mathfunc::max {*}$times]
+    set skew [expr {$latest - [tcl::mathfunc::min {*}$times]}]
+    set ok [expr {$latest <= $insertion_limit && $skew <= $skew_limit}]
+    if {!$ok} { incr failures }
+    set line [format "%-8s %-3s %-11s %6d %9.1f %7.1f %s" $mode $corner $domain [llength $times] $latest $skew \
+        [expr {$ok ? "PASS" : "FAIL"}]]
+    puts $line
+    puts $out $line
+}
+close $out
+if {$untimed || [dict size $arrivals] != 2} {
+    puts "FAIL $untimed flops without a rising clock edge, [dict size $arrivals] domains found"
+    exit 1
+}
+exit [expr {$failures ? 1 : 0}]
