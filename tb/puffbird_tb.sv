@@ -1,0 +1,2003 @@
+`timescale 1ns/1ps
+
+// Puffbird-CPE testbench
+
+// traffic
+package puffbird_traffic_pkg;
+  import puffbird_model_pkg::*;
+
+  // xorshift64*, the same sequence in every simulator
+  class random_source;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0)
+        state = 64'd1;
+      void'(next());
+    endfunction
+
+    function bit [63:0] next();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function int unsigned below(int unsigned n);
+      bit [63:0] v;
+      if (n == 0)
+        return 0;
+      v = next();
+      return int'(v[63:32] % 32'(n));
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(below(32'(high - low + 1)));
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < 32'(percent);
+    endfunction
+
+    function bit [7:0] octet();
+      bit [63:0] v;
+      v = next();
+      return v[47:40];
+    endfunction
+  endclass
+
+  // one byte stream as the hub delivers it
+  class stream_source;
+    int index;
+    bit [31:0] seq;
+    bit [7:0] bytes[$];
+    longint unsigned queued_total;
+    longint unsigned sent_total;
+    bit started;
+
+    function new(int i, bit [31:0] isn);
+      index = i;
+      seq = isn;
+    endfunction
+
+    function int queued();
+      return bytes.size();
+    endfunction
+
+    // a beat of up to n bytes from the front
+    function beat_t take(int n);
+      beat_t b;
+      b.data = '0;
+      b.conn = 11'(index);
+      b.seq = seq;
+      b.gap = 0;
+      b.stamp = '0;
+      if (n > bytes.size())
+        n = bytes.size();
+      for (int i = 0; i < n; i++)
+        b.data[8*i +: 8] = bytes.pop_front();
+      b.bytes = 6'(n);
+      seq = seq + 32'(n);
+      sent_total += longint'(n);
+      started = 1;
+      return b;
+    endfunction
+
+    // lose n bytes, as the hub does before a gap
+    function void skip(int n);
+      if (n > bytes.size())
+        n = bytes.size();
+      for (int i = 0; i < n; i++)
+        void'(bytes.pop_front());
+      seq = seq + 32'(n);
+      sent_total += longint'(n);
+    endfunction
+  endclass
+
+  // NVMe/TCP PDUs appended to a stream
+  class pdu_writer;
+    random_source rng;
+
+    function new(random_source r);
+      rng = r;
+    endfunction
+
+    // common header, the type's fields, the digest; returns the header's position
+    function longint unsigned header(stream_source s, bit [7:0] pdu_type, int hlen, bit hd, bit dd,
+                                     int plen, bit [7:0] fields[72], bit bad_digest);
+      header_t h;
+      bit [31:0] digest;
+      longint unsigned at;
+      at = s.queued_total;
+      h[0] = pdu_type;
+      h[1] = {6'd0, dd, hd};
+      h[2] = 8'(hlen);
+      h[3] = (plen > hlen + 4 * int'(hd)) ? 8'(hlen + 4 * int'(hd)) : 8'd0;
+      {h[7], h[6], h[5], h[4]} = 32'(plen);
+      for (int i = 8; i < hlen; i++)
+        h[i] = fields[i - 8];
+      for (int i = 0; i < hlen; i++)
+        s.bytes.push_back(h[i]);
+      if (hd) begin
+        digest = crc32c(h, hlen);
+        if (bad_digest)
+          digest = digest ^ 32'h0000_0100;
+        for (int i = 0; i < 4; i++)
+          s.bytes.push_back(digest[8*i +: 8]);
+      end
+      s.queued_total += longint'(hlen + 4 * int'(hd));
+      return at;
+    endfunction
+
+    function void payload(stream_source s, int count);
+      for (int i = 0; i < count; i++)
+        s.bytes.push_back(rng.octet());
+      s.queued_total += longint'(count);
+    endfunction
+
+    function longint unsigned command(stream_source s, bit [15:0] cid, bit [7:0] opcode, bit [31:0] nsid,
+                                      bit [15:0] nlb, int data, bit hd = 1, bit dd = 0, bit bad = 0);
+      bit [7:0] f[72];
+      int plen;
+      longint unsigned at;
+      foreach (f[i])
+        f[i] = rng.octet();
+      f[0] = opcode;
+      f[1] = 8'h40;
+      {f[3], f[2]} = cid;
+      {f[7], f[6], f[5], f[4]} = nsid;
+      {f[49], f[48]} = nlb;
+      plen = 72 + 4 * int'(hd) + data + ((dd && data > 0) ? 4 : 0);
+      at = header(s, 8'h04, 72, hd, dd && data > 0, plen, f, bad);
+      payload(s, plen - 72 - 4 * int'(hd));
+      return at;
+    endfunction
+
+    function longint unsigned response(stream_source s, bit [15:0] cid, bit [15:0] status, bit [31:0] dw0,
+                                       bit hd = 1, bit bad = 0);
+      bit [7:0] f[72];
+      foreach (f[i])
+        f[i] = rng.octet();
+      {f[3], f[2], f[1], f[0]} = dw0;
+      {f[13], f[12]} = cid;
+      {f[15], f[14]} = status;
+      return header(s, 8'h05, 24, hd, 0, 24 + 4 * int'(hd), f, bad);
+    endfunction
+
+    // H2CData (0x06), C2HData (0x07), R2T (0x09) or a TermReq (0x02, 0x03)
+    function longint unsigned other(stream_source s, bit [7:0] pdu_type, int data, bit hd = 1, bit bad = 0);
+      bit [7:0] f[72];
+      int plen;
+      longint unsigned at;
+      foreach (f[i])
+        f[i] = rng.octet();
+      plen = 24 + 4 * int'(hd) + data;
+      at = header(s, pdu_type, 24, hd, 0, plen, f, bad);
+      payload(s, data);
+      return at;
+    endfunction
+
+    // a PDU whose common header is not plausible at its boundary
+    function longint unsigned raw(stream_source s, bit [7:0] pdu_type, int hlen, int plen);
+      longint unsigned at;
+      at = s.queued_total;
+      s.bytes.push_back(pdu_type);
+      s.bytes.push_back(8'h00);
+      s.bytes.push_back(8'(hlen));
+      s.bytes.push_back(8'h00);
+      for (int i = 0; i < 4; i++)
+        s.bytes.push_back(8'(plen >> (8 * i)));
+      s.queued_total += 8;
+      payload(s, plen - 8);
+      return at;
+    endfunction
+
+    // a data PDU that brings the queued bytes to a multiple of 32, at least minimum
+    function void pad(stream_source s, int minimum = 0);
+      int r;
+      int size;
+      r = s.queued();
+      size = 28;
+      while ((r + size) % 32 != 0 || r + size < minimum)
+        size++;
+      void'(other(s, (s.index % 2 == 0) ? 8'h06 : 8'h07, size - 28));
+    endfunction
+  endclass
+
+  function automatic beat_t config_beat(bit [7:0] operation, bit [7:0] address, bit [15:0] tag,
+                                        bit [31:0] value, int bytes = 8);
+    beat_t b;
+    b.data = '0;
+    b.data[7:0] = operation;
+    b.data[15:8] = address;
+    b.data[31:16] = tag;
+    b.data[63:32] = value;
+    b.conn = 11'd1024;
+    b.seq = '0;
+    b.bytes = 6'(bytes);
+    b.stamp = '0;
+    b.gap = 0;
+    return b;
+  endfunction
+
+endpackage
+
+// testbench top
+module puffbird_tb;
+  import puffbird_model_pkg::*;
+  import puffbird_checker_pkg::*;
+  import puffbird_traffic_pkg::*;
+
+  // receiver behaviours on out_ready
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+  localparam int READY_AFTER  = 3;
+  localparam int READY_BURSTS = 4;
+
+  typedef struct {
+    beat_t beat;
+    bit fixed;
+    int idle;
+    int tag;
+  } slot_t;
+
+  // clocks
+  real seg_period;
+  real core_period;
+  logic seg_clk = 0;
+  logic core_clk = 0;
+  logic shift_clk = 0;
+
+  // ports
+  logic seg_rst_n = 0;
+  logic core_rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [23:0] scan_in = '0;
+  wire  [23:0] scan_out;
+  logic in_valid = 0;
+  wire  in_ready;
+  logic [255:0] in_data = '0;
+  logic [10:0] in_conn = '0;
+  logic [31:0] in_seq = '0;
+  logic [5:0] in_bytes = '0;
+  logic [47:0] in_time = '0;
+  logic in_gap = 0;
+  wire  out_valid;
+  wire  [255:0] out_data;
+  logic out_ready = 0;
+
+  puffbird_cpe dut (
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_data    (in_data),
+    .in_conn    (in_conn),
+    .in_seq     (in_seq),
+    .in_bytes   (in_bytes),
+    .in_time    (in_time),
+    .in_gap     (in_gap),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_ready  (out_ready),
+    .seg_clk    (seg_clk),
+    .core_clk   (core_clk),
+    .shift_clk  (shift_clk),
+    .seg_rst_n  (seg_rst_n),
+    .core_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // bench state
+  string test_name;
+  int seed;
+  random_source rng;
+  pdu_writer writer;
+  stream_source src[1024];
+  segment_model seg;
+  core_model core;
+  record_checker chk;
+  slot_t plan[$];
+  beat_t offered;
+  bit beat_taken;
+  int idle_left;
+  int config_queued;
+  longint unsigned seg_cycle;
+  longint unsigned core_cycle;
+  longint unsigned stamp_origin;
+  longint unsigned accepted_beats;
+  longint unsigned accepted_bytes;
+  longint unsigned tag_cycle[int];
+  bit seg_live;
+  bit ready_watch;
+  bit core_watch;
+  longint unsigned bank_clash_cycle;
+  longint unsigned last_switch[4];
+  int last_stream;
+  int ready_mode;
+  int ready_percent;
+  int ready_delay;
+  int burst_left;
+  bit holding;
+  logic [255:0] held;
+  int errors;
+  int checks;
+  longint unsigned last_output_cycle;
+  bit measure_pairing;
+  longint unsigned busy_cycles;
+  longint unsigned busy_outputs;
+  int stall_limit;
+
+  // --- clocks -------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", seg_period))
+      seg_period = 0.64;
+    core_period = seg_period * 677.9 / 640.0;
+    fork
+      forever #(seg_period / 2.0) seg_clk = ~seg_clk;
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      forever #5.0 shift_clk = ~shift_clk;
+    join_none
+  end
+
+  // --- segment side: accept, model, offer --------------------------------------------
+
+  always @(posedge seg_clk) begin : seg_side
+    bit taken;
+    int s;
+    seg_cycle++;
+    taken = (in_valid === 1'b1) && (in_ready === 1'b1);
+    if (taken && !seg_live)
+      fault("a beat was accepted while the segment side was in reset");
+    if (ready_watch && in_ready !== 1'b1 && seg_cycle > bank_clash_cycle + 16)
+      fault("in_ready is low out of reset with no bank clash before it");
+    if (seg_live)
+      seg.step(taken, offered);
+    if (taken) begin
+      accepted_beats++;
+      accepted_bytes += offered.bytes;
+      s = int'(offered.conn);
+      if (s == 1024 && config_queued > 0)
+        config_queued--;
+      if (s < 1024 && s != last_stream) begin
+        if (last_switch[s % 4] + 1 == seg_cycle)
+          bank_clash_cycle = seg_cycle;
+        last_switch[s % 4] = seg_cycle;
+        last_stream = s;
+      end
+    end
+    beat_taken = taken;
+  end
+
+  always @(negedge seg_clk) begin : offer
+    slot_t slot;
+    if (beat_taken || in_valid !== 1'b1) begin
+      beat_taken = 0;
+      if (idle_left > 0) begin
+        idle_left--;
+        idle_inputs();
+      end else if (plan.size() > 0) begin
+        slot = plan.pop_front();
+        if (slot.idle > 0) begin
+          idle_left = slot.idle - 1;
+          slot.idle = 0;
+          plan.push_front(slot);
+          idle_inputs();
+        end else begin
+          offered = slot.beat;
+          if (!slot.fixed)
+            offered.stamp = 48'(stamp_origin + 2 * seg_cycle);
+          in_valid = 1;
+          in_data = offered.data;
+          in_conn = offered.conn;
+          in_seq = offered.seq;
+          in_bytes = offered.bytes;
+          in_time = offered.stamp;
+          in_gap = offered.gap;
+          if (slot.tag != 0)
+            tag_cycle[slot.tag] = seg_cycle + 1;
+        end
+      end else begin
+        idle_inputs();
+      end
+    end
+  end
+
+  // idle inputs carry noise, so that nothing is taken without in_valid
+  function automatic void idle_inputs();
+    bit [63:0] v;
+    in_valid = 0;
+    v = rng.next();
+    in_data = {4{v}};
+    in_conn = v[10:0];
+    in_seq = v[42:11];
+    in_bytes = v[48:43];
+    in_time = {v[47:0]};
+    in_gap = v[63];
+  endfunction
+
+  // --- core side: observe, check, back-pressure ------------------------------------------
+
+  always @(posedge core_clk) begin : core_side
+    bit moved;
+    core_cycle++;
+    moved = 0;
+    if (core_watch) begin
+      if (out_valid !== 1'b0 && out_valid !== 1'b1)
+        fault("out_valid is unknown after reset");
+      if (holding && !(out_valid === 1'b1 && out_data === held))
+        fault("the offered record changed before it moved");
+      moved = out_valid === 1'b1 && out_ready === 1'b1;
+      if (moved) begin
+        chk.observe(out_data);
+        last_output_cycle = core_cycle;
+      end
+      holding = out_valid === 1'b1 && out_ready !== 1'b1;
+      held = out_data;
+      if (measure_pairing && out_ready === 1'b1 && backlog() >= 32) begin
+        busy_cycles++;
+        if (moved && out_data[255:252] != 4'(KIND_TIMEOUT))
+          busy_outputs++;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin : receiver
+    case (ready_mode)
+      READY_ALWAYS: out_ready = 1;
+      READY_LOW:    out_ready = 0;
+      READY_RANDOM: out_ready = rng.chance(ready_percent);
+      READY_AFTER: begin
+        // raise only after out_valid, then drop after each transfer
+        if (out_ready === 1'b1 && out_valid === 1'b1) begin
+          out_ready = 0;
+          ready_delay = rng.range(0, 4);
+        end else if (out_valid === 1'b1) begin
+          if (ready_delay > 0)
+            ready_delay--;
+          else
+            out_ready = 1;
+        end else begin
+          out_ready = 0;
+        end
+      end
+      READY_BURSTS: begin
+        if (burst_left > 0) begin
+          burst_left--;
+        end else begin
+          out_ready = !out_ready;
+          burst_left = out_ready ? rng.range(100, 400) : rng.range(40, 200);
+        end
+      end
+      default: out_ready = 1;
+    endcase
+  end
+
+  // response records made by the segment side that have not left the block
+  function automatic int backlog();
+    return seg.responses_queued() - chk.pending_drop;
+  endfunction
+
+  // --- common tasks -----------------------------------------------------------------------
+
+  function automatic void fault(string text);
+    errors++;
+    if (errors <= 25)
+      $display("MISMATCH %s (seg cycle %0d, core cycle %0d)", text, seg_cycle, core_cycle);
+  endfunction
+
+  function automatic void expect_that(bit ok, string text);
+    checks++;
+    if (ok)
+      $display("  check %s: ok", text);
+    else
+      fault(text);
+  endfunction
+
+  function automatic void push(beat_t b, int idle = 0, bit fixed = 0, int tag = 0);
+    slot_t slot;
+    slot.beat = b;
+    slot.idle = idle;
+    slot.fixed = fixed;
+    slot.tag = tag;
+    plan.push_back(slot);
+  endfunction
+
+  function automatic void pause(int cycles);
+    beat_t b;
+    slot_t slot;
+    if (cycles <= 0)
+      return;
+    slot.beat = b;
+    slot.idle = cycles;
+    slot.fixed = 0;
+    slot.tag = 0;
+    plan.push_back(slot);
+  endfunction
+
+  // up to n bytes of stream s as one beat
+  function automatic void emit(int s, int n = 32, int tag = 0);
+    push(src[s].take(n), 0, 0, tag);
+  endfunction
+
+  function automatic void emit_run(int s, int beats);
+    for (int i = 0; i < beats && src[s].queued() > 0; i++)
+      emit(s);
+  endfunction
+
+  function automatic void emit_all(int s);
+    while (src[s].queued() > 0)
+      emit(s);
+  endfunction
+
+  // a first PDU of three beats, so that the stream's hunt finds it
+  function automatic void prime(int s);
+    writer.pad(src[s], 96);
+    emit_all(s);
+  endfunction
+
+  function automatic void fresh(int s);
+    bit [31:0] isn;
+    isn = rng.chance(10) ? 32'hFFFF_FF80 + 32'(rng.below(128)) : 32'(rng.next());
+    src[s] = new(s, isn);
+  endfunction
+
+  function automatic bit has_beat(int s, bit flush);
+    return src[s].queued() >= 32 || (flush && src[s].queued() > 0);
+  endfunction
+
+  // Interleave the queued bytes of the given streams in full beats, with runs
+  // of run_min to run_max beats, never switching into the bank of the beat before.
+  function automatic void interleave(int streams[$], int run_min, int run_max, bit flush = 1);
+    int ready[$];
+    int s;
+    int run;
+    int prev;
+    bit left;
+    prev = -1;
+    forever begin
+      ready.delete();
+      left = 0;
+      foreach (streams[i]) begin
+        s = streams[i];
+        if (!has_beat(s, flush))
+          continue;
+        left = 1;
+        if (prev < 0 || s == prev || s % 4 != prev % 4)
+          ready.push_back(s);
+      end
+      if (!left)
+        break;
+
+      // only the last bank has beats left: one idle cycle keeps switches apart
+      if (ready.size() == 0) begin
+        pause(1);
+        prev = -1;
+        continue;
+      end
+
+      s = ready[rng.below(ready.size())];
+      run = rng.range(run_min, run_max);
+      for (int i = 0; i < run && has_beat(s, flush); i++)
+        emit(s);
+      prev = s;
+    end
+  endfunction
+
+  task automatic wait_sent(int limit = 200000);
+    int n;
+    n = 0;
+    while ((plan.size() > 0 || in_valid === 1'b1 || idle_left > 0) && n < limit) begin
+      @(posedge seg_clk);
+      n++;
+    end
+    if (n >= limit)
+      fault("beats still waiting to be accepted");
+  endtask
+
+  // wait until every expected record has left and out_valid has stayed low
+  task automatic drain(int quiet = 300, int limit = 100000);
+    int n;
+    longint unsigned from;
+    wait_sent();
+    from = core_cycle;
+    n = 0;
+    while (n < limit) begin
+      @(posedge core_clk);
+      n++;
+      if (chk.responses_pending() <= chk.pending_drop && core_cycle > last_output_cycle + quiet
+          && core_cycle > from + quiet)
+        break;
+    end
+    if (n >= limit)
+      fault($sformatf("records still pending after %0d core cycles (%0d expected)", limit,
+                      chk.responses_pending()));
+  endtask
+
+  // one configuration access; at most four stay unanswered
+  task automatic access(bit write, bit [7:0] address, bit [31:0] value = 0);
+    int n;
+    n = 0;
+    while (config_queued + seg.outstanding >= CONFIG_QUEUE && n < 100000) begin
+      @(posedge core_clk);
+      n++;
+    end
+    config_queued++;
+    push(config_beat(write ? 8'h01 : 8'h02, address, 16'(rng.next()), value));
+  endtask
+
+  task automatic read(bit [7:0] address);
+    access(0, address);
+  endtask
+
+  task automatic write(bit [7:0] address, bit [31:0] value);
+    access(1, address, value);
+  endtask
+
+  task automatic read_counters();
+    for (int a = REG_BEATS; a <= REG_UNCHECKED; a++)
+      read(8'(a));
+    for (int a = REG_JOINED; a <= REG_CAPSULES; a++)
+      read(8'(a));
+    drain();
+  endtask
+
+  task automatic power_on();
+    seg_rst_n = 0;
+    core_rst_n = 0;
+    ready_mode = READY_ALWAYS;
+    repeat (4) @(posedge core_clk);
+    core_watch = 1;
+    repeat (12) @(negedge seg_clk);
+    seg_rst_n = 1;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    wait_ready(0);
+    seg_live = 1;
+    ready_watch = 1;
+  endtask
+
+  // in_ready rises once the context table is cleared, 256 cycles after release
+  task automatic wait_ready(bit check_time);
+    longint unsigned from;
+    from = seg_cycle;
+    while (in_ready !== 1'b1 && seg_cycle < from + 2000)
+      @(posedge seg_clk);
+    if (in_ready !== 1'b1)
+      fault("in_ready did not rise after reset");
+    else if (check_time)
+      expect_that(seg_cycle - from >= 256 && seg_cycle - from <= 300,
+                  $sformatf("in_ready rises %0d cycles after release (256 to 300)", seg_cycle - from));
+  endtask
+
+  // --- runs ----------------------------------------------------------------------------
+
+  // sustained workload: line rate on all 512 connections, then response bursts
+  task automatic run_workload();
+    int target;
+    int active_max;
+    longint unsigned first_cycle;
+    longint unsigned bytes_before;
+    longint unsigned cycles;
+    real figure;
+    int rounds;
+    int per_stream;
+
+    if (!$value$plusargs("beats=%d", target))
+      target = 16000;
+    active_max = 12;
+    $display("workload: line-rate phase, %0d beats of full payload over all 512 connections", target);
+    build_line_rate(target, active_max);
+
+    // offer everything, measure bytes accepted per cycle
+    while (in_valid !== 1'b1)
+      @(posedge seg_clk);
+    first_cycle = seg_cycle;
+    bytes_before = accepted_bytes;
+    wait_sent();
+    cycles = seg_cycle - first_cycle;
+    figure = real'(accepted_bytes - bytes_before) / real'(cycles);
+    $display("workload: %0d bytes in %0d seg_clk cycles", accepted_bytes - bytes_before, cycles);
+    $display("FIGURE ingress_bytes_per_cycle %0.3f", figure);
+    drain();
+    expect_that(chk.drops == 0, $sformatf("no record dropped at line rate (%0d dropped)", chk.drops));
+    $display("workload: %0d records checked, %0d joined", chk.outputs, chk.kinds[KIND_JOINED]);
+
+    // Burst phase. Each response makes exactly one output record, and so does each
+    // drop notice and answer, so records out per core cycle equal records taken
+    // from the FIFO into pairing. The FIFO is taken to hold a record while at least
+    // 32 response records made by the segment side have not left the block, more
+    // than both pipelines and the output queue can hold. Only cycles with out_ready
+    // high count.
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 3;
+    per_stream = 80;
+    for (int r = 0; r < rounds; r++) begin
+      int evens[$];
+      int odds[$];
+      bit [15:0] cids[int][$];
+      $display("workload: burst round %0d, %0d commands, then back-to-back responses", r, 8 * per_stream);
+      for (int k = 0; k < 8; k++) begin
+        int q;
+        q = 64 * k + 8 * r + 1;
+        evens.push_back(2 * q);
+        odds.push_back(2 * q + 1);
+        for (int i = 0; i < per_stream; i++) begin
+          bit [15:0] cid;
+          cid = 16'((r << 12) + i * 7 + k);
+          cids[q].push_back(cid);
+          void'(writer.command(src[2 * q], cid, 8'h02, 32'(q), 16'(i), 0));
+        end
+        writer.pad(src[2 * q]);
+      end
+      interleave(evens, 4, 8);
+      wait_sent();
+      repeat (600) @(posedge core_clk);
+
+      foreach (odds[k]) begin
+        int q;
+        q = odds[k] / 2;
+        foreach (cids[q][i])
+          void'(writer.response(src[odds[k]], cids[q][i], 16'd0, 32'(i)));
+        writer.pad(src[odds[k]]);
+      end
+      measure_pairing = 1;
+      ready_mode = READY_BURSTS;
+      burst_left = 0;
+      interleave(odds, 8, 16);
+      wait_sent();
+      ready_mode = READY_ALWAYS;
+      drain();
+      measure_pairing = 0;
+      $display("workload: round %0d done, %0d records dropped and noticed so far", r, chk.drops);
+    end
+    if (busy_cycles > 0)
+      $display("FIGURE pair_capsules_per_cycle %0.3f", real'(busy_outputs) / real'(busy_cycles));
+    else
+      fault("no busy core cycles measured in the burst phase");
+    $display("workload: %0d busy core cycles, %0d capsules paired in them", busy_cycles, busy_outputs);
+    expect_that(chk.drops > 0, $sformatf("the bursts filled the FIFO (%0d records dropped and noticed)", chk.drops));
+    read(REG_FIFO_DROP);
+    read_counters();
+  endtask
+
+  // line-rate traffic: each connection sends four commands on 2q and gets its
+  // responses on 2q+1 once the command's header has gone
+  function automatic void build_line_rate(int target, int active_max);
+    int active[$];
+    int next_conn;
+    int sent;
+    int prev;
+    int pick[$];
+    int s;
+    int run;
+    longint unsigned header_end[int][$];
+    bit [15:0] pending_cid[int][$];
+    int answered[int];
+    int q;
+
+    next_conn = 0;
+    sent = 0;
+    prev = -1;
+    forever begin
+      // start connections while there is room
+      while (active.size() < active_max && next_conn < 512 && sent < target) begin
+        q = next_conn;
+        next_conn++;
+        active.push_back(q);
+        answered[q] = 0;
+        for (int i = 0; i < 4; i++) begin
+          bit [15:0] cid;
+          int data;
+          cid = 16'(rng.next());
+          data = rng.chance(50) ? rng.range(0, 256) : 0;
+          header_end[q].push_back(writer.command(src[2 * q], cid, data > 0 ? 8'h01 : 8'h02, 32'(rng.range(1, 4)),
+                                                 16'(rng.next()), data, 1, rng.chance(30)) + 76);
+          pending_cid[q].push_back(cid);
+          if (rng.chance(25))
+            void'(writer.other(src[2 * q], 8'h06, rng.range(16, 128)));
+        end
+        writer.pad(src[2 * q]);
+      end
+      if (active.size() == 0)
+        break;
+
+      // streams with a full beat ready, away from the bank of the beat before
+      pick.delete();
+      foreach (active[i]) begin
+        for (int d = 0; d < 2; d++) begin
+          s = 2 * active[i] + d;
+          if (src[s].queued() < (src[s].started ? 32 : 96))
+            continue;
+          if (prev >= 0 && s != prev && (s % 4) == (prev % 4))
+            continue;
+          pick.push_back(s);
+        end
+      end
+      if (pick.size() == 0) begin
+        pause(1);
+        prev = -1;
+        retire(active, header_end, pending_cid, answered);
+        continue;
+      end
+      s = pick[rng.below(pick.size())];
+      run = src[s].started ? rng.range(1, 6) : rng.range(3, 6);
+      for (int i = 0; i < run && src[s].queued() >= 32; i++) begin
+        emit(s);
+        sent++;
+      end
+      prev = s;
+
+      // responses for commands whose header has gone
+      if (s % 2 == 0) begin
+        q = s / 2;
+        while (header_end[q].size() > 0 && header_end[q][0] <= src[s].sent_total) begin
+          bit [15:0] cid;
+          void'(header_end[q].pop_front());
+          cid = pending_cid[q].pop_front();
+          if (rng.chance(50))
+            void'(writer.other(src[s + 1], 8'h07, rng.range(32, 256)));
+          else if (rng.chance(30))
+            void'(writer.other(src[s + 1], 8'h09, 0));
+          void'(writer.response(src[s + 1], cid, rng.chance(90) ? 16'd0 : 16'(rng.next()), 32'(rng.next())));
+          answered[q]++;
+          if (answered[q] == 4)
+            writer.pad(src[s + 1], src[s + 1].started ? 0 : 96);
+        end
+      end
+      retire(active, header_end, pending_cid, answered);
+    end
+  endfunction
+
+  function automatic void retire(ref int active[$], ref longint unsigned header_end[int][$],
+                                 ref bit [15:0] pending_cid[int][$], ref int answered[int]);
+    for (int i = active.size() - 1; i >= 0; i--) begin
+      int q;
+      q = active[i];
+      if (answered[q] == 4 && src[2 * q].queued() == 0 && src[2 * q + 1].queued() == 0)
+        active.delete(i);
+    end
+  endfunction
+
+  // a header at every byte offset of a beat, in three beat orders, and short beats
+  task automatic run_boundaries();
+    int group[$];
+    int base;
+    $display("boundaries: headers at every offset 0 to 31, back to back");
+    base = 40;
+    offsets(base, base + 1);
+    emit_all(base);
+    emit_all(base + 1);
+    drain();
+    $display("boundaries: %0d records so far", chk.outputs);
+
+    $display("boundaries: headers at every offset, another stream between the beats");
+    offsets(base + 2, base + 5);
+    offsets(base + 4, base + 3);
+    alternate(base + 2, base + 3);
+    alternate(base + 4, base + 5);
+    drain();
+    $display("boundaries: %0d records so far", chk.outputs);
+
+    $display("boundaries: headers at every offset, round robin over 20 streams");
+    group.delete();
+    for (int i = 0; i < 10; i++) begin
+      offsets(base + 10 + 2 * i, base + 11 + 2 * i);
+      group.push_back(base + 10 + 2 * i);
+      group.push_back(base + 11 + 2 * i);
+    end
+    round_robin(group);
+    drain();
+    $display("boundaries: %0d records so far", chk.outputs);
+
+    $display("boundaries: a header from byte 31 continued in beats of 3 bytes and fewer");
+    short_beats(base + 40, 0);
+    short_beats(base + 41, 0);
+    short_beats(base + 42, 1);
+    short_beats(base + 43, 1);
+    drain();
+
+    $display("boundaries: switches into one context bank in consecutive cycles");
+    same_bank(base + 60);
+    drain();
+    $display("boundaries: %0d records checked", chk.outputs);
+    read_counters();
+  endtask
+
+  // PDUs whose headers walk through all 32 offsets, with and without digests
+  function automatic void offsets(int even, int odd);
+    fresh(even);
+    fresh(odd);
+    prime(even);
+    prime(odd);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int o = 0; o < 32; o++) begin
+        int at;
+        int data;
+        bit hd;
+        bit [15:0] cid;
+        hd = pass == 0 || o % 3 != 0;
+        cid = 16'(1000 * pass + o + 64 * even);
+        // a command header at offset o, then a data PDU to the next offset
+        at = src[even].queued() % 32;
+        data = (o - at - (72 + 4 * int'(hd)) + 64) % 32;
+        while (data < 0)
+          data += 32;
+        void'(writer.command(src[even], cid, 8'h01, 32'(o), 16'(o), data, hd));
+        // the response, at offset (o + 5) of the odd stream's beat
+        at = src[odd].queued() % 32;
+        data = ((o + 5) % 32 - at - 28 + 64) % 32;
+        void'(writer.other(src[odd], 8'h07, data));
+        void'(writer.response(src[odd], cid, 16'(o), 32'(cid), hd));
+      end
+    end
+    writer.pad(src[even]);
+    writer.pad(src[odd]);
+  endfunction
+
+  function automatic int queued_in(int streams[$]);
+    int n;
+    n = 0;
+    foreach (streams[i])
+      n += src[streams[i]].queued();
+    return n;
+  endfunction
+
+  function automatic void alternate(int a, int b);
+    while (src[a].queued() > 0 || src[b].queued() > 0) begin
+      if (src[a].queued() > 0)
+        emit(a);
+      if (src[b].queued() > 0)
+        emit(b);
+    end
+  endfunction
+
+  function automatic void round_robin(int streams[$], int idle = 0);
+    bit any;
+    do begin
+      any = 0;
+      foreach (streams[i])
+        if (src[streams[i]].queued() > 0) begin
+          emit(streams[i]);
+          any = 1;
+        end
+      pause(idle);
+    end while (any);
+  endfunction
+
+  // A header that starts at byte 31, continued in beats of 1 to 3 bytes. With
+  // interleave set, another stream's beat comes between the short beats.
+  function automatic void short_beats(int s, bit interleave_other);
+    int other;
+    other = s + 8;
+    fresh(s);
+    prime(s);
+    if (interleave_other) begin
+      fresh(other);
+      prime(other);
+      for (int i = 0; i < 8; i++)
+        void'(writer.other(src[other], (other % 2) ? 8'h07 : 8'h06, 36));
+    end
+    for (int k = 0; k < 6; k++) begin
+      int data;
+      bit [15:0] cid;
+      cid = 16'(7000 + 16 * s + k);
+      // fill to byte 31 of a beat
+      data = (31 - src[s].queued() % 32 - 28 + 64) % 32;
+      void'(writer.other(src[s], (s % 2) ? 8'h07 : 8'h06, data));
+      if (s % 2 == 0)
+        void'(writer.command(src[s], cid, 8'h02, 32'(k), 16'(k), 0, k != 3));
+      else
+        void'(writer.response(src[s], cid, 16'(k), 32'(k), k != 3));
+      void'(writer.other(src[s], (s % 2) ? 8'h07 : 8'h06, 10));
+      // full beats up to the header, then short ones
+      while (src[s].queued() > 0) begin
+        int n;
+        n = (src[s].sent_total % 32 == 0 && src[s].queued() >= 32 && k % 2 == 0) ? 32 : rng.range(1, 3);
+        if (src[s].sent_total % 32 != 31 && src[s].queued() > 80)
+          n = 32 - int'(src[s].sent_total % 32);
+        emit(s, n);
+        if (interleave_other && src[other].queued() > 0)
+          emit(other);
+      end
+    end
+    writer.pad(src[s]);
+    emit_all(s);
+    if (interleave_other)
+      emit_all(other);
+  endfunction
+
+  // streams of one bank, one beat each in turn
+  function automatic void same_bank(int first);
+    int streams[$];
+    for (int i = 0; i < 6; i++) begin
+      int s;
+      s = first + 4 * i;
+      streams.push_back(s);
+      fresh(s);
+      prime(s);
+      for (int k = 0; k < 6; k++) begin
+        if (s % 2 == 0)
+          void'(writer.command(src[s], 16'(9000 + 8 * i + k), 8'h02, 32'(i), 16'(k), rng.range(0, 40)));
+        else
+          void'(writer.response(src[s], 16'(9000 + 8 * i + k), 16'd0, 32'(k)));
+      end
+      writer.pad(src[s]);
+    end
+    round_robin(streams);
+  endfunction
+
+  // hunting after a gap, with the first header at every offset of the beat
+  task automatic run_hunt();
+    int s;
+    int partner;
+    $display("hunt: a gap, then the first header at each offset 0 to 31, in one run");
+    for (int o = 0; o < 32; o++) begin
+      s = 2 * (100 + o) + 1;
+      gap_case(s, o, 0, o % 2);
+    end
+    drain();
+    $display("hunt: %0d records so far", chk.outputs);
+
+    $display("hunt: a gap, then beats alternating with another stream");
+    for (int o = 0; o < 32; o++) begin
+      s = 2 * (140 + o) + 1;
+      partner = 2 * (180 + o) + 1;
+      fresh(partner);
+      prime(partner);
+      gap_case(s, o, partner, o % 2);
+    end
+    drain();
+    $display("hunt: %0d records so far, %0d optional records seen and %0d not seen", chk.outputs,
+             chk.optional_seen, chk.optional_skipped);
+
+    $display("hunt: commands after a gap on an even stream");
+    for (int o = 0; o < 32; o += 5)
+      gap_case(2 * (220 + o), o, 0, 1);
+    drain();
+
+    $display("hunt: a digest error in sync, an implausible header, an ICReq");
+    errors_in_sync(2 * 260 + 1);
+    drain();
+
+    $display("hunt: with HUNT_ENABLE at 0 a gap is not recovered");
+    write(REG_SEG_CONTROL, 0);
+    gap_case(2 * 270 + 1, 7, 0, 0);
+    wait_sent();
+    write(REG_SEG_CONTROL, 1);
+    s = 2 * 270 + 1;
+    for (int k = 0; k < 3; k++)
+      void'(writer.response(src[s], 16'(7700 + k), 16'd0, 32'(k)));
+    writer.pad(src[s]);
+    emit_all(s);
+    drain();
+    read_counters();
+  endtask
+
+  // A stream in sync loses bytes and resumes with the first header after the gap
+  // at offset o. With a partner, the partner's beats come between the stream's.
+  function automatic void gap_case(int s, int o, int partner, bit flag);
+    fresh(s);
+    prime(s);
+    for (int k = 0; k < 2; k++)
+      void'(writer.response(src[s], 16'(100 * s + k), 16'd0, 32'(k)));
+    emit_all(s);
+
+    // the lost part: a data PDU whose tail of o bytes opens the beat after the gap
+    void'(writer.other(src[s], (s % 2) ? 8'h07 : 8'h06, 200 + o));
+    if (flag) begin
+      src[s].skip(src[s].queued() - o);
+    end else begin
+      src[s].skip(src[s].queued() - o - 32);
+      src[s].seq = src[s].seq + 32'd4096;
+    end
+    for (int k = 2; k < 8; k++) begin
+      if (s % 2)
+        void'(writer.response(src[s], 16'(100 * s + k), 16'(k), 32'(k)));
+      else
+        void'(writer.command(src[s], 16'(100 * s + k), 8'h02, 32'(k), 16'(k), (k % 3) * 10));
+      if (k == 4)
+        void'(writer.other(src[s], (s % 2) ? 8'h07 : 8'h06, 20));
+    end
+    writer.pad(src[s]);
+    if (flag) begin
+      beat_t b;
+      b = src[s].take(32);
+      b.gap = 1;
+      push(b);
+    end
+    if (partner > 0) begin
+      for (int k = 0; k < 12; k++)
+        void'(writer.other(src[partner], 8'h07, 20));
+      alternate(s, partner);
+      emit_all(partner);
+    end else begin
+      emit_all(s);
+    end
+  endfunction
+
+  function automatic void errors_in_sync(int s);
+    fresh(s);
+    prime(s);
+    // a response with a bad digest, then good ones in one run
+    void'(writer.response(src[s], 16'h5100, 16'd0, 32'd1));
+    void'(writer.response(src[s], 16'h5101, 16'd0, 32'd2, 1, 1));
+    void'(writer.other(src[s], 8'h07, 40));
+    for (int k = 2; k < 6; k++)
+      void'(writer.response(src[s], 16'(16'h5100 + k), 16'd0, 32'(k)));
+    // a data PDU whose PLEN points into its own payload
+    void'(writer.raw(src[s], 8'h07, 24, 8));
+    for (int k = 0; k < 40; k++)
+      src[s].bytes.push_back(8'hA5);
+    src[s].queued_total += 40;
+    for (int k = 6; k < 10; k++)
+      void'(writer.response(src[s], 16'(16'h5100 + k), 16'd0, 32'(k)));
+    // an ICReq is not recognized
+    void'(writer.raw(src[s], 8'h01, 128, 128));
+    for (int k = 10; k < 14; k++)
+      void'(writer.response(src[s], 16'(16'h5100 + k), 16'd0, 32'(k)));
+    writer.pad(src[s]);
+    emit_all(s);
+  endfunction
+
+  // pairing on 2q and 2q+1, parity, reuse, same-set capsules, close pairs
+  task automatic run_pairing();
+    int q;
+    int evens[$];
+    int odds[$];
+    bit [15:0] base_cid;
+    int bank;
+    int set_low;
+    int set_high;
+
+    $display("pairing: commands on 2q, responses on 2q+1, for 8 connections");
+    for (int i = 0; i < 8; i++) begin
+      q = 20 + 37 * i;
+      fresh(2 * q);
+      fresh(2 * q + 1);
+      prime(2 * q);
+      prime(2 * q + 1);
+      for (int k = 0; k < 6; k++)
+        void'(writer.command(src[2 * q], 16'(300 * i + k), 8'(k + 1), 32'(i), 16'(k), rng.range(0, 64)));
+      writer.pad(src[2 * q]);
+      evens.push_back(2 * q);
+    end
+    interleave(evens, 1, 3);
+    foreach (evens[i]) begin
+      q = evens[i] / 2;
+      for (int k = 5; k >= 0; k--)
+        void'(writer.response(src[2 * q + 1], 16'(300 * i + k), 16'(k), 32'(i)));
+      writer.pad(src[2 * q + 1]);
+      odds.push_back(2 * q + 1);
+    end
+    interleave(odds, 1, 3);
+    drain();
+    expect_that(chk.kinds[KIND_JOINED] == 48, $sformatf("48 responses joined their commands (%0d)",
+                chk.kinds[KIND_JOINED]));
+
+    $display("pairing: a response on an even stream and a command on an odd stream");
+    q = 400;
+    fresh(2 * q);
+    fresh(2 * q + 1);
+    prime(2 * q);
+    prime(2 * q + 1);
+    void'(writer.command(src[2 * q], 16'h0A00, 8'h02, 32'd1, 16'd1, 0));
+    void'(writer.response(src[2 * q], 16'h0A00, 16'd0, 32'd0));
+    void'(writer.command(src[2 * q + 1], 16'h0A01, 8'h02, 32'd1, 16'd1, 0));
+    writer.pad(src[2 * q]);
+    writer.pad(src[2 * q + 1]);
+    emit_all(2 * q);
+    emit_all(2 * q + 1);
+    drain();
+    void'(writer.response(src[2 * q + 1], 16'h0A00, 16'd0, 32'd0));
+    void'(writer.response(src[2 * q + 1], 16'h0A01, 16'd0, 32'd0));
+    writer.pad(src[2 * q + 1]);
+    emit_all(2 * q + 1);
+    drain();
+
+    $display("pairing: a reused CID replaces the stored command");
+    q = 401;
+    fresh(2 * q);
+    fresh(2 * q + 1);
+    prime(2 * q);
+    prime(2 * q + 1);
+    void'(writer.command(src[2 * q], 16'h0B0B, 8'h01, 32'd5, 16'd10, 0));
+    writer.pad(src[2 * q]);
+    emit_all(2 * q);
+    pause(50);
+    void'(writer.command(src[2 * q], 16'h0B0B, 8'h02, 32'd6, 16'd11, 0));
+    writer.pad(src[2 * q]);
+    emit_all(2 * q);
+    drain();
+    expect_that(chk.kinds[KIND_REPLACED] == 1, "the reused CID made one REPLACED record");
+    void'(writer.response(src[2 * q + 1], 16'h0B0B, 16'h0002, 32'd0));
+    writer.pad(src[2 * q + 1]);
+    emit_all(2 * q + 1);
+    drain();
+
+    $display("pairing: same-set commands and responses back to back");
+    q = 402;
+    fresh(2 * q);
+    fresh(2 * q + 1);
+    prime(2 * q);
+    prime(2 * q + 1);
+    base_cid = 16'h3C5A;
+    key_sets(key_of(2 * q, base_cid), bank, set_low, set_high);
+    $display("  keys of connection %0d share bank %0d set %0d and bank %0d set %0d", q, bank, set_low,
+             bank + 4, set_high);
+    for (int k = 0; k < 4; k++)
+      void'(writer.command(src[2 * q], base_cid ^ same_set_mask(k), 8'h02, 32'(k), 16'(k), 0));
+    writer.pad(src[2 * q]);
+    emit_all(2 * q);
+    // two responses end in one beat, so their records reach the core together
+    void'(writer.other(src[2 * q + 1], 8'h07, 4));
+    void'(writer.response(src[2 * q + 1], base_cid ^ same_set_mask(1), 16'd0, 32'd1));
+    void'(writer.response(src[2 * q + 1], base_cid ^ same_set_mask(2), 16'd0, 32'd2));
+    writer.pad(src[2 * q + 1]);
+    emit_all(2 * q + 1);
+    // then a command into the freed ways and the last responses
+    void'(writer.command(src[2 * q], base_cid ^ same_set_mask(4), 8'h02, 32'd4, 16'd4, 0));
+    writer.pad(src[2 * q]);
+    emit_all(2 * q);
+    void'(writer.response(src[2 * q + 1], base_cid ^ same_set_mask(0), 16'd0, 32'd0));
+    void'(writer.response(src[2 * q + 1], base_cid ^ same_set_mask(3), 16'd0, 32'd3));
+    void'(writer.response(src[2 * q + 1], base_cid ^ same_set_mask(4), 16'd0, 32'd4));
+    writer.pad(src[2 * q + 1]);
+    emit_all(2 * q + 1);
+    drain();
+
+    $display("pairing: same-set commands of two connections in consecutive beats");
+    cross_connection();
+    drain();
+
+    $display("pairing: a response in the beat right after its command's");
+    for (int i = 0; i < 6; i++) begin
+      q = 420 + i;
+      fresh(2 * q);
+      fresh(2 * q + 1);
+      prime(2 * q);
+      prime(2 * q + 1);
+      // the command's span ends in the third beat, the response fills the next one
+      void'(writer.command(src[2 * q], 16'(16'h0C00 + i), 8'h02, 32'(i), 16'(i), 20));
+      writer.pad(src[2 * q]);
+      void'(writer.response(src[2 * q + 1], 16'(16'h0C00 + i), 16'd0, 32'(i)));
+      writer.pad(src[2 * q + 1]);
+      emit(2 * q);
+      emit(2 * q);
+      emit(2 * q);
+      emit(2 * q + 1);
+      emit_all(2 * q);
+    end
+    drain();
+    read_counters();
+  endtask
+
+  // CID masks that keep a connection's key in the same two sets
+  function automatic bit [15:0] same_set_mask(int k);
+    case (k)
+      0: return 16'h0000;
+      1: return 16'h0401;
+      2: return 16'h0802;
+      3: return 16'h0C03;
+      4: return 16'h1004;
+      default: return 16'h1405;
+    endcase
+  endfunction
+
+  // keys {q, c} and {q ^ 1, c ^ 0x40} share both sets
+  function automatic void cross_connection();
+    int qa;
+    int qb;
+    int b0;
+    int l0;
+    int h0;
+    int b1;
+    int l1;
+    int h1;
+    qa = 430;
+    qb = 431;
+    key_sets(key_of(2 * qa, 16'h2222), b0, l0, h0);
+    key_sets(key_of(2 * qb, 16'h2262), b1, l1, h1);
+    $display("  connection %0d and %0d keys: bank %0d/%0d sets %0d/%0d and %0d/%0d", qa, qb, b0, b1, l0, l1, h0, h1);
+    fresh(2 * qa);
+    fresh(2 * qb);
+    fresh(2 * qa + 1);
+    fresh(2 * qb + 1);
+    prime(2 * qa);
+    prime(2 * qb);
+    prime(2 * qa + 1);
+    prime(2 * qb + 1);
+    // 76-byte commands padded to three beats, the spans end in alternate beats
+    for (int k = 0; k < 3; k++) begin
+      void'(writer.command(src[2 * qa], 16'h2222 ^ same_set_mask(k), 8'h02, 32'(k), 16'(k), 20));
+      void'(writer.command(src[2 * qb], 16'h2262 ^ same_set_mask(k), 8'h02, 32'(k), 16'(k), 20));
+    end
+    alternate(2 * qa, 2 * qb);
+    for (int k = 0; k < 3; k++) begin
+      void'(writer.response(src[2 * qa + 1], 16'h2222 ^ same_set_mask(k), 16'd0, 32'(k)));
+      void'(writer.response(src[2 * qb + 1], 16'h2262 ^ same_set_mask(k), 16'd0, 32'(k)));
+    end
+    writer.pad(src[2 * qa + 1]);
+    writer.pad(src[2 * qb + 1]);
+    alternate(2 * qa + 1, 2 * qb + 1);
+  endfunction
+
+  // five commands whose keys share both sets: the fifth overflows
+  task automatic run_overflow();
+    int q;
+    bit [15:0] found[$];
+    bit [15:0] cid;
+    int b;
+    int l;
+    int h;
+    int b2;
+    int l2;
+    int h2;
+
+    for (int round = 0; round < 3; round++) begin
+      q = 50 + 11 * round;
+      found.delete();
+      cid = 16'(rng.next());
+      key_sets(key_of(2 * q, cid), b, l, h);
+      found.push_back(cid);
+      for (int i = 1; i < 65536 && found.size() < 6; i++) begin
+        key_sets(key_of(2 * q, cid + 16'(i)), b2, l2, h2);
+        if (b2 == b && l2 == l && h2 == h)
+          found.push_back(cid + 16'(i));
+      end
+      $display("overflow: connection %0d, six CIDs in bank %0d set %0d and bank %0d set %0d: %h %h %h %h %h %h",
+               q, b, l, b + 4, h, found[0], found[1], found[2], found[3], found[4], found[5]);
+      fresh(2 * q);
+      fresh(2 * q + 1);
+      prime(2 * q);
+      prime(2 * q + 1);
+      for (int k = 0; k < 5; k++)
+        void'(writer.command(src[2 * q], found[k], 8'h01, 32'(k), 16'(k), round == 1 ? 0 : 40));
+      // a stored key again replaces, it does not overflow
+      void'(writer.command(src[2 * q], found[2], 8'h02, 32'd9, 16'd9, 0));
+      // the sixth key overflows as well
+      void'(writer.command(src[2 * q], found[5], 8'h02, 32'd5, 16'd5, 0));
+      writer.pad(src[2 * q]);
+      emit_all(2 * q);
+      drain();
+      for (int k = 0; k < 6; k++)
+        void'(writer.response(src[2 * q + 1], found[k], 16'd0, 32'(k)));
+      writer.pad(src[2 * q + 1]);
+      emit_all(2 * q + 1);
+      drain();
+    end
+    expect_that(chk.kinds[KIND_OVERFLOW] == 6, $sformatf("six OVERFLOW records (%0d)", chk.kinds[KIND_OVERFLOW]));
+    expect_that(chk.kinds[KIND_REPLACED] == 3, $sformatf("three REPLACED records (%0d)", chk.kinds[KIND_REPLACED]));
+    read_counters();
+  endtask
+
+  // header fragments across stream switches: past 64 fragments, then an empty pool
+  task automatic run_straddle();
+    int streams[$];
+    int s;
+    int lost_before;
+
+    $display("straddle: 150 header-only streams in turn, about 145 fragments at once");
+    streams.delete();
+    for (int i = 0; i < 150; i++) begin
+      s = 2 * (100 + i) + 1;
+      streams.push_back(s);
+      fresh(s);
+      prime(s);
+      for (int k = 0; k < 10; k++) begin
+        if (k % 3 == 1)
+          void'(writer.other(src[s], 8'h09, 0));
+        else
+          void'(writer.response(src[s], 16'(64 * i + k), 16'd0, 32'(k)));
+      end
+      writer.pad(src[s]);
+    end
+    wait_sent();
+    round_robin(streams);
+    drain();
+    expect_that(seg.count_low[REG_POOL_EMPTY - REG_BEATS] == 0, "no fragment lost below 192 words");
+
+    $display("straddle: 200 short fragments at once, the last 8 find no word");
+    streams.delete();
+    for (int i = 0; i < 200; i++) begin
+      s = 2 * (260 + i) + 1;
+      streams.push_back(s);
+      fresh(s);
+      prime(s);
+      void'(writer.response(src[s], 16'(16'h4000 + i), 16'd0, 32'(i)));
+      void'(writer.response(src[s], 16'(16'h4400 + i), 16'd0, 32'(i)));
+      void'(writer.response(src[s], 16'(16'h4800 + i), 16'd0, 32'(i)));
+      writer.pad(src[s]);
+    end
+    // the last saves come 17 cycles apart, so none of them can wait in the pipeline
+    foreach (streams[i]) begin
+      emit(streams[i]);
+      if (i >= 180)
+        pause(17);
+    end
+    s = 2 * 250;
+    fresh(s);
+    prime(s);
+    pause(40);
+    foreach (streams[i]) begin
+      emit_all(streams[i]);
+      pause(i % 4 == 3 ? 1 : 0);
+    end
+    drain();
+    expect_that(seg.count_low[REG_POOL_EMPTY - REG_BEATS] == 8, $sformatf("the model loses 8 headers (%0d)",
+                seg.count_low[REG_POOL_EMPTY - REG_BEATS]));
+
+    $display("straddle: 65 fragments of three words, the last finds no word");
+    lost_before = int'(seg.count_low[REG_POOL_EMPTY - REG_BEATS]);
+    streams.delete();
+    for (int i = 0; i < 65; i++) begin
+      s = 2 * (300 + i);
+      streams.push_back(s);
+      fresh(s);
+      prime(s);
+      void'(writer.command(src[s], 16'(16'h5000 + i), 8'h02, 32'(i), 16'(i), 0));
+      void'(writer.command(src[s], 16'(16'h5400 + i), 8'h02, 32'(i), 16'(i), 0));
+      writer.pad(src[s]);
+    end
+    // 72 bytes of each command header stay behind, three words
+    foreach (streams[i]) begin
+      emit(streams[i]);
+      emit(streams[i]);
+      emit(streams[i], 8);
+      pause(i >= 55 ? 17 : 0);
+    end
+    s = 2 * 251;
+    fresh(s);
+    prime(s);
+    pause(40);
+    foreach (streams[i])
+      emit_all(streams[i]);
+    drain();
+    expect_that(int'(seg.count_low[REG_POOL_EMPTY - REG_BEATS]) == lost_before + 1, "the model loses one long header");
+    read_counters();
+  endtask
+
+  // aging: a TIMEOUT after silence, no TIMEOUT for fresh commands after an older in_time
+  task automatic run_aging();
+    int q;
+    longint unsigned sent_cycle;
+    longint unsigned waited;
+    real bound_ns;
+    int seen;
+    bit [47:0] far;
+
+    write(REG_AGE_LIMIT_LO, 2000);
+    write(REG_AGE_LIMIT_HI, 0);
+    read(REG_AGE_LIMIT_LO);
+    drain();
+
+    $display("aging: a command, then silence longer than AGE_LIMIT (2000 ns)");
+    q = 90;
+    fresh(2 * q);
+    fresh(2 * q + 1);
+    prime(2 * q);
+    prime(2 * q + 1);
+    wait_sent();
+    void'(writer.command(src[2 * q], 16'h0A0A, 8'h02, 32'd1, 16'd1, 0));
+    writer.pad(src[2 * q]);
+    emit(2 * q, 32, 1);
+    emit_all(2 * q);
+    wait_sent();
+    sent_cycle = tag_cycle[1];
+    seen = int'(chk.timeouts);
+    // AGE_LIMIT, one sweep of 2,048 core cycles, one time record interval, pipelines
+    bound_ns = 2000.0 + 2048.0 * 0.6779 + 1024.0 * 0.64 + 100.0;
+    while (chk.timeouts == seen && real'(seg_cycle - sent_cycle) * 0.64 < bound_ns + 200.0)
+      @(posedge seg_clk);
+    waited = seg_cycle - sent_cycle;
+    expect_that(chk.timeouts == seen + 1 && real'(waited) * 0.64 <= bound_ns,
+                $sformatf("TIMEOUT %0.0f ns of time base after the command (bound %0.0f ns)",
+                          real'(waited) * 0.64, bound_ns));
+
+    $display("aging: in_time steps back after a later one; fresh commands must not age");
+    q = 91;
+    fresh(2 * q);
+    fresh(2 * q + 1);
+    prime(2 * q);
+    prime(2 * q + 1);
+    far = 48'(stamp_origin + 2 * seg_cycle + 400_000);
+    void'(writer.command(src[2 * q], 16'h0B00, 8'h02, 32'd1, 16'd1, 0));
+    writer.pad(src[2 * q]);
+    while (src[2 * q].queued() > 0) begin
+      beat_t b;
+      b = src[2 * q].take(32);
+      b.stamp = far;
+      push(b, 0, 1);
+    end
+    for (int k = 1; k < 5; k++)
+      void'(writer.command(src[2 * q], 16'(16'h0B00 + k), 8'h02, 32'(k), 16'(k), 0));
+    writer.pad(src[2 * q]);
+    emit_all(2 * q);
+    wait_sent();
+    seen = int'(chk.timeouts);
+    repeat (1500) @(posedge seg_clk);
+    expect_that(chk.timeouts == seen, "no TIMEOUT within 960 ns for commands stamped by the time base");
+    for (int k = 1; k < 5; k++)
+      void'(writer.response(src[2 * q + 1], 16'(16'h0B00 + k), 16'd0, 32'(k)));
+    writer.pad(src[2 * q + 1]);
+    emit_all(2 * q + 1);
+    wait_sent();
+    // bring in_time back ahead of the time base
+    stamp_origin += 400_000 + 4096;
+    repeat (6000) @(posedge seg_clk);
+    expect_that(chk.timeouts == seen + 1, "the far command timed out, its four fresh neighbours joined");
+
+    $display("aging: AGE_LIMIT of 0 stops aging");
+    write(REG_AGE_LIMIT_LO, 0);
+    drain();
+    q = 92;
+    fresh(2 * q);
+    prime(2 * q);
+    void'(writer.command(src[2 * q], 16'h0C0C, 8'h02, 32'd1, 16'd1, 0));
+    writer.pad(src[2 * q]);
+    emit_all(2 * q);
+    wait_sent();
+    seen = int'(chk.timeouts);
+    repeat (8000) @(posedge seg_clk);
+    expect_that(chk.timeouts == seen, "no TIMEOUT in 5 us with AGE_LIMIT 0");
+    read(REG_CORE_TIME_LO);
+    read(REG_CORE_TIME_HI);
+    write(REG_AGE_LIMIT_LO, 2000);
+    drain();
+    repeat (5000) @(posedge seg_clk);
+    expect_that(chk.timeouts == seen + 1, "the old command timed out once aging was back");
+    read(REG_TIMEOUTS);
+    read_counters();
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic run_seg_reset();
+    int evens[$];
+    int odds[$];
+    int q;
+    int s;
+
+    $display("seg_reset: commands stored before the reset");
+    for (int i = 0; i < 8; i++) begin
+      q = 30 + 3 * i;
+      fresh(2 * q);
+      fresh(2 * q + 1);
+      prime(2 * q);
+      prime(2 * q + 1);
+      for (int k = 0; k < 4; k++)
+        void'(writer.command(src[2 * q], 16'(16'h1100 + 16 * i + k), 8'h02, 32'(i), 16'(k), 0));
+      writer.pad(src[2 * q]);
+      evens.push_back(2 * q);
+      odds.push_back(2 * q + 1);
+    end
+    interleave(evens, 1, 4);
+    drain();
+
+    $display("seg_reset: responses with no command stream in, then the reset");
+    foreach (odds[i])
+      for (int k = 0; k < 40; k++) begin
+        void'(writer.other(src[odds[i]], 8'h07, rng.range(0, 60)));
+        void'(writer.response(src[odds[i]], 16'(16'hEE00 + 64 * i + k), 16'd0, 32'(k)));
+      end
+    interleave(odds, 1, 4, 0);
+    repeat (300) @(posedge seg_clk);
+    chk.loose_drops = 1;
+    @(negedge seg_clk);
+    seg_rst_n = 0;
+    ready_watch = 0;
+    @(posedge seg_clk);
+    @(posedge seg_clk);
+    @(negedge seg_clk);
+    seg.reset();
+    seg_live = 0;
+    expect_that(in_ready === 1'b0, "in_ready low two edges after seg_rst_n falls");
+    // the beat on offer stays offered; the rest of the plan is dropped
+    plan.delete();
+    idle_left = 0;
+    repeat (10) begin
+      @(posedge seg_clk);
+      if (in_ready !== 1'b0)
+        fault("in_ready high during the segment reset");
+    end
+    @(negedge seg_clk);
+    seg_rst_n = 1;
+    seg_live = 1;
+    wait_ready(1);
+    ready_watch = 1;
+
+    $display("seg_reset: streams start again with no history; stored commands still join");
+    foreach (odds[i]) begin
+      s = odds[i];
+      src[s].bytes.delete();
+      for (int k = 0; k < 4; k++)
+        void'(writer.response(src[s], 16'(16'h1100 + 16 * i + k), 16'd0, 32'(k)));
+      writer.pad(src[s], 96);
+    end
+    interleave(odds, 3, 6);
+    drain(600);
+    chk.loose_drops = 0;
+    expect_that(chk.kinds[KIND_JOINED] == 32, $sformatf("the 32 stored commands joined after the reset (%0d)",
+                chk.kinds[KIND_JOINED]));
+    read(REG_FIFO_DROP);
+    read_counters();
+  endtask
+
+  task automatic run_core_reset();
+    int evens[$];
+    int odds[$];
+    int q;
+    longint unsigned unmatched_before;
+    longint unsigned joined_before;
+
+    write(REG_AGE_LIMIT_LO, 5_000_000);
+    $display("core_reset: commands stored before the reset");
+    for (int i = 0; i < 8; i++) begin
+      q = 60 + 5 * i;
+      fresh(2 * q);
+      fresh(2 * q + 1);
+      prime(2 * q);
+      prime(2 * q + 1);
+      for (int k = 0; k < 4; k++)
+        void'(writer.command(src[2 * q], 16'(16'h2200 + 16 * i + k), 8'h02, 32'(i), 16'(k), 0));
+      writer.pad(src[2 * q]);
+      evens.push_back(2 * q);
+      odds.push_back(2 * q + 1);
+    end
+    interleave(evens, 1, 4);
+    drain();
+
+    $display("core_reset: responses with no command stream in, then the reset");
+    foreach (odds[i])
+      for (int k = 0; k < 60; k++) begin
+        void'(writer.other(src[odds[i]], 8'h07, rng.range(0, 60)));
+        void'(writer.response(src[odds[i]], 16'(16'hDD00 + 64 * i + k), 16'd0, 32'(k)));
+      end
+    foreach (odds[i])
+      writer.pad(src[odds[i]]);
+    interleave(odds, 1, 4);
+    repeat (300) @(posedge core_clk);
+    chk.loose_drops = 1;
+    seg.optional_window = 1;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    // records that move in the two edges before the reset acts go unseen, so
+    // everything pending becomes optional
+    core_watch = 0;
+    // a segment register read waits in its queue across the reset
+    read(REG_ID);
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    foreach (seg.items[i])
+      seg.items[i].optional = 1;
+    foreach (seg.items[i])
+      if (seg.items[i].kind == ITEM_CONFIG)
+        seg.items[i].answer.optional = 1;
+    core.reset();
+    chk.maybe_commands.delete();
+    chk.pending_drop = 0;
+    seg.drops_unresolved = 0;
+    holding = 0;
+    expect_that(out_valid === 1'b0, "out_valid low two edges after core_rst_n falls");
+    core_watch = 1;
+    repeat (12) begin
+      @(posedge core_clk);
+      if (out_valid !== 1'b0)
+        fault("out_valid high during the core reset");
+    end
+    @(negedge core_clk);
+    core_rst_n = 1;
+    // out_ready stays high, so a record can move in the first cycle after release
+    repeat (256 + 64) @(posedge core_clk);
+    seg.optional_window = 0;
+    wait_sent();
+    drain(600);
+    chk.loose_drops = 0;
+    expect_that(chk.loose_drop_count > 0, $sformatf("records made during the reset were counted (%0d in DROP notices)",
+                chk.loose_drop_count));
+    expect_that(chk.loose_drop_count <= chk.optional_skipped,
+                $sformatf("no more drops noticed (%0d) than records lost (%0d)", chk.loose_drop_count, chk.optional_skipped));
+
+    $display("core_reset: the table was cleared, the commands from before get UNMATCHED");
+    unmatched_before = chk.kinds[KIND_UNMATCHED];
+    joined_before = chk.kinds[KIND_JOINED];
+    foreach (odds[i]) begin
+      for (int k = 0; k < 4; k++)
+        void'(writer.response(src[odds[i]], 16'(16'h2200 + 16 * i + k), 16'd0, 32'(k)));
+      writer.pad(src[odds[i]]);
+    end
+    interleave(odds, 1, 4);
+    drain();
+    expect_that(chk.kinds[KIND_UNMATCHED] == unmatched_before + 32 && chk.kinds[KIND_JOINED] == joined_before,
+                "32 responses to commands from before the reset are UNMATCHED");
+    foreach (evens[i]) begin
+      void'(writer.command(src[evens[i]], 16'h3300, 8'h02, 32'd0, 16'd0, 0));
+      writer.pad(src[evens[i]]);
+      void'(writer.response(src[evens[i] + 1], 16'h3300, 16'd0, 32'd0));
+      writer.pad(src[evens[i] + 1]);
+    end
+    interleave(evens, 1, 4);
+    interleave(odds, 1, 4);
+    drain();
+    expect_that(chk.kinds[KIND_JOINED] == joined_before + 8, "new pairs join after the reset");
+    read(REG_AGE_LIMIT_LO);
+    read(REG_FIFO_DROP);
+    read_counters();
+  endtask
+
+  // configuration channel: registers, traffic, a full FIFO, bad beats
+  task automatic run_config();
+    int evens[$];
+    int odds[$];
+    int q;
+    beat_t b;
+
+    $display("config: reset values and read-only registers");
+    read(REG_SEG_CONTROL);
+    read(REG_AGE_LIMIT_LO);
+    read(REG_AGE_LIMIT_HI);
+    read(REG_CORE_TIME_HI);
+    read(8'h05);
+    read(8'h20);
+    read(8'h7F);
+    read(8'h85);
+    read(8'h9F);
+    read(8'hFF);
+    write(REG_ID, 32'h1234_5678);
+    write(REG_BEATS, 32'd77);
+    write(8'h30, 32'hFFFF_FFFF);
+    write(REG_JOINED, 32'd5);
+    read(REG_ID);
+    read(REG_BEATS);
+    read(8'h30);
+    read(REG_JOINED);
+    drain();
+
+    $display("config: read-write registers");
+    write(REG_SEG_CONTROL, 0);
+    read(REG_SEG_CONTROL);
+    write(REG_SEG_CONTROL, 1);
+    read(REG_SEG_CONTROL);
+    write(REG_AGE_LIMIT_LO, 32'h1234_5678);
+    write(REG_AGE_LIMIT_HI, 32'hFFFF_FFFF);
+    read(REG_AGE_LIMIT_LO);
+    read(REG_AGE_LIMIT_HI);
+    write(REG_AGE_LIMIT_HI, 0);
+    write(REG_AGE_LIMIT_LO, 1_000_000);
+    read(REG_AGE_LIMIT_HI);
+    read(REG_AGE_LIMIT_LO);
+    drain();
+
+    $display("config: accesses between the beats of 8 connections");
+    for (int i = 0; i < 8; i++) begin
+      q = 70 + 9 * i;
+      fresh(2 * q);
+      fresh(2 * q + 1);
+      prime(2 * q);
+      prime(2 * q + 1);
+      for (int k = 0; k < 8; k++) begin
+        void'(writer.command(src[2 * q], 16'(16'h7000 + 16 * i + k), 8'h02, 32'(i), 16'(k), rng.range(0, 80)));
+        void'(writer.response(src[2 * q + 1], 16'(16'h7000 + 16 * i + k), 16'd0, 32'(k)));
+      end
+      writer.pad(src[2 * q]);
+      writer.pad(src[2 * q + 1]);
+      evens.push_back(2 * q);
+      odds.push_back(2 * q + 1);
+    end
+    while (queued_in(evens) > 0) begin
+      foreach (evens[i])
+        emit_run(evens[i], 2);
+      read(REG_BEATS);
+      read(REG_CAPSULES);
+    end
+    while (queued_in(odds) > 0) begin
+      foreach (odds[i])
+        emit_run(odds[i], 1);
+      read(REG_JOINED);
+      write(REG_AGE_LIMIT_LO, 1_000_000 + 32'(rng.below(1000)));
+    end
+    drain();
+    expect_that(chk.kinds[KIND_JOINED] == 64, $sformatf("64 responses joined between the accesses (%0d)",
+                chk.kinds[KIND_JOINED]));
+
+    $display("config: bad beats and bad accesses");
+    push(src[evens[0]].take(0));
+    b = src[evens[1]].take(0);
+    b.bytes = 6'd40;
+    push(b);
+    b.conn = 11'd1025;
+    b.bytes = 6'd32;
+    push(b);
+    b.conn = 11'd2047;
+    push(b);
+    push(config_beat(8'h02, REG_ID, 16'h0001, 0, 7));
+    push(config_beat(8'h03, REG_ID, 16'h0002, 0));
+    push(config_beat(8'h00, REG_ID, 16'h0003, 0));
+    b = config_beat(8'h02, REG_ID, 16'h0004, 0);
+    b.bytes = 6'd0;
+    push(b);
+    drain();
+
+    $display("config: the FIFO full, four accesses wait and a fifth is dropped");
+    ready_mode = READY_LOW;
+    foreach (odds[i]) begin
+      for (int k = 0; k < 40; k++)
+        void'(writer.response(src[odds[i]], 16'(16'hF000 + 64 * i + k), 16'd0, 32'(k)));
+      writer.pad(src[odds[i]]);
+    end
+    interleave(odds, 4, 8);
+    wait_sent();
+    repeat (200) @(posedge seg_clk);
+    read(REG_BEATS);
+    read(REG_GAPS);
+    read(REG_JOINED);
+    read(REG_ID);
+    wait_sent();
+    repeat (50) @(posedge seg_clk);
+    seg.queue_blocked = 1;
+    config_queued++;
+    push(config_beat(8'h02, REG_PARAMS, 16'hBAD0, 0));
+    wait_sent();
+    seg.queue_blocked = 0;
+    repeat (200) @(posedge seg_clk);
+    ready_mode = READY_ALWAYS;
+    drain();
+    expect_that(chk.answers_seen > 0 && chk.drops > 0,
+                $sformatf("answers came through a full FIFO (%0d records dropped)", chk.drops));
+    read(REG_FIFO_DROP);
+    read(REG_BAD_CONFIG);
+    read(REG_CONN_RANGE);
+    read(REG_BAD_BEAT);
+    read_counters();
+  endtask
+
+  // egress: a receiver that waits for out_valid, then random back-pressure
+  task automatic run_egress();
+    int evens[$];
+    int odds[$];
+    int q;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      evens.delete();
+      odds.delete();
+      case (phase)
+        0: begin
+          ready_mode = READY_AFTER;
+          $display("egress: out_ready rises only after out_valid");
+        end
+        1: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 30;
+          $display("egress: out_ready high in 30%% of cycles");
+        end
+        default: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 80;
+          $display("egress: out_ready high in 80%% of cycles");
+        end
+      endcase
+      for (int i = 0; i < 12; i++) begin
+        q = 200 + 20 * phase + i;
+        fresh(2 * q);
+        fresh(2 * q + 1);
+        prime(2 * q);
+        prime(2 * q + 1);
+        for (int k = 0; k < 10; k++)
+          void'(writer.command(src[2 * q], 16'(16'h6000 + 256 * phase + 16 * i + k), 8'h02, 32'(i), 16'(k),
+                               rng.range(0, 200)));
+        writer.pad(src[2 * q]);
+        evens.push_back(2 * q);
+      end
+      interleave(evens, 1, 4);
+      foreach (evens[i]) begin
+        for (int k = 0; k < 10; k++) begin
+          void'(writer.other(src[evens[i] + 1], 8'h07, rng.range(0, 200)));
+          void'(writer.response(src[evens[i] + 1], 16'(16'h6000 + 256 * phase + 16 * i + k), 16'd0, 32'(k)));
+        end
+        writer.pad(src[evens[i] + 1]);
+        odds.push_back(evens[i] + 1);
+      end
+      interleave(odds, 1, 4);
+      drain(300, 200000);
+      $display("egress: %0d records so far", chk.outputs);
+    end
+    ready_mode = READY_ALWAYS;
+    expect_that(chk.kinds[KIND_JOINED] == 360, $sformatf("360 responses joined (%0d)", chk.kinds[KIND_JOINED]));
+    read_counters();
+  endtask
+
+  // --- run control ---------------------------------------------------------------------------
+
+  initial begin : watchdog
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 400.0;
+    #(limit_us * 1000.0);
+    $display("MISMATCH watchdog: the run did not end within %0.0f us", limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // a stalled output while records are due
+  always @(posedge core_clk) begin
+    if (core_watch && stall_limit > 0 && core_cycle % 256 == 0 && chk != null
+        && core_cycle > last_output_cycle + longint'(stall_limit) && ready_mode != READY_LOW
+        && chk.responses_pending() > chk.pending_drop) begin
+      fault("no record left the block for a long time while records were due");
+      last_output_cycle = core_cycle;
+    end
+  end
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = new(64'(seed) * 64'd7919 + 64'd17);
+    writer = new(rng);
+    seg = new();
+    core = new();
+    chk = new(seg, core);
+    foreach (src[i])
+      fresh(i);
+    stamp_origin = 1_000_000 + 64'(rng.below(1_000_000));
+    last_stream = -1;
+    stall_limit = 20000;
+    $display("run %s, seed %0d, seg_clk %0.4f ns, core_clk %0.4f ns", test_name, seed, seg_period, core_period);
+
+    power_on();
+    $display("reset done, in_ready high after %0d seg_clk cycles", seg_cycle);
+    read(REG_ID);
+    read(REG_PARAMS);
+    drain();
+    if (chk.last_record[255:252] == 4'(KIND_READBACK) && chk.last_record[239:232] == 8'(REG_PARAMS)) begin
+      seg.verifiers = int'(chk.last_record[3:0]);
+      seg.verifiers_known = 1;
+      $display("the block has %0d verifiers", seg.verifiers);
+    end
+
+    case (test_name)
+      "workload":   run_workload();
+      "boundaries": run_boundaries();
+      "hunt":       run_hunt();
+      "pairing":    run_pairing();
+      "overflow":   run_overflow();
+      "straddle":   run_straddle();
+      "aging":      run_aging();
+      "seg_reset":  run_seg_reset();
+      "core_reset": run_core_reset();
+      "config":     run_config();
+      "egress":     run_egress();
+      default:      fault($sformatf("unknown run %s", test_name));
+    endcase
+
+    drain();
+    chk.finish();
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("summary: %0d beats, %0d bytes, %0d records (%0d joined, %0d timeouts, %0d replaced, %0d unmatched, %0d overflows, %0d drop notices for %0d records, %0d answers)",
+             accepted_beats, accepted_bytes, chk.outputs, chk.kinds[KIND_JOINED], chk.kinds[KIND_TIMEOUT],
+             chk.kinds[KIND_REPLACED], chk.kinds[KIND_UNMATCHED], chk.kinds[KIND_OVERFLOW], chk.kinds[KIND_DROP],
+             chk.drops, chk.answers_seen);
+    if (seg.uncertain > 0) begin
+      $display("summary: the model could not decide %0d cases:", seg.uncertain);
+      foreach (seg.notes[i])
+        $display("  %s", seg.notes[i]);
+    end
+    $display("FIGURE cycles %0d", seg_cycle);
+    $display("summary: run %s, %0d checks, %0d mismatches", test_name, checks, errors + chk.errors);
+    if (errors + chk.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endmodule
