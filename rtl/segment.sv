@@ -1,0 +1,429 @@
+// Segment pipeline
+module segment
+  import puffbird_pkg::*;
+#(
+  parameter int VERIFIERS = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rst_early_n,
+  input  logic         scan_en,
+
+  // ingress
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [255:0] in_data,
+  input  logic [10:0]  in_conn,
+  input  logic [31:0]  in_seq,
+  input  logic [5:0]   in_bytes,
+  input  logic [47:0]  in_time,
+  input  logic         in_gap,
+
+  // record FIFO
+  output logic         wr_en,
+  output logic [1:0]   wr_slots,
+  output logic [255:0] wr_data,
+  input  logic         wr_room,
+  input  logic         wr_core_active
+);
+
+  localparam int TRACK = SEG_TRACK_STAGE;
+  localparam int WRITE = SEG_WRITE_STAGE;
+  localparam int DISTANCE_BITS = SEG_DISTANCE_BITS;
+
+  // Beats in flight, stage 0 being the beat register
+  seg_beat_t                        first_beat;
+  seg_beat_t                        beat_q [1:WRITE];
+  seg_beat_t                        beat [0:WRITE];
+  logic [TRACK:1]                   ahead_stream;
+  logic [TRACK:1][9:0]              ahead_conn;
+
+  // ingress
+  logic                             hold;
+  logic                             hunt_enable;
+  logic                             access_room;
+  logic [31:0]                      first_seq;
+  logic                             first_gap;
+  logic [255:0]                     first_data;
+  logic                             read_context;
+  logic                             time_send;
+  logic [47:0]                      time_now;
+
+  // stage 1
+  logic [31:0]                      fetch_seq_q;
+  logic                             fetch_gap_q;
+  seg_context_t                     fetch_word;
+  logic [31:0]                      expected;
+  logic                             had_history;
+  logic                             contiguous;
+  logic [3:1][255:0]                data_q;
+
+  // stages 2 to the track stage
+  seg_fragment_t                    fragment_q;
+  seg_track_t                       context_q [2:TRACK];
+  logic                             restore;
+  logic [8*SEG_TAIL_BYTES-1:0]      restore_bytes;
+  logic [6:0]                       restore_count;
+
+  // window, filter, verifiers
+  logic                             window_valid;
+  logic [1023:0]                    window_bytes;
+  logic [6:0]                       window_tail_count;
+  logic [5:0]                       window_beat_count;
+  logic [1023:0]                    lane_window;
+  logic [8*SEG_HEAD_COUNT-1:0]      head_bytes;
+  logic [6:0]                       head_tail_count;
+  logic [5:0]                       head_beat_count;
+  logic [8*SEG_TAIL_BYTES-1:0]      save_bytes;
+  logic [38:0]                      filter_plausible;
+  logic [77:0]                      filter_span;
+  logic [935:0]                     filter_plen;
+  logic [VERIFIERS-1:0]             lane_valid;
+  logic [7*VERIFIERS-1:0]           lane_start;
+  logic [2*VERIFIERS-1:0]           lane_span;
+  logic [VERIFIERS-1:0]             result_valid;
+  logic [VERIFIERS-1:0][6:0]        result_start;
+  logic [VERIFIERS-1:0][1:0]        result_span;
+  logic [VERIFIERS-1:0]             result_digest_checked;
+  logic [VERIFIERS-1:0]             result_digest_ok;
+  logic [VERIFIERS-1:0][7:0]        result_type;
+  logic [VERIFIERS-1:0][7:0]        result_flags;
+  logic [VERIFIERS-1:0][23:0]       result_plen;
+  logic [VERIFIERS-1:0][15:0]       result_cid;
+  logic [VERIFIERS-1:0][7:0]        result_opcode;
+  logic [VERIFIERS-1:0][31:0]       result_nsid_dw0;
+  logic [VERIFIERS-1:0][15:0]       result_nlb_status;
+
+  // track and write stages
+  logic [DISTANCE_BITS-1:0]         follow;
+  logic [DISTANCE_BITS-1:0]         follow_q;
+  seg_track_t                       track;
+  logic [1:0]                       record_valid;
+  logic [1:0][2:0]                  record_lane;
+  logic                             count_found;
+  logic                             count_lost;
+  logic [1:0]                       count_digest;
+  logic [1:0]                       count_parity;
+  logic [1:0]                       count_unchecked;
+  logic [1:0]                       count_fifo_drop;
+  logic                             far;
+  logic                             save;
+  logic                             save_failed;
+  seg_fragment_t                    save_fragment;
+  logic                             post;
+  seg_context_t                     post_word;
+  logic                             control_write;
+  logic                             answer_valid;
+  logic [127:0]                     answer;
+  logic                             scan_unused;
+  logic                             filter_unused;
+  logic                             result_unused;
+
+  // Beat register, index and length checks, time base
+  ingress u_ingress (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rst_early_n  (rst_early_n),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .in_data      (in_data),
+    .in_conn      (in_conn),
+    .in_seq       (in_seq),
+    .in_bytes     (in_bytes),
+    .in_time      (in_time),
+    .in_gap       (in_gap),
+    .hold         (hold),
+    .hunt_enable  (hunt_enable),
+    .access_room  (access_room),
+    .ahead_stream (ahead_stream),
+    .ahead_conn   (ahead_conn),
+    .beat         (first_beat),
+    .beat_seq     (first_seq),
+    .beat_gap     (first_gap),
+    .beat_data    (first_data),
+    .read_context (read_context),
+    .time_send    (time_send),
+    .time_now     (time_now)
+  );
+
+  assign beat[0] = first_beat;
+
+  for (genvar stage = 1; stage <= WRITE; stage++) begin : g_beat
+    assign beat[stage] = beat_q[stage];
+  end
+
+  for (genvar stage = 1; stage <= TRACK; stage++) begin : g_ahead
+    assign ahead_stream[stage] = beat[stage].stream;
+    assign ahead_conn[stage]   = beat[stage].conn;
+  end
+
+  // Move the beats one stage a cycle; stage 1 learns contiguity
+  always_ff @(posedge clk) begin
+    for (int stage = 1; stage <= WRITE; stage++) begin
+      beat_q[stage] <= beat[stage-1];
+    end
+    beat_q[2].contiguous <= contiguous;
+    beat_q[2].count_gap  <= beat[1].stream & !contiguous & had_history;
+    if (!rst_n) begin
+      for (int stage = 1; stage <= WRITE; stage++) begin
+        beat_q[stage].stream           <= 1'b0;
+        beat_q[stage].access           <= 1'b0;
+        beat_q[stage].count_beat       <= 1'b0;
+        beat_q[stage].count_range      <= 1'b0;
+        beat_q[stage].count_bad_beat   <= 1'b0;
+        beat_q[stage].count_bad_config <= 1'b0;
+        beat_q[stage].count_gap        <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_seq_q <= first_seq;
+    fetch_gap_q <= first_gap;
+    data_q[1]   <= first_data;
+    data_q[2]   <= data_q[1];
+    data_q[3]   <= data_q[2];
+  end
+
+  // Context read at stage 0, newest data at stage 1
+  stream_context u_context (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .busy       (hold),
+    .read       (read_context),
+    .read_conn  (beat[0].conn),
+    .fetch_conn (beat[1].conn),
+    .fetch_post (beat[1].distance == DISTANCE_BITS'(TRACK)),
+    .fetch_word (fetch_word),
+    .post       (post),
+    .post_conn  (beat[WRITE].conn),
+    .post_word  (post_word)
+  );
+
+  // Contiguity, from the beat in flight or the context
+  always_comb begin
+    expected = fetch_word.expected;
+    for (int distance = 1; distance <= TRACK; distance++) begin
+      if (beat[1].distance == DISTANCE_BITS'(distance)) begin
+        expected = beat[distance+1].next_seq;
+      end
+    end
+  end
+
+  assign had_history = (beat[1].distance != '0) | fetch_word.history;
+  assign contiguous  = had_history & !fetch_gap_q & (fetch_seq_q == expected);
+
+  always_ff @(posedge clk) begin
+    fragment_q   <= fetch_word.fragment;
+    context_q[2] <= fetch_word.track;
+    for (int stage = 3; stage <= TRACK; stage++) begin
+      context_q[stage] <= context_q[stage-1];
+    end
+  end
+
+  // Restore the fragment of a stream that comes back from the context
+  assign restore = beat[2].stream & (fragment_q.length != 7'd0) &
+                   ((beat[2].distance == '0) | (beat[2].distance == DISTANCE_BITS'(TRACK)));
+
+  straddle u_straddle (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .restore          (restore),
+    .restore_fragment (fragment_q),
+    .save             (save),
+    .save_length      (track.count),
+    .save_bytes       (save_bytes),
+    .save_failed      (save_failed),
+    .save_fragment    (save_fragment),
+    .restore_bytes    (restore_bytes),
+    .restore_count    (restore_count)
+  );
+
+  window u_window (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .beat_stream       (beat[SEG_WINDOW_STAGE].stream),
+    .beat_contiguous   (beat[SEG_WINDOW_STAGE].contiguous),
+    .beat_distance     (beat[SEG_WINDOW_STAGE].distance),
+    .beat_bytes        (beat[SEG_WINDOW_STAGE].bytes),
+    .beat_data         (data_q[SEG_WINDOW_STAGE]),
+    .restore_bytes     (restore_bytes),
+    .restore_count     (restore_count),
+    .window_valid      (window_valid),
+    .window_bytes      (window_bytes),
+    .window_tail_count (window_tail_count),
+    .window_beat_count (window_beat_count),
+    .lane_window       (lane_window),
+    .head_bytes        (head_bytes),
+    .head_tail_count   (head_tail_count),
+    .head_beat_count   (head_beat_count),
+    .save_bytes        (save_bytes)
+  );
+
+  filter #(
+    .VERIFIERS (VERIFIERS)
+  ) u_filter (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .window_valid   (window_valid),
+    .window         (window_bytes),
+    .tail_count     (window_tail_count),
+    .beat_count     (window_beat_count),
+    .head_plausible (filter_plausible),
+    .head_span      (filter_span),
+    .head_plen      (filter_plen),
+    .lane_valid     (lane_valid),
+    .lane_start     (lane_start),
+    .lane_span      (lane_span)
+  );
+
+  for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_verifier
+    verifier u_verifier (
+      .clk                   (clk),
+      .rst_n                 (rst_n),
+      .window                (lane_window),
+      .lane_valid            (lane_valid[lane]),
+      .lane_start            (lane_start[7*lane +: 7]),
+      .lane_span             (lane_span[2*lane +: 2]),
+      .result_valid          (result_valid[lane]),
+      .result_start          (result_start[lane]),
+      .result_span           (result_span[lane]),
+      .result_digest_checked (result_digest_checked[lane]),
+      .result_digest_ok      (result_digest_ok[lane]),
+      .result_type           (result_type[lane]),
+      .result_flags          (result_flags[lane]),
+      .result_plen           (result_plen[lane]),
+      .result_cid            (result_cid[lane]),
+      .result_opcode         (result_opcode[lane]),
+      .result_nsid_dw0       (result_nsid_dw0[lane]),
+      .result_nlb_status     (result_nlb_status[lane])
+    );
+  end
+
+  tracker #(
+    .VERIFIERS (VERIFIERS)
+  ) u_tracker (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .head_bytes            (head_bytes),
+    .head_tail_count       (head_tail_count),
+    .head_beat_count       (head_beat_count),
+    .result_odd            (beat[SEG_RESULT_STAGE].conn[0]),
+    .result_valid          (result_valid),
+    .result_start          (result_start),
+    .result_digest_checked (result_digest_checked),
+    .result_digest_ok      (result_digest_ok),
+    .result_type           (result_type),
+    .result_plen           (result_plen),
+    .beat_stream           (beat[TRACK].stream),
+    .beat_contiguous       (beat[TRACK].contiguous),
+    .beat_hunt_enable      (beat[TRACK].hunt_enable),
+    .beat_distance         (beat[TRACK].distance),
+    .context_track         (context_q[TRACK]),
+    .track                 (track),
+    .record_valid          (record_valid),
+    .record_lane           (record_lane),
+    .count_found           (count_found),
+    .count_lost            (count_lost),
+    .count_digest          (count_digest),
+    .count_parity          (count_parity),
+    .count_unchecked       (count_unchecked)
+  );
+
+  // Distance to the stream's next beat behind the track stage
+  always_comb begin
+    follow = '0;
+    for (int distance = TRACK; distance >= 1; distance--) begin
+      if (beat[TRACK-distance].stream && beat[TRACK-distance].conn == beat[TRACK].conn) begin
+        follow = DISTANCE_BITS'(distance);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    follow_q <= follow;
+  end
+
+  // Write stage: save the open header span and post the context when
+  // the stream's next beat is not close behind
+  assign far  = (follow_q == '0) | (follow_q == DISTANCE_BITS'(TRACK));
+  assign save = beat[WRITE].stream & far & track.sync & track.pending;
+  assign post = beat[WRITE].stream & far;
+
+  always_comb begin
+    post_word          = '0;
+    post_word.history  = 1'b1;
+    post_word.expected = beat[WRITE].next_seq;
+    post_word.track    = save_failed ? seg_track_t'('0) : track;
+    if (save && !save_failed) begin
+      post_word.fragment = save_fragment;
+    end
+  end
+
+  // Segment registers and counters
+  assign control_write = beat[0].access & beat[0].stamp[24] & (beat[0].stamp[23:16] == REG_SEG_CONTROL);
+
+  config_seg #(
+    .VERIFIERS (VERIFIERS)
+  ) u_config (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .control_write      (control_write),
+    .control_value      (beat[0].next_seq[0]),
+    .hunt_enable        (hunt_enable),
+    .access             (beat[WRITE].access),
+    .access_write       (beat[WRITE].stamp[24]),
+    .access_address     (beat[WRITE].stamp[23:16]),
+    .access_tag         (beat[WRITE].stamp[15:0]),
+    .access_value       (beat[WRITE].next_seq),
+    .access_hunt_enable (beat[WRITE].hunt_enable),
+    .count_beat         (beat[WRITE].count_beat),
+    .count_range        (beat[WRITE].count_range),
+    .count_bad_beat     (beat[WRITE].count_bad_beat),
+    .count_bad_config   (beat[WRITE].count_bad_config),
+    .count_gap          (beat[WRITE].count_gap),
+    .count_found      (count_found),
+    .count_lost       (count_lost),
+    .count_pool_empty (save_failed),
+    .count_digest     (count_digest),
+    .count_parity     (count_parity),
+    .count_unchecked  (count_unchecked),
+    .count_fifo_drop  (count_fifo_drop),
+    .answer_valid     (answer_valid),
+    .answer           (answer)
+  );
+
+  splitter #(
+    .VERIFIERS (VERIFIERS)
+  ) u_splitter (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .access_accept     (beat[0].access),
+    .access_room       (access_room),
+    .time_send         (time_send),
+    .time_now          (time_now),
+    .result_cid        (result_cid),
+    .result_opcode     (result_opcode),
+    .result_nsid_dw0   (result_nsid_dw0),
+    .result_nlb_status (result_nlb_status),
+    .conn              (beat[WRITE].conn),
+    .stamp             (beat[WRITE].stamp),
+    .record_valid      (record_valid),
+    .record_lane       (record_lane),
+    .answer_valid      (answer_valid),
+    .answer            (answer),
+    .count_drop        (count_fifo_drop),
+    .wr_en             (wr_en),
+    .wr_slots          (wr_slots),
+    .wr_data           (wr_data),
+    .wr_room           (wr_room),
+    .wr_core_active    (wr_core_active)
+  );
+
+  // The filter's own decode and the span and flags of the results are
+  // decoded again by the tracker, so they stay unconnected after synthesis.
+  assign filter_unused = ^{filter_plausible, filter_span, filter_plen, fetch_word.spare};
+  assign result_unused = ^{result_span, result_flags};
+  assign scan_unused   = scan_en;
+
+endmodule

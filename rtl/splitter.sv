@@ -1,0 +1,195 @@
+// Record splitter
+module splitter
+  import puffbird_pkg::*;
+#(
+  parameter int VERIFIERS = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // accesses taken at stage 0
+  input  logic                          access_accept,
+  output logic                          access_room,
+
+  // time base
+  input  logic                          time_send,
+  input  logic [47:0]                   time_now,
+
+  // verifier fields at the result stage
+  input  logic [VERIFIERS-1:0][15:0]    result_cid,
+  input  logic [VERIFIERS-1:0][7:0]     result_opcode,
+  input  logic [VERIFIERS-1:0][31:0]    result_nsid_dw0,
+  input  logic [VERIFIERS-1:0][15:0]    result_nlb_status,
+
+  // write stage
+  input  logic [9:0]                    conn,
+  input  logic [39:0]                   stamp,
+  input  logic [1:0]                    record_valid,
+  input  logic [1:0][2:0]               record_lane,
+  input  logic                          answer_valid,
+  input  logic [127:0]                  answer,
+  output logic [1:0]                    count_drop,
+
+  // record FIFO
+  output logic                          wr_en,
+  output logic [1:0]                    wr_slots,
+  output logic [255:0]                  wr_data,
+  input  logic                          wr_room,
+  input  logic                          wr_core_active
+);
+
+  localparam int DELAY = SEG_WRITE_STAGE - SEG_RESULT_STAGE;
+  localparam int FIELD_BITS = 72;
+
+  // Items in order of priority for the two slots of a FIFO entry
+  typedef enum int {
+    ANSWER_FIRST,
+    ANSWER_SECOND,
+    NOTICE,
+    CAPSULE_FIRST,
+    CAPSULE_SECOND,
+    TICK,
+    ITEMS
+  } item_t;
+
+  logic [VERIFIERS-1:0][FIELD_BITS-1:0] fields [DELAY+1];
+  logic [1:0][FIELD_BITS-1:0]           capsule_fields;
+  logic [1:0][127:0]                    capsule;
+  logic [3:0][127:0]                    queue_q;
+  logic [1:0]                           head_q;
+  logic [2:0]                           queued_q;
+  logic [2:0]                           outstanding_q;
+  logic [31:0]                          dropped_q;
+  logic                                 tick_q;
+  logic                                 active;
+  logic [ITEMS-1:0]                     present;
+  logic [ITEMS-1:0]                     taken;
+  logic [ITEMS-1:0][127:0]              item;
+  logic [1:0]                           answers_out;
+  logic [1:0]                           lost;
+  logic [2:0]                           seen;
+  logic [1:0][127:0]                    slot;
+
+  // Delay the lane fields to the write stage
+  for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_fields
+    assign fields[0][lane] = {result_cid[lane], result_opcode[lane], result_nsid_dw0[lane],
+                              result_nlb_status[lane]};
+  end
+
+  for (genvar stage = 1; stage <= DELAY; stage++) begin : g_delay
+    always_ff @(posedge clk) begin
+      fields[stage] <= fields[stage-1];
+    end
+  end
+
+  // Capsule records, CMD on an even stream and RESP on an odd one
+  for (genvar record = 0; record < 2; record++) begin : g_capsule
+    always_comb begin
+      capsule_fields[record] = '0;
+      for (int lane = 0; lane < VERIFIERS; lane++) begin
+        if (record_lane[record] == 3'(lane)) begin
+          capsule_fields[record] = fields[DELAY][lane];
+        end
+      end
+    end
+
+    assign capsule[record] = {3'd0, conn[0] ? RECORD_RESP : RECORD_CMD, conn, capsule_fields[record], stamp};
+  end
+
+  // Candidates for the slots
+  assign active = wr_room & wr_core_active;
+
+  // An answer goes out in the cycle it is made when none waits
+  assign present[ANSWER_FIRST]   = (queued_q != 3'd0) | answer_valid;
+  assign present[ANSWER_SECOND]  = (queued_q > 3'd1) | ((queued_q == 3'd1) & answer_valid);
+  assign present[NOTICE]         = dropped_q != 32'd0;
+  assign present[CAPSULE_FIRST]  = record_valid[0];
+  assign present[CAPSULE_SECOND] = record_valid[1];
+  assign present[TICK]           = tick_q;
+
+  always_comb begin
+    item                 = '0;
+    item[ANSWER_FIRST]   = (queued_q == 3'd0) ? answer : queue_q[head_q];
+    item[ANSWER_SECOND]  = (queued_q == 3'd1) ? answer : queue_q[head_q + 2'd1];
+    item[ANSWER_FIRST][39:0]  = time_now[39:0];
+    item[ANSWER_SECOND][39:0] = time_now[39:0];
+    item[NOTICE]         = {3'd0, RECORD_DROP, 34'd0, dropped_q, 16'd0, time_now[39:0]};
+    item[CAPSULE_FIRST]  = capsule[0];
+    item[CAPSULE_SECOND] = capsule[1];
+    item[TICK]           = {3'd0, RECORD_TIME, 34'd0, time_now, time_now[39:0]};
+  end
+
+  // Fill the two slots in order of priority
+  always_comb begin
+    taken = '0;
+    seen  = '0;
+    slot  = '0;
+    for (int index = 0; index < ITEMS; index++) begin
+      if (active && present[index] && seen < 3'd2) begin
+        taken[index] = 1'b1;
+        slot[seen[0]] = item[index];
+        seen = seen + 3'd1;
+      end
+    end
+  end
+
+  assign wr_en    = seen != 3'd0;
+  assign wr_slots = (seen == 3'd2) ? 2'b11 : ((seen == 3'd1) ? 2'b01 : 2'b00);
+  assign wr_data  = {slot[1], slot[0]};
+
+  // Capsule records without a slot are dropped and counted
+  assign lost[0]    = present[CAPSULE_FIRST] & !taken[CAPSULE_FIRST];
+  assign lost[1]    = present[CAPSULE_SECOND] & !taken[CAPSULE_SECOND];
+  assign count_drop = 2'(lost[0]) + 2'(lost[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_q <= '0;
+    end else if (taken[NOTICE]) begin
+      dropped_q <= 32'(count_drop);
+    end else begin
+      dropped_q <= dropped_q + 32'(count_drop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_q <= 1'b0;
+    end else if (time_send) begin
+      tick_q <= 1'b1;
+    end else if (taken[TICK]) begin
+      tick_q <= 1'b0;
+    end
+  end
+
+  // Answer queue
+  assign answers_out = 2'(taken[ANSWER_FIRST]) + 2'(taken[ANSWER_SECOND]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q   <= '0;
+      queued_q <= '0;
+    end else begin
+      head_q   <= head_q + answers_out;
+      queued_q <= queued_q + 3'(answer_valid) - 3'(answers_out);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_valid) begin
+      queue_q[head_q + queued_q[1:0]] <= answer;
+    end
+  end
+
+  // Accesses in flight or queued, at most four
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding_q <= '0;
+    end else begin
+      outstanding_q <= outstanding_q + 3'(access_accept) - 3'(answers_out);
+    end
+  end
+
+  assign access_room = outstanding_q < 3'd4;
+
+endmodule

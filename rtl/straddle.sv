@@ -1,0 +1,219 @@
+// Straddle pool
+module straddle
+  import puffbird_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // restore at stage 2
+  input  logic                          restore,
+  input  seg_fragment_t                 restore_fragment,
+
+  // save at the write stage
+  input  logic                          save,
+  input  logic [6:0]                    save_length,
+  input  logic [8*SEG_TAIL_BYTES-1:0]   save_bytes,
+  output logic                          save_failed,
+  output seg_fragment_t                 save_fragment,
+
+  // restored tail at stage 3
+  output logic [8*SEG_TAIL_BYTES-1:0]   restore_bytes,
+  output logic [6:0]                    restore_count
+);
+
+  localparam int FIRST_BYTES = 32 - SEG_TAIL_FIRST;
+  localparam int HOLD = SEG_WRITE_STAGE - 2;
+
+  logic [2:0][63:0]  free_q;
+  logic [2:0][6:0]   free_count_q;
+  logic [2:0][5:0]   first_free;
+  logic [2:0]        release_now;
+  logic [2:0][5:0]   release_index;
+  logic [2:0]        reuse;
+  logic [2:0]        has_word;
+  logic [2:0][7:0]   score;
+  logic [2:0][1:0]   rank;
+  logic [2:0]        chosen;
+  logic [2:0]        write;
+  logic [2:0]        read;
+  logic [2:0][5:0]   spare;
+  logic [2:0][5:0]   address;
+  logic [2:0][1:0]   slot;
+  logic [1:0]        need;
+  logic [1:0]        available;
+  logic [2:0][255:0] slot_word;
+  logic [2:0][255:0] wdata;
+  logic [2:0][255:0] rdata;
+  logic [2:0]        held_valid_q [1:HOLD];
+  logic [2:0][5:0]   held_index_q [1:HOLD];
+  logic              restore_q;
+  logic [6:0]        length_q;
+  logic [2:0]        used_q;
+  logic [2:0][1:0]   slot_q;
+  logic [2:0][255:0] restored;
+
+  // Tail bytes as words: slot 2 holds the last 32 bytes
+  assign slot_word[0] = {save_bytes[8*FIRST_BYTES-1:0], {(256 - 8*FIRST_BYTES){1'b0}}};
+  assign slot_word[1] = save_bytes[8*FIRST_BYTES +: 256];
+  assign slot_word[2] = save_bytes[8*(FIRST_BYTES + 32) +: 256];
+
+  // Free words per macro
+  for (genvar macro = 0; macro < 3; macro++) begin : g_first
+    always_comb begin
+      first_free[macro] = '0;
+      for (int index = 63; index >= 0; index--) begin
+        if (free_q[macro][index]) begin
+          first_free[macro] = 6'(index);
+        end
+      end
+    end
+  end
+
+  // Restored words return to the pool only when their beat reaches the
+  // write stage, so that a save sees the pool as the beats before it left it.
+  always_comb begin
+    for (int macro = 0; macro < 3; macro++) begin
+      release_now[macro]   = held_valid_q[HOLD][macro];
+      release_index[macro] = held_index_q[HOLD][macro];
+    end
+  end
+
+  // Rank the macros by free words
+  assign need = 2'((save_length + 7'd31) >> 5);
+
+  for (genvar macro = 0; macro < 3; macro++) begin : g_score
+    assign reuse[macro]    = restore & restore_fragment.words[macro].used;
+    assign has_word[macro] = (free_count_q[macro] != 7'd0) | release_now[macro];
+    assign score[macro]    = {1'b0, free_count_q[macro]} + 8'(release_now[macro]);
+  end
+
+  always_comb begin
+    for (int macro = 0; macro < 3; macro++) begin
+      rank[macro] = '0;
+      for (int other = 0; other < 3; other++) begin
+        if (other != macro &&
+            (score[other] > score[macro] || (score[other] == score[macro] && other < macro))) begin
+          rank[macro] = rank[macro] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    available = '0;
+    for (int macro = 0; macro < 3; macro++) begin
+      available = available + 2'(has_word[macro]);
+    end
+  end
+
+  // A fragment needs one word in each of need macros
+  assign save_failed = save & (available < need);
+
+  // A save in a macro that a restore reads takes over the restored word,
+  // because the write returns the old data in the same access. The word
+  // it would have taken stands in for the restored one until release.
+  for (genvar macro = 0; macro < 3; macro++) begin : g_port
+    assign chosen[macro]  = rank[macro] < need;
+    assign write[macro]   = save & !save_failed & chosen[macro];
+    assign read[macro]    = reuse[macro];
+    assign spare[macro]   = release_now[macro] ? release_index[macro] : first_free[macro];
+    assign slot[macro]    = 2'd2 - rank[macro];
+    assign address[macro] = reuse[macro] ? restore_fragment.words[macro].index : spare[macro];
+    assign wdata[macro]   = slot_word[slot[macro]];
+  end
+
+  for (genvar macro = 0; macro < 3; macro++) begin : g_ram
+    sram_64x256 u_ram (
+      .clk   (clk),
+      .ce    (write[macro] | read[macro]),
+      .we    (write[macro]),
+      .addr  (address[macro]),
+      .wdata (wdata[macro]),
+      .rdata (rdata[macro])
+    );
+  end
+
+  // Words on their way back to the pool
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= HOLD; stage++) begin
+        held_valid_q[stage] <= '0;
+      end
+    end else begin
+      held_valid_q[1] <= read;
+      for (int stage = 2; stage <= HOLD; stage++) begin
+        held_valid_q[stage] <= held_valid_q[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 3; macro++) begin
+      held_index_q[1][macro] <= write[macro] ? spare[macro] : restore_fragment.words[macro].index;
+    end
+    for (int stage = 2; stage <= HOLD; stage++) begin
+      held_index_q[stage] <= held_index_q[stage-1];
+    end
+  end
+
+  // Take a free word for a write outside a restore or as a stand-in; a
+  // released word that nothing takes becomes free.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_q       <= '1;
+      free_count_q <= {3{7'd64}};
+    end else begin
+      for (int macro = 0; macro < 3; macro++) begin
+        if (write[macro] && !release_now[macro]) begin
+          free_q[macro][first_free[macro]] <= 1'b0;
+          free_count_q[macro]              <= free_count_q[macro] - 7'd1;
+        end else if (release_now[macro] && !write[macro]) begin
+          free_q[macro][release_index[macro]] <= 1'b1;
+          free_count_q[macro]                 <= free_count_q[macro] + 7'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    save_fragment        = '0;
+    save_fragment.length = save_length;
+    for (int macro = 0; macro < 3; macro++) begin
+      save_fragment.words[macro].used  = write[macro];
+      save_fragment.words[macro].slot  = slot[macro];
+      save_fragment.words[macro].index = address[macro];
+    end
+  end
+
+  // Restored words back into tail order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restore_q <= 1'b0;
+    end else begin
+      restore_q <= restore;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    length_q <= restore_fragment.length;
+    for (int macro = 0; macro < 3; macro++) begin
+      used_q[macro] <= restore_fragment.words[macro].used;
+      slot_q[macro] <= restore_fragment.words[macro].slot;
+    end
+  end
+
+  always_comb begin
+    restored = '0;
+    for (int word = 0; word < 3; word++) begin
+      for (int macro = 0; macro < 3; macro++) begin
+        if (used_q[macro] && slot_q[macro] == 2'(word)) begin
+          restored[word] = restored[word] | rdata[macro];
+        end
+      end
+    end
+  end
+
+  assign restore_bytes = {restored[2], restored[1], restored[0][255 -: 8*FIRST_BYTES]};
+  assign restore_count = restore_q ? length_q : 7'd0;
+
+endmodule

@@ -1,0 +1,64 @@
+#!/bin/bash
+# Unit testbenches of the segment pipeline
+set -u
+cd "$(dirname "$0")/../../.."
+
+build=build/seg/unit
+mkdir -p "$build"
+passed=0
+failed=0
+
+rtl="rtl/puffbird_pkg.sv rtl/sram_256x128.sv rtl/sram_64x256.sv rtl/ingress.sv rtl/context_bank.sv
+     rtl/stream_context.sv rtl/straddle.sv rtl/window.sv rtl/filter.sv rtl/verifier.sv rtl/tracker.sv
+     rtl/config_seg.sv rtl/splitter.sv rtl/segment.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv"
+
+# Build one testbench with Verilator
+build_bench() {
+    local top=$1
+    echo "building $top"
+    # shellcheck disable=SC2086
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+        -Mdir "$build/$top" --top-module "$top" $rtl "tests/unit/seg/$top.sv" > "$build/$top.build.log" 2>&1
+}
+
+# Run one test and judge its last line
+run_test() {
+    local top=$1
+    local name=$2
+    shift 2
+    local log="$build/$top.$name.log"
+    local started=$SECONDS
+    if [ ! -x "$build/$top/V$top" ]; then
+        echo "FAIL $top $name: no binary (see $build/$top.build.log)"
+        failed=$((failed + 1))
+        return
+    fi
+    timeout 120 "$build/$top/V$top" +verilator+rand+reset+2 "$@" > "$log" 2>&1
+    if grep -q "^PASS" "$log" && ! grep -q -E "^(FAIL|ERROR)" "$log"; then
+        echo "PASS $top $name ($((SECONDS - started)) s): $(grep '^PASS' "$log" | head -1)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $top $name ($((SECONDS - started)) s); last lines of $log:"
+        tail -n 8 "$log" | sed 's/^/    /'
+        failed=$((failed + 1))
+    fi
+}
+
+for top in segment_tb context_tb straddle_tb; do
+    build_bench "$top"
+done
+
+run_test context_tb random +seed=1
+run_test straddle_tb random +seed=1
+run_test segment_tb single +test=single +seed=1
+run_test segment_tb interleave +test=interleave +seed=2
+run_test segment_tb distance +test=distance +seed=3
+run_test segment_tb hunt +test=hunt +seed=4
+run_test segment_tb config +test=config +seed=5
+run_test segment_tb pressure +test=pressure +seed=6
+run_test segment_tb pool +test=pool +seed=7
+run_test segment_tb banks +test=banks +seed=8
+run_test segment_tb idle +test=idle +seed=9
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
