@@ -6,9 +6,12 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/config_core.sv",
+    "rtl/config_seg.sv",
+    "rtl/context_bank.sv",
     "rtl/core.sv",
     "rtl/egress.sv",
     "rtl/filter.sv",
+    "rtl/ingress.sv",
     "rtl/occ.sv",
     "rtl/pairing.sv",
     "rtl/pairing_bank.sv",
@@ -16,10 +19,16 @@
     "rtl/record_fifo.sv",
     "rtl/regfile_64x64.sv",
     "rtl/reset_sync.sv",
+    "rtl/segment.sv",
+    "rtl/splitter.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_64x256.sv",
+    "rtl/straddle.sv",
+    "rtl/stream_context.sv",
     "rtl/sync.sv",
-    "rtl/verifier.sv"
+    "rtl/tracker.sv",
+    "rtl/verifier.sv",
+    "rtl/window.sv"
   ],
   "inc": [],
   "clocks": [
