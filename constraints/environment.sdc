@@ -11,8 +11,11 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeregfile
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Drive every input from the neighbour's buffer
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Drive every input from the neighbour's buffer. A timing model of the block is written without it, because
+# the model would count the driver into every arc.
+if {![info exists ::block_model]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Load the outputs
 set_load 4 [all_outputs]

@@ -18,16 +18,16 @@ proc chain_clock {port} {
 }
 
 # Outside shift the tester holds scan_in and ignores scan_out. Each port is timed against its chain's clock
-# with half a seg_clk period, only to leave no endpoint open.
+# with a token 50 ps outside, only to leave no endpoint open.
 foreach port [get_ports {scan_in* scan_out*}] {
     set clock [chain_clock $port]
     if {$clock eq ""} continue
     set outside [at_mean_arrival $clock]
     if {[get_property $port direction] eq "input"} {
-        set_input_delay {*}$outside -max 320 $port
+        set_input_delay {*}$outside -max 50 $port
         set_input_delay {*}$outside -min 0 $port
     } else {
-        set_output_delay {*}$outside -max 320 $port
+        set_output_delay {*}$outside -max 50 $port
         set_output_delay {*}$outside -min 0 $port
     }
 }
