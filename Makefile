@@ -20,13 +20,14 @@ export CONSTRAINTS_DIR := $(abspath constraints)
 export THREADS := 8
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+STA := openroad -exit -no_init -threads $(THREADS)
 FLOW_COMMON := flow/setup.tcl flow/lib.tcl
 
-.PHONY: all synth floorplan power place cts route finish gds early checks check-floorplan check-clocks \
+.PHONY: all synth floorplan power place cts route finish gds views picture early checks check-floorplan check-clocks \
     check-slvt check-scan-enable FORCE
 .DELETE_ON_ERROR:
 
-all: gds
+all: gds views
 
 # Record a stage's inputs by content; the file changes, and the stage runs again, only when they do
 define inputs
@@ -46,6 +47,8 @@ endef
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
+export NETLIST := $(abspath $(SYNTH_NETLIST))
+
 synth: $(SYNTH_NETLIST)
 
 $(STAMPS)/synth: FORCE
@@ -63,7 +66,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 # Floorplan, with the scan swap
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(STAMPS)/floorplan: FORCE
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	$(call inputs,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/scan.tcl flow/floorplan.tcl,)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -72,7 +75,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 # Power grid
 power: $(BUILD)/3_power.odb
 
-$(STAMPS)/power: FORCE
+$(STAMPS)/power: $(BUILD)/2_floorplan.odb FORCE
 	$(call inputs,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/power.tcl,)
 
 $(BUILD)/3_power.odb: $(STAMPS)/power
@@ -81,7 +84,7 @@ $(BUILD)/3_power.odb: $(STAMPS)/power
 # Placement, with the scan chains
 place: $(BUILD)/4_place.odb
 
-$(STAMPS)/place: FORCE
+$(STAMPS)/place: $(BUILD)/3_power.odb FORCE
 	$(call inputs,$(BUILD)/3_power.odb $(SDC_FILES) $(FLOW_COMMON) flow/scan.tcl flow/place.tcl,)
 
 $(BUILD)/4_place.odb: $(STAMPS)/place
@@ -90,7 +93,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 # Clock trees
 cts: $(BUILD)/5_cts.odb
 
-$(STAMPS)/cts: FORCE
+$(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
 	$(call inputs,$(BUILD)/4_place.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl,)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
@@ -99,7 +102,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts
 # Routing
 route: $(BUILD)/6_route.odb
 
-$(STAMPS)/route: FORCE
+$(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
 	$(call inputs,$(BUILD)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl,)
 
 $(BUILD)/6_route.odb: $(STAMPS)/route
@@ -108,7 +111,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route
 # Fill, extraction and the final database
 finish: $(BUILD)/6_final.odb
 
-$(STAMPS)/finish: FORCE
+$(STAMPS)/finish: $(BUILD)/6_route.odb FORCE
 	$(call inputs,$(BUILD)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl,)
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish
@@ -117,12 +120,31 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish
 # GDS, merged with the cells' drawn layouts
 gds: $(BUILD)/6_final.gds
 
-$(STAMPS)/gds: FORCE
+$(STAMPS)/gds: $(BUILD)/6_final.odb FORCE
 	$(call inputs,$(BUILD)/6_final.odb flow/gds.py,)
 
 $(BUILD)/6_final.gds: $(STAMPS)/gds
 	@echo "gds: flow/gds.py"
 	@python3 flow/gds.py $(BUILD)/6_final.def $@ > $(LOGS)/gds.log 2>&1 || { tail -n 30 $(LOGS)/gds.log; exit 1; }
+
+# Hand-off views: LEF abstract and a Liberty model for each corner, beside the netlist, SPEF and GDS
+VIEWS := $(BUILD)/views
+
+views: $(VIEWS)/$(DESIGN_TOP)_ss.lib $(VIEWS)/$(DESIGN_TOP)_ff.lib
+	@cp $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds $(VIEWS)/
+	@mkdir -p $(VIEWS)/constraints && cp $(SDC_FILES) $(VIEWS)/constraints/
+	@ls $(VIEWS)
+
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "views: $*"
+	@CORNER=$* $(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -n 30 $(LOGS)/views_$*.log; exit 1; }
+
+# Picture of the routed layout
+picture: $(BUILD)/layout.png
+
+$(BUILD)/layout.png: $(BUILD)/6_final.odb
+	LAYOUT_DEF=$(BUILD)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(STA) flow/picture.tcl
 
 # Early sign-off on the placed layout
 early: $(BUILD)/4_place.odb
@@ -130,7 +152,6 @@ early: $(BUILD)/4_place.odb
 
 # Physical checks of the project's own
 REPORTS := $(BUILD)/reports
-STA := openroad -exit -no_init -threads $(THREADS)
 FINAL_SPEF := $(BUILD)/6_final.spef
 
 checks: check-floorplan check-clocks check-slvt check-scan-enable

@@ -138,38 +138,6 @@ foreach entry $straddle {
     put_macro $inst $straddle_left $y R0
 }
 
-# Keep room for hold buffers in front of every macro's pins, clear of the rows' end cells
-set pin_room 4.0
-set pin_clear 0.7
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend macro_boxes [list $inst [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-        expr {$value / double($dbu)}
-    }]]
-}
-foreach entry $macro_boxes {
-    lassign $entry inst box
-    lassign $box x0 y0 x1 y1
-    if {[$inst getOrient] in {MY R180}} {
-        set left [expr {$x1 + $pin_clear}]
-        set right [expr {min($left + $pin_room, $core_right)}]
-    } else {
-        set right [expr {$x0 - $pin_clear}]
-        set left [expr {max($right - $pin_room, $core_left)}]
-    }
-    foreach other $macro_boxes {
-        lassign [lindex $other 1] ox0 oy0 ox1 oy1
-        if {[lindex $other 0] eq $inst || $oy1 <= $y0 || $oy0 >= $y1} continue
-        if {$ox1 + $pin_clear > $left && $ox1 <= $x0} { set left [expr {$ox1 + $pin_clear}] }
-        if {$ox0 - $pin_clear < $right && $ox0 >= $x1} { set right [expr {$ox0 - $pin_clear}] }
-    }
-    if {$right - $left >= 1.0} {
-        create_blockage -region [list $left $y0 $right $y1] -max_density 50
-    }
-}
-
 # North edge, west to east: ingress in the hub's order, clocks and resets at the midline, then egress
 proc bits {name width} {
     set names {}
@@ -236,6 +204,56 @@ foreach {occ side} {u_occ_seg -1 u_occ_core 1} {
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 0.5 -halo_width_y 0.27
+
+# Keep room for hold buffers in front of every macro's pins, in pieces clear of the taps and end cells, which
+# may not stand under a blockage
+set pin_room 4.0
+set pin_clear 0.7
+set macro_boxes {}
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set microns [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [list $inst $microns]
+    } elseif {[$inst isPlaced]} {
+        lappend fixed_boxes $microns
+    }
+}
+foreach entry $macro_boxes {
+    lassign $entry inst box
+    lassign $box x0 y0 x1 y1
+    if {[$inst getOrient] in {MY R180}} {
+        set left [expr {$x1 + $pin_clear}]
+        set right [expr {min($left + $pin_room, $core_right)}]
+    } else {
+        set right [expr {$x0 - $pin_clear}]
+        set left [expr {max($right - $pin_room, $core_left)}]
+    }
+    foreach other $macro_boxes {
+        lassign [lindex $other 1] ox0 oy0 ox1 oy1
+        if {[lindex $other 0] eq $inst || $oy1 <= $y0 || $oy0 >= $y1} continue
+        if {$ox1 + $pin_clear > $left && $ox1 <= $x0} { set left [expr {$ox1 + $pin_clear}] }
+        if {$ox0 - $pin_clear < $right && $ox0 >= $x1} { set right [expr {$ox0 - $pin_clear}] }
+    }
+    if {$right - $left < 1.0} continue
+    set cuts {}
+    foreach fixed $fixed_boxes {
+        lassign $fixed fx0 fy0 fx1 fy1
+        if {$fx1 > $left && $fx0 < $right && $fy1 > $y0 && $fy0 < $y1} { lappend cuts [list $fy0 $fy1] }
+    }
+    set bottom $y0
+    foreach cut [lsort -real -index 0 $cuts] {
+        lassign $cut cut_bottom cut_top
+        if {$cut_bottom - $bottom >= 1.0} {
+            create_blockage -region [list $left $bottom $right $cut_bottom] -max_density 50
+        }
+        set bottom [expr {max($bottom, $cut_top)}]
+    }
+    if {$y1 - $bottom >= 1.0} {
+        create_blockage -region [list $left $bottom $right $y1] -max_density 50
+    }
+}
 
 # Swap in the scan flops
 swap_scan_flops $scan_flop_map

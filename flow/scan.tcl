@@ -117,7 +117,8 @@ proc scan_units {flops} {
     return $units
 }
 
-# Cut one domain's units into bands of equal length and order each band as a serpentine
+# Cut one domain's units into bands of equal length. Each chain runs east along the lower half of its band
+# and back west along the upper half, so that both its ends lie near the scan ports on the west edge.
 proc order_chains {units count} {
     set total 0
     foreach unit $units { incr total [llength [lindex $unit 1]] }
@@ -137,14 +138,13 @@ proc order_chains {units count} {
     }
     lappend chains $band
     set ordered {}
-    set index 0
     foreach band $chains {
-        set sorted [lsort -integer -index {0 0} $band]
-        if {$index % 2} { set sorted [lreverse $sorted] }
+        set half [expr {[llength $band] / 2}]
+        set outward [lsort -integer -index {0 0} [lrange $band 0 [expr {$half - 1}]]]
+        set back [lsort -integer -decreasing -index {0 0} [lrange $band $half end]]
         set flops {}
-        foreach unit $sorted { lappend flops {*}[lindex $unit 1] }
+        foreach unit [concat $outward $back] { lappend flops {*}[lindex $unit 1] }
         lappend ordered $flops
-        incr index
     }
     return $ordered
 }

@@ -155,7 +155,7 @@ foreach inst [$block getInsts] {
     set found 0
     foreach strip $strips {
         lassign $strip sx0 sy0 sx1 sy1 density
-        if {abs($sy0 - $y0) > 0.01 || $density <= 0 || $density > 60} continue
+        if {$sy1 <= $y0 || $sy0 >= [microns [$box yMax]] || $density <= 0 || $density > 60} continue
         if {$pins_east && $sx0 >= $x1 && $sx0 - $x1 < 2.0} { set found 1 }
         if {!$pins_east && $sx1 <= $x0 && $x0 - $sx1 < 2.0} { set found 1 }
     }
