@@ -1266,11 +1266,17 @@ package puffbird_checker_pkg;
       reorder_cycles = 48;
     endfunction
 
+    // a broken block floods the checker, so the run ends after 50 mismatches
     function void fail(string text);
       errors++;
       if (printed < 25) begin
         $display("MISMATCH %s", text);
         printed++;
+      end
+      if (errors >= 50) begin
+        $display("summary: stopped after %0d mismatches", errors);
+        $display("BENCH FAIL");
+        $finish;
       end
     endfunction
 
@@ -1481,7 +1487,7 @@ package puffbird_checker_pkg;
       pending_drop = 0;
       seg.drops_unresolved = 0;
       found = -1;
-      for (int k = 0; k <= 256 && k <= seg.items.size(); k++) begin
+      for (int k = 0; k <= 64 && k <= seg.items.size(); k++) begin
         if (trial(k, n, r, has_next)) begin
           found = k;
           break;

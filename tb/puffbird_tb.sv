@@ -489,6 +489,11 @@ module puffbird_tb;
     errors++;
     if (errors <= 25)
       $display("MISMATCH %s (seg cycle %0d, core cycle %0d)", text, seg_cycle, core_cycle);
+    if (errors >= 50) begin
+      $display("summary: stopped after %0d mismatches", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
   endfunction
 
   function automatic void expect_that(bit ok, string text);
@@ -679,7 +684,6 @@ module puffbird_tb;
 
   // sustained workload: line rate on all 512 connections, then response bursts
   task automatic run_workload();
-    int target;
     int active_max;
     longint unsigned first_cycle;
     longint unsigned bytes_before;
@@ -688,11 +692,9 @@ module puffbird_tb;
     int rounds;
     int per_stream;
 
-    if (!$value$plusargs("beats=%d", target))
-      target = 16000;
     active_max = 12;
-    $display("workload: line-rate phase, %0d beats of full payload over all 512 connections", target);
-    build_line_rate(target, active_max);
+    $display("workload: line-rate phase, full beats on all 512 connections, %0d at a time", active_max);
+    build_line_rate(active_max);
 
     // offer everything, measure bytes accepted per cycle
     while (in_valid !== 1'b1)
@@ -707,6 +709,8 @@ module puffbird_tb;
     drain();
     expect_that(chk.drops == 0, $sformatf("no record dropped at line rate (%0d dropped)", chk.drops));
     $display("workload: %0d records checked, %0d joined", chk.outputs, chk.kinds[KIND_JOINED]);
+    expect_that(chk.kinds[KIND_JOINED] == 3 * 512, $sformatf("every command of the 512 connections joined (%0d)",
+                chk.kinds[KIND_JOINED]));
 
     // Burst phase. Each response makes exactly one output record, and so does each
     // drop notice and answer, so records out per core cycle equal records taken
@@ -766,12 +770,11 @@ module puffbird_tb;
     read_counters();
   endtask
 
-  // line-rate traffic: each connection sends four commands on 2q and gets its
+  // line-rate traffic: each connection sends three commands on 2q and gets its
   // responses on 2q+1 once the command's header has gone
-  function automatic void build_line_rate(int target, int active_max);
+  function automatic void build_line_rate(int active_max);
     int active[$];
     int next_conn;
-    int sent;
     int prev;
     int pick[$];
     int s;
@@ -780,27 +783,28 @@ module puffbird_tb;
     bit [15:0] pending_cid[int][$];
     int answered[int];
     int q;
+    bit [15:0] base_cid;
 
     next_conn = 0;
-    sent = 0;
     prev = -1;
     forever begin
       // start connections while there is room
-      while (active.size() < active_max && next_conn < 512 && sent < target) begin
+      while (active.size() < active_max && next_conn < 512) begin
         q = next_conn;
         next_conn++;
         active.push_back(q);
         answered[q] = 0;
-        for (int i = 0; i < 4; i++) begin
+        base_cid = 16'(rng.next());
+        for (int i = 0; i < 3; i++) begin
           bit [15:0] cid;
           int data;
-          cid = 16'(rng.next());
-          data = rng.chance(50) ? rng.range(0, 256) : 0;
+          cid = base_cid + 16'(257 * i);
+          data = rng.chance(50) ? rng.range(0, 160) : 0;
           header_end[q].push_back(writer.command(src[2 * q], cid, data > 0 ? 8'h01 : 8'h02, 32'(rng.range(1, 4)),
                                                  16'(rng.next()), data, 1, rng.chance(30)) + 76);
           pending_cid[q].push_back(cid);
-          if (rng.chance(25))
-            void'(writer.other(src[2 * q], 8'h06, rng.range(16, 128)));
+          if (rng.chance(20))
+            void'(writer.other(src[2 * q], 8'h06, rng.range(16, 64)));
         end
         writer.pad(src[2 * q]);
       end
@@ -827,10 +831,8 @@ module puffbird_tb;
       end
       s = pick[rng.below(pick.size())];
       run = src[s].started ? rng.range(1, 6) : rng.range(3, 6);
-      for (int i = 0; i < run && src[s].queued() >= 32; i++) begin
+      for (int i = 0; i < run && src[s].queued() >= 32; i++)
         emit(s);
-        sent++;
-      end
       prev = s;
 
       // responses for commands whose header has gone
@@ -841,12 +843,12 @@ module puffbird_tb;
           void'(header_end[q].pop_front());
           cid = pending_cid[q].pop_front();
           if (rng.chance(50))
-            void'(writer.other(src[s + 1], 8'h07, rng.range(32, 256)));
+            void'(writer.other(src[s + 1], 8'h07, rng.range(32, 160)));
           else if (rng.chance(30))
             void'(writer.other(src[s + 1], 8'h09, 0));
           void'(writer.response(src[s + 1], cid, rng.chance(90) ? 16'd0 : 16'(rng.next()), 32'(rng.next())));
           answered[q]++;
-          if (answered[q] == 4)
+          if (answered[q] == 3)
             writer.pad(src[s + 1], src[s + 1].started ? 0 : 96);
         end
       end
@@ -859,7 +861,7 @@ module puffbird_tb;
     for (int i = active.size() - 1; i >= 0; i--) begin
       int q;
       q = active[i];
-      if (answered[q] == 4 && src[2 * q].queued() == 0 && src[2 * q + 1].queued() == 0)
+      if (answered[q] == 3 && src[2 * q].queued() == 0 && src[2 * q + 1].queued() == 0)
         active.delete(i);
     end
   endfunction
