@@ -594,7 +594,7 @@ module puffbird_tb;
     end
   endfunction
 
-  task automatic wait_sent(int limit = 200000);
+  task automatic wait_sent(int limit = 50000);
     int n;
     n = 0;
     while ((plan.size() > 0 || in_valid === 1'b1 || idle_left > 0) && n < limit) begin
@@ -606,7 +606,7 @@ module puffbird_tb;
   endtask
 
   // wait until every expected record has left and out_valid has stayed low
-  task automatic drain(int quiet = 300, int limit = 100000);
+  task automatic drain(int quiet = 300, int limit = 20000);
     int n;
     longint unsigned from;
     wait_sent();
@@ -628,10 +628,12 @@ module puffbird_tb;
   task automatic access(bit write, bit [7:0] address, bit [31:0] value = 0);
     int n;
     n = 0;
-    while (config_queued + seg.outstanding >= CONFIG_QUEUE && n < 100000) begin
+    while (config_queued + seg.outstanding >= CONFIG_QUEUE && n < 5000) begin
       @(posedge core_clk);
       n++;
     end
+    if (n >= 5000)
+      fault("four accesses stayed unanswered for 5,000 core cycles");
     config_queued++;
     push(config_beat(write ? 8'h01 : 8'h02, address, 16'(rng.next()), value));
   endtask
@@ -1905,7 +1907,7 @@ module puffbird_tb;
         odds.push_back(evens[i] + 1);
       end
       interleave(odds, 1, 4);
-      drain(300, 200000);
+      drain(300, 60000);
       $display("egress: %0d records so far", chk.outputs);
     end
     ready_mode = READY_ALWAYS;
@@ -1915,10 +1917,23 @@ module puffbird_tb;
 
   // --- run control ---------------------------------------------------------------------------
 
+  // about three times each run's own length, so that a broken block fails fast
   initial begin : watchdog
     real limit_us;
-    if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = 400.0;
+    string name;
+    real period;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.64;
+    case (name)
+      "workload":                        limit_us = 45.0;
+      "aging":                           limit_us = 55.0;
+      "boundaries", "straddle", "egress": limit_us = 15.0;
+      default:                           limit_us = 10.0;
+    endcase
+    limit_us = limit_us * period / 0.64;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("MISMATCH watchdog: the run did not end within %0.0f us", limit_us);
     $display("BENCH FAIL");
