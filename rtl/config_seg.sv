@@ -12,13 +12,15 @@ module config_seg
   input  logic         control_value,
   output logic         hunt_enable,
 
-  // write stage
+  // access at the track stage, answered at the write stage
   input  logic         access,
   input  logic         access_write,
   input  logic [7:0]   access_address,
   input  logic [15:0]  access_tag,
   input  logic [31:0]  access_value,
   input  logic         access_hunt_enable,
+
+  // write stage
   input  logic         count_beat,
   input  logic         count_range,
   input  logic         count_bad_beat,
@@ -55,6 +57,7 @@ module config_seg
   logic [COUNTERS-1:0][31:0]     counter_q;
   logic [COUNTERS-1:0][1:0]      increment;
   logic [31:0]                   read_value;
+  logic [127:0]                  answer_next;
 
   // A control write applies from the next beat on
   always_ff @(posedge clk) begin
@@ -94,7 +97,8 @@ module config_seg
     end
   end
 
-  // Read or write at the write stage
+  // Read one stage early; the beat at the write stage adds its own counts,
+  // so the value holds every beat ahead of the access.
   always_comb begin
     read_value = '0;
     if (access_address == REG_ID) begin
@@ -103,27 +107,41 @@ module config_seg
       read_value = 32'(VERIFIERS);
     end else if (access_address == REG_SEG_CONTROL) begin
       read_value = {31'd0, access_hunt_enable};
-    end else if (access_address >= REG_BEATS && access_address <= REG_UNCHECKED) begin
-      read_value = counter_q[access_address[3:0]];
+    end else begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (access_address == REG_BEATS + 8'(index)) begin
+          read_value = counter_q[index] + 32'(increment[index]);
+        end
+      end
     end
   end
 
   // Answer record, the sending time added by the splitter
   always_comb begin
-    answer = '0;
+    answer_next = '0;
     if (access_address[7]) begin
-      answer[124:122] = RECORD_CONFIG;
-      answer[41:40]   = access_write ? 2'd1 : 2'd2;
+      answer_next[124:122] = RECORD_CONFIG;
+      answer_next[41:40]   = access_write ? 2'd1 : 2'd2;
     end else if (access_write) begin
-      answer[124:122] = RECORD_ACK;
+      answer_next[124:122] = RECORD_ACK;
     end else begin
-      answer[124:122] = RECORD_READBACK;
+      answer_next[124:122] = RECORD_READBACK;
     end
-    answer[111:96] = access_tag;
-    answer[95:88]  = access_address;
-    answer[87:56]  = (access_address[7] || access_write) ? access_value : read_value;
+    answer_next[111:96] = access_tag;
+    answer_next[95:88]  = access_address;
+    answer_next[87:56]  = (access_address[7] || access_write) ? access_value : read_value;
   end
 
-  assign answer_valid = access;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer <= answer_next;
+  end
 
 endmodule

@@ -23,15 +23,23 @@ module context_bank #(
   // write stage
   input  logic         post,
   input  logic [7:0]   post_address,
-  input  logic [127:0] post_word,
+  input  logic [103:1] post_word,
   output logic         full
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
 
+  // Posted words have the history bit set and the spare bits clear, so the
+  // buffer keeps bits 103:1 only
+  localparam int LOW = 1;
+  localparam int HIGH = 103;
+
   logic [DEPTH-1:0]            valid_q;
   logic [DEPTH-1:0][7:0]       address_q;
-  logic [DEPTH-1:0][127:0]     word_q;
+  logic [DEPTH-1:0][HIGH:LOW]  word_q;
+  logic [HIGH:LOW]             match_kept;
+  logic [HIGH:LOW]             post_kept;
+  logic [HIGH:LOW]             drain_kept;
   logic [DEPTH-1:0]            same;
   logic [DEPTH-1:0]            free;
   logic [DEPTH-1:0]            hit;
@@ -92,7 +100,7 @@ module context_bank #(
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (post && post_index == INDEX_BITS'(entry)) begin
         address_q[entry] <= post_address;
-        word_q[entry]    <= post_word;
+        word_q[entry]    <= post_kept;
       end
     end
   end
@@ -115,17 +123,21 @@ module context_bank #(
   assign match_hit = |hit;
 
   always_comb begin
-    match_word = '0;
+    match_kept = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      match_word = match_word | ({128{hit[entry]}} & word_q[entry]);
+      match_kept = match_kept | ({(HIGH - LOW + 1){hit[entry]}} & word_q[entry]);
     end
   end
+
+  assign post_kept  = post_word;
+  assign drain_kept = word_q[drain_index];
+  assign match_word = {{(127 - HIGH){1'b0}}, match_kept, 1'b1};
 
   // Macro port: clear, then read, then drain
   assign ram_ce      = clear | read | drain;
   assign ram_we      = clear | drain;
   assign ram_address = clear ? clear_address : (read ? read_address : address_q[drain_index]);
-  assign ram_wdata   = clear ? 128'd0 : word_q[drain_index];
+  assign ram_wdata   = clear ? 128'd0 : {{(127 - HIGH){1'b0}}, drain_kept, 1'b1};
 
   sram_256x128 u_ram (
     .clk   (clk),

@@ -50,17 +50,25 @@ module segment
   logic [47:0]                      time_now;
 
   // stage 1
-  logic [31:0]                      fetch_seq_q;
+  logic                             in_pipe;
   logic                             fetch_gap_q;
+  logic [31:0]                      fetch_seq_q;
+  logic                             fetch_in_pipe_q;
   seg_context_t                     fetch_word;
-  logic [31:0]                      expected;
+
+  // stage 2
+  logic                             check_gap_q;
+  logic [31:0]                      check_seq_q;
+  logic                             check_in_pipe_q;
+  logic [31:0]                      check_expected_q;
+  logic                             check_history_q;
   logic                             had_history;
   logic                             contiguous;
   logic [3:1][255:0]                data_q;
 
   // stages 2 to the track stage
   seg_fragment_t                    fragment_q;
-  seg_track_t                       context_q [2:TRACK];
+  seg_track_t                       context_q [2:SEG_RESULT_STAGE];
   logic                             restore;
   logic [8*SEG_TAIL_BYTES-1:0]      restore_bytes;
   logic [6:0]                       restore_count;
@@ -162,8 +170,8 @@ module segment
     for (int stage = 1; stage <= WRITE; stage++) begin
       beat_q[stage] <= beat[stage-1];
     end
-    beat_q[2].contiguous <= contiguous;
-    beat_q[2].count_gap  <= beat[1].stream & !contiguous & had_history;
+    beat_q[3].contiguous <= contiguous;
+    beat_q[3].count_gap  <= beat[2].stream & !contiguous & had_history;
     if (!rst_n) begin
       for (int stage = 1; stage <= WRITE; stage++) begin
         beat_q[stage].stream           <= 1'b0;
@@ -177,10 +185,21 @@ module segment
     end
   end
 
+  // Sequence check against the previous beat in flight, else the context
+  always_comb begin
+    in_pipe = 1'b0;
+    for (int distance = 1; distance <= TRACK; distance++) begin
+      if (beat[0].distance == DISTANCE_BITS'(distance) && first_seq == beat[distance].next_seq) begin
+        in_pipe = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    fetch_seq_q <= first_seq;
-    fetch_gap_q <= first_gap;
-    data_q[1]   <= first_data;
+    fetch_gap_q        <= first_gap;
+    fetch_in_pipe_q    <= in_pipe;
+    fetch_seq_q        <= first_seq;
+    data_q[1]          <= first_data;
     data_q[2]   <= data_q[1];
     data_q[3]   <= data_q[2];
   end
@@ -200,23 +219,23 @@ module segment
     .post_word  (post_word)
   );
 
-  // Contiguity, from the beat in flight or the context
-  always_comb begin
-    expected = fetch_word.expected;
-    for (int distance = 1; distance <= TRACK; distance++) begin
-      if (beat[1].distance == DISTANCE_BITS'(distance)) begin
-        expected = beat[distance+1].next_seq;
-      end
-    end
+  // Compare with the context's expected sequence a stage later
+  always_ff @(posedge clk) begin
+    check_gap_q      <= fetch_gap_q;
+    check_seq_q      <= fetch_seq_q;
+    check_in_pipe_q  <= fetch_in_pipe_q;
+    check_expected_q <= fetch_word.expected;
+    check_history_q  <= fetch_word.history;
   end
 
-  assign had_history = (beat[1].distance != '0) | fetch_word.history;
-  assign contiguous  = had_history & !fetch_gap_q & (fetch_seq_q == expected);
+  assign had_history = (beat[2].distance != '0) | check_history_q;
+  assign contiguous  = had_history & !check_gap_q &
+                       ((beat[2].distance != '0) ? check_in_pipe_q : (check_seq_q == check_expected_q));
 
   always_ff @(posedge clk) begin
     fragment_q   <= fetch_word.fragment;
     context_q[2] <= fetch_word.track;
-    for (int stage = 3; stage <= TRACK; stage++) begin
+    for (int stage = 3; stage <= SEG_RESULT_STAGE; stage++) begin
       context_q[stage] <= context_q[stage-1];
     end
   end
@@ -309,6 +328,8 @@ module segment
     .head_tail_count       (head_tail_count),
     .head_beat_count       (head_beat_count),
     .result_odd            (beat[SEG_RESULT_STAGE].conn[0]),
+    .result_distance       (beat[SEG_RESULT_STAGE].distance),
+    .result_contiguous     (beat[SEG_RESULT_STAGE].contiguous),
     .result_valid          (result_valid),
     .result_start          (result_start),
     .result_digest_checked (result_digest_checked),
@@ -316,10 +337,8 @@ module segment
     .result_type           (result_type),
     .result_plen           (result_plen),
     .beat_stream           (beat[TRACK].stream),
-    .beat_contiguous       (beat[TRACK].contiguous),
     .beat_hunt_enable      (beat[TRACK].hunt_enable),
-    .beat_distance         (beat[TRACK].distance),
-    .context_track         (context_q[TRACK]),
+    .result_context        (context_q[SEG_RESULT_STAGE]),
     .track                 (track),
     .record_valid          (record_valid),
     .record_lane           (record_lane),
@@ -371,12 +390,12 @@ module segment
     .control_write      (control_write),
     .control_value      (beat[0].next_seq[0]),
     .hunt_enable        (hunt_enable),
-    .access             (beat[WRITE].access),
-    .access_write       (beat[WRITE].stamp[24]),
-    .access_address     (beat[WRITE].stamp[23:16]),
-    .access_tag         (beat[WRITE].stamp[15:0]),
-    .access_value       (beat[WRITE].next_seq),
-    .access_hunt_enable (beat[WRITE].hunt_enable),
+    .access             (beat[TRACK].access),
+    .access_write       (beat[TRACK].stamp[24]),
+    .access_address     (beat[TRACK].stamp[23:16]),
+    .access_tag         (beat[TRACK].stamp[15:0]),
+    .access_value       (beat[TRACK].next_seq),
+    .access_hunt_enable (beat[TRACK].hunt_enable),
     .count_beat         (beat[WRITE].count_beat),
     .count_range        (beat[WRITE].count_range),
     .count_bad_beat     (beat[WRITE].count_bad_beat),

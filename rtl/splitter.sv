@@ -60,9 +60,13 @@ module splitter
   logic [2:0]                           queued_q;
   logic [2:0]                           outstanding_q;
   logic [31:0]                          dropped_q;
+  logic                                 notice_q;
   logic                                 tick_q;
   logic                                 active;
   logic [ITEMS-1:0]                     present;
+  logic [ITEMS-1:0]                     first;
+  logic [ITEMS-1:0]                     second;
+  logic [ITEMS-1:0]                     chosen;
   logic [ITEMS-1:0]                     taken;
   logic [ITEMS-1:0][127:0]              item;
   logic [1:0]                           answers_out;
@@ -102,7 +106,7 @@ module splitter
   // An answer goes out in the cycle it is made when none waits
   assign present[ANSWER_FIRST]   = (queued_q != 3'd0) | answer_valid;
   assign present[ANSWER_SECOND]  = (queued_q > 3'd1) | ((queued_q == 3'd1) & answer_valid);
-  assign present[NOTICE]         = dropped_q != 32'd0;
+  assign present[NOTICE]         = notice_q;
   assign present[CAPSULE_FIRST]  = record_valid[0];
   assign present[CAPSULE_SECOND] = record_valid[1];
   assign present[TICK]           = tick_q;
@@ -119,22 +123,33 @@ module splitter
     item[TICK]           = {3'd0, RECORD_TIME, 34'd0, time_now, time_now[39:0]};
   end
 
-  // Fill the two slots in order of priority
+  // Fill the two slots in order of priority; room only gates the write
   always_comb begin
-    taken = '0;
-    seen  = '0;
-    slot  = '0;
-    for (int index = 0; index < ITEMS; index++) begin
-      if (active && present[index] && seen < 3'd2) begin
-        taken[index] = 1'b1;
-        slot[seen[0]] = item[index];
-        seen = seen + 3'd1;
+    first  = '0;
+    second = '0;
+    for (int index = ITEMS - 1; index >= 0; index--) begin
+      if (present[index]) begin
+        second = first;
+        first  = '0;
+        first[index] = 1'b1;
       end
     end
   end
 
-  assign wr_en    = seen != 3'd0;
-  assign wr_slots = (seen == 3'd2) ? 2'b11 : ((seen == 3'd1) ? 2'b01 : 2'b00);
+  always_comb begin
+    slot = '0;
+    for (int index = 0; index < ITEMS; index++) begin
+      slot[0] = slot[0] | ({128{first[index]}} & item[index]);
+      slot[1] = slot[1] | ({128{second[index]}} & item[index]);
+    end
+  end
+
+  assign chosen = first | second;
+  assign seen   = 3'(|first) + 3'(|second);
+
+  assign taken    = {ITEMS{active}} & chosen;
+  assign wr_en    = active & (seen != 3'd0);
+  assign wr_slots = {2{active}} & ((seen == 3'd2) ? 2'b11 : ((seen == 3'd1) ? 2'b01 : 2'b00));
   assign wr_data  = {slot[1], slot[0]};
 
   // Capsule records without a slot are dropped and counted
@@ -145,10 +160,13 @@ module splitter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropped_q <= '0;
+      notice_q  <= 1'b0;
     end else if (taken[NOTICE]) begin
       dropped_q <= 32'(count_drop);
+      notice_q  <= count_drop != 2'd0;
     end else begin
       dropped_q <= dropped_q + 32'(count_drop);
+      notice_q  <= notice_q | (count_drop != 2'd0);
     end
   end
 

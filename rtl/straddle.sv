@@ -27,6 +27,8 @@ module straddle
   logic [2:0][63:0]  free_q;
   logic [2:0][6:0]   free_count_q;
   logic [2:0][5:0]   first_free;
+  logic [2:0][5:0]   second_free;
+  logic [2:0][6:0]   count_more_q;
   logic [2:0]        release_now;
   logic [2:0][5:0]   release_index;
   logic [2:0]        reuse;
@@ -57,13 +59,31 @@ module straddle
   assign slot_word[1] = save_bytes[8*FIRST_BYTES +: 256];
   assign slot_word[2] = save_bytes[8*(FIRST_BYTES + 32) +: 256];
 
-  // Free words per macro
+  // Keep a free word of each macro at hand, and the next one behind it
   for (genvar macro = 0; macro < 3; macro++) begin : g_first
+    logic [63:0] others;
+
+    assign others = free_q[macro] & ~(64'd1 << first_free[macro]);
+
     always_comb begin
-      first_free[macro] = '0;
+      second_free[macro] = '0;
       for (int index = 63; index >= 0; index--) begin
-        if (free_q[macro][index]) begin
-          first_free[macro] = 6'(index);
+        if (others[index]) begin
+          second_free[macro] = 6'(index);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_free <= '0;
+    end else begin
+      for (int macro = 0; macro < 3; macro++) begin
+        if (write[macro] && !release_now[macro]) begin
+          first_free[macro] <= second_free[macro];
+        end else if (release_now[macro] && !write[macro] && free_count_q[macro] == 7'd0) begin
+          first_free[macro] <= release_index[macro];
         end
       end
     end
@@ -84,7 +104,7 @@ module straddle
   for (genvar macro = 0; macro < 3; macro++) begin : g_score
     assign reuse[macro]    = restore & restore_fragment.words[macro].used;
     assign has_word[macro] = (free_count_q[macro] != 7'd0) | release_now[macro];
-    assign score[macro]    = {1'b0, free_count_q[macro]} + 8'(release_now[macro]);
+    assign score[macro]    = {1'b0, release_now[macro] ? count_more_q[macro] : free_count_q[macro]};
   end
 
   always_comb begin
@@ -162,14 +182,17 @@ module straddle
     if (!rst_n) begin
       free_q       <= '1;
       free_count_q <= {3{7'd64}};
+      count_more_q <= {3{7'd65}};
     end else begin
       for (int macro = 0; macro < 3; macro++) begin
         if (write[macro] && !release_now[macro]) begin
           free_q[macro][first_free[macro]] <= 1'b0;
           free_count_q[macro]              <= free_count_q[macro] - 7'd1;
+          count_more_q[macro]              <= free_count_q[macro];
         end else if (release_now[macro] && !write[macro]) begin
           free_q[macro][release_index[macro]] <= 1'b1;
-          free_count_q[macro]                 <= free_count_q[macro] + 7'd1;
+          free_count_q[macro]                 <= count_more_q[macro];
+          count_more_q[macro]                 <= count_more_q[macro] + 7'd1;
         end
       end
     end

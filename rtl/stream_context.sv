@@ -62,7 +62,7 @@ module stream_context
       .match_word    (match_word[bank]),
       .post          (post & (post_conn[1:0] == 2'(bank))),
       .post_address  (post_conn[9:2]),
-      .post_word     (post_word),
+      .post_word     (post_word[103:1]),
       .full          (full[bank])
     );
   end

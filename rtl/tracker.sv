@@ -14,6 +14,8 @@ module tracker
 
   // result stage
   input  logic                            result_odd,
+  input  logic [SEG_DISTANCE_BITS-1:0]    result_distance,
+  input  logic                            result_contiguous,
   input  logic [VERIFIERS-1:0]            result_valid,
   input  logic [VERIFIERS-1:0][6:0]       result_start,
   input  logic [VERIFIERS-1:0]            result_digest_checked,
@@ -23,10 +25,8 @@ module tracker
 
   // track stage
   input  logic                            beat_stream,
-  input  logic                            beat_contiguous,
   input  logic                            beat_hunt_enable,
-  input  logic [SEG_DISTANCE_BITS-1:0]    beat_distance,
-  input  seg_track_t                      context_track,
+  input  seg_track_t                      result_context,
 
   // write stage
   output seg_track_t                      track,
@@ -50,7 +50,8 @@ module tracker
   typedef struct packed {
     logic        plausible;
     logic [1:0]  span;
-    logic [23:0] plen;
+    logic [25:0] next;
+    logic [4:0]  second;
   } head_t;
 
   typedef struct packed {
@@ -66,7 +67,8 @@ module tracker
 
   localparam seg_track_t HUNT = '0;
 
-  // Decode: common header at every offset
+  // Decode: common header at every offset, with the offset of the next
+  // boundary from the start of the next beat
   head_t       head_q [ENTRIES];
   logic [5:0]  bytes_q;
 
@@ -101,7 +103,10 @@ module tracker
       assign unused_flags = flags[3:1];
 
       always_ff @(posedge clk) begin
-        head_q[index] <= {plausible & present, span, plen[23:0]};
+        head_q[index].plausible <= plausible & present;
+        head_q[index].span      <= span;
+        head_q[index].next      <= {2'b00, plen[23:0]} + 26'(index - 7) - 26'(head_beat_count);
+        head_q[index].second    <= 5'(plen[4:0] + 5'(index - 7));
       end
     end else begin : g_short
       assign head_q[index] = '0;
@@ -116,7 +121,6 @@ module tracker
   logic [VERIFIERS-1:0]        lane_bad;
   logic [VERIFIERS-1:0]        lane_record;
   logic [VERIFIERS-1:0]        lane_parity;
-  logic [ENTRIES-1:0][25:0]    next;
   entry_t                      entry [ENTRIES];
   entry_t                      entry_q [ENTRIES];
 
@@ -129,11 +133,6 @@ module tracker
     assign lane_bad[lane]    = result_digest_checked[lane] & !result_digest_ok[lane];
     assign lane_record[lane] = !lane_bad[lane] & ((command & !result_odd) | (response & result_odd));
     assign lane_parity[lane] = !lane_bad[lane] & ((command & result_odd) | (response & !result_odd));
-  end
-
-  // Next boundary from the start of the next beat
-  for (genvar index = 0; index < ENTRIES; index++) begin : g_next
-    assign next[index] = {2'b00, head_q[index].plen} + 26'(index - 7) - 26'(bytes_q);
   end
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
@@ -152,14 +151,14 @@ module tracker
         entry[index].track.pending = 1'b1;
         entry[index].track.known   = 1'b1;
         entry[index].track.span    = head_q[index].span;
-        entry[index].track.remain  = next[index][24:0];
+        entry[index].track.remain  = head_q[index].next[24:0];
       end else begin
         entry[index].judged = 1'b1;
-        if (!next[index][25]) begin
+        if (!head_q[index].next[25]) begin
           entry[index].track.count  = '0;
-          entry[index].track.remain = next[index][24:0];
+          entry[index].track.remain = head_q[index].next[24:0];
         end else begin
-          entry[index] = second(entry[index], 5'(OFFSET + 32'(head_q[index].plen[4:0])));
+          entry[index] = second(entry[index], head_q[index].second);
         end
       end
 
@@ -197,14 +196,45 @@ module tracker
       result.track.pending = 1'b1;
       result.track.known   = 1'b1;
       result.track.span    = head_q[index].span;
-      result.track.remain  = next[index][24:0];
+      result.track.remain  = head_q[index].next[24:0];
     end
     return result;
   endfunction
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      entry_q[index] <= entry[index];
+  // Register only what can vary: a span ends only up to entry 15, and from
+  // entry 32 on a header is always still open.
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_hold
+    if (index < JUDGED) begin : g_judged
+      always_ff @(posedge clk) begin
+        entry_q[index] <= entry[index];
+      end
+    end else if (index < DECODED) begin : g_open
+      logic       lost_q;
+      seg_track_t track_q;
+
+      always_ff @(posedge clk) begin
+        lost_q  <= entry[index].lost;
+        track_q <= entry[index].track;
+      end
+
+      always_comb begin
+        entry_q[index]       = '0;
+        entry_q[index].lost  = lost_q;
+        entry_q[index].track = track_q;
+      end
+    end else begin : g_late
+      logic [6:0] count_q;
+
+      always_ff @(posedge clk) begin
+        count_q <= entry[index].track.count;
+      end
+
+      always_comb begin
+        entry_q[index]               = '0;
+        entry_q[index].track.sync    = 1'b1;
+        entry_q[index].track.pending = 1'b1;
+        entry_q[index].track.count   = count_q;
+      end
     end
   end
 
@@ -213,10 +243,12 @@ module tracker
   logic                        star_any;
   logic [2:0]                  star_lane;
   logic [6:0]                  star_start;
-  logic [23:0]                 star_plen;
+  logic [VERIFIERS-1:0][25:0]  lane_next;
+  logic [VERIFIERS-1:0][4:0]   lane_offset;
+  logic [25:0]                 star_next;
+  logic [4:0]                  star_offset;
   logic                        star_record;
   logic                        star_parity;
-  logic [25:0]                 star_sum;
   logic                        star_any_q;
   logic [2:0]                  star_lane_q;
   logic [6:0]                  star_need_q;
@@ -233,31 +265,37 @@ module tracker
   assign lane_good = result_valid & result_digest_checked & result_digest_ok;
   assign star_any  = |lane_good;
 
+  // Next boundary behind each lane's header, before the choice
+  for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_sum
+    assign lane_next[lane]   = {2'b00, result_plen[lane]} + 26'(result_start[lane]) - 26'd96 - 26'(bytes_q);
+    assign lane_offset[lane] = 5'(result_plen[lane][4:0] + result_start[lane][4:0]);
+  end
+
   always_comb begin
     star_lane   = '0;
     star_start  = '0;
-    star_plen   = '0;
+    star_next   = '0;
+    star_offset = '0;
     star_record = 1'b0;
     star_parity = 1'b0;
     for (int lane = 0; lane < VERIFIERS; lane++) begin
       if (lane_good[lane]) begin
         star_lane   = 3'(lane);
         star_start  = result_start[lane];
-        star_plen   = result_plen[lane];
+        star_next   = lane_next[lane];
+        star_offset = lane_offset[lane];
         star_record = lane_record[lane];
         star_parity = lane_parity[lane];
       end
     end
   end
 
-  assign star_sum = {2'b00, star_plen} + 26'(star_start) - 26'd96;
-
   always_ff @(posedge clk) begin
     star_any_q    <= star_any;
     star_lane_q   <= star_lane;
     star_need_q   <= (star_start < 7'd96) ? 7'd96 - star_start : 7'd0;
-    star_next_q   <= star_sum - 26'(bytes_q);
-    star_offset_q <= star_sum[4:0];
+    star_next_q   <= star_next;
+    star_offset_q <= star_offset;
     star_record_q <= star_record;
     star_parity_q <= star_parity;
   end
@@ -274,54 +312,68 @@ module tracker
   end
 
   // Track stage: the boundary loop
-  seg_track_t                      history_q [1:SEG_PIPE_REACH];
-  seg_track_t                      state;
-  seg_track_t                      after;
-  logic [7:0]                      count_sum;
-  logic [24:0]                     remain_next;
-  logic                            boundary_in;
-  logic [5:0]                      pick;
-  logic                            use_entry;
-  logic                            entry_later;
-  entry_t                          chosen;
-  logic                            back_hit;
-  logic [2:0]                      back_lane;
-  logic                            back_record;
-  logic                            back_parity;
-  logic                            back_bad;
-  logic [1:0]                      first_valid;
-  logic [1:0][2:0]                 first_lane;
-  logic                            found;
-  logic                            lost;
-  logic [1:0]                      digest;
-  logic [1:0]                      parity;
-  logic [1:0]                      unchecked;
+  typedef struct packed {
+    seg_track_t      after;
+    logic [1:0]      record_valid;
+    logic [1:0][2:0] record_lane;
+    logic            found;
+    logic            lost;
+    logic [1:0]      digest;
+    logic [1:0]      parity;
+    logic [1:0]      unchecked;
+  } step_t;
 
-  logic [5:0]                      bytes_track_q;
+  seg_track_t history_q [1:SEG_PIPE_REACH-1];
+  seg_track_t earlier_q;
+  logic [5:0] bytes_track_q;
+  logic       loop_q;
+  step_t      from_loop;
+  step_t      from_earlier;
+  step_t      taken;
 
   always_ff @(posedge clk) begin
     bytes_track_q <= bytes_q;
+    loop_q        <= result_contiguous & (result_distance == SEG_DISTANCE_BITS'(1));
   end
 
-  // Take the state from the loop, an older beat in flight or the context
-  always_comb begin
-    state = context_track;
-    for (int distance = 1; distance <= SEG_PIPE_REACH; distance++) begin
-      if (beat_distance == SEG_DISTANCE_BITS'(distance)) begin
-        state = history_q[distance];
+  // Pick a state from an older beat in flight, the context or a new hunt
+  // one stage early, so that the loop only chooses it or its own state
+  always_ff @(posedge clk) begin
+    earlier_q <= result_context;
+    for (int distance = 2; distance <= SEG_PIPE_REACH; distance++) begin
+      if (result_distance == SEG_DISTANCE_BITS'(distance)) begin
+        earlier_q <= history_q[distance-1];
       end
     end
-    if (!beat_contiguous) begin
-      state = HUNT;
+    if (!result_contiguous) begin
+      earlier_q <= HUNT;
     end
   end
 
-  assign count_sum   = {1'b0, state.count} + {2'b00, bytes_track_q};
-  assign remain_next = state.remain - 25'(bytes_track_q);
-  assign boundary_in = state.remain < 25'(bytes_track_q);
+  // One beat from a given state
+  function automatic step_t step(input seg_track_t state);
+    step_t       result;
+    logic [7:0]  count_sum;
+    logic [24:0] remain_next;
+    logic        boundary_in;
+    logic        span_done;
+    logic        use_entry;
+    logic        entry_later;
+    entry_t      chosen;
+    logic        back_hit;
+    logic [2:0]  back_lane;
+    logic        back_record;
+    logic        back_parity;
+    logic        back_bad;
+    logic [1:0]  first_valid;
+    logic [1:0][2:0] first_lane;
 
-  // Header of an earlier beat whose span ends now
-  always_comb begin
+    count_sum   = {1'b0, state.count} + {2'b00, bytes_track_q};
+    remain_next = state.remain - 25'(bytes_track_q);
+    boundary_in = state.remain < 25'(bytes_track_q);
+    span_done   = count_sum >= {1'b0, span_bytes(state.span)};
+
+    // Header of an earlier beat whose span ends now
     back_hit    = 1'b0;
     back_lane   = '0;
     back_record = 1'b0;
@@ -336,111 +388,112 @@ module tracker
         back_bad    = back_bad_q[lane];
       end
     end
-  end
 
-  always_comb begin
-    after       = state;
-    use_entry   = 1'b0;
-    entry_later = 1'b0;
-    pick        = 6'(state.remain[4:0]) + 6'd7;
-    first_valid = '0;
-    first_lane  = '0;
-    found       = 1'b0;
-    digest      = '0;
-    parity      = '0;
-    unchecked   = '0;
+    result       = '0;
+    result.after = state;
+    use_entry    = 1'b0;
+    entry_later  = 1'b0;
+    chosen       = entry_q[7 + int'(state.remain[4:0])];
+    first_valid  = '0;
+    first_lane   = '0;
 
     if (!state.sync) begin
-      after.count = count_sum[7] ? 7'd127 : count_sum[6:0];
+      result.after.count = count_sum[7] ? 7'd127 : count_sum[6:0];
       if (beat_hunt_enable && star_any_q && state.count >= star_need_q) begin
-        found          = 1'b1;
+        result.found   = 1'b1;
         first_valid[0] = star_record_q;
         first_lane[0]  = star_lane_q;
-        parity         = 2'(star_parity_q);
+        result.parity  = 2'(star_parity_q);
         if (!star_next_q[25]) begin
-          after        = HUNT;
-          after.sync   = 1'b1;
-          after.remain = star_next_q[24:0];
+          result.after        = HUNT;
+          result.after.sync   = 1'b1;
+          result.after.remain = star_next_q[24:0];
         end else begin
           use_entry   = 1'b1;
           entry_later = 1'b1;
-          pick        = 6'(star_offset_q) + 6'd7;
+          chosen      = entry_q[7 + int'(star_offset_q)];
         end
       end
     end else if (!state.pending) begin
       if (boundary_in) begin
         use_entry = 1'b1;
       end else begin
-        after.remain = remain_next;
+        result.after.remain = remain_next;
       end
     end else if (!state.known) begin
       if (count_sum >= 8'd8) begin
         use_entry = 1'b1;
-        pick      = 6'd7 - 6'(state.count);
+        chosen    = entry_q[7 - int'(state.count[2:0])];
       end else begin
-        after.count = count_sum[6:0];
+        result.after.count = count_sum[6:0];
       end
-    end else if (count_sum >= {1'b0, span_bytes(state.span)}) begin
+    end else if (span_done) begin
       if (!back_hit) begin
-        unchecked = 2'd1;
+        result.unchecked = 2'd1;
       end else if (back_bad) begin
-        digest = 2'd1;
+        result.digest = 2'd1;
       end else begin
         first_valid[0] = back_record;
         first_lane[0]  = back_lane;
-        parity         = 2'(back_parity);
+        result.parity  = 2'(back_parity);
       end
       if (boundary_in) begin
         use_entry   = 1'b1;
         entry_later = 1'b1;
       end else begin
-        after         = HUNT;
-        after.sync    = 1'b1;
-        after.remain  = remain_next;
+        result.after        = HUNT;
+        result.after.sync   = 1'b1;
+        result.after.remain = remain_next;
       end
     end else begin
-      after.count  = count_sum[6:0];
-      after.remain = remain_next;
+      result.after.count  = count_sum[6:0];
+      result.after.remain = remain_next;
     end
 
-    chosen = entry_q[pick];
-    lost   = use_entry & chosen.lost;
+    result.lost = use_entry & chosen.lost;
     if (use_entry) begin
-      after = chosen.track;
+      result.after = chosen.track;
       if (chosen.judged && !chosen.found) begin
-        unchecked = unchecked + 2'd1;
+        result.unchecked = result.unchecked + 2'd1;
       end else if (chosen.judged && chosen.digest_bad) begin
-        digest = digest + 2'd1;
+        result.digest = result.digest + 2'd1;
       end else if (chosen.judged) begin
         first_valid[entry_later] = chosen.record;
         first_lane[entry_later]  = chosen.lane;
-        parity                   = parity + 2'(chosen.parity);
+        result.parity            = result.parity + 2'(chosen.parity);
       end
     end
 
     // A digest error ends sync after the beat
-    if (state.sync && state.pending && state.known && back_hit && back_bad &&
-        count_sum >= {1'b0, span_bytes(state.span)}) begin
-      after = HUNT;
+    if (state.sync && state.pending && state.known && span_done && back_hit && back_bad) begin
+      result.after = HUNT;
     end
+
+    // Records in order, the first slot filled first
+    result.record_valid = (first_valid == 2'b10) ? 2'b01 : first_valid;
+    result.record_lane  = first_valid[0] ? first_lane : {3'd0, first_lane[1]};
+    return result;
+  endfunction
+
+  // Step from both states at once, then choose
+  always_comb begin
+    from_loop    = step(history_q[1]);
+    from_earlier = step(earlier_q);
+    taken        = loop_q ? from_loop : from_earlier;
   end
 
   // Loop register and the states of the beats in flight
   always_ff @(posedge clk) begin
-    history_q[1] <= after;
-    for (int age = 2; age <= SEG_PIPE_REACH; age++) begin
+    history_q[1] <= taken.after;
+    for (int age = 2; age < SEG_PIPE_REACH; age++) begin
       history_q[age] <= history_q[age-1];
     end
   end
 
   // Write stage
   always_ff @(posedge clk) begin
-    track <= after;
-    if (first_valid[0]) begin
-      record_lane <= first_lane;
-    end else begin
-      record_lane <= {3'd0, first_lane[1]};
-    end
+    track       <= taken.after;
+    record_lane <= taken.record_lane;
   end
 
   always_ff @(posedge clk) begin
@@ -451,13 +504,20 @@ module tracker
       count_digest    <= '0;
       count_parity    <= '0;
       count_unchecked <= '0;
+    end else if (beat_stream) begin
+      record_valid    <= taken.record_valid;
+      count_found     <= taken.found;
+      count_lost      <= taken.lost;
+      count_digest    <= taken.digest;
+      count_parity    <= taken.parity;
+      count_unchecked <= taken.unchecked;
     end else begin
-      record_valid    <= beat_stream ? ((first_valid == 2'b10) ? 2'b01 : first_valid) : 2'b00;
-      count_found     <= beat_stream & found;
-      count_lost      <= beat_stream & lost;
-      count_digest    <= beat_stream ? digest : 2'd0;
-      count_parity    <= beat_stream ? parity : 2'd0;
-      count_unchecked <= beat_stream ? unchecked : 2'd0;
+      record_valid    <= '0;
+      count_found     <= 1'b0;
+      count_lost      <= 1'b0;
+      count_digest    <= '0;
+      count_parity    <= '0;
+      count_unchecked <= '0;
     end
   end
 

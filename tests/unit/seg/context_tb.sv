@@ -81,7 +81,10 @@ module context_tb;
     if (pending_read && post_conn == pending_conn) begin
       post_conn = post_conn ^ 10'd4;
     end
+    // Posted words always have history and no spare bits
     word = seg_context_t'({$urandom, $urandom, $urandom, $urandom});
+    word.spare = '0;
+    word.history = 1'b1;
     post_word = word;
     pending_read = read;
     pending_conn = conn;
@@ -131,6 +134,7 @@ module context_tb;
     fetch_conn = 10'd77;
     fetch_post = 1'b1;
     post_word = seg_context_t'({4{32'hA5A5_0077}});
+    post_word.spare = '0;
     #0.1;
     if (fetch_word != post_word) begin
       $display("ERROR: the post of this cycle is not forwarded");
