@@ -165,7 +165,7 @@ module segment
     assign ahead_conn[stage]   = beat[stage].conn;
   end
 
-  // Move the beats one stage a cycle; stage 1 learns contiguity
+  // Move the beats one stage a cycle; stage 2 learns contiguity
   always_ff @(posedge clk) begin
     for (int stage = 1; stage <= WRITE; stage++) begin
       beat_q[stage] <= beat[stage-1];
@@ -385,8 +385,8 @@ module segment
   config_seg #(
     .VERIFIERS (VERIFIERS)
   ) u_config (
-    .clk              (clk),
-    .rst_n            (rst_n),
+    .clk                (clk),
+    .rst_n              (rst_n),
     .control_write      (control_write),
     .control_value      (beat[0].next_seq[0]),
     .hunt_enable        (hunt_enable),
@@ -401,15 +401,15 @@ module segment
     .count_bad_beat     (beat[WRITE].count_bad_beat),
     .count_bad_config   (beat[WRITE].count_bad_config),
     .count_gap          (beat[WRITE].count_gap),
-    .count_found      (count_found),
-    .count_lost       (count_lost),
-    .count_pool_empty (save_failed),
-    .count_digest     (count_digest),
-    .count_parity     (count_parity),
-    .count_unchecked  (count_unchecked),
-    .count_fifo_drop  (count_fifo_drop),
-    .answer_valid     (answer_valid),
-    .answer           (answer)
+    .count_found        (count_found),
+    .count_lost         (count_lost),
+    .count_pool_empty   (save_failed),
+    .count_digest       (count_digest),
+    .count_parity       (count_parity),
+    .count_unchecked    (count_unchecked),
+    .count_fifo_drop    (count_fifo_drop),
+    .answer_valid       (answer_valid),
+    .answer             (answer)
   );
 
   splitter #(
@@ -439,8 +439,8 @@ module segment
     .wr_core_active    (wr_core_active)
   );
 
-  // The filter's own decode and the span and flags of the results are
-  // decoded again by the tracker, so they stay unconnected after synthesis.
+  // The tracker decodes the headers itself, so nothing reads the filter's
+  // decode, the results' span and flags or the spare context bits.
   assign filter_unused = ^{filter_plausible, filter_span, filter_plen, fetch_word.spare};
   assign result_unused = ^{result_span, result_flags};
   assign scan_unused   = scan_en;

@@ -12,13 +12,16 @@ rtl="rtl/puffbird_pkg.sv rtl/sram_256x128.sv rtl/sram_64x256.sv rtl/ingress.sv r
      rtl/stream_context.sv rtl/straddle.sv rtl/window.sv rtl/filter.sv rtl/verifier.sv rtl/tracker.sv
      rtl/config_seg.sv rtl/splitter.sv rtl/segment.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv"
 
-# Build one testbench with Verilator
+# Build one testbench with Verilator, under a name of its own
 build_bench() {
     local top=$1
-    echo "building $top"
+    local name=$2
+    shift 2
+    echo "building $name"
     # shellcheck disable=SC2086
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-        -Mdir "$build/$top" --top-module "$top" $rtl "tests/unit/seg/$top.sv" > "$build/$top.build.log" 2>&1
+        -Mdir "$build/$name" -o "V$name" --top-module "$top" "$@" $rtl "tests/unit/seg/$top.sv" \
+        > "$build/$name.build.log" 2>&1
 }
 
 # Run one test and judge its last line
@@ -44,9 +47,11 @@ run_test() {
     fi
 }
 
-for top in segment_tb context_tb straddle_tb; do
-    build_bench "$top"
-done
+build_bench segment_tb segment_tb
+build_bench segment_tb segment_tb_2 -GVERIFIERS=2
+build_bench segment_tb segment_tb_5 -GVERIFIERS=5
+build_bench context_tb context_tb
+build_bench straddle_tb straddle_tb
 
 run_test context_tb random +seed=1
 run_test straddle_tb random +seed=1
@@ -54,11 +59,18 @@ run_test segment_tb single +test=single +seed=1
 run_test segment_tb interleave +test=interleave +seed=2
 run_test segment_tb distance +test=distance +seed=3
 run_test segment_tb hunt +test=hunt +seed=4
+run_test segment_tb lanes +test=lanes +seed=14
 run_test segment_tb config +test=config +seed=5
 run_test segment_tb pressure +test=pressure +seed=6
 run_test segment_tb pool +test=pool +seed=7
 run_test segment_tb banks +test=banks +seed=8
 run_test segment_tb idle +test=idle +seed=9
+run_test segment_tb_2 interleave +test=interleave +seed=10
+run_test segment_tb_2 hunt +test=hunt +seed=11
+run_test segment_tb_2 lanes +test=lanes +seed=15
+run_test segment_tb_5 interleave +test=interleave +seed=12
+run_test segment_tb_5 hunt +test=hunt +seed=13
+run_test segment_tb_5 lanes +test=lanes +seed=16
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

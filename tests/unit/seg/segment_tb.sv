@@ -4,7 +4,7 @@
 module segment_tb;
   import puffbird_pkg::*;
 
-  localparam int VERIFIERS = 4;
+  parameter int VERIFIERS = 4;
   localparam int STREAMS = 1024;
 
   // Clock, reset, ports
@@ -68,6 +68,8 @@ module segment_tb;
   int           sent [STREAMS];
 
   // Append one PDU to a stream
+  bit look_alike = 1'b0;
+
   task automatic add_pdu(input int conn, input int kind, input bit digest, input int data_bytes,
                          input bit corrupt);
     byte unsigned pdu[];
@@ -84,6 +86,14 @@ module segment_tb;
     plen = span + data_bytes;
     pdu = new[plen];
     foreach (pdu[index]) pdu[index] = 8'($urandom);
+
+    // Payload that looks like a header every 4 bytes
+    if (look_alike) begin
+      for (int index = span; index < plen; index++) begin
+        pdu[index] = (((index - span) % 4) == 0) ? 8'h06 : (((index - span) % 4) == 1) ? 8'h01 :
+                     (((index - span) % 4) == 2) ? 8'h18 : 8'h00;
+      end
+    end
     case (kind)
       0: pdu[0] = 8'h04;
       1: pdu[0] = 8'h05;
@@ -970,6 +980,24 @@ module segment_tb;
     compare_capsules("hunting off, then on");
   endtask
 
+  // Payload full of plausible headers takes the lanes first
+  task automatic test_lanes();
+    int conn;
+    start_streams(6, 100, 90, 0, 10);
+    foreach (streams_used[index]) begin
+      conn = streams_used[index];
+      for (int pdu = 0; pdu < 60; pdu++) begin
+        look_alike = ($urandom % 3) == 0;
+        add_pdu(conn, (conn % 2 == 0) ? 0 : 1, 1'b1, look_alike ? 20 + int'($urandom % 60) : int'($urandom % 40),
+                1'b0);
+        look_alike = 1'b0;
+      end
+    end
+    test_interleave_streams(3, 3, 1'b0, 80);
+    wait_drain();
+    compare_capsules("payload of look-alike headers");
+  endtask
+
   // Register reads and writes, core accesses, dropped beats
   task automatic test_config();
     record_t got [$];
@@ -1312,6 +1340,9 @@ module segment_tb;
     end
     if (test == "all" || test == "hunt") begin
       test_hunt();
+    end
+    if (test == "all" || test == "lanes") begin
+      test_lanes();
     end
     if (test == "all" || test == "config") begin
       test_config();
