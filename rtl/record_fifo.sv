@@ -41,6 +41,7 @@ module record_fifo (
   logic [PTR_BITS-1:0] wr_ptr_next;
   logic [PTR_BITS-1:0] rd_ptr_gray_wr;
   logic [PTR_BITS-1:0] rd_ptr_bin_wr_q;
+  logic [PTR_BITS-1:0] wr_used;
   logic                wr_push;
   logic                wr_room_q;
   logic [255:0]        wr_word;
@@ -53,29 +54,17 @@ module record_fifo (
   logic                seg_flush_seen_rd;
   logic                core_active_q;
   logic                rd_hold;
-  logic                rd_issue;
   logic [255:0]        rd_word;
   logic [PTR_BITS-1:0] rd_ptr_q;
-  logic [PTR_BITS-1:0] rd_ptr_gray_q;
+  logic [PTR_BITS-1:0] rd_ptr_step;
   logic [PTR_BITS-1:0] rd_ptr_next;
+  logic [PTR_BITS-1:0] rd_ptr_gray_q;
   logic [PTR_BITS-1:0] wr_ptr_gray_rd;
   logic [PTR_BITS-1:0] wr_ptr_bin_rd_q;
-
-  // output buffer
-  logic [1:0]          buf_count_q;
-  logic [1:0]          buf_head_q;
-  logic [1:0]          buf_tail_q;
-  logic                buf_slot_q;
-  logic [255:0]        buf_word_q [3];
-  logic [1:0]          buf_valid_q [3];
-  logic                inflight_q;
-  logic                arrive;
-  logic [1:0]          arrive_valid;
-  logic                head_last;
-  logic                pop_entry;
-  logic [255:0]        head_word;
-  logic                head_second;
-  logic [1:0]          head_next;
+  logic                rd_data_valid_q;
+  logic                rd_slot_q;
+  logic                rd_take;
+  logic                rd_advance;
 
   function automatic logic [PTR_BITS-1:0] gray_to_bin(input logic [PTR_BITS-1:0] gray);
     logic [PTR_BITS-1:0] bin;
@@ -157,17 +146,21 @@ module record_fifo (
     end
   end
 
-  // Room, from a read pointer one cycle older than the synchronizer
+  // Room, from a read pointer one cycle older than the synchronizer; the
+  // push comes late, so both outcomes are compared ahead
   always_ff @(posedge wr_clk) begin
     rd_ptr_bin_wr_q <= gray_to_bin(rd_ptr_gray_wr);
   end
+
+  assign wr_used = wr_ptr_q - rd_ptr_bin_wr_q;
 
   always_ff @(posedge wr_clk) begin
     if (!seg_rst_n) begin
       wr_room_q <= 1'b0;
     end else begin
       wr_room_q <= wr_state_q == RUNNING && !core_flush_seen_wr &&
-                   (wr_ptr_next - rd_ptr_bin_wr_q) < PTR_BITS'(1 << DEPTH_BITS);
+                   (wr_push ? wr_used < PTR_BITS'((1 << DEPTH_BITS) - 1) :
+                              wr_used < PTR_BITS'(1 << DEPTH_BITS));
     end
   end
 
@@ -176,7 +169,8 @@ module record_fifo (
   assign wr_room        = wr_room_q && !core_flush_seen_wr;
   assign wr_core_active = core_active_wr && wr_state_q == RUNNING && !core_flush_seen_wr;
 
-  // Clear the type of an empty slot, so the read side skips it
+  // Clear the type of an empty slot. The read side skips an empty second
+  // slot, and the core ignores a record of type 0.
   always_comb begin
     wr_word = wr_data;
     if (!wr_slots[0]) begin
@@ -195,8 +189,8 @@ module record_fifo (
       .waddr (wr_ptr_q[DEPTH_BITS-1:0]),
       .wdata (wr_word[64*i +: 64]),
       .rclk  (rd_clk),
-      .re    (rd_issue),
-      .raddr (rd_ptr_q[DEPTH_BITS-1:0]),
+      .re    (!rd_hold),
+      .raddr (rd_ptr_next[DEPTH_BITS-1:0]),
       .rdata (rd_word[64*i +: 64])
     );
   end
@@ -262,81 +256,33 @@ module record_fifo (
 
   assign rd_hold = rd_state_q != RUNNING || seg_flush_seen_rd;
 
-  // Output buffer of three entries; a read is issued only when the entries
-  // held and in flight leave a place free.
-
+  // The macro output holds the entry at the read pointer: the same address
+  // is read again every cycle until the entry is taken, so no record is
+  // copied into flops. The second slot follows the first when it is valid.
   always_ff @(posedge rd_clk) begin
     wr_ptr_bin_rd_q <= gray_to_bin(wr_ptr_gray_rd);
   end
 
-  assign rd_issue    = !rd_hold && rd_ptr_q != wr_ptr_bin_rd_q &&
-                       (3'(buf_count_q) + 3'(inflight_q)) < 3'd3;
-  assign rd_ptr_next = rd_ptr_q + PTR_BITS'(rd_issue);
-
-  always_ff @(posedge rd_clk) begin
-    if (rd_state_q == FLUSH_CLEAR || seg_flush_seen_rd) begin
-      rd_ptr_q      <= '0;
-      rd_ptr_gray_q <= '0;
-    end else begin
-      rd_ptr_q      <= rd_ptr_next;
-      rd_ptr_gray_q <= rd_ptr_next ^ (rd_ptr_next >> 1);
-    end
-  end
+  assign rd_take     = rd_pop && rd_data_valid_q;
+  assign rd_advance  = rd_take && (rd_slot_q || rd_word[128 + TYPE_LSB +: 3] == 3'b000);
+  assign rd_ptr_step = rd_ptr_q + 1'b1;
+  assign rd_ptr_next = rd_advance ? rd_ptr_step : rd_ptr_q;
 
   always_ff @(posedge rd_clk) begin
     if (rd_hold) begin
-      inflight_q <= 1'b0;
+      rd_ptr_q        <= '0;
+      rd_ptr_gray_q   <= '0;
+      rd_data_valid_q <= 1'b0;
+      rd_slot_q       <= 1'b0;
     end else begin
-      inflight_q <= rd_issue;
+      rd_ptr_q        <= rd_ptr_next;
+      rd_ptr_gray_q   <= rd_ptr_next ^ (rd_ptr_next >> 1);
+      rd_data_valid_q <= rd_advance ? rd_ptr_step != wr_ptr_bin_rd_q : rd_ptr_q != wr_ptr_bin_rd_q;
+      rd_slot_q       <= !rd_advance && (rd_slot_q || rd_take);
     end
   end
 
-  assign arrive_valid = {rd_word[128 + TYPE_LSB +: 3] != 3'b000,
-                         rd_word[TYPE_LSB +: 3] != 3'b000};
-  assign arrive       = inflight_q && arrive_valid != 2'b00;
-
-  assign head_next  = (buf_head_q == 2'd2) ? 2'd0 : buf_head_q + 2'd1;
-  assign head_word  = buf_word_q[buf_head_q];
-  assign head_second = buf_valid_q[buf_head_q][1];
-  assign head_last  = buf_slot_q || !head_second;
-  assign pop_entry  = rd_pop && buf_count_q != 2'd0 && head_last;
-
-  always_ff @(posedge rd_clk) begin
-    if (rd_hold) begin
-      buf_count_q <= '0;
-      buf_head_q  <= '0;
-      buf_tail_q  <= '0;
-      buf_slot_q  <= 1'b0;
-    end else begin
-      buf_count_q <= buf_count_q + 2'(arrive) - 2'(pop_entry);
-
-      if (arrive) begin
-        buf_tail_q <= (buf_tail_q == 2'd2) ? 2'd0 : buf_tail_q + 2'd1;
-      end
-
-      if (pop_entry) begin
-        buf_head_q <= head_next;
-      end
-
-      // Start each entry at its first valid slot
-      if (pop_entry) begin
-        buf_slot_q <= (buf_count_q == 2'd1) ? !arrive_valid[0] : !buf_valid_q[head_next][0];
-      end else if (buf_count_q == 2'd0) begin
-        buf_slot_q <= !arrive_valid[0];
-      end else if (rd_pop) begin
-        buf_slot_q <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge rd_clk) begin
-    if (arrive) begin
-      buf_word_q[buf_tail_q]  <= rd_word;
-      buf_valid_q[buf_tail_q] <= arrive_valid;
-    end
-  end
-
-  assign rd_valid  = buf_count_q != 2'd0;
-  assign rd_record = buf_slot_q ? head_word[255:128] : head_word[127:0];
+  assign rd_valid  = rd_data_valid_q;
+  assign rd_record = rd_slot_q ? rd_word[255:128] : rd_word[127:0];
 
 endmodule

@@ -46,6 +46,12 @@ module fifo_tb;
   int          pop_percent = 100;
   bit          writing;
   int          idle_reads;
+  int          gap_percent;
+  int          nulls;
+
+  // A write whose first slot is empty leaves a record of type 0 in front of
+  // the second one
+  localparam int unsigned EMPTY_SLOT = 32'h8000_0000;
 
   function automatic bit [127:0] make_record(input int unsigned id);
     bit [127:0] rec;
@@ -68,7 +74,13 @@ module fifo_tb;
       wr_data = {128'(~0), first};
       written.push_back(next_id);
       next_id++;
-      if ($urandom_range(1)) begin
+      if ($urandom_range(99) < gap_percent) begin
+        wr_slots = 2'b10;
+        wr_data = {first, 128'(~0)};
+        void'(written.pop_back());
+        written.push_back(EMPTY_SLOT);
+        written.push_back(next_id - 1);
+      end else if ($urandom_range(1)) begin
         second = make_record(next_id);
         wr_slots = 2'b11;
         wr_data[255:128] = second;
@@ -82,7 +94,19 @@ module fifo_tb;
   // Reader, in core_clk; every record in order, none replayed, none lost
   // but those written before a reset
   always @(posedge core_clk) begin
-    if (rd_valid && rd_pop) begin
+    if (core_rst_n && $isunknown(rd_valid)) begin
+      $display("FAIL: rd_valid unknown");
+      errors++;
+    end
+    if (rd_valid && rd_pop && rd_record[124:122] == 3'd0) begin
+      if (written.size() == 0 || written[0] != EMPTY_SLOT) begin
+        $display("FAIL: a record of type 0 read, expected %0d", written.size() ? written[0] : 0);
+        errors++;
+      end else begin
+        void'(written.pop_front());
+      end
+      nulls++;
+    end else if (rd_valid && rd_pop) begin
       int unsigned id;
       id = rd_record[31:0];
       while (written.size() != 0 && written[0] < id) begin
@@ -162,6 +186,7 @@ module fifo_tb;
     writing = 1'b1;
 
     $display("fifo: full rate both sides, one record a read cycle");
+    gap_percent = 5;
     repeat (300) @(posedge seg_clk);
     idle_reads = 0;
     repeat (1000) begin
@@ -189,6 +214,12 @@ module fifo_tb;
     pop_percent = 60;
     repeat (3000) @(posedge seg_clk);
     drain_all();
+
+    if (nulls == 0) begin
+      $display("FAIL: no write with an empty first slot");
+      errors++;
+    end
+    gap_percent = 0;
 
     for (int round = 0; round < 6; round++) begin
       $display("fifo: segment reset alone in mid-traffic, round %0d", round);
