@@ -4,6 +4,7 @@ module config_core
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // pairing outcomes
   input  logic        count_joined,
@@ -13,7 +14,8 @@ module config_core
   input  logic        count_replaced,
   input  logic        count_capsule,
 
-  // time of each record read
+  // time of the record in the read stage, and of each record decided
+  input  logic [39:0] probe_time,
   input  logic        time_valid,
   input  logic        time_full,
   input  logic [47:0] time_value,
@@ -26,125 +28,156 @@ module config_core
   output logic [31:0] read_value,
 
   output logic [47:0] core_time,
+  output logic [47:0] time_now,
   output logic [38:0] age_limit,
   output logic        limit_write
 );
 
-  logic [5:0]  events_q;
-  logic [31:0] joined_q;
-  logic [31:0] timeouts_q;
-  logic [31:0] unmatched_q;
-  logic [31:0] overflows_q;
-  logic [31:0] replaced_q;
-  logic [31:0] capsules_q;
-  logic [47:0] core_time_q;
-  logic [47:0] core_time_next;
-  logic [38:0] age_limit_q;
-  logic        limit_write_q;
-  logic [7:0]  read_address_q;
-  logic [1:0]  short_sign;
-  logic        full_sign;
+  localparam int COUNTERS = 6;
 
-  // Counters, one cycle behind the outcomes; a read comes one cycle after
-  // its access, so it still sees every outcome before it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      events_q <= '0;
-    end else begin
-      events_q <= {count_joined, count_timeout, count_unmatched, count_overflow, count_replaced,
-                   count_capsule};
-    end
-  end
+  logic [COUNTERS-1:0] events;
+  logic [31:0]         counter [COUNTERS];
+  logic [47:0]         core_time_q;
+  logic [47:0]         core_time_next;
+  logic [1:0]          behind_old;
+  logic [1:0]          behind_new;
+  logic                ahead_old_q;
+  logic                ahead_new_q;
+  logic                carry_old_q;
+  logic                carry_new_q;
+  logic                moved_q;
+  logic                short_ahead;
+  logic                short_carry;
+  logic                full_ahead;
+  logic                moves;
+  logic [47:0]         short_next;
+  logic                write_low;
+  logic                write_high;
+  logic                limit_low_clk;
+  logic [31:0]         age_limit_low_q;
+  logic [6:0]          age_limit_high_q;
+  logic                limit_write_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      joined_q    <= '0;
-      timeouts_q  <= '0;
-      unmatched_q <= '0;
-      overflows_q <= '0;
-      replaced_q  <= '0;
-      capsules_q  <= '0;
-    end else begin
-      joined_q    <= joined_q + 32'(events_q[5]);
-      timeouts_q  <= timeouts_q + 32'(events_q[4]);
-      unmatched_q <= unmatched_q + 32'(events_q[3]);
-      overflows_q <= overflows_q + 32'(events_q[2]);
-      replaced_q  <= replaced_q + 32'(events_q[1]);
-      capsules_q  <= capsules_q + 32'(events_q[0]);
+  // Counters, in the order of their addresses
+  assign events = {count_capsule, count_replaced, count_overflow, count_unmatched, count_timeout,
+                   count_joined};
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
+    logic        counter_clk;
+    logic [31:0] count_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (events[index] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 32'd1;
+      end
     end
+
+    assign counter[index] = count_q;
   end
 
   // Move the core time forward only. A 40-bit time that is ahead but lower
   // than the low bits has wrapped, which carries into the upper 8 bits.
-  assign short_sign = 2'(({1'b0, time_value[39:0]} - {1'b0, core_time_q[39:0]}) >> 39);
-  assign full_sign  = 1'((time_value - core_time_q) >> 47);
+  //
+  // The 40-bit comparison is made a cycle early for the record in the read
+  // stage, against the time register and against the time of the record
+  // being decided, and picked once it is known whether that one moved it.
+  assign behind_old = 2'(({1'b0, probe_time} - {1'b0, core_time_q[39:0]}) >> 39);
+  assign behind_new = 2'(({1'b0, probe_time} - {1'b0, time_value[39:0]}) >> 39);
+
+  always_ff @(posedge clk) begin
+    ahead_old_q <= !behind_old[0] && probe_time != core_time_q[39:0];
+    ahead_new_q <= !behind_new[0] && probe_time != time_value[39:0];
+    carry_old_q <= behind_old[1];
+    carry_new_q <= behind_new[1];
+  end
+
+  assign short_ahead = moved_q ? ahead_new_q : ahead_old_q;
+  assign short_carry = moved_q ? carry_new_q : carry_old_q;
+  assign short_next  = {core_time_q[47:40] + 8'(short_carry), time_value[39:0]};
+
+  assign full_ahead = !1'((time_value - core_time_q) >> 47) && time_value != core_time_q;
+  assign moves      = time_valid && (time_full ? full_ahead : short_ahead);
 
   always_comb begin
     core_time_next = core_time_q;
-    if (time_valid) begin
-      if (time_full) begin
-        if (!full_sign && time_value != core_time_q) begin
-          core_time_next = time_value;
-        end
-      end else if (!short_sign[0] && time_value[39:0] != core_time_q[39:0]) begin
-        core_time_next = {core_time_q[47:40] + 8'(short_sign[1]), time_value[39:0]};
-      end
+    if (moves) begin
+      core_time_next = time_full ? time_value : short_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_time_q <= '0;
+      moved_q     <= 1'b0;
     end else begin
       core_time_q <= core_time_next;
+      moved_q     <= moves;
     end
   end
 
+  // Time of a record that is not a time record, after its own update
+  assign time_now = time_valid && !time_full && short_ahead ? short_next : core_time_q;
+
   // Age limit
+  assign write_low  = access_valid && access_write && access_address == REG_AGE_LIMIT_LO;
+  assign write_high = access_valid && access_write && access_address == REG_AGE_LIMIT_HI;
+
+  clock_gate u_limit_gate (
+    .clk         (clk),
+    .enable      (write_low || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (limit_low_clk)
+  );
+
+  always_ff @(posedge limit_low_clk) begin
+    if (!rst_n) begin
+      age_limit_low_q <= AGE_LIMIT_RESET[31:0];
+    end else begin
+      age_limit_low_q <= access_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      age_limit_q   <= AGE_LIMIT_RESET;
-      limit_write_q <= 1'b0;
+      age_limit_high_q <= AGE_LIMIT_RESET[38:32];
+      limit_write_q    <= 1'b0;
     end else begin
-      limit_write_q <= 1'b0;
-      if (access_valid && access_write) begin
-        if (access_address == REG_AGE_LIMIT_LO) begin
-          age_limit_q[31:0] <= access_data;
-          limit_write_q     <= 1'b1;
-        end
-        if (access_address == REG_AGE_LIMIT_HI) begin
-          age_limit_q[38:32] <= access_data[6:0];
-          limit_write_q      <= 1'b1;
-        end
+      limit_write_q <= write_low || write_high;
+      if (write_high) begin
+        age_limit_high_q <= access_data[6:0];
       end
     end
   end
 
-  // Read one cycle after the access, with the time of the access itself
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      read_address_q <= access_address;
-    end
-  end
-
+  // Read in the cycle of the access. The counters hold every outcome
+  // before it, and the core time includes the access record's own time.
   always_comb begin
-    case (read_address_q)
-      REG_AGE_LIMIT_LO: read_value = age_limit_q[31:0];
-      REG_AGE_LIMIT_HI: read_value = {25'd0, age_limit_q[38:32]};
-      REG_JOINED:       read_value = joined_q;
-      REG_TIMEOUTS:     read_value = timeouts_q;
-      REG_UNMATCHED:    read_value = unmatched_q;
-      REG_OVERFLOWS:    read_value = overflows_q;
-      REG_REPLACED:     read_value = replaced_q;
-      REG_CAPSULES:     read_value = capsules_q;
-      REG_CORE_TIME_LO: read_value = core_time_q[31:0];
-      REG_CORE_TIME_HI: read_value = {16'd0, core_time_q[47:32]};
+    case (access_address)
+      REG_AGE_LIMIT_LO: read_value = age_limit_low_q;
+      REG_AGE_LIMIT_HI: read_value = {25'd0, age_limit_high_q};
+      REG_JOINED:       read_value = counter[0];
+      REG_TIMEOUTS:     read_value = counter[1];
+      REG_UNMATCHED:    read_value = counter[2];
+      REG_OVERFLOWS:    read_value = counter[3];
+      REG_REPLACED:     read_value = counter[4];
+      REG_CAPSULES:     read_value = counter[5];
+      REG_CORE_TIME_LO: read_value = time_now[31:0];
+      REG_CORE_TIME_HI: read_value = {16'd0, time_now[47:32]};
       default:          read_value = '0;
     endcase
   end
 
   assign core_time   = core_time_q;
-  assign age_limit   = age_limit_q;
+  assign age_limit   = {age_limit_high_q, age_limit_low_q};
   assign limit_write = limit_write_q;
 
 endmodule

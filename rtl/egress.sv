@@ -1,10 +1,11 @@
 // Output queue and register
-module egress #(
-  parameter int QUEUE_DEPTH = 6
-) (
+module egress
+  import puffbird_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_early_n,
+  input  logic         scan_en,
 
   // room for the records of operations in flight
   input  logic         reserve,
@@ -13,96 +14,181 @@ module egress #(
 
   // records in pipeline order
   input  logic         record_valid,
-  input  logic [255:0] record,
+  input  logic [3:0]   record_kind,
+  input  logic [3:0]   record_layout,
+  input  logic [121:0] record_fields,
+  input  logic [15:0]  record_status,
+  input  logic [47:0]  record_second,
+  input  logic [39:0]  record_latency,
 
   output logic         out_valid,
   output logic [255:0] out_data,
   input  logic         out_ready
 );
 
+  // Four entries and the output register cover the five cycles from the
+  // issue of an operation until its credit returns
+  localparam int QUEUE_DEPTH = 4;
   localparam int CREDITS     = QUEUE_DEPTH + 1;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
   localparam int INDEX_BITS  = $clog2(QUEUE_DEPTH);
+
+  typedef struct packed {
+    logic [3:0]   kind;
+    logic [3:0]   layout;
+    logic [121:0] fields;
+    logic [15:0]  status;
+    logic [47:0]  second;
+    logic [39:0]  latency;
+  } entry_t;
 
   logic [CREDIT_BITS-1:0] credit_q;
   logic [INDEX_BITS-1:0]  head_q;
   logic [INDEX_BITS-1:0]  tail_q;
   logic [INDEX_BITS:0]    count_q;
-  logic [255:0]           queue_q [QUEUE_DEPTH];
+  entry_t                 queue [QUEUE_DEPTH];
+  entry_t                 head;
+  entry_t                 incoming;
   logic                   out_valid_q;
+  logic                   out_port_valid_q;
   logic [255:0]           out_data_q;
+  logic [255:0]           formatted;
   logic                   out_move;
-  logic                   out_load;
-  logic [255:0]           next_out;
+  logic                   reserve_q;
   logic [CREDIT_BITS-1:0] credit_base;
-  logic                   queue_empty;
-  logic [INDEX_BITS-1:0]  head_step;
-  logic [INDEX_BITS-1:0]  tail_step;
-  logic [INDEX_BITS:0]    count_if_load;
-  logic [INDEX_BITS:0]    count_if_hold;
-  logic [INDEX_BITS-1:0]  tail_if_load;
-  logic [INDEX_BITS-1:0]  tail_if_hold;
+  logic [CREDIT_BITS-1:0] credit_one;
+  logic [CREDIT_BITS-1:0] credit_two;
+  logic [INDEX_BITS:0]    count_more;
+  logic [INDEX_BITS:0]    count_same;
+  logic                   out_load;
+  logic                   take;
+  logic                   queue_full;
 
-  // Credits cover the queue and the output register. Each register below
-  // takes one of two values made ahead, chosen late by out_ready.
-  assign credit_base = credit_q + CREDIT_BITS'(release_credit) - CREDIT_BITS'(reserve);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_q <= CREDIT_BITS'(CREDITS);
-    end else begin
-      credit_q <= out_move ? credit_base + 1'b1 : credit_base;
-    end
-  end
-
-  assign has_credit = credit_q != '0;
-
-  // Load the output register whenever it is empty or its record moves; an
-  // empty queue passes the record straight to it
+  // Credits cover the queue and the output register. A reservation leaves
+  // the count a cycle later, so only the late move and returned credit
+  // choose among sums made ahead.
   assign out_move    = out_valid_q && out_ready;
-  assign out_load    = !out_valid_q || out_ready;
-  assign queue_empty = count_q == '0;
-  assign next_out    = queue_empty ? record : queue_q[head_q];
-
-  assign head_step     = (head_q == INDEX_BITS'(QUEUE_DEPTH - 1)) ? '0 : head_q + 1'b1;
-  assign tail_step     = (tail_q == INDEX_BITS'(QUEUE_DEPTH - 1)) ? '0 : tail_q + 1'b1;
-  assign count_if_hold = count_q + (INDEX_BITS + 1)'(record_valid);
-  assign count_if_load = queue_empty ? '0 : count_q - (INDEX_BITS + 1)'(!record_valid);
-  assign tail_if_hold  = record_valid ? tail_step : tail_q;
-  assign tail_if_load  = record_valid && !queue_empty ? tail_step : tail_q;
+  assign credit_base = credit_q - CREDIT_BITS'(reserve_q);
+  assign credit_one  = credit_base + 1'b1;
+  assign credit_two  = credit_base + 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
-      head_q      <= '0;
-      tail_q      <= '0;
-      count_q     <= '0;
-    end else if (out_load) begin
-      out_valid_q <= !queue_empty || record_valid;
-      head_q      <= queue_empty ? head_q : head_step;
-      tail_q      <= tail_if_load;
-      count_q     <= count_if_load;
+      credit_q  <= CREDIT_BITS'(CREDITS);
+      reserve_q <= 1'b0;
     end else begin
-      tail_q  <= tail_if_hold;
-      count_q <= count_if_hold;
+      reserve_q <= reserve;
+      if (release_credit && out_move) begin
+        credit_q <= credit_two;
+      end else if (release_credit || out_move) begin
+        credit_q <= credit_one;
+      end else begin
+        credit_q <= credit_base;
+      end
+    end
+  end
+
+  assign has_credit = credit_q > CREDIT_BITS'(reserve_q);
+
+  // Every record enters the queue; the output register loads from its head
+  // whenever it is empty or its record moves
+  assign out_load   = !out_valid_q || out_ready;
+  assign take       = out_load && count_q != '0;
+  assign queue_full = count_q == (INDEX_BITS + 1)'(QUEUE_DEPTH);
+
+  assign count_same = take ? count_q - 1'b1 : count_q;
+  assign count_more = take ? count_q : count_q + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q           <= '0;
+      tail_q           <= '0;
+      count_q          <= '0;
+      out_valid_q      <= 1'b0;
+      out_port_valid_q <= 1'b0;
+    end else begin
+      count_q <= record_valid ? count_more : count_same;
+      if (record_valid) begin
+        tail_q <= tail_q + 1'b1;
+      end
+      if (take) begin
+        head_q <= head_q + 1'b1;
+      end
+      if (out_load) begin
+        out_valid_q      <= count_q != '0;
+        out_port_valid_q <= count_q != '0;
+      end
+    end
+  end
+
+  // The entry at the tail is written every cycle and kept only when a
+  // record arrives; credits keep a full queue from being written
+  assign incoming = '{kind: record_kind, layout: record_layout, fields: record_fields,
+                      status: record_status, second: record_second, latency: record_latency};
+
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : gen_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tail_q == INDEX_BITS'(index) && !queue_full),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    entry_t entry_q;
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= incoming;
+    end
+
+    assign queue[index] = entry_q;
+  end
+
+  // Assemble the output format from the head entry
+  assign head = queue[head_q];
+
+  always_comb begin
+    logic capsule;
+    logic command;
+    logic answer;
+    logic value;
+
+    {capsule, command, answer, value} = head.layout;
+
+    formatted = '0;
+    formatted[255:252] = head.kind;
+    formatted[169:154] = head.status;
+    formatted[113:66]  = head.second;
+    formatted[65:26]   = head.latency;
+    if (capsule) begin
+      formatted[251:242] = head.fields[121:112];
+      formatted[241:226] = head.fields[111:96];
+      formatted[217:186] = head.fields[87:56];
+    end
+    if (command) begin
+      formatted[225:218] = head.fields[95:88];
+      formatted[185:170] = head.fields[55:40];
+      formatted[153:114] = head.fields[39:0];
+    end
+    if (answer) begin
+      formatted[239:232] = head.fields[95:88];
+      formatted[231:216] = head.fields[111:96];
+    end
+    if (value) begin
+      formatted[31:0] = formatted[31:0] | head.fields[87:56];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data_q <= next_out;
+    if (take) begin
+      out_data_q <= formatted;
     end
   end
 
-  // Write every record at the tail; only the pointers depend on out_ready
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      queue_q[tail_q] <= record;
-    end
-  end
-
-  // Drop out_valid one edge ahead of the core reset
-  assign out_valid = out_valid_q && rst_early_n;
+  // Drop out_valid one edge ahead of the core reset. The port has a flop of
+  // its own, so that the output path carries no internal load.
+  assign out_valid = out_port_valid_q && rst_early_n;
   assign out_data  = out_data_q;
 
 endmodule

@@ -1,11 +1,10 @@
 // Pairing table and pipeline
 module pairing
   import puffbird_pkg::*;
-#(
-  parameter int BUFFER_DEPTH = 2
-) (
+(
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   output logic             ready,
 
   // record FIFO
@@ -15,13 +14,15 @@ module pairing
 
   // aging sweep
   input  logic             aging_request,
-  input  logic [10:0]      aging_position,
+  input  logic [10:0]      aging_next_position,
+  input  logic             aging_next_pick,
   output logic             aging_grant,
   output logic             aging_rewind,
   output logic [10:0]      aging_rewind_position,
+  output logic             aging_rewind_pick,
   input  logic             aging_suppress,
-  output logic [1:0][39:0] check_time,
-  input  logic [1:0]       expired,
+  output logic [79:0]      way_time,
+  input  logic [1:0]       way_expired,
 
   // egress room
   input  logic             has_credit,
@@ -43,23 +44,23 @@ module pairing
   output logic [7:0]       access_address,
   output logic [31:0]      access_data,
   input  logic [31:0]      read_value,
-  input  logic [47:0]      core_time,
+  output logic [39:0]      probe_time,
+  input  logic [47:0]      time_now,
 
-  // output records
+  // output records, in the queue's form
   output logic             record_valid,
-  output logic [255:0]     record
+  output logic [3:0]       record_kind,
+  output logic [3:0]       record_layout,
+  output logic [121:0]     record_fields,
+  output logic [15:0]      record_status,
+  output logic [47:0]      record_second,
+  output logic [39:0]      record_latency,
+
+  // core time register, for the age in a TIMEOUT
+  input  logic [39:0]      core_time
 );
 
   localparam int ENTRY_BITS = PAIR_ENTRY_BITS;
-
-  typedef struct packed {
-    logic         aging;
-    logic [124:0] record;
-    logic [1:0]   bank;
-    logic [1:0]   slot_en;
-    logic [7:0]   set_a;
-    logic [7:0]   set_b;
-  } op_t;
 
   // Table clear
 
@@ -80,132 +81,265 @@ module pairing
 
   assign ready = ready_q;
 
-  // Fetch stage: record and its two sets
+  // Fetch stage: the record and its two sets. While no record waits, the
+  // index registers hold the next aging step, so an issue reads them only.
 
-  logic        f_valid_q;
-  op_t         f_op_q;
-  op_t         fetch_op;
-  logic [24:0] fetch_key;
-  logic [2:0]  fetch_type;
-  logic        fetch_capsule;
+  logic         f_valid_q;
+  logic [124:0] f_record_q;
+  logic [1:0]   f_bank_q;
+  logic [1:0]   f_slots_q;
+  logic [7:0]   f_set_a_q;
+  logic [7:0]   f_set_b_q;
+  logic         f_pick_q;
+  logic [24:0]  fetch_key;
+  logic [2:0]   fetch_type;
+  logic         fetch_clk;
+  logic         f_valid_next;
 
-  assign fetch_type    = rd_record[124:122];
-  assign fetch_capsule = fetch_type == RECORD_CMD || fetch_type == RECORD_RESP;
-  assign fetch_key     = {rd_record[121:113], rd_record[111:96]};
+  assign fetch_key  = {rd_record[121:113], rd_record[111:96]};
+  assign fetch_type = rd_record[124:122];
 
-  always_comb begin
-    fetch_op         = '0;
-    fetch_op.record  = rd_record;
-    fetch_op.bank    = fetch_key[1:0] ^ fetch_key[11:10] ^ fetch_key[21:20];
-    fetch_op.set_a   = fetch_key[9:2] ^ fetch_key[19:12] ^ {5'd0, fetch_key[24:22]};
-    fetch_op.set_b   = {fetch_key[5:2], fetch_key[9:6]} ^ {fetch_key[15:12], fetch_key[19:16]} ^
-                       {fetch_key[24:22], 5'd0};
-    fetch_op.slot_en = fetch_capsule ? 2'b11 : 2'b00;
-  end
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (rd_pop),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
 
-  // Issue decision
-  //
-  // The update made one cycle ago is posted in the next cycle. When the
-  // issued operation reads that bank then, the update goes into the bank's
-  // write buffer, so the buffer must have room for it.
-
-  logic             update_valid_q;
-  logic [2:0]       update_bank_q;
-  logic [7:0]       update_set_q;
-  logic             update_way_q;
-  logic [ENTRY_BITS-1:0] update_entry_q;
-  logic             update_expired_q;
-  logic             posted_valid_q;
-  logic [2:0]       posted_bank_q;
-  logic [7:0]       posted_set_q;
-  logic             posted_way_q;
-  logic [ENTRY_BITS-1:0] posted_entry_q;
-  logic             posted_expired_q;
-
-  logic [7:0]       full_next;
-  logic             update_room_short;
-  logic             fetch_stall;
-  logic             fetch_needs_credit;
-  logic             fetch_move;
-  logic             aging_stall;
-  op_t              aging_op;
-
-  assign update_room_short  = update_valid_q && full_next[update_bank_q];
-  assign fetch_stall        = f_op_q.slot_en != 2'b00 && update_room_short &&
-                              update_bank_q[1:0] == f_op_q.bank;
-  assign fetch_needs_credit = f_op_q.record[124:122] != RECORD_TIME;
-  assign fetch_move         = f_valid_q && ready_q && !fetch_stall &&
-                              (!fetch_needs_credit || has_credit);
-  assign rd_pop             = rd_valid && ready_q && (!f_valid_q || fetch_move);
-
-  assign aging_stall = update_room_short && update_bank_q == aging_position[2:0];
-  assign aging_grant = aging_request && ready_q && !f_valid_q && !rd_valid && has_credit &&
-                       !aging_stall;
-  assign reserve     = (fetch_move && fetch_needs_credit) || aging_grant;
-
-  always_comb begin
-    aging_op         = '0;
-    aging_op.aging   = 1'b1;
-    aging_op.bank    = aging_position[1:0];
-    aging_op.slot_en = aging_position[2] ? 2'b10 : 2'b01;
-    aging_op.set_a   = aging_position[10:3];
-    aging_op.set_b   = aging_position[10:3];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      f_valid_q <= 1'b0;
-    end else if (rd_pop) begin
-      f_valid_q <= 1'b1;
-    end else if (fetch_move) begin
-      f_valid_q <= 1'b0;
-    end
+  always_ff @(posedge fetch_clk) begin
+    f_record_q <= rd_record;
   end
 
   always_ff @(posedge clk) begin
     if (rd_pop) begin
-      f_op_q <= fetch_op;
+      f_bank_q  <= fetch_key[1:0] ^ fetch_key[11:10] ^ fetch_key[21:20];
+      f_set_a_q <= fetch_key[9:2] ^ fetch_key[19:12] ^ {5'd0, fetch_key[24:22]};
+      f_set_b_q <= {fetch_key[5:2], fetch_key[9:6]} ^ {fetch_key[15:12], fetch_key[19:16]} ^
+                   {fetch_key[24:22], 5'd0};
+      f_slots_q <= {2{fetch_type == RECORD_CMD || fetch_type == RECORD_RESP}};
+    end else if (!f_valid_next) begin
+      f_bank_q  <= aging_next_position[1:0];
+      f_set_a_q <= aging_next_position[10:3];
+      f_set_b_q <= aging_next_position[10:3];
+      f_slots_q <= aging_next_position[2] ? 2'b10 : 2'b01;
+      f_pick_q  <= aging_next_pick;
     end
   end
 
-  // Issue, read and evaluate stages
+  // Issue: the fetched record, or an aging step when none waits
+  //
+  // The update in flight is written in this cycle. A bank that is read
+  // takes it into its write buffer, so a full buffer keeps its bank unread.
 
-  logic i_valid_q;
-  logic r_valid_q;
-  logic e_valid_q;
-  logic c_valid_q;
-  op_t  i_op_q;
-  op_t  r_op_q;
-  op_t  e_op_q;
-  op_t  c_op_q;
+  logic                  update_valid_q;
+  logic [2:0]            update_bank_q;
+  logic [7:0]            update_set_q;
+  logic                  update_way_q;
+  logic [ENTRY_BITS-1:0] update_entry_q;
+
+  logic [7:0]  bank_full;
+  logic        issue_stall;
+  logic        fetch_needs_credit;
+  logic        fetch_move;
+  logic        issue;
+
+  assign issue_stall        = update_valid_q && bank_full[update_bank_q] &&
+                              f_slots_q[update_bank_q[2]] && update_bank_q[1:0] == f_bank_q;
+  assign fetch_needs_credit = f_record_q[124:122] != RECORD_TIME;
+  assign fetch_move         = f_valid_q && ready_q && !issue_stall &&
+                              (!fetch_needs_credit || has_credit);
+  assign rd_pop             = rd_valid && ready_q && (!f_valid_q || fetch_move);
+  assign f_valid_next       = rd_pop || (f_valid_q && !fetch_move);
+
+  assign aging_grant = aging_request && ready_q && !f_valid_q && !rd_valid && has_credit &&
+                       !issue_stall;
+  assign reserve     = (fetch_move && fetch_needs_credit) || aging_grant;
+  assign issue       = fetch_move || aging_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      i_valid_q <= 1'b0;
-      r_valid_q <= 1'b0;
-      e_valid_q <= 1'b0;
-      c_valid_q <= 1'b0;
+      f_valid_q <= 1'b0;
     end else begin
-      i_valid_q <= fetch_move || aging_grant;
-      r_valid_q <= i_valid_q;
-      e_valid_q <= r_valid_q;
-      c_valid_q <= e_valid_q;
+      f_valid_q <= f_valid_next;
+    end
+  end
+
+  // Decide stage registers, which the read stage and the banks compare with
+
+  logic         c_valid_q;
+  logic         c_aging_q;
+  logic         c_pick_q;
+  logic [124:0] c_record_q;
+  logic [1:0]   c_bank_q;
+  logic         c_aging_slot_q;
+  logic [7:0]   c_set_a_q;
+  logic [7:0]   c_set_b_q;
+  logic         write;
+  logic         write_slot;
+  logic         write_way;
+  logic         write_valid;
+
+  // Read stage
+
+  logic         r_valid_q;
+  logic         r_aging_q;
+  logic         r_pick_q;
+  logic         r_update_equal_q;
+  logic [124:0] r_record_q;
+  logic [1:0]   r_bank_q;
+  logic [1:0]   r_slots_q;
+  logic [7:0]   r_set_a_q;
+  logic [7:0]   r_set_b_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid_q <= 1'b0;
+    end else begin
+      r_valid_q <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    i_op_q <= aging_grant ? aging_op : f_op_q;
-    r_op_q <= i_op_q;
-    e_op_q <= r_op_q;
-    c_op_q <= e_op_q;
+    r_aging_q        <= !f_valid_q;
+    r_pick_q         <= f_pick_q;
+    r_update_equal_q <= {c_record_q[121:113], c_record_q[111:96]} ==
+                        {f_record_q[121:113], f_record_q[111:96]};
+    r_record_q       <= f_record_q;
+    r_bank_q         <= f_bank_q;
+    r_slots_q        <= f_slots_q;
+    r_set_a_q        <= f_set_a_q;
+    r_set_b_q        <= f_set_b_q;
   end
 
-  // Decide stage signals, which the banks also take
-  logic [1:0][1:0] forward_update;
-  logic [1:0][1:0] forward_posted;
+  // Banks
+
+  logic [24:0]      r_key;
+  logic [7:0][1:0]  bank_valid;
+  logic [7:0][1:0]  bank_match;
+  logic [7:0]       bank_hit_update;
+  logic [7:0][1:0]  bank_time_update;
+  logic [121:0]     bank_hit [8];
+  logic [79:0]      bank_time [8];
+
+  assign r_key = {r_record_q[121:113], r_record_q[111:96]};
+
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
+    localparam int SLOT = bank / 4;
+
+    pairing_bank #(
+      .BANK (3'(bank))
+    ) u_bank (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .clear              (!ready_q),
+      .clear_set          (clear_set_q),
+      .read_en            (issue && f_slots_q[SLOT] && f_bank_q == 2'(bank % 4)),
+      .read_set           (SLOT == 1 ? f_set_b_q : f_set_a_q),
+      .read_aging         (!f_valid_q),
+      .read_pick          (f_pick_q),
+      .decide_write       (write),
+      .decide_slot        (write_slot),
+      .decide_bank        (c_bank_q),
+      .decide_set         (SLOT == 1 ? c_set_b_q : c_set_a_q),
+      .decide_way         (write_way),
+      .update_valid       (update_valid_q),
+      .update_bank        (update_bank_q),
+      .update_set         (update_set_q),
+      .update_way         (update_way_q),
+      .update_entry       (update_entry_q),
+      .probe_key          (r_key),
+      .probe_update_equal (r_update_equal_q),
+      .way_valid          (bank_valid[bank]),
+      .way_match          (bank_match[bank]),
+      .hit_update         (bank_hit_update[bank]),
+      .hit_entry          (bank_hit[bank]),
+      .time_update        (bank_time_update[bank]),
+      .way_time           (bank_time[bank]),
+      .full               (bank_full[bank])
+    );
+  end
+
+  // Collect the two sets. Keys are unique in the table, so at most one
+  // bank reports an entry.
+  logic [1:0][1:0] r_valid_flags;
+  logic [1:0][1:0] r_match_flags;
+  logic [121:0]    r_hit;
+  logic [1:0]      r_time_update;
+
+  always_comb begin
+    r_hit         = {122{|bank_hit_update}} & update_entry_q[121:0];
+    r_time_update = '0;
+    way_time      = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      r_hit         = r_hit | bank_hit[bank];
+      r_time_update = r_time_update | bank_time_update[bank];
+      way_time      = way_time | bank_time[bank];
+    end
+    for (int way = 0; way < 2; way++) begin
+      way_time[40*way +: 40] = way_time[40*way +: 40] |
+                               ({40{r_time_update[way]}} & update_entry_q[39:0]);
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      r_valid_flags[slot] = {2{r_slots_q[slot]}} & bank_valid[{1'(slot), r_bank_q}];
+      r_match_flags[slot] = {2{r_slots_q[slot] && !r_aging_q}} & bank_match[{1'(slot), r_bank_q}];
+    end
+  end
+
+  // Compare with the operation in the decide stage, whose update the
+  // next cycle forwards
+  logic [1:0] r_same;
+  logic       r_key_equal;
+
+  assign r_same[0]   = c_valid_q && r_slots_q[0] && c_bank_q == r_bank_q && c_set_a_q == r_set_a_q;
+  assign r_same[1]   = c_valid_q && r_slots_q[1] && c_bank_q == r_bank_q && c_set_b_q == r_set_b_q;
+  assign r_key_equal = {c_record_q[121:113], c_record_q[111:96]} == r_key;
+
+  // Decide stage
+
+  logic [1:0][1:0] c_valid_flags_q;
+  logic [1:0][1:0] c_match_flags_q;
+  logic [121:0]    c_hit_q;
+  logic [1:0]      c_same_q;
+  logic            c_key_equal_q;
+  logic            c_forward_found_q;
+  logic            c_time_valid_q;
+  logic            c_time_full_q;
+  logic [47:0]     c_time_value_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid_q <= 1'b0;
+    end else begin
+      c_valid_q <= r_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_aging_q         <= r_aging_q;
+    c_pick_q          <= r_pick_q;
+    c_record_q        <= r_record_q;
+    c_bank_q          <= r_bank_q;
+    c_aging_slot_q    <= r_slots_q[1];
+    c_set_a_q         <= r_set_a_q;
+    c_set_b_q         <= r_set_b_q;
+    c_valid_flags_q   <= r_valid_flags;
+    c_match_flags_q   <= r_match_flags;
+    c_hit_q           <= r_hit;
+    c_same_q          <= r_same;
+    c_key_equal_q     <= r_key_equal;
+    c_forward_found_q <= write && write_valid && r_key_equal;
+    c_time_valid_q    <= !r_aging_q && r_record_q[124:122] != 3'd0;
+    c_time_full_q     <= r_record_q[124:122] == RECORD_TIME;
+    c_time_value_q    <= r_record_q[124:122] == RECORD_TIME ?
+                         {r_record_q[87:56], r_record_q[55:40]} : {8'd0, r_record_q[39:0]};
+  end
+
+  // The update made one cycle ago is not in the flags yet: take its valid
+  // and match flags for the way that it wrote
+  logic [1:0][1:0] forward;
   logic [1:0][1:0] way_valid;
   logic [1:0][1:0] way_match;
-  logic [1:0]      way_expired;
   logic [2:0]      c_type;
   logic            is_cmd;
   logic            is_resp;
@@ -219,178 +353,27 @@ module pairing
   logic            insert_way;
   logic            sets_full;
   logic            aging_slot;
-  logic [1:0]      due;
+  logic            touched;
+  logic            due_pick;
+  logic            due_other;
   logic            retire;
-  logic            retire_way;
-  logic            write;
-  logic            write_slot;
-  logic            write_way;
-  logic            write_valid;
-  logic            old_slot;
-  logic            old_way;
   logic [121:0]    old_entry;
   logic [3:0]      kind;
   logic            makes_record;
-
-  // Banks
-
-  logic [7:0][ENTRY_BITS-1:0] bank_way0;
-  logic [7:0][ENTRY_BITS-1:0] bank_way1;
-
-  for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
-    localparam int SLOT = bank / 4;
-
-    logic read_en;
-
-    assign read_en = i_valid_q && i_op_q.slot_en[SLOT] && i_op_q.bank == 2'(bank % 4);
-
-    pairing_bank #(
-      .BANK         (3'(bank)),
-      .BUFFER_DEPTH (BUFFER_DEPTH)
-    ) u_bank (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .clear        (!ready_q),
-      .clear_set    (clear_set_q),
-      .read_en      (read_en),
-      .read_set     (SLOT == 1 ? i_op_q.set_b : i_op_q.set_a),
-      .decide_valid (c_valid_q && c_op_q.slot_en[SLOT]),
-      .decide_bank  (c_op_q.bank),
-      .decide_set   (SLOT == 1 ? c_op_q.set_b : c_op_q.set_a),
-      .decide_write (write),
-      .decide_slot  (write_slot),
-      .decide_way   (write_way),
-      .update_valid (update_valid_q),
-      .update_bank  (update_bank_q),
-      .update_set   (update_set_q),
-      .update_way   (update_way_q),
-      .update_entry (update_entry_q),
-      .posted_valid (posted_valid_q),
-      .posted_bank  (posted_bank_q),
-      .posted_set   (posted_set_q),
-      .posted_way   (posted_way_q),
-      .posted_entry (posted_entry_q),
-      .way0_entry   (bank_way0[bank]),
-      .way1_entry   (bank_way1[bank]),
-      .full_next    (full_next[bank])
-    );
-  end
-
-  // Capture the two sets read in the previous cycle
-  logic [1:0][ENTRY_BITS-1:0] capture_a_q;
-  logic [1:0][ENTRY_BITS-1:0] capture_b_q;
-
-  always_ff @(posedge clk) begin
-    if (r_valid_q && r_op_q.slot_en[0]) begin
-      capture_a_q[0] <= bank_way0[{1'b0, r_op_q.bank}];
-      capture_a_q[1] <= bank_way1[{1'b0, r_op_q.bank}];
-    end
-    if (r_valid_q && r_op_q.slot_en[1]) begin
-      capture_b_q[0] <= bank_way0[{1'b1, r_op_q.bank}];
-      capture_b_q[1] <= bank_way1[{1'b1, r_op_q.bank}];
-    end
-  end
-
-  // Evaluate stage: flags of the four ways, the data of one set and the
-  // comparisons that the decide stage needs for forwarding
-
-  logic [24:0]                 e_key;
-  logic [1:0][1:0]             e_valid;
-  logic [1:0][1:0]             e_match;
-  logic [1:0][ENTRY_BITS-1:0]  e_slot_a;
-  logic [1:0][ENTRY_BITS-1:0]  e_slot_b;
-  logic                        e_slot_sel;
-  logic [1:0]                  e_same_c;
-  logic [1:0]                  e_same_u;
-  logic                        e_key_eq_c;
-  logic                        e_key_eq_u;
-
-  assign e_key    = {e_op_q.record[121:113], e_op_q.record[111:96]};
-  assign e_slot_a = capture_a_q;
-  assign e_slot_b = capture_b_q;
-
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
-      e_valid[0][way] = e_op_q.slot_en[0] && e_slot_a[way][122];
-      e_valid[1][way] = e_op_q.slot_en[1] && e_slot_b[way][122];
-      e_match[0][way] = e_valid[0][way] &&
-                        {e_slot_a[way][121:113], e_slot_a[way][111:96]} == e_key;
-      e_match[1][way] = e_valid[1][way] &&
-                        {e_slot_b[way][121:113], e_slot_b[way][111:96]} == e_key;
-    end
-  end
-
-  // Keep the set of an aging step, or the set where the key was found
-  assign e_slot_sel = e_op_q.aging ? e_op_q.slot_en[1] : e_match[1] != 2'b00;
-
-  // Times to check: the aging step's set, or a new entry
-  assign check_time[0] = !e_op_q.aging ? e_op_q.record[39:0] :
-                         e_op_q.slot_en[1] ? e_slot_b[0][39:0] : e_slot_a[0][39:0];
-  assign check_time[1] = e_op_q.slot_en[1] ? e_slot_b[1][39:0] : e_slot_a[1][39:0];
-
-  assign e_same_c[0] = c_valid_q && e_op_q.slot_en[0] && c_op_q.slot_en[0] &&
-                       c_op_q.bank == e_op_q.bank && c_op_q.set_a == e_op_q.set_a;
-  assign e_same_c[1] = c_valid_q && e_op_q.slot_en[1] && c_op_q.slot_en[1] &&
-                       c_op_q.bank == e_op_q.bank && c_op_q.set_b == e_op_q.set_b;
-  assign e_same_u[0] = update_valid_q && e_op_q.slot_en[0] &&
-                       update_bank_q == {1'b0, e_op_q.bank} && update_set_q == e_op_q.set_a;
-  assign e_same_u[1] = update_valid_q && e_op_q.slot_en[1] &&
-                       update_bank_q == {1'b1, e_op_q.bank} && update_set_q == e_op_q.set_b;
-  assign e_key_eq_c  = e_key == {c_op_q.record[121:113], c_op_q.record[111:96]};
-  assign e_key_eq_u  = e_key == {update_entry_q[121:113], update_entry_q[111:96]};
-
-  logic [1:0][1:0]             c_valid_flags_q;
-  logic [1:0][1:0]             c_match_flags_q;
-  logic [1:0]                  c_expired_q;
-  logic [1:0][ENTRY_BITS-1:0]  c_data_q;
-  logic                        c_slot_sel_q;
-  logic [1:0]                  c_same_c_q;
-  logic [1:0]                  c_same_u_q;
-  logic                        c_key_eq_c_q;
-  logic                        c_key_eq_u_q;
-
-  // Time of the record, ready for the core time update
-  logic        c_time_valid_q;
-  logic        c_time_full_q;
-  logic [47:0] c_time_value_q;
-
-  always_ff @(posedge clk) begin
-    c_time_valid_q <= !e_op_q.aging && e_op_q.record[124:122] != 3'd0;
-    c_time_full_q  <= e_op_q.record[124:122] == RECORD_TIME;
-    c_time_value_q <= e_op_q.record[124:122] == RECORD_TIME ?
-                      {e_op_q.record[87:56], e_op_q.record[55:40]} : {8'd0, e_op_q.record[39:0]};
-  end
-
-  always_ff @(posedge clk) begin
-    c_valid_flags_q <= e_valid;
-    c_match_flags_q <= e_match;
-    c_expired_q     <= expired;
-    c_data_q        <= e_slot_sel ? e_slot_b : e_slot_a;
-    c_slot_sel_q    <= e_slot_sel;
-    c_same_c_q      <= e_same_c;
-    c_same_u_q      <= e_same_u;
-    c_key_eq_c_q    <= e_key_eq_c;
-    c_key_eq_u_q    <= e_key_eq_u;
-  end
-
-  // Decide stage
-  //
-  // The two updates made in the last two cycles are not in the flags yet.
-  // Take their valid, match and expiry flags in place of the captured ones.
+  logic            config_read;
+  logic            capsule_record;
+  logic            answer_record;
+  logic            command_fields;
+  logic            timed_record;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       for (int way = 0; way < 2; way++) begin
-        forward_update[slot][way] = c_same_c_q[slot] && update_valid_q &&
-                                    update_bank_q[2] == 1'(slot) && update_way_q == 1'(way);
-        forward_posted[slot][way] = c_same_u_q[slot] && posted_way_q == 1'(way);
-
-        if (forward_update[slot][way]) begin
+        forward[slot][way] = c_same_q[slot] && update_valid_q && update_bank_q[2] == 1'(slot) &&
+                             update_way_q == 1'(way);
+        if (forward[slot][way]) begin
           way_valid[slot][way] = update_entry_q[122];
-          way_match[slot][way] = update_entry_q[122] && c_key_eq_c_q;
-        end else if (forward_posted[slot][way]) begin
-          way_valid[slot][way] = posted_entry_q[122];
-          way_match[slot][way] = posted_entry_q[122] && c_key_eq_u_q;
+          way_match[slot][way] = update_entry_q[122] && c_key_equal_q;
         end else begin
           way_valid[slot][way] = c_valid_flags_q[slot][way];
           way_match[slot][way] = c_match_flags_q[slot][way];
@@ -399,24 +382,10 @@ module pairing
     end
   end
 
-  assign aging_slot = c_slot_sel_q;
-
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
-      if (forward_update[aging_slot][way]) begin
-        way_expired[way] = update_expired_q;
-      end else if (forward_posted[aging_slot][way]) begin
-        way_expired[way] = posted_expired_q;
-      end else begin
-        way_expired[way] = c_expired_q[way];
-      end
-    end
-  end
-
-  assign c_type   = c_op_q.record[124:122];
-  assign is_cmd   = c_valid_q && !c_op_q.aging && c_type == RECORD_CMD;
-  assign is_resp  = c_valid_q && !c_op_q.aging && c_type == RECORD_RESP;
-  assign is_aging = c_valid_q && c_op_q.aging;
+  assign c_type   = c_record_q[124:122];
+  assign is_cmd   = c_valid_q && !c_aging_q && c_type == RECORD_CMD;
+  assign is_resp  = c_valid_q && !c_aging_q && c_type == RECORD_RESP;
+  assign is_aging = c_valid_q && c_aging_q;
 
   // Key lookup
   always_comb begin
@@ -441,14 +410,18 @@ module pairing
   assign insert_way  = way_valid[insert_slot][0];
   assign sets_full   = way_valid[insert_slot][0] && way_valid[insert_slot][1];
 
-  // Retire one due way a step; the sweep comes back for a second one
-  assign due[0]     = way_valid[aging_slot][0] && way_expired[0];
-  assign due[1]     = way_valid[aging_slot][1] && way_expired[1];
-  assign retire     = is_aging && !aging_suppress && due != 2'b00;
-  assign retire_way = !due[0];
+  // Retire the picked way when it is due. A due other way, a set that the
+  // last update touched, or a suppressed step sends the sweep back to this
+  // set, the other way picked only when it is due.
+  assign aging_slot = c_aging_slot_q;
+  assign touched    = forward[aging_slot] != 2'b00;
+  assign due_pick   = c_valid_flags_q[aging_slot][c_pick_q] && way_expired[c_pick_q];
+  assign due_other  = c_valid_flags_q[aging_slot][!c_pick_q] && way_expired[!c_pick_q];
+  assign retire     = is_aging && !aging_suppress && !touched && due_pick;
 
-  assign aging_rewind          = is_aging && (aging_suppress || due == 2'b11);
-  assign aging_rewind_position = {aging_slot ? c_op_q.set_b : c_op_q.set_a, aging_slot, c_op_q.bank};
+  assign aging_rewind          = is_aging && (aging_suppress || touched || due_other);
+  assign aging_rewind_position = {aging_slot ? c_set_b_q : c_set_a_q, aging_slot, c_bank_q};
+  assign aging_rewind_pick     = aging_suppress || touched ? c_pick_q : !c_pick_q;
 
   always_comb begin
     write       = 1'b0;
@@ -469,52 +442,34 @@ module pairing
     end else if (retire) begin
       write      = 1'b1;
       write_slot = aging_slot;
-      write_way  = retire_way;
+      write_way  = c_pick_q;
     end
   end
 
-  // Updates, newest and posted
+  // Update of this cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid_q <= 1'b0;
-      posted_valid_q <= 1'b0;
     end else begin
       update_valid_q <= write;
-      posted_valid_q <= update_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    update_bank_q    <= {write_slot, c_op_q.bank};
-    update_set_q     <= write_slot ? c_op_q.set_b : c_op_q.set_a;
-    update_way_q     <= write_way;
-    update_entry_q   <= write_valid ? {1'b1, c_op_q.record[121:0]} : '0;
-    update_expired_q <= c_expired_q[0];
-    posted_bank_q    <= update_bank_q;
-    posted_set_q     <= update_set_q;
-    posted_way_q     <= update_way_q;
-    posted_entry_q   <= update_entry_q;
-    posted_expired_q <= update_expired_q;
+    update_bank_q  <= {write_slot, c_bank_q};
+    update_set_q   <= write_slot ? c_set_b_q : c_set_a_q;
+    update_way_q   <= write_way;
+    update_entry_q <= {write_valid, c_record_q[121:0]};
   end
 
-  // Entry that the output record reports
-  assign old_slot = is_aging ? aging_slot : found_slot;
-  assign old_way  = is_aging ? retire_way : found_way;
-
-  always_comb begin
-    if (forward_update[old_slot][old_way]) begin
-      old_entry = update_entry_q[121:0];
-    end else if (forward_posted[old_slot][old_way]) begin
-      old_entry = posted_entry_q[121:0];
-    end else begin
-      old_entry = c_data_q[old_way][121:0];
-    end
-  end
+  // Entry that the output record reports. A key written by the last update
+  // is found only in the way that it wrote.
+  assign old_entry = c_forward_found_q && !c_aging_q ? update_entry_q[121:0] : c_hit_q;
 
   always_comb begin
     kind         = '0;
     makes_record = 1'b1;
-    if (is_aging) begin
+    if (c_aging_q) begin
       kind         = KIND_TIMEOUT;
       makes_record = retire;
     end else begin
@@ -524,7 +479,7 @@ module pairing
           makes_record = found || sets_full;
         end
         RECORD_RESP:     kind = found ? KIND_JOINED : KIND_UNMATCHED;
-        RECORD_CONFIG:   kind = c_op_q.record[41:40] == 2'b10 ? KIND_READBACK : KIND_ACK;
+        RECORD_CONFIG:   kind = c_record_q[41:40] == 2'b10 ? KIND_READBACK : KIND_ACK;
         RECORD_DROP:     kind = KIND_DROP;
         RECORD_READBACK: kind = KIND_READBACK;
         RECORD_ACK:      kind = KIND_ACK;
@@ -541,97 +496,54 @@ module pairing
   assign count_timeout   = retire;
   assign count_capsule   = is_cmd || is_resp;
 
+  assign probe_time = r_record_q[39:0];
   assign time_valid = c_valid_q && c_time_valid_q;
   assign time_full  = c_time_full_q;
   assign time_value = c_time_value_q;
 
-  assign access_valid   = c_valid_q && !c_op_q.aging && c_type == RECORD_CONFIG;
-  assign access_write   = c_op_q.record[41:40] != 2'b10;
-  assign access_address = c_op_q.record[95:88];
-  assign access_data    = c_op_q.record[87:56];
+  assign access_valid   = c_valid_q && !c_aging_q && c_type == RECORD_CONFIG;
+  assign access_write   = c_record_q[41:40] != 2'b10;
+  assign access_address = c_record_q[95:88];
+  assign access_data    = c_record_q[87:56];
 
-  // Output stage
-
-  logic                  o_valid_q;
-  logic                  o_record_q;
-  logic [3:0]            o_kind_q;
-  logic                  o_config_q;
-  logic [121:0]          o_op_record_q;
-  logic [121:0]          o_entry_q;
-  logic [39:0]           o_late_q;
-  logic [39:0]           o_latency;
-  logic [47:0]           o_second;
-  logic [31:0]           o_value;
-  logic                  o_entry_fields;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      o_valid_q  <= 1'b0;
-      o_record_q <= 1'b0;
-    end else begin
-      o_valid_q  <= c_valid_q && (c_op_q.aging || c_type != RECORD_TIME);
-      o_record_q <= c_valid_q && makes_record;
-    end
-  end
-
-  // The later time of the latency is the core time for a TIMEOUT, which an
-  // aging step leaves unchanged
-  always_ff @(posedge clk) begin
-    o_kind_q      <= kind;
-    o_config_q    <= c_type == RECORD_CONFIG && !c_op_q.aging;
-    o_op_record_q <= c_op_q.record[121:0];
-    o_entry_q     <= old_entry;
-    o_late_q      <= c_op_q.aging ? core_time[39:0] : c_op_q.record[39:0];
-  end
-
-  // An operation that reserved room and made no record gives it back
-  assign release_credit = o_valid_q && !o_record_q;
-
-  assign o_latency = o_late_q - o_entry_q[39:0];
-  assign o_second  = o_kind_q == KIND_TIMEOUT ? core_time : {core_time[47:40], o_op_record_q[39:0]};
-  assign o_value   = o_config_q && o_kind_q == KIND_READBACK ? read_value : o_op_record_q[87:56];
-
-  assign o_entry_fields = o_kind_q == KIND_JOINED || o_kind_q == KIND_TIMEOUT ||
-                          o_kind_q == KIND_REPLACED;
+  // Output record: the stored entry for JOINED, REPLACED and TIMEOUT, the
+  // record's own fields otherwise
+  assign config_read = !c_aging_q && c_type == RECORD_CONFIG && c_record_q[41:40] == 2'b10;
 
   always_comb begin
-    record = '0;
-    record[255:252] = o_kind_q;
-    if (o_entry_fields) begin
-      record[251:242] = o_entry_q[121:112];
-      record[241:226] = o_entry_q[111:96];
-      record[225:218] = o_entry_q[95:88];
-      record[217:186] = o_entry_q[87:56];
-      record[185:170] = o_entry_q[55:40];
-      record[153:114] = o_entry_q[39:0];
-      record[113:66]  = o_second;
-      record[65:26]   = o_latency;
-      if (o_kind_q == KIND_JOINED) begin
-        record[169:154] = o_op_record_q[55:40];
-      end
-    end else if (o_kind_q == KIND_UNMATCHED) begin
-      record[251:242] = o_op_record_q[121:112];
-      record[241:226] = o_op_record_q[111:96];
-      record[217:186] = o_op_record_q[87:56];
-      record[169:154] = o_op_record_q[55:40];
-      record[113:66]  = o_second;
-    end else if (o_kind_q == KIND_OVERFLOW) begin
-      record[251:242] = o_op_record_q[121:112];
-      record[241:226] = o_op_record_q[111:96];
-      record[225:218] = o_op_record_q[95:88];
-      record[217:186] = o_op_record_q[87:56];
-      record[185:170] = o_op_record_q[55:40];
-      record[153:114] = o_op_record_q[39:0];
-      record[113:66]  = o_second;
-    end else if (o_kind_q == KIND_DROP) begin
-      record[31:0] = o_op_record_q[87:56];
+    if (c_aging_q || found) begin
+      record_fields = old_entry;
     end else begin
-      record[239:232] = o_op_record_q[95:88];
-      record[231:216] = o_op_record_q[111:96];
-      record[31:0]    = o_value;
+      record_fields = c_record_q[121:0];
+    end
+    if (config_read) begin
+      record_fields[87:56] = read_value;
     end
   end
 
-  assign record_valid = o_record_q;
+  assign record_valid = c_valid_q && makes_record;
+  assign record_kind  = kind;
+
+  // Layout of the output record: capsule fields, command fields, answer
+  // fields and the 32-bit value. Fields that the kind leaves out are
+  // cleared here, so the output register only places them.
+  assign capsule_record = c_aging_q || c_type == RECORD_CMD || c_type == RECORD_RESP;
+  assign answer_record  = !c_aging_q && (c_type == RECORD_CONFIG || c_type == RECORD_READBACK ||
+                                         c_type == RECORD_ACK);
+  assign command_fields = c_aging_q || c_type == RECORD_CMD || found;
+  assign timed_record   = c_aging_q || found;
+
+  assign record_layout  = {capsule_record, command_fields && capsule_record, answer_record,
+                           answer_record || (!c_aging_q && c_type == RECORD_DROP)};
+  assign record_status  = {16{!c_aging_q && c_type == RECORD_RESP}} & c_record_q[55:40];
+  assign record_second  = {48{capsule_record}} &
+                          (c_aging_q ? time_now : {time_now[47:40], c_record_q[39:0]});
+
+  // Latency or age against the stored entry, whose time comes from flops
+  assign record_latency = {40{timed_record}} &
+                          ((c_aging_q ? core_time : c_record_q[39:0]) - old_entry[39:0]);
+
+  // An operation that reserved room and made no record gives it back
+  assign release_credit = c_valid_q && (c_aging_q || c_type != RECORD_TIME) && !makes_record;
 
 endmodule

@@ -207,7 +207,9 @@ module core_tb;
     entry_t     old;
     bit [47:0]  second;
 
-    advance_time(rec);
+    if (rec[124:122] != 3'd0) begin
+      advance_time(rec);
+    end
     key = make_key(rec[121:112], rec[111:96]);
     key_sets(key, bank, sets[0], sets[1]);
     second = {core_time[47:40], rec[39:0]};
@@ -385,6 +387,10 @@ module core_tb;
         $display("FAIL: out_data changed or out_valid fell before the record moved");
         errors++;
       end
+      if (rst_n && $isunknown({out_valid, rd_pop, ready})) begin
+        $display("FAIL: unknown control output after reset");
+        errors++;
+      end
       holding = out_valid && !out_ready;
       held = out_data;
       #0.2;
@@ -511,6 +517,10 @@ module core_tb;
       end
       if ($urandom_range(300) == 0) begin
         records.push_back(config_record(1'b0, REG_JOINED, 16'(index), '0, when));
+      end
+      // an empty FIFO slot reads as a record of type 0, which does nothing
+      if ($urandom_range(100) == 0) begin
+        records.push_back({3'd0, 3'd0, 122'($urandom)});
       end
     end
     wait_drained(20000);
@@ -667,6 +677,114 @@ module core_tb;
     wait_drained(1000);
   endtask
 
+  task automatic test_aging_ways();
+    bit [24:0] base;
+    bit [24:0] keys [$];
+    bit [39:0] when;
+    when = 40'd200000;
+    base = make_key(10'd34, 16'd4242);
+    find_partners(base, 3, keys);
+    $display("aging_ways: only the second way of each set is due");
+    records.push_back(config_record(1'b1, REG_AGE_LIMIT_LO, 16'd1, 32'd3000, when));
+    // set A: base then keys[1], set B: keys[0] then keys[2]
+    records.push_back(cmd_record({base[24:16], 1'b0}, base[15:0], when + 40'd2500));
+    records.push_back(cmd_record({keys[0][24:16], 1'b0}, keys[0][15:0], when + 40'd2500));
+    records.push_back(cmd_record({keys[1][24:16], 1'b0}, keys[1][15:0], when));
+    records.push_back(cmd_record({keys[2][24:16], 1'b0}, keys[2][15:0], when));
+    records.push_back(time_record({8'd0, when + 40'd4000}));
+    wait_drained(1000);
+    repeat (4500) @(posedge clk);
+    if (timeouts != 2) begin
+      $display("FAIL: %0d timeouts, 2 expected", timeouts);
+      errors++;
+    end
+    records.push_back(resp_record({base[24:16], 1'b1}, base[15:0], when + 40'd4001));
+    records.push_back(resp_record({keys[0][24:16], 1'b1}, keys[0][15:0], when + 40'd4001));
+    records.push_back(resp_record({keys[1][24:16], 1'b1}, keys[1][15:0], when + 40'd4001));
+    wait_drained(1000);
+    if (joined != 2 || unmatched != 1) begin
+      $display("FAIL: %0d joined, %0d unmatched", joined, unmatched);
+      errors++;
+    end
+  endtask
+
+`ifndef NETLIST
+  // An aging step right behind a capsule on its set. The filler records
+  // hold the sweep at the set while the entry becomes due; the capsule is
+  // the last record, so the step follows it in the next cycle.
+  task automatic test_aging_touch();
+    bit [39:0] when;
+    when = 40'd300000;
+    $display("aging_touch: a capsule decided just before the aging step on its set");
+    records.push_back(config_record(1'b1, REG_AGE_LIMIT_LO, 16'd1, 32'd1000, when));
+    wait_drained(1000);
+    for (int round = 0; round < 6; round++) begin
+      bit [24:0] key;
+      bit [24:0] others [$];
+      bit [1:0]  bank;
+      bit [7:0]  set_a;
+      bit [7:0]  set_b;
+      bit [10:0] position;
+      key = {9'(23 + 61 * round), 16'(1000 + 333 * round)};
+      key_sets(key, bank, set_a, set_b);
+      position = {set_a, 1'b0, bank};
+      // rounds 4 and 5 put the key into set B behind another key
+      if (round >= 4) begin
+        find_set_a(key, 1, others);
+        records.push_back(cmd_record({others[0][24:16], 1'b0}, others[0][15:0], when + 40'd100000));
+        position = {set_b, 1'b1, bank};
+      end
+      records.push_back(cmd_record({key[24:16], 1'b0}, key[15:0], when));
+      wait_drained(1000);
+      #0.05;
+      while (dut.u_aging.sweep_q != position) begin
+        @(posedge clk);
+        #0.05;
+      end
+      records.push_back(time_record({8'd0, when + 40'd2000}));
+      repeat (12) records.push_back(time_record({8'd0, when}));
+      if (round % 2 == 0) begin
+        records.push_back(resp_record({key[24:16], 1'b1}, key[15:0], when + 40'd2001));
+      end else begin
+        records.push_back(cmd_record({key[24:16], 1'b0}, key[15:0], when + 40'd1));
+      end
+      wait_drained(1000);
+      repeat (4500) @(posedge clk);
+      if (round >= 4) begin
+        records.push_back(resp_record({others[0][24:16], 1'b1}, others[0][15:0], when + 40'd2002));
+        wait_drained(1000);
+      end
+      when = when + 40'd10000;
+      records.push_back(time_record({8'd0, when}));
+      wait_drained(1000);
+    end
+    if (joined != 5 || replaced != 3 || timeouts != 3) begin
+      $display("FAIL: %0d joined, %0d replaced, %0d timeouts", joined, replaced, timeouts);
+      errors++;
+    end
+  endtask
+`endif
+
+  task automatic test_time_wrap();
+    bit [47:0] start;
+    $display("time_wrap: capsule times across a wrap of the low 40 bits");
+    start = {8'h05, 40'hFF_FFFF_FF00};
+    records.push_back(time_record(start));
+    for (int index = 0; index < 40; index++) begin
+      records.push_back(cmd_record(10'(2 * index), 16'(index), start[39:0] + 40'(16 * index)));
+    end
+    for (int index = 0; index < 40; index++) begin
+      records.push_back(resp_record(10'(2 * index + 1), 16'(index),
+                                    start[39:0] + 40'(16 * index + 200)));
+    end
+    read_counters(start[39:0] + 40'd900);
+    wait_drained(2000);
+    if (core_time[47:40] != 8'h06 || joined != 40) begin
+      $display("FAIL: core time %h, %0d joined", core_time, joined);
+      errors++;
+    end
+  endtask
+
   task automatic test_egress();
     bit [39:0] when;
     $display("egress: random back-pressure, records held until they move");
@@ -738,6 +856,11 @@ module core_tb;
       "stall":    test_stall();
       "aging":    test_aging();
       "egress":   test_egress();
+      "aging_ways": test_aging_ways();
+`ifndef NETLIST
+      "aging_touch": test_aging_touch();
+`endif
+      "time_wrap": test_time_wrap();
       default: begin
         $display("FAIL: no test %s", test);
         errors++;

@@ -29,8 +29,8 @@ result() {
 }
 
 core_files=(
-  "$rtl/puffbird_pkg.sv" "$rtl/sram_256x128.sv" "$rtl/pairing_bank.sv" "$rtl/pairing.sv"
-  "$rtl/aging.sv" "$rtl/config_core.sv" "$rtl/egress.sv" "$rtl/core.sv"
+  "$rtl/puffbird_pkg.sv" "$rtl/clock_gate.sv" "$rtl/sram_256x128.sv" "$rtl/pairing_bank.sv"
+  "$rtl/pairing.sv" "$rtl/aging.sv" "$rtl/config_core.sv" "$rtl/egress.sv" "$rtl/core.sv"
 )
 fifo_files=("$rtl/sync.sv" "$rtl/regfile_64x64.sv" "$rtl/record_fifo.sv")
 occ_files=("$rtl/sync.sv" "$rtl/clock_gate.sv" "$rtl/clock_mux.sv" "$rtl/occ.sv")
@@ -92,8 +92,9 @@ else
   result "build fifo_tb" fail
 fi
 
-if build_bench core_tb "$models/fakeram_256x128.sv" "${core_files[@]}" "$here/core_tb.sv"; then
-  for test in pairing same_set overflow stall aging egress; do
+if build_bench core_tb "$models/asap7_cells.v" "$models/fakeram_256x128.sv" "${core_files[@]}" \
+     "$here/core_tb.sv"; then
+  for test in pairing same_set overflow stall aging aging_ways aging_touch time_wrap egress; do
     run_bench "core $test" "$build/obj_core_tb/core_tb" "+test=$test"
   done
 else
@@ -104,18 +105,35 @@ fi
 # the cycle before
 echo "self-check: pairing without forwarding"
 mkdir -p "$build/broken"
-sed 's/forward_update\[slot\]\[way\] = c_same_c_q\[slot\] &&/forward_update[slot][way] = 1'"'"'b0 \&\&/' \
+sed 's/forward\[slot\]\[way\] = c_same_q\[slot\] &&/forward[slot][way] = 1'"'"'b0 \&\&/' \
   "$rtl/pairing.sv" > "$build/broken/pairing.sv"
 if cmp -s "$rtl/pairing.sv" "$build/broken/pairing.sv"; then
   result "self-check: forwarding removed" fail
-elif build_bench core_tb "$models/fakeram_256x128.sv" "$rtl/puffbird_pkg.sv" "$rtl/sram_256x128.sv" \
-       "$rtl/pairing_bank.sv" "$build/broken/pairing.sv" "$rtl/aging.sv" "$rtl/config_core.sv" \
-       "$rtl/egress.sv" "$rtl/core.sv" "$here/core_tb.sv" &&
+elif build_bench core_tb "$models/asap7_cells.v" "$models/fakeram_256x128.sv" "$rtl/puffbird_pkg.sv" \
+       "$rtl/clock_gate.sv" "$rtl/sram_256x128.sv" "$rtl/pairing_bank.sv" "$build/broken/pairing.sv" \
+       "$rtl/aging.sv" "$rtl/config_core.sv" "$rtl/egress.sv" "$rtl/core.sv" "$here/core_tb.sv" &&
      timeout 300 "$build/obj_core_tb/core_tb" +test=same_set > "$build/run_broken.log" 2>&1 &&
      grep -q '^FAIL$' "$build/run_broken.log"; then
   result "self-check: forwarding removed is caught" pass
 else
   result "self-check: forwarding removed is caught" fail
+fi
+
+# The aging checks must catch a step that retires from a set that the
+# capsule just before it changed
+echo "self-check: aging without the touched set"
+sed 's/assign touched    = forward\[aging_slot\] != 2'"'"'b00;/assign touched    = 1'"'"'b0;/' \
+  "$rtl/pairing.sv" > "$build/broken/pairing.sv"
+if cmp -s "$rtl/pairing.sv" "$build/broken/pairing.sv"; then
+  result "self-check: touched set removed" fail
+elif build_bench core_tb "$models/asap7_cells.v" "$models/fakeram_256x128.sv" "$rtl/puffbird_pkg.sv" \
+       "$rtl/clock_gate.sv" "$rtl/sram_256x128.sv" "$rtl/pairing_bank.sv" "$build/broken/pairing.sv" \
+       "$rtl/aging.sv" "$rtl/config_core.sv" "$rtl/egress.sv" "$rtl/core.sv" "$here/core_tb.sv" &&
+     timeout 300 "$build/obj_core_tb/core_tb" +test=aging_touch > "$build/run_broken_touch.log" 2>&1 &&
+     grep -q '^FAIL$' "$build/run_broken_touch.log"; then
+  result "self-check: touched set removed is caught" pass
+else
+  result "self-check: touched set removed is caught" fail
 fi
 
 echo "$passed passed, $failed failed"
