@@ -50,8 +50,8 @@ module egress
   entry_t                 head;
   entry_t                 incoming;
   logic                   out_valid_q;
-  logic                   out_port_valid_q;
-  logic [255:0]           out_data_q;
+  logic                   out_port_idle_q;
+  logic [255:0]           out_data_n_q;
   logic [255:0]           formatted;
   logic                   out_move;
   logic                   reserve_q;
@@ -105,7 +105,7 @@ module egress
       tail_q           <= '0;
       count_q          <= '0;
       out_valid_q      <= 1'b0;
-      out_port_valid_q <= 1'b0;
+      out_port_idle_q  <= 1'b1;
     end else begin
       count_q <= record_valid ? count_more : count_same;
       if (record_valid) begin
@@ -116,7 +116,7 @@ module egress
       end
       if (out_load) begin
         out_valid_q      <= count_q != '0;
-        out_port_valid_q <= count_q != '0;
+        out_port_idle_q  <= count_q == '0;
       end
     end
   end
@@ -180,15 +180,17 @@ module egress
     end
   end
 
+  // The port registers hold the complement, so that the inverting output
+  // of their flops drives the port without an inverter
   always_ff @(posedge clk) begin
     if (take) begin
-      out_data_q <= formatted;
+      out_data_n_q <= ~formatted;
     end
   end
 
   // Drop out_valid one edge ahead of the core reset. The port has a flop of
   // its own, so that the output path carries no internal load.
-  assign out_valid = out_port_valid_q && rst_early_n;
-  assign out_data  = out_data_q;
+  assign out_valid = !out_port_idle_q && rst_early_n;
+  assign out_data  = ~out_data_n_q;
 
 endmodule
