@@ -1,7 +1,6 @@
 // Context bank
 module context_bank #(
-  parameter int DEPTH = 5,
-  parameter int HEADROOM = 2
+  parameter int DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,6 +34,7 @@ module context_bank #(
   localparam int HIGH = 103;
 
   logic [DEPTH-1:0]            valid_q;
+  logic [DEPTH-1:0]            valid_next;
   logic [DEPTH-1:0][7:0]       address_q;
   logic [DEPTH-1:0][HIGH:LOW]  word_q;
   logic [HIGH:LOW]             match_kept;
@@ -82,17 +82,22 @@ module context_bank #(
     end
   end
 
+  always_comb begin
+    valid_next = valid_q;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (post && post_index == INDEX_BITS'(entry)) begin
+        valid_next[entry] = 1'b1;
+      end else if (drain && drain_index == INDEX_BITS'(entry)) begin
+        valid_next[entry] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (post && post_index == INDEX_BITS'(entry)) begin
-          valid_q[entry] <= 1'b1;
-        end else if (drain && drain_index == INDEX_BITS'(entry)) begin
-          valid_q[entry] <= 1'b0;
-        end
-      end
+      valid_q <= valid_next;
     end
   end
 
@@ -105,15 +110,16 @@ module context_bank #(
     end
   end
 
-  // Keep room for the writes of the beats already accepted
+  // Keep room for the writes of the beats already accepted: ready falls a
+  // cycle later, and the beat then in the beat register still reads
   always_comb begin
     occupancy = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      occupancy = occupancy + $bits(occupancy)'(valid_q[entry]);
+      occupancy = occupancy + $bits(occupancy)'(valid_next[entry]);
     end
   end
 
-  assign full = occupancy >= $bits(occupancy)'(DEPTH - HEADROOM);
+  assign full = occupancy >= $bits(occupancy)'(DEPTH - 1);
 
   // Forward a buffered write to the read
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_hit

@@ -2,7 +2,7 @@
 module stream_context
   import puffbird_pkg::*;
 #(
-  parameter int DEPTH = 5
+  parameter int DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

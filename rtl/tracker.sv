@@ -158,7 +158,21 @@ module tracker
           entry[index].track.count  = '0;
           entry[index].track.remain = head_q[index].next[24:0];
         end else begin
-          entry[index] = second(entry[index], head_q[index].second);
+          // Second boundary, at least 24 bytes on; its span cannot end here
+          entry[index].track.pending = 1'b1;
+          entry[index].track.count   = 7'(32'(bytes_q) - 32'(head_q[index].second));
+          for (int later = index + 24; later < ENTRIES; later++) begin
+            if (head_q[index].second == 5'(later - 7) && 6'(later) < bytes_q) begin
+              if (!head_q[later].plausible) begin
+                entry[index].lost  = 1'b1;
+                entry[index].track = HUNT;
+              end else begin
+                entry[index].track.known  = 1'b1;
+                entry[index].track.span   = head_q[later].span;
+                entry[index].track.remain = head_q[later].next[24:0];
+              end
+            end
+          end
         end
       end
 
@@ -179,27 +193,6 @@ module tracker
       end
     end
   end
-
-  // Second boundary of the beat, whose span cannot end in it
-  function automatic entry_t second(input entry_t first, input logic [4:0] offset);
-    entry_t result;
-    int     index;
-    result = first;
-    index  = int'(offset) + 7;
-    result.track.count = 7'(32'(bytes_q) - 32'(offset));
-    if (index >= ENTRIES || 6'(index) >= bytes_q) begin
-      result.track.pending = 1'b1;
-    end else if (!head_q[index].plausible) begin
-      result.lost  = 1'b1;
-      result.track = HUNT;
-    end else begin
-      result.track.pending = 1'b1;
-      result.track.known   = 1'b1;
-      result.track.span    = head_q[index].span;
-      result.track.remain  = head_q[index].next[24:0];
-    end
-    return result;
-  endfunction
 
   // Register only what can vary: a span ends only up to entry 15, and from
   // entry 32 on a header is always still open.
@@ -330,6 +323,10 @@ module tracker
   step_t      from_loop;
   step_t      from_earlier;
   step_t      taken;
+  entry_t     at_found;
+
+  // Outcome after the hunt's header, the same for either state
+  assign at_found = entry_q[7 + int'(star_offset_q)];
 
   always_ff @(posedge clk) begin
     bytes_track_q <= bytes_q;
@@ -411,7 +408,7 @@ module tracker
         end else begin
           use_entry   = 1'b1;
           entry_later = 1'b1;
-          chosen      = entry_q[7 + int'(star_offset_q)];
+          chosen      = at_found;
         end
       end
     end else if (!state.pending) begin
