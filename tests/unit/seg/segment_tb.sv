@@ -856,6 +856,9 @@ module segment_tb;
     int conn;
     start_streams(1, 6000, 90, 0, 60);
     conn = streams_used[0];
+
+    // Sequence numbers wrap in the middle of the stream
+    seq_base[conn] = 32'hFFFF_F000 + 32'($urandom % 2048);
     queue_run(conn, content[conn].size() - 100, short_beats, 0);
     wait_drain();
     compare_capsules(short_beats ? "single stream, short beats" : "single stream, full beats");
