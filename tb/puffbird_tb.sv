@@ -178,19 +178,43 @@ package puffbird_traffic_pkg;
       return at;
     endfunction
 
-    // a PDU whose common header is not plausible at its boundary
-    function longint unsigned raw(stream_source s, bit [7:0] pdu_type, int hlen, int plen);
+    // a common header that need not be plausible, then size - 8 bytes of payload
+    function longint unsigned raw(stream_source s, bit [7:0] pdu_type, int hlen, int plen,
+                                  bit [7:0] flags = 8'h00, int size = 0);
       longint unsigned at;
       at = s.queued_total;
       s.bytes.push_back(pdu_type);
-      s.bytes.push_back(8'h00);
+      s.bytes.push_back(flags);
       s.bytes.push_back(8'(hlen));
       s.bytes.push_back(8'h00);
       for (int i = 0; i < 4; i++)
         s.bytes.push_back(8'(plen >> (8 * i)));
       s.queued_total += 8;
-      payload(s, plen - 8);
+      payload(s, ((size > 0) ? size : plen) - 8);
       return at;
+    endfunction
+
+    // Header-like payload with a correct digest that breaks one plausibility rule,
+    // so that a hunt must pass over it. Returns its length.
+    function int decoy(stream_source s, int variant);
+      header_t h;
+      bit [31:0] digest;
+      int hlen;
+      hlen = (variant == 1) ? 72 : 24;
+      foreach (h[i])
+        h[i] = rng.octet();
+      h[0] = (variant == 0) ? 8'h0B : (variant == 1) ? 8'h05 : (variant == 2) ? 8'h04 : 8'h07;
+      h[1] = (variant == 3) ? 8'h11 : 8'h01;
+      h[2] = 8'(hlen);
+      h[3] = 8'h00;
+      {h[7], h[6], h[5], h[4]} = (variant == 4) ? 32'd20 : 32'd200;
+      digest = crc32c(h, hlen);
+      for (int i = 0; i < hlen; i++)
+        s.bytes.push_back(h[i]);
+      for (int i = 0; i < 4; i++)
+        s.bytes.push_back(digest[8*i +: 8]);
+      s.queued_total += longint'(hlen + 4);
+      return hlen + 4;
     endfunction
 
     // a data PDU that brings the queued bytes to a multiple of 32, at least minimum
@@ -1069,6 +1093,11 @@ module puffbird_tb;
     errors_in_sync(2 * 260 + 1);
     drain();
 
+    $display("hunt: each implausible header kind or a bad digest at each offset of a beat");
+    for (int o = 0; o < 32; o++)
+      error_at(2 * (300 + o) + 1, o);
+    drain();
+
     $display("hunt: with HUNT_ENABLE at 0 a gap is not recovered");
     write(REG_SEG_CONTROL, 0);
     gap_case(2 * 270 + 1, 7, 0, 0);
@@ -1092,13 +1121,27 @@ module puffbird_tb;
       void'(writer.response(src[s], 16'(100 * s + k), 16'd0, 32'(k)));
     emit_all(s);
 
-    // the lost part: a data PDU whose tail of o bytes opens the beat after the gap
-    void'(writer.other(src[s], (s % 2) ? 8'h07 : 8'h06, 200 + o));
-    if (flag) begin
-      src[s].skip(src[s].queued() - o);
-    end else begin
-      src[s].skip(src[s].queued() - o - 32);
-      src[s].seq = src[s].seq + 32'd4096;
+    // The lost part: a data PDU whose last 96 + o bytes open the run after the
+    // gap. They start with a decoy, so the first real header is at offset o.
+    begin
+      bit [7:0] f[72];
+      int size;
+      foreach (f[i])
+        f[i] = rng.octet();
+      void'(writer.header(src[s], (s % 2) ? 8'h07 : 8'h06, 24, 1, 0, 28 + 100 + 96 + o, f, 0));
+      writer.payload(src[s], 100);
+      size = writer.decoy(src[s], o % 5);
+      writer.payload(src[s], 96 + o - size);
+    end
+    // with the gap flag the sequence stays contiguous, so in_gap alone must act
+    begin
+      bit [31:0] seq;
+      seq = src[s].seq;
+      src[s].skip(src[s].queued() - o - 96);
+      if (flag)
+        src[s].seq = seq;
+      else
+        src[s].seq = src[s].seq + 32'd4096;
     end
     for (int k = 2; k < 8; k++) begin
       if (s % 2)
@@ -1123,6 +1166,33 @@ module puffbird_tb;
     end else begin
       emit_all(s);
     end
+  endfunction
+
+  // A boundary at offset o of a beat holds a header that breaks one plausibility
+  // rule, or a response with a bad digest. From offset 24 on, the beat's first
+  // boundary is at 0.
+  function automatic void error_at(int s, int o);
+    fresh(s);
+    prime(s);
+    if (o >= 24)
+      void'(writer.other(src[s], 8'h07, o - 24, 0));
+    else
+      void'(writer.other(src[s], 8'h07, o + 4));
+    case (o % 8)
+      0: void'(writer.raw(src[s], 8'h0B, 24, 64));
+      1: void'(writer.raw(src[s], 8'h05, 72, 96));
+      2: void'(writer.raw(src[s], 8'h04, 24, 96));
+      3: void'(writer.raw(src[s], 8'h07, 24, 64, 8'h10));
+      4: void'(writer.raw(src[s], 8'h07, 24, 26, 8'h01, 64));
+      5: void'(writer.raw(src[s], 8'h07, 24, 32'h0100_0040, 8'h00, 64));
+      6: void'(writer.raw(src[s], 8'h00, 128, 128));
+      default: void'(writer.response(src[s], 16'(16'h5800 + o), 16'd0, 32'(o), 1, 1));
+    endcase
+    void'(writer.other(src[s], 8'h07, 40));
+    for (int k = 0; k < 4; k++)
+      void'(writer.response(src[s], 16'(16'h5900 + 8 * o + k), 16'd0, 32'(k)));
+    writer.pad(src[s]);
+    emit_all(s);
   endfunction
 
   function automatic void errors_in_sync(int s);
@@ -1551,10 +1621,17 @@ module puffbird_tb;
     expect_that(chk.timeouts == seen, "no TIMEOUT in 5 us with AGE_LIMIT 0");
     read(REG_CORE_TIME_LO);
     read(REG_CORE_TIME_HI);
+    // the command is far past the new limit, so one sweep and one time record must do
     write(REG_AGE_LIMIT_LO, 2000);
-    drain();
-    repeat (5000) @(posedge seg_clk);
-    expect_that(chk.timeouts == seen + 1, "the old command timed out once aging was back");
+    wait_sent();
+    sent_cycle = seg_cycle;
+    bound_ns = 2048.0 * 0.6779 + 1024.0 * 0.64 + 100.0;
+    while (chk.timeouts == seen && real'(seg_cycle - sent_cycle) * 0.64 < bound_ns + 500.0)
+      @(posedge seg_clk);
+    waited = seg_cycle - sent_cycle;
+    expect_that(chk.timeouts == seen + 1 && real'(waited) * 0.64 <= bound_ns,
+                $sformatf("the old command timed out %0.0f ns after AGE_LIMIT came back (bound %0.0f ns)",
+                          real'(waited) * 0.64, bound_ns));
     read(REG_TIMEOUTS);
     read_counters();
   endtask
