@@ -1583,6 +1583,9 @@ package puffbird_checker_pkg;
                        core.age_limit_before));
       if (r[113:66] > 48'(seg.time_ns() + 2))
         fail($sformatf("TIMEOUT at core time %0d, later than the time base %0d", r[113:66], seg.time_ns()));
+      // the core has read the command, so its time cannot be earlier
+      if (r[113:66] + 48'(e.exact ? 0 : 1) < e.stamp)
+        fail($sformatf("TIMEOUT at core time %0d, earlier than its command's time %0d", r[113:66], e.stamp));
 
       core.ways[bank][set][way].valid = 0;
       core.stored--;

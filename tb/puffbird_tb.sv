@@ -1633,6 +1633,41 @@ module puffbird_tb;
                 $sformatf("the old command timed out %0.0f ns after AGE_LIMIT came back (bound %0.0f ns)",
                           real'(waited) * 0.64, bound_ns));
     read(REG_TIMEOUTS);
+    drain();
+
+    // Records carry 40 bits of time, so the core must see that a time just past
+    // 2^40 is later than one just before it, and give both their upper bits.
+    $display("aging: times that cross 2^40 ns, reached in two steps of less than 2^39 ns");
+    for (int step = 0; step < 2; step++) begin
+      stamp_origin = (step == 0 ? (64'd1 << 39) : (64'd1 << 40) - 20_000) - 2 * seg_cycle;
+      q = 94 + step;
+      fresh(2 * q);
+      prime(2 * q);
+      void'(writer.command(src[2 * q], 16'h0E00, 8'h02, 32'd0, 16'd0, 0));
+      writer.pad(src[2 * q]);
+      emit_all(2 * q);
+      drain();
+    end
+    stamp_origin = (64'd1 << 40) - 2 * seg_cycle - 1500;
+    q = 93;
+    fresh(2 * q);
+    fresh(2 * q + 1);
+    prime(2 * q);
+    prime(2 * q + 1);
+    for (int k = 0; k < 3; k++)
+      void'(writer.command(src[2 * q], 16'(16'h0D00 + k), 8'h02, 32'(k), 16'(k), 0));
+    writer.pad(src[2 * q]);
+    emit_all(2 * q);
+    pause(600);
+    for (int k = 0; k < 2; k++)
+      void'(writer.response(src[2 * q + 1], 16'(16'h0D00 + k), 16'd0, 32'(k)));
+    writer.pad(src[2 * q + 1]);
+    emit_all(2 * q + 1);
+    wait_sent();
+    seen = int'(chk.timeouts);
+    repeat (6000) @(posedge seg_clk);
+    expect_that(chk.timeouts == seen + 1, "the third command timed out across 2^40");
+    read(REG_CORE_TIME_HI);
     read_counters();
   endtask
 
