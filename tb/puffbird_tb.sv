@@ -318,7 +318,7 @@ module puffbird_tb;
 
   // bench state
   string test_name;
-  int seed;
+  int seed = 1;
   random_source rng;
   pdu_writer writer;
   stream_source src[1024];
@@ -327,34 +327,34 @@ module puffbird_tb;
   record_checker chk;
   slot_t plan[$];
   beat_t offered;
-  bit beat_taken;
-  int idle_left;
-  int config_queued;
-  longint unsigned seg_cycle;
-  longint unsigned core_cycle;
-  longint unsigned stamp_origin;
-  longint unsigned accepted_beats;
-  longint unsigned accepted_bytes;
+  bit beat_taken = 0;
+  int idle_left = 0;
+  int config_queued = 0;
+  longint unsigned seg_cycle = 0;
+  longint unsigned core_cycle = 0;
+  longint unsigned stamp_origin = 0;
+  longint unsigned accepted_beats = 0;
+  longint unsigned accepted_bytes = 0;
   longint unsigned tag_cycle[int];
-  bit seg_live;
-  bit ready_watch;
-  bit core_watch;
-  longint unsigned bank_clash_cycle;
-  longint unsigned last_switch[4];
-  int last_stream;
-  int ready_mode;
-  int ready_percent;
-  int ready_delay;
-  int burst_left;
-  bit holding;
-  logic [255:0] held;
-  int errors;
-  int checks;
-  longint unsigned last_output_cycle;
-  bit measure_pairing;
-  longint unsigned busy_cycles;
-  longint unsigned busy_outputs;
-  int stall_limit;
+  bit seg_live = 0;
+  bit ready_watch = 0;
+  bit core_watch = 0;
+  longint unsigned bank_clash_cycle = 0;
+  longint unsigned last_switch[4] = '{default: 0};
+  int last_stream = -1;
+  int ready_mode = 0;
+  int ready_percent = 0;
+  int ready_delay = 0;
+  int burst_left = 0;
+  bit holding = 0;
+  logic [255:0] held = 0;
+  int errors = 0;
+  int checks = 0;
+  longint unsigned last_output_cycle = 0;
+  bit measure_pairing = 0;
+  longint unsigned busy_cycles = 0;
+  longint unsigned busy_outputs = 0;
+  int stall_limit = 20000;
 
   // --- clocks -------------------------------------------------------------------
 
@@ -2068,6 +2068,7 @@ module puffbird_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng = new(64'(seed) * 64'd7919 + 64'd17);
+    offered = '{default: '0};
     writer = new(rng);
     seg = new();
     core = new();
@@ -2075,8 +2076,6 @@ module puffbird_tb;
     foreach (src[i])
       fresh(i);
     stamp_origin = 1_000_000 + 64'(rng.below(1_000_000));
-    last_stream = -1;
-    stall_limit = 20000;
     $display("run %s, seed %0d, seg_clk %0.4f ns, core_clk %0.4f ns", test_name, seed, seg_period, core_period);
 
     power_on();
