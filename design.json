@@ -71,7 +71,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=boundaries",
+      "+test=hunt",
+      "+test=pairing",
+      "+test=overflow",
+      "+test=straddle",
+      "+test=aging",
+      "+test=seg_reset",
+      "+test=core_reset",
+      "+test=config",
+      "+test=egress"
     ]
   },
   "spec": "doc/interface.rst",
