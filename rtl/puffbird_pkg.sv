@@ -5,7 +5,7 @@ package puffbird_pkg;
   // Filter and verifier latencies in seg_clk cycles
   localparam int FILTER_DECODE_LATENCY = 1;
   localparam int FILTER_LANE_LATENCY = 2;
-  localparam int VERIFIER_LATENCY = 3;
+  localparam int VERIFIER_LATENCY = 2;
 
   // PDU types
   localparam logic [7:0] PDU_H2C_TERM_REQ = 8'h02;

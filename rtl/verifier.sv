@@ -23,21 +23,20 @@ module verifier
   output logic [15:0] result_nlb_status
 );
 
-  // The header is aligned so that it ends at byte 72, with its digest in bytes 72 to 75. A short
-  // header then starts at byte 48, and every shift lies in 0..35 for spans that end in the beat.
-  localparam int SOURCE_FIRST = 21;
-  localparam int SOURCE_BYTES = 107;
-  localparam int ALIGNED_BYTES = 76;
-  localparam int BLOCK_BYTES = 72;
+  // The block takes the window from byte 16q, q = start[6:4] for a long header and start[6:4] - 3 for a
+  // short one. A long header then starts at block byte start[3:0] and a short one 48 bytes later, and
+  // both spans with a digest end at block byte start[3:0] + 75.
+  localparam int BLOCK_BYTES = 91;
   localparam int SHORT_OFFSET = 48;
-  localparam int SHIFT_BITS = 6;
+  localparam int SPAN_END = 75;
+  localparam int SOURCE_FIRST = 21;
   localparam int PARTS = 6;
-  localparam int PART_BYTES = 12;
-  localparam int SHORT_PARTS = SHORT_OFFSET / PART_BYTES;
+  localparam int PART_BYTES = (BLOCK_BYTES + PARTS - 1) / PARTS;
 
   typedef logic [31:0][8*BLOCK_BYTES-1:0] crc_rows_t;
+  typedef logic [1:0][15:0][31:0] residues_t;
 
-  // Row r lists the block bits that feed CRC state bit r
+  // Row r lists the block bits that feed bit r of the CRC state after the block, from a zero state
   function automatic crc_rows_t crc_rows();
     crc_rows_t rows;
     logic [31:0] column;
@@ -56,28 +55,110 @@ module verifier
     return rows;
   endfunction
 
+  // State after a block whose span carries a matching digest, by {HLEN is 72} and start[3:0]
+  function automatic residues_t good_residues();
+    residues_t residues;
+    logic [31:0] span_state;
+    for (int long_header = 0; long_header < 2; long_header++) begin
+      span_state = crc32c_zeros(CRC32C_INIT, 4) ^ crc32c_zeros(CRC32C_INIT, long_header != 0 ? 76 : 28);
+      for (int fine = 0; fine < 16; fine++) begin
+        residues[long_header][fine] = crc32c_zeros(span_state, BLOCK_BYTES - 1 - SPAN_END - fine);
+      end
+    end
+    return residues;
+  endfunction
+
   localparam crc_rows_t CRC_ROWS = crc_rows();
+  localparam residues_t GOOD_RESIDUES = good_residues();
 
-  // State offsets of the initial value, final XOR included
-  localparam logic [31:0] SEED_LONG = crc32c_zeros(CRC32C_INIT, BLOCK_BYTES) ^ CRC32C_INIT;
-  localparam logic [31:0] SEED_SHORT = crc32c_zeros(CRC32C_INIT, BLOCK_BYTES - SHORT_OFFSET) ^ CRC32C_INIT;
-
-  // Stage 1: alignment
-  logic [SHIFT_BITS-1:0] shift;
-  logic [8*SOURCE_BYTES-1:0] shifted [SHIFT_BITS+1];
+  // Stage 1: block, partial CRC and fields
+  logic long_header;
+  logic [3:0] fine;
+  logic [3:1] coarse;
+  logic [15:0] fine_at_most;
+  logic [BLOCK_BYTES-1:0] keep;
+  logic [8*BLOCK_BYTES-1:0] block;
+  logic [8*BLOCK_BYTES-1:0] shifted [5];
+  logic [7:0] header [BLOCK_BYTES];
+  logic [PARTS-1:0][31:0] part;
   logic align_valid_q;
   logic [6:0] align_start_q;
   logic [1:0] align_span_q;
-  logic [8*ALIGNED_BYTES-1:0] aligned_q;
+  logic [PARTS-1:0][31:0] part_q;
+  logic [7:0] align_type_q;
+  logic [7:0] align_flags_q;
+  logic [23:0] align_plen_q;
+  logic [15:0] align_cid_q;
+  logic [7:0] align_opcode_q;
+  logic [31:0] align_nsid_dw0_q;
+  logic [15:0] align_nlb_status_q;
 
-  assign shift = lane_span[1] ? SHIFT_BITS'(lane_start - 7'(SOURCE_FIRST))
-                              : SHIFT_BITS'(lane_start - 7'(SOURCE_FIRST + SHORT_OFFSET));
+  assign long_header = lane_span[1];
+  assign fine = lane_start[3:0];
 
-  // Shift by the high bits first, on a source that narrows at each step
-  assign shifted[0] = window[8*SOURCE_FIRST +: 8*SOURCE_BYTES];
-  for (genvar stage = 0; stage < SHIFT_BITS; stage++) begin : g_shift
-    localparam int DISTANCE = 1 << (SHIFT_BITS - 1 - stage);
-    assign shifted[stage+1] = shift[SHIFT_BITS-1-stage] ? shifted[stage] >> (8 * DISTANCE) : shifted[stage];
+  for (genvar index = 1; index <= 3; index++) begin : g_coarse
+    assign coarse[index] = lane_start[6:4] == 3'(index) || lane_start[6:4] == 3'(index + 3);
+  end
+
+  for (genvar index = 0; index < 15; index++) begin : g_fine
+    assign fine_at_most[index] = fine <= 4'(index);
+  end
+
+  assign fine_at_most[15] = 1'b1;
+
+  // Keep the bytes of a span with a digest, so the CRC sees zeros around it
+  for (genvar index = 0; index < BLOCK_BYTES; index++) begin : g_keep
+    if (index < 16) begin : g_first
+      assign keep[index] = long_header & fine_at_most[index];
+    end else if (index < SHORT_OFFSET) begin : g_long
+      assign keep[index] = long_header;
+    end else if (index < SHORT_OFFSET + 16) begin : g_short
+      assign keep[index] = long_header | fine_at_most[index - SHORT_OFFSET];
+    end else if (index <= SPAN_END) begin : g_middle
+      assign keep[index] = 1'b1;
+    end else begin : g_last
+      assign keep[index] = ~fine_at_most[index - SPAN_END - 1];
+    end
+  end
+
+  // Bytes 0 to 20 of the window never start a span that ends in the beat
+  for (genvar index = 0; index < BLOCK_BYTES; index++) begin : g_block
+    logic [2:0] pick;
+    logic [2:0][7:0] source;
+
+    for (genvar choice = 0; choice < 3; choice++) begin : g_choice
+      localparam int SOURCE = 16 * (choice + 1) + index;
+
+      assign pick[choice] = coarse[choice + 1] & keep[index];
+      if (SOURCE >= SOURCE_FIRST && SOURCE < 128) begin : g_byte
+        assign source[choice] = window[8*SOURCE +: 8];
+      end else begin : g_none
+        assign source[choice] = 8'd0;
+      end
+    end
+
+    assign block[8*index +: 8] = ({8{pick[0]}} & source[0]) | ({8{pick[1]}} & source[1]) |
+                                 ({8{pick[2]}} & source[2]);
+  end
+
+  for (genvar index = 0; index < PARTS; index++) begin : g_part
+    localparam int FIRST = index * PART_BYTES;
+    localparam int BYTES = FIRST + PART_BYTES > BLOCK_BYTES ? BLOCK_BYTES - FIRST : PART_BYTES;
+
+    for (genvar row = 0; row < 32; row++) begin : g_row
+      assign part[index][row] = ^(block[8*FIRST +: 8*BYTES] & CRC_ROWS[row][8*FIRST +: 8*BYTES]);
+    end
+  end
+
+  // Move the header start to byte 0 or 48, high shift bits first
+  assign shifted[0] = block;
+  for (genvar level = 0; level < 4; level++) begin : g_shift
+    localparam int DISTANCE = 8 >> level;
+    assign shifted[level+1] = fine[3-level] ? shifted[level] >> (8 * DISTANCE) : shifted[level];
+  end
+
+  for (genvar index = 0; index < BLOCK_BYTES; index++) begin : g_header
+    assign header[index] = shifted[4][8*index +: 8];
   end
 
   always_ff @(posedge clk) begin
@@ -88,92 +169,38 @@ module verifier
     end
   end
 
+  // Command fields for a long header, response fields for a short one
   always_ff @(posedge clk) begin
     align_start_q <= lane_start;
     align_span_q <= lane_span;
-    aligned_q <= shifted[SHIFT_BITS][8*ALIGNED_BYTES-1:0];
-  end
-
-  // Stage 2: partial CRC and fields
-  logic [7:0] aligned_byte [ALIGNED_BYTES];
-  logic [PARTS-1:0][31:0] part;
-  logic [7:0] header_type;
-  logic [7:0] header_flags;
-  logic [23:0] header_plen;
-  logic sum_valid_q;
-  logic [6:0] sum_start_q;
-  logic [1:0] sum_span_q;
-  logic [PARTS-1:0][31:0] part_q;
-  logic [7:0] sum_type_q;
-  logic [7:0] sum_flags_q;
-  logic [23:0] sum_plen_q;
-  logic [15:0] sum_cid_q;
-  logic [7:0] sum_opcode_q;
-  logic [31:0] sum_nsid_dw0_q;
-  logic [15:0] sum_nlb_status_q;
-
-  for (genvar index = 0; index < ALIGNED_BYTES; index++) begin : g_byte
-    assign aligned_byte[index] = aligned_q[8*index +: 8];
-  end
-
-  // The last part also takes the digest, so a match leaves zero
-  for (genvar index = 0; index < PARTS; index++) begin : g_part
-    for (genvar row = 0; row < 32; row++) begin : g_row
-      if (index == PARTS - 1) begin : g_digest
-        assign part[index][row] = ^(aligned_q[8*PART_BYTES*index +: 8*PART_BYTES] &
-                                    CRC_ROWS[row][8*PART_BYTES*index +: 8*PART_BYTES]) ^
-                                  aligned_q[8*BLOCK_BYTES + row];
-      end else begin : g_plain
-        assign part[index][row] = ^(aligned_q[8*PART_BYTES*index +: 8*PART_BYTES] &
-                                    CRC_ROWS[row][8*PART_BYTES*index +: 8*PART_BYTES]);
-      end
-    end
-  end
-
-  assign header_type = align_span_q[1] ? aligned_byte[0] : aligned_byte[SHORT_OFFSET];
-  assign header_flags = align_span_q[1] ? aligned_byte[1] : aligned_byte[SHORT_OFFSET+1];
-  assign header_plen = align_span_q[1] ? aligned_q[55:32] : aligned_q[8*SHORT_OFFSET+32 +: 24];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_valid_q <= 1'b0;
-    end else begin
-      sum_valid_q <= align_valid_q;
-    end
-  end
-
-  // Command fields for a long header, response fields for a short one
-  always_ff @(posedge clk) begin
-    sum_start_q <= align_start_q;
-    sum_span_q <= align_span_q;
     part_q <= part;
-    sum_type_q <= header_type;
-    sum_flags_q <= header_flags;
-    sum_plen_q <= header_plen;
-    if (align_span_q[1]) begin
-      sum_cid_q <= {aligned_byte[11], aligned_byte[10]};
-      sum_opcode_q <= aligned_byte[8];
-      sum_nsid_dw0_q <= {aligned_byte[15], aligned_byte[14], aligned_byte[13], aligned_byte[12]};
-      sum_nlb_status_q <= {aligned_byte[57], aligned_byte[56]};
+    if (long_header) begin
+      align_type_q <= header[0];
+      align_flags_q <= header[1];
+      align_plen_q <= {header[6], header[5], header[4]};
+      align_opcode_q <= header[8];
+      align_cid_q <= {header[11], header[10]};
+      align_nsid_dw0_q <= {header[15], header[14], header[13], header[12]};
+      align_nlb_status_q <= {header[57], header[56]};
     end else begin
-      sum_cid_q <= {aligned_byte[69], aligned_byte[68]};
-      sum_opcode_q <= 8'd0;
-      sum_nsid_dw0_q <= {aligned_byte[59], aligned_byte[58], aligned_byte[57], aligned_byte[56]};
-      sum_nlb_status_q <= {aligned_byte[71], aligned_byte[70]};
+      align_type_q <= header[SHORT_OFFSET];
+      align_flags_q <= header[SHORT_OFFSET+1];
+      align_plen_q <= {header[SHORT_OFFSET+6], header[SHORT_OFFSET+5], header[SHORT_OFFSET+4]};
+      align_opcode_q <= 8'd0;
+      align_cid_q <= {header[SHORT_OFFSET+21], header[SHORT_OFFSET+20]};
+      align_nsid_dw0_q <= {header[SHORT_OFFSET+11], header[SHORT_OFFSET+10], header[SHORT_OFFSET+9],
+                           header[SHORT_OFFSET+8]};
+      align_nlb_status_q <= {header[SHORT_OFFSET+23], header[SHORT_OFFSET+22]};
     end
   end
 
-  // Stage 3: digest compare
+  // Stage 2: digest compare
   logic [31:0] residue;
   logic digest_ok_q;
 
-  // Drop the parts ahead of a short header, whose bytes are not its own
   always_comb begin
-    residue = sum_span_q[1] ? SEED_LONG : SEED_SHORT;
-    for (int index = 0; index < SHORT_PARTS; index++) begin
-      residue ^= part_q[index] & {32{sum_span_q[1]}};
-    end
-    for (int index = SHORT_PARTS; index < PARTS; index++) begin
+    residue = GOOD_RESIDUES[align_span_q[1]][align_start_q[3:0]];
+    for (int index = 0; index < PARTS; index++) begin
       residue ^= part_q[index];
     end
   end
@@ -183,21 +210,21 @@ module verifier
       result_valid <= 1'b0;
       digest_ok_q <= 1'b0;
     end else begin
-      result_valid <= sum_valid_q;
-      digest_ok_q <= sum_valid_q & sum_span_q[0] & (residue == 32'd0);
+      result_valid <= align_valid_q;
+      digest_ok_q <= align_valid_q & align_span_q[0] & (residue == 32'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    result_start <= sum_start_q;
-    result_span <= sum_span_q;
-    result_type <= sum_type_q;
-    result_flags <= sum_flags_q;
-    result_plen <= sum_plen_q;
-    result_cid <= sum_cid_q;
-    result_opcode <= sum_opcode_q;
-    result_nsid_dw0 <= sum_nsid_dw0_q;
-    result_nlb_status <= sum_nlb_status_q;
+    result_start <= align_start_q;
+    result_span <= align_span_q;
+    result_type <= align_type_q;
+    result_flags <= align_flags_q;
+    result_plen <= align_plen_q;
+    result_cid <= align_cid_q;
+    result_opcode <= align_opcode_q;
+    result_nsid_dw0 <= align_nsid_dw0_q;
+    result_nlb_status <= align_nlb_status_q;
   end
 
   assign result_digest_checked = result_valid & result_span[0];
