@@ -3,8 +3,8 @@
 package puffbird_pkg;
 
   // Filter and verifier latencies in seg_clk cycles
-  localparam int FILTER_DECODE_LATENCY = 1;
-  localparam int FILTER_LANE_LATENCY = 2;
+  localparam int FILTER_DECODE_LATENCY = 0;
+  localparam int FILTER_LANE_LATENCY = 1;
   localparam int VERIFIER_LATENCY = 2;
 
   // PDU types
