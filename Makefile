@@ -36,11 +36,13 @@ define inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-# Run one layout step, keeping its log
+# Run one layout step, keeping its log, then time its database in a session of its own
 define layout
 	@mkdir -p $(LOGS)
 	@echo "$(1): $(2)"
 	@$(PNR) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
+	$(if $(3),@rm -f $(BUILD)/reports/$(3).paths; STAGE=$(3) $(PNR) flow/report.tcl > $(LOGS)/$(1)_report.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/$(1)_report.log; exit 1; }; cat $(BUILD)/reports/$(3).slack)
 endef
 
 # Synthesis
@@ -85,37 +87,37 @@ $(BUILD)/3_power.odb: $(STAMPS)/power
 place: $(BUILD)/4_place.odb
 
 $(STAMPS)/place: $(BUILD)/3_power.odb FORCE
-	$(call inputs,$(BUILD)/3_power.odb $(SDC_FILES) $(FLOW_COMMON) flow/scan.tcl flow/place.tcl,)
+	$(call inputs,$(BUILD)/3_power.odb $(SDC_FILES) $(FLOW_COMMON) flow/scan.tcl flow/place.tcl flow/report.tcl,)
 
 $(BUILD)/4_place.odb: $(STAMPS)/place
-	$(call layout,place,flow/place.tcl)
+	$(call layout,place,flow/place.tcl,4_place)
 
 # Clock trees
 cts: $(BUILD)/5_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	$(call inputs,$(BUILD)/4_place.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl,)
+	$(call inputs,$(BUILD)/4_place.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl flow/report.tcl,)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
-	$(call layout,cts,flow/cts.tcl)
+	$(call layout,cts,flow/cts.tcl,5_cts)
 
 # Routing
 route: $(BUILD)/6_route.odb
 
 $(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
-	$(call inputs,$(BUILD)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl,)
+	$(call inputs,$(BUILD)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl flow/report.tcl,)
 
 $(BUILD)/6_route.odb: $(STAMPS)/route
-	$(call layout,route,flow/route.tcl)
+	$(call layout,route,flow/route.tcl,6_route)
 
 # Fill, extraction and the final database
 finish: $(BUILD)/6_final.odb
 
 $(STAMPS)/finish: $(BUILD)/6_route.odb FORCE
-	$(call inputs,$(BUILD)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl,)
+	$(call inputs,$(BUILD)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl flow/report.tcl,)
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish
-	$(call layout,finish,flow/finish.tcl)
+	$(call layout,finish,flow/finish.tcl,6_final)
 
 # GDS, merged with the cells' drawn layouts
 gds: $(BUILD)/6_final.gds

@@ -24,6 +24,4 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 
-report_slack 5_cts
-report_clock_latency -clocks [all_clocks]
 save_stage 5_cts

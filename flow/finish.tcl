@@ -20,5 +20,3 @@ save_stage 6_final
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
-report_slack 6_final

@@ -56,14 +56,14 @@ proc read_modes {} {
     set_mode [lindex $modes 0]
 }
 
-# Set wire values for estimates and extraction
+# Set wire values for estimates. Extraction takes the rules file by name, because naming it here would make
+# the estimates learn from routed nets that a placement does not have.
 proc set_wires {} {
     global platform clock_layers
     source $platform/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_wire_rc -clock -layers [split $clock_layers -]
-    set_extraction_rules_file $platform/rcx_patterns.rules
 }
 
 proc start_netlist {netlist} {

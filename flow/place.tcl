@@ -20,7 +20,4 @@ repair_design -case_ports
 detailed_placement
 check_placement
 
-estimate_parasitics -placement
-report_slack 4_place
-foreach scene {func_ss capture_ss} { report_units 4_place $scene }
 save_stage 4_place

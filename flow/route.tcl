@@ -18,5 +18,4 @@ detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2
     -droute_end_iter 64
 check_antennas -report_file $build/reports/antenna.rpt
 
-report_slack 6_route
 save_stage 6_route

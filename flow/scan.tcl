@@ -60,27 +60,37 @@ proc swap_scan_flops {flop_map} {
     return $swapped
 }
 
-# Name the clock controller whose output clocks a pin, through clock gates and buffers
+# Name the clock controller whose output clocks a pin, through clock gates and buffers. Each net's answer is
+# kept, because a clock net has thousands of pins to search for its driver.
 proc clock_domain {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver $candidate }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set name [$net getName]
+    if {[info exists ::clock_domain_of($name)]} { return $::clock_domain_of($name) }
+    set driver ""
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver $candidate
+            break
         }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        if {[regexp {^(u_occ_\w+)\.} [$inst getName] -> occ]} { return $occ }
-        set next ""
-        foreach pin {CLK A} {
-            set candidate [$inst findITerm $pin]
-            if {$candidate ne "NULL"} { set next $candidate; break }
-        }
-        if {$next eq ""} { return "" }
-        set iterm $next
     }
-    return ""
+    set domain ""
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        if {[regexp {^(u_occ_\w+)\.} [$inst getName] -> occ]} {
+            set domain $occ
+        } else {
+            foreach pin {CLK A} {
+                set next [$inst findITerm $pin]
+                if {$next ne "NULL"} {
+                    set domain [clock_domain $next]
+                    break
+                }
+            }
+        }
+    }
+    set ::clock_domain_of($name) $domain
+    return $domain
 }
 
 proc is_scan_flop {inst} {
