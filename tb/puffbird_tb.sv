@@ -1476,16 +1476,15 @@ module puffbird_tb;
     drain();
     expect_that(seg.count_low[REG_POOL_EMPTY - REG_BEATS] == 0, "no fragment lost below 192 words");
 
-    $display("straddle: 200 short fragments at once, the last 8 find no word");
+    $display("straddle: 200 short fragments at once, the last 8 find no word, then every word taken again");
     streams.delete();
     for (int i = 0; i < 200; i++) begin
       s = 2 * (260 + i) + 1;
       streams.push_back(s);
       fresh(s);
       prime(s);
-      void'(writer.response(src[s], 16'(16'h4000 + i), 16'd0, 32'(i)));
-      void'(writer.response(src[s], 16'(16'h4400 + i), 16'd0, 32'(i)));
-      void'(writer.response(src[s], 16'(16'h4800 + i), 16'd0, 32'(i)));
+      for (int k = 0; k < 4; k++)
+        void'(writer.response(src[s], 16'(16'h4000 + 16'h0400 * k + i), 16'd0, 32'(i)));
       writer.pad(src[s]);
     end
     // the last saves come 17 cycles apart, so none of them can wait in the pipeline
@@ -1497,11 +1496,23 @@ module puffbird_tb;
     s = 2 * 250;
     fresh(s);
     prime(s);
+    for (int k = 0; k < 220; k++)
+      void'(writer.other(src[s], 8'h06, 4));
+    pause(40);
+
+    // With the pool full, each stream restores its fragment and saves the next
+    // one. A clean stream's beat comes between, so each word is freed and taken
+    // again at a full pool.
+    foreach (streams[i]) begin
+      emit(streams[i]);
+      emit(s);
+    end
     pause(40);
     foreach (streams[i]) begin
       emit_all(streams[i]);
       pause(i % 4 == 3 ? 1 : 0);
     end
+    emit_all(s);
     drain();
     expect_that(seg.count_low[REG_POOL_EMPTY - REG_BEATS] == 8, $sformatf("the model loses 8 headers (%0d)",
                 seg.count_low[REG_POOL_EMPTY - REG_BEATS]));
