@@ -53,6 +53,7 @@ module filter_tb #(
   int lanes_used [VERIFIERS+1];
   int digest_hits = 0;
   int rule_hits [8];
+  int closest = 128;
 
   filter #(.VERIFIERS(VERIFIERS)) dut (.*);
 
@@ -144,6 +145,7 @@ module filter_tb #(
     int span;
     int hlen;
     int lane;
+    int previous;
 
     for (int offset = 0; offset < 39; offset++) begin
       int start;
@@ -160,10 +162,19 @@ module filter_tb #(
     lanes.pdu_type = '0;
     lanes.candidates = 0;
     lane = 0;
+    previous = -128;
     for (int start = 21; start < 128; start++) begin
       if (start + 7 > 127 || !plausible_at(start, span, hlen)) continue;
       if (!window_valid || !present(start, span) || start + span - 1 < 96) continue;
       lanes.candidates++;
+
+      // The filter counts candidates by groups of three starts
+      if (start - previous < closest) closest = start - previous;
+      if (start - previous < 3) begin
+        errors++;
+        $display("FAIL cycle %0d: candidates at %0d and %0d", cycles, previous, start);
+      end
+      previous = start;
       if (lane < VERIFIERS) begin
         lanes.valid[lane] = 1'b1;
         lanes.start[lane] = 7'(start);
@@ -332,6 +343,23 @@ module filter_tb #(
     beat_count = 6'd32;
   endtask
 
+  // Headers at every third start, the closest that the rules allow
+  task automatic dense_window();
+    logic [7:0] pattern [3];
+    int phase;
+    for (int index = 0; index < 32; index++) begin
+      window[32*index +: 32] = $urandom;
+    end
+    phase = $urandom_range(0, 2);
+    pattern = $urandom_range(0, 1) == 1 ? '{8'h04, 8'h00, 8'd72} : '{8'h05, 8'h00, 8'd24};
+    for (int index = 21 + $urandom_range(0, 30); index < 128; index++) begin
+      window[8*index +: 8] = pattern[(index + phase) % 3];
+    end
+    window_valid = 1'b1;
+    tail_count = 7'd96;
+    beat_count = 6'($urandom_range(1, 32));
+  endtask
+
   // One clean header per window, so its digest survives
   task automatic single_window(input int start, input bit long_header, input bit digest);
     for (int index = 0; index < 32; index++) begin
@@ -381,6 +409,12 @@ module filter_tb #(
     end
     $display("ok   crowded windows: %0d checks, %0d errors", checks, errors);
 
+    for (int index = 0; index < 400; index++) begin
+      dense_window();
+      step();
+    end
+    $display("ok   dense windows: %0d checks, %0d errors", checks, errors);
+
     for (int index = 0; index < 6000; index++) begin
       random_window();
       step();
@@ -403,7 +437,12 @@ module filter_tb #(
         $display("FAIL rule %0d never broken", rule);
       end
     end
-    $display("filter_tb: %0d matching digests through the lanes", digest_hits);
+    $display("filter_tb: %0d matching digests through the lanes, candidates at least %0d starts apart",
+             digest_hits, closest);
+    if (closest != 3) begin
+      errors++;
+      $display("FAIL no two candidates three starts apart");
+    end
     if (errors == 0) begin
       $display("PASS filter_tb VERIFIERS=%0d: %0d checks", VERIFIERS, checks);
     end else begin
