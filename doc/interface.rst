@@ -203,8 +203,10 @@ beat is processed in sync. ``SYNC_FOUND`` counts these events.
 Candidates are checked in the order of their start, up to ``VERIFIERS`` per
 beat. This gives the following guarantee: a hunting stream is in sync at the
 latest at the first header after the gap whose whole span arrives in one
-run of the stream, that is, in beats of that stream with no beat of another
-stream between them. A header whose span crosses a switch to another
+run of the stream, that is, in beats of that stream with no other accepted
+beat between them (a configuration beat or a dropped beat also ends a run).
+Bytes of the beat in which the stream lost sync never count toward the
+guarantee. A header whose span crosses a switch to another
 stream may also be found. Records of headers that start after the gap and
 before that guaranteed header may therefore appear or not; all later
 records appear. While ``HUNT_ENABLE`` is 0, hunting streams stay in hunt.
@@ -215,9 +217,9 @@ Headers across stream switches
 When a stream in sync is left while the span of its current header is
 incomplete, the bytes received of that span (1 to 75) are saved in the
 straddle pool and restored when the stream's next beat arrives. The pool has
-192 words of 32 bytes, and a fragment takes one word for each started 32
-bytes, so it holds 64 fragments of up to 96 bytes or 192 of up to 32
-bytes. If the words are not free the header is lost, the stream goes to hunt
+192 words of 32 bytes in three banks of 64, and a fragment takes one word
+for each started 32 bytes, each word in another bank, so it holds 64
+fragments of up to 96 bytes or 192 of up to 32 bytes. If the words are not free the header is lost, the stream goes to hunt
 and ``POOL_EMPTY`` counts it. A gap and a segment reset free the stream's
 words. A stream that resumes within 16 ``seg_clk`` cycles of its last beat
 may take its bytes from the pipeline without using the pool.
@@ -350,8 +352,8 @@ with no traffic a command is retired within ``AGE_LIMIT`` plus one sweep
 plus one time record interval (see Time) of its time.
 
 With random keys at a steady number of stored commands, the reference
-model loses about 0.1% of inserts at 1,024 outstanding commands and about
-6% at 2,048 (``doc/plan.rst`` gives the curve).
+model loses about 0.25% of inserts at 1,024 outstanding commands and about
+5.5% at 2,048 (``doc/plan.rst`` gives the curve).
 
 Time
 ----
@@ -362,7 +364,11 @@ difference, and otherwise advances by 0.64 ns in each ``seg_clk`` cycle.
 After 1,024 cycles without an accepted beat, and every 1,024 cycles after
 that, it sends its time to the core. Records carry the low 40 bits of the
 time base. The core time register moves forward only, to the latest time of
-any record it reads, and supplies the upper 8 bits of 48-bit times.
+any record it reads, and supplies the upper 8 bits of 48-bit times. A
+40-bit record time is extended to 48 bits as the time nearest the core
+time, so the time may advance by less than 2\ :sup:`39` ns between two
+records. Whether a configuration beat or a dropped beat loads the time base
+is not specified.
 
 Configuration
 -------------
@@ -384,7 +390,8 @@ A beat on index 1024 carries one register access in its first 8 bytes.
    * - 4 to 7
      - write data, little endian
 
-Every accepted access is answered by exactly one ACK or READBACK record. A
+Every accepted access is answered by exactly one ACK or READBACK record,
+unless a segment reset clears it first. A
 segment register is read or written when its beat is processed, in order
 with the beats around it. A core register access travels through the FIFO
 and takes effect between the capsule records before and after it. Answers
@@ -428,7 +435,8 @@ reset.
      - ``BEATS``
      - RO
      - 0
-     - Beats accepted on streams 0 to 1023.
+     - Beats accepted on streams 0 to 1023 that pass the index and length
+       checks.
    * - 0x11
      - ``CONN_RANGE``
      - RO
@@ -565,8 +573,9 @@ the block, two edges after the pin changes.
    ``out_valid`` falls within two ``core_clk`` edges of the pin falling.
    The output queue, core registers and counters are cleared, and the
    pairing table is cleared in 256 cycles after release. The record FIFO is
-   flushed. The segment side keeps accepting beats. Capsule records that it
-   makes while the core side is in reset or initializing are dropped and
+   flushed, and the records in it are lost. The segment side keeps
+   accepting beats. Capsule records that it makes once it sees the core
+   side in reset, and while the core is initializing, are dropped and
    counted in ``FIFO_DROP``, and a DROP notice follows once the core side
    reads again. Configuration answers wait in their queue.
 

@@ -206,9 +206,28 @@ reads) and write one way, 3 accesses over 8 banks, or 0.375 accesses per
 bank-cycle at one capsule per cycle.
 
 Two choices matter at depth. In a random-key model at steady occupancy, one
-choice loses 9% of inserts at 1,024 outstanding commands and 29% at 2,048,
-and two choices about 0.1% and 6%. Every lost insert makes an OVERFLOW record
-and counts.
+choice loses 9% of inserts at 1,024 outstanding commands and 29% at 2,048.
+The reference model with the block's two hashes gives the curve below
+(``tests/model/run.sh``, 400,000 inserts per point). The two hashes share
+key bits, so the choices are not fully independent: ideal independent hashes
+lose 0.10% at 1,024 commands against 0.25% here. Every lost insert makes an
+OVERFLOW record and counts.
+
+.. list-table:: Inserts lost with two choices
+   :header-rows: 1
+
+   * - Outstanding commands
+     - Lost
+   * - 256
+     - 0.000%
+   * - 512
+     - 0.005%
+   * - 1,024
+     - 0.253%
+   * - 1,536
+     - 1.835%
+   * - 2,048
+     - 5.506%
 
 Time and aging
 --------------
