@@ -24,6 +24,8 @@ module filter
   localparam int LANES = VERIFIERS;
   localparam int STARTS = 36;
   localparam int CANDIDATES = 2 * STARTS;
+  localparam int GROUPS = CANDIDATES / 3;
+  localparam int GROUP_LEVELS = $clog2(GROUPS);
   localparam int LONG_FIRST = 21;
   localparam int SHORT_FIRST = 69;
   localparam int HEAD_FIRST = 89;
@@ -131,24 +133,23 @@ module filter
 
   // Two candidates are at least three starts apart: the byte after a start holds flags whose bits 7:4
   // are 0, and the byte two after it holds HLEN, which is neither a PDU type nor such flags. So each
-  // group of three starts holds one candidate at most, and the prefix runs over the groups.
-  localparam int GROUPS = CANDIDATES / 3;
-  localparam int LEVELS_GROUPS = $clog2(GROUPS);
+  // group of three starts holds one candidate at most, and the count runs over the groups.
   logic [GROUPS-1:0] occupied;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     assign occupied[group] = |candidate[3*group +: 3];
   end
 
-  for (genvar level = 0; level <= LEVELS_GROUPS; level++) begin : g_prefix
-    localparam int SPAN = level == 0 ? 1 : 1 << (level - 1);
+  // Candidates up to and including each group, by a prefix network
+  for (genvar level = 0; level <= GROUP_LEVELS; level++) begin : g_prefix
+    localparam int HALF = level == 0 ? 1 : 1 << (level - 1);
     count_t node [GROUPS];
 
     for (genvar index = 0; index < GROUPS; index++) begin : g_node
       if (level == 0) begin : g_leaf
         assign node[index] = count_t'(occupied[index]);
-      end else if ((index / SPAN) % 2 == 1) begin : g_add
-        assign node[index] = add(g_prefix[level-1].node[index / SPAN * SPAN - 1], g_prefix[level-1].node[index]);
+      end else if ((index / HALF) % 2 == 1) begin : g_add
+        assign node[index] = add(g_prefix[level-1].node[index / HALF * HALF - 1], g_prefix[level-1].node[index]);
       end else begin : g_pass
         assign node[index] = g_prefix[level-1].node[index];
       end
@@ -178,7 +179,7 @@ module filter
     if (group == 0) begin : g_first
       assign earlier = (LANES+1)'(1);
     end else begin : g_later
-      assign earlier = {g_prefix[LEVELS_GROUPS].node[group-1], 1'b1};
+      assign earlier = {g_prefix[GROUP_LEVELS].node[group-1], 1'b1};
     end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -188,7 +189,7 @@ module filter
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      next_valid[lane] = g_prefix[LEVELS_GROUPS].node[GROUPS-1][lane+1];
+      next_valid[lane] = g_prefix[GROUP_LEVELS].node[GROUPS-1][lane+1];
       next_start[lane] = '0;
       next_span[lane] = '0;
       for (int group = 0; group < GROUPS; group++) begin
