@@ -30,7 +30,7 @@ module verifier
   localparam int SHORT_OFFSET = 48;
   localparam int SPAN_END = 75;
   localparam int SOURCE_FIRST = 21;
-  localparam int PARTS = 6;
+  localparam int PARTS = 8;
   localparam int PART_BYTES = (BLOCK_BYTES + PARTS - 1) / PARTS;
 
   typedef logic [31:0][8*BLOCK_BYTES-1:0] crc_rows_t;
