@@ -25,9 +25,11 @@ module straddle
   localparam int HOLD = SEG_WRITE_STAGE - 2;
 
   logic [2:0][63:0]  free_q;
+  logic [2:0]        first_valid_q;
+  logic [2:0][5:0]   first_q;
   logic [2:0][6:0]   free_count_q;
-  logic [2:0][5:0]   first_free;
-  logic [2:0][5:0]   second_free;
+  logic [2:0][5:0]   next_free;
+  logic [2:0]        next_valid;
   logic [2:0][6:0]   count_more_q;
   logic [2:0]        release_now;
   logic [2:0][5:0]   release_index;
@@ -59,34 +61,28 @@ module straddle
   assign slot_word[1] = save_bytes[8*FIRST_BYTES +: 256];
   assign slot_word[2] = save_bytes[8*(FIRST_BYTES + 32) +: 256];
 
-  // Keep a free word of each macro at hand, and the next one behind it
-  for (genvar macro = 0; macro < 3; macro++) begin : g_first
-    logic [63:0] others;
+  // Keep a free word of each macro at hand, apart from the map of the
+  // others, so that the next one is found in the registered map alone
+  for (genvar macro = 0; macro < 3; macro++) begin : g_next
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_first;
+    logic [2:0]      group;
 
-    assign others = free_q[macro] & ~(64'd1 << first_free[macro]);
+    // First free word in each group of eight, then the first group
+    for (genvar part = 0; part < 8; part++) begin : g_group
+      logic [7:0] bits;
 
-    always_comb begin
-      second_free[macro] = '0;
-      for (int index = 63; index >= 0; index--) begin
-        if (others[index]) begin
-          second_free[macro] = 6'(index);
-        end
-      end
+      assign bits             = free_q[macro][8*part +: 8];
+      assign group_any[part]  = |bits;
+      assign group_first[part] = bits[0] ? 3'd0 : bits[1] ? 3'd1 : bits[2] ? 3'd2 : bits[3] ? 3'd3 :
+                                 bits[4] ? 3'd4 : bits[5] ? 3'd5 : bits[6] ? 3'd6 : 3'd7;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_free <= '0;
-    end else begin
-      for (int macro = 0; macro < 3; macro++) begin
-        if (write[macro] && !release_now[macro]) begin
-          first_free[macro] <= second_free[macro];
-        end else if (release_now[macro] && !write[macro] && free_count_q[macro] == 7'd0) begin
-          first_free[macro] <= release_index[macro];
-        end
-      end
-    end
+    assign group = group_any[0] ? 3'd0 : group_any[1] ? 3'd1 : group_any[2] ? 3'd2 : group_any[3] ? 3'd3 :
+                   group_any[4] ? 3'd4 : group_any[5] ? 3'd5 : group_any[6] ? 3'd6 : 3'd7;
+
+    assign next_free[macro]  = {group, group_first[group]};
+    assign next_valid[macro] = |group_any;
   end
 
   // Restored words return to the pool only when their beat reaches the
@@ -103,7 +99,7 @@ module straddle
 
   for (genvar macro = 0; macro < 3; macro++) begin : g_score
     assign reuse[macro]    = restore & restore_fragment.words[macro].used;
-    assign has_word[macro] = (free_count_q[macro] != 7'd0) | release_now[macro];
+    assign has_word[macro] = first_valid_q[macro] | release_now[macro];
     assign score[macro]    = {1'b0, release_now[macro] ? count_more_q[macro] : free_count_q[macro]};
   end
 
@@ -136,7 +132,7 @@ module straddle
     assign chosen[macro]  = rank[macro] < need;
     assign write[macro]   = save & !save_failed & chosen[macro];
     assign read[macro]    = reuse[macro];
-    assign spare[macro]   = release_now[macro] ? release_index[macro] : first_free[macro];
+    assign spare[macro]   = release_now[macro] ? release_index[macro] : first_q[macro];
     assign slot[macro]    = 2'd2 - rank[macro];
     assign address[macro] = reuse[macro] ? restore_fragment.words[macro].index : spare[macro];
     assign wdata[macro]   = slot_word[slot[macro]];
@@ -180,19 +176,28 @@ module straddle
   // released word that nothing takes becomes free.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_q       <= '1;
-      free_count_q <= {3{7'd64}};
-      count_more_q <= {3{7'd65}};
+      free_q        <= {3{{63{1'b1}}, 1'b0}};
+      first_valid_q <= '1;
+      first_q       <= '0;
+      free_count_q  <= {3{7'd64}};
+      count_more_q  <= {3{7'd65}};
     end else begin
       for (int macro = 0; macro < 3; macro++) begin
         if (write[macro] && !release_now[macro]) begin
-          free_q[macro][first_free[macro]] <= 1'b0;
-          free_count_q[macro]              <= free_count_q[macro] - 7'd1;
-          count_more_q[macro]              <= free_count_q[macro];
+          first_q[macro]                  <= next_free[macro];
+          first_valid_q[macro]            <= next_valid[macro];
+          free_q[macro][next_free[macro]] <= 1'b0;
+          free_count_q[macro]             <= free_count_q[macro] - 7'd1;
+          count_more_q[macro]             <= free_count_q[macro];
         end else if (release_now[macro] && !write[macro]) begin
-          free_q[macro][release_index[macro]] <= 1'b1;
-          free_count_q[macro]                 <= count_more_q[macro];
-          count_more_q[macro]                 <= count_more_q[macro] + 7'd1;
+          if (first_valid_q[macro]) begin
+            free_q[macro][release_index[macro]] <= 1'b1;
+          end else begin
+            first_q[macro]       <= release_index[macro];
+            first_valid_q[macro] <= 1'b1;
+          end
+          free_count_q[macro] <= count_more_q[macro];
+          count_more_q[macro] <= count_more_q[macro] + 7'd1;
         end
       end
     end
