@@ -36,14 +36,20 @@ define inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-# Run one layout step, keeping its log, then time its database in a session of its own
+# Run one layout step, keeping its log
 define layout
 	@mkdir -p $(LOGS)
 	@echo "$(1): $(2)"
 	@$(PNR) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
-	$(if $(3),@rm -f $(BUILD)/reports/$(3).paths; STAGE=$(3) $(PNR) flow/report.tcl > $(LOGS)/$(1)_report.log 2>&1 \
-	    || { tail -n 30 $(LOGS)/$(1)_report.log; exit 1; }; cat $(BUILD)/reports/$(3).slack)
 endef
+
+# Time a saved stage in a session of its own
+$(BUILD)/reports/%.slack: $(BUILD)/%.odb flow/report.tcl
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "report: $*"
+	@rm -f $(BUILD)/reports/$*.paths
+	@STAGE=$* $(PNR) flow/report.tcl > $(LOGS)/report_$*.log 2>&1 || { tail -n 30 $(LOGS)/report_$*.log; exit 1; }
+	@cat $@
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -84,40 +90,40 @@ $(BUILD)/3_power.odb: $(STAMPS)/power
 	$(call layout,power,flow/power.tcl)
 
 # Placement, with the scan chains
-place: $(BUILD)/4_place.odb
+place: $(BUILD)/4_place.odb $(BUILD)/reports/4_place.slack
 
 $(STAMPS)/place: $(BUILD)/3_power.odb FORCE
-	$(call inputs,$(BUILD)/3_power.odb $(SDC_FILES) $(FLOW_COMMON) flow/scan.tcl flow/place.tcl flow/report.tcl,)
+	$(call inputs,$(BUILD)/3_power.odb $(SDC_FILES) $(FLOW_COMMON) flow/scan.tcl flow/place.tcl,)
 
 $(BUILD)/4_place.odb: $(STAMPS)/place
-	$(call layout,place,flow/place.tcl,4_place)
+	$(call layout,place,flow/place.tcl)
 
 # Clock trees
-cts: $(BUILD)/5_cts.odb
+cts: place $(BUILD)/5_cts.odb $(BUILD)/reports/5_cts.slack
 
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	$(call inputs,$(BUILD)/4_place.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl flow/report.tcl,)
+	$(call inputs,$(BUILD)/4_place.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl,)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
-	$(call layout,cts,flow/cts.tcl,5_cts)
+	$(call layout,cts,flow/cts.tcl)
 
 # Routing
-route: $(BUILD)/6_route.odb
+route: cts $(BUILD)/6_route.odb $(BUILD)/reports/6_route.slack
 
 $(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
-	$(call inputs,$(BUILD)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl flow/report.tcl,)
+	$(call inputs,$(BUILD)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl,)
 
 $(BUILD)/6_route.odb: $(STAMPS)/route
-	$(call layout,route,flow/route.tcl,6_route)
+	$(call layout,route,flow/route.tcl)
 
 # Fill, extraction and the final database
-finish: $(BUILD)/6_final.odb
+finish: route $(BUILD)/6_final.odb $(BUILD)/reports/6_final.slack
 
 $(STAMPS)/finish: $(BUILD)/6_route.odb FORCE
-	$(call inputs,$(BUILD)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl flow/report.tcl,)
+	$(call inputs,$(BUILD)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl,)
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish
-	$(call layout,finish,flow/finish.tcl,6_final)
+	$(call layout,finish,flow/finish.tcl)
 
 # GDS, merged with the cells' drawn layouts
 gds: $(BUILD)/6_final.gds

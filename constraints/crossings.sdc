@@ -3,11 +3,11 @@
 # Sort the synchronizers' first stages by the clock that captures them
 set core_stages {}
 set seg_stages {}
-foreach clock {core_clk seg_clk} {
-    set names [lmap register [all_registers -clock $clock] { get_full_name $register }]
-    foreach stage [get_cells -hierarchical *u_sync_stage1] {
-        if {[get_full_name $stage] in $names} {
-            if {$clock eq "core_clk"} { lappend core_stages $stage } else { lappend seg_stages $stage }
+foreach pll_clock {core_clk seg_clk} {
+    set names [lmap pll_register [all_registers -clock $pll_clock] { get_full_name $pll_register }]
+    foreach first_stage [get_cells -hierarchical *u_sync_stage1] {
+        if {[get_full_name $first_stage] in $names} {
+            if {$pll_clock eq "core_clk"} { lappend core_stages $first_stage } else { lappend seg_stages $first_stage }
         }
     }
 }
