@@ -34,7 +34,7 @@ module config_seg
   input  logic [1:0]   count_unchecked,
   input  logic [1:0]   count_fifo_drop,
   output logic         answer_valid,
-  output logic [127:0] answer
+  output seg_answer_t  answer
 );
 
   typedef enum int {
@@ -57,7 +57,7 @@ module config_seg
   logic [COUNTERS-1:0][31:0]     counter_q;
   logic [COUNTERS-1:0][1:0]      increment;
   logic [31:0]                   read_value;
-  logic [127:0]                  answer_next;
+  seg_answer_t                   answer_next;
 
   // A control write applies from the next beat on
   always_ff @(posedge clk) begin
@@ -116,20 +116,20 @@ module config_seg
     end
   end
 
-  // Answer record, the sending time added by the splitter
+  // Answer, made a record by the splitter
   always_comb begin
-    answer_next = '0;
+    answer_next         = '0;
+    answer_next.tag     = access_tag;
+    answer_next.address = access_address;
     if (access_address[7]) begin
-      answer_next[124:122] = RECORD_CONFIG;
-      answer_next[41:40]   = access_write ? 2'd1 : 2'd2;
+      answer_next.kind      = RECORD_CONFIG;
+      answer_next.operation = access_write ? 2'd1 : 2'd2;
     end else if (access_write) begin
-      answer_next[124:122] = RECORD_ACK;
+      answer_next.kind = RECORD_ACK;
     end else begin
-      answer_next[124:122] = RECORD_READBACK;
+      answer_next.kind = RECORD_READBACK;
     end
-    answer_next[111:96] = access_tag;
-    answer_next[95:88]  = access_address;
-    answer_next[87:56]  = (access_address[7] || access_write) ? access_value : read_value;
+    answer_next.value = (access_address[7] || access_write) ? access_value : read_value;
   end
 
   always_ff @(posedge clk) begin

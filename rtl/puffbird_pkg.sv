@@ -155,6 +155,15 @@ package puffbird_pkg;
     logic          history;
   } seg_context_t;
 
+  // Configuration answer, in the fields of its FIFO record
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [15:0] tag;
+    logic [7:0]  address;
+    logic [31:0] value;
+    logic [1:0]  operation;
+  } seg_answer_t;
+
   // Beat as it moves down the segment pipeline. A configuration access
   // carries its write data in next_seq and {write, address, tag} in
   // stamp[24:0].

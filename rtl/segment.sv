@@ -122,8 +122,7 @@ module segment
   seg_context_t                     post_word;
   logic                             control_write;
   logic                             answer_valid;
-  logic [127:0]                     answer;
-  logic                             scan_unused;
+  seg_answer_t                      answer;
   logic                             filter_unused;
   logic                             result_unused;
 
@@ -208,6 +207,7 @@ module segment
   stream_context u_context (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .busy       (hold),
     .read       (read_context),
     .read_conn  (beat[0].conn),
@@ -417,6 +417,7 @@ module segment
   ) u_splitter (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .access_accept     (beat[0].access),
     .access_room       (access_room),
     .time_send         (time_send),
@@ -443,6 +444,5 @@ module segment
   // decode, the results' span and flags or the spare context bits.
   assign filter_unused = ^{filter_plausible, filter_span, filter_plen, fetch_word.spare};
   assign result_unused = ^{result_span, result_flags};
-  assign scan_unused   = scan_en;
 
 endmodule

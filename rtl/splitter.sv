@@ -6,6 +6,7 @@ module splitter
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // accesses taken at stage 0
   input  logic                          access_accept,
@@ -27,7 +28,7 @@ module splitter
   input  logic [1:0]                    record_valid,
   input  logic [1:0][2:0]               record_lane,
   input  logic                          answer_valid,
-  input  logic [127:0]                  answer,
+  input  seg_answer_t                   answer,
   output logic [1:0]                    count_drop,
 
   // record FIFO
@@ -55,7 +56,8 @@ module splitter
   logic [VERIFIERS-1:0][FIELD_BITS-1:0] fields [DELAY+1];
   logic [1:0][FIELD_BITS-1:0]           capsule_fields;
   logic [1:0][127:0]                    capsule;
-  logic [3:0][127:0]                    queue_q;
+  seg_answer_t                          queue_q [4];
+  seg_answer_t [1:0]                    answer_out;
   logic [1:0]                           head_q;
   logic [2:0]                           queued_q;
   logic [2:0]                           outstanding_q;
@@ -111,12 +113,17 @@ module splitter
   assign present[CAPSULE_SECOND] = record_valid[1];
   assign present[TICK]           = tick_q;
 
+  // An answer record carries the time of sending
+  assign answer_out[0] = (queued_q == 3'd0) ? answer : queue_q[head_q];
+  assign answer_out[1] = (queued_q == 3'd1) ? answer : queue_q[head_q + 2'd1];
+
   always_comb begin
-    item                 = '0;
-    item[ANSWER_FIRST]   = (queued_q == 3'd0) ? answer : queue_q[head_q];
-    item[ANSWER_SECOND]  = (queued_q == 3'd1) ? answer : queue_q[head_q + 2'd1];
-    item[ANSWER_FIRST][39:0]  = time_now[39:0];
-    item[ANSWER_SECOND][39:0] = time_now[39:0];
+    item = '0;
+    for (int index = 0; index < 2; index++) begin
+      item[ANSWER_FIRST+index] = {3'd0, answer_out[index].kind, 10'd0, answer_out[index].tag,
+                                  answer_out[index].address, answer_out[index].value, 14'd0,
+                                  answer_out[index].operation, time_now[39:0]};
+    end
     item[NOTICE]         = {3'd0, RECORD_DROP, 34'd0, dropped_q, 16'd0, time_now[39:0]};
     item[CAPSULE_FIRST]  = capsule[0];
     item[CAPSULE_SECOND] = capsule[1];
@@ -193,10 +200,24 @@ module splitter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (answer_valid) begin
-      queue_q[head_q + queued_q[1:0]] <= answer;
+  // Queue entries load through their own clock gates
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (answer_valid && head_q + queued_q[1:0] == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    seg_answer_t answer_q;
+
+    always_ff @(posedge entry_clk) begin
+      answer_q <= answer;
     end
+
+    assign queue_q[entry] = answer_q;
   end
 
   // Accesses in flight or queued, at most four

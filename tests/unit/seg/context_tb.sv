@@ -21,6 +21,7 @@ module context_tb;
   stream_context dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .busy       (busy),
     .read       (read),
     .read_conn  (read_conn),
@@ -39,7 +40,7 @@ module context_tb;
   bit           pending_read = 1'b0;
   logic [9:0]   pending_conn;
   bit           pending_forward = 1'b0;
-  bit           hold = 1'b0;
+  bit [1:2]     busy_before = '0;
 
   // Each cycle: check last cycle's read, then issue a read and a post
   task automatic step(input int read_percent, input int bank_mask, input bit same_bank);
@@ -60,12 +61,9 @@ module context_tb;
       reads++;
     end
 
-    // Stop reading one cycle after busy, as the ingress does
-    read = !hold && int'($urandom % 100) < read_percent;
-    hold = busy;
-    if (busy) begin
-      stalls++;
-    end
+    // Read only with a beat that was accepted while in_ready was high, as
+    // the ingress does: two cycles after busy
+    read = !busy_before[2] && int'($urandom % 100) < read_percent;
     conn = 10'($urandom);
     if (same_bank) begin
       conn[1:0] = 2'd0;
@@ -88,6 +86,11 @@ module context_tb;
     post_word = word;
     pending_read = read;
     pending_conn = conn;
+    #0.05;
+    if (busy) begin
+      stalls++;
+    end
+    busy_before = {busy, busy_before[1]};
     @(posedge clk);
     if (post) begin
       table_ref[post_conn] = word;
@@ -150,13 +153,10 @@ module context_tb;
   end
 
   // Buffer overflow
-  for (genvar bank = 0; bank < 4; bank++) begin : g_overflow
-    always @(posedge clk) begin
-      if (rst_n && dut.g_bank[bank].u_bank.post && !dut.g_bank[bank].u_bank.coalesce &&
-          !(|dut.g_bank[bank].u_bank.free)) begin
-        $display("ERROR: write buffer of bank %0d overflows", bank);
-        errors++;
-      end
+  always @(posedge clk) begin
+    if (rst_n && dut.post && !dut.coalesce && (&dut.valid_q) && !(dut.drain && dut.drain_index == dut.post_index)) begin
+      $display("ERROR: write buffer overflows");
+      errors++;
     end
   end
 

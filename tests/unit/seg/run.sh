@@ -8,9 +8,10 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-rtl="rtl/puffbird_pkg.sv rtl/sram_256x128.sv rtl/sram_64x256.sv rtl/ingress.sv rtl/context_bank.sv
+rtl="rtl/puffbird_pkg.sv rtl/sram_256x128.sv rtl/sram_64x256.sv rtl/clock_gate.sv rtl/ingress.sv rtl/context_bank.sv
      rtl/stream_context.sv rtl/straddle.sv rtl/window.sv rtl/filter.sv rtl/verifier.sv rtl/tracker.sv
-     rtl/config_seg.sv rtl/splitter.sv rtl/segment.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv"
+     rtl/config_seg.sv rtl/splitter.sv rtl/segment.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
+     tb/models/asap7_cells.v"
 
 # Build one testbench with Verilator, under a name of its own
 build_bench() {
@@ -64,10 +65,12 @@ run_test segment_tb config +test=config +seed=5
 run_test segment_tb pressure +test=pressure +seed=6
 run_test segment_tb pool +test=pool +seed=7
 run_test segment_tb banks +test=banks +seed=8
+run_test segment_tb rotate +test=rotate +seed=17
 run_test segment_tb idle +test=idle +seed=9
 run_test segment_tb_2 interleave +test=interleave +seed=10
 run_test segment_tb_2 hunt +test=hunt +seed=11
 run_test segment_tb_2 lanes +test=lanes +seed=15
+run_test segment_tb_2 rotate +test=rotate +seed=18
 run_test segment_tb_5 interleave +test=interleave +seed=12
 run_test segment_tb_5 hunt +test=hunt +seed=13
 run_test segment_tb_5 lanes +test=lanes +seed=16

@@ -1222,9 +1222,8 @@ module segment_tb;
     if (rst_n && !in_ready && cleared) begin
       low_cycles++;
       if (debug) begin
-        $display("in_ready low at cycle %0d, last beats %p, buffers %b %b %b %b", cycle, accepted_conns,
-                 dut.u_context.g_bank[0].u_bank.valid_q, dut.u_context.g_bank[1].u_bank.valid_q,
-                 dut.u_context.g_bank[2].u_bank.valid_q, dut.u_context.g_bank[3].u_bank.valid_q);
+        $display("in_ready low at cycle %0d, last beats %p, buffer %b", cycle, accepted_conns,
+                 dut.u_context.valid_q);
       end
     end
   end
@@ -1277,14 +1276,57 @@ module segment_tb;
     end
   endtask
 
-  // Write buffer never overflows
-  for (genvar bank = 0; bank < 4; bank++) begin : g_overflow
-    always @(posedge clk) begin
-      if (rst_n && dut.u_context.g_bank[bank].u_bank.post && !dut.u_context.g_bank[bank].u_bank.coalesce &&
-          !(|dut.u_context.g_bank[bank].u_bank.free)) begin
-        $display("ERROR: write buffer of bank %0d overflows", bank);
-        errors++;
+  // Round robin over 20 streams: every beat reads and posts, and the post
+  // meets a read of its own bank whenever the write stage is a multiple
+  // of four stages behind the read
+  task automatic test_rotate();
+    int conn;
+    int previous;
+    int left [int];
+    bit any;
+    streams_used.delete();
+    for (int index = 0; index < 20; index++) begin
+      conn = 100 + index;
+      streams_used.push_back(conn);
+      content[conn].delete();
+      starts[conn].delete();
+      sent[conn] = 0;
+      seq_base[conn] = $urandom;
+      fill_stream(conn, 3000, 90, 0, 40);
+      left[conn] = 20 + int'($urandom % 60);
+    end
+    low_cycles = 0;
+    previous = -1;
+
+    // Streams drop out one by one; a switch into the bank just used waits a cycle
+    do begin
+      any = 1'b0;
+      foreach (streams_used[index]) begin
+        conn = streams_used[index];
+        if (left[conn] > 0) begin
+          queue_beat(conn, sent[conn], 32, 1'b0,
+                     (previous >= 0 && conn != previous && conn % 4 == previous % 4) ? 1 : 0);
+          sent[conn] += 32;
+          left[conn]--;
+          previous = conn;
+          any = 1'b1;
+        end
       end
+    end while (any);
+    wait_drain();
+    compare_capsules("round robin over 20 streams that drop out");
+    if (low_cycles != 0) begin
+      $display("ERROR: in_ready fell for %0d cycles in a legal order", low_cycles);
+      errors++;
+    end
+  endtask
+
+  // Write buffer never overflows
+  always @(posedge clk) begin
+    if (rst_n && dut.u_context.post && !dut.u_context.coalesce && (&dut.u_context.valid_q) &&
+        !(dut.u_context.drain && dut.u_context.drain_index == dut.u_context.post_index)) begin
+      $display("ERROR: write buffer overflows");
+      errors++;
     end
   end
 
@@ -1358,6 +1400,9 @@ module segment_tb;
     end
     if (test == "all" || test == "banks") begin
       test_banks();
+    end
+    if (test == "all" || test == "rotate") begin
+      test_rotate();
     end
     if (test == "all" || test == "idle") begin
       test_idle();
