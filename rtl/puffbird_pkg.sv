@@ -84,18 +84,19 @@ package puffbird_pkg;
   // Pairing entry
   localparam int PAIR_ENTRY_BITS = 123;
 
-  // Segment pipeline stages, counted from the beat register
+  // Segment pipeline stages, counted from the beat register. The window
+  // is assembled at SEG_WINDOW_STAGE and held in the window register one
+  // stage later; the boundary loop runs on the verifiers' results.
   localparam int SEG_WINDOW_STAGE = 3;
+  localparam int SEG_RESTORE_STAGE = SEG_WINDOW_STAGE - 1;
   localparam int SEG_LANE_STAGE = SEG_WINDOW_STAGE + 1 + FILTER_LANE_LATENCY;
   localparam int SEG_RESULT_STAGE = SEG_LANE_STAGE + VERIFIER_LATENCY;
-  localparam int SEG_DECODE_STAGE = SEG_RESULT_STAGE - 1;
-  localparam int SEG_TRACK_STAGE = SEG_RESULT_STAGE + 1;
+  localparam int SEG_TRACK_STAGE = SEG_RESULT_STAGE;
   localparam int SEG_WRITE_STAGE = SEG_TRACK_STAGE + 1;
 
   // A stream back within SEG_PIPE_REACH cycles takes its state and tail
   // from the pipeline, later ones from the context and the straddle pool.
-  localparam int SEG_PIPE_REACH = SEG_TRACK_STAGE - 1;
-  localparam int SEG_SAVE_AGE = SEG_TRACK_STAGE - SEG_WINDOW_STAGE;
+  localparam int SEG_PIPE_REACH = SEG_WRITE_STAGE - SEG_RESTORE_STAGE;
   localparam int SEG_DISTANCE_BITS = $clog2(SEG_TRACK_STAGE + 1);
 
   // Tail bytes kept before a beat: window bytes 21 to 95
@@ -103,7 +104,6 @@ package puffbird_pkg;
   localparam int SEG_TAIL_FIRST = 96 - SEG_TAIL_BYTES;
 
   // Boundary offsets that the tracker decodes: -7 to 31
-  localparam int SEG_HEAD_FIRST = 89;
   localparam int SEG_HEAD_COUNT = 39;
 
   // Segment registers

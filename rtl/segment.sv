@@ -50,16 +50,14 @@ module segment
   logic [47:0]                      time_now;
 
   // stage 1
-  logic                             in_pipe;
   logic                             fetch_gap_q;
   logic [31:0]                      fetch_seq_q;
-  logic                             fetch_in_pipe_q;
+  logic [31:0]                      previous_seq;
   seg_context_t                     fetch_word;
 
   // stage 2
   logic                             check_gap_q;
   logic [31:0]                      check_seq_q;
-  logic                             check_in_pipe_q;
   logic [31:0]                      check_expected_q;
   logic                             check_history_q;
   logic                             had_history;
@@ -68,7 +66,7 @@ module segment
 
   // stages 2 to the track stage
   seg_fragment_t                    fragment_q;
-  seg_track_t                       context_q [2:SEG_RESULT_STAGE];
+  seg_track_t                       context_q [2:TRACK-1];
   logic                             restore;
   logic [8*SEG_TAIL_BYTES-1:0]      restore_bytes;
   logic [6:0]                       restore_count;
@@ -81,7 +79,6 @@ module segment
   logic [1023:0]                    lane_window;
   logic [8*SEG_HEAD_COUNT-1:0]      head_bytes;
   logic [6:0]                       head_tail_count;
-  logic [5:0]                       head_beat_count;
   logic [8*SEG_TAIL_BYTES-1:0]      save_bytes;
   logic [38:0]                      filter_plausible;
   logic [77:0]                      filter_span;
@@ -184,21 +181,10 @@ module segment
     end
   end
 
-  // Sequence check against the previous beat in flight, else the context
-  always_comb begin
-    in_pipe = 1'b0;
-    for (int distance = 1; distance <= TRACK; distance++) begin
-      if (beat[0].distance == DISTANCE_BITS'(distance) && first_seq == beat[distance].next_seq) begin
-        in_pipe = 1'b1;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
-    fetch_gap_q        <= first_gap;
-    fetch_in_pipe_q    <= in_pipe;
-    fetch_seq_q        <= first_seq;
-    data_q[1]          <= first_data;
+    fetch_gap_q <= first_gap;
+    fetch_seq_q <= first_seq;
+    data_q[1]   <= first_data;
     data_q[2]   <= data_q[1];
     data_q[3]   <= data_q[2];
   end
@@ -219,23 +205,30 @@ module segment
     .post_word  (post_word)
   );
 
-  // Compare with the context's expected sequence a stage later
+  // Sequence after the previous beat in flight, else from the context
+  always_comb begin
+    previous_seq = fetch_word.expected;
+    for (int distance = 1; distance < TRACK; distance++) begin
+      if (beat[1].distance == DISTANCE_BITS'(distance)) begin
+        previous_seq = beat[1+distance].next_seq;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     check_gap_q      <= fetch_gap_q;
     check_seq_q      <= fetch_seq_q;
-    check_in_pipe_q  <= fetch_in_pipe_q;
-    check_expected_q <= fetch_word.expected;
+    check_expected_q <= previous_seq;
     check_history_q  <= fetch_word.history;
   end
 
   assign had_history = (beat[2].distance != '0) | check_history_q;
-  assign contiguous  = had_history & !check_gap_q &
-                       ((beat[2].distance != '0) ? check_in_pipe_q : (check_seq_q == check_expected_q));
+  assign contiguous  = had_history & !check_gap_q & (check_seq_q == check_expected_q);
 
   always_ff @(posedge clk) begin
     fragment_q   <= fetch_word.fragment;
     context_q[2] <= fetch_word.track;
-    for (int stage = 3; stage <= SEG_RESULT_STAGE; stage++) begin
+    for (int stage = 3; stage < TRACK; stage++) begin
       context_q[stage] <= context_q[stage-1];
     end
   end
@@ -275,7 +268,6 @@ module segment
     .lane_window       (lane_window),
     .head_bytes        (head_bytes),
     .head_tail_count   (head_tail_count),
-    .head_beat_count   (head_beat_count),
     .save_bytes        (save_bytes)
   );
 
@@ -324,21 +316,21 @@ module segment
   ) u_tracker (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .head_bytes            (head_bytes),
-    .head_tail_count       (head_tail_count),
-    .head_beat_count       (head_beat_count),
-    .result_odd            (beat[SEG_RESULT_STAGE].conn[0]),
-    .result_distance       (beat[SEG_RESULT_STAGE].distance),
-    .result_contiguous     (beat[SEG_RESULT_STAGE].contiguous),
+    .early_contiguous      (beat[TRACK-1].contiguous),
+    .early_distance        (beat[TRACK-1].distance),
+    .early_bytes           (beat[TRACK-1].bytes),
+    .early_context         (context_q[TRACK-1]),
+    .early_head            (head_bytes),
+    .early_tail_count      (head_tail_count),
+    .beat_stream           (beat[TRACK].stream),
+    .beat_odd              (beat[TRACK].conn[0]),
+    .beat_hunt_enable      (beat[TRACK].hunt_enable),
     .result_valid          (result_valid),
     .result_start          (result_start),
     .result_digest_checked (result_digest_checked),
     .result_digest_ok      (result_digest_ok),
     .result_type           (result_type),
     .result_plen           (result_plen),
-    .beat_stream           (beat[TRACK].stream),
-    .beat_hunt_enable      (beat[TRACK].hunt_enable),
-    .result_context        (context_q[SEG_RESULT_STAGE]),
     .track                 (track),
     .record_valid          (record_valid),
     .record_lane           (record_lane),
