@@ -87,7 +87,7 @@ package puffbird_pkg;
   // Segment pipeline stages, counted from the beat register. The window
   // is assembled at SEG_WINDOW_STAGE and held in the window register one
   // stage later; the boundary loop runs on the verifiers' results.
-  localparam int SEG_WINDOW_STAGE = 3;
+  localparam int SEG_WINDOW_STAGE = 2;
   localparam int SEG_RESTORE_STAGE = SEG_WINDOW_STAGE - 1;
   localparam int SEG_LANE_STAGE = SEG_WINDOW_STAGE + 1 + FILTER_LANE_LATENCY;
   localparam int SEG_RESULT_STAGE = SEG_LANE_STAGE + VERIFIER_LATENCY;

@@ -27,6 +27,7 @@ module segment
   input  logic         wr_core_active
 );
 
+  localparam int WINDOW = SEG_WINDOW_STAGE;
   localparam int TRACK = SEG_TRACK_STAGE;
   localparam int WRITE = SEG_WRITE_STAGE;
   localparam int DISTANCE_BITS = SEG_DISTANCE_BITS;
@@ -54,6 +55,7 @@ module segment
   logic [31:0]                      fetch_seq_q;
   logic [31:0]                      previous_seq;
   seg_context_t                     fetch_word;
+  seg_fragment_t                    stored_fragment;
 
   // stage 2
   logic                             check_gap_q;
@@ -62,10 +64,9 @@ module segment
   logic                             check_history_q;
   logic                             had_history;
   logic                             contiguous;
-  logic [3:1][255:0]                data_q;
+  logic [WINDOW:1][255:0]           data_q;
 
   // stages 2 to the track stage
-  seg_fragment_t                    fragment_q;
   seg_track_t                       context_q [2:TRACK-1];
   logic                             restore;
   logic [8*SEG_TAIL_BYTES-1:0]      restore_bytes;
@@ -100,8 +101,8 @@ module segment
   logic [VERIFIERS-1:0][15:0]       result_nlb_status;
 
   // track and write stages
-  logic [DISTANCE_BITS-1:0]         follow;
-  logic [DISTANCE_BITS-1:0]         follow_q;
+  logic                             near;
+  logic                             near_q;
   seg_track_t                       track;
   logic [1:0]                       record_valid;
   logic [1:0][2:0]                  record_lane;
@@ -111,7 +112,6 @@ module segment
   logic [1:0]                       count_parity;
   logic [1:0]                       count_unchecked;
   logic [1:0]                       count_fifo_drop;
-  logic                             far;
   logic                             save;
   logic                             save_failed;
   seg_fragment_t                    save_fragment;
@@ -161,13 +161,13 @@ module segment
     assign ahead_conn[stage]   = beat[stage].conn;
   end
 
-  // Move the beats one stage a cycle; stage 2 learns contiguity
+  // Move the beats one stage a cycle; the window stage learns contiguity
   always_ff @(posedge clk) begin
     for (int stage = 1; stage <= WRITE; stage++) begin
       beat_q[stage] <= beat[stage-1];
     end
-    beat_q[3].contiguous <= contiguous;
-    beat_q[3].count_gap  <= beat[2].stream & !contiguous & had_history;
+    beat_q[WINDOW+1].contiguous <= contiguous;
+    beat_q[WINDOW+1].count_gap  <= beat[WINDOW].stream & !contiguous & had_history;
     if (!rst_n) begin
       for (int stage = 1; stage <= WRITE; stage++) begin
         beat_q[stage].stream           <= 1'b0;
@@ -185,24 +185,26 @@ module segment
     fetch_gap_q <= first_gap;
     fetch_seq_q <= first_seq;
     data_q[1]   <= first_data;
-    data_q[2]   <= data_q[1];
-    data_q[3]   <= data_q[2];
+    for (int stage = 2; stage <= WINDOW; stage++) begin
+      data_q[stage] <= data_q[stage-1];
+    end
   end
 
   // Context read at stage 0, newest data at stage 1
   stream_context u_context (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .busy       (hold),
-    .read       (read_context),
-    .read_conn  (beat[0].conn),
-    .fetch_conn (beat[1].conn),
-    .fetch_post (beat[1].distance == DISTANCE_BITS'(TRACK)),
-    .fetch_word (fetch_word),
-    .post       (post),
-    .post_conn  (beat[WRITE].conn),
-    .post_word  (post_word)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .busy            (hold),
+    .read            (read_context),
+    .read_conn       (beat[0].conn),
+    .fetch_conn      (beat[1].conn),
+    .fetch_post      (beat[1].distance == DISTANCE_BITS'(TRACK)),
+    .fetch_word      (fetch_word),
+    .stored_fragment (stored_fragment),
+    .post            (post),
+    .post_conn       (beat[WRITE].conn),
+    .post_word       (post_word)
   );
 
   // Sequence after the previous beat in flight, else from the context
@@ -222,26 +224,26 @@ module segment
     check_history_q  <= fetch_word.history;
   end
 
-  assign had_history = (beat[2].distance != '0) | check_history_q;
+  assign had_history = (beat[WINDOW].distance != '0) | check_history_q;
   assign contiguous  = had_history & !check_gap_q & (check_seq_q == check_expected_q);
 
   always_ff @(posedge clk) begin
-    fragment_q   <= fetch_word.fragment;
     context_q[2] <= fetch_word.track;
     for (int stage = 3; stage < TRACK; stage++) begin
       context_q[stage] <= context_q[stage-1];
     end
   end
 
-  // Restore the fragment of a stream that comes back from the context
-  assign restore = beat[2].stream & (fragment_q.length != 7'd0) &
-                   ((beat[2].distance == '0) | (beat[2].distance == DISTANCE_BITS'(TRACK)));
+  // Restore the fragment of a stream that comes back from the context,
+  // straight from the stored word; a stream still in flight takes its tail
+  // from the pipeline
+  assign restore = beat[1].stream & (beat[1].distance == '0) & (stored_fragment.length != 7'd0);
 
   straddle u_straddle (
     .clk              (clk),
     .rst_n            (rst_n),
     .restore          (restore),
-    .restore_fragment (fragment_q),
+    .restore_fragment (stored_fragment),
     .save             (save),
     .save_length      (track.count),
     .save_bytes       (save_bytes),
@@ -254,11 +256,11 @@ module segment
   window u_window (
     .clk               (clk),
     .rst_n             (rst_n),
-    .beat_stream       (beat[SEG_WINDOW_STAGE].stream),
-    .beat_contiguous   (beat[SEG_WINDOW_STAGE].contiguous),
-    .beat_distance     (beat[SEG_WINDOW_STAGE].distance),
-    .beat_bytes        (beat[SEG_WINDOW_STAGE].bytes),
-    .beat_data         (data_q[SEG_WINDOW_STAGE]),
+    .beat_stream       (beat[WINDOW].stream),
+    .beat_contiguous   (contiguous),
+    .beat_distance     (beat[WINDOW].distance),
+    .beat_bytes        (beat[WINDOW].bytes),
+    .beat_data         (data_q[WINDOW]),
     .restore_bytes     (restore_bytes),
     .restore_count     (restore_count),
     .window_valid      (window_valid),
@@ -341,25 +343,25 @@ module segment
     .count_unchecked       (count_unchecked)
   );
 
-  // Distance to the stream's next beat behind the track stage
+  // The stream's next beat close behind takes its state and tail from the
+  // pipeline
   always_comb begin
-    follow = '0;
-    for (int distance = TRACK; distance >= 1; distance--) begin
+    near = 1'b0;
+    for (int distance = 1; distance <= SEG_PIPE_REACH; distance++) begin
       if (beat[TRACK-distance].stream && beat[TRACK-distance].conn == beat[TRACK].conn) begin
-        follow = DISTANCE_BITS'(distance);
+        near = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    follow_q <= follow;
+    near_q <= near;
   end
 
   // Write stage: save the open header span and post the context when
-  // the stream's next beat is not close behind
-  assign far  = (follow_q == '0) | (follow_q == DISTANCE_BITS'(TRACK));
-  assign save = beat[WRITE].stream & far & track.sync & track.pending;
-  assign post = beat[WRITE].stream & far;
+  // the stream's next beat is far
+  assign save = beat[WRITE].stream & !near_q & track.sync & track.pending;
+  assign post = beat[WRITE].stream & !near_q;
 
   always_comb begin
     post_word          = '0;
@@ -433,8 +435,9 @@ module segment
   );
 
   // The tracker decodes the headers itself, so nothing reads the filter's
-  // decode, the results' span and flags or the spare context bits.
-  assign filter_unused = ^{filter_plausible, filter_span, filter_plen, fetch_word.spare};
+  // decode, the results' span and flags or the spare context bits. A
+  // fragment posted in the fetch cycle belongs to a stream still in flight.
+  assign filter_unused = ^{filter_plausible, filter_span, filter_plen, fetch_word.spare, fetch_word.fragment};
   assign result_unused = ^{result_span, result_flags};
 
 endmodule

@@ -5,7 +5,7 @@ module straddle
   input  logic                          clk,
   input  logic                          rst_n,
 
-  // restore at stage 2
+  // restore at the fetch stage
   input  logic                          restore,
   input  seg_fragment_t                 restore_fragment,
 
@@ -16,13 +16,13 @@ module straddle
   output logic                          save_failed,
   output seg_fragment_t                 save_fragment,
 
-  // restored tail at stage 3
+  // restored tail at the window stage
   output logic [8*SEG_TAIL_BYTES-1:0]   restore_bytes,
   output logic [6:0]                    restore_count
 );
 
   localparam int FIRST_BYTES = 32 - SEG_TAIL_FIRST;
-  localparam int HOLD = SEG_WRITE_STAGE - 2;
+  localparam int HOLD = SEG_WRITE_STAGE - SEG_RESTORE_STAGE;
 
   logic [2:0][63:0]  free_q;
   logic [2:0]        first_valid_q;

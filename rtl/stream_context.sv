@@ -13,10 +13,11 @@ module stream_context
   input  logic         read,
   input  logic [9:0]   read_conn,
 
-  // read data at stage 1
-  input  logic [9:0]   fetch_conn,
-  input  logic         fetch_post,
-  output seg_context_t fetch_word,
+  // read data at stage 1, and the stored fragment without this cycle's post
+  input  logic [9:0]    fetch_conn,
+  input  logic          fetch_post,
+  output seg_context_t  fetch_word,
+  output seg_fragment_t stored_fragment,
 
   // write stage
   input  logic         post,
@@ -50,6 +51,7 @@ module stream_context
   logic [$clog2(DEPTH+1)-1:0]  occupancy;
   logic [3:0][127:0]           read_word;
   logic [1:0]                  fetch_bank;
+  seg_context_t                stored_word;
 
   // Clear the table after reset
   always_ff @(posedge clk) begin
@@ -247,13 +249,14 @@ module stream_context
   assign fetch_bank = fetch_conn[1:0];
 
   always_comb begin
-    if (fetch_post) begin
-      fetch_word = post_word;
-    end else if (|hit) begin
-      fetch_word = seg_context_t'({{(127 - HIGH){1'b0}}, match_kept, 1'b1});
+    if (|hit) begin
+      stored_word = seg_context_t'({{(127 - HIGH){1'b0}}, match_kept, 1'b1});
     end else begin
-      fetch_word = seg_context_t'(read_word[fetch_bank]);
+      stored_word = seg_context_t'(read_word[fetch_bank]);
     end
   end
+
+  assign fetch_word      = fetch_post ? post_word : stored_word;
+  assign stored_fragment = stored_word.fragment;
 
 endmodule

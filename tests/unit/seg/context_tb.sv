@@ -7,30 +7,32 @@ module context_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         busy;
-  logic         read = 1'b0;
-  logic [9:0]   read_conn = '0;
-  logic [9:0]   fetch_conn = '0;
-  logic         fetch_post = 1'b0;
-  seg_context_t fetch_word;
-  logic         post = 1'b0;
-  logic [9:0]   post_conn = '0;
-  seg_context_t post_word = '0;
+  logic          read = 1'b0;
+  logic [9:0]    read_conn = '0;
+  logic [9:0]    fetch_conn = '0;
+  logic          fetch_post = 1'b0;
+  seg_context_t  fetch_word;
+  seg_fragment_t stored_fragment;
+  logic          post = 1'b0;
+  logic [9:0]    post_conn = '0;
+  seg_context_t  post_word = '0;
 
   always #0.32 clk = ~clk;
 
   stream_context dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (1'b0),
-    .busy       (busy),
-    .read       (read),
-    .read_conn  (read_conn),
-    .fetch_conn (fetch_conn),
-    .fetch_post (fetch_post),
-    .fetch_word (fetch_word),
-    .post       (post),
-    .post_conn  (post_conn),
-    .post_word  (post_word)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .busy            (busy),
+    .read            (read),
+    .read_conn       (read_conn),
+    .fetch_conn      (fetch_conn),
+    .fetch_post      (fetch_post),
+    .fetch_word      (fetch_word),
+    .stored_fragment (stored_fragment),
+    .post            (post),
+    .post_conn       (post_conn),
+    .post_word       (post_word)
   );
 
   seg_context_t table_ref [1024];
@@ -51,7 +53,7 @@ module context_tb;
     fetch_post = 1'b0;
     #0.05;
     if (pending_read) begin
-      if (fetch_word != table_ref[pending_conn]) begin
+      if (fetch_word != table_ref[pending_conn] || stored_fragment != table_ref[pending_conn].fragment) begin
         if (errors < 5) begin
           $display("ERROR: read of stream %0d gives %h, expected %h", pending_conn, fetch_word,
                    table_ref[pending_conn]);

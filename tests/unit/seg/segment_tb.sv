@@ -311,7 +311,7 @@ module segment_tb;
     last = offset + bytes;
     model_count[REG_BEATS[3:0]]++;
     distance = s.history ? cycle - s.last_cycle : 0;
-    if (s.history && distance >= SEG_TRACK_STAGE) begin
+    if (s.history && distance > SEG_PIPE_REACH) begin
       for (int macro = 0; macro < 3; macro++) begin
         pool_free[macro] += s.words[macro];
       end
@@ -326,7 +326,7 @@ module segment_tb;
       s.pending = 1'b0;
       s.hunt_from = first;
       tail = 0;
-    end else if (distance < SEG_TRACK_STAGE) begin
+    end else if (distance <= SEG_PIPE_REACH) begin
       tail = s.tail_after;
     end else if (s.sync && s.pending) begin
       tail = int'(first - s.header);
@@ -500,7 +500,7 @@ module segment_tb;
 
   int model_room = 4;
 
-  // A beat is far when its stream's next beat is at least the track stage behind
+  // A beat is far when its stream's next beat is beyond the pipeline's reach
   task automatic mark_far();
     longint position [$];
     longint at;
@@ -513,7 +513,7 @@ module segment_tb;
       plan[index].far = 1'b1;
       for (int later = index + 1; later < plan.size(); later++) begin
         if (!plan[later].raw_beat && plan[later].conn == plan[index].conn) begin
-          plan[index].far = position[later] - position[index] >= SEG_TRACK_STAGE;
+          plan[index].far = position[later] - position[index] > SEG_PIPE_REACH;
           break;
         end
       end

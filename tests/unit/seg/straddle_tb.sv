@@ -47,7 +47,7 @@ module straddle_tb;
   longint               now = 0;
   longint               hold_until [$];
   int                   hold_macro [$];
-  localparam int        HOLD = SEG_WRITE_STAGE - 2;
+  localparam int        HOLD = SEG_WRITE_STAGE - SEG_RESTORE_STAGE;
 
   // Words a save can take: neither in a fragment nor on their way back
   function automatic int free_in(input int macro);
