@@ -1,6 +1,6 @@
 // Puffbird-CPE top
 module puffbird_cpe #(
-  parameter int VERIFIERS = 4
+  parameter int VERIFIERS = 2
 ) (
   // ingress
   input  logic         in_valid,
