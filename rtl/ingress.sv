@@ -33,7 +33,7 @@ module ingress
   output logic [47:0]                          time_now
 );
 
-  logic                         ready_q;
+  logic                         stall_q;
   logic                         valid_q;
   logic [255:0]                 data_q;
   logic [10:0]                  conn_q;
@@ -58,16 +58,18 @@ module ingress
   logic [47:0]                  time_next;
   logic [9:0]                   idle_q;
 
-  // Ready falls with the early reset, one edge ahead of the logic
+  // Ready falls with the early reset, one edge ahead of the logic. The
+  // register holds the complement, so that the flop's inverting output
+  // drives the port through one gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
+      stall_q <= 1'b1;
     end else begin
-      ready_q <= !hold;
+      stall_q <= hold;
     end
   end
 
-  assign in_ready = ready_q & rst_early_n;
+  assign in_ready = !stall_q & rst_early_n;
 
   // Beat register, loaded every cycle
   always_ff @(posedge clk) begin
