@@ -59,8 +59,7 @@ module segment
 
   // stage 2
   logic                             check_gap_q;
-  logic [31:0]                      check_seq_q;
-  logic [31:0]                      check_expected_q;
+  logic                             check_match_q;
   logic                             check_history_q;
   logic                             had_history;
   logic                             contiguous;
@@ -218,14 +217,13 @@ module segment
   end
 
   always_ff @(posedge clk) begin
-    check_gap_q      <= fetch_gap_q;
-    check_seq_q      <= fetch_seq_q;
-    check_expected_q <= previous_seq;
-    check_history_q  <= fetch_word.history;
+    check_gap_q     <= fetch_gap_q;
+    check_match_q   <= fetch_seq_q == previous_seq;
+    check_history_q <= fetch_word.history;
   end
 
   assign had_history = (beat[WINDOW].distance != '0) | check_history_q;
-  assign contiguous  = had_history & !check_gap_q & (check_seq_q == check_expected_q);
+  assign contiguous  = had_history & !check_gap_q & check_match_q;
 
   always_ff @(posedge clk) begin
     context_q[2] <= fetch_word.track;
