@@ -1,0 +1,72 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Times are
+at the SS corner in func mode unless a record says otherwise, and slack is
+the worst of ``core_clk`` / ``seg_clk``. RTL names the commit that was
+built; "edits" marks a working tree with the RTL's uncommitted changes of
+that moment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS core / seg (ps)
+     - TNS core / seg (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells, core area
+     - Record
+   * - 1
+     - e7b567d
+     - synthesis, ``VERIFIERS`` 2 to 5
+     - -693 (estimate, 4 verifiers)
+     -
+     -
+     -
+     -
+     - 144,886
+     - ``verifiers.rst``
+   * - 2
+     - 2350d4f
+     - placement
+     - -57 / -186, not valid
+     - -2.3 / -21.8
+     - -8
+     -
+     -
+     - 117,511
+     - ``placement_estimates.rst``
+   * - 3
+     - fbba3ca, edits
+     - placement
+     - -464 / -220
+     - -83.1 / -162.6
+     - +2
+     -
+     -
+     - 100,071, 79,877 um²
+     - ``first_placement.rst``
+   * - 4
+     - f59c5e6
+     - synthesis, ``VERIFIERS`` 2 to 5
+     - -353 (estimate, 4 verifiers)
+     -
+     -
+     -
+     -
+     - 108,388
+     - ``verifiers.rst``
+   * - 5
+     - f59c5e6, edits
+     - detailed route
+     - -362 / -207
+     - -79.5 / -126.4
+     - +3
+     - 0
+     - 1,140
+     - 100,071, 79,877 um²
+     - ``first_route.rst``
