@@ -85,6 +85,7 @@ module tracker
       logic [1:0]  span;
       logic        plausible;
       logic        present;
+      logic [6:0]  ahead;
 
       assign pdu_type     = early_head[8*index +: 8];
       assign flags        = early_head[8*index + 8 +: 8];
@@ -111,7 +112,8 @@ module tracker
 
       assign head[index].plausible = plausible & present;
       assign head[index].span      = span;
-      assign head[index].next      = {2'b00, plen[23:0]} + 26'(index - 7) - 26'(early_bytes);
+      assign ahead                 = 7'(index - 7) - {1'b0, early_bytes};
+      assign head[index].next      = {2'b00, plen[23:0]} + {{19{ahead[6]}}, ahead};
       assign head[index].second    = 5'(plen[4:0] + 5'(index - 7));
     end else begin : g_short
       assign head[index] = '0;
