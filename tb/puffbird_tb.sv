@@ -355,6 +355,9 @@ module puffbird_tb;
   longint unsigned busy_cycles = 0;
   longint unsigned busy_outputs = 0;
   int stall_limit = 20000;
+  bit shift_hold = 0;
+  bit capture_watch = 0;
+  logic [256:0] capture_seen[$];
 
   // --- clocks -------------------------------------------------------------------
 
@@ -365,7 +368,7 @@ module puffbird_tb;
     fork
       forever #(seg_period / 2.0) seg_clk = ~seg_clk;
       forever #(core_period / 2.0) core_clk = ~core_clk;
-      forever #5.0 shift_clk = ~shift_clk;
+      forever #5.0 shift_clk = shift_hold ? 1'b0 : ~shift_clk;
     join_none
   end
 
@@ -506,6 +509,11 @@ module puffbird_tb;
   function automatic int backlog();
     return seg.responses_queued() - chk.pending_drop;
   endfunction
+
+  // the output as the core's own clock pulses move it in test mode
+  always @(out_valid or out_data)
+    if (capture_watch && (capture_seen.size() == 0 || capture_seen[$] !== {out_valid, out_data}))
+      capture_seen.push_back({out_valid, out_data});
 
   // --- common tasks -----------------------------------------------------------------------
 
@@ -1089,6 +1097,23 @@ module puffbird_tb;
       gap_case(2 * (220 + o), o, 0, 1);
     drain();
 
+    // Each header start in the window has decoders of its own, one for each
+    // type, so every type is the first header after a gap at every offset.
+    $display("hunt: each recognized type as the first header after a gap, at each offset");
+    begin
+      bit [7:0] types[7] = '{8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h09};
+      int n;
+      foreach (types[t]) begin
+        for (int o = 0; o < 32; o++) begin
+          n = 32 * t + o;
+          s = 2 * ((n < 180) ? 332 + n : n - 180) + 1;
+          resync_on(s, o, types[t], 16'(16'hA000 + 4 * n));
+        end
+        drain();
+      end
+    end
+    $display("hunt: %0d records so far", chk.outputs);
+
     $display("hunt: a digest error in sync, an implausible header, an ICReq");
     errors_in_sync(2 * 260 + 1);
     drain();
@@ -1120,29 +1145,7 @@ module puffbird_tb;
     for (int k = 0; k < 2; k++)
       void'(writer.response(src[s], 16'(100 * s + k), 16'd0, 32'(k)));
     emit_all(s);
-
-    // The lost part: a data PDU whose last 96 + o bytes open the run after the
-    // gap. They start with a decoy, so the first real header is at offset o.
-    begin
-      bit [7:0] f[72];
-      int size;
-      foreach (f[i])
-        f[i] = rng.octet();
-      void'(writer.header(src[s], (s % 2) ? 8'h07 : 8'h06, 24, 1, 0, 28 + 100 + 96 + o, f, 0));
-      writer.payload(src[s], 100);
-      size = writer.decoy(src[s], o % 5);
-      writer.payload(src[s], 96 + o - size);
-    end
-    // with the gap flag the sequence stays contiguous, so in_gap alone must act
-    begin
-      bit [31:0] seq;
-      seq = src[s].seq;
-      src[s].skip(src[s].queued() - o - 96);
-      if (flag)
-        src[s].seq = seq;
-      else
-        src[s].seq = src[s].seq + 32'd4096;
-    end
+    lose_before(s, o, flag);
     for (int k = 2; k < 8; k++) begin
       if (s % 2)
         void'(writer.response(src[s], 16'(100 * s + k), 16'(k), 32'(k)));
@@ -1166,6 +1169,48 @@ module puffbird_tb;
     end else begin
       emit_all(s);
     end
+  endfunction
+
+  // The lost part: a data PDU whose last 96 + o bytes open the run after the
+  // gap. They start with a decoy, so the first real header is at offset o.
+  function automatic void lose_before(int s, int o, bit flag);
+    bit [7:0] f[72];
+    int size;
+    bit [31:0] seq;
+    foreach (f[i])
+      f[i] = rng.octet();
+    void'(writer.header(src[s], (s % 2) ? 8'h07 : 8'h06, 24, 1, 0, 28 + 100 + 96 + o, f, 0));
+    writer.payload(src[s], 100);
+    size = writer.decoy(src[s], o % 5);
+    writer.payload(src[s], 96 + o - size);
+
+    // with the gap flag the sequence stays contiguous, so in_gap alone must act
+    seq = src[s].seq;
+    src[s].skip(src[s].queued() - o - 96);
+    if (flag)
+      src[s].seq = seq;
+    else
+      src[s].seq = src[s].seq + 32'd4096;
+  endfunction
+
+  // A gap, then a header of the given type with a digest at offset o, then a
+  // response without a digest. A hunt cannot find that response, so its record
+  // appears only if the stream is in sync from the first header on.
+  function automatic void resync_on(int s, int o, bit [7:0] pdu_type, bit [15:0] cid);
+    fresh(s);
+    prime(s);
+    void'(writer.response(src[s], cid, 16'd0, 32'd0));
+    emit_all(s);
+    lose_before(s, o, 0);
+    case (pdu_type)
+      8'h04:   void'(writer.command(src[s], cid + 16'd1, 8'h02, 32'd1, 16'd1, 0));
+      8'h05:   void'(writer.response(src[s], cid + 16'd1, 16'd0, 32'd1));
+      default: void'(writer.other(src[s], pdu_type, 20));
+    endcase
+    void'(writer.response(src[s], cid + 16'd2, 16'd0, 32'd2, 0));
+    void'(writer.response(src[s], cid + 16'd3, 16'd0, 32'd3));
+    writer.pad(src[s]);
+    emit_all(s);
   endfunction
 
   // A boundary at offset o of a beat holds a header that breaks one plausibility
@@ -1679,6 +1724,41 @@ module puffbird_tb;
     repeat (6000) @(posedge seg_clk);
     expect_that(chk.timeouts == seen + 1, "the third command timed out across 2^40");
     read(REG_CORE_TIME_HI);
+
+    // Retirement reaches back to 2^39 - 1 ns before the core time. Under a
+    // limit of 2^38 ns, a command must wait for a step of just under 2^39 ns,
+    // and then retire. Its neighbours join past 2^40 ns with the upper bits.
+    $display("aging: pairs past 2^40 ns, then a command aged just under 2^39 ns");
+    write(REG_AGE_LIMIT_HI, 32'h40);
+    write(REG_AGE_LIMIT_LO, 0);
+    drain();
+    stamp_origin = (64'd1 << 40) + (64'd1 << 33) - 2 * seg_cycle;
+    q = 96;
+    fresh(2 * q);
+    fresh(2 * q + 1);
+    prime(2 * q);
+    prime(2 * q + 1);
+    for (int k = 0; k < 3; k++)
+      void'(writer.command(src[2 * q], 16'(16'h0F00 + k), 8'h02, 32'(k), 16'(k), 0));
+    writer.pad(src[2 * q]);
+    emit_all(2 * q);
+    for (int k = 1; k < 3; k++)
+      void'(writer.response(src[2 * q + 1], 16'(16'h0F00 + k), 16'd0, 32'(k)));
+    writer.pad(src[2 * q + 1]);
+    emit_all(2 * q + 1);
+    read(REG_CORE_TIME_HI);
+    drain();
+    seen = int'(chk.timeouts);
+    repeat (4000) @(posedge seg_clk);
+    expect_that(chk.timeouts == seen, "no TIMEOUT under a limit of 2^38 ns");
+    stamp_origin = (64'd1 << 40) + (64'd1 << 39) - 2 * seg_cycle;
+    q = 97;
+    fresh(2 * q);
+    prime(2 * q);
+    wait_sent();
+    repeat (6000) @(posedge seg_clk);
+    expect_that(chk.timeouts == seen + 1, "the command aged just under 2^39 ns timed out");
+    read(REG_CORE_TIME_HI);
     read_counters();
   endtask
 
@@ -1974,6 +2054,27 @@ module puffbird_tb;
     repeat (200) @(posedge seg_clk);
     ready_mode = READY_ALWAYS;
     drain();
+
+    // Four waiting accesses fill every entry of the answer queue, so each
+    // entry carries a core read once.
+    $display("config: the FIFO full, four core register reads wait");
+    ready_mode = READY_LOW;
+    foreach (odds[i]) begin
+      for (int k = 0; k < 40; k++)
+        void'(writer.response(src[odds[i]], 16'(16'hE000 + 64 * i + k), 16'd0, 32'(k)));
+      writer.pad(src[odds[i]]);
+    end
+    interleave(odds, 4, 8);
+    wait_sent();
+    repeat (200) @(posedge seg_clk);
+    read(REG_AGE_LIMIT_LO);
+    read(REG_AGE_LIMIT_HI);
+    read(REG_CAPSULES);
+    read(REG_UNMATCHED);
+    wait_sent();
+    repeat (200) @(posedge seg_clk);
+    ready_mode = READY_ALWAYS;
+    drain();
     expect_that(chk.answers_seen > 0 && chk.drops > 0,
                 $sformatf("answers came through a full FIFO (%0d records dropped)", chk.drops));
     read(REG_FIFO_DROP);
@@ -2036,6 +2137,58 @@ module puffbird_tb;
     ready_mode = READY_ALWAYS;
     expect_that(chk.kinds[KIND_JOINED] == 360, $sformatf("360 responses joined (%0d)", chk.kinds[KIND_JOINED]));
     read_counters();
+
+    $display("egress: a capture window in test mode moves one or two waiting records");
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 4; k++)
+      read(8'(REG_JOINED + k));
+    wait_sent();
+    repeat (300) @(posedge core_clk);
+    capture_window();
+    ready_mode = READY_ALWAYS;
+    drain();
+  endtask
+
+  // Each OCC closes its gate when test_mode rises, and opens it for the
+  // programmed one or two pulses 16 cycles after scan_en falls. The core's
+  // only pulses then come from the window, and each moves one record.
+  // scan_en never rises while the PLL clocks pass, since it opens the
+  // functional clock gates, and shift_clk is held low.
+  task automatic capture_window();
+    logic [256:0] first_offer;
+    int moves;
+    expect_that(out_valid === 1'b1, "records wait at the output before the capture window");
+    core_watch = 0;
+    shift_hold = 1;
+    wait (shift_clk === 1'b0);
+    @(negedge core_clk);
+    test_mode = 1;
+    repeat (50) @(negedge core_clk);
+    scan_en = 1;
+    ready_mode = READY_ALWAYS;
+    repeat (4) @(negedge core_clk);
+    first_offer = {out_valid, out_data};
+    capture_seen.delete();
+    capture_seen.push_back(first_offer);
+    capture_watch = 1;
+    scan_en = 0;
+    repeat (80) @(negedge core_clk);
+    capture_watch = 0;
+    ready_mode = READY_LOW;
+    @(negedge core_clk);
+
+    // every change of the output is one record moved
+    moves = capture_seen.size() - 1;
+    for (int i = 0; i < moves; i++)
+      chk.observe(capture_seen[i][255:0]);
+    expect_that(moves == 1 || moves == 2, $sformatf("the capture window moved %0d of the waiting records (1 or 2)", moves));
+
+    test_mode = 0;
+    shift_hold = 0;
+    repeat (4) @(negedge core_clk);
+    holding = 0;
+    last_output_cycle = core_cycle;
+    core_watch = 1;
   endtask
 
   // --- run control ---------------------------------------------------------------------------
@@ -2052,6 +2205,7 @@ module puffbird_tb;
     case (name)
       "workload":                        limit_us = 45.0;
       "aging":                           limit_us = 55.0;
+      "hunt":                            limit_us = 20.0;
       "boundaries", "straddle", "egress": limit_us = 15.0;
       default:                           limit_us = 10.0;
     endcase
