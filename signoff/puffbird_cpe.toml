@@ -39,3 +39,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_record_fifo.wr_ptr_gray_q", "u_record_fifo.rd_ptr_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changes per step, each bit through a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_record_fifo.core_active_q", "u_record_fifo.core_flush_req_q", "u_record_fifo.seg_flush_req_q", "u_record_fifo.u_core_flush_sync.gen_bit[0].u_sync_stage2", "u_record_fifo.u_seg_flush_sync.gen_bit[0].u_sync_stage2"]
+reason = "single-bit level status and the flush request and acknowledge handshake of each domain's reset, each held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["seg_rst_n"]
+to = ["u_seg_reset.u_sync.gen_bit[*].u_sync_stage1"]
+reason = "the segment reset pin, asserted at any time, synchronized in assertion and release by its own three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.gen_bit[*].u_sync_stage1"]
+reason = "the core reset pin, asserted at any time, synchronized in assertion and release by its own three-flop synchronizer"
