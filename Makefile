@@ -18,12 +18,13 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_BUILD := $(abspath $(BUILD))
 export CONSTRAINTS_DIR := $(abspath constraints)
 export THREADS := 8
+export SIGNOFF_PARASITICS = $(abspath $(SIGNOFF_OUT))/parasitics
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 STA := openroad -exit -no_init -threads $(THREADS)
 FLOW_COMMON := flow/setup.tcl flow/lib.tcl
 
-.PHONY: all synth floorplan power place cts route finish gds views picture early checks check-floorplan check-clocks \
+.PHONY: all synth floorplan power place cts route finish eco gds views picture early checks check-floorplan check-clocks \
     check-slvt check-scan-enable FORCE
 .DELETE_ON_ERROR:
 
@@ -124,6 +125,14 @@ $(STAMPS)/finish: $(BUILD)/6_route.odb FORCE
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish
 	$(call layout,finish,flow/finish.tcl)
+
+# Timing ECO on the final database against a whole sign-off run's parasitics
+SIGNOFF_OUT ?= $(BUILD)/signoff
+eco: $(BUILD)/7_eco.odb
+
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/eco.tcl
+	@test -d $(SIGNOFF_OUT)/parasitics || { echo "eco: no $(SIGNOFF_OUT)/parasitics; run sign-off first"; exit 1; }
+	$(call layout,eco,flow/eco.tcl)
 
 # GDS, merged with the cells' drawn layouts
 gds: $(BUILD)/6_final.gds

@@ -77,7 +77,7 @@ set ram_width 16.72
 set ram_height 84.0
 set bank_channel 12.0
 set bank_width [expr {2 * $ram_width + $bank_channel}]
-set row_gap 5.4
+set row_gap 10.8
 
 # Pairing banks: two rows of four in the south-east, bank b above bank b+4, ways face to face
 set field_left [expr {$core_right - 4 * $bank_width}]
@@ -207,7 +207,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Keep room for hold buffers in front of every macro's pins, in pieces clear of the taps and end cells, which
 # may not stand under a blockage
-set pin_room 4.0
+set pin_room 3.0
 set pin_clear 0.7
 set macro_boxes {}
 set fixed_boxes {}
@@ -246,12 +246,12 @@ foreach entry $macro_boxes {
     foreach cut [lsort -real -index 0 $cuts] {
         lassign $cut cut_bottom cut_top
         if {$cut_bottom - $bottom >= 1.0} {
-            create_blockage -region [list $left $bottom $right $cut_bottom] -max_density 50
+            create_blockage -region [list $left $bottom $right $cut_bottom] -max_density 60
         }
         set bottom [expr {max($bottom, $cut_top)}]
     }
     if {$y1 - $bottom >= 1.0} {
-        create_blockage -region [list $left $bottom $right $y1] -max_density 50
+        create_blockage -region [list $left $bottom $right $y1] -max_density 60
     }
 }
 

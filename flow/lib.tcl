@@ -86,6 +86,18 @@ proc start_stage {stage {tree_built 0}} {
     set_wires
 }
 
+# Fill the rows in every flavor, then tie the new cells to the supplies
+proc place_fillers {} {
+    set fillers {}
+    foreach flavor {R L SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fillers ${cell}_ASAP7_75t_$flavor
+        }
+    }
+    filler_placement $fillers
+    global_connect
+}
+
 proc save_stage {stage} {
     global build
     write_db $build/$stage.odb

@@ -7,12 +7,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# Repair on the global routes, rerouting only what the repair touched
+global_route -start_incremental
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 3
 detailed_placement
-check_placement
-global_route -start_incremental
 global_route -end_incremental
+check_placement
 
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_end_iter 64

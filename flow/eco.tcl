@@ -1,0 +1,48 @@
+# Timing ECO on the routed block
+
+source [file join [file dirname [info script]] lib.tcl]
+
+# Repair against sign-off's own parasitics, the file of each corner in every mode
+start_stage 6_final 1
+foreach corner $corners {
+    set found [glob -nocomplain -directory $::env(SIGNOFF_PARASITICS) -nocase *$corner_tag($corner)*.spef]
+    if {[llength $found] != 1} { error "eco: expected one $corner_tag($corner) SPEF in $::env(SIGNOFF_PARASITICS), found [llength $found]" }
+    foreach mode $modes {
+        read_spef -corner ${mode}_$corner [lindex $found 0]
+    }
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+remove_fillers
+
+# Note each cell's master, so that only new and resized cells move
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 2
+repair_timing -hold -hold_margin 2
+
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_route -end_incremental
+
+detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64
+place_fillers
+check_placement
+
+# Write the layout before extraction, which drops the router's patches
+save_stage 7_eco
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_eco.spef
