@@ -510,7 +510,7 @@ module puffbird_tb;
     return seg.responses_queued() - chk.pending_drop;
   endfunction
 
-  // the output as the core's own clock pulses move it in test mode
+  // log the output as the core's own clock pulses move it in test mode
   always @(out_valid or out_data)
     if (capture_watch && (capture_seen.size() == 0 || capture_seen[$] !== {out_valid, out_data}))
       capture_seen.push_back({out_valid, out_data});
@@ -2177,7 +2177,7 @@ module puffbird_tb;
     ready_mode = READY_LOW;
     @(negedge core_clk);
 
-    // every change of the output is one record moved
+    // count each change of the output as one record moved
     moves = capture_seen.size() - 1;
     for (int i = 0; i < moves; i++)
       chk.observe(capture_seen[i][255:0]);

@@ -16,7 +16,7 @@ if cmp -s rtl/occ.sv "$out/rtl/occ.sv"; then
 fi
 diff rtl/occ.sv "$out/rtl/occ.sv"
 
-# the check must fail on this copy
+# expect the check to fail on this copy
 if RTL_DIR="$out/rtl" OUT_DIR="$out" tests/occ/run.sh; then
   echo "the OCC check passed with scan_en on the gate's test enable"
   exit 1

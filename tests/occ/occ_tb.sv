@@ -43,11 +43,11 @@ module occ_top_tb;
     .scan_out   (scan_out)
   );
 
-  // the nets that clock the flops of each domain
+  // watch the nets that clock each domain's flops
   wire seg_flops_clk = dut.u_segment.clk;
   wire core_flops_clk = dut.u_core.clk;
 
-  // PLL clocks run free throughout, as on the tester
+  // run the PLL clocks freely throughout, as on the tester
   initial begin
     fork
       forever #SEG_HALF seg_clk = ~seg_clk;
@@ -58,7 +58,7 @@ module occ_top_tb;
     join_none
   end
 
-  // edge times: index 0 is the segment side, 1 the core side
+  // record edge times, index 0 for the segment side and 1 for the core
   realtime pll_rises[2][$];
   realtime out_rises[2][$];
   realtime sync_falls[2][$];
@@ -118,7 +118,7 @@ module occ_top_tb;
     end
   endfunction
 
-  // edges of a list that fall in (from, to]
+  // count the edges of a list that fall in (from, to]
   function automatic int count_in(realtime times[$], realtime from, realtime to);
     int n = 0;
     foreach (times[i])
@@ -144,7 +144,7 @@ module occ_top_tb;
     end
   endtask
 
-  // Functional mode: each output must follow its PLL clock
+  // Check in func mode that each output follows its PLL clock
   task automatic functional(string when, realtime length);
     realtime from;
     int mismatches[2];
@@ -208,7 +208,7 @@ module occ_top_tb;
     release dut.u_occ_core.pulse_count_q;
     shift(SHIFT_CYCLES);
 
-    // capture: scan_en falls at a phase that moves across both PLL clocks
+    // lower scan_en at a phase that moves across both PLL clocks
     #(2.0 + phase);
     fall = $realtime;
     pll_high = '{seg_clk, core_clk};
@@ -250,7 +250,7 @@ module occ_top_tb;
     int window;
     functional("before test mode", 100.0);
 
-    // every pair of counts, with scan_en falling at a new PLL phase each time
+    // try every pair of counts, lowering scan_en at a new PLL phase each time
     window = 0;
     for (int seg_setting = 0; seg_setting < 4; seg_setting++)
       for (int core_setting = 0; core_setting < 4; core_setting++) begin
@@ -285,7 +285,7 @@ module occ_top_tb;
     $finish;
   end
 
-  // watchdog
+  // stop a hung run
   initial begin
     #20000.0;
     $display("summary: watchdog after 20 us");

@@ -7,7 +7,7 @@ rtl=${RTL_DIR:-rtl}
 out=${OUT_DIR:-build/tb/occ}
 mkdir -p "$out"
 
-# sources: package first, then the RTL, the kit models and the testbench
+# list the package first, then the RTL, the kit models and the testbench
 list=$out/files.f
 {
   echo "$rtl/puffbird_pkg.sv"
@@ -21,7 +21,7 @@ echo "OCC simulation in four states, RTL from $rtl"
 { tools/four_state_sim.sh "$list" "$out" occ_top_tb; echo $? > "$out/rc"; } 2>&1 | tee "$out/sim.log" |
   grep --line-buffered -v -E '^(OCC PASS|OCC FAIL)$|warning:|Time:'
 
-# count the testbench's verdicts; a run that did not finish is one more failure
+# count the testbench's verdicts, and a run that did not finish as one more failure
 passed=$(grep -c '^check .*: pass$' "$out/sim.log")
 failed=$(grep -c '^check .*: FAIL$' "$out/sim.log")
 if [ "$(cat "$out/rc")" -ne 0 ] && [ "$failed" -eq 0 ] || ! grep -q 'OCC PASS\|OCC FAIL' "$out/sim.log"; then

@@ -16,7 +16,7 @@ if cmp -s rtl/egress.sv "$out/rtl/egress.sv"; then
 fi
 diff rtl/egress.sv "$out/rtl/egress.sv"
 
-# the check must fail on this copy
+# expect the check to fail on this copy
 if RTL_DIR="$out/rtl" OUT_DIR="$out" tests/reset/run.sh; then
   echo "the reset check passed on RTL with a missing reset"
   exit 1

@@ -70,7 +70,7 @@ module reset_tb;
   bit [15:0] joined_cids[$];
   bit [31:0] answer_values[bit [15:0]];
 
-  // clocks: core_clk starts off phase, as the two are asynchronous
+  // start core_clk off phase, as the two clocks are asynchronous
   initial begin
     fork
       forever #0.32 seg_clk = ~seg_clk;
@@ -120,7 +120,7 @@ module reset_tb;
     end
   end
 
-  // receiver back-pressure, away from the edges
+  // apply back-pressure away from the edges
   always @(negedge core_clk)
     out_ready = (rng == null) ? 1'b1 : rng.chance(70);
 
@@ -157,7 +157,7 @@ module reset_tb;
     end
   endfunction
 
-  // one beat, held until the block takes it
+  // offer one beat and hold it until the block takes it
   task automatic send(beat_t b);
     int waited;
     @(negedge seg_clk);
@@ -177,7 +177,7 @@ module reset_tb;
     idle();
   endtask
 
-  // idle inputs carry defined noise
+  // drive defined noise on idle inputs
   function automatic void idle();
     bit [63:0] v;
     v = rng.next();
@@ -240,7 +240,7 @@ module reset_tb;
     writer = new(rng);
     idle();
 
-    // both resets from the start, then released apart
+    // hold both resets from the start, then release them apart
     $display("both resets held from time 0");
     repeat (20) @(negedge seg_clk);
     seg_rst_n = 1;
@@ -251,7 +251,7 @@ module reset_tb;
     repeat (300) @(posedge core_clk);
     traffic("after power-on", 16'h0100, 16'h00A1);
 
-    // core reset alone, with beats in flight
+    // reset the core side alone with beats in flight
     $display("core reset alone, during traffic");
     fork
       begin
@@ -269,7 +269,7 @@ module reset_tb;
     repeat (300) @(posedge core_clk);
     traffic("after the core reset", 16'h0200, 16'h00B2);
 
-    // segment reset alone
+    // reset the segment side alone
     $display("segment reset alone, during traffic");
     fork
       begin
@@ -301,7 +301,7 @@ module reset_tb;
     $finish;
   end
 
-  // watchdog
+  // stop a hung run
   initial begin
     #200000;
     $display("summary: watchdog after 200 us");

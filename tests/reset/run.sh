@@ -7,7 +7,7 @@ rtl=${RTL_DIR:-rtl}
 out=${OUT_DIR:-build/tb/reset}
 mkdir -p "$out"
 
-# sources: package first, then the RTL, the kit models, the traffic classes and the testbench
+# list the package first, then the RTL, the kit models, the traffic classes and the testbench
 list=$out/files.f
 {
   echo "$rtl/puffbird_pkg.sv"
@@ -23,7 +23,7 @@ echo "reset simulation in four states, RTL from $rtl"
 { tools/four_state_sim.sh "$list" "$out" reset_tb; echo $? > "$out/rc"; } 2>&1 | tee "$out/sim.log" |
   grep --line-buffered -E '^(check|both|core|seg|segment|after|summary|  )'
 
-# count the testbench's verdicts; a run that did not finish is one more failure
+# count the testbench's verdicts, and a run that did not finish as one more failure
 passed=$(grep -c '^check .*: pass$' "$out/sim.log")
 failed=$(grep -c '^check .*: FAIL$' "$out/sim.log")
 if [ "$(cat "$out/rc")" -ne 0 ] && [ "$failed" -eq 0 ] || ! grep -q 'RESET PASS\|RESET FAIL' "$out/sim.log"; then

@@ -24,7 +24,7 @@ if cmp -s "$netlist" "$out/netlist.v"; then
 fi
 diff "$netlist" "$out/netlist.v"
 
-# the check must fail on this copy
+# expect the check to fail on this copy
 if NETLIST="$out/netlist.v" OUT_DIR="$out/run" tests/scan/run.sh; then
   echo "the scan check passed on a netlist with a cut chain"
   exit 1

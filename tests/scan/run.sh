@@ -37,7 +37,8 @@ cp "$netlist" "$out/netlist.v"
 cp "$chains" "$out/chains.txt"
 echo "netlist $netlist ($(grep -c 'SDFHx[0-9]*_ASAP7' "$out/netlist.v") scan flops), chain list $chains"
 
-# The kit models name RVT cells only; the LVT and SLVT ones behave alike.
+# The kit models name only RVT cells. Renamed copies serve for LVT and SLVT,
+# since the flavors behave alike.
 for model in $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_OA_RVT_TT_201020.v \
     $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/empty.v \
     tests/scan/sequential_cells.v; do
@@ -48,7 +49,7 @@ for model in $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_OA_RVT_TT_
   done
 done
 
-# the kit files carry sequential UDP tables behind guards; set the guards to skip them
+# skip the sequential UDP tables in the kit files by setting their guards
 guards=$(grep -ho '_udp_def_[a-z0-9_]*' $cells/*.v | sort -u | sed 's/^/-D/')
 
 echo "building the netlist with Verilator"
@@ -66,7 +67,7 @@ cycles=$((longest + 256))
   grep --line-buffered '^ \|^shifting'
 grep -q '^SCAN DONE' "$out/sim.log" || give_up "the simulation did not finish, see $out/sim.log"
 
-# compare each chain with the list: length, and inversion for an odd length
+# compare each chain's length with the list, and expect an odd one to invert
 listed=$(awk 'NR > 1' "$out/chains.txt" | wc -l)
 [ "$listed" -eq 24 ]
 check $? "the chain list names $listed chains (24)"

@@ -41,7 +41,7 @@ module scan_tb;
   bit seen[CHAINS][MAX_CYCLES];
   longint unsigned state[CHAINS];
 
-  // xorshift64, one sequence a chain
+  // draw one xorshift64 sequence for each chain
   function automatic bit next_bit(int chain);
     longint unsigned x;
     x = state[chain];
@@ -73,7 +73,7 @@ module scan_tb;
     for (int chain = 0; chain < CHAINS; chain++)
       state[chain] = 64'h9E37_79B9_7F4A_7C15 * longint'(chain + 1);
 
-    // shift: scan_in changes mid-cycle, scan_out is read after each rising edge
+    // shift, changing scan_in mid-cycle and reading scan_out after each rising edge
     $display("shifting %0d cycles of shift_clk through %0d chains, test_mode and scan_en high", cycles, CHAINS);
     for (int t = 0; t < cycles; t++) begin
       #2.0;
