@@ -9,7 +9,7 @@ check:
 	bash scripts/check.sh
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module puffbird_cpe $(RTL_FILES) tb/models/*.sv
+	verilator --lint-only -Wall --top-module puffbird_cpe tests/lint.vlt $(RTL_FILES) tb/models/*.sv tb/models/*.v
 
 unit:
 	bash tests/unit/run.sh
