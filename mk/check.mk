@@ -16,3 +16,17 @@ unit:
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/function
+
+# Equivalence of the last netlist with the RTL
+-include tools/eqcheck.mk
+
+# Whole sign-off of the routed block and the project's own checks
+.PHONY: signoff own-checks
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/puffbird_cpe
+	$(MAKE) own-checks
+
+own-checks: checks
+	bash tests/reset/run.sh
+	bash tests/occ/run.sh
+	bash tests/scan/run.sh
