@@ -45,7 +45,7 @@ step() {
     fi
 }
 
-steps=${CHECK_STEPS:-"lint unit bench signoff-function flow early floorplan eqcheck"}
+steps=${CHECK_STEPS:-"lint unit bench signoff-function flow flow-gate early floorplan eqcheck"}
 
 for name in $steps; do
     case $name in
@@ -54,6 +54,7 @@ for name in $steps; do
         bench) step bench bash tests/bench/run.sh ;;
         signoff-function) step signoff-function make signoff-function ;;
         flow) step flow make route ;;
+        flow-gate) step flow-gate python3 scripts/flow_gate.py 6_route build/flow/reports ;;
         early) step early make early ;;
         floorplan) step floorplan make check-floorplan ;;
         eqcheck) step eqcheck make eqcheck ;;
