@@ -30,3 +30,8 @@ own-checks: checks
 	bash tests/reset/run.sh
 	bash tests/occ/run.sh
 	bash tests/scan/run.sh
+
+# The flow gate must fail on a stage with unlisted misses
+.PHONY: test-flow-gate
+test-flow-gate:
+	! python3 scripts/flow_gate.py 6_route tests/cases/flow_gate
