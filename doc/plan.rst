@@ -161,8 +161,8 @@ no special path.
 
 The filter decodes a possible common header at every start position of the
 window. The candidates whose span ends in the current beat take the
-verifier lanes in the order of their start. Each verifier aligns its
-header, computes CRC32C over 24 or 72 bytes and compares the digest. The
+verifier lanes in the order of their start. Each verifier
+computes CRC32C over the 24 or 72 header bytes and compares the digest. The
 tracker stage follows the verifiers, so for every beat it knows the result
 of each lane. A hunting stream enters sync at the last confirmed header of
 the beat, in the same cycle, which avoids chasing boundaries that have
@@ -176,6 +176,81 @@ macro, so a fragment of up to 32 bytes takes one word and a 76-byte one
 three words in three macros, read and written in one access. The context
 keeps the word indices. The pool has one posted write slot with forwarding,
 because a save and a restore can fall in one cycle on the single port.
+
+Segment pipeline
+----------------
+
+The segment side has eight stages. A record reaches the FIFO eight
+``seg_clk`` edges after its beat is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - beat register, index and length checks, distance to the stream's
+       previous beat, time base, context read
+   * - 1
+     - newest context word (in-flight write, write buffer or macro), sequence
+       compare, straddle read of a stored fragment
+   * - 2
+     - contiguity, window assembly
+   * - 3
+     - window register; filter and lane selection
+   * - 4
+     - raw window to the verifiers, stream tail line starts
+   * - 5
+     - header decode and per-offset outcomes, verifier results
+   * - 6
+     - boundary loop
+   * - 7
+     - context write, fragment save, FIFO write, counters
+
+A stream whose next beat follows within six cycles keeps its state and its
+last 75 bytes in the pipeline and neither posts its context nor saves a
+fragment. A later resume reads the context and, for a stream in sync, its
+saved fragment. The four context banks share one write buffer of five
+entries, drained oldest first into a bank that is not being read, and
+``in_ready`` falls when four entries are held. Legal beat orders hold at
+most three.
+
+The context word holds, from bit 0: the history flag, the expected
+sequence number (32 bits), the tracker state (bytes to the next boundary,
+the count of bytes of the open span, the span class, the PLEN-known,
+pending and sync flags, 37 bits in all) and the fragment (length and one
+9-bit field per pool bank with a used flag, slot and index). Bits 127:104
+are zero.
+
+Each verifier takes a 91-byte block of the window, zeroes the bytes outside
+the span and sums the CRC32C in eight parts in its first stage, and
+compares the sum with a residue that depends on the start offset in its
+second. The filter decodes and selects lanes in the window's own cycle:
+two plausible headers never start closer than three bytes apart (the flags
+byte after a start has bits 7:4 at zero and the byte two after it is
+HLEN), so the lane count runs over 24 groups of three starts.
+
+Core pipeline
+-------------
+
+The core reads a record from the FIFO, hashes its key and reads both
+candidate sets in the fetch stage, compares the keys inside each bank as
+the read data arrives, decides in the next stage and queues the output
+record. A bank writes an update straight into its macro when the bank is
+not read in that cycle, and otherwise into a one-entry write buffer; the
+bank is kept unread in the cycle in which its update would find the buffer
+full. The decide stage forwards the last update. Aging checks expiry
+against a precomputed time range split across the read and decide stages,
+and retries its set when the capsule just before it changed that set. The
+egress queue holds four compact entries, and the 256-bit output record is
+assembled only at the output register, whose flops drive ``out_data``
+directly.
+
+The record FIFO crosses its 7-bit Gray pointers through ``sync`` and marks
+an empty record slot with a zero type. The read side reads the register
+file at the read pointer in every cycle until the record is taken, so the
+core sees the register file's outputs directly. A flush runs as a request
+and acknowledge in each direction.
 
 Rates
 -----
