@@ -388,6 +388,12 @@ cycles (about 10 ns) before the first pulse, so that ``scan_en`` has
 settled at every scan flop. The ``scan_en`` tree's latest arrival must stay
 below that wait.
 
+The first pulse comes at the 19th PLL edge after ``scan_en`` falls: two
+synchronizer edges, 16 wait edges, then the pulse. A pulse count of 2 gives
+two pulses, and every other value (0, 1 or 3) gives one, so a chain filled
+with all zeros or all ones still captures once. The gate then stays closed
+until ``scan_en`` rises again.
+
 A capture cycle therefore runs as follows:
 
 #. Shift the chains with ``test_mode`` and ``scan_en`` high.
