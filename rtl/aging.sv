@@ -9,80 +9,93 @@ module aging (
   input  logic [38:0] age_limit,
   input  logic        limit_write,
 
-  // sweep steps into the pairing pipeline
+  // step offered to the pairing pipeline
   output logic        request,
-  output logic [10:0] next_position,
-  output logic        next_pick,
+  output logic [10:0] position,
+  output logic        retire,
+  output logic        pick,
+  output logic        gen,
   input  logic        grant,
-  input  logic        rewind,
-  input  logic [10:0] rewind_position,
-  input  logic        rewind_pick,
-  output logic        suppress,
 
-  // expiry of the two ways of a step, read in one cycle and known in the next
-  input  logic [79:0] way_time,
-  output logic [1:0]  way_expired
+  // probe in the decide stage
+  input  logic        probe_valid,
+  input  logic [10:0] probe_position,
+  input  logic        probe_gen,
+  input  logic [79:0] probe_times,
+  input  logic [1:0]  probe_way_valid,
+  input  logic [1:0]  probe_touched,
+
+  // retire step in the decide stage
+  input  logic        retire_done,
+  input  logic        retire_made,
+  input  logic        retire_pick,
+  output logic        retire_allowed,
+
+  // update of each cycle
+  input  logic        watch_valid,
+  input  logic [10:0] watch_position,
+  input  logic        watch_way
 );
 
-  localparam int CHUNKS = 5;
+  // A probe step reads a set, and the times of its ways are compared with
+  // the limit in the two cycles after its decide stage. A way that is due
+  // becomes pending, and a retire step reads the set again and removes it,
+  // unless an update has touched that way since the probe. A due way that
+  // finds the pending slot taken, a failed retire and a limit change send
+  // the sweep back to the set; steps issued before that are ignored by
+  // their generation bit.
 
   logic [10:0] sweep_q;
-  logic        pick_q;
-  logic        rewind_q;
-  logic [10:0] rewind_position_q;
-  logic        rewind_pick_q;
-  logic [10:0] sweep_next;
-  logic        pick_next;
+  logic        gen_q;
+  logic        stopped_q;
+  logic        settle_q;
+  logic        suppress;
   logic [39:0] low_q;
   logic [39:0] high_q;
   logic        wrap_q;
   logic        empty_q;
-  logic        stopped_q;
-  logic        settle_q;
-  logic        wrap_read_q;
-  logic        empty_read_q;
 
-  // Go back a cycle after a step asks for it; a step granted meanwhile is
-  // only repeated
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rewind_q <= 1'b0;
-    end else begin
-      rewind_q <= rewind;
-    end
-  end
+  logic        e_valid_q;
+  logic [10:0] e_position_q;
+  logic        e_gen_q;
+  logic [1:0]  e_way_valid_q;
+  logic [1:0]  e_touched_q;
+  logic [79:0] e_times_q;
+  logic [1:0]  expired;
+  logic [1:0]  e_due;
+  logic        f_valid_q;
+  logic [10:0] f_position_q;
+  logic        f_gen_q;
+  logic [1:0]  f_due_q;
+  logic [1:0]  f_dirty_q;
+  logic        f_current;
 
-  always_ff @(posedge clk) begin
-    rewind_position_q <= rewind_position;
-    rewind_pick_q     <= rewind_pick;
-  end
+  logic        pending_valid_q;
+  logic        pending_issued_q;
+  logic [10:0] pending_position_q;
+  logic [1:0]  pending_due_q;
+  logic [1:0]  pending_dirty_q;
+  logic        pending_cancel_q;
 
-  // Step through bank then set, so neighbouring steps use other banks
-  always_comb begin
-    sweep_next = sweep_q;
-    pick_next  = pick_q;
-    if (rewind_q) begin
-      sweep_next = rewind_position_q;
-      pick_next  = rewind_pick_q;
-    end else if (grant) begin
-      sweep_next = sweep_q + 11'd1;
-      pick_next  = 1'b0;
-    end
-  end
+  logic        done_q;
+  logic        made_q;
+  logic        done_pick_q;
+  logic        offer_retire;
+  logic        fill;
+  logic        rewind_pending;
+  logic        rewind_probe;
+  logic [1:0]  watch_e;
+  logic [1:0]  watch_f;
+  logic [1:0]  watch_pending;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sweep_q <= '0;
-      pick_q  <= 1'b0;
-    end else begin
-      sweep_q <= sweep_next;
-      pick_q  <= pick_next;
-    end
-  end
+  // Offer the pending retire first, else the next probe
+  assign offer_retire = pending_valid_q && !pending_issued_q;
 
-  assign request       = ready && !stopped_q;
-  assign next_position = sweep_next;
-  assign next_pick     = pick_next;
+  assign request  = ready && !stopped_q;
+  assign position = offer_retire ? pending_position_q : sweep_q;
+  assign retire   = offer_retire;
+  assign pick     = !pending_due_q[0];
+  assign gen      = gen_q;
 
   // An entry expires when its age exceeds the limit, its age being the core
   // time minus its time as a signed 40-bit number. Its time then lies in
@@ -100,72 +113,148 @@ module aging (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stopped_q <= 1'b0;
+      settle_q  <= 1'b0;
     end else begin
       stopped_q <= age_limit == '0;
+      settle_q  <= limit_write;
     end
   end
 
   // A new limit reaches the range two cycles after it is written, so no
-  // step retires until then
+  // probe or retire counts until then
+  assign suppress = limit_write || settle_q || stopped_q;
+
+  // Probe, second cycle: the times arrive in registers and are compared
+  // with both ends of the range. The outcome is registered and acted on in
+  // the third cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle_q <= 1'b0;
+      e_valid_q <= 1'b0;
+      f_valid_q <= 1'b0;
     end else begin
-      settle_q <= limit_write;
+      e_valid_q <= probe_valid;
+      f_valid_q <= e_valid_q;
     end
   end
 
-  assign suppress = limit_write || settle_q || stopped_q;
-
-  // Compare each time with both ends in 8-bit chunks in the read cycle;
-  // the chunks are joined in the next one
   always_ff @(posedge clk) begin
-    wrap_read_q  <= wrap_q;
-    empty_read_q <= empty_q;
+    e_position_q  <= probe_position;
+    e_gen_q       <= probe_gen;
+    e_way_valid_q <= probe_way_valid;
+    e_touched_q   <= probe_touched;
+    e_times_q     <= probe_times;
   end
 
   for (genvar way = 0; way < 2; way++) begin : gen_expiry
-    logic [39:0]       entry_time;
-    logic [CHUNKS-1:0] above_low_q;
-    logic [CHUNKS-1:0] at_low_q;
-    logic [CHUNKS-1:0] above_high_q;
-    logic [CHUNKS-1:0] at_high_q;
-    logic              from_low;
-    logic              to_high;
+    logic [39:0] entry_time;
+    logic        from_low;
+    logic        to_high;
 
-    assign entry_time = way_time[40*way +: 40];
-
-    always_ff @(posedge clk) begin
-      for (int chunk = 0; chunk < CHUNKS; chunk++) begin
-        above_low_q[chunk]  <= entry_time[8*chunk +: 8] > low_q[8*chunk +: 8];
-        at_low_q[chunk]     <= entry_time[8*chunk +: 8] == low_q[8*chunk +: 8];
-        above_high_q[chunk] <= entry_time[8*chunk +: 8] > high_q[8*chunk +: 8];
-        at_high_q[chunk]    <= entry_time[8*chunk +: 8] == high_q[8*chunk +: 8];
-      end
-    end
-
-    // From the top chunk down: the first chunk that differs decides
-    always_comb begin
-      logic above;
-      logic equal;
-      above    = 1'b0;
-      equal    = 1'b1;
-      for (int chunk = CHUNKS - 1; chunk >= 0; chunk--) begin
-        above = above || (equal && above_low_q[chunk]);
-        equal = equal && at_low_q[chunk];
-      end
-      from_low = above || equal;
-      above    = 1'b0;
-      equal    = 1'b1;
-      for (int chunk = CHUNKS - 1; chunk >= 0; chunk--) begin
-        above = above || (equal && above_high_q[chunk]);
-        equal = equal && at_high_q[chunk];
-      end
-      to_high = !above;
-    end
-
-    assign way_expired[way] = !empty_read_q &&
-                              (wrap_read_q ? from_low || to_high : from_low && to_high);
+    assign entry_time   = e_times_q[40*way +: 40];
+    assign from_low     = entry_time >= low_q;
+    assign to_high      = entry_time <= high_q;
+    assign expired[way] = !empty_q && (wrap_q ? from_low || to_high : from_low && to_high);
   end
+
+  assign e_due = e_way_valid_q & expired;
+
+  always_ff @(posedge clk) begin
+    f_position_q <= e_position_q;
+    f_gen_q      <= e_gen_q;
+    f_due_q      <= e_due;
+    f_dirty_q    <= e_touched_q | watch_e;
+  end
+
+  assign f_current = f_valid_q && f_gen_q == gen_q;
+
+  // Updates that touch the probed or the pending set, by way
+  assign watch_e       = {2{watch_valid && watch_position == e_position_q}} &
+                         {watch_way, !watch_way};
+  assign watch_f       = {2{watch_valid && watch_position == f_position_q}} &
+                         {watch_way, !watch_way};
+  assign watch_pending = {2{watch_valid && watch_position == pending_position_q}} &
+                         {watch_way, !watch_way};
+
+  // Outcome of a retire step, acted on a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= retire_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    made_q      <= retire_made;
+    done_pick_q <= retire_pick;
+  end
+
+  // Outcomes of this cycle. A failed retire or a dropped pending set goes
+  // back furthest, to the pending set; a probe goes back to its own set.
+  assign fill           = f_current && !suppress && f_due_q != 2'b00 && !pending_valid_q;
+  assign rewind_pending = pending_valid_q &&
+                          ((done_q && !made_q) || (suppress && !pending_issued_q));
+  assign rewind_probe   = f_current && (suppress || (f_due_q != 2'b00 && pending_valid_q));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_q <= '0;
+      gen_q   <= 1'b0;
+    end else begin
+      if (rewind_pending) begin
+        sweep_q <= pending_position_q;
+      end else if (rewind_probe) begin
+        sweep_q <= f_position_q;
+      end else if (grant && !offer_retire) begin
+        sweep_q <= sweep_q + 11'd1;
+      end
+      if (rewind_pending || rewind_probe) begin
+        gen_q <= !gen_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid_q  <= 1'b0;
+      pending_issued_q <= 1'b0;
+      pending_cancel_q <= 1'b0;
+    end else if (fill) begin
+      pending_valid_q  <= 1'b1;
+      pending_issued_q <= 1'b0;
+      pending_cancel_q <= 1'b0;
+    end else if (rewind_pending) begin
+      pending_valid_q  <= 1'b0;
+      pending_issued_q <= 1'b0;
+    end else if (done_q) begin
+      pending_valid_q  <= pending_due_q != (done_pick_q ? 2'b10 : 2'b01);
+      pending_issued_q <= 1'b0;
+    end else begin
+      if (grant && offer_retire) begin
+        pending_issued_q <= 1'b1;
+      end
+      if (suppress && pending_valid_q) begin
+        pending_cancel_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill) begin
+      pending_position_q <= f_position_q;
+      pending_due_q      <= f_due_q;
+      pending_dirty_q    <= f_dirty_q | watch_f;
+    end else begin
+      if (done_q && made_q) begin
+        pending_due_q[done_pick_q] <= 1'b0;
+      end
+      pending_dirty_q <= pending_dirty_q | watch_pending;
+    end
+  end
+
+  // A retire step may remove its way while the way is due and untouched
+  // and the limit has not moved since the probe
+  assign retire_allowed = pending_valid_q && pending_due_q[retire_pick] && !pending_dirty_q[retire_pick] &&
+                          !pending_cancel_q && !suppress;
 
 endmodule

@@ -14,8 +14,8 @@ module config_core
   input  logic        count_replaced,
   input  logic        count_capsule,
 
-  // time of the record in the read stage, and of each record decided
-  input  logic [39:0] probe_time,
+  // time of the record in the issue stage, and of each record decided
+  input  logic [39:0] issue_time,
   input  logic        time_valid,
   input  logic        time_full,
   input  logic [47:0] time_value,
@@ -37,6 +37,7 @@ module config_core
 
   logic [COUNTERS-1:0] events;
   logic [31:0]         counter [COUNTERS];
+  logic [39:0]         probe_time_q;
   logic [47:0]         core_time_q;
   logic [47:0]         core_time_next;
   logic [1:0]          behind_old;
@@ -90,12 +91,18 @@ module config_core
   // The 40-bit comparison is made a cycle early for the record in the read
   // stage, against the time register and against the time of the record
   // being decided, and picked once it is known whether that one moved it.
-  assign behind_old = 2'(({1'b0, probe_time} - {1'b0, core_time_q[39:0]}) >> 39);
-  assign behind_new = 2'(({1'b0, probe_time} - {1'b0, time_value[39:0]}) >> 39);
+  // The record's time is copied here first, so the comparison starts from
+  // local flops.
+  always_ff @(posedge clk) begin
+    probe_time_q <= issue_time;
+  end
+
+  assign behind_old = 2'(({1'b0, probe_time_q} - {1'b0, core_time_q[39:0]}) >> 39);
+  assign behind_new = 2'(({1'b0, probe_time_q} - {1'b0, time_value[39:0]}) >> 39);
 
   always_ff @(posedge clk) begin
-    ahead_old_q <= !behind_old[0] && probe_time != core_time_q[39:0];
-    ahead_new_q <= !behind_new[0] && probe_time != time_value[39:0];
+    ahead_old_q <= !behind_old[0] && probe_time_q != core_time_q[39:0];
+    ahead_new_q <= !behind_new[0] && probe_time_q != time_value[39:0];
     carry_old_q <= behind_old[1];
     carry_new_q <= behind_new[1];
   end

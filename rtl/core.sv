@@ -8,6 +8,9 @@ module core (
   // record FIFO
   input  logic         rd_valid,
   input  logic [127:0] rd_record,
+  input  logic [1:0]   rd_bank,
+  input  logic [7:0]   rd_set_a,
+  input  logic [7:0]   rd_set_b,
   output logic         rd_pop,
   output logic         ready,
 
@@ -18,15 +21,24 @@ module core (
 );
 
   logic             aging_request;
-  logic [10:0]      aging_next_position;
-  logic             aging_next_pick;
+  logic [10:0]      aging_position;
+  logic             aging_retire;
+  logic             aging_pick;
+  logic             aging_gen;
   logic             aging_grant;
-  logic             aging_rewind;
-  logic [10:0]      aging_rewind_position;
-  logic             aging_rewind_pick;
-  logic             aging_suppress;
-  logic [79:0]      way_time;
-  logic [1:0]       way_expired;
+  logic             probe_valid;
+  logic [10:0]      probe_position;
+  logic             probe_gen;
+  logic [79:0]      probe_times;
+  logic [1:0]       probe_way_valid;
+  logic [1:0]       probe_touched;
+  logic             retire_done;
+  logic             retire_made;
+  logic             retire_pick;
+  logic             retire_allowed;
+  logic             watch_valid;
+  logic [10:0]      watch_position;
+  logic             watch_way;
   logic             has_credit;
   logic             reserve;
   logic             release_credit;
@@ -39,7 +51,7 @@ module core (
   logic             time_valid;
   logic             time_full;
   logic [47:0]      time_value;
-  logic [39:0]      probe_time;
+  logic [39:0]      issue_time;
   logic             access_valid;
   logic             access_write;
   logic [7:0]       access_address;
@@ -52,58 +64,71 @@ module core (
   logic             record_valid;
   logic [3:0]       record_kind;
   logic [3:0]       record_layout;
-  logic [121:0]     record_fields;
+  logic             record_stored;
+  logic [121:0]     record_own;
+  logic [121:0]     record_old;
   logic [15:0]      record_status;
   logic [47:0]      record_second;
-  logic [39:0]      record_latency;
   logic [2:0]       rd_record_unused;
   logic [7:0]       core_time_unused;
 
   pairing u_pairing (
-    .clk                   (clk),
-    .rst_n                 (rst_n),
-    .scan_en               (scan_en),
-    .ready                 (ready),
-    .rd_valid              (rd_valid),
-    .rd_record             (rd_record[124:0]),
-    .rd_pop                (rd_pop),
-    .aging_request         (aging_request),
-    .aging_next_position   (aging_next_position),
-    .aging_next_pick       (aging_next_pick),
-    .aging_grant           (aging_grant),
-    .aging_rewind          (aging_rewind),
-    .aging_rewind_position (aging_rewind_position),
-    .aging_rewind_pick     (aging_rewind_pick),
-    .aging_suppress        (aging_suppress),
-    .way_time              (way_time),
-    .way_expired           (way_expired),
-    .has_credit            (has_credit),
-    .reserve               (reserve),
-    .release_credit        (release_credit),
-    .count_joined          (count_joined),
-    .count_timeout         (count_timeout),
-    .count_unmatched       (count_unmatched),
-    .count_overflow        (count_overflow),
-    .count_replaced        (count_replaced),
-    .count_capsule         (count_capsule),
-    .time_valid            (time_valid),
-    .time_full             (time_full),
-    .time_value            (time_value),
-    .access_valid          (access_valid),
-    .access_write          (access_write),
-    .access_address        (access_address),
-    .access_data           (access_data),
-    .read_value            (read_value),
-    .probe_time            (probe_time),
-    .time_now              (time_now),
-    .record_valid          (record_valid),
-    .record_kind           (record_kind),
-    .record_layout         (record_layout),
-    .record_fields         (record_fields),
-    .record_status         (record_status),
-    .record_second         (record_second),
-    .record_latency        (record_latency),
-    .core_time             (core_time[39:0])
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .ready           (ready),
+    .rd_valid        (rd_valid),
+    .rd_record       (rd_record[124:0]),
+    .rd_bank         (rd_bank),
+    .rd_set_a        (rd_set_a),
+    .rd_set_b        (rd_set_b),
+    .rd_pop          (rd_pop),
+    .aging_request   (aging_request),
+    .aging_position  (aging_position),
+    .aging_retire    (aging_retire),
+    .aging_pick      (aging_pick),
+    .aging_gen       (aging_gen),
+    .aging_grant     (aging_grant),
+    .probe_valid     (probe_valid),
+    .probe_position  (probe_position),
+    .probe_gen       (probe_gen),
+    .probe_times     (probe_times),
+    .probe_way_valid (probe_way_valid),
+    .probe_touched   (probe_touched),
+    .retire_done     (retire_done),
+    .retire_made     (retire_made),
+    .retire_pick     (retire_pick),
+    .retire_allowed  (retire_allowed),
+    .watch_valid     (watch_valid),
+    .watch_position  (watch_position),
+    .watch_way       (watch_way),
+    .has_credit      (has_credit),
+    .reserve         (reserve),
+    .release_credit  (release_credit),
+    .count_joined    (count_joined),
+    .count_timeout   (count_timeout),
+    .count_unmatched (count_unmatched),
+    .count_overflow  (count_overflow),
+    .count_replaced  (count_replaced),
+    .count_capsule   (count_capsule),
+    .time_valid      (time_valid),
+    .time_full       (time_full),
+    .time_value      (time_value),
+    .access_valid    (access_valid),
+    .access_write    (access_write),
+    .access_address  (access_address),
+    .access_data     (access_data),
+    .read_value      (read_value),
+    .issue_time      (issue_time),
+    .time_now        (time_now),
+    .record_valid    (record_valid),
+    .record_kind     (record_kind),
+    .record_layout   (record_layout),
+    .record_stored   (record_stored),
+    .record_own      (record_own),
+    .record_old      (record_old),
+    .record_status   (record_status),
+    .record_second   (record_second)
   );
 
   aging u_aging (
@@ -114,15 +139,24 @@ module core (
     .age_limit       (age_limit),
     .limit_write     (limit_write),
     .request         (aging_request),
-    .next_position   (aging_next_position),
-    .next_pick       (aging_next_pick),
+    .position        (aging_position),
+    .retire          (aging_retire),
+    .pick            (aging_pick),
+    .gen             (aging_gen),
     .grant           (aging_grant),
-    .rewind          (aging_rewind),
-    .rewind_position (aging_rewind_position),
-    .rewind_pick     (aging_rewind_pick),
-    .suppress        (aging_suppress),
-    .way_time        (way_time),
-    .way_expired     (way_expired)
+    .probe_valid     (probe_valid),
+    .probe_position  (probe_position),
+    .probe_gen       (probe_gen),
+    .probe_times     (probe_times),
+    .probe_way_valid (probe_way_valid),
+    .probe_touched   (probe_touched),
+    .retire_done     (retire_done),
+    .retire_made     (retire_made),
+    .retire_pick     (retire_pick),
+    .retire_allowed  (retire_allowed),
+    .watch_valid     (watch_valid),
+    .watch_position  (watch_position),
+    .watch_way       (watch_way)
   );
 
   config_core u_config_core (
@@ -135,7 +169,7 @@ module core (
     .count_overflow  (count_overflow),
     .count_replaced  (count_replaced),
     .count_capsule   (count_capsule),
-    .probe_time      (probe_time),
+    .issue_time      (issue_time),
     .time_valid      (time_valid),
     .time_full       (time_full),
     .time_value      (time_value),
@@ -161,10 +195,11 @@ module core (
     .record_valid   (record_valid),
     .record_kind    (record_kind),
     .record_layout  (record_layout),
-    .record_fields  (record_fields),
+    .record_stored  (record_stored),
+    .record_own     (record_own),
+    .record_old     (record_old),
     .record_status  (record_status),
     .record_second  (record_second),
-    .record_latency (record_latency),
     .out_valid      (out_valid),
     .out_data       (out_data),
     .out_ready      (out_ready)

@@ -7,28 +7,30 @@ module egress
   input  logic         rst_early_n,
   input  logic         scan_en,
 
-  // room for the records of operations in flight
+  // room for the records of operations in flight; a reservation and a
+  // returned credit arrive a cycle after they are made
   input  logic         reserve,
   input  logic         release_credit,
   output logic         has_credit,
 
-  // records in pipeline order
+  // records in pipeline order, from the record register
   input  logic         record_valid,
   input  logic [3:0]   record_kind,
   input  logic [3:0]   record_layout,
-  input  logic [121:0] record_fields,
+  input  logic         record_stored,
+  input  logic [121:0] record_own,
+  input  logic [121:0] record_old,
   input  logic [15:0]  record_status,
   input  logic [47:0]  record_second,
-  input  logic [39:0]  record_latency,
 
   output logic         out_valid,
   output logic [255:0] out_data,
   input  logic         out_ready
 );
 
-  // Four entries and the output register cover the five cycles from the
+  // Six entries and the output register cover the seven cycles from the
   // issue of an operation until its credit returns
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 6;
   localparam int CREDITS     = QUEUE_DEPTH + 1;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
   localparam int INDEX_BITS  = $clog2(QUEUE_DEPTH);
@@ -39,7 +41,6 @@ module egress
     logic [121:0] fields;
     logic [15:0]  status;
     logic [47:0]  second;
-    logic [39:0]  latency;
   } entry_t;
 
   logic [CREDIT_BITS-1:0] credit_q;
@@ -54,84 +55,69 @@ module egress
   logic [255:0]           out_data_n_q;
   logic [255:0]           formatted;
   logic                   out_move;
-  logic                   reserve_q;
-  logic [CREDIT_BITS-1:0] credit_base;
-  logic [CREDIT_BITS-1:0] credit_one;
-  logic [CREDIT_BITS-1:0] credit_two;
-  logic [INDEX_BITS:0]    count_more;
-  logic [INDEX_BITS:0]    count_same;
   logic                   out_load;
   logic                   take;
-  logic                   queue_full;
 
-  // Credits cover the queue and the output register. A reservation leaves
-  // the count a cycle later, so only the late move and returned credit
-  // choose among sums made ahead.
-  assign out_move    = out_valid_q && out_ready;
-  assign credit_base = credit_q - CREDIT_BITS'(reserve_q);
-  assign credit_one  = credit_base + 1'b1;
-  assign credit_two  = credit_base + 2'd2;
+  function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
+    return index == INDEX_BITS'(QUEUE_DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  // Credits cover the queue and the output register. Reservations and
+  // returned credits arrive from registers a cycle after the operation that
+  // makes them.
+  assign out_move = out_valid_q && out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_q  <= CREDIT_BITS'(CREDITS);
-      reserve_q <= 1'b0;
+      credit_q <= CREDIT_BITS'(CREDITS);
     end else begin
-      reserve_q <= reserve;
-      if (release_credit && out_move) begin
-        credit_q <= credit_two;
-      end else if (release_credit || out_move) begin
-        credit_q <= credit_one;
-      end else begin
-        credit_q <= credit_base;
-      end
+      credit_q <= credit_q - CREDIT_BITS'(reserve) + CREDIT_BITS'(release_credit) +
+                  CREDIT_BITS'(out_move);
     end
   end
 
-  assign has_credit = credit_q > CREDIT_BITS'(reserve_q);
+  assign has_credit = credit_q > CREDIT_BITS'(reserve);
 
-  // Every record enters the queue; the output register loads from its head
-  // whenever it is empty or its record moves
-  assign out_load   = !out_valid_q || out_ready;
-  assign take       = out_load && count_q != '0;
-  assign queue_full = count_q == (INDEX_BITS + 1)'(QUEUE_DEPTH);
-
-  assign count_same = take ? count_q - 1'b1 : count_q;
-  assign count_more = take ? count_q : count_q + 1'b1;
+  // The output register loads from the head whenever it is empty or its
+  // record moves
+  assign out_load = !out_valid_q || out_ready;
+  assign take     = out_load && count_q != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_q           <= '0;
-      tail_q           <= '0;
-      count_q          <= '0;
-      out_valid_q      <= 1'b0;
-      out_port_idle_q  <= 1'b1;
+      head_q          <= '0;
+      tail_q          <= '0;
+      count_q         <= '0;
+      out_valid_q     <= 1'b0;
+      out_port_idle_q <= 1'b1;
     end else begin
-      count_q <= record_valid ? count_more : count_same;
+      count_q <= count_q + (INDEX_BITS + 1)'(record_valid) - (INDEX_BITS + 1)'(take);
       if (record_valid) begin
-        tail_q <= tail_q + 1'b1;
+        tail_q <= next_index(tail_q);
       end
       if (take) begin
-        head_q <= head_q + 1'b1;
+        head_q <= next_index(head_q);
       end
       if (out_load) begin
-        out_valid_q      <= count_q != '0;
-        out_port_idle_q  <= count_q == '0;
+        out_valid_q     <= count_q != '0;
+        out_port_idle_q <= count_q == '0;
       end
     end
   end
 
-  // The entry at the tail is written every cycle and kept only when a
-  // record arrives; credits keep a full queue from being written
-  assign incoming = '{kind: record_kind, layout: record_layout, fields: record_fields,
-                      status: record_status, second: record_second, latency: record_latency};
+  // The record register is copied into the entry at the tail every cycle
+  // and kept only when it holds a record; credits keep a full queue from
+  // being written
+  assign incoming = '{kind: record_kind, layout: record_layout,
+                      fields: record_stored ? record_old : record_own,
+                      status: record_status, second: record_second};
 
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : gen_entry
     logic entry_clk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (tail_q == INDEX_BITS'(index) && !queue_full),
+      .enable      (tail_q == INDEX_BITS'(index) && count_q != (INDEX_BITS + 1)'(QUEUE_DEPTH)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -160,8 +146,8 @@ module egress
     formatted[255:252] = head.kind;
     formatted[169:154] = head.status;
     formatted[113:66]  = head.second;
-    formatted[65:26]   = head.latency;
     if (capsule) begin
+      formatted[65:26]   = head.second[39:0] - head.fields[39:0];
       formatted[251:242] = head.fields[121:112];
       formatted[241:226] = head.fields[111:96];
       formatted[217:186] = head.fields[87:56];

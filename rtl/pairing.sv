@@ -10,19 +10,35 @@ module pairing
   // record FIFO
   input  logic             rd_valid,
   input  logic [124:0]     rd_record,
+  input  logic [1:0]       rd_bank,
+  input  logic [7:0]       rd_set_a,
+  input  logic [7:0]       rd_set_b,
   output logic             rd_pop,
 
-  // aging sweep
+  // aging steps offered and granted
   input  logic             aging_request,
-  input  logic [10:0]      aging_next_position,
-  input  logic             aging_next_pick,
+  input  logic [10:0]      aging_position,
+  input  logic             aging_retire,
+  input  logic             aging_pick,
+  input  logic             aging_gen,
   output logic             aging_grant,
-  output logic             aging_rewind,
-  output logic [10:0]      aging_rewind_position,
-  output logic             aging_rewind_pick,
-  input  logic             aging_suppress,
-  output logic [79:0]      way_time,
-  input  logic [1:0]       way_expired,
+
+  // aging steps in the decide stage
+  output logic             probe_valid,
+  output logic [10:0]      probe_position,
+  output logic             probe_gen,
+  output logic [79:0]      probe_times,
+  output logic [1:0]       probe_way_valid,
+  output logic [1:0]       probe_touched,
+  output logic             retire_done,
+  output logic             retire_made,
+  output logic             retire_pick,
+  input  logic             retire_allowed,
+
+  // update of this cycle, for the aging watch
+  output logic             watch_valid,
+  output logic [10:0]      watch_position,
+  output logic             watch_way,
 
   // egress room
   input  logic             has_credit,
@@ -44,20 +60,18 @@ module pairing
   output logic [7:0]       access_address,
   output logic [31:0]      access_data,
   input  logic [31:0]      read_value,
-  output logic [39:0]      probe_time,
+  output logic [39:0]      issue_time,
   input  logic [47:0]      time_now,
 
   // output records, in the queue's form
   output logic             record_valid,
   output logic [3:0]       record_kind,
   output logic [3:0]       record_layout,
-  output logic [121:0]     record_fields,
+  output logic             record_stored,
+  output logic [121:0]     record_own,
+  output logic [121:0]     record_old,
   output logic [15:0]      record_status,
-  output logic [47:0]      record_second,
-  output logic [39:0]      record_latency,
-
-  // core time register, for the age in a TIMEOUT
-  input  logic [39:0]      core_time
+  output logic [47:0]      record_second
 );
 
   localparam int ENTRY_BITS = PAIR_ENTRY_BITS;
@@ -81,232 +95,257 @@ module pairing
 
   assign ready = ready_q;
 
-  // Fetch stage: the record and its two sets. While no record waits, the
-  // index registers hold the next aging step, so an issue reads them only.
+  // Pipeline: the head of the FIFO issues into I, whose registers drive the
+  // banks' macros; R probes the sets in the banks, which register their
+  // results; D decides from those results and the update of the cycle
+  // before; U writes or buffers the update in its bank.
 
-  logic         f_valid_q;
-  logic [124:0] f_record_q;
-  logic [1:0]   f_bank_q;
-  logic [1:0]   f_slots_q;
-  logic [7:0]   f_set_a_q;
-  logic [7:0]   f_set_b_q;
-  logic         f_pick_q;
-  logic [24:0]  fetch_key;
-  logic [2:0]   fetch_type;
-  logic         fetch_clk;
-  logic         f_valid_next;
+  logic                  i_valid_q;
+  logic                  i_aging_q;
+  logic                  i_retire_q;
+  logic                  i_pick_q;
+  logic                  i_gen_q;
+  logic                  i_lookup_q;
+  logic [1:0]            i_bank_q;
+  logic [1:0]            i_slots_q;
+  logic [7:0]            i_set_a_q;
+  logic [7:0]            i_set_b_q;
+  logic [7:0]            i_read_q;
+  logic [124:0]          i_record_q;
 
-  assign fetch_key  = {rd_record[121:113], rd_record[111:96]};
-  assign fetch_type = rd_record[124:122];
+  logic                  r_valid_q;
+  logic                  r_aging_q;
+  logic                  r_retire_q;
+  logic                  r_pick_q;
+  logic                  r_gen_q;
+  logic                  r_lookup_q;
+  logic [1:0]            r_bank_q;
+  logic [1:0]            r_slots_q;
+  logic [7:0]            r_set_a_q;
+  logic [7:0]            r_set_b_q;
+  logic [124:0]          r_record_q;
+  logic                  i_key_equal_q;
+  logic                  i_update_equal_q;
+  logic                  r_update_equal_q;
+  logic                  r_key_equal_q;
 
-  clock_gate u_fetch_gate (
-    .clk         (clk),
-    .enable      (rd_pop),
-    .test_enable (scan_en),
-    .gated_clk   (fetch_clk)
-  );
-
-  always_ff @(posedge fetch_clk) begin
-    f_record_q <= rd_record;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rd_pop) begin
-      f_bank_q  <= fetch_key[1:0] ^ fetch_key[11:10] ^ fetch_key[21:20];
-      f_set_a_q <= fetch_key[9:2] ^ fetch_key[19:12] ^ {5'd0, fetch_key[24:22]};
-      f_set_b_q <= {fetch_key[5:2], fetch_key[9:6]} ^ {fetch_key[15:12], fetch_key[19:16]} ^
-                   {fetch_key[24:22], 5'd0};
-      f_slots_q <= {2{fetch_type == RECORD_CMD || fetch_type == RECORD_RESP}};
-    end else if (!f_valid_next) begin
-      f_bank_q  <= aging_next_position[1:0];
-      f_set_a_q <= aging_next_position[10:3];
-      f_set_b_q <= aging_next_position[10:3];
-      f_slots_q <= aging_next_position[2] ? 2'b10 : 2'b01;
-      f_pick_q  <= aging_next_pick;
-    end
-  end
-
-  // Issue: the fetched record, or an aging step when none waits
-  //
-  // The update in flight is written in this cycle. A bank that is read
-  // takes it into its write buffer, so a full buffer keeps its bank unread.
+  logic                  c_valid_q;
+  logic                  c_aging_q;
+  logic                  c_retire_q;
+  logic                  c_pick_q;
+  logic                  c_gen_q;
+  logic                  c_lookup_q;
+  logic [1:0]            c_bank_q;
+  logic                  c_aging_slot_q;
+  logic [1:0]            c_write_slots_q;
+  logic [7:0]            c_set_a_q;
+  logic [7:0]            c_set_b_q;
+  logic [124:0]          c_record_q;
+  logic [121:0]          c_record_low_q;
+  logic [1:0]            c_same_q;
+  logic [1:0]            c_same_older_q;
+  logic                  c_key_equal_q;
+  logic                  c_key_equal_older_q;
+  logic                  c_reserved_q;
+  logic                  c_time_valid_q;
+  logic                  c_time_full_q;
+  logic [47:0]           c_time_value_q;
 
   logic                  update_valid_q;
+  logic [7:0]            update_here_q;
   logic [2:0]            update_bank_q;
   logic [7:0]            update_set_q;
   logic                  update_way_q;
   logic [ENTRY_BITS-1:0] update_entry_q;
+  logic [3:0]            update_low_here_q;
+  logic [7:0]            update_low_set_q;
+  logic                  update_low_way_q;
+  logic [ENTRY_BITS-1:0] update_low_entry_q;
+  logic                  older_valid_q;
+  logic                  older_slot_q;
+  logic                  older_way_q;
+  logic [ENTRY_BITS-1:0] older_entry_q;
 
-  logic [7:0]  bank_full;
-  logic        issue_stall;
+  logic                  write;
+  logic                  write_slot;
+  logic                  write_way;
+  logic                  write_valid;
+
+  // Issue
+
+  logic [24:0] fetch_key;
+  logic [2:0]  fetch_type;
+  logic [1:0]  fetch_bank;
+  logic [7:0]  fetch_set_a;
+  logic [7:0]  fetch_set_b;
+  logic        fetch_capsule;
   logic        fetch_needs_credit;
+  logic [1:0]  issue_bank;
+  logic [1:0]  issue_slots;
+  logic [7:0]  issue_set_a;
+  logic [7:0]  issue_set_b;
+  logic [7:0]  buffer_q;
+  logic [7:0]  buffer_next;
+  logic [7:0]  conflict;
+  logic        fetch_stall;
+  logic        aging_stall;
   logic        fetch_move;
   logic        issue;
+  logic        record_clk;
 
-  assign issue_stall        = update_valid_q && bank_full[update_bank_q] &&
-                              f_slots_q[update_bank_q[2]] && update_bank_q[1:0] == f_bank_q;
-  assign fetch_needs_credit = f_record_q[124:122] != RECORD_TIME;
-  assign fetch_move         = f_valid_q && ready_q && !issue_stall &&
-                              (!fetch_needs_credit || has_credit);
-  assign rd_pop             = rd_valid && ready_q && (!f_valid_q || fetch_move);
-  assign f_valid_next       = rd_pop || (f_valid_q && !fetch_move);
+  assign fetch_key          = {rd_record[121:113], rd_record[111:96]};
+  assign fetch_type         = rd_record[124:122];
+  assign fetch_bank         = rd_bank;
+  assign fetch_set_a        = rd_set_a;
+  assign fetch_set_b        = rd_set_b;
+  assign fetch_capsule      = fetch_type == RECORD_CMD || fetch_type == RECORD_RESP;
+  assign fetch_needs_credit = fetch_type != RECORD_TIME;
 
-  assign aging_grant = aging_request && ready_q && !f_valid_q && !rd_valid && has_credit &&
-                       !issue_stall;
-  assign reserve     = (fetch_move && fetch_needs_credit) || aging_grant;
-  assign issue       = fetch_move || aging_grant;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      f_valid_q <= 1'b0;
-    end else begin
-      f_valid_q <= f_valid_next;
+  // Write buffers, mirrored from the banks' own state. A read in the next
+  // cycle conflicts when its bank's buffer will be full and the decide
+  // stage may write into that bank, which is known before its outcome.
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      buffer_next[bank] = i_read_q[bank] ? buffer_q[bank] || update_here_q[bank] :
+                                           buffer_q[bank] && update_here_q[bank];
+      conflict[bank]    = buffer_next[bank] && c_write_slots_q[bank / 4] && c_bank_q == 2'(bank % 4);
     end
   end
 
-  // Decide stage registers, which the read stage and the banks compare with
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_q <= '0;
+    end else begin
+      buffer_q <= buffer_next;
+    end
+  end
 
-  logic         c_valid_q;
-  logic         c_aging_q;
-  logic         c_pick_q;
-  logic [124:0] c_record_q;
-  logic [1:0]   c_bank_q;
-  logic         c_aging_slot_q;
-  logic [7:0]   c_set_a_q;
-  logic [7:0]   c_set_b_q;
-  logic         write;
-  logic         write_slot;
-  logic         write_way;
-  logic         write_valid;
+  assign fetch_stall = fetch_capsule && (conflict[{1'b0, fetch_bank}] || conflict[{1'b1, fetch_bank}]);
+  assign aging_stall = conflict[aging_position[2:0]];
 
-  // Read stage
+  assign fetch_move  = rd_valid && ready_q && !fetch_stall && (!fetch_needs_credit || has_credit);
+  assign rd_pop      = fetch_move;
+  assign aging_grant = aging_request && ready_q && !rd_valid && has_credit && !aging_stall;
+  assign issue       = fetch_move || aging_grant;
 
-  logic         r_valid_q;
-  logic         r_aging_q;
-  logic         r_pick_q;
-  logic         r_update_equal_q;
-  logic [124:0] r_record_q;
-  logic [1:0]   r_bank_q;
-  logic [1:0]   r_slots_q;
-  logic [7:0]   r_set_a_q;
-  logic [7:0]   r_set_b_q;
+  // Reservations reach the egress a cycle later, from a register here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve <= 1'b0;
+    end else begin
+      reserve <= (fetch_move && fetch_needs_credit) || (aging_grant && aging_retire);
+    end
+  end
 
+  assign issue_bank  = rd_valid ? fetch_bank : aging_position[1:0];
+  assign issue_slots = rd_valid ? {2{fetch_capsule}} : (aging_position[2] ? 2'b10 : 2'b01);
+  assign issue_set_a = rd_valid ? fetch_set_a : aging_position[10:3];
+  assign issue_set_b = rd_valid ? fetch_set_b : aging_position[10:3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i_valid_q <= 1'b0;
+      i_read_q  <= '0;
+    end else begin
+      i_valid_q <= issue;
+      for (int bank = 0; bank < 8; bank++) begin
+        i_read_q[bank] <= issue && issue_slots[bank / 4] && issue_bank == 2'(bank % 4);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    i_aging_q  <= !rd_valid;
+    i_retire_q <= aging_retire;
+    i_pick_q   <= aging_pick;
+    i_gen_q    <= aging_gen;
+    i_lookup_q <= rd_valid && fetch_capsule;
+    i_bank_q   <= issue_bank;
+    i_slots_q  <= issue_slots;
+    i_set_a_q  <= issue_set_a;
+    i_set_b_q  <= issue_set_b;
+  end
+
+  // The records in the issue and read stages now decide one and two cycles
+  // before the one issued now; their keys are compared here, where all
+  // three are registers
+  always_ff @(posedge clk) begin
+    i_key_equal_q    <= fetch_key == {i_record_q[121:113], i_record_q[111:96]};
+    i_update_equal_q <= fetch_key == {r_record_q[121:113], r_record_q[111:96]};
+  end
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (fetch_move),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    i_record_q <= rd_record;
+  end
+
+  assign issue_time = i_record_q[39:0];
+
+  // Read stage, with what the banks compare against the update of the
+  // next cycle, which the decide stage makes now
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid_q <= 1'b0;
     end else begin
-      r_valid_q <= issue;
+      r_valid_q <= i_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    r_aging_q        <= !f_valid_q;
-    r_pick_q         <= f_pick_q;
-    r_update_equal_q <= {c_record_q[121:113], c_record_q[111:96]} ==
-                        {f_record_q[121:113], f_record_q[111:96]};
-    r_record_q       <= f_record_q;
-    r_bank_q         <= f_bank_q;
-    r_slots_q        <= f_slots_q;
-    r_set_a_q        <= f_set_a_q;
-    r_set_b_q        <= f_set_b_q;
+    r_aging_q        <= i_aging_q;
+    r_retire_q       <= i_retire_q;
+    r_pick_q         <= i_pick_q;
+    r_gen_q          <= i_gen_q;
+    r_lookup_q       <= i_valid_q && i_lookup_q;
+    r_bank_q         <= i_bank_q;
+    r_slots_q        <= i_slots_q;
+    r_set_a_q        <= i_set_a_q;
+    r_set_b_q        <= i_set_b_q;
+    r_record_q       <= i_record_q;
+    r_update_equal_q <= c_lookup_q && i_lookup_q && i_update_equal_q;
+    r_key_equal_q    <= i_key_equal_q;
   end
 
   // Banks
 
-  logic [24:0]      r_key;
-  logic [7:0][1:0]  bank_valid;
-  logic [7:0][1:0]  bank_match;
-  logic [7:0]       bank_hit_update;
-  logic [7:0][1:0]  bank_time_update;
-  logic [121:0]     bank_hit [8];
-  logic [79:0]      bank_time [8];
-
-  assign r_key = {r_record_q[121:113], r_record_q[111:96]};
+  logic [7:0][1:0] bank_valid;
+  logic [7:0][1:0] bank_match;
+  logic [121:0]    bank_entry [8];
 
   for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
     localparam int SLOT = bank / 4;
 
-    pairing_bank #(
-      .BANK (3'(bank))
-    ) u_bank (
-      .clk                (clk),
-      .rst_n              (rst_n),
-      .scan_en            (scan_en),
-      .clear              (!ready_q),
-      .clear_set          (clear_set_q),
-      .read_en            (issue && f_slots_q[SLOT] && f_bank_q == 2'(bank % 4)),
-      .read_set           (SLOT == 1 ? f_set_b_q : f_set_a_q),
-      .read_aging         (!f_valid_q),
-      .read_pick          (f_pick_q),
-      .decide_write       (write),
-      .decide_slot        (write_slot),
-      .decide_bank        (c_bank_q),
-      .decide_set         (SLOT == 1 ? c_set_b_q : c_set_a_q),
-      .decide_way         (write_way),
-      .update_valid       (update_valid_q),
-      .update_bank        (update_bank_q),
-      .update_set         (update_set_q),
-      .update_way         (update_way_q),
-      .update_entry       (update_entry_q),
-      .probe_key          (r_key),
-      .probe_update_equal (r_update_equal_q),
-      .way_valid          (bank_valid[bank]),
-      .way_match          (bank_match[bank]),
-      .hit_update         (bank_hit_update[bank]),
-      .hit_entry          (bank_hit[bank]),
-      .time_update        (bank_time_update[bank]),
-      .way_time           (bank_time[bank]),
-      .full               (bank_full[bank])
+    pairing_bank u_bank (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .clear        (!ready_q),
+      .clear_set    (clear_set_q),
+      .issue_set    (SLOT == 1 ? issue_set_b : issue_set_a),
+      .read_en      (i_read_q[bank]),
+      .read_key     ({i_record_q[121:113], i_record_q[111:106]}),
+      .read_lookup  (i_lookup_q),
+      .read_times   (i_aging_q && !i_retire_q),
+      .read_entry   (i_aging_q && i_retire_q),
+      .read_pick    (i_pick_q),
+      .update_here  (SLOT == 1 ? update_low_here_q[bank % 4] : update_here_q[bank]),
+      .update_set   (SLOT == 1 ? update_low_set_q : update_set_q),
+      .update_way   (SLOT == 1 ? update_low_way_q : update_way_q),
+      .update_entry (SLOT == 1 ? update_low_entry_q : update_entry_q),
+      .result_valid (bank_valid[bank]),
+      .result_match (bank_match[bank]),
+      .result_entry (bank_entry[bank])
     );
   end
 
-  // Collect the two sets. Keys are unique in the table, so at most one
-  // bank reports an entry.
-  logic [1:0][1:0] r_valid_flags;
-  logic [1:0][1:0] r_match_flags;
-  logic [121:0]    r_hit;
-  logic [1:0]      r_time_update;
-
-  always_comb begin
-    r_hit         = {122{|bank_hit_update}} & update_entry_q[121:0];
-    r_time_update = '0;
-    way_time      = '0;
-    for (int bank = 0; bank < 8; bank++) begin
-      r_hit         = r_hit | bank_hit[bank];
-      r_time_update = r_time_update | bank_time_update[bank];
-      way_time      = way_time | bank_time[bank];
-    end
-    for (int way = 0; way < 2; way++) begin
-      way_time[40*way +: 40] = way_time[40*way +: 40] |
-                               ({40{r_time_update[way]}} & update_entry_q[39:0]);
-    end
-    for (int slot = 0; slot < 2; slot++) begin
-      r_valid_flags[slot] = {2{r_slots_q[slot]}} & bank_valid[{1'(slot), r_bank_q}];
-      r_match_flags[slot] = {2{r_slots_q[slot] && !r_aging_q}} & bank_match[{1'(slot), r_bank_q}];
-    end
-  end
-
-  // Compare with the operation in the decide stage, whose update the
-  // next cycle forwards
-  logic [1:0] r_same;
-  logic       r_key_equal;
-
-  assign r_same[0]   = c_valid_q && r_slots_q[0] && c_bank_q == r_bank_q && c_set_a_q == r_set_a_q;
-  assign r_same[1]   = c_valid_q && r_slots_q[1] && c_bank_q == r_bank_q && c_set_b_q == r_set_b_q;
-  assign r_key_equal = {c_record_q[121:113], c_record_q[111:96]} == r_key;
-
-  // Decide stage
-
-  logic [1:0][1:0] c_valid_flags_q;
-  logic [1:0][1:0] c_match_flags_q;
-  logic [121:0]    c_hit_q;
-  logic [1:0]      c_same_q;
-  logic            c_key_equal_q;
-  logic            c_forward_found_q;
-  logic            c_time_valid_q;
-  logic            c_time_full_q;
-  logic [47:0]     c_time_value_q;
-
+  // Decide stage registers, and what they compare with the update that
+  // the decide stage makes in this cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_valid_q <= 1'b0;
@@ -316,34 +355,62 @@ module pairing
   end
 
   always_ff @(posedge clk) begin
-    c_aging_q         <= r_aging_q;
-    c_pick_q          <= r_pick_q;
-    c_record_q        <= r_record_q;
-    c_bank_q          <= r_bank_q;
-    c_aging_slot_q    <= r_slots_q[1];
-    c_set_a_q         <= r_set_a_q;
-    c_set_b_q         <= r_set_b_q;
-    c_valid_flags_q   <= r_valid_flags;
-    c_match_flags_q   <= r_match_flags;
-    c_hit_q           <= r_hit;
-    c_same_q          <= r_same;
-    c_key_equal_q     <= r_key_equal;
-    c_forward_found_q <= write && write_valid && r_key_equal;
-    c_time_valid_q    <= !r_aging_q && r_record_q[124:122] != 3'd0;
-    c_time_full_q     <= r_record_q[124:122] == RECORD_TIME;
-    c_time_value_q    <= r_record_q[124:122] == RECORD_TIME ?
-                         {r_record_q[87:56], r_record_q[55:40]} : {8'd0, r_record_q[39:0]};
+    c_aging_q       <= r_aging_q;
+    c_retire_q      <= r_retire_q;
+    c_pick_q        <= r_pick_q;
+    c_gen_q         <= r_gen_q;
+    c_lookup_q      <= r_lookup_q;
+    c_bank_q        <= r_bank_q;
+    c_aging_slot_q  <= r_slots_q[1];
+    c_write_slots_q <= {2{r_valid_q && (r_lookup_q || r_retire_q)}} & r_slots_q;
+    c_set_a_q       <= r_set_a_q;
+    c_set_b_q       <= r_set_b_q;
+    c_record_q      <= r_record_q;
+    c_record_low_q  <= r_record_q[121:0];
+    c_same_q        <= {2{c_bank_q == r_bank_q}} & r_slots_q &
+                       {c_set_b_q == r_set_b_q, c_set_a_q == r_set_a_q};
+    c_same_older_q  <= {2{update_bank_q[1:0] == r_bank_q}} & r_slots_q &
+                       {update_set_q == r_set_b_q, update_set_q == r_set_a_q};
+    c_key_equal_q   <= c_lookup_q && r_lookup_q && r_key_equal_q;
+    c_key_equal_older_q <= r_update_equal_q;
+    c_reserved_q    <= r_aging_q ? r_retire_q : r_record_q[124:122] != RECORD_TIME;
+    c_time_valid_q  <= !r_aging_q && r_record_q[124:122] != 3'd0;
+    c_time_full_q   <= r_record_q[124:122] == RECORD_TIME;
+    c_time_value_q  <= r_record_q[124:122] == RECORD_TIME ?
+                       {r_record_q[87:56], r_record_q[55:40]} : {8'd0, r_record_q[39:0]};
   end
 
-  // The update made one cycle ago is not in the flags yet: take its valid
-  // and match flags for the way that it wrote
+  // Join the banks' results: a capsule reads one bank of each row, an
+  // aging step one bank, and a bank that was not read reports zeros
+  logic [1:0][1:0] row_valid;
+  logic [1:0][1:0] row_match;
+  logic [121:0]    entry;
+
+  always_comb begin
+    row_valid = '0;
+    row_match = '0;
+    entry     = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      row_valid[bank / 4] = row_valid[bank / 4] | bank_valid[bank];
+      row_match[bank / 4] = row_match[bank / 4] | bank_match[bank];
+      entry               = entry | bank_entry[bank];
+    end
+  end
+
+  // The updates made one and two cycles ago are not in the results yet:
+  // take their valid and match flags for the ways that they wrote, the
+  // newer first
   logic [1:0][1:0] forward;
+  logic [1:0][1:0] forward_older;
+  logic            forward_older_found;
   logic [1:0][1:0] way_valid;
   logic [1:0][1:0] way_match;
+  logic            forward_found;
   logic [2:0]      c_type;
   logic            is_cmd;
   logic            is_resp;
-  logic            is_aging;
+  logic            is_probe;
+  logic            is_retire;
   logic            found;
   logic            found_slot;
   logic            found_way;
@@ -353,9 +420,6 @@ module pairing
   logic            insert_way;
   logic            sets_full;
   logic            aging_slot;
-  logic            touched;
-  logic            due_pick;
-  logic            due_other;
   logic            retire;
   logic [121:0]    old_entry;
   logic [3:0]      kind;
@@ -364,28 +428,38 @@ module pairing
   logic            capsule_record;
   logic            answer_record;
   logic            command_fields;
-  logic            timed_record;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       for (int way = 0; way < 2; way++) begin
-        forward[slot][way] = c_same_q[slot] && update_valid_q && update_bank_q[2] == 1'(slot) &&
-                             update_way_q == 1'(way);
+        forward[slot][way]       = c_same_q[slot] && update_valid_q && update_bank_q[2] == 1'(slot) &&
+                                   update_way_q == 1'(way);
+        forward_older[slot][way] = c_same_older_q[slot] && older_valid_q && older_slot_q == 1'(slot) &&
+                                   older_way_q == 1'(way);
         if (forward[slot][way]) begin
           way_valid[slot][way] = update_entry_q[122];
           way_match[slot][way] = update_entry_q[122] && c_key_equal_q;
+        end else if (forward_older[slot][way]) begin
+          way_valid[slot][way] = older_entry_q[122];
+          way_match[slot][way] = older_entry_q[122] && c_key_equal_older_q;
         end else begin
-          way_valid[slot][way] = c_valid_flags_q[slot][way];
-          way_match[slot][way] = c_match_flags_q[slot][way];
+          way_valid[slot][way] = row_valid[slot][way];
+          way_match[slot][way] = row_match[slot][way];
         end
       end
     end
   end
 
-  assign c_type   = c_record_q[124:122];
-  assign is_cmd   = c_valid_q && !c_aging_q && c_type == RECORD_CMD;
-  assign is_resp  = c_valid_q && !c_aging_q && c_type == RECORD_RESP;
-  assign is_aging = c_valid_q && c_aging_q;
+  // Equal keys share their sets, so an update of an equal key wrote one of
+  // them
+  assign forward_found       = c_key_equal_q && update_valid_q && update_entry_q[122];
+  assign forward_older_found = c_key_equal_older_q && older_valid_q && older_entry_q[122];
+
+  assign c_type    = c_record_q[124:122];
+  assign is_cmd    = c_valid_q && !c_aging_q && c_type == RECORD_CMD;
+  assign is_resp   = c_valid_q && !c_aging_q && c_type == RECORD_RESP;
+  assign is_probe  = c_valid_q && c_aging_q && !c_retire_q;
+  assign is_retire = c_valid_q && c_aging_q && c_retire_q;
 
   // Key lookup
   always_comb begin
@@ -410,18 +484,11 @@ module pairing
   assign insert_way  = way_valid[insert_slot][0];
   assign sets_full   = way_valid[insert_slot][0] && way_valid[insert_slot][1];
 
-  // Retire the picked way when it is due. A due other way, a set that the
-  // last update touched, or a suppressed step sends the sweep back to this
-  // set, the other way picked only when it is due.
+  // A retire step removes its way when the aging side still holds it due
+  // and the update of the cycle before left it alone
   assign aging_slot = c_aging_slot_q;
-  assign touched    = forward[aging_slot] != 2'b00;
-  assign due_pick   = c_valid_flags_q[aging_slot][c_pick_q] && way_expired[c_pick_q];
-  assign due_other  = c_valid_flags_q[aging_slot][!c_pick_q] && way_expired[!c_pick_q];
-  assign retire     = is_aging && !aging_suppress && !touched && due_pick;
-
-  assign aging_rewind          = is_aging && (aging_suppress || touched || due_other);
-  assign aging_rewind_position = {aging_slot ? c_set_b_q : c_set_a_q, aging_slot, c_bank_q};
-  assign aging_rewind_pick     = aging_suppress || touched ? c_pick_q : !c_pick_q;
+  assign retire     = is_retire && retire_allowed && !forward[aging_slot][c_pick_q] &&
+                      !forward_older[aging_slot][c_pick_q] && row_valid[aging_slot][c_pick_q];
 
   always_comb begin
     write       = 1'b0;
@@ -439,8 +506,8 @@ module pairing
       end
     end else if (is_resp) begin
       write = found;
-    end else if (retire) begin
-      write      = 1'b1;
+    end else if (is_retire) begin
+      write      = retire;
       write_slot = aging_slot;
       write_way  = c_pick_q;
     end
@@ -449,9 +516,17 @@ module pairing
   // Update of this cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      update_valid_q <= 1'b0;
+      update_valid_q    <= 1'b0;
+      update_here_q     <= '0;
+      update_low_here_q <= '0;
     end else begin
       update_valid_q <= write;
+      for (int bank = 0; bank < 8; bank++) begin
+        update_here_q[bank] <= write && {write_slot, c_bank_q} == 3'(bank);
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        update_low_here_q[bank] <= write && write_slot && c_bank_q == 2'(bank);
+      end
     end
   end
 
@@ -462,9 +537,54 @@ module pairing
     update_entry_q <= {write_valid, c_record_q[121:0]};
   end
 
-  // Entry that the output record reports. A key written by the last update
-  // is found only in the way that it wrote.
-  assign old_entry = c_forward_found_q && !c_aging_q ? update_entry_q[121:0] : c_hit_q;
+  // A copy of the update for the lower row of banks, from a record copy of
+  // its own, so that each copy reaches four banks only and can sit next to
+  // them
+  always_ff @(posedge clk) begin
+    update_low_set_q   <= c_set_b_q;
+    update_low_way_q   <= write_way;
+    update_low_entry_q <= {write_valid, c_record_low_q};
+  end
+
+  // The update before, which the banks did not see yet when the record in
+  // the decide stage was read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_valid_q <= 1'b0;
+    end else begin
+      older_valid_q <= update_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    older_slot_q  <= update_bank_q[2];
+    older_way_q   <= update_way_q;
+    older_entry_q <= update_entry_q;
+  end
+
+  // Aging steps: the probe's times and flags, and the outcome of a retire
+  assign probe_valid     = is_probe;
+  assign probe_position  = {aging_slot ? c_set_b_q : c_set_a_q, aging_slot, c_bank_q};
+  assign probe_gen       = c_gen_q;
+  assign probe_times     = entry[79:0];
+  assign probe_way_valid = row_valid[aging_slot];
+  assign probe_touched   = forward[aging_slot] | forward_older[aging_slot];
+  assign retire_done     = is_retire;
+  assign retire_made     = retire;
+  assign retire_pick     = c_pick_q;
+
+  assign watch_valid    = update_valid_q;
+  assign watch_position = {update_set_q, update_bank_q[2], update_bank_q[1:0]};
+  assign watch_way      = update_way_q;
+
+  // Entry that the output record reports. A key written by one of the last
+  // two updates is found only in the way that it wrote. A bank reports the
+  // payload of the entry that it found, whose key is the record's own, and
+  // the whole entry of a retire step.
+  assign old_entry = forward_found       ? update_entry_q[121:0] :
+                     forward_older_found ? older_entry_q[121:0] :
+                     c_aging_q           ? entry :
+                     {c_record_q[121:113], 1'b0, c_record_q[111:96], entry[95:0]};
 
   always_comb begin
     kind         = '0;
@@ -496,7 +616,6 @@ module pairing
   assign count_timeout   = retire;
   assign count_capsule   = is_cmd || is_resp;
 
-  assign probe_time = r_record_q[39:0];
   assign time_valid = c_valid_q && c_time_valid_q;
   assign time_full  = c_time_full_q;
   assign time_value = c_time_value_q;
@@ -507,22 +626,21 @@ module pairing
   assign access_data    = c_record_q[87:56];
 
   // Output record: the stored entry for JOINED, REPLACED and TIMEOUT, the
-  // record's own fields otherwise
+  // record's own fields otherwise. Both are registered and the output queue
+  // picks, so that the outcome of the lookup selects no data here.
+  logic [121:0] own;
+  logic [3:0]   layout;
+  logic [15:0]  status;
+  logic [47:0]  second;
+
   assign config_read = !c_aging_q && c_type == RECORD_CONFIG && c_record_q[41:40] == 2'b10;
 
   always_comb begin
-    if (c_aging_q || found) begin
-      record_fields = old_entry;
-    end else begin
-      record_fields = c_record_q[121:0];
-    end
+    own = c_record_q[121:0];
     if (config_read) begin
-      record_fields[87:56] = read_value;
+      own[87:56] = read_value;
     end
   end
-
-  assign record_valid = c_valid_q && makes_record;
-  assign record_kind  = kind;
 
   // Layout of the output record: capsule fields, command fields, answer
   // fields and the 32-bit value. Fields that the kind leaves out are
@@ -531,19 +649,33 @@ module pairing
   assign answer_record  = !c_aging_q && (c_type == RECORD_CONFIG || c_type == RECORD_READBACK ||
                                          c_type == RECORD_ACK);
   assign command_fields = c_aging_q || c_type == RECORD_CMD || found;
-  assign timed_record   = c_aging_q || found;
 
-  assign record_layout  = {capsule_record, command_fields && capsule_record, answer_record,
-                           answer_record || (!c_aging_q && c_type == RECORD_DROP)};
-  assign record_status  = {16{!c_aging_q && c_type == RECORD_RESP}} & c_record_q[55:40];
-  assign record_second  = {48{capsule_record}} &
-                          (c_aging_q ? time_now : {time_now[47:40], c_record_q[39:0]});
+  assign layout = {capsule_record, command_fields && capsule_record, answer_record,
+                   answer_record || (!c_aging_q && c_type == RECORD_DROP)};
+  assign status = {16{!c_aging_q && c_type == RECORD_RESP}} & c_record_q[55:40];
+  assign second = {48{capsule_record}} & (c_aging_q ? time_now : {time_now[47:40], c_record_q[39:0]});
 
-  // Latency or age against the stored entry, whose time comes from flops
-  assign record_latency = {40{timed_record}} &
-                          ((c_aging_q ? core_time : c_record_q[39:0]) - old_entry[39:0]);
+  // The record and the room it gives back are registered here, next to the
+  // decide stage, and join the output queue in the next cycle. An operation
+  // that reserved room and made no record gives it back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid   <= 1'b0;
+      release_credit <= 1'b0;
+    end else begin
+      record_valid   <= c_valid_q && makes_record;
+      release_credit <= c_valid_q && c_reserved_q && !makes_record;
+    end
+  end
 
-  // An operation that reserved room and made no record gives it back
-  assign release_credit = c_valid_q && (c_aging_q || c_type != RECORD_TIME) && !makes_record;
+  always_ff @(posedge clk) begin
+    record_kind   <= kind;
+    record_layout <= layout;
+    record_stored <= c_aging_q || found;
+    record_own    <= own;
+    record_old    <= old_entry;
+    record_status <= status;
+    record_second <= second;
+  end
 
 endmodule

@@ -44,6 +44,9 @@ module puffbird_cpe #(
   logic         fifo_core_active;
   logic         fifo_rd_valid;
   logic [127:0] fifo_rd_record;
+  logic [1:0]   fifo_rd_bank;
+  logic [7:0]   fifo_rd_set_a;
+  logic [7:0]   fifo_rd_set_b;
   logic         fifo_rd_pop;
   logic         core_ready;
   logic [23:0]  scan_unused;
@@ -105,6 +108,7 @@ module puffbird_cpe #(
 
   // Clock crossing
   record_fifo u_record_fifo (
+    .scan_en        (scan_en),
     .wr_clk         (seg_clk_gated),
     .seg_rst_n      (seg_rst_sync_n),
     .wr_en          (fifo_wr_en),
@@ -117,6 +121,9 @@ module puffbird_cpe #(
     .rd_core_ready  (core_ready),
     .rd_valid       (fifo_rd_valid),
     .rd_record      (fifo_rd_record),
+    .rd_bank        (fifo_rd_bank),
+    .rd_set_a       (fifo_rd_set_a),
+    .rd_set_b       (fifo_rd_set_b),
     .rd_pop         (fifo_rd_pop)
   );
 
@@ -128,6 +135,9 @@ module puffbird_cpe #(
     .scan_en     (scan_en),
     .rd_valid    (fifo_rd_valid),
     .rd_record   (fifo_rd_record),
+    .rd_bank     (fifo_rd_bank),
+    .rd_set_a    (fifo_rd_set_a),
+    .rd_set_b    (fifo_rd_set_b),
     .rd_pop      (fifo_rd_pop),
     .ready       (core_ready),
     .out_valid   (out_valid),

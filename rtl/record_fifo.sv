@@ -1,5 +1,7 @@
 // Record FIFO
 module record_fifo (
+  input  logic         scan_en,
+
   // write side
   input  logic         wr_clk,
   input  logic         seg_rst_n,
@@ -15,6 +17,9 @@ module record_fifo (
   input  logic         rd_core_ready,
   output logic         rd_valid,
   output logic [127:0] rd_record,
+  output logic [1:0]   rd_bank,
+  output logic [7:0]   rd_set_a,
+  output logic [7:0]   rd_set_b,
   input  logic         rd_pop
 );
 
@@ -25,9 +30,11 @@ module record_fifo (
     RUNNING
   } flush_state_t;
 
-  localparam int DEPTH_BITS = 6;
-  localparam int PTR_BITS   = DEPTH_BITS + 1;
-  localparam int TYPE_LSB   = 122;
+  localparam int DEPTH_BITS  = 6;
+  localparam int PTR_BITS    = DEPTH_BITS + 1;
+  localparam int TYPE_LSB    = 122;
+  localparam int RECORD_BITS = 125;
+  localparam int SETS_BITS   = 18;
 
   // write side
   flush_state_t        wr_state_q;
@@ -36,6 +43,12 @@ module record_fifo (
   logic                seg_flush_ack;
   logic                core_flush_seen_wr;
   logic                core_active_wr;
+  logic                wr_running;
+  logic                wr_accept;
+  logic                wr_stage_clk;
+  logic                wr_stage_valid_q;
+  logic [1:0]          wr_stage_slots_q;
+  logic [255:0]        wr_stage_data_q;
   logic [PTR_BITS-1:0] wr_ptr_q;
   logic [PTR_BITS-1:0] wr_ptr_gray_q;
   logic [PTR_BITS-1:0] wr_ptr_next;
@@ -47,24 +60,43 @@ module record_fifo (
   logic [255:0]        wr_word;
 
   // read side
-  flush_state_t        rd_state_q;
-  logic [1:0]          rd_timer_q;
-  logic                core_flush_req_q;
-  logic                core_flush_ack;
-  logic                seg_flush_seen_rd;
-  logic                core_active_q;
-  logic                rd_hold;
-  logic [255:0]        rd_word;
-  logic [PTR_BITS-1:0] rd_ptr_q;
-  logic [PTR_BITS-1:0] rd_ptr_step;
-  logic [PTR_BITS-1:0] rd_ptr_next;
-  logic [PTR_BITS-1:0] rd_ptr_gray_q;
-  logic [PTR_BITS-1:0] wr_ptr_gray_rd;
-  logic [PTR_BITS-1:0] wr_ptr_bin_rd_q;
-  logic                rd_data_valid_q;
-  logic                rd_slot_q;
-  logic                rd_take;
-  logic                rd_advance;
+  flush_state_t          rd_state_q;
+  logic [1:0]            rd_timer_q;
+  logic                  core_flush_req_q;
+  logic                  core_flush_ack;
+  logic                  seg_flush_seen_rd;
+  logic                  core_active_q;
+  logic                  rd_hold;
+  logic [255:0]          rd_word;
+  logic [PTR_BITS-1:0]   rd_word_ptr_q;
+  logic [PTR_BITS-1:0]   rd_addr;
+  logic [PTR_BITS-1:0]   rd_ptr_gray_q;
+  logic [PTR_BITS-1:0]   wr_ptr_gray_rd;
+  logic [PTR_BITS-1:0]   wr_ptr_bin_rd_q;
+  logic                  rd_word_valid_q;
+  logic                  rd_slot_q;
+  logic [RECORD_BITS-1:0] candidate;
+  logic                  candidate_last;
+  logic                  load;
+  logic                  consumed;
+  logic                  pop;
+  logic                  head_valid_q;
+  logic                  spare_valid_q;
+  logic [RECORD_BITS-1:0] head_q;
+  logic [RECORD_BITS-1:0] spare_q;
+  logic [SETS_BITS-1:0]   candidate_sets;
+  logic [SETS_BITS-1:0]   head_sets_q;
+  logic [SETS_BITS-1:0]   spare_sets_q;
+  logic                  head_clk;
+  logic                  spare_clk;
+  logic [5:0]            rd_word_unused;
+
+  // Pairing bank and both sets of a key {stream[9:1], CID}
+  function automatic logic [SETS_BITS-1:0] pairing_sets(input logic [24:0] key);
+    return {key[1:0] ^ key[11:10] ^ key[21:20],
+            key[9:2] ^ key[19:12] ^ {5'd0, key[24:22]},
+            {key[5:2], key[9:6]} ^ {key[15:12], key[19:16]} ^ {key[24:22], 5'd0}};
+  endfunction
 
   function automatic logic [PTR_BITS-1:0] gray_to_bin(input logic [PTR_BITS-1:0] gray);
     logic [PTR_BITS-1:0] bin;
@@ -132,8 +164,34 @@ module record_fifo (
     end
   end
 
+  assign wr_running = wr_state_q == RUNNING && !core_flush_seen_wr;
+
+  // Input stage: a write is held for a cycle next to the register files,
+  // so the segment's logic drives only these flops and the room mux
+  assign wr_accept = wr_en && wr_slots != 2'b00;
+
+  always_ff @(posedge wr_clk) begin
+    if (!seg_rst_n) begin
+      wr_stage_valid_q <= 1'b0;
+    end else begin
+      wr_stage_valid_q <= wr_accept && wr_running;
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk         (wr_clk),
+    .enable      (wr_accept),
+    .test_enable (scan_en),
+    .gated_clk   (wr_stage_clk)
+  );
+
+  always_ff @(posedge wr_stage_clk) begin
+    wr_stage_slots_q <= wr_slots;
+    wr_stage_data_q  <= wr_data;
+  end
+
   // Write pointer
-  assign wr_push     = wr_en && (wr_slots != 2'b00) && wr_state_q == RUNNING && !core_flush_seen_wr;
+  assign wr_push     = wr_stage_valid_q && wr_running;
   assign wr_ptr_next = wr_ptr_q + PTR_BITS'(wr_push);
 
   always_ff @(posedge wr_clk) begin
@@ -146,8 +204,10 @@ module record_fifo (
     end
   end
 
-  // Room, from a read pointer one cycle older than the synchronizer; the
-  // push comes late, so both outcomes are compared ahead
+  // Room, from a read pointer one cycle older than the synchronizer. The
+  // count takes the staged write and a write in this cycle, which is staged
+  // in the next one; every outcome is compared ahead and the late wr_en
+  // only picks.
   always_ff @(posedge wr_clk) begin
     rd_ptr_bin_wr_q <= gray_to_bin(rd_ptr_gray_wr);
   end
@@ -158,25 +218,27 @@ module record_fifo (
     if (!seg_rst_n) begin
       wr_room_q <= 1'b0;
     end else begin
-      wr_room_q <= wr_state_q == RUNNING && !core_flush_seen_wr &&
-                   (wr_push ? wr_used < PTR_BITS'((1 << DEPTH_BITS) - 1) :
-                              wr_used < PTR_BITS'(1 << DEPTH_BITS));
+      case ({wr_push, wr_en})
+        2'b00:   wr_room_q <= wr_running && wr_used < PTR_BITS'(1 << DEPTH_BITS);
+        2'b11:   wr_room_q <= wr_running && wr_used < PTR_BITS'((1 << DEPTH_BITS) - 2);
+        default: wr_room_q <= wr_running && wr_used < PTR_BITS'((1 << DEPTH_BITS) - 1);
+      endcase
     end
   end
 
   // Both fall as soon as a flush from the read side is seen, so no write is
   // ignored without the write side knowing
   assign wr_room        = wr_room_q && !core_flush_seen_wr;
-  assign wr_core_active = core_active_wr && wr_state_q == RUNNING && !core_flush_seen_wr;
+  assign wr_core_active = core_active_wr && wr_running;
 
   // Clear the type of an empty slot. The read side skips an empty second
   // slot, and the core ignores a record of type 0.
   always_comb begin
-    wr_word = wr_data;
-    if (!wr_slots[0]) begin
+    wr_word = wr_stage_data_q;
+    if (!wr_stage_slots_q[0]) begin
       wr_word[TYPE_LSB +: 3] = 3'b000;
     end
-    if (!wr_slots[1]) begin
+    if (!wr_stage_slots_q[1]) begin
       wr_word[128 + TYPE_LSB +: 3] = 3'b000;
     end
   end
@@ -190,7 +252,7 @@ module record_fifo (
       .wdata (wr_word[64*i +: 64]),
       .rclk  (rd_clk),
       .re    (!rd_hold),
-      .raddr (rd_ptr_next[DEPTH_BITS-1:0]),
+      .raddr (rd_addr[DEPTH_BITS-1:0]),
       .rdata (rd_word[64*i +: 64])
     );
   end
@@ -256,33 +318,83 @@ module record_fifo (
 
   assign rd_hold = rd_state_q != RUNNING || seg_flush_seen_rd;
 
-  // The macro output holds the entry at the read pointer: the same address
-  // is read again every cycle until the entry is taken, so no record is
-  // copied into flops. The second slot follows the first when it is valid.
+  // The register files put out the entry at rd_word_ptr_q. Its next record
+  // moves into the output buffer while the buffer holds at most one, so the
+  // next address depends on local flops and the read data only, never on
+  // the core's pop.
   always_ff @(posedge rd_clk) begin
     wr_ptr_bin_rd_q <= gray_to_bin(wr_ptr_gray_rd);
   end
 
-  assign rd_take     = rd_pop && rd_data_valid_q;
-  assign rd_advance  = rd_take && (rd_slot_q || rd_word[128 + TYPE_LSB +: 3] == 3'b000);
-  assign rd_ptr_step = rd_ptr_q + 1'b1;
-  assign rd_ptr_next = rd_advance ? rd_ptr_step : rd_ptr_q;
+  assign candidate      = rd_slot_q ? rd_word[128 +: RECORD_BITS] : rd_word[RECORD_BITS-1:0];
+  assign candidate_last = rd_slot_q || rd_word[128 + TYPE_LSB +: 3] == 3'b000;
+  assign load           = rd_word_valid_q && !(head_valid_q && spare_valid_q);
+  assign consumed       = load && candidate_last;
+  assign rd_addr        = consumed ? rd_word_ptr_q + 1'b1 : rd_word_ptr_q;
 
   always_ff @(posedge rd_clk) begin
     if (rd_hold) begin
-      rd_ptr_q        <= '0;
+      rd_word_ptr_q   <= '0;
       rd_ptr_gray_q   <= '0;
-      rd_data_valid_q <= 1'b0;
+      rd_word_valid_q <= 1'b0;
       rd_slot_q       <= 1'b0;
     end else begin
-      rd_ptr_q        <= rd_ptr_next;
-      rd_ptr_gray_q   <= rd_ptr_next ^ (rd_ptr_next >> 1);
-      rd_data_valid_q <= rd_advance ? rd_ptr_step != wr_ptr_bin_rd_q : rd_ptr_q != wr_ptr_bin_rd_q;
-      rd_slot_q       <= !rd_advance && (rd_slot_q || rd_take);
+      rd_word_ptr_q   <= rd_addr;
+      rd_ptr_gray_q   <= rd_addr ^ (rd_addr >> 1);
+      rd_word_valid_q <= rd_addr != wr_ptr_bin_rd_q;
+      rd_slot_q       <= !consumed && (rd_slot_q || load);
     end
   end
 
-  assign rd_valid  = rd_data_valid_q;
-  assign rd_record = rd_slot_q ? rd_word[255:128] : rd_word[127:0];
+  // Output buffer of two records: the head, which the core sees, and a
+  // spare that takes a record while the head waits
+  assign pop = rd_pop && head_valid_q;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_hold) begin
+      head_valid_q  <= 1'b0;
+      spare_valid_q <= 1'b0;
+    end else begin
+      head_valid_q  <= spare_valid_q || load || (head_valid_q && !pop);
+      spare_valid_q <= head_valid_q && !pop && (spare_valid_q || load);
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (rd_clk),
+    .enable      (!head_valid_q || pop),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  // The pairing bank and sets travel with each record, so the core issues
+  // a read from flops
+  assign candidate_sets = pairing_sets({candidate[121:113], candidate[111:96]});
+
+  always_ff @(posedge head_clk) begin
+    head_q      <= spare_valid_q ? spare_q : candidate;
+    head_sets_q <= spare_valid_q ? spare_sets_q : candidate_sets;
+  end
+
+  clock_gate u_spare_gate (
+    .clk         (rd_clk),
+    .enable      (head_valid_q && !spare_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_q      <= candidate;
+    spare_sets_q <= candidate_sets;
+  end
+
+  // Bits above the record type are always 0
+  assign rd_word_unused = {rd_word[255:253], rd_word[127:125]};
+
+  assign rd_valid  = head_valid_q;
+  assign rd_record = {3'b000, head_q};
+  assign rd_bank   = head_sets_q[17:16];
+  assign rd_set_a  = head_sets_q[15:8];
+  assign rd_set_b  = head_sets_q[7:0];
 
 endmodule

@@ -20,6 +20,9 @@ module core_tb;
   logic         rd_valid = 1'b0;
   logic [127:0] rd_record = '0;
   logic         rd_pop;
+  logic [1:0]   rd_bank;
+  logic [7:0]   rd_set_a;
+  logic [7:0]   rd_set_b;
   logic         ready;
   logic         out_valid;
   logic [255:0] out_data;
@@ -32,6 +35,9 @@ module core_tb;
     .scan_en     (1'b0),
     .rd_valid    (rd_valid),
     .rd_record   (rd_record),
+    .rd_bank     (rd_bank),
+    .rd_set_a    (rd_set_a),
+    .rd_set_b    (rd_set_b),
     .rd_pop      (rd_pop),
     .ready       (ready),
     .out_valid   (out_valid),
@@ -352,6 +358,7 @@ module core_tb;
       #0.1;
       rd_valid  = records.size() != 0;
       rd_record = records.size() != 0 ? records[0] : '0;
+      key_sets(make_key(rd_record[121:112], rd_record[111:96]), rd_bank, rd_set_a, rd_set_b);
     end
   end
 
@@ -763,6 +770,60 @@ module core_tb;
       errors++;
     end
   endtask
+
+  // A due entry replaced by a fresh command around its aging steps: right
+  // before the probe, between the probe and the retire step, and right
+  // before the retire step. The fresh entry must not time out.
+  task automatic test_aging_race();
+    bit [39:0] when;
+    when = 40'd400000;
+    $display("aging_race: a due entry replaced around its probe and retire steps");
+    records.push_back(config_record(1'b1, REG_AGE_LIMIT_LO, 16'd1, 32'd1000, when));
+    wait_drained(1000);
+    for (int round = 0; round < 6; round++) begin
+      bit [24:0] key;
+      bit [1:0]  bank;
+      bit [7:0]  set_a;
+      bit [7:0]  set_b;
+      bit [10:0] position;
+      int        scenario;
+      scenario = round % 3;
+      key = {9'(40 + 37 * round), 16'(2000 + 401 * round)};
+      key_sets(key, bank, set_a, set_b);
+      position = {set_a, 1'b0, bank};
+      records.push_back(cmd_record({key[24:16], 1'b0}, key[15:0], when));
+      records.push_back(time_record({8'd0, when + 40'd2000}));
+      wait_drained(1000);
+      #0.05;
+      while (dut.u_aging.sweep_q != (scenario == 0 ? position : position + 11'd1)) begin
+        @(posedge clk);
+        #0.05;
+      end
+      if (scenario == 0) begin
+        // the replace is the last record before the probe
+        repeat (12) records.push_back(time_record({8'd0, when}));
+        records.push_back(cmd_record({key[24:16], 1'b0}, key[15:0], when + 40'd2000));
+      end else if (scenario == 1) begin
+        // the probe has just gone; the replace follows it at once
+        records.push_back(cmd_record({key[24:16], 1'b0}, key[15:0], when + 40'd2000));
+      end else begin
+        // the retire step waits behind the records and follows the replace
+        repeat (12) records.push_back(time_record({8'd0, when}));
+        records.push_back(cmd_record({key[24:16], 1'b0}, key[15:0], when + 40'd2000));
+      end
+      wait_drained(1000);
+      repeat (100) @(posedge clk);
+      records.push_back(resp_record({key[24:16], 1'b1}, key[15:0], when + 40'd2001));
+      wait_drained(1000);
+      when = when + 40'd10000;
+      records.push_back(time_record({8'd0, when}));
+      wait_drained(1000);
+    end
+    if (joined != 6 || replaced != 6 || timeouts != 0) begin
+      $display("FAIL: %0d joined, %0d replaced, %0d timeouts", joined, replaced, timeouts);
+      errors++;
+    end
+  endtask
 `endif
 
   task automatic test_time_wrap();
@@ -859,6 +920,7 @@ module core_tb;
       "aging_ways": test_aging_ways();
 `ifndef NETLIST
       "aging_touch": test_aging_touch();
+      "aging_race": test_aging_race();
 `endif
       "time_wrap": test_time_wrap();
       default: begin

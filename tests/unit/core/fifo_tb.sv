@@ -15,9 +15,13 @@ module fifo_tb;
   logic         rd_core_ready = 1'b0;
   logic         rd_valid;
   logic [127:0] rd_record;
+  logic [1:0]   rd_bank;
+  logic [7:0]   rd_set_a;
+  logic [7:0]   rd_set_b;
   logic         rd_pop = 1'b0;
 
   record_fifo dut (
+    .scan_en        (1'b0),
     .wr_clk         (seg_clk),
     .seg_rst_n      (seg_rst_n),
     .wr_en          (wr_en),
@@ -30,6 +34,9 @@ module fifo_tb;
     .rd_core_ready  (rd_core_ready),
     .rd_valid       (rd_valid),
     .rd_record      (rd_record),
+    .rd_bank        (rd_bank),
+    .rd_set_a       (rd_set_a),
+    .rd_set_b       (rd_set_b),
     .rd_pop         (rd_pop)
   );
 
@@ -48,6 +55,7 @@ module fifo_tb;
   int          idle_reads;
   int          gap_percent;
   int          nulls;
+  int          room_cycles;
 
   // A write whose first slot is empty leaves a record of type 0 in front of
   // the second one
@@ -91,9 +99,22 @@ module fifo_tb;
     end
   end
 
+  // The pairing bank and sets that travel with the head record
+  function automatic bit [17:0] pairing_sets(input bit [127:0] rec);
+    bit [24:0] x;
+    x = {rec[121:113], rec[111:96]};
+    return {x[1:0] ^ x[11:10] ^ x[21:20], x[9:2] ^ x[19:12] ^ {5'd0, x[24:22]},
+            {x[5:2], x[9:6]} ^ {x[15:12], x[19:16]} ^ {x[24:22], 5'd0}};
+  endfunction
+
   // Reader, in core_clk; every record in order, none replayed, none lost
   // but those written before a reset
   always @(posedge core_clk) begin
+    if (rd_valid && {rd_bank, rd_set_a, rd_set_b} != pairing_sets(rd_record)) begin
+      $display("FAIL: pairing sets %h of the head record, expected %h", {rd_bank, rd_set_a, rd_set_b},
+               pairing_sets(rd_record));
+      errors++;
+    end
     if (core_rst_n && $isunknown(rd_valid)) begin
       $display("FAIL: rd_valid unknown");
       errors++;
@@ -199,11 +220,18 @@ module fifo_tb;
     end
     drain_all();
 
+    // Once full, room opens for one write after each read
     $display("fifo: slow reader fills the FIFO");
     pop_percent = 20;
     repeat (2000) @(posedge seg_clk);
-    if (wr_room) begin
-      $display("FAIL: room while the reader is slow");
+    room_cycles = 0;
+    repeat (500) begin
+      @(posedge seg_clk);
+      room_cycles += int'(wr_room);
+    end
+    $display("fifo: room in %0d of 500 cycles", room_cycles);
+    if (room_cycles > 150) begin
+      $display("FAIL: room in %0d of 500 cycles while the reader is slow", room_cycles);
       errors++;
     end
     pop_percent = 100;

@@ -32,7 +32,7 @@ core_files=(
   "$rtl/puffbird_pkg.sv" "$rtl/clock_gate.sv" "$rtl/sram_256x128.sv" "$rtl/pairing_bank.sv"
   "$rtl/pairing.sv" "$rtl/aging.sv" "$rtl/config_core.sv" "$rtl/egress.sv" "$rtl/core.sv"
 )
-fifo_files=("$rtl/sync.sv" "$rtl/regfile_64x64.sv" "$rtl/record_fifo.sv")
+fifo_files=("$rtl/sync.sv" "$rtl/clock_gate.sv" "$rtl/regfile_64x64.sv" "$rtl/record_fifo.sv")
 occ_files=("$rtl/sync.sv" "$rtl/clock_gate.sv" "$rtl/clock_mux.sv" "$rtl/occ.sv")
 
 # Lint each unit with every warning on
@@ -94,47 +94,56 @@ fi
 
 if build_bench core_tb "$models/asap7_cells.v" "$models/fakeram_256x128.sv" "${core_files[@]}" \
      "$here/core_tb.sv"; then
-  for test in pairing same_set overflow stall aging aging_ways aging_touch time_wrap egress; do
+  for test in pairing same_set overflow stall aging aging_ways aging_touch aging_race time_wrap egress; do
     run_bench "core $test" "$build/obj_core_tb/core_tb" "+test=$test"
   done
 else
   result "build core_tb" fail
 fi
 
-# The pairing checks must catch a decide stage that ignores the update of
-# the cycle before
-echo "self-check: pairing without forwarding"
-mkdir -p "$build/broken"
-sed 's/forward\[slot\]\[way\] = c_same_q\[slot\] &&/forward[slot][way] = 1'"'"'b0 \&\&/' \
-  "$rtl/pairing.sv" > "$build/broken/pairing.sv"
-if cmp -s "$rtl/pairing.sv" "$build/broken/pairing.sv"; then
-  result "self-check: forwarding removed" fail
-elif build_bench core_tb "$models/asap7_cells.v" "$models/fakeram_256x128.sv" "$rtl/puffbird_pkg.sv" \
-       "$rtl/clock_gate.sv" "$rtl/sram_256x128.sv" "$rtl/pairing_bank.sv" "$build/broken/pairing.sv" \
-       "$rtl/aging.sv" "$rtl/config_core.sv" "$rtl/egress.sv" "$rtl/core.sv" "$here/core_tb.sv" &&
-     timeout 300 "$build/obj_core_tb/core_tb" +test=same_set > "$build/run_broken.log" 2>&1 &&
-     grep -q '^FAIL$' "$build/run_broken.log"; then
-  result "self-check: forwarding removed is caught" pass
-else
-  result "self-check: forwarding removed is caught" fail
-fi
+# Each self-check breaks one line of a copy of the RTL and runs one test,
+# which must fail
+mutant() {
+  local label=$1
+  local file=$2
+  local expression=$3
+  local test=$4
+  local slug=${label// /_}
+  local copy="$build/broken/$slug"
+  echo "self-check: $label"
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp "$rtl"/*.sv "$copy/"
+  sed -i "$expression" "$copy/$file"
+  if cmp -s "$rtl/$file" "$copy/$file"; then
+    result "self-check: $label (the line to break was not found)" fail
+  elif build_bench core_tb "$models/asap7_cells.v" "$models/fakeram_256x128.sv" \
+         "${core_files[@]/#$rtl/$copy}" "$here/core_tb.sv" &&
+       { timeout 300 "$build/obj_core_tb/core_tb" "+test=$test" > "$copy/run.log" 2>&1
+         grep -q '^FAIL$' "$copy/run.log"; }; then
+    result "self-check: $label is caught" pass
+  else
+    result "self-check: $label is caught" fail
+  fi
+}
 
-# The aging checks must catch a step that retires from a set that the
-# capsule just before it changed
-echo "self-check: aging without the touched set"
-sed 's/assign touched    = forward\[aging_slot\] != 2'"'"'b00;/assign touched    = 1'"'"'b0;/' \
-  "$rtl/pairing.sv" > "$build/broken/pairing.sv"
-if cmp -s "$rtl/pairing.sv" "$build/broken/pairing.sv"; then
-  result "self-check: touched set removed" fail
-elif build_bench core_tb "$models/asap7_cells.v" "$models/fakeram_256x128.sv" "$rtl/puffbird_pkg.sv" \
-       "$rtl/clock_gate.sv" "$rtl/sram_256x128.sv" "$rtl/pairing_bank.sv" "$build/broken/pairing.sv" \
-       "$rtl/aging.sv" "$rtl/config_core.sv" "$rtl/egress.sv" "$rtl/core.sv" "$here/core_tb.sv" &&
-     timeout 300 "$build/obj_core_tb/core_tb" +test=aging_touch > "$build/run_broken_touch.log" 2>&1 &&
-     grep -q '^FAIL$' "$build/run_broken_touch.log"; then
-  result "self-check: touched set removed is caught" pass
-else
-  result "self-check: touched set removed is caught" fail
-fi
+# The pairing checks must catch a decide stage that ignores the update of
+# the cycle before, or of the cycle before that
+mutant "forwarding removed" pairing.sv \
+  's/forward\[slot\]\[way\] *= c_same_q\[slot\] \&\&/forward[slot][way] = 1'"'"'b0 \&\&/' same_set
+mutant "older forwarding removed" pairing.sv \
+  's/forward_older\[slot\]\[way\] = c_same_older_q\[slot\] \&\&/forward_older[slot][way] = 1'"'"'b0 \&\&/' \
+  same_set
+
+# The aging checks must catch a retire of a way that an update changed
+# just before the probe, between the probe and the retire step, or just
+# before the retire step
+mutant "probe touch ignored" aging.sv \
+  's/f_dirty_q    <= e_touched_q | watch_e;/f_dirty_q    <= watch_e;/' aging_race
+mutant "watch ignored" aging.sv \
+  's/ \&\& !pending_dirty_q\[retire_pick\] \&\&/ \&\&/' aging_race
+mutant "retire touch ignored" pairing.sv \
+  's/retire_allowed \&\& !forward\[aging_slot\]\[c_pick_q\] \&\&/retire_allowed \&\&/' aging_race
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
