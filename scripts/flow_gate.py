@@ -65,7 +65,7 @@ if not drc_file.exists():
     sys.exit(f"FAIL: no router violation report {drc_file}")
 markers = len(re.findall(r"^\s*violation type", drc_file.read_text(), re.M))
 if markers:
-    judge(f"{name}:routing:rules", f"{markers} router violations in {drc_file}")
+    judge(f"{name}:routing:rules/router", f"{markers} router violations in {drc_file}")
 
 # Judge antenna violations
 antenna_file = reports / "antenna.rpt"
