@@ -318,6 +318,7 @@ package puffbird_model_pkg;
     longint unsigned count_high[12];
     bit hunt_enable;
     longint unsigned base;
+    longint unsigned latest;
     longint unsigned cycle;
     int idle;
     int prev_stream;
@@ -343,6 +344,7 @@ package puffbird_model_pkg;
       verifiers_known = 0;
       epoch = 0;
       serial = 0;
+      latest = 0;
       reset();
     endfunction
 
@@ -418,9 +420,13 @@ package puffbird_model_pkg;
       diff = stamp - now;
       if (accepted && !diff[47] && diff != 0) begin
         base = longint'(stamp) * 25;
+        if (base / 25 > latest)
+          latest = base / 25;
         return 1;
       end
       base = base + 16;
+      if (base / 25 > latest)
+        latest = base / 25;
       return 0;
     endfunction
 
@@ -1581,8 +1587,9 @@ package puffbird_checker_pkg;
                        || (core.age_limit_before != 0 && age > {1'b0, core.age_limit_before})))
         fail($sformatf("TIMEOUT with age %0d, not above AGE_LIMIT %0d (or %0d before)", age, core.age_limit,
                        core.age_limit_before));
-      if (r[113:66] > 48'(seg.time_ns() + 2))
-        fail($sformatf("TIMEOUT at core time %0d, later than the time base %0d", r[113:66], seg.time_ns()));
+      // a segment reset can take the time base back below the core time
+      if (r[113:66] > 48'(seg.latest + 2))
+        fail($sformatf("TIMEOUT at core time %0d, later than the time base has been %0d", r[113:66], seg.latest));
       // the core has read the command, so its time cannot be earlier
       if (r[113:66] + 48'(e.exact ? 0 : 1) < e.stamp)
         fail($sformatf("TIMEOUT at core time %0d, earlier than its command's time %0d", r[113:66], e.stamp));
@@ -1658,6 +1665,22 @@ package puffbird_checker_pkg;
         if (!seg.answers[i].seen && !seg.answers[i].optional)
           n++;
       return n;
+    endfunction
+
+    // Once the block has been quiet the core has read every item, so the
+    // leading ones that make no record can go into the core model
+    function void settle();
+      fifo_item it;
+      while (seg.items.size() > 0) begin
+        it = seg.items[0];
+        if (it.kind >= ITEM_CONFIG)
+          pass_item(it);
+        else if (it.optional || core.capsule(it, 0).valid)
+          break;
+        else
+          void'(core.capsule(it, 1));
+        void'(seg.items.pop_front());
+      end
     endfunction
 
     function void finish();

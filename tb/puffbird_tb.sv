@@ -1759,6 +1759,77 @@ module puffbird_tb;
     repeat (6000) @(posedge seg_clk);
     expect_that(chk.timeouts == seen + 1, "the command aged just under 2^39 ns timed out");
     read(REG_CORE_TIME_HI);
+
+    // A jump of in_time makes 64 stored commands due at once. Each visit to a
+    // due set must retire it, so all go within one sweep after the time
+    // reaches the core, with half a sweep allowed for the retire steps.
+    write(REG_AGE_LIMIT_HI, 0);
+    write(REG_AGE_LIMIT_LO, 100_000);
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      int evens[$];
+      int odds[$];
+      longint unsigned jump_cycle;
+      longint unsigned drained_cycle;
+      longint unsigned joined_before;
+      longint unsigned unmatched_before;
+      if (round == 0)
+        $display("aging: 64 commands fall due at once, with no other traffic");
+      else
+        $display("aging: 64 commands fall due at once, with responses and AGE_LIMIT writes among the retirements");
+      for (int i = 0; i < 8; i++) begin
+        q = 98 + 8 * round + i;
+        fresh(2 * q);
+        fresh(2 * q + 1);
+        prime(2 * q);
+        prime(2 * q + 1);
+        for (int k = 0; k < 8; k++)
+          void'(writer.command(src[2 * q], 16'(16'h1000 + 256 * round + 16 * i + k), 8'h02, 32'(k), 16'(k), 0));
+        writer.pad(src[2 * q]);
+        evens.push_back(2 * q);
+        odds.push_back(2 * q + 1);
+      end
+      interleave(evens, 1, 4);
+      drain();
+      seen = int'(chk.timeouts);
+      joined_before = chk.kinds[KIND_JOINED];
+      unmatched_before = chk.kinds[KIND_UNMATCHED];
+
+      stamp_origin += 200_000;
+      q = 114 + round;
+      fresh(2 * q);
+      prime(2 * q);
+      wait_sent();
+      jump_cycle = seg_cycle;
+      if (round == 0) begin
+        bound_ns = 1024.0 * 0.64 + 3072.0 * 0.6779 + 100.0;
+        while (chk.timeouts < seen + 64 && real'(seg_cycle - jump_cycle) * 0.64 < bound_ns)
+          @(posedge seg_clk);
+        expect_that(chk.timeouts == seen + 64,
+                    $sformatf("%0d of 64 due commands timed out within %0.0f ns of the jump", chk.timeouts - seen,
+                              bound_ns));
+      end else begin
+        repeat (1100) @(posedge seg_clk);
+        foreach (odds[i]) begin
+          for (int k = 0; k < 8; k += 2)
+            void'(writer.response(src[odds[i]], 16'(16'h1100 + 16 * i + k), 16'd0, 32'(k)));
+          writer.pad(src[odds[i]]);
+          emit_all(odds[i]);
+          for (int w = 0; w < 8; w++) begin
+            write(REG_AGE_LIMIT_LO, 32'(100_000 + 8 * i + w));
+            pause(rng.range(10, 40));
+          end
+        end
+        drain();
+        drained_cycle = seg_cycle;
+        while (chk.timeouts - seen + chk.kinds[KIND_JOINED] - joined_before < 64 && seg_cycle < drained_cycle + 8000)
+          @(posedge seg_clk);
+        expect_that(chk.timeouts - seen + chk.kinds[KIND_JOINED] - joined_before == 64 &&
+                    chk.kinds[KIND_UNMATCHED] - unmatched_before == 32 - (chk.kinds[KIND_JOINED] - joined_before),
+                    $sformatf("each of 64 commands timed out or joined (%0d and %0d)", chk.timeouts - seen,
+                              chk.kinds[KIND_JOINED] - joined_before));
+      end
+    end
     read_counters();
   endtask
 
@@ -1794,28 +1865,7 @@ module puffbird_tb;
     interleave(odds, 1, 4, 0);
     repeat (300) @(posedge seg_clk);
     chk.loose_drops = 1;
-    @(negedge seg_clk);
-    seg_rst_n = 0;
-    ready_watch = 0;
-    @(posedge seg_clk);
-    @(posedge seg_clk);
-    @(negedge seg_clk);
-    seg.reset();
-    seg_live = 0;
-    expect_that(in_ready === 1'b0, "in_ready low two edges after seg_rst_n falls");
-    // the beat on offer stays offered; the rest of the plan is dropped
-    plan.delete();
-    idle_left = 0;
-    repeat (10) begin
-      @(posedge seg_clk);
-      if (in_ready !== 1'b0)
-        fault("in_ready high during the segment reset");
-    end
-    @(negedge seg_clk);
-    seg_rst_n = 1;
-    seg_live = 1;
-    wait_ready(1);
-    ready_watch = 1;
+    segment_reset();
 
     $display("seg_reset: streams start again with no history; stored commands still join");
     foreach (odds[i]) begin
@@ -1831,7 +1881,61 @@ module puffbird_tb;
     expect_that(chk.kinds[KIND_JOINED] == 32, $sformatf("the 32 stored commands joined after the reset (%0d)",
                 chk.kinds[KIND_JOINED]));
     read(REG_FIFO_DROP);
+
+    // The time base starts again from in_time after a reset, and in_time may
+    // lie behind the core time. The core time stays where it was, and a
+    // stored command retires at it.
+    $display("seg_reset: in_time behind the core time after a reset; a stored command retires at the core time");
+    write(REG_AGE_LIMIT_LO, 0);
+    drain();
+    q = 60;
+    fresh(2 * q);
+    prime(2 * q);
+    void'(writer.command(src[2 * q], 16'h1F00, 8'h02, 32'd1, 16'd1, 0));
+    writer.pad(src[2 * q]);
+    emit_all(2 * q);
+    read(REG_CAPSULES);
+    drain();
+    stamp_origin += 1_000_000;
+    q = 61;
+    fresh(2 * q);
+    prime(2 * q);
+    wait_sent();
+    repeat (1300) @(posedge seg_clk);
+    chk.settle();
+    segment_reset();
+    stamp_origin -= 1_100_000;
+    write(REG_AGE_LIMIT_LO, 2000);
+    wait_sent();
+    s = int'(chk.timeouts);
+    repeat (6000) @(posedge seg_clk);
+    expect_that(chk.timeouts == s + 1, "the stored command timed out after the reset");
     read_counters();
+  endtask
+
+  // Pulse seg_rst_n with a beat on offer. The rest of the plan is dropped.
+  task automatic segment_reset();
+    @(negedge seg_clk);
+    seg_rst_n = 0;
+    ready_watch = 0;
+    @(posedge seg_clk);
+    @(posedge seg_clk);
+    @(negedge seg_clk);
+    seg.reset();
+    seg_live = 0;
+    expect_that(in_ready === 1'b0, "in_ready low two edges after seg_rst_n falls");
+    plan.delete();
+    idle_left = 0;
+    repeat (10) begin
+      @(posedge seg_clk);
+      if (in_ready !== 1'b0)
+        fault("in_ready high during the segment reset");
+    end
+    @(negedge seg_clk);
+    seg_rst_n = 1;
+    seg_live = 1;
+    wait_ready(1);
+    ready_watch = 1;
   endtask
 
   task automatic run_core_reset();
@@ -2204,7 +2308,7 @@ module puffbird_tb;
       period = 0.64;
     case (name)
       "workload":                        limit_us = 45.0;
-      "aging":                           limit_us = 55.0;
+      "aging":                           limit_us = 120.0;
       "hunt":                            limit_us = 20.0;
       "boundaries", "straddle", "egress": limit_us = 15.0;
       default:                           limit_us = 10.0;
