@@ -29,10 +29,14 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# Data ports, held and strobed by the tester
+# Data ports
+# In shift the hub holds the ingress inputs and ignores the outputs, and no budget applies to them. Both are
+# bounded like asynchronous ports rather than left open.
 set data_inputs [get_ports {in_valid in_data* in_conn* in_seq* in_bytes* in_time* in_gap out_ready}]
 set data_outputs [get_ports {in_ready out_valid out_data*}]
-set_input_delay {*}$outside -max 4000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 4000 $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+set_max_delay 640 -ignore_clock_latency -from $data_inputs
+set_max_delay 640 -ignore_clock_latency -to $data_outputs
+# Hold has no meaning on a port that the hub holds still in this mode.
+set_false_path -hold -from $data_inputs
+# Hold has no meaning on a port that nothing samples in this mode.
+set_false_path -hold -to $data_outputs
