@@ -15,7 +15,7 @@ unit:
 	bash tests/unit/run.sh
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Equivalence of the last netlist with the RTL
 -include tools/eqcheck.mk
