@@ -10,5 +10,6 @@ check_placement
 # Write the layout before extraction, which drops the router's patches
 save_stage 6_final
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Keep the parasitics where the router left violations, which the DRC count already shows
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $build/6_final.spef

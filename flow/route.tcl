@@ -18,6 +18,12 @@ check_placement
 
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_end_iter 64
+
+# Go on once more from the wires where violations are left, which often closes the last few
+if {[detailed_route_num_drvs] > 0} {
+    detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_end_iter 64
+}
 check_antennas -report_file $build/reports/antenna.rpt
 
 save_stage 6_route
