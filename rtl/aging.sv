@@ -31,7 +31,7 @@ module aging (
   input  logic        retire_pick,
   output logic        retire_allowed,
 
-  // update of each cycle
+  // update decided in each cycle, registered here
   input  logic        watch_valid,
   input  logic [10:0] watch_position,
   input  logic        watch_way
@@ -84,6 +84,9 @@ module aging (
   logic        fill;
   logic        rewind_pending;
   logic        rewind_probe;
+  logic        watch_valid_q;
+  logic [10:0] watch_position_q;
+  logic        watch_way_q;
   logic [1:0]  watch_e;
   logic [1:0]  watch_f;
   logic [1:0]  watch_pending;
@@ -145,14 +148,34 @@ module aging (
     e_times_q     <= probe_times;
   end
 
+  // Compare in 8-bit chunks, joined from the top chunk down: the first
+  // chunk that differs decides
   for (genvar way = 0; way < 2; way++) begin : gen_expiry
     logic [39:0] entry_time;
     logic        from_low;
     logic        to_high;
 
-    assign entry_time   = e_times_q[40*way +: 40];
-    assign from_low     = entry_time >= low_q;
-    assign to_high      = entry_time <= high_q;
+    assign entry_time = e_times_q[40*way +: 40];
+
+    always_comb begin
+      logic above;
+      logic equal;
+      above = 1'b0;
+      equal = 1'b1;
+      for (int chunk = 4; chunk >= 0; chunk--) begin
+        above = above || (equal && entry_time[8*chunk +: 8] > low_q[8*chunk +: 8]);
+        equal = equal && entry_time[8*chunk +: 8] == low_q[8*chunk +: 8];
+      end
+      from_low = above || equal;
+      above    = 1'b0;
+      equal    = 1'b1;
+      for (int chunk = 4; chunk >= 0; chunk--) begin
+        above = above || (equal && entry_time[8*chunk +: 8] > high_q[8*chunk +: 8]);
+        equal = equal && entry_time[8*chunk +: 8] == high_q[8*chunk +: 8];
+      end
+      to_high = !above;
+    end
+
     assign expired[way] = !empty_q && (wrap_q ? from_low || to_high : from_low && to_high);
   end
 
@@ -167,13 +190,27 @@ module aging (
 
   assign f_current = f_valid_q && f_gen_q == gen_q;
 
-  // Updates that touch the probed or the pending set, by way
-  assign watch_e       = {2{watch_valid && watch_position == e_position_q}} &
-                         {watch_way, !watch_way};
-  assign watch_f       = {2{watch_valid && watch_position == f_position_q}} &
-                         {watch_way, !watch_way};
-  assign watch_pending = {2{watch_valid && watch_position == pending_position_q}} &
-                         {watch_way, !watch_way};
+  // Updates that touch the probed or the pending set, by way, from a copy
+  // of the update registers kept here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watch_valid_q <= 1'b0;
+    end else begin
+      watch_valid_q <= watch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    watch_position_q <= watch_position;
+    watch_way_q      <= watch_way;
+  end
+
+  assign watch_e       = {2{watch_valid_q && watch_position_q == e_position_q}} &
+                         {watch_way_q, !watch_way_q};
+  assign watch_f       = {2{watch_valid_q && watch_position_q == f_position_q}} &
+                         {watch_way_q, !watch_way_q};
+  assign watch_pending = {2{watch_valid_q && watch_position_q == pending_position_q}} &
+                         {watch_way_q, !watch_way_q};
 
   // Outcome of a retire step, acted on a cycle later
   always_ff @(posedge clk) begin

@@ -20,7 +20,8 @@ module config_core
   input  logic        time_full,
   input  logic [47:0] time_value,
 
-  // register access
+  // register access, and the address of the record in the read stage
+  input  logic [7:0]  probe_address,
   input  logic        access_valid,
   input  logic        access_write,
   input  logic [7:0]  access_address,
@@ -167,20 +168,30 @@ module config_core
 
   // Read in the cycle of the access. The counters hold every outcome
   // before it, and the core time includes the access record's own time.
+  // The register is decoded a cycle ahead, from the record's address in the
+  // read stage.
+  localparam int READABLE = 10;
+
+  logic [READABLE-1:0] select_q;
+  logic [31:0]         readable [READABLE];
+
+  always_ff @(posedge clk) begin
+    select_q <= {probe_address == REG_CORE_TIME_HI, probe_address == REG_CORE_TIME_LO,
+                 probe_address == REG_CAPSULES, probe_address == REG_REPLACED,
+                 probe_address == REG_OVERFLOWS, probe_address == REG_UNMATCHED,
+                 probe_address == REG_TIMEOUTS, probe_address == REG_JOINED,
+                 probe_address == REG_AGE_LIMIT_HI, probe_address == REG_AGE_LIMIT_LO};
+  end
+
+  assign readable = '{age_limit_low_q, {25'd0, age_limit_high_q}, counter[0], counter[1],
+                      counter[2], counter[3], counter[4], counter[5], time_now[31:0],
+                      {16'd0, time_now[47:32]}};
+
   always_comb begin
-    case (access_address)
-      REG_AGE_LIMIT_LO: read_value = age_limit_low_q;
-      REG_AGE_LIMIT_HI: read_value = {25'd0, age_limit_high_q};
-      REG_JOINED:       read_value = counter[0];
-      REG_TIMEOUTS:     read_value = counter[1];
-      REG_UNMATCHED:    read_value = counter[2];
-      REG_OVERFLOWS:    read_value = counter[3];
-      REG_REPLACED:     read_value = counter[4];
-      REG_CAPSULES:     read_value = counter[5];
-      REG_CORE_TIME_LO: read_value = time_now[31:0];
-      REG_CORE_TIME_HI: read_value = {16'd0, time_now[47:32]};
-      default:          read_value = '0;
-    endcase
+    read_value = '0;
+    for (int index = 0; index < READABLE; index++) begin
+      read_value = read_value | ({32{select_q[index]}} & readable[index]);
+    end
   end
 
   assign core_time   = core_time_q;

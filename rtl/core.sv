@@ -52,6 +52,7 @@ module core (
   logic             time_full;
   logic [47:0]      time_value;
   logic [39:0]      issue_time;
+  logic [7:0]       probe_address;
   logic             access_valid;
   logic             access_write;
   logic [7:0]       access_address;
@@ -120,6 +121,7 @@ module core (
     .access_data     (access_data),
     .read_value      (read_value),
     .issue_time      (issue_time),
+    .probe_address   (probe_address),
     .time_now        (time_now),
     .record_valid    (record_valid),
     .record_kind     (record_kind),
@@ -170,6 +172,7 @@ module core (
     .count_replaced  (count_replaced),
     .count_capsule   (count_capsule),
     .issue_time      (issue_time),
+    .probe_address   (probe_address),
     .time_valid      (time_valid),
     .time_full       (time_full),
     .time_value      (time_value),

@@ -35,7 +35,7 @@ module pairing
   output logic             retire_pick,
   input  logic             retire_allowed,
 
-  // update of this cycle, for the aging watch
+  // update decided in this cycle, for the aging watch
   output logic             watch_valid,
   output logic [10:0]      watch_position,
   output logic             watch_way,
@@ -61,6 +61,7 @@ module pairing
   output logic [31:0]      access_data,
   input  logic [31:0]      read_value,
   output logic [39:0]      issue_time,
+  output logic [7:0]       probe_address,
   input  logic [47:0]      time_now,
 
   // output records, in the queue's form
@@ -79,15 +80,17 @@ module pairing
   // Table clear
 
   logic       ready_q;
-  logic [7:0] clear_set_q;
+  logic [7:0] clear_count_q;
 
+  // Each bank clears the counted set a cycle later, from copies of its own;
+  // its last clear is done before the first read that ready allows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q     <= 1'b0;
-      clear_set_q <= '0;
+      ready_q       <= 1'b0;
+      clear_count_q <= '0;
     end else if (!ready_q) begin
-      clear_set_q <= clear_set_q + 8'd1;
-      if (clear_set_q == 8'd255) begin
+      clear_count_q <= clear_count_q + 8'd1;
+      if (clear_count_q == 8'd255) begin
         ready_q <= 1'b1;
       end
     end
@@ -124,8 +127,13 @@ module pairing
   logic [7:0]            r_set_a_q;
   logic [7:0]            r_set_b_q;
   logic [124:0]          r_record_q;
-  logic                  i_key_equal_q;
-  logic                  i_update_equal_q;
+  logic [24:0]           i_key_q;
+  logic [24:0]           r_key_q;
+  logic [24:0]           c_key_q;
+  logic [24:0]           u_key_q;
+  logic [24:0]           w_key_q;
+  logic                  r_oldest_equal_q;
+  logic                  r_eldest_equal_q;
   logic                  r_update_equal_q;
   logic                  r_key_equal_q;
 
@@ -137,15 +145,17 @@ module pairing
   logic                  c_lookup_q;
   logic [1:0]            c_bank_q;
   logic                  c_aging_slot_q;
-  logic [1:0]            c_write_slots_q;
   logic [7:0]            c_set_a_q;
   logic [7:0]            c_set_b_q;
   logic [124:0]          c_record_q;
-  logic [121:0]          c_record_low_q;
   logic [1:0]            c_same_q;
   logic [1:0]            c_same_older_q;
+  logic [1:0]            c_same_oldest_q;
+  logic [1:0]            c_same_eldest_q;
   logic                  c_key_equal_q;
   logic                  c_key_equal_older_q;
+  logic                  c_key_equal_oldest_q;
+  logic                  c_key_equal_eldest_q;
   logic                  c_reserved_q;
   logic                  c_time_valid_q;
   logic                  c_time_full_q;
@@ -153,18 +163,32 @@ module pairing
 
   logic                  update_valid_q;
   logic [7:0]            update_here_q;
+  logic [7:0]            apply_q;
+  logic [7:0][1:0]       bank_ways_q;
+  logic [7:0]            next_set_a_q;
+  logic [7:0]            next_set_b_q;
+  logic [7:0]            bank_set_a_q;
+  logic [7:0]            bank_set_b_q;
+  logic [ENTRY_BITS-1:0] bank_entry_a_q;
+  logic [ENTRY_BITS-1:0] bank_entry_b_q;
   logic [2:0]            update_bank_q;
   logic [7:0]            update_set_q;
   logic                  update_way_q;
   logic [ENTRY_BITS-1:0] update_entry_q;
-  logic [3:0]            update_low_here_q;
-  logic [7:0]            update_low_set_q;
-  logic                  update_low_way_q;
-  logic [ENTRY_BITS-1:0] update_low_entry_q;
   logic                  older_valid_q;
-  logic                  older_slot_q;
+  logic [2:0]            older_bank_q;
+  logic [7:0]            older_set_q;
   logic                  older_way_q;
   logic [ENTRY_BITS-1:0] older_entry_q;
+  logic                  oldest_valid_q;
+  logic [2:0]            oldest_bank_q;
+  logic [7:0]            oldest_set_q;
+  logic                  oldest_way_q;
+  logic [ENTRY_BITS-1:0] oldest_entry_q;
+  logic                  eldest_valid_q;
+  logic                  eldest_slot_q;
+  logic                  eldest_way_q;
+  logic [ENTRY_BITS-1:0] eldest_entry_q;
 
   logic                  write;
   logic                  write_slot;
@@ -201,22 +225,25 @@ module pairing
   assign fetch_capsule      = fetch_type == RECORD_CMD || fetch_type == RECORD_RESP;
   assign fetch_needs_credit = fetch_type != RECORD_TIME;
 
-  // Write buffers, mirrored from the banks' own state. A read in the next
-  // cycle conflicts when its bank's buffer will be full and the decide
-  // stage may write into that bank, which is known before its outcome.
+  // Write buffers, mirrored from the banks' own state. A bank takes an
+  // update into its buffer two cycles after the decision, so the update
+  // that it takes in the next cycle is known here from a register. A read
+  // in the next cycle conflicts when its bank's buffer will still be full
+  // and an update lands in it then.
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      buffer_next[bank] = i_read_q[bank] ? buffer_q[bank] || update_here_q[bank] :
-                                           buffer_q[bank] && update_here_q[bank];
-      conflict[bank]    = buffer_next[bank] && c_write_slots_q[bank / 4] && c_bank_q == 2'(bank % 4);
+      buffer_next[bank] = apply_q[bank] || (i_read_q[bank] && buffer_q[bank]);
+      conflict[bank]    = buffer_next[bank] && update_here_q[bank];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_q <= '0;
+      apply_q  <= '0;
     end else begin
       buffer_q <= buffer_next;
+      apply_q  <= update_here_q;
     end
   end
 
@@ -266,12 +293,18 @@ module pairing
     i_set_b_q  <= issue_set_b;
   end
 
-  // The records in the issue and read stages now decide one and two cycles
-  // before the one issued now; their keys are compared here, where all
-  // three are registers
+  // Copies of the keys of the records in the issue stage and the four
+  // stages after it, for their comparisons in the issue stage: the records
+  // one to four ahead decide before the one in the issue stage
+  always_ff @(posedge record_clk) begin
+    i_key_q <= fetch_key;
+  end
+
   always_ff @(posedge clk) begin
-    i_key_equal_q    <= fetch_key == {i_record_q[121:113], i_record_q[111:96]};
-    i_update_equal_q <= fetch_key == {r_record_q[121:113], r_record_q[111:96]};
+    r_key_q <= i_key_q;
+    c_key_q <= r_key_q;
+    u_key_q <= c_key_q;
+    w_key_q <= u_key_q;
   end
 
   clock_gate u_record_gate (
@@ -285,7 +318,8 @@ module pairing
     i_record_q <= rd_record;
   end
 
-  assign issue_time = i_record_q[39:0];
+  assign issue_time    = i_record_q[39:0];
+  assign probe_address = r_record_q[95:88];
 
   // Read stage, with what the banks compare against the update of the
   // next cycle, which the decide stage makes now
@@ -308,8 +342,10 @@ module pairing
     r_set_a_q        <= i_set_a_q;
     r_set_b_q        <= i_set_b_q;
     r_record_q       <= i_record_q;
-    r_update_equal_q <= c_lookup_q && i_lookup_q && i_update_equal_q;
-    r_key_equal_q    <= i_key_equal_q;
+    r_key_equal_q    <= i_key_q == r_key_q;
+    r_update_equal_q <= c_lookup_q && i_lookup_q && i_key_q == c_key_q;
+    r_oldest_equal_q <= i_lookup_q && i_key_q == u_key_q;
+    r_eldest_equal_q <= i_lookup_q && i_key_q == w_key_q;
   end
 
   // Banks
@@ -322,22 +358,20 @@ module pairing
     localparam int SLOT = bank / 4;
 
     pairing_bank u_bank (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .clear        (!ready_q),
-      .clear_set    (clear_set_q),
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .clear_next     (!ready_q),
+      .clear_set_next (clear_count_q),
       .issue_set    (SLOT == 1 ? issue_set_b : issue_set_a),
       .read_en      (i_read_q[bank]),
-      .read_key     ({i_record_q[121:113], i_record_q[111:106]}),
+      .issue_key    ({fetch_key[24:16], fetch_key[15:10]}),
       .read_lookup  (i_lookup_q),
       .read_times   (i_aging_q && !i_retire_q),
       .read_entry   (i_aging_q && i_retire_q),
       .read_pick    (i_pick_q),
-      .update_here  (SLOT == 1 ? update_low_here_q[bank % 4] : update_here_q[bank]),
-      .update_set   (SLOT == 1 ? update_low_set_q : update_set_q),
-      .update_way   (SLOT == 1 ? update_low_way_q : update_way_q),
-      .update_entry (SLOT == 1 ? update_low_entry_q : update_entry_q),
+      .update_ways  (bank_ways_q[bank]),
+      .update_set   (SLOT == 1 ? bank_set_b_q : bank_set_a_q),
+      .update_entry (SLOT == 1 ? bank_entry_b_q : bank_entry_a_q),
       .result_valid (bank_valid[bank]),
       .result_match (bank_match[bank]),
       .result_entry (bank_entry[bank])
@@ -362,15 +396,19 @@ module pairing
     c_lookup_q      <= r_lookup_q;
     c_bank_q        <= r_bank_q;
     c_aging_slot_q  <= r_slots_q[1];
-    c_write_slots_q <= {2{r_valid_q && (r_lookup_q || r_retire_q)}} & r_slots_q;
     c_set_a_q       <= r_set_a_q;
     c_set_b_q       <= r_set_b_q;
     c_record_q      <= r_record_q;
-    c_record_low_q  <= r_record_q[121:0];
     c_same_q        <= {2{c_bank_q == r_bank_q}} & r_slots_q &
                        {c_set_b_q == r_set_b_q, c_set_a_q == r_set_a_q};
     c_same_older_q  <= {2{update_bank_q[1:0] == r_bank_q}} & r_slots_q &
                        {update_set_q == r_set_b_q, update_set_q == r_set_a_q};
+    c_same_oldest_q <= {2{older_bank_q[1:0] == r_bank_q}} & r_slots_q &
+                       {older_set_q == r_set_b_q, older_set_q == r_set_a_q};
+    c_same_eldest_q <= {2{oldest_bank_q[1:0] == r_bank_q}} & r_slots_q &
+                       {oldest_set_q == r_set_b_q, oldest_set_q == r_set_a_q};
+    c_key_equal_oldest_q <= r_oldest_equal_q;
+    c_key_equal_eldest_q <= r_eldest_equal_q;
     c_key_equal_q   <= c_lookup_q && r_lookup_q && r_key_equal_q;
     c_key_equal_older_q <= r_update_equal_q;
     c_reserved_q    <= r_aging_q ? r_retire_q : r_record_q[124:122] != RECORD_TIME;
@@ -397,12 +435,16 @@ module pairing
     end
   end
 
-  // The updates made one and two cycles ago are not in the results yet:
+  // The updates decided one to four cycles ago are not in the results yet:
   // take their valid and match flags for the ways that they wrote, the
-  // newer first
+  // newest first
   logic [1:0][1:0] forward;
   logic [1:0][1:0] forward_older;
+  logic [1:0][1:0] forward_oldest;
+  logic [1:0][1:0] forward_eldest;
   logic            forward_older_found;
+  logic            forward_oldest_found;
+  logic            forward_eldest_found;
   logic [1:0][1:0] way_valid;
   logic [1:0][1:0] way_match;
   logic            forward_found;
@@ -434,14 +476,24 @@ module pairing
       for (int way = 0; way < 2; way++) begin
         forward[slot][way]       = c_same_q[slot] && update_valid_q && update_bank_q[2] == 1'(slot) &&
                                    update_way_q == 1'(way);
-        forward_older[slot][way] = c_same_older_q[slot] && older_valid_q && older_slot_q == 1'(slot) &&
+        forward_older[slot][way] = c_same_older_q[slot] && older_valid_q && older_bank_q[2] == 1'(slot) &&
                                    older_way_q == 1'(way);
+        forward_oldest[slot][way] = c_same_oldest_q[slot] && oldest_valid_q && oldest_bank_q[2] == 1'(slot) &&
+                                    oldest_way_q == 1'(way);
+        forward_eldest[slot][way] = c_same_eldest_q[slot] && eldest_valid_q && eldest_slot_q == 1'(slot) &&
+                                    eldest_way_q == 1'(way);
         if (forward[slot][way]) begin
           way_valid[slot][way] = update_entry_q[122];
           way_match[slot][way] = update_entry_q[122] && c_key_equal_q;
         end else if (forward_older[slot][way]) begin
           way_valid[slot][way] = older_entry_q[122];
           way_match[slot][way] = older_entry_q[122] && c_key_equal_older_q;
+        end else if (forward_oldest[slot][way]) begin
+          way_valid[slot][way] = oldest_entry_q[122];
+          way_match[slot][way] = oldest_entry_q[122] && c_key_equal_oldest_q;
+        end else if (forward_eldest[slot][way]) begin
+          way_valid[slot][way] = eldest_entry_q[122];
+          way_match[slot][way] = eldest_entry_q[122] && c_key_equal_eldest_q;
         end else begin
           way_valid[slot][way] = row_valid[slot][way];
           way_match[slot][way] = row_match[slot][way];
@@ -453,7 +505,9 @@ module pairing
   // Equal keys share their sets, so an update of an equal key wrote one of
   // them
   assign forward_found       = c_key_equal_q && update_valid_q && update_entry_q[122];
-  assign forward_older_found = c_key_equal_older_q && older_valid_q && older_entry_q[122];
+  assign forward_older_found  = c_key_equal_older_q && older_valid_q && older_entry_q[122];
+  assign forward_oldest_found = c_key_equal_oldest_q && oldest_valid_q && oldest_entry_q[122];
+  assign forward_eldest_found = c_key_equal_eldest_q && eldest_valid_q && eldest_entry_q[122];
 
   assign c_type    = c_record_q[124:122];
   assign is_cmd    = c_valid_q && !c_aging_q && c_type == RECORD_CMD;
@@ -488,7 +542,9 @@ module pairing
   // and the update of the cycle before left it alone
   assign aging_slot = c_aging_slot_q;
   assign retire     = is_retire && retire_allowed && !forward[aging_slot][c_pick_q] &&
-                      !forward_older[aging_slot][c_pick_q] && row_valid[aging_slot][c_pick_q];
+                      !forward_older[aging_slot][c_pick_q] && !forward_oldest[aging_slot][c_pick_q] &&
+                      !forward_eldest[aging_slot][c_pick_q] &&
+                      row_valid[aging_slot][c_pick_q];
 
   always_comb begin
     write       = 1'b0;
@@ -516,16 +572,12 @@ module pairing
   // Update of this cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      update_valid_q    <= 1'b0;
-      update_here_q     <= '0;
-      update_low_here_q <= '0;
+      update_valid_q <= 1'b0;
+      update_here_q  <= '0;
     end else begin
       update_valid_q <= write;
       for (int bank = 0; bank < 8; bank++) begin
         update_here_q[bank] <= write && {write_slot, c_bank_q} == 3'(bank);
-      end
-      for (int bank = 0; bank < 4; bank++) begin
-        update_low_here_q[bank] <= write && write_slot && c_bank_q == 2'(bank);
       end
     end
   end
@@ -537,29 +589,55 @@ module pairing
     update_entry_q <= {write_valid, c_record_q[121:0]};
   end
 
-  // A copy of the update for the lower row of banks, from a record copy of
-  // its own, so that each copy reaches four banks only and can sit next to
-  // them
-  always_ff @(posedge clk) begin
-    update_low_set_q   <= c_set_b_q;
-    update_low_way_q   <= write_way;
-    update_low_entry_q <= {write_valid, c_record_low_q};
-  end
-
-  // The update before, which the banks did not see yet when the record in
-  // the decide stage was read
+  // The banks apply each update a cycle later, from registers of their own
+  // that copy these, so the decision drives only registers next to it and
+  // the copies can sit next to the banks. Each row has a copy of the set,
+  // through a chain of its own, and of the written entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      older_valid_q <= 1'b0;
+      bank_ways_q <= '0;
     end else begin
-      older_valid_q <= update_valid_q;
+      for (int bank = 0; bank < 8; bank++) begin
+        bank_ways_q[bank] <= {2{update_here_q[bank]}} & {update_way_q, !update_way_q};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    older_slot_q  <= update_bank_q[2];
-    older_way_q   <= update_way_q;
-    older_entry_q <= update_entry_q;
+    next_set_a_q   <= c_set_a_q;
+    next_set_b_q   <= c_set_b_q;
+    bank_set_a_q   <= next_set_a_q;
+    bank_set_b_q   <= next_set_b_q;
+    bank_entry_a_q <= update_entry_q;
+    bank_entry_b_q <= update_entry_q;
+  end
+
+  // The three updates before, which the banks had not applied yet when the
+  // record in the decide stage was read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_valid_q  <= 1'b0;
+      oldest_valid_q <= 1'b0;
+      eldest_valid_q <= 1'b0;
+    end else begin
+      older_valid_q  <= update_valid_q;
+      oldest_valid_q <= older_valid_q;
+      eldest_valid_q <= oldest_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    older_bank_q   <= update_bank_q;
+    older_set_q    <= update_set_q;
+    older_way_q    <= update_way_q;
+    older_entry_q  <= update_entry_q;
+    oldest_bank_q  <= older_bank_q;
+    oldest_set_q   <= older_set_q;
+    oldest_way_q   <= older_way_q;
+    oldest_entry_q <= older_entry_q;
+    eldest_slot_q  <= oldest_bank_q[2];
+    eldest_way_q   <= oldest_way_q;
+    eldest_entry_q <= oldest_entry_q;
   end
 
   // Aging steps: the probe's times and flags, and the outcome of a retire
@@ -568,21 +646,24 @@ module pairing
   assign probe_gen       = c_gen_q;
   assign probe_times     = entry[79:0];
   assign probe_way_valid = row_valid[aging_slot];
-  assign probe_touched   = forward[aging_slot] | forward_older[aging_slot];
+  assign probe_touched   = forward[aging_slot] | forward_older[aging_slot] | forward_oldest[aging_slot] |
+                           forward_eldest[aging_slot];
   assign retire_done     = is_retire;
   assign retire_made     = retire;
   assign retire_pick     = c_pick_q;
 
-  assign watch_valid    = update_valid_q;
-  assign watch_position = {update_set_q, update_bank_q[2], update_bank_q[1:0]};
-  assign watch_way      = update_way_q;
+  assign watch_valid    = write;
+  assign watch_position = {write_slot ? c_set_b_q : c_set_a_q, write_slot, c_bank_q};
+  assign watch_way      = write_way;
 
   // Entry that the output record reports. A key written by one of the last
-  // two updates is found only in the way that it wrote. A bank reports the
+  // four updates is found only in the way that it wrote. A bank reports the
   // payload of the entry that it found, whose key is the record's own, and
   // the whole entry of a retire step.
-  assign old_entry = forward_found       ? update_entry_q[121:0] :
-                     forward_older_found ? older_entry_q[121:0] :
+  assign old_entry = forward_found        ? update_entry_q[121:0] :
+                     forward_older_found  ? older_entry_q[121:0] :
+                     forward_oldest_found ? oldest_entry_q[121:0] :
+                     forward_eldest_found ? eldest_entry_q[121:0] :
                      c_aging_q           ? entry :
                      {c_record_q[121:113], 1'b0, c_record_q[111:96], entry[95:0]};
 

@@ -1,26 +1,25 @@
 // Pairing bank
 module pairing_bank (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         scan_en,
 
-  // table clear
-  input  logic         clear,
-  input  logic [7:0]   clear_set,
+  // table clear, a cycle ahead
+  input  logic         clear_next,
+  input  logic [7:0]   clear_set_next,
 
   // read decided in this cycle and issued in the next, and what it is for
   input  logic [7:0]   issue_set,
+  input  logic [14:0]  issue_key,
   input  logic         read_en,
-  input  logic [14:0]  read_key,
   input  logic         read_lookup,
   input  logic         read_times,
   input  logic         read_entry,
   input  logic         read_pick,
 
-  // update of the previous decide stage, written or buffered in this cycle
-  input  logic         update_here,
+  // update of the previous decide stage, written or buffered in this cycle,
+  // with a flag for each way
+  input  logic [1:0]   update_ways,
   input  logic [7:0]   update_set,
-  input  logic         update_way,
   input  logic [122:0] update_entry,
 
   // results of the probe, from registers, in the decide stage
@@ -30,23 +29,24 @@ module pairing_bank (
 );
 
   localparam int PAYLOAD_BITS = 96;
+  localparam int GROUPS       = 4;
+  localparam int GROUP_BITS   = PAYLOAD_BITS / GROUPS;
 
+  logic                    update_here;
+  logic                    update_way;
+  logic                    clear;
+  logic [7:0]              clear_set;
   logic                    buffer_valid_q;
   logic                    buffer_full_q;
   logic [7:0]              buffer_set_q;
   logic                    buffer_way_q;
   logic [122:0]            buffer_entry_q;
-  logic                    push;
   logic                    buffer_clk;
   logic                    buffer_next;
-  logic                    write_now;
-  logic                    write_update;
-  logic                    write_way;
-  logic [7:0]              write_set;
-  logic [122:0]            write_entry;
   logic [7:0]              read_set_q;
+  logic [14:0]             read_key_q;
+  logic                    buffer_key_equal_q;
   logic                    read_q;
-  logic [7:0]              probe_set_q;
   logic [14:0]             probe_key_q;
   logic                    lookup_q;
   logic                    times_q;
@@ -54,15 +54,16 @@ module pairing_bank (
   logic                    pick_q;
   logic                    buffer_key_equal;
   logic [1:0]              from_buffer;
+  logic [1:0][GROUPS-1:0]  from_buffer_q;
   logic [1:0]              way_valid;
   logic [1:0]              way_match;
   logic [122:0]            way_state [2];
   logic [1:0]              take;
   logic [1:0]              valid_q;
   logic [1:0]              match_q;
-  logic [1:0]              take_q;
+  logic [1:0][GROUPS-1:0]  take_q;
   logic [25:0]             key_q;
-  logic                    decide_times_q;
+  logic [GROUPS-1:0]       decide_times_q;
   logic [PAYLOAD_BITS-1:0] lane_q [2];
   logic                    ram_ce [2];
   logic                    ram_we [2];
@@ -70,31 +71,29 @@ module pairing_bank (
   logic [127:0]            ram_wdata;
   logic [127:0]            ram_rdata [2];
 
+  assign update_here = update_ways != 2'b00;
+  assign update_way  = update_ways[1];
+
   // Write buffer of one entry
   //
-  // An update to a bank that is read goes into the buffer, which the issue
-  // stage keeps empty for it. In an idle cycle the bank writes its oldest
-  // update: the buffered one, which the new update then replaces, or else
-  // the new one directly. Updates are written in order, so the same place
-  // twice needs no comparison.
-  assign push        = update_here && (read_en || buffer_valid_q);
-  assign buffer_next = read_en ? buffer_valid_q || update_here : push;
+  // Every update lands in the buffer, and the bank writes the buffer into
+  // its macro in the next cycle without a read, so the macros' inputs come
+  // from local flops only. The issue stage keeps a bank unread when an
+  // update lands in it while its buffer is still full.
+  assign buffer_next = update_here || (read_en && buffer_valid_q);
 
-  // The macros' enables take a copy of the buffer's state, so the write
-  // data's select does not load it
+  // The macros' enables take a copy of the buffer's state, so the buffer's
+  // other loads stay off their path. Neither copy needs a reset of its own:
+  // both follow the read and the update, whose registers reset, and so
+  // empty in the first cycle of a reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_valid_q <= 1'b0;
-      buffer_full_q  <= 1'b0;
-    end else begin
-      buffer_valid_q <= buffer_next;
-      buffer_full_q  <= buffer_next;
-    end
+    buffer_valid_q <= buffer_next;
+    buffer_full_q  <= buffer_next;
   end
 
   clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (push),
+    .enable      (update_here),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
@@ -105,76 +104,97 @@ module pairing_bank (
     buffer_entry_q <= update_entry;
   end
 
-  // Write in a cycle without a read
-  assign write_now    = !read_en && (update_here || buffer_full_q);
-  assign write_update = !buffer_valid_q;
-  assign write_way    = buffer_full_q ? buffer_way_q : update_way;
-  assign write_set    = write_update ? update_set : buffer_set_q;
-  assign write_entry  = write_update ? update_entry : buffer_entry_q;
+  // Clear one set a cycle from local copies of the count. A clear needs
+  // only the valid bit low.
+  always_ff @(posedge clk) begin
+    clear     <= clear_next;
+    clear_set <= clear_set_next;
+  end
 
-  // A clear needs only the valid bit low
-  assign ram_wdata = {5'd0, write_entry[122] && !clear, write_entry[121:0]};
+  assign ram_wdata = {5'd0, buffer_entry_q[122] && !clear, buffer_entry_q[121:0]};
 
-  // The set of a read is registered here a cycle ahead, so the macros'
-  // address comes from local flops
+  // The set and key of a read are registered here a cycle ahead, so the
+  // macros' address and the comparisons come from local flops
   always_ff @(posedge clk) begin
     read_set_q <= issue_set;
+    read_key_q <= issue_key;
   end
 
   for (genvar way = 0; way < 2; way++) begin : gen_port
     logic write_here;
 
-    assign write_here    = write_now && write_way == 1'(way);
+    assign write_here    = !read_en && buffer_full_q && buffer_way_q == 1'(way);
     assign ram_ce[way]   = clear || read_en || write_here;
     assign ram_we[way]   = clear || write_here;
-    assign ram_addr[way] = clear ? clear_set : read_en ? read_set_q : write_set;
+    assign ram_addr[way] = clear ? clear_set : read_en ? read_set_q : buffer_set_q;
   end
 
-  // What the probe compares against, kept next to the macros
+  // What the probe compares against, kept next to the macros. The read
+  // flag follows its reset register in the pairing.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_q <= 1'b0;
-    end else begin
-      read_q <= read_en;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    probe_set_q <= read_set_q;
-    probe_key_q <= read_key;
+    read_q      <= read_en;
+    probe_key_q <= read_key_q;
     lookup_q    <= read_lookup;
     times_q     <= read_times;
     entry_q     <= read_entry;
     pick_q      <= read_pick;
   end
 
-  // Newest state of each way: the buffer, else the macro. Updates still in
-  // the pipeline are taken by the decide stage. Keys of one set share their
-  // hash, so bits 24:10 of the key tell them apart.
-  assign buffer_key_equal = {buffer_entry_q[121:113], buffer_entry_q[111:106]} == probe_key_q;
+  // Newest state of each way: the buffer, else the macro. The buffer is
+  // compared with the set in the read cycle, as it was before; an update
+  // that it takes in that cycle is still in the pipeline for the decide
+  // stage, like the later ones. Keys of one set share their hash, so bits
+  // 24:10 of the key tell them apart.
+  for (genvar way = 0; way < 2; way++) begin : gen_hit
+    always_ff @(posedge clk) begin
+      from_buffer_q[way] <= {GROUPS{buffer_valid_q && buffer_way_q == 1'(way) && buffer_set_q == read_set_q}};
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    buffer_key_equal_q <= {buffer_entry_q[121:113], buffer_entry_q[111:106]} == read_key_q;
+  end
+
+  assign buffer_key_equal = buffer_key_equal_q;
+
+  // The key match of the macro's data arrives last, so it only enters the
+  // final AND of each flag
   for (genvar way = 0; way < 2; way++) begin : gen_probe
-    logic ram_match;
+    logic ram_key_equal;
+    logic buffer_match;
+    logic ram_gate;
 
-    assign from_buffer[way] = buffer_valid_q && buffer_way_q == 1'(way) && buffer_set_q == probe_set_q;
-    assign ram_match        = {ram_rdata[way][121:113], ram_rdata[way][111:106]} == probe_key_q;
-    assign way_state[way]   = from_buffer[way] ? buffer_entry_q : ram_rdata[way][122:0];
+    assign from_buffer[way] = from_buffer_q[way][0];
+    assign ram_key_equal    = {ram_rdata[way][121:113], ram_rdata[way][111:106]} == probe_key_q;
+
+    // The select is kept once for each quarter of the payload
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_state
+      assign way_state[way][GROUP_BITS*group +: GROUP_BITS] =
+        from_buffer_q[way][group] ? buffer_entry_q[GROUP_BITS*group +: GROUP_BITS] :
+                                    ram_rdata[way][GROUP_BITS*group +: GROUP_BITS];
+    end
+    assign way_state[way][122:PAYLOAD_BITS] = from_buffer[way] ? buffer_entry_q[122:PAYLOAD_BITS] :
+                                                                ram_rdata[way][122:PAYLOAD_BITS];
     assign way_valid[way]   = way_state[way][122];
-    assign way_match[way]   = way_valid[way] && (from_buffer[way] ? buffer_key_equal : ram_match);
+    assign buffer_match     = from_buffer[way] && buffer_entry_q[122] && buffer_key_equal;
+    assign ram_gate         = !from_buffer[way] && ram_rdata[way][122];
+    assign way_match[way]   = buffer_match || (ram_gate && ram_key_equal);
+    assign take[way]        = (entry_q && pick_q == 1'(way)) || (lookup_q && buffer_match) ||
+                              (lookup_q && ram_gate && ram_key_equal);
   end
 
   // Register the flags and both ways' payloads, so that the key match
   // never selects data in the read cycle. The way to report is the one
   // that holds the key, or the picked way of a retire step, whose key is
   // kept too.
-  assign take[0] = (lookup_q && way_match[0]) || (entry_q && !pick_q);
-  assign take[1] = (lookup_q && way_match[1]) || (entry_q && pick_q);
 
   always_ff @(posedge clk) begin
     valid_q        <= {2{read_q}} & way_valid;
     match_q        <= {2{read_q && lookup_q}} & way_match;
-    take_q         <= {2{read_q}} & take;
-    decide_times_q <= read_q && times_q;
+    for (int way = 0; way < 2; way++) begin
+      take_q[way] <= {GROUPS{read_q && take[way]}};
+    end
+    decide_times_q <= {GROUPS{read_q && times_q}};
     lane_q[0]      <= way_state[0][PAYLOAD_BITS-1:0];
     lane_q[1]      <= way_state[1][PAYLOAD_BITS-1:0];
     key_q          <= {26{read_q && entry_q}} &
@@ -186,9 +206,20 @@ module pairing_bank (
   // reports zeros, so the results of all banks can be joined by OR.
   assign result_valid = valid_q;
   assign result_match = match_q;
-  assign result_entry = {key_q, ({PAYLOAD_BITS{take_q[0]}} & lane_q[0]) |
-                                ({PAYLOAD_BITS{take_q[1]}} & lane_q[1]) |
-                                ({PAYLOAD_BITS{decide_times_q}} & {16'd0, lane_q[1][39:0], lane_q[0][39:0]})};
+  //
+  // The take and probe flags are kept once for each quarter of the lanes,
+  // so that none of them drives more than a quarter.
+  always_comb begin
+    logic [PAYLOAD_BITS-1:0] times;
+    times = {16'd0, lane_q[1][39:0], lane_q[0][39:0]};
+    for (int group = 0; group < GROUPS; group++) begin
+      result_entry[GROUP_BITS*group +: GROUP_BITS] =
+        ({GROUP_BITS{take_q[0][group]}} & lane_q[0][GROUP_BITS*group +: GROUP_BITS]) |
+        ({GROUP_BITS{take_q[1][group]}} & lane_q[1][GROUP_BITS*group +: GROUP_BITS]) |
+        ({GROUP_BITS{decide_times_q[group]}} & times[GROUP_BITS*group +: GROUP_BITS]);
+    end
+    result_entry[121:PAYLOAD_BITS] = key_q;
+  end
 
   // Macros, one a way
   sram_256x128 u_way0 (

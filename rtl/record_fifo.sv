@@ -54,7 +54,8 @@ module record_fifo (
   logic [PTR_BITS-1:0] wr_ptr_next;
   logic [PTR_BITS-1:0] rd_ptr_gray_wr;
   logic [PTR_BITS-1:0] rd_ptr_bin_wr_q;
-  logic [PTR_BITS-1:0] wr_used;
+  logic [PTR_BITS-1:0] wr_used_q;
+  logic                wr_pushed_q;
   logic                wr_push;
   logic                wr_room_q;
   logic [255:0]        wr_word;
@@ -70,6 +71,7 @@ module record_fifo (
   logic [255:0]          rd_word;
   logic [PTR_BITS-1:0]   rd_word_ptr_q;
   logic [PTR_BITS-1:0]   rd_addr;
+  logic [PTR_BITS-1:0]   rd_ptr_step;
   logic [PTR_BITS-1:0]   rd_ptr_gray_q;
   logic [PTR_BITS-1:0]   wr_ptr_gray_rd;
   logic [PTR_BITS-1:0]   wr_ptr_bin_rd_q;
@@ -204,24 +206,26 @@ module record_fifo (
     end
   end
 
-  // Room, from a read pointer one cycle older than the synchronizer. The
-  // count takes the staged write and a write in this cycle, which is staged
-  // in the next one; every outcome is compared ahead and the late wr_en
-  // only picks.
+  // Room, from a count of used entries that is registered against a read
+  // pointer two cycles older than the synchronizer. The count leaves out
+  // the push of the cycle before, the push of this cycle and a write in
+  // this cycle, which is staged in the next one; every outcome is compared
+  // ahead and the late wr_en only picks.
   always_ff @(posedge wr_clk) begin
     rd_ptr_bin_wr_q <= gray_to_bin(rd_ptr_gray_wr);
+    wr_used_q       <= wr_ptr_q - rd_ptr_bin_wr_q;
+    wr_pushed_q     <= wr_push;
   end
-
-  assign wr_used = wr_ptr_q - rd_ptr_bin_wr_q;
 
   always_ff @(posedge wr_clk) begin
     if (!seg_rst_n) begin
       wr_room_q <= 1'b0;
     end else begin
-      case ({wr_push, wr_en})
-        2'b00:   wr_room_q <= wr_running && wr_used < PTR_BITS'(1 << DEPTH_BITS);
-        2'b11:   wr_room_q <= wr_running && wr_used < PTR_BITS'((1 << DEPTH_BITS) - 2);
-        default: wr_room_q <= wr_running && wr_used < PTR_BITS'((1 << DEPTH_BITS) - 1);
+      case (2'(wr_pushed_q) + 2'(wr_push) + 2'(wr_en))
+        2'd0:    wr_room_q <= wr_running && wr_used_q < PTR_BITS'(1 << DEPTH_BITS);
+        2'd1:    wr_room_q <= wr_running && wr_used_q < PTR_BITS'((1 << DEPTH_BITS) - 1);
+        2'd2:    wr_room_q <= wr_running && wr_used_q < PTR_BITS'((1 << DEPTH_BITS) - 2);
+        default: wr_room_q <= wr_running && wr_used_q < PTR_BITS'((1 << DEPTH_BITS) - 3);
       endcase
     end
   end
@@ -330,8 +334,10 @@ module record_fifo (
   assign candidate_last = rd_slot_q || rd_word[128 + TYPE_LSB +: 3] == 3'b000;
   assign load           = rd_word_valid_q && !(head_valid_q && spare_valid_q);
   assign consumed       = load && candidate_last;
-  assign rd_addr        = consumed ? rd_word_ptr_q + 1'b1 : rd_word_ptr_q;
+  assign rd_ptr_step    = rd_word_ptr_q + 1'b1;
+  assign rd_addr        = consumed ? rd_ptr_step : rd_word_ptr_q;
 
+  // Both next states are formed from flops, and the read data only picks
   always_ff @(posedge rd_clk) begin
     if (rd_hold) begin
       rd_word_ptr_q   <= '0;
@@ -340,8 +346,8 @@ module record_fifo (
       rd_slot_q       <= 1'b0;
     end else begin
       rd_word_ptr_q   <= rd_addr;
-      rd_ptr_gray_q   <= rd_addr ^ (rd_addr >> 1);
-      rd_word_valid_q <= rd_addr != wr_ptr_bin_rd_q;
+      rd_ptr_gray_q   <= consumed ? rd_ptr_step ^ (rd_ptr_step >> 1) : rd_word_ptr_q ^ (rd_word_ptr_q >> 1);
+      rd_word_valid_q <= consumed ? rd_ptr_step != wr_ptr_bin_rd_q : rd_word_ptr_q != wr_ptr_bin_rd_q;
       rd_slot_q       <= !consumed && (rd_slot_q || load);
     end
   end
@@ -368,8 +374,9 @@ module record_fifo (
   );
 
   // The pairing bank and sets travel with each record, so the core issues
-  // a read from flops
-  assign candidate_sets = pairing_sets({candidate[121:113], candidate[111:96]});
+  // a read from flops. Both slots are hashed before the slot is picked.
+  assign candidate_sets = rd_slot_q ? pairing_sets({rd_word[128+121:128+113], rd_word[128+111:128+96]}) :
+                                      pairing_sets({rd_word[121:113], rd_word[111:96]});
 
   always_ff @(posedge head_clk) begin
     head_q      <= spare_valid_q ? spare_q : candidate;

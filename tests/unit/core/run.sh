@@ -127,13 +127,24 @@ mutant() {
   fi
 }
 
-# The pairing checks must catch a decide stage that ignores the update of
-# the cycle before, or of the cycle before that
+# The pairing checks must catch a decide stage that ignores any of the
+# four updates that the banks have not applied
 mutant "forwarding removed" pairing.sv \
   's/forward\[slot\]\[way\] *= c_same_q\[slot\] \&\&/forward[slot][way] = 1'"'"'b0 \&\&/' same_set
 mutant "older forwarding removed" pairing.sv \
   's/forward_older\[slot\]\[way\] = c_same_older_q\[slot\] \&\&/forward_older[slot][way] = 1'"'"'b0 \&\&/' \
   same_set
+mutant "oldest forwarding removed" pairing.sv \
+  's/forward_oldest\[slot\]\[way\] = c_same_oldest_q\[slot\] \&\&/forward_oldest[slot][way] = 1'"'"'b0 \&\&/' \
+  same_set
+mutant "eldest forwarding removed" pairing.sv \
+  's/forward_eldest\[slot\]\[way\] = c_same_eldest_q\[slot\] \&\&/forward_eldest[slot][way] = 1'"'"'b0 \&\&/' \
+  same_set
+
+# and a bank that ignores its write buffer
+mutant "buffer ignored" pairing_bank.sv \
+  's/{GROUPS{buffer_valid_q \&\& buffer_way_q == 1'"'"'(way) \&\& buffer_set_q == read_set_q}}/{GROUPS{1'"'"'b0}}/' \
+  stall
 
 # The aging checks must catch a retire of a way that an update changed
 # just before the probe, between the probe and the retire step, or just
