@@ -127,11 +127,11 @@ module pairing
   logic [7:0]            r_set_a_q;
   logic [7:0]            r_set_b_q;
   logic [124:0]          r_record_q;
-  logic [24:0]           i_key_q;
-  logic [24:0]           r_key_q;
-  logic [24:0]           c_key_q;
-  logic [24:0]           u_key_q;
-  logic [24:0]           w_key_q;
+  logic [14:0]           i_key_q;
+  logic [14:0]           r_key_q;
+  logic [14:0]           c_key_q;
+  logic [14:0]           u_key_q;
+  logic [14:0]           w_key_q;
   logic                  r_oldest_equal_q;
   logic                  r_eldest_equal_q;
   logic                  r_update_equal_q;
@@ -197,7 +197,7 @@ module pairing
 
   // Issue
 
-  logic [24:0] fetch_key;
+  logic [14:0] fetch_key;
   logic [2:0]  fetch_type;
   logic [1:0]  fetch_bank;
   logic [7:0]  fetch_set_a;
@@ -217,7 +217,7 @@ module pairing
   logic        issue;
   logic        record_clk;
 
-  assign fetch_key          = {rd_record[121:113], rd_record[111:96]};
+  assign fetch_key          = {rd_record[121:113], rd_record[111:106]};
   assign fetch_type         = rd_record[124:122];
   assign fetch_bank         = rd_bank;
   assign fetch_set_a        = rd_set_a;
@@ -295,7 +295,9 @@ module pairing
 
   // Copies of the keys of the records in the issue stage and the four
   // stages after it, for their comparisons in the issue stage: the records
-  // one to four ahead decide before the one in the issue stage
+  // one to four ahead decide before the one in the issue stage. Their
+  // outcomes are used only for records that share a set, whose keys differ
+  // in bits 24:10 if at all.
   always_ff @(posedge record_clk) begin
     i_key_q <= fetch_key;
   end
@@ -364,7 +366,7 @@ module pairing
       .clear_set_next (clear_count_q),
       .issue_set    (SLOT == 1 ? issue_set_b : issue_set_a),
       .read_en      (i_read_q[bank]),
-      .issue_key    ({fetch_key[24:16], fetch_key[15:10]}),
+      .issue_key    (fetch_key),
       .read_lookup  (i_lookup_q),
       .read_times   (i_aging_q && !i_retire_q),
       .read_entry   (i_aging_q && i_retire_q),
@@ -502,12 +504,21 @@ module pairing
     end
   end
 
-  // Equal keys share their sets, so an update of an equal key wrote one of
-  // them
-  assign forward_found       = c_key_equal_q && update_valid_q && update_entry_q[122];
-  assign forward_older_found  = c_key_equal_older_q && older_valid_q && older_entry_q[122];
-  assign forward_oldest_found = c_key_equal_oldest_q && oldest_valid_q && oldest_entry_q[122];
-  assign forward_eldest_found = c_key_equal_eldest_q && eldest_valid_q && eldest_entry_q[122];
+  // A forwarded key is found in a way whose newest pending update it is.
+  // Which update is the newest for each way is known early, so the found
+  // entry's source is too.
+  always_comb begin
+    logic [1:0][1:0] newest_older;
+    logic [1:0][1:0] newest_oldest;
+    logic [1:0][1:0] newest_eldest;
+    newest_older  = forward_older & ~forward;
+    newest_oldest = forward_oldest & ~forward & ~forward_older;
+    newest_eldest = forward_eldest & ~forward & ~forward_older & ~forward_oldest;
+    forward_found        = forward != '0 && update_entry_q[122] && c_key_equal_q;
+    forward_older_found  = newest_older != '0 && older_entry_q[122] && c_key_equal_older_q;
+    forward_oldest_found = newest_oldest != '0 && oldest_entry_q[122] && c_key_equal_oldest_q;
+    forward_eldest_found = newest_eldest != '0 && eldest_entry_q[122] && c_key_equal_eldest_q;
+  end
 
   assign c_type    = c_record_q[124:122];
   assign is_cmd    = c_valid_q && !c_aging_q && c_type == RECORD_CMD;
@@ -657,15 +668,15 @@ module pairing
   assign watch_way      = write_way;
 
   // Entry that the output record reports. A key written by one of the last
-  // four updates is found only in the way that it wrote. A bank reports the
-  // payload of the entry that it found, whose key is the record's own, and
-  // the whole entry of a retire step.
-  assign old_entry = forward_found        ? update_entry_q[121:0] :
-                     forward_older_found  ? older_entry_q[121:0] :
-                     forward_oldest_found ? oldest_entry_q[121:0] :
-                     forward_eldest_found ? eldest_entry_q[121:0] :
-                     c_aging_q           ? entry :
-                     {c_record_q[121:113], 1'b0, c_record_q[111:96], entry[95:0]};
+  // four updates is found only in the way that it wrote, and that update's
+  // entry is known early. A bank reports the payload of the entry that it
+  // found, whose key is the record's own, and the whole entry of a retire
+  // step, so the banks' results are only joined here.
+  logic forward_any_found;
+
+  assign forward_any_found = forward_found || forward_older_found || forward_oldest_found ||
+                             forward_eldest_found;
+  assign old_entry = entry | {{26{!c_aging_q}} & {c_record_q[121:113], 1'b0, c_record_q[111:96]}, 96'd0};
 
   always_comb begin
     kind         = '0;
@@ -707,8 +718,10 @@ module pairing
   assign access_data    = c_record_q[87:56];
 
   // Output record: the stored entry for JOINED, REPLACED and TIMEOUT, the
-  // record's own fields otherwise. Both are registered and the output queue
-  // picks, so that the outcome of the lookup selects no data here.
+  // record's own fields otherwise. The banks' entry and the early fields,
+  // which take a forwarded entry in place of the record's own, are both
+  // registered and the output queue picks, so that the outcome of the
+  // lookup selects no data here.
   logic [121:0] own;
   logic [3:0]   layout;
   logic [15:0]  status;
@@ -717,7 +730,17 @@ module pairing
   assign config_read = !c_aging_q && c_type == RECORD_CONFIG && c_record_q[41:40] == 2'b10;
 
   always_comb begin
-    own = c_record_q[121:0];
+    if (forward_found) begin
+      own = update_entry_q[121:0];
+    end else if (forward_older_found) begin
+      own = older_entry_q[121:0];
+    end else if (forward_oldest_found) begin
+      own = oldest_entry_q[121:0];
+    end else if (forward_eldest_found) begin
+      own = eldest_entry_q[121:0];
+    end else begin
+      own = c_record_q[121:0];
+    end
     if (config_read) begin
       own[87:56] = read_value;
     end
@@ -752,7 +775,7 @@ module pairing
   always_ff @(posedge clk) begin
     record_kind   <= kind;
     record_layout <= layout;
-    record_stored <= c_aging_q || found;
+    record_stored <= c_aging_q || (found && !forward_any_found);
     record_own    <= own;
     record_old    <= old_entry;
     record_status <= status;

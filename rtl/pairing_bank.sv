@@ -35,6 +35,7 @@ module pairing_bank (
   logic                    update_here;
   logic                    update_way;
   logic                    clear;
+  logic                    clear_port_q;
   logic [7:0]              clear_set;
   logic                    buffer_valid_q;
   logic                    buffer_full_q;
@@ -104,11 +105,12 @@ module pairing_bank (
     buffer_entry_q <= update_entry;
   end
 
-  // Clear one set a cycle from local copies of the count. A clear needs
-  // only the valid bit low.
+  // Clear one set a cycle from local copies of the count, the enables with
+  // a copy of their own. A clear needs only the valid bit low.
   always_ff @(posedge clk) begin
-    clear     <= clear_next;
-    clear_set <= clear_set_next;
+    clear        <= clear_next;
+    clear_port_q <= clear_next;
+    clear_set    <= clear_set_next;
   end
 
   assign ram_wdata = {5'd0, buffer_entry_q[122] && !clear, buffer_entry_q[121:0]};
@@ -124,19 +126,20 @@ module pairing_bank (
     logic write_here;
 
     assign write_here    = !read_en && buffer_full_q && buffer_way_q == 1'(way);
-    assign ram_ce[way]   = clear || read_en || write_here;
-    assign ram_we[way]   = clear || write_here;
+    assign ram_ce[way]   = clear_port_q || read_en || write_here;
+    assign ram_we[way]   = clear_port_q || write_here;
     assign ram_addr[way] = clear ? clear_set : read_en ? read_set_q : buffer_set_q;
   end
 
-  // What the probe compares against, kept next to the macros. The read
-  // flag follows its reset register in the pairing.
+  // What the probe compares against, kept next to the macros, with the
+  // kinds of the read already qualified by it. The read flag follows its
+  // reset register in the pairing.
   always_ff @(posedge clk) begin
     read_q      <= read_en;
     probe_key_q <= read_key_q;
-    lookup_q    <= read_lookup;
-    times_q     <= read_times;
-    entry_q     <= read_entry;
+    lookup_q    <= read_en && read_lookup;
+    times_q     <= read_en && read_times;
+    entry_q     <= read_en && read_entry;
     pick_q      <= read_pick;
   end
 
@@ -190,14 +193,14 @@ module pairing_bank (
 
   always_ff @(posedge clk) begin
     valid_q        <= {2{read_q}} & way_valid;
-    match_q        <= {2{read_q && lookup_q}} & way_match;
+    match_q        <= {2{lookup_q}} & way_match;
     for (int way = 0; way < 2; way++) begin
-      take_q[way] <= {GROUPS{read_q && take[way]}};
+      take_q[way] <= {GROUPS{take[way]}};
     end
-    decide_times_q <= {GROUPS{read_q && times_q}};
+    decide_times_q <= {GROUPS{times_q}};
     lane_q[0]      <= way_state[0][PAYLOAD_BITS-1:0];
     lane_q[1]      <= way_state[1][PAYLOAD_BITS-1:0];
-    key_q          <= {26{read_q && entry_q}} &
+    key_q          <= {26{entry_q}} &
                       (pick_q ? way_state[1][121:PAYLOAD_BITS] : way_state[0][121:PAYLOAD_BITS]);
   end
 

@@ -82,6 +82,7 @@ module record_fifo (
   logic                  load;
   logic                  consumed;
   logic                  pop;
+  logic                  pop_q;
   logic                  head_valid_q;
   logic                  spare_valid_q;
   logic [RECORD_BITS-1:0] head_q;
@@ -332,7 +333,7 @@ module record_fifo (
 
   assign candidate      = rd_slot_q ? rd_word[128 +: RECORD_BITS] : rd_word[RECORD_BITS-1:0];
   assign candidate_last = rd_slot_q || rd_word[128 + TYPE_LSB +: 3] == 3'b000;
-  assign load           = rd_word_valid_q && !(head_valid_q && spare_valid_q);
+  assign load           = rd_word_valid_q && !(head_valid_q && spare_valid_q && !pop);
   assign consumed       = load && candidate_last;
   assign rd_ptr_step    = rd_word_ptr_q + 1'b1;
   assign rd_addr        = consumed ? rd_ptr_step : rd_word_ptr_q;
@@ -352,9 +353,20 @@ module record_fifo (
     end
   end
 
-  // Output buffer of two records: the head, which the core sees, and a
-  // spare that takes a record while the head waits
-  assign pop = rd_pop && head_valid_q;
+  // Output buffer of two records: the head and a spare that takes a
+  // record while the head waits. The core's pop is registered here and
+  // applied a cycle later, so the buffer moves on local flops only; in the
+  // cycle in between, a head that was just taken is replaced by the spare
+  // at the output.
+  always_ff @(posedge rd_clk) begin
+    if (rd_hold) begin
+      pop_q <= 1'b0;
+    end else begin
+      pop_q <= rd_pop && rd_valid;
+    end
+  end
+
+  assign pop = pop_q;
 
   always_ff @(posedge rd_clk) begin
     if (rd_hold) begin
@@ -362,7 +374,7 @@ module record_fifo (
       spare_valid_q <= 1'b0;
     end else begin
       head_valid_q  <= spare_valid_q || load || (head_valid_q && !pop);
-      spare_valid_q <= head_valid_q && !pop && (spare_valid_q || load);
+      spare_valid_q <= head_valid_q && (spare_valid_q ? !pop || load : !pop && load);
     end
   end
 
@@ -385,7 +397,7 @@ module record_fifo (
 
   clock_gate u_spare_gate (
     .clk         (rd_clk),
-    .enable      (head_valid_q && !spare_valid_q),
+    .enable      (head_valid_q && (!spare_valid_q || pop)),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );
@@ -398,10 +410,10 @@ module record_fifo (
   // Bits above the record type are always 0
   assign rd_word_unused = {rd_word[255:253], rd_word[127:125]};
 
-  assign rd_valid  = head_valid_q;
-  assign rd_record = {3'b000, head_q};
-  assign rd_bank   = head_sets_q[17:16];
-  assign rd_set_a  = head_sets_q[15:8];
-  assign rd_set_b  = head_sets_q[7:0];
+  assign rd_valid  = pop ? spare_valid_q : head_valid_q;
+  assign rd_record = {3'b000, pop ? spare_q : head_q};
+  assign rd_bank   = pop ? spare_sets_q[17:16] : head_sets_q[17:16];
+  assign rd_set_a  = pop ? spare_sets_q[15:8] : head_sets_q[15:8];
+  assign rd_set_b  = pop ? spare_sets_q[7:0] : head_sets_q[7:0];
 
 endmodule
