@@ -127,9 +127,8 @@ module aging (
   // probe or retire counts until then
   assign suppress = limit_write || settle_q || stopped_q;
 
-  // Probe, second cycle: the times arrive in registers and are compared
-  // with both ends of the range. The outcome is registered and acted on in
-  // the third cycle.
+  // Probe times, compared a cycle after the decide stage and acted on in
+  // the next
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e_valid_q <= 1'b0;
@@ -148,8 +147,7 @@ module aging (
     e_times_q     <= probe_times;
   end
 
-  // Compare in 8-bit chunks, joined from the top chunk down: the first
-  // chunk that differs decides
+  // 8-bit chunks, the first that differs from the top decides
   for (genvar way = 0; way < 2; way++) begin : gen_expiry
     logic [39:0] entry_time;
     logic        from_low;
@@ -190,8 +188,7 @@ module aging (
 
   assign f_current = f_valid_q && f_gen_q == gen_q;
 
-  // Updates that touch the probed or the pending set, by way, from a copy
-  // of the update registers kept here
+  // Updates that touch the probed or the pending set, by way
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       watch_valid_q <= 1'b0;

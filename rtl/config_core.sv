@@ -92,8 +92,7 @@ module config_core
   // The 40-bit comparison is made a cycle early for the record in the read
   // stage, against the time register and against the time of the record
   // being decided, and picked once it is known whether that one moved it.
-  // The record's time is copied here first, so the comparison starts from
-  // local flops.
+  // It starts from a local copy of the record's time.
   always_ff @(posedge clk) begin
     probe_time_q <= issue_time;
   end
@@ -168,8 +167,7 @@ module config_core
 
   // Read in the cycle of the access. The counters hold every outcome
   // before it, and the core time includes the access record's own time.
-  // The register is decoded a cycle ahead, from the record's address in the
-  // read stage.
+  // The address is decoded a cycle ahead.
   localparam int READABLE = 10;
 
   logic [READABLE-1:0] select_q;

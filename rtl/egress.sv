@@ -62,9 +62,7 @@ module egress
     return index == INDEX_BITS'(QUEUE_DEPTH - 1) ? '0 : index + 1'b1;
   endfunction
 
-  // Credits cover the queue and the output register. Reservations and
-  // returned credits arrive from registers a cycle after the operation that
-  // makes them.
+  // Credits for the queue and the output register
   assign out_move = out_valid_q && out_ready;
 
   always_ff @(posedge clk) begin
@@ -105,9 +103,8 @@ module egress
     end
   end
 
-  // The record register is copied into the entry at the tail every cycle
-  // and kept only when it holds a record; credits keep a full queue from
-  // being written
+  // The entry at the tail takes the record register every cycle and keeps
+  // it only when it holds a record; credits keep a full queue unwritten
   assign incoming = '{kind: record_kind, layout: record_layout,
                       fields: record_stored ? record_old : record_own,
                       status: record_status, second: record_second};

@@ -82,8 +82,8 @@ module pairing
   logic       ready_q;
   logic [7:0] clear_count_q;
 
-  // Each bank clears the counted set a cycle later, from copies of its own;
-  // its last clear is done before the first read that ready allows
+  // Banks clear a cycle later from their own copies, so the last clear
+  // ends before the first read that ready allows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q       <= 1'b0;
@@ -98,10 +98,7 @@ module pairing
 
   assign ready = ready_q;
 
-  // Pipeline: the head of the FIFO issues into I, whose registers drive the
-  // banks' macros; R probes the sets in the banks, which register their
-  // results; D decides from those results and the update of the cycle
-  // before; U writes or buffers the update in its bank.
+  // Issue, read and decide stages
 
   logic                  i_valid_q;
   logic                  i_aging_q;
@@ -225,11 +222,9 @@ module pairing
   assign fetch_capsule      = fetch_type == RECORD_CMD || fetch_type == RECORD_RESP;
   assign fetch_needs_credit = fetch_type != RECORD_TIME;
 
-  // Write buffers, mirrored from the banks' own state. A bank takes an
-  // update into its buffer two cycles after the decision, so the update
-  // that it takes in the next cycle is known here from a register. A read
-  // in the next cycle conflicts when its bank's buffer will still be full
-  // and an update lands in it then.
+  // Mirror of the banks' write buffers. A bank takes an update two cycles
+  // after its decision, so the next one is known here; a read waits while
+  // its bank's buffer stays full and another update arrives.
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       buffer_next[bank] = apply_q[bank] || (i_read_q[bank] && buffer_q[bank]);
@@ -255,7 +250,7 @@ module pairing
   assign aging_grant = aging_request && ready_q && !rd_valid && has_credit && !aging_stall;
   assign issue       = fetch_move || aging_grant;
 
-  // Reservations reach the egress a cycle later, from a register here
+  // Reservation, registered for the egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserve <= 1'b0;
@@ -293,11 +288,9 @@ module pairing
     i_set_b_q  <= issue_set_b;
   end
 
-  // Copies of the keys of the records in the issue stage and the four
-  // stages after it, for their comparisons in the issue stage: the records
-  // one to four ahead decide before the one in the issue stage. Their
-  // outcomes are used only for records that share a set, whose keys differ
-  // in bits 24:10 if at all.
+  // Key copies for the issue stage's comparisons with the four records
+  // ahead. Only records of one set are compared, and their keys differ in
+  // bits 24:10 if at all.
   always_ff @(posedge record_clk) begin
     i_key_q <= fetch_key;
   end
@@ -323,8 +316,7 @@ module pairing
   assign issue_time    = i_record_q[39:0];
   assign probe_address = r_record_q[95:88];
 
-  // Read stage, with what the banks compare against the update of the
-  // next cycle, which the decide stage makes now
+  // Read stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid_q <= 1'b0;
@@ -380,8 +372,7 @@ module pairing
     );
   end
 
-  // Decide stage registers, and what they compare with the update that
-  // the decide stage makes in this cycle
+  // Decide stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_valid_q <= 1'b0;
@@ -420,8 +411,7 @@ module pairing
                        {r_record_q[87:56], r_record_q[55:40]} : {8'd0, r_record_q[39:0]};
   end
 
-  // Join the banks' results: a capsule reads one bank of each row, an
-  // aging step one bank, and a bank that was not read reports zeros
+  // Join the banks' results, zero where unread
   logic [1:0][1:0] row_valid;
   logic [1:0][1:0] row_match;
   logic [121:0]    entry;
@@ -437,9 +427,7 @@ module pairing
     end
   end
 
-  // The updates decided one to four cycles ago are not in the results yet:
-  // take their valid and match flags for the ways that they wrote, the
-  // newest first
+  // Forward the four updates not yet applied, newest first
   logic [1:0][1:0] forward;
   logic [1:0][1:0] forward_older;
   logic [1:0][1:0] forward_oldest;
@@ -504,9 +492,7 @@ module pairing
     end
   end
 
-  // A forwarded key is found in a way whose newest pending update it is.
-  // Which update is the newest for each way is known early, so the found
-  // entry's source is too.
+  // Forwarded keys, found only where their update is the newest for the way
   always_comb begin
     logic [1:0][1:0] newest_older;
     logic [1:0][1:0] newest_oldest;
@@ -600,10 +586,9 @@ module pairing
     update_entry_q <= {write_valid, c_record_q[121:0]};
   end
 
-  // The banks apply each update a cycle later, from registers of their own
-  // that copy these, so the decision drives only registers next to it and
-  // the copies can sit next to the banks. Each row has a copy of the set,
-  // through a chain of its own, and of the written entry.
+  // Update copies for the banks, applied a cycle later, so that the
+  // decision drives only registers next to it. Each row has its own set
+  // and entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_ways_q <= '0;
@@ -623,8 +608,7 @@ module pairing
     bank_entry_b_q <= update_entry_q;
   end
 
-  // The three updates before, which the banks had not applied yet when the
-  // record in the decide stage was read
+  // Earlier updates still to be applied
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       older_valid_q  <= 1'b0;
@@ -667,11 +651,8 @@ module pairing
   assign watch_position = {write_slot ? c_set_b_q : c_set_a_q, write_slot, c_bank_q};
   assign watch_way      = write_way;
 
-  // Entry that the output record reports. A key written by one of the last
-  // four updates is found only in the way that it wrote, and that update's
-  // entry is known early. A bank reports the payload of the entry that it
-  // found, whose key is the record's own, and the whole entry of a retire
-  // step, so the banks' results are only joined here.
+  // Stored entry; a bank reports only the payload of a found key, which is
+  // the record's own
   logic forward_any_found;
 
   assign forward_any_found = forward_found || forward_older_found || forward_oldest_found ||
@@ -717,11 +698,9 @@ module pairing
   assign access_address = c_record_q[95:88];
   assign access_data    = c_record_q[87:56];
 
-  // Output record: the stored entry for JOINED, REPLACED and TIMEOUT, the
-  // record's own fields otherwise. The banks' entry and the early fields,
-  // which take a forwarded entry in place of the record's own, are both
-  // registered and the output queue picks, so that the outcome of the
-  // lookup selects no data here.
+  // Output record fields. The stored entry and the early fields, with a
+  // forwarded entry in place of the record's own, are both registered, and
+  // the output queue picks, so the lookup's outcome selects no data here.
   logic [121:0] own;
   logic [3:0]   layout;
   logic [15:0]  status;
@@ -759,9 +738,7 @@ module pairing
   assign status = {16{!c_aging_q && c_type == RECORD_RESP}} & c_record_q[55:40];
   assign second = {48{capsule_record}} & (c_aging_q ? time_now : {time_now[47:40], c_record_q[39:0]});
 
-  // The record and the room it gives back are registered here, next to the
-  // decide stage, and join the output queue in the next cycle. An operation
-  // that reserved room and made no record gives it back.
+  // Record register; room reserved for no record goes back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid   <= 1'b0;

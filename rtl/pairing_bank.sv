@@ -16,8 +16,7 @@ module pairing_bank (
   input  logic         read_entry,
   input  logic         read_pick,
 
-  // update of the previous decide stage, written or buffered in this cycle,
-  // with a flag for each way
+  // update to take into the buffer, a flag for each way
   input  logic [1:0]   update_ways,
   input  logic [7:0]   update_set,
   input  logic [122:0] update_entry,
@@ -34,9 +33,9 @@ module pairing_bank (
 
   logic                    update_here;
   logic                    update_way;
-  logic                    clear;
+  logic                    clear_q;
   logic                    clear_port_q;
-  logic [7:0]              clear_set;
+  logic [7:0]              clear_set_q;
   logic                    buffer_valid_q;
   logic                    buffer_full_q;
   logic [7:0]              buffer_set_q;
@@ -77,15 +76,14 @@ module pairing_bank (
 
   // Write buffer of one entry
   //
-  // Every update lands in the buffer, and the bank writes the buffer into
-  // its macro in the next cycle without a read, so the macros' inputs come
-  // from local flops only. The issue stage keeps a bank unread when an
-  // update lands in it while its buffer is still full.
+  // Every update lands in the buffer, and the buffer is written into its
+  // macro in a later cycle without a read, so the macros' inputs come from
+  // local flops only. The issue stage keeps a bank unread when an update
+  // would land while its buffer is still full.
   assign buffer_next = update_here || (read_en && buffer_valid_q);
 
-  // The macros' enables take a copy of the buffer's state, so the buffer's
-  // other loads stay off their path. Neither copy needs a reset of its own:
-  // both follow the read and the update, whose registers reset, and so
+  // The macros' enables take a copy of the buffer's state. Neither copy has
+  // a reset: both follow the read and update flags, which reset, and so
   // empty in the first cycle of a reset.
   always_ff @(posedge clk) begin
     buffer_valid_q <= buffer_next;
@@ -105,18 +103,16 @@ module pairing_bank (
     buffer_entry_q <= update_entry;
   end
 
-  // Clear one set a cycle from local copies of the count, the enables with
-  // a copy of their own. A clear needs only the valid bit low.
+  // Table clear, one set a cycle; the valid bit low is enough
   always_ff @(posedge clk) begin
-    clear        <= clear_next;
+    clear_q      <= clear_next;
     clear_port_q <= clear_next;
-    clear_set    <= clear_set_next;
+    clear_set_q  <= clear_set_next;
   end
 
-  assign ram_wdata = {5'd0, buffer_entry_q[122] && !clear, buffer_entry_q[121:0]};
+  assign ram_wdata = {5'd0, buffer_entry_q[122] && !clear_q, buffer_entry_q[121:0]};
 
-  // The set and key of a read are registered here a cycle ahead, so the
-  // macros' address and the comparisons come from local flops
+  // Set and key of the read, a cycle ahead
   always_ff @(posedge clk) begin
     read_set_q <= issue_set;
     read_key_q <= issue_key;
@@ -128,12 +124,11 @@ module pairing_bank (
     assign write_here    = !read_en && buffer_full_q && buffer_way_q == 1'(way);
     assign ram_ce[way]   = clear_port_q || read_en || write_here;
     assign ram_we[way]   = clear_port_q || write_here;
-    assign ram_addr[way] = clear ? clear_set : read_en ? read_set_q : buffer_set_q;
+    assign ram_addr[way] = clear_q ? clear_set_q : read_en ? read_set_q : buffer_set_q;
   end
 
-  // What the probe compares against, kept next to the macros, with the
-  // kinds of the read already qualified by it. The read flag follows its
-  // reset register in the pairing.
+  // Probe registers, the kinds qualified by the read. The read flag has no
+  // reset of its own; it follows a register that resets.
   always_ff @(posedge clk) begin
     read_q      <= read_en;
     probe_key_q <= read_key_q;
@@ -144,10 +139,9 @@ module pairing_bank (
   end
 
   // Newest state of each way: the buffer, else the macro. The buffer is
-  // compared with the set in the read cycle, as it was before; an update
-  // that it takes in that cycle is still in the pipeline for the decide
-  // stage, like the later ones. Keys of one set share their hash, so bits
-  // 24:10 of the key tell them apart.
+  // compared as it was in the read cycle; an update taken in that cycle is
+  // forwarded by the decide stage. Keys of one set share their hash, so
+  // bits 24:10 tell them apart.
   for (genvar way = 0; way < 2; way++) begin : gen_hit
     always_ff @(posedge clk) begin
       from_buffer_q[way] <= {GROUPS{buffer_valid_q && buffer_way_q == 1'(way) && buffer_set_q == read_set_q}};
@@ -160,8 +154,7 @@ module pairing_bank (
 
   assign buffer_key_equal = buffer_key_equal_q;
 
-  // The key match of the macro's data arrives last, so it only enters the
-  // final AND of each flag
+  // The macro's key match arrives last and enters only each flag's final AND
   for (genvar way = 0; way < 2; way++) begin : gen_probe
     logic ram_key_equal;
     logic buffer_match;
@@ -170,7 +163,7 @@ module pairing_bank (
     assign from_buffer[way] = from_buffer_q[way][0];
     assign ram_key_equal    = {ram_rdata[way][121:113], ram_rdata[way][111:106]} == probe_key_q;
 
-    // The select is kept once for each quarter of the payload
+    // One select copy a quarter
     for (genvar group = 0; group < GROUPS; group++) begin : gen_state
       assign way_state[way][GROUP_BITS*group +: GROUP_BITS] =
         from_buffer_q[way][group] ? buffer_entry_q[GROUP_BITS*group +: GROUP_BITS] :
@@ -187,9 +180,8 @@ module pairing_bank (
   end
 
   // Register the flags and both ways' payloads, so that the key match
-  // never selects data in the read cycle. The way to report is the one
-  // that holds the key, or the picked way of a retire step, whose key is
-  // kept too.
+  // selects no data in the read cycle. A retire step also keeps the picked
+  // way's key.
 
   always_ff @(posedge clk) begin
     valid_q        <= {2{read_q}} & way_valid;
@@ -204,14 +196,12 @@ module pairing_bank (
                       (pick_q ? way_state[1][121:PAYLOAD_BITS] : way_state[0][121:PAYLOAD_BITS]);
   end
 
-  // Results: the payload of the way taken and the key of a retire step, or
-  // the times of both ways for an aging probe. A bank that was not read
-  // reports zeros, so the results of all banks can be joined by OR.
+  // Results: the taken way's payload and a retire step's key, or both
+  // times for an aging probe; zero in an unread bank, so banks join by OR.
+  // Each flag copy drives a quarter of the lanes.
   assign result_valid = valid_q;
   assign result_match = match_q;
-  //
-  // The take and probe flags are kept once for each quarter of the lanes,
-  // so that none of them drives more than a quarter.
+
   always_comb begin
     logic [PAYLOAD_BITS-1:0] times;
     times = {16'd0, lane_q[1][39:0], lane_q[0][39:0]};

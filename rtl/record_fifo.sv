@@ -169,8 +169,8 @@ module record_fifo (
 
   assign wr_running = wr_state_q == RUNNING && !core_flush_seen_wr;
 
-  // Input stage: a write is held for a cycle next to the register files,
-  // so the segment's logic drives only these flops and the room mux
+  // Input stage, so the segment's logic drives only these flops and the
+  // room mux
   assign wr_accept = wr_en && wr_slots != 2'b00;
 
   always_ff @(posedge wr_clk) begin
@@ -207,11 +207,10 @@ module record_fifo (
     end
   end
 
-  // Room, from a count of used entries that is registered against a read
-  // pointer two cycles older than the synchronizer. The count leaves out
-  // the push of the cycle before, the push of this cycle and a write in
-  // this cycle, which is staged in the next one; every outcome is compared
-  // ahead and the late wr_en only picks.
+  // Room, from a registered count of used entries against an older read
+  // pointer. The count leaves out the last push, this push and a write in
+  // this cycle, so all outcomes are compared ahead and the late wr_en only
+  // picks.
   always_ff @(posedge wr_clk) begin
     rd_ptr_bin_wr_q <= gray_to_bin(rd_ptr_gray_wr);
     wr_used_q       <= wr_ptr_q - rd_ptr_bin_wr_q;
@@ -324,9 +323,8 @@ module record_fifo (
   assign rd_hold = rd_state_q != RUNNING || seg_flush_seen_rd;
 
   // The register files put out the entry at rd_word_ptr_q. Its next record
-  // moves into the output buffer while the buffer holds at most one, so the
-  // next address depends on local flops and the read data only, never on
-  // the core's pop.
+  // moves into the output buffer while there is room after the registered
+  // pop, so the next address depends on local flops and the read data.
   always_ff @(posedge rd_clk) begin
     wr_ptr_bin_rd_q <= gray_to_bin(wr_ptr_gray_rd);
   end
@@ -338,7 +336,7 @@ module record_fifo (
   assign rd_ptr_step    = rd_word_ptr_q + 1'b1;
   assign rd_addr        = consumed ? rd_ptr_step : rd_word_ptr_q;
 
-  // Both next states are formed from flops, and the read data only picks
+  // Both next states come from flops; the read data only picks
   always_ff @(posedge rd_clk) begin
     if (rd_hold) begin
       rd_word_ptr_q   <= '0;
@@ -353,11 +351,9 @@ module record_fifo (
     end
   end
 
-  // Output buffer of two records: the head and a spare that takes a
-  // record while the head waits. The core's pop is registered here and
-  // applied a cycle later, so the buffer moves on local flops only; in the
-  // cycle in between, a head that was just taken is replaced by the spare
-  // at the output.
+  // Output buffer: the head and a spare. The core's pop is registered and
+  // applied a cycle later, so the buffer moves on local flops only; until
+  // then the spare stands in for the head that was taken.
   always_ff @(posedge rd_clk) begin
     if (rd_hold) begin
       pop_q <= 1'b0;
@@ -385,8 +381,7 @@ module record_fifo (
     .gated_clk   (head_clk)
   );
 
-  // The pairing bank and sets travel with each record, so the core issues
-  // a read from flops. Both slots are hashed before the slot is picked.
+  // Pairing sets of each record, hashed for both slots before the pick
   assign candidate_sets = rd_slot_q ? pairing_sets({rd_word[128+121:128+113], rd_word[128+111:128+96]}) :
                                       pairing_sets({rd_word[121:113], rd_word[111:96]});
 
