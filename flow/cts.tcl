@@ -19,6 +19,7 @@ foreach mode $modes {
 set_mode [lindex $modes 0]
 
 estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement

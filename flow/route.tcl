@@ -10,6 +10,7 @@ estimate_parasitics -global_routing
 
 # Repair on the global routes, rerouting only what the repair touched
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 3
 detailed_placement

@@ -28,10 +28,18 @@ read_def $::env(LAYOUT_DEF)
 
 set ::clock_tree_built 1
 read_sdc $constraints_dir/$mode.sdc
-# OpenSTA passes no rising edge through a clock gate whose enable is held high, as test_mode = 0 holds the OCC
-# gates in func. Lift that case: the mux select stays low through scan_en, so the clock paths are the same.
+# OpenSTA passes no rising edge through a clock gate whose enable or test enable is held high: test_mode = 0
+# holds the OCC gates open in func, and scan_en = 1 the functional gates in shift. Lift those cases and hold
+# the OCC mux selects where the mode puts them, so the clock paths stay the same.
 if {$mode eq "func"} {
     unset_case_analysis [get_ports test_mode]
+    set measured {core_clk seg_clk}
+} elseif {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins {u_occ_*.u_mux.u_clkmux_inv/A u_occ_*.u_mux.u_clkmux_ao/B2}]
+    set measured {shift_clk}
+} else {
+    set measured {core_clk seg_clk}
 }
 set_propagated_clock [all_clocks]
 if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
@@ -41,13 +49,16 @@ if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-# Latest rising-edge arrival at a clock pin, in ps
+# Latest rising-edge arrival of the mode's own clocks at a clock pin, in ps
 proc latest_rise {pin} {
+    global measured
     set vertex [lindex [$pin vertices] 0]
     set latest ""
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
-        set arrival [expr {[[$paths next] arrival] * 1e12}]
+        set path [$paths next]
+        if {![regexp {max (\S+) \^} [$path tag] -> clock] || $clock ni $measured} continue
+        set arrival [expr {[$path arrival] * 1e12}]
         if {$latest eq "" || $arrival > $latest} { set latest $arrival }
     }
     $paths finish
