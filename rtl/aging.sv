@@ -115,12 +115,15 @@ module aging (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stopped_q <= 1'b0;
-      settle_q  <= 1'b0;
+      settle_q <= 1'b0;
     end else begin
-      stopped_q <= age_limit == '0;
-      settle_q  <= limit_write;
+      settle_q <= limit_write;
     end
+  end
+
+  // The limit resets, so the flag that it is 0 needs no reset of its own
+  always_ff @(posedge clk) begin
+    stopped_q <= age_limit == '0;
   end
 
   // A new limit reaches the range two cycles after it is written, so no

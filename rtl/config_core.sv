@@ -64,9 +64,12 @@ module config_core
   assign events = {count_capsule, count_replaced, count_overflow, count_unmatched, count_timeout,
                    count_joined};
 
+  // The upper half counts on a flag, kept with the count, that the lower
+  // half is about to wrap
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
     logic        counter_clk;
     logic [31:0] count_q;
+    logic        low_full_q;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -77,9 +80,12 @@ module config_core
 
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
-        count_q <= '0;
+        count_q    <= '0;
+        low_full_q <= 1'b0;
       end else begin
-        count_q <= count_q + 32'd1;
+        count_q[15:0]  <= count_q[15:0] + 16'd1;
+        count_q[31:16] <= count_q[31:16] + 16'(low_full_q);
+        low_full_q     <= count_q[15:0] == 16'hFFFE;
       end
     end
 

@@ -55,6 +55,10 @@ module egress
   logic [255:0]           out_data_n_q;
   logic [255:0]           formatted;
   logic                   out_move;
+  logic [CREDIT_BITS-1:0] credit_stay;
+  logic [CREDIT_BITS-1:0] credit_back;
+  logic [INDEX_BITS:0]    count_more;
+  logic [INDEX_BITS:0]    count_less;
   logic                   out_load;
   logic                   take;
 
@@ -62,15 +66,17 @@ module egress
     return index == INDEX_BITS'(QUEUE_DEPTH - 1) ? '0 : index + 1'b1;
   endfunction
 
-  // Credits for the queue and the output register
-  assign out_move = out_valid_q && out_ready;
+  // Credits for the queue and the output register. out_ready arrives late
+  // from its port, so it only picks between sums made ahead; so too below.
+  assign out_move    = out_valid_q && out_ready;
+  assign credit_stay = credit_q - CREDIT_BITS'(reserve) + CREDIT_BITS'(release_credit);
+  assign credit_back = credit_stay + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= CREDIT_BITS'(CREDITS);
     end else begin
-      credit_q <= credit_q - CREDIT_BITS'(reserve) + CREDIT_BITS'(release_credit) +
-                  CREDIT_BITS'(out_move);
+      credit_q <= out_move ? credit_back : credit_stay;
     end
   end
 
@@ -78,8 +84,10 @@ module egress
 
   // The output register loads from the head whenever it is empty or its
   // record moves
-  assign out_load = !out_valid_q || out_ready;
-  assign take     = out_load && count_q != '0;
+  assign out_load   = !out_valid_q || out_ready;
+  assign take       = out_load && count_q != '0;
+  assign count_more = count_q + (INDEX_BITS + 1)'(record_valid);
+  assign count_less = count_more - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +97,7 @@ module egress
       out_valid_q     <= 1'b0;
       out_port_idle_q <= 1'b1;
     end else begin
-      count_q <= count_q + (INDEX_BITS + 1)'(record_valid) - (INDEX_BITS + 1)'(take);
+      count_q <= take ? count_less : count_more;
       if (record_valid) begin
         tail_q <= next_index(tail_q);
       end

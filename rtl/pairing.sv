@@ -708,18 +708,13 @@ module pairing
 
   assign config_read = !c_aging_q && c_type == RECORD_CONFIG && c_record_q[41:40] == 2'b10;
 
+  // At most one of the four updates is the newest valid write of the key
   always_comb begin
-    if (forward_found) begin
-      own = update_entry_q[121:0];
-    end else if (forward_older_found) begin
-      own = older_entry_q[121:0];
-    end else if (forward_oldest_found) begin
-      own = oldest_entry_q[121:0];
-    end else if (forward_eldest_found) begin
-      own = eldest_entry_q[121:0];
-    end else begin
-      own = c_record_q[121:0];
-    end
+    own = ({122{forward_found}} & update_entry_q[121:0]) |
+          ({122{forward_older_found}} & older_entry_q[121:0]) |
+          ({122{forward_oldest_found}} & oldest_entry_q[121:0]) |
+          ({122{forward_eldest_found}} & eldest_entry_q[121:0]) |
+          ({122{!forward_any_found}} & c_record_q[121:0]);
     if (config_read) begin
       own[87:56] = read_value;
     end

@@ -56,6 +56,8 @@ module record_fifo (
   logic [PTR_BITS-1:0] rd_ptr_bin_wr_q;
   logic [PTR_BITS-1:0] wr_used_q;
   logic                wr_pushed_q;
+  logic                wr_room_none;
+  logic                wr_room_write;
   logic                wr_push;
   logic                wr_room_q;
   logic [255:0]        wr_word;
@@ -217,16 +219,24 @@ module record_fifo (
     wr_pushed_q     <= wr_push;
   end
 
+  always_comb begin
+    case (2'(wr_pushed_q) + 2'(wr_push))
+      2'd0:    wr_room_none = wr_used_q < PTR_BITS'(1 << DEPTH_BITS);
+      2'd1:    wr_room_none = wr_used_q < PTR_BITS'((1 << DEPTH_BITS) - 1);
+      default: wr_room_none = wr_used_q < PTR_BITS'((1 << DEPTH_BITS) - 2);
+    endcase
+    case (2'(wr_pushed_q) + 2'(wr_push))
+      2'd0:    wr_room_write = wr_used_q < PTR_BITS'((1 << DEPTH_BITS) - 1);
+      2'd1:    wr_room_write = wr_used_q < PTR_BITS'((1 << DEPTH_BITS) - 2);
+      default: wr_room_write = wr_used_q < PTR_BITS'((1 << DEPTH_BITS) - 3);
+    endcase
+  end
+
   always_ff @(posedge wr_clk) begin
     if (!seg_rst_n) begin
       wr_room_q <= 1'b0;
     end else begin
-      case (2'(wr_pushed_q) + 2'(wr_push) + 2'(wr_en))
-        2'd0:    wr_room_q <= wr_running && wr_used_q < PTR_BITS'(1 << DEPTH_BITS);
-        2'd1:    wr_room_q <= wr_running && wr_used_q < PTR_BITS'((1 << DEPTH_BITS) - 1);
-        2'd2:    wr_room_q <= wr_running && wr_used_q < PTR_BITS'((1 << DEPTH_BITS) - 2);
-        default: wr_room_q <= wr_running && wr_used_q < PTR_BITS'((1 << DEPTH_BITS) - 3);
-      endcase
+      wr_room_q <= wr_running && (wr_en ? wr_room_write : wr_room_none);
     end
   end
 

@@ -826,6 +826,24 @@ module core_tb;
   endtask
 `endif
 
+  task automatic test_counters();
+    bit [39:0] when;
+    when = 40'd600000;
+    $display("counters: past 65,536 events, where the upper half first counts");
+    for (int index = 0; index < 65600; index++) begin
+      records.push_back(resp_record(10'd7, 16'(index), when));
+      if (index % 1024 == 0) begin
+        when = when + 1;
+      end
+    end
+    read_counters(when);
+    wait_drained(200000);
+    if (unmatched != 65600) begin
+      $display("FAIL: %0d unmatched", unmatched);
+      errors++;
+    end
+  endtask
+
   task automatic test_time_wrap();
     bit [47:0] start;
     $display("time_wrap: capsule times across a wrap of the low 40 bits");
@@ -923,6 +941,7 @@ module core_tb;
       "aging_race": test_aging_race();
 `endif
       "time_wrap": test_time_wrap();
+      "counters":  test_counters();
       default: begin
         $display("FAIL: no test %s", test);
         errors++;

@@ -94,7 +94,7 @@ fi
 
 if build_bench core_tb "$models/asap7_cells.v" "$models/fakeram_256x128.sv" "${core_files[@]}" \
      "$here/core_tb.sv"; then
-  for test in pairing same_set overflow stall aging aging_ways aging_touch aging_race time_wrap egress; do
+  for test in pairing same_set overflow stall aging aging_ways aging_touch aging_race time_wrap counters egress; do
     run_bench "core $test" "$build/obj_core_tb/core_tb" "+test=$test"
   done
 else
@@ -145,6 +145,10 @@ mutant "eldest forwarding removed" pairing.sv \
 mutant "buffer ignored" pairing_bank.sv \
   's/{GROUPS{buffer_valid_q \&\& buffer_way_q == 1'"'"'(way) \&\& buffer_set_q == read_set_q}}/{GROUPS{1'"'"'b0}}/' \
   stall
+
+# The counter check must catch an upper half that never counts
+mutant "counter carry lost" config_core.sv \
+  's/low_full_q     <= count_q\[15:0\] == 16'"'"'hFFFE;/low_full_q     <= 1'"'"'b0;/' counters
 
 # The aging checks must catch a retire of a way that an update changed
 # just before the probe, between the probe and the retire step, or just
