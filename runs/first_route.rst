@@ -47,3 +47,31 @@ field and a row of cells.
 The gap between the bank rows (and between the context pairs) is now
 10.8 um, and the pin strips are 3 um wide at 60% density. SLVT stood at
 24.6% of cells.
+
+The next run (flow f39184b, RTL of the moment with 100,330 cells) had no
+congestion warning from global routing and closed detailed routing:
+
+.. list-table:: Before and after the wider row gap, func mode, SS
+   :header-rows: 1
+
+   * - Figure
+     - Row gap 5.4 um
+     - Row gap 10.8 um
+   * - Detailed routing
+     - 1,140 violations after 25 min
+     - 0 after 6 min
+   * - Whole flow, synthesis to route
+     - 37 min
+     - 18 min
+   * - Placed WNS core / seg
+     - -819 / -289 ps
+     - -35 / -249 ps
+   * - Routed WNS core / seg
+     - -362 / -207 ps
+     - +27 / -73 ps
+   * - Routed TNS seg
+     - -126.4 ns
+     - -34.3 ns
+
+The RTL changed between the two runs as well, so the slack figures show
+both changes together. The routing figures follow from the floorplan.

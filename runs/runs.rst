@@ -70,3 +70,33 @@ that moment.
      - 1,140
      - 100,071, 79,877 um²
      - ``first_route.rst``
+   * - 6
+     - d796c74, edits
+     - detailed route
+     - +27 / -73
+     - 0 / -34.3
+     - +6
+     - 0
+     - 0
+     - 100,330
+     - ``first_route.rst``
+   * - 7
+     - f39184b, edits
+     - detailed route, extraction refused
+     - +8 / -59
+     - 0 / -4.5
+     - +1
+     - 0
+     - 44
+     -
+     - ``timing_met.rst``
+   * - 8
+     - a8c0c24, edits
+     - GDS and views
+     - +12.6 / +3.1
+     - 0 / 0
+     - +3.3
+     - 0
+     - 0
+     - 112,801, 85,073 um²
+     - ``timing_met.rst``
