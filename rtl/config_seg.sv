@@ -12,7 +12,11 @@ module config_seg
   input  logic         control_value,
   output logic         hunt_enable,
 
-  // access at the track stage, answered at the write stage
+  // register address of an access a stage ahead of the track stage
+  input  logic [7:0]   early_address,
+
+  // access at the track stage, read at the write stage and answered at
+  // the FIFO stage
   input  logic         access,
   input  logic         access_write,
   input  logic [7:0]   access_address,
@@ -20,7 +24,7 @@ module config_seg
   input  logic [31:0]  access_value,
   input  logic         access_hunt_enable,
 
-  // write stage
+  // counts of the beat at the write stage, and FIFO drops a stage later
   input  logic         count_beat,
   input  logic         count_range,
   input  logic         count_bad_beat,
@@ -55,9 +59,27 @@ module config_seg
 
   logic                          hunt_enable_q;
   logic [COUNTERS-1:0][31:0]     counter_q;
+  logic [COUNTERS-1:0][31:0]     counter_next;
   logic [COUNTERS-1:0][1:0]      increment;
+  logic [COUNTERS-1:0][1:0]      increment_q;
   logic [31:0]                   read_value;
   seg_answer_t                   answer_next;
+  logic                          access_q;
+  logic                          access_write_q;
+  logic [7:0]                    access_address_q;
+  logic [15:0]                   access_tag_q;
+  logic [31:0]                   access_value_q;
+  logic                          access_hunt_enable_q;
+  logic [COUNTERS-1:0]           counter_select_q;
+  logic [COUNTERS-1:0]           read_select_q;
+  logic [31:0]                   counter_selected;
+  logic [1:0]                    increment_selected;
+  logic [31:0]                   counter_selected_q;
+  logic [27:0]                   counter_high_up_q;
+  logic [1:0]                    increment_selected_q;
+  logic [1:0]                    increment_last;
+  logic [2:0]                    step;
+  logic [4:0]                    counter_low;
 
   // A control write applies from the next beat on
   always_ff @(posedge clk) begin
@@ -70,7 +92,8 @@ module config_seg
 
   assign hunt_enable = hunt_enable_q;
 
-  // Counters, in step with the beats that leave the pipeline
+  // Counters, a cycle behind the beats that leave the pipeline. FIFO drops
+  // come a stage later still, from the splitter.
   always_comb begin
     increment             = '0;
     increment[BEATS]      = 2'(count_beat);
@@ -87,56 +110,107 @@ module config_seg
     increment[UNCHECKED]  = count_unchecked;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counter_q <= '0;
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        counter_q[index] <= counter_q[index] + 32'(increment[index]);
-      end
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      counter_next[index] = counter_q[index] + 32'(increment_q[index]);
     end
   end
 
-  // Read one stage early; the beat at the write stage adds its own counts,
-  // so the value holds every beat ahead of the access.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      increment_q <= '0;
+      counter_q   <= '0;
+    end else begin
+      increment_q <= increment;
+      counter_q   <= counter_next;
+    end
+  end
+
+  // Choose the counter two stages ahead of the read
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      counter_select_q[index] <= early_address == REG_BEATS + 8'(index);
+    end
+  end
+
+  // Take the access a stage ahead of the read, with the counter it reads
+  // and its registered increment. The high bits are summed apart, so that
+  // the read has only a short sum left.
+  always_comb begin
+    counter_selected   = '0;
+    increment_selected = '0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      counter_selected   = counter_selected | ({32{counter_select_q[index]}} & counter_q[index]);
+      increment_selected = increment_selected | ({2{counter_select_q[index]}} & increment_q[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_write_q       <= access_write;
+    access_address_q     <= access_address;
+    access_tag_q         <= access_tag;
+    access_value_q       <= access_value;
+    access_hunt_enable_q <= access_hunt_enable;
+    read_select_q        <= counter_select_q;
+    counter_selected_q   <= counter_selected;
+    counter_high_up_q    <= counter_selected[31:4] + 28'd1;
+    increment_selected_q <= increment_selected;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_q <= 1'b0;
+    end else begin
+      access_q <= access;
+    end
+  end
+
+  // Read at the write stage, where every beat ahead of the access has
+  // reached the counters or their increment registers
+  always_comb begin
+    increment_last = '0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      increment_last = increment_last | ({2{read_select_q[index]}} & increment_q[index]);
+    end
+  end
+
+  assign step        = 3'(increment_selected_q) + 3'(increment_last);
+  assign counter_low = {1'b0, counter_selected_q[3:0]} + {2'b00, step};
+
   always_comb begin
     read_value = '0;
-    if (access_address == REG_ID) begin
+    if (access_address_q == REG_ID) begin
       read_value = SEG_ID_VALUE;
-    end else if (access_address == REG_PARAMS) begin
+    end else if (access_address_q == REG_PARAMS) begin
       read_value = 32'(VERIFIERS);
-    end else if (access_address == REG_SEG_CONTROL) begin
-      read_value = {31'd0, access_hunt_enable};
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        if (access_address == REG_BEATS + 8'(index)) begin
-          read_value = counter_q[index] + 32'(increment[index]);
-        end
-      end
+    end else if (access_address_q == REG_SEG_CONTROL) begin
+      read_value = {31'd0, access_hunt_enable_q};
+    end else if (|read_select_q) begin
+      read_value = {counter_low[4] ? counter_high_up_q : counter_selected_q[31:4], counter_low[3:0]};
     end
   end
 
   // Answer, made a record by the splitter
   always_comb begin
     answer_next         = '0;
-    answer_next.tag     = access_tag;
-    answer_next.address = access_address;
-    if (access_address[7]) begin
+    answer_next.tag     = access_tag_q;
+    answer_next.address = access_address_q;
+    if (access_address_q[7]) begin
       answer_next.kind      = RECORD_CONFIG;
-      answer_next.operation = access_write ? 2'd1 : 2'd2;
-    end else if (access_write) begin
+      answer_next.operation = access_write_q ? 2'd1 : 2'd2;
+    end else if (access_write_q) begin
       answer_next.kind = RECORD_ACK;
     end else begin
       answer_next.kind = RECORD_READBACK;
     end
-    answer_next.value = (access_address[7] || access_write) ? access_value : read_value;
+    answer_next.value = (access_address_q[7] || access_write_q) ? access_value_q : read_value;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_valid <= 1'b0;
     end else begin
-      answer_valid <= access;
+      answer_valid <= access_q;
     end
   end
 

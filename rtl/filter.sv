@@ -131,13 +131,29 @@ module filter
     assign digest[index] = header.digest;
   end
 
+  // Candidate register
+  logic [CANDIDATES-1:0] candidate_q;
+  logic [CANDIDATES-1:0] digest_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_q <= '0;
+    end else begin
+      candidate_q <= candidate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    digest_q <= digest;
+  end
+
   // Two candidates are at least three starts apart: the byte after a start holds flags whose bits 7:4
   // are 0, and the byte two after it holds HLEN, which is neither a PDU type nor such flags. So each
   // group of three starts holds one candidate at most, and the count runs over the groups.
   logic [GROUPS-1:0] occupied;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    assign occupied[group] = |candidate[3*group +: 3];
+    assign occupied[group] = |candidate_q[3*group +: 3];
   end
 
   // Candidates up to and including each group, by a prefix network
@@ -171,8 +187,8 @@ module filter
       group_start[group] = '0;
       group_digest[group] = 1'b0;
       for (int member = 3 * group; member < 3 * group + 3; member++) begin
-        group_start[group] |= {7{candidate[member]}} & 7'(start_of(member));
-        group_digest[group] |= candidate[member] & digest[member];
+        group_start[group] |= {7{candidate_q[member]}} & 7'(start_of(member));
+        group_digest[group] |= candidate_q[member] & digest_q[member];
       end
     end
 

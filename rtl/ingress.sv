@@ -19,14 +19,15 @@ module ingress
   // pipeline
   input  logic                                 hold,
   input  logic                                 hunt_enable,
+  output logic                                 control_write,
+  output logic                                 control_value,
   input  logic                                 access_room,
-  input  logic [SEG_TRACK_STAGE:1]             ahead_stream,
-  input  logic [SEG_TRACK_STAGE:1][9:0]        ahead_conn,
   output seg_beat_t                            beat,
-  output logic [31:0]                          beat_seq,
   output logic                                 beat_gap,
   output logic [255:0]                         beat_data,
-  output logic                                 read_context,
+  output logic                                 copy_valid,
+  output logic [10:0]                          copy_conn,
+  output logic [5:0]                           copy_bytes,
 
   // time base
   output logic                                 time_send,
@@ -47,7 +48,9 @@ module ingress
   logic                         is_access;
   logic                         access_ok;
   logic [7:0]                   operation;
-  logic [SEG_TRACK_STAGE:1]     same;
+  logic [SEG_PIPE_REACH:1]      ahead_stream_q;
+  logic [9:0]                   ahead_conn_q [1:SEG_PIPE_REACH];
+  logic [SEG_PIPE_REACH:1]      same;
   logic [SEG_DISTANCE_BITS-1:0] distance;
   logic [47:0]                  time_base_q;
   logic [4:0]                   fraction_q;
@@ -98,21 +101,62 @@ module ingress
   assign access_ok  = is_access & (bytes_q >= 6'd8) & access_room &
                       ((operation == 8'h01) | (operation == 8'h02));
 
+  // Streams of the beats ahead, kept here apart from the pipeline's own
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_stream_q <= '0;
+    end else begin
+      ahead_stream_q <= {ahead_stream_q[SEG_PIPE_REACH-1:1], is_stream};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_conn_q[1] <= conn_q[9:0];
+    for (int stage = 2; stage <= SEG_PIPE_REACH; stage++) begin
+      ahead_conn_q[stage] <= ahead_conn_q[stage-1];
+    end
+  end
+
+  // A write of SEG_CONTROL, found from the beat register alone
+  assign control_write = access_ok & (operation == 8'h01) & (data_q[15:8] == REG_SEG_CONTROL);
+  assign control_value = data_q[32];
+
   // Cycles since the stream's previous beat, 0 when further back
-  for (genvar stage = 1; stage <= SEG_TRACK_STAGE; stage++) begin : g_same
-    assign same[stage] = ahead_stream[stage] & (ahead_conn[stage] == conn_q[9:0]);
+  for (genvar stage = 1; stage <= SEG_PIPE_REACH; stage++) begin : g_same
+    assign same[stage] = ahead_stream_q[stage] & (ahead_conn_q[stage] == conn_q[9:0]);
   end
 
   always_comb begin
     distance = '0;
-    for (int stage = SEG_TRACK_STAGE; stage >= 1; stage--) begin
+    for (int stage = SEG_PIPE_REACH; stage >= 1; stage--) begin
       if (same[stage]) begin
         distance = SEG_DISTANCE_BITS'(stage);
       end
     end
   end
 
-  assign read_context = is_stream & (distance == '0);
+  // Copies of the beat register for the context, which decides its read
+  // from them next to its macros
+  logic        copy_valid_q;
+  logic [10:0] copy_conn_q;
+  logic [5:0]  copy_bytes_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_valid_q <= 1'b0;
+    end else begin
+      copy_valid_q <= in_valid & in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_conn_q  <= in_conn;
+    copy_bytes_q <= in_bytes;
+  end
+
+  assign copy_valid = copy_valid_q;
+  assign copy_conn  = copy_conn_q;
+  assign copy_bytes = copy_bytes_q;
 
   // Time base: load a later capture time, else advance 0.64 ns
   assign lead      = time_q - time_base_q;
@@ -168,12 +212,11 @@ module ingress
       beat.next_seq = data_q[63:32];
       beat.stamp    = {15'd0, operation == 8'h01, data_q[15:8], data_q[31:16]};
     end else begin
-      beat.next_seq = seq_q + 32'(bytes_q);
+      beat.next_seq = seq_q;
       beat.stamp    = time_next[39:0];
     end
   end
 
-  assign beat_seq  = seq_q;
   assign beat_gap  = gap_q;
   assign beat_data = data_q;
 

@@ -4,7 +4,7 @@ package puffbird_pkg;
 
   // Filter and verifier latencies in seg_clk cycles
   localparam int FILTER_DECODE_LATENCY = 0;
-  localparam int FILTER_LANE_LATENCY = 1;
+  localparam int FILTER_LANE_LATENCY = 2;
   localparam int VERIFIER_LATENCY = 2;
 
   // PDU types
@@ -84,20 +84,24 @@ package puffbird_pkg;
   // Pairing entry
   localparam int PAIR_ENTRY_BITS = 123;
 
-  // Segment pipeline stages, counted from the beat register. The window
-  // is assembled at SEG_WINDOW_STAGE and held in the window register one
-  // stage later; the boundary loop runs on the verifiers' results.
-  localparam int SEG_WINDOW_STAGE = 2;
+  // Segment pipeline stages, counted from the beat register. The context
+  // is read at stage 1 from a register, its data registered at stage 2 and
+  // merged with the write buffer at the fetch stage, which also reads the
+  // straddle pool. The window is assembled at SEG_WINDOW_STAGE and held in
+  // the window register one stage later; the tracker registers the
+  // verifiers' results before its boundary loop.
+  localparam int SEG_WINDOW_STAGE = 4;
   localparam int SEG_RESTORE_STAGE = SEG_WINDOW_STAGE - 1;
   localparam int SEG_LANE_STAGE = SEG_WINDOW_STAGE + 1 + FILTER_LANE_LATENCY;
   localparam int SEG_RESULT_STAGE = SEG_LANE_STAGE + VERIFIER_LATENCY;
-  localparam int SEG_TRACK_STAGE = SEG_RESULT_STAGE;
+  localparam int SEG_TRACK_STAGE = SEG_RESULT_STAGE + 1;
   localparam int SEG_WRITE_STAGE = SEG_TRACK_STAGE + 1;
+  localparam int SEG_FIFO_STAGE = SEG_WRITE_STAGE + 1;
 
   // A stream back within SEG_PIPE_REACH cycles takes its state and tail
   // from the pipeline, later ones from the context and the straddle pool.
   localparam int SEG_PIPE_REACH = SEG_WRITE_STAGE - SEG_RESTORE_STAGE;
-  localparam int SEG_DISTANCE_BITS = $clog2(SEG_TRACK_STAGE + 1);
+  localparam int SEG_DISTANCE_BITS = $clog2(SEG_PIPE_REACH + 1);
 
   // Tail bytes kept before a beat: window bytes 21 to 95
   localparam int SEG_TAIL_BYTES = 75;
@@ -164,9 +168,11 @@ package puffbird_pkg;
     logic [1:0]  operation;
   } seg_answer_t;
 
-  // Beat as it moves down the segment pipeline. A configuration access
-  // carries its write data in next_seq and {write, address, tag} in
-  // stamp[24:0].
+  // Beat as it moves down the segment pipeline. A stream beat carries its
+  // sequence number in next_seq before the fetch stage and the number after
+  // it from there on, and is marked followed once the stream's next beat is found
+  // within SEG_PIPE_REACH stages behind it. A configuration access carries
+  // its write data in next_seq and {write, address, tag} in stamp[24:0].
   typedef struct packed {
     logic                         stream;
     logic                         access;
@@ -175,6 +181,7 @@ package puffbird_pkg;
     logic [5:0]                   bytes;
     logic [39:0]                  stamp;
     logic [SEG_DISTANCE_BITS-1:0] distance;
+    logic                         followed;
     logic                         hunt_enable;
     logic                         contiguous;
     logic                         count_beat;

@@ -27,7 +27,9 @@ module segment
   input  logic         wr_core_active
 );
 
+  localparam int FETCH = SEG_RESTORE_STAGE;
   localparam int WINDOW = SEG_WINDOW_STAGE;
+  localparam int REACH = SEG_PIPE_REACH;
   localparam int TRACK = SEG_TRACK_STAGE;
   localparam int WRITE = SEG_WRITE_STAGE;
   localparam int DISTANCE_BITS = SEG_DISTANCE_BITS;
@@ -36,37 +38,36 @@ module segment
   seg_beat_t                        first_beat;
   seg_beat_t                        beat_q [1:WRITE];
   seg_beat_t                        beat [0:WRITE];
-  logic [TRACK:1]                   ahead_stream;
-  logic [TRACK:1][9:0]              ahead_conn;
 
   // ingress
   logic                             hold;
   logic                             hunt_enable;
   logic                             access_room;
-  logic [31:0]                      first_seq;
   logic                             first_gap;
   logic [255:0]                     first_data;
-  logic                             read_context;
+  logic                             copy_valid;
+  logic [10:0]                      copy_conn;
+  logic [5:0]                       copy_bytes;
   logic                             time_send;
   logic [47:0]                      time_now;
 
-  // stage 1
-  logic                             fetch_gap_q;
-  logic [31:0]                      fetch_seq_q;
+  // stages up to the fetch stage
+  logic [FETCH:1]                   gap_q;
   logic [31:0]                      previous_seq;
+  logic                             pipe_match_q;
   seg_context_t                     fetch_word;
-  seg_fragment_t                    stored_fragment;
+  logic                             fetch_match;
 
-  // stage 2
-  logic                             check_gap_q;
-  logic                             check_match_q;
-  logic                             check_history_q;
+  logic                             fetch_history;
+  logic                             fetch_contiguous;
+
+  // window stage
   logic                             had_history;
   logic                             contiguous;
   logic [WINDOW:1][255:0]           data_q;
 
-  // stages 2 to the track stage
-  seg_track_t                       context_q [2:TRACK-1];
+  // stages after the fetch up to the track stage
+  seg_track_t                       context_q [FETCH+1:TRACK-1];
   logic                             restore;
   logic [8*SEG_TAIL_BYTES-1:0]      restore_bytes;
   logic [6:0]                       restore_count;
@@ -76,7 +77,7 @@ module segment
   logic [1023:0]                    window_bytes;
   logic [6:0]                       window_tail_count;
   logic [5:0]                       window_beat_count;
-  logic [1023:0]                    lane_window;
+  logic [VERIFIERS-1:0][1023:0]     lane_window;
   logic [8*SEG_HEAD_COUNT-1:0]      head_bytes;
   logic [6:0]                       head_tail_count;
   logic [8*SEG_TAIL_BYTES-1:0]      save_bytes;
@@ -98,10 +99,11 @@ module segment
   logic [VERIFIERS-1:0][7:0]        result_opcode;
   logic [VERIFIERS-1:0][31:0]       result_nsid_dw0;
   logic [VERIFIERS-1:0][15:0]       result_nlb_status;
+  logic [VERIFIERS-1:0][6:0]        align_start;
+  logic [VERIFIERS-1:0][7:0]        align_type;
+  logic [VERIFIERS-1:0][23:0]       align_plen;
 
   // track and write stages
-  logic                             near;
-  logic                             near_q;
   seg_track_t                       track;
   logic [1:0]                       record_valid;
   logic [1:0][2:0]                  record_lane;
@@ -116,7 +118,10 @@ module segment
   seg_fragment_t                    save_fragment;
   logic                             post;
   seg_context_t                     post_word;
+  logic [9:0]                       fifo_conn_q;
+  logic [39:0]                      fifo_stamp_q;
   logic                             control_write;
+  logic                             control_value;
   logic                             answer_valid;
   seg_answer_t                      answer;
   logic                             filter_unused;
@@ -124,29 +129,30 @@ module segment
 
   // Beat register, index and length checks, time base
   ingress u_ingress (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .rst_early_n  (rst_early_n),
-    .in_valid     (in_valid),
-    .in_ready     (in_ready),
-    .in_data      (in_data),
-    .in_conn      (in_conn),
-    .in_seq       (in_seq),
-    .in_bytes     (in_bytes),
-    .in_time      (in_time),
-    .in_gap       (in_gap),
-    .hold         (hold),
-    .hunt_enable  (hunt_enable),
-    .access_room  (access_room),
-    .ahead_stream (ahead_stream),
-    .ahead_conn   (ahead_conn),
-    .beat         (first_beat),
-    .beat_seq     (first_seq),
-    .beat_gap     (first_gap),
-    .beat_data    (first_data),
-    .read_context (read_context),
-    .time_send    (time_send),
-    .time_now     (time_now)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .rst_early_n   (rst_early_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_conn       (in_conn),
+    .in_seq        (in_seq),
+    .in_bytes      (in_bytes),
+    .in_time       (in_time),
+    .in_gap        (in_gap),
+    .hold          (hold),
+    .hunt_enable   (hunt_enable),
+    .control_write (control_write),
+    .control_value (control_value),
+    .access_room   (access_room),
+    .beat          (first_beat),
+    .beat_gap      (first_gap),
+    .beat_data     (first_data),
+    .copy_valid    (copy_valid),
+    .copy_conn     (copy_conn),
+    .copy_bytes    (copy_bytes),
+    .time_send     (time_send),
+    .time_now      (time_now)
   );
 
   assign beat[0] = first_beat;
@@ -155,15 +161,20 @@ module segment
     assign beat[stage] = beat_q[stage];
   end
 
-  for (genvar stage = 1; stage <= TRACK; stage++) begin : g_ahead
-    assign ahead_stream[stage] = beat[stage].stream;
-    assign ahead_conn[stage]   = beat[stage].conn;
-  end
-
-  // Move the beats one stage a cycle; the window stage learns contiguity
+  // Move the beats one stage a cycle; a stream beat's next sequence
+  // number is summed on the way into the fetch stage, and the window stage
+  // learns contiguity
   always_ff @(posedge clk) begin
     for (int stage = 1; stage <= WRITE; stage++) begin
       beat_q[stage] <= beat[stage-1];
+    end
+    if (beat[FETCH-1].stream) begin
+      beat_q[FETCH].next_seq <= beat[FETCH-1].next_seq + 32'(beat[FETCH-1].bytes);
+    end
+    for (int distance = 1; distance <= REACH; distance++) begin
+      if (beat[1].stream && beat[1].distance == DISTANCE_BITS'(distance)) begin
+        beat_q[distance+2].followed <= 1'b1;
+      end
     end
     beat_q[WINDOW+1].contiguous <= contiguous;
     beat_q[WINDOW+1].count_gap  <= beat[WINDOW].stream & !contiguous & had_history;
@@ -176,72 +187,80 @@ module segment
         beat_q[stage].count_bad_beat   <= 1'b0;
         beat_q[stage].count_bad_config <= 1'b0;
         beat_q[stage].count_gap        <= 1'b0;
+        beat_q[stage].followed         <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_gap_q <= first_gap;
-    fetch_seq_q <= first_seq;
+    gap_q[1]    <= first_gap;
+    for (int stage = 2; stage <= FETCH; stage++) begin
+      gap_q[stage] <= gap_q[stage-1];
+    end
     data_q[1]   <= first_data;
     for (int stage = 2; stage <= WINDOW; stage++) begin
       data_q[stage] <= data_q[stage-1];
     end
   end
 
-  // Context read at stage 0, newest data at stage 1
+  // Context read at stage 0, newest word at the fetch stage
   stream_context u_context (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .busy            (hold),
-    .read            (read_context),
-    .read_conn       (beat[0].conn),
-    .fetch_conn      (beat[1].conn),
-    .fetch_post      (beat[1].distance == DISTANCE_BITS'(TRACK)),
-    .fetch_word      (fetch_word),
-    .stored_fragment (stored_fragment),
-    .post            (post),
-    .post_conn       (beat[WRITE].conn),
-    .post_word       (post_word)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .busy        (hold),
+    .beat_valid  (copy_valid),
+    .beat_conn   (copy_conn),
+    .beat_bytes  (copy_bytes),
+    .fetch_seq   (beat[FETCH-1].next_seq),
+    .fetch_word  (fetch_word),
+    .fetch_match (fetch_match),
+    .post        (post),
+    .post_conn   (beat[WRITE].conn),
+    .post_word   (post_word)
   );
 
-  // Sequence after the previous beat in flight, else from the context
+  // Sequence after the previous beat in flight, compared a stage ahead of
+  // the fetch; the predecessor's own sum is registered by then
   always_comb begin
-    previous_seq = fetch_word.expected;
-    for (int distance = 1; distance < TRACK; distance++) begin
-      if (beat[1].distance == DISTANCE_BITS'(distance)) begin
-        previous_seq = beat[1+distance].next_seq;
+    previous_seq = '0;
+    for (int distance = 1; distance <= REACH; distance++) begin
+      if (beat[FETCH-1].distance == DISTANCE_BITS'(distance)) begin
+        previous_seq = beat[FETCH-1+distance].next_seq;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    check_gap_q     <= fetch_gap_q;
-    check_match_q   <= fetch_seq_q == previous_seq;
-    check_history_q <= fetch_word.history;
+    pipe_match_q <= beat[FETCH-1].next_seq == previous_seq;
   end
 
-  assign had_history = (beat[WINDOW].distance != '0) | check_history_q;
-  assign contiguous  = had_history & !check_gap_q & check_match_q;
+  // Contiguity, known at the fetch stage
+  assign fetch_history    = (beat[FETCH].distance != '0) | fetch_word.history;
+  assign fetch_contiguous = fetch_history & !gap_q[FETCH] &
+                            ((beat[FETCH].distance != '0) ? pipe_match_q : fetch_match);
 
   always_ff @(posedge clk) begin
-    context_q[2] <= fetch_word.track;
-    for (int stage = 3; stage < TRACK; stage++) begin
+    had_history <= fetch_history;
+    contiguous  <= fetch_contiguous;
+  end
+
+  always_ff @(posedge clk) begin
+    context_q[FETCH+1] <= fetch_word.track;
+    for (int stage = FETCH + 2; stage < TRACK; stage++) begin
       context_q[stage] <= context_q[stage-1];
     end
   end
 
-  // Restore the fragment of a stream that comes back from the context,
-  // straight from the stored word; a stream still in flight takes its tail
-  // from the pipeline
-  assign restore = beat[1].stream & (beat[1].distance == '0) & (stored_fragment.length != 7'd0);
+  // Restore the fragment of a stream that comes back from the context; a
+  // stream still in flight takes its tail from the pipeline
+  assign restore = beat[FETCH].stream & (beat[FETCH].distance == '0) & (fetch_word.fragment.length != 7'd0);
 
   straddle u_straddle (
     .clk              (clk),
     .rst_n            (rst_n),
     .restore          (restore),
-    .restore_fragment (stored_fragment),
+    .restore_fragment (fetch_word.fragment),
     .save             (save),
     .save_length      (track.count),
     .save_bytes       (save_bytes),
@@ -251,12 +270,15 @@ module segment
     .restore_count    (restore_count)
   );
 
-  window u_window (
+  window #(
+    .VERIFIERS (VERIFIERS)
+  ) u_window (
     .clk               (clk),
     .rst_n             (rst_n),
+    .fetch_stream      (beat[FETCH].stream),
+    .fetch_contiguous  (fetch_contiguous),
+    .fetch_distance    (beat[FETCH].distance),
     .beat_stream       (beat[WINDOW].stream),
-    .beat_contiguous   (contiguous),
-    .beat_distance     (beat[WINDOW].distance),
     .beat_bytes        (beat[WINDOW].bytes),
     .beat_data         (data_q[WINDOW]),
     .restore_bytes     (restore_bytes),
@@ -292,7 +314,7 @@ module segment
     verifier u_verifier (
       .clk                   (clk),
       .rst_n                 (rst_n),
-      .window                (lane_window),
+      .window                (lane_window[lane]),
       .lane_valid            (lane_valid[lane]),
       .lane_start            (lane_start[7*lane +: 7]),
       .lane_span             (lane_span[2*lane +: 2]),
@@ -307,7 +329,10 @@ module segment
       .result_cid            (result_cid[lane]),
       .result_opcode         (result_opcode[lane]),
       .result_nsid_dw0       (result_nsid_dw0[lane]),
-      .result_nlb_status     (result_nlb_status[lane])
+      .result_nlb_status     (result_nlb_status[lane]),
+      .early_start           (align_start[lane]),
+      .early_type            (align_type[lane]),
+      .early_plen            (align_plen[lane])
     );
   end
 
@@ -316,21 +341,21 @@ module segment
   ) u_tracker (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .early_stream          (beat[TRACK-1].stream),
+    .early_odd             (beat[TRACK-1].conn[0]),
+    .early_hunt_enable     (beat[TRACK-1].hunt_enable),
     .early_contiguous      (beat[TRACK-1].contiguous),
     .early_distance        (beat[TRACK-1].distance),
     .early_bytes           (beat[TRACK-1].bytes),
     .early_context         (context_q[TRACK-1]),
     .early_head            (head_bytes),
     .early_tail_count      (head_tail_count),
-    .beat_stream           (beat[TRACK].stream),
-    .beat_odd              (beat[TRACK].conn[0]),
-    .beat_hunt_enable      (beat[TRACK].hunt_enable),
     .result_valid          (result_valid),
-    .result_start          (result_start),
     .result_digest_checked (result_digest_checked),
     .result_digest_ok      (result_digest_ok),
-    .result_type           (result_type),
-    .result_plen           (result_plen),
+    .align_start           (align_start),
+    .align_type            (align_type),
+    .align_plen            (align_plen),
     .track                 (track),
     .record_valid          (record_valid),
     .record_lane           (record_lane),
@@ -341,25 +366,10 @@ module segment
     .count_unchecked       (count_unchecked)
   );
 
-  // The stream's next beat close behind takes its state and tail from the
-  // pipeline
-  always_comb begin
-    near = 1'b0;
-    for (int distance = 1; distance <= SEG_PIPE_REACH; distance++) begin
-      if (beat[TRACK-distance].stream && beat[TRACK-distance].conn == beat[TRACK].conn) begin
-        near = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    near_q <= near;
-  end
-
   // Write stage: save the open header span and post the context when
   // the stream's next beat is far
-  assign save = beat[WRITE].stream & !near_q & track.sync & track.pending;
-  assign post = beat[WRITE].stream & !near_q;
+  assign save = beat[WRITE].stream & !beat[WRITE].followed & track.sync & track.pending;
+  assign post = beat[WRITE].stream & !beat[WRITE].followed;
 
   always_comb begin
     post_word          = '0;
@@ -372,16 +382,15 @@ module segment
   end
 
   // Segment registers and counters
-  assign control_write = beat[0].access & beat[0].stamp[24] & (beat[0].stamp[23:16] == REG_SEG_CONTROL);
-
   config_seg #(
     .VERIFIERS (VERIFIERS)
   ) u_config (
     .clk                (clk),
     .rst_n              (rst_n),
     .control_write      (control_write),
-    .control_value      (beat[0].next_seq[0]),
+    .control_value      (control_value),
     .hunt_enable        (hunt_enable),
+    .early_address      (beat[TRACK-1].stamp[23:16]),
     .access             (beat[TRACK].access),
     .access_write       (beat[TRACK].stamp[24]),
     .access_address     (beat[TRACK].stamp[23:16]),
@@ -404,6 +413,12 @@ module segment
     .answer             (answer)
   );
 
+  // FIFO stage
+  always_ff @(posedge clk) begin
+    fifo_conn_q  <= beat[WRITE].conn;
+    fifo_stamp_q <= beat[WRITE].stamp;
+  end
+
   splitter #(
     .VERIFIERS (VERIFIERS)
   ) u_splitter (
@@ -418,10 +433,10 @@ module segment
     .result_opcode     (result_opcode),
     .result_nsid_dw0   (result_nsid_dw0),
     .result_nlb_status (result_nlb_status),
-    .conn              (beat[WRITE].conn),
-    .stamp             (beat[WRITE].stamp),
     .record_valid      (record_valid),
     .record_lane       (record_lane),
+    .conn              (fifo_conn_q),
+    .stamp             (fifo_stamp_q),
     .answer_valid      (answer_valid),
     .answer            (answer),
     .count_drop        (count_fifo_drop),
@@ -433,9 +448,9 @@ module segment
   );
 
   // The tracker decodes the headers itself, so nothing reads the filter's
-  // decode, the results' span and flags or the spare context bits. A
-  // fragment posted in the fetch cycle belongs to a stream still in flight.
-  assign filter_unused = ^{filter_plausible, filter_span, filter_plen, fetch_word.spare, fetch_word.fragment};
-  assign result_unused = ^{result_span, result_flags};
+  // decode, the results' span and flags or the spare context bits. The
+  // context compares the expected sequence number itself.
+  assign filter_unused = ^{filter_plausible, filter_span, filter_plen, fetch_word.spare, fetch_word.expected};
+  assign result_unused = ^{result_span, result_flags, result_start, result_type, result_plen};
 
 endmodule

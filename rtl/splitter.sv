@@ -22,11 +22,13 @@ module splitter
   input  logic [VERIFIERS-1:0][31:0]    result_nsid_dw0,
   input  logic [VERIFIERS-1:0][15:0]    result_nlb_status,
 
-  // write stage
-  input  logic [9:0]                    conn,
-  input  logic [39:0]                   stamp,
+  // records of the beat at the write stage
   input  logic [1:0]                    record_valid,
   input  logic [1:0][2:0]               record_lane,
+
+  // FIFO stage
+  input  logic [9:0]                    conn,
+  input  logic [39:0]                   stamp,
   input  logic                          answer_valid,
   input  seg_answer_t                   answer,
   output logic [1:0]                    count_drop,
@@ -39,7 +41,7 @@ module splitter
   input  logic                          wr_core_active
 );
 
-  localparam int DELAY = SEG_WRITE_STAGE - SEG_RESULT_STAGE;
+  localparam int DELAY = SEG_FIFO_STAGE - SEG_RESULT_STAGE;
   localparam int FIELD_BITS = 72;
 
   // Items in order of priority for the two slots of a FIFO entry
@@ -54,6 +56,9 @@ module splitter
   } item_t;
 
   logic [VERIFIERS-1:0][FIELD_BITS-1:0] fields [DELAY+1];
+  logic [1:0]                           record_valid_q;
+  logic [1:0][2:0]                      record_lane_q;
+  logic [47:0]                          time_now_q;
   logic [1:0][FIELD_BITS-1:0]           capsule_fields;
   logic [1:0][127:0]                    capsule;
   seg_answer_t                          queue_q [4];
@@ -73,7 +78,7 @@ module splitter
   logic [ITEMS-1:0][127:0]              item;
   logic [1:0]                           answers_out;
   logic [1:0]                           lost;
-  logic [2:0]                           seen;
+  logic                                 several;
   logic [1:0][127:0]                    slot;
 
   // Delay the lane fields to the write stage
@@ -88,12 +93,26 @@ module splitter
     end
   end
 
+  // Records and the time base, registered next to the FIFO
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid_q <= '0;
+    end else begin
+      record_valid_q <= record_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_lane_q <= record_lane;
+    time_now_q    <= time_now;
+  end
+
   // Capsule records, CMD on an even stream and RESP on an odd one
   for (genvar record = 0; record < 2; record++) begin : g_capsule
     always_comb begin
       capsule_fields[record] = '0;
       for (int lane = 0; lane < VERIFIERS; lane++) begin
-        if (record_lane[record] == 3'(lane)) begin
+        if (record_lane_q[record] == 3'(lane)) begin
           capsule_fields[record] = fields[DELAY][lane];
         end
       end
@@ -109,8 +128,8 @@ module splitter
   assign present[ANSWER_FIRST]   = (queued_q != 3'd0) | answer_valid;
   assign present[ANSWER_SECOND]  = (queued_q > 3'd1) | ((queued_q == 3'd1) & answer_valid);
   assign present[NOTICE]         = notice_q;
-  assign present[CAPSULE_FIRST]  = record_valid[0];
-  assign present[CAPSULE_SECOND] = record_valid[1];
+  assign present[CAPSULE_FIRST]  = record_valid_q[0];
+  assign present[CAPSULE_SECOND] = record_valid_q[1];
   assign present[TICK]           = tick_q;
 
   // An answer record carries the time of sending
@@ -122,12 +141,12 @@ module splitter
     for (int index = 0; index < 2; index++) begin
       item[ANSWER_FIRST+index] = {3'd0, answer_out[index].kind, 10'd0, answer_out[index].tag,
                                   answer_out[index].address, answer_out[index].value, 14'd0,
-                                  answer_out[index].operation, time_now[39:0]};
+                                  answer_out[index].operation, time_now_q[39:0]};
     end
-    item[NOTICE]         = {3'd0, RECORD_DROP, 34'd0, dropped_q, 16'd0, time_now[39:0]};
+    item[NOTICE]         = {3'd0, RECORD_DROP, 34'd0, dropped_q, 16'd0, time_now_q[39:0]};
     item[CAPSULE_FIRST]  = capsule[0];
     item[CAPSULE_SECOND] = capsule[1];
-    item[TICK]           = {3'd0, RECORD_TIME, 34'd0, time_now, time_now[39:0]};
+    item[TICK]           = {3'd0, RECORD_TIME, 34'd0, time_now_q, time_now_q[39:0]};
   end
 
   // Fill the two slots in order of priority; room only gates the write
@@ -151,12 +170,22 @@ module splitter
     end
   end
 
+  // The write and its slots come from the items present, apart from the
+  // choice among them
+  always_comb begin
+    several = 1'b0;
+    for (int index = 0; index < ITEMS; index++) begin
+      for (int other = index + 1; other < ITEMS; other++) begin
+        several = several | (present[index] & present[other]);
+      end
+    end
+  end
+
   assign chosen = first | second;
-  assign seen   = 3'(|first) + 3'(|second);
 
   assign taken    = {ITEMS{active}} & chosen;
-  assign wr_en    = active & (seen != 3'd0);
-  assign wr_slots = {2{active}} & ((seen == 3'd2) ? 2'b11 : ((seen == 3'd1) ? 2'b01 : 2'b00));
+  assign wr_en    = active & (|present);
+  assign wr_slots = {2{active}} & {several, |present};
   assign wr_data  = {slot[1], slot[0]};
 
   // Capsule records without a slot are dropped and counted

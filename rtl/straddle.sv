@@ -62,27 +62,31 @@ module straddle
   assign slot_word[2] = save_bytes[8*(FIRST_BYTES + 32) +: 256];
 
   // Keep a free word of each macro at hand, apart from the map of the
-  // others, so that the next one is found in the registered map alone
+  // others, so that the next one is found in the registered map alone. The
+  // lowest free word is found as a one-hot mask through a prefix OR, which
+  // clears the map without an index in the loop.
+  logic [2:0][63:0] lowest;
+
   for (genvar macro = 0; macro < 3; macro++) begin : g_next
-    logic [7:0]      group_any;
-    logic [7:0][2:0] group_first;
-    logic [2:0]      group;
+    logic [6:0][63:0] below;
 
-    // First free word in each group of eight, then the first group
-    for (genvar part = 0; part < 8; part++) begin : g_group
-      logic [7:0] bits;
+    // Free words at or below each bit, in six levels
+    assign below[0] = free_q[macro];
 
-      assign bits             = free_q[macro][8*part +: 8];
-      assign group_any[part]  = |bits;
-      assign group_first[part] = bits[0] ? 3'd0 : bits[1] ? 3'd1 : bits[2] ? 3'd2 : bits[3] ? 3'd3 :
-                                 bits[4] ? 3'd4 : bits[5] ? 3'd5 : bits[6] ? 3'd6 : 3'd7;
+    for (genvar level = 0; level < 6; level++) begin : g_level
+      assign below[level+1] = below[level] | (below[level] << (1 << level));
     end
 
-    assign group = group_any[0] ? 3'd0 : group_any[1] ? 3'd1 : group_any[2] ? 3'd2 : group_any[3] ? 3'd3 :
-                   group_any[4] ? 3'd4 : group_any[5] ? 3'd5 : group_any[6] ? 3'd6 : 3'd7;
+    assign lowest[macro] = free_q[macro] & ~(below[6] << 1);
 
-    assign next_free[macro]  = {group, group_first[group]};
-    assign next_valid[macro] = |group_any;
+    always_comb begin
+      next_free[macro] = '0;
+      for (int index = 0; index < 64; index++) begin
+        next_free[macro] = next_free[macro] | ({6{lowest[macro][index]}} & 6'(index));
+      end
+    end
+
+    assign next_valid[macro] = below[6][63];
   end
 
   // Restored words return to the pool only when their beat reaches the
@@ -186,7 +190,7 @@ module straddle
         if (write[macro] && !release_now[macro]) begin
           first_q[macro]                  <= next_free[macro];
           first_valid_q[macro]            <= next_valid[macro];
-          free_q[macro][next_free[macro]] <= 1'b0;
+          free_q[macro]                   <= free_q[macro] & ~lowest[macro];
           free_count_q[macro]             <= free_count_q[macro] - 7'd1;
           count_more_q[macro]             <= free_count_q[macro];
         end else if (release_now[macro] && !write[macro]) begin

@@ -7,24 +7,24 @@ module tracker
   input  logic                            clk,
   input  logic                            rst_n,
 
-  // stage before the loop
+  // result stage, one ahead of the loop
+  input  logic                            early_stream,
+  input  logic                            early_odd,
+  input  logic                            early_hunt_enable,
   input  logic                            early_contiguous,
   input  logic [SEG_DISTANCE_BITS-1:0]    early_distance,
   input  logic [5:0]                      early_bytes,
   input  seg_track_t                      early_context,
   input  logic [8*SEG_HEAD_COUNT-1:0]     early_head,
   input  logic [6:0]                      early_tail_count,
-
-  // loop stage
-  input  logic                            beat_stream,
-  input  logic                            beat_odd,
-  input  logic                            beat_hunt_enable,
   input  logic [VERIFIERS-1:0]            result_valid,
-  input  logic [VERIFIERS-1:0][6:0]       result_start,
   input  logic [VERIFIERS-1:0]            result_digest_checked,
   input  logic [VERIFIERS-1:0]            result_digest_ok,
-  input  logic [VERIFIERS-1:0][7:0]       result_type,
-  input  logic [VERIFIERS-1:0][23:0]      result_plen,
+
+  // verifier fields a stage ahead of the results
+  input  logic [VERIFIERS-1:0][6:0]       align_start,
+  input  logic [VERIFIERS-1:0][7:0]       align_type,
+  input  logic [VERIFIERS-1:0][23:0]      align_plen,
 
   // write stage
   output seg_track_t                      track,
@@ -57,6 +57,29 @@ module tracker
     seg_track_t track;
   } entry_t;
 
+  // Add a small signed number to PLEN: the low byte is summed alone, and
+  // the high bits are PLEN's, one more or one less, all formed before the
+  // carry is known
+  function automatic logic [25:0] plus_small(input logic [23:0] value, input logic [7:0] offset);
+    logic [8:0]  low;
+    logic [15:0] high;
+    logic [16:0] high_up;
+    logic [17:0] high_down;
+    logic [17:0] upper;
+    low       = {1'b0, value[7:0]} + {1'b0, offset};
+    high      = value[23:8];
+    high_up   = {1'b0, high} + 17'd1;
+    high_down = {2'b00, high} - 18'd1;
+    if (low[8] && !offset[7]) begin
+      upper = {1'b0, high_up};
+    end else if (!low[8] && offset[7]) begin
+      upper = high_down;
+    end else begin
+      upper = {2'b00, high};
+    end
+    return {upper, low[7:0]};
+  endfunction
+
   // Stage ahead of the loop: a common header at every offset, with the
   // offset of the next boundary from the start of the next beat
   typedef struct packed {
@@ -69,8 +92,20 @@ module tracker
   head_t      head [ENTRIES];
   logic [5:0] bytes_q;
 
+  logic       stream_q;
+  logic       hunt_enable_q;
+
   always_ff @(posedge clk) begin
-    bytes_q <= early_bytes;
+    bytes_q       <= early_bytes;
+    hunt_enable_q <= early_hunt_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_q <= 1'b0;
+    end else begin
+      stream_q <= early_stream;
+    end
   end
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_decode
@@ -85,7 +120,7 @@ module tracker
       logic [1:0]  span;
       logic        plausible;
       logic        present;
-      logic [6:0]  ahead;
+      logic [7:0]  ahead;
 
       assign pdu_type     = early_head[8*index +: 8];
       assign flags        = early_head[8*index + 8 +: 8];
@@ -112,8 +147,8 @@ module tracker
 
       assign head[index].plausible = plausible & present;
       assign head[index].span      = span;
-      assign ahead                 = 7'(index - 7) - {1'b0, early_bytes};
-      assign head[index].next      = {2'b00, plen[23:0]} + {{19{ahead[6]}}, ahead};
+      assign ahead                 = 8'(index - 7) - {2'b00, early_bytes};
+      assign head[index].next      = plus_small(plen[23:0], ahead);
       assign head[index].second    = 5'(plen[4:0] + 5'(index - 7));
     end else begin : g_short
       assign head[index] = '0;
@@ -218,11 +253,62 @@ module tracker
     end
   end
 
-  // Loop stage: the verifier lane of each span that ends in the beat
-  logic [VERIFIERS-1:0] lane_bad;
-  logic [VERIFIERS-1:0] lane_record;
-  logic [VERIFIERS-1:0] lane_parity;
-  entry_t               entry [ENTRIES];
+  // Comparisons of a state with the length of the beat that steps from it,
+  // made a cycle ahead so that the loop only reads them
+  typedef struct packed {
+    logic boundary;
+    logic span_done;
+    logic known_soon;
+  } flags_t;
+
+  function automatic flags_t flags_of(input logic [24:0] remain, input logic [6:0] count,
+                                      input logic [1:0] span, input logic [5:0] bytes);
+    flags_t     flags;
+    logic [7:0] sum;
+    sum              = {1'b0, count} + {2'b00, bytes};
+    flags.boundary   = remain < 25'(bytes);
+    flags.span_done  = sum >= {1'b0, span_bytes(span)};
+    flags.known_soon = sum >= 8'd8;
+    return flags;
+  endfunction
+
+  // The beat after this one, which steps from this one's state when it
+  // belongs to the same stream, and its length added to this one's
+  logic [5:0] bytes_after;
+  logic [6:0] bytes_both;
+  flags_t     entry_flags [ENTRIES];
+
+  assign bytes_after = early_bytes;
+  assign bytes_both  = {1'b0, bytes_q} + {1'b0, bytes_after};
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_flags
+    assign entry_flags[index] = flags_of(entry_q[index].track.remain, entry_q[index].track.count,
+                                         entry_q[index].track.span, bytes_after);
+  end
+
+  // The verifiers' fields, registered here a stage ahead of their results,
+  // so that the sums below start from registers of this unit
+  logic [VERIFIERS-1:0][6:0]  result_start;
+  logic [VERIFIERS-1:0][7:0]  result_type;
+  logic [VERIFIERS-1:0][23:0] result_plen;
+
+  always_ff @(posedge clk) begin
+    result_start <= align_start;
+    result_type  <= align_type;
+    result_plen  <= align_plen;
+  end
+
+  // Result stage: the verifiers' results judged and registered next to
+  // the loop, which reads only this stage's registers
+  logic [VERIFIERS-1:0]       lane_bad;
+  logic [VERIFIERS-1:0]       lane_record;
+  logic [VERIFIERS-1:0]       lane_parity;
+  logic [VERIFIERS-1:0]       lane_good;
+  logic [VERIFIERS-1:0]       star;
+  logic [VERIFIERS-1:0]       back_valid;
+  logic [VERIFIERS-1:0][6:0]  back;
+  logic [VERIFIERS-1:0][25:0] lane_next;
+  logic [VERIFIERS-1:0][4:0]  lane_offset;
 
   for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_kind
     logic command;
@@ -231,26 +317,116 @@ module tracker
     assign command           = result_type[lane] == PDU_CAPSULE_CMD;
     assign response          = result_type[lane] == PDU_CAPSULE_RESP;
     assign lane_bad[lane]    = result_digest_checked[lane] & !result_digest_ok[lane];
-    assign lane_record[lane] = !lane_bad[lane] & ((command & !beat_odd) | (response & beat_odd));
-    assign lane_parity[lane] = !lane_bad[lane] & ((command & beat_odd) | (response & !beat_odd));
+    assign lane_record[lane] = !lane_bad[lane] & ((command & !early_odd) | (response & early_odd));
+    assign lane_parity[lane] = !lane_bad[lane] & ((command & early_odd) | (response & !early_odd));
+    assign lane_good[lane]   = result_valid[lane] & result_digest_checked[lane] & result_digest_ok[lane];
+    assign back_valid[lane]  = result_valid[lane] & (result_start[lane] < 7'd96);
+    assign back[lane]        = 7'd96 - result_start[lane];
+    assign lane_next[lane]   = plus_small(result_plen[lane], {1'b0, result_start[lane]} - 8'd96 - {2'b00, early_bytes});
+    assign lane_offset[lane] = result_plen[lane][4:0] + result_start[lane][4:0];
   end
 
-  for (genvar index = 0; index < ENTRIES; index++) begin : g_check
-    localparam int OFFSET = index - 7;
+  // The hunt takes the last lane with a matching digest. The lanes'
+  // figures are registered apart, so that no sum waits for a digest.
+  for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_star
+    assign star[lane] = lane_good[lane] & !(|(lane_good >> (lane + 1)));
+  end
 
+  logic [VERIFIERS-1:0]       star_q;
+  logic [VERIFIERS-1:0][6:0]  lane_need_q;
+  logic [VERIFIERS-1:0][25:0] lane_next_q;
+  logic [31:0]                at_select;
+  logic [31:0]                at_select_q;
+
+  // The offset of the boundary after the last good lane's header, one-hot
+  always_comb begin
+    at_select = '0;
+    for (int lane = 0; lane < VERIFIERS; lane++) begin
+      for (int offset = 0; offset < 32; offset++) begin
+        if (star[lane] && lane_offset[lane] == 5'(offset)) begin
+          at_select[offset] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      star_q <= '0;
+    end else begin
+      star_q <= star;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < VERIFIERS; lane++) begin
+      lane_need_q[lane] <= back_valid[lane] ? back[lane] : 7'd0;
+    end
+    lane_next_q <= lane_next;
+    at_select_q <= at_select;
+  end
+
+  // Headers of earlier beats whose spans end now
+  logic [VERIFIERS-1:0]      back_valid_q;
+  logic [VERIFIERS-1:0][6:0] back_q;
+  logic [VERIFIERS-1:0]      back_record_q;
+  logic [VERIFIERS-1:0]      back_parity_q;
+  logic [VERIFIERS-1:0]      back_bad_q;
+
+  always_ff @(posedge clk) begin
+    back_valid_q  <= back_valid;
+    back_q        <= back;
+    back_record_q <= lane_record;
+    back_parity_q <= lane_parity;
+    back_bad_q    <= lane_bad;
+  end
+
+  // The lane of each span that starts in the beat and ends in it
+  typedef struct packed {
+    logic       found;
+    logic [2:0] lane;
+    logic       record;
+    logic       parity;
+    logic       digest_bad;
+  } judged_t;
+
+  judged_t judged_q [JUDGED];
+
+  for (genvar index = 0; index < JUDGED; index++) begin : g_judge
+    localparam int OFFSET = index - 7;
+    judged_t judged;
+
+    always_comb begin
+      judged = '0;
+      for (int lane = 0; lane < VERIFIERS; lane++) begin
+        if (result_valid[lane] && result_start[lane] == 7'(96 + OFFSET)) begin
+          judged.found      = 1'b1;
+          judged.lane       = 3'(lane);
+          judged.record     = lane_record[lane];
+          judged.parity     = lane_parity[lane];
+          judged.digest_bad = lane_bad[lane];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      judged_q[index] <= judged;
+    end
+  end
+
+  // Loop stage: each offset's outcome with its lane
+  entry_t entry [ENTRIES];
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_check
     if (index < JUDGED) begin : g_lane
       always_comb begin
-        entry[index] = entry_q[index];
-        for (int lane = 0; lane < VERIFIERS; lane++) begin
-          if (result_valid[lane] && result_start[lane] == 7'(96 + OFFSET)) begin
-            entry[index].found      = 1'b1;
-            entry[index].lane       = 3'(lane);
-            entry[index].record     = lane_record[lane];
-            entry[index].parity     = lane_parity[lane];
-            entry[index].digest_bad = lane_bad[lane];
-          end
-        end
-        if (entry_q[index].judged && entry[index].found && entry[index].digest_bad) begin
+        entry[index]            = entry_q[index];
+        entry[index].found      = judged_q[index].found;
+        entry[index].lane       = judged_q[index].lane;
+        entry[index].record     = judged_q[index].record;
+        entry[index].parity     = judged_q[index].parity;
+        entry[index].digest_bad = judged_q[index].digest_bad;
+        if (entry_q[index].judged && judged_q[index].found && judged_q[index].digest_bad) begin
           entry[index].track = HUNT;
         end
       end
@@ -259,58 +435,54 @@ module tracker
     end
   end
 
-  // The hunt takes the last lane with a matching digest; each lane's next
-  // boundary is summed before the choice
-  logic [VERIFIERS-1:0]       lane_good;
-  logic [VERIFIERS-1:0]       star;
-  logic [VERIFIERS-1:0][6:0]  lane_need;
-  logic [VERIFIERS-1:0][25:0] lane_next;
-  logic [VERIFIERS-1:0][4:0]  lane_offset;
-  logic [2:0]                 star_lane;
-  logic [25:0]                star_next;
-  logic [4:0]                 star_offset;
-  logic                       star_record;
-  logic                       star_parity;
-  entry_t                     at_found;
-
-  assign lane_good = result_valid & result_digest_checked & result_digest_ok;
-
-  for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_star
-    assign star[lane]        = lane_good[lane] & !(|(lane_good >> (lane + 1)));
-    assign lane_need[lane]   = (result_start[lane] < 7'd96) ? 7'd96 - result_start[lane] : 7'd0;
-    assign lane_next[lane]   = {2'b00, result_plen[lane]} + 26'(result_start[lane]) - 26'd96 - 26'(bytes_q);
-    assign lane_offset[lane] = result_plen[lane][4:0] + result_start[lane][4:0];
-  end
+  // The last good lane's figures
+  logic        star_any;
+  logic [6:0]  star_need;
+  logic [2:0]  star_lane;
+  logic [25:0] star_next;
+  logic        star_record;
+  logic        star_parity;
+  entry_t      at_found;
 
   always_comb begin
+    star_any    = |star_q;
+    star_need   = '0;
     star_lane   = '0;
     star_next   = '0;
-    star_offset = '0;
     star_record = 1'b0;
     star_parity = 1'b0;
     for (int lane = 0; lane < VERIFIERS; lane++) begin
-      star_lane   = star_lane | ({3{star[lane]}} & 3'(lane));
-      star_next   = star_next | ({26{star[lane]}} & lane_next[lane]);
-      star_offset = star_offset | ({5{star[lane]}} & lane_offset[lane]);
-      star_record = star_record | (star[lane] & lane_record[lane]);
-      star_parity = star_parity | (star[lane] & lane_parity[lane]);
+      star_need   = star_need | ({7{star_q[lane]}} & lane_need_q[lane]);
+      star_lane   = star_lane | ({3{star_q[lane]}} & 3'(lane));
+      star_next   = star_next | ({26{star_q[lane]}} & lane_next_q[lane]);
+      star_record = star_record | (star_q[lane] & back_record_q[lane]);
+      star_parity = star_parity | (star_q[lane] & back_parity_q[lane]);
     end
   end
 
-  assign at_found = entry[7 + int'(star_offset)];
+  flags_t at_found_flags;
+  logic   star_small;
 
-  // Headers of earlier beats whose spans end now
-  logic [VERIFIERS-1:0]      back_valid;
-  logic [VERIFIERS-1:0][6:0] back;
+  always_comb begin
+    at_found       = '0;
+    at_found_flags = '0;
+    for (int offset = 0; offset < 32; offset++) begin
+      at_found       = at_found | ({$bits(entry_t){at_select_q[offset]}} & entry[7 + offset]);
+      at_found_flags = at_found_flags | ({$bits(flags_t){at_select_q[offset]}} & entry_flags[7 + offset]);
+    end
+  end
 
-  for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_back
-    assign back_valid[lane] = result_valid[lane] & (result_start[lane] < 7'd96);
-    assign back[lane]       = 7'd96 - result_start[lane];
+  always_comb begin
+    star_small = 1'b0;
+    for (int lane = 0; lane < VERIFIERS; lane++) begin
+      star_small = star_small | (star_q[lane] & (lane_next_q[lane][24:0] < 25'(bytes_after)));
+    end
   end
 
   // One beat from a given state
   typedef struct packed {
     seg_track_t      after;
+    flags_t          flags;
     logic [1:0]      record_valid;
     logic [1:0][2:0] record_lane;
     logic            found;
@@ -320,7 +492,7 @@ module tracker
     logic [1:0]      unchecked;
   } step_t;
 
-  function automatic step_t step(input seg_track_t state);
+  function automatic step_t step(input seg_track_t state, input flags_t flags);
     step_t           result;
     logic [7:0]      count_sum;
     logic [24:0]     remain_next;
@@ -330,6 +502,8 @@ module tracker
     logic            use_entry;
     logic            entry_later;
     entry_t          chosen;
+    flags_t          chosen_flags;
+    logic            star_taken;
     logic            back_hit;
     logic [2:0]      back_lane;
     logic            back_record;
@@ -340,8 +514,8 @@ module tracker
 
     count_sum   = {1'b0, state.count} + {2'b00, bytes_q};
     remain_next = state.remain - 25'(bytes_q);
-    boundary_in = state.remain < 25'(bytes_q);
-    span_done   = count_sum >= {1'b0, span_bytes(state.span)};
+    boundary_in = flags.boundary;
+    span_done   = flags.span_done;
 
     back_hit    = 1'b0;
     back_lane   = '0;
@@ -349,12 +523,12 @@ module tracker
     back_parity = 1'b0;
     back_bad    = 1'b0;
     for (int lane = 0; lane < VERIFIERS; lane++) begin
-      if (back_valid[lane] && back[lane] == state.count) begin
+      if (back_valid_q[lane] && back_q[lane] == state.count) begin
         back_hit    = 1'b1;
         back_lane   = 3'(lane);
-        back_record = lane_record[lane];
-        back_parity = lane_parity[lane];
-        back_bad    = lane_bad[lane];
+        back_record = back_record_q[lane];
+        back_parity = back_parity_q[lane];
+        back_bad    = back_bad_q[lane];
       end
     end
 
@@ -362,20 +536,19 @@ module tracker
     result.after = state;
     use_entry    = 1'b0;
     entry_later  = 1'b0;
+    star_taken   = 1'b0;
     chosen       = entry[7 + int'(state.remain[4:0])];
+    chosen_flags = entry_flags[7 + int'(state.remain[4:0])];
     first_valid  = '0;
     first_lane   = '0;
 
     // The hunt finds the last good lane if its span's tail bytes arrived
-    // since the hunt began; each lane is compared before the choice
-    found = 1'b0;
-    for (int lane = 0; lane < VERIFIERS; lane++) begin
-      found = found | (star[lane] & (state.count >= lane_need[lane]));
-    end
+    // since the hunt began
+    found = star_any & (state.count >= star_need);
 
     if (!state.sync) begin
       result.after.count = count_sum[7] ? 7'd127 : count_sum[6:0];
-      if (beat_hunt_enable && found) begin
+      if (hunt_enable_q && found) begin
         result.found   = 1'b1;
         first_valid[0] = star_record;
         first_lane[0]  = star_lane;
@@ -384,10 +557,12 @@ module tracker
           result.after        = HUNT;
           result.after.sync   = 1'b1;
           result.after.remain = star_next[24:0];
+          star_taken          = 1'b1;
         end else begin
-          use_entry   = 1'b1;
-          entry_later = 1'b1;
-          chosen      = at_found;
+          use_entry    = 1'b1;
+          entry_later  = 1'b1;
+          chosen       = at_found;
+          chosen_flags = at_found_flags;
         end
       end
     end else if (!state.pending) begin
@@ -397,9 +572,10 @@ module tracker
         result.after.remain = remain_next;
       end
     end else if (!state.known) begin
-      if (count_sum >= 8'd8) begin
-        use_entry = 1'b1;
-        chosen    = entry[7 - int'(state.count[2:0])];
+      if (flags.known_soon) begin
+        use_entry    = 1'b1;
+        chosen       = entry[7 - int'(state.count[2:0])];
+        chosen_flags = entry_flags[7 - int'(state.count[2:0])];
       end else begin
         result.after.count = count_sum[6:0];
       end
@@ -445,6 +621,20 @@ module tracker
       result.after = HUNT;
     end
 
+    // Flags for the beat after, for each source of the new state; where a
+    // state neither hunts nor waits on a known span, the flags it does not
+    // read are left as they come
+    if (use_entry) begin
+      result.flags = chosen_flags;
+    end else if (star_taken) begin
+      result.flags          = '0;
+      result.flags.boundary = star_small;
+    end else begin
+      result.flags.boundary   = !boundary_in & ({1'b0, state.remain} < 26'(bytes_both));
+      result.flags.span_done  = {1'b0, state.count} + {1'b0, bytes_both} >= {1'b0, span_bytes(state.span)};
+      result.flags.known_soon = {1'b0, state.count} + {1'b0, bytes_both} >= 8'd8;
+    end
+
     // Records in order, the first slot filled first
     result.record_valid = (first_valid == 2'b10) ? 2'b01 : first_valid;
     result.record_lane  = first_valid[0] ? first_lane : {3'd0, first_lane[1]};
@@ -455,41 +645,52 @@ module tracker
   // from an older beat, the context or a new hunt, so that the loop only
   // chooses it or its own state
   seg_track_t history_q [1:SEG_PIPE_REACH-1];
+  flags_t     history_flags_q;
+  seg_track_t earlier;
   seg_track_t earlier_q;
+  flags_t     earlier_flags_q;
   logic       loop_q;
   step_t      from_loop;
   step_t      from_earlier;
   step_t      taken;
 
-  always_ff @(posedge clk) begin
-    loop_q    <= early_contiguous & (early_distance == SEG_DISTANCE_BITS'(1));
-    earlier_q <= early_context;
+  always_comb begin
+    earlier = early_context;
     for (int distance = 2; distance <= SEG_PIPE_REACH; distance++) begin
       if (early_distance == SEG_DISTANCE_BITS'(distance)) begin
-        earlier_q <= history_q[distance-1];
+        earlier = history_q[distance-1];
       end
     end
     if (!early_contiguous) begin
-      earlier_q <= HUNT;
+      earlier = HUNT;
     end
   end
 
+  always_ff @(posedge clk) begin
+    loop_q          <= early_contiguous & (early_distance == SEG_DISTANCE_BITS'(1));
+    earlier_q       <= earlier;
+    earlier_flags_q <= flags_of(earlier.remain, earlier.count, earlier.span, early_bytes);
+  end
+
   always_comb begin
-    from_loop    = step(history_q[1]);
-    from_earlier = step(earlier_q);
+    from_loop    = step(history_q[1], history_flags_q);
+    from_earlier = step(earlier_q, earlier_flags_q);
     taken        = loop_q ? from_loop : from_earlier;
   end
 
   always_ff @(posedge clk) begin
-    history_q[1] <= taken.after;
+    history_q[1]    <= taken.after;
+    history_flags_q <= taken.flags;
     for (int age = 2; age < SEG_PIPE_REACH; age++) begin
       history_q[age] <= history_q[age-1];
     end
   end
 
-  // Write stage
+  // Write stage. The state register of the loop is the write stage's
+  // own, so that the loop ends next to its logic.
+  assign track = history_q[1];
+
   always_ff @(posedge clk) begin
-    track       <= taken.after;
     record_lane <= taken.record_lane;
   end
 
@@ -501,7 +702,7 @@ module tracker
       count_digest    <= '0;
       count_parity    <= '0;
       count_unchecked <= '0;
-    end else if (beat_stream) begin
+    end else if (stream_q) begin
       record_valid    <= taken.record_valid;
       count_found     <= taken.found;
       count_lost      <= taken.lost;

@@ -20,7 +20,10 @@ module verifier
   output logic [15:0] result_cid,
   output logic [7:0] result_opcode,
   output logic [31:0] result_nsid_dw0,
-  output logic [15:0] result_nlb_status
+  output logic [15:0] result_nlb_status,
+  output logic [6:0] early_start,
+  output logic [7:0] early_type,
+  output logic [23:0] early_plen
 );
 
   // The block takes the window from byte 16q, q = start[6:4] for a long header and start[6:4] - 3 for a
@@ -170,10 +173,13 @@ module verifier
   end
 
   // Command fields for a long header, response fields for a short one
+  // The residue of a matching digest joins the first part, so that the
+  // second stage only sums the parts
   always_ff @(posedge clk) begin
     align_start_q <= lane_start;
     align_span_q <= lane_span;
     part_q <= part;
+    part_q[0] <= part[0] ^ GOOD_RESIDUES[lane_span[1]][lane_start[3:0]];
     if (long_header) begin
       align_type_q <= header[0];
       align_flags_q <= header[1];
@@ -194,12 +200,14 @@ module verifier
     end
   end
 
-  // Stage 2: digest compare
+  // Stage 2: digest compare. Each byte of the sum is tested for zero into
+  // a register of its own, and the digest result is their AND.
   logic [31:0] residue;
-  logic digest_ok_q;
+  logic [3:0] zero_q;
+  logic digest_enable_q;
 
   always_comb begin
-    residue = GOOD_RESIDUES[align_span_q[1]][align_start_q[3:0]];
+    residue = '0;
     for (int index = 0; index < PARTS; index++) begin
       residue ^= part_q[index];
     end
@@ -208,10 +216,16 @@ module verifier
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
-      digest_ok_q <= 1'b0;
+      digest_enable_q <= 1'b0;
     end else begin
       result_valid <= align_valid_q;
-      digest_ok_q <= align_valid_q & align_span_q[0] & (residue == 32'd0);
+      digest_enable_q <= align_valid_q & align_span_q[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      zero_q[index] <= residue[8*index +: 8] == 8'd0;
     end
   end
 
@@ -227,7 +241,13 @@ module verifier
     result_nlb_status <= align_nlb_status_q;
   end
 
+  // The aligned fields a stage ahead of the results, for a reader that
+  // registers them next to itself
+  assign early_start = align_start_q;
+  assign early_type = align_type_q;
+  assign early_plen = align_plen_q;
+
   assign result_digest_checked = result_valid & result_span[0];
-  assign result_digest_ok = digest_ok_q;
+  assign result_digest_ok = digest_enable_q & (&zero_q);
 
 endmodule

@@ -1,14 +1,19 @@
 // Window assembly
 module window
   import puffbird_pkg::*;
-(
+#(
+  parameter int VERIFIERS = 4
+) (
   input  logic                          clk,
   input  logic                          rst_n,
 
+  // beat at the fetch stage
+  input  logic                          fetch_stream,
+  input  logic                          fetch_contiguous,
+  input  logic [SEG_DISTANCE_BITS-1:0]  fetch_distance,
+
   // beat at the window stage
   input  logic                          beat_stream,
-  input  logic                          beat_contiguous,
-  input  logic [SEG_DISTANCE_BITS-1:0]  beat_distance,
   input  logic [5:0]                    beat_bytes,
   input  logic [255:0]                  beat_data,
   input  logic [8*SEG_TAIL_BYTES-1:0]   restore_bytes,
@@ -20,8 +25,8 @@ module window
   output logic [6:0]                    window_tail_count,
   output logic [5:0]                    window_beat_count,
 
-  // verifiers
-  output logic [1023:0]                 lane_window,
+  // verifiers, a copy each
+  output logic [VERIFIERS-1:0][1023:0]  lane_window,
 
   // tracker, a stage ahead of its loop: window bytes 89 to 127
   output logic [8*SEG_HEAD_COUNT-1:0]   head_bytes,
@@ -39,18 +44,29 @@ module window
   localparam int LAST_AFTER = SEG_WINDOW_STAGE + SEG_PIPE_REACH;
   localparam int HEAD = SEG_TRACK_STAGE - 1;
   localparam int HEAD_BITS = 8 * SEG_HEAD_COUNT;
+  localparam int RAW_BYTES = RAW_BITS / 8;
+
+  // Copies of the wide selects, one for each group of bytes
+  localparam int TAIL_GROUP = 8;
+  localparam int TAIL_GROUPS = (SEG_TAIL_BYTES + TAIL_GROUP - 1) / TAIL_GROUP;
+  localparam int SHIFT_GROUP = 16;
+  localparam int SHIFT_GROUPS = (RAW_BYTES + SHIFT_GROUP - 1) / SHIFT_GROUP;
 
   logic                          valid_q;
   logic [6:0]                    tail_count_q;
   logic [5:0]                    beat_count_q;
-  logic [RAW_BITS-1:0]           raw_q [HELD:LANE];
+  logic [6:0]                    filter_tail_count_q;
+  logic [5:0]                    filter_beat_count_q;
+  logic [5:0]                    shift_count_q [SHIFT_GROUPS];
+  logic [SEG_PIPE_REACH:1]       pick_after_q [TAIL_GROUPS+1];
+  logic                          pick_restore_q [TAIL_GROUPS+1];
+  logic [RAW_BITS-1:0]           raw_q [HELD:LANE-1];
+  logic [RAW_BITS-1:0]           lane_q [VERIFIERS];
   logic [RAW_BITS-1:0]           shifted [7];
   logic [7:0]                    sum;
   logic [6:0]                    after_count;
   logic [TAIL_BITS-1:0]          after_q [FIRST_AFTER:LAST_AFTER];
   logic [6:0]                    after_count_q [FIRST_AFTER:LAST_AFTER];
-  logic [SEG_PIPE_REACH:1]       pick_after;
-  logic                          pick_restore;
   logic [TAIL_BITS-1:0]          tail;
   logic [6:0]                    tail_count;
   logic [6:0]                    lane_tail_count_q [HELD+1:LANE];
@@ -63,29 +79,55 @@ module window
 
   for (genvar level = 0; level < 6; level++) begin : g_shift
     localparam int BYTES = 1 << (5 - level);
-    assign shifted[level+1] = beat_count_q[5-level] ? shifted[level] >> (8 * BYTES) : shifted[level];
+
+    for (genvar index = 0; index < RAW_BYTES; index++) begin : g_byte
+      logic select;
+
+      assign select = shift_count_q[index / SHIFT_GROUP][5-level];
+      if (index + BYTES < RAW_BYTES) begin : g_move
+        assign shifted[level+1][8*index +: 8] = select ? shifted[level][8*(index + BYTES) +: 8] :
+                                                         shifted[level][8*index +: 8];
+      end else begin : g_fill
+        assign shifted[level+1][8*index +: 8] = select ? 8'd0 : shifted[level][8*index +: 8];
+      end
+    end
   end
 
   assign sum         = {1'b0, tail_count_q} + {2'b00, beat_count_q};
   assign after_count = (sum > 8'(SEG_TAIL_BYTES)) ? 7'(SEG_TAIL_BYTES) : sum[6:0];
 
-  // Pick the tail: a beat in flight, or the restored fragment
-  for (genvar distance = 1; distance <= SEG_PIPE_REACH; distance++) begin : g_pick
-    assign pick_after[distance] = beat_stream & beat_contiguous &
-                                  (beat_distance == SEG_DISTANCE_BITS'(distance));
+  // Pick the tail: a beat in flight, or the restored fragment. The choice
+  // is made a stage early and held in a copy for each group of bytes.
+  always_ff @(posedge clk) begin
+    for (int group = 0; group <= TAIL_GROUPS; group++) begin
+      for (int distance = 1; distance <= SEG_PIPE_REACH; distance++) begin
+        pick_after_q[group][distance] <= fetch_stream & fetch_contiguous &
+                                         (fetch_distance == SEG_DISTANCE_BITS'(distance));
+      end
+      pick_restore_q[group] <= fetch_stream & fetch_contiguous & (fetch_distance == '0);
+    end
   end
 
-  assign pick_restore = beat_stream & beat_contiguous & (pick_after == '0);
+  for (genvar index = 0; index < SEG_TAIL_BYTES; index++) begin : g_tail
+    localparam int GROUP = index / TAIL_GROUP;
+
+    always_comb begin
+      tail[8*index +: 8] = {8{pick_after_q[GROUP][1]}} & shifted[6][8*index +: 8];
+      for (int distance = 2; distance <= SEG_PIPE_REACH; distance++) begin
+        tail[8*index +: 8] = tail[8*index +: 8] |
+                             ({8{pick_after_q[GROUP][distance]}} & after_q[SEG_WINDOW_STAGE+distance][8*index +: 8]);
+      end
+      tail[8*index +: 8] = tail[8*index +: 8] | ({8{pick_restore_q[GROUP]}} & restore_bytes[8*index +: 8]);
+    end
+  end
 
   always_comb begin
-    tail       = {TAIL_BITS{pick_after[1]}} & shifted[6][TAIL_BITS-1:0];
-    tail_count = {7{pick_after[1]}} & after_count;
+    tail_count = {7{pick_after_q[TAIL_GROUPS][1]}} & after_count;
     for (int distance = 2; distance <= SEG_PIPE_REACH; distance++) begin
-      tail       = tail | ({TAIL_BITS{pick_after[distance]}} & after_q[SEG_WINDOW_STAGE+distance]);
-      tail_count = tail_count | ({7{pick_after[distance]}} & after_count_q[SEG_WINDOW_STAGE+distance]);
+      tail_count = tail_count | ({7{pick_after_q[TAIL_GROUPS][distance]}} &
+                                 after_count_q[SEG_WINDOW_STAGE+distance]);
     end
-    tail       = tail | ({TAIL_BITS{pick_restore}} & restore_bytes);
-    tail_count = tail_count | ({7{pick_restore}} & restore_count);
+    tail_count = tail_count | ({7{pick_restore_q[TAIL_GROUPS]}} & restore_count);
   end
 
   // Window register
@@ -98,24 +140,34 @@ module window
   end
 
   always_ff @(posedge clk) begin
-    tail_count_q   <= beat_stream ? tail_count : 7'd0;
-    beat_count_q   <= beat_stream ? beat_bytes : 6'd0;
-    raw_q[HELD]    <= {beat_data, tail};
+    tail_count_q        <= beat_stream ? tail_count : 7'd0;
+    beat_count_q        <= beat_stream ? beat_bytes : 6'd0;
+    filter_tail_count_q <= beat_stream ? tail_count : 7'd0;
+    filter_beat_count_q <= beat_stream ? beat_bytes : 6'd0;
+    for (int group = 0; group < SHIFT_GROUPS; group++) begin
+      shift_count_q[group] <= beat_stream ? beat_bytes : 6'd0;
+    end
+    raw_q[HELD] <= {beat_data, tail};
   end
 
   assign window_valid      = valid_q;
   assign window_bytes      = {raw_q[HELD], {(8*SEG_TAIL_FIRST){1'b0}}};
-  assign window_tail_count = tail_count_q;
-  assign window_beat_count = beat_count_q;
+  assign window_tail_count = filter_tail_count_q;
+  assign window_beat_count = filter_beat_count_q;
 
-  // Raw windows on to the verifiers
+  // Raw windows on to the verifiers, the last stage in a copy for each
   always_ff @(posedge clk) begin
-    for (int stage = HELD + 1; stage <= LANE; stage++) begin
+    for (int stage = HELD + 1; stage < LANE; stage++) begin
       raw_q[stage] <= raw_q[stage-1];
+    end
+    for (int lane = 0; lane < VERIFIERS; lane++) begin
+      lane_q[lane] <= raw_q[LANE-1];
     end
   end
 
-  assign lane_window = {raw_q[LANE], {(8*SEG_TAIL_FIRST){1'b0}}};
+  for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_lane
+    assign lane_window[lane] = {lane_q[lane], {(8*SEG_TAIL_FIRST){1'b0}}};
+  end
 
   // Bytes at the boundary offsets on to the tracker
   always_ff @(posedge clk) begin
@@ -123,7 +175,7 @@ module window
     for (int stage = HELD + 2; stage <= LANE; stage++) begin
       lane_tail_count_q[stage] <= lane_tail_count_q[stage-1];
     end
-    head_q[LANE+1]      <= raw_q[LANE][RAW_BITS-1 -: HEAD_BITS];
+    head_q[LANE+1]      <= lane_q[0][RAW_BITS-1 -: HEAD_BITS];
     head_tail_q[LANE+1] <= lane_tail_count_q[LANE];
     for (int stage = LANE + 2; stage <= HEAD; stage++) begin
       head_q[stage]      <= head_q[stage-1];

@@ -19,6 +19,8 @@ build_bench() {
     local name=$2
     shift 2
     echo "building $name"
+    # Drop the old binary, so that a failed build cannot pass on stale code
+    rm -f "$build/$name/V$name"
     # shellcheck disable=SC2086
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
         -Mdir "$build/$name" -o "V$name" --top-module "$top" "$@" $rtl "tests/unit/seg/$top.sv" \

@@ -1323,8 +1323,8 @@ module segment_tb;
 
   // Write buffer never overflows
   always @(posedge clk) begin
-    if (rst_n && dut.u_context.post && !dut.u_context.coalesce && (&dut.u_context.valid_q) &&
-        !(dut.u_context.drain && dut.u_context.drain_index == dut.u_context.post_index)) begin
+    if (rst_n && dut.u_context.post_valid_q && !dut.u_context.coalesce && (&dut.u_context.valid_q) &&
+        !(dut.u_context.drain && dut.u_context.drain_entry == dut.u_context.post_index)) begin
       $display("ERROR: write buffer overflows");
       errors++;
     end

@@ -37,6 +37,12 @@ module verifier_tb;
   logic [7:0] result_opcode;
   logic [31:0] result_nsid_dw0;
   logic [15:0] result_nlb_status;
+  logic [6:0] early_start;
+  logic [7:0] early_type;
+  logic [23:0] early_plen;
+  logic [6:0] early_start_seen;
+  logic [7:0] early_type_seen;
+  logic [23:0] early_plen_seen;
 
   expect_t pending [$];
   int checks = 0;
@@ -207,9 +213,18 @@ module verifier_tb;
                expected.start, expected.span, result_start, result_type, result_flags, result_plen, result_cid,
                result_opcode, result_nsid_dw0, result_nlb_status);
     end
+    // The early fields lead the results by one edge
+    if (early_start_seen !== result_start || early_type_seen !== result_type || early_plen_seen !== result_plen) begin
+      errors++;
+      $display("FAIL early fields at start %0d: start %0d type %02x plen %06x a cycle before the results",
+               expected.start, early_start_seen, early_type_seen, early_plen_seen);
+    end
   endtask
 
   task automatic step();
+    early_start_seen = early_start;
+    early_type_seen = early_type;
+    early_plen_seen = early_plen;
     @(posedge clk);
     #0.1;
     compare();
