@@ -4,7 +4,7 @@ include tools/tools.mk
 -include mk/check.mk
 
 DESIGN_TOP := puffbird_cpe
-VERIFIERS ?= 4
+VERIFIERS ?= 2
 RTL_FILES ?= $(shell python3 scripts/design_files.py rtl)
 SIGNOFF_CONFIG ?= signoff/puffbird_cpe.toml
 
