@@ -253,8 +253,9 @@ module tracker
     end
   end
 
-  // Comparisons of a state with the length of the beat that steps from it,
-  // made a cycle ahead so that the loop only reads them
+  // Comparisons of a state with the length of the beat that steps from it;
+  // for the loop's own state they are made a cycle ahead, so that the loop
+  // only reads them
   typedef struct packed {
     logic boundary;
     logic span_done;
@@ -276,14 +277,54 @@ module tracker
   // belongs to the same stream, and its length added to this one's
   logic [5:0] bytes_after;
   logic [6:0] bytes_both;
-  flags_t     entry_flags [ENTRIES];
 
   assign bytes_after = early_bytes;
   assign bytes_both  = {1'b0, bytes_q} + {1'b0, bytes_after};
 
+  // Each entry's operands of those comparisons are formed as the entry is
+  // registered: whether its remainder exceeds a beat, its low bits, and the
+  // bytes it still needs to end its span and to know its header. The loop
+  // selects one entry's operands and compares them with the next beat's
+  // length, six bits wide, so that the length does not fan out to every
+  // entry ahead of the selection.
+  typedef struct packed {
+    logic       remain_high;
+    logic [5:0] remain_low;
+    logic [6:0] need_span;
+    logic [3:0] need_known;
+  } operands_t;
+
+  function automatic operands_t operands_of(input logic [24:0] remain, input logic [6:0] count,
+                                            input logic [1:0] span);
+    operands_t  operands;
+    logic [6:0] span_length;
+    span_length          = span_bytes(span);
+    operands.remain_high = |remain[24:6];
+    operands.remain_low  = remain[5:0];
+    operands.need_span   = (count >= span_length) ? 7'd0 : span_length - count;
+    operands.need_known  = (count >= 7'd8) ? 4'd0 : 4'(7'd8 - count);
+    return operands;
+  endfunction
+
+  function automatic flags_t flags_from(input operands_t operands, input logic [5:0] bytes);
+    flags_t flags;
+    flags.boundary   = !operands.remain_high & (operands.remain_low < bytes);
+    flags.span_done  = {1'b0, bytes} >= operands.need_span;
+    flags.known_soon = {1'b0, bytes} >= {3'b000, operands.need_known};
+    return flags;
+  endfunction
+
+  operands_t entry_operands [ENTRIES];
+
   for (genvar index = 0; index < ENTRIES; index++) begin : g_flags
-    assign entry_flags[index] = flags_of(entry_q[index].track.remain, entry_q[index].track.count,
-                                         entry_q[index].track.span, bytes_after);
+    operands_t operands_q;
+
+    always_ff @(posedge clk) begin
+      operands_q <= operands_of(entry_early[index].track.remain, entry_early[index].track.count,
+                                entry_early[index].track.span);
+    end
+
+    assign entry_operands[index] = operands_q;
   end
 
   // The verifiers' fields, registered here a stage ahead of their results,
@@ -460,15 +501,15 @@ module tracker
     end
   end
 
-  flags_t at_found_flags;
+  operands_t at_found_operands;
   logic   star_small;
 
   always_comb begin
     at_found       = '0;
-    at_found_flags = '0;
+    at_found_operands = '0;
     for (int offset = 0; offset < 32; offset++) begin
       at_found       = at_found | ({$bits(entry_t){at_select_q[offset]}} & entry[7 + offset]);
-      at_found_flags = at_found_flags | ({$bits(flags_t){at_select_q[offset]}} & entry_flags[7 + offset]);
+      at_found_operands = at_found_operands | ({$bits(operands_t){at_select_q[offset]}} & entry_operands[7 + offset]);
     end
   end
 
@@ -502,7 +543,7 @@ module tracker
     logic            use_entry;
     logic            entry_later;
     entry_t          chosen;
-    flags_t          chosen_flags;
+    operands_t       chosen_operands;
     logic            star_taken;
     logic            back_hit;
     logic [2:0]      back_lane;
@@ -538,7 +579,7 @@ module tracker
     entry_later  = 1'b0;
     star_taken   = 1'b0;
     chosen       = entry[7 + int'(state.remain[4:0])];
-    chosen_flags = entry_flags[7 + int'(state.remain[4:0])];
+    chosen_operands = entry_operands[7 + int'(state.remain[4:0])];
     first_valid  = '0;
     first_lane   = '0;
 
@@ -562,7 +603,7 @@ module tracker
           use_entry    = 1'b1;
           entry_later  = 1'b1;
           chosen       = at_found;
-          chosen_flags = at_found_flags;
+          chosen_operands = at_found_operands;
         end
       end
     end else if (!state.pending) begin
@@ -575,7 +616,7 @@ module tracker
       if (flags.known_soon) begin
         use_entry    = 1'b1;
         chosen       = entry[7 - int'(state.count[2:0])];
-        chosen_flags = entry_flags[7 - int'(state.count[2:0])];
+        chosen_operands = entry_operands[7 - int'(state.count[2:0])];
       end else begin
         result.after.count = count_sum[6:0];
       end
@@ -625,7 +666,7 @@ module tracker
     // state neither hunts nor waits on a known span, the flags it does not
     // read are left as they come
     if (use_entry) begin
-      result.flags = chosen_flags;
+      result.flags = flags_from(chosen_operands, bytes_after);
     end else if (star_taken) begin
       result.flags          = '0;
       result.flags.boundary = star_small;
