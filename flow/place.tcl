@@ -18,6 +18,12 @@ global_placement -density $place_density -timing_driven
 buffer_ports -inputs -outputs
 repair_design -case_ports
 detailed_placement
+
+# Repair setup on the placed wires, so that the placed slack is what the
+# tree stage starts from rather than what timing-driven spreading left
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
+detailed_placement
 check_placement
 
 save_stage 4_place
