@@ -1,5 +1,5 @@
 # Puffbird-CPE sign-off
-include = "signoff/puffbird_cpe.limits.toml"
+include = ["signoff/puffbird_cpe.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
