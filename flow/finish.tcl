@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] lib.tcl]
 
 start_stage 6_route 1
 
+# The strips in front of the macros' pins were placement blockages; fill under them too, since a row left
+# open there cuts the n-well between the row's end taps and the cells in the channel
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 place_fillers
 check_placement
 
