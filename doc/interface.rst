@@ -557,7 +557,10 @@ Resets
 ------
 
 Each reset is asserted and released synchronously to its own clock inside
-the block, two edges after the pin changes.
+the block, two edges after the pin changes. Hold each reset pin low for at
+least two edges of its clock. With a pin low at a single edge, ``in_ready``
+can already be high again at the edge where the segment logic enters reset,
+and a beat accepted there is lost without being counted.
 
 ``seg_rst_n`` alone
    ``in_ready`` falls within two ``seg_clk`` edges of the pin falling, one

@@ -435,6 +435,24 @@ module puffbird_tb;
     end
   end
 
+  // The segment reset acts at the third seg_clk edge after the pin is seen
+  // low. in_ready must be low already at that edge, so no beat can move
+  // there, whatever the beat register's own reset does.
+  bit [2:0] seg_pin_seen = '1;
+  int reset_edges = 0;
+  int reset_edges_offered = 0;
+
+  always @(posedge seg_clk) begin : reset_edge_check
+    if (!seg_pin_seen[2]) begin
+      reset_edges++;
+      if (in_valid === 1'b1)
+        reset_edges_offered++;
+      if (in_ready !== 1'b0)
+        fault("in_ready is not low at an edge where the segment reset acts");
+    end
+    seg_pin_seen = {seg_pin_seen[1:0], seg_rst_n === 1'b1};
+  end
+
   // idle inputs carry noise, so that nothing is taken without in_valid
   function automatic void idle_inputs();
     bit [63:0] v;
@@ -1865,6 +1883,11 @@ module puffbird_tb;
     interleave(odds, 1, 4, 0);
     repeat (300) @(posedge seg_clk);
     chk.loose_drops = 1;
+
+    // beats of an idle stream, so that one is on offer while the reset acts
+    fresh(1000);
+    writer.payload(src[1000], 128);
+    emit_all(1000);
     segment_reset();
 
     $display("seg_reset: streams start again with no history; stored commands still join");
@@ -1911,9 +1934,14 @@ module puffbird_tb;
     repeat (6000) @(posedge seg_clk);
     expect_that(chk.timeouts == s + 1, "the stored command timed out after the reset");
     read_counters();
+    expect_that(reset_edges_offered > 0,
+                $sformatf("in_ready low at each of %0d segment reset edges, %0d of them with a beat on offer",
+                          reset_edges, reset_edges_offered));
   endtask
 
-  // Pulse seg_rst_n with a beat on offer. The rest of the plan is dropped.
+  // Pulse seg_rst_n. A beat on offer stays on offer through the reset, and
+  // the rest of the plan is dropped at release. The plan is not touched
+  // earlier, because the offer block may pop it at the same negedge.
   task automatic segment_reset();
     @(negedge seg_clk);
     seg_rst_n = 0;
@@ -1924,14 +1952,14 @@ module puffbird_tb;
     seg.reset();
     seg_live = 0;
     expect_that(in_ready === 1'b0, "in_ready low two edges after seg_rst_n falls");
-    plan.delete();
-    idle_left = 0;
     repeat (10) begin
       @(posedge seg_clk);
       if (in_ready !== 1'b0)
         fault("in_ready high during the segment reset");
     end
     @(negedge seg_clk);
+    plan.delete();
+    idle_left = 0;
     seg_rst_n = 1;
     seg_live = 1;
     wait_ready(1);
@@ -2186,6 +2214,66 @@ module puffbird_tb;
     read(REG_CONN_RANGE);
     read(REG_BAD_BEAT);
     read_counters();
+    time_jump();
+  endtask
+
+  // Two idle time records exactly 2^39 ns apart. The second is ahead as a
+  // 48-bit time, so it moves the core time although bit 39 alone differs.
+  // A 40-bit record time this far ahead would not move it.
+  task automatic time_jump();
+    int s;
+    int h;
+    beat_t b;
+    bit [47:0] first;
+    bit [47:0] later;
+    longint unsigned timeouts;
+
+    $display("config: a time record 2^39 ns ahead of the core time");
+    s = 2 * 150;
+    h = 2 * 152;
+    fresh(s);
+    fresh(s + 1);
+    fresh(h);
+    prime(s);
+    prime(s + 1);
+    writer.payload(src[h], 64);
+    drain();
+    timeouts = chk.kinds[KIND_TIMEOUT];
+
+    // load the time base, and let one time record set the core time
+    first = 48'(stamp_origin + 2 * seg_cycle + 1000);
+    b = src[h].take(32);
+    b.stamp = first;
+    push(b, 0, 1);
+    wait_sent();
+    repeat (1500) @(posedge seg_clk);
+
+    // the same idle wait after a beat 2^39 ns later sends a time 2^39 ns ahead
+    later = first + 48'h80_0000_0000;
+    b = src[h].take(32);
+    b.stamp = later;
+    push(b, 0, 1);
+    wait_sent();
+    repeat (1100) @(posedge seg_clk);
+    stamp_origin += 64'h80_0000_0000;
+
+    // a command after it, and the core time read once the command is stored
+    void'(writer.command(src[s], 16'h5A5A, 8'h02, 32'd3, 16'd9, 0));
+    writer.pad(src[s]);
+    emit_all(s);
+    drain();
+    read(REG_CORE_TIME_HI);
+    drain();
+    expect_that(chk.last_record[255:252] == 4'(KIND_READBACK) && chk.last_record[31:0] == {16'd0, later[47:32]},
+                $sformatf("CORE_TIME_HI after the jump reads 0x%04h (0x%04h expected)", chk.last_record[15:0],
+                          later[47:32]));
+
+    // join the command, so nothing is left stored
+    void'(writer.response(src[s + 1], 16'h5A5A, 16'd0, 32'd1));
+    writer.pad(src[s + 1]);
+    emit_all(s + 1);
+    drain();
+    expect_that(chk.kinds[KIND_TIMEOUT] == timeouts, "no TIMEOUT of the command stored after the jump");
   endtask
 
   // egress: a receiver that waits for out_valid, then random back-pressure
@@ -2311,6 +2399,7 @@ module puffbird_tb;
       "aging":                           limit_us = 120.0;
       "hunt":                            limit_us = 20.0;
       "boundaries", "straddle", "egress": limit_us = 15.0;
+      "config":                          limit_us = 20.0;
       default:                           limit_us = 10.0;
     endcase
     limit_us = limit_us * period / 0.64;

@@ -3,8 +3,9 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-out=build/tb
-runs="workload boundaries hunt pairing overflow straddle aging seg_reset core_reset config egress"
+rtl=${RTL_DIR:-rtl}
+out=${OUT_DIR:-build/tb}
+runs=${RUNS:-"workload boundaries hunt pairing overflow straddle aging seg_reset core_reset config egress"}
 passed=0
 failed=0
 mkdir -p $out
@@ -12,8 +13,8 @@ mkdir -p $out
 # sources: package first, then the rest of the RTL, the kit models and the bench
 list=$out/files.f
 {
-  echo rtl/puffbird_pkg.sv
-  ls rtl/*.sv | grep -v '^rtl/puffbird_pkg.sv$'
+  echo "$rtl/puffbird_pkg.sv"
+  ls "$rtl"/*.sv | grep -v '/puffbird_pkg.sv$'
   ls tb/models/*.sv tb/models/*.v
   echo tb/puffbird_model.sv
   echo tb/puffbird_tb.sv
@@ -48,7 +49,7 @@ since() {
 }
 
 # build once
-echo "building the testbench with Verilator"
+echo "building the testbench with Verilator, RTL from $rtl"
 start=$(now)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module puffbird_tb \
     -Mdir $out/verilator -o puffbird_tb -f $list > $out/build.log 2>&1; then

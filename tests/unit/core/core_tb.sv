@@ -824,6 +824,73 @@ module core_tb;
       errors++;
     end
   endtask
+
+  // Two due ways in one set, and a limit write decided while the retire
+  // step of the first is in flight. The write raises the limit above their
+  // age, so neither may time out.
+  int cancel_windows;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_aging.suppress && dut.u_aging.pending_valid_q && dut.u_aging.pending_issued_q &&
+        dut.u_aging.pending_due_q == 2'b11) begin
+      cancel_windows++;
+    end
+  end
+
+  task automatic test_aging_cancel();
+    bit [39:0] when;
+    when = 40'd500000;
+    $display("aging_cancel: a limit write while a retire step of a set with two due ways is in flight");
+    for (int round = 0; round < 4; round++) begin
+      bit [24:0] base;
+      bit [24:0] keys [$];
+      bit [1:0]  bank;
+      bit [7:0]  set_a;
+      bit [7:0]  set_b;
+      bit [10:0] position;
+      base = {9'(50 + 29 * round), 16'(3000 + 517 * round)};
+      find_partners(base, 2, keys);
+      key_sets(base, bank, set_a, set_b);
+      position = {set_a, 1'b0, bank};
+
+      // set A holds base and keys[1], both due; set B holds a fresh keys[0]
+      records.push_back(config_record(1'b1, REG_AGE_LIMIT_LO, 16'd1, 32'd1000, when));
+      records.push_back(cmd_record({base[24:16], 1'b0}, base[15:0], when));
+      records.push_back(cmd_record({keys[0][24:16], 1'b0}, keys[0][15:0], when + 40'd2000));
+      records.push_back(cmd_record({keys[1][24:16], 1'b0}, keys[1][15:0], when));
+      wait_drained(1000);
+
+      // make them due, then wait for the probe of set A to fill the pending slot
+      records.push_back(time_record({8'd0, when + 40'd2000}));
+      #0.05;
+      while (!(dut.u_aging.fill && dut.u_aging.f_position_q == position)) begin
+        @(posedge clk);
+        #0.05;
+      end
+      repeat (round % 2) @(posedge clk);
+
+      // the write waits in the FIFO ahead of the retire step, which is
+      // granted only once the FIFO is empty
+      records.push_back(config_record(1'b1, REG_AGE_LIMIT_LO, 16'd2, 32'd1_000_000, when + 40'd2000));
+      wait_drained(1000);
+      repeat (4500) @(posedge clk);
+
+      records.push_back(resp_record({base[24:16], 1'b1}, base[15:0], when + 40'd2001));
+      records.push_back(resp_record({keys[0][24:16], 1'b1}, keys[0][15:0], when + 40'd2001));
+      records.push_back(resp_record({keys[1][24:16], 1'b1}, keys[1][15:0], when + 40'd2001));
+      wait_drained(1000);
+      when = when + 40'd10000;
+    end
+    $display("aging_cancel: %0d cycles with the limit moving under an issued retire step", cancel_windows);
+    if (cancel_windows == 0) begin
+      $display("FAIL: the limit write never met an issued retire step");
+      errors++;
+    end
+    if (joined != 12 || timeouts != 0) begin
+      $display("FAIL: %0d joined, %0d timeouts", joined, timeouts);
+      errors++;
+    end
+  endtask
 `endif
 
   task automatic test_counters();
@@ -840,6 +907,40 @@ module core_tb;
     wait_drained(200000);
     if (unmatched != 65600) begin
       $display("FAIL: %0d unmatched", unmatched);
+      errors++;
+    end
+  endtask
+
+  // The upper half of a counter reaches 4 only after 262,144 events, so
+  // one key that finds both of its sets full is sent that often
+  task automatic test_overflow_count();
+    bit [24:0] base;
+    bit [24:0] keys [$];
+    bit [39:0] when;
+    int        total;
+    when = 40'd700000;
+    total = 262_200;
+    base = make_key(10'd44, 16'd3131);
+    find_partners(base, 4, keys);
+    $display("overflow_count: %0d overflows of one key, past 4 in the upper half", total);
+
+    // fill both sets of the key
+    records.push_back(cmd_record({base[24:16], 1'b0}, base[15:0], when));
+    for (int index = 0; index < 3; index++) begin
+      records.push_back(cmd_record({keys[index][24:16], 1'b0}, keys[index][15:0], when));
+    end
+
+    // overflow, with reads as the upper half passes each step
+    for (int index = 0; index < total; index++) begin
+      records.push_back(cmd_record({keys[3][24:16], 1'b0}, keys[3][15:0], when));
+      if (index % 65536 == 65535) begin
+        records.push_back(config_record(1'b0, REG_OVERFLOWS, 16'(index / 65536), '0, when));
+      end
+    end
+    read_counters(when);
+    wait_drained(400000);
+    if (overflows != total) begin
+      $display("FAIL: %0d overflows", overflows);
       errors++;
     end
   endtask
@@ -939,9 +1040,11 @@ module core_tb;
 `ifndef NETLIST
       "aging_touch": test_aging_touch();
       "aging_race": test_aging_race();
+      "aging_cancel": test_aging_cancel();
 `endif
       "time_wrap": test_time_wrap();
       "counters":  test_counters();
+      "overflow_count": test_overflow_count();
       default: begin
         $display("FAIL: no test %s", test);
         errors++;

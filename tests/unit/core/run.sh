@@ -3,8 +3,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/core/unit
-rtl=$root/rtl
+build=${OUT_DIR:-$root/build/core/unit}
+rtl=${RTL_DIR:-$root/rtl}
 models=$root/tb/models
 here=$root/tests/unit/core
 passed=0
@@ -94,11 +94,18 @@ fi
 
 if build_bench core_tb "$models/asap7_cells.v" "$models/fakeram_256x128.sv" "${core_files[@]}" \
      "$here/core_tb.sv"; then
-  for test in pairing same_set overflow stall aging aging_ways aging_touch aging_race time_wrap counters egress; do
+  for test in ${TESTS:-pairing same_set overflow stall aging aging_ways aging_touch aging_race aging_cancel time_wrap counters overflow_count egress}; do
     run_bench "core $test" "$build/obj_core_tb/core_tb" "+test=$test"
   done
 else
   result "build core_tb" fail
+fi
+
+if [ "${SELF_CHECK:-1}" != 1 ]; then
+  echo "self-checks skipped (SELF_CHECK=${SELF_CHECK})"
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
 fi
 
 # Each self-check breaks one line of a copy of the RTL and runs one test,
@@ -159,6 +166,19 @@ mutant "watch ignored" aging.sv \
   's/ \&\& !pending_dirty_q\[retire_pick\] \&\&/ \&\&/' aging_race
 mutant "retire touch ignored" pairing.sv \
   's/retire_allowed \&\& !forward\[aging_slot\]\[c_pick_q\] \&\&/retire_allowed \&\&/' aging_race
+
+# and a fill that misses an update decided in its own cycle, or a limit
+# write that rewinds the sweep under a retire step already issued
+mutant "fill watch inverted" aging.sv \
+  's/watch_valid_q \&\& watch_position_q == f_position_q/watch_valid_q \&\& watch_position_q != f_position_q/' \
+  aging_race
+mutant "issued retire rewound" aging.sv \
+  's/(suppress \&\& !pending_issued_q)/(suppress)/' aging_cancel
+
+# The overflow counter check must catch an upper half that cannot reach 4
+mutant "overflow counter bit 18 stuck" config_core.sv \
+  's/count_q\[31:16\] <= count_q\[31:16\] + 16'"'"'(low_full_q);/count_q[31:16] <= (count_q[31:16] + 16'"'"'(low_full_q)) \& (index == 3 ? 16'"'"'hFFFB : 16'"'"'hFFFF);/' \
+  overflow_count
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
