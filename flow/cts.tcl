@@ -18,10 +18,8 @@ foreach mode $modes {
 }
 set_mode [lindex $modes 0]
 
-estimate_parasitics -placement
-# Take the nets under case analysis too: scan_en is constant in func mode, and its tree kept the wires that the
-# clock tree and hold buffers had stretched (SE pins at 0.495 ns of slew at SS in the first whole sign-off)
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design_all -placement
+
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement

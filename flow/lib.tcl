@@ -86,6 +86,25 @@ proc start_stage {stage {tree_built 0}} {
     set_wires
 }
 
+# Repair slew and load with the scan enable timed as a signal, then restore the modes. Under case analysis
+# its nets get no wire estimate, so a leaf inverter was left driving eight SE pins 42 um away (0.41 ns of
+# slew at SS).
+proc repair_design_all {estimate} {
+    global modes constraints_dir
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode [lindex $modes 0]
+    estimate_parasitics $estimate
+    repair_design -slew_margin 10 -cap_margin 10 -case_ports
+    foreach mode $modes {
+        read_sdc -mode $mode $constraints_dir/$mode.sdc
+    }
+    set_mode [lindex $modes 0]
+    estimate_parasitics $estimate
+}
+
 # Fill the rows in every flavor, then tie the new cells to the supplies
 proc place_fillers {} {
     set fillers {}

@@ -16,7 +16,7 @@ global_placement -density $place_density -timing_driven
 
 # Buffer the ports, then the scan enable tree with the other high fanout nets
 buffer_ports -inputs -outputs
-repair_design -case_ports
+repair_design_all -placement
 detailed_placement
 
 # Repair setup on the placed wires, so that the placed slack is what the

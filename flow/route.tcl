@@ -10,9 +10,9 @@ estimate_parasitics -global_routing
 
 # Repair on the global routes, rerouting only what the repair touched
 global_route -start_incremental
-# Take the nets under case analysis too: scan_en is constant in func mode, and its tree kept the wires that the
-# clock tree and hold buffers had stretched (SE pins at 0.495 ns of slew at SS in the first whole sign-off)
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+
+repair_design_all -global_routing
+
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 3
 detailed_placement
