@@ -227,7 +227,7 @@ check [expr {[llength $misplaced] == 0}] "[llength $test] test pins on the west 
 
 # Chains: each from its scan input through scan flops of one domain to its scan output
 proc is_repeater {inst} {
-    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 # Follow a net through buffers to the scan input or the port that it reaches
