@@ -438,7 +438,11 @@ Size
    4 x 234.1). With about 12,000 um\ :sup:`2` of cells after scan, 62%
    gives a core of about 73,700 um\ :sup:`2`, or 321 x 229 um at 1.4:1.
    The exact outline follows from the first scan netlist and is frozen with
-   the RTL.
+   the RTL, which is frozen as of 756fd5e: a die of 342.036 x 245.160 um
+   around a core of 339.88 x 243.00 um (aspect 1.399), which the scan
+   netlist of the frozen RTL fills to 61.8% at the floorplan
+   (``runs/first_signoff.rst``). After freeze an RTL change needs a reason
+   from a report, a review or a failing test.
 
 Pins
    The 356 ingress pins take the west half of the north edge, about 160 um,
@@ -481,6 +485,13 @@ Power
    on each rail. SRAM power is estimated per macro: 3.0 mW for 256x128,
    2.5 mW for 64x256 and 1.0 mW for 64x64. Figures that rest on these
    estimates are estimates.
+
+   The grid has rails on M1 and M2, straps on M5 (every 5.4 um a rail,
+   every 2.16 um over macros), M6 (5.4 um) and M7 (10.8 um), and a mesh of
+   1.8 um straps on M8 and M9, a VDD and a VSS strap every 6.25 um. A
+   single M9 strap a rail under each bump column dropped about 20 mV along
+   its own length at this block's power density, and the deck allows no M8
+   or M9 wire wider than 2 um, hence the mesh.
 
 Clock tree
 ~~~~~~~~~~

@@ -5,7 +5,10 @@ Each run that decided something has a record beside this table. Times are
 at the SS corner in func mode unless a record says otherwise, and slack is
 the worst of ``core_clk`` / ``seg_clk``. RTL names the commit that was
 built; "edits" marks a working tree with the RTL's uncommitted changes of
-that moment.
+that moment. ``signoff.csv`` holds the main figures of the last whole
+sign-off, written by ``signoff run --record``; ``signoff_excerpt.txt`` and
+``signoff_first_excerpt.txt`` hold the check lines of the two whole
+sign-offs.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +103,33 @@ that moment.
      - 0
      - 112,801, 85,073 um²
      - ``timing_met.rst``
+   * - 9
+     - b453597, flow 1fa6f2d
+     - GDS, whole sign-off
+     - +21.9 / +11.9 (flow); +18.1 (sign-off)
+     - 0 / 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - 0
+     - 98,156 synthesized, 119,747 placed; core 339.88 x 243.00 um
+     - ``first_signoff.rst``
+   * - 10
+     - b453597, flow c0ab966
+     - GDS, sign-off of ir, lvs and electrical
+     - +19.6 / +11.5 (flow)
+     - 0 / 0
+     - +5.3 (flow, FF)
+     - 0
+     - 0
+     - 119,342 placed
+     - ``first_signoff.rst``
+   * - 11
+     - b453597, flow be76f7c
+     - GDS, whole sign-off
+     - +2.1 / +10.2 (flow); +11.6 (sign-off)
+     - 0 / 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0
+     - 98,156 synthesized, 118,969 placed
+     - ``first_signoff.rst``

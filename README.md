@@ -12,28 +12,41 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 
 ![Layout](runs/layout.png)
 
-**The block is not signed off.** No whole `signoff run` has been made on
-a routed layout yet. The table gives each target with the latest measured
-figure and the run that gave it; `signoff/pending` lists every open item
-with its figure. The picture is the routed layout of the flow run of 05:44
-(RTL near bb85acd, with edits of that moment that landed later).
+**The block is not signed off.** The whole `signoff run` on the routed
+block of commit be76f7c (RTL of 756fd5e) ended in SIGNOFF FAIL: static IR drop
+at VDD is 4.32% against 3%, and that is the only check that failed; the
+other open item is a gap of the locked limits (shift-mode clock
+uncertainty). `signoff/pending` lists both with their figures, and
+`runs/first_signoff.rst` records the runs. The RTL is frozen (see below).
+The picture is the routed layout of that run.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Cells after synthesis | about 83,000 | 82,877 | synthesis of a8c0c24, `VERIFIERS` 2 |
-| `VERIFIERS` | 2 to 5, nearest 83,000 cells | 2 | first synthesis, e7b567d: 144,886 cells at 4, 123,921 at 2 (`runs/verifiers.rst`) |
-| `core_clk` setup, SS, 5% OCV | slack >= 0 at 677.9 ps | +12.6 ps (flow's own extraction) | flow run of 05:44, final stage |
-| `seg_clk` setup, SS, 5% OCV | slack >= 0 at 640 ps | +3.1 ps (flow's own extraction) | flow run of 05:44, final stage |
-| Hold, SS and FF, all modes | slack >= 0 | +3.3 ps worst (FF, seg_clk) | flow run of 05:44, final stage |
-| Insertion delay per domain | <= 380 ps | 294 to 316 ps (tree builder's estimate) | first route, `runs/first_route.rst` |
-| Clock skew per domain | <= 60 ps | 18 ps core, 12 ps seg (estimate) | first route |
-| SLVT share of cells | <= 32% | 24.6% | first route |
-| Static IR drop per rail | <= 3% | not measured yet | |
-| Utilization at floorplan | 62% | set by `flow/floorplan.tcl` from the scan netlist | |
-| `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, `signoff run --only bench` |
-| `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, `signoff run --only bench` |
-| Bench, coverage, mutants | pass | pass | `signoff run --only lock,design,bench,coverage,mutants` on 5eedb64 |
+| Cells after synthesis | about 83,000 | 98,156 | whole sign-off, be76f7c, `VERIFIERS` 2 |
+| `VERIFIERS` | 2 to 5, nearest 83,000 cells | 2, the lowest allowed | first synthesis, e7b567d: 144,886 cells at 4, 123,921 at 2 (`runs/verifiers.rst`) |
+| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | +11.6 ps worst (func and capture) | whole sign-off, be76f7c |
+| Hold, all modes, SS and FF | slack >= 0 | +6.2 ps worst (FF) | whole sign-off, be76f7c |
+| Insertion delay per domain, every mode | <= 380 ps | 335 to 346 ps at SS | `make check-clocks`, be76f7c |
+| Clock skew per domain, every mode | <= 60 ps | 24.7 ps at most | `make check-clocks`, be76f7c |
+| Slew, capacitance, fanout | within limits | pass | whole sign-off, be76f7c |
+| SLVT share of cells | <= 32% | 21.6% | `make check-slvt`, be76f7c |
+| Static IR drop per rail | <= 3% | 4.32% VDD, 2.69% VSS (missed) | whole sign-off, be76f7c |
+| DRC, LVS, routing | clean | pass (DRC on 175 of 875 windows, as sign-off samples them) | whole sign-off, be76f7c |
+| Utilization at floorplan | 62% | 61.8% | `make check-floorplan`, be76f7c |
+| `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, whole sign-off |
+| `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, whole sign-off |
+| Bench, coverage, mutants, equivalence | pass | pass; three mutants that only the unit tests kill and one equivalent are listed in `runs/first_signoff.rst` | whole sign-off, be76f7c |
 | OCC capture windows | exact pulses, no edge in shift | exact for all 16 count pairs | `runs/occ/occ_simulation.txt` |
+
+The figures of the whole sign-off are recorded in `runs/signoff.csv`.
+
+## RTL freeze
+
+The RTL is frozen as of 756fd5e, its last change. The outline is frozen with it: a die of
+342.036 x 245.160 um around a core of 339.88 x 243.00 um (aspect 1.399),
+which the scan netlist fills to 61.8% at the floorplan (flow of be76f7c).
+After freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 The block is one flat level, so its own timing is the flat timing; no
 hierarchy has to be timed across.
@@ -61,12 +74,17 @@ The test command is
     make check
 
 It runs lint, the unit testbenches, the top-level testbench, `signoff run
---only lock,design,bench`, the flow at full size through detailed routing,
+--only lock,design,bench,coverage,mutants`, the flow at full size through detailed routing,
 `signoff run --early` on the placed design, the floorplan and scan checks,
 and the equivalence check of the last netlist against the RTL. It ends with
 a `N passed, M failed, K skipped` line, where skipped steps are the listed
 misses of `signoff/pending`.
 
 `make` builds every stage from the committed files into `build/`, which
-you may make a link to a cache folder. `make signoff` runs the whole
-sign-off on the routed design.
+you may make a link to a cache folder. The flow takes about 10 minutes
+from synthesis to GDS at 8 threads. `make signoff` builds the GDS, runs the
+whole sign-off on the routed design (about 80 minutes with `-j 4`) and then
+the project's own checks: clock insertion and skew per domain and mode,
+SLVT share, the `scan_en` tree's latest arrival, and the reset, OCC and
+scan shift simulations. `make test-checks` shows that each own check fails
+on a layout made bad on purpose.
