@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 83,000 cells
+# twice the required 83,000 cells
 cells = 166000
 
 [limits]
@@ -11,16 +11,16 @@ ir_drop_pct = 3
 [timing]
 max_delay_ns = 0.64
 
-# functional and at-speed capture clocks
+# the PLL clocks, in every mode: in shift they still run the OCC synchronizers and pulse counters
 [[timing.clock]]
 name = "core_clk"
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]
 period_ns = 0.6779
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]
 name = "seg_clk"
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]
 period_ns = 0.640
 uncertainty_ns = [0.008, 0.019]
 
@@ -83,3 +83,8 @@ min = 31.9
 [[goal]]
 figure = "bench_pair_capsules_per_cycle"
 min = 0.97
+
+# the outline frozen with the RTL: 342.036 x 245.160 um at 1.4:1 from 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 83860
