@@ -1,6 +1,7 @@
 // Context bank
 module context_bank (
   input  logic         clk,
+  input  logic         scan_en,
 
   // table clear
   input  logic         clear,
@@ -30,12 +31,13 @@ module context_bank (
   assign ram_wdata   = clear ? 128'd0 : {24'd0, write_word, 1'b1};
 
   sram_256x128 u_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_address),
-    .wdata (ram_wdata),
-    .rdata (read_word)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (ram_ce),
+    .we          (ram_we),
+    .addr        (ram_address),
+    .wdata       (ram_wdata),
+    .rdata       (read_word)
   );
 
 endmodule

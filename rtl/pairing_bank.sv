@@ -216,21 +216,23 @@ module pairing_bank (
 
   // Macros, one a way
   sram_256x128 u_way0 (
-    .clk   (clk),
-    .ce    (ram_ce[0]),
-    .we    (ram_we[0]),
-    .addr  (ram_addr[0]),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (ram_ce[0]),
+    .we          (ram_we[0]),
+    .addr        (ram_addr[0]),
+    .wdata       (ram_wdata),
+    .rdata       (ram_rdata[0])
   );
 
   sram_256x128 u_way1 (
-    .clk   (clk),
-    .ce    (ram_ce[1]),
-    .we    (ram_we[1]),
-    .addr  (ram_addr[1]),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (ram_ce[1]),
+    .we          (ram_we[1]),
+    .addr        (ram_addr[1]),
+    .wdata       (ram_wdata),
+    .rdata       (ram_rdata[1])
   );
 
 endmodule

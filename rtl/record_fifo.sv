@@ -70,6 +70,7 @@ module record_fifo (
   logic                  seg_flush_seen_rd;
   logic                  core_active_q;
   logic                  rd_hold;
+  logic                  rd_read;
   logic [255:0]          rd_word;
   logic [PTR_BITS-1:0]   rd_word_ptr_q;
   logic [PTR_BITS-1:0]   rd_addr;
@@ -260,14 +261,15 @@ module record_fifo (
   // Storage
   for (genvar i = 0; i < 4; i++) begin : gen_bank
     regfile_64x64 u_regfile (
-      .wclk  (wr_clk),
-      .we    (wr_push),
-      .waddr (wr_ptr_q[DEPTH_BITS-1:0]),
-      .wdata (wr_word[64*i +: 64]),
-      .rclk  (rd_clk),
-      .re    (!rd_hold),
-      .raddr (rd_addr[DEPTH_BITS-1:0]),
-      .rdata (rd_word[64*i +: 64])
+      .wclk        (wr_clk),
+      .rclk        (rd_clk),
+      .test_enable (scan_en),
+      .we          (wr_push),
+      .waddr       (wr_ptr_q[DEPTH_BITS-1:0]),
+      .wdata       (wr_word[64*i +: 64]),
+      .re          (rd_read),
+      .raddr       (rd_addr[DEPTH_BITS-1:0]),
+      .rdata       (rd_word[64*i +: 64])
     );
   end
 
@@ -345,6 +347,11 @@ module record_fifo (
   assign consumed       = load && candidate_last;
   assign rd_ptr_step    = rd_word_ptr_q + 1'b1;
   assign rd_addr        = consumed ? rd_ptr_step : rd_word_ptr_q;
+
+  // Read only for a new address or while the word at the pointer is not yet
+  // written. A valid word stays on the read data without a clock edge, and
+  // the writer cannot reach an entry before the read pointer has left it.
+  assign rd_read        = !rd_hold && (consumed || !rd_word_valid_q);
 
   // Both next states come from flops; the read data only picks
   always_ff @(posedge rd_clk) begin

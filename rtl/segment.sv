@@ -259,6 +259,7 @@ module segment
   straddle u_straddle (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .restore          (restore),
     .restore_fragment (fetch_word.fragment),
     .save             (save),

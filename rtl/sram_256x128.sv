@@ -1,6 +1,7 @@
-// SRAM 256 x 128
+// SRAM 256 x 128, clocked only in cycles that access it
 module sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -8,8 +9,19 @@ module sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic ram_clk;
+
+  // The macro draws its clock energy on every edge, whatever its enable, so
+  // its clock opens only with the enable. In shift the test enable opens it.
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

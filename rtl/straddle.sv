@@ -4,6 +4,7 @@ module straddle
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // restore at the fetch stage
   input  logic                          restore,
@@ -144,12 +145,13 @@ module straddle
 
   for (genvar macro = 0; macro < 3; macro++) begin : g_ram
     sram_64x256 u_ram (
-      .clk   (clk),
-      .ce    (write[macro] | read[macro]),
-      .we    (write[macro]),
-      .addr  (address[macro]),
-      .wdata (wdata[macro]),
-      .rdata (rdata[macro])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (write[macro] | read[macro]),
+      .we          (write[macro]),
+      .addr        (address[macro]),
+      .wdata       (wdata[macro]),
+      .rdata       (rdata[macro])
     );
   end
 

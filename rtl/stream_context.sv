@@ -263,6 +263,7 @@ module stream_context
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     context_bank u_bank (
       .clk           (clk),
+      .scan_en       (scan_en),
       .clear         (clearing_q),
       .clear_address (clear_address_q),
       .read          (read_bank_q[bank]),
