@@ -2,8 +2,9 @@
 
 # Usage: LAYOUT_DEF=FILE [LAYOUT_SPEF=FILE] MODE=func|shift|capture CORNER=ss|ff REPORT=FILE \
 #     openroad -exit scripts/clock_tree.tcl
-# Each domain is the set of flops below one OCC. Insertion delay is the latest arrival of the rising clock edge
-# at a flop, counted from the clock pin; skew is the spread of those latest arrivals within the domain.
+# Each domain is the set of flops and memory macro clock pins below one OCC. Insertion delay is the latest
+# arrival of the rising clock edge at a flop or macro clock pin, counted from the clock port; skew is the
+# spread of those latest arrivals within the domain.
 set here [file dirname [info script]]
 source [file join $here .. flow setup.tcl]
 source [file join $here .. flow scan.tcl]
@@ -83,6 +84,28 @@ foreach inst [$block getInsts] {
     dict lappend arrivals $domain $arrival
 }
 
+# Memory macros: each clock pin counts in its domain like a flop, behind its macro clock gate
+set macro_arrivals [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {![regexp {^[wr]?clk$} [$mterm getName]]} continue
+        set domain [clock_domain $iterm]
+        if {$domain eq ""} {
+            incr untimed
+            continue
+        }
+        set arrival [latest_rise [get_pins "[$inst getName]/[$mterm getName]"]]
+        if {$arrival eq ""} {
+            incr untimed
+            continue
+        }
+        dict lappend arrivals $domain $arrival
+        dict lappend macro_arrivals $domain $arrival
+    }
+}
+
 set failures 0
 set out [open $::env(REPORT) a]
 dict for {domain times} $arrivals {
@@ -95,9 +118,19 @@ dict for {domain times} $arrivals {
     puts $line
     puts $out $line
 }
+dict for {domain times} $macro_arrivals {
+    set line [format "%-8s %-3s %-11s %6d %9.1f %7.1f macro clock pins, counted above" $mode $corner $domain \
+        [llength $times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    puts $line
+    puts $out $line
+}
 close $out
+if {[dict size $macro_arrivals] != 2} {
+    puts "FAIL memory macro clock pins found in [dict size $macro_arrivals] domains, not 2"
+    exit 1
+}
 if {$untimed || [dict size $arrivals] != 2} {
-    puts "FAIL $untimed flops without a rising clock edge, [dict size $arrivals] domains found"
+    puts "FAIL $untimed flops or macro clock pins without a rising clock edge, [dict size $arrivals] domains found"
     exit 1
 }
 exit [expr {$failures ? 1 : 0}]
