@@ -292,7 +292,7 @@ class Grid:
                     bump_split[key] += weight * value
             layers[node] = layer_split
             bumps[node] = bump_split
-        return layers[target], bumps, len(cone)
+        return layers[target], bumps
 
     # Walk upstream from a node to the given bump, along the edges that carry most of that bump's current
     def main_path(self, node, bump, bumps, bump_of):
@@ -533,7 +533,7 @@ def analyse_net(net, grid, inputs, signoff_figures, rows, layout, cell_masters, 
 
     for group, target in targets.items():
         say(f"{net}: splitting the drop at {target['instance']}")
-        target["weighted_split"], shares, target["cone"] = grid.current_split(target["node"], bump_of)
+        target["weighted_split"], shares = grid.current_split(target["node"], bump_of)
         target["feeds"] = sorted(shares[target["node"]].items(), key=lambda item: -item[1])
         target["bump"] = target["feeds"][0][0]
         path = grid.main_path(target["node"], target["bump"], shares, bump_of)
@@ -726,14 +726,14 @@ def draw_map(result, rows, layout, sources, limit_v, scale_v, path, origin):
     # Bin the cell pin drops; a macro takes the colour of its own pin
     macro_names = {macro["name"] for macro in layout["macros"]}
     cells = [index for index, row in enumerate(rows) if row[0].replace("\\", "") not in macro_names]
-    columns = int(math.ceil(die[2] / BIN_UM))
-    lines = int(math.ceil(die[3] / BIN_UM))
-    grid = np.full((columns, lines), -1.0)
+    bins_x = int(math.ceil(die[2] / BIN_UM))
+    bins_y = int(math.ceil(die[3] / BIN_UM))
+    grid = np.full((bins_x, bins_y), -1.0)
     xs = np.array([rows[index][3] for index in cells])
     ys = np.array([rows[index][4] for index in cells])
     drops = np.array(result["terminal_drop"])[cells]
-    np.maximum.at(grid, (np.clip((xs / BIN_UM).astype(int), 0, columns - 1),
-                         np.clip((ys / BIN_UM).astype(int), 0, lines - 1)), drops)
+    np.maximum.at(grid, (np.clip((xs / BIN_UM).astype(int), 0, bins_x - 1),
+                         np.clip((ys / BIN_UM).astype(int), 0, bins_y - 1)), drops)
     steps = 36
     regions = [kdb.Region() for _ in range(steps)]
     for i, j in zip(*np.nonzero(grid >= 0)):
