@@ -18,7 +18,6 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_BUILD := $(abspath $(BUILD))
 export CONSTRAINTS_DIR := $(abspath constraints)
 export THREADS := 8
-export SIGNOFF_PARASITICS = $(abspath $(SIGNOFF_OUT))/parasitics
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 STA := openroad -exit -no_init -threads $(THREADS)
@@ -126,33 +125,50 @@ $(STAMPS)/finish: $(BUILD)/6_route.odb FORCE
 $(BUILD)/6_final.odb: $(STAMPS)/finish
 	$(call layout,finish,flow/finish.tcl)
 
-# Timing ECO on the final database against a whole sign-off run's parasitics
-SIGNOFF_OUT ?= $(BUILD)/signoff
-eco: $(BUILD)/7_eco.odb
+# Timing ECO on the final database, against sign-off's own extraction of it: the parasitics step of
+# sign-off runs alone on the finished layout, and the ECO repairs setup and hold with those parasitics.
+# The layout after the ECO is the one that sign-off judges and that the views are made from.
+FINAL := 7_eco
+PRE_ECO := build/signoff/pre_eco
+PRE_ECO_SPEF := $(PRE_ECO)/parasitics/SS.spef $(PRE_ECO)/parasitics/FF.spef
+eco: $(BUILD)/$(FINAL).odb
 
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/eco.tcl
-	@test -d $(SIGNOFF_OUT)/parasitics || { echo "eco: no $(SIGNOFF_OUT)/parasitics; run sign-off first"; exit 1; }
+$(STAMPS)/pre_eco: $(BUILD)/6_final.odb FORCE
+	$(call inputs,$(BUILD)/6_final.def $(SIGNOFF_CONFIG),)
+
+$(PRE_ECO_SPEF) &: $(STAMPS)/pre_eco
+	@echo "pre-eco parasitics: signoff run --only parasitics"
+	@signoff run $(SIGNOFF_CONFIG) -D stage=6_final -j 4 --only parasitics --out $(PRE_ECO) > $(LOGS)/pre_eco.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/pre_eco.log; exit 1; }
+	@ls $(PRE_ECO_SPEF) > /dev/null
+
+$(STAMPS)/eco: $(BUILD)/6_final.odb $(PRE_ECO_SPEF) FORCE
+	$(call inputs,$(BUILD)/6_final.odb $(PRE_ECO_SPEF) $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl,)
+
+export SIGNOFF_PARASITICS := $(abspath $(PRE_ECO))/parasitics
+
+$(BUILD)/7_eco.odb: $(STAMPS)/eco
 	$(call layout,eco,flow/eco.tcl)
 
 # GDS, merged with the cells' drawn layouts
-gds: $(BUILD)/6_final.gds
+gds: $(BUILD)/$(FINAL).gds
 
-$(STAMPS)/gds: $(BUILD)/6_final.odb FORCE
-	$(call inputs,$(BUILD)/6_final.odb flow/gds.py,)
+$(STAMPS)/gds: $(BUILD)/$(FINAL).odb FORCE
+	$(call inputs,$(BUILD)/$(FINAL).odb flow/gds.py,)
 
-$(BUILD)/6_final.gds: $(STAMPS)/gds
+$(BUILD)/$(FINAL).gds: $(STAMPS)/gds
 	@echo "gds: flow/gds.py"
-	@python3 flow/gds.py $(BUILD)/6_final.def $@ > $(LOGS)/gds.log 2>&1 || { tail -n 30 $(LOGS)/gds.log; exit 1; }
+	@python3 flow/gds.py $(BUILD)/$(FINAL).def $@ > $(LOGS)/gds.log 2>&1 || { tail -n 30 $(LOGS)/gds.log; exit 1; }
 
 # Hand-off views: LEF abstract and a Liberty model for each corner, beside the netlist, SPEF and GDS
 VIEWS := $(BUILD)/views
 
 views: $(VIEWS)/$(DESIGN_TOP)_ss.lib $(VIEWS)/$(DESIGN_TOP)_ff.lib
-	@cp $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds $(VIEWS)/
+	@cp $(BUILD)/$(FINAL).v $(BUILD)/$(FINAL).spef $(BUILD)/$(FINAL).gds $(VIEWS)/
 	@mkdir -p $(VIEWS)/constraints && cp $(SDC_FILES) $(VIEWS)/constraints/
 	@ls $(VIEWS)
 
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).gds
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "views: $*"
 	@CORNER=$* $(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -n 30 $(LOGS)/views_$*.log; exit 1; }
@@ -160,8 +176,8 @@ $(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 # Picture of the routed layout
 picture: $(BUILD)/layout.png
 
-$(BUILD)/layout.png: $(BUILD)/6_final.odb
-	LAYOUT_DEF=$(BUILD)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(STA) flow/picture.tcl
+$(BUILD)/layout.png: $(BUILD)/$(FINAL).odb
+	LAYOUT_DEF=$(BUILD)/$(FINAL).def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(STA) flow/picture.tcl
 
 # Early sign-off on the placed layout
 early: $(BUILD)/4_place.odb
@@ -169,7 +185,7 @@ early: $(BUILD)/4_place.odb
 
 # Physical checks of the project's own
 REPORTS := $(BUILD)/reports
-FINAL_SPEF := $(BUILD)/6_final.spef
+FINAL_SPEF := $(BUILD)/$(FINAL).spef
 
 checks: check-floorplan check-clocks check-slvt check-scan-enable
 
@@ -177,20 +193,20 @@ check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_place.odb
 	LAYOUT_DEF=$(BUILD)/2_floorplan.def $(STA) scripts/check_floorplan.tcl
 	LAYOUT_DEF=$(BUILD)/4_place.def $(STA) scripts/check_floorplan.tcl
 
-check-clocks: $(BUILD)/6_final.odb
+check-clocks: $(BUILD)/$(FINAL).odb
 	@mkdir -p $(REPORTS)
 	@rm -f $(REPORTS)/clock_tree.txt
 	@failed=0; for mode in func shift capture; do for corner in ss ff; do \
-	    LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_SPEF=$(FINAL_SPEF) MODE=$$mode CORNER=$$corner \
+	    LAYOUT_DEF=$(BUILD)/$(FINAL).def LAYOUT_SPEF=$(FINAL_SPEF) MODE=$$mode CORNER=$$corner \
 	    REPORT=$(REPORTS)/clock_tree.txt $(STA) scripts/clock_tree.tcl > $(LOGS)/clock_tree_$${mode}_$${corner}.log 2>&1 \
 	    || failed=1; done; done; cat $(REPORTS)/clock_tree.txt; exit $$failed
 
-check-slvt: $(BUILD)/6_final.odb
-	python3 scripts/slvt_share.py $(BUILD)/6_final.def
+check-slvt: $(BUILD)/$(FINAL).odb
+	python3 scripts/slvt_share.py $(BUILD)/$(FINAL).def
 
-check-scan-enable: $(BUILD)/6_final.odb
+check-scan-enable: $(BUILD)/$(FINAL).odb
 	@mkdir -p $(REPORTS)
-	LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_SPEF=$(FINAL_SPEF) REPORT=$(REPORTS)/scan_enable.txt \
+	LAYOUT_DEF=$(BUILD)/$(FINAL).def LAYOUT_SPEF=$(FINAL_SPEF) REPORT=$(REPORTS)/scan_enable.txt \
 	    $(STA) scripts/scan_enable.tcl
 
 # Each check fails on a bad input made from the layout by a script in tests/cases
@@ -214,11 +230,11 @@ endef
 test-check-floorplan: $(BUILD)/4_place.odb
 	$(call bad_case,floorplan_moved,$(BUILD)/4_place.def,$(STA) scripts/check_floorplan.tcl,^FAIL .*(north pins|pairing macros))
 
-test-check-clocks: $(BUILD)/6_final.odb
-	$(call bad_case,clock_late_leaf,$(BUILD)/6_final.def,MODE=func CORNER=ss $(STA) scripts/clock_tree.tcl,[0-9] FAIL)
+test-check-clocks: $(BUILD)/$(FINAL).odb
+	$(call bad_case,clock_late_leaf,$(BUILD)/$(FINAL).def,MODE=func CORNER=ss $(STA) scripts/clock_tree.tcl,[0-9] FAIL)
 
-test-check-slvt: $(BUILD)/6_final.odb
-	$(call bad_case,slvt_everywhere,$(BUILD)/6_final.def,python3 scripts/slvt_share.py $(CASES)/slvt_everywhere.def,^FAIL SLVT)
+test-check-slvt: $(BUILD)/$(FINAL).odb
+	$(call bad_case,slvt_everywhere,$(BUILD)/$(FINAL).def,python3 scripts/slvt_share.py $(CASES)/slvt_everywhere.def,^FAIL SLVT)
 
-test-check-scan-enable: $(BUILD)/6_final.odb
-	$(call bad_case,scan_enable_slow,$(BUILD)/6_final.def,$(STA) scripts/scan_enable.tcl,^FAIL scan_en)
+test-check-scan-enable: $(BUILD)/$(FINAL).odb
+	$(call bad_case,scan_enable_slow,$(BUILD)/$(FINAL).def,$(STA) scripts/scan_enable.tcl,^FAIL scan_en)

@@ -5,10 +5,10 @@ source [file join [file dirname [info script]] lib.tcl]
 # Repair against sign-off's own parasitics, the file of each corner in every mode
 start_stage 6_final 1
 foreach corner $corners {
-    set found [glob -nocomplain -directory $::env(SIGNOFF_PARASITICS) -nocase *$corner_tag($corner)*.spef]
-    if {[llength $found] != 1} { error "eco: expected one $corner_tag($corner) SPEF in $::env(SIGNOFF_PARASITICS), found [llength $found]" }
+    set spef [file join $::env(SIGNOFF_PARASITICS) $corner_tag($corner).spef]
+    if {![file exists $spef]} { error "eco: no $spef" }
     foreach mode $modes {
-        read_spef -corner ${mode}_$corner [lindex $found 0]
+        read_spef -corner ${mode}_$corner $spef
     }
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,8 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin 2
+repair_timing -setup -setup_margin 12
+repair_timing -hold -hold_margin 8
 
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -47,38 +47,48 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# List the bump points, a VDD and a VSS bump in every 50 um cell: each lands on the centre line of the M9
-# strap of its rail nearest to the cell's quarter (VDD) or three-quarter (VSS) point across, at the
-# cell's middle in height
+# List the bump points, a VDD and a VSS bump in every 50 um cell: each lands on the crossing of an M9 and
+# an M8 strap of its own rail, where the via array joins the two layers: on the M9 strap nearest to the
+# cell's quarter (VDD) or three-quarter (VSS) point across, and the M8 strap nearest to the cell's middle
+# in height. A point between two straps of its rail would feed the mesh through one length of M9 alone.
 set core [$block getCoreArea]
 set x0 [expr {[$core xMin] / double($dbu)}]
 set y0 [expr {[$core yMin] / double($dbu)}]
 set x1 [expr {[$core xMax] / double($dbu)}]
 set y1 [expr {[$core yMax] / double($dbu)}]
-proc m9_centres {block net_name} {
+# Centre lines of a rail's straps on one layer: x of the upright M9 straps, y of the level M8 straps
+proc strap_centres {block net_name layer axis} {
     set dbu [$block getDbUnitsPerMicron]
     set centres {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+            if {$axis eq "x"} {
+                lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            } else {
+                lappend centres [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            }
         }
     }
     return [lsort -real -unique $centres]
 }
+proc nearest {values target} {
+    set best [lindex $values 0]
+    foreach value $values {
+        if {abs($value - $target) < abs($best - $target)} { set best $value }
+    }
+    return $best
+}
 file mkdir $build/reports
 set out [open $build/reports/bumps.txt w]
 foreach net {VDD VSS} share {0.25 0.75} {
-    set centres [m9_centres $block $net]
-    if {[llength $centres] == 0} { error "power: no M9 strap on $net" }
+    set columns [strap_centres $block $net M9 x]
+    set rows [strap_centres $block $net M8 y]
+    if {[llength $columns] == 0 || [llength $rows] == 0} { error "power: no M9 or M8 strap on $net" }
     for {set cell_x $x0} {$cell_x + $bump_pitch * $share < $x1} {set cell_x [expr {$cell_x + $bump_pitch}]} {
-        set target [expr {$cell_x + $bump_pitch * $share}]
-        set best [lindex $centres 0]
-        foreach centre $centres {
-            if {abs($centre - $target) < abs($best - $target)} { set best $centre }
-        }
-        for {set y [expr {$y0 + $bump_pitch / 2}]} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
-            puts $out [format "%s M9 %.3f %.3f" $net $best $y]
+        set x [nearest $columns [expr {$cell_x + $bump_pitch * $share}]]
+        for {set cell_y [expr {$y0 + $bump_pitch / 2}]} {$cell_y < $y1} {set cell_y [expr {$cell_y + $bump_pitch}]} {
+            puts $out [format "%s M9 %.3f %.3f" $net $x [nearest $rows $cell_y]]
         }
     }
 }

@@ -23,7 +23,7 @@ signoff-function:
 # Whole sign-off of the routed block and the project's own checks
 .PHONY: signoff own-checks
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/puffbird_cpe
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out build/signoff/puffbird_cpe
 	$(MAKE) own-checks
 
 own-checks: checks

@@ -2,10 +2,14 @@
 include = ["signoff/puffbird_cpe.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
+# The layout judged: the final ECO stage; the Makefile's pre-ECO extraction sets 6_final
+[vars]
+stage = "7_eco"
+
 [files]
 synth = "build/flow/synth/puffbird_cpe.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/$stage.def"
+gds = "build/flow/$stage.gds"
 
 # Modes
 [[mode]]
