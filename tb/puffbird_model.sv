@@ -723,33 +723,51 @@ package puffbird_model_pkg;
     // ended, or -1.
     function int sync_feed(sync_state sy, int s, bit [7:0] d[32], int from, int to, bit optional,
                            bit [47:0] stamp, bit exact, output int reason);
+      int off;
+      int plen;
+      int span;
+      int at;
+      header_t hdr;
+
+      // work on copies, which is much faster than going through the handle
+      off = sy.off;
+      plen = sy.plen;
+      span = sy.span;
+      hdr = sy.hdr;
       reason = LEFT_NONE;
+      at = -1;
       for (int i = from; i < to; i++) begin
-        if (sy.plen == 0 || sy.off < sy.span)
-          sy.hdr[sy.off] = d[i];
-        sy.off++;
-        if (sy.off == 8) begin
-          if (!plausible(sy.hdr)) begin
+        if (plen == 0 || off < span)
+          hdr[off] = d[i];
+        off++;
+        if (off == 8) begin
+          if (!plausible(hdr)) begin
             bump(REG_SYNC_LOST, !optional);
             reason = LEFT_LOST;
-            return i;
+            at = i;
+            break;
           end
-          sy.plen = int'({sy.hdr[7], sy.hdr[6], sy.hdr[5], sy.hdr[4]});
-          sy.span = span_of(sy.hdr);
+          plen = int'({hdr[7], hdr[6], hdr[5], hdr[4]});
+          span = span_of(hdr);
         end
-        if (sy.plen != 0 && sy.off == sy.span) begin
-          if (!header_done(sy.hdr, s, optional, stamp, exact)) begin
+        if (plen != 0 && off == span) begin
+          if (!header_done(hdr, s, optional, stamp, exact)) begin
             reason = LEFT_DIGEST;
-            return i;
+            at = i;
+            break;
           end
         end
-        if (sy.plen != 0 && sy.off == sy.plen) begin
-          sy.off = 0;
-          sy.plen = 0;
-          sy.span = 0;
+        if (plen != 0 && off == plen) begin
+          off = 0;
+          plen = 0;
+          span = 0;
         end
       end
-      return -1;
+      sy.off = off;
+      sy.plen = plen;
+      sy.span = span;
+      sy.hdr = hdr;
+      return at;
     endfunction
 
     // a complete span: digest check, then a record or a parity count

@@ -1511,6 +1511,86 @@ module puffbird_tb;
     expect_that(chk.kinds[KIND_OVERFLOW] == 6, $sformatf("six OVERFLOW records (%0d)", chk.kinds[KIND_OVERFLOW]));
     expect_that(chk.kinds[KIND_REPLACED] == 3, $sformatf("three REPLACED records (%0d)", chk.kinds[KIND_REPLACED]));
     read_counters();
+
+    // the upper half of OVERFLOWS first reaches 4 after 262,144 events
+    overflow_flood(80, 262_200);
+    read_counters();
+  endtask
+
+  // One key whose two sets are full, sent again and again as a 72-byte
+  // command without a digest, the shortest PDU that makes a record.
+  // OVERFLOWS is read each time its upper half steps.
+  task automatic overflow_flood(int q, int total);
+    bit [15:0] found[$];
+    bit [15:0] cid;
+    bit [7:0] pdu[$];
+    stream_source scratch;
+    longint unsigned earlier;
+    int s;
+    int sent;
+    int b;
+    int l;
+    int h;
+    int b2;
+    int l2;
+    int h2;
+
+    s = 2 * q;
+    cid = 16'h7A00;
+    key_sets(key_of(s, cid), b, l, h);
+    found.push_back(cid);
+    for (int i = 1; i < 65536 && found.size() < 5; i++) begin
+      key_sets(key_of(s, cid + 16'(i)), b2, l2, h2);
+      if (b2 == b && l2 == l && h2 == h)
+        found.push_back(cid + 16'(i));
+    end
+    $display("overflow: connection %0d, %0d commands of CID %h into full bank %0d set %0d and bank %0d set %0d",
+             q, total, found[4], b, l, b + 4, h);
+    earlier = chk.kinds[KIND_OVERFLOW];
+
+    // The flood spans more than AGE_LIMIT of in_time, so aging is stopped
+    // to keep the four stored commands
+    write(REG_AGE_LIMIT_LO, 0);
+
+    // fill both sets
+    fresh(s);
+    fresh(s + 1);
+    prime(s);
+    prime(s + 1);
+    for (int k = 0; k < 4; k++)
+      void'(writer.command(src[s], found[k], 8'h01, 32'(k), 16'(k), 0));
+
+    // the fifth key, topped up so that the plan never runs dry
+    scratch = new(s, 0);
+    void'(writer.command(scratch, found[4], 8'h02, 32'd4, 16'd4, 0, 0));
+    pdu = scratch.bytes;
+    sent = 0;
+    while (sent < total) begin
+      while (plan.size() < 64 && sent < total) begin
+        foreach (pdu[i])
+          src[s].bytes.push_back(pdu[i]);
+        src[s].queued_total += longint'(pdu.size());
+        sent++;
+        while (src[s].queued() >= 32)
+          emit(s);
+        if (sent % 65536 == 0)
+          read(REG_OVERFLOWS);
+      end
+      @(posedge seg_clk);
+    end
+    writer.pad(src[s]);
+    emit_all(s);
+    drain();
+    expect_that(chk.kinds[KIND_OVERFLOW] == earlier + longint'(total),
+                $sformatf("%0d OVERFLOW records of the fifth key (%0d)", total, chk.kinds[KIND_OVERFLOW] - earlier));
+
+    // empty the sets again
+    for (int k = 0; k < 4; k++)
+      void'(writer.response(src[s + 1], found[k], 16'd0, 32'(k)));
+    writer.pad(src[s + 1]);
+    emit_all(s + 1);
+    write(REG_AGE_LIMIT_LO, 1_000_000);
+    drain();
   endtask
 
   // header fragments across stream switches: past 64 fragments, then an empty pool
@@ -2400,6 +2480,7 @@ module puffbird_tb;
       "hunt":                            limit_us = 20.0;
       "boundaries", "straddle", "egress": limit_us = 15.0;
       "config":                          limit_us = 20.0;
+      "overflow":                        limit_us = 1200.0;
       default:                           limit_us = 10.0;
     endcase
     limit_us = limit_us * period / 0.64;
