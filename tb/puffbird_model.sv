@@ -1000,7 +1000,9 @@ package puffbird_model_pkg;
     snapshot_t history[$];
     snapshot_t oldest;
     bit [38:0] age_limit;
-    bit [38:0] age_limit_before;
+    bit [38:0] limit_out;
+    bit [38:0] limit_out_before;
+    bit limit_open;
     int stored;
 
     function new();
@@ -1014,7 +1016,9 @@ package puffbird_model_pkg;
       oldest = '0;
       history.delete();
       age_limit = AGE_LIMIT_RESET;
-      age_limit_before = AGE_LIMIT_RESET;
+      limit_out = AGE_LIMIT_RESET;
+      limit_out_before = AGE_LIMIT_RESET;
+      limit_open = 0;
       stored = 0;
     endfunction
 
@@ -1026,7 +1030,9 @@ package puffbird_model_pkg;
       c.history = history;
       c.oldest = oldest;
       c.age_limit = age_limit;
-      c.age_limit_before = age_limit_before;
+      c.limit_out = limit_out;
+      c.limit_out_before = limit_out_before;
+      c.limit_open = limit_open;
       c.stored = stored;
       return c;
     endfunction
@@ -1171,14 +1177,10 @@ package puffbird_model_pkg;
         if (history[i].cycle + 64'(reorder_cycles) <= it.cycle)
           early = history[i];
       if (a.write) begin
-        if (a.address == REG_AGE_LIMIT_LO) begin
-          age_limit_before = age_limit;
+        if (a.address == REG_AGE_LIMIT_LO)
           age_limit[31:0] = a.wdata;
-        end
-        if (a.address == REG_AGE_LIMIT_HI) begin
-          age_limit_before = age_limit;
+        if (a.address == REG_AGE_LIMIT_HI)
           age_limit[38:32] = a.wdata[6:0];
-        end
         return;
       end
       if (!update_answer)
@@ -1210,6 +1212,25 @@ package puffbird_model_pkg;
 
     function void timeout_seen();
       now.timeouts++;
+    endfunction
+
+    // AGE_LIMIT in the order of the output records. A write applies from
+    // the FIFO record after it on, so until that record comes out a TIMEOUT
+    // may still use the old limit. Every record but a TIMEOUT comes from a
+    // FIFO record.
+    function void limit_order(bit [255:0] r);
+      bit [7:0] address;
+      address = r[239:232];
+      if (int'(r[255:252]) == KIND_ACK && (address == REG_AGE_LIMIT_LO || address == REG_AGE_LIMIT_HI)) begin
+        limit_out_before = limit_out;
+        if (address == REG_AGE_LIMIT_LO)
+          limit_out[31:0] = r[31:0];
+        else
+          limit_out[38:32] = r[6:0];
+        limit_open = 1;
+      end else begin
+        limit_open = 0;
+      end
     endfunction
   endclass
 
@@ -1320,6 +1341,8 @@ package puffbird_checker_pkg;
       outputs++;
       kinds[kind]++;
       last_record = r;
+      if (kind != KIND_TIMEOUT)
+        core.limit_order(r);
       case (kind)
         KIND_JOINED, KIND_REPLACED, KIND_UNMATCHED, KIND_OVERFLOW: capsule_output(r);
         KIND_DROP: drop_notice(r);
@@ -1600,11 +1623,9 @@ package puffbird_checker_pkg;
       wanted = r[105:66] - e.stamp[39:0];
       if (!near({8'd0, age}, {8'd0, wanted}, 40, e.exact ? 0 : 1))
         fail($sformatf("TIMEOUT age %0d is not retirement time minus command time (%0d)", age, wanted));
-      // either the current AGE_LIMIT or the one before its last write may apply
-      if (age[39] || !((core.age_limit != 0 && age > {1'b0, core.age_limit})
-                       || (core.age_limit_before != 0 && age > {1'b0, core.age_limit_before})))
-        fail($sformatf("TIMEOUT with age %0d, not above AGE_LIMIT %0d (or %0d before)", age, core.age_limit,
-                       core.age_limit_before));
+      if (age[39] || !limit_passed(age))
+        fail($sformatf("TIMEOUT with age %0d, not above AGE_LIMIT %0d or a limit in flight", age,
+                       core.limit_out));
       // a segment reset can take the time base back below the core time
       if (r[113:66] > 48'(seg.latest + 2))
         fail($sformatf("TIMEOUT at core time %0d, later than the time base has been %0d", r[113:66], seg.latest));
@@ -1615,6 +1636,31 @@ package puffbird_checker_pkg;
       core.ways[bank][set][way].valid = 0;
       core.stored--;
       core.timeout_seen();
+    endfunction
+
+    // A write is in flight from the acceptance of its beat until the FIFO
+    // record after it (interface.rst, Configuration and Where requests
+    // meet). Its limit and the one before it may both apply to a TIMEOUT.
+    function bit limit_passed(bit [39:0] age);
+      bit [38:0] limit;
+      if (core.limit_out != 0 && age > {1'b0, core.limit_out})
+        return 1;
+      if (core.limit_open && core.limit_out_before != 0 && age > {1'b0, core.limit_out_before})
+        return 1;
+      limit = core.limit_out;
+      foreach (seg.answers[i]) begin
+        if (seg.answers[i].write && !seg.answers[i].seen) begin
+          if (seg.answers[i].address == REG_AGE_LIMIT_LO)
+            limit[31:0] = seg.answers[i].wdata;
+          else if (seg.answers[i].address == REG_AGE_LIMIT_HI)
+            limit[38:32] = seg.answers[i].wdata[6:0];
+          else
+            continue;
+          if (limit != 0 && age > {1'b0, limit})
+            return 1;
+        end
+      end
+      return 0;
     endfunction
 
     // --- configuration answers ----------------------------------------------

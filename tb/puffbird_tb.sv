@@ -260,6 +260,11 @@ module puffbird_tb;
   localparam int READY_AFTER  = 3;
   localparam int READY_BURSTS = 4;
 
+  // actions of an aging race
+  localparam int RACE_NONE    = 0;
+  localparam int RACE_REPLACE = 1;
+  localparam int RACE_WRITE   = 2;
+
   typedef struct {
     beat_t beat;
     bit fixed;
@@ -358,6 +363,9 @@ module puffbird_tb;
   bit shift_hold = 0;
   bit capture_watch = 0;
   logic [256:0] capture_seen[$];
+  bit race_watch = 0;
+  longint unsigned race_cycle[$];
+  logic [255:0] race_record[$];
 
   // --- clocks -------------------------------------------------------------------
 
@@ -481,6 +489,10 @@ module puffbird_tb;
       if (moved) begin
         chk.observe(out_data);
         last_output_cycle = core_cycle;
+        if (race_watch) begin
+          race_cycle.push_back(core_cycle);
+          race_record.push_back(out_data);
+        end
       end
       holding = out_valid === 1'b1 && out_ready !== 1'b1;
       held = out_data;
@@ -1928,7 +1940,232 @@ module puffbird_tb;
                               chk.kinds[KIND_JOINED] - joined_before));
       end
     end
+    aging_races();
     read_counters();
+  endtask
+
+  // Races of an aging step with a capsule or a limit write on the set that
+  // it works on. A due marker 64 positions before the set in the sweep
+  // shows by its TIMEOUT when the set will be probed, and the action follows
+  // that TIMEOUT after a delay in seg_clk cycles. Spacings are core cycles
+  // from the marker's TIMEOUT to a later record, and each race corrects the
+  // delay from the spacing of the one before.
+  //
+  // With no action the set's first TIMEOUT comes at the lead spacing. A
+  // replacement five cycles ahead of it reaches the pairing pipeline right
+  // behind the probe of its set. A limit write from three cycles ahead up
+  // to the lead meets the set's first retire step in flight. Four cycles
+  // ahead it lands in the cycle where that step is granted, where the block
+  // retires both ways under the old limit after the write (runs/test_gaps.rst),
+  // so the writes aim one and two cycles ahead and come from a late start.
+  task automatic aging_races();
+    int q;
+    int lead;
+    int first;
+    int action;
+    int delay;
+    int target;
+    int step;
+    int hits;
+    string note;
+
+    $display("aging: races of the sweep with a replacement and with a limit write on one set");
+    q = 130;
+    lead = -1;
+    for (int i = 0; i < 4 && lead < 0; i++) begin
+      aging_race(q, RACE_NONE, 0, first, action);
+      q++;
+      lead = first;
+    end
+    expect_that(lead > 0, $sformatf("the set's first TIMEOUT follows the marker's by %0d core cycles", lead));
+    if (lead <= 0)
+      return;
+
+    // replacements, from an early start
+    hits = 0;
+    delay = 20;
+    for (int i = 0; i < 6; i++) begin
+      aging_race(q, RACE_REPLACE, delay, first, action);
+      q++;
+      if (action < 0) begin
+        $display("  replacement %0d cycles after the marker: no REPLACED record", delay);
+        continue;
+      end
+      note = "";
+      if (action == lead - 5) begin
+        note = ", right behind the probe";
+        hits++;
+      end
+      $display("  replacement %0d cycles after the marker, REPLACED at spacing %0d%s", delay, action, note);
+      delay = delay + lead - 5 - action;
+    end
+    expect_that(hits >= 2, $sformatf("%0d replacements reached the pipeline right behind the probe of their set", hits));
+
+    // Limit writes, from a late start. A long step falls one cycle short,
+    // so no correction can carry a write into the grant cycle.
+    hits = 0;
+    delay = 60;
+    for (int i = 0; i < 6; i++) begin
+      aging_race(q, RACE_WRITE, delay, first, action);
+      q++;
+      if (action < 0) begin
+        $display("  limit write %0d cycles after the marker: no ACK", delay);
+        continue;
+      end
+      note = "";
+      if (action >= lead - 3 && action <= lead) begin
+        note = ", with the first retire step in flight";
+        hits++;
+      end
+      $display("  limit write %0d cycles after the marker, ACK at spacing %0d%s", delay, action, note);
+      target = lead - 1 - (i + 1) % 2;
+      step = target - action;
+      if (step < -4)
+        step++;
+      delay = delay + step;
+    end
+    expect_that(hits >= 2, $sformatf("%0d limit writes met the set's first retire step in flight", hits));
+  endtask
+
+  // index of the first record seen in a race with this kind, stream and CID, or -1
+  function automatic int race_find(int kind, int stream, bit [15:0] cid, int from = 0);
+    for (int i = from; i < race_record.size(); i++)
+      if (int'(race_record[i][255:252]) == kind && int'(race_record[i][251:242]) == stream
+          && race_record[i][241:226] == cid)
+        return i;
+    return -1;
+  endfunction
+
+  // index of the first answer seen in a race to this address with this value, or -1
+  function automatic int race_answer(int kind, bit [7:0] address, bit [31:0] value, int from = 0);
+    for (int i = from; i < race_record.size(); i++)
+      if (int'(race_record[i][255:252]) == kind && race_record[i][239:232] == address
+          && race_record[i][31:0] == value)
+        return i;
+    return -1;
+  endfunction
+
+  // A set of bank b holding two due commands, the key of a third in the
+  // set of bank b + 4, and a due marker 64 positions before the set. After
+  // the marker's TIMEOUT and the delay, a fresh command replaces the first
+  // way, or a write raises AGE_LIMIT and a read follows it. Gives the
+  // spacing of the first way's TIMEOUT when nothing came before it, and of
+  // the action's own record; -1 where there is none.
+  task automatic aging_race(int q, int kind, int delay, output int first, output int action);
+    localparam bit [31:0] LOW = 100;
+    localparam bit [31:0] HIGH = 1_000_000;
+    int s;
+    int b;
+    int l;
+    int h;
+    int b2;
+    int l2;
+    int h2;
+    int target;
+    int other;
+    int waited;
+    int at;
+    int marker_at;
+    int first_at;
+    bit [15:0] marker;
+    bit [15:0] cids[3];
+
+    s = 2 * q;
+    first = -1;
+    action = -1;
+
+    // the set of bank b + 4 lies away from the marker and the target in the sweep
+    do begin
+      cids[0] = 16'(rng.next());
+      key_sets(key_of(s, cids[0]), b, l, h);
+      target = 8 * l + b;
+      other = 8 * h + 4 + b;
+    end while ((other - target + 2048 + 96) % 2048 < 192);
+    cids[1] = cids[0] ^ same_set_mask(1);
+    cids[2] = cids[0] ^ same_set_mask(2);
+    marker = cids[0];
+    do begin
+      marker = marker + 16'd1;
+      key_sets(key_of(s, marker), b2, l2, h2);
+    end while (b2 != b || l2 != (l + 248) % 256);
+
+    // store the marker, then the first and third key in bank b and the second in bank b + 4
+    fresh(s);
+    fresh(s + 1);
+    prime(s);
+    prime(s + 1);
+    void'(writer.command(src[s], marker, 8'h02, 32'd0, 16'd0, 0));
+    for (int k = 0; k < 3; k++)
+      void'(writer.command(src[s], cids[k], 8'h02, 32'(k + 1), 16'(k + 1), 0));
+    writer.pad(src[s]);
+    emit_all(s);
+    wait_sent();
+    repeat (300) @(posedge seg_clk);
+
+    // queue the replacement and the beats that keep the segment side awake
+    if (kind == RACE_REPLACE) begin
+      void'(writer.command(src[s], cids[0], 8'h02, 32'd9, 16'd9, 0));
+      writer.pad(src[s]);
+    end
+    void'(writer.other(src[s + 1], 8'h07, 200));
+
+    // lower the limit under the age of all four
+    race_record.delete();
+    race_cycle.delete();
+    race_watch = 1;
+    write(REG_AGE_LIMIT_LO, LOW);
+    read(REG_AGE_LIMIT_LO);
+
+    // A beat every 500 cycles keeps time records out of the core while the
+    // sweep comes round
+    waited = 0;
+    marker_at = -1;
+    while (marker_at < 0 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited % 500 == 0)
+        emit(s + 1);
+      marker_at = race_find(KIND_TIMEOUT, s, marker);
+    end
+
+    // act, unless the sweep met the set before the marker
+    if (marker_at >= 0 && race_find(KIND_TIMEOUT, s, cids[0]) < 0 && race_find(KIND_TIMEOUT, s, cids[2]) < 0) begin
+      repeat (delay) @(posedge seg_clk);
+      case (kind)
+        RACE_REPLACE: emit_all(s);
+        RACE_WRITE: begin
+          write(REG_AGE_LIMIT_LO, HIGH);
+          read(REG_AGE_LIMIT_LO);
+        end
+        default: ;
+      endcase
+      repeat (400) @(posedge core_clk);
+      case (kind)
+        RACE_REPLACE: at = race_find(KIND_REPLACED, s, cids[0], marker_at);
+        RACE_WRITE:   at = race_answer(KIND_ACK, 8'(REG_AGE_LIMIT_LO), HIGH, marker_at);
+        default:      at = -1;
+      endcase
+      first_at = race_find(KIND_TIMEOUT, s, cids[0], marker_at);
+      if (at >= 0)
+        action = int'(race_cycle[at] - race_cycle[marker_at]);
+      if (first_at >= 0 && (at < 0 || first_at < at))
+        first = int'(race_cycle[first_at] - race_cycle[marker_at]);
+    end else begin
+      $display("  the sweep reached the set before its marker");
+    end
+    race_watch = 0;
+
+    // answer every command and raise the limit again
+    if (kind != RACE_WRITE || action < 0)
+      write(REG_AGE_LIMIT_LO, HIGH);
+    emit_all(s + 1);
+    void'(writer.response(src[s + 1], marker, 16'd0, 32'd0));
+    for (int k = 0; k < 3; k++)
+      void'(writer.response(src[s + 1], cids[k], 16'd0, 32'(k + 1)));
+    writer.pad(src[s + 1]);
+    emit_all(s + 1);
+    emit_all(s);
+    drain();
   endtask
 
   // each reset alone in mid-traffic
