@@ -58,6 +58,15 @@ module core_tb;
   int unsigned replaced;
   int unsigned capsules;
 
+  // AGE_LIMIT in the order of the output records, the one before the last
+  // write, and the limit after each write that the core has taken and not
+  // yet answered
+  bit [38:0]   limit_out;
+  bit [38:0]   limit_before;
+  bit          limit_open;
+  bit [38:0]   limit_taken [$];
+  int          timeouts_ahead;
+
   // Traffic and expected records
   bit [127:0]  records [$];
   bit [255:0]  expected [$];
@@ -289,6 +298,7 @@ module core_tb;
           out[31:0] = rec[87:56];
           if (rec[95:88] == REG_AGE_LIMIT_LO) age_limit[31:0] = rec[87:56];
           if (rec[95:88] == REG_AGE_LIMIT_HI) age_limit[38:32] = rec[62:56];
+          if (rec[95:88] == REG_AGE_LIMIT_LO || rec[95:88] == REG_AGE_LIMIT_HI) limit_taken.push_back(age_limit);
         end
         expected.push_back(out);
       end
@@ -311,6 +321,43 @@ module core_tb;
     endcase
   endfunction
 
+  function automatic bit above(input bit [39:0] age, input bit [38:0] limit);
+    return limit != 0 && {1'b0, age} > {2'b0, limit};
+  endfunction
+
+  // A limit write is in flight from the moment the core takes it from the
+  // FIFO until the next FIFO record, from which on it applies (interface.rst,
+  // Configuration and Where requests meet). Output records leave in FIFO
+  // order with each TIMEOUT where its retirement fell (interface.rst,
+  // Records), so the window closes with the first record after the write's
+  // ACK. Meanwhile a TIMEOUT may exceed the old limit or the new one.
+  function automatic bit age_passed(input bit [39:0] age);
+    if (!positive40(age))
+      return 1'b0;
+    if (above(age, limit_out) || (limit_open && above(age, limit_before)))
+      return 1'b1;
+    foreach (limit_taken[index])
+      if (above(age, limit_taken[index]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Follow the limit through the output records other than TIMEOUTs
+  function automatic void limit_order(input bit [255:0] got);
+    if (got[255:252] == KIND_ACK && (got[239:232] == REG_AGE_LIMIT_LO || got[239:232] == REG_AGE_LIMIT_HI)) begin
+      limit_before = limit_out;
+      if (got[239:232] == REG_AGE_LIMIT_LO)
+        limit_out[31:0] = got[31:0];
+      else
+        limit_out[38:32] = got[6:0];
+      if (limit_taken.size() != 0)
+        void'(limit_taken.pop_front());
+      limit_open = 1'b1;
+    end else begin
+      limit_open = 1'b0;
+    end
+  endfunction
+
   // A TIMEOUT from the design must name a stored, expired entry
   task automatic check_timeout(input bit [255:0] got);
     bit [24:0] key;
@@ -319,6 +366,8 @@ module core_tb;
     bit [39:0] age;
     bit        matched;
     matched = 1'b0;
+    if (limit_taken.size() != 0)
+      timeouts_ahead++;
     key = make_key(got[251:242], got[241:226]);
     key_sets(key, bank, sets[0], sets[1]);
     for (int s = 0; s < 2; s++) begin
@@ -330,8 +379,8 @@ module core_tb;
           if (got != entry_record(KIND_TIMEOUT, e, '0, core_time, age)) begin
             $display("FAIL: TIMEOUT fields %h", got);
             errors++;
-          end else if (!positive40(age) || {1'b0, age} <= {2'b0, age_limit} || age_limit == 0) begin
-            $display("FAIL: TIMEOUT of an entry aged %0d, limit %0d", age, age_limit);
+          end else if (!age_passed(age)) begin
+            $display("FAIL: TIMEOUT of an entry aged %0d, limit %0d", age, limit_out);
             errors++;
           end
           table_model[s * 4 + bank][sets[s]][w].valid = 1'b0;
@@ -375,6 +424,9 @@ module core_tb;
         if (!rd_pop) stall_cycles++;
       end
       if (rst_n && out_valid && out_ready) begin
+        if (out_data[255:252] != KIND_TIMEOUT) begin
+          limit_order(out_data);
+        end
         if (out_data[255:252] == KIND_TIMEOUT) begin
           check_timeout(out_data);
         end else if (expected.size() == 0) begin
@@ -485,6 +537,10 @@ module core_tb;
     end
     core_time = '0;
     age_limit = AGE_LIMIT_RESET;
+    limit_out = AGE_LIMIT_RESET;
+    limit_before = AGE_LIMIT_RESET;
+    limit_open = 1'b0;
+    limit_taken.delete();
     {joined, timeouts, unmatched, overflows, replaced, capsules} = '0;
     wait (ready);
     @(posedge clk);
@@ -891,6 +947,153 @@ module core_tb;
       errors++;
     end
   endtask
+
+  // Two due ways in one set, whose first retire step is granted 1 to 8
+  // cycles before a write that raises the limit above their age, and a read
+  // right behind the write. The core takes the write before the first
+  // TIMEOUT leaves, so that TIMEOUT and any before the read's answer may use
+  // the old limit; none may come after it.
+  task automatic test_aging_first();
+    bit [39:0] when;
+    int        ahead;
+    bit        injected;
+    when = 40'd800000;
+    injected = 1'b0;
+    $display("aging_first: a retire step granted before a limit write, whose TIMEOUT leaves after the write is taken");
+    for (int round = 0; round < 8; round++) begin
+      bit [24:0] base;
+      bit [24:0] keys [$];
+      bit [1:0]  bank;
+      bit [7:0]  set_a;
+      bit [7:0]  set_b;
+      bit [10:0] position;
+      base = {9'(70 + 23 * round), 16'(4000 + 611 * round)};
+      find_partners(base, 2, keys);
+      key_sets(base, bank, set_a, set_b);
+      position = {set_a, 1'b0, bank};
+
+      // set A holds base and keys[1], both due once the time moves; set B a fresh keys[0]
+      records.push_back(config_record(1'b1, REG_AGE_LIMIT_LO, 16'd1, 32'd1000, when));
+      records.push_back(cmd_record({base[24:16], 1'b0}, base[15:0], when));
+      records.push_back(cmd_record({keys[0][24:16], 1'b0}, keys[0][15:0], when + 40'd2000));
+      records.push_back(cmd_record({keys[1][24:16], 1'b0}, keys[1][15:0], when));
+      wait_drained(1000);
+      records.push_back(time_record({8'd0, when + 40'd2000}));
+
+      // wait for the grant of the first retire step of set A
+      #0.05;
+      while (!(dut.u_aging.grant && dut.u_aging.retire && dut.u_aging.position == position)) begin
+        @(posedge clk);
+        #0.05;
+      end
+      repeat (round + 1) @(posedge clk);
+      ahead = timeouts_ahead;
+      records.push_back(config_record(1'b1, REG_AGE_LIMIT_LO, 16'd2, 32'd1_000_000, when + 40'd2000));
+      records.push_back(config_record(1'b0, REG_AGE_LIMIT_LO, 16'd3, '0, when + 40'd2000));
+      wait_drained(1000);
+      repeat (4500) @(posedge clk);
+      $display("aging_first: write %0d cycles after the grant, %0d TIMEOUTs after the core took it", round + 1,
+               timeouts_ahead - ahead);
+      if (timeouts_ahead == ahead) begin
+        $display("FAIL: no TIMEOUT left after the core took the write");
+        errors++;
+      end
+
+      // Self-check: once the read's answer is out, a TIMEOUT of the second
+      // way, aged between the two limits, is a wrong record
+      if ($test$plusargs("inject_timeout") && !injected) begin
+        bit [1:0] b;
+        bit [7:0] sets [2];
+        key_sets(keys[1], b, sets[0], sets[1]);
+        foreach (table_model[bank_index, set_index, way]) begin
+          entry_t e;
+          e = table_model[bank_index][set_index][way];
+          if (!injected && e.valid && make_key(e.stream, e.cid) == keys[1]) begin
+            $display("aging_first: injected a TIMEOUT of an entry aged %0d after the read's answer",
+                     core_time[39:0] - e.when);
+            check_timeout(entry_record(KIND_TIMEOUT, e, '0, core_time, core_time[39:0] - e.when));
+            table_model[bank_index][set_index][way] = e;
+            timeouts--;
+            injected = 1'b1;
+          end
+        end
+      end
+
+      records.push_back(resp_record({base[24:16], 1'b1}, base[15:0], when + 40'd2001));
+      records.push_back(resp_record({keys[0][24:16], 1'b1}, keys[0][15:0], when + 40'd2001));
+      records.push_back(resp_record({keys[1][24:16], 1'b1}, keys[1][15:0], when + 40'd2001));
+      wait_drained(1000);
+      when = when + 40'd10000;
+    end
+    if ($test$plusargs("inject_timeout") && !injected) begin
+      $display("FAIL: no second way left to inject a TIMEOUT for");
+      errors++;
+    end
+    $display("aging_first: %0d TIMEOUTs in all between a write taken by the core and its ACK", timeouts_ahead);
+  endtask
+
+  // A write whose limit reaches the aging logic in the cycle where the first
+  // retire step of a set with two due ways is granted, and a read right
+  // behind the write. The new limit is above their age and applies from the
+  // read on, so neither way may time out after the read's answer.
+  int grant_meets;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_aging.limit_write && dut.u_aging.grant && dut.u_aging.retire &&
+        !dut.u_aging.pending_issued_q && dut.u_aging.pending_due_q == 2'b11) begin
+      grant_meets++;
+    end
+  end
+
+  task automatic test_aging_grant();
+    bit [39:0] when;
+    when = 40'd900000;
+    $display("aging_grant: a limit write that reaches the aging logic as the first retire step is granted");
+    for (int round = 0; round < 3; round++) begin
+      bit [24:0] base;
+      bit [24:0] keys [$];
+      bit [1:0]  bank;
+      bit [7:0]  set_a;
+      bit [7:0]  set_b;
+      bit [10:0] position;
+      base = {9'(90 + 31 * round), 16'(5000 + 701 * round)};
+      find_partners(base, 2, keys);
+      key_sets(base, bank, set_a, set_b);
+      position = {set_a, 1'b0, bank};
+      records.push_back(config_record(1'b1, REG_AGE_LIMIT_LO, 16'd1, 32'd1000, when));
+      records.push_back(cmd_record({base[24:16], 1'b0}, base[15:0], when));
+      records.push_back(cmd_record({keys[0][24:16], 1'b0}, keys[0][15:0], when + 40'd2000));
+      records.push_back(cmd_record({keys[1][24:16], 1'b0}, keys[1][15:0], when));
+      wait_drained(1000);
+      records.push_back(time_record({8'd0, when + 40'd2000}));
+
+      // the write follows the probe of set A by one to three cycles
+      #0.05;
+      while (!(dut.u_aging.grant && !dut.u_aging.retire && dut.u_aging.position == position)) begin
+        @(posedge clk);
+        #0.05;
+      end
+      repeat (round + 1) @(posedge clk);
+      records.push_back(config_record(1'b1, REG_AGE_LIMIT_LO, 16'd2, 32'd1_000_000, when + 40'd2000));
+      records.push_back(config_record(1'b0, REG_AGE_LIMIT_LO, 16'd3, '0, when + 40'd2000));
+      wait_drained(1000);
+      repeat (4500) @(posedge clk);
+      records.push_back(resp_record({base[24:16], 1'b1}, base[15:0], when + 40'd2001));
+      records.push_back(resp_record({keys[0][24:16], 1'b1}, keys[0][15:0], when + 40'd2001));
+      records.push_back(resp_record({keys[1][24:16], 1'b1}, keys[1][15:0], when + 40'd2001));
+      wait_drained(1000);
+      when = when + 40'd10000;
+    end
+    $display("aging_grant: %0d cycles with the new limit arriving as a first retire step is granted", grant_meets);
+    if (grant_meets == 0) begin
+      $display("FAIL: the write never met the grant of a first retire step");
+      errors++;
+    end
+    if (joined != 9 || timeouts != 0) begin
+      $display("FAIL: %0d joined, %0d timeouts", joined, timeouts);
+      errors++;
+    end
+  endtask
 `endif
 
   task automatic test_counters();
@@ -1041,6 +1244,8 @@ module core_tb;
       "aging_touch": test_aging_touch();
       "aging_race": test_aging_race();
       "aging_cancel": test_aging_cancel();
+      "aging_first": test_aging_first();
+      "aging_grant": test_aging_grant();
 `endif
       "time_wrap": test_time_wrap();
       "counters":  test_counters();

@@ -9,6 +9,17 @@ models=$root/tb/models
 here=$root/tests/unit/core
 passed=0
 failed=0
+missed=0
+
+# Tests that the frozen RTL fails, each with its reason and the failure it
+# gives. They still run, and report MISS instead of FAIL while they fail in
+# that way.
+declare -A listed=(
+  ["core aging_grant"]="a limit write that reaches the aging logic in the grant cycle of a set's first retire step lets both due ways retire under the old limit after the next record (runs/test_gaps.rst)"
+)
+declare -A listed_failure=(
+  ["core aging_grant"]="^FAIL: TIMEOUT of an entry aged"
+)
 
 mkdir -p "$build"
 
@@ -67,10 +78,16 @@ run_bench() {
   local label=$1
   local binary=$2
   shift 2
+  local reason=${listed[$label]:-}
   echo "run $label"
   if timeout 300 "$binary" "$@" > "$build/run_${label// /_}.log" 2>&1 &&
      grep -q '^PASS$' "$build/run_${label// /_}.log"; then
+    [ -n "$reason" ] && echo "$label passes now; take it off the listed misses"
     result "$label" pass
+  elif [ -n "$reason" ] && grep -q "${listed_failure[$label]}" "$build/run_${label// /_}.log"; then
+    grep 'FAIL' "$build/run_${label// /_}.log" | head -5
+    missed=$((missed + 1))
+    echo "MISS $label: $reason"
   else
     grep 'FAIL' "$build/run_${label// /_}.log" | head -5
     result "$label" fail
@@ -94,7 +111,7 @@ fi
 
 if build_bench core_tb "$models/asap7_cells.v" "$models/fakeram_256x128.sv" "${core_files[@]}" \
      "$here/core_tb.sv"; then
-  for test in ${TESTS:-pairing same_set overflow stall aging aging_ways aging_touch aging_race aging_cancel time_wrap counters overflow_count egress}; do
+  for test in ${TESTS:-pairing same_set overflow stall aging aging_ways aging_touch aging_race aging_cancel aging_first aging_grant time_wrap counters overflow_count egress}; do
     run_bench "core $test" "$build/obj_core_tb/core_tb" "+test=$test"
   done
 else
@@ -103,9 +120,24 @@ fi
 
 if [ "${SELF_CHECK:-1}" != 1 ]; then
   echo "self-checks skipped (SELF_CHECK=${SELF_CHECK})"
-  echo "$passed passed, $failed failed"
+  echo "$passed passed, $failed failed, $missed missed"
   [ "$failed" -eq 0 ]
   exit
+fi
+
+# The TIMEOUT check must refuse the old limit once the record after a limit
+# write has come out. aging_first hands it a TIMEOUT of a way aged between
+# the two limits right after the answer to the read behind the write. This
+# runs the good build, before the checks below rebuild it from broken RTL.
+echo "self-check: old limit after the write's window"
+log=$build/inject_aging_first.log
+if [ -x "$build/obj_core_tb/core_tb" ] &&
+   { timeout 300 "$build/obj_core_tb/core_tb" +test=aging_first +inject_timeout > "$log" 2>&1
+     grep -q '^FAIL$' "$log"; } &&
+   grep -q 'injected a TIMEOUT' "$log" && grep -q '^FAIL: TIMEOUT of an entry aged' "$log"; then
+  result "self-check: old limit after the write's window is caught" pass
+else
+  result "self-check: old limit after the write's window is caught" fail
 fi
 
 # Each self-check breaks one line of a copy of the RTL and runs one test,
@@ -180,5 +212,5 @@ mutant "overflow counter bit 18 stuck" config_core.sv \
   's/count_q\[31:16\] <= count_q\[31:16\] + 16'"'"'(low_full_q);/count_q[31:16] <= (count_q[31:16] + 16'"'"'(low_full_q)) \& (index == 3 ? 16'"'"'hFFFB : 16'"'"'hFFFF);/' \
   overflow_count
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed missed"
 [ "$failed" -eq 0 ]
