@@ -228,9 +228,11 @@ module aging (
 
   // Outcomes of this cycle. A failed retire or a dropped pending set goes
   // back furthest, to the pending set; a probe goes back to its own set.
+  // A retire step granted in the cycle of a limit change is issued already:
+  // it is cancelled like any issued step, fails, and rewinds when done.
   assign fill           = f_current && !suppress && f_due_q != 2'b00 && !pending_valid_q;
   assign rewind_pending = pending_valid_q &&
-                          ((done_q && !made_q) || (suppress && !pending_issued_q));
+                          ((done_q && !made_q) || (suppress && !pending_issued_q && !(grant && offer_retire)));
   assign rewind_probe   = f_current && (suppress || (f_due_q != 2'b00 && pending_valid_q));
 
   always_ff @(posedge clk) begin

@@ -15,10 +15,8 @@ missed=0
 # gives. They still run, and report MISS instead of FAIL while they fail in
 # that way.
 declare -A listed=(
-  ["core aging_grant"]="a limit write that reaches the aging logic in the grant cycle of a set's first retire step lets both due ways retire under the old limit after the next record (runs/test_gaps.rst)"
 )
 declare -A listed_failure=(
-  ["core aging_grant"]="^FAIL: TIMEOUT of an entry aged"
 )
 
 mkdir -p "$build"
