@@ -148,3 +148,55 @@ on short beats, time, egress, key reuse, reset assertion and configuration.
      - ``in_ready`` clears from the reset synchronizer's second stage.
    * - ``out_ready`` registered inside the block breaks valid/ready.
      - ``out_ready`` is sampled directly at the output register.
+
+Findings after the first full pass
+----------------------------------
+
+The first whole sign-off (be76f7c) and a review of the tests after it gave
+these findings. ``runs/closure.rst`` and ``runs/test_gaps.rst`` hold the
+runs and figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Finding
+     - Fix
+     - Closed in
+   * - P1
+     - Static IR drop 4.32% at VDD against 3%, worst at the record FIFO's
+       register files. The macros' models charge clock energy on every
+       edge, and every macro clock ran free.
+     - A clock gate in front of every macro, opened only in cycles that
+       access it (d3d8ba6); each bump lands on a crossing of its own
+       rail's M9 and M8 straps (6619c82).
+     - Sign-off runs ``gate1`` (2.86%) and ``gate1b`` (1.77%), and the
+       whole sign-off of the closed layout
+   * - P2
+     - Hold at FF +3.0 ps after the gating change, under the +5 ps that the
+       chip's flat timing needs; the flow's extraction leaves the via
+       resistance out.
+     - A scripted ECO on sign-off's own parasitics with a 12 ps setup and
+       an 8 ps hold margin (``flow/eco.tcl``).
+     - The whole sign-off of the closed layout
+   * - P3
+     - Sign-off's mutation check runs only the top-level bench, and three
+       mutants were killed only by the core unit tests.
+     - The ``overflow`` run drives OVERFLOWS past 2\ :sup:`18`, and the
+       ``aging`` run races the sweep with replacements and limit writes.
+     - ``overflow``, ``aging``; ``runs/test_gaps.rst``
+   * - P4
+     - The core unit checker held each TIMEOUT to the limit it knew, so a
+       TIMEOUT that correctly comes before a limit write failed it.
+     - Either limit is accepted while a write is in flight; new cases
+       ``aging_first`` and ``aging_grant`` and a self-check with a wrong
+       TIMEOUT.
+     - ``tests/unit/core``
+   * - P5
+     - A limit write that reaches the aging logic in the grant cycle of a
+       set's first retire step let both due ways retire under the old
+       limit (found by ``aging_grant``).
+     - The granted step counts as issued, is cancelled and rewinds when
+       done (09f1d9d).
+     - ``aging_grant``

@@ -248,9 +248,12 @@ directly.
 
 The record FIFO crosses its 7-bit Gray pointers through ``sync`` and marks
 an empty record slot with a zero type. The read side reads the register
-file at the read pointer in every cycle until the record is taken, so the
-core sees the register file's outputs directly. A flush runs as a request
-and acknowledge in each direction.
+file at the read pointer for a new address and, while the word there is not
+yet written, in every cycle until it is; a written word stays on the read
+data without another read until the record is taken, so the core sees the
+register file's outputs directly. The writer cannot reach an entry before
+the read pointer has left it. A flush runs as a request and acknowledge in
+each direction.
 
 Rates
 -----
@@ -405,6 +408,24 @@ A capture cycle therefore runs as follows:
 Functional clock gates below the OCCs take ``scan_en`` on their test-enable
 pin.
 
+Every memory macro has a clock gate of its own in its wrapper, because the
+macros' models charge their clock energy on every edge whatever the
+enables. A ``sram_*`` wrapper opens its gate with the chip enable, and
+``regfile_64x64`` opens the write clock with the write enable and the read
+clock with the read enable. Like the other functional gates, these take
+``scan_en`` on the test-enable pin:
+
+* ``func``: a macro sees a clock edge only in a cycle that reads or writes
+  it. Its outputs hold in the other cycles.
+* ``shift``: ``scan_en`` holds every gate open, and the macros see each
+  ``shift_clk`` pulse, with enables from the chain contents. The macros
+  are not on the chains, and their contents are not used in test.
+* ``capture``: ``scan_en`` is low, so a gate passes an OCC pulse only when
+  the launched state enables that macro, as in ``func``.
+
+The gates sit below the OCC outputs in the tree, and each macro clock pin
+is held to its domain's insertion and skew budgets like a flop.
+
 Scan
 ~~~~
 
@@ -482,7 +503,10 @@ Power
    The block is fed from the chip's bump array, a VDD and a VSS bump in
    every 50 x 50 um cell, landing on the M9 straps. Those points are the
    sources of the static IR check, which must stay within 3% of the supply
-   on each rail. SRAM power is estimated per macro: 3.0 mW for 256x128,
+   on each rail. Each bump lands on a crossing of an M9 and an M8 strap of
+   its own rail, where the via array joins the two layers: the M9 strap
+   nearest to the cell's quarter point across (VDD) or three-quarter point
+   (VSS), and the M8 strap nearest to the cell's middle in height. SRAM power is estimated per macro: 3.0 mW for 256x128,
    2.5 mW for 64x256 and 1.0 mW for 64x64. Figures that rest on these
    estimates are estimates.
 
