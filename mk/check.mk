@@ -30,6 +30,13 @@ own-checks: checks
 	bash tests/reset/run.sh
 	bash tests/occ/run.sh
 	bash tests/scan/run.sh
+	$(MAKE) occ-gate
+
+# The OCC check on the routed netlist with the layout's delays at SS and FF, and its bad netlist
+.PHONY: occ-gate
+occ-gate:
+	bash tests/occ_gate/run.sh
+	bash tests/occ_gate/gate_test_enable.sh
 
 # The flow gate must fail on a stage with unlisted misses
 .PHONY: test-flow-gate

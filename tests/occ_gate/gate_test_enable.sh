@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-netlist=${NETLIST:-build/flow/6_final.v}
+netlist=${NETLIST:-build/flow/7_eco.v}
 out=build/tb/occ_gate_enable
 rm -rf "$out"
 mkdir -p "$out"
