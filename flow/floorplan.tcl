@@ -24,16 +24,14 @@ foreach inst [$block getInsts] {
 }
 # Each scan flop is 0.0729 um2 larger, and taps with end caps take about half a point of the core.
 set scan_area [expr {$flops * (0.3645 - 0.2916)}]
-set estimate [expr {($cell_area + $scan_area + $macro_area) / ($utilization - 0.005)}]
-set core_width [expr {sqrt($estimate * $aspect)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_width / $aspect / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+# The outline is frozen (flow/setup.tcl); the estimate only reports how full the netlist makes it
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, scan %.0f um2 (%d flops), macros %.0f um2, core %.3f x %.3f um" \
-    $cell_area $scan_area $flops $macro_area $core_width $core_height]
+set estimate [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height) + 0.005}]
+puts [format "floorplan: cells %.0f um2, scan %.0f um2 (%d flops), macros %.0f um2, core %.3f x %.3f um, about %.1f%% full" \
+    $cell_area $scan_area $flops $macro_area $core_width $core_height [expr {100 * $estimate}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -21,8 +21,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFAS
 set modes {func capture shift}
 set constraints_dir $::env(CONSTRAINTS_DIR)
 
-# Outline
+# Outline, frozen with the RTL at 756fd5e: a core of 6,294 sites by 900 rows (339.876 x 243.000 um) inside a die
+# of 342.036 x 245.160 um. The first scan netlist filled it to 61.8% at the floorplan; later netlists are held to
+# it, and the floorplan reports their utilization.
 set utilization 0.62
+set core_sites 6294
+set core_rows 900
 set aspect 1.4
 set core_margin 1.08
 set site_width 0.054
