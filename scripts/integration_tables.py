@@ -579,9 +579,10 @@ def power_tables(signoff, bumps_path, limits_path, label, out_dir):
         figures = report["figures"]
         inputs.insert(0, str(report_path))
         total = figures["power_mw"]
-        for key, text in (("internal_power_mw", "Internal"), ("switching_power_mw", "Switching"),
-                          ("leakage_power_mw", "Leakage"), ("clock_power_mw", "Clock tree"),
-                          ("sequential_power_mw", "Sequential"), ("combinational_power_mw", "Combinational"),
+        for key, text in (("internal_power_mw", "Internal, cells and macros"),
+                          ("switching_power_mw", "Switching, cells and macros"),
+                          ("leakage_power_mw", "Leakage, cells and macros"), ("clock_power_mw", "Clock tree cells"),
+                          ("sequential_power_mw", "Sequential cells"), ("combinational_power_mw", "Combinational cells"),
                           ("macro_power_mw", "Memory macros, with the estimates")):
             if key in figures:
                 rows.append([text, f"{figures[key]:.1f}"])
@@ -619,7 +620,7 @@ def power_tables(signoff, bumps_path, limits_path, label, out_dir):
         source = (f"sign-off's ``power/instances.tsv`` ({label}), with the per-macro estimates of "
                   f"``[power]`` in the limits added as sign-off adds them. ``report.json`` was not yet written")
     current = total / NOMINAL_SUPPLY_V
-    body = [f"Power at the workload, from {source}.", ""]
+    body = [f"Power at the workload, from {source}. The rows split the total by kind and by class.", ""]
     body += table(["Part", "mW"], rows)
     body += [f"The block draws {current:.0f} mA from VDD at {NOMINAL_SUPPLY_V} V, and the same current returns "
              f"on VSS.", ""]
