@@ -133,3 +133,33 @@ sign-offs.
      - 0
      - 98,156 synthesized, 118,969 placed
      - ``first_signoff.rst``
+   * - 12
+     - d3d8ba6, flow 3293bf8
+     - GDS, sign-off of ir, slack and electrical (``gate1``)
+     - +2.1 / +10.2 (flow); +6.1 (sign-off)
+     - 0 / 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0
+     - 98,897 synthesized; die 342.198 x 245.160 um
+     - ``closure.rst``
+   * - 13
+     - d3d8ba6, flow 6619c82
+     - sign-off of ir with the bumps on strap crossings (``gate1b``)
+     - same layout as run 12
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst``
+   * - 14
+     - d3d8ba6, flow 6619c82
+     - ECO on sign-off's parasitics, whole sign-off
+     - +12.4 (sign-off)
+     - 0 / 0
+     - +12.4 (sign-off, FF)
+     - 0
+     - 0
+     - 1,872 hold buffers added by the ECO
+     - ``closure.rst``
