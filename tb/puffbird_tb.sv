@@ -1953,11 +1953,12 @@ module puffbird_tb;
   //
   // With no action the set's first TIMEOUT comes at the lead spacing. A
   // replacement five cycles ahead of it reaches the pairing pipeline right
-  // behind the probe of its set. A limit write from three cycles ahead up
-  // to the lead meets the set's first retire step in flight. Four cycles
-  // ahead it lands in the cycle where that step is granted, where the block
-  // retires both ways under the old limit after the write (runs/test_gaps.rst),
-  // so the writes aim one and two cycles ahead and come from a late start.
+  // behind the probe of its set. A limit write from four cycles ahead up to
+  // the lead meets the set's first retire step in flight, and four cycles
+  // ahead it reaches the aging logic in the cycle where that step is
+  // granted. A rewind of the pending set in that cycle would let both ways
+  // retire under the old limit after the write, so every other write aims
+  // there and the rest aim one and two cycles ahead.
   task automatic aging_races();
     int q;
     int lead;
@@ -1965,8 +1966,8 @@ module puffbird_tb;
     int action;
     int delay;
     int target;
-    int step;
     int hits;
+    int grants;
     string note;
 
     $display("aging: races of the sweep with a replacement and with a limit write on one set");
@@ -2001,11 +2002,11 @@ module puffbird_tb;
     end
     expect_that(hits >= 2, $sformatf("%0d replacements reached the pipeline right behind the probe of their set", hits));
 
-    // Limit writes, from a late start. A long step falls one cycle short,
-    // so no correction can carry a write into the grant cycle.
+    // limit writes, from a late start, aimed in turn at the grant cycle
     hits = 0;
+    grants = 0;
     delay = 60;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 8; i++) begin
       aging_race(q, RACE_WRITE, delay, first, action);
       q++;
       if (action < 0) begin
@@ -2013,18 +2014,20 @@ module puffbird_tb;
         continue;
       end
       note = "";
-      if (action >= lead - 3 && action <= lead) begin
+      if (action == lead - 4) begin
+        note = ", in the grant cycle of the first retire step";
+        grants++;
+        hits++;
+      end else if (action >= lead - 3 && action <= lead) begin
         note = ", with the first retire step in flight";
         hits++;
       end
       $display("  limit write %0d cycles after the marker, ACK at spacing %0d%s", delay, action, note);
-      target = lead - 1 - (i + 1) % 2;
-      step = target - action;
-      if (step < -4)
-        step++;
-      delay = delay + step;
+      target = (i % 2 == 0) ? lead - 1 - (i / 2) % 2 : lead - 4;
+      delay = delay + target - action;
     end
-    expect_that(hits >= 2, $sformatf("%0d limit writes met the set's first retire step in flight", hits));
+    expect_that(hits >= 4, $sformatf("%0d limit writes met the set's first retire step in flight", hits));
+    expect_that(grants >= 2, $sformatf("%0d limit writes came in the grant cycle of the first retire step", grants));
   endtask
 
   // index of the first record seen in a race with this kind, stream and CID, or -1
@@ -2598,6 +2601,8 @@ module puffbird_tb;
     int evens[$];
     int odds[$];
     int q;
+    int kept_packed;
+    int kept_spaced;
 
     for (int phase = 0; phase < 3; phase++) begin
       evens.delete();
@@ -2645,6 +2650,15 @@ module puffbird_tb;
     end
     ready_mode = READY_ALWAYS;
     expect_that(chk.kinds[KIND_JOINED] == 360, $sformatf("360 responses joined (%0d)", chk.kinds[KIND_JOINED]));
+
+    // The FIFO holds 64 entries whatever the spacing of its writes, so a
+    // stalled output keeps as many records from a write in every cycle as
+    // from a write in every other cycle.
+    fifo_fill(261, 0, 16'hD000, kept_packed);
+    fifo_fill(262, 1, 16'hD400, kept_spaced);
+    expect_that(kept_packed == kept_spaced,
+                $sformatf("a stalled output kept %0d records written back to back and %0d written apart",
+                          kept_packed, kept_spaced));
     read_counters();
 
     $display("egress: a capture window in test mode moves one or two waiting records");
@@ -2656,6 +2670,47 @@ module puffbird_tb;
     capture_window();
     ready_mode = READY_ALWAYS;
     drain();
+  endtask
+
+  // With out_ready low, send one 28-byte response beat after another (or
+  // with an idle cycle between them) until the core and the FIFO are full
+  // and the rest is dropped. Each beat makes one record, so each FIFO entry
+  // holds one.
+  task automatic fifo_fill(int q, bit spaced, bit [15:0] cid, output int kept);
+    int s;
+    int total;
+    longint unsigned unmatched;
+    longint unsigned dropped;
+
+    s = 2 * q + 1;
+    total = 300;
+    fresh(s);
+    prime(s);
+    drain();
+    if (spaced)
+      $display("egress: %0d responses into a stalled output, one idle cycle between beats", total);
+    else
+      $display("egress: %0d responses into a stalled output, back to back", total);
+    ready_mode = READY_LOW;
+    repeat (20) @(posedge core_clk);
+    unmatched = chk.kinds[KIND_UNMATCHED];
+    dropped = chk.drops;
+
+    for (int i = 0; i < total; i++) begin
+      void'(writer.response(src[s], cid + 16'(i), 16'd0, 32'(i)));
+      emit(s, 28);
+      if (spaced)
+        pause(1);
+    end
+    wait_sent();
+    repeat (200) @(posedge seg_clk);
+
+    // release the output and let the drop notice follow
+    ready_mode = READY_ALWAYS;
+    drain();
+    kept = int'(chk.kinds[KIND_UNMATCHED] - unmatched);
+    expect_that(kept + int'(chk.drops - dropped) == total,
+                $sformatf("%0d kept and %0d dropped of %0d responses", kept, chk.drops - dropped, total));
   endtask
 
   // Each OCC closes its gate when test_mode rises, and opens it for the
