@@ -191,3 +191,184 @@ Open points
   gate-level runs, the overflow run would take about 10 minutes for each of
   its eight starts.
 - Mutant 105 survives.
+
+Record FIFO room and the grant-cycle race
+=========================================
+
+This section follows the fix of ``rtl/aging.sv`` in 09f1d9d. It closes the
+last two open points above: mutant 105 and the grant-cycle race in the
+top-level bench.
+
+Mutant 105
+----------
+
+Mutant 105 sets the case match ``2'd1`` of ``wr_room_write`` in
+``rtl/record_fifo.sv`` stuck at 1 (line 231 of the file as sign-off reads
+it). With a push in the last cycle, a push in this cycle and a write
+offered, the room check then compares the count of used entries with 62
+instead of 61. The write that it lets through fills a 65th entry.
+
+The 65th entry overwrites the register-file word that the read side holds
+at its pointer. Since d3d8ba6 the register files are read only for a new
+address or while the word at the pointer is not yet written, so the held
+word stays on the read data and no record is lost, duplicated or
+reordered. Before d3d8ba6 the word was read again at every edge and the
+overwritten record came out, which the ``config`` run saw. The mutant is
+not equivalent, because one more capsule record is kept from a FIFO filled
+by writes in consecutive cycles and the drop notice counts one fewer. The
+checker takes the count of each drop notice as given, so no run saw this.
+
+The ``egress`` run now fills the FIFO twice while ``out_ready`` is low.
+Each fill sends 300 responses of 28 bytes on one stream, each response in a
+beat of its own, so every beat makes one record and every FIFO entry holds
+one. The first fill sends the beats back to back. The second puts an idle
+cycle between them, so that two pushes are never pending. After each fill
+the output is released, and the run counts the UNMATCHED records that leave
+and the records that the drop notice reports. The FIFO holds 64 entries
+whatever the spacing of its writes, so both fills must keep the same
+number of records.
+
+.. list-table:: Records kept from 300 responses with the output stalled
+   :header-rows: 1
+
+   * - RTL
+     - Back to back
+     - One idle cycle between beats
+     - Result
+   * - ``rtl/``
+     - 73 kept, 227 dropped
+     - 73 kept, 227 dropped
+     - pass
+   * - mutant 105
+     - 74 kept, 226 dropped
+     - 73 kept, 227 dropped
+     - ``MISMATCH a stalled output kept 74 records written back to back and 73 written apart``
+
+The 73 records are the 64 FIFO entries and nine records held beyond the
+FIFO, in its output buffer and in the core.
+
+Grant-cycle race
+----------------
+
+The limit writes of the ``aging`` run now aim in turn at the grant cycle
+of the set's first retire step. With no action the set's first TIMEOUT
+follows the marker's TIMEOUT by the lead of 65 core cycles. A write whose
+ACK follows the marker at spacing lead - 4 (61) reaches the aging logic in
+the cycle where that step is granted, and the odd races aim there. The
+even races aim at lead - 1 and lead - 2 as before. The run fails with
+fewer than four writes from lead - 4 to lead or fewer than two at
+lead - 4.
+
+.. list-table:: Limit writes of the aging run, current RTL
+   :header-rows: 1
+
+   * - Race
+     - Delay (seg_clk cycles)
+     - ACK spacing (core_clk cycles)
+     - Landing
+   * - 1
+     - 60
+     - 83
+     - late, the first correction
+   * - 2
+     - 41
+     - 65
+     - in flight
+   * - 3
+     - 37
+     - 61
+     - grant cycle
+   * - 4
+     - 39
+     - 63
+     - in flight
+   * - 5
+     - 37
+     - 61
+     - grant cycle
+   * - 6
+     - 40
+     - 64
+     - in flight
+   * - 7
+     - 37
+     - 61
+     - grant cycle
+   * - 8
+     - 39
+     - 63
+     - in flight
+
+Seven writes met the first retire step in flight and three came in the
+grant cycle. On a copy of ``rtl/`` with the ``aging.sv`` of d3d8ba6 the
+run fails. Each of the three grant-cycle races ends with both ways retired
+under the old limit after the ACK, and the other races pass::
+
+  MISMATCH TIMEOUT with age 4730, not above AGE_LIMIT 1000000 or a limit in flight
+  MISMATCH TIMEOUT with age 4720, not above AGE_LIMIT 1000000 or a limit in flight
+  MISMATCH TIMEOUT with age 3524, not above AGE_LIMIT 1000000 or a limit in flight
+  MISMATCH TIMEOUT with age 3514, not above AGE_LIMIT 1000000 or a limit in flight
+  MISMATCH TIMEOUT with age 2126, not above AGE_LIMIT 1000000 or a limit in flight
+  MISMATCH TIMEOUT with age 2116, not above AGE_LIMIT 1000000 or a limit in flight
+
+Runs
+----
+
+These commands were run from the repository, with ``$OUT`` outside it::
+
+  OUT_DIR=$OUT/tb sh tests/bench/run.sh
+  RTL_DIR=$OUT/mut105 OUT_DIR=$OUT/tbm105 RUNS=egress sh tests/bench/run.sh
+  RTL_DIR=$OUT/old_aging OUT_DIR=$OUT/tbold RUNS=aging sh tests/bench/run.sh
+  signoff run signoff/puffbird_cpe.toml -j 4 --only lock,design,bench,coverage,mutants --out $OUT/so
+
+``$OUT/mut105`` is a copy of ``rtl/`` in which the ``default`` arm of
+``wr_room_write`` compares with 62, which is what the stuck case match
+does. ``$OUT/old_aging`` is a copy of ``rtl/`` with the output of ``git
+show d3d8ba6:rtl/aging.sv``.
+
+Sign-off's mutation run killed mutant 105 in ``test=egress`` with the
+mismatch shown in the table above. The check caught 30 of 30 over all
+modules (one more draw proved equivalent) and 19 of 20 in control logic
+(one proved equivalent). Mutant 91 is the one survivor, as before. The
+lock, design, bench, coverage and mutants checks of sign-off pass.
+
+.. list-table:: Bench run times in sign-off (seconds)
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - This change
+   * - overflow
+     - 12.89
+     - 19.39
+   * - aging
+     - 1.05
+     - 1.40
+   * - egress
+     - part of the other runs
+     - 0.38
+   * - other eight runs
+     - 1.58 with egress
+     - 2.70
+   * - all eleven
+     - 16.04
+     - 23.86
+
+The overflow run is unchanged, and its time rose with the load of the
+machine during this sign-off (a load average of 13 on 15 cores). The
+``egress`` run now simulates 10,341 ``seg_clk`` cycles (6.6 us) against a
+watchdog of 15 us. The workload run still gives ``ingress_bytes_per_cycle``
+32.000 and ``pair_capsules_per_cycle`` 1.000 in both
+``tests/bench/run.sh`` and sign-off, and all twelve runs of
+``tests/bench/run.sh`` pass.
+
+Open points
+-----------
+
+- The fill check compares two fills and holds no absolute count, so a
+  change of capacity that affects both fills alike passes it.
+- The count of grant-cycle landings is only seen at 3 of 4 on the current
+  RTL. The check that fails with fewer than two was not run on a bench
+  whose writes miss that cycle.
+- The grant-cycle aim relies on the spacing lead - 4 of this pipeline. A
+  timing change shows as fewer landings and fails the run.
