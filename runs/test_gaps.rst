@@ -345,10 +345,10 @@ lock, design, bench, coverage and mutants checks of sign-off pass.
      - 1.05
      - 1.40
    * - egress
-     - part of the other runs
+     - counted in the row below
      - 0.38
-   * - other eight runs
-     - 1.58 with egress
+   * - the eight others, workload included
+     - 2.10, egress included
      - 2.70
    * - all eleven
      - 16.04
