@@ -1,0 +1,125 @@
+# Hand-off set for the capture hub
+
+HANDOFF := build/handoff
+HANDOFF_TOP := puffbird_cpe
+HANDOFF_LAYOUT := build/flow
+HANDOFF_LOGS := $(HANDOFF_LAYOUT)/logs
+HANDOFF_SIGNOFF ?= build/signoff/puffbird_cpe
+# The views are committed and compared with each rebuild, so their sessions run at a fixed thread count
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := ss ff
+HANDOFF_MODES := func shift capture
+
+HANDOFF_VIEWS := $(HANDOFF)/$(HANDOFF_TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).lib) \
+    $(HANDOFF)/$(HANDOFF_TOP)_pins.txt
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF)/$(HANDOFF_TOP).gds $(HANDOFF)/$(HANDOFF_TOP).v $(HANDOFF)/$(HANDOFF_TOP).physical.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).spef)
+VIEWS_SCRIPTS := flow/views.tcl flow/lib.tcl flow/setup.tcl
+
+.PHONY: handoff handoff-occ handoff-views check-abstract test-check-abstract compare-views
+
+handoff: $(HANDOFF_FILES) handoff-occ
+	@cp views/README.rst $(HANDOFF)/README.rst
+	@echo "handoff: manifest"
+	@{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)"; \
+	    if [ -n "$$(git status --porcelain 2>/dev/null)" ]; then echo "tree modified"; else echo "tree clean"; fi; \
+	    for corner in $(HANDOFF_CORNERS); do echo "parasitics $$corner: $$(cat $(HANDOFF_LOGS)/handoff_spef_$$corner.source)"; done; \
+	    echo; \
+	    (cd $(HANDOFF) && find . -type f ! -name 'manifest.*' | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum); \
+	} > $(HANDOFF)/manifest.new && mv $(HANDOFF)/manifest.new $(HANDOFF)/manifest.txt
+	@sed -n '1,/^$$/p' $(HANDOFF)/manifest.txt
+	@echo "handoff: $$(grep -c '^[0-9a-f]\{64\} ' $(HANDOFF)/manifest.txt) files in $(HANDOFF)"
+
+# Copy the layout
+$(HANDOFF)/$(HANDOFF_TOP).gds: $(HANDOFF_LAYOUT)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# Drop the input drivers from a copy of the constraints, since the model would count them into every arc
+$(HANDOFF)/constraints/model/func.sdc: $(wildcard constraints/*.sdc)
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)
+	@for file in constraints/*.sdc; do sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $$file > $(dir $@)$${file##*/}; done
+	@if grep -n '^[^#]*set_driving_cell' $(dir $@)*.sdc; then echo "handoff: drivers left in the model's constraints"; exit 1; fi
+	@echo "handoff: model constraints without input drivers in $(dir $@)"
+
+# Run one session of the views script
+define view_session
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	@echo "handoff: $(1)"
+	@THREADS=$(HANDOFF_THREADS) VIEWS_DIR=$(abspath $(HANDOFF)) $(2) $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/handoff_$(1).log 2>&1 \
+	    || { tail -n 30 $(HANDOFF_LOGS)/handoff_$(1).log; exit 1; }
+endef
+
+# Abstract, netlists and each mode's constraints, all from the routed layout
+$(HANDOFF)/$(HANDOFF_TOP).lef $(HANDOFF)/$(HANDOFF_TOP).v $(HANDOFF)/$(HANDOFF_TOP).physical.v \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/constraints/$(mode).sdc) &: \
+    $(HANDOFF_LAYOUT)/6_final.odb $(VIEWS_SCRIPTS) $(wildcard constraints/*.sdc)
+	@rm -rf $(HANDOFF)/constraints/source && mkdir -p $(HANDOFF)/constraints/source
+	@cp constraints/*.sdc $(HANDOFF)/constraints/source/
+	$(call view_session,abstract,CORNER=ss VIEWS="abstract netlist constraints" VIEWS_SPEF=$(abspath $(HANDOFF_LAYOUT)/6_final.spef))
+
+# One timing model a corner, each in a session of its own, from the flow's extraction
+$(HANDOFF)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_LAYOUT)/6_final.odb $(VIEWS_SCRIPTS) \
+    $(HANDOFF)/constraints/model/func.sdc
+	$(call view_session,model_$*,CORNER=$* VIEWS=model VIEWS_SPEF=$(abspath $(HANDOFF_LAYOUT)/6_final.spef) \
+	    VIEWS_SDC=$(abspath $(HANDOFF)/constraints/model/func.sdc))
+
+$(HANDOFF)/$(HANDOFF_TOP)_pins.txt: $(HANDOFF)/$(HANDOFF_TOP).lef scripts/pin_list.py
+	python3 scripts/pin_list.py $< > $@.new && mv $@.new $@
+
+# Parasitics: sign-off's of the corner where its copy of the layout is this one, else the flow's extraction
+$(HANDOFF)/$(HANDOFF_TOP)_ss.spef: $(wildcard $(HANDOFF_SIGNOFF)/parasitics/SS.spef)
+$(HANDOFF)/$(HANDOFF_TOP)_ff.spef: $(wildcard $(HANDOFF_SIGNOFF)/parasitics/FF.spef)
+$(HANDOFF)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_LAYOUT)/6_final.odb
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	@signed=$(HANDOFF_SIGNOFF)/parasitics/$$(echo $* | tr a-z A-Z).spef; \
+	if [ -f $$signed ] && cmp -s $(HANDOFF_SIGNOFF)/layout/final.def $(HANDOFF_LAYOUT)/6_final.def; then \
+	    from=$$signed; what="sign-off extraction"; \
+	else from=$(HANDOFF_LAYOUT)/6_final.spef; what="flow extraction"; fi; \
+	echo "handoff: $* parasitics from $$from"; \
+	cp $$from $@.new && mv $@.new $@ && echo "$$what ($$from)" > $(HANDOFF_LOGS)/handoff_spef_$*.source
+
+# Take whatever OCC results the runs hold
+handoff-occ:
+	@rm -rf $(HANDOFF)/occ && mkdir -p $(HANDOFF)/occ
+	@if [ -d runs/occ ]; then cp -r runs/occ/. $(HANDOFF)/occ/; fi
+	@echo "handoff: $$(find $(HANDOFF)/occ -type f | wc -l) OCC result files"
+
+# Copy the small views into views/ for a commit
+handoff-views: $(HANDOFF_VIEWS)
+	cp $(HANDOFF_VIEWS) views/
+
+# Abstract against the outline, the pin layers and the hub's order
+ABSTRACT_LEF ?= $(HANDOFF)/$(HANDOFF_TOP).lef
+
+check-abstract:
+	python3 scripts/check_abstract.py $(ABSTRACT_LEF)
+
+test-check-abstract:
+	@mkdir -p $(HANDOFF_LAYOUT)/cases
+	@python3 tests/cases/abstract_swapped.py $(ABSTRACT_LEF) $(HANDOFF_LAYOUT)/cases/abstract_swapped.lef
+	@if python3 scripts/check_abstract.py $(HANDOFF_LAYOUT)/cases/abstract_swapped.lef \
+	    > $(HANDOFF_LAYOUT)/cases/abstract_swapped.check.log 2>&1; then \
+	    echo "FAIL abstract_swapped: the check passed a bad abstract"; exit 1; fi
+	@grep -E '^FAIL .*north pins' $(HANDOFF_LAYOUT)/cases/abstract_swapped.check.log \
+	    || { echo "FAIL abstract_swapped: the check failed for another reason"; \
+	    tail -n 20 $(HANDOFF_LAYOUT)/cases/abstract_swapped.check.log; exit 1; }
+	@echo "PASS abstract_swapped: the check fails on the bad abstract"
+
+# Time one port path of each interface in the models and flat, at each corner
+MODEL_REPORTS := $(HANDOFF_LAYOUT)/reports/model
+
+compare-views: $(HANDOFF_FILES)
+	@mkdir -p $(MODEL_REPORTS) $(HANDOFF_LOGS)
+	@for corner in $(HANDOFF_CORNERS); do for side in model flat; do \
+	    echo "compare: $$side timing at $$corner"; \
+	    CORNER=$$corner SIDE=$$side HANDOFF_DIR=$(HANDOFF) REPORT=$(MODEL_REPORTS)/$${side}_$$corner.txt \
+	        openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/compare_model.tcl \
+	        > $(HANDOFF_LOGS)/compare_$${side}_$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_LOGS)/compare_$${side}_$$corner.log; exit 1; }; \
+	done; done
+	@for corner in $(HANDOFF_CORNERS); do paste $(MODEL_REPORTS)/flat_$$corner.txt $(MODEL_REPORTS)/model_$$corner.txt; done \
+	    | awk 'BEGIN { printf "%-12s %-13s %-6s %-5s %8s %8s %8s\n", "port", "interface", "corner", "check", "flat", "model", "model-flat" } \
+	        { difference = ($$5 == "-" || $$11 == "-") ? "-" : sprintf("%.1f", $$11 - $$5); \
+	          printf "%-12s %-13s %-6s %-5s %8s %8s %8s\n", $$1, $$2, $$3, ($$4 == "max" ? "setup" : "hold"), $$5, $$11, difference }' \
+	    | tee $(MODEL_REPORTS)/model_vs_flat.txt
