@@ -6,10 +6,12 @@ proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
 
-# Choose the corner, the views to write and where they go
+# Choose the layout, the corner, the views to write and where they go. The layout is the flow's last stage,
+# the timing ECO where it has run.
+set stage [setting VIEWS_STAGE [expr {[file exists $build/7_eco.odb] ? "7_eco" : "6_final"}]]
 set corner [setting CORNER [lindex $corners 0]]
 set views_dir [setting VIEWS_DIR $build/views]
-set spef [setting VIEWS_SPEF $build/6_final.spef]
+set spef [setting VIEWS_SPEF $build/$stage.spef]
 set parts [setting VIEWS [expr {$corner eq [lindex $corners 0] ? "model abstract" : "model"}]]
 file mkdir $views_dir
 
@@ -28,7 +30,7 @@ proc restamp {file comment} {
 
 # Read this corner alone, since a second loaded corner would leak its delays into the model
 foreach file [corner_libraries $corner] { read_liberty $file }
-read_db $build/6_final.odb
+read_db $build/$stage.odb
 set_dont_use $dont_use
 set_wires
 

@@ -3,6 +3,12 @@
 HANDOFF := build/handoff
 HANDOFF_TOP := puffbird_cpe
 HANDOFF_LAYOUT := build/flow
+# Take the Makefile's last stage, so this file is included after FINAL is set
+ifeq ($(FINAL),)
+$(warning mk/handoff.mk: FINAL is not set yet, so the hand-off takes 6_final)
+endif
+HANDOFF_STAGE := $(or $(FINAL),6_final)
+HANDOFF_FINAL := $(HANDOFF_LAYOUT)/$(HANDOFF_STAGE)
 HANDOFF_LOGS := $(HANDOFF_LAYOUT)/logs
 HANDOFF_SIGNOFF ?= build/signoff/puffbird_cpe
 # The views are committed and compared with each rebuild, so their sessions run at a fixed thread count
@@ -31,7 +37,7 @@ handoff: $(HANDOFF_FILES) handoff-occ
 	@echo "handoff: $$(grep -c '^[0-9a-f]\{64\} ' $(HANDOFF)/manifest.txt) files in $(HANDOFF)"
 
 # Copy the layout
-$(HANDOFF)/$(HANDOFF_TOP).gds: $(HANDOFF_LAYOUT)/6_final.gds
+$(HANDOFF)/$(HANDOFF_TOP).gds: $(HANDOFF_FINAL).gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -46,22 +52,22 @@ $(HANDOFF)/constraints/model/func.sdc: $(wildcard constraints/*.sdc)
 define view_session
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	@echo "handoff: $(1)"
-	@THREADS=$(HANDOFF_THREADS) VIEWS_DIR=$(abspath $(HANDOFF)) $(2) $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/handoff_$(1).log 2>&1 \
+	@THREADS=$(HANDOFF_THREADS) VIEWS_STAGE=$(HANDOFF_STAGE) VIEWS_DIR=$(abspath $(HANDOFF)) $(2) $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/handoff_$(1).log 2>&1 \
 	    || { tail -n 30 $(HANDOFF_LOGS)/handoff_$(1).log; exit 1; }
 endef
 
 # Abstract, netlists and each mode's constraints, all from the routed layout
 $(HANDOFF)/$(HANDOFF_TOP).lef $(HANDOFF)/$(HANDOFF_TOP).v $(HANDOFF)/$(HANDOFF_TOP).physical.v \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/constraints/$(mode).sdc) &: \
-    $(HANDOFF_LAYOUT)/6_final.odb $(VIEWS_SCRIPTS) $(wildcard constraints/*.sdc)
+    $(HANDOFF_FINAL).odb $(VIEWS_SCRIPTS) $(wildcard constraints/*.sdc)
 	@rm -rf $(HANDOFF)/constraints/source && mkdir -p $(HANDOFF)/constraints/source
 	@cp constraints/*.sdc $(HANDOFF)/constraints/source/
-	$(call view_session,abstract,CORNER=ss VIEWS="abstract netlist constraints" VIEWS_SPEF=$(abspath $(HANDOFF_LAYOUT)/6_final.spef))
+	$(call view_session,abstract,CORNER=ss VIEWS="abstract netlist constraints" VIEWS_SPEF=$(abspath $(HANDOFF_FINAL).spef))
 
 # One timing model a corner, each in a session of its own, from the flow's extraction
-$(HANDOFF)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_LAYOUT)/6_final.odb $(VIEWS_SCRIPTS) \
+$(HANDOFF)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_FINAL).odb $(VIEWS_SCRIPTS) \
     $(HANDOFF)/constraints/model/func.sdc
-	$(call view_session,model_$*,CORNER=$* VIEWS=model VIEWS_SPEF=$(abspath $(HANDOFF_LAYOUT)/6_final.spef) \
+	$(call view_session,model_$*,CORNER=$* VIEWS=model VIEWS_SPEF=$(abspath $(HANDOFF_FINAL).spef) \
 	    VIEWS_SDC=$(abspath $(HANDOFF)/constraints/model/func.sdc))
 
 $(HANDOFF)/$(HANDOFF_TOP)_pins.txt: $(HANDOFF)/$(HANDOFF_TOP).lef scripts/pin_list.py
@@ -70,12 +76,12 @@ $(HANDOFF)/$(HANDOFF_TOP)_pins.txt: $(HANDOFF)/$(HANDOFF_TOP).lef scripts/pin_li
 # Parasitics: sign-off's of the corner where its copy of the layout is this one, else the flow's extraction
 $(HANDOFF)/$(HANDOFF_TOP)_ss.spef: $(wildcard $(HANDOFF_SIGNOFF)/parasitics/SS.spef)
 $(HANDOFF)/$(HANDOFF_TOP)_ff.spef: $(wildcard $(HANDOFF_SIGNOFF)/parasitics/FF.spef)
-$(HANDOFF)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_LAYOUT)/6_final.odb
+$(HANDOFF)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_FINAL).odb
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	@signed=$(HANDOFF_SIGNOFF)/parasitics/$$(echo $* | tr a-z A-Z).spef; \
-	if [ -f $$signed ] && cmp -s $(HANDOFF_SIGNOFF)/layout/final.def $(HANDOFF_LAYOUT)/6_final.def; then \
+	if [ -f $$signed ] && cmp -s $(HANDOFF_SIGNOFF)/layout/final.def $(HANDOFF_FINAL).def; then \
 	    from=$$signed; what="sign-off extraction"; \
-	else from=$(HANDOFF_LAYOUT)/6_final.spef; what="flow extraction"; fi; \
+	else from=$(HANDOFF_FINAL).spef; what="flow extraction"; fi; \
 	echo "handoff: $* parasitics from $$from"; \
 	cp $$from $@.new && mv $@.new $@ && echo "$$what ($$from)" > $(HANDOFF_LOGS)/handoff_spef_$*.source
 
@@ -113,7 +119,7 @@ compare-views: $(HANDOFF_FILES)
 	@mkdir -p $(MODEL_REPORTS) $(HANDOFF_LOGS)
 	@for corner in $(HANDOFF_CORNERS); do for side in model flat; do \
 	    echo "compare: $$side timing at $$corner"; \
-	    CORNER=$$corner SIDE=$$side HANDOFF_DIR=$(HANDOFF) REPORT=$(MODEL_REPORTS)/$${side}_$$corner.txt \
+	    THREADS=$(HANDOFF_THREADS) CORNER=$$corner SIDE=$$side HANDOFF_DIR=$(HANDOFF) REPORT=$(MODEL_REPORTS)/$${side}_$$corner.txt \
 	        openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/compare_model.tcl \
 	        > $(HANDOFF_LOGS)/compare_$${side}_$$corner.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_LOGS)/compare_$${side}_$$corner.log; exit 1; }; \

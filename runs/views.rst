@@ -3,9 +3,10 @@ Hand-off views and planted faults
 
 The hand-off set was built with ``make handoff`` from the routed layout of
 be76f7c, the layout of the whole sign-off, whose parasitics that sign-off
-had extracted. The abstract, both models, the netlists and the written
-constraints took 44 s in three sessions of four threads, at most 2.3 GB
-each. The views were committed under ``views/`` from this build, and
+had extracted. The hand-off takes the flow's last stage, now the timing ECO
+(``7_eco``), and no ECO had run on that layout, so its ``6_final`` files
+stood in for ``7_eco``. The build took 35 to 44 s, in three sessions of
+four threads that used at most 2.3 GB each. The views were committed under ``views/`` from this build, and
 ``views/README.rst`` describes the set and how to read it.
 
 A second build with two threads in place of four gave the same models byte
@@ -270,9 +271,10 @@ together. The two patches make the same changes as
 ``cut_chain.sh`` cuts the chain where ``tests/scan/broken_chain.sh`` does.
 The clock and ``scan_en`` faults are planted only at a release, since each
 of their runs times the final layout with its parasitics. All eight passed
-in one run (``--only faults``, 29 minutes with ``-j 4``)::
+in one run (``--only faults`` with ``-j 4``, 29 minutes, and 36 on a busier
+machine after the faults moved to the ECO stage)::
 
-  PASS  faults       8 of 8 items passed, 1762 s
+  PASS  faults       8 of 8 items passed, 2139 s
           pass slvt_everywhere: the command exited with 2 and printed 'FAIL SLVT'
           pass missing_reset: the command exited with 1 and printed 'out_data in all 16 offers: FAIL'
           pass occ_test_enable: the command exited with 1 and printed 'window 0, counts 0 and 0: 2 and 2 pulses'
@@ -283,7 +285,7 @@ in one run (``--only faults``, 29 minutes with ``-j 4``)::
           pass clock_late_leaf: the command exited with 2 and printed 'FAIL'
 
 With the release keys in place, ``--only rebuilt,faults`` passed the four
-views and the six other faults in 3.4 minutes.
+views and the six other faults in about three minutes.
 
 What was not checked
 --------------------

@@ -17,8 +17,9 @@ built = "build/handoff/puffbird_cpe_ff.lib"
 committed = "views/puffbird_cpe_pins.txt"
 built = "build/handoff/puffbird_cpe_pins.txt"
 
-# The project's own checks, each on its planted fault. The layout checks run make with -o on the stage
-# databases, so that make takes the copied layout as built and never starts the flow in the copy.
+# The project's own checks, each on its planted fault. $stage is the judged layout of signoff/puffbird_cpe.toml.
+# The layout checks run make with -o on the stage databases, so that make takes the copied layout as built and
+# never starts the flow in the copy.
 
 [[fault]]
 name = "floorplan_pins_swapped"
@@ -29,25 +30,25 @@ needs = ["build/flow/2_floorplan.def", "build/flow/4_place.def"]
 
 [[fault]]
 name = "clock_late_leaf"
-build = "sh tests/faults/plant_layout.sh clock_late_leaf build/flow/6_final.def"
-command = "mkdir -p build/flow/logs && make -o build/flow/6_final.odb THREADS=4 check-clocks"
+build = "sh tests/faults/plant_layout.sh clock_late_leaf build/flow/$stage.def"
+command = "mkdir -p build/flow/logs && make -o build/flow/$stage.odb THREADS=4 check-clocks"
 says = "FAIL"
-needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
+needs = ["build/flow/$stage.def", "build/flow/$stage.spef"]
 release = true
 
 [[fault]]
 name = "slvt_everywhere"
-build = "sh tests/faults/plant_layout.sh slvt_everywhere build/flow/6_final.def"
-command = "make -o build/flow/6_final.odb check-slvt"
+build = "sh tests/faults/plant_layout.sh slvt_everywhere build/flow/$stage.def"
+command = "make -o build/flow/$stage.odb check-slvt"
 says = "FAIL SLVT"
-needs = ["build/flow/6_final.def"]
+needs = ["build/flow/$stage.def"]
 
 [[fault]]
 name = "scan_enable_slow"
-build = "sh tests/faults/plant_layout.sh scan_enable_slow build/flow/6_final.def"
-command = "make -o build/flow/6_final.odb THREADS=4 check-scan-enable"
+build = "sh tests/faults/plant_layout.sh scan_enable_slow build/flow/$stage.def"
+command = "make -o build/flow/$stage.odb THREADS=4 check-scan-enable"
 says = "FAIL scan_en reaches"
-needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
+needs = ["build/flow/$stage.def", "build/flow/$stage.spef"]
 release = true
 
 [[fault]]
