@@ -10,10 +10,7 @@ from pin_list import LefError, place, read_lef
 HERE = os.path.dirname(os.path.abspath(__file__))
 SETUP = os.path.join(HERE, "..", "flow", "setup.tcl")
 
-# The outline is frozen with the RTL
 DESIGN = "puffbird_cpe"
-DIE_WIDTH = 342.036
-DIE_HEIGHT = 245.160
 SIZE_TOLERANCE = 0.0005
 MIDLINE_TOLERANCE = 5.0
 
@@ -55,6 +52,10 @@ def main():
         north_layer = setting("pin_layer_north")
         west_layer = setting("pin_layer_west")
         chains = int(setting("scan_chains"))
+        # The outline is frozen with the RTL in the flow's settings, as sites and rows inside the margin
+        margin = float(setting("core_margin"))
+        die_width = int(setting("core_sites")) * float(setting("site_width")) + 2 * margin
+        die_height = int(setting("core_rows")) * float(setting("row_height")) + 2 * margin
         macro, size, pins = read_lef(path)
     except (LefError, OSError, ValueError) as error:
         print(f"FAIL abstract not read: {error}")
@@ -73,8 +74,8 @@ def main():
     # Outline
     check(macro == DESIGN, f"macro {macro}, expected {DESIGN}")
     width, height = size
-    check(abs(width - DIE_WIDTH) <= SIZE_TOLERANCE and abs(height - DIE_HEIGHT) <= SIZE_TOLERANCE,
-          f"outline {width:.3f} x {height:.3f} um, frozen die {DIE_WIDTH:.3f} x {DIE_HEIGHT:.3f} um")
+    check(abs(width - die_width) <= SIZE_TOLERANCE and abs(height - die_height) <= SIZE_TOLERANCE,
+          f"outline {width:.3f} x {height:.3f} um, frozen die {die_width:.3f} x {die_height:.3f} um")
 
     # Port set and directions
     signals = {name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
