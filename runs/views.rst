@@ -259,6 +259,11 @@ times are not kept, and make would otherwise start the flow there.
      - ``tests/faults/cut_chain.sh`` on the placed netlist
      - ``the pattern never came out``
      - 3.5 min
+   * - ``occ_gate_always_enabled``
+     - ``tests/occ_gate/run.sh`` (``make occ-gate``)
+     - ``tests/faults/occ_gate_enable.sh`` on the final netlist
+     - ``stray edges: FAIL``
+     - 20 min, release only
    * - ``abstract_pins_swapped``
      - ``scripts/check_abstract.py``
      - ``tests/cases/abstract_swapped.py`` on the built LEF
@@ -267,12 +272,17 @@ times are not kept, and make would otherwise start the flow there.
 
 The time is that of the clean run, the planting and the run on the fault
 together. The two patches make the same changes as
-``tests/reset/missing_reset.sh`` and ``tests/occ/gate_test_enable.sh``, and
-``cut_chain.sh`` cuts the chain where ``tests/scan/broken_chain.sh`` does.
-The clock and ``scan_en`` faults are planted only at a release, since each
-of their runs times the final layout with its parasitics. All eight passed
-in one run (``--only faults`` with ``-j 4``, 29 minutes, and 36 on a busier
-machine after the faults moved to the ECO stage)::
+``tests/reset/missing_reset.sh`` and ``tests/occ/gate_test_enable.sh``,
+``cut_chain.sh`` cuts the chain where ``tests/scan/broken_chain.sh`` does,
+and ``occ_gate_enable.sh`` ties the gate enable that
+``tests/occ_gate/gate_test_enable.sh`` ties. The gate-level OCC fault reads
+the flow's extraction rather than sign-off's parasitics, because a whole
+sign-off empties its output folder before its faults run. The clock,
+``scan_en`` and gate-level OCC faults are planted only at a release, since
+each of their runs times or simulates the final layout with its
+parasitics. The first eight passed in one run (``--only faults`` with
+``-j 4``, 29 minutes, and 36 on a busier machine after the faults moved to
+the ECO stage)::
 
   PASS  faults       8 of 8 items passed, 2139 s
           pass slvt_everywhere: the command exited with 2 and printed 'FAIL SLVT'
@@ -284,15 +294,22 @@ machine after the faults moved to the ECO stage)::
           pass scan_enable_slow: the command exited with 2 and printed 'FAIL scan_en reaches'
           pass clock_late_leaf: the command exited with 2 and printed 'FAIL'
 
+The gate-level OCC fault came with the gate-level check, and passed in a
+run of its own (16 minutes), with 294 checks passing on the clean copy::
+
+  PASS  faults       1 of 1 items passed, 978 s
+          pass occ_gate_always_enabled: the command exited with 1 and printed 'stray edges: FAIL'
+
 With the release keys in place, ``--only rebuilt,faults`` passed the four
-views and the six other faults in about three minutes.
+views and the six faults outside release in about three minutes.
 
 What was not checked
 --------------------
 
-- ``--release`` runs every check and takes no ``--only``, so that run of
-  all eight had the ``release`` keys taken out of a working copy of
-  ``signoff/handoff.toml``. No release run has planted them.
+- ``--release`` runs every check and takes no ``--only``, so the runs of
+  the release faults had the ``release`` keys taken out of a working copy
+  of ``signoff/handoff.toml``. No release run has planted them, and the
+  nine have not run together.
 - The layout here is be76f7c. The floorplan, placement and scan faults ran
   on the floorplan and placed layout of d3d8ba6, which was the one on hand,
   and the others on be76f7c. After the next layout the views must be built

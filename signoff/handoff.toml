@@ -71,6 +71,14 @@ says = "the pattern never came out"
 needs = ["build/flow/4_place.v", "build/flow/reports/scan_chains.txt"]
 
 [[fault]]
+name = "occ_gate_always_enabled"
+build = "sh tests/faults/occ_gate_enable.sh build/flow/$stage.v"
+command = "NETLIST=build/flow/$stage.v LAYOUT_DEF=build/flow/$stage.def SPEF_SS=build/flow/$stage.spef SPEF_FF=build/flow/$stage.spef bash tests/occ_gate/run.sh"
+says = "stray edges: FAIL"
+needs = ["build/flow/$stage.v", "build/flow/$stage.def", "build/flow/$stage.spef"]
+release = true
+
+[[fault]]
 name = "abstract_pins_swapped"
 build = "python3 tests/cases/abstract_swapped.py build/handoff/puffbird_cpe.lef build/handoff/puffbird_cpe.lef"
 command = "python3 scripts/check_abstract.py build/handoff/puffbird_cpe.lef"
