@@ -238,3 +238,6 @@ test-check-slvt: $(BUILD)/$(FINAL).odb
 
 test-check-scan-enable: $(BUILD)/$(FINAL).odb
 	$(call bad_case,scan_enable_slow,$(BUILD)/$(FINAL).def,$(STA) scripts/scan_enable.tcl,^FAIL scan_en)
+
+# Hand-off set, after FINAL is set
+-include mk/handoff.mk
