@@ -203,7 +203,7 @@ mutant "fill watch inverted" aging.sv \
   's/watch_valid_q \&\& watch_position_q == f_position_q/watch_valid_q \&\& watch_position_q != f_position_q/' \
   aging_race
 mutant "issued retire rewound" aging.sv \
-  's/(suppress \&\& !pending_issued_q)/(suppress)/' aging_cancel
+  's/(suppress \&\& !pending_issued_q \&\& /(suppress \&\& /' aging_cancel
 
 # The overflow counter check must catch an upper half that cannot reach 4
 mutant "overflow counter bit 18 stuck" config_core.sv \
