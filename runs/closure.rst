@@ -103,3 +103,32 @@ ECO (flow/eco.tcl, 6619c82)
 
 Gating checks, slew
    No gating check or slew limit failed after the change (gate1).
+
+A whole sign-off of the ECO layout (run 14)
+-------------------------------------------
+
+The whole sign-off of that layout (flow of 6619c82, RTL of d3d8ba6) met
+setup with +12.4 ps at SS and hold with +12.4 ps at FF, and passed IR,
+DRC, LVS, gate-level simulation, coverage and the mutation check. It
+failed one check::
+
+  FAIL  goals        fail die_area_um2: 83893 (at most 83860)
+
+The floorplan had sized the core from each netlist's area, and the gated
+netlist came out 0.162 um wider than the outline frozen with the RTL. The
+core is now fixed at the frozen 6,294 sites by 900 rows (e7cf14b), and
+the floorplan only reports how full a netlist makes it (62.0% for the
+gated netlist).
+
+The final layout
+----------------
+
+Two changes came after run 14: the aging fix of 09f1d9d (finding P5 of
+``doc/design_review.rst``, an RTL change for a failing unit test) and the
+frozen outline. The flow ran again from synthesis: 98,620 cells after
+synthesis, +3.2 ps (``core_clk``) and +13.3 ps (``seg_clk``) of setup and
++5.3 ps of hold at FF in the flow's own timing after routing. The ECO on
+sign-off's parasitics (run ``pre_eco``) resized one cell for setup (one
+endpoint under the margin, +5.6 ps to +13.6 ps) and added 1,806 hold
+buffers (three endpoints under the margin, worst +7.2 ps), and the router
+left no violation.

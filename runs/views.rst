@@ -317,3 +317,40 @@ What was not checked
 - ``make check-clocks`` writes its logs into ``build/flow/logs`` without
   creating it, so the clock fault's command creates it first.
 - Only one path of each interface was compared, and only in func mode.
+
+On the final layout
+-------------------
+
+``make compare-views`` on the layout of 09f1d9d after the ECO (stage
+7_eco, sign-off parasitics of the whole sign-off of that layout) gave these
+figures, in ps; the model stays within 4.6 ps of flat timing::
+
+  port         interface     corner check     flat    model model-flat
+  in_data[0]   ingress       ss     setup    410.7    408.2     -2.5
+  in_data[0]   ingress       ss     hold    -173.7   -170.8      2.9
+  in_conn[10]  configuration ss     setup    417.4    413.2     -4.2
+  in_conn[10]  configuration ss     hold    -193.7   -190.2      3.5
+  in_ready     ingress       ss     setup   -211.7   -210.8      0.9
+  in_ready     ingress       ss     hold     415.6    417.8      2.2
+  out_ready    egress        ss     setup    317.3    317.1     -0.2
+  out_ready    egress        ss     hold    -197.0   -197.4     -0.4
+  out_data[0]  egress        ss     setup   -129.8   -134.4     -4.6
+  out_data[0]  egress        ss     hold     404.3    408.5      4.2
+  seg_rst_n    reset         ss     setup    774.1    774.7      0.6
+  seg_rst_n    reset         ss     hold         -        -        -
+  core_rst_n   reset         ss     setup    741.0    745.5      4.5
+  core_rst_n   reset         ss     hold         -        -        -
+  in_data[0]   ingress       ff     setup    416.6    414.6     -2.0
+  in_data[0]   ingress       ff     hold    -148.0   -145.9      2.1
+  in_conn[10]  configuration ff     setup    419.6    417.5     -2.1
+  in_conn[10]  configuration ff     hold    -152.0   -149.8      2.2
+  in_ready     ingress       ff     setup    -15.9    -14.2      1.7
+  in_ready     ingress       ff     hold     254.3    253.9     -0.4
+  out_ready    egress        ff     setup    344.2    343.9     -0.3
+  out_ready    egress        ff     hold    -142.6   -142.9     -0.3
+  out_data[0]  egress        ff     setup     64.7     62.5     -2.2
+  out_data[0]  egress        ff     hold     240.6    242.3      1.7
+  seg_rst_n    reset         ff     setup    742.6    742.6      0.0
+  seg_rst_n    reset         ff     hold         -        -        -
+  core_rst_n   reset         ff     setup    726.5    728.8      2.3
+  core_rst_n   reset         ff     hold         -        -        -
