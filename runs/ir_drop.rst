@@ -417,3 +417,21 @@ Doubts and what was not checked
 - Dynamic drop and electromigration were not looked at.
 - The next layout, with a clock gate in front of every macro and a changed
   grid, needs the report run again on its own sign-off output.
+
+The final layout
+----------------
+
+The macro clock gates (d3d8ba6) cut the macros' Liberty power from
+129.8 mW to 36.5 mW, and each bump now lands on a crossing of its rail's M9
+and M8 straps (6619c82). ``runs/ir/final/`` holds the same report on the
+whole sign-off of the final layout (RTL of 09f1d9d, stage 7_eco)::
+
+  scripts/ir_report.py build/signoff/puffbird_cpe build/flow/7_eco.def \
+      --build BUILD_DIR --out runs/ir/final --no-what-if
+
+VDD drops 12.3 mV (1.75%) at worst, on the M4 pins of the FIFO register
+file in ``gen_bank[2]``, and 11.4 mV (1.63%) at the worst logic pin, a clock
+buffer beside the FIFO column; VSS drops 12.2 mV (1.74%). The IR analysis
+loads 213.6 mW, of which 36.5 mW is the macros' Liberty power and 71.5 mW
+the requirement's estimates. The mesh (M8, M9 and V8) now takes 6.7 mV of
+the worst macro pin's 12.3 mV, against 21.8 of 30.3 mV before.
