@@ -1,5 +1,5 @@
 # Puffbird-CPE sign-off
-include = ["signoff/puffbird_cpe.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/puffbird_cpe.limits.toml", "signoff/bumps.toml", "signoff/handoff.toml"]
 design = "design.json"
 
 # The layout judged: the final ECO stage; the Makefile's pre-ECO extraction sets 6_final
