@@ -73,7 +73,7 @@ needs = ["build/flow/4_place.v", "build/flow/reports/scan_chains.txt"]
 [[fault]]
 name = "occ_gate_always_enabled"
 build = "sh tests/faults/occ_gate_enable.sh build/flow/$stage.v"
-command = "NETLIST=build/flow/$stage.v LAYOUT_DEF=build/flow/$stage.def SPEF_SS=build/flow/$stage.spef SPEF_FF=build/flow/$stage.spef bash tests/occ_gate/run.sh"
+command = "ROUTED_NETLIST=build/flow/$stage.v LAYOUT_DEF=build/flow/$stage.def SPEF_SS=build/flow/$stage.spef SPEF_FF=build/flow/$stage.spef bash tests/occ_gate/run.sh"
 says = "stray edges: FAIL"
 needs = ["build/flow/$stage.v", "build/flow/$stage.def", "build/flow/$stage.spef"]
 release = true

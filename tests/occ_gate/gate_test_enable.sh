@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-netlist=${NETLIST:-build/flow/7_eco.v}
+netlist=${ROUTED_NETLIST:-build/flow/7_eco.v}
 out=build/tb/occ_gate_enable
 rm -rf "$out"
 mkdir -p "$out"
@@ -25,7 +25,7 @@ EOF
 diff "$netlist" "$out/netlist.v"
 
 # expect the capture windows to fail on this copy, at the slow corner
-NETLIST=$out/netlist.v OUT_DIR=$out/run RESULTS_DIR=$out/results CORNERS=ss tests/occ_gate/run.sh > "$out/run.log" 2>&1
+ROUTED_NETLIST=$out/netlist.v OUT_DIR=$out/run RESULTS_DIR=$out/results CORNERS=ss tests/occ_gate/run.sh > "$out/run.log" 2>&1
 status=$?
 grep -E '^check window' "$out/run.log" | head -5
 if [ $status -eq 0 ]; then

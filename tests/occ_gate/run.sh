@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-netlist=${NETLIST:-build/flow/7_eco.v}
+netlist=${ROUTED_NETLIST:-build/flow/7_eco.v}
 layout=${LAYOUT_DEF:-build/flow/7_eco.def}
 spef_ss=${SPEF_SS:-build/signoff/puffbird_cpe/parasitics/SS.spef}
 spef_ff=${SPEF_FF:-build/signoff/puffbird_cpe/parasitics/FF.spef}

@@ -91,7 +91,7 @@ def main():
         "",
         ".. code-block:: sh",
         "",
-        "   NETLIST=build/flow/7_eco.v LAYOUT_DEF=build/flow/7_eco.def \\",
+        "   ROUTED_NETLIST=build/flow/7_eco.v LAYOUT_DEF=build/flow/7_eco.def \\",
         "   SPEF_SS=build/signoff/puffbird_cpe/parasitics/SS.spef \\",
         "   SPEF_FF=build/signoff/puffbird_cpe/parasitics/FF.spef tests/occ_gate/run.sh",
         "",

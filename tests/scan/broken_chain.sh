@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-netlist=${NETLIST:-build/flow/4_place.v}
+netlist=${SCAN_NETLIST:-build/flow/4_place.v}
 out=build/tb/scan_broken
 rm -rf "$out"
 mkdir -p "$out"
@@ -25,7 +25,7 @@ fi
 diff "$netlist" "$out/netlist.v"
 
 # expect the check to fail on this copy
-if NETLIST="$out/netlist.v" OUT_DIR="$out/run" tests/scan/run.sh; then
+if SCAN_NETLIST="$out/netlist.v" OUT_DIR="$out/run" tests/scan/run.sh; then
   echo "the scan check passed on a netlist with a cut chain"
   exit 1
 fi

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-netlist=${NETLIST:-build/flow/4_place.v}
+netlist=${SCAN_NETLIST:-build/flow/4_place.v}
 chains=${CHAIN_LIST:-build/flow/reports/scan_chains.txt}
 out=${OUT_DIR:-build/tb/scan}
 cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell
