@@ -132,3 +132,31 @@ sign-off's parasitics (run ``pre_eco``) resized one cell for setup (one
 endpoint under the margin, +5.6 ps to +13.6 ps) and added 1,806 hold
 buffers (three endpoints under the margin, worst +7.2 ps), and the router
 left no violation.
+
+Whole sign-off of the final layout (run 15)
+-------------------------------------------
+
+``make signoff`` on 2cae223 ran the whole ``signoff run -j 4 --record`` on
+stage 7_eco and ended in SIGNOFF PASS, 28 checks passed and none failed or
+pending (``runs/signoff_excerpt.txt``, 104 minutes):
+
+=======================================  ==========================
+Figure                                   Run 15
+=======================================  ==========================
+Setup, worst, SS (func and capture)      +18.1 ps (``seg_clk``, the tracker's flag operands)
+Hold, worst, FF (every mode)             +11.1 ps (a scan input in the straddle pool)
+Setup, shift mode, SS                    +244.6 ps (OCC gate enable)
+Macro clock gate enables, SS setup       +47.3 ps worst (a context bank)
+Macro clock gate enables, FF hold        +88.7 ps worst (a FIFO write gate)
+IR drop VDD / VSS                        1.75% / 1.74% (12.3 / 12.2 mV)
+Power at the workload                    213.6 mW (307.8 mW in be76f7c)
+Die area                                 83,854 um2 (goal at most 83,860)
+Mutants                                  30 of 30 caught; 91 survives, equivalent for resets of two edges or more
+=======================================  ==========================
+
+The setup margin of the first full pass (+11.6 ps) is kept: the ECO's
+12 ps setup margin on sign-off's parasitics gave +18.1 ps. The hold margin
+of +5 ps for the chip's flat timing is kept with +11.1 ps. The gate enable
+figures come from sign-off's timing reports (``timing/<mode>/<corner>/
+sta.tsv``) of this run, for the 31 macro clock gates in every mode.
+``runs/ir/final/`` holds the IR report of this run.

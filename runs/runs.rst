@@ -163,3 +163,13 @@ sign-offs.
      - 0
      - 1,872 hold buffers added by the ECO
      - ``closure.rst``
+   * - 15
+     - 09f1d9d, flow e7cf14b, signed off at 2cae223
+     - ECO on sign-off's parasitics, whole sign-off: SIGNOFF PASS
+     - +3.2 / +13.3 (flow, route); +18.1 (sign-off)
+     - 0 / 0
+     - +11.1 (sign-off, FF)
+     - 0
+     - 0
+     - 98,593 synthesized; 1,806 hold buffers added by the ECO; die 83,854 um2
+     - ``closure.rst``

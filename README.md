@@ -12,41 +12,53 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 
 ![Layout](runs/layout.png)
 
-**The block is not signed off.** The whole `signoff run` on the routed
-block of commit be76f7c (RTL of 756fd5e) ended in SIGNOFF FAIL: static IR drop
-at VDD is 4.32% against 3%, and that is the only check that failed.
-`signoff/pending` lists it with its figures, and
-`runs/first_signoff.rst` records the runs. The RTL is frozen (see below).
-The picture is the routed layout of that run.
+**The block is signed off.** `make signoff` on commit 2cae223 (RTL of
+09f1d9d) ran the whole `signoff run` on the routed block after its timing
+ECO and ended in SIGNOFF PASS: 28 checks passed in every mode at SS and FF,
+none failed and nothing is pending. The project's own checks on that
+layout are listed below. `runs/closure.rst` follows every change after the
+first full pass, `runs/signoff_excerpt.txt` holds the check lines and
+`runs/signoff.csv` the recorded figures. The picture is the routed layout
+of that run. Release 1.0 (the release run from a clean checkout and its
+notes) is still to come.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Cells after synthesis | about 83,000 | 98,156 | whole sign-off, be76f7c, `VERIFIERS` 2 |
+| Cells after synthesis | about 83,000 | 98,593 (98,368 buffers and ties aside) | whole sign-off, 2cae223, `VERIFIERS` 2 |
 | `VERIFIERS` | 2 to 5, nearest 83,000 cells | 2, the lowest allowed | first synthesis, e7b567d: 144,886 cells at 4, 123,921 at 2 (`runs/verifiers.rst`) |
-| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | +11.6 ps worst (func and capture) | whole sign-off, be76f7c |
-| Hold, all modes, SS and FF | slack >= 0 | +6.2 ps worst (FF) | whole sign-off, be76f7c |
-| Insertion delay per domain, every mode | <= 380 ps | 335 to 346 ps at SS | `make check-clocks`, be76f7c |
-| Clock skew per domain, every mode | <= 60 ps | 24.7 ps at most | `make check-clocks`, be76f7c |
-| Slew, capacitance, fanout | within limits | pass | whole sign-off, be76f7c |
-| SLVT share of cells | <= 32% | 21.6% | `make check-slvt`, be76f7c |
-| Static IR drop per rail | <= 3% | 4.32% VDD, 2.69% VSS (missed) | whole sign-off, be76f7c |
-| DRC, LVS, routing | clean | pass (DRC on 175 of 875 windows, as sign-off samples them) | whole sign-off, be76f7c |
-| Die area, outline frozen with the RTL | <= 83,860 um2 (342.036 x 245.160 um) | 83,854 um2 | whole sign-off, be76f7c |
-| Utilization at floorplan | 62% | 61.8% | `make check-floorplan`, be76f7c |
+| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | +18.1 ps worst (func and capture, `seg_clk`) | whole sign-off, 2cae223 |
+| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +11.1 ps worst (FF) | whole sign-off, 2cae223 |
+| Insertion delay per domain, every mode | <= 380 ps | INSERTION | `make check-clocks`, 2cae223 |
+| Clock skew per domain, every mode | <= 60 ps | SKEW | `make check-clocks`, 2cae223 |
+| Slew, capacitance, fanout | within limits | pass | whole sign-off, 2cae223 |
+| SLVT share of cells | <= 32% | 21.2% | `make check-slvt`, 2cae223 |
+| Static IR drop per rail | <= 3% | 1.75% VDD, 1.74% VSS (12.3 and 12.2 mV) | whole sign-off, 2cae223; map and split in `runs/ir/final/` |
+| Power at the workload | (reported) | 213.6 mW, of it 36.5 mW macro Liberty power and 71.5 mW the macro estimates | whole sign-off, 2cae223 |
+| DRC, LVS, routing | clean | pass | whole sign-off, 2cae223 |
+| Die area, outline frozen with the RTL | <= 83,860 um2 (342.036 x 245.160 um) | 83,854 um2 | whole sign-off, 2cae223 |
+| Utilization at floorplan | 62% | 61.9% | `make check-floorplan`, 2cae223 |
 | `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, whole sign-off |
 | `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, whole sign-off |
-| Bench, coverage, mutants, equivalence | pass | pass; three mutants that only the unit tests kill and one equivalent are listed in `runs/first_signoff.rst` | whole sign-off, be76f7c |
-| OCC capture windows | exact pulses, no edge in shift | exact for all 16 count pairs | `runs/occ/occ_simulation.txt` |
+| Bench, gate-level runs, coverage, mutants, equivalence | pass | pass; mutants 30 of 30 caught, one survivor (91) that a reset of two edges or more makes equivalent, with its bench assertion | whole sign-off, 2cae223 |
+| OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | OCCGATE | `make occ-gate`, 2cae223 (`runs/occ/gate.rst`) |
+| OCC capture windows, RTL | exact pulses, no edge in shift | exact for all 16 count pairs | `runs/occ/occ_simulation.txt` |
+| Hand-off views equal the committed ones | equal | LEF, SS and FF Liberty and pin list equal | `signoff run --only rebuilt,faults`, 2cae223 |
 
 The figures of the whole sign-off are recorded in `runs/signoff.csv`.
 
 ## RTL freeze
 
-The RTL is frozen as of 756fd5e, its last change. The outline is frozen with it: a die of
-342.036 x 245.160 um around a core of 339.88 x 243.00 um (aspect 1.399),
-which the scan netlist fills to 61.8% at the floorplan (flow of be76f7c).
-After freeze an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL was frozen at 756fd5e. The outline is frozen with it: a die of
+342.036 x 245.160 um around a core of 339.88 x 243.00 um (6,294 sites by
+900 rows, aspect 1.399), fixed in `flow/setup.tcl`. After freeze an RTL
+change needs a reason from a report, a review or a failing test. Two came
+after freeze, each with its reason:
+
+- d3d8ba6: a clock gate in front of every memory macro, for the static IR
+  drop of 4.32% in the first whole sign-off (`runs/closure.rst`).
+- 09f1d9d: a retire step granted in the cycle of a limit change counts as
+  issued, for the failing core unit test `aging_grant`
+  (`doc/design_review.rst`, P5).
 
 The block is one flat level, so its own timing is the flat timing; no
 hierarchy has to be timed across.
@@ -82,9 +94,23 @@ misses of `signoff/pending`.
 
 `make` builds every stage from the committed files into `build/`, which
 you may make a link to a cache folder. The flow takes about 10 minutes
-from synthesis to GDS at 8 threads. `make signoff` builds the GDS, runs the
-whole sign-off on the routed design (about 80 minutes with `-j 4`) and then
-the project's own checks: clock insertion and skew per domain and mode,
-SLVT share, the `scan_en` tree's latest arrival, and the reset, OCC and
-scan shift simulations. `make test-checks` shows that each own check fails
-on a layout made bad on purpose.
+from synthesis to detailed routing at 8 threads. The final stage is a
+timing ECO: sign-off's own extraction runs alone on the finished layout
+(`signoff run --only parasitics`, about 15 minutes), and `flow/eco.tcl`
+repairs setup and hold on those parasitics and routes the changes (stage
+`7_eco`, which sign-off and the views read). `make signoff` builds the
+GDS, runs the whole sign-off on it with `--record` (about 105 minutes with
+`-j 4`) and then the project's own checks: floorplan, clock insertion and
+skew per domain and mode (macro clock pins included), SLVT share, the
+`scan_en` tree's latest arrival, the reset, OCC and scan shift
+simulations, and the OCC check on the routed netlist with the layout's
+delays at SS and FF (`make occ-gate`). `make test-checks` shows that each
+own check fails on a layout made bad on purpose, and the `[[fault]]`
+entries of `signoff/handoff.toml` plant each own check's bad case for
+sign-off's `faults` check.
+
+`make handoff` builds the hand-off set into `build/handoff/` (GDS, routed
+netlist with and without physical cells, constraints of the three modes,
+SPEF at SS and FF, LEF abstract, Liberty models at SS and FF, pin list, OCC
+results and a manifest of SHA-256 sums); `views/README.rst` describes it,
+and `doc/integration.rst` holds the notes for the chip team.
