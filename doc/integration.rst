@@ -13,9 +13,9 @@ design itself in ``plan.rst``.
 
 The tables under ``doc/generated/`` are written by
 ``scripts/integration_tables.py`` from the build, and each names the run
-that produced its figures. Regenerate them on the final layout before you
-take any figure into the chip's own sign-off (see `Regenerating the
-tables`_).
+that produced its figures. They come from the signed-off layout (RTL of
+09f1d9d, stage 7_eco); regenerate them after any change of the layout (see
+`Regenerating the tables`_).
 
 Pins
 ----
@@ -254,21 +254,15 @@ is missing or unfinished. It prints ``PASS`` at the end.
 Open items
 ----------
 
-* The block is not signed off. The last whole sign-off
-  (be76f7c, ``runs/first_signoff.rst``) failed only the static IR drop at
-  VDD, 4.32% against 3%. The clock gates in front of every memory and the
-  bumps on their own rail's strap crossings brought it to 1.77% (VDD) and
-  2.16% (VSS) in a sign-off of the IR check alone (``runs/closure.rst``).
-  No whole sign-off has yet run on that layout with its ECO.
-* The tables were generated from the build of the sources of commit
-  93a4f5e, while the sign-off run on it was in progress. The RTL changed
-  after that build (09f1d9d), so the layout will be built once more, and
-  every table must be generated again on that layout.
-* The clock insertion figures were measured on ``6_final.def``, before
-  the ECO, and ``make check-clocks`` must run again on the final stage.
-* The die of that build is 342.198 x 245.160 um (83,893 um\ :sup:`2`),
-  wider than the outline of 342.036 x 245.160 um frozen with the RTL and
-  above the locked die-area goal of 83,860 um\ :sup:`2`. The final
-  outline is the one in ``generated/pins.rst`` after regeneration.
+* The block is signed off on the layout of 2cae223 (RTL of 09f1d9d,
+  stage 7_eco): the whole sign-off ended in SIGNOFF PASS
+  (``runs/closure.rst``, ``runs/signoff_excerpt.txt``), and the tables
+  here are generated from that layout, its sign-off run and ``make
+  check-clocks`` on it. Release 1.0, the release run from a clean
+  checkout, has not been made yet.
 * The SS and FF parasitics are one extraction, so the corners differ only
   in the libraries (``runs/occ/gate.rst``).
+* The Liberty models cover func mode only, and the model writer leaves
+  out exceptions given with ``-to`` or ``-through`` (``runs/views.rst``).
+  Derate the block like any other cell and propagate its clocks at the
+  top.
