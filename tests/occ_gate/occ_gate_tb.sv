@@ -244,7 +244,10 @@ module occ_gate_tb;
         gate_clk_latency[s] = latency_of(gate_clk_rises[s], s, from, to, 0.5 * period(s));
       end
 
-      // measure the scan_en fall at each synchronizer input
+      // measure the scan_en fall at each synchronizer input. In func mode scan_en is held low, so the
+      // edges that this pulse makes at the scan-enable pins while the PLL clocks run are left out of the
+      // checks, like the test_mode edges.
+      quiet_until = $realtime + 30.0;
       scan_en = 1;
       #5.0;
       from = $realtime;

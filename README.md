@@ -28,8 +28,8 @@ notes) is still to come.
 | `VERIFIERS` | 2 to 5, nearest 83,000 cells | 2, the lowest allowed | first synthesis, e7b567d: 144,886 cells at 4, 123,921 at 2 (`runs/verifiers.rst`) |
 | Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | +18.1 ps worst (func and capture, `seg_clk`) | whole sign-off, 2cae223 |
 | Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +11.1 ps worst (FF) | whole sign-off, 2cae223 |
-| Insertion delay per domain, every mode | <= 380 ps | INSERTION | `make check-clocks`, 2cae223 |
-| Clock skew per domain, every mode | <= 60 ps | SKEW | `make check-clocks`, 2cae223 |
+| Insertion delay per domain, every mode | <= 380 ps | 322.8 to 343.5 ps at SS, 207.5 to 224.8 ps at FF; macro clock pins at most 326.5 ps | `make check-clocks`, 2cae223 |
+| Clock skew per domain, every mode | <= 60 ps | 35.3 ps at most, macro clock pins included | `make check-clocks`, 2cae223 |
 | Slew, capacitance, fanout | within limits | pass | whole sign-off, 2cae223 |
 | SLVT share of cells | <= 32% | 21.2% | `make check-slvt`, 2cae223 |
 | Static IR drop per rail | <= 3% | 1.75% VDD, 1.74% VSS (12.3 and 12.2 mV) | whole sign-off, 2cae223; map and split in `runs/ir/final/` |
@@ -40,7 +40,7 @@ notes) is still to come.
 | `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, whole sign-off |
 | `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, whole sign-off |
 | Bench, gate-level runs, coverage, mutants, equivalence | pass | pass; mutants 30 of 30 caught, one survivor (91) that a reset of two edges or more makes equivalent, with its bench assertion | whole sign-off, 2cae223 |
-| OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | OCCGATE | `make occ-gate`, 2cae223 (`runs/occ/gate.rst`) |
+| OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | 80 of 80 windows exact at SS and at FF, 294 checks passed; fails on a netlist with the gate enable tied high | `make occ-gate`, 2cae223 (`runs/occ/gate.rst`) |
 | OCC capture windows, RTL | exact pulses, no edge in shift | exact for all 16 count pairs | `runs/occ/occ_simulation.txt` |
 | Hand-off views equal the committed ones | equal | LEF, SS and FF Liberty and pin list equal | `signoff run --only rebuilt,faults`, 2cae223 |
 
