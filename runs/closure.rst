@@ -160,3 +160,18 @@ of +5 ps for the chip's flat timing is kept with +11.1 ps. The gate enable
 figures come from sign-off's timing reports (``timing/<mode>/<corner>/
 sta.tsv``) of this run, for the 31 macro clock gates in every mode.
 ``runs/ir/final/`` holds the IR report of this run.
+
+The project's own checks on that layout: ``make own-checks`` passed the
+floorplan checks, ``check-clocks`` (insertion 322.8 to 343.5 ps at SS,
+skew at most 35.3 ps, the 31 macro clock pins included), ``check-slvt``
+(21.2%), ``check-scan-enable`` (2,912 ps) and the reset and OCC
+simulations, then stopped at the scan shift test: the Makefile exports the
+synthesized netlist as NETLIST, which the test took for its own input
+(fixed in cb75966, SCAN_NETLIST). The scan shift test (26 checks) and the
+gate-level OCC check were then run on their own on the same layout; the
+latter failed one check at SS on a calibration pulse of ``scan_en`` in
+func mode, which the testbench now leaves out (206919b), and then passed
+294 checks at SS and FF. ``check-clocks`` ran once more on its own
+(``make -o build/flow/7_eco.odb check-clocks``), because a second run
+started by ``make signoff`` had cleared its report while the first was
+writing it.

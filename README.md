@@ -32,6 +32,8 @@ notes) is still to come.
 | Clock skew per domain, every mode | <= 60 ps | 35.3 ps at most, macro clock pins included | `make check-clocks`, 2cae223 |
 | Slew, capacitance, fanout | within limits | pass | whole sign-off, 2cae223 |
 | SLVT share of cells | <= 32% | 21.2% | `make check-slvt`, 2cae223 |
+| `scan_en` tree, latest arrival | within the check's 10,240 ps | 2,912 ps through 2,127 buffers | `make check-scan-enable`, 2cae223 |
+| Reset, OCC (RTL) and scan shift simulations | pass | 13, 20 and 26 checks passed | `tests/reset`, `tests/occ`, `tests/scan`, 2cae223 |
 | Static IR drop per rail | <= 3% | 1.75% VDD, 1.74% VSS (12.3 and 12.2 mV) | whole sign-off, 2cae223; map and split in `runs/ir/final/` |
 | Power at the workload | (reported) | 213.6 mW, of it 36.5 mW macro Liberty power and 71.5 mW the macro estimates | whole sign-off, 2cae223 |
 | DRC, LVS, routing | clean | pass | whole sign-off, 2cae223 |
