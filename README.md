@@ -42,9 +42,9 @@ notes) is still to come.
 | `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, whole sign-off |
 | `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, whole sign-off |
 | Bench, gate-level runs, coverage, mutants, equivalence | pass | pass; mutants 30 of 30 caught, one survivor (91) that a reset of two edges or more makes equivalent, with its bench assertion | whole sign-off, 2cae223 |
-| OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | 80 of 80 windows exact at SS and at FF, 294 checks passed; fails on a netlist with the gate enable tied high | `make occ-gate`, 2cae223 (`runs/occ/gate.rst`) |
+| OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | 80 of 80 windows exact at SS and at FF, 294 checks passed; fails on a netlist with the gate enable tied high | `tests/occ_gate/run.sh` of 206919b on the layout of 2cae223 (`runs/occ/gate.rst`) |
 | OCC capture windows, RTL | exact pulses, no edge in shift | exact for all 16 count pairs | `runs/occ/occ_simulation.txt` |
-| Hand-off views equal the committed ones | equal | LEF, SS and FF Liberty and pin list equal | `signoff run --only rebuilt,faults`, 2cae223 |
+| Hand-off views equal the committed ones | equal | LEF, SS and FF Liberty and pin list equal | `signoff run --only rebuilt,faults` on the layout of 2cae223 (faults: 6 of 6 planted faults caught) |
 
 The figures of the whole sign-off are recorded in `runs/signoff.csv`.
 
@@ -72,6 +72,9 @@ hierarchy has to be timed across.
   requests meet. The testbench and the reference model follow it.
 - `doc/design_review.rst`: the review findings, their fixes and the runs
   that cover them.
+- `doc/integration.rst`: pins, clocks and insertion, budgets and slack,
+  resets, test protocol and power, for the chip team; `views/README.rst`
+  describes the hand-off set.
 - `runs/`: the table of runs and a record of each run that decided
   something.
 - `tools/README.rst`: the tools, their versions and which step each runs.
