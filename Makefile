@@ -133,8 +133,9 @@ PRE_ECO := build/signoff/pre_eco
 PRE_ECO_SPEF := $(PRE_ECO)/parasitics/SS.spef $(PRE_ECO)/parasitics/FF.spef
 eco: $(BUILD)/$(FINAL).odb
 
+# The extraction reads the layout and the corners of the locked limits, not the rest of the configuration
 $(STAMPS)/pre_eco: $(BUILD)/6_final.odb FORCE
-	$(call inputs,$(BUILD)/6_final.def $(SIGNOFF_CONFIG),)
+	$(call inputs,$(BUILD)/6_final.def signoff/puffbird_cpe.limits.toml,)
 
 $(PRE_ECO_SPEF) &: $(STAMPS)/pre_eco
 	@echo "pre-eco parasitics: signoff run --only parasitics"

@@ -22,8 +22,11 @@ signoff-function:
 
 # Whole sign-off of the routed block and the project's own checks
 .PHONY: signoff own-checks
+# SIGNOFF_FLAGS = --release for the release run: every check and the release-only faults, with the figures
+# compared against runs/signoff.csv instead of recorded into it
+SIGNOFF_FLAGS ?= --record
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out build/signoff/puffbird_cpe
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/puffbird_cpe
 	$(MAKE) own-checks
 
 own-checks: checks

@@ -24,6 +24,9 @@ VIEWS_SCRIPTS := flow/views.tcl flow/lib.tcl flow/setup.tcl
 
 .PHONY: handoff handoff-occ handoff-views check-abstract test-check-abstract compare-views
 
+# Sign-off compares the committed views with these ([[rebuilt]]) and plants a fault in the abstract
+signoff: $(HANDOFF_VIEWS)
+
 handoff: $(HANDOFF_FILES) handoff-occ
 	@cp views/README.rst $(HANDOFF)/README.rst
 	@echo "handoff: manifest"
