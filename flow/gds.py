@@ -42,5 +42,8 @@ if empty:
 top_cell = layout.cell(top)
 if top_cell is None:
     sys.exit(f"gds: no top cell {top}")
-layout.write(gds_file)
+# No dates in the headers, so that a rebuild of the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: wrote {gds_file}, {layout.cells()} cells")

@@ -22,7 +22,7 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF)/$(HANDOFF_TOP).gds $(HANDOFF)/$(HAN
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).spef)
 VIEWS_SCRIPTS := flow/views.tcl flow/lib.tcl flow/setup.tcl
 
-.PHONY: handoff handoff-occ handoff-views check-abstract test-check-abstract compare-views
+.PHONY: handoff handoff-occ handoff-views check-abstract test-check-abstract compare-views test-gds-compare
 
 # Sign-off compares the committed views with these ([[rebuilt]]) and plants a fault in the abstract
 signoff: $(HANDOFF_VIEWS)
@@ -114,6 +114,14 @@ test-check-abstract:
 	    || { echo "FAIL abstract_swapped: the check failed for another reason"; \
 	    tail -n 20 $(HANDOFF_LAYOUT)/cases/abstract_swapped.check.log; exit 1; }
 	@echo "PASS abstract_swapped: the check fails on the bad abstract"
+
+# The GDS comparison of the release run must fail on a GDS with one coordinate moved
+test-gds-compare: $(HANDOFF)/$(HANDOFF_TOP).gds
+	@mkdir -p $(HANDOFF_LAYOUT)/cases
+	@python3 tests/cases/gds_moved.py $< $(HANDOFF_LAYOUT)/cases/gds_moved.gds
+	@if python3 scripts/gds_compare.py $< $(HANDOFF_LAYOUT)/cases/gds_moved.gds; then \
+	    echo "FAIL gds_moved: the comparison passed a moved coordinate"; exit 1; fi
+	@echo "PASS gds_moved: the comparison fails on the moved coordinate"
 
 # Time one port path of each interface in the models and flat, at each corner
 MODEL_REPORTS := $(HANDOFF_LAYOUT)/reports/model

@@ -1,7 +1,9 @@
 #!/bin/bash
 # Release run: everything from committed files in a clean checkout with an empty build folder.
 #
-#   bash scripts/release.sh [REFERENCE_MANIFEST]
+#   bash scripts/release.sh [REFERENCE]
+#
+# REFERENCE is the hand-off folder of an earlier build of the same layout (its manifest.txt and GDS).
 #
 # 1. the layout, its GDS and the views that sign-off compares with the committed ones;
 # 2. the whole sign-off with the release bars (signoff run --release: every check and the release-only
@@ -9,7 +11,8 @@
 #    project's own checks that need no sign-off parasitics run beside it;
 # 3. the gate-level OCC check on sign-off's parasitics, the hand-off set with its manifest, the abstract
 #    check with its bad case and the model-versus-flat comparison;
-# 4. the manifest's checksums against REFERENCE_MANIFEST, when one is given.
+# 4. the manifest's checksums against REFERENCE's, the GDS record by record without its header dates
+#    (scripts/gds_compare.py), since a GDS written before flow/gds.py left the dates out differs in them.
 # Each step's exit status is kept in build/release/steps.txt; the script ends with the count of steps
 # passed and failed, and fails if any step failed.
 set -uo pipefail
@@ -73,12 +76,12 @@ step handoff make handoff
 step abstract make check-abstract test-check-abstract
 step compare-views make compare-views
 
-# 4. Checksums against the reference manifest
+# 4. Checksums against the reference, the GDS apart
 if [ -n "$reference" ]; then
-    compare() {
-        diff <(grep -E '^[0-9a-f]{64} ' "$reference") <(grep -E '^[0-9a-f]{64} ' build/handoff/manifest.txt)
-    }
+    sums() { grep -E '^[0-9a-f]{64} ' "$1" | grep -v ' puffbird_cpe\.gds$'; }
+    compare() { diff <(sums "$reference/manifest.txt") <(sums build/handoff/manifest.txt); }
     step manifest compare
+    step gds python3 scripts/gds_compare.py "$reference/puffbird_cpe.gds" build/handoff/puffbird_cpe.gds
 fi
 
 echo "$passed passed, $failed failed" | tee -a $out/steps.txt
