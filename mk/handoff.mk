@@ -22,7 +22,7 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF)/$(HANDOFF_TOP).gds $(HANDOFF)/$(HAN
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).spef)
 VIEWS_SCRIPTS := flow/views.tcl flow/lib.tcl flow/setup.tcl
 
-.PHONY: handoff handoff-occ handoff-views check-abstract test-check-abstract compare-views test-gds-compare
+.PHONY: handoff handoff-occ handoff-views check-abstract test-check-abstract compare-views test-gds-compare test-compare-handoff
 
 # Sign-off compares the committed views with these ([[rebuilt]]) and plants a fault in the abstract
 signoff: $(HANDOFF_VIEWS)
@@ -122,6 +122,10 @@ test-gds-compare: $(HANDOFF)/$(HANDOFF_TOP).gds
 	@if python3 scripts/gds_compare.py $< $(HANDOFF_LAYOUT)/cases/gds_moved.gds; then \
 	    echo "FAIL gds_moved: the comparison passed a moved coordinate"; exit 1; fi
 	@echo "PASS gds_moved: the comparison fails on the moved coordinate"
+
+# The hand-off comparison of the release run must pass a SPEF that differs in its date and fail a moved pin
+test-compare-handoff:
+	bash tests/cases/compare_handoff.sh $(HANDOFF_LAYOUT)/cases/compare_handoff
 
 # Time one port path of each interface in the models and flat, at each corner
 MODEL_REPORTS := $(HANDOFF_LAYOUT)/reports/model

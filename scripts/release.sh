@@ -11,8 +11,7 @@
 #    project's own checks that need no sign-off parasitics run beside it;
 # 3. the gate-level OCC check on sign-off's parasitics, the hand-off set with its manifest, the abstract
 #    check with its bad case and the model-versus-flat comparison;
-# 4. the manifest's checksums against REFERENCE's, the GDS record by record without its header dates
-#    (scripts/gds_compare.py), since a GDS written before flow/gds.py left the dates out differs in them.
+# 4. the hand-off set against REFERENCE's manifest, file by file (scripts/compare_handoff.sh).
 # Each step's exit status is kept in build/release/steps.txt; the script ends with the count of steps
 # passed and failed, and fails if any step failed.
 set -uo pipefail
@@ -76,12 +75,9 @@ step handoff make handoff
 step abstract make check-abstract test-check-abstract
 step compare-views make compare-views
 
-# 4. Checksums against the reference, the GDS apart
+# 4. Checksums against the reference, file by file
 if [ -n "$reference" ]; then
-    sums() { grep -E '^[0-9a-f]{64} ' "$1" | grep -v ' puffbird_cpe\.gds$'; }
-    compare() { diff <(sums "$reference/manifest.txt") <(sums build/handoff/manifest.txt); }
-    step manifest compare
-    step gds python3 scripts/gds_compare.py "$reference/puffbird_cpe.gds" build/handoff/puffbird_cpe.gds
+    step compare bash scripts/compare_handoff.sh "$reference" build/handoff
 fi
 
 echo "$passed passed, $failed failed" | tee -a $out/steps.txt
