@@ -258,8 +258,9 @@ Open items
   stage 7_eco): the whole sign-off ended in SIGNOFF PASS
   (``runs/closure.rst``, ``runs/signoff_excerpt.txt``), and the tables
   here are generated from that layout, its sign-off run and ``make
-  check-clocks`` on it. Release 1.0, the release run from a clean
-  checkout, has not been made yet.
+  check-clocks`` on it. Release 1.0, built from a clean checkout of
+  fc69a75, gave the same layout and ended in SIGNOFF PASS with the
+  release bars (``doc/release-1.0.rst``).
 * The SS and FF parasitics are one extraction, so the corners differ only
   in the libraries (``runs/occ/gate.rst``).
 * The Liberty models cover func mode only, and the model writer leaves

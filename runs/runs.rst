@@ -173,3 +173,14 @@ sign-offs.
      - 0
      - 98,593 synthesized; 1,806 hold buffers added by the ECO; die 83,854 um2
      - ``closure.rst``
+   * - 16
+     - 09f1d9d, release at fc69a75
+     - release run from a clean checkout (``scripts/release.sh``):
+       ``signoff run --release``, SIGNOFF PASS; same layout as run 15
+     - +18.1 (sign-off)
+     - 0 / 0
+     - +11.1 (sign-off, FF)
+     - 0
+     - 0
+     - 98,593 synthesized; die 83,854 um2
+     - ``release-1.0/``, ``../doc/release-1.0.rst``

@@ -12,39 +12,42 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 
 ![Layout](runs/layout.png)
 
-**The block is signed off.** `make signoff` on commit 2cae223 (RTL of
-09f1d9d) ran the whole `signoff run` on the routed block after its timing
-ECO and ended in SIGNOFF PASS: 28 checks passed in every mode at SS and FF,
-none failed and nothing is pending. The project's own checks on that
-layout are listed below. `runs/closure.rst` follows every change after the
-first full pass, `runs/signoff_excerpt.txt` holds the check lines and
-`runs/signoff.csv` the recorded figures. The picture is the routed layout
-of that run. Release 1.0 (the release run from a clean checkout and its
-notes) is still to come.
+**Release 1.0: SIGNOFF PASS with the release bars.** The figures below come
+from the release run of commit fc69a75: `scripts/release.sh` on a clean
+checkout with an empty build folder built the layout, ran `signoff run
+--release` (30 checks passed, none failed, nothing pending; the planted
+faults, the release-only ones among them, were all caught, and the 18
+recorded figures of `runs/signoff.csv` were equal) and the project's own
+checks, and wrote the hand-off set. The layout is the same as the one
+signed off before from the inputs of 2cae223 (RTL of 09f1d9d): its DEF and
+netlists have equal checksums. `doc/release-1.0.rst` lists what is
+delivered, the checksums, what the checks did not cover and the open items;
+`runs/release-1.0/` holds the run's records, and `runs/closure.rst` follows
+every change after the first full pass. The picture is the routed layout.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Cells after synthesis | about 83,000 | 98,593 (98,368 buffers and ties aside) | whole sign-off, 2cae223, `VERIFIERS` 2 |
+| Cells after synthesis | about 83,000 | 98,593 (98,368 buffers and ties aside) | release run, fc69a75, `VERIFIERS` 2 |
 | `VERIFIERS` | 2 to 5, nearest 83,000 cells | 2, the lowest allowed | first synthesis, e7b567d: 144,886 cells at 4, 123,921 at 2 (`runs/verifiers.rst`) |
-| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | +18.1 ps worst (func and capture, `seg_clk`) | whole sign-off, 2cae223 |
-| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +11.1 ps worst (FF) | whole sign-off, 2cae223 |
-| Insertion delay per domain, every mode | <= 380 ps | 322.8 to 343.5 ps at SS, 207.5 to 224.8 ps at FF; macro clock pins at most 326.5 ps | `make check-clocks`, 2cae223 |
-| Clock skew per domain, every mode | <= 60 ps | 35.3 ps at most, macro clock pins included | `make check-clocks`, 2cae223 |
-| Slew, capacitance, fanout | within limits | pass | whole sign-off, 2cae223 |
-| SLVT share of cells | <= 32% | 21.2% | `make check-slvt`, 2cae223 |
-| `scan_en` tree, latest arrival | within the check's 10,240 ps | 2,912 ps through 2,127 buffers | `make check-scan-enable`, 2cae223 |
-| Reset, OCC (RTL) and scan shift simulations | pass | 13, 20 and 26 checks passed | `tests/reset`, `tests/occ`, `tests/scan`, 2cae223 |
-| Static IR drop per rail | <= 3% | 1.75% VDD, 1.74% VSS (12.3 and 12.2 mV) | whole sign-off, 2cae223; map and split in `runs/ir/final/` |
-| Power at the workload | (reported) | 213.6 mW, of it 36.5 mW macro Liberty power and 71.5 mW the macro estimates | whole sign-off, 2cae223 |
-| DRC, LVS, routing | clean | pass | whole sign-off, 2cae223 |
-| Die area, outline frozen with the RTL | <= 83,860 um2 (342.036 x 245.160 um) | 83,854 um2 | whole sign-off, 2cae223 |
-| Utilization at floorplan | 62% | 61.9% | `make check-floorplan`, 2cae223 |
-| `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, whole sign-off |
-| `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, whole sign-off |
-| Bench, gate-level runs, coverage, mutants, equivalence | pass | pass; mutants 30 of 30 caught, one survivor (91) that a reset of two edges or more makes equivalent, with its bench assertion | whole sign-off, 2cae223 |
-| OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | 80 of 80 windows exact at SS and at FF, 294 checks passed; fails on a netlist with the gate enable tied high | `tests/occ_gate/run.sh` of 206919b on the layout of 2cae223 (`runs/occ/gate.rst`) |
+| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | +18.1 ps worst (func and capture, `seg_clk`) | release run, fc69a75 |
+| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +11.1 ps worst (FF) | release run, fc69a75 |
+| Insertion delay per domain, every mode | <= 380 ps | 322.8 to 343.5 ps at SS, 207.5 to 224.8 ps at FF; macro clock pins at most 326.5 ps | `make check-clocks`, release run |
+| Clock skew per domain, every mode | <= 60 ps | 35.3 ps at most, macro clock pins included | `make check-clocks`, release run |
+| Slew, capacitance, fanout | within limits | pass | release run, fc69a75 |
+| SLVT share of cells | <= 32% | 21.2% | `make check-slvt`, release run |
+| `scan_en` tree, latest arrival | within the check's 10,240 ps | 2,912 ps through 2,127 buffers | `make check-scan-enable`, release run |
+| Reset, OCC (RTL) and scan shift simulations | pass | 13, 20 and 26 checks passed | `tests/reset`, `tests/occ`, `tests/scan`, release run |
+| Static IR drop per rail | <= 3% | 1.75% VDD, 1.74% VSS (12.3 and 12.2 mV) | release run, fc69a75; map and split in `runs/ir/final/` |
+| Power at the workload | (reported) | 213.6 mW, of it 36.5 mW macro Liberty power and 71.5 mW the macro estimates | release run, fc69a75 |
+| DRC, LVS, routing | clean | pass | release run, fc69a75 |
+| Die area, outline frozen with the RTL | <= 83,860 um2 (342.036 x 245.160 um) | 83,854 um2 | release run, fc69a75 |
+| Utilization at floorplan | 62% | 61.9% | `make check-floorplan`, release run |
+| `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, release run |
+| `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, release run |
+| Bench, gate-level runs, coverage, mutants, equivalence | pass | pass; mutants 30 of 30 caught, one survivor (91) that a reset of two edges or more makes equivalent, with its bench assertion | release run, fc69a75 |
+| OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | 80 of 80 windows exact at SS and at FF, 294 checks passed; fails on a netlist with the gate enable tied high | `make occ-gate`, release run (`runs/occ/gate.rst`) |
 | OCC capture windows, RTL | exact pulses, no edge in shift | exact for all 16 count pairs | `runs/occ/occ_simulation.txt` |
-| Hand-off views equal the committed ones | equal | LEF, SS and FF Liberty and pin list equal | `signoff run --only rebuilt,faults` on the layout of 2cae223 (faults: 6 of 6 planted faults caught) |
+| Hand-off views equal the committed ones | equal | LEF, SS and FF Liberty and pin list equal | release run (faults: 9 of 9 planted faults caught, the 3 release-only ones included) |
 
 The figures of the whole sign-off are recorded in `runs/signoff.csv`.
 
