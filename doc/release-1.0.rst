@@ -203,7 +203,8 @@ The delivered files' SHA-256, from the release manifest:
 From ``1dda175`` on, ``flow/gds.py`` writes no header dates, so two builds
 of the same layout give the same GDS: two runs of it on the signed-off DEF
 gave ``14ba18abc0d749414e37e62a3756a6dbe49e1ac2e65f44de5e5e195344f6bc73``
-both times, and ``scripts/gds_compare.py`` found its records equal to the
+both times, as did a build of ``bd08254`` from an empty build folder on a
+restarted machine, and ``scripts/gds_compare.py`` found its records equal to the
 release GDS. The SPEF's date comes from sign-off's extraction and stays.
 
 Changes after the measured commit
@@ -212,7 +213,8 @@ Changes after the measured commit
 No RTL, constraint or layout step changed after ``fc69a75``. The later
 commits add ``scripts/gds_compare.py``, ``scripts/compare_handoff.sh`` and
 their bad cases (``make test-gds-compare``, ``make
-test-compare-handoff``), drop the header dates from the GDS writer, let
+test-compare-handoff``), ``scripts/drc_draws.sh`` for further DRC draws
+with its bad cases (``make drc-draws``, ``make test-drc-draws``), drop the header dates from the GDS writer, let
 the release script use the new comparison, and add these notes and the
 records of the release run.
 
@@ -228,7 +230,7 @@ What the checks did not cover
   inside. ``frozen``: the configuration freezes nothing.
 * DRC ran the flow's KLayout deck on 175 of the die's 875 windows of
   10 um, the draw that sign-off makes; 206,055 markers in 16 rules that
-  stock blocks break too are not judged. Other draws are listed under
+  stock blocks break too are not judged. Six further draws are listed under
   Open items.
 * LVS: the kit has no LVS deck; sign-off traced the GDS's metal and vias to
   the cells' pins and extracted no device. The three SRAM macro types are
@@ -262,6 +264,14 @@ Open items
 * Bench: the mutant-105 test compares two FIFO fills rather than an
   absolute count, and the aging grant race depends on this pipeline's
   timing, failing loudly if it moves (``runs/test_gaps.rst``).
+* DRC is sampled: the release run's draw and six further draws
+  (``make drc-draws``, seeds 11 to 16, on the same GDS
+  ``14ba18ab...``) each ran the deck on 175 of the 875 windows and found
+  0 violations, with 198,873 to 211,233 stock markers a draw
+  (``runs/release-1.0/drc_draws.txt``). The draws can overlap, and how
+  many distinct windows the seven cover together was not counted, since
+  the window files sign-off writes do not name their place; no run covered
+  the whole die.
 * The release script's byte comparison failed on stamps, as described
   under Checksums; the comparison that leaves the stamps out came after
   the release run and has not yet run inside one.

@@ -144,3 +144,18 @@ compare-views: $(HANDOFF_FILES)
 	        { difference = ($$5 == "-" || $$11 == "-") ? "-" : sprintf("%.1f", $$11 - $$5); \
 	          printf "%-12s %-13s %-6s %-5s %8s %8s %8s\n", $$1, $$2, $$3, ($$4 == "max" ? "setup" : "hold"), $$5, $$11, difference }' \
 	    | tee $(MODEL_REPORTS)/model_vs_flat.txt
+
+# Further draws of sign-off's sampled DRC windows on the built GDS, and the summary's bad cases
+.PHONY: drc-draws test-drc-draws
+DRC_SEEDS ?= 11 12 13 14 15 16
+drc-draws: gds
+	bash scripts/drc_draws.sh run $(DRC_SEEDS)
+	bash scripts/drc_draws.sh summary $(DRC_SEEDS)
+
+test-drc-draws:
+	@DRC_DRAWS=tests/cases/drc_draws bash scripts/drc_draws.sh summary 1 > /dev/null \
+	    || { echo "FAIL drc_draws: the summary failed a passing draw"; exit 1; }
+	@for seed in 2 3; do \
+	    if DRC_DRAWS=tests/cases/drc_draws bash scripts/drc_draws.sh summary $$seed > /dev/null; then \
+	        echo "FAIL drc_draws: the summary passed bad draw $$seed"; exit 1; fi; done
+	@echo "PASS drc_draws: the summary passes draw 1 and fails draws 2 (violations) and 3 (no report)"

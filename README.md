@@ -39,7 +39,7 @@ every change after the first full pass. The picture is the routed layout.
 | Reset, OCC (RTL) and scan shift simulations | pass | 13, 20 and 26 checks passed | `tests/reset`, `tests/occ`, `tests/scan`, release run |
 | Static IR drop per rail | <= 3% | 1.75% VDD, 1.74% VSS (12.3 and 12.2 mV) | release run, fc69a75; map and split in `runs/ir/final/` |
 | Power at the workload | (reported) | 213.6 mW, of it 36.5 mW macro Liberty power and 71.5 mW the macro estimates | release run, fc69a75 |
-| DRC, LVS, routing | clean | pass | release run, fc69a75 |
+| DRC, LVS, routing | clean | pass; DRC samples 175 of the 875 windows a draw, and six further draws on the same GDS found 0 violations (`runs/release-1.0/drc_draws.txt`) | release run, fc69a75; `make drc-draws`, bd08254 |
 | Die area, outline frozen with the RTL | <= 83,860 um2 (342.036 x 245.160 um) | 83,854 um2 | release run, fc69a75 |
 | Utilization at floorplan | 62% | 61.9% | `make check-floorplan`, release run |
 | `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, release run |
