@@ -67,6 +67,50 @@ SHA-256 as those of the working build made from the inputs of ``2cae223``
 (RTL of ``09f1d9d``), and sign-off's ``record`` check found all 18 recorded
 figures of ``runs/signoff.csv`` equal.
 
+Repeat at ``bd08254``
+---------------------
+
+The release run was repeated on 2026-12-23 at ``bd08254`` (the notes of
+``fc69a75``'s release, the stamp-free GDS writer and the file-by-file
+comparison; no RTL, constraint or layout step changed), with ``bash
+scripts/release.sh REFERENCE`` on a clean checkout that stood beside the
+locked limits, from 13:11 to 15:46 UTC. Its records are in
+``runs/release-1.0/repeat/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Minutes
+   * - layout
+     - pass
+     - 29
+   * - signoff
+     - SIGNOFF PASS, 31 passed; ``lock`` 2 of 2 passed, ``frozen``,
+       ``antenna`` and ``levels`` not applicable; faults 9 of 9, record 18
+       of 18, rebuilt 4 of 4
+     - 109
+   * - checks, reset, occ, scan
+     - pass; 13, 20 and 26 checks passed
+     - 15, 0, 0, 2
+   * - occ-gate
+     - 294 passed; the bad netlist fails 80 of 80 windows
+     - 14
+   * - handoff, abstract, compare-views
+     - pass; the swapped-pin abstract fails
+     - 1, 1, 4
+   * - compare
+     - 33 of 33 files pass against a reference hand-off that ``make
+       handoff`` wrote from a separate build of ``bd08254`` (28 with an
+       equal SHA-256, the GDS among them; the two SPEF files differ only in
+       ``*DATE`` and the three OCC records only in the lines naming the
+       commit and the SPEF checksum)
+     - 1
+
+Its figures equal those below (the ``record`` check), and its GDS is
+``14ba18ab...``, the stamp-free stream of the same layout.
+
 What is delivered
 -----------------
 
@@ -225,7 +269,8 @@ What the checks did not cover
   stood in a folder with no locked limits beside it. ``signoff lock`` on a
   checkout of ``fc69a75`` beside the locked limits passed
   (``runs/release-1.0/lock.txt``), and the release run read the committed
-  copy of the limits.
+  copy of the limits. The repeat at ``bd08254`` stood beside them, and its
+  ``lock`` check passed.
 * ``antenna``: the kit has no antenna rules. ``levels``: no hardened block
   inside. ``frozen``: the configuration freezes nothing.
 * DRC ran the flow's KLayout deck on 175 of the die's 875 windows of
@@ -274,4 +319,7 @@ Open items
   the whole die.
 * The release script's byte comparison failed on stamps, as described
   under Checksums; the comparison that leaves the stamps out came after
-  the release run and has not yet run inside one.
+  the release run of ``fc69a75`` and passed inside the repeat at
+  ``bd08254`` (33 of 33 files). The two hand-off sets compared there come
+  from two builds on one machine; no build on another machine was
+  compared.

@@ -184,3 +184,15 @@ sign-offs.
      - 0
      - 98,593 synthesized; die 83,854 um2
      - ``release-1.0/``, ``../doc/release-1.0.rst``
+   * - 17
+     - 09f1d9d, release repeated at bd08254
+     - the release run again from a clean checkout beside the locked
+       limits: SIGNOFF PASS with ``lock`` applied; hand-off equal to a
+       reference build's, file by file; same layout as run 15
+     - +18.1 (sign-off)
+     - 0 / 0
+     - +11.1 (sign-off, FF)
+     - 0
+     - 0
+     - 98,593 synthesized; die 83,854 um2
+     - ``release-1.0/repeat/``

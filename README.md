@@ -23,7 +23,11 @@ signed off before from the inputs of 2cae223 (RTL of 09f1d9d): its DEF and
 netlists have equal checksums. `doc/release-1.0.rst` lists what is
 delivered, the checksums, what the checks did not cover and the open items;
 `runs/release-1.0/` holds the run's records, and `runs/closure.rst` follows
-every change after the first full pass. The picture is the routed layout.
+every change after the first full pass. The same release run repeated at
+bd08254, from a clean checkout that stood beside the locked limits, passed
+31 checks with `lock` applied, gave the same 18 figures, and its hand-off
+set equalled a reference build's file by file, stamps aside
+(`runs/release-1.0/repeat/`). The picture is the routed layout.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
