@@ -5,7 +5,7 @@
 #
 # REFERENCE is the hand-off folder of an earlier build of the same layout (its manifest.txt and GDS).
 #
-# 1. the layout, its GDS and the views that sign-off compares with the committed ones;
+# 1. the layout, its GDS and every view that sign-off compares with a committed one ([[rebuilt]]);
 # 2. the whole sign-off with the release bars (signoff run --release: every check and the release-only
 #    faults; the record check compares the figures with runs/signoff.csv and records nothing), while the
 #    project's own checks that need no sign-off parasitics run beside it;
@@ -47,9 +47,19 @@ step() {
     return $status
 }
 
-# 1. Layout and views
-if ! step layout make gds build/handoff/puffbird_cpe.lef build/handoff/puffbird_cpe_ss.lib \
-        build/handoff/puffbird_cpe_ff.lib build/handoff/puffbird_cpe_pins.txt; then
+# Every view that sign-off's rebuilt check compares ([[rebuilt]] of signoff/handoff.toml) must stand built
+views_built() {
+    local listed=0 missing=0 file
+    for file in $(sed -n 's/^built *= *"\(.*\)"$/\1/p' signoff/handoff.toml); do
+        listed=$((listed + 1))
+        [ -f "$file" ] || { echo "missing $file"; missing=$((missing + 1)); }
+    done
+    echo "$listed views listed, $missing missing"
+    [ $listed -gt 0 ] && [ $missing -eq 0 ]
+}
+
+# 1. Layout and the views that sign-off compares with the committed ones
+if ! step layout make gds handoff-views || ! step views views_built; then
     echo "$passed passed, $failed failed"; exit 1
 fi
 
