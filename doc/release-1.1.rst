@@ -11,28 +11,48 @@ from that commit.
 Verdict
 -------
 
-Release 1.1 is **not signed off yet**. Both goals are met on the 1.1
-layout, and the release run has not ended.
+Release 1.1 is **not signed off**. Its release run ended in SIGNOFF FAIL on
+one check, ``rebuilt``, because the release script did not build all the
+views that the check compares; every other sign-off check passed.
 
-The whole sign-off of that layout (``signoff run -j 4 --record``, 06:20 to
-08:04 UTC on 2026-12-24, ``runs/release-1.1/signoff_whole.txt``) passed 29
-checks and failed only ``gatesim``, whose run of ``test=overflow`` on the
-final netlist was stopped at the 20-minute limit. With the time-outs
-doubled, ``signoff run --only gatesim`` on the same layout passed 22 of 22
-items in 35 minutes.
+The release run (``bash scripts/release.sh`` on a clean clone of
+``672e08a`` with an empty build folder, 13:55 to 17:43 UTC on
+2026-12-24, ``runs/release-1.1/``) built the same layout as the whole
+sign-off below, with equal checksums of the DEF and the GDS, in 26
+minutes, and the project's own checks passed (``make checks``,
+``tests/reset``, ``tests/occ``, ``tests/scan``). Its ``signoff run -j 4
+--release`` took about 2 h 35 min and passed 30 checks, among them
+``gatesim`` (22 of 22), ``faults`` (9 of 9, the three release-only faults
+among them), ``goals`` (5 of 5), ``mutants`` and ``record`` (the 18
+recorded figures of ``runs/signoff.csv`` equal). It failed ``rebuilt``:
+the script's layout step built the LEF abstract, the two ``func`` models
+and the pin list, but not the ``shift`` and ``capture`` models or the
+spare map, which sign-off compares with the committed views since 1.1;
+``make handoff`` wrote them only after sign-off. Once the script had
+ended, ``signoff run --only rebuilt`` in the same checkout and build
+folder passed 9 of 9 items (``runs/release-1.1/rebuilt_after.txt``). The
+steps after sign-off passed: the OCC check on the routed netlist (318
+checks passed, both bad netlists failed), the hand-off set, the abstract
+check and the model-versus-flat comparison. The comparison with the
+reference hand-off set, written from a build of the same layout in
+another tree, found 37 of 38 files equal (the SPEFs once their date line
+is left out) and failed ``occ/gate.rst``, whose lines name the commit and
+the parasitics' checksums of the run that wrote it; the rest of that file
+is equal. The script counted 9 steps passed and 2 failed
+(``runs/release-1.1/steps.txt``); the hand-off manifest of the run is
+``runs/release-1.1/manifest.txt``.
 
-The release run (``scripts/release.sh`` on a clean clone of ``25e60cf``
-with an empty build folder, from 08:13 UTC) built the same layout in 29
-minutes (equal DEF components), and its own checks passed (``make checks``,
-``tests/reset``, ``tests/occ``, ``tests/scan``). Its ``signoff run
---release`` had passed 28 checks with none failed, ``gatesim`` among them
-(22 of 22), when this record was written at 10:56 UTC; ``faults``,
-``rebuilt`` and ``record`` had not reported, and the steps after sign-off
-(OCC gate check, hand-off set, abstract check, view comparison and the
-comparison with the second build in ``build/handoff`` of the main tree)
-had not started. ``runs/release-1.1/release_partial.txt`` holds its lines.
-The release run must be repeated to its end before 1.1 is released, and
-the checksums of the 1.1 hand-off set are given only then.
+The release script now builds every view listed under ``[[rebuilt]]``
+(``make handoff-views``) and stops before sign-off when one is missing
+(``76861e3``). A release run of the corrected script has not been made;
+1.1 is signed off only when one ends in SIGNOFF PASS.
+
+The whole sign-off of the layout (``signoff run -j 4 --record``, 06:20 to
+08:04 UTC, ``runs/release-1.1/signoff_whole.txt``) had passed 29 checks
+and failed only ``gatesim`` on its 20-minute time-out, which
+``patience = 2`` in the configuration now doubles. An earlier release run
+of ``25e60cf`` was stopped inside sign-off
+(``runs/release-1.1/release_partial.txt``).
 
 What changed and why
 --------------------
@@ -214,7 +234,9 @@ A build from scratch of those scripts gave trial I's layout exactly, and
    * - Sign-off checks
      - SIGNOFF PASS
      - SIGNOFF PASS (release run)
-     - 29 passed; ``gatesim`` failed on a time-out (below)
+     - release run: 30 passed, ``rebuilt`` failed (views not built by
+       the release script, see Verdict); whole run: 29 passed,
+       ``gatesim`` failed on a time-out (below)
 
 In the whole sign-off, ``gatesim`` ran the final netlist's ``test=overflow``
 for 20 minutes, the default limit, and stopped it: that run simulates
@@ -227,6 +249,11 @@ and the flops 44.0 mW against 55.3 mW in 1.0.
 
 Open items
 ----------
+
+- The release run to its end with the corrected release script: sign-off
+  with the release bars, then the OCC gate check, hand-off set and
+  comparison on that run, and the checksums of the 1.1 hand-off set from
+  it.
 
 - Mutants: the whole sign-off's draw left survivors 8, 11, 93 and 102
   (93 and 102 are the former 92 and 99), which ``runs/mutants_seg_1.1.rst``
@@ -243,7 +270,10 @@ Open items
   extraction, because the route step repairs hold on the global routes.
   The ECO repairs them, and sign-off reads +7.4 ps. CI's flow gate lists
   it in ``signoff/pending`` until the route step repairs hold on its
-  detailed routes. On the final layout the flow's own report
+  detailed routes. A trial of that repair on the 1.1 layout's tree stage
+  took the six ends to +3.4 ps with 10 hold buffers, setup unchanged
+  (``runs/route_hold_trial.rst``); it changes the layout, so it waits for
+  the next layout. On the final layout the flow's own report
   (``build/flow/reports/7_eco.slack``) still reads -1.9 ps at one pairing
   macro input at FF, where sign-off, with the macros' typical timing
   views, reads the hold met.

@@ -315,3 +315,26 @@ sign-offs.
      - 92,028 synthesized (sign-off's count); 111,140 placed; cell area
        18,597.9 um2; core insertion 372.6 ps and skew 41.1 ps at SS
      - ``release-1.1/signoff_whole.txt``, ``../doc/release-1.1.rst``
+   * - 28
+     - 672e08a (layout of 405aab2's scripts, equal DEF and GDS)
+     - 1.1 release run (``scripts/release.sh``, clean clone, empty build
+       folder): ``signoff run --release`` SIGNOFF FAIL, 30 passed,
+       ``rebuilt`` failed on 5 views that the script had not built
+     - +14.3 (sign-off)
+     - 0 / 0
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0
+     - figures equal to run 27 (``record`` 18 of 18)
+     - ``release-1.1/``, ``../doc/release-1.1.rst``
+   * - 29
+     - 672e08a, ``route_hold_trial.patch``
+     - trial: hold repair after the detailed route on the 1.1 layout's
+       ``5_cts``; ``6_route`` only
+     - +28.0 / +10.3 (flow's extraction)
+     - 0 / 0
+     - +3.4 (flow's extraction, FF)
+     -
+     - 0
+     - 10 hold buffers more
+     - ``route_hold_trial.rst``

@@ -13,8 +13,15 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 ![Layout](runs/layout.png)
 
 **Release 1.1 (respin of the base layers for power, area and spare
-cells): not signed off yet; its release run has not ended.** Both goals of the respin are met: 197.58 mW at
-the workload (goal 200 mW, 213.6 mW in 1.0) and 18,597.9 um2 of cell area
+cells): not signed off.** Its release run (clean clone of 672e08a, empty
+build folder, `scripts/release.sh`) built the layout of the whole sign-off
+again, and `signoff run --release` ended in SIGNOFF FAIL: 30 checks passed
+(gate-level simulation 22 of 22, planted faults 9 of 9, goals 5 of 5, the
+18 recorded figures equal) and `rebuilt` failed, because the script built
+only 4 of the 9 views that it compares. The script now builds them all
+and stops if one is missing; a release run of it has not been made
+(`runs/release-1.1/`). Both goals of the respin are met: 197.58 mW at the
+workload (goal 200 mW, 213.6 mW in 1.0) and 18,597.9 um2 of cell area
 with 513 spare cells (goal 18,600 um2, 19,186.2 um2 in 1.0), with setup
 +14.3 ps at SS, hold +7.4 ps at FF, insertion at most 372.6 ps and skew at
 most 41.1 ps. `doc/release-1.1.rst` gives the figures of 1.0 and 1.1 side
