@@ -67,6 +67,21 @@ on-chip clock controller (OCC) placed next to its pin, and the tree of each
 domain starts there. In ``shift`` mode both OCCs select ``shift_clk``, so
 one ``shift_clk`` pin drives both domains.
 
+You must keep the ``core_clk`` period shorter than 1.5 ``seg_clk`` periods
+(960 ps at 640 ps). Any shorter ``core_clk`` period is allowed. The bound
+comes from the record FIFO's flush at a segment reset. The write side
+clears its pointer and drops its flush request three ``seg_clk`` cycles
+later, and nothing answers the clear, so the read side must already have
+the cleared pointer when it leaves hold. The pointer passes three
+``core_clk`` flops (its two-flop synchronizer and a binary register) and
+the request two, so at least one ``core_clk`` edge must fall within the
+three cycles. Because the pointer's synchronizer can resolve an edge one
+cycle late, the block needs two, that is, two ``core_clk`` periods within
+three ``seg_clk`` periods. With fewer, the read side reads the old entries
+again after the reset and records come out twice. At the rated clocks two
+``core_clk`` periods take 1,356 ps of the 1,920 ps, which leaves 564 ps for
+the pointer's crossing to arrive later than the request's.
+
 The table below is the insertion delay that the hub must balance against,
 from the clock pin through the OCC to the flop and memory clock pins of each
 domain. The block holds every domain to 380 ps of insertion and 60 ps of
@@ -226,11 +241,12 @@ The block is configured in band, from the hub, on stream index 1024 of the
 ingress bus, so it needs no register bus of its own. A beat on that index
 carries one register access in its first 8 bytes (operation, address, tag
 and write data), and ``in_bytes`` must be at least 8. Every accepted access
-is answered by exactly one ACK or READBACK record on ``out_data``, in order
-with the records around it. At most four accesses may be outstanding.
-Segment registers sit at 0x00 to 0x1B and core registers at 0x80 to 0x99,
-and ``ID`` at 0x00 reads 0x5046_4243. ``interface.rst`` gives the packet,
-the register map and the answer records in full.
+that no reset clears first is answered by exactly one ACK or READBACK
+record on ``out_data``, in order with the records around it. At most four
+accesses may be outstanding. Segment registers sit at 0x00 to 0x1B and
+core registers at 0x80 to 0x99, and ``ID`` at 0x00 reads 0x5046_4243.
+``interface.rst`` gives the packet, the register map and the answer records
+in full.
 
 Regenerating the tables
 -----------------------

@@ -84,6 +84,8 @@ timed by ``seg_clk``, ``out_*`` ports by ``core_clk``.
      - 2
      -
      - Hub clock (640 ps) and core PLL clock (677.9 ps), asynchronous.
+       The ``core_clk`` period must be shorter than 1.5 ``seg_clk``
+       periods (``integration.rst``, Clocks).
    * - ``shift_clk``
      - in
      - 1
@@ -123,7 +125,9 @@ The hub gives each direction of a TCP connection its own stream index. The
 two directions of connection *q* are streams 2\ *q* (host to controller) and
 2\ *q*\ +1 (controller to host). A beat on index 1024 is a configuration
 access. A beat on an index above 1024, or with ``in_bytes`` of 0 or above
-32, is dropped and counted (``CONN_RANGE``, ``BAD_BEAT``).
+32, is dropped and counted (``CONN_RANGE``, ``BAD_BEAT``). A dropped beat
+counts once, in the first of ``CONN_RANGE``, ``BAD_BEAT`` and
+``BAD_CONFIG`` that applies, and leaves the state of its stream as it was.
 
 Each stream is either hunting or in sync. After the segment reset every
 stream is hunting and has no history. A beat is contiguous with its stream
@@ -180,7 +184,8 @@ common header at a boundary must be plausible, or the stream goes to hunt
 span is complete when its last byte has arrived, possibly several beats
 later. At that point a header with HDGSTF set is checked against its digest.
 A mismatch discards the header, puts the stream in hunt from its next beat
-on and counts in ``DIGEST_ERR``. Otherwise a CapsuleCmd on an even stream
+on and counts in ``DIGEST_ERR``. The rest of that beat is still followed
+from the discarded header's PLEN. Otherwise a CapsuleCmd on an even stream
 makes a command record and a CapsuleResp on an odd stream makes a response
 record. A capsule on the other parity makes none and counts in ``PARITY``.
 
@@ -196,20 +201,23 @@ Hunting
 A stream in hunt looks for a header whose span ends in the current beat and
 that is plausible with HDGSTF set and whose digest matches. All the span's
 bytes must have arrived contiguously since the stream's hunt began. Of
-several such headers in one beat the last one wins. The stream is then in
-sync at that header, which makes its record as above, and the rest of the
-beat is processed in sync. ``SYNC_FOUND`` counts these events.
+several such headers in one beat the last one wins, and the headers before
+it in that beat make no record. The stream is then in sync at that header,
+which makes its record as above, and the rest of the beat is processed in
+sync. ``SYNC_FOUND`` counts these events.
 
 Candidates are checked in the order of their start, up to ``VERIFIERS`` per
 beat. This gives the following guarantee: a hunting stream is in sync at the
-latest at the first header after the gap whose whole span arrives in one
-run of the stream, that is, in beats of that stream with no other accepted
-beat between them (a configuration beat or a dropped beat also ends a run).
-Bytes of the beat in which the stream lost sync never count toward the
-guarantee. A header whose span crosses a switch to another
+latest at the first digest-carrying header after the gap whose whole span
+arrives in one run of the stream, that is, in beats of that stream with no
+other accepted beat between them (a configuration beat or a dropped beat
+also ends a run). Bytes of the beat in which the stream lost sync never
+count toward the guarantee. A header whose span crosses a switch to another
 stream may also be found. Records of headers that start after the gap and
-before that guaranteed header may therefore appear or not; all later
-records appear. While ``HUNT_ENABLE`` is 0, hunting streams stay in hunt.
+before that guaranteed header may therefore appear or not; all later records
+appear. While ``HUNT_ENABLE`` is 0, hunting streams stay in hunt. After
+``HUNT_ENABLE`` is set again, the guarantee counts only headers after that
+write.
 
 Headers across stream switches
 ------------------------------
@@ -219,10 +227,13 @@ incomplete, the bytes received of that span (1 to 75) are saved in the
 straddle pool and restored when the stream's next beat arrives. The pool has
 192 words of 32 bytes in three banks of 64, and a fragment takes one word
 for each started 32 bytes, each word in another bank, so it holds 64
-fragments of up to 96 bytes or 192 of up to 32 bytes. If the words are not free the header is lost, the stream goes to hunt
-and ``POOL_EMPTY`` counts it. A gap and a segment reset free the stream's
-words. A stream that resumes within 16 ``seg_clk`` cycles of its last beat
-may take its bytes from the pipeline without using the pool.
+fragments of up to 96 bytes or 192 of up to 32 bytes. A fragment of *n*
+words takes one word in each of the *n* banks with the most free words, the
+lower bank first on a tie. If the words are not free the header is lost, the
+stream goes to hunt and ``POOL_EMPTY`` counts it. A gap and a segment reset
+free the stream's words. A stream that resumes within 16 ``seg_clk`` cycles
+of its last beat may take its bytes from the pipeline without using the
+pool.
 
 Records
 -------
@@ -231,10 +242,11 @@ The segment side makes at most two records per beat and sends them to the
 core through the record FIFO (64 entries of two records). A capsule record
 that finds no room is dropped and counted in ``FIFO_DROP``; once room
 returns, a drop notice with the number of records dropped since the last
-notice follows. No record is dropped while the capsules of all streams
-together average at least 34 bytes per record over any window of 64 FIFO
-entries. Configuration answers are never dropped for want of room (see
-below).
+notice follows. The notice takes the next FIFO slot after the waiting
+configuration answers, ahead of capsule records. No record is dropped while
+the capsules of all streams together average at least 34 bytes per record
+over any window of 64 FIFO entries. Configuration answers are never dropped
+for want of room (see below).
 
 The core pairs capsules at one record per ``core_clk`` cycle and delivers
 one output record per cycle. Output records are 256 bits with the kind in
@@ -313,7 +325,7 @@ CID bytes 20 and 21 and status bytes 22 and 23. All are little endian.
    * - 8
      - ACK
      - Answer to a register write.
-     - bits 239:232 address, 231:216 tag, 31:0 value written
+     - bits 239:232 address, 231:216 tag, 31:0 the access's write data
 
 Records that come from FIFO records leave in FIFO order. TIMEOUT records
 are placed between them wherever aging retires a command. A DROP notice
@@ -361,10 +373,12 @@ Time
 The segment time base loads ``in_time`` with each accepted beat when
 ``in_time`` is later than the time base, compared as a signed 48-bit
 difference, and otherwise advances by 0.64 ns in each ``seg_clk`` cycle.
-After 1,024 cycles without an accepted beat, and every 1,024 cycles after
-that, it sends its time to the core. Records carry the low 40 bits of the
-time base. The core time register moves forward only, to the latest time of
-any record it reads, and supplies the upper 8 bits of 48-bit times. A
+It keeps a 5-bit fraction in steps of 1/25 ns, which a load clears. After
+1,024 cycles without an accepted beat, and every 1,024 cycles after that,
+it sends its time to the core. Records carry the low 40 bits of the time
+base. An answer carries the time base of the cycle in which it enters the
+FIFO. The core time register moves forward only, to the latest time of any
+record it reads, and supplies the upper 8 bits of 48-bit times. A
 40-bit record time is extended to 48 bits as the time nearest the core
 time, so the time may advance by less than 2\ :sup:`39` ns between two
 records. Whether a configuration beat or a dropped beat loads the time base
@@ -391,16 +405,16 @@ A beat on index 1024 carries one register access in its first 8 bytes.
      - write data, little endian
 
 Every accepted access is answered by exactly one ACK or READBACK record,
-unless a segment reset clears it first. A
-segment register is read or written when its beat is processed, in order
-with the beats around it. A core register access travels through the FIFO
-and takes effect between the capsule records before and after it. Answers
-wait in a queue of four that has priority over capsule records for FIFO
-room and is not dropped. You may have at most four accesses outstanding. An
-access that finds the queue full, or that has another operation code or
-fewer than 8 bytes, is dropped and counted in ``BAD_CONFIG``. Reads of
-unmapped addresses return 0, and writes to them or to read-only registers
-change nothing but are acknowledged.
+unless a segment reset clears it first or a core reset finds it in the
+record FIFO or the output queue. A segment register is read or written when
+its beat is processed, in order with the beats around it. A core register
+access travels through the FIFO and takes effect between the capsule records
+before and after it. Answers wait in a queue of four that has priority over
+capsule records for FIFO room and is not dropped. You may have at most four
+accesses outstanding. An access that finds the queue full, or that has
+another operation code or fewer than 8 bytes, is dropped and counted in
+``BAD_CONFIG``. Reads of unmapped addresses return 0, and writes to them or
+to read-only registers change nothing but are acknowledged.
 
 Registers
 ---------
@@ -430,7 +444,7 @@ reset.
      - ``SEG_CONTROL``
      - RW
      - 0x1
-     - Bit 0 ``HUNT_ENABLE``.
+     - Bit 0 ``HUNT_ENABLE``. Bits 31:1 read 0.
    * - 0x10
      - ``BEATS``
      - RO
@@ -541,7 +555,7 @@ reset.
      - ``CAPSULES``
      - RO
      - 0
-     - Capsule records paired.
+     - Capsule records taken from the FIFO, commands and responses.
    * - 0x98
      - ``CORE_TIME_LO``
      - RO
@@ -621,7 +635,8 @@ Where requests meet
 Rates
 -----
 
-The block accepts a full beat in every ``seg_clk`` cycle (32 bytes, 400
-Gb/s at 1.5625 GHz) in any beat order in which switches into one context
-bank (``in_conn[1:0]``) are at least two cycles apart. It pairs one capsule
-in every ``core_clk`` cycle unless one bank's write buffer is full.
+The block accepts a full beat in every ``seg_clk`` cycle (32 bytes, 400 Gb/s
+at 1.5625 GHz) in any beat order in which switches into one context bank
+(``in_conn[1:0]``) are at least two cycles apart. Configuration and dropped
+beats are not switches into a bank. It pairs one capsule in every
+``core_clk`` cycle unless one bank's write buffer is full.
