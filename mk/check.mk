@@ -45,10 +45,35 @@ occ-gate:
 	bash tests/occ_gate/run.sh
 	bash tests/occ_gate/gate_test_enable.sh
 
-# The flow gate must fail on a stage with unlisted misses
+# The flow gate must fail on a stage with unlisted misses, alone and as CI's step, and pass a stage whose misses
+# are listed by item. The cases' lines are indented so that check.sh does not take them for the gate's own.
 .PHONY: test-flow-gate
 test-flow-gate:
-	! python3 scripts/flow_gate.py 6_route tests/cases/flow_gate
+	@mkdir -p $(CASES)
+	@echo "flow gate on the bad case"
+	@if python3 scripts/flow_gate.py 6_route tests/cases/flow_gate > $(CASES)/flow_gate.log 2>&1; then \
+	    sed 's/^/    /' $(CASES)/flow_gate.log; echo "FAIL flow_gate: the gate passed the bad case"; exit 1; fi
+	@sed 's/^/    /' $(CASES)/flow_gate.log
+
+	@echo "CI step flow-gate on the bad case"
+	@if CHECK_STEPS=flow-gate FLOW_REPORTS=tests/cases/flow_gate CHECK_LOGS=$(CASES)/flow_gate \
+	    bash scripts/check.sh > $(CASES)/flow_gate.check.log 2>&1; then \
+	    sed 's/^/    /' $(CASES)/flow_gate.check.log; echo "FAIL flow_gate: check.sh passed the bad case"; exit 1; fi
+	@sed 's/^/    /' $(CASES)/flow_gate.check.log
+	@grep -q '^FAIL flow-gate' $(CASES)/flow_gate.check.log \
+	    && grep -q 'UNLISTED 6_route/puffbird_cpe:slack:setup/func/ss/core_clk' $(CASES)/flow_gate.check.log \
+	    || { echo "FAIL flow_gate: check.sh failed for another reason"; exit 1; }
+
+	@echo "flow gate on the listed case"
+	@python3 scripts/flow_gate.py 6_route tests/cases/flow_gate_listed tests/cases/flow_gate_listed/pending \
+	    > $(CASES)/flow_gate_listed.log 2>&1 \
+	    || { sed 's/^/    /' $(CASES)/flow_gate_listed.log; echo "FAIL flow_gate_listed: the gate failed a stage whose misses are listed"; exit 1; }
+	@sed 's/^/    /' $(CASES)/flow_gate_listed.log
+	@grep -q '^listed   6_route/puffbird_cpe:slack:hold/func/ff/seg_clk' $(CASES)/flow_gate_listed.log \
+	    || { echo "FAIL flow_gate_listed: the listed hold miss is not reported as listed"; exit 1; }
+	@grep -q '^note: the row 6_route/puffbird_cpe:routing:rules/router ' $(CASES)/flow_gate_listed.log \
+	    || { echo "FAIL flow_gate_listed: the row that matches nothing is not reported"; exit 1; }
+	@echo "PASS test-flow-gate"
 
 # Cell area of the final layout as sign-off counts it (cell_area_um2), by master
 .PHONY: cell-area

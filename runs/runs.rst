@@ -338,3 +338,15 @@ sign-offs.
      - 0
      - 10 hold buffers more
      - ``route_hold_trial.rst``
+   * - 30
+     - 698e1df, edits
+     - CI step ``flow-gate`` through ``scripts/check.sh`` on the bad case
+       and the listed case of ``tests/cases``, no layout: FAIL on the bad
+       case, PASS with two listed hold misses on the other
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``flow_gate_step.rst``

@@ -3,11 +3,16 @@
 set -u
 cd "$(dirname "$0")/.."
 
-log_dir=build/check
+log_dir=${CHECK_LOGS:-build/check}
 mkdir -p "$log_dir"
 passed=0
 failed=0
 missed=0
+
+# Only the equivalence check may be listed as a whole step, because it gives one verdict and its row then names
+# all that it excuses. The flow gate and sign-off list their misses by item, so a row under the name of any
+# other step fails that step instead of hiding it.
+whole_step_rows="eqcheck"
 
 # Look up an own row of signoff/pending (key without a colon)
 listed_reason() {
@@ -28,11 +33,16 @@ step() {
     local reason
     reason=$(listed_reason "$name")
     local seconds=$((SECONDS - started))
-    if [ "$outcome" = pass ] && [ -n "$reason" ]; then
+    if [ -n "$reason" ] && [[ " $whole_step_rows " != *" $name "* ]]; then
+        echo "FAIL $name (${seconds} s): signoff/pending lists the whole step, whose misses must be listed by item"
+        tail -n 20 "$log_dir/$name.log" | sed 's/^/    /'
+        failed=$((failed + 1))
+    elif [ "$outcome" = pass ] && [ -n "$reason" ]; then
         echo "PASS $name (${seconds} s); its row in signoff/pending is no longer needed and should be removed"
         passed=$((passed + 1))
     elif [ "$outcome" = pass ]; then
         echo "PASS $name (${seconds} s)"
+        grep -E '^(listed|note:) ' "$log_dir/$name.log" | sed 's/^/    /'
         passed=$((passed + 1))
     elif [ -n "$reason" ]; then
         echo "MISS $name (${seconds} s): listed in signoff/pending: $reason"
@@ -54,7 +64,7 @@ for name in $steps; do
         bench) step bench bash tests/bench/run.sh ;;
         signoff-function) step signoff-function make signoff-function ;;
         flow) step flow make route ;;
-        flow-gate) step flow-gate python3 scripts/flow_gate.py 6_route build/flow/reports ;;
+        flow-gate) step flow-gate python3 scripts/flow_gate.py 6_route "${FLOW_REPORTS:-build/flow/reports}" ;;
         early) step early make early ;;
         floorplan) step floorplan make check-floorplan ;;
         eqcheck) step eqcheck make eqcheck ;;
