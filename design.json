@@ -81,7 +81,8 @@
       "+test=seg_reset",
       "+test=core_reset",
       "+test=config",
-      "+test=egress"
+      "+test=egress",
+   "+test=hunt_idle"
     ]
   },
   "spec": "doc/interface.rst",

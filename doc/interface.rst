@@ -189,11 +189,15 @@ from the discarded header's PLEN. Otherwise a CapsuleCmd on an even stream
 makes a command record and a CapsuleResp on an odd stream makes a response
 record. A capsule on the other parity makes none and counts in ``PARITY``.
 
-The block checks up to ``VERIFIERS`` header digests per beat. A beat in
-which more than ``VERIFIERS`` plausible spans end is possible only with
-payload built to look like headers. The in-sync header that gets no check
-then keeps the boundaries but makes no record, and counts in
-``UNCHECKED``.
+The block checks up to ``VERIFIERS`` header digests per beat, and the
+candidates take them in order of start, whether they lie at the stream's
+boundaries or not. A beat in which more than ``VERIFIERS`` plausible spans
+end needs payload that reads as headers, which ordinary completions can
+hold. In back-to-back 24-byte CapsuleResp PDUs of submission queue 24, for
+example, an SQHD whose low byte is 2 reads as a CapsuleResp header at PDU
+byte 16, so with ``VERIFIERS`` at 2 the response after it can lose its
+check. The in-sync header that gets no check keeps the boundaries but makes
+no record, and counts in ``UNCHECKED``.
 
 Hunting
 ~~~~~~~
@@ -212,10 +216,12 @@ latest at the first digest-carrying header after the gap whose whole span
 arrives in one run of the stream, that is, in beats of that stream with no
 other accepted beat between them (a configuration beat or a dropped beat
 also ends a run). Bytes of the beat in which the stream lost sync never
-count toward the guarantee. A header whose span crosses a switch to another
-stream may also be found. Records of headers that start after the gap and
-before that guaranteed header may therefore appear or not; all later records
-appear. While ``HUNT_ENABLE`` is 0, hunting streams stay in hunt. After
+count toward the guarantee, and idle cycles between the beats of a run do
+not end it, however many. A header whose span crosses a switch to another
+stream is also found when hunting was enabled as the stream was left and
+the straddle pool had words for its bytes. Records of headers that start
+after the gap and before that guaranteed header may therefore appear or
+not; all later records appear. While ``HUNT_ENABLE`` is 0, hunting streams stay in hunt. After
 ``HUNT_ENABLE`` is set again, the guarantee counts only headers after that
 write.
 
@@ -230,10 +236,19 @@ for each started 32 bytes, each word in another bank, so it holds 64
 fragments of up to 96 bytes or 192 of up to 32 bytes. A fragment of *n*
 words takes one word in each of the *n* banks with the most free words, the
 lower bank first on a tie. If the words are not free the header is lost, the
-stream goes to hunt and ``POOL_EMPTY`` counts it. A gap and a segment reset
-free the stream's words. A stream that resumes within 16 ``seg_clk`` cycles
-of its last beat may take its bytes from the pipeline without using the
-pool.
+stream goes to hunt and ``POOL_EMPTY`` counts it.
+
+A hunting stream that is left while ``HUNT_ENABLE`` is 1 saves its bytes
+from the earliest start, among its last 75 bytes and those received since
+its hunt began, that may begin a header with HDGSTF set whose span runs past
+the beat. Such a start holds a recognized PDU type, and the flags and HLEN
+bytes that have arrived fit it (flag bits 7:4 clear with HDGSTF set, HLEN 72
+for CapsuleCmd and 24 for the other types). PLEN is not checked, so a save
+can be longer than the header needs. A hunting stream with no such start
+saves nothing, and one that finds no free words keeps no bytes and is not
+counted in ``POOL_EMPTY``. A gap and a segment reset free the stream's
+words. A stream that resumes within 16 ``seg_clk`` cycles of its last beat
+may take its bytes from the pipeline without using the pool.
 
 Records
 -------
@@ -370,19 +385,24 @@ model loses about 0.25% of inserts at 1,024 outstanding commands and about
 Time
 ----
 
-The segment time base loads ``in_time`` with each accepted beat when
-``in_time`` is later than the time base, compared as a signed 48-bit
-difference, and otherwise advances by 0.64 ns in each ``seg_clk`` cycle.
-It keeps a 5-bit fraction in steps of 1/25 ns, which a load clears. After
-1,024 cycles without an accepted beat, and every 1,024 cycles after that,
-it sends its time to the core. Records carry the low 40 bits of the time
-base. An answer carries the time base of the cycle in which it enters the
-FIFO. The core time register moves forward only, to the latest time of any
-record it reads, and supplies the upper 8 bits of 48-bit times. A
-40-bit record time is extended to 48 bits as the time nearest the core
-time, so the time may advance by less than 2\ :sup:`39` ns between two
-records. Whether a configuration beat or a dropped beat loads the time base
-is not specified.
+The first accepted beat after the segment reset loads its ``in_time`` into
+the segment time base, whatever the value. After that the time base loads
+``in_time`` with each accepted beat when ``in_time`` is later than the time
+base, compared as a signed 48-bit difference, and otherwise advances by
+0.64 ns in each ``seg_clk`` cycle. Configuration and dropped beats load it
+like any other. It keeps a 5-bit fraction in steps of 1/25 ns, which a load
+clears. Records carry the low 40 bits of the time base, and an answer
+carries the time base of the cycle in which it enters the FIFO.
+
+The segment side sends its whole time base to the core in a time record:
+first after each reset of either side, once the time base has loaded and
+ahead of every other record, and then after every 1,024 cycles without an
+accepted beat. The core time register takes the time of that first record
+whatever its value, so after a core reset it reads 0 only until then.
+Otherwise it moves forward only, to the latest time of any record it reads,
+and supplies the upper 8 bits of 48-bit times. A 40-bit record time is
+extended to 48 bits as the time nearest the core time, so the time may
+advance by less than 2\ :sup:`39` ns between two records.
 
 Configuration
 -------------
@@ -584,7 +604,8 @@ and a beat accepted there is lost without being counted.
    ``in_ready`` rises when that ends. The record FIFO is flushed: records
    not yet read by the core are lost and not counted. The core keeps its
    table, registers and counters, and reads nothing until the segment side
-   is out of reset.
+   is out of reset. The first record it reads then sets the core time (see
+   Time).
 
 ``core_rst_n`` alone
    ``out_valid`` falls within two ``core_clk`` edges of the pin falling.
@@ -593,8 +614,10 @@ and a beat accepted there is lost without being counted.
    flushed, and the records in it are lost. The segment side keeps
    accepting beats. Capsule records that it makes once it sees the core
    side in reset, and while the core is initializing, are dropped and
-   counted in ``FIFO_DROP``, and a DROP notice follows once the core side
-   reads again. Configuration answers wait in their queue.
+   counted in ``FIFO_DROP``. Once the core side reads again, the time
+   record that sets the core time goes first, alone in its FIFO entry (a
+   capsule record made in that cycle is dropped and counted too), and a
+   DROP notice follows. Configuration answers wait in their queue.
 
 In both cases the first beat or record after the reset ends is handled like
 any other.

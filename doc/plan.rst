@@ -314,9 +314,12 @@ The segment time base loads ``in_time`` with every beat whose time is later
 than its own and otherwise advances by 0.64 ns each cycle (a 5-bit fraction
 in 1/25 ns that adds 16 each cycle). After 1,024 idle cycles it sends a time
 record through the FIFO, so aging sees time advance while traffic stops.
-Times move forward only: a late segment sent again carries an older capture
-time, which must not age fresh commands. Ages are signed 40-bit differences,
-and a negative age counts as 0.
+Between resets, times move forward only: a late segment sent again carries
+an older capture time, which must not age fresh commands. The hub's time
+can hold any 48-bit value when a reset ends, so after a reset of either side
+the time base takes the first beat's ``in_time`` and a time record sent
+ahead of every other record sets the core time, whatever their values. Ages
+are signed 40-bit differences, and a negative age counts as 0.
 
 Clocks and modes
 ----------------

@@ -19,6 +19,7 @@ module config_core
   input  logic        issue_record,
   input  logic        time_valid,
   input  logic        time_full,
+  input  logic        time_load,
   input  logic [47:0] time_value,
 
   // register access, and the address of the record in the read stage
@@ -94,8 +95,9 @@ module config_core
     assign counter[index] = count_q;
   end
 
-  // Move the core time forward only. A 40-bit time that is ahead but lower
-  // than the low bits has wrapped, which carries into the upper 8 bits.
+  // Move the core time forward only, except that a time record marked as a
+  // load sets it outright. A 40-bit time that is ahead but lower than the
+  // low bits has wrapped, which carries into the upper 8 bits.
   //
   // The 40-bit comparison is made a cycle early for the record in the read
   // stage, against the time register and against the time of the record
@@ -125,7 +127,7 @@ module config_core
   assign short_next  = {core_time_q[47:40] + 8'(short_carry), time_value[39:0]};
 
   assign full_ahead = !1'((time_value - core_time_q) >> 47) && time_value != core_time_q;
-  assign moves      = time_valid && (time_full ? full_ahead : short_ahead);
+  assign moves      = time_valid && (time_full ? time_load || full_ahead : short_ahead);
 
   always_comb begin
     core_time_next = core_time_q;
@@ -166,12 +168,16 @@ module config_core
     end
   end
 
+  // A loading time record is passed to the aging sweep as a limit change.
+  // The load can move the core time back, and the sweep takes its range off
+  // a core time one or two cycles old, which is safe only while the time
+  // moves forward.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       age_limit_high_q <= AGE_LIMIT_RESET[38:32];
       limit_write_q    <= 1'b0;
     end else begin
-      limit_write_q <= write_low || write_high;
+      limit_write_q <= write_low || write_high || (time_valid && time_load);
       if (write_high) begin
         age_limit_high_q <= access_data[6:0];
       end

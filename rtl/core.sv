@@ -50,6 +50,7 @@ module core (
   logic             count_capsule;
   logic             time_valid;
   logic             time_full;
+  logic             time_load;
   logic [47:0]      time_value;
   logic [39:0]      issue_time;
   logic             issue_record;
@@ -115,6 +116,7 @@ module core (
     .count_capsule   (count_capsule),
     .time_valid      (time_valid),
     .time_full       (time_full),
+    .time_load       (time_load),
     .time_value      (time_value),
     .access_valid    (access_valid),
     .access_write    (access_write),
@@ -178,6 +180,7 @@ module core (
     .probe_address   (probe_address),
     .time_valid      (time_valid),
     .time_full       (time_full),
+    .time_load       (time_load),
     .time_value      (time_value),
     .access_valid    (access_valid),
     .access_write    (access_write),

@@ -16,7 +16,8 @@ module filter
   output logic [935:0] head_plen,
   output logic [VERIFIERS-1:0] lane_valid,
   output logic [7*VERIFIERS-1:0] lane_start,
-  output logic [2*VERIFIERS-1:0] lane_span
+  output logic [2*VERIFIERS-1:0] lane_span,
+  output logic [127-SEG_TAIL_FIRST:0] crossing
 );
 
   // Only starts 21..56 can end a 72 or 76 byte span in the beat, and only 69..104 a 24 or 28 byte one.
@@ -31,6 +32,16 @@ module filter
   localparam int HEAD_FIRST = 89;
   localparam int HEAD_COUNT = 39;
   localparam int HEAD_LAST_COMPLETE = 120;
+  localparam int FIELD_FIRST = LONG_FIRST < SEG_TAIL_FIRST ? LONG_FIRST : SEG_TAIL_FIRST;
+
+  typedef struct packed {
+    logic command;
+    logic short_type;
+    logic flags_clear;
+    logic digest;
+    logic hlen_long;
+    logic hlen_short;
+  } fields_t;
 
   typedef struct packed {
     logic plausible;
@@ -41,33 +52,6 @@ module filter
 
   // Count that saturates at LANES, bit k set for at least k
   typedef logic [LANES:1] count_t;
-
-  function automatic header_t decode_header(input logic [63:0] bytes);
-    header_t header;
-    logic [7:0] pdu_type;
-    logic [7:0] flags;
-    logic [7:0] hlen;
-    logic [31:0] plen;
-    logic short_header;
-    logic [6:0] span;
-
-    pdu_type = bytes[7:0];
-    flags = bytes[15:8];
-    hlen = bytes[23:16];
-    plen = bytes[63:32];
-
-    header.long_header = pdu_type == PDU_CAPSULE_CMD && hlen == 8'd72;
-    short_header = hlen == 8'd24 &&
-                   (pdu_type == PDU_H2C_TERM_REQ || pdu_type == PDU_C2H_TERM_REQ ||
-                    pdu_type == PDU_CAPSULE_RESP || pdu_type == PDU_H2C_DATA ||
-                    pdu_type == PDU_C2H_DATA || pdu_type == PDU_R2T);
-    header.digest = flags[0];
-    span = span_bytes({header.long_header, header.digest});
-    header.plen = plen[23:0];
-    header.plausible = (header.long_header | short_header) && flags[7:4] == 4'd0 &&
-                       plen[31:24] == 8'd0 && plen[23:0] >= {17'd0, span};
-    return header;
-  endfunction
 
   function automatic count_t add(input count_t low, input count_t high);
     count_t sum;
@@ -84,9 +68,67 @@ module filter
     return sum;
   endfunction
 
+  function automatic header_t decode_header(input fields_t fields, input logic [31:0] plen);
+    header_t header;
+    logic short_header;
+    logic [6:0] span;
+
+    header.long_header = fields.command & fields.hlen_long;
+    short_header = fields.short_type & fields.hlen_short;
+    header.digest = fields.digest;
+    span = span_bytes({header.long_header, header.digest});
+    header.plen = plen[23:0];
+    header.plausible = (header.long_header | short_header) & fields.flags_clear &
+                       plen[31:24] == 8'd0 && plen[23:0] >= {17'd0, span};
+    return header;
+  endfunction
+
+  function automatic logic at_least(input logic [5:0] count, input int limit);
+    if (limit <= 0) begin
+      return 1'b1;
+    end
+    if (limit > 32) begin
+      return 1'b0;
+    end
+    return count >= 6'(limit);
+  endfunction
+
   function automatic int start_of(input int candidate);
     return candidate < STARTS ? LONG_FIRST + candidate : SHORT_FIRST + candidate - STARTS;
   endfunction
+
+  // Compare type, flags and HLEN once per start. The tracker decode, the
+  // candidates and the crossing flags all take their fields from here.
+  for (genvar start = FIELD_FIRST; start < 128; start++) begin : g_field
+    fields_t fields;
+    logic [7:0] pdu_type;
+    logic [7:0] flags;
+    logic [7:0] hlen;
+
+    assign pdu_type = window[8*start +: 8];
+
+    // Read bytes past the window as 0, which fits no header
+    if (start + 1 < 128) begin : g_flags
+      assign flags = window[8*(start + 1) +: 8];
+    end else begin : g_no_flags
+      assign flags = 8'd0;
+    end
+
+    if (start + 2 < 128) begin : g_hlen
+      assign hlen = window[8*(start + 2) +: 8];
+    end else begin : g_no_hlen
+      assign hlen = 8'd0;
+    end
+
+    assign fields.command = pdu_type == PDU_CAPSULE_CMD;
+    assign fields.short_type = pdu_type == PDU_H2C_TERM_REQ || pdu_type == PDU_C2H_TERM_REQ ||
+                               pdu_type == PDU_CAPSULE_RESP || pdu_type == PDU_H2C_DATA ||
+                               pdu_type == PDU_C2H_DATA || pdu_type == PDU_R2T;
+    assign fields.flags_clear = flags[7:4] == 4'd0;
+    assign fields.digest = flags[0];
+    assign fields.hlen_long = hlen == 8'd72;
+    assign fields.hlen_short = hlen == 8'd24;
+  end
 
   // Decode for the tracker
   for (genvar offset = 0; offset < HEAD_COUNT; offset++) begin : g_head
@@ -96,7 +138,7 @@ module filter
       header_t header;
       logic present;
 
-      assign header = decode_header(window[8*START +: 64]);
+      assign header = decode_header(g_field[START].fields, window[8*START+32 +: 32]);
       assign present = (START >= 96 || tail_count >= 7'(96 - START)) && beat_count >= 6'(START - 88);
       assign head_plausible[offset] = header.plausible & present;
       assign head_span[2*offset +: 2] = {header.long_header, header.digest};
@@ -122,13 +164,33 @@ module filter
     logic ends_plain;
     logic ends_digest;
 
-    assign header = decode_header(window[8*START +: 64]);
+    assign header = decode_header(g_field[START].fields, window[8*START+32 +: 32]);
     assign start_present = START >= 96 || tail_count >= 7'(96 - START);
     assign ends_plain = END_PLAIN >= 96 && beat_count >= 6'(END_PLAIN - 95);
     assign ends_digest = END_DIGEST >= 96 && beat_count >= 6'(END_DIGEST - 95);
     assign candidate[index] = window_valid & header.plausible & (header.long_header == LONG) & start_present &
                               (header.digest ? ends_digest : ends_plain);
     assign digest[index] = header.digest;
+  end
+
+  // Flag starts whose digest-carrying span may run past the beat end. PLEN is
+  // not checked, because a false flag only makes a save longer or needless.
+  for (genvar start = SEG_TAIL_FIRST; start < 128; start++) begin : g_cross
+    fields_t fields;
+    logic in_stream;
+    logic flags_fit;
+    logic hlen_arrived;
+    logic long_open;
+    logic short_open;
+
+    assign fields = g_field[start].fields;
+    assign in_stream = (start >= 96 || tail_count >= 7'(96 - start)) && at_least(beat_count, start - 95) &&
+                       !at_least(beat_count, start - 20);
+    assign flags_fit = !at_least(beat_count, start - 94) || (fields.flags_clear & fields.digest);
+    assign hlen_arrived = at_least(beat_count, start - 93);
+    assign long_open = fields.command & (fields.hlen_long | !hlen_arrived);
+    assign short_open = fields.short_type & (fields.hlen_short | !hlen_arrived) & !at_least(beat_count, start - 68);
+    assign crossing[start - SEG_TAIL_FIRST] = window_valid & in_stream & flags_fit & (long_open | short_open);
   end
 
   // Candidate register

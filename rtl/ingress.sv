@@ -54,6 +54,8 @@ module ingress
   logic [SEG_DISTANCE_BITS-1:0] distance;
   logic [47:0]                  time_base_q;
   logic [4:0]                   fraction_q;
+  logic                         loaded_q;
+  logic                         first_q;
   logic [47:0]                  lead;
   logic                         later;
   logic [5:0]                   step;
@@ -158,9 +160,11 @@ module ingress
   assign copy_conn  = copy_conn_q;
   assign copy_bytes = copy_bytes_q;
 
-  // Time base: load a later capture time, else advance 0.64 ns
+  // Time base: load a later capture time, else advance 0.64 ns. The first
+  // beat after the reset loads its capture time whatever it is, because
+  // the hub's time can hold any 48-bit value when the reset ends.
   assign lead      = time_q - time_base_q;
-  assign later     = valid_q & !lead[47] & (lead != 48'd0);
+  assign later     = valid_q & (!loaded_q | (!lead[47] & (lead != 48'd0)));
   assign step      = {1'b0, fraction_q} + 6'd16;
   assign carry     = step >= 6'd25;
   assign time_next = later ? time_q : time_base_q + 48'(carry);
@@ -169,7 +173,11 @@ module ingress
     if (!rst_n) begin
       time_base_q <= '0;
       fraction_q  <= '0;
+      loaded_q    <= 1'b0;
+      first_q     <= 1'b0;
     end else begin
+      loaded_q    <= loaded_q | valid_q;
+      first_q     <= valid_q & !loaded_q;
       time_base_q <= time_next;
       if (later) begin
         fraction_q <= '0;
@@ -181,7 +189,8 @@ module ingress
     end
   end
 
-  // Send the time after every 1,024 idle cycles
+  // Send the time once it is first loaded, and after every 1,024 idle
+  // cycles from then on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_q <= '0;
@@ -192,7 +201,7 @@ module ingress
     end
   end
 
-  assign time_send = !valid_q & (idle_q == 10'd1023);
+  assign time_send = first_q | (loaded_q & !valid_q & (idle_q == 10'd1023));
   assign time_now  = time_base_q;
 
   // Stage 0 of the pipeline

@@ -54,6 +54,7 @@ module pairing
   output logic             count_capsule,
   output logic             time_valid,
   output logic             time_full,
+  output logic             time_load,
   output logic [47:0]      time_value,
   output logic             access_valid,
   output logic             access_write,
@@ -158,6 +159,7 @@ module pairing
   logic                  c_reserved_q;
   logic                  c_time_valid_q;
   logic                  c_time_full_q;
+  logic                  c_time_load_q;
   logic [47:0]           c_time_value_q;
 
   logic                  update_valid_q;
@@ -449,6 +451,7 @@ module pairing
     if (decide_stage_load) begin
       c_record_q     <= r_record;
       c_time_full_q  <= r_record[124:122] == RECORD_TIME;
+      c_time_load_q  <= r_record[124:122] == RECORD_TIME && r_record[88];
       c_time_value_q <= r_record[124:122] == RECORD_TIME ?
                         {r_record[87:56], r_record[55:40]} : {8'd0, r_record[39:0]};
     end
@@ -766,6 +769,7 @@ module pairing
 
   assign time_valid = c_valid_q && c_time_valid_q;
   assign time_full  = c_time_full_q;
+  assign time_load  = c_time_load_q;
   assign time_value = c_time_value_q;
 
   assign access_valid   = c_valid_q && !c_aging_q && c_type == RECORD_CONFIG;

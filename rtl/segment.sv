@@ -33,6 +33,9 @@ module segment
   localparam int TRACK = SEG_TRACK_STAGE;
   localparam int WRITE = SEG_WRITE_STAGE;
   localparam int DISTANCE_BITS = SEG_DISTANCE_BITS;
+  localparam int CROSS_FIRST = SEG_TAIL_FIRST;
+  localparam int CROSS_STARTS = 128 - SEG_TAIL_FIRST;
+  localparam int CROSS_STAGE = SEG_WINDOW_STAGE + 3;
 
   // Beats in flight, stage 0 being the beat register
   seg_beat_t                        first_beat;
@@ -99,6 +102,12 @@ module segment
   logic [VERIFIERS-1:0][7:0]        result_opcode;
   logic [VERIFIERS-1:0][31:0]       result_nsid_dw0;
   logic [VERIFIERS-1:0][15:0]       result_nlb_status;
+  logic [CROSS_STARTS-1:0]          crossing;
+  logic [CROSS_STARTS-1:0]          crossing_q;
+  logic [6:0]                       cross_start;
+  logic [6:0]                       cross_start_q;
+  logic [6:0]                       cross_length_next;
+  logic [6:0]                       cross_length [CROSS_STAGE+1:WRITE];
   logic [VERIFIERS-1:0][6:0]        align_start;
   logic [VERIFIERS-1:0][7:0]        align_type;
   logic [VERIFIERS-1:0][23:0]       align_plen;
@@ -114,7 +123,11 @@ module segment
   logic [1:0]                       count_unchecked;
   logic [1:0]                       count_fifo_drop;
   logic                             save;
+  logic [6:0]                       save_length;
+  logic [6:0]                       hunt_length;
+  logic                             hunt_save;
   logic                             save_failed;
+  logic                             header_lost;
   seg_fragment_t                    save_fragment;
   logic                             post;
   seg_context_t                     post_word;
@@ -358,7 +371,7 @@ module segment
     .restore          (restore),
     .restore_fragment (fetch_word.fragment),
     .save             (save),
-    .save_length      (track.count),
+    .save_length      (save_length),
     .save_bytes       (save_bytes),
     .save_failed      (save_failed),
     .save_fragment    (save_fragment),
@@ -403,8 +416,70 @@ module segment
     .head_plen      (filter_plen),
     .lane_valid     (lane_valid),
     .lane_start     (lane_start),
-    .lane_span      (lane_span)
+    .lane_span      (lane_span),
+    .crossing       (crossing)
   );
+
+  // Crossing flags, registered apart from the candidates
+  always_ff @(posedge clk) begin
+    crossing_q <= crossing;
+  end
+
+  // Find the earliest crossing start, one-hot through a prefix OR
+  logic [7:0][CROSS_STARTS-1:0] cross_seen;
+  logic [CROSS_STARTS-1:0]      cross_first;
+
+  assign cross_seen[0] = crossing_q;
+
+  for (genvar level = 0; level < 7; level++) begin : g_cross_seen
+    assign cross_seen[level+1] = cross_seen[level] | (cross_seen[level] << (1 << level));
+  end
+
+  assign cross_first = crossing_q & ~(cross_seen[7] << 1);
+
+  always_comb begin
+    cross_start = '0;
+    for (int index = 0; index < CROSS_STARTS; index++) begin
+      cross_start = cross_start | ({7{cross_first[index]}} & 7'(CROSS_FIRST + index));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cross_start_q <= cross_start;
+  end
+
+  // Bytes from that start to the end of the beat, 0 for none
+  assign cross_length_next = (cross_start_q == '0) ? 7'd0 :
+                             7'd96 + 7'(beat[CROSS_STAGE].bytes) - cross_start_q;
+
+  // Carry the length on to the write stage, the even stages inverted
+  for (genvar stage = CROSS_STAGE + 1; stage <= WRITE; stage++) begin : g_cross_length
+    logic [6:0] source;
+
+    if (stage == CROSS_STAGE + 1) begin : g_first
+      assign source = cross_length_next;
+    end else begin : g_later
+      assign source = cross_length[stage-1];
+    end
+
+    if (stage % 2 == 0) begin : g_inverted
+      logic [6:0] length_n_q;
+
+      always_ff @(posedge clk) begin
+        length_n_q <= ~source;
+      end
+
+      assign cross_length[stage] = ~length_n_q;
+    end else begin : g_plain
+      logic [6:0] length_q;
+
+      always_ff @(posedge clk) begin
+        length_q <= source;
+      end
+
+      assign cross_length[stage] = length_q;
+    end
+  end
 
   for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_verifier
     verifier u_verifier (
@@ -463,20 +538,32 @@ module segment
     .count_unchecked       (count_unchecked)
   );
 
-  // Write stage: save the open header span and post the context when
-  // the stream's next beat is far
-  assign save = beat[WRITE].stream & !beat[WRITE].followed & track.sync & track.pending;
-  assign post = beat[WRITE].stream & !beat[WRITE].followed;
+  // Write stage: post the context when the stream's next beat is far,
+  // saving the open header span of a stream in sync. A hunting stream saves
+  // from its earliest crossing header on, but never more than the bytes
+  // since the hunt began: the earliest start may lie before the hunt.
+  assign hunt_length = (cross_length[WRITE] < track.count) ? cross_length[WRITE] : track.count;
+  assign hunt_save   = beat[WRITE].hunt_enable & (cross_length[WRITE] != '0) & (track.count != '0);
+  assign save        = beat[WRITE].stream & !beat[WRITE].followed & (track.sync ? track.pending : hunt_save);
+  assign save_length = track.sync ? track.count : hunt_length;
+  assign post        = beat[WRITE].stream & !beat[WRITE].followed;
 
+  // Post the count of the bytes saved, so that a returning hunt takes no
+  // byte it lacks; a hunting stream that keeps no fragment starts over
   always_comb begin
     post_word          = '0;
     post_word.history  = 1'b1;
     post_word.expected = beat[WRITE].next_seq;
-    post_word.track    = save_failed ? seg_track_t'('0) : track;
+    post_word.track    = (save_failed | !(track.sync | save)) ? seg_track_t'('0) : track;
     if (save && !save_failed) begin
-      post_word.fragment = save_fragment;
+      post_word.fragment    = save_fragment;
+      post_word.track.count = save_length;
     end
   end
+
+  // Count a failed save only for a stream in sync, whose open header is
+  // lost. A hunting stream that finds no word stays in hunt without its bytes.
+  assign header_lost = save_failed & track.sync;
 
   // Segment registers and counters
   config_seg #(
@@ -502,7 +589,7 @@ module segment
     .count_gap          (beat[WRITE].count_gap),
     .count_found        (count_found),
     .count_lost         (count_lost),
-    .count_pool_empty   (save_failed),
+    .count_pool_empty   (header_lost),
     .count_digest       (count_digest),
     .count_parity       (count_parity),
     .count_unchecked    (count_unchecked),

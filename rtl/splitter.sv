@@ -71,8 +71,11 @@ module splitter
   logic [31:0]                          dropped_q;
   logic                                 notice_q;
   logic                                 tick_q;
+  logic                                 loaded_q;
+  logic                                 owed_q;
   logic                                 active;
   logic [ITEMS-1:0]                     present;
+  logic [ITEMS-1:0]                     offered;
   logic [ITEMS-1:0]                     first;
   logic [ITEMS-1:0]                     second;
   logic [ITEMS-1:0]                     chosen;
@@ -190,7 +193,7 @@ module splitter
   assign present[NOTICE]         = notice_q;
   assign present[CAPSULE_FIRST]  = record_valid_q[0];
   assign present[CAPSULE_SECOND] = record_valid_q[1];
-  assign present[TICK]           = tick_q;
+  assign present[TICK]           = tick_q | (owed_q & loaded_q);
 
   // An answer record carries the time of sending
   assign answer_out[0] = (queued_q == 3'd0) ? answer : queue_q[head_q];
@@ -206,7 +209,17 @@ module splitter
     item[NOTICE]         = {3'd0, RECORD_DROP, 34'd0, dropped_q, 16'd0, time_now_q[39:0]};
     item[CAPSULE_FIRST]  = capsule[0];
     item[CAPSULE_SECOND] = capsule[1];
-    item[TICK]           = {3'd0, RECORD_TIME, 34'd0, time_now_q, time_now_q[39:0]};
+    item[TICK]           = {3'd0, RECORD_TIME, 33'd0, owed_q, time_now_q, time_now_q[39:0]};
+  end
+
+  // Hold back every other item while the core is owed a loading time
+  // record. Capsules not taken are dropped and counted as usual.
+  always_comb begin
+    offered = present;
+    if (owed_q) begin
+      offered       = '0;
+      offered[TICK] = present[TICK];
+    end
   end
 
   // Fill the two slots in order of priority; room only gates the write
@@ -214,7 +227,7 @@ module splitter
     first  = '0;
     second = '0;
     for (int index = ITEMS - 1; index >= 0; index--) begin
-      if (present[index]) begin
+      if (offered[index]) begin
         second = first;
         first  = '0;
         first[index] = 1'b1;
@@ -236,7 +249,7 @@ module splitter
     several = 1'b0;
     for (int index = 0; index < ITEMS; index++) begin
       for (int other = index + 1; other < ITEMS; other++) begin
-        several = several | (present[index] & present[other]);
+        several = several | (offered[index] & offered[other]);
       end
     end
   end
@@ -244,8 +257,8 @@ module splitter
   assign chosen = first | second;
 
   assign taken    = {ITEMS{active}} & chosen;
-  assign wr_en    = active & (|present);
-  assign wr_slots = {2{active}} & {several, |present};
+  assign wr_en    = active & (|offered);
+  assign wr_slots = {2{active}} & {several, |offered};
   assign wr_data  = {slot[1], slot[0]};
 
   // Capsule records without a slot are dropped and counted
@@ -273,6 +286,20 @@ module splitter
       tick_q <= 1'b1;
     end else if (taken[TICK]) begin
       tick_q <= 1'b0;
+    end
+  end
+
+  // Owe the core a time record that loads its time after this reset and
+  // whenever the core side has not been active, which a core reset and
+  // the FIFO's flush both cause. It goes out once the time base has
+  // loaded, ahead of every other record.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded_q <= 1'b0;
+      owed_q   <= 1'b1;
+    end else begin
+      loaded_q <= loaded_q | time_send;
+      owed_q   <= !wr_core_active | (owed_q & !taken[TICK]);
     end
   end
 

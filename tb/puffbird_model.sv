@@ -318,6 +318,7 @@ package puffbird_model_pkg;
     longint unsigned count_high[12];
     bit hunt_enable;
     longint unsigned base;
+    bit base_loaded;
     longint unsigned latest;
     longint unsigned cycle;
     int idle;
@@ -368,6 +369,7 @@ package puffbird_model_pkg;
       end
       hunt_enable = 1;
       base = 0;
+      base_loaded = 0;
       idle = 0;
       prev_stream = -1;
       last_conn = -1;
@@ -412,14 +414,16 @@ package puffbird_model_pkg;
       return base / 25;
     endfunction
 
-    // time base: load a later in_time, else advance 0.64 ns (16/25 ns)
+    // time base: load the first in_time after reset and then a later one,
+    // else advance 0.64 ns (16/25 ns)
     function bit advance_time(bit accepted, bit [47:0] stamp);
       bit [47:0] now;
       bit [47:0] diff;
       now = 48'(base / 25);
       diff = stamp - now;
-      if (accepted && !diff[47] && diff != 0) begin
+      if (accepted && (!base_loaded || (!diff[47] && diff != 0))) begin
         base = longint'(stamp) * 25;
+        base_loaded = 1;
         if (base / 25 > latest)
           latest = base / 25;
         return 1;
@@ -1004,6 +1008,7 @@ package puffbird_model_pkg;
     bit [38:0] limit_out_before;
     bit limit_open;
     int stored;
+    bit time_known;
 
     function new();
       reset();
@@ -1020,6 +1025,7 @@ package puffbird_model_pkg;
       limit_out_before = AGE_LIMIT_RESET;
       limit_open = 0;
       stored = 0;
+      time_known = 0;
     endfunction
 
     function core_model clone();
@@ -1034,6 +1040,7 @@ package puffbird_model_pkg;
       c.limit_out_before = limit_out_before;
       c.limit_open = limit_open;
       c.stored = stored;
+      c.time_known = time_known;
       return c;
     endfunction
 
@@ -1061,11 +1068,13 @@ package puffbird_model_pkg;
       return 0;
     endfunction
 
+    // the first time after reset loads, later ones move the core time forward
     function void see_time(bit [47:0] stamp);
       bit [47:0] diff;
       diff = stamp - now.core_time;
-      if (!diff[47])
+      if (!time_known || !diff[47])
         now.core_time = stamp;
+      time_known = 1;
     endfunction
 
     // the output that an item makes; with commit, the table changes too

@@ -165,6 +165,21 @@ package puffbird_traffic_pkg;
       return header(s, 8'h05, 24, hd, 0, 24 + 4 * int'(hd), f, bad);
     endfunction
 
+    // a response with every CQE field given, as a controller fills them
+    function longint unsigned completion(stream_source s, bit [31:0] dw0, bit [31:0] dw1, bit [15:0] sqhd,
+                                         bit [15:0] sqid, bit [15:0] cid, bit [15:0] status, bit hd = 0);
+      bit [7:0] f[72];
+      foreach (f[i])
+        f[i] = rng.octet();
+      {f[3], f[2], f[1], f[0]} = dw0;
+      {f[7], f[6], f[5], f[4]} = dw1;
+      {f[9], f[8]} = sqhd;
+      {f[11], f[10]} = sqid;
+      {f[13], f[12]} = cid;
+      {f[15], f[14]} = status;
+      return header(s, 8'h05, 24, hd, 0, 24 + 4 * int'(hd), f, 0);
+    endfunction
+
     // H2CData (0x06), C2HData (0x07), R2T (0x09) or a TermReq (0x02, 0x03)
     function longint unsigned other(stream_source s, bit [7:0] pdu_type, int data, bit hd = 1, bit bad = 0);
       bit [7:0] f[72];
@@ -341,6 +356,7 @@ module puffbird_tb;
   longint unsigned accepted_beats = 0;
   longint unsigned accepted_bytes = 0;
   longint unsigned tag_cycle[int];
+  bit [47:0] tag_stamp[int];
   bit seg_live = 0;
   bit ready_watch = 0;
   bit core_watch = 0;
@@ -355,17 +371,21 @@ module puffbird_tb;
   logic [255:0] held = 0;
   int errors = 0;
   int checks = 0;
+  int next_tag = 100;
   longint unsigned last_output_cycle = 0;
   bit measure_pairing = 0;
   longint unsigned busy_cycles = 0;
   longint unsigned busy_outputs = 0;
   int stall_limit = 20000;
+  int drain_limit = 20000;
   bit shift_hold = 0;
   bit capture_watch = 0;
   logic [256:0] capture_seen[$];
   bit race_watch = 0;
   longint unsigned race_cycle[$];
   logic [255:0] race_record[$];
+  bit log_watch = 0;
+  logic [255:0] record_log[$];
 
   // --- clocks -------------------------------------------------------------------
 
@@ -434,8 +454,10 @@ module puffbird_tb;
           in_bytes = offered.bytes;
           in_time = offered.stamp;
           in_gap = offered.gap;
-          if (slot.tag != 0)
+          if (slot.tag != 0) begin
             tag_cycle[slot.tag] = seg_cycle + 1;
+            tag_stamp[slot.tag] = offered.stamp;
+          end
         end
       end else begin
         idle_inputs();
@@ -493,6 +515,8 @@ module puffbird_tb;
           race_cycle.push_back(core_cycle);
           race_record.push_back(out_data);
         end
+        if (log_watch)
+          record_log.push_back(out_data);
       end
       holding = out_valid === 1'b1 && out_ready !== 1'b1;
       held = out_data;
@@ -668,9 +692,11 @@ module puffbird_tb;
   endtask
 
   // wait until every expected record has left and out_valid has stayed low
-  task automatic drain(int quiet = 300, int limit = 20000);
+  task automatic drain(int quiet = 300, int limit = 0);
     int n;
     longint unsigned from;
+    if (limit == 0)
+      limit = drain_limit;
     wait_sent();
     from = core_cycle;
     n = 0;
@@ -715,6 +741,41 @@ module puffbird_tb;
       read(8'(a));
     drain();
   endtask
+
+  // read one register and require its value
+  task automatic expect_register(bit [7:0] address, bit [31:0] value);
+    bit [255:0] r;
+    read(address);
+    drain();
+    r = chk.last_record;
+    if (r[255:252] != 4'(KIND_READBACK) || r[239:232] != address)
+      fault($sformatf("%s not answered last (last record %s)", register_name(address), record_text(r)));
+    else
+      expect_that(r[31:0] == value, $sformatf("%s reads 0x%08h (0x%08h expected)", register_name(address), r[31:0],
+                                               value));
+  endtask
+
+  // index of the logged record with the kind, stream, CID, opcode and NSID (or DW0) of wanted, or -1
+  function automatic int logged(bit [255:0] wanted);
+    foreach (record_log[i])
+      if (record_log[i][255:186] == wanted[255:186])
+        return i;
+    return -1;
+  endfunction
+
+  // require a logged record equal to wanted in every field
+  function automatic void expect_record(bit [255:0] wanted, string text);
+    int at;
+    at = logged(wanted);
+    checks++;
+    if (at < 0)
+      fault($sformatf("%s: missing %s (time 0x%012h)", text, record_text(wanted), wanted[113:66]));
+    else if (record_log[at] != wanted)
+      fault($sformatf("%s: expected %s (time 0x%012h), got %s (time 0x%012h)", text, record_text(wanted),
+                      wanted[113:66], record_text(record_log[at]), record_log[at][113:66]));
+    else
+      $display("  check %s: ok", text);
+  endfunction
 
   task automatic power_on();
     seg_rst_n = 0;
@@ -2226,9 +2287,9 @@ module puffbird_tb;
     read(REG_FIFO_DROP);
 
     // The time base starts again from in_time after a reset, and in_time may
-    // lie behind the core time. The core time stays where it was, and a
-    // stored command retires at it.
-    $display("seg_reset: in_time behind the core time after a reset; a stored command retires at the core time");
+    // lie behind the core time. The core time follows it back, so a stored
+    // command keeps its age until in_time passes its time by AGE_LIMIT.
+    $display("seg_reset: in_time behind the core time after a reset; a stored command retires once in_time passes it");
     write(REG_AGE_LIMIT_LO, 0);
     drain();
     q = 60;
@@ -2252,7 +2313,14 @@ module puffbird_tb;
     wait_sent();
     s = int'(chk.timeouts);
     repeat (6000) @(posedge seg_clk);
-    expect_that(chk.timeouts == s + 1, "the stored command timed out after the reset");
+    expect_that(chk.timeouts == s, "no timeout while in_time is behind the stored command");
+    stamp_origin += 200_000;
+    q = 62;
+    fresh(2 * q);
+    prime(2 * q);
+    wait_sent();
+    repeat (6000) @(posedge seg_clk);
+    expect_that(chk.timeouts == s + 1, "the stored command timed out once in_time passed it");
     read_counters();
     expect_that(reset_edges_offered > 0,
                 $sformatf("in_ready low at each of %0d segment reset edges, %0d of them with a beat on offer",
@@ -2270,6 +2338,7 @@ module puffbird_tb;
     @(posedge seg_clk);
     @(negedge seg_clk);
     seg.reset();
+    core.time_known = 0;
     seg_live = 0;
     expect_that(in_ready === 1'b0, "in_ready low two edges after seg_rst_n falls");
     repeat (10) begin
@@ -2755,6 +2824,603 @@ module puffbird_tb;
     core_watch = 1;
   endtask
 
+  // in-sync headers among look-alike spans: every record, UNCHECKED at 0
+  typedef struct {
+    string label;
+    int s;
+    int offset;
+    bit [15:0] sqhd;
+    bit [15:0] cid;
+    int cid_step;
+    bit [15:0] status;
+    bit steady;
+  } lane_row_t;
+
+  // SQHD n at PDU byte 16 reads as type n with HLEN 24 and the CID and
+  // status as PLEN. The look-alike ends in a beat with two boundary spans
+  // when n % 4 suits the offset of the run.
+  lane_row_t lane_table[7] = '{
+    '{"SQHD look-alikes at PDU byte 16, runs starting at offsets 0, 8, 16 and 24",
+      401, 0, 16'h0000, 16'h0100, 1, 16'h0000, 0},
+    '{"", 403, 8, 16'h0000, 16'h0100, 1, 16'h0000, 0},
+    '{"", 405, 24, 16'h0000, 16'h0100, 1, 16'h0000, 0},
+    '{"", 407, 16, 16'h0002, 16'h0200, 1, 16'h0000, 0},
+    '{"SQHD look-alikes with HDGSTF, 28-byte spans", 409, 16, 16'h0103, 16'h0300, 1, 16'h0000, 0},
+    '{"CID 0x0E05 and status 0xC918 read as a CapsuleResp header at PDU byte 20",
+      411, 0, 16'h0000, 16'h0E05, 0, 16'hC918, 1},
+    '{"", 413, 16, 16'h0000, 16'h0E05, 0, 16'hC918, 1}
+  };
+
+  task automatic run_lanes();
+    int cases;
+    expect_that(seg.verifiers_known, $sformatf("PARAMS gives the number of verifiers (%0d)", seg.verifiers));
+    log_watch = 1;
+
+    // One call site for all the cases keeps the simulator's build small
+    cases = 0;
+    foreach (lane_table[i]) begin
+      if (lane_table[i].label != "")
+        $display("lanes: %s", lane_table[i].label);
+      lane_case(lane_table[i].s, lane_table[i].offset, lane_table[i].sqhd, lane_table[i].cid,
+                lane_table[i].cid_step, lane_table[i].status, lane_table[i].steady);
+      cases++;
+    end
+
+    expect_that(chk.kinds[KIND_DROP] == 0, $sformatf("no DROP notice (%0d)", chk.kinds[KIND_DROP]));
+    expect_register(8'(REG_UNCHECKED), 0);
+    expect_register(8'(REG_FIFO_DROP), 0);
+    expect_register(8'(REG_SYNC_FOUND), cases);
+    log_watch = 0;
+    read_counters();
+  endtask
+
+  // A stream found in sync well before a back-to-back run of 16 responses
+  // of 24 bytes without digests, the first at the given offset of a beat.
+  // Each must make its UNMATCHED record at the in_time of the beat that
+  // completes its header.
+  task automatic lane_case(int s, int offset, bit [15:0] sqhd, bit [15:0] cid, int cid_step, bit [15:0] status,
+                           bit count_dw0);
+    localparam int COUNT = 16;
+    bit [15:0] cids[COUNT];
+    bit [31:0] dw0s[COUNT];
+    int first_tag;
+    int beat;
+    int found;
+
+    // sync at a found header, then eight more beats and a pause
+    fresh(s);
+    prime(s);
+    void'(writer.other(src[s], 8'h07, 256 - 28));
+    emit_all(s);
+    pause(40);
+
+    // a data PDU puts the first boundary of the run at the offset
+    void'(writer.other(src[s], 8'h07, 32 + offset - 28));
+    for (int n = 0; n < COUNT; n++) begin
+      cids[n] = cid + 16'(cid_step * n);
+      dw0s[n] = count_dw0 ? 32'(n) : 32'd0;
+      void'(writer.completion(src[s], dw0s[n], 32'd0, sqhd + 16'(n), 16'd24, cids[n], status));
+    end
+    writer.pad(src[s]);
+
+    // one beat per cycle, run beats tagged from run beat 0 on
+    first_tag = next_tag;
+    emit(s);
+    beat = 0;
+    while (src[s].queued() > 0) begin
+      emit(s, 32, first_tag + beat);
+      beat++;
+    end
+    next_tag += beat;
+    $display("lanes: stream %0d, run at offset %0d, SQHD from 0x%04h, CID from 0x%04h, status 0x%04h, %0d beats",
+             s, offset, sqhd, cid, status, beat);
+    drain();
+
+    found = 0;
+    for (int n = 0; n < COUNT; n++) begin
+      beat = (offset + 24 * n + 23) / 32;
+      if (logged(pack_record(KIND_UNMATCHED, s, cids[n], 8'd0, dw0s[n], 16'd0, status, 40'd0, 48'd0, 40'd0)) >= 0)
+        found++;
+      expect_record(pack_record(KIND_UNMATCHED, s, cids[n], 8'd0, dw0s[n], 16'd0, status, 40'd0,
+                                tag_stamp[first_tag + beat], 40'd0),
+                    $sformatf("stream %0d: UNMATCHED of CID 0x%04h (SQHD 0x%04h) at the in_time of run beat %0d",
+                              s, cids[n], sqhd + 16'(n), beat));
+    end
+    $display("lanes: stream %0d, %0d of %0d responses made their record", s, found, COUNT);
+  endtask
+
+  // hunting streams whose beats are separated by idle cycles
+  task automatic run_hunt_idle();
+    int junk[3] = '{5, 17, 30};
+    int gaps[5] = '{8, 9, 7, 40, 1500};
+    int command_junk[4] = '{5, 17, 30, 5};
+    int command_idle[4] = '{8, 24, 40, 1100};
+    int s;
+    int q;
+    int finds;
+
+    log_watch = 1;
+    finds = 0;
+    s = 55;
+    foreach (gaps[g])
+      foreach (junk[j]) begin
+        split_response(s, junk[j], gaps[g]);
+        s += 2;
+        finds++;
+      end
+
+    q = 300;
+    foreach (command_junk[j]) begin
+      split_command(q, command_junk[j], command_idle[j]);
+      q++;
+      finds += 2;
+    end
+
+    expect_that(chk.kinds[KIND_DROP] == 0, $sformatf("no DROP notice (%0d)", chk.kinds[KIND_DROP]));
+    expect_register(8'(REG_SYNC_FOUND), finds);
+    expect_register(8'(REG_UNCHECKED), 0);
+    log_watch = 0;
+    read_counters();
+  endtask
+
+  // A stream with no history: junk, then a response with a digest split by
+  // idle cycles after beat 0. A response without a digest follows, which
+  // only a stream in sync can take, then one of each again. Only the first
+  // response can be found in the beat that completes it, so every record
+  // needs the split header found. No other beat comes meanwhile.
+  task automatic split_response(int s, int junk, int idle);
+    bit [15:0] cid;
+    int first_tag;
+    int beats;
+    int ends[4];
+
+    $display("hunt_idle: stream %0d, %0d bytes of junk, %0d idle cycles after beat 0", s, junk, idle);
+    cid = 16'(16'h5500 + 4 * s);
+    fresh(s);
+    writer.payload(src[s], junk);
+    void'(writer.response(src[s], cid, 16'd0, 32'd0));
+    void'(writer.response(src[s], cid + 16'd1, 16'd0, 32'd1, 0));
+    void'(writer.response(src[s], cid + 16'd2, 16'd0, 32'd2));
+    void'(writer.response(src[s], cid + 16'd3, 16'd0, 32'd3, 0));
+    void'(writer.other(src[s], 8'h07, 40));
+    writer.pad(src[s]);
+    ends = '{junk + 27, junk + 51, junk + 79, junk + 103};
+
+    first_tag = next_tag;
+    emit(s, 32, first_tag);
+    pause(idle);
+    beats = 1;
+    while (src[s].queued() > 0) begin
+      emit(s, 32, first_tag + beats);
+      beats++;
+    end
+    next_tag += beats;
+    drain();
+
+    for (int k = 0; k < 4; k++)
+      expect_record(pack_record(KIND_UNMATCHED, s, cid + 16'(k), 8'd0, 32'(k), 16'd0, 16'd0, 40'd0,
+                                tag_stamp[first_tag + ends[k] / 32], 40'd0),
+                    $sformatf("stream %0d, junk %0d, idle %0d: UNMATCHED of CID 0x%04h from beat %0d", s, junk, idle,
+                              cid + 16'(k), ends[k] / 32));
+  endtask
+
+  // A command stream with no history: junk, then two commands with 76-byte
+  // spans and one without a digest, every beat after idle cycles. The
+  // responses then come on the odd stream in sync and must join.
+  task automatic split_command(int q, int junk, int idle);
+    bit [15:0] cid;
+    int s;
+    int first_tag;
+    int beats;
+    int ends[3];
+    bit [255:0] wanted;
+
+    s = 2 * q;
+    $display("hunt_idle: stream %0d, %0d bytes of junk, commands in beats %0d idle cycles apart", s, junk, idle);
+    cid = 16'(16'h6600 + 4 * q);
+    fresh(s);
+    writer.payload(src[s], junk);
+    void'(writer.command(src[s], cid, 8'h02, 32'd1, 16'd1, 0));
+    void'(writer.command(src[s], cid + 16'd1, 8'h01, 32'd2, 16'd2, 20));
+    void'(writer.command(src[s], cid + 16'd2, 8'h02, 32'd3, 16'd3, 0, 0));
+    void'(writer.other(src[s], 8'h06, 30));
+    writer.pad(src[s]);
+    ends = '{junk + 75, junk + 76 + 75, junk + 76 + 96 + 71};
+
+    first_tag = next_tag;
+    beats = 0;
+    while (src[s].queued() > 0) begin
+      if (beats > 0)
+        pause(idle);
+      emit(s, 32, first_tag + beats);
+      beats++;
+    end
+    next_tag += beats;
+
+    fresh(s + 1);
+    prime(s + 1);
+    for (int k = 0; k < 3; k++)
+      void'(writer.response(src[s + 1], cid + 16'(k), 16'(k), 32'(k)));
+    writer.pad(src[s + 1]);
+    emit_all(s + 1);
+    drain();
+
+    for (int k = 0; k < 3; k++) begin
+      wanted = pack_record(KIND_JOINED, s, cid + 16'(k), (k == 1) ? 8'h01 : 8'h02, 32'(k + 1), 16'(k + 1), 16'(k),
+                           tag_stamp[first_tag + ends[k] / 32][39:0], 48'd0, 40'd0);
+      if (logged(wanted) >= 0) begin
+        wanted[113:66] = record_log[logged(wanted)][113:66];
+        wanted[65:26] = wanted[105:66] - wanted[153:114];
+      end
+      expect_record(wanted, $sformatf("stream %0d, junk %0d, idle %0d: JOINED of CID 0x%04h, command time from beat %0d",
+                                      s, junk, idle, cid + 16'(k), ends[k] / 32));
+    end
+  endtask
+
+  // 48-bit times after power-up, after both resets and after each reset alone
+  task automatic run_time();
+    int first;
+    int second;
+    int reset_kind;
+    bit due;
+    int core_stream;
+    bit [47:0] target;
+    log_watch = 1;
+    drain_limit = 3000;
+    // Each variant runs the records before and after its reset; one call
+    // site for each task keeps the simulator's build small
+    first = 48;
+    reset_kind = 0;
+    due = 0;
+    core_stream = 0;
+    target = '0;
+    case (test_name)
+      "time_a": begin
+        $display("time: in_time from 0x%012h at power-up", 48'(stamp_origin));
+        first = -1;
+        second = 30;
+      end
+      "time_b": begin
+        first = -1;
+        reset_kind = 1;
+        target = 48'h0080_ABCD_EF01;
+        due = 1;
+        second = 46;
+      end
+      "time_c": begin
+        first = -1;
+        reset_kind = 1;
+        target = 48'h8090_0000_0000;
+        second = 40;
+      end
+      "time_seg39": begin
+        reset_kind = 2;
+        target = 48'h0080_1234_5600;
+        second = 50;
+      end
+      "time_seg47": begin
+        reset_kind = 2;
+        target = 48'hC02B_0000_1000;
+        second = 54;
+      end
+      "time_core39": begin
+        reset_kind = 3;
+        target = 48'h0180_ABCD_EF01;
+        core_stream = 1002;
+        second = 56;
+      end
+      default: begin
+        reset_kind = 3;
+        target = 48'h8000_0123_4000;
+        core_stream = 1000;
+        second = 52;
+      end
+    endcase
+    for (int step = 0; step < 2; step++) begin
+      if (step == 1) begin
+        case (reset_kind)
+          1: both_resets(target);
+          2: segment_alone(target);
+          3: core_alone(target, core_stream);
+          default: ;
+        endcase
+        if (due)
+          due_commands(45);
+      end
+      if ((step == 0 ? first : second) >= 0)
+        time_records(step == 0 ? first : second);
+    end
+    drain_limit = 20000;
+    log_watch = 0;
+    read_counters();
+  endtask
+
+  // a command of 96 bytes whose span ends in its third beat, that beat tagged
+  function automatic int tagged_command(int s, bit [15:0] cid, bit [7:0] opcode, bit [31:0] nsid, bit [15:0] nlb);
+    int tag;
+    tag = next_tag++;
+    void'(writer.command(src[s], cid, opcode, nsid, nlb, 20));
+    emit(s);
+    emit(s);
+    emit(s, 32, tag);
+    return tag;
+  endfunction
+
+  // a response and a data PDU in two beats, the first tagged
+  function automatic int tagged_response(int s, bit [15:0] cid, bit [15:0] status, bit [31:0] dw0);
+    int tag;
+    tag = next_tag++;
+    void'(writer.response(src[s], cid, status, dw0));
+    writer.pad(src[s]);
+    emit(s, 32, tag);
+    emit(s);
+    return tag;
+  endfunction
+
+  // JOINED, UNMATCHED, REPLACED, OVERFLOW and CORE_TIME_HI on streams 2q
+  // and 2q+1, then a TIMEOUT once in_time has moved past AGE_LIMIT
+  task automatic time_records(int q);
+    int s;
+    int b;
+    int l;
+    int h;
+    int b2;
+    int l2;
+    int h2;
+    int at;
+    bit [15:0] cid;
+    bit [15:0] same[$];
+    int command_tag;
+    int response_tag;
+    int old_tag;
+    int new_tag;
+    int set_tags[5];
+    bit [47:0] t;
+    bit [47:0] last;
+    bit [255:0] wanted;
+    longint unsigned timeouts;
+
+    s = 2 * q;
+    cid = 16'(16'h4000 + 64 * q);
+    timeouts = chk.kinds[KIND_TIMEOUT];
+    $display("time: streams %0d and %0d, in_time 0x%012h", s, s + 1, 48'(stamp_origin + 2 * seg_cycle));
+    fresh(s);
+    fresh(s + 1);
+    prime(s);
+    prime(s + 1);
+
+    // a command, its response in the next beat, then a response without a command
+    command_tag = tagged_command(s, cid, 8'h02, 32'd7, 16'd8);
+    response_tag = tagged_response(s + 1, cid, 16'h0000, 32'd1);
+    drain();
+    expect_record(pack_record(KIND_JOINED, s, cid, 8'h02, 32'd7, 16'd8, 16'h0000, tag_stamp[command_tag][39:0],
+                              tag_stamp[response_tag], tag_stamp[response_tag][39:0] - tag_stamp[command_tag][39:0]),
+                  $sformatf("stream %0d: JOINED of CID 0x%04h at 0x%012h", s, cid, tag_stamp[response_tag]));
+    response_tag = tagged_response(s + 1, cid + 16'd1, 16'h0006, 32'd2);
+    drain();
+    expect_record(pack_record(KIND_UNMATCHED, s + 1, cid + 16'd1, 8'd0, 32'd2, 16'd0, 16'h0006, 40'd0,
+                              tag_stamp[response_tag], 40'd0),
+                  $sformatf("stream %0d: UNMATCHED of CID 0x%04h at 0x%012h", s + 1, cid + 16'd1,
+                            tag_stamp[response_tag]));
+
+    // a reused CID, then the new command joins
+    old_tag = tagged_command(s, cid + 16'd2, 8'h01, 32'd3, 16'd4);
+    new_tag = tagged_command(s, cid + 16'd2, 8'h02, 32'd5, 16'd6);
+    drain();
+    expect_record(pack_record(KIND_REPLACED, s, cid + 16'd2, 8'h01, 32'd3, 16'd4, 16'd0, tag_stamp[old_tag][39:0],
+                              tag_stamp[new_tag], tag_stamp[new_tag][39:0] - tag_stamp[old_tag][39:0]),
+                  $sformatf("stream %0d: REPLACED of CID 0x%04h at 0x%012h", s, cid + 16'd2, tag_stamp[new_tag]));
+    response_tag = tagged_response(s + 1, cid + 16'd2, 16'h0000, 32'd3);
+    drain();
+    expect_record(pack_record(KIND_JOINED, s, cid + 16'd2, 8'h02, 32'd5, 16'd6, 16'h0000, tag_stamp[new_tag][39:0],
+                              tag_stamp[response_tag], tag_stamp[response_tag][39:0] - tag_stamp[new_tag][39:0]),
+                  $sformatf("stream %0d: JOINED of the new CID 0x%04h", s, cid + 16'd2));
+
+    // five keys of one connection in the same two sets, the fifth overflows
+    key_sets(key_of(s, cid + 16'd3), b, l, h);
+    same.push_back(cid + 16'd3);
+    for (int i = 4; i < 65536 && same.size() < 5; i++) begin
+      key_sets(key_of(s, cid + 16'(i)), b2, l2, h2);
+      if (b2 == b && l2 == l && h2 == h)
+        same.push_back(cid + 16'(i));
+    end
+    foreach (set_tags[k])
+      set_tags[k] = tagged_command(s, same[k], 8'h02, 32'(16 + k), 16'(k));
+    drain();
+    t = tag_stamp[set_tags[4]];
+    expect_record(pack_record(KIND_OVERFLOW, s, same[4], 8'h02, 32'd20, 16'd4, 16'd0, t[39:0], t, 40'd0),
+                  $sformatf("stream %0d: OVERFLOW of CID 0x%04h at 0x%012h", s, same[4], t));
+    expect_register(8'(REG_CORE_TIME_HI), {16'd0, t[47:32]});
+
+    // the four stored keys join
+    for (int k = 0; k < 4; k++) begin
+      response_tag = tagged_response(s + 1, same[k], 16'(k), 32'(k));
+      drain();
+      last = tag_stamp[response_tag];
+      expect_record(pack_record(KIND_JOINED, s, same[k], 8'h02, 32'(16 + k), 16'(k), 16'(k), tag_stamp[set_tags[k]][39:0],
+                                last, last[39:0] - tag_stamp[set_tags[k]][39:0]),
+                    $sformatf("stream %0d: JOINED of CID 0x%04h at 0x%012h", s, same[k], last));
+    end
+
+    // one command left to age, then in_time 2 ms on
+    command_tag = tagged_command(s, cid + 16'd4, 8'h02, 32'd9, 16'd9);
+    drain();
+    expect_that(chk.kinds[KIND_TIMEOUT] == timeouts, $sformatf("no TIMEOUT before AGE_LIMIT (%0d)",
+                chk.kinds[KIND_TIMEOUT] - timeouts));
+    stamp_origin += 2_000_000;
+    void'(writer.other(src[s], 8'h06, 36));
+    emit_all(s);
+    wait_sent();
+    repeat (6000) @(posedge seg_clk);
+    drain();
+    t = tag_stamp[command_tag];
+    wanted = pack_record(KIND_TIMEOUT, s, cid + 16'd4, 8'h02, 32'd9, 16'd9, 16'd0, t[39:0], 48'd0, 40'd0);
+    at = logged(wanted);
+    checks++;
+    if (at < 0) begin
+      fault($sformatf("stream %0d: no TIMEOUT of CID 0x%04h after in_time moved 2 ms on", s, cid + 16'd4));
+    end else begin
+      last = record_log[at][113:66];
+      if (last[47:32] != t[47:32] || last < t + 48'd1_000_000 || last > t + 48'd2_100_000
+          || record_log[at][65:26] != last[39:0] - t[39:0])
+        fault($sformatf("stream %0d: TIMEOUT of CID 0x%04h at 0x%012h, age %0d, command at 0x%012h", s,
+                        cid + 16'd4, last, record_log[at][65:26], t));
+      else
+        $display("  check stream %0d: TIMEOUT of CID 0x%04h at 0x%012h, age %0d: ok", s, cid + 16'd4, last,
+                 record_log[at][65:26]);
+    end
+    expect_that(chk.kinds[KIND_TIMEOUT] == timeouts + 1, $sformatf("one TIMEOUT (%0d)", chk.kinds[KIND_TIMEOUT] - timeouts));
+  endtask
+
+  // 64 commands, their responses 3 us later under the reset AGE_LIMIT of 1 ms
+  // and steady traffic
+  task automatic due_commands(int q);
+    int s;
+    int joined;
+    int upper;
+    longint unsigned timeouts;
+    bit [47:0] now;
+
+    s = 2 * q;
+    now = 48'(stamp_origin + 2 * seg_cycle);
+    $display("time: 64 commands on stream %0d at in_time 0x%012h, responses 3 us later", s, now);
+    fresh(s);
+    fresh(s + 1);
+    prime(s);
+    prime(s + 1);
+    for (int k = 0; k < 64; k++)
+      void'(writer.command(src[s], 16'(16'h9000 + k), 8'h02, 32'(k), 16'(k), 0));
+    writer.pad(src[s]);
+    emit_all(s);
+    wait_sent();
+    timeouts = chk.kinds[KIND_TIMEOUT];
+    record_log.delete();
+
+    // A beat every 400 cycles keeps idle time records out of the core, as
+    // steady traffic does
+    fresh(1004);
+    writer.payload(src[1004], 12 * 32);
+    for (int k = 0; k < 12; k++) begin
+      repeat (400) @(posedge seg_clk);
+      emit(1004);
+    end
+    expect_register(8'(REG_CORE_TIME_HI), {16'd0, now[47:32]});
+    for (int k = 0; k < 64; k++)
+      void'(writer.response(src[s + 1], 16'(16'h9000 + k), 16'd0, 32'(k)));
+    writer.pad(src[s + 1]);
+    emit_all(s + 1);
+    drain();
+
+    joined = 0;
+    upper = 0;
+    foreach (record_log[i])
+      if (int'(record_log[i][255:252]) == KIND_JOINED && int'(record_log[i][251:242]) == s) begin
+        joined++;
+        if (record_log[i][113:98] == now[47:32])
+          upper++;
+      end
+    expect_that(chk.kinds[KIND_TIMEOUT] == timeouts, $sformatf("no TIMEOUT within 3 us (%0d)",
+                chk.kinds[KIND_TIMEOUT] - timeouts));
+    expect_that(joined == 64 && upper == 64, $sformatf("64 responses JOINED (%0d), %0d with time bits 47:32 of 0x%04h",
+                joined, upper, now[47:32]));
+  endtask
+
+  // nothing in flight before a reset
+  task automatic quiet();
+    wait_sent();
+    drain();
+    chk.settle();
+  endtask
+
+  // the model's side of a core reset, from the edge where it acts
+  function automatic void core_model_reset();
+    foreach (seg.items[i])
+      seg.items[i].optional = 1;
+    core.reset();
+    chk.maybe_commands.delete();
+    chk.pending_drop = 0;
+    seg.drops_unresolved = 0;
+    holding = 0;
+  endfunction
+
+  // both resets, released with in_time at the given value
+  task automatic both_resets(bit [47:0] target);
+    quiet();
+    $display("time: both resets, in_time 0x%012h at release", target);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    core_watch = 0;
+    @(negedge seg_clk);
+    seg_rst_n = 0;
+    ready_watch = 0;
+    @(posedge seg_clk);
+    @(posedge seg_clk);
+    @(negedge seg_clk);
+    seg.reset();
+    seg_live = 0;
+    core_model_reset();
+    expect_that(out_valid === 1'b0, "out_valid low after core_rst_n falls");
+    core_watch = 1;
+    repeat (12) @(posedge seg_clk);
+
+    // The core is released first, so the first beat follows the segment
+    // release well before an idle time record.
+    @(negedge core_clk);
+    core_rst_n = 1;
+    repeat (256 + 64) @(posedge core_clk);
+    stamp_origin = target - 2 * seg_cycle;
+    @(negedge seg_clk);
+    plan.delete();
+    idle_left = 0;
+    seg_rst_n = 1;
+    seg_live = 1;
+    wait_ready(1);
+    ready_watch = 1;
+  endtask
+
+  // the segment reset alone, released with in_time at the given value
+  task automatic segment_alone(bit [47:0] target);
+    quiet();
+    $display("time: segment reset, in_time 0x%012h at release", target);
+    stamp_origin = target - 2 * seg_cycle;
+    segment_reset();
+  endtask
+
+  // The core reset alone, once beats have taken the time base to the given
+  // in_time. The time base loads only a later time, so it gets there in
+  // two steps of less than 2^47 ns. The reset comes before a time record
+  // can carry the new time, so the core learns it only after the reset.
+  task automatic core_alone(bit [47:0] target, int s);
+    beat_t b;
+    bit [47:0] now;
+    quiet();
+    $display("time: in_time to 0x%012h, then the core reset", target);
+    now = 48'(stamp_origin + 2 * seg_cycle);
+    fresh(s);
+    writer.payload(src[s], 64);
+    b = src[s].take(32);
+    b.stamp = now + (target - now) / 2;
+    push(b, 0, 1);
+    b = src[s].take(32);
+    b.stamp = target;
+    push(b, 0, 1);
+    wait_sent();
+    stamp_origin = target - 2 * seg_cycle;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    core_watch = 0;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    core_model_reset();
+    expect_that(out_valid === 1'b0, "out_valid low two edges after core_rst_n falls");
+    core_watch = 1;
+    repeat (12) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    repeat (256 + 64) @(posedge core_clk);
+  endtask
+
   // --- run control ---------------------------------------------------------------------------
 
   // about three times each run's own length, so that a broken block fails fast
@@ -2771,8 +3437,12 @@ module puffbird_tb;
       "aging":                           limit_us = 120.0;
       "hunt":                            limit_us = 20.0;
       "boundaries", "straddle", "egress": limit_us = 15.0;
-      "config":                          limit_us = 20.0;
+      "config", "seg_reset":             limit_us = 20.0;
       "overflow":                        limit_us = 1200.0;
+      "lanes":                           limit_us = 20.0;
+      "hunt_idle":                       limit_us = 40.0;
+      "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
+                                         limit_us = 30.0;
       default:                           limit_us = 10.0;
     endcase
     limit_us = limit_us * period / 0.64;
@@ -2807,6 +3477,8 @@ module puffbird_tb;
     foreach (src[i])
       fresh(i);
     stamp_origin = 1_000_000 + 64'(rng.below(1_000_000));
+    if (test_name == "time_a")
+      stamp_origin = 48'h2A12_3456_7890;
     $display("run %s, seed %0d, seg_clk %0.4f ns, core_clk %0.4f ns", test_name, seed, seg_period, core_period);
 
     power_on();
@@ -2832,6 +3504,10 @@ module puffbird_tb;
       "core_reset": run_core_reset();
       "config":     run_config();
       "egress":     run_egress();
+      "lanes":      run_lanes();
+      "hunt_idle":  run_hunt_idle();
+      "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
+                    run_time();
       default:      fault($sformatf("unknown run %s", test_name));
     endcase
 

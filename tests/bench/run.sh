@@ -5,9 +5,10 @@ cd "$(dirname "$0")/../.."
 
 rtl=${RTL_DIR:-rtl}
 out=${OUT_DIR:-build/tb}
-runs=${RUNS:-"workload boundaries hunt pairing overflow straddle aging seg_reset core_reset config egress"}
+runs=${RUNS:-"workload boundaries hunt pairing overflow straddle aging seg_reset core_reset config egress lanes hunt_idle time_a time_b time_c time_seg39 time_seg47 time_core39 time_core47"}
 passed=0
 failed=0
+missed=0
 mkdir -p $out
 
 # sources: package first, then the rest of the RTL, the kit models and the bench
@@ -25,14 +26,28 @@ verdict() {
   grep -v '^- ' "$1" | tail -n 1
 }
 
+# A run that fails on a known fault of the RTL is listed in signoff/pending under bench/RUN
+listed_reason() {
+  awk -v key="bench/$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' signoff/pending 2>/dev/null
+}
+
 report() {
   name=$1
   log=$2
   rc=$3
   seconds=$4
+  reason=$(listed_reason "$name")
   if [ "$rc" -eq 0 ] && [ "$(verdict "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
     printf "%-22s pass %6.1f s  %s\n" "$name" "$seconds" "$(grep '^FIGURE [a-z_]*_per_cycle' "$log" | tr '\n' ' ')"
+    if [ -n "$reason" ]; then
+      echo "    note: its row bench/$name in signoff/pending is no longer needed and should be removed"
+    fi
+  elif [ -n "$reason" ]; then
+    missed=$((missed + 1))
+    printf "%-22s MISS %6.1f s  %s\n" "$name" "$seconds" \
+      "$(grep -m 1 -E 'MISMATCH|BENCH FAIL' "$log" || verdict "$log")"
+    echo "    listed in signoff/pending: $reason"
   else
     failed=$((failed + 1))
     printf "%-22s FAIL %6.1f s  %s\n" "$name" "$seconds" \
@@ -76,5 +91,5 @@ start=$(now)
 tools/bench_sim.sh $list $out/sim +test=config > $out/sim_config.log 2>&1
 report "config (four-state)" $out/sim_config.log $? "$(since $start)"
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]

@@ -236,6 +236,30 @@ module segment_tb;
     return crc == stored;
   endfunction
 
+  // Earliest start from an offset on that may begin a digest-carrying
+  // header whose span runs past the end of the beat, or last for none. The
+  // type must be known, and the flags and HLEN bytes that arrived must fit.
+  // PLEN is not looked at.
+  function automatic longint crossing(input int conn, input longint from, input longint last);
+    bit open;
+    byte unsigned type_byte;
+    for (longint at = from; at < last; at++) begin
+      type_byte = received[conn][at];
+      open = type_byte inside {8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h09};
+      if (at + 1 < last) begin
+        open = open && received[conn][at + 1][7:4] == 4'd0 && received[conn][at + 1][0];
+      end
+      if (at + 2 < last) begin
+        open = open && received[conn][at + 2] == ((type_byte == 8'h04) ? 8'd72 : 8'd24);
+      end
+      open = open && at + ((type_byte == 8'h04) ? 76 : 28) > last;
+      if (open) begin
+        return at;
+      end
+    end
+    return last;
+  endfunction
+
   // Record of a judged header, or the counter it touches
   task automatic judge(input int conn, input longint at, input int span, input bit checked,
                        input logic [39:0] stamp, output bit bad);
@@ -305,6 +329,7 @@ module segment_tb;
     int found;
     bit bad;
     bit hunt_next;
+    longint save_from;
 
     s = model[conn];
     first = offset;
@@ -330,6 +355,8 @@ module segment_tb;
       tail = s.tail_after;
     end else if (s.sync && s.pending) begin
       tail = int'(first - s.header);
+    end else if (!s.sync) begin
+      tail = (first - s.hunt_from > SEG_TAIL_BYTES) ? SEG_TAIL_BYTES : int'(first - s.hunt_from);
     end else begin
       tail = 0;
     end
@@ -410,11 +437,29 @@ module segment_tb;
       s.hunt_from = last;
     end
 
+    // A hunting stream keeps the bytes from its earliest crossing header
+    // on, at most those since the hunt began, and none without one
+    save_from = last;
+    if (far && !s.sync && model_hunt_enable) begin
+      save_from = crossing(conn, (first - tail > last - SEG_TAIL_BYTES) ? first - tail : last - SEG_TAIL_BYTES, last);
+      if (save_from < s.hunt_from) begin
+        save_from = s.hunt_from;
+      end
+    end
+    if (far && !s.sync && save_from >= last) begin
+      s.hunt_from = last;
+    end
+
     // Save the open span when the stream's next beat is far
-    if (far && s.sync && s.pending) begin
+    if (far && ((s.sync && s.pending) || (!s.sync && save_from < last))) begin
       int need;
       int usable;
-      need = (int'(last - s.header) + 31) / 32;
+      if (s.sync) begin
+        need = (int'(last - s.header) + 31) / 32;
+      end else begin
+        need = (int'(last - save_from) + 31) / 32;
+        s.hunt_from = save_from;
+      end
       usable = 0;
       for (int macro = 0; macro < 3; macro++) begin
         usable += pool_free[macro] > 0;
@@ -436,7 +481,7 @@ module segment_tb;
           pool_free[macro] -= s.words[macro];
         end
       end else begin
-        model_count[REG_POOL_EMPTY[3:0]]++;
+        if (s.sync) model_count[REG_POOL_EMPTY[3:0]]++;
         s.sync = 1'b0;
         s.pending = 1'b0;
         s.hunt_from = last;

@@ -34,6 +34,7 @@ module filter_tb #(
   logic [VERIFIERS-1:0] lane_valid;
   logic [7*VERIFIERS-1:0] lane_start;
   logic [2*VERIFIERS-1:0] lane_span;
+  logic [127-SEG_TAIL_FIRST:0] crossing;
   logic [1023:0] window_delay [FILTER_LANE_LATENCY];
 
   logic [VERIFIERS-1:0] result_valid;
