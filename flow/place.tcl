@@ -102,26 +102,32 @@ proc free_spot {x y width} {
         set box [$row getBBox]
         list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row
     }]]
-    foreach entry [lrange $rows 0 199] {
-        set row [lindex $entry 1]
-        set box [$row getBBox]
-        set site [$row getSpacing]
-        set busy [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]
-        set start [expr {[$box xMin] + round(($x - $width / 2 - [$box xMin]) / double($site)) * $site}]
-        for {set step 0} {$step < 400} {incr step} {
-            foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
-                set right [expr {$left + $width}]
-                if {$left < [$box xMin] || $right > [$box xMax]} continue
-                set clear 1
-                foreach span $busy {
-                    if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
-                        set clear 0
-                        break
+    # Search the 200 nearest rows within 400 sites first, then every row end to end, for a point whose
+    # neighbourhood macros and their keep-outs fill
+    foreach {last steps} {199 400 end 100000} {
+        foreach entry [lrange $rows 0 $last] {
+            set row [lindex $entry 1]
+            set box [$row getBBox]
+            set site [$row getSpacing]
+            set busy [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]
+            set start [expr {[$box xMin] + round(($x - $width / 2 - [$box xMin]) / double($site)) * $site}]
+            set reach [expr {min($steps, ([$box xMax] - [$box xMin]) / $site + 1)}]
+            for {set step 0} {$step < $reach} {incr step} {
+                foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                    set right [expr {$left + $width}]
+                    if {$left < [$box xMin] || $right > [$box xMax]} continue
+                    set clear 1
+                    foreach span $busy {
+                        if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
+                            set clear 0
+                            break
+                        }
                     }
+                    if {$clear} { return [list $row $left] }
                 }
-                if {$clear} { return [list $row $left] }
             }
         }
+        puts "spares: no room within 200 rows and 400 sites of ($x, $y), searching every row"
     }
     error "spares: no room near ($x, $y)"
 }

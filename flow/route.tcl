@@ -29,4 +29,33 @@ if {[detailed_route_num_drvs] > 0} {
 }
 check_antennas -report_file $build/reports/antenna.rpt
 
+# Repair hold once more on the detailed routes' own extraction, moving only new and resized cells and
+# rerouting only what the repair touched
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+foreach mode $modes {
+    read_sdc -mode $mode $constraints_dir/$mode.sdc
+}
+set_mode [lindex $modes 0]
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_hold 3
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_route -end_incremental
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64
+check_antennas -report_file $build/reports/antenna.rpt
+
 save_stage 6_route

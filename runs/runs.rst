@@ -350,3 +350,26 @@ sign-offs.
      -
      -
      - ``flow_gate_step.rst``
+   * - 31
+     - 698e1df, ``lane_priority_trial.patch``
+     - trial: boundary predictor for the verifier lanes; synthesis and
+       testbench only
+     - 5 ps short (synthesis estimate)
+     -
+     -
+     -
+     -
+     - 105,584 synthesized (92,055 without)
+     - ``lane_priority_study.rst``
+   * - 32
+     - edits of the port repairs (hunting across idle cycles, times after
+       a reset), route-stage hold repair
+     - GDS; ``signoff run --only slack,electrical``: both pass
+     - +13.2 (sign-off, worst)
+     - 0 / 0
+     - +7.6 (sign-off, FF)
+     - 0
+     - 0
+     - 93,930 synthesized; 112,828 placed; cell area 18,804.7 um2;
+       1,344 hold buffers
+     - ``port_repairs.rst``

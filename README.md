@@ -12,6 +12,20 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 
 ![Layout](runs/layout.png)
 
+**The head of main: not signed off.** Its RTL repairs two faults seen at
+the ports of 1.1: a hunting stream now keeps the bytes of a header that
+may cross a pause, so idle cycles no longer end its run, and the time base
+and the core time are right after a reset whatever `in_time` holds. Its
+route step also repairs hold on the detailed routes. That layout has had
+sign-off's slack and electrical checks only (+13.2 ps of setup and +7.6 ps
+of hold), and its cell area of 18,804.7 um2 is over the 1.1 goal of
+18,600 um2 (`runs/port_repairs.rst`). One fault stays open: in sync, a
+look-alike header inside ordinary completions can take the verifier of a
+boundary header, whose record is then lost to `UNCHECKED`. The testbench
+run `lanes` shows it and is listed in `signoff/pending`, and the repair
+that was tried costs about 10% of the cell area
+(`runs/lane_priority_study.rst`).
+
 **Release 1.1 (respin of the base layers for power, area and spare
 cells): not signed off.** Its release run (clean clone of 672e08a, empty
 build folder, `scripts/release.sh`) built the layout of the whole sign-off
@@ -137,8 +151,11 @@ It runs lint, the unit testbenches, the top-level testbench, `signoff run
 --only lock,design,bench,coverage,mutants`, the flow at full size through detailed routing,
 `signoff run --early` on the placed design, the floorplan and scan checks,
 and the equivalence check of the last netlist against the RTL. It ends with
-a `N passed, M failed, K skipped` line, where skipped steps are the listed
-misses of `signoff/pending`.
+a `N passed, M failed, K skipped` line. Only the equivalence check may be
+skipped as a whole step, by a row of `signoff/pending` under its name. The
+flow gate takes rows by item (`6_route/puffbird_cpe:CHECK:ITEM`), and the
+top-level testbench reports a run listed as `bench/RUN` as a MISS that does
+not fail the step.
 
 `make` builds every stage from the committed files into `build/`, which
 you may make a link to a cache folder. The flow takes about 10 minutes
