@@ -86,6 +86,19 @@ simulator inlines a task at every call: with a call per case the bench's C++
 grew from 4.9 to 23 MB and took 18 minutes to build, against 8.2 MB and
 191 s now.
 
+Sign-off's mutant check (``make signoff-function``, 2026-12-25) passed
+with its draw on this RTL. It first left survivor 6, the crossing flag of
+window start 125 (a CapsuleCmd whose type byte is the beat's byte 29), so
+``hunt_idle`` now splits commands starting at beat bytes 0 and 24 to 31 as
+well, and the rerun killed it. Survivors 11, 91, 93, 101 and 102 are the
+ones of the earlier draws, which the unit mutant scripts kill or show
+equivalent. Survivor 9 (the followed flag never set) now has its unit
+case in ``tests/unit/seg/mutants.sh``, and the unit benches catch it
+(``MUTANTS=9``: 12 of 36 cases fail, ``followed`` among them). Survivor 3, the TIMEOUT record's
+second time taken from the record register instead of the core time, has
+no test yet: the two differ only when the record before the retire carries
+an older time than the core time.
+
 Layout
 ------
 

@@ -17,6 +17,7 @@ failed=0
 # and the type compares of tracker entries 22 and 18 alone.
 mutants=(
   "8@followed flag lost at distance 6@segment.sv@s/if (beat\[1\].stream \&\& beat\[1\].distance == DISTANCE_BITS'(distance)) begin/if (beat[1].stream \&\& beat[1].distance == DISTANCE_BITS'(distance) \&\& distance != 6) begin/@segment_tb:followed segment_tb_2:followed@"
+  "9@followed flag never set@segment.sv@s/if (beat\[1\].stream \&\& beat\[1\].distance == DISTANCE_BITS'(distance)) begin/if (beat[1].stream \&\& 1'b0) begin/@segment_tb:followed segment_tb_2:followed@"
   "11@BEATS loads bit 23 as 0@config_seg.sv@s/counter_q\[index\] <= counter_next\[index\];/counter_q[index] <= counter_next[index] \& ~(index == BEATS ? 32'h0080_0000 : 32'h0);/@config_tb:upper@"
   "92@beat register reset lost@ingress.sv@/Beat register, loaded every cycle/,/valid_q <= in_valid/ s/if (!rst_n) begin/if (!1'b1) begin/@formal:beat@equivalent"
   "99@BEATS holds bit 24 as 0@config_seg.sv@s/^\( *\)if (increment_q\[index\] != 2'd0) begin/\1if (index == BEATS) counter_q[index][24] <= 1'b0;\n\1if (increment_q[index] != 2'd0) begin/@config_tb:upper@"
