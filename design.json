@@ -15,6 +15,7 @@
     "rtl/occ.sv",
     "rtl/pairing.sv",
     "rtl/pairing_bank.sv",
+    "rtl/predictor.sv",
     "rtl/puffbird_cpe.sv",
     "rtl/record_fifo.sv",
     "rtl/regfile_64x64.sv",

@@ -239,3 +239,44 @@ requirements and the released RTL, run records and flow.
        "segment reset during a stall", each seen to fail on a copy of the
        RTL with a gate that lacks its reset term
        (``tests/reset/gate_without_reset.sh``, ``runs/reset_gating.rst``)
+
+Findings at the ports of release 1.1
+------------------------------------
+
+Three faults seen at the ports of the release 1.1 RTL (698e1df) with inputs
+that the documents allow, each with its input worked cycle by cycle.
+``runs/port_repairs.rst`` and ``runs/lane_priority_study.rst`` hold the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - In sync with ``VERIFIERS`` 2, back-to-back 24-byte CapsuleResp PDUs
+       of submission queue 24: an SQHD with low byte 2 reads as an
+       H2CTermReq header at PDU byte 16 and takes the lane of the
+       boundary header after it, whose record is lost to ``UNCHECKED``.
+     - A boundary predictor steps every beat in the filter's cycle with
+       every digest taken as matching; the predicted boundary spans take
+       the lanes first. Not covered: a stream that found sync by hunting
+       keeps the order of start while its beats stay within five cycles.
+     - ``lanes``; ``lanes_found`` shows the case not covered and is a
+       listed miss
+   * - F2
+     - A hunting stream whose header crosses 8 or more idle cycles loses
+       the tail bytes, and the guaranteed header makes no record.
+     - A hunting stream that is left saves its bytes from the earliest
+       start that may begin a digest-carrying header crossing the beat.
+     - ``hunt_idle``
+   * - F3
+     - After a reset with ``in_time`` at or above 2\ :sup:`40` ns, or with
+       bit 39 or 47 set, the time base and the core time start from 0:
+       wrong upper bits and early TIMEOUTs.
+     - The first beat after a segment reset loads its ``in_time``; a time
+       record marked as a load goes to the core first after either reset.
+     - ``time_a``, ``time_b``, ``time_c``, ``time_seg39``, ``time_seg47``,
+       ``time_core39``, ``time_core47``

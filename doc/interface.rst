@@ -189,15 +189,24 @@ from the discarded header's PLEN. Otherwise a CapsuleCmd on an even stream
 makes a command record and a CapsuleResp on an odd stream makes a response
 record. A capsule on the other parity makes none and counts in ``PARITY``.
 
-The block checks up to ``VERIFIERS`` header digests per beat, and the
-candidates take them in order of start, whether they lie at the stream's
-boundaries or not. A beat in which more than ``VERIFIERS`` plausible spans
-end needs payload that reads as headers, which ordinary completions can
-hold. In back-to-back 24-byte CapsuleResp PDUs of submission queue 24, for
-example, an SQHD whose low byte is 2 reads as a CapsuleResp header at PDU
-byte 16, so with ``VERIFIERS`` at 2 the response after it can lose its
-check. The in-sync header that gets no check keeps the boundaries but makes
-no record, and counts in ``UNCHECKED``.
+The block checks up to ``VERIFIERS`` header digests per beat. The spans at
+the stream's predicted boundaries take them first, and the other plausible
+spans that end in the beat take the rest in order of start. The prediction
+follows the stream as described here with every digest taken as matching
+and no hunt taken as finding a header. It starts from the stream's own
+state when the stream's previous beat came six or more ``seg_clk`` cycles
+earlier, and from its prediction for that beat when it came one to five
+cycles earlier. So a stream in sync gets a check at every boundary in each
+beat where at most ``VERIFIERS`` boundary spans end, with one exception:
+after the stream has found sync by hunting, its beats keep the order of
+start until one of them comes six or more cycles after the one before. A
+stream alone at line rate can stay so indefinitely. In those beats a span
+in payload that reads as a header can take the check of a boundary header,
+which ordinary completions can cause: in back-to-back 24-byte CapsuleResp
+PDUs of submission queue 24, an SQHD whose low byte is 2 reads as an
+H2CTermReq header at PDU byte 16, and with ``VERIFIERS`` at 2 the response
+after it can lose its check. The in-sync header that gets no check keeps
+the boundaries but makes no record, and counts in ``UNCHECKED``.
 
 Hunting
 ~~~~~~~
@@ -211,7 +220,12 @@ which makes its record as above, and the rest of the beat is processed in
 sync. ``SYNC_FOUND`` counts these events.
 
 Candidates are checked in the order of their start, up to ``VERIFIERS`` per
-beat. This gives the following guarantee: a hunting stream is in sync at the
+beat. After a digest mismatch the prediction above stays in sync, so while
+the stream's beats come within five cycles of each other the spans at the
+boundaries that the discarded header's PLEN gives are checked first, until
+the predicted chain meets a header that is not plausible. This gives the
+following guarantee, which payload that reads as headers at those predicted
+boundaries can break: a hunting stream is in sync at the
 latest at the first digest-carrying header after the gap whose whole span
 arrives in one run of the stream, that is, in beats of that stream with no
 other accepted beat between them (a configuration beat or a dropped beat

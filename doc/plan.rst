@@ -62,6 +62,10 @@ Units
    * - ``filter``
      - common-header decode at every start position, lane selection
      -
+   * - ``predictor``
+     - the boundary loop a step ahead of the verifiers, every digest taken as
+       matching, for the lane order
+     -
    * - ``verifier`` x ``VERIFIERS``
      - header alignment, CRC32C over 24 or 72 bytes, digest compare, field
        extraction
@@ -161,12 +165,21 @@ no special path.
 
 The filter decodes a possible common header at every start position of the
 window. The candidates whose span ends in the current beat take the
-verifier lanes in the order of their start. Each verifier
+verifier lanes: first the spans at the boundaries that the predictor
+expects, then the rest in the order of their start. The predictor repeats
+the tracker's boundary loop in the filter's cycle with every digest taken
+as matching, from its own result for a stream whose previous beat is still
+in the pipeline ahead of the tracker, and from the tracker's state or the
+context otherwise, because the tracker learns a beat's boundaries only
+after its verifiers. It cannot know where a hunting stream will find its
+header, so it holds such a stream in hunt, whose lanes keep the order of
+start, until one of the stream's beats comes after the tracker has stepped
+the one before. Each verifier
 computes CRC32C over the 24 or 72 header bytes and compares the digest. The
 tracker stage follows the verifiers, so for every beat it knows the result
 of each lane. A hunting stream enters sync at the last confirmed header of
 the beat, in the same cycle, which avoids chasing boundaries that have
-already passed. In sync, at most two spans end in one beat, so two
+already passed. In sync, at most two boundary spans end in one beat, so two
 verifiers cover in-sync line rate, and each further verifier adds hunting
 candidates per beat.
 
@@ -197,7 +210,7 @@ The segment side has eight stages. A record reaches the FIFO eight
    * - 2
      - contiguity, window assembly
    * - 3
-     - window register; filter and lane selection
+     - window register; filter, boundary prediction and lane selection
    * - 4
      - raw window to the verifiers, stream tail line starts
    * - 5

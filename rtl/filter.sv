@@ -11,6 +11,7 @@ module filter
   input  logic [1023:0] window,
   input  logic [6:0] tail_count,
   input  logic [5:0] beat_count,
+  input  seg_track_t boundary_state,
   output logic [38:0] head_plausible,
   output logic [77:0] head_span,
   output logic [935:0] head_plen,
@@ -265,14 +266,98 @@ module filter
     end
   end
 
+  // Lanes in start order, each marked where it holds a boundary span
+  logic [LANES-1:0]      order_valid;
+  logic [LANES-1:0][6:0] order_start;
+  logic [LANES-1:0][1:0] order_span;
+  logic [LANES-1:0]      order_boundary;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      next_valid[lane] = g_prefix[GROUP_LEVELS].node[GROUPS-1][lane+1];
-      next_start[lane] = '0;
-      next_span[lane] = '0;
+      order_valid[lane] = g_prefix[GROUP_LEVELS].node[GROUPS-1][lane+1];
+      order_start[lane] = '0;
+      order_span[lane] = '0;
+      order_boundary[lane] = 1'b0;
       for (int group = 0; group < GROUPS; group++) begin
-        next_start[lane] |= {7{chosen[lane][group]}} & group_start[group];
-        next_span[lane] |= {chosen[lane][group] & (group < GROUPS / 2), chosen[lane][group] & group_digest[group]};
+        order_start[lane] |= {7{chosen[lane][group]}} & group_start[group];
+        order_span[lane] |= {chosen[lane][group] & (group < GROUPS / 2), chosen[lane][group] & group_digest[group]};
+        order_boundary[lane] |= chosen[lane][group] & group_boundary[group];
+      end
+    end
+  end
+
+  // Boundary spans of a stream in sync, from the state the predictor
+  // expects before the beat: the pending header's span, then the boundary
+  // after it, or the one boundary that starts in the beat
+  logic [6:0] boundary_first;
+  logic [6:0] boundary_second;
+  logic       first_possible;
+  logic       second_possible;
+
+  always_comb begin
+    boundary_first  = 7'd96 + boundary_state.remain[6:0];
+    boundary_second = 7'd96 + boundary_state.remain[6:0];
+    first_possible  = 1'b0;
+    second_possible = 1'b0;
+    if (boundary_state.sync && boundary_state.pending) begin
+      boundary_first  = 7'd96 - boundary_state.count;
+      first_possible  = 1'b1;
+      second_possible = boundary_state.known && boundary_state.remain <= 25'd8;
+    end else if (boundary_state.sync) begin
+      first_possible  = boundary_state.remain <= 25'd8;
+    end
+  end
+
+  logic [CANDIDATES-1:0] first_hit;
+  logic [CANDIDATES-1:0] second_hit;
+  logic [GROUPS-1:0]     group_boundary;
+
+  for (genvar index = 0; index < CANDIDATES; index++) begin : g_boundary
+    assign first_hit[index]  = candidate_q[index] & first_possible & (boundary_first == 7'(start_of(index)));
+    assign second_hit[index] = candidate_q[index] & second_possible & (boundary_second == 7'(start_of(index)));
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group_boundary
+    assign group_boundary[group] = |(first_hit[3*group +: 3] | second_hit[3*group +: 3]);
+  end
+
+  // Each boundary span as a lane
+  logic [1:0]      boundary_valid;
+  logic [1:0][6:0] boundary_start;
+  logic [1:0][1:0] boundary_span;
+
+  always_comb begin
+    boundary_valid = {|second_hit, |first_hit};
+    boundary_start = {boundary_second, boundary_first};
+    boundary_span  = '0;
+    for (int index = 0; index < CANDIDATES; index++) begin
+      boundary_span[0] |= {2{first_hit[index]}} & {1'(index < STARTS), digest_q[index]};
+      boundary_span[1] |= {2{second_hit[index]}} & {1'(index < STARTS), digest_q[index]};
+    end
+  end
+
+  // Lane selection: the boundary spans first, then the other candidates in
+  // order of start
+  always_comb begin
+    int taken;
+    next_valid = '0;
+    next_start = '0;
+    next_span  = '0;
+    taken = 0;
+    for (int index = 0; index < 2; index++) begin
+      if (boundary_valid[index] && taken < LANES) begin
+        next_valid[taken] = 1'b1;
+        next_start[taken] = boundary_start[index];
+        next_span[taken]  = boundary_span[index];
+        taken++;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (order_valid[lane] && !order_boundary[lane] && taken < LANES) begin
+        next_valid[taken] = 1'b1;
+        next_start[taken] = order_start[lane];
+        next_span[taken]  = order_span[lane];
+        taken++;
       end
     end
   end

@@ -98,6 +98,10 @@ package puffbird_pkg;
   localparam int SEG_WRITE_STAGE = SEG_TRACK_STAGE + 1;
   localparam int SEG_FIFO_STAGE = SEG_WRITE_STAGE + 1;
 
+  // The boundary predictor steps each beat at the filter's lane stage,
+  // this many stages ahead of the tracker
+  localparam int PREDICT_LEAD = SEG_TRACK_STAGE - SEG_WINDOW_STAGE - 2;
+
   // A stream back within SEG_PIPE_REACH cycles takes its state and tail
   // from the pipeline, later ones from the context and the straddle pool.
   localparam int SEG_PIPE_REACH = SEG_WRITE_STAGE - SEG_RESTORE_STAGE;

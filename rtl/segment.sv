@@ -112,6 +112,11 @@ module segment
   logic [VERIFIERS-1:0][7:0]        align_type;
   logic [VERIFIERS-1:0][23:0]       align_plen;
 
+  // boundary predictor
+  seg_track_t                       predicted;
+  seg_track_t                       track_aged [1:REACH-1];
+  seg_track_t                       track_left [1:REACH-PREDICT_LEAD-1];
+
   // track and write stages
   seg_track_t                       track;
   logic [1:0]                       record_valid;
@@ -402,6 +407,28 @@ module segment
     .save_bytes        (save_bytes)
   );
 
+  // The predictor steps each beat as the tracker will, with every digest
+  // taken as matching, so that the filter can give the verifiers to a
+  // stream's boundary spans ahead of the tracker. Beats more than
+  // PREDICT_LEAD apart take the tracker's own states.
+  for (genvar age = 1; age < REACH - PREDICT_LEAD; age++) begin : g_left
+    assign track_left[age] = track_aged[age];
+  end
+
+  predictor u_predictor (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .early_stream     (beat[WINDOW+1].stream),
+    .early_contiguous (beat[WINDOW+1].contiguous),
+    .early_distance   (beat[WINDOW+1].distance),
+    .early_bytes      (beat[WINDOW+1].bytes),
+    .early_context    (stream_state[WINDOW+1]),
+    .early_head       (window_bytes[8*(128-SEG_HEAD_COUNT) +: 8*SEG_HEAD_COUNT]),
+    .early_tail_count (window_tail_count),
+    .tracked          (track_left),
+    .state            (predicted)
+  );
+
   filter #(
     .VERIFIERS (VERIFIERS)
   ) u_filter (
@@ -411,6 +438,7 @@ module segment
     .window         (window_bytes),
     .tail_count     (window_tail_count),
     .beat_count     (window_beat_count),
+    .boundary_state (predicted),
     .head_plausible (filter_plausible),
     .head_span      (filter_span),
     .head_plen      (filter_plen),
@@ -529,6 +557,7 @@ module segment
     .align_type            (align_type),
     .align_plen            (align_plen),
     .track                 (track),
+    .aged                  (track_aged),
     .record_valid          (record_valid),
     .record_lane           (record_lane),
     .count_found           (count_found),
@@ -638,5 +667,13 @@ module segment
   // context compares the expected sequence number itself.
   assign filter_unused = ^{filter_plausible, filter_span, filter_plen, fetch_word.spare, fetch_word.expected};
   assign result_unused = ^{result_span, result_flags, result_start, result_type, result_plen};
+
+  logic aged_unused;
+  always_comb begin
+    aged_unused = 1'b0;
+    for (int age = REACH - PREDICT_LEAD; age < REACH; age++) begin
+      aged_unused ^= ^track_aged[age];
+    end
+  end
 
 endmodule

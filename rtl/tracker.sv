@@ -29,6 +29,7 @@ module tracker
 
   // write stage
   output seg_track_t                      track,
+  output seg_track_t                      aged [1:SEG_PIPE_REACH-1],
   output logic [1:0]                      record_valid,
   output logic [1:0][2:0]                 record_lane,
   output logic                            count_found,
@@ -883,6 +884,10 @@ module tracker
   // Write stage. The state register of the loop is the write stage's
   // own, so that the loop ends next to its logic.
   assign track = history_q;
+
+  for (genvar age = 1; age < SEG_PIPE_REACH; age++) begin : g_aged
+    assign aged[age] = history[age];
+  end
 
   always_ff @(posedge clk) begin
     record_lane <= taken.record_lane;

@@ -6,10 +6,10 @@ spans by start that end in the beat, whether or not they start at the
 stream's boundaries. A look-alike header inside an ordinary completion
 can take the lane of a boundary header. With ``VERIFIERS`` 2 and
 back-to-back 24-byte CapsuleResp PDUs of submission queue 24, an SQHD
-whose low byte is 2 reads as a CapsuleResp header at PDU byte 16, and the
+whose low byte is 2 reads as an H2CTermReq header at PDU byte 16, and the
 response after it makes no record and counts in ``UNCHECKED``. This
-record follows what a repair takes, with a trial of one, and why the
-trial is not in the RTL.
+record follows what a repair takes and the trial of one. The trial is
+now the RTL's repair (``lane_repair.rst``).
 
 Where the boundaries are known
 ------------------------------
@@ -83,6 +83,6 @@ The trial adds about 10% to the cell area (1.1 layout: 18,597.9 um2
 against the 18,600 um2 goal) and 15% to the cell count, which is already
 above "about 83,000". The alternatives cost more: each further verifier
 lane took about 10,500 cells in the first synthesis (144,886 cells at
-``VERIFIERS`` 4 against 123,921 at 2, ``verifiers.rst``). The repair is
-not in the RTL. Taking it means giving up the release 1.1 area goal and
-likely its power goal, and accepting the first open item above.
+``VERIFIERS`` 4 against 123,921 at 2, ``verifiers.rst``). The repair was
+taken into the RTL with the first open item above as a stated limitation
+(``lane_repair.rst``).

@@ -3,8 +3,9 @@ Port repairs: hunting across idle cycles, times after a reset
 
 Two faults seen at the ports of the 1.1 RTL (698e1df) are repaired, and the
 block is laid out again with the route-stage hold repair of
-``route_hold_trial.rst``. A third fault, the verifier lanes in sync, is not
-repaired (``lane_priority_study.rst``), and its test is a listed miss.
+``route_hold_trial.rst``. A third fault, the verifier lanes in sync, was
+not repaired in this layout (``lane_priority_study.rst``); its repair and
+layout follow in ``lane_repair.rst``.
 
 Hunting across idle cycles
 --------------------------
@@ -95,9 +96,10 @@ ones of the earlier draws, which the unit mutant scripts kill or show
 equivalent. Survivor 9 (the followed flag never set) now has its unit
 case in ``tests/unit/seg/mutants.sh``, and the unit benches catch it
 (``MUTANTS=9``: 12 of 36 cases fail, ``followed`` among them). Survivor 3, the TIMEOUT record's
-second time taken from the record register instead of the core time, has
-no test yet: the two differ only when the record before the retire carries
-an older time than the core time.
+second time taken from the record register instead of the core time, is
+caught by the core unit cases ``aging_second`` (added with the lane repair,
+``lane_repair.rst``) and ``aging_touch``: the two differ only when the last
+record taken before the retire did not move the core time.
 
 Layout
 ------

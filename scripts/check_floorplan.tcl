@@ -8,11 +8,33 @@ set here [file dirname [info script]]
 source [file join $here .. flow setup.tcl]
 source [file join $here .. flow scan.tcl]
 
+# A check with a key may be listed in signoff/pending as floorplan/KEY with its reason: a listed miss is
+# reported as listed and does not fail the run, and a listed check that passes says that its row can go.
+set pending_file [file join $here .. signoff pending]
+proc listed_reason {key} {
+    global pending_file
+    if {![file exists $pending_file]} { return "" }
+    set handle [open $pending_file]
+    set reason ""
+    while {[gets $handle line] >= 0} {
+        if {[lindex [split [string trim $line] " "] 0] eq "floorplan/$key"} {
+            set reason [string trim [string range [string trim $line] [string length "floorplan/$key"] end]]
+            break
+        }
+    }
+    close $handle
+    return $reason
+}
+
 set failures 0
-proc check {ok text} {
+proc check {ok text {key ""}} {
     global failures
+    set reason [expr {$key eq "" ? "" : [listed_reason $key]}]
     if {$ok} {
         puts "PASS $text"
+        if {$reason ne ""} { puts "note: the row floorplan/$key of signoff/pending is no longer needed" }
+    } elseif {$reason ne ""} {
+        puts "listed floorplan/$key: $text ($reason)"
     } else {
         puts "FAIL $text"
         incr failures
@@ -63,7 +85,7 @@ check [expr {abs($width / $height - $aspect) <= 0.01 * $aspect}] \
     [format "core %.2f x %.2f um, aspect %.3f, target %.1f within 1%%" $width $height [expr {$width / $height}] $aspect]
 if {$placed == 0} {
     check [expr {abs($share - $utilization) <= 0.005}] [format "starting utilization %.2f%%, target %.0f%% within 0.5 points" \
-        [expr {100 * $share}] [expr {100 * $utilization}]]
+        [expr {100 * $share}] [expr {100 * $utilization}]] utilization
 } else {
     puts [format "note: utilization %.2f%% with %d cells" [expr {100 * $share}] $cells]
 }

@@ -2851,7 +2851,9 @@ module puffbird_tb;
     '{"", 413, 16, 16'h0000, 16'h0E05, 0, 16'hC918, 1}
   };
 
-  task automatic run_lanes();
+  // With settle set, each stream pauses after it has found sync; without it,
+  // the run follows the found header back to back.
+  task automatic run_lanes(bit settle);
     int cases;
     expect_that(seg.verifiers_known, $sformatf("PARAMS gives the number of verifiers (%0d)", seg.verifiers));
     log_watch = 1;
@@ -2862,7 +2864,7 @@ module puffbird_tb;
       if (lane_table[i].label != "")
         $display("lanes: %s", lane_table[i].label);
       lane_case(lane_table[i].s, lane_table[i].offset, lane_table[i].sqhd, lane_table[i].cid,
-                lane_table[i].cid_step, lane_table[i].status, lane_table[i].steady);
+                lane_table[i].cid_step, lane_table[i].status, lane_table[i].steady, settle);
       cases++;
     end
 
@@ -2874,12 +2876,14 @@ module puffbird_tb;
     read_counters();
   endtask
 
-  // A stream found in sync well before a back-to-back run of 16 responses
-  // of 24 bytes without digests, the first at the given offset of a beat.
-  // Each must make its UNMATCHED record at the in_time of the beat that
-  // completes its header.
+  // A stream found in sync, then a back-to-back run of 16 responses of 24
+  // bytes without digests, the first at the given offset of a beat. With
+  // settle, the stream pauses for 40 cycles before the data PDU ahead of the
+  // run; without it, every beat from the found header on follows the one
+  // before. Each response must make its UNMATCHED record at the in_time of
+  // the beat that completes its header.
   task automatic lane_case(int s, int offset, bit [15:0] sqhd, bit [15:0] cid, int cid_step, bit [15:0] status,
-                           bit count_dw0);
+                           bit count_dw0, bit settle);
     localparam int COUNT = 16;
     bit [15:0] cids[COUNT];
     bit [31:0] dw0s[COUNT];
@@ -2887,12 +2891,13 @@ module puffbird_tb;
     int beat;
     int found;
 
-    // sync at a found header, then eight more beats and a pause
+    // sync at a found header, then eight more beats and, with settle, a pause
     fresh(s);
     prime(s);
     void'(writer.other(src[s], 8'h07, 256 - 28));
     emit_all(s);
-    pause(40);
+    if (settle)
+      pause(40);
 
     // a data PDU puts the first boundary of the run at the offset
     void'(writer.other(src[s], 8'h07, 32 + offset - 28));
@@ -3439,7 +3444,7 @@ module puffbird_tb;
       "boundaries", "straddle", "egress": limit_us = 15.0;
       "config", "seg_reset":             limit_us = 20.0;
       "overflow":                        limit_us = 1200.0;
-      "lanes":                           limit_us = 20.0;
+      "lanes", "lanes_found":            limit_us = 20.0;
       "hunt_idle":                       limit_us = 40.0;
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                                          limit_us = 30.0;
@@ -3504,7 +3509,8 @@ module puffbird_tb;
       "core_reset": run_core_reset();
       "config":     run_config();
       "egress":     run_egress();
-      "lanes":      run_lanes();
+      "lanes", "lanes_found":
+                    run_lanes(test_name == "lanes");
       "hunt_idle":  run_hunt_idle();
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                     run_time();

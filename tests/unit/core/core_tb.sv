@@ -395,12 +395,19 @@ module core_tb;
     end
   endtask
 
+  // Last record taken from the FIFO, and the last TIMEOUT with the record
+  // taken before it
+  bit [127:0] last_taken;
+  bit [255:0] last_timeout;
+  bit [127:0] taken_before_timeout;
+
   // Feed the FIFO side, one record a pop
   initial begin
     forever begin
       @(posedge clk);
       if (rd_valid && rd_pop) begin
         model_record(rd_record);
+        last_taken = rd_record;
         pops++;
         void'(records.pop_front());
       end
@@ -428,6 +435,8 @@ module core_tb;
           limit_order(out_data);
         end
         if (out_data[255:252] == KIND_TIMEOUT) begin
+          last_timeout = out_data;
+          taken_before_timeout = last_taken;
           check_timeout(out_data);
         end else if (expected.size() == 0) begin
           $display("FAIL: unexpected record %h", out_data);
@@ -767,6 +776,107 @@ module core_tb;
     wait_drained(1000);
     if (joined != 2 || unmatched != 1) begin
       $display("FAIL: %0d joined, %0d unmatched", joined, unmatched);
+      errors++;
+    end
+  endtask
+
+  // A due command retired after a last record that leaves the core time
+  // where it is: a capsule, a read or a time record behind the core time,
+  // or an empty FIFO slot. The TIMEOUT must still carry the core time
+  // (interface.rst, Records and Time). The retire step can be granted only
+  // once the FIFO is empty, so the older record is the last one taken
+  // before it.
+  task automatic test_aging_second();
+    bit [47:0]  start;
+    bit [47:0]  now;
+    bit [47:0]  stored_at;
+    bit [127:0] older;
+    bit [24:0]  key;
+    bit [24:0]  other;
+    string      name;
+    int         timeouts_start;
+    int         waited;
+    start = {8'h13, 40'h00_2000_0000};
+    $display("aging_second: TIMEOUTs made right after a record older than the core time");
+    records.push_back(time_record(start));
+    records.push_back(config_record(1'b1, REG_AGE_LIMIT_LO, 16'd1, 32'd4000, start[39:0]));
+    wait_drained(1000);
+
+    for (int round = 0; round < 6; round++) begin
+      // the last round has the wrap of the low 40 bits between the older record and the retire
+      now = round == 5 ? {8'h2a, 40'h00_0000_0100} : start + 48'(100_000 * (round + 1));
+      stored_at = now - 48'd10_000;
+      key = {9'(60 + 41 * round), 16'(7000 + 313 * round)};
+      other = {9'(300 + 17 * round), 16'(9000 + 127 * round)};
+
+      // store the command at the core time, 10 us before the retire
+      records.push_back(time_record(stored_at));
+      records.push_back(cmd_record({key[24:16], 1'b0}, key[15:0], stored_at[39:0]));
+      wait_drained(1000);
+
+      // make it due, then send the older record last
+      case (round)
+        0, 5: begin
+          name = "a command";
+          older = cmd_record({other[24:16], 1'b0}, other[15:0], 40'(now - 48'd1000));
+        end
+        1: begin
+          name = "a response";
+          older = resp_record({other[24:16], 1'b1}, other[15:0], 40'(now - 48'd2000));
+        end
+        2: begin
+          name = "a register read";
+          older = config_record(1'b0, REG_CORE_TIME_LO, 16'(round), '0, 40'(now - 48'd3000));
+        end
+        3: begin
+          name = "a time record";
+          older = time_record(now - 48'd5000);
+        end
+        default: begin
+          name = "an empty slot";
+          older = {3'd0, 3'd0, 122'({$urandom, $urandom, $urandom, $urandom})};
+          older[39:0] = 40'(now - 48'd7000);
+        end
+      endcase
+      timeouts_start = timeouts;
+      records.push_back(time_record(now));
+      records.push_back(older);
+      waited = 0;
+      while (timeouts == timeouts_start && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_drained(1000);
+      $display("aging_second: core time %h, last record %s at %h, TIMEOUT %0d cycles later", now, name,
+               older[39:0], waited);
+
+      // check the TIMEOUT against the core time
+      if (timeouts != timeouts_start + 1) begin
+        $display("FAIL: %0d TIMEOUTs, 1 expected", timeouts - timeouts_start);
+        errors++;
+      end else begin
+        if (last_timeout[113:66] != now) begin
+          $display("FAIL: TIMEOUT second time %h, core time %h", last_timeout[113:66], now);
+          errors++;
+        end
+        if (make_key(last_timeout[251:242], last_timeout[241:226]) != key) begin
+          $display("FAIL: TIMEOUT of stream %0d CID %0d", last_timeout[251:242], last_timeout[241:226]);
+          errors++;
+        end
+        if (taken_before_timeout != older || older[39:0] == now[39:0]) begin
+          $display("FAIL: the record taken before the TIMEOUT is %h, not the older one", taken_before_timeout);
+          errors++;
+        end
+      end
+
+      // clear the other command before the time moves on
+      if (round == 0 || round == 5) begin
+        records.push_back(resp_record({other[24:16], 1'b1}, other[15:0], now[39:0]));
+        wait_drained(1000);
+      end
+    end
+    if (timeouts != 6 || joined != 2 || unmatched != 1) begin
+      $display("FAIL: %0d timeouts, %0d joined, %0d unmatched", timeouts, joined, unmatched);
       errors++;
     end
   endtask
@@ -1412,6 +1522,7 @@ module core_tb;
       "aging":    test_aging();
       "egress":   test_egress();
       "aging_ways": test_aging_ways();
+      "aging_second": test_aging_second();
 `ifndef NETLIST
       "aging_touch": test_aging_touch();
       "aging_race": test_aging_race();

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Mutants of the load enables
+# Mutants of the load enables and record fields
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -8,7 +8,7 @@ rtl=$root/rtl
 models=$root/tb/models
 here=$root/tests/unit/core
 jobs=${BUILD_JOBS:-3}
-cases=${TESTS:-"pairing same_set overflow stall aging aging_ways aging_touch aging_race aging_cancel aging_first aging_grant time_wrap counters overflow_count egress table_clear"}
+cases=${TESTS:-"pairing same_set overflow stall aging aging_ways aging_second aging_touch aging_race aging_cancel aging_first aging_grant time_wrap counters overflow_count egress table_clear"}
 seeds=${START_SEEDS:-"1 2 3"}
 passed=0
 failed=0
@@ -64,6 +64,9 @@ mutants=(
   "oldest copy always loads@pairing.sv@s/assign oldest_load = older_valid_q;/assign oldest_load = 1'b1;/@equivalent"
   "eldest copy always loads@pairing.sv@s/assign eldest_load = oldest_valid_q;/assign eldest_load = 1'b1;/@equivalent"
   "record fields always load@pairing.sv@s/assign record_load = c_valid_q \&\& (!c_aging_q || c_retire_q);/assign record_load = 1'b1;/@equivalent"
+
+  # TIMEOUT second time taken from the last record instead of the core time
+  "TIMEOUT time from the record@pairing.sv@s/(c_aging_q ? time_now : {time_now\[47:40\], c_record_q\[39:0\]})/(1'b0 ? time_now : {time_now[47:40], c_record_q[39:0]})/@aging_second"
 )
 
 core_files=(puffbird_pkg.sv clock_gate.sv sram_256x128.sv pairing_bank.sv pairing.sv aging.sv config_core.sv

@@ -110,7 +110,7 @@ fi
 
 if build_bench core_tb core_tb "$models/asap7_cells.v" "$models/fakeram_256x128.sv" "${core_files[@]}" \
      "$here/core_tb.sv"; then
-  for test in ${TESTS:-pairing same_set overflow stall aging aging_ways aging_touch aging_race aging_cancel aging_first aging_grant time_wrap counters overflow_count egress table_clear}; do
+  for test in ${TESTS:-pairing same_set overflow stall aging aging_ways aging_second aging_touch aging_race aging_cancel aging_first aging_grant time_wrap counters overflow_count egress table_clear}; do
     run_bench "core $test" "$build/obj_core_tb/core_tb" "+test=$test"
   done
 else

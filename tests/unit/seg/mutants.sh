@@ -14,7 +14,10 @@ failed=0
 # must pass. Each change is the one that sign-off drew, on that one bit or
 # compare alone: the compare with distance 6, the multiplexer of BEATS
 # (counter 0), the enable of length_q without those of used_q and slot_q,
-# and the type compares of tracker entries 22 and 18 alone.
+# the type compares of tracker entries 22 and 18 alone, bit 2 of the
+# predictor's pending entries and the count load of tracker entry 34 alone.
+# Numbers repeat between draws, so each label names its file and each copy
+# is placed in a folder named after both.
 mutants=(
   "8@followed flag lost at distance 6@segment.sv@s/if (beat\[1\].stream \&\& beat\[1\].distance == DISTANCE_BITS'(distance)) begin/if (beat[1].stream \&\& beat[1].distance == DISTANCE_BITS'(distance) \&\& distance != 6) begin/@segment_tb:followed segment_tb_2:followed@"
   "9@followed flag never set@segment.sv@s/if (beat\[1\].stream \&\& beat\[1\].distance == DISTANCE_BITS'(distance)) begin/if (beat[1].stream \&\& 1'b0) begin/@segment_tb:followed segment_tb_2:followed@"
@@ -24,6 +27,8 @@ mutants=(
   "91@short header at offset 15 for any type@tracker.sv@s/pdu_type == PDU_C2H_DATA || pdu_type == PDU_R2T);/(pdu_type == PDU_C2H_DATA || index == 22) || pdu_type == PDU_R2T);/@segment_tb:unlisted segment_tb:unlisted_ones segment_tb_2:unlisted@"
   "101@short header at offset 11 for any type@tracker.sv@s/(pdu_type == PDU_H2C_TERM_REQ || pdu_type == PDU_C2H_TERM_REQ ||/(pdu_type == PDU_H2C_TERM_REQ || pdu_type == PDU_C2H_TERM_REQ || index == 18 ||/@segment_tb:unlisted segment_tb:unlisted_ones segment_tb_2:unlisted@"
   "112@fragment length never loads@straddle.sv@s/^\( *\)length_q <= restore_fragment.length;/\1if (1'b0) length_q <= restore_fragment.length;/@straddle_tb:lengths segment_tb:restore segment_tb:restore_ones segment_tb:restore_zeros segment_tb_2:restore@"
+  "11@predictor.sv: pending entry's remainder reads 4@predictor.sv@/if (6'(index) >= early_bytes || index >= DECODED) begin/{n;s/^\( *entry_early\[index\]\.track\.pending = 1'b1;\)\$/\1 entry_early[index].track.remain[2] = ~entry_early[index].track.remain[2];/}@formal:pending_state@equivalent"
+  "96@tracker.sv: entry 34 loads its count every cycle@tracker.sv@/: g_late/,/count_q <= entry_early/ s/if (entry_load\[index\]) begin/if (entry_load[index] || index == 34) begin/@formal:late_power@equivalent"
 )
 
 bench_runs="workload boundaries hunt pairing overflow straddle aging seg_reset core_reset config egress"
@@ -109,7 +114,7 @@ for entry in "${mutants[@]}"; do
   if [ -n "${MUTANTS:-}" ] && ! grep -qw "$number" <<< "$MUTANTS"; then
     continue
   fi
-  work=$build/$number
+  work=$build/$number-${file%.sv}
   started=$SECONDS
   echo "mutant $number: $label ($file)"
   if ! apply "$file" "$expression" "$work/rtl" cut; then
@@ -168,7 +173,7 @@ if [ "${BENCH:-0}" = 1 ]; then
     if [ -n "${MUTANTS:-}" ] && ! grep -qw "$number" <<< "$MUTANTS"; then
       continue
     fi
-    work=$build/$number
+    work=$build/$number-${file%.sv}
     out=$work/bench
     echo "testbench on mutant $number: $label"
     apply "$file" "$expression" "$work/rtl" cut || continue

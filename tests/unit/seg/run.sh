@@ -11,7 +11,7 @@ failed=0
 
 rtl="$rtl_dir/puffbird_pkg.sv $rtl_dir/sram_256x128.sv $rtl_dir/sram_64x256.sv $rtl_dir/clock_gate.sv
      $rtl_dir/ingress.sv $rtl_dir/context_bank.sv $rtl_dir/stream_context.sv $rtl_dir/straddle.sv
-     $rtl_dir/window.sv $rtl_dir/filter.sv $rtl_dir/verifier.sv $rtl_dir/tracker.sv $rtl_dir/config_seg.sv
+     $rtl_dir/window.sv $rtl_dir/filter.sv $rtl_dir/predictor.sv $rtl_dir/verifier.sv $rtl_dir/tracker.sv $rtl_dir/config_seg.sv
      $rtl_dir/splitter.sv $rtl_dir/segment.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
      tb/models/asap7_cells.v"
 
@@ -72,11 +72,13 @@ run_test() {
     fi
 }
 
-# Prove a property of the ingress reset with the formal tools, and check
-# that each task ends as expected (a task that cannot run fails)
+# Run one task of a formal check and judge its verdict (a task that cannot
+# run fails)
 formal() {
-    local task=$1
-    local want=$2
+    local check=$1
+    local task=$2
+    local want=$3
+    local limit=${4:-${RUN_LIMIT:-120}}
     wanted formal "$task" || return 0
     local log="$build/formal/$task.log"
     local started=$SECONDS
@@ -85,7 +87,7 @@ formal() {
         failed=$((failed + 1))
         return
     fi
-    timeout "${RUN_LIMIT:-120}" sby -f "$build/formal/reset_rule.sby" "$task" > "$log" 2>&1
+    timeout "$limit" sby -f "$build/formal/$check.sby" "$task" > "$log" 2>&1
     local verdict
     verdict=$(grep -o 'DONE ([A-Z]*' "$log" | tail -1 | sed 's/DONE (//')
     if [ "$verdict" = "$want" ]; then
@@ -137,6 +139,70 @@ $rtl_path/ingress.sv
 $PWD/tb/models/asap7_cells.v
 $PWD/tests/unit/seg/reset_rule.sv
 EOF
+
+    # Tracker entry 34 holds the count it would load
+    cat > "$build/formal/late_count.sby" << EOF
+[tasks]
+late_count
+late_power
+
+[options]
+late_count: mode prove
+late_count: depth 4
+late_power: mode bmc
+late_power: depth 4
+
+[engines]
+smtbmc yices
+
+[script]
+late_count: read_slang -D SYNTHESIS puffbird_pkg.sv tracker.sv late_count.sv --top late_count
+late_power: read_slang -D SYNTHESIS -D POWER_UP puffbird_pkg.sv tracker.sv late_count.sv --top late_count
+prep -top late_count
+
+[files]
+$rtl_path/puffbird_pkg.sv
+$rtl_path/tracker.sv
+$PWD/tests/unit/seg/late_count.sv
+EOF
+
+    # Copy the predictor with bit 2 of the pending entry's remainder inverted
+    sed -e 's/^module predictor$/module predictor_mutant/' \
+        -e "/if (6'(index) >= early_bytes || index >= DECODED) begin/{n;s/^\( *entry_early\[index\]\.track\.pending = 1'b1;\)\$/\1 entry_early[index].track.remain[2] = ~entry_early[index].track.remain[2];/}" \
+        "$rtl_dir/predictor.sv" > "$build/formal/predictor_mutant.sv"
+    if [ "$(diff "$rtl_dir/predictor.sv" "$build/formal/predictor_mutant.sv" | grep -c '^>')" -ne 2 ]; then
+        echo "note: the pending entry's line to change was not found in $rtl_dir/predictor.sv"
+    fi
+    build_path=$(cd "$build" && pwd)
+
+    # Read with --allow-use-before-declare, because the filter uses
+    # group_boundary ahead of its declaration
+    cat > "$build/formal/pending_remain.sby" << EOF
+[tasks]
+pending_lanes
+pending_state
+
+[options]
+pending_lanes: mode prove
+pending_lanes: depth 1
+pending_state: mode bmc
+pending_state: depth 3
+
+[engines]
+smtbmc yices
+
+[script]
+pending_lanes: read_slang --allow-use-before-declare -D SYNTHESIS puffbird_pkg.sv predictor.sv predictor_mutant.sv filter.sv pending_remain.sv --top pending_remain
+pending_state: read_slang --allow-use-before-declare -D SYNTHESIS -D STRICT puffbird_pkg.sv predictor.sv predictor_mutant.sv filter.sv pending_remain.sv --top pending_remain
+prep -top pending_remain
+
+[files]
+$rtl_path/puffbird_pkg.sv
+$rtl_path/predictor.sv
+$rtl_path/filter.sv
+$build_path/formal/predictor_mutant.sv
+$PWD/tests/unit/seg/pending_remain.sv
+EOF
 fi
 
 build_bench segment_tb segment_tb
@@ -146,10 +212,14 @@ build_bench context_tb context_tb
 build_bench straddle_tb straddle_tb
 build_bench config_tb config_tb
 
-formal prove PASS
-formal cover PASS
-formal single FAIL
-formal beat PASS
+formal reset_rule prove PASS
+formal reset_rule cover PASS
+formal reset_rule single FAIL
+formal reset_rule beat PASS
+formal late_count late_count PASS
+formal late_count late_power FAIL
+formal pending_remain pending_lanes PASS 1200
+formal pending_remain pending_state FAIL 1200
 run_test context_tb random +seed=1
 run_test straddle_tb random +test=random +seed=1
 run_test straddle_tb lengths +test=lengths +seed=2

@@ -189,6 +189,9 @@ module segment_tb;
   } beat_t;
 
   stream_t   model [STREAMS];
+  stream_t   predicted [STREAMS];
+  int        guesses_apart = 0;
+  int        lanes_moved = 0;
   bit        debug = 1'b0;
   int        low_cycles = 0;
   record_t   expected_records [$];
@@ -313,6 +316,55 @@ module segment_tb;
     return 1'b0;
   endfunction
 
+  // A beat one to five cycles after the stream's last one steps from the
+  // prediction for that beat, a later one from the stream's own state
+  localparam int GUESS_REACH = 5;
+
+  // Boundaries as the tracker follows them, with every digest taken as
+  // matching and no hunt as found. The headers whose span ends in the beat
+  // are added to boundaries.
+  function automatic void predict(input int conn, inout stream_t guess, input longint last,
+                                  ref longint boundaries [$]);
+    int span;
+    int plen;
+    while (guess.sync) begin
+      if (!guess.pending) begin
+        if (guess.boundary >= last) begin
+          break;
+        end
+        guess.pending = 1'b1;
+        guess.known = 1'b0;
+        guess.header = guess.boundary;
+      end
+      if (!guess.known) begin
+        if (guess.header + 8 > last) begin
+          break;
+        end
+        if (!plausible(conn, guess.header, span, plen)) begin
+          guess.sync = 1'b0;
+          guess.pending = 1'b0;
+          break;
+        end
+        guess.known = 1'b1;
+        guess.span = span;
+        guess.boundary = guess.header + plen;
+      end
+      if (guess.header + guess.span > last) begin
+        break;
+      end
+      boundaries.push_back(guess.header);
+      guess.pending = 1'b0;
+    end
+  endfunction
+
+  // Next boundary, or -1 in hunt
+  function automatic longint next_boundary(input stream_t state);
+    if (!state.sync) begin
+      return -1;
+    end
+    return state.pending ? state.header : state.boundary;
+  endfunction
+
   task automatic model_beat(input int conn, input longint offset, input int bytes, input bit gap,
                             input longint cycle, input logic [39:0] stamp, input bit far);
     stream_t s;
@@ -324,6 +376,10 @@ module segment_tb;
     longint candidates [$];
     int spans [$];
     int plens [$];
+    stream_t guess;
+    longint boundaries [$];
+    longint ends [$];
+    longint chosen [$];
     int span;
     int plen;
     int found;
@@ -364,15 +420,53 @@ module segment_tb;
       received[conn][offset + index] = content[conn][offset + index];
     end
 
-    // Spans that end in the beat, in order of their start, take the lanes
+    // Step the prediction
+    if (!contiguous) begin
+      guess = '{default: 0};
+    end else if (distance > GUESS_REACH) begin
+      guess = s;
+    end else begin
+      guess = predicted[conn];
+      if (next_boundary(guess) != next_boundary(s)) begin
+        guesses_apart++;
+      end
+    end
+    predict(conn, guess, last, boundaries);
+    predicted[conn] = guess;
+
+    // Plausible spans that end in the beat
     for (longint at = first - tail; at < last - 7; at++) begin
       if (at >= first - SEG_TAIL_BYTES && plausible(conn, at, span, plen) &&
           at + span - 1 >= first && at + span - 1 < last) begin
-        if (candidates.size() < VERIFIERS) begin
-          candidates.push_back(at);
-          spans.push_back(span);
-          plens.push_back(plen);
-        end
+        ends.push_back(at);
+      end
+    end
+
+    // Predicted boundary spans take the lanes first, the others go by start
+    foreach (boundaries[index]) begin
+      if (listed(ends, boundaries[index]) && chosen.size() < VERIFIERS) begin
+        chosen.push_back(boundaries[index]);
+      end
+    end
+    foreach (ends[index]) begin
+      if (!listed(chosen, ends[index]) && chosen.size() < VERIFIERS) begin
+        chosen.push_back(ends[index]);
+      end
+    end
+    for (int index = VERIFIERS; index < ends.size(); index++) begin
+      if (listed(chosen, ends[index])) begin
+        lanes_moved++;
+        break;
+      end
+    end
+
+    // Keep the lanes in order of start, which the hunt below relies on
+    foreach (ends[index]) begin
+      if (listed(chosen, ends[index])) begin
+        void'(plausible(conn, ends[index], span, plen));
+        candidates.push_back(ends[index]);
+        spans.push_back(span);
+        plens.push_back(plen);
       end
     end
 
@@ -801,6 +895,7 @@ module segment_tb;
     rst_n <= 1'b1;
     for (int conn = 0; conn < STREAMS; conn++) begin
       model[conn] = '{default: 0};
+      predicted[conn] = '{default: 0};
       received[conn].delete();
     end
     for (int index = 0; index < 16; index++) begin
@@ -1031,6 +1126,10 @@ module segment_tb;
   // Payload full of plausible headers takes the lanes first
   task automatic test_lanes();
     int conn;
+    int apart;
+    int moved;
+    apart = guesses_apart;
+    moved = lanes_moved;
     start_streams(6, 100, 90, 0, 10);
     foreach (streams_used[index]) begin
       conn = streams_used[index];
@@ -1044,6 +1143,80 @@ module segment_tb;
     test_interleave_streams(3, 3, 1'b0, 80);
     wait_drain();
     compare_capsules("payload of look-alike headers");
+
+    // Digest errors and gaps part the prediction from the stream: a stream
+    // in hunt after a mismatch is still predicted in sync, and one that
+    // finds sync by hunting is still predicted in hunt
+    streams_used = '{301, 303, 305, 307, 309, 311};
+    foreach (streams_used[index]) begin
+      conn = streams_used[index];
+      content[conn].delete();
+      starts[conn].delete();
+      sent[conn] = 0;
+      seq_base[conn] = $urandom;
+      while (starts[conn].size() < 60) begin
+        look_alike = ($urandom % 2) == 0;
+        add_pdu(conn, 1, 1'b1, look_alike ? 20 + int'($urandom % 60) : int'($urandom % 40), ($urandom % 6) == 0);
+        look_alike = 1'b0;
+      end
+    end
+    test_interleave_streams(10, 3, 1'b0, 80);
+    wait_drain();
+    compare_capsules("look-alike headers after digest errors and gaps");
+
+    // The same at every distance from 1 to SEG_PIPE_REACH cycles, with
+    // index idle cycles between the beats of stream index. A pause after
+    // its first two beats lets the prediction start in sync, and then a
+    // digest error and later a gap part it from the stream.
+    streams_used.delete();
+    for (int index = 0; index < SEG_PIPE_REACH; index++) begin
+      streams_used.push_back(321 + 2 * index);
+    end
+    foreach (streams_used[index]) begin
+      int gap_at;
+      conn = streams_used[index];
+      content[conn].delete();
+      starts[conn].delete();
+      sent[conn] = 0;
+      seq_base[conn] = $urandom;
+      while (starts[conn].size() < 2) begin
+        add_pdu(conn, 1, 1'b1, 0, 1'b0);
+      end
+      look_alike = 1'b1;
+      while (starts[conn].size() < 19) begin
+        add_pdu(conn, 1, 1'b1, 20 + int'($urandom % 60), starts[conn].size() == 8);
+      end
+      gap_at = content[conn].size();
+      while (starts[conn].size() < 29) begin
+        add_pdu(conn, 1, 1'b1, 20 + int'($urandom % 60), 1'b0);
+      end
+      look_alike = 1'b0;
+      queue_run(conn, 64, 1'b0, 1);
+      queue_beat(conn, sent[conn], 32, 1'b0, 12);
+      sent[conn] += 32;
+      while (sent[conn] + 32 <= content[conn].size()) begin
+        if (sent[conn] < gap_at && sent[conn] + 32 >= gap_at) begin
+          sent[conn] += 1 + int'($urandom % 20);
+          queue_beat(conn, sent[conn], 32, 1'b1, index);
+        end else begin
+          queue_beat(conn, sent[conn], 32, 1'b0, index);
+        end
+        sent[conn] += 32;
+      end
+    end
+    wait_drain();
+    compare_capsules($sformatf("one stream at each distance from 1 to %0d", SEG_PIPE_REACH));
+
+    // Check that both parts of the rule were reached, or the case tests little
+    apart = guesses_apart - apart;
+    moved = lanes_moved - moved;
+    $display("lanes: prediction apart from the stream in %0d beats, boundary spans moved ahead in %0d",
+             apart, moved);
+    if (apart == 0 || moved == 0) begin
+      $display("ERROR: lanes: the prediction parted from the stream in %0d beats and moved the lanes in %0d",
+               apart, moved);
+      errors++;
+    end
   endtask
 
   // Register reads and writes, core accesses, dropped beats

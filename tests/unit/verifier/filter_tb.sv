@@ -20,6 +20,7 @@ module filter_tb #(
     logic [VERIFIERS-1:0] digest_ok;
     logic [VERIFIERS-1:0][7:0] pdu_type;
     int candidates;
+    seg_track_t state;
   } lanes_t;
 
   logic clk = 1'b0;
@@ -36,6 +37,11 @@ module filter_tb #(
   logic [2*VERIFIERS-1:0] lane_span;
   logic [127-SEG_TAIL_FIRST:0] crossing;
   logic [1023:0] window_delay [FILTER_LANE_LATENCY];
+
+  // The lane stage reads the predicted state a cycle after the window, so
+  // step() moves beat_state to boundary_state after the clock edge.
+  seg_track_t beat_state = '0;
+  seg_track_t boundary_state = '0;
 
   logic [VERIFIERS-1:0] result_valid;
   logic [VERIFIERS-1:0][6:0] result_start;
@@ -55,6 +61,21 @@ module filter_tb #(
   int digest_hits = 0;
   int rule_hits [8];
   int closest = 128;
+
+  // Coverage of the predicted boundaries
+  localparam int KINDS = 6;
+  localparam string KIND_NAMES [KINDS] = '{"hunt", "pending, PLEN not yet arrived", "pending, next boundary in beat",
+                                           "pending, next boundary beyond", "boundary in beat", "boundary beyond"};
+  int kind_beats [KINDS];
+  int kind_boundary_lanes [KINDS];
+  int two_boundaries = 0;
+  int reordered = 0;
+  int boundaries_kept = 0;
+  int missed_boundaries = 0;
+  int aliased = 0;
+  int hunt_aimed = 0;
+  int capsule_reordered = 0;
+  int capsule_kept = 0;
 
   filter #(.VERIFIERS(VERIFIERS)) dut (.*);
 
@@ -98,6 +119,16 @@ module filter_tb #(
 
   always #0.32 clk = ~clk;
 
+  // Count an error, printing the first few
+  task automatic report_error(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("FAIL cycle %0d: %s", cycles, message);
+    end else if (errors == 41) begin
+      $display("FAIL cycle %0d: further errors not printed", cycles);
+    end
+  endtask
+
   function automatic logic [7:0] byte_at(input int index);
     return window[8*index +: 8];
   endfunction
@@ -140,13 +171,32 @@ module filter_tb #(
     return first >= 96 - int'(tail_count) && first + count - 1 <= 95 + int'(beat_count);
   endfunction
 
+  function automatic string state_text(input seg_track_t state);
+    return $sformatf("sync %b pending %b known %b count %0d remain %0d", state.sync, state.pending, state.known,
+                     state.count, state.remain);
+  endfunction
+
+  // Class of a predicted state, for the coverage counts
+  function automatic int kind_of(input seg_track_t state);
+    if (!state.sync) return 0;
+    if (state.pending && !state.known) return 1;
+    if (state.pending) return state.remain <= 25'd8 ? 2 : 3;
+    return state.remain <= 25'd8 ? 4 : 5;
+  endfunction
+
   task automatic expect_current();
     head_t head;
     lanes_t lanes;
     int span;
     int hlen;
-    int lane;
     int previous;
+    int boundaries [$];
+    int found [$];
+    int order [$];
+    int kind;
+    int taken;
+    bit moved;
+    bit keeps;
 
     for (int offset = 0; offset < 39; offset++) begin
       int start;
@@ -156,37 +206,89 @@ module filter_tb #(
       head.plen[offset] = start + 7 <= 127 ? window[8*(start + 4) +: 24] : 24'd0;
     end
 
+    // Predicted boundary starts: the pending header, then the boundary after
+    // it, or the one boundary that starts in the beat
+    if (beat_state.sync && beat_state.pending) begin
+      boundaries.push_back(96 - int'(beat_state.count));
+      if (beat_state.known && beat_state.remain <= 25'd8) boundaries.push_back(96 + int'(beat_state.remain));
+    end else if (beat_state.sync && beat_state.remain <= 25'd8) begin
+      boundaries.push_back(96 + int'(beat_state.remain));
+    end
+
+    // Candidates in order of start
+    previous = -128;
+    for (int start = 21; start < 128; start++) begin
+      if (start + 7 > 127 || !plausible_at(start, span, hlen)) continue;
+      if (!window_valid || !present(start, span) || start + span - 1 < 96) continue;
+      found.push_back(start);
+
+      // The filter counts candidates by groups of three starts
+      if (start - previous < closest) closest = start - previous;
+      if (start - previous < 3) report_error($sformatf("candidates at %0d and %0d", previous, start));
+      previous = start;
+    end
+
+    // Boundary spans first, then the rest by start
+    foreach (boundaries[index]) begin
+      foreach (found[candidate]) begin
+        if (found[candidate] == boundaries[index]) order.push_back(candidate);
+      end
+    end
+    taken = order.size();
+    foreach (found[candidate]) begin
+      bit boundary;
+      boundary = 1'b0;
+      for (int index = 0; index < taken; index++) begin
+        if (order[index] == candidate) boundary = 1'b1;
+      end
+      if (!boundary) order.push_back(candidate);
+    end
+
     lanes.valid = '0;
     lanes.start = '0;
     lanes.span = '0;
     lanes.digest_ok = '0;
     lanes.pdu_type = '0;
-    lanes.candidates = 0;
-    lane = 0;
-    previous = -128;
-    for (int start = 21; start < 128; start++) begin
-      if (start + 7 > 127 || !plausible_at(start, span, hlen)) continue;
-      if (!window_valid || !present(start, span) || start + span - 1 < 96) continue;
-      lanes.candidates++;
+    lanes.candidates = found.size();
+    lanes.state = beat_state;
+    for (int lane = 0; lane < VERIFIERS && lane < order.size(); lane++) begin
+      int start;
+      start = found[order[lane]];
+      void'(plausible_at(start, span, hlen));
+      lanes.valid[lane] = 1'b1;
+      lanes.start[lane] = 7'(start);
+      lanes.span[lane] = {hlen == 72, span % 8 == 4};
+      lanes.pdu_type[lane] = byte_at(start);
+      lanes.digest_ok[lane] = span % 8 == 4 && crc_serial(start, hlen) == window[8*(start + hlen) +: 32];
+      if (lanes.digest_ok[lane]) digest_hits++;
+    end
+    lanes_used[order.size() < VERIFIERS ? order.size() : VERIFIERS]++;
 
-      // The filter counts candidates by groups of three starts
-      if (start - previous < closest) closest = start - previous;
-      if (start - previous < 3) begin
-        errors++;
-        $display("FAIL cycle %0d: candidates at %0d and %0d", cycles, previous, start);
+    // Coverage: boundary lanes, order changes and spans that start order would drop
+    kind = kind_of(beat_state);
+    kind_beats[kind]++;
+    if (taken > 0) kind_boundary_lanes[kind]++;
+    if (taken == 2) two_boundaries++;
+    if (window_valid && taken < boundaries.size()) missed_boundaries++;
+    moved = 1'b0;
+    keeps = 1'b0;
+    for (int lane = 0; lane < VERIFIERS && lane < order.size(); lane++) begin
+      if (order[lane] != lane) moved = 1'b1;
+      if (lane < taken && order[lane] >= VERIFIERS) keeps = 1'b1;
+    end
+    if (moved) reordered++;
+    if (keeps) boundaries_kept++;
+    foreach (found[candidate]) begin
+      if (beat_state.sync && (!beat_state.pending || beat_state.known) && beat_state.remain > 25'd8 &&
+          found[candidate] == 96 + int'(beat_state.remain[6:0])) begin
+        aliased++;
       end
-      previous = start;
-      if (lane < VERIFIERS) begin
-        lanes.valid[lane] = 1'b1;
-        lanes.start[lane] = 7'(start);
-        lanes.span[lane] = {hlen == 72, span % 8 == 4};
-        lanes.pdu_type[lane] = byte_at(start);
-        lanes.digest_ok[lane] = span % 8 == 4 && crc_serial(start, hlen) == window[8*(start + hlen) +: 32];
-        if (lanes.digest_ok[lane]) digest_hits++;
-        lane++;
+      if (!beat_state.sync && (found[candidate] == 96 - int'(beat_state.count) ||
+                               found[candidate] == 96 + int'(beat_state.remain[6:0]))) begin
+        hunt_aimed++;
       end
     end
-    lanes_used[lane]++;
+
     head_pending.push_back(head);
     lane_pending.push_back(lanes);
     result_pending.push_back(lanes);
@@ -200,15 +302,14 @@ module filter_tb #(
       head = head_pending.pop_front();
       checks++;
       if (head_plausible !== head.plausible) begin
-        errors++;
-        $display("FAIL cycle %0d: head_plausible %010x expected %010x", cycles, head_plausible, head.plausible);
+        report_error($sformatf("head_plausible %010x expected %010x", head_plausible, head.plausible));
       end else begin
         for (int offset = 0; offset < 39; offset++) begin
           if (head.plausible[offset] &&
               (head_span[2*offset +: 2] !== head.span[offset] || head_plen[24*offset +: 24] !== head.plen[offset])) begin
-            errors++;
-            $display("FAIL cycle %0d: offset %0d span %b plen %06x expected %b %06x", cycles, offset - 7,
-                     head_span[2*offset +: 2], head_plen[24*offset +: 24], head.span[offset], head.plen[offset]);
+            report_error($sformatf("offset %0d span %b plen %06x expected %b %06x", offset - 7,
+                                   head_span[2*offset +: 2], head_plen[24*offset +: 24], head.span[offset],
+                                   head.plen[offset]));
           end
         end
       end
@@ -218,16 +319,15 @@ module filter_tb #(
       lanes = lane_pending.pop_front();
       checks++;
       if (lane_valid !== lanes.valid) begin
-        errors++;
-        $display("FAIL cycle %0d: lane_valid %b expected %b (%0d candidates)", cycles, lane_valid, lanes.valid,
-                 lanes.candidates);
+        report_error($sformatf("lane_valid %b expected %b (%0d candidates, state %s)", lane_valid, lanes.valid,
+                               lanes.candidates, state_text(lanes.state)));
       end
       for (int lane = 0; lane < VERIFIERS; lane++) begin
         if (lanes.valid[lane] &&
             (lane_start[7*lane +: 7] !== lanes.start[lane] || lane_span[2*lane +: 2] !== lanes.span[lane])) begin
-          errors++;
-          $display("FAIL cycle %0d: lane %0d start %0d span %b expected %0d %b", cycles, lane, lane_start[7*lane +: 7],
-                   lane_span[2*lane +: 2], lanes.start[lane], lanes.span[lane]);
+          report_error($sformatf("lane %0d start %0d span %b expected %0d %b (state %s)", lane,
+                                 lane_start[7*lane +: 7], lane_span[2*lane +: 2], lanes.start[lane], lanes.span[lane],
+                                 state_text(lanes.state)));
         end
       end
     end
@@ -236,16 +336,14 @@ module filter_tb #(
       lanes = result_pending.pop_front();
       checks++;
       if (result_valid !== lanes.valid || result_digest_ok !== lanes.digest_ok) begin
-        errors++;
-        $display("FAIL cycle %0d: results valid %b digest_ok %b expected %b %b", cycles, result_valid,
-                 result_digest_ok, lanes.valid, lanes.digest_ok);
+        report_error($sformatf("results valid %b digest_ok %b expected %b %b", result_valid, result_digest_ok,
+                               lanes.valid, lanes.digest_ok));
       end
       for (int lane = 0; lane < VERIFIERS; lane++) begin
         if (lanes.valid[lane] && (result_start[lane] !== lanes.start[lane] || result_span[lane] !== lanes.span[lane] ||
                                   result_type[lane] !== lanes.pdu_type[lane])) begin
-          errors++;
-          $display("FAIL cycle %0d: result %0d start %0d type %02x expected %0d %02x", cycles, lane,
-                   result_start[lane], result_type[lane], lanes.start[lane], lanes.pdu_type[lane]);
+          report_error($sformatf("result %0d start %0d type %02x expected %0d %02x", lane, result_start[lane],
+                                 result_type[lane], lanes.start[lane], lanes.pdu_type[lane]));
         end
       end
     end
@@ -255,6 +353,7 @@ module filter_tb #(
     expect_current();
     @(posedge clk);
     #0.1;
+    boundary_state = beat_state;
     cycles++;
     compare();
   endtask
@@ -372,6 +471,186 @@ module filter_tb #(
     beat_count = 6'd32;
   endtask
 
+  // Set PLEN of a header that plant wrote, and its digest again
+  task automatic set_plen(input int start, input bit long_header, input bit digest, input int plen);
+    int hlen;
+    hlen = long_header ? 72 : 24;
+    window[8*(start + 4) +: 32] = 32'(plen);
+    if (digest && start + hlen + 3 < 128) begin
+      window[8*(start + hlen) +: 32] = crc_serial(start, hlen);
+    end
+  endtask
+
+  // Draw a remain past the beat, no less than least. One draw in three leaves
+  // remain[6:0] at 8 or below, which catches a compare of the low bits alone.
+  function automatic int beyond(input int least, input int most);
+    int remain;
+    case ($urandom_range(0, 2))
+      0: remain = $urandom_range(9, 40);
+      1: remain = 128 * $urandom_range(1, most / 128 - 1) + $urandom_range(0, 8);
+      default: remain = $urandom_range(9, most);
+    endcase
+    return remain < least ? least : remain;
+  endfunction
+
+  // Random window under a random predicted state, with headers at its boundaries
+  task automatic sync_window(input bit crowded);
+    seg_track_t state;
+    int kind;
+    int count;
+    int remain;
+    int span;
+    int first;
+    int rule;
+    bit long_header;
+    bit digest;
+
+    for (int index = 0; index < 32; index++) begin
+      window[32*index +: 32] = $urandom;
+    end
+
+    // Plant the look-alikes first, so the boundary headers written over them stay whole
+    if (crowded) begin
+      for (int start = 21 + $urandom_range(0, 7); start <= 56; start += 8) begin
+        plant(start, 1'b1, $urandom_range(0, 1) == 1, 0);
+      end
+      for (int start = 69 + $urandom_range(0, 7); start <= 104; start += 8) begin
+        plant(start, 1'b0, $urandom_range(0, 1) == 1, 0);
+      end
+    end else begin
+      repeat ($urandom_range(0, 5)) begin
+        long_header = $urandom_range(0, 2) == 0;
+        plant(long_header ? $urandom_range(21, 56) : $urandom_range(69, 104), long_header, $urandom_range(0, 1) == 1,
+              $urandom_range(0, 4) == 0 ? $urandom_range(1, 6) : 0);
+      end
+    end
+
+    // Draw the state and plant its boundary headers
+    state = '0;
+    state.sync = 1'b1;
+    state.span = 2'($urandom);
+    state.count = 7'($urandom);
+    state.remain = 25'($urandom);
+    kind = $urandom_range(0, KINDS - 1);
+    rule = $urandom_range(0, 5) == 0 ? $urandom_range(1, 6) : 0;
+    long_header = $urandom_range(0, 2) == 0;
+    digest = $urandom_range(0, 1) == 1;
+    span = (long_header ? 72 : 24) + (digest ? 4 : 0);
+
+    case (kind)
+      0: begin
+        // The fields of a hunting stream name planted headers, which must keep the order of start
+        state.sync = 1'b0;
+        state.pending = $urandom_range(0, 1) == 1;
+        state.known = $urandom_range(0, 1) == 1;
+        state.count = 7'($urandom_range(1, 75));
+        state.remain = $urandom_range(0, 1) == 1 ? 25'($urandom_range(0, 8)) : 25'($urandom);
+        plant(96 - int'(state.count), state.count >= 40, digest, 0);
+        if (state.remain[6:0] <= 7'd8) plant(96 + int'(state.remain[6:0]), 1'b0, digest, 0);
+      end
+      1: begin
+        state.pending = 1'b1;
+        state.count = 7'($urandom_range(1, 7));
+        plant(96 - int'(state.count), long_header, digest, rule);
+      end
+      2, 3: begin
+        state.pending = 1'b1;
+        state.known = 1'b1;
+        if (kind == 2) begin
+          count = $urandom_range(span > 16 ? span - 8 : 8, span - 1);
+          remain = $urandom_range(span - count, 8);
+        end else begin
+          // Keep count + remain, the header's PLEN, below 2^24
+          count = $urandom_range(span > 40 ? span - 32 : 8, span - 1);
+          remain = beyond(span - count, 1 << 23);
+        end
+        state.count = 7'(count);
+        state.remain = 25'(remain);
+        first = 96 - count;
+        plant(first, long_header, digest, rule);
+        if (rule == 0) set_plen(first, long_header, digest, count + remain);
+        if (remain % 128 <= 8) plant(96 + remain % 128, $urandom_range(0, 4) == 0, $urandom_range(0, 1) == 1,
+                                      $urandom_range(0, 5) == 0 ? $urandom_range(1, 6) : 0);
+      end
+      4: begin
+        state.known = $urandom_range(0, 1) == 1;
+        remain = $urandom_range(0, 8);
+        state.remain = 25'(remain);
+        plant(96 + remain, long_header, digest, rule);
+      end
+      default: begin
+        state.known = $urandom_range(0, 1) == 1;
+        remain = beyond(9, (1 << 25) - 1);
+        state.remain = 25'(remain);
+        if (remain % 128 <= 8) plant(96 + remain % 128, long_header, digest, rule);
+      end
+    endcase
+
+    beat_state = state;
+    window_valid = $urandom_range(0, 15) != 0;
+    tail_count = $urandom_range(0, 7) == 0 ? 7'($urandom_range(0, 96)) : 7'd96;
+    beat_count = $urandom_range(0, 3) == 0 ? 6'($urandom_range(1, 32)) : 6'd32;
+  endtask
+
+  // Back-to-back CapsuleResp PDUs of submission queue 24. An SQHD whose low
+  // byte is 2 reads as a 24-byte header at PDU byte 16, so each boundary
+  // header has a look-alike shortly before it.
+  task automatic capsule_window();
+    seg_track_t state;
+    bit digest;
+    int length;
+    int last;
+    int count;
+
+    for (int index = 0; index < 32; index++) begin
+      window[32*index +: 32] = $urandom;
+    end
+    digest = $urandom_range(0, 3) == 0;
+    length = digest ? 28 : 24;
+    last = $urandom_range(96 - length, 95);
+
+    // Write each PDU, header and completion queue entry
+    for (int boundary = last - 4 * length; boundary < 128; boundary += length) begin
+      logic [7:0] pdu [24];
+      pdu[0] = PDU_CAPSULE_RESP;
+      pdu[1] = {7'd0, digest};
+      pdu[2] = 8'd24;
+      pdu[3] = 8'd0;
+      {pdu[7], pdu[6], pdu[5], pdu[4]} = 32'(length);
+      for (int index = 8; index < 16; index++) pdu[index] = 8'($urandom);
+      pdu[16] = $urandom_range(0, 7) == 0 ? 8'($urandom) : 8'd2;
+      pdu[17] = 8'($urandom_range(0, 3));
+      pdu[18] = 8'd24;
+      pdu[19] = 8'd0;
+      pdu[20] = 8'($urandom);
+      pdu[21] = 8'($urandom);
+      pdu[22] = 8'($urandom_range(0, 1));
+      pdu[23] = 8'd0;
+      for (int index = 0; index < 24; index++) begin
+        if (boundary + index >= 0 && boundary + index < 128) window[8*(boundary + index) +: 8] = pdu[index];
+      end
+      if (digest && boundary >= 0 && boundary + 27 < 128) begin
+        window[8*(boundary + 24) +: 32] = crc_serial(boundary, 24);
+      end
+    end
+
+    // State before the beat, from the last boundary before byte 96
+    count = 96 - last;
+    state = '0;
+    state.sync = 1'b1;
+    state.span = {1'b0, digest};
+    if (count < length) begin
+      state.pending = 1'b1;
+      state.count = 7'(count);
+      state.known = count >= 8;
+      state.remain = count >= 8 ? 25'(length - count) : 25'($urandom);
+    end
+    beat_state = state;
+    window_valid = 1'b1;
+    tail_count = 7'd96;
+    beat_count = 6'd32;
+  endtask
+
   initial begin
     int unused;
     int seed;
@@ -422,6 +701,32 @@ module filter_tb #(
     end
     $display("ok   random windows: %0d checks, %0d errors", checks, errors);
 
+    for (int index = 0; index < 6000; index++) begin
+      sync_window(1'b0);
+      step();
+    end
+    $display("ok   windows in sync: %0d checks, %0d errors, %0d reordered, %0d past start order",
+             checks, errors, reordered, boundaries_kept);
+
+    for (int index = 0; index < 1500; index++) begin
+      sync_window(1'b1);
+      step();
+    end
+    $display("ok   crowded windows in sync: %0d checks, %0d errors, %0d reordered, %0d past start order",
+             checks, errors, reordered, boundaries_kept);
+
+    capsule_reordered = reordered;
+    capsule_kept = boundaries_kept;
+    for (int index = 0; index < 1000; index++) begin
+      capsule_window();
+      step();
+    end
+    capsule_reordered = reordered - capsule_reordered;
+    capsule_kept = boundaries_kept - capsule_kept;
+    $display("ok   CapsuleResp windows: %0d checks, %0d errors, %0d reordered, %0d past start order",
+             checks, errors, capsule_reordered, capsule_kept);
+
+    beat_state = '0;
     window_valid = 1'b0;
     repeat (FILTER_LANE_LATENCY + VERIFIER_LATENCY + 1) step();
 
@@ -443,6 +748,38 @@ module filter_tb #(
     if (closest != 3) begin
       errors++;
       $display("FAIL no two candidates three starts apart");
+    end
+
+    // Check the coverage of the predicted states
+    for (int kind = 0; kind < KINDS; kind++) begin
+      $display("filter_tb: %0d beats %s, %0d with boundary lanes", kind_beats[kind], KIND_NAMES[kind],
+               kind_boundary_lanes[kind]);
+      if (kind_beats[kind] == 0) begin
+        errors++;
+        $display("FAIL no beat %s", KIND_NAMES[kind]);
+      end
+      if (kind >= 1 && kind <= 4 && kind_boundary_lanes[kind] == 0) begin
+        errors++;
+        $display("FAIL no boundary lane %s", KIND_NAMES[kind]);
+      end
+    end
+    $display("filter_tb: %0d beats with two boundary lanes, %0d with a predicted start holding no candidate",
+             two_boundaries, missed_boundaries);
+    $display("filter_tb: %0d candidates at 96 + remain[6:0] past the beat, %0d named by a hunting state",
+             aliased, hunt_aimed);
+    if (two_boundaries == 0 || missed_boundaries == 0 || aliased == 0 || hunt_aimed == 0) begin
+      errors++;
+      $display("FAIL boundary cases not reached");
+    end
+    if (reordered == 0 || boundaries_kept == 0 || capsule_reordered == 0) begin
+      errors++;
+      $display("FAIL boundary spans never moved ahead of a look-alike");
+    end
+
+    // Two lanes are too few for the look-alikes, so the predicted boundary must keep its lane
+    if (VERIFIERS <= 2 && capsule_kept == 0) begin
+      errors++;
+      $display("FAIL no CapsuleResp boundary kept from a look-alike");
     end
     if (errors == 0) begin
       $display("PASS filter_tb VERIFIERS=%0d: %0d checks", VERIFIERS, checks);

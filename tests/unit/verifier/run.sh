@@ -6,6 +6,13 @@ root=$PWD
 work=$root/build/verifier/unit
 mkdir -p "$work"
 
+# Run the benches, or with "bad" the filter bench on broken copies of the filter
+mode=${1:-benches}
+if [ "$mode" != benches ] && [ "$mode" != bad ]; then
+    echo "usage: $0 [bad]"
+    exit 2
+fi
+
 rtl=(rtl/puffbird_pkg.sv rtl/filter.sv rtl/verifier.sv)
 passed=0
 failed=0
@@ -14,7 +21,7 @@ failed=0
 report() {
     if [ "$2" = pass ]; then
         passed=$((passed + 1))
-        echo "PASS $1"
+        echo "PASS $1${3:+: $3}"
     else
         failed=$((failed + 1))
         echo "FAIL $1 (see $3)"
@@ -34,36 +41,104 @@ lint() {
     fi
 }
 
+# Build a bench under its own name
+build() {
+    local name=$1
+    local top=$2
+    shift 2
+    local dir=$work/$name
+    echo "build $name"
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir "$dir/obj" -o "$top" \
+        --top-module "$top" "$@" > "$dir/build.log" 2>&1
+}
+
+# Run a built bench, leaving its log in run.log
+run() {
+    local name=$1
+    local top=$2
+    echo "run $name"
+    timeout 120 "$work/$name/obj/$top" > "$work/$name/run.log" 2>&1
+}
+
 # Build a bench, run it and look for its own PASS line
 bench() {
     local name=$1
     local top=$2
     shift 2
-    local dir=$work/$name
-    local log=$dir/run.log
-    echo "build $name"
-    rm -rf "$dir"
-    mkdir -p "$dir"
-    if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir "$dir/obj" -o "$top" \
-            --top-module "$top" "$@" > "$dir/build.log" 2>&1; then
-        report "$name" fail "$dir/build.log"
+    local log=$work/$name/run.log
+    if ! build "$name" "$top" "$@"; then
+        report "$name" fail "$work/$name/build.log"
         return
     fi
-    echo "run $name"
-    if timeout 120 "$dir/obj/$top" > "$log" 2>&1 && grep -q "^PASS $top" "$log" && ! grep -q "^FAIL" "$log"; then
+    if run "$name" "$top" && grep -q "^PASS $top" "$log" && ! grep -q "^FAIL" "$log"; then
         report "$name" pass
     else
         report "$name" fail "$log"
     fi
 }
 
-lint lint_filter_2 -GVERIFIERS=2 --top-module filter rtl/puffbird_pkg.sv rtl/filter.sv
-lint lint_filter_5 -GVERIFIERS=5 --top-module filter rtl/puffbird_pkg.sv rtl/filter.sv
-lint lint_verifier --top-module verifier rtl/puffbird_pkg.sv rtl/verifier.sv
+# Run the filter bench on a copy of the filter with one line changed. The
+# bench must end with its own FAIL line, and a change that does not apply,
+# a failed build or a bench that stops early fails the case.
+broken() {
+    local name=$1
+    local width=$2
+    local from=$3
+    local to=$4
+    local copy=$work/copies/$name.sv
+    local case_name=bad_${name}_$width
+    local log=$work/$case_name/run.log
+    mkdir -p "$work/copies"
+    FROM=$from TO=$to perl -pe 's/\Q$ENV{FROM}\E/$ENV{TO}/' rtl/filter.sv > "$copy"
+    if cmp -s rtl/filter.sv "$copy" || ! grep -qF -- "$to" "$copy"; then
+        report "$case_name" fail "$copy, the change did not apply"
+        return
+    fi
+    if ! build "$case_name" filter_tb -GVERIFIERS="$width" rtl/puffbird_pkg.sv "$copy" rtl/verifier.sv \
+            tests/unit/verifier/filter_tb.sv; then
+        report "$case_name" fail "$work/$case_name/build.log"
+        return
+    fi
+    run "$case_name" filter_tb
+    if grep -q "^FAIL filter_tb VERIFIERS=$width:" "$log"; then
+        report "$case_name" pass "$(grep "^FAIL filter_tb VERIFIERS" "$log")"
+    else
+        report "$case_name" fail "$log, the bench did not fail"
+    fi
+}
 
-bench verifier verifier_tb "${rtl[@]}" tests/unit/verifier/verifier_tb.sv
-bench filter_2 filter_tb -GVERIFIERS=2 "${rtl[@]}" tests/unit/verifier/filter_tb.sv
-bench filter_5 filter_tb -GVERIFIERS=5 "${rtl[@]}" tests/unit/verifier/filter_tb.sv
+if [ "$mode" = benches ]; then
+    lint lint_filter_2 -GVERIFIERS=2 --top-module filter rtl/puffbird_pkg.sv rtl/filter.sv
+    lint lint_filter_5 -GVERIFIERS=5 --top-module filter rtl/puffbird_pkg.sv rtl/filter.sv
+    lint lint_verifier --top-module verifier rtl/puffbird_pkg.sv rtl/verifier.sv
+
+    bench verifier verifier_tb "${rtl[@]}" tests/unit/verifier/verifier_tb.sv
+    bench filter_2 filter_tb -GVERIFIERS=2 "${rtl[@]}" tests/unit/verifier/filter_tb.sv
+    bench filter_5 filter_tb -GVERIFIERS=5 "${rtl[@]}" tests/unit/verifier/filter_tb.sv
+else
+    # Boundary spans get no lane of their own
+    for width in 2 5; do
+        broken no_boundary "$width" "boundary_valid = {|second_hit, |first_hit};" "boundary_valid = '0;"
+    done
+
+    # The boundary after the pending header keeps the order of start
+    for width in 2 5; do
+        broken no_second "$width" "second_possible = boundary_state.known && boundary_state.remain <= 25'd8;" \
+            "second_possible = 1'b0;"
+    done
+
+    # The second boundary goes ahead of the first
+    broken swapped 2 "for (int index = 0; index < 2; index++) begin" "for (int index = 1; index >= 0; index--) begin"
+
+    # Only remain[6:0] is compared, so a boundary 128 bytes on reads as one in the beat
+    broken low_remain 2 "first_possible  = boundary_state.remain <= 25'd8;" \
+        "first_possible  = boundary_state.remain[6:0] <= 7'd8;"
+
+    # A hunting stream with a pending header gets boundary lanes
+    broken hunt 2 "if (boundary_state.sync && boundary_state.pending) begin" "if (boundary_state.pending) begin"
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,432 @@
+// Boundary predictor
+module predictor
+  import puffbird_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // window stage, one ahead of the loop
+  input  logic                          early_stream,
+  input  logic                          early_contiguous,
+  input  logic [SEG_DISTANCE_BITS-1:0]  early_distance,
+  input  logic [5:0]                    early_bytes,
+  input  seg_track_t                    early_context,
+  input  logic [8*SEG_HEAD_COUNT-1:0]   early_head,
+  input  logic [6:0]                    early_tail_count,
+
+  // tracker states of the beats that left the tracker, by age
+  input  seg_track_t                    tracked [1:SEG_PIPE_REACH-PREDICT_LEAD-1],
+
+  // loop stage: the state the beat steps from
+  output seg_track_t                    state
+);
+
+  // The tracker steps a beat PREDICT_LEAD stages after this unit, so its
+  // states reach back from distance PREDICT_LEAD + 1.
+  localparam int ENTRIES = SEG_HEAD_COUNT;
+  localparam int DECODED = 32;
+  localparam int OWN = PREDICT_LEAD;
+
+  localparam seg_track_t HUNT = '0;
+
+  // Add a small signed number to PLEN, as the tracker does
+  function automatic logic [25:0] plus_small(input logic [23:0] value, input logic [7:0] offset);
+    logic [8:0]  low;
+    logic [15:0] high;
+    logic [16:0] high_up;
+    logic [17:0] high_down;
+    logic [17:0] upper;
+    low       = {1'b0, value[7:0]} + {1'b0, offset};
+    high      = value[23:8];
+    high_up   = {1'b0, high} + 17'd1;
+    high_down = {2'b00, high} - 18'd1;
+    if (low[8] && !offset[7]) begin
+      upper = {1'b0, high_up};
+    end else if (!low[8] && offset[7]) begin
+      upper = high_down;
+    end else begin
+      upper = {2'b00, high};
+    end
+    return {upper, low[7:0]};
+  endfunction
+
+  // Common header at every offset
+  typedef struct packed {
+    logic        plausible;
+    logic [1:0]  span;
+    logic [25:0] next;
+    logic [4:0]  second;
+  } head_t;
+
+  head_t      head [ENTRIES];
+  logic [5:0] bytes_q;
+
+  always_ff @(posedge clk) begin
+    bytes_q <= early_bytes;
+  end
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_decode
+    if (index < DECODED) begin : g_header
+      logic [7:0]  pdu_type;
+      logic [7:0]  flags;
+      logic [2:0]  unused_flags;
+      logic [7:0]  hlen;
+      logic [31:0] plen;
+      logic        long_header;
+      logic        short_header;
+      logic [1:0]  span;
+      logic        plausible;
+      logic        present;
+      logic [7:0]  ahead;
+
+      assign pdu_type     = early_head[8*index +: 8];
+      assign flags        = early_head[8*index + 8 +: 8];
+      assign hlen         = early_head[8*index + 16 +: 8];
+      assign plen         = early_head[8*index + 32 +: 32];
+      assign long_header  = pdu_type == PDU_CAPSULE_CMD && hlen == 8'd72;
+      assign short_header = hlen == 8'd24 &&
+                            (pdu_type == PDU_H2C_TERM_REQ || pdu_type == PDU_C2H_TERM_REQ ||
+                             pdu_type == PDU_CAPSULE_RESP || pdu_type == PDU_H2C_DATA ||
+                             pdu_type == PDU_C2H_DATA || pdu_type == PDU_R2T);
+      assign span         = {long_header, flags[0]};
+      assign plausible    = (long_header | short_header) && flags[7:4] == 4'd0 &&
+                            plen[31:24] == 8'd0 && plen[23:0] >= {17'd0, span_bytes(span)};
+
+      if (index < 7) begin : g_tail
+        assign present = early_tail_count >= 7'(7 - index);
+      end else begin : g_beat
+        assign present = 1'b1;
+      end
+
+      assign unused_flags = flags[3:1];
+
+      assign head[index].plausible = plausible & present;
+      assign head[index].span      = span;
+      assign ahead                 = 8'(index - 7) - {2'b00, early_bytes};
+      assign head[index].next      = plus_small(plen[23:0], ahead);
+      assign head[index].second    = 5'(plen[4:0] + 5'(index - 7));
+    end else begin : g_short
+      assign head[index] = '0;
+    end
+  end
+
+  // State after the beat for a boundary at every offset. judged marks a
+  // span that ends in the beat.
+  localparam int JUDGED = 16;
+
+  typedef struct packed {
+    logic       judged;
+    seg_track_t track;
+  } entry_t;
+
+  entry_t entry_early [ENTRIES];
+  entry_t entry [ENTRIES];
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    localparam int OFFSET = index - 7;
+
+    always_comb begin
+      entry_early[index]             = '0;
+      entry_early[index].track.sync  = 1'b1;
+      entry_early[index].track.count = 7'(32'(early_bytes) - OFFSET);
+      if (6'(index) >= early_bytes || index >= DECODED) begin
+        entry_early[index].track.pending = 1'b1;
+      end else if (!head[index].plausible) begin
+        entry_early[index].track = HUNT;
+      end else if (index >= JUDGED ||
+                   8'(OFFSET + 32'(span_bytes(head[index].span))) > {2'b00, early_bytes}) begin
+        entry_early[index].track.pending = 1'b1;
+        entry_early[index].track.known   = 1'b1;
+        entry_early[index].track.span    = head[index].span;
+        entry_early[index].track.remain  = head[index].next[24:0];
+      end else begin
+        entry_early[index].judged = 1'b1;
+        if (!head[index].next[25]) begin
+          entry_early[index].track.count  = '0;
+          entry_early[index].track.remain = head[index].next[24:0];
+        end else begin
+          // Second boundary, at least 24 bytes on; its span cannot end here
+          entry_early[index].track.pending = 1'b1;
+          entry_early[index].track.count   = 7'(32'(early_bytes) - 32'(head[index].second));
+          for (int later = index + 24; later < ENTRIES; later++) begin
+            if (head[index].second == 5'(later - 7) && 6'(later) < early_bytes) begin
+              if (!head[later].plausible) begin
+                entry_early[index].track = HUNT;
+              end else begin
+                entry_early[index].track.known  = 1'b1;
+                entry_early[index].track.span   = head[later].span;
+                entry_early[index].track.remain = head[later].next[24:0];
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Load enables, as in the tracker: an entry's next value depends on the
+  // beat's bytes only where a plausible header starts at its offset inside
+  // the beat, and such a value sets judged or known; at any other offset it
+  // follows from early_bytes alone
+  logic               bytes_changed;
+  logic [ENTRIES-1:0] entry_load;
+
+  assign bytes_changed = early_bytes != bytes_q;
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_hold
+    if (index < JUDGED) begin : g_judged
+      logic       judged_q;
+      seg_track_t track_q;
+
+      assign entry_load[index] = !rst_n | (head[index].plausible & (6'(index) < early_bytes)) |
+                                 judged_q | track_q.known | bytes_changed;
+
+      always_ff @(posedge clk) begin
+        if (entry_load[index]) begin
+          judged_q <= entry_early[index].judged;
+          track_q  <= entry_early[index].track;
+        end
+      end
+
+      always_comb begin
+        entry[index]        = '0;
+        entry[index].judged = judged_q;
+        entry[index].track  = track_q;
+      end
+    end else if (index < DECODED) begin : g_open
+      seg_track_t track_q;
+
+      assign entry_load[index] = !rst_n | (head[index].plausible & (6'(index) < early_bytes)) |
+                                 track_q.known | bytes_changed;
+
+      always_ff @(posedge clk) begin
+        if (entry_load[index]) begin
+          track_q <= entry_early[index].track;
+        end
+      end
+
+      always_comb begin
+        entry[index]       = '0;
+        entry[index].track = track_q;
+      end
+    end else begin : g_late
+      logic [6:0] count_q;
+
+      assign entry_load[index] = !rst_n | bytes_changed;
+
+      always_ff @(posedge clk) begin
+        if (entry_load[index]) begin
+          count_q <= entry_early[index].track.count;
+        end
+      end
+
+      always_comb begin
+        entry[index]               = '0;
+        entry[index].track.sync    = 1'b1;
+        entry[index].track.pending = 1'b1;
+        entry[index].track.count   = count_q;
+      end
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (rst_n === 1'b1 && entry_load[index] === 1'b0) begin
+        entry_held: assert (entry[index] === entry_early[index])
+          else $error("predictor: entry %0d skipped a load that would change it", index);
+      end
+    end
+`endif
+  end
+
+  // Comparisons of a state with the length of the beat that steps from it,
+  // made a cycle ahead for the loop's own state, from operands registered
+  // with each entry, so that the loop only selects and compares six bits
+  typedef struct packed {
+    logic boundary;
+    logic span_done;
+    logic known_soon;
+  } flags_t;
+
+  function automatic flags_t flags_of(input logic [24:0] remain, input logic [6:0] count,
+                                      input logic [1:0] span, input logic [5:0] bytes);
+    flags_t     flags;
+    logic [7:0] sum;
+    sum              = {1'b0, count} + {2'b00, bytes};
+    flags.boundary   = remain < 25'(bytes);
+    flags.span_done  = sum >= {1'b0, span_bytes(span)};
+    flags.known_soon = sum >= 8'd8;
+    return flags;
+  endfunction
+
+  logic [5:0] bytes_after;
+  logic [6:0] bytes_both;
+
+  assign bytes_after = early_bytes;
+  assign bytes_both  = {1'b0, bytes_q} + {1'b0, bytes_after};
+
+  typedef struct packed {
+    logic       remain_high;
+    logic [5:0] remain_low;
+    logic [6:0] need_span;
+    logic [3:0] need_known;
+  } operands_t;
+
+  function automatic operands_t operands_of(input logic [24:0] remain, input logic [6:0] count,
+                                            input logic [1:0] span);
+    operands_t  operands;
+    logic [6:0] span_length;
+    span_length          = span_bytes(span);
+    operands.remain_high = |remain[24:6];
+    operands.remain_low  = remain[5:0];
+    operands.need_span   = (count >= span_length) ? 7'd0 : span_length - count;
+    operands.need_known  = (count >= 7'd8) ? 4'd0 : 4'(7'd8 - count);
+    return operands;
+  endfunction
+
+  function automatic flags_t flags_from(input operands_t operands, input logic [5:0] bytes);
+    flags_t flags;
+    flags.boundary   = !operands.remain_high & (operands.remain_low < bytes);
+    flags.span_done  = {1'b0, bytes} >= operands.need_span;
+    flags.known_soon = {1'b0, bytes} >= {3'b000, operands.need_known};
+    return flags;
+  endfunction
+
+  operands_t entry_operands [ENTRIES];
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_flags
+    operands_t operands_q;
+
+    always_ff @(posedge clk) begin
+      if (entry_load[index]) begin
+        operands_q <= operands_of(entry_early[index].track.remain, entry_early[index].track.count,
+                                  entry_early[index].track.span);
+      end
+    end
+
+    assign entry_operands[index] = operands_q;
+  end
+
+  // One beat from a given state, every digest taken as matching and no
+  // hunt taken as found
+  typedef struct packed {
+    seg_track_t after;
+    flags_t     flags;
+  } step_t;
+
+  function automatic step_t step(input seg_track_t from, input flags_t flags);
+    step_t      result;
+    logic       use_entry;
+    seg_track_t chosen;
+    operands_t  chosen_operands;
+    logic [7:0] count_sum;
+
+    count_sum       = {1'b0, from.count} + {2'b00, bytes_q};
+    result          = '0;
+    result.after    = from;
+    use_entry       = 1'b0;
+    chosen          = entry[7 + int'(from.remain[4:0])].track;
+    chosen_operands = entry_operands[7 + int'(from.remain[4:0])];
+
+    if (!from.sync) begin
+      result.after.count = count_sum[7] ? 7'd127 : count_sum[6:0];
+    end else if (!from.pending) begin
+      if (flags.boundary) begin
+        use_entry = 1'b1;
+      end else begin
+        result.after.remain = from.remain - 25'(bytes_q);
+      end
+    end else if (!from.known) begin
+      if (flags.known_soon) begin
+        use_entry       = 1'b1;
+        chosen          = entry[7 - int'(from.count[2:0])].track;
+        chosen_operands = entry_operands[7 - int'(from.count[2:0])];
+      end else begin
+        result.after.count = count_sum[6:0];
+      end
+    end else if (flags.span_done) begin
+      if (flags.boundary) begin
+        use_entry = 1'b1;
+      end else begin
+        result.after        = HUNT;
+        result.after.sync   = 1'b1;
+        result.after.remain = from.remain - 25'(bytes_q);
+      end
+    end else begin
+      result.after.count  = count_sum[6:0];
+      result.after.remain = from.remain - 25'(bytes_q);
+    end
+
+    if (use_entry) begin
+      result.after = chosen;
+      result.flags = flags_from(chosen_operands, bytes_after);
+    end else begin
+      result.flags.boundary   = !flags.boundary & ({1'b0, from.remain} < 26'(bytes_both));
+      result.flags.span_done  = {1'b0, from.count} + {1'b0, bytes_both} >= {1'b0, span_bytes(from.span)};
+      result.flags.known_soon = {1'b0, from.count} + {1'b0, bytes_both} >= 8'd8;
+    end
+    return result;
+  endfunction
+
+  // States of the beats in flight, from this unit's loop up to the tracker
+  seg_track_t history [1:OWN];
+  seg_track_t history_q;
+  seg_track_t earlier;
+  seg_track_t earlier_q;
+  flags_t     earlier_flags_q;
+  flags_t     history_flags_q;
+  logic       loop_q;
+  step_t      from_loop;
+  step_t      from_earlier;
+  step_t      taken;
+
+  always_comb begin
+    earlier = early_context;
+    for (int distance = 2; distance <= SEG_PIPE_REACH; distance++) begin
+      if (early_distance == SEG_DISTANCE_BITS'(distance)) begin
+        earlier = distance <= OWN + 1 ? history[distance-1] : tracked[distance-OWN-1];
+      end
+    end
+    if (!early_contiguous) begin
+      earlier = HUNT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_q <= 1'b0;
+    end else begin
+      loop_q <= early_stream & early_contiguous & (early_distance == SEG_DISTANCE_BITS'(1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    earlier_q       <= earlier;
+    earlier_flags_q <= flags_of(earlier.remain, earlier.count, earlier.span, early_bytes);
+  end
+
+  assign state = loop_q ? history_q : earlier_q;
+
+  always_comb begin
+    from_loop    = step(history_q, history_flags_q);
+    from_earlier = step(earlier_q, earlier_flags_q);
+    taken        = loop_q ? from_loop : from_earlier;
+  end
+
+  always_ff @(posedge clk) begin
+    history_q       <= taken.after;
+    history_flags_q <= taken.flags;
+  end
+
+  assign history[1] = history_q;
+
+  for (genvar age = 2; age <= OWN; age++) begin : g_age
+    seg_track_t aged_q;
+
+    always_ff @(posedge clk) begin
+      aged_q <= history[age-1];
+    end
+
+    assign history[age] = aged_q;
+  end
+
+endmodule
