@@ -18,6 +18,12 @@ proc repair_hold {margin} {
 proc repair_setup_routed {margin} {
     repair_timing -setup -setup_margin $margin
 }
+
+# Repair setup in full on the global routes. A router hook file may keep the placed cells and the clock tree
+# where they are.
+proc repair_setup_global {margin} {
+    repair_timing -setup -setup_margin $margin
+}
 if {[info exists ::env(LAYOUT_HOOKS_FILE)] && $::env(LAYOUT_HOOKS_FILE) ne ""} {
     source $::env(LAYOUT_HOOKS_FILE)
 }

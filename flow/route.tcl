@@ -13,6 +13,13 @@ global_route -start_incremental
 
 repair_design_all -global_routing
 
+# Repair hold, then setup in full on the global routes, then the cells of the paths still failing. From
+# the tree stage's placement estimates to these wires the nets of the straddle pool's macros lost up to
+# 80 ps (read data into the window's raw register, write data from the window), more than sizing the cells
+# of the failing paths alone recovers. Hold goes first because the full setup repair takes itself back
+# whole where it finds an end that misses hold, as a scan input of the context did by 10.5 ps here.
+repair_hold 3
+repair_setup_global 5
 repair_setup_routed 3
 repair_hold 3
 detailed_placement
