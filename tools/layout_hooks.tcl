@@ -17,3 +17,10 @@ proc repair_hold {margin} {
 proc repair_setup_routed {margin} {
     repair_timing -setup -setup_margin $margin -few_cells
 }
+
+# Keep the placed cells and the clock tree in the full setup repair on global routes. With them free, the
+# router's repair on the boundary predictor's first layout reached -14.3 ps from -79.8 ps, moved cells and
+# changed the tree, lost hold slack by it and was taken back whole.
+proc repair_setup_global {margin} {
+    repair_timing -setup -setup_margin $margin -skip_cell_moves
+}
