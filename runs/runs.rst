@@ -373,3 +373,46 @@ sign-offs.
      - 93,930 synthesized; 112,828 placed; cell area 18,804.7 um2;
        1,344 hold buffers
      - ``port_repairs.rst``
+   * - 33
+     - f0aee3c (boundary predictor), route step of bc1b03c
+     - GDS; ``signoff run --only slack,electrical``: slack FAIL (48 of
+       54), electrical passes
+     - -37.1 / -47.5 (sign-off)
+     - 2.7 in all (sign-off, SS)
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0
+     - 106,994 synthesized; 129,840 placed; cell area 20,936.9 um2
+     - ``lane_repair.rst``
+   * - 34
+     - f0aee3c, trial from ``5_cts``
+     - trial: hold repair, then full setup repair on the global routes
+     - +6.9 (global routes)
+     -
+     - +3.4 (global routes)
+     -
+     -
+     -
+     - ``lane_repair.rst``
+   * - 35
+     - f0aee3c, route step of e600085
+     - GDS; ``signoff run --only slack,electrical``: both pass
+     - +12.4 (sign-off, worst)
+     - 0 / 0
+     - +7.6 (sign-off, FF)
+     - 0
+     - 0
+     - 106,994 synthesized; 130,718 placed; cell area 21,151.8 um2;
+       1,349 hold buffers
+     - ``lane_repair.rst``
+   * - 36
+     - f0aee3c, scripts of af2533b (layout of run 35)
+     - whole sign-off (``-j 3 --record``): SIGNOFF FAIL, 29 passed,
+       ``goals`` failed (207.93 mW, 21,152 um2)
+     - +12.4 (sign-off)
+     - 0 / 0
+     - +7.6 (sign-off, FF)
+     - 0
+     - 0
+     - 106,967 synthesized (sign-off's count); IR 1.88% / 1.93%
+     - ``lane_repair.rst``, ``lane_repair_signoff.txt``

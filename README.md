@@ -12,84 +12,71 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 
 ![Layout](runs/layout.png)
 
-**The head of main: not signed off.** Its RTL repairs two faults seen at
-the ports of 1.1: a hunting stream now keeps the bytes of a header that
-may cross a pause, so idle cycles no longer end its run, and the time base
-and the core time are right after a reset whatever `in_time` holds. Its
-route step also repairs hold on the detailed routes. That layout has had
-sign-off's slack and electrical checks only (+13.2 ps of setup and +7.6 ps
-of hold), and its cell area of 18,804.7 um2 is over the 1.1 goal of
-18,600 um2 (`runs/port_repairs.rst`). One fault stays open: in sync, a
-look-alike header inside ordinary completions can take the verifier of a
-boundary header, whose record is then lost to `UNCHECKED`. The testbench
-run `lanes` shows it and is listed in `signoff/pending`, and the repair
-that was tried costs about 10% of the cell area
-(`runs/lane_priority_study.rst`).
-
-**Release 1.1 (respin of the base layers for power, area and spare
-cells): not signed off.** Its release run (clean clone of 672e08a, empty
-build folder, `scripts/release.sh`) built the layout of the whole sign-off
-again, and `signoff run --release` ended in SIGNOFF FAIL: 30 checks passed
-(gate-level simulation 22 of 22, planted faults 9 of 9, goals 5 of 5, the
-18 recorded figures equal) and `rebuilt` failed, because the script built
-only 4 of the 9 views that it compares. The script now builds them all
-and stops if one is missing; a release run of it has not been made
-(`runs/release-1.1/`). Both goals of the respin are met: 197.58 mW at the
-workload (goal 200 mW, 213.6 mW in 1.0) and 18,597.9 um2 of cell area
-with 513 spare cells (goal 18,600 um2, 19,186.2 um2 in 1.0), with setup
-+14.3 ps at SS, hold +7.4 ps at FF, insertion at most 372.6 ps and skew at
-most 41.1 ps. `doc/release-1.1.rst` gives the figures of 1.0 and 1.1 side
-by side with their runs and every open item, `runs/power_area_1.1.rst`
-follows the nine trial layouts, and `runs/signoff.csv` holds the recorded
-figures of the 1.1 layout. The sign-off command (`signoff`) is the
-project's sign-off; only its SIGNOFF PASS counts as signed off.
-
-Release 1.0 stays as released at commit fc69a75. To rebuild it, you check
-out that commit and run `make gds views` in it (its notes and checksums are
-in `doc/release-1.0.rst`). The table below is release 1.0's.
-
-**Release 1.0: SIGNOFF PASS with the release bars.** The figures below come
-from the release run of commit fc69a75: `scripts/release.sh` on a clean
-checkout with an empty build folder built the layout, ran `signoff run
---release` (30 checks passed, none failed, nothing pending; the planted
-faults, the release-only ones among them, were all caught, and the 18
-recorded figures of `runs/signoff.csv` were equal) and the project's own
-checks, and wrote the hand-off set. The layout is the same as the one
-signed off before from the inputs of 2cae223 (RTL of 09f1d9d): its DEF and
-netlists have equal checksums. `doc/release-1.0.rst` lists what is
-delivered, the checksums, what the checks did not cover and the open items;
-`runs/release-1.0/` holds the run's records, and `runs/closure.rst` follows
-every change after the first full pass. The same release run repeated at
-bd08254, from a clean checkout that stood beside the locked limits, passed
-31 checks with `lock` applied, gave the same 18 figures, and its hand-off
-set equalled a reference build's file by file, stamps aside
-(`runs/release-1.0/repeat/`). The picture is the routed layout.
+**The head of main: not signed off.** Its whole sign-off ended in SIGNOFF
+FAIL on the goals alone: 29 checks passed, and the two release 1.1 goals
+of `signoff/puffbird_cpe.toml` failed, power at the workload 207.93 mW
+(at most 200) and cell area 21,152 um2 (at most 18,600), which the
+boundary predictor below costs. Its RTL repairs three faults seen at the
+ports of 1.1. A hunting stream keeps the bytes of a header that may cross a
+pause, so idle cycles no longer end its run. The time base and the core
+time are right after a reset whatever `in_time` holds. A boundary
+predictor gives the verifier lanes to a stream's boundary headers first,
+so look-alike headers in ordinary completions no longer take their checks
+in sync. The predictor cannot know where a hunt finds its header: a stream
+that has found sync by hunting keeps the old lane order while its beats
+come within five cycles of each other, and the testbench run
+`lanes_found` shows that as a listed miss in `signoff/pending`. The
+predictor adds 13,064 cells after synthesis, and the layout's cell area
+grows by 2,347 um2 (12.5%), so the layout gives up the 1.1 area goal and
+fills the frozen outline to 64.7% at the floorplan, against the plan's 62%
+(`runs/lane_repair.rst`). The table is
+of this layout: the whole sign-off (`signoff run -j 3 --record`, 09:43 to
+12:45 UTC on 2026-12-25) and the project's own checks, on the layout
+built from af2533b (RTL of f0aee3c).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Cells after synthesis | about 83,000 | 98,593 (98,368 buffers and ties aside) | release run, fc69a75, `VERIFIERS` 2 |
+| Cells after synthesis | about 83,000 | 106,994 (93,930 without the boundary predictor) | synthesis of f0aee3c, `VERIFIERS` 2 |
 | `VERIFIERS` | 2 to 5, nearest 83,000 cells | 2, the lowest allowed | first synthesis, e7b567d: 144,886 cells at 4, 123,921 at 2 (`runs/verifiers.rst`) |
-| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | +18.1 ps worst (func and capture, `seg_clk`) | release run, fc69a75 |
-| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +11.1 ps worst (FF) | release run, fc69a75 |
-| Insertion delay per domain, every mode | <= 380 ps | 322.8 to 343.5 ps at SS, 207.5 to 224.8 ps at FF; macro clock pins at most 326.5 ps | `make check-clocks`, release run |
-| Clock skew per domain, every mode | <= 60 ps | 35.3 ps at most, macro clock pins included | `make check-clocks`, release run |
-| Slew, capacitance, fanout | within limits | pass | release run, fc69a75 |
-| SLVT share of cells | <= 32% | 21.2% | `make check-slvt`, release run |
-| `scan_en` tree, latest arrival | within the check's 10,240 ps | 2,912 ps through 2,127 buffers | `make check-scan-enable`, release run |
-| Reset, OCC (RTL) and scan shift simulations | pass | 13, 20 and 26 checks passed | `tests/reset`, `tests/occ`, `tests/scan`, release run |
-| Static IR drop per rail | <= 3% | 1.75% VDD, 1.74% VSS (12.3 and 12.2 mV) | release run, fc69a75; map and split in `runs/ir/final/` |
-| Power at the workload | (reported) | 213.6 mW, of it 36.5 mW macro Liberty power and 71.5 mW the macro estimates | release run, fc69a75 |
-| DRC, LVS, routing | clean | pass; DRC samples 175 of the 875 windows a draw, and six further draws on the same GDS found 0 violations (`runs/release-1.0/drc_draws.txt`) | release run, fc69a75; `make drc-draws`, bd08254 |
-| Die area, outline frozen with the RTL | <= 83,860 um2 (342.036 x 245.160 um) | 83,854 um2 | release run, fc69a75 |
-| Utilization at floorplan | 62% | 61.9% | `make check-floorplan`, release run |
-| `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, release run |
-| `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, release run |
-| Bench, gate-level runs, coverage, mutants, equivalence | pass | pass; mutants 30 of 30 caught, one survivor (91) that a reset of two edges or more makes equivalent, with its bench assertion | release run, fc69a75 |
-| OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | 80 of 80 windows exact at SS and at FF, 294 checks passed; fails on a netlist with the gate enable tied high | `make occ-gate`, release run (`runs/occ/gate.rst`) |
-| OCC capture windows, RTL | exact pulses, no edge in shift | exact for all 16 count pairs | `runs/occ/occ_simulation.txt` |
-| Hand-off views equal the committed ones | equal | LEF, SS and FF Liberty and pin list equal | release run (faults: 9 of 9 planted faults caught, the 3 release-only ones included) |
+| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | +12.4 ps worst | whole sign-off |
+| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +7.6 ps worst (FF) | whole sign-off |
+| Insertion delay per domain, every mode | <= 380 ps | 345.7 to 359.9 ps at SS, 224.7 to 235.1 ps at FF; macro clock pins at most 351.5 ps | `make check-clocks` |
+| Clock skew per domain, every mode | <= 60 ps | 32.9 ps at most | `make check-clocks` |
+| Slew, capacitance, fanout | within limits | pass (19 of 19) | whole sign-off |
+| SLVT share of cells | <= 32% | 30.67% of 130,718 cells | `make check-slvt` |
+| `scan_en` tree, latest arrival | within the check's 10,240 ps | 2,637.2 ps through 1,595 buffers | `make check-scan-enable` |
+| Reset, OCC (RTL) and scan shift simulations | pass | 25, 20 and 26 checks passed | `make reset`, `tests/occ`, `tests/scan` |
+| Static IR drop per rail | <= 3% | 1.88% VDD, 1.93% VSS (13.1 and 13.5 mV) at the 35 bump points of each rail | whole sign-off |
+| Power at the workload | <= 200 mW (1.1 goal) | 207.93 mW: missed (197.58 mW in 1.1) | whole sign-off `goals` |
+| DRC, LVS, routing | clean | pass: DRC 3 of 3 on 175 of the 875 windows (the 15 rules that stock blocks break too are not judged), LVS 7 of 7, routing 6 of 6 | whole sign-off |
+| Die area, outline frozen with the 1.1 RTL | <= 83,860 um2 | 83,141 um2 (340.632 x 244.080 um) | whole sign-off |
+| Utilization at floorplan | 62% | 64.73%, listed miss `floorplan/utilization` | `make check-floorplan` |
+| Cell area | <= 18,600 um2 (1.1 goal) | 21,151.8 um2 in 130,718 cells, 1,349 hold buffers: missed | `make cell-area`; whole sign-off `goals` |
+| `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, whole sign-off |
+| `pair_capsules_per_cycle` | >= 0.97 | 0.999 | testbench `workload`, whole sign-off |
+| Bench, gate-level runs, coverage, mutants, equivalence | pass | pass: bench 17 of 17, gate-level runs 24 of 24, coverage 3 of 3, mutants 2 of 2 (each survivor has a unit case or a formal check, `runs/lane_repair.rst`), equivalence 6 of 6 | whole sign-off; `make eqcheck` EQUIVALENT |
+| Project testbench | pass | 21 passed, 1 listed miss (`lanes_found`) | `tests/bench/run.sh` |
+| OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | 318 checks passed at SS and FF; fails 84 windows on a netlist with the gate enable tied high | `make occ-gate` |
+| Hand-off views equal the committed ones | equal | 9 of 9 | whole sign-off (`rebuilt`) |
 
 The figures of the whole sign-off are recorded in `runs/signoff.csv`.
+
+**Release 1.1 (respin of the base layers for power, area and spare
+cells): not signed off.** Its release run ended in SIGNOFF FAIL on
+`rebuilt` alone, because the script built only 4 of the 9 views that it
+compares; the script now builds them all, and a release run of it has not
+been made. Its goals, 200 mW at the workload and 18,600 um2 of cell area,
+were met by that layout (197.58 mW, 18,597.9 um2); `doc/release-1.1.rst`
+holds its figures, runs and open items.
+
+**Release 1.0: SIGNOFF PASS with the release bars**, at commit fc69a75
+(`scripts/release.sh` on a clean checkout with an empty build folder, 30
+checks passed, the planted faults caught and the 18 recorded figures
+equal). To rebuild it, you check out that commit and run `make gds views`
+in it. `doc/release-1.0.rst` gives its table of targets, checksums, what
+the checks did not cover and its open items. The sign-off command
+(`signoff`) is the project's sign-off; only its SIGNOFF PASS counts as
+signed off.
 
 ## RTL freeze
 
@@ -118,6 +105,13 @@ netlist, as the plan asks: a die of 340.632 x 244.080 um around a core of
 338.47 x 241.92 um (6,268 sites by 896 rows), which that netlist fills to
 62.1% at the floorplan; the netlist of 1.0 filled 1.0's outline to 61.9%,
 and 1.1's power and area work took that to 61.4%.
+
+The repairs of three faults seen at the ports of 1.1 change the RTL once
+more (`doc/design_review.rst`, F1 to F3): 5a9940c for hunting across idle
+cycles and the times after a reset, f0aee3c for the boundary predictor of
+the verifier lanes. The outline of 1.1 stays, and the predictor's netlist
+fills it to 64.7% at the floorplan, a miss of the 62% starting utilization
+that `signoff/pending` lists (`runs/lane_repair.rst`).
 
 The block is one flat level, so its own timing is the flat timing; no
 hierarchy has to be timed across.
