@@ -67,20 +67,14 @@ on-chip clock controller (OCC) placed next to its pin, and the tree of each
 domain starts there. In ``shift`` mode both OCCs select ``shift_clk``, so
 one ``shift_clk`` pin drives both domains.
 
-You must keep the ``core_clk`` period shorter than 1.5 ``seg_clk`` periods
-(960 ps at 640 ps). Any shorter ``core_clk`` period is allowed. The bound
-comes from the record FIFO's flush at a segment reset. The write side
-clears its pointer and drops its flush request three ``seg_clk`` cycles
-later, and nothing answers the clear, so the read side must already have
-the cleared pointer when it leaves hold. The pointer passes three
-``core_clk`` flops (its two-flop synchronizer and a binary register) and
-the request two, so at least one ``core_clk`` edge must fall within the
-three cycles. Because the pointer's synchronizer can resolve an edge one
-cycle late, the block needs two, that is, two ``core_clk`` periods within
-three ``seg_clk`` periods. With fewer, the read side reads the old entries
-again after the reset and records come out twice. At the rated clocks two
-``core_clk`` periods take 1,356 ps of the 1,920 ps, which leaves 564 ps for
-the pointer's crossing to arrive later than the request's.
+You may run the two clocks at any ratio, with neither period shorter than
+the one in the table. The record FIFO's flushes set no bound. After a
+segment reset the read side stays in hold until its synchronized copy of
+the cleared write pointer reads zero, and the write side cannot write again
+before the read side has seen the flush request fall, so the zero always
+arrives. A longer ``core_clk`` period lowers only the pairing rate, and
+records that then find the FIFO full are dropped and counted (``plan.rst``,
+Rates).
 
 The table below is the insertion delay that the hub must balance against,
 from the clock pin through the OCC to the flop and memory clock pins of each

@@ -83,9 +83,8 @@ timed by ``seg_clk``, ``out_*`` ports by ``core_clk``.
      - in
      - 2
      -
-     - Hub clock (640 ps) and core PLL clock (677.9 ps), asynchronous.
-       The ``core_clk`` period must be shorter than 1.5 ``seg_clk``
-       periods (``integration.rst``, Clocks).
+     - Hub clock (640 ps) and core PLL clock (677.9 ps), asynchronous,
+       at any ratio (``integration.rst``, Clocks).
    * - ``shift_clk``
      - in
      - 1

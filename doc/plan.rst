@@ -266,7 +266,9 @@ yet written, in every cycle until it is; a written word stays on the read
 data without another read until the record is taken, so the core sees the
 register file's outputs directly. The writer cannot reach an entry before
 the read pointer has left it. A flush runs as a request and acknowledge in
-each direction.
+each direction. After the segment's flush the read side also waits until
+its synchronized write pointer reads zero, because nothing answers the
+write side's clear.
 
 Rates
 -----

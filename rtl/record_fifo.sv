@@ -68,6 +68,7 @@ module record_fifo (
   logic                  core_flush_req_q;
   logic                  core_flush_ack;
   logic                  seg_flush_seen_rd;
+  logic                  seg_flush_wait_q;
   logic                  core_active_q;
   logic                  rd_hold;
   logic                  rd_read;
@@ -332,7 +333,15 @@ module record_fifo (
     end
   end
 
-  assign rd_hold = rd_state_q != RUNNING || seg_flush_seen_rd;
+  // Hold after a segment flush until the cleared write pointer has come
+  // through its synchronizer, because nothing answers the clear and the
+  // request's fall can arrive first. The pointer stays at zero until the
+  // write side sees that fall answered, so the zero always arrives.
+  always_ff @(posedge rd_clk) begin
+    seg_flush_wait_q <= seg_flush_seen_rd || (seg_flush_wait_q && wr_ptr_bin_rd_q != '0);
+  end
+
+  assign rd_hold = rd_state_q != RUNNING || seg_flush_seen_rd || seg_flush_wait_q;
 
   // The register files put out the entry at rd_word_ptr_q. Its next record
   // moves into the output buffer while there is room after the registered

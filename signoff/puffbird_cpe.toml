@@ -52,12 +52,12 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_record_fifo.wr_ptr_gray_q", "u_record_fifo.rd_ptr_gray_q"]
-reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer of the other clock. A step changes one bit. A flush clears a pointer in one step while the other side holds, and at a segment reset the read side holds until the write pointer's clear has arrived while the core_clk period is under 1.5 seg_clk periods"
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer of the other clock. A step changes one bit. A flush clears a pointer in one step while the other side holds. At a segment reset the read side holds until its synchronized write pointer reads zero, and because the clear turns bits only to 0, a zero has every bit of the clear"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_record_fifo.core_active_q", "u_record_fifo.core_flush_req_q", "u_record_fifo.seg_flush_req_q", "u_record_fifo.u_core_flush_sync.gen_bit[0].u_sync_stage2", "u_record_fifo.u_seg_flush_sync.gen_bit[0].u_sync_stage2"]
-reason = "single-bit level status and the flush request and acknowledge handshake of each domain's reset, each held until the other side answers. The segment's request falls three seg_clk cycles after the write pointer clears, with no answer for the clear, so the read side holds while the pointer clears within the bound of a core_clk period under 1.5 seg_clk periods"
+reason = "single-bit level status and the flush request and acknowledge handshake of each domain's reset, each held until the other side answers. The segment's request can fall at the read side before the write pointer's clear, which nothing answers, so the read side also holds until its synchronized write pointer reads zero. The pointer stays at zero until the write side sees the request's fall answered"
 
 [[crossing]]
 scheme = "reset"

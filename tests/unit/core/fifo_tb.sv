@@ -40,8 +40,10 @@ module fifo_tb;
     .rd_pop         (rd_pop)
   );
 
+  realtime core_half_period = 0.339;
+
   always #0.32 seg_clk = ~seg_clk;
-  always #0.339 core_clk = ~core_clk;
+  always #(core_half_period) core_clk = ~core_clk;
 
   int unsigned next_id = 1;
   int unsigned written [$];
@@ -56,6 +58,9 @@ module fifo_tb;
   int          gap_percent;
   int          nulls;
   int          room_cycles;
+  int unsigned round_first_id;
+  int          round_received;
+  int          flushed_reads;
 
   // A write whose first slot is empty leaves a record of type 0 in front of
   // the second one
@@ -187,6 +192,14 @@ module fifo_tb;
     lossy_limit = next_id;
   end
 
+  // Stretch one core_clk cycle, which moves every later edge against seg_clk
+  task automatic delay_core_clk(input realtime delay);
+    @(posedge core_clk);
+    #0.01 core_half_period = core_half_period + delay;
+    @(negedge core_clk);
+    #0.01 core_half_period = core_half_period - delay;
+  endtask
+
   task automatic reset_core();
     @(posedge core_clk);
     #0.05 core_rst_n = 1'b0;
@@ -272,6 +285,64 @@ module fifo_tb;
       repeat (300) @(posedge seg_clk);
       pop_percent = 100;
       drain_all();
+    end
+
+    // Flushes with core_clk over three and over six seg_clk periods. At some
+    // phases of the two clocks the segment's request then reaches the read
+    // side before the write pointer's clear, and after a core flush the write
+    // side writes again before the read side leaves hold. Each round moves
+    // the core_clk edges 70 ps against seg_clk.
+    for (int setting = 0; setting < 2; setting++) begin
+      core_half_period = setting ? 2.2 : 1.1;
+      for (int round = 0; round < 8; round++) begin
+        delay_core_clk(0.07);
+
+        $display("fifo: segment reset at a core_clk period of %0.1f ns, round %0d", 2 * core_half_period, round);
+        round_first_id = next_id;
+        round_received = received;
+        pop_percent = round % 2 ? 30 : 100;
+        repeat (100) @(posedge seg_clk);
+
+        // Stop writing, and read all in even rounds only
+        writing = 1'b0;
+        repeat (round % 2 ? 5 : 100) @(posedge core_clk);
+        if (next_id == round_first_id || received == round_received) begin
+          $display("FAIL: no record written and read before the reset");
+          errors++;
+        end
+        if (round % 2 == 0 && written.size() != 0) begin
+          $display("FAIL: %0d records never read before the reset", written.size());
+          errors++;
+        end
+        reset_seg();
+
+        // Records read before the flush reaches the read side are allowed
+        repeat (4) @(posedge core_clk);
+        written = {};
+        flushed_reads = 0;
+        repeat (100) begin
+          @(posedge core_clk);
+          flushed_reads += int'(rd_valid);
+        end
+        if (flushed_reads != 0) begin
+          $display("FAIL: a record offered in %0d of 100 cycles after the flush", flushed_reads);
+          errors++;
+        end
+
+        // Records written after the flush come out
+        pop_percent = 100;
+        writing = 1'b1;
+        repeat (100) @(posedge seg_clk);
+        drain_all();
+
+        $display("fifo: core reset at a core_clk period of %0.1f ns, round %0d", 2 * core_half_period, round);
+        pop_percent = round % 2 ? 100 : 30;
+        repeat (100) @(posedge seg_clk);
+        reset_core();
+        repeat (300) @(posedge seg_clk);
+        pop_percent = 100;
+        drain_all();
+      end
     end
 
     $display("fifo: %0d records read, %0d errors", received, errors);
