@@ -261,11 +261,10 @@ that the documents allow, each with its input worked cycle by cycle.
        H2CTermReq header at PDU byte 16 and takes the lane of the
        boundary header after it, whose record is lost to ``UNCHECKED``.
      - A boundary predictor steps every beat in the filter's cycle with
-       every digest taken as matching; the predicted boundary spans take
-       the lanes first. Not covered: a stream that found sync by hunting
-       keeps the order of start while its beats stay within five cycles.
-     - ``lanes``; ``lanes_found`` shows the case not covered and is a
-       listed miss
+       every digest taken as matching, a hunt included, which finds the
+       last lane with a digest; the predicted boundary spans take the
+       lanes first.
+     - ``lanes``, ``lanes_found``, ``lanes_hunt``
    * - F2
      - A hunting stream whose header crosses 8 or more idle cycles loses
        the tail bytes, and the guaranteed header makes no record.

@@ -191,21 +191,17 @@ record. A capsule on the other parity makes none and counts in ``PARITY``.
 The block checks up to ``VERIFIERS`` header digests per beat. The spans at
 the stream's predicted boundaries take them first, and the other plausible
 spans that end in the beat take the rest in order of start. The prediction
-follows the stream as described here with every digest taken as matching
-and no hunt taken as finding a header. It starts from the stream's own
-state when the stream's previous beat came six or more ``seg_clk`` cycles
-earlier, and from its prediction for that beat when it came one to five
-cycles earlier. So a stream in sync gets a check at every boundary in each
-beat where at most ``VERIFIERS`` boundary spans end, with one exception:
-after the stream has found sync by hunting, its beats keep the order of
-start until one of them comes six or more cycles after the one before. A
-stream alone at line rate can stay so indefinitely. In those beats a span
-in payload that reads as a header can take the check of a boundary header,
-which ordinary completions can cause: in back-to-back 24-byte CapsuleResp
-PDUs of submission queue 24, an SQHD whose low byte is 2 reads as an
-H2CTermReq header at PDU byte 16, and with ``VERIFIERS`` at 2 the response
-after it can lose its check. The in-sync header that gets no check keeps
-the boundaries but makes no record, and counts in ``UNCHECKED``.
+follows the stream as described here and under Hunting, with every digest
+taken as matching, so a hunting stream is predicted to find sync at the
+last of its checked spans that carries a digest. It starts from the
+stream's own state when the stream's previous beat came six or more
+``seg_clk`` cycles earlier, and from its prediction for that beat when it
+came one to five cycles earlier. So a stream in sync gets a check at every
+boundary in each beat where at most ``VERIFIERS`` boundary spans end, unless
+a digest of the stream has mismatched since its last beat that came six or
+more cycles after the one before (see Hunting). The in-sync header that gets
+no check keeps the boundaries but makes no record, and counts in
+``UNCHECKED``.
 
 Hunting
 ~~~~~~~
@@ -219,10 +215,11 @@ which makes its record as above, and the rest of the beat is processed in
 sync. ``SYNC_FOUND`` counts these events.
 
 Candidates are checked in the order of their start, up to ``VERIFIERS`` per
-beat. After a digest mismatch the prediction above stays in sync, so while
-the stream's beats come within five cycles of each other the spans at the
-boundaries that the discarded header's PLEN gives are checked first, until
-the predicted chain meets a header that is not plausible. This gives the
+beat. The prediction above takes a header whose digest mismatched as
+matching, whether the stream was in sync or the hunt had checked it last.
+So while the stream's beats come within five cycles of each other the spans
+at the boundaries that this header's PLEN gives are checked first, until the
+predicted chain meets a header that is not plausible. This gives the
 following guarantee, which payload that reads as headers at those predicted
 boundaries can break: a hunting stream is in sync at the
 latest at the first digest-carrying header after the gap whose whole span

@@ -171,10 +171,12 @@ the tracker's boundary loop in the filter's cycle with every digest taken
 as matching, from its own result for a stream whose previous beat is still
 in the pipeline ahead of the tracker, and from the tracker's state or the
 context otherwise, because the tracker learns a beat's boundaries only
-after its verifiers. It cannot know where a hunting stream will find its
-header, so it holds such a stream in hunt, whose lanes keep the order of
-start, until one of the stream's beats comes after the tracker has stepped
-the one before. Each verifier
+after its verifiers. A hunting stream's lanes are the candidates in order
+of start, so the predictor takes the last of them with a digest as the
+header that the hunt finds. The filter counts the candidates in order of
+start one stage ahead of the lane choice and registers them with their
+PLEN, so that the predictor's loop can step a hunt in the same cycle as the
+lane choice. Each verifier
 computes CRC32C over the 24 or 72 header bytes and compares the digest. The
 tracker stage follows the verifiers, so for every beat it knows the result
 of each lane. A hunting stream enters sync at the last confirmed header of
@@ -210,7 +212,8 @@ The segment side has eight stages. A record reaches the FIFO eight
    * - 2
      - contiguity, window assembly
    * - 3
-     - window register; filter, boundary prediction and lane selection
+     - window register; filter, candidates counted in order of start, then
+       boundary prediction and lane selection a cycle later
    * - 4
      - raw window to the verifiers, stream tail line starts
    * - 5

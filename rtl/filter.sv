@@ -9,6 +9,7 @@ module filter
   input  logic rst_n,
   input  logic window_valid,
   input  logic [1023:0] window,
+  input  logic [1023:0] window_late,
   input  logic [6:0] tail_count,
   input  logic [5:0] beat_count,
   input  seg_track_t boundary_state,
@@ -18,6 +19,10 @@ module filter
   output logic [VERIFIERS-1:0] lane_valid,
   output logic [7*VERIFIERS-1:0] lane_start,
   output logic [2*VERIFIERS-1:0] lane_span,
+  output logic [VERIFIERS-1:0] order_valid,
+  output logic [VERIFIERS-1:0][6:0] order_start,
+  output logic [VERIFIERS-1:0] order_digest,
+  output logic [VERIFIERS-1:0][23:0] order_plen,
   output logic [127-SEG_TAIL_FIRST:0] crossing
 );
 
@@ -237,6 +242,7 @@ module filter
 
   // Lane n takes the group with exactly n candidates before it
   logic [GROUPS-1:0][6:0] group_start;
+  logic [GROUPS-1:0][23:0] group_plen;
   logic [GROUPS-1:0] group_digest;
   logic [LANES-1:0][GROUPS-1:0] chosen;
   logic [LANES-1:0] next_valid;
@@ -266,23 +272,71 @@ module filter
     end
   end
 
-  // Lanes in start order, each marked where it holds a boundary span
-  logic [LANES-1:0]      order_valid;
-  logic [LANES-1:0][6:0] order_start;
-  logic [LANES-1:0][1:0] order_span;
-  logic [LANES-1:0]      order_boundary;
+  // PLEN of each group's candidate, from the window a stage on
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_plen[group] = '0;
+      for (int member = 3 * group; member < 3 * group + 3; member++) begin
+        group_plen[group] |= {24{candidate_q[member]}} & window_late[8*start_of(member)+32 +: 24];
+      end
+    end
+  end
+
+  // Lanes in start order, with each one's PLEN
+  logic [LANES-1:0]       count_valid;
+  logic [LANES-1:0][6:0]  count_start;
+  logic [LANES-1:0][1:0]  count_span;
+  logic [LANES-1:0][23:0] count_plen;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      order_valid[lane] = g_prefix[GROUP_LEVELS].node[GROUPS-1][lane+1];
-      order_start[lane] = '0;
-      order_span[lane] = '0;
+      count_valid[lane] = g_prefix[GROUP_LEVELS].node[GROUPS-1][lane+1];
+      count_start[lane] = '0;
+      count_span[lane] = '0;
+      count_plen[lane] = '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        count_start[lane] |= {7{chosen[lane][group]}} & group_start[group];
+        count_span[lane] |= {chosen[lane][group] & (group < GROUPS / 2), chosen[lane][group] & group_digest[group]};
+        count_plen[lane] |= {24{chosen[lane][group]}} & group_plen[group];
+      end
+    end
+  end
+
+  // Order register: the lanes in start order, the candidates and the group
+  // of each lane, so that the lane stage only matches them against the
+  // predicted boundaries. A hunting stream takes these lanes, and the
+  // predictor reads them in the same stage.
+  logic [CANDIDATES-1:0]        candidate_order_q;
+  logic [CANDIDATES-1:0]        digest_order_q;
+  logic [LANES-1:0][GROUPS-1:0] chosen_q;
+  logic [LANES-1:0][1:0]        order_span;
+  logic [LANES-1:0]             order_boundary;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_order_q <= '0;
+      order_valid       <= '0;
+    end else begin
+      candidate_order_q <= candidate_q;
+      order_valid       <= count_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    digest_order_q <= digest_q;
+    chosen_q       <= chosen;
+    order_start    <= count_start;
+    order_span     <= count_span;
+    order_plen     <= count_plen;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
       order_boundary[lane] = 1'b0;
       for (int group = 0; group < GROUPS; group++) begin
-        order_start[lane] |= {7{chosen[lane][group]}} & group_start[group];
-        order_span[lane] |= {chosen[lane][group] & (group < GROUPS / 2), chosen[lane][group] & group_digest[group]};
-        order_boundary[lane] |= chosen[lane][group] & group_boundary[group];
+        order_boundary[lane] |= chosen_q[lane][group] & group_boundary[group];
       end
+      order_digest[lane] = order_span[lane][0];
     end
   end
 
@@ -313,8 +367,8 @@ module filter
   logic [GROUPS-1:0]     group_boundary;
 
   for (genvar index = 0; index < CANDIDATES; index++) begin : g_boundary
-    assign first_hit[index]  = candidate_q[index] & first_possible & (boundary_first == 7'(start_of(index)));
-    assign second_hit[index] = candidate_q[index] & second_possible & (boundary_second == 7'(start_of(index)));
+    assign first_hit[index]  = candidate_order_q[index] & first_possible & (boundary_first == 7'(start_of(index)));
+    assign second_hit[index] = candidate_order_q[index] & second_possible & (boundary_second == 7'(start_of(index)));
   end
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group_boundary
@@ -331,8 +385,8 @@ module filter
     boundary_start = {boundary_second, boundary_first};
     boundary_span  = '0;
     for (int index = 0; index < CANDIDATES; index++) begin
-      boundary_span[0] |= {2{first_hit[index]}} & {1'(index < STARTS), digest_q[index]};
-      boundary_span[1] |= {2{second_hit[index]}} & {1'(index < STARTS), digest_q[index]};
+      boundary_span[0] |= {2{first_hit[index]}} & {1'(index < STARTS), digest_order_q[index]};
+      boundary_span[1] |= {2{second_hit[index]}} & {1'(index < STARTS), digest_order_q[index]};
     end
   end
 

@@ -1,12 +1,15 @@
 // Boundary predictor
 module predictor
   import puffbird_pkg::*;
-(
+#(
+  parameter int VERIFIERS = 4
+) (
   input  logic                          clk,
   input  logic                          rst_n,
 
-  // window stage, one ahead of the loop
+  // stage ahead of the loop
   input  logic                          early_stream,
+  input  logic                          early_hunt_enable,
   input  logic                          early_contiguous,
   input  logic [SEG_DISTANCE_BITS-1:0]  early_distance,
   input  logic [5:0]                    early_bytes,
@@ -16,6 +19,13 @@ module predictor
 
   // tracker states of the beats that left the tracker, by age
   input  seg_track_t                    tracked [1:SEG_PIPE_REACH-PREDICT_LEAD-1],
+
+  // loop stage: the filter's candidates in order of start, the lanes of a
+  // hunting stream, with their PLEN
+  input  logic [VERIFIERS-1:0]          order_valid,
+  input  logic [VERIFIERS-1:0][6:0]     order_start,
+  input  logic [VERIFIERS-1:0]          order_digest,
+  input  logic [VERIFIERS-1:0][23:0]    order_plen,
 
   // loop stage: the state the beat steps from
   output seg_track_t                    state
@@ -60,9 +70,11 @@ module predictor
 
   head_t      head [ENTRIES];
   logic [5:0] bytes_q;
+  logic       hunt_enable_q;
 
   always_ff @(posedge clk) begin
-    bytes_q <= early_bytes;
+    bytes_q       <= early_bytes;
+    hunt_enable_q <= early_hunt_enable;
   end
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_decode
@@ -306,8 +318,8 @@ module predictor
     assign entry_operands[index] = operands_q;
   end
 
-  // One beat from a given state, every digest taken as matching and no
-  // hunt taken as found
+  // One beat from a given state, every digest taken as matching; a hunt
+  // that finds its header is taken below
   typedef struct packed {
     seg_track_t after;
     flags_t     flags;
@@ -412,9 +424,65 @@ module predictor
     taken        = loop_q ? from_loop : from_earlier;
   end
 
+  // Hunt in the beat. A hunting stream's lanes are the candidates in order
+  // of start, and the tracker finds sync at the last lane whose digest
+  // matches, if the span's bytes before the beat arrived since the hunt
+  // began. With every digest taken as matching, that is the last lane with
+  // a digest. Each lane's state after the beat is formed apart, so that
+  // only the choice waits for the loop.
+  logic [VERIFIERS-1:0] lane_digest;
+  logic [VERIFIERS-1:0] lane_last;
+  logic [VERIFIERS-1:0] lane_found;
+  seg_track_t           lane_after [VERIFIERS];
+  flags_t               lane_flags [VERIFIERS];
+  logic                 hunt_found;
+  seg_track_t           hunt_after;
+  flags_t               hunt_flags;
+
+  assign lane_digest = order_valid & order_digest;
+
+  for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_hunt
+    logic [25:0] next;
+    logic [4:0]  offset;
+    logic [6:0]  need;
+
+    // Next boundary from the start of the next beat; when it comes sooner,
+    // its offset in this beat
+    assign next   = plus_small(order_plen[lane], {1'b0, order_start[lane]} - 8'd96 - {2'b00, bytes_q});
+    assign offset = order_plen[lane][4:0] + order_start[lane][4:0];
+    assign need   = (order_start[lane] < 7'd96) ? 7'd96 - order_start[lane] : 7'd0;
+
+    assign lane_last[lane]  = lane_digest[lane] & !(|(lane_digest >> (lane + 1)));
+    assign lane_found[lane] = lane_last[lane] & (state.count >= need);
+
+    always_comb begin
+      lane_after[lane]          = HUNT;
+      lane_after[lane].sync     = 1'b1;
+      lane_after[lane].remain   = next[24:0];
+      lane_flags[lane]          = '0;
+      lane_flags[lane].boundary = next[24:0] < 25'(bytes_after);
+      if (next[25]) begin
+        lane_after[lane] = entry[7 + int'(offset)].track;
+        lane_flags[lane] = flags_from(entry_operands[7 + int'(offset)], bytes_after);
+      end
+    end
+  end
+
+  always_comb begin
+    hunt_found = hunt_enable_q & !state.sync & (|lane_found);
+    hunt_after = '0;
+    hunt_flags = '0;
+    for (int lane = 0; lane < VERIFIERS; lane++) begin
+      if (lane_last[lane]) begin
+        hunt_after = lane_after[lane];
+        hunt_flags = lane_flags[lane];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    history_q       <= taken.after;
-    history_flags_q <= taken.flags;
+    history_q       <= hunt_found ? hunt_after : taken.after;
+    history_flags_q <= hunt_found ? hunt_flags : taken.flags;
   end
 
   assign history[1] = history_q;

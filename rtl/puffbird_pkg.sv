@@ -4,7 +4,7 @@ package puffbird_pkg;
 
   // Filter and verifier latencies in seg_clk cycles
   localparam int FILTER_DECODE_LATENCY = 0;
-  localparam int FILTER_LANE_LATENCY = 2;
+  localparam int FILTER_LANE_LATENCY = 3;
   localparam int VERIFIER_LATENCY = 2;
 
   // PDU types
@@ -98,9 +98,9 @@ package puffbird_pkg;
   localparam int SEG_WRITE_STAGE = SEG_TRACK_STAGE + 1;
   localparam int SEG_FIFO_STAGE = SEG_WRITE_STAGE + 1;
 
-  // The boundary predictor steps each beat at the filter's lane stage,
-  // this many stages ahead of the tracker
-  localparam int PREDICT_LEAD = SEG_TRACK_STAGE - SEG_WINDOW_STAGE - 2;
+  // The boundary predictor steps each beat at the filter's lane stage, the
+  // one before the lane register, this many stages ahead of the tracker
+  localparam int PREDICT_LEAD = SEG_TRACK_STAGE - SEG_LANE_STAGE + 1;
 
   // A stream back within SEG_PIPE_REACH cycles takes its state and tail
   // from the pipeline, later ones from the context and the straddle pool.

@@ -80,6 +80,8 @@ module segment
   logic [1023:0]                    window_bytes;
   logic [6:0]                       window_tail_count;
   logic [5:0]                       window_beat_count;
+  logic [1023:0]                    window_late;
+  logic [6:0]                       window_late_tail_count;
   logic [VERIFIERS-1:0][1023:0]     lane_window;
   logic [8*SEG_HEAD_COUNT-1:0]      head_bytes;
   logic [6:0]                       head_tail_count;
@@ -114,6 +116,10 @@ module segment
 
   // boundary predictor
   seg_track_t                       predicted;
+  logic [VERIFIERS-1:0]             order_valid;
+  logic [VERIFIERS-1:0][6:0]        order_start;
+  logic [VERIFIERS-1:0]             order_digest;
+  logic [VERIFIERS-1:0][23:0]       order_plen;
   seg_track_t                       track_aged [1:REACH-1];
   seg_track_t                       track_left [1:REACH-PREDICT_LEAD-1];
 
@@ -401,6 +407,8 @@ module segment
     .window_bytes      (window_bytes),
     .window_tail_count (window_tail_count),
     .window_beat_count (window_beat_count),
+    .window_late       (window_late),
+    .window_late_tail_count (window_late_tail_count),
     .lane_window       (lane_window),
     .head_bytes        (head_bytes),
     .head_tail_count   (head_tail_count),
@@ -415,17 +423,24 @@ module segment
     assign track_left[age] = track_aged[age];
   end
 
-  predictor u_predictor (
+  predictor #(
+    .VERIFIERS (VERIFIERS)
+  ) u_predictor (
     .clk              (clk),
     .rst_n            (rst_n),
-    .early_stream     (beat[WINDOW+1].stream),
-    .early_contiguous (beat[WINDOW+1].contiguous),
-    .early_distance   (beat[WINDOW+1].distance),
-    .early_bytes      (beat[WINDOW+1].bytes),
-    .early_context    (stream_state[WINDOW+1]),
-    .early_head       (window_bytes[8*(128-SEG_HEAD_COUNT) +: 8*SEG_HEAD_COUNT]),
-    .early_tail_count (window_tail_count),
+    .early_stream     (beat[WINDOW+2].stream),
+    .early_hunt_enable (beat[WINDOW+2].hunt_enable),
+    .early_contiguous (beat[WINDOW+2].contiguous),
+    .early_distance   (beat[WINDOW+2].distance),
+    .early_bytes      (beat[WINDOW+2].bytes),
+    .early_context    (stream_state[WINDOW+2]),
+    .early_head       (window_late[8*(128-SEG_HEAD_COUNT) +: 8*SEG_HEAD_COUNT]),
+    .early_tail_count (window_late_tail_count),
     .tracked          (track_left),
+    .order_valid      (order_valid),
+    .order_start      (order_start),
+    .order_digest     (order_digest),
+    .order_plen       (order_plen),
     .state            (predicted)
   );
 
@@ -436,6 +451,7 @@ module segment
     .rst_n          (rst_n),
     .window_valid   (window_valid),
     .window         (window_bytes),
+    .window_late    (window_late),
     .tail_count     (window_tail_count),
     .beat_count     (window_beat_count),
     .boundary_state (predicted),
@@ -445,6 +461,10 @@ module segment
     .lane_valid     (lane_valid),
     .lane_start     (lane_start),
     .lane_span      (lane_span),
+    .order_valid    (order_valid),
+    .order_start    (order_start),
+    .order_digest   (order_digest),
+    .order_plen     (order_plen),
     .crossing       (crossing)
   );
 

@@ -24,6 +24,8 @@ module window
   output logic [1023:0]                 window_bytes,
   output logic [6:0]                    window_tail_count,
   output logic [5:0]                    window_beat_count,
+  output logic [1023:0]                 window_late,
+  output logic [6:0]                    window_late_tail_count,
 
   // verifiers, a copy each
   output logic [VERIFIERS-1:0][1023:0]  lane_window,
@@ -172,6 +174,29 @@ module window
   end
 
   assign raw[HELD+1] = raw_q;
+
+  // Further stages up to the lane copies, in alternating polarity
+  for (genvar stage = HELD + 2; stage < LANE; stage++) begin : g_raw
+    if ((stage - HELD) % 2 == 0) begin : g_inverted
+      logic [RAW_BITS-1:0] raw_stage_n_q;
+
+      always_ff @(posedge clk) begin
+        raw_stage_n_q <= ~raw[stage-1];
+      end
+
+      assign raw[stage] = ~raw_stage_n_q;
+    end else begin : g_plain
+      logic [RAW_BITS-1:0] raw_stage_q;
+
+      always_ff @(posedge clk) begin
+        raw_stage_q <= raw[stage-1];
+      end
+
+      assign raw[stage] = raw_stage_q;
+    end
+  end
+  assign window_late  = {raw[HELD+1], {(8*SEG_TAIL_FIRST){1'b0}}};
+  assign window_late_tail_count = lane_tail_count_q[HELD+1];
 
   for (genvar copy = 0; copy < VERIFIERS; copy++) begin : g_lane
     logic [RAW_BITS-1:0] lane_n_q;

@@ -2934,6 +2934,75 @@ module puffbird_tb;
     $display("lanes: stream %0d, %0d of %0d responses made their record", s, found, COUNT);
   endtask
 
+  // Hunting streams with no history, each with 0 to 39 bytes of junk, then
+  // back-to-back responses with HDGSTF, one beat per cycle. The hunt finds
+  // one of the first two responses, and SQHD n at byte 16 of each reads as a
+  // header of type n, so look-alikes end among the boundary spans of the
+  // beats that follow. Every response must make its record at the in_time
+  // of the beat that completes its span.
+  task automatic run_lanes_hunt();
+    localparam int COUNT = 24;
+    localparam int OFFSETS = 40;
+    int s;
+    int first_tag;
+    int beats;
+    int found;
+    int first;
+    int ends;
+    bit [15:0] cid;
+
+    expect_that(seg.verifiers_known, $sformatf("PARAMS gives the number of verifiers (%0d)", seg.verifiers));
+    log_watch = 1;
+    for (int junk = 0; junk < OFFSETS; junk++) begin
+      s = 301 + 2 * junk;
+      fresh(s);
+      writer.payload(src[s], junk);
+      for (int n = 0; n < COUNT; n++)
+        void'(writer.completion(src[s], 32'd0, 32'd0, 16'(n), 16'd24, 16'(16'h0300 + n), 16'd0, 1));
+      writer.pad(src[s]);
+
+      first_tag = next_tag;
+      beats = 0;
+      while (src[s].queued() > 0) begin
+        emit(s, 32, first_tag + beats);
+        beats++;
+      end
+      next_tag += beats;
+      drain();
+
+      // The hunt finds the last response that ends in the first beat where
+      // one ends, and the one before it there makes no record
+      first = (junk + 27) / 32 == (junk + 55) / 32 ? 1 : 0;
+      found = 0;
+      for (int n = 0; n < COUNT; n++) begin
+        cid = 16'(16'h0300 + n);
+        ends = junk + 28 * n + 27;
+        if (logged(pack_record(KIND_UNMATCHED, s, cid, 8'd0, 32'd0, 16'd0, 16'd0, 40'd0, 48'd0, 40'd0)) >= 0)
+          found++;
+        if (n < first) begin
+          expect_that(logged(pack_record(KIND_UNMATCHED, s, cid, 8'd0, 32'd0, 16'd0, 16'd0, 40'd0, 48'd0,
+                                         40'd0)) < 0,
+                      $sformatf("stream %0d, junk %0d: no record of CID 0x%04h ahead of the found header",
+                                s, junk, cid));
+          continue;
+        end
+        expect_record(pack_record(KIND_UNMATCHED, s, cid, 8'd0, 32'd0, 16'd0, 16'd0, 40'd0,
+                                  tag_stamp[first_tag + ends / 32], 40'd0),
+                      $sformatf("stream %0d, junk %0d: UNMATCHED of CID 0x%04h at the in_time of beat %0d",
+                                s, junk, cid, ends / 32));
+      end
+      $display("lanes_hunt: stream %0d, %0d bytes of junk, %0d of %0d responses from the found one made their record",
+               s, junk, found, COUNT - first);
+    end
+
+    expect_that(chk.kinds[KIND_DROP] == 0, $sformatf("no DROP notice (%0d)", chk.kinds[KIND_DROP]));
+    expect_register(8'(REG_UNCHECKED), 0);
+    expect_register(8'(REG_FIFO_DROP), 0);
+    expect_register(8'(REG_SYNC_FOUND), OFFSETS);
+    log_watch = 0;
+    read_counters();
+  endtask
+
   // hunting streams whose beats are separated by idle cycles
   task automatic run_hunt_idle();
     int junk[3] = '{5, 17, 30};
@@ -3444,7 +3513,7 @@ module puffbird_tb;
       "boundaries", "straddle", "egress": limit_us = 15.0;
       "config", "seg_reset":             limit_us = 20.0;
       "overflow":                        limit_us = 1200.0;
-      "lanes", "lanes_found":            limit_us = 20.0;
+      "lanes", "lanes_found", "lanes_hunt": limit_us = 20.0;
       "hunt_idle":                       limit_us = 40.0;
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                                          limit_us = 30.0;
@@ -3511,6 +3580,7 @@ module puffbird_tb;
       "egress":     run_egress();
       "lanes", "lanes_found":
                     run_lanes(test_name == "lanes");
+      "lanes_hunt": run_lanes_hunt();
       "hunt_idle":  run_hunt_idle();
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                     run_time();

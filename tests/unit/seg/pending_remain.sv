@@ -5,6 +5,7 @@ module pending_remain
   input logic                         clk,
   input logic                         rst_n,
   input logic                         early_stream,
+  input logic                         early_hunt_enable,
   input logic                         early_contiguous,
   input logic [SEG_DISTANCE_BITS-1:0] early_distance,
   input logic [5:0]                   early_bytes,
@@ -14,8 +15,10 @@ module pending_remain
   input seg_track_t                   tracked_1,
   input seg_track_t                   tracked_2,
   input seg_track_t                   tracked_3,
+  input seg_track_t                   tracked_4,
   input logic                         window_valid,
   input logic [1023:0]                window,
+  input logic [1023:0]                window_late,
   input logic [6:0]                   tail_count,
   input logic [5:0]                   beat_count
 );
@@ -26,14 +29,26 @@ module pending_remain
   seg_track_t state_clean;
   seg_track_t state_mutant;
 
+  // One filter behind each predictor, all other inputs shared
+  logic [LANES-1:0]        order_valid_clean;
+  logic [LANES-1:0][6:0]   order_start_clean;
+  logic [LANES-1:0]        order_digest_clean;
+  logic [LANES-1:0][23:0]  order_plen_clean;
+  logic [LANES-1:0]        order_valid_mutant;
+  logic [LANES-1:0][6:0]   order_start_mutant;
+  logic [LANES-1:0]        order_digest_mutant;
+  logic [LANES-1:0][23:0]  order_plen_mutant;
+
   assign tracked[1] = tracked_1;
   assign tracked[2] = tracked_2;
   assign tracked[3] = tracked_3;
+  assign tracked[4] = tracked_4;
 
-  predictor clean (
+  predictor #(.VERIFIERS(LANES)) clean (
     .clk              (clk),
     .rst_n            (rst_n),
     .early_stream     (early_stream),
+    .early_hunt_enable (early_hunt_enable),
     .early_contiguous (early_contiguous),
     .early_distance   (early_distance),
     .early_bytes      (early_bytes),
@@ -41,13 +56,18 @@ module pending_remain
     .early_head       (early_head),
     .early_tail_count (early_tail_count),
     .tracked          (tracked),
+    .order_valid      (order_valid_clean),
+    .order_start      (order_start_clean),
+    .order_digest     (order_digest_clean),
+    .order_plen       (order_plen_clean),
     .state            (state_clean)
   );
 
-  predictor_mutant mutant (
+  predictor_mutant #(.VERIFIERS(LANES)) mutant (
     .clk              (clk),
     .rst_n            (rst_n),
     .early_stream     (early_stream),
+    .early_hunt_enable (early_hunt_enable),
     .early_contiguous (early_contiguous),
     .early_distance   (early_distance),
     .early_bytes      (early_bytes),
@@ -55,10 +75,13 @@ module pending_remain
     .early_head       (early_head),
     .early_tail_count (early_tail_count),
     .tracked          (tracked),
+    .order_valid      (order_valid_mutant),
+    .order_start      (order_start_mutant),
+    .order_digest     (order_digest_mutant),
+    .order_plen       (order_plen_mutant),
     .state            (state_mutant)
   );
 
-  // One filter behind each predictor, all other inputs shared
   logic [LANES-1:0]   lane_valid_clean;
   logic [7*LANES-1:0] lane_start_clean;
   logic [2*LANES-1:0] lane_span_clean;
@@ -75,6 +98,7 @@ module pending_remain
     .window         (window),
     .tail_count     (tail_count),
     .beat_count     (beat_count),
+    .window_late    (window_late),
     .boundary_state (state_clean),
     .head_plausible (),
     .head_span      (),
@@ -82,6 +106,10 @@ module pending_remain
     .lane_valid     (lane_valid_clean),
     .lane_start     (lane_start_clean),
     .lane_span      (lane_span_clean),
+    .order_valid    (order_valid_clean),
+    .order_start    (order_start_clean),
+    .order_digest   (order_digest_clean),
+    .order_plen     (order_plen_clean),
     .crossing       ()
   );
 
@@ -94,6 +122,7 @@ module pending_remain
     .window         (window),
     .tail_count     (tail_count),
     .beat_count     (beat_count),
+    .window_late    (window_late),
     .boundary_state (state_mutant),
     .head_plausible (),
     .head_span      (),
@@ -101,6 +130,10 @@ module pending_remain
     .lane_valid     (lane_valid_mutant),
     .lane_start     (lane_start_mutant),
     .lane_span      (lane_span_mutant),
+    .order_valid    (order_valid_mutant),
+    .order_start    (order_start_mutant),
+    .order_digest   (order_digest_mutant),
+    .order_plen     (order_plen_mutant),
     .crossing       ()
   );
 
@@ -165,6 +198,7 @@ module pending_remain
   assign registers_match =
     &entry_match && &age_match &&
     clean.bytes_q == mutant.bytes_q &&
+    clean.hunt_enable_q == mutant.hunt_enable_q &&
     clean.loop_q == mutant.loop_q &&
     same_track(clean.earlier_q, mutant.earlier_q) &&
     same_flags(clean.earlier_q, clean.earlier_flags_q, mutant.earlier_flags_q) &&
@@ -172,6 +206,13 @@ module pending_remain
     same_flags(clean.history_q, clean.history_flags_q, mutant.history_flags_q) &&
     filter_clean.candidate_q == filter_mutant.candidate_q &&
     filter_clean.digest_q == filter_mutant.digest_q &&
+    filter_clean.candidate_order_q == filter_mutant.candidate_order_q &&
+    filter_clean.digest_order_q == filter_mutant.digest_order_q &&
+    filter_clean.chosen_q == filter_mutant.chosen_q &&
+    order_valid_clean == order_valid_mutant &&
+    order_start_clean == order_start_mutant &&
+    filter_clean.order_span == filter_mutant.order_span &&
+    order_plen_clean == order_plen_mutant &&
     lane_valid_clean == lane_valid_mutant &&
     lane_start_clean == lane_start_mutant &&
     lane_span_clean == lane_span_mutant;

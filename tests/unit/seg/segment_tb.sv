@@ -321,8 +321,8 @@ module segment_tb;
   localparam int GUESS_REACH = 5;
 
   // Boundaries as the tracker follows them, with every digest taken as
-  // matching and no hunt as found. The headers whose span ends in the beat
-  // are added to boundaries.
+  // matching. The headers whose span ends in the beat are added to
+  // boundaries. A hunt is stepped apart, once the beat's lanes are known.
   function automatic void predict(input int conn, inout stream_t guess, input longint last,
                                   ref longint boundaries [$]);
     int span;
@@ -343,6 +343,7 @@ module segment_tb;
         if (!plausible(conn, guess.header, span, plen)) begin
           guess.sync = 1'b0;
           guess.pending = 1'b0;
+          guess.hunt_from = last;
           break;
         end
         guess.known = 1'b1;
@@ -377,6 +378,7 @@ module segment_tb;
     int spans [$];
     int plens [$];
     stream_t guess;
+    bit guess_hunting;
     longint boundaries [$];
     longint ends [$];
     longint chosen [$];
@@ -423,6 +425,7 @@ module segment_tb;
     // Step the prediction
     if (!contiguous) begin
       guess = '{default: 0};
+      guess.hunt_from = first;
     end else if (distance > GUESS_REACH) begin
       guess = s;
     end else begin
@@ -431,8 +434,8 @@ module segment_tb;
         guesses_apart++;
       end
     end
+    guess_hunting = !guess.sync;
     predict(conn, guess, last, boundaries);
-    predicted[conn] = guess;
 
     // Plausible spans that end in the beat
     for (longint at = first - tail; at < last - 7; at++) begin
@@ -469,6 +472,27 @@ module segment_tb;
         plens.push_back(plen);
       end
     end
+
+    // A predicted hunt finds the last lane with a digest, if its span's
+    // bytes arrived since the predicted hunt began
+    if (guess_hunting && model_hunt_enable) begin
+      found = -1;
+      foreach (candidates[index]) begin
+        if (received[conn][candidates[index] + 1][0]) begin
+          found = index;
+        end
+      end
+      if (found >= 0 && candidates[found] >= guess.hunt_from) begin
+        guess.sync = 1'b1;
+        guess.pending = 1'b1;
+        guess.known = 1'b1;
+        guess.header = candidates[found];
+        guess.span = spans[found];
+        guess.boundary = candidates[found] + plens[found];
+        predict(conn, guess, last, boundaries);
+      end
+    end
+    predicted[conn] = guess;
 
     hunt_next = 1'b0;
     if (!s.sync) begin
@@ -1145,8 +1169,7 @@ module segment_tb;
     compare_capsules("payload of look-alike headers");
 
     // Digest errors and gaps part the prediction from the stream: a stream
-    // in hunt after a mismatch is still predicted in sync, and one that
-    // finds sync by hunting is still predicted in hunt
+    // in hunt after a mismatch is still predicted in sync
     streams_used = '{301, 303, 305, 307, 309, 311};
     foreach (streams_used[index]) begin
       conn = streams_used[index];

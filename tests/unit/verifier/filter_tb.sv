@@ -37,11 +37,19 @@ module filter_tb #(
   logic [2*VERIFIERS-1:0] lane_span;
   logic [127-SEG_TAIL_FIRST:0] crossing;
   logic [1023:0] window_delay [FILTER_LANE_LATENCY];
+  logic [1023:0] window_late;
+  logic [VERIFIERS-1:0] order_valid;
+  logic [VERIFIERS-1:0][6:0] order_start;
+  logic [VERIFIERS-1:0] order_digest;
+  logic [VERIFIERS-1:0][23:0] order_plen;
+  int order_checks = 0;
 
-  // The lane stage reads the predicted state a cycle after the window, so
-  // step() moves beat_state to boundary_state after the clock edge.
+  // The lane stage reads the predicted state FILTER_LANE_LATENCY - 1 cycles
+  // after the window, so step() moves beat_state to boundary_state
+  // FILTER_LANE_LATENCY - 2 steps later.
   seg_track_t beat_state = '0;
   seg_track_t boundary_state = '0;
+  seg_track_t state_queue [$];
 
   logic [VERIFIERS-1:0] result_valid;
   logic [VERIFIERS-1:0][6:0] result_start;
@@ -78,6 +86,34 @@ module filter_tb #(
   int capsule_kept = 0;
 
   filter #(.VERIFIERS(VERIFIERS)) dut (.*);
+
+  // The window a stage on, as the segment gives it
+  assign window_late = window_delay[0];
+
+  // Check the lanes in order of start: each one's PLEN from the window of
+  // its stage, and the lanes of a hunting beat equal to them
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < VERIFIERS; lane++) begin
+        if (order_valid[lane]) begin
+          order_checks++;
+          if (order_plen[lane] !== window_delay[FILTER_LANE_LATENCY-2][8*order_start[lane]+32 +: 24]) begin
+            errors++;
+            $display("ERROR: order lane %0d at start %0d has PLEN 0x%06h, the window holds 0x%06h", lane,
+                     order_start[lane], order_plen[lane],
+                     window_delay[FILTER_LANE_LATENCY-2][8*order_start[lane]+32 +: 24]);
+          end
+        end
+      end
+      if (!boundary_state.sync) begin
+        order_checks++;
+        if (dut.next_valid !== order_valid || dut.next_start !== order_start) begin
+          errors++;
+          $display("ERROR: a hunting beat's lanes differ from the lanes in order of start");
+        end
+      end
+    end
+  end
 
   // Window delay of the segment pipeline
   always_ff @(posedge clk) begin
@@ -353,7 +389,10 @@ module filter_tb #(
     expect_current();
     @(posedge clk);
     #0.1;
-    boundary_state = beat_state;
+    state_queue.push_back(beat_state);
+    if (state_queue.size() > FILTER_LANE_LATENCY - 2) begin
+      boundary_state = state_queue.pop_front();
+    end
     cycles++;
     compare();
   endtask
@@ -781,8 +820,13 @@ module filter_tb #(
       errors++;
       $display("FAIL no CapsuleResp boundary kept from a look-alike");
     end
+    if (order_checks == 0) begin
+      errors++;
+      $display("FAIL no lane in order of start checked");
+    end
     if (errors == 0) begin
-      $display("PASS filter_tb VERIFIERS=%0d: %0d checks", VERIFIERS, checks);
+      $display("PASS filter_tb VERIFIERS=%0d: %0d checks, %0d of the lanes in order of start", VERIFIERS, checks,
+               order_checks);
     end else begin
       $display("FAIL filter_tb VERIFIERS=%0d: %0d of %0d checks failed", VERIFIERS, errors, checks);
     end

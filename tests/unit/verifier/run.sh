@@ -136,6 +136,9 @@ else
     broken low_remain 2 "first_possible  = boundary_state.remain <= 25'd8;" \
         "first_possible  = boundary_state.remain[6:0] <= 7'd8;"
 
+    # The lanes in order of start carry PLEN from one byte too far on
+    broken plen 2 "window_late[8*start_of(member)+32 +: 24]" "window_late[8*start_of(member)+40 +: 24]"
+
     # A hunting stream with a pending header gets boundary lanes
     broken hunt 2 "if (boundary_state.sync && boundary_state.pending) begin" "if (boundary_state.pending) begin"
 fi
