@@ -15,7 +15,8 @@ failed=0
 # compare alone: the compare with distance 6, the multiplexer of BEATS
 # (counter 0), the enable of length_q without those of used_q and slot_q,
 # the type compares of tracker entries 22 and 18 alone, bit 2 of the
-# predictor's pending entries and the count load of tracker entry 34 alone.
+# predictor's pending entries, bit 9 of its state after a found hunt and the
+# count load of tracker entry 34 alone.
 # Numbers repeat between draws, so each label names its file and each copy
 # is placed in a folder named after both.
 mutants=(
@@ -28,6 +29,7 @@ mutants=(
   "101@short header at offset 11 for any type@tracker.sv@s/(pdu_type == PDU_H2C_TERM_REQ || pdu_type == PDU_C2H_TERM_REQ ||/(pdu_type == PDU_H2C_TERM_REQ || pdu_type == PDU_C2H_TERM_REQ || index == 18 ||/@segment_tb:unlisted segment_tb:unlisted_ones segment_tb_2:unlisted@"
   "112@fragment length never loads@straddle.sv@s/^\( *\)length_q <= restore_fragment.length;/\1if (1'b0) length_q <= restore_fragment.length;/@straddle_tb:lengths segment_tb:restore segment_tb:restore_ones segment_tb:restore_zeros segment_tb_2:restore@"
   "11@predictor.sv: pending entry's remainder reads 4@predictor.sv@/if (6'(index) >= early_bytes || index >= DECODED) begin/{n;s/^\( *entry_early\[index\]\.track\.pending = 1'b1;\)\$/\1 entry_early[index].track.remain[2] = ~entry_early[index].track.remain[2];/}@formal:pending_state@equivalent"
+  "10@predictor.sv: bit 9 of the state after a found hunt reads 1@predictor.sv@s/hunt_after = lane_after\[lane\];/hunt_after = lane_after[lane] | 37'(1 << 9);/@segment_tb:lanes segment_tb_2:lanes@"
   "96@tracker.sv: entry 34 loads its count every cycle@tracker.sv@/: g_late/,/count_q <= entry_early/ s/if (entry_load\[index\]) begin/if (entry_load[index] || index == 34) begin/@formal:late_power@equivalent"
 )
 
