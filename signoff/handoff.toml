@@ -76,7 +76,7 @@ release = true
 name = "missing_reset"
 patch = "tests/faults/missing_reset.patch"
 command = "bash tests/reset/run.sh"
-says = "out_data in all 16 offers: FAIL"
+says = "out_data in all 19 offers: FAIL"
 
 [[fault]]
 name = "occ_test_enable"
