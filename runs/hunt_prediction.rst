@@ -90,9 +90,116 @@ Tests
    * - ``lanes``, ``hunt``, ``hunt_idle``, ``boundaries``, ``workload``
      - unchanged runs
      - pass
+   * - ``segment_tb`` case ``lanes`` (``tests/unit/seg``), at
+       ``VERIFIERS`` 4, 2 and 5
+     - the bench's model predicts a hunt as the RTL does; look-alike
+       headers after digest errors and gaps
+     - pass (40 of 40 cases of the suite); with the model that took no
+       hunt as found, the repaired RTL made one record more and counted one
+       ``UNCHECKED`` less than the model, so the case fails on either side
+       of the repair. Sign-off's new mutant survivor 10 (bit 9 of the state
+       after a found hunt read as 1) fails it (``tests/unit/seg/mutants.sh``)
    * - ``filter_2``, ``filter_5`` (``tests/unit/verifier``)
      - as before, with the predicted state applied a cycle later, and in
        every cycle the lanes in order of start checked against the window
        (their PLEN) and against the lanes of a hunting beat
      - pass; ``run.sh bad`` adds a copy whose PLEN comes from one byte too
        far on, which fails
+
+Layout
+------
+
+``make gds THREADS=8`` of d551d7c, 16:07 to 16:46 UTC on 2026-12-25, from
+synthesis on, in the outline frozen with the 1.1 RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Boundary predictor (f0aee3c, ``lane_repair.rst``)
+     - This layout
+   * - Utilization at the floorplan (``make check-floorplan``)
+     - 64.73%
+     - 66.15%
+   * - Global routes, setup before and after the repair
+     - -79.8 / +6.9 ps
+     - -71.3 / +1.3 ps (the predictor's operand registers, now fed from
+       the window a stage on)
+   * - Flow gate on ``6_route``
+     - pass
+     - pass, 14 rows, no miss
+   * - Sign-off slack after the ECO, setup at SS / hold at FF
+     - +12.4 / +7.6 ps
+     - +16.4 / +8.1 ps
+   * - Cell area (``make cell-area``)
+     - 21,151.8 um2 in 130,718 cells
+     - 22,470.4 um2 in 137,458 cells
+   * - Hold buffers after the ECO
+     - 1,349
+     - 1,248
+   * - Router and antenna violations
+     - 0 / 0
+     - 0 / 0
+
+``hunt_prediction_layout.png`` beside this record is the routed layout
+(``make picture``). The extra lane stage, the window's extra raw stage and
+the hunt's logic add 1,318.6 um2 of cell area (6.2%) and 6,740 cells.
+
+Whole sign-off
+--------------
+
+``signoff run -j 3 --record`` on this layout, 17:02 to 19:39 UTC
+(``hunt_prediction_signoff.txt`` holds its check lines): SIGNOFF FAIL, 28
+checks passed, and two failed:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 5 items passed, 0 s
+           fail power_mw: 219.98 (at most 200)
+           fail cell_area_um2: 22470 (at most 18600)
+   FAIL  faults       5 of 6 items passed, 196 s
+           fail missing_reset: the command exited with 1 and did not print 'out_data in all 16 offers: FAIL'
+
+The goals are the release 1.1 goals, which the predictor's layouts give
+up (207.93 mW and 21,152 um2 on the layout of ``lane_repair.rst``). The
+planted missing reset was caught: the reset test failed 2 of its 25
+checks on it, but its message now counts 19 offers, where the expected
+message of ``signoff/handoff.toml`` named 16. With that message updated,
+``signoff run --only faults`` passed 6 of 6 (191 s). Every other check
+passed: setup +16.4 ps at SS and hold +8.1 ps at FF in every mode, IR drop
+2.16% (VDD) and 2.43% (VSS), DRC on 175 windows, LVS, routing, gate-level
+runs 24 of 24, mutants (survivors 4, 10, 11, 12, 91, 93, 96, 101 and 102;
+10 is new and the segment bench's ``lanes`` case fails on it), equivalence,
+crossings, clocks and the rebuilt views.
+
+Own checks on the same layout
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-floorplan``
+     - listed miss: 66.15% at the floorplan against 62%; all else passes
+   * - ``make check-clocks``
+     - FAIL: ``core_clk`` 381.6 ps of insertion at SS in ``func`` and
+       ``capture`` mode, at a memory clock pin, against 380 ps (359.9 ps on
+       the layout of ``lane_repair.rst``); skew at most 32.4 ps; every other
+       domain, mode and corner passes
+   * - ``make check-slvt``
+     - 27.05% of 137,458 cells (limit 32%)
+   * - ``make check-scan-enable``
+     - latest 3,003.6 ps through 1,705 buffers
+   * - ``make reset``, ``tests/occ``, ``tests/scan``
+     - 25, 20 and 26 checks passed
+   * - ``make occ-gate``
+     - 318 checks passed at SS and FF; the netlist with the gate enable
+       tied high fails 84 windows
+   * - ``make eqcheck`` on ``6_route``
+     - EQUIVALENT
+   * - ``make early``
+     - 5 checks passed (early sign-off on ``4_place``)
+
+Not done on this layout: a release run, DRC draws beyond the default
+seed, and a repair of the ``core_clk`` insertion delay.

@@ -416,3 +416,36 @@ sign-offs.
      - 0
      - 106,967 synthesized (sign-off's count); IR 1.88% / 1.93%
      - ``lane_repair.rst``, ``lane_repair_signoff.txt``
+   * - 37
+     - 868ddfe + edits (hunt in the lane stage)
+     - synthesis trial
+     - -244 (estimate; ``candidate_q`` to the predictor's ``history_q``)
+     -
+     -
+     -
+     -
+     - 112,460 synthesized
+     - ``hunt_prediction.rst``
+   * - 38
+     - d551d7c
+     - GDS (``make gds``), flow gate on ``6_route`` passes
+     - +16.4 (sign-off, worst)
+     - 0 / 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0
+     - 111,510 synthesized; 137,458 placed; cell area 22,470.4 um2;
+       1,248 hold buffers; floorplan 66.15%
+     - ``hunt_prediction.rst``
+   * - 39
+     - d551d7c (layout of run 38)
+     - whole sign-off (``-j 3 --record``): SIGNOFF FAIL, 28 passed,
+       ``goals`` (219.98 mW, 22,470 um2) and ``faults`` (an expected message) failed;
+       ``--only faults`` then 6 of 6
+     - +16.4 (sign-off)
+     - 0 / 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0
+     - 112,558 synthesized (sign-off's count); IR 2.16% / 2.43%
+     - ``hunt_prediction.rst``, ``hunt_prediction_signoff.txt``

@@ -1,17 +1,17 @@
 name,figure,value
 puffbird_cpe,bench_cycles,23555
 puffbird_cpe,bench_ingress_bytes_per_cycle,32
-puffbird_cpe,bench_pair_capsules_per_cycle,0.999
-puffbird_cpe,cell_area_um2,21151.8
+puffbird_cpe,bench_pair_capsules_per_cycle,1
+puffbird_cpe,cell_area_um2,22470.4
 puffbird_cpe,core_area_um2,81883.1
 puffbird_cpe,die_area_um2,83141.5
 puffbird_cpe,excepted_endpoints,2082
 puffbird_cpe,exceptions,22
-puffbird_cpe,hold_slack_ns,0.007569
+puffbird_cpe,hold_slack_ns,0.00808
 puffbird_cpe,max_delays_ns,0.64
 puffbird_cpe,period_ns,0.64
-puffbird_cpe,power_mw,207.931
-puffbird_cpe,setup_slack_ns,0.012374
-puffbird_cpe,synth_cells,106967
-puffbird_cpe,timed_endpoints,183043
-puffbird_cpe,wire_length_um,1.74144e+06
+puffbird_cpe,power_mw,219.976
+puffbird_cpe,setup_slack_ns,0.016432
+puffbird_cpe,synth_cells,112558
+puffbird_cpe,timed_endpoints,194845
+puffbird_cpe,wire_length_um,1.83051e+06

@@ -12,52 +12,61 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 
 ![Layout](runs/layout.png)
 
-**The head of main: not signed off.** Its whole sign-off ended in SIGNOFF
-FAIL on the goals alone: 29 checks passed, and the two release 1.1 goals
-of `signoff/puffbird_cpe.toml` failed, power at the workload 207.93 mW
-(at most 200) and cell area 21,152 um2 (at most 18,600), which the
-boundary predictor below costs. Its RTL repairs three faults seen at the
-ports of 1.1. A hunting stream keeps the bytes of a header that may cross a
-pause, so idle cycles no longer end its run. The time base and the core
-time are right after a reset whatever `in_time` holds. A boundary
+**The head of main: not signed off.** Its whole sign-off ended in
+SIGNOFF FAIL: 28 checks passed, the two release 1.1 goals of
+`signoff/puffbird_cpe.toml` failed, power at the workload 219.98 mW (at
+most 200) and cell area 22,470 um2 (at most 18,600), and `faults` failed
+on the planted missing reset, whose expected message named 16 output
+offers where the reset test on this RTL makes 19. The reset test did fail
+on that fault (2 of 25 checks), and with the expected message updated in
+`signoff/handoff.toml`, `signoff run --only faults` passed 6 of 6. Its RTL repairs faults
+seen at the ports of 1.1. A hunting stream keeps the bytes of a header that
+may cross a pause, so idle cycles no longer end its run. The time base and
+the core time are right after a reset whatever `in_time` holds. A boundary
 predictor gives the verifier lanes to a stream's boundary headers first,
-so look-alike headers in ordinary completions no longer take their checks
-in sync. The predictor cannot know where a hunt finds its header: a stream
-that has found sync by hunting keeps the old lane order while its beats
-come within five cycles of each other, and the testbench run
-`lanes_found` shows that as a listed miss in `signoff/pending`. The
-predictor adds 13,064 cells after synthesis, and the layout's cell area
-grows by 2,347 um2 (12.5%), so the layout gives up the 1.1 area goal and
-fills the frozen outline to 64.7% at the floorplan, against the plan's 62%
-(`runs/lane_repair.rst`). The table is
-of this layout: the whole sign-off (`signoff run -j 3 --record`, 09:43 to
-12:45 UTC on 2026-12-25) and the project's own checks, on the layout
-built from af2533b (RTL of f0aee3c).
+so look-alike headers in ordinary completions no longer take their checks,
+in sync or after a hunt: the predictor steps a hunt as the tracker will,
+with every digest taken as matching, and the lane choice takes a pipeline
+stage of its own for it, so a record reaches the FIFO one `seg_clk` cycle
+later (`runs/lane_repair.rst`, `runs/hunt_prediction.rst`). After a
+segment reset the record FIFO's read side waits until its synchronized
+write pointer reads zero, so the two clocks may run at any ratio
+(`runs/flush_ratio.rst`). The predictor and its stage add 17,580 cells
+after synthesis and 3,666 um2 of cell area (19.5%) to the layout of the
+other port repairs, so the layout gives up the 1.1 goals of power and cell
+area and fills the
+frozen outline to 66.15% at the floorplan, against the plan's 62%. The
+`core_clk` tree's insertion delay at SS is 381.6 ps, 1.6 ps over the
+380 ps that the block holds every domain to (`make check-clocks`). The
+table is of this layout: the whole sign-off (`signoff run -j 3 --record`,
+17:02 to 19:39 UTC on 2026-12-25) and the project's own checks, on the
+layout built from d551d7c.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Cells after synthesis | about 83,000 | 106,994 (93,930 without the boundary predictor) | synthesis of f0aee3c, `VERIFIERS` 2 |
+| Cells after synthesis | about 83,000 | 111,510 (93,930 without the boundary predictor and its stage) | synthesis of d551d7c, `VERIFIERS` 2 |
 | `VERIFIERS` | 2 to 5, nearest 83,000 cells | 2, the lowest allowed | first synthesis, e7b567d: 144,886 cells at 4, 123,921 at 2 (`runs/verifiers.rst`) |
-| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | +12.4 ps worst | whole sign-off |
-| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +7.6 ps worst (FF) | whole sign-off |
-| Insertion delay per domain, every mode | <= 380 ps | 345.7 to 359.9 ps at SS, 224.7 to 235.1 ps at FF; macro clock pins at most 351.5 ps | `make check-clocks` |
-| Clock skew per domain, every mode | <= 60 ps | 32.9 ps at most | `make check-clocks` |
+| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | +16.4 ps worst | whole sign-off |
+| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +8.1 ps worst (FF) | whole sign-off |
+| Insertion delay per domain, every mode | <= 380 ps | missed: `core_clk` 381.6 ps at SS in func and capture mode (369.8 ps in shift), `seg_clk` 331.4 to 344.8 ps at SS; 219.1 to 247.9 ps at FF; macro clock pins at most 381.6 ps | `make check-clocks` |
+| Clock skew per domain, every mode | <= 60 ps | 32.4 ps at most | `make check-clocks` |
 | Slew, capacitance, fanout | within limits | pass (19 of 19) | whole sign-off |
-| SLVT share of cells | <= 32% | 30.67% of 130,718 cells | `make check-slvt` |
-| `scan_en` tree, latest arrival | within the check's 10,240 ps | 2,637.2 ps through 1,595 buffers | `make check-scan-enable` |
+| SLVT share of cells | <= 32% | 27.05% of 137,458 cells | `make check-slvt` |
+| `scan_en` tree, latest arrival | within the check's 10,240 ps | 3,003.6 ps through 1,705 buffers | `make check-scan-enable` |
 | Reset, OCC (RTL) and scan shift simulations | pass | 25, 20 and 26 checks passed | `make reset`, `tests/occ`, `tests/scan` |
-| Static IR drop per rail | <= 3% | 1.88% VDD, 1.93% VSS (13.1 and 13.5 mV) at the 35 bump points of each rail | whole sign-off |
-| Power at the workload | <= 200 mW (1.1 goal) | 207.93 mW: missed (197.58 mW in 1.1) | whole sign-off `goals` |
+| Static IR drop per rail | <= 3% | 2.16% VDD, 2.43% VSS (15.1 and 17.0 mV) at the 35 bump points of each rail | whole sign-off |
+| Power at the workload | <= 200 mW (1.1 goal) | 219.98 mW: missed (197.58 mW in 1.1) | whole sign-off `goals` |
 | DRC, LVS, routing | clean | pass: DRC 3 of 3 on 175 of the 875 windows (the 15 rules that stock blocks break too are not judged), LVS 7 of 7, routing 6 of 6 | whole sign-off |
 | Die area, outline frozen with the 1.1 RTL | <= 83,860 um2 | 83,141 um2 (340.632 x 244.080 um) | whole sign-off |
-| Utilization at floorplan | 62% | 64.73%, listed miss `floorplan/utilization` | `make check-floorplan` |
-| Cell area | <= 18,600 um2 (1.1 goal) | 21,151.8 um2 in 130,718 cells, 1,349 hold buffers: missed | `make cell-area`; whole sign-off `goals` |
+| Utilization at floorplan | 62% | 66.15%, listed miss `floorplan/utilization` | `make check-floorplan` |
+| Cell area | <= 18,600 um2 (1.1 goal) | 22,470.4 um2 in 137,458 cells, 1,248 hold buffers: missed | `make cell-area`; whole sign-off `goals` |
 | `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, whole sign-off |
-| `pair_capsules_per_cycle` | >= 0.97 | 0.999 | testbench `workload`, whole sign-off |
-| Bench, gate-level runs, coverage, mutants, equivalence | pass | pass: bench 17 of 17, gate-level runs 24 of 24, coverage 3 of 3, mutants 2 of 2 (each survivor has a unit case or a formal check, `runs/lane_repair.rst`), equivalence 6 of 6 | whole sign-off; `make eqcheck` EQUIVALENT |
-| Project testbench | pass | 21 passed, 1 listed miss (`lanes_found`) | `tests/bench/run.sh` |
+| `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, whole sign-off |
+| Bench, gate-level runs, coverage, mutants, equivalence | pass | pass: bench 17 of 17, gate-level runs 24 of 24, coverage 3 of 3, mutants 2 of 2 (each survivor has a unit case or a formal check, `tests/unit/seg/mutants.sh`, `runs/hunt_prediction.rst`), equivalence 6 of 6 | whole sign-off; `make eqcheck` EQUIVALENT |
+| Project testbench | pass | 23 passed | `tests/bench/run.sh` |
 | OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | 318 checks passed at SS and FF; fails 84 windows on a netlist with the gate enable tied high | `make occ-gate` |
 | Hand-off views equal the committed ones | equal | 9 of 9 | whole sign-off (`rebuilt`) |
+| Planted faults caught | every one | 6 of 6 with the reset fault's message updated; 5 of 6 in the whole sign-off | `signoff run --only faults`; whole sign-off |
 
 The figures of the whole sign-off are recorded in `runs/signoff.csv`.
 
@@ -106,12 +115,14 @@ netlist, as the plan asks: a die of 340.632 x 244.080 um around a core of
 62.1% at the floorplan; the netlist of 1.0 filled 1.0's outline to 61.9%,
 and 1.1's power and area work took that to 61.4%.
 
-The repairs of three faults seen at the ports of 1.1 change the RTL once
-more (`doc/design_review.rst`, F1 to F3): 5a9940c for hunting across idle
+The repairs of faults seen at the ports of 1.1 change the RTL once more
+(`doc/design_review.rst`, F1 to F3): 5a9940c for hunting across idle
 cycles and the times after a reset, f0aee3c for the boundary predictor of
-the verifier lanes. The outline of 1.1 stays, and the predictor's netlist
-fills it to 64.7% at the floorplan, a miss of the 62% starting utilization
-that `signoff/pending` lists (`runs/lane_repair.rst`).
+the verifier lanes, d551d7c for the predictor's step of a hunt and its
+lane stage, and e7a3023 for the record FIFO's flush at any clock ratio.
+The outline of 1.1 stays, and the netlist fills it to 66.15% at the
+floorplan, a miss of the 62% starting utilization that `signoff/pending`
+lists (`runs/lane_repair.rst`, `runs/hunt_prediction.rst`).
 
 The block is one flat level, so its own timing is the flat timing; no
 hierarchy has to be timed across.
