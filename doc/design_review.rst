@@ -263,8 +263,10 @@ that the documents allow, each with its input worked cycle by cycle.
      - A boundary predictor steps every beat in the filter's cycle with
        every digest taken as matching, a hunt included, which finds the
        last lane with a digest; the predicted boundary spans take the
-       lanes first.
-     - ``lanes``, ``lanes_found``, ``lanes_hunt``
+       lanes first. A hunt also leaves an alternative at the lane with a
+       digest before the last, whose boundary spans come next, and the
+       tracker's state after the hunt decides between the two.
+     - ``lanes``, ``lanes_found``, ``lanes_hunt``, ``lanes_mismatch``
    * - F2
      - A hunting stream whose header crosses 8 or more idle cycles loses
        the tail bytes, and the guaranteed header makes no record.

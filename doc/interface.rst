@@ -189,19 +189,31 @@ makes a command record and a CapsuleResp on an odd stream makes a response
 record. A capsule on the other parity makes none and counts in ``PARITY``.
 
 The block checks up to ``VERIFIERS`` header digests per beat. The spans at
-the stream's predicted boundaries take them first, and the other plausible
-spans that end in the beat take the rest in order of start. The prediction
-follows the stream as described here and under Hunting, with every digest
-taken as matching, so a hunting stream is predicted to find sync at the
-last of its checked spans that carries a digest. It starts from the
-stream's own state when the stream's previous beat came six or more
-``seg_clk`` cycles earlier, and from its prediction for that beat when it
-came one to five cycles earlier. So a stream in sync gets a check at every
-boundary in each beat where at most ``VERIFIERS`` boundary spans end, unless
-a digest of the stream has mismatched since its last beat that came six or
-more cycles after the one before (see Hunting). The in-sync header that gets
-no check keeps the boundaries but makes no record, and counts in
-``UNCHECKED``.
+the stream's predicted boundaries take them first, then the spans at the
+boundaries of its alternative prediction, if it has one, and the other
+plausible spans that end in the beat take the rest in order of start. The
+prediction follows the stream as described here and under Hunting, with
+every digest taken as matching, so a hunting stream is predicted to find
+sync at the last of its checked spans that carries a digest. The alternative
+is the stream in sync at the checked span with a digest before that one,
+where the hunt ends when the last one's digest mismatches, if that span's
+bytes before the beat arrived since the hunt began. A hunt
+of a stream that has no alternative makes one where it has such a span, and
+the alternative is stepped like the prediction until it leaves sync. The
+prediction and the alternative start from the stream's own state, with no
+alternative, when the stream's previous beat came six or more ``seg_clk``
+cycles earlier, and from those after that beat when it came one to five
+cycles earlier. In a beat that comes six or more cycles after the beat of
+the hunt, the tracker's state after that beat decides: where it is the
+alternative's, the alternative takes the prediction's place, and in either
+case the alternative ends. So a stream in sync gets a check at every
+boundary in each beat where at most ``VERIFIERS`` spans end at the
+boundaries of its prediction and its alternative, unless its prediction has
+gone wrong since its last beat that came six or more cycles after the one
+before. It goes wrong where a digest mismatched while the stream was in
+sync, or where a hunt found neither the predicted header nor the
+alternative's (see Hunting). The in-sync header that gets no check keeps
+the boundaries but makes no record, and counts in ``UNCHECKED``.
 
 Hunting
 ~~~~~~~
@@ -216,10 +228,11 @@ sync. ``SYNC_FOUND`` counts these events.
 
 Candidates are checked in the order of their start, up to ``VERIFIERS`` per
 beat. The prediction above takes a header whose digest mismatched as
-matching, whether the stream was in sync or the hunt had checked it last.
-So while the stream's beats come within five cycles of each other the spans
-at the boundaries that this header's PLEN gives are checked first, until the
-predicted chain meets a header that is not plausible. This gives the
+matching where the stream was in sync, and where the hunt had checked it
+last and the alternative does not hold either. So while the stream's beats
+come within five cycles of each other the spans at the boundaries that this
+header's PLEN gives are checked first, until the predicted chain meets a
+header that is not plausible. This gives the
 following guarantee, which payload that reads as headers at those predicted
 boundaries can break: a hunting stream is in sync at the
 latest at the first digest-carrying header after the gap whose whole span

@@ -173,7 +173,11 @@ in the pipeline ahead of the tracker, and from the tracker's state or the
 context otherwise, because the tracker learns a beat's boundaries only
 after its verifiers. A hunting stream's lanes are the candidates in order
 of start, so the predictor takes the last of them with a digest as the
-header that the hunt finds. The filter counts the candidates in order of
+header that the hunt finds, and keeps the one with a digest before it as an
+alternative, in case the last digest mismatches. The alternative is stepped
+beside the prediction, its boundary spans take the lanes after the
+prediction's, and the tracker's state after the hunt's beat, six stages
+back, decides between the two. The filter counts the candidates in order of
 start one stage ahead of the lane choice and registers them with their
 PLEN, so that the predictor's loop can step a hunt in the same cycle as the
 lane choice. Each verifier

@@ -13,6 +13,8 @@ module filter
   input  logic [6:0] tail_count,
   input  logic [5:0] beat_count,
   input  seg_track_t boundary_state,
+  input  logic boundary_alternative_valid,
+  input  seg_track_t boundary_alternative,
   output logic [38:0] head_plausible,
   output logic [77:0] head_span,
   output logic [935:0] head_plen,
@@ -340,53 +342,90 @@ module filter
     end
   end
 
-  // Boundary spans of a stream in sync, from the state the predictor
-  // expects before the beat: the pending header's span, then the boundary
-  // after it, or the one boundary that starts in the beat
-  logic [6:0] boundary_first;
-  logic [6:0] boundary_second;
-  logic       first_possible;
-  logic       second_possible;
+  // Boundary spans of a stream in sync, from a state the predictor expects
+  // before the beat: the pending header's span, then the boundary after it,
+  // or the one boundary that starts in the beat
+  typedef struct packed {
+    logic       first_possible;
+    logic       second_possible;
+    logic [6:0] first;
+    logic [6:0] second;
+  } expected_t;
 
-  always_comb begin
-    boundary_first  = 7'd96 + boundary_state.remain[6:0];
-    boundary_second = 7'd96 + boundary_state.remain[6:0];
-    first_possible  = 1'b0;
-    second_possible = 1'b0;
-    if (boundary_state.sync && boundary_state.pending) begin
-      boundary_first  = 7'd96 - boundary_state.count;
-      first_possible  = 1'b1;
-      second_possible = boundary_state.known && boundary_state.remain <= 25'd8;
-    end else if (boundary_state.sync) begin
-      first_possible  = boundary_state.remain <= 25'd8;
+  function automatic expected_t expected_of(input seg_track_t track);
+    expected_t expected;
+    expected.first           = 7'd96 + track.remain[6:0];
+    expected.second          = 7'd96 + track.remain[6:0];
+    expected.first_possible  = 1'b0;
+    expected.second_possible = 1'b0;
+    if (track.sync && track.pending) begin
+      expected.first           = 7'd96 - track.count;
+      expected.first_possible  = 1'b1;
+      expected.second_possible = track.known && track.remain <= 25'd8;
+    end else if (track.sync) begin
+      expected.first_possible  = track.remain <= 25'd8;
+    end
+    return expected;
+  endfunction
+
+  // The prediction's boundaries come first, then the alternative's
+  localparam int EXPECTED = 4;
+
+  expected_t                   predicted;
+  expected_t                   alternative;
+  logic [EXPECTED-1:0]         expected_possible;
+  logic [EXPECTED-1:0][6:0]    expected_start;
+
+  assign predicted         = expected_of(boundary_state);
+  assign alternative       = expected_of(boundary_alternative);
+  assign expected_possible = {alternative.second_possible & boundary_alternative_valid,
+                              alternative.first_possible & boundary_alternative_valid,
+                              predicted.second_possible, predicted.first_possible};
+  assign expected_start    = {alternative.second, alternative.first, predicted.second, predicted.first};
+
+  logic [EXPECTED-1:0][CANDIDATES-1:0] expected_hit;
+  logic [GROUPS-1:0]                   group_boundary;
+
+  // An alternative's boundary that the prediction has already is left out
+  for (genvar slot = 0; slot < EXPECTED; slot++) begin : g_expected
+    for (genvar index = 0; index < CANDIDATES; index++) begin : g_hit
+      logic hit;
+
+      assign hit = candidate_order_q[index] & expected_possible[slot] &
+                   (expected_start[slot] == 7'(start_of(index)));
+
+      if (slot < 2) begin : g_predicted
+        assign expected_hit[slot][index] = hit;
+      end else begin : g_alternative
+        assign expected_hit[slot][index] = hit & !expected_hit[0][index] & !expected_hit[1][index];
+      end
     end
   end
 
-  logic [CANDIDATES-1:0] first_hit;
-  logic [CANDIDATES-1:0] second_hit;
-  logic [GROUPS-1:0]     group_boundary;
-
-  for (genvar index = 0; index < CANDIDATES; index++) begin : g_boundary
-    assign first_hit[index]  = candidate_order_q[index] & first_possible & (boundary_first == 7'(start_of(index)));
-    assign second_hit[index] = candidate_order_q[index] & second_possible & (boundary_second == 7'(start_of(index)));
-  end
-
   for (genvar group = 0; group < GROUPS; group++) begin : g_group_boundary
-    assign group_boundary[group] = |(first_hit[3*group +: 3] | second_hit[3*group +: 3]);
+    logic [2:0] hits;
+
+    always_comb begin
+      hits = '0;
+      for (int slot = 0; slot < EXPECTED; slot++) begin
+        hits |= expected_hit[slot][3*group +: 3];
+      end
+    end
+
+    assign group_boundary[group] = |hits;
   end
 
   // Each boundary span as a lane
-  logic [1:0]      boundary_valid;
-  logic [1:0][6:0] boundary_start;
-  logic [1:0][1:0] boundary_span;
+  logic [EXPECTED-1:0]      boundary_valid;
+  logic [EXPECTED-1:0][1:0] boundary_span;
 
   always_comb begin
-    boundary_valid = {|second_hit, |first_hit};
-    boundary_start = {boundary_second, boundary_first};
-    boundary_span  = '0;
-    for (int index = 0; index < CANDIDATES; index++) begin
-      boundary_span[0] |= {2{first_hit[index]}} & {1'(index < STARTS), digest_order_q[index]};
-      boundary_span[1] |= {2{second_hit[index]}} & {1'(index < STARTS), digest_order_q[index]};
+    boundary_span = '0;
+    for (int slot = 0; slot < EXPECTED; slot++) begin
+      boundary_valid[slot] = |expected_hit[slot];
+      for (int index = 0; index < CANDIDATES; index++) begin
+        boundary_span[slot] |= {2{expected_hit[slot][index]}} & {1'(index < STARTS), digest_order_q[index]};
+      end
     end
   end
 
@@ -398,11 +437,11 @@ module filter
     next_start = '0;
     next_span  = '0;
     taken = 0;
-    for (int index = 0; index < 2; index++) begin
-      if (boundary_valid[index] && taken < LANES) begin
+    for (int slot = 0; slot < EXPECTED; slot++) begin
+      if (boundary_valid[slot] && taken < LANES) begin
         next_valid[taken] = 1'b1;
-        next_start[taken] = boundary_start[index];
-        next_span[taken]  = boundary_span[index];
+        next_start[taken] = expected_start[slot];
+        next_span[taken]  = boundary_span[slot];
         taken++;
       end
     end

@@ -27,8 +27,10 @@ module predictor
   input  logic [VERIFIERS-1:0]          order_digest,
   input  logic [VERIFIERS-1:0][23:0]    order_plen,
 
-  // loop stage: the state the beat steps from
-  output seg_track_t                    state
+  // loop stage: the state the beat steps from, and its alternative
+  output seg_track_t                    state,
+  output logic                          alternative_valid,
+  output seg_track_t                    alternative
 );
 
   // The tracker steps a beat PREDICT_LEAD stages after this unit, so its
@@ -36,6 +38,11 @@ module predictor
   localparam int ENTRIES = SEG_HEAD_COUNT;
   localparam int DECODED = 32;
   localparam int OWN = PREDICT_LEAD;
+
+  // The tracker's state after a beat six or more stages back decides an
+  // alternative made by that beat's hunt; alternatives are kept this far
+  localparam int DECIDED = OWN + 2;
+  localparam int ALT_AGES = SEG_PIPE_REACH - 1;
 
   localparam seg_track_t HUNT = '0;
 
@@ -379,7 +386,20 @@ module predictor
     return result;
   endfunction
 
-  // States of the beats in flight, from this unit's loop up to the tracker
+  // Compare a state of the tracker with a predicted one. The remainder of a
+  // header whose PLEN has not arrived is not compared, as no step reads it.
+  function automatic logic same_track(input seg_track_t tracker_state, input seg_track_t predicted);
+    logic open;
+    open = tracker_state.sync & tracker_state.pending & !tracker_state.known;
+    return {tracker_state.sync, tracker_state.pending, tracker_state.known, tracker_state.span,
+            tracker_state.count} ==
+           {predicted.sync, predicted.pending, predicted.known, predicted.span, predicted.count} &&
+           (open || tracker_state.remain == predicted.remain);
+  endfunction
+
+  // States of the beats in flight, from this unit's loop up to the tracker,
+  // each with the alternative that a hunt left and its distance back to the
+  // beat of that hunt
   seg_track_t history [1:OWN];
   seg_track_t history_q;
   seg_track_t earlier;
@@ -391,29 +411,87 @@ module predictor
   step_t      from_earlier;
   step_t      taken;
 
+  seg_track_t alt_history [1:ALT_AGES];
+  logic       alt_valid_history [1:OWN];
+  logic [2:0] alt_spawn_history [1:OWN];
+  seg_track_t alt_q;
+  flags_t     alt_flags_q;
+  logic       alt_valid_q;
+  logic [2:0] alt_spawn_q;
+  seg_track_t earlier_alt;
+  logic       earlier_alt_valid;
+  logic [3:0] earlier_spawn;
+  seg_track_t earlier_alt_q;
+  flags_t     earlier_alt_flags_q;
+  logic       earlier_alt_valid_q;
+  logic [3:0] earlier_spawn_q;
+  step_t      from_alt_loop;
+  step_t      from_alt_earlier;
+  step_t      alt_taken;
+
+  // Whether the tracker ended each beat from DECIDED stages back on in the
+  // state of that beat's alternative
+  logic [SEG_PIPE_REACH:DECIDED] decided_alt;
+
+  for (genvar distance = DECIDED; distance <= SEG_PIPE_REACH; distance++) begin : g_decided
+    assign decided_alt[distance] = same_track(tracked[distance-OWN-1], alt_history[distance-1]);
+  end
+
+  // Take the state of the stream's previous beat. An alternative whose hunt
+  // the tracker has stepped takes the prediction's place if the tracker
+  // ended that beat in its state, and ends either way.
   always_comb begin
-    earlier = early_context;
+    logic [3:0] spawn;
+    spawn             = '0;
+    earlier           = early_context;
+    earlier_alt       = HUNT;
+    earlier_alt_valid = 1'b0;
+    earlier_spawn     = '0;
     for (int distance = 2; distance <= SEG_PIPE_REACH; distance++) begin
       if (early_distance == SEG_DISTANCE_BITS'(distance)) begin
-        earlier = distance <= OWN + 1 ? history[distance-1] : tracked[distance-OWN-1];
+        if (distance <= OWN + 1) begin
+          earlier     = history[distance-1];
+          earlier_alt = alt_history[distance-1];
+          spawn       = {1'b0, alt_spawn_history[distance-1]} + 4'(distance);
+          if (alt_valid_history[distance-1]) begin
+            if (spawn < 4'(DECIDED)) begin
+              earlier_alt_valid = 1'b1;
+              earlier_spawn     = spawn;
+            end else begin
+              for (int back = DECIDED; back <= SEG_PIPE_REACH; back++) begin
+                if (spawn == 4'(back) && decided_alt[back]) begin
+                  earlier = alt_history[distance-1];
+                end
+              end
+            end
+          end
+        end else begin
+          earlier = tracked[distance-OWN-1];
+        end
       end
     end
     if (!early_contiguous) begin
-      earlier = HUNT;
+      earlier           = HUNT;
+      earlier_alt_valid = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loop_q <= 1'b0;
+      loop_q              <= 1'b0;
+      earlier_alt_valid_q <= 1'b0;
     end else begin
-      loop_q <= early_stream & early_contiguous & (early_distance == SEG_DISTANCE_BITS'(1));
+      loop_q              <= early_stream & early_contiguous & (early_distance == SEG_DISTANCE_BITS'(1));
+      earlier_alt_valid_q <= earlier_alt_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    earlier_q       <= earlier;
-    earlier_flags_q <= flags_of(earlier.remain, earlier.count, earlier.span, early_bytes);
+    earlier_q           <= earlier;
+    earlier_flags_q     <= flags_of(earlier.remain, earlier.count, earlier.span, early_bytes);
+    earlier_alt_q       <= earlier_alt;
+    earlier_alt_flags_q <= flags_of(earlier_alt.remain, earlier_alt.count, earlier_alt.span, early_bytes);
+    earlier_spawn_q     <= earlier_spawn;
   end
 
   assign state = loop_q ? history_q : earlier_q;
@@ -422,6 +500,26 @@ module predictor
     from_loop    = step(history_q, history_flags_q);
     from_earlier = step(earlier_q, earlier_flags_q);
     taken        = loop_q ? from_loop : from_earlier;
+  end
+
+  // Alternative of the beat in the loop. One whose hunt lies DECIDED - 1
+  // stages behind this beat is decided as the beat's state is written.
+  logic       loop_alt_valid;
+  logic [3:0] loop_spawn;
+  logic       alt_due;
+  logic       alt_swap;
+
+  assign loop_alt_valid = loop_q ? alt_valid_q : earlier_alt_valid_q;
+  assign loop_spawn     = loop_q ? {1'b0, alt_spawn_q} + 4'd1 : earlier_spawn_q;
+  assign alt_due        = loop_alt_valid & (loop_spawn == 4'(DECIDED - 1));
+  assign alt_swap       = alt_due & decided_alt[DECIDED];
+  assign alternative_valid = loop_alt_valid;
+  assign alternative       = loop_q ? alt_q : earlier_alt_q;
+
+  always_comb begin
+    from_alt_loop    = step(alt_q, alt_flags_q);
+    from_alt_earlier = step(earlier_alt_q, earlier_alt_flags_q);
+    alt_taken        = loop_q ? from_alt_loop : from_alt_earlier;
   end
 
   // Hunt in the beat. A hunting stream's lanes are the candidates in order
@@ -433,13 +531,17 @@ module predictor
   logic [VERIFIERS-1:0] lane_digest;
   logic [VERIFIERS-1:0] lane_last;
   logic [VERIFIERS-1:0] lane_found;
+  logic [VERIFIERS-1:0] lane_earlier;
+  logic [VERIFIERS-1:0] lane_second;
+  logic [VERIFIERS-1:0] lane_second_found;
   seg_track_t           lane_after [VERIFIERS];
   flags_t               lane_flags [VERIFIERS];
   logic                 hunt_found;
   seg_track_t           hunt_after;
   flags_t               hunt_flags;
 
-  assign lane_digest = order_valid & order_digest;
+  assign lane_digest  = order_valid & order_digest;
+  assign lane_earlier = lane_digest & ~lane_last;
 
   for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_hunt
     logic [25:0] next;
@@ -455,6 +557,11 @@ module predictor
     assign lane_last[lane]  = lane_digest[lane] & !(|(lane_digest >> (lane + 1)));
     assign lane_found[lane] = lane_last[lane] & (state.count >= need);
 
+    // The lane with a digest before the last one, where the hunt ends if the
+    // last digest mismatches
+    assign lane_second[lane]       = lane_earlier[lane] & !(|(lane_earlier >> (lane + 1)));
+    assign lane_second_found[lane] = lane_second[lane] & (state.count >= need);
+
     always_comb begin
       lane_after[lane]          = HUNT;
       lane_after[lane].sync     = 1'b1;
@@ -468,33 +575,91 @@ module predictor
     end
   end
 
+  logic       alt_spawn;
+  seg_track_t spawn_after;
+  flags_t     spawn_flags;
+
   always_comb begin
-    hunt_found = hunt_enable_q & !state.sync & (|lane_found);
-    hunt_after = '0;
-    hunt_flags = '0;
+    hunt_found  = hunt_enable_q & !state.sync & (|lane_found);
+    hunt_after  = '0;
+    hunt_flags  = '0;
+    spawn_after = '0;
+    spawn_flags = '0;
     for (int lane = 0; lane < VERIFIERS; lane++) begin
       if (lane_last[lane]) begin
         hunt_after = lane_after[lane];
         hunt_flags = lane_flags[lane];
       end
+      if (lane_second[lane]) begin
+        spawn_after = lane_after[lane];
+        spawn_flags = lane_flags[lane];
+      end
+    end
+  end
+
+  // A hunt makes an alternative where the stream keeps none
+  assign alt_spawn = hunt_found & (|lane_second_found) & !alt_swap & (!loop_alt_valid | alt_due);
+
+  always_ff @(posedge clk) begin
+    if (alt_swap) begin
+      history_q       <= alt_taken.after;
+      history_flags_q <= alt_taken.flags;
+    end else begin
+      history_q       <= hunt_found ? hunt_after : taken.after;
+      history_flags_q <= hunt_found ? hunt_flags : taken.flags;
     end
   end
 
   always_ff @(posedge clk) begin
-    history_q       <= hunt_found ? hunt_after : taken.after;
-    history_flags_q <= hunt_found ? hunt_flags : taken.flags;
+    if (!rst_n) begin
+      alt_valid_q <= 1'b0;
+    end else begin
+      alt_valid_q <= alt_spawn | (loop_alt_valid & !alt_due & alt_taken.after.sync);
+    end
   end
 
-  assign history[1] = history_q;
+  always_ff @(posedge clk) begin
+    alt_q       <= alt_spawn ? spawn_after : alt_taken.after;
+    alt_flags_q <= alt_spawn ? spawn_flags : alt_taken.flags;
+    alt_spawn_q <= alt_spawn ? 3'd0 : loop_spawn[2:0];
+  end
+
+  assign history[1]           = history_q;
+  assign alt_history[1]       = alt_q;
+  assign alt_valid_history[1] = alt_valid_q;
+  assign alt_spawn_history[1] = alt_spawn_q;
 
   for (genvar age = 2; age <= OWN; age++) begin : g_age
     seg_track_t aged_q;
+    logic       alt_valid_aged_q;
+    logic [2:0] alt_spawn_aged_q;
 
     always_ff @(posedge clk) begin
-      aged_q <= history[age-1];
+      aged_q           <= history[age-1];
+      alt_spawn_aged_q <= alt_spawn_history[age-1];
     end
 
-    assign history[age] = aged_q;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        alt_valid_aged_q <= 1'b0;
+      end else begin
+        alt_valid_aged_q <= alt_valid_history[age-1];
+      end
+    end
+
+    assign history[age]           = aged_q;
+    assign alt_valid_history[age] = alt_valid_aged_q;
+    assign alt_spawn_history[age] = alt_spawn_aged_q;
+  end
+
+  for (genvar age = 2; age <= ALT_AGES; age++) begin : g_alt_age
+    seg_track_t alt_aged_q;
+
+    always_ff @(posedge clk) begin
+      alt_aged_q <= alt_history[age-1];
+    end
+
+    assign alt_history[age] = alt_aged_q;
   end
 
 endmodule

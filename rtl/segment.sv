@@ -116,6 +116,8 @@ module segment
 
   // boundary predictor
   seg_track_t                       predicted;
+  logic                             predicted_alternative_valid;
+  seg_track_t                       predicted_alternative;
   logic [VERIFIERS-1:0]             order_valid;
   logic [VERIFIERS-1:0][6:0]        order_start;
   logic [VERIFIERS-1:0]             order_digest;
@@ -441,7 +443,9 @@ module segment
     .order_start      (order_start),
     .order_digest     (order_digest),
     .order_plen       (order_plen),
-    .state            (predicted)
+    .state            (predicted),
+    .alternative_valid (predicted_alternative_valid),
+    .alternative      (predicted_alternative)
   );
 
   filter #(
@@ -455,6 +459,8 @@ module segment
     .tail_count     (window_tail_count),
     .beat_count     (window_beat_count),
     .boundary_state (predicted),
+    .boundary_alternative_valid (predicted_alternative_valid),
+    .boundary_alternative (predicted_alternative),
     .head_plausible (filter_plausible),
     .head_span      (filter_span),
     .head_plen      (filter_plen),

@@ -386,6 +386,11 @@ module puffbird_tb;
   logic [255:0] race_record[$];
   bit log_watch = 0;
   logic [255:0] record_log[$];
+  int lane_fix_stream = -1;
+  bit [31:0] lane_fix_seq;
+  bit [15:0] lane_fix_cids[$];
+  int lane_fix_unchecked = 0;
+  int lane_fixes = 0;
 
   // --- clocks -------------------------------------------------------------------
 
@@ -413,6 +418,8 @@ module puffbird_tb;
       fault("in_ready is low out of reset with no bank clash before it");
     if (seg_live)
       seg.step(taken, offered);
+    if (taken && seg_live && int'(offered.conn) == lane_fix_stream && offered.seq == lane_fix_seq)
+      fix_hunt_lanes();
     if (taken) begin
       accepted_beats++;
       accepted_bytes += offered.bytes;
@@ -3003,6 +3010,284 @@ module puffbird_tb;
     read_counters();
   endtask
 
+  // a plausible span in a stream's bytes
+  typedef struct {
+    int start;
+    int last;
+    int plen;
+    bit digest;
+    bit good;
+  } span_t;
+
+  // The model finds the last matching span of a hunt beat however many
+  // lanes there are. Where the lanes leave a later span unchecked, the
+  // beat's records are replaced with those of the lane rule and the model
+  // counts the unchecked headers.
+  function automatic void fix_hunt_lanes();
+    fifo_item made[$];
+    fifo_item it;
+    bit same;
+    bit exact;
+    int s;
+    s = lane_fix_stream;
+    lane_fix_stream = -1;
+
+    // take the beat's records off the end of the queue
+    while (seg.items.size() > 0 && seg.items[$].kind == ITEM_RESP && seg.items[$].stream == s
+           && seg.items[$].cycle == seg.cycle)
+      made.push_front(seg.items.pop_back());
+
+    same = made.size() == lane_fix_cids.size();
+    foreach (made[i])
+      if (same && made[i].cid != lane_fix_cids[i])
+        same = 0;
+    if (!same) begin
+      lane_fixes++;
+      exact = (made.size() > 0) ? made[0].exact : 1'b1;
+      made.delete();
+      foreach (lane_fix_cids[i]) begin
+        it = new();
+        it.kind = ITEM_RESP;
+        it.serial = seg.serial++;
+        it.cycle = seg.cycle;
+        it.optional = seg.optional_window;
+        it.stream = s;
+        it.cid = lane_fix_cids[i];
+        it.stamp = 48'(seg.time_ns());
+        it.exact = exact;
+        made.push_back(it);
+      end
+    end
+    foreach (made[i])
+      seg.items.push_back(made[i]);
+    repeat (lane_fix_unchecked)
+      seg.bump(REG_UNCHECKED);
+  endfunction
+
+  // Hunting streams with no history, each with 0 to 39 zero bytes and then
+  // 24 back-to-back 28-byte responses with HDGSTF, SQID 24 and SQHD counting
+  // up from 0x00FE to 0x0109. PDU bytes 16 to 43 read as a header with
+  // HDGSTF when the SQHD is 0x0102, 0x0103, 0x0105, 0x0106, 0x0107 or 0x0109
+  // (type and flags from the SQHD, HLEN from the SQID, PLEN from the CID and
+  // status), and its digest, the next response's DW1, does not match.
+  //
+  // The hunt beat is the first in which a span with a digest ends. Its lanes
+  // go to the plausible spans that end in it in order of start, and the hunt
+  // finds the last checked one that matches. A later response in that beat
+  // makes its record if it has a lane, else it counts in UNCHECKED. Every
+  // response in a later beat must make its record at the in_time of the beat
+  // that completes its span. Note that interface.rst (In sync) still lets a
+  // stream lose checks after its hunt has checked a mismatching digest,
+  // while this run expects none lost.
+  task automatic run_lanes_mismatch();
+    localparam int COUNT = 24;
+    localparam int OFFSETS = 40;
+    localparam int SQHD_VALUES = 12;
+    localparam bit [15:0] FIRST_SQHD = 16'h00FE;
+    int s;
+    bit [15:0] sqhd;
+    bit [15:0] cid;
+    bit [31:0] isn;
+    bit [7:0] image[$];
+    header_t h;
+    span_t span;
+    span_t spans[$];
+    int span_at[int];
+    int completion_at[int];
+    bit lane[int];
+    int hunt;
+    int found;
+    int p;
+    int k;
+    bit expected[COUNT];
+    int expected_beat[COUNT];
+    int unchecked;
+    int unchecked_total;
+    int first_tag;
+    int beats;
+    int made;
+    int wanted_count;
+    int lost_after;
+    int streams;
+    int streams_lost;
+    int responses_lost;
+    int at;
+    bit [255:0] wanted;
+    string lost;
+    string wrong;
+    string finding;
+
+    expect_that(seg.verifiers_known, $sformatf("PARAMS gives the number of verifiers (%0d)", seg.verifiers));
+    log_watch = 1;
+
+    // The model's records are optional here, so that a lost record is
+    // reported once, by the checks below, and the run reaches its end.
+    seg.optional_window = 1;
+    streams = 0;
+    streams_lost = 0;
+    responses_lost = 0;
+    unchecked_total = 0;
+    for (int v = 0; v < SQHD_VALUES; v++) begin
+      sqhd = FIRST_SQHD + 16'(v);
+      for (int junk = 0; junk < OFFSETS; junk++) begin
+        s = 2 * (OFFSETS * v + junk) + 1;
+
+        // queue the zeros, the responses and a data PDU that ends a beat
+        fresh(s);
+        repeat (junk)
+          src[s].bytes.push_back(8'h00);
+        src[s].queued_total += longint'(junk);
+        completion_at.delete();
+        for (int n = 0; n < COUNT; n++) begin
+          at = int'(writer.completion(src[s], 32'd0, 32'd0, sqhd + 16'(n), 16'd24, 16'(16'h1000 + n), 16'd0, 1));
+          completion_at[at] = n;
+        end
+        writer.pad(src[s]);
+        image = src[s].bytes;
+        isn = src[s].seq;
+
+        // list every plausible span in order of start
+        spans.delete();
+        span_at.delete();
+        for (int b = 0; b + 8 <= image.size(); b++) begin
+          for (int i = 0; i < 8; i++)
+            h[i] = image[b + i];
+          if (!plausible(h) || b + span_of(h) > image.size())
+            continue;
+          for (int i = 8; i < span_of(h); i++)
+            h[i] = image[b + i];
+          span.start = b;
+          span.last = b + span_of(h) - 1;
+          span.plen = int'({h[7], h[6], h[5], h[4]});
+          span.digest = h[1][0];
+          span.good = h[1][0] && digest_ok(h);
+          span_at[b] = spans.size();
+          spans.push_back(span);
+        end
+
+        // find the hunt beat, its lanes and the header it finds
+        hunt = -1;
+        foreach (spans[i])
+          if (spans[i].digest && (hunt < 0 || spans[i].last / 32 < hunt))
+            hunt = spans[i].last / 32;
+        lane.delete();
+        found = -1;
+        foreach (spans[i])
+          if (spans[i].last / 32 == hunt && lane.num() < seg.verifiers) begin
+            lane[i] = 1;
+            if (spans[i].good)
+              found = i;
+          end
+        if (found < 0) begin
+          fault($sformatf("stream %0d: no lane of the hunt beat matches, which this run does not cover", s));
+          continue;
+        end
+
+        // follow the boundaries from the found header on
+        expected = '{default: 0};
+        unchecked = 0;
+        p = spans[found].start;
+        while (p < image.size()) begin
+          if (!span_at.exists(p) || (spans[span_at[p]].digest && !spans[span_at[p]].good)) begin
+            fault($sformatf("stream %0d: the boundary at byte %0d is not a good header, which this run does not cover",
+                            s, p));
+            break;
+          end
+          k = span_at[p];
+          if (spans[k].last / 32 == hunt && !lane.exists(k)) begin
+            unchecked++;
+          end else if (completion_at.exists(p)) begin
+            expected[completion_at[p]] = 1;
+            expected_beat[completion_at[p]] = spans[k].last / 32;
+          end
+          p += spans[k].plen;
+        end
+
+        // give the model the hunt beat's records as the lanes make them
+        lane_fix_cids.delete();
+        for (int n = 0; n < COUNT; n++)
+          if (expected[n] && expected_beat[n] == hunt)
+            lane_fix_cids.push_back(16'(16'h1000 + n));
+        lane_fix_unchecked = unchecked;
+        lane_fix_seq = isn + 32'(32 * hunt);
+        lane_fix_stream = s;
+
+        // send one beat per cycle
+        first_tag = next_tag;
+        beats = 0;
+        while (src[s].queued() > 0) begin
+          emit(s, 32, first_tag + beats);
+          beats++;
+        end
+        next_tag += beats;
+        drain();
+        if (lane_fix_stream == s) begin
+          fault($sformatf("stream %0d: the hunt beat was not taken", s));
+          lane_fix_stream = -1;
+        end
+
+        // compare the records with the expectation
+        made = 0;
+        wanted_count = 0;
+        lost_after = 0;
+        lost = "";
+        wrong = "";
+        for (int n = 0; n < COUNT; n++) begin
+          cid = 16'(16'h1000 + n);
+          at = logged(pack_record(KIND_UNMATCHED, s, cid, 8'd0, 32'd0, 16'd0, 16'd0, 40'd0, 48'd0, 40'd0));
+          if (!expected[n]) begin
+            if (at >= 0)
+              wrong = {wrong, $sformatf(" 0x%04h (none expected)", cid)};
+            continue;
+          end
+          wanted_count++;
+          wanted = pack_record(KIND_UNMATCHED, s, cid, 8'd0, 32'd0, 16'd0, 16'd0, 40'd0,
+                               tag_stamp[first_tag + expected_beat[n]], 40'd0);
+          if (at < 0) begin
+            lost = {lost, $sformatf(" 0x%04h", cid)};
+            if (expected_beat[n] > hunt)
+              lost_after++;
+          end else if (record_log[at] != wanted) begin
+            wrong = {wrong, $sformatf(" 0x%04h (time 0x%012h, 0x%012h expected)", cid, record_log[at][113:66],
+                                      wanted[113:66])};
+          end else begin
+            made++;
+          end
+        end
+
+        streams++;
+        unchecked_total += unchecked;
+        if (lost_after > 0)
+          streams_lost++;
+        responses_lost += lost_after;
+        if (completion_at.exists(spans[found].start))
+          finding = $sformatf("CID 0x%04h", 16'(16'h1000 + completion_at[spans[found].start]));
+        else
+          finding = $sformatf("the span at byte %0d", spans[found].start);
+        $display("lanes_mismatch: stream %0d, SQHD from 0x%04h, %0d bytes of junk, the hunt finds %s in beat %0d, %0d unchecked, %0d of %0d responses made their record%s",
+                 s, sqhd, junk, finding, hunt, unchecked, made, wanted_count, (lost == "") ? "" : {", lost CID", lost});
+        expect_that(lost == "" && wrong == "",
+                    $sformatf("stream %0d, SQHD from 0x%04h, junk %0d: every expected record at its time%s%s", s, sqhd,
+                              junk, (lost == "") ? "" : {", lost CID", lost}, (wrong == "") ? "" : {", wrong CID", wrong}));
+      end
+    end
+    seg.optional_window = 0;
+
+    // report the totals and check the counters
+    $display("lanes_mismatch: %0d of %0d streams lost %0d responses after the hunt beat, %0d unchecked in hunt beats, %0d hunt beats with the model's records replaced",
+             streams_lost, streams, responses_lost, unchecked_total, lane_fixes);
+    expect_that(streams_lost == 0, "no stream lost a response after the hunt beat");
+    expect_that(chk.kinds[KIND_DROP] == 0, $sformatf("no DROP notice (%0d)", chk.kinds[KIND_DROP]));
+    expect_register(8'(REG_UNCHECKED), 32'(unchecked_total));
+    expect_register(8'(REG_FIFO_DROP), 0);
+    expect_register(8'(REG_SYNC_FOUND), 32'(streams));
+
+    // expect no digest error, since no look-alike is at a boundary
+    expect_register(8'(REG_DIGEST_ERR), 0);
+    log_watch = 0;
+    read_counters();
+  endtask
+
   // hunting streams whose beats are separated by idle cycles
   task automatic run_hunt_idle();
     int junk[3] = '{5, 17, 30};
@@ -3514,6 +3799,7 @@ module puffbird_tb;
       "config", "seg_reset":             limit_us = 20.0;
       "overflow":                        limit_us = 1200.0;
       "lanes", "lanes_found", "lanes_hunt": limit_us = 20.0;
+      "lanes_mismatch":                  limit_us = 350.0;
       "hunt_idle":                       limit_us = 40.0;
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                                          limit_us = 30.0;
@@ -3581,6 +3867,7 @@ module puffbird_tb;
       "lanes", "lanes_found":
                     run_lanes(test_name == "lanes");
       "lanes_hunt": run_lanes_hunt();
+      "lanes_mismatch": run_lanes_mismatch();
       "hunt_idle":  run_hunt_idle();
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                     run_time();

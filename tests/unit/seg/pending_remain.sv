@@ -28,6 +28,10 @@ module pending_remain
   seg_track_t tracked [1:SEG_PIPE_REACH-PREDICT_LEAD-1];
   seg_track_t state_clean;
   seg_track_t state_mutant;
+  logic       alternative_valid_clean;
+  logic       alternative_valid_mutant;
+  seg_track_t alternative_clean;
+  seg_track_t alternative_mutant;
 
   // One filter behind each predictor, all other inputs shared
   logic [LANES-1:0]        order_valid_clean;
@@ -60,7 +64,9 @@ module pending_remain
     .order_start      (order_start_clean),
     .order_digest     (order_digest_clean),
     .order_plen       (order_plen_clean),
-    .state            (state_clean)
+    .state            (state_clean),
+    .alternative_valid (alternative_valid_clean),
+    .alternative      (alternative_clean)
   );
 
   predictor_mutant #(.VERIFIERS(LANES)) mutant (
@@ -79,7 +85,9 @@ module pending_remain
     .order_start      (order_start_mutant),
     .order_digest     (order_digest_mutant),
     .order_plen       (order_plen_mutant),
-    .state            (state_mutant)
+    .state            (state_mutant),
+    .alternative_valid (alternative_valid_mutant),
+    .alternative      (alternative_mutant)
   );
 
   logic [LANES-1:0]   lane_valid_clean;
@@ -100,6 +108,8 @@ module pending_remain
     .beat_count     (beat_count),
     .window_late    (window_late),
     .boundary_state (state_clean),
+    .boundary_alternative_valid (alternative_valid_clean),
+    .boundary_alternative (alternative_clean),
     .head_plausible (),
     .head_span      (),
     .head_plen      (),
@@ -124,6 +134,8 @@ module pending_remain
     .beat_count     (beat_count),
     .window_late    (window_late),
     .boundary_state (state_mutant),
+    .boundary_alternative_valid (alternative_valid_mutant),
+    .boundary_alternative (alternative_mutant),
     .head_plausible (),
     .head_span      (),
     .head_plen      (),
@@ -163,6 +175,7 @@ module pending_remain
   // Match every register of the two predictors and the two filters
   logic [SEG_HEAD_COUNT-1:0] entry_match;
   logic [PREDICT_LEAD:2]     age_match;
+  logic [SEG_PIPE_REACH-1:2] alt_age_match;
   logic                      registers_match;
 
   for (genvar index = 0; index < SEG_HEAD_COUNT; index++) begin : g_match
@@ -192,11 +205,17 @@ module pending_remain
   end
 
   for (genvar age = 2; age <= PREDICT_LEAD; age++) begin : g_age_match
-    assign age_match[age] = same_track(clean.g_age[age].aged_q, mutant.g_age[age].aged_q);
+    assign age_match[age] = same_track(clean.g_age[age].aged_q, mutant.g_age[age].aged_q) &&
+                            clean.g_age[age].alt_valid_aged_q == mutant.g_age[age].alt_valid_aged_q &&
+                            clean.g_age[age].alt_spawn_aged_q == mutant.g_age[age].alt_spawn_aged_q;
+  end
+
+  for (genvar age = 2; age < SEG_PIPE_REACH; age++) begin : g_alt_age_match
+    assign alt_age_match[age] = same_track(clean.g_alt_age[age].alt_aged_q, mutant.g_alt_age[age].alt_aged_q);
   end
 
   assign registers_match =
-    &entry_match && &age_match &&
+    &entry_match && &age_match && &alt_age_match &&
     clean.bytes_q == mutant.bytes_q &&
     clean.hunt_enable_q == mutant.hunt_enable_q &&
     clean.loop_q == mutant.loop_q &&
@@ -204,6 +223,14 @@ module pending_remain
     same_flags(clean.earlier_q, clean.earlier_flags_q, mutant.earlier_flags_q) &&
     same_track(clean.history_q, mutant.history_q) &&
     same_flags(clean.history_q, clean.history_flags_q, mutant.history_flags_q) &&
+    clean.earlier_alt_valid_q == mutant.earlier_alt_valid_q &&
+    clean.earlier_spawn_q == mutant.earlier_spawn_q &&
+    same_track(clean.earlier_alt_q, mutant.earlier_alt_q) &&
+    same_flags(clean.earlier_alt_q, clean.earlier_alt_flags_q, mutant.earlier_alt_flags_q) &&
+    clean.alt_valid_q == mutant.alt_valid_q &&
+    clean.alt_spawn_q == mutant.alt_spawn_q &&
+    same_track(clean.alt_q, mutant.alt_q) &&
+    same_flags(clean.alt_q, clean.alt_flags_q, mutant.alt_flags_q) &&
     filter_clean.candidate_q == filter_mutant.candidate_q &&
     filter_clean.digest_q == filter_mutant.digest_q &&
     filter_clean.candidate_order_q == filter_mutant.candidate_order_q &&
@@ -235,6 +262,8 @@ module pending_remain
     // Check that the registers stay matched and the lanes equal
     assert (registers_match);
     assert (same_track(state_clean, state_mutant));
+    assert (alternative_valid_clean == alternative_valid_mutant &&
+            same_track(alternative_clean, alternative_mutant));
     assert (lane_valid_clean == lane_valid_mutant && lane_start_clean == lane_start_mutant &&
             lane_span_clean == lane_span_mutant);
 `endif
