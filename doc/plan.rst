@@ -199,8 +199,9 @@ because a save and a restore can fall in one cycle on the single port.
 Segment pipeline
 ----------------
 
-The segment side has eight stages. A record reaches the FIFO eight
-``seg_clk`` edges after its beat is accepted.
+The segment side has 14 stages, numbered from 0 at the beat register. A
+record is written into the FIFO 14 ``seg_clk`` edges after the edge that
+accepts the beat in which its header's span ends.
 
 .. list-table::
    :header-rows: 1
@@ -209,30 +210,48 @@ The segment side has eight stages. A record reaches the FIFO eight
      - Work
    * - 0
      - beat register, index and length checks, distance to the stream's
-       previous beat, time base, context read
+       previous beat, time base, context read request
    * - 1
-     - newest context word (in-flight write, write buffer or macro), sequence
-       compare, straddle read of a stored fragment
+     - context read register to the bank macros
    * - 2
-     - contiguity, window assembly
+     - read data and write buffer match, sequence compares, next sequence
+       number
    * - 3
-     - window register; filter, candidates counted in order of start, then
-       boundary prediction and lane selection a cycle later
+     - newest context word (in-flight write, write buffer or macro),
+       contiguity, straddle read of a stored fragment
    * - 4
-     - raw window to the verifiers, stream tail line starts
+     - window assembly
    * - 5
-     - header decode and per-offset outcomes, verifier results
+     - window register, filter field compares and candidate decode,
+       crossing flags, stream tail after the beat
    * - 6
-     - boundary loop
+     - candidate register, candidates counted in order of start with their
+       PLEN, earliest crossing start, predictor's header decode
    * - 7
-     - context write, fragment save, FIFO write, counters
+     - order register, boundary prediction and its alternative for the
+       beat or the hunt, lane selection
+   * - 8
+     - lane registers and window copies, verifier block and CRC32C parts,
+       field alignment
+   * - 9
+     - verifier sum tested for zero, aligned fields to the tracker
+   * - 10
+     - verifier results, header decode and per-offset outcomes, lanes
+       judged, earlier state chosen
+   * - 11
+     - boundary loop
+   * - 12
+     - tracker state, context write, fragment save, counters
+   * - 13
+     - record register, FIFO slot choice and write enable
 
-A stream whose next beat follows within six cycles keeps its state and its
+A stream whose next beat follows within nine cycles keeps its state and its
 last 75 bytes in the pipeline and neither posts its context nor saves a
 fragment. A later resume reads the context and, for a stream in sync, its
-saved fragment. The four context banks share one write buffer of five
+saved fragment. The four context banks share one write buffer of seven
 entries, drained oldest first into a bank that is not being read, and
-``in_ready`` falls when four entries are held. Legal beat orders hold at
+``in_ready`` falls when five entries are held, counting a post still in its
+register. Legal beat orders hold at
 most three.
 
 The context word holds, from bit 0: the history flag, the expected
@@ -245,10 +264,11 @@ are zero.
 Each verifier takes a 91-byte block of the window, zeroes the bytes outside
 the span and sums the CRC32C in eight parts in its first stage, and
 compares the sum with a residue that depends on the start offset in its
-second. The filter decodes and selects lanes in the window's own cycle:
-two plausible headers never start closer than three bytes apart (the flags
-byte after a start has bits 7:4 at zero and the byte two after it is
-HLEN), so the lane count runs over 24 groups of three starts.
+second. The filter decodes the candidates in the window register's stage
+and selects the lanes two stages later. Two plausible headers never start
+closer than three bytes apart (the flags byte after a start has bits 7:4 at
+zero and the byte two after it is HLEN), so the lane count runs over 24
+groups of three starts.
 
 Core pipeline
 -------------
