@@ -13,8 +13,9 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
 
 # Size down the root buffer of each gated branch by its fanout. The tree builder roots every net behind a
 # clock gate on the root buffer, and most of these nets drive a few leaf buffers, where a BUFx16f only burns
-# power. A root that drives many pins, or buffers that drive buffers again, keeps its size, since a weaker
-# one would make its branch late (a BUFx4 over a branch three levels deep took core_clk to 382 ps at SS).
+# power. A root that drives many pins, buffers that drive buffers again, or a memory's clock pin keeps its
+# size, since a weaker one would make its branch late (a BUFx4 over a branch three levels deep took core_clk
+# to 382 ps at SS, and a BUFx4 on the 25 fF clock pin of a record FIFO macro took it to 381.6 ps).
 set resized [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "BUFx16f_ASAP7_75t_SL"} continue
@@ -31,6 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {![$pin isInputSignal]} continue
         incr fanout
         set load [$pin getInst]
+        if {[[$load getMaster] isBlock]} { set deep 1 }
         if {![string match BUF* [[$load getMaster] getName]]} continue
         foreach next [[[$load findITerm Y] getNet] getITerms] {
             if {[$next isInputSignal] && [string match BUF* [[[$next getInst] getMaster] getName]]} { set deep 1 }
