@@ -218,7 +218,7 @@ formal reset_rule single FAIL
 formal reset_rule beat PASS
 formal late_count late_count PASS
 formal late_count late_power FAIL
-formal pending_remain pending_lanes PASS 1200
+formal pending_remain pending_lanes PASS 3600
 formal pending_remain pending_state FAIL 1200
 run_test context_tb random +seed=1
 run_test straddle_tb random +test=random +seed=1

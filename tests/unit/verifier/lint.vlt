@@ -14,5 +14,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'flags'*"
 // Each decode site reads only the header fields it needs
 lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'header'*"
 
-// The lane order needs the predicted state's flags, count and remain, not its span class
+// The lane order needs a predicted state's flags, count and remain, not its span class
 lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'boundary_state'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/filter.sv" -match "*'track'*"
