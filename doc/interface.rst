@@ -194,19 +194,23 @@ boundaries of its alternative prediction, if it has one, and the other
 plausible spans that end in the beat take the rest in order of start. The
 prediction follows the stream as described here and under Hunting, with
 every digest taken as matching, so a hunting stream is predicted to find
-sync at the last of its checked spans that carries a digest. The alternative
-is the stream in sync at the checked span with a digest before that one,
-where the hunt ends when the last one's digest mismatches, if that span's
-bytes before the beat arrived since the hunt began. A hunt
-of a stream that has no alternative makes one where it has such a span, and
-the alternative is stepped like the prediction until it leaves sync. The
-prediction and the alternative start from the stream's own state, with no
-alternative, when the stream's previous beat came six or more ``seg_clk``
-cycles earlier, and from those after that beat when it came one to five
-cycles earlier. In a beat that comes six or more cycles after the beat of
-the hunt, the tracker's state after that beat decides: where it is the
-alternative's, the alternative takes the prediction's place, and in either
-case the alternative ends. So a stream in sync gets a check at every
+sync at the last of its checked spans that carries a digest. Where the hunt
+also checked an earlier span with a digest whose bytes before the beat
+arrived since the hunt began, the latest such span gives the alternative
+prediction: the stream's state after the beat where the hunt ends at that
+span, as it does when the last one's digest mismatches. A hunt makes an
+alternative only where the stream has none before the beat, or the beat
+decides against the one it has. The alternative is stepped like the
+prediction, and it ends after a beat that leaves it out of sync, unless that
+beat made it or decides it. The prediction and the alternative start from
+the stream's own state, with no alternative, when the stream's previous
+beat came six or more ``seg_clk`` cycles earlier, and from those after that
+beat when it came one to five cycles earlier. The first beat of the stream
+that comes five or more cycles after the beat of the hunt decides the
+alternative by the tracker's state after the hunt's beat: where that state
+is the alternative's, the alternative's state after the deciding beat
+replaces the prediction's, and in either case the alternative ends there.
+So a stream in sync gets a check at every
 boundary in each beat where at most ``VERIFIERS`` spans end at the
 boundaries of its prediction and its alternative, unless its prediction has
 gone wrong since its last beat that came six or more cycles after the one
