@@ -192,6 +192,19 @@ module segment_tb;
   stream_t   predicted [STREAMS];
   int        guesses_apart = 0;
   int        lanes_moved = 0;
+
+  // Alternative prediction of each stream, with the cycle of the hunt that
+  // made it and whether the stream's true state after that beat was its own
+  stream_t   alternative [STREAMS];
+  bit        alternative_valid [STREAMS];
+  longint    alternative_cycle [STREAMS];
+  bit        alternative_right [STREAMS];
+  int        alternatives_made = 0;
+  int        alternatives_taken = 0;
+  int        alternatives_decided = 0;
+  int        alternatives_early = 0;
+  int        alternatives_ended = 0;
+  int        alternative_lanes = 0;
   bit        debug = 1'b0;
   int        low_cycles = 0;
   record_t   expected_records [$];
@@ -320,6 +333,12 @@ module segment_tb;
   // prediction for that beat, a later one from the stream's own state
   localparam int GUESS_REACH = 5;
 
+  // The tracker's state after a hunt's beat is known to the stream's first
+  // beat five or more cycles later, which decides the alternative. A beat
+  // exactly five cycles on decides after its lanes are chosen, a later one
+  // before.
+  localparam int DECIDE_REACH = 5;
+
   // Boundaries as the tracker follows them, with every digest taken as
   // matching. The headers whose span ends in the beat are added to
   // boundaries. A hunt is stepped apart, once the beat's lanes are known.
@@ -358,12 +377,58 @@ module segment_tb;
     end
   endfunction
 
+  // Last lane below a given index whose header carries a digest, or -1
+  function automatic int last_digest(input int conn, input longint candidates [$], input int limit);
+    for (int index = limit - 1; index >= 0; index--) begin
+      if (received[conn][candidates[index] + 1][0]) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // State in sync at a header found by a hunt, stepped to the end of the beat
+  function automatic stream_t found_at(input int conn, input longint header, input int span, input int plen,
+                                       input longint last, ref longint boundaries [$]);
+    stream_t state;
+    state = '{default: 0};
+    state.sync = 1'b1;
+    state.pending = 1'b1;
+    state.known = 1'b1;
+    state.header = header;
+    state.span = span;
+    state.boundary = header + plen;
+    predict(conn, state, last, boundaries);
+    return state;
+  endfunction
+
   // Next boundary, or -1 in hunt
   function automatic longint next_boundary(input stream_t state);
     if (!state.sync) begin
       return -1;
     end
     return state.pending ? state.header : state.boundary;
+  endfunction
+
+  // Whether two states match, in sync on the same boundaries or hunting
+  // since the same byte
+  function automatic bit same_state(input stream_t first, input stream_t second);
+    if (first.sync != second.sync) begin
+      return 1'b0;
+    end
+    if (!first.sync) begin
+      return first.hunt_from == second.hunt_from;
+    end
+    if (first.pending != second.pending) begin
+      return 1'b0;
+    end
+    if (!first.pending) begin
+      return first.boundary == second.boundary;
+    end
+    if (first.header != second.header || first.known != second.known) begin
+      return 1'b0;
+    end
+    return !first.known || (first.span == second.span && first.boundary == second.boundary);
   endfunction
 
   task automatic model_beat(input int conn, input longint offset, input int bytes, input bit gap,
@@ -379,12 +444,22 @@ module segment_tb;
     int plens [$];
     stream_t guess;
     bit guess_hunting;
+    stream_t other;
+    bit other_valid;
+    bit other_before;
+    bit deciding;
+    bit decided;
+    stream_t fresh;
+    bit fresh_valid;
     longint boundaries [$];
+    longint other_boundaries [$];
+    longint unused [$];
     longint ends [$];
     longint chosen [$];
     int span;
     int plen;
     int found;
+    int second;
     bit bad;
     bit hunt_next;
     longint save_from;
@@ -422,20 +497,48 @@ module segment_tb;
       received[conn][offset + index] = content[conn][offset + index];
     end
 
-    // Step the prediction
+    // Step the prediction and its alternative
+    guess = '{default: 0};
+    other = '{default: 0};
+    other_valid = 1'b0;
+    deciding = 1'b0;
+    decided = 1'b0;
+    fresh = '{default: 0};
+    fresh_valid = 1'b0;
     if (!contiguous) begin
-      guess = '{default: 0};
       guess.hunt_from = first;
     end else if (distance > GUESS_REACH) begin
       guess = s;
     end else begin
       guess = predicted[conn];
+      other = alternative[conn];
+      other_valid = alternative_valid[conn];
+      deciding = other_valid && cycle - alternative_cycle[conn] == DECIDE_REACH;
+      decided = other_valid && cycle - alternative_cycle[conn] > DECIDE_REACH;
       if (next_boundary(guess) != next_boundary(s)) begin
         guesses_apart++;
       end
     end
+    other_before = other_valid;
+
+    // Decide a late alternative ahead of the step, so that the beat and its
+    // lanes follow only the state that is kept
+    if (decided) begin
+      if (debug) $display("model: stream %0d alternative from cycle %0d %s before the beat at cycle %0d", conn,
+                          alternative_cycle[conn], alternative_right[conn] ? "taken" : "dropped", cycle);
+      if (alternative_right[conn]) begin
+        guess = other;
+        alternatives_taken++;
+      end
+      alternatives_decided++;
+      alternatives_early++;
+      other_valid = 1'b0;
+    end
     guess_hunting = !guess.sync;
     predict(conn, guess, last, boundaries);
+    if (other_valid) begin
+      predict(conn, other, last, other_boundaries);
+    end
 
     // Plausible spans that end in the beat
     for (longint at = first - tail; at < last - 7; at++) begin
@@ -445,10 +548,18 @@ module segment_tb;
       end
     end
 
-    // Predicted boundary spans take the lanes first, the others go by start
+    // Predicted boundary spans take the lanes first, then the alternative's
+    // that the prediction does not have, and the others go by start
     foreach (boundaries[index]) begin
       if (listed(ends, boundaries[index]) && chosen.size() < VERIFIERS) begin
         chosen.push_back(boundaries[index]);
+      end
+    end
+    foreach (other_boundaries[index]) begin
+      if (listed(ends, other_boundaries[index]) && !listed(chosen, other_boundaries[index]) &&
+          chosen.size() < VERIFIERS) begin
+        chosen.push_back(other_boundaries[index]);
+        alternative_lanes++;
       end
     end
     foreach (ends[index]) begin
@@ -476,23 +587,49 @@ module segment_tb;
     // A predicted hunt finds the last lane with a digest, if its span's
     // bytes arrived since the predicted hunt began
     if (guess_hunting && model_hunt_enable) begin
-      found = -1;
-      foreach (candidates[index]) begin
-        if (received[conn][candidates[index] + 1][0]) begin
-          found = index;
-        end
-      end
+      found = last_digest(conn, candidates, candidates.size());
       if (found >= 0 && candidates[found] >= guess.hunt_from) begin
-        guess.sync = 1'b1;
-        guess.pending = 1'b1;
-        guess.known = 1'b1;
-        guess.header = candidates[found];
-        guess.span = spans[found];
-        guess.boundary = candidates[found] + plens[found];
-        predict(conn, guess, last, boundaries);
+        second = last_digest(conn, candidates, found);
+
+        // Make an alternative at the lane with a digest before it, unless
+        // the stream had one that this beat does not decide against
+        if ((!other_before || ((deciding || decided) && !alternative_right[conn])) &&
+            second >= 0 && candidates[second] >= guess.hunt_from) begin
+          fresh = found_at(conn, candidates[second], spans[second], plens[second], last, unused);
+          fresh_valid = 1'b1;
+        end
+        guess = found_at(conn, candidates[found], spans[found], plens[found], last, boundaries);
       end
     end
+
+    // Decide the alternative after the lanes five cycles on, or end it out
+    // of sync. A right one replaces the prediction with its state after the
+    // beat, in or out of sync. The alternative never hunts, so one out of
+    // sync only counts bytes until it ends.
+    if (deciding) begin
+      if (debug) $display("model: stream %0d alternative from cycle %0d %s at cycle %0d, next boundary %0d", conn,
+                          alternative_cycle[conn], alternative_right[conn] ? "taken" : "dropped", cycle,
+                          next_boundary(other));
+      if (alternative_right[conn]) begin
+        guess = other;
+        alternatives_taken++;
+      end
+      alternatives_decided++;
+      other_valid = 1'b0;
+    end else if (other_valid && !other.sync) begin
+      if (debug) $display("model: stream %0d alternative out of sync at cycle %0d", conn, cycle);
+      alternatives_ended++;
+      other_valid = 1'b0;
+    end
+
+    // A new alternative stays until decided, even where it is already out of sync
+    if (fresh_valid) begin
+      other = fresh;
+      other_valid = 1'b1;
+    end
     predicted[conn] = guess;
+    alternative[conn] = other;
+    alternative_valid[conn] = other_valid;
 
     hunt_next = 1'b0;
     if (!s.sync) begin
@@ -553,6 +690,16 @@ module segment_tb;
       s.sync = 1'b0;
       s.pending = 1'b0;
       s.hunt_from = last;
+    end
+
+    // Judge a new alternative by the stream's true state after the beat
+    if (fresh_valid) begin
+      alternatives_made++;
+      alternative_cycle[conn] = cycle;
+      alternative_right[conn] = same_state(s, fresh);
+      if (debug) $display("model: stream %0d alternative at %0d, prediction at %0d, cycle %0d, %s", conn,
+                          next_boundary(fresh), next_boundary(guess), cycle,
+                          alternative_right[conn] ? "right" : "wrong");
     end
 
     // A hunting stream keeps the bytes from its earliest crossing header
@@ -920,6 +1067,8 @@ module segment_tb;
     for (int conn = 0; conn < STREAMS; conn++) begin
       model[conn] = '{default: 0};
       predicted[conn] = '{default: 0};
+      alternative[conn] = '{default: 0};
+      alternative_valid[conn] = 1'b0;
       received[conn].delete();
     end
     for (int index = 0; index < 16; index++) begin
@@ -1238,6 +1387,215 @@ module segment_tb;
     if (apart == 0 || moved == 0) begin
       $display("ERROR: lanes: the prediction parted from the stream in %0d beats and moved the lanes in %0d",
                apart, moved);
+      errors++;
+    end
+
+    test_alternative();
+    test_decide();
+  endtask
+
+  // Completion with a header digest whose queue fields read as a second
+  // header at PDU byte 16: SQHD gives a short PDU type and flags 0x01,
+  // SQID 24 the HLEN, and CID 0x1000 + number with status 0 a PLEN past
+  // 4 KB. That look-alike's digest is the next PDU's bytes 12 to 15, which
+  // are 0, so it never matches. Only the bytes from first on are added.
+  // With chained set, CID 0x001C gives the look-alike PLEN 28, so that it
+  // points at the next completion's look-alike.
+  task automatic add_completion(input int conn, input int number, input int first, input bit chained = 1'b0);
+    byte unsigned short_types [6] = '{8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h09};
+    byte unsigned pdu [];
+    logic [15:0] cid;
+    logic [31:0] crc;
+    pdu = new[28];
+    cid = chained ? 16'h001C : 16'h1000 + 16'(number);
+    foreach (pdu[index]) pdu[index] = 8'd0;
+    pdu[0] = 8'h05;
+    pdu[1] = 8'h01;
+    pdu[2] = 8'd24;
+    pdu[4] = 8'd28;
+    for (int index = 8; index < 12; index++) pdu[index] = 8'($urandom);
+    pdu[16] = short_types[number % 6];
+    pdu[17] = 8'h01;
+    pdu[18] = 8'd24;
+    pdu[20] = cid[7:0];
+    pdu[21] = cid[15:8];
+    crc = crc32c(pdu, 0, 24);
+    {pdu[27], pdu[26], pdu[25], pdu[24]} = crc;
+    if (first == 0) begin
+      starts[conn].push_back(content[conn].size());
+    end
+    for (int index = first; index < 28; index++) content[conn].push_back(pdu[index]);
+  endtask
+
+  // Hunting streams of such completions. Where a hunt checks a response and
+  // then its look-alike, the prediction goes to the look-alike and the
+  // alternative to the response, which the stream then follows. Where it
+  // checks a look-alike and then the next response, the alternative is the
+  // wrong one. Shape 0 has 9 to 20 bytes before the first response, so the
+  // first beat whose spans end holds that response and its look-alike.
+  // Shape 1 has 5 to 8, so the next response ends there as well, which
+  // takes the last of three lanes. Shape 2 begins with a look-alike, the
+  // first beat has 20 bytes and the second holds the look-alike and the
+  // first response. Shape 3 draws the bytes ahead and the beat sizes. The
+  // stream's beats come 1 to 5 cycles apart, or a random 1 to 7.
+  task automatic test_alternative();
+    int made;
+    int taken;
+    int decided;
+    int lanes;
+    int conn;
+    int shape;
+    int spacing;
+    int size;
+    int idle;
+    bit short_beats;
+    made = alternatives_made;
+    taken = alternatives_taken;
+    decided = alternatives_decided;
+    lanes = alternative_lanes;
+
+    // Loop with while, so that the simulator does not copy the body for each stream
+    conn = 401;
+    while (conn < 449) begin
+      shape = (conn - 401) / 12;
+      spacing = (conn - 401) / 2 % 6 + 1;
+      content[conn].delete();
+      starts[conn].delete();
+      sent[conn] = 0;
+      seq_base[conn] = $urandom;
+      case (shape)
+        0: repeat ($urandom_range(9, 20)) content[conn].push_back(8'hA5);
+        1: repeat ($urandom_range(5, 8)) content[conn].push_back(8'hA5);
+        2: add_completion(conn, 0, 16);
+        default: repeat ($urandom_range(0, 40)) content[conn].push_back(8'($urandom));
+      endcase
+      while (starts[conn].size() < 30) begin
+        add_completion(conn, starts[conn].size() + 1, 0);
+      end
+      short_beats = shape == 3 && $urandom_range(0, 1) == 1;
+      size = shape == 2 ? 20 : shape == 3 ? $urandom_range(1, 32) : 32;
+      idle = 1;
+      while (sent[conn] + size <= content[conn].size()) begin
+        queue_beat(conn, sent[conn], size, 1'b0, idle);
+        sent[conn] += size;
+        size = short_beats ? $urandom_range(1, 32) : 32;
+        idle = spacing <= 5 ? spacing - 1 : $urandom_range(0, 6);
+      end
+      conn += 2;
+    end
+    wait_drain();
+    compare_capsules("completions whose queue fields read as headers, the alternative taken and dropped");
+
+    // Check that alternatives were made, taken and dropped, and took lanes
+    made = alternatives_made - made;
+    taken = alternatives_taken - taken;
+    decided = alternatives_decided - decided;
+    lanes = alternative_lanes - lanes;
+    $display("lanes: %0d alternatives made, %0d taken, %0d dropped when decided, %0d lanes of an alternative",
+             made, taken, decided - taken, lanes);
+    if (made == 0 || taken == 0 || decided == taken || lanes == 0) begin
+      $display("ERROR: lanes: %0d alternatives made, %0d taken, %0d dropped when decided, %0d lanes", made, taken,
+               decided - taken, lanes);
+      errors++;
+    end
+  endtask
+
+  // Hunting streams whose alternative is decided five or six cycles after
+  // the hunt's beat, or ends out of sync first. Streams 451 to 463 reach a
+  // header of an unlisted type two or three completions in. In 459 to 463
+  // that leaves the alternative out of sync in the hunt's own beat, where
+  // it must not hunt in the next one. Streams 465 to 475 have one or two
+  // beats within four cycles of the hunt's beat and then one six cycles
+  // after it (five for 471 and 473), and 469 and 471 begin with a
+  // look-alike, which makes the alternative wrong. In streams 477 to 523
+  // every look-alike points at the next one, so the prediction follows the
+  // look-alikes and the alternative the responses. Their fourth beat comes
+  // six or five cycles after the hunt's beat. At VERIFIERS 2 the lanes of
+  // that beat show whether it decided before or after choosing them.
+  // Streams 525 to 533 are shaped like 459, with an unlisted header of PLEN
+  // 26 to 30, so that the stream finds the next response in the beat after
+  // the hunt's, where the alternative, out of sync, must not.
+  task automatic test_decide();
+    int conn;
+    int idle [4];
+    int size;
+    int early;
+    int late;
+    int ended;
+    early = alternatives_early;
+    late = alternatives_decided - alternatives_early;
+    ended = alternatives_ended;
+
+    conn = 451;
+    while (conn < 535) begin
+      content[conn].delete();
+      starts[conn].delete();
+      sent[conn] = 0;
+      seq_base[conn] = $urandom;
+      if (conn < 465) begin
+        repeat (10) content[conn].push_back(8'hA5);
+        add_completion(conn, 1, 0);
+        if (conn < 459) begin
+          add_completion(conn, 2, 0);
+        end
+        add_unlisted(conn, 3);
+        case (conn)
+          451, 461: idle = '{1, 0, 4, 0};
+          453:      idle = '{1, 0, 3, 0};
+          455, 463: idle = '{1, 0, 0, 0};
+          default:  idle = '{1, 0, 1, 0};
+        endcase
+      end else if (conn < 469) begin
+        repeat (10) content[conn].push_back(8'hA5);
+        repeat (3) add_completion(conn, starts[conn].size() + 1, 0);
+        if (conn == 465) begin
+          add_unlisted(conn, 4);
+        end
+        idle = (conn == 465) ? '{1, 0, 1, 3} : '{1, 0, 2, 2};
+      end else if (conn < 473) begin
+        add_completion(conn, 0, 16);
+        idle = (conn == 469) ? '{1, 0, 2, 2} : '{1, 0, 1, 2};
+      end else if (conn < 477) begin
+        repeat (10) content[conn].push_back(8'hA5);
+        idle = (conn == 473) ? '{1, 0, 1, 1} : '{1, 0, 2, 2};
+      end else if (conn < 525) begin
+        repeat (9 + (conn - 477) / 4) content[conn].push_back(8'hA5);
+        idle = ((conn - 477) % 4 == 0) ? '{1, 0, 1, 3} : '{1, 0, 1, 2};
+      end else begin
+        repeat (10) content[conn].push_back(8'hA5);
+        add_completion(conn, 1, 0);
+        add_unlisted(conn, 3, 26 + (conn - 525) / 2);
+        idle = '{1, 0, 1, 0};
+      end
+      while (starts[conn].size() < 32) begin
+        add_completion(conn, starts[conn].size() + 1, 0, conn >= 477 && conn < 525);
+      end
+
+      // Send the first beat of 469 and 471 short, so that the second holds
+      // the look-alike and the first response
+      for (int index = 0; index < 4; index++) begin
+        size = (index == 0 && (conn == 469 || conn == 471)) ? 20 : 32;
+        queue_beat(conn, sent[conn], size, 1'b0, idle[index]);
+        sent[conn] += size;
+      end
+      while (sent[conn] + 32 <= content[conn].size()) begin
+        queue_beat(conn, sent[conn], 32, 1'b0, 0);
+        sent[conn] += 32;
+      end
+      conn += 2;
+    end
+    wait_drain();
+    compare_capsules("alternatives decided five and six cycles after their hunt");
+
+    // Check that alternatives were decided both ways and ended out of sync
+    early = alternatives_early - early;
+    late = alternatives_decided - alternatives_early - late;
+    ended = alternatives_ended - ended;
+    $display("lanes: %0d alternatives decided before the beat's lanes, %0d after, %0d ended out of sync", early,
+             late, ended);
+    if (early == 0 || late == 0 || ended == 0) begin
+      $display("ERROR: lanes: %0d alternatives decided before the lanes, %0d after, %0d ended out of sync", early,
+               late, ended);
       errors++;
     end
   endtask
@@ -1701,14 +2059,18 @@ module segment_tb;
   // PLEN, at every offset of a beat. Only the listed types make a short
   // header, so each of them must end sync, both where a stream in sync
   // reaches it and where a hunt finds the header just before it. Responses
-  // without a digest follow, which a stream still in sync would record.
+  // without a digest follow, which a stream still in sync would record. A
+  // nonzero length sets the header's PLEN.
   byte unsigned unlisted_types [8] = '{8'h00, 8'h01, 8'h08, 8'h0A, 8'h0F, 8'h14, 8'h80, 8'hFF};
 
-  task automatic add_unlisted(input int conn, input int index);
+  task automatic add_unlisted(input int conn, input int index, input int length = 0);
     bit digest;
     int plen;
     digest = $urandom % 2;
     plen = 24 + (digest ? 4 : 0) + int'($urandom % 20);
+    if (length > 0) begin
+      plen = length;
+    end
     starts[conn].push_back(content[conn].size());
     content[conn].push_back(unlisted_types[index % 8]);
     content[conn].push_back({4'd0, 3'($urandom), digest});

@@ -21,6 +21,8 @@ module filter_tb #(
     logic [VERIFIERS-1:0][7:0] pdu_type;
     int candidates;
     seg_track_t state;
+    logic alternative_valid;
+    seg_track_t alternative;
   } lanes_t;
 
   logic clk = 1'b0;
@@ -46,10 +48,16 @@ module filter_tb #(
 
   // The lane stage reads the predicted state FILTER_LANE_LATENCY - 1 cycles
   // after the window, so step() moves beat_state to boundary_state
-  // FILTER_LANE_LATENCY - 2 steps later.
+  // FILTER_LANE_LATENCY - 2 steps later, and the alternative with it.
   seg_track_t beat_state = '0;
   seg_track_t boundary_state = '0;
   seg_track_t state_queue [$];
+  logic beat_alternative_valid = 1'b0;
+  seg_track_t beat_alternative = '0;
+  logic boundary_alternative_valid = 1'b0;
+  seg_track_t boundary_alternative = '0;
+  logic alternative_valid_queue [$];
+  seg_track_t alternative_queue [$];
 
   logic [VERIFIERS-1:0] result_valid;
   logic [VERIFIERS-1:0][6:0] result_start;
@@ -85,6 +93,15 @@ module filter_tb #(
   int capsule_reordered = 0;
   int capsule_kept = 0;
 
+  // Coverage of the alternative
+  int alternative_beats = 0;
+  int alternative_behind = 0;
+  int alternative_alone = 0;
+  int alternative_kept = 0;
+  int alternative_shared = 0;
+  int alternative_ignored = 0;
+  int capsule_alternative_kept = 0;
+
   filter #(.VERIFIERS(VERIFIERS)) dut (.*);
 
   // The window a stage on, as the segment gives it
@@ -105,7 +122,7 @@ module filter_tb #(
           end
         end
       end
-      if (!boundary_state.sync) begin
+      if (!boundary_state.sync && !(boundary_alternative_valid && boundary_alternative.sync)) begin
         order_checks++;
         if (dut.next_valid !== order_valid || dut.next_start !== order_start) begin
           errors++;
@@ -212,6 +229,22 @@ module filter_tb #(
                      state.count, state.remain);
   endfunction
 
+  // Boundary starts that a predicted state names: the pending header, then
+  // the boundary after it, or the one boundary that starts in the beat
+  function automatic void expected_starts(input seg_track_t state, ref int starts [$]);
+    if (state.sync && state.pending) begin
+      starts.push_back(96 - int'(state.count));
+      if (state.known && state.remain <= 25'd8) starts.push_back(96 + int'(state.remain));
+    end else if (state.sync && state.remain <= 25'd8) begin
+      starts.push_back(96 + int'(state.remain));
+    end
+  endfunction
+
+  function automatic string states_text(input lanes_t lanes);
+    return $sformatf("state %s, alternative %s%s", state_text(lanes.state), lanes.alternative_valid ? "" : "(not valid) ",
+                     state_text(lanes.alternative));
+  endfunction
+
   // Class of a predicted state, for the coverage counts
   function automatic int kind_of(input seg_track_t state);
     if (!state.sync) return 0;
@@ -227,10 +260,13 @@ module filter_tb #(
     int hlen;
     int previous;
     int boundaries [$];
+    int alternatives [$];
+    int ignored [$];
     int found [$];
     int order [$];
     int kind;
     int taken;
+    int predicted_taken;
     bit moved;
     bit keeps;
 
@@ -242,13 +278,12 @@ module filter_tb #(
       head.plen[offset] = start + 7 <= 127 ? window[8*(start + 4) +: 24] : 24'd0;
     end
 
-    // Predicted boundary starts: the pending header, then the boundary after
-    // it, or the one boundary that starts in the beat
-    if (beat_state.sync && beat_state.pending) begin
-      boundaries.push_back(96 - int'(beat_state.count));
-      if (beat_state.known && beat_state.remain <= 25'd8) boundaries.push_back(96 + int'(beat_state.remain));
-    end else if (beat_state.sync && beat_state.remain <= 25'd8) begin
-      boundaries.push_back(96 + int'(beat_state.remain));
+    // Boundary starts of the prediction and of its alternative
+    expected_starts(beat_state, boundaries);
+    if (beat_alternative_valid) begin
+      expected_starts(beat_alternative, alternatives);
+    end else begin
+      expected_starts(beat_alternative, ignored);
     end
 
     // Candidates in order of start
@@ -264,10 +299,23 @@ module filter_tb #(
       previous = start;
     end
 
-    // Boundary spans first, then the rest by start
+    // Boundary spans of the prediction first, then those of the alternative
+    // that the prediction does not have, then the rest by start
     foreach (boundaries[index]) begin
       foreach (found[candidate]) begin
         if (found[candidate] == boundaries[index]) order.push_back(candidate);
+      end
+    end
+    predicted_taken = order.size();
+    foreach (alternatives[index]) begin
+      foreach (found[candidate]) begin
+        if (found[candidate] == alternatives[index]) begin
+          if (found[candidate] inside {boundaries}) begin
+            alternative_shared++;
+          end else begin
+            order.push_back(candidate);
+          end
+        end
       end
     end
     taken = order.size();
@@ -287,6 +335,8 @@ module filter_tb #(
     lanes.pdu_type = '0;
     lanes.candidates = found.size();
     lanes.state = beat_state;
+    lanes.alternative_valid = beat_alternative_valid;
+    lanes.alternative = beat_alternative;
     for (int lane = 0; lane < VERIFIERS && lane < order.size(); lane++) begin
       int start;
       start = found[order[lane]];
@@ -303,17 +353,28 @@ module filter_tb #(
     // Coverage: boundary lanes, order changes and spans that start order would drop
     kind = kind_of(beat_state);
     kind_beats[kind]++;
-    if (taken > 0) kind_boundary_lanes[kind]++;
-    if (taken == 2) two_boundaries++;
-    if (window_valid && taken < boundaries.size()) missed_boundaries++;
+    if (predicted_taken > 0) kind_boundary_lanes[kind]++;
+    if (predicted_taken == 2) two_boundaries++;
+    if (window_valid && predicted_taken < boundaries.size()) missed_boundaries++;
     moved = 1'b0;
     keeps = 1'b0;
     for (int lane = 0; lane < VERIFIERS && lane < order.size(); lane++) begin
       if (order[lane] != lane) moved = 1'b1;
-      if (lane < taken && order[lane] >= VERIFIERS) keeps = 1'b1;
+      if (lane < predicted_taken && order[lane] >= VERIFIERS) keeps = 1'b1;
+      if (lane >= predicted_taken && lane < taken && order[lane] >= VERIFIERS) alternative_kept++;
     end
     if (moved) reordered++;
     if (keeps) boundaries_kept++;
+
+    // Coverage of the alternative's lanes, and of an alternative left out
+    if (taken > predicted_taken && taken > 0 && VERIFIERS > predicted_taken) begin
+      alternative_beats++;
+      if (predicted_taken > 0) alternative_behind++;
+      if (!beat_state.sync) alternative_alone++;
+    end
+    foreach (found[candidate]) begin
+      if (found[candidate] inside {ignored} && !(found[candidate] inside {boundaries})) alternative_ignored++;
+    end
     foreach (found[candidate]) begin
       if (beat_state.sync && (!beat_state.pending || beat_state.known) && beat_state.remain > 25'd8 &&
           found[candidate] == 96 + int'(beat_state.remain[6:0])) begin
@@ -355,15 +416,15 @@ module filter_tb #(
       lanes = lane_pending.pop_front();
       checks++;
       if (lane_valid !== lanes.valid) begin
-        report_error($sformatf("lane_valid %b expected %b (%0d candidates, state %s)", lane_valid, lanes.valid,
-                               lanes.candidates, state_text(lanes.state)));
+        report_error($sformatf("lane_valid %b expected %b (%0d candidates, %s)", lane_valid, lanes.valid,
+                               lanes.candidates, states_text(lanes)));
       end
       for (int lane = 0; lane < VERIFIERS; lane++) begin
         if (lanes.valid[lane] &&
             (lane_start[7*lane +: 7] !== lanes.start[lane] || lane_span[2*lane +: 2] !== lanes.span[lane])) begin
-          report_error($sformatf("lane %0d start %0d span %b expected %0d %b (state %s)", lane,
+          report_error($sformatf("lane %0d start %0d span %b expected %0d %b (%s)", lane,
                                  lane_start[7*lane +: 7], lane_span[2*lane +: 2], lanes.start[lane], lanes.span[lane],
-                                 state_text(lanes.state)));
+                                 states_text(lanes)));
         end
       end
     end
@@ -390,8 +451,12 @@ module filter_tb #(
     @(posedge clk);
     #0.1;
     state_queue.push_back(beat_state);
+    alternative_valid_queue.push_back(beat_alternative_valid);
+    alternative_queue.push_back(beat_alternative);
     if (state_queue.size() > FILTER_LANE_LATENCY - 2) begin
       boundary_state = state_queue.pop_front();
+      boundary_alternative_valid = alternative_valid_queue.pop_front();
+      boundary_alternative = alternative_queue.pop_front();
     end
     cycles++;
     compare();
@@ -532,10 +597,8 @@ module filter_tb #(
     return remain < least ? least : remain;
   endfunction
 
-  // Random window under a random predicted state, with headers at its boundaries
-  task automatic sync_window(input bit crowded);
-    seg_track_t state;
-    int kind;
+  // Draw a predicted state of one kind and plant headers at its boundaries
+  task automatic draw_state(input int kind, output seg_track_t state);
     int count;
     int remain;
     int span;
@@ -544,33 +607,11 @@ module filter_tb #(
     bit long_header;
     bit digest;
 
-    for (int index = 0; index < 32; index++) begin
-      window[32*index +: 32] = $urandom;
-    end
-
-    // Plant the look-alikes first, so the boundary headers written over them stay whole
-    if (crowded) begin
-      for (int start = 21 + $urandom_range(0, 7); start <= 56; start += 8) begin
-        plant(start, 1'b1, $urandom_range(0, 1) == 1, 0);
-      end
-      for (int start = 69 + $urandom_range(0, 7); start <= 104; start += 8) begin
-        plant(start, 1'b0, $urandom_range(0, 1) == 1, 0);
-      end
-    end else begin
-      repeat ($urandom_range(0, 5)) begin
-        long_header = $urandom_range(0, 2) == 0;
-        plant(long_header ? $urandom_range(21, 56) : $urandom_range(69, 104), long_header, $urandom_range(0, 1) == 1,
-              $urandom_range(0, 4) == 0 ? $urandom_range(1, 6) : 0);
-      end
-    end
-
-    // Draw the state and plant its boundary headers
     state = '0;
     state.sync = 1'b1;
     state.span = 2'($urandom);
     state.count = 7'($urandom);
     state.remain = 25'($urandom);
-    kind = $urandom_range(0, KINDS - 1);
     rule = $urandom_range(0, 5) == 0 ? $urandom_range(1, 6) : 0;
     long_header = $urandom_range(0, 2) == 0;
     digest = $urandom_range(0, 1) == 1;
@@ -625,7 +666,73 @@ module filter_tb #(
       end
     endcase
 
+  endtask
+
+  // Random window under a random predicted state and alternative, with
+  // headers at their boundaries
+  task automatic sync_window(input bit crowded);
+    seg_track_t state;
+    seg_track_t alternative;
+    int remain;
+    bit long_header;
+
+    for (int index = 0; index < 32; index++) begin
+      window[32*index +: 32] = $urandom;
+    end
+
+    // Plant the look-alikes first, so the boundary headers written over them stay whole
+    if (crowded) begin
+      for (int start = 21 + $urandom_range(0, 7); start <= 56; start += 8) begin
+        plant(start, 1'b1, $urandom_range(0, 1) == 1, 0);
+      end
+      for (int start = 69 + $urandom_range(0, 7); start <= 104; start += 8) begin
+        plant(start, 1'b0, $urandom_range(0, 1) == 1, 0);
+      end
+    end else begin
+      repeat ($urandom_range(0, 5)) begin
+        long_header = $urandom_range(0, 2) == 0;
+        plant(long_header ? $urandom_range(21, 56) : $urandom_range(69, 104), long_header, $urandom_range(0, 1) == 1,
+              $urandom_range(0, 4) == 0 ? $urandom_range(1, 6) : 0);
+      end
+    end
+
+    // Draw the alternative ahead of the prediction, whose headers then stay whole
+    beat_alternative_valid = 1'b1;
+    alternative = '0;
+    case ($urandom_range(0, 5))
+      0: begin
+        beat_alternative_valid = 1'b0;
+        draw_state($urandom_range(0, KINDS - 1), state);
+      end
+      1: begin
+        // A state that is not valid names headers that must get no lane
+        beat_alternative_valid = 1'b0;
+        draw_state($urandom_range(1, 4), alternative);
+        draw_state($urandom_range(0, KINDS - 1), state);
+      end
+      2: begin
+        draw_state($urandom_range(0, KINDS - 1), state);
+        alternative = state;
+      end
+      3: begin
+        // Share the pending header, or the boundary in the beat, and differ in the one after
+        draw_state($urandom_range(1, 4), state);
+        alternative = state;
+        if (state.pending) begin
+          remain = $urandom_range(0, 8);
+          alternative.known = 1'b1;
+          alternative.remain = 25'(remain);
+          plant(96 + remain, 1'b0, $urandom_range(0, 1) == 1, 0);
+        end
+      end
+      default: begin
+        draw_state($urandom_range(0, KINDS - 1), alternative);
+        draw_state($urandom_range(0, KINDS - 1), state);
+      end
+    endcase
+
     beat_state = state;
+    beat_alternative = alternative;
     window_valid = $urandom_range(0, 15) != 0;
     tail_count = $urandom_range(0, 7) == 0 ? 7'($urandom_range(0, 96)) : 7'd96;
     beat_count = $urandom_range(0, 3) == 0 ? 6'($urandom_range(1, 32)) : 6'd32;
@@ -683,6 +790,17 @@ module filter_tb #(
       state.count = 7'(count);
       state.known = count >= 8;
       state.remain = count >= 8 ? 25'(length - count) : 25'($urandom);
+    end
+
+    // Half the windows follow the PDUs through the alternative, behind a
+    // prediction that went to a look-alike and waits for its far boundary
+    beat_alternative_valid = $urandom_range(0, 1) == 1;
+    beat_alternative = '0;
+    if (beat_alternative_valid) begin
+      beat_alternative = state;
+      state = '0;
+      state.sync = 1'b1;
+      state.remain = 25'($urandom_range(4000, 4200));
     end
     beat_state = state;
     window_valid = 1'b1;
@@ -756,16 +874,20 @@ module filter_tb #(
 
     capsule_reordered = reordered;
     capsule_kept = boundaries_kept;
+    capsule_alternative_kept = alternative_kept;
     for (int index = 0; index < 1000; index++) begin
       capsule_window();
       step();
     end
     capsule_reordered = reordered - capsule_reordered;
     capsule_kept = boundaries_kept - capsule_kept;
-    $display("ok   CapsuleResp windows: %0d checks, %0d errors, %0d reordered, %0d past start order",
-             checks, errors, capsule_reordered, capsule_kept);
+    capsule_alternative_kept = alternative_kept - capsule_alternative_kept;
+    $display("ok   CapsuleResp windows: %0d checks, %0d errors, %0d reordered, %0d past start order, %0d lanes of the alternative past start order",
+             checks, errors, capsule_reordered, capsule_kept, capsule_alternative_kept);
 
     beat_state = '0;
+    beat_alternative_valid = 1'b0;
+    beat_alternative = '0;
     window_valid = 1'b0;
     repeat (FILTER_LANE_LATENCY + VERIFIER_LATENCY + 1) step();
 
@@ -819,6 +941,21 @@ module filter_tb #(
     if (VERIFIERS <= 2 && capsule_kept == 0) begin
       errors++;
       $display("FAIL no CapsuleResp boundary kept from a look-alike");
+    end
+
+    // Check the coverage of the alternative
+    $display("filter_tb: alternative lanes in %0d beats, %0d of them behind the prediction's, %0d with the prediction hunting",
+             alternative_beats, alternative_behind, alternative_alone);
+    $display("filter_tb: %0d alternative lanes past start order, %0d boundaries shared with the prediction, %0d named by an alternative not valid",
+             alternative_kept, alternative_shared, alternative_ignored);
+    if (alternative_beats == 0 || alternative_behind == 0 || alternative_alone == 0 || alternative_kept == 0 ||
+        alternative_shared == 0 || alternative_ignored == 0) begin
+      errors++;
+      $display("FAIL alternative cases not reached");
+    end
+    if (VERIFIERS <= 2 && capsule_alternative_kept == 0) begin
+      errors++;
+      $display("FAIL no CapsuleResp boundary of the alternative kept from a look-alike");
     end
     if (order_checks == 0) begin
       errors++;

@@ -79,19 +79,23 @@ bench() {
     fi
 }
 
-# Run the filter bench on a copy of the filter with one line changed. The
-# bench must end with its own FAIL line, and a change that does not apply,
-# a failed build or a bench that stops early fails the case.
+# Run the filter bench on a copy of the filter with the lines that hold a
+# text changed, or only the one of them given by number. The bench must end
+# with its own FAIL line, and a change that does not apply, a failed build
+# or a bench that stops early fails the case.
 broken() {
     local name=$1
     local width=$2
     local from=$3
     local to=$4
+    local occurrence=${5:-0}
     local copy=$work/copies/$name.sv
     local case_name=bad_${name}_$width
     local log=$work/$case_name/run.log
     mkdir -p "$work/copies"
-    FROM=$from TO=$to perl -pe 's/\Q$ENV{FROM}\E/$ENV{TO}/' rtl/filter.sv > "$copy"
+    FROM=$from TO=$to NTH=$occurrence perl -pe \
+        'if (index($_, $ENV{FROM}) >= 0 && (!$ENV{NTH} || ++$seen == $ENV{NTH})) { s/\Q$ENV{FROM}\E/$ENV{TO}/ }' \
+        rtl/filter.sv > "$copy"
     if cmp -s rtl/filter.sv "$copy" || ! grep -qF -- "$to" "$copy"; then
         report "$case_name" fail "$copy, the change did not apply"
         return
@@ -120,27 +124,48 @@ if [ "$mode" = benches ]; then
 else
     # Boundary spans get no lane of their own
     for width in 2 5; do
-        broken no_boundary "$width" "boundary_valid = {|second_hit, |first_hit};" "boundary_valid = '0;"
+        broken no_boundary "$width" "boundary_valid[slot] = |expected_hit[slot];" "boundary_valid[slot] = 1'b0;"
     done
 
     # The boundary after the pending header keeps the order of start
     for width in 2 5; do
-        broken no_second "$width" "second_possible = boundary_state.known && boundary_state.remain <= 25'd8;" \
-            "second_possible = 1'b0;"
+        broken no_second "$width" "expected.second_possible = track.known && track.remain <= 25'd8;" \
+            "expected.second_possible = 1'b0;"
     done
 
-    # The second boundary goes ahead of the first
-    broken swapped 2 "for (int index = 0; index < 2; index++) begin" "for (int index = 1; index >= 0; index--) begin"
+    # The second boundary goes ahead of the first, in the lane loop alone
+    broken swapped 2 "for (int slot = 0; slot < EXPECTED; slot++) begin" \
+        "for (int slot = 1; slot <= EXPECTED; slot += slot % 2 == 1 ? -1 : 3) begin" 3
 
     # Only remain[6:0] is compared, so a boundary 128 bytes on reads as one in the beat
-    broken low_remain 2 "first_possible  = boundary_state.remain <= 25'd8;" \
-        "first_possible  = boundary_state.remain[6:0] <= 7'd8;"
+    broken low_remain 2 "expected.first_possible  = track.remain <= 25'd8;" \
+        "expected.first_possible  = track.remain[6:0] <= 7'd8;"
 
     # The lanes in order of start carry PLEN from one byte too far on
     broken plen 2 "window_late[8*start_of(member)+32 +: 24]" "window_late[8*start_of(member)+40 +: 24]"
 
     # A hunting stream with a pending header gets boundary lanes
-    broken hunt 2 "if (boundary_state.sync && boundary_state.pending) begin" "if (boundary_state.pending) begin"
+    broken hunt 2 "if (track.sync && track.pending) begin" "if (track.pending) begin"
+
+    # The alternative's boundaries get no lane
+    for width in 2 5; do
+        broken no_alternative "$width" "_possible & boundary_alternative_valid," "_possible & 1'b0,"
+    done
+
+    # The alternative's boundaries go ahead of the prediction's
+    for width in 2 5; do
+        broken alternative_first "$width" "for (int slot = 0; slot < EXPECTED; slot++) begin" \
+            "for (int slot = 2; slot >= 0; slot = slot == 3 ? 0 : slot == 1 ? -1 : slot + 1) begin" 3
+    done
+
+    # A boundary of the alternative that the prediction has gets a second lane
+    for width in 2 5; do
+        broken alternative_twice "$width" "assign expected_hit[slot][index] = hit & !expected_hit[0][index] & !expected_hit[1][index];" \
+            "assign expected_hit[slot][index] = hit;"
+    done
+
+    # The alternative counts while not valid
+    broken alternative_always 2 "_possible & boundary_alternative_valid," "_possible,"
 fi
 
 echo "$passed passed, $failed failed"
