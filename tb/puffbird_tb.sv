@@ -3079,7 +3079,7 @@ module puffbird_tb;
   // that completes its span. Note that interface.rst (In sync) still lets a
   // stream lose checks after its hunt has checked a mismatching digest,
   // while this run expects none lost.
-  task automatic run_lanes_mismatch();
+  task automatic run_lanes_mismatch(int gap = 0);
     localparam int COUNT = 24;
     localparam int OFFSETS = 40;
     localparam int SQHD_VALUES = 12;
@@ -3212,12 +3212,14 @@ module puffbird_tb;
         lane_fix_seq = isn + 32'(32 * hunt);
         lane_fix_stream = s;
 
-        // send one beat per cycle
+        // send one beat per cycle, or with gap idle cycles between beats
         first_tag = next_tag;
         beats = 0;
         while (src[s].queued() > 0) begin
           emit(s, 32, first_tag + beats);
           beats++;
+          if (src[s].queued() > 0)
+            pause(gap);
         end
         next_tag += beats;
         drain();
@@ -3800,6 +3802,7 @@ module puffbird_tb;
       "overflow":                        limit_us = 1200.0;
       "lanes", "lanes_found", "lanes_hunt": limit_us = 20.0;
       "lanes_mismatch":                  limit_us = 350.0;
+      "lanes_mismatch_gap":              limit_us = 700.0;
       "hunt_idle":                       limit_us = 40.0;
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                                          limit_us = 30.0;
@@ -3868,6 +3871,7 @@ module puffbird_tb;
                     run_lanes(test_name == "lanes");
       "lanes_hunt": run_lanes_hunt();
       "lanes_mismatch": run_lanes_mismatch();
+      "lanes_mismatch_gap": run_lanes_mismatch(1);
       "hunt_idle":  run_hunt_idle();
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                     run_time();
