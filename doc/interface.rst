@@ -201,15 +201,19 @@ prediction: the stream's state after the beat where the hunt ends at that
 span, as it does when the last one's digest mismatches. A hunt makes an
 alternative only where the stream has none before the beat, or the beat
 decides against the one it has. The alternative is stepped like the
-prediction, and it ends after a beat that leaves it out of sync, unless that
-beat made it or decides it. The prediction and the alternative start from
-the stream's own state, with no alternative, when the stream's previous
-beat came six or more ``seg_clk`` cycles earlier, and from those after that
-beat when it came one to five cycles earlier. The first beat of the stream
-that comes five or more cycles after the beat of the hunt decides the
-alternative by the tracker's state after the hunt's beat: where that state
-is the alternative's, the alternative's state after the deciding beat
-replaces the prediction's, and in either case the alternative ends there.
+prediction except that it never hunts, and it ends after a beat that leaves
+it out of sync, unless that beat made it or decides it. The prediction and
+the alternative start from the stream's own state, with no alternative,
+when the stream's previous beat came six or more ``seg_clk`` cycles
+earlier, and from those after that beat when it came one to five cycles
+earlier. The first beat of the stream that comes five or more cycles after
+the beat of the hunt decides the alternative by the tracker's state after
+the hunt's beat, and the alternative ends there. A beat five cycles after
+the hunt's beat decides after its lanes are chosen: where that state is the
+alternative's, the alternative's state after the beat replaces the
+prediction's. A beat six or more cycles after it decides before: where that
+state is the alternative's, the beat steps from the alternative in place of
+the prediction, and the beat's lanes follow the one that is kept.
 So a stream in sync gets a check at every
 boundary in each beat where at most ``VERIFIERS`` spans end at the
 boundaries of its prediction and its alternative, unless its prediction has
