@@ -79,9 +79,9 @@ Rates).
 The table below is the insertion delay that the hub must balance against,
 from the clock pin through the OCC to the flop and memory clock pins of each
 domain. The block's limits are 380 ps of insertion and 60 ps of skew in
-each mode and domain. The current layout misses the first: its ``core_clk``
-tree reaches 381.6 ps at SS in ``func`` and ``capture`` mode, at a memory
-clock pin.
+each mode and domain. The current layout misses the first: its ``seg_clk``
+tree reaches 390.1 ps at SS in ``func`` and ``capture`` mode, at a flop of a
+gated branch in the splitter, and ``signoff/pending`` lists the miss.
 
 .. include:: generated/clocks.rst
 

@@ -449,3 +449,50 @@ sign-offs.
      - 0
      - 112,558 synthesized (sign-off's count); IR 2.16% / 2.43%
      - ``hunt_prediction.rst``, ``hunt_prediction_signoff.txt``
+   * - 40
+     - a346191 + edits (the alternative's boundaries deduplicated after
+       the match)
+     - synthesis trial
+     - -85 (estimate; the new path ``earlier_alt_q`` to ``lane_start`` at
+       -63.6)
+     -
+     -
+     -
+     -
+     - 117,730 synthesized
+     - ``lane_alternative.rst``
+   * - 41
+     - a346191, clock trees of c68c483
+     - GDS (``make gds``); flow gate on ``6_route`` lists two setup rows
+       (-8.0 ps, ``seg_clk``)
+     - +39.5 / -8.0 (route stage)
+     - 0.0 / -0.1 (route stage)
+     - +3.4 (route stage, FF)
+     - 0
+     - 0
+     - 119,016 synthesized; 143,838 placed; cell area 23,334.1 um2;
+       1,126 hold buffers; floorplan 67.12%
+     - ``lane_alternative.rst``
+   * - 42
+     - a346191, clock trees of c68c483 with ``clock_gate_trial.patch``
+     - GDS from the clock trees on, not signed off
+     -
+     -
+     -
+     - 0
+     -
+     - 146,108 placed; cell area 23,526.4 um2; 1,118 hold buffers;
+       ``seg_clk`` 380.0 ps of insertion at SS
+     - ``lane_alternative.rst``
+   * - 43
+     - a346191, clock trees of c68c483 (layout of run 41)
+     - whole sign-off (``-j 4 --record``): SIGNOFF FAIL, 27 passed,
+       ``slack`` (-0.2 ps, one endpoint), ``mutants`` (80%) and ``goals``
+       (221.92 mW, 23,334 um2) failed
+     - +39.5 / -0.2 (sign-off)
+     - 0 / -0.0002
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0
+     - 118,989 synthesized (sign-off's count); IR 2.14% / 2.22%
+     - ``lane_alternative.rst``, ``lane_alternative_signoff.txt``

@@ -13,60 +13,70 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 ![Layout](runs/layout.png)
 
 **The head of main: not signed off.** Its whole sign-off ended in
-SIGNOFF FAIL: 28 checks passed, the two release 1.1 goals of
-`signoff/puffbird_cpe.toml` failed, power at the workload 219.98 mW (at
-most 200) and cell area 22,470 um2 (at most 18,600), and `faults` failed
-on the planted missing reset, whose expected message named 16 output
-offers where the reset test on this RTL makes 19. The reset test did fail
-on that fault (2 of 25 checks), and with the expected message updated in
-`signoff/handoff.toml`, `signoff run --only faults` passed 6 of 6. Its RTL repairs faults
-seen at the ports of 1.1. A hunting stream keeps the bytes of a header that
-may cross a pause, so idle cycles no longer end its run. The time base and
-the core time are right after a reset whatever `in_time` holds. A boundary
-predictor gives the verifier lanes to a stream's boundary headers first,
-so look-alike headers in ordinary completions no longer take their checks,
-in sync or after a hunt: the predictor steps a hunt as the tracker will,
-with every digest taken as matching, and the lane choice takes a pipeline
-stage of its own for it, so a record reaches the FIFO one `seg_clk` cycle
-later (`runs/lane_repair.rst`, `runs/hunt_prediction.rst`). After a
-segment reset the record FIFO's read side waits until its synchronized
-write pointer reads zero, so the two clocks may run at any ratio
-(`runs/flush_ratio.rst`). The predictor and its stage add 17,580 cells
-after synthesis and 3,666 um2 of cell area (19.5%) to the layout of the
-other port repairs, so the layout gives up the 1.1 goals of power and cell
-area and fills the
-frozen outline to 66.15% at the floorplan, against the plan's 62%. The
-`core_clk` tree's insertion delay at SS is 381.6 ps, 1.6 ps over the
-380 ps that the block holds every domain to (`make check-clocks`). The
-table is of this layout: the whole sign-off (`signoff run -j 3 --record`,
-17:02 to 19:39 UTC on 2026-12-25) and the project's own checks, on the
-layout built from d551d7c.
+SIGNOFF FAIL: 27 checks passed, and three failed. `slack` misses setup by
+0.2 ps at SS on one endpoint (the predictor's `loop_q` to the filter's
+`lane_start`), which the ECO stage left; `mutants` caught 24 of the 30
+mutants of its draw, 80% against 85%, because three survivors lie in the
+new lane logic that sign-off's bench did not exercise; and the two release
+1.1 goals of `signoff/puffbird_cpe.toml` failed, power at the workload
+221.92 mW (at most 200) and cell area 23,334 um2 (at most 18,600). The
+bench list of `design.json` now adds the `lanes` and `time` runs; they kill
+survivor 10 in the project's own simulation, and whether sign-off's
+mutants check reaches 85% with them is shown by `make signoff-function`
+(`runs/lane_alternative.rst`).
+
+Its RTL repairs faults seen at the ports of 1.1. A hunting stream keeps
+the bytes of a header that may cross a pause, so idle cycles no longer end
+its run. The time base and the core time are right after a reset whatever
+`in_time` holds. A boundary predictor gives the verifier lanes to a
+stream's boundary headers first, so look-alike headers in ordinary
+completions no longer take their checks, in sync or after a hunt: the
+predictor steps a hunt as the tracker will, with every digest taken as
+matching, and keeps the hunt's outcome for the case that the last checked
+digest mismatches as an alternative, whose boundary spans take the next
+lanes until the tracker's state decides between the two. The lane choice
+takes a pipeline stage of its own, so a record is written into the FIFO
+14 `seg_clk` edges after the beat that ends its header
+(`runs/lane_repair.rst`, `runs/hunt_prediction.rst`,
+`runs/lane_alternative.rst`). After a segment reset the record FIFO's read
+side waits until its synchronized write pointer reads zero, so the two
+clocks may run at any ratio (`runs/flush_ratio.rst`). The predictor, its
+stage and its alternative give up the 1.1 goals of power and cell area and
+fill the frozen outline to 67.12% at the floorplan, against the plan's
+62%. The `core_clk` tree now meets 380 ps of insertion (360.4 ps at SS),
+since a clock gate's root buffer that drives a memory keeps its size, but
+the `seg_clk` tree reaches 390.1 ps at SS at gated branches of two buffer
+levels, listed in `signoff/pending`; a trial that sizes those branches up
+reached 380.0 ps without margin (`runs/clock_gate_trial.patch`, not
+applied). The table is of this layout: the whole sign-off (`signoff run -j
+4 --record`, 00:55 to 03:01 UTC on 2026-12-26) and the project's own
+checks, on the layout built from a346191 with the clock trees of c68c483.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Cells after synthesis | about 83,000 | 111,510 (93,930 without the boundary predictor and its stage) | synthesis of d551d7c, `VERIFIERS` 2 |
+| Cells after synthesis | about 83,000 | 119,016 (93,930 without the boundary predictor, its stage and its alternative) | synthesis of a346191, `VERIFIERS` 2 |
 | `VERIFIERS` | 2 to 5, nearest 83,000 cells | 2, the lowest allowed | first synthesis, e7b567d: 144,886 cells at 4, 123,921 at 2 (`runs/verifiers.rst`) |
-| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | +16.4 ps worst | whole sign-off |
-| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +8.1 ps worst (FF) | whole sign-off |
-| Insertion delay per domain, every mode | <= 380 ps | missed: `core_clk` 381.6 ps at SS in func and capture mode (369.8 ps in shift), `seg_clk` 331.4 to 344.8 ps at SS; 219.1 to 247.9 ps at FF; macro clock pins at most 381.6 ps | `make check-clocks` |
-| Clock skew per domain, every mode | <= 60 ps | 32.4 ps at most | `make check-clocks` |
+| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | missed: -0.2 ps on 1 of 65,386 endpoints in func and capture (`seg_clk`) | whole sign-off |
+| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +7.4 ps worst (FF) | whole sign-off |
+| Insertion delay per domain, every mode | <= 380 ps | missed, listed `check-clocks/seg_clk`: `seg_clk` 390.1 ps at SS in func and capture mode (376.3 ps in shift); `core_clk` 360.4 ps at SS; 245.0 ps at most at FF; macro clock pins at most 383.1 ps | `make check-clocks` |
+| Clock skew per domain, every mode | <= 60 ps | 35.7 ps at most | `make check-clocks` |
 | Slew, capacitance, fanout | within limits | pass (19 of 19) | whole sign-off |
-| SLVT share of cells | <= 32% | 27.05% of 137,458 cells | `make check-slvt` |
-| `scan_en` tree, latest arrival | within the check's 10,240 ps | 3,003.6 ps through 1,705 buffers | `make check-scan-enable` |
+| SLVT share of cells | <= 32% | 31.04% of 143,838 cells | `make check-slvt` |
+| `scan_en` tree, latest arrival | within the check's 10,240 ps | 2,569.3 ps through 1,732 buffers | `make check-scan-enable` |
 | Reset, OCC (RTL) and scan shift simulations | pass | 25, 20 and 26 checks passed | `make reset`, `tests/occ`, `tests/scan` |
-| Static IR drop per rail | <= 3% | 2.16% VDD, 2.43% VSS (15.1 and 17.0 mV) at the 35 bump points of each rail | whole sign-off |
-| Power at the workload | <= 200 mW (1.1 goal) | 219.98 mW: missed (197.58 mW in 1.1) | whole sign-off `goals` |
+| Static IR drop per rail | <= 3% | 2.14% VDD, 2.22% VSS (14.9 and 15.5 mV) at the 35 bump points of each rail | whole sign-off |
+| Power at the workload | <= 200 mW (1.1 goal) | 221.92 mW: missed (197.58 mW in 1.1) | whole sign-off `goals` |
 | DRC, LVS, routing | clean | pass: DRC 3 of 3 on 175 of the 875 windows (the 15 rules that stock blocks break too are not judged), LVS 7 of 7, routing 6 of 6 | whole sign-off |
 | Die area, outline frozen with the 1.1 RTL | <= 83,860 um2 | 83,141 um2 (340.632 x 244.080 um) | whole sign-off |
-| Utilization at floorplan | 62% | 66.15%, listed miss `floorplan/utilization` | `make check-floorplan` |
-| Cell area | <= 18,600 um2 (1.1 goal) | 22,470.4 um2 in 137,458 cells, 1,248 hold buffers: missed | `make cell-area`; whole sign-off `goals` |
+| Utilization at floorplan | 62% | 67.12%, listed miss `floorplan/utilization` | `make check-floorplan` |
+| Cell area | <= 18,600 um2 (1.1 goal) | 23,334.1 um2 in 143,838 cells, 1,126 hold buffers: missed | `make cell-area`; whole sign-off `goals` |
 | `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, whole sign-off |
 | `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, whole sign-off |
-| Bench, gate-level runs, coverage, mutants, equivalence | pass | pass: bench 17 of 17, gate-level runs 24 of 24, coverage 3 of 3, mutants 2 of 2 (each survivor has a unit case or a formal check, `tests/unit/seg/mutants.sh`, `runs/hunt_prediction.rst`), equivalence 6 of 6 | whole sign-off; `make eqcheck` EQUIVALENT |
-| Project testbench | pass | 23 passed | `tests/bench/run.sh` |
+| Bench, gate-level runs, coverage, mutants, equivalence | pass | bench 17 of 17, gate-level runs 24 of 24, coverage 3 of 3, equivalence 6 of 6; mutants missed: 24 of 30 caught (80%, at least 85%), survivors 3, 5, 10, 11, 12 and 18 | whole sign-off; `make eqcheck` EQUIVALENT |
+| Project testbench | pass | 24 passed | `tests/bench/run.sh` |
 | OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | 318 checks passed at SS and FF; fails 84 windows on a netlist with the gate enable tied high | `make occ-gate` |
 | Hand-off views equal the committed ones | equal | 9 of 9 | whole sign-off (`rebuilt`) |
-| Planted faults caught | every one | 6 of 6 with the reset fault's message updated; 5 of 6 in the whole sign-off | `signoff run --only faults`; whole sign-off |
+| Planted faults caught | every one | 6 of 6 | whole sign-off |
 
 The figures of the whole sign-off are recorded in `runs/signoff.csv`.
 
@@ -119,10 +129,12 @@ The repairs of faults seen at the ports of 1.1 change the RTL once more
 (`doc/design_review.rst`, F1 to F3): 5a9940c for hunting across idle
 cycles and the times after a reset, f0aee3c for the boundary predictor of
 the verifier lanes, d551d7c for the predictor's step of a hunt and its
-lane stage, and e7a3023 for the record FIFO's flush at any clock ratio.
-The outline of 1.1 stays, and the netlist fills it to 66.15% at the
-floorplan, a miss of the 62% starting utilization that `signoff/pending`
-lists (`runs/lane_repair.rst`, `runs/hunt_prediction.rst`).
+lane stage, e7a3023 for the record FIFO's flush at any clock ratio, and
+a346191 for the predictor's alternative after a hunt. The outline of 1.1
+stays, and the netlist fills it to 67.12% at the floorplan, a miss of the
+62% starting utilization that `signoff/pending` lists
+(`runs/lane_repair.rst`, `runs/hunt_prediction.rst`,
+`runs/lane_alternative.rst`).
 
 The block is one flat level, so its own timing is the flat timing; no
 hierarchy has to be timed across.
