@@ -489,7 +489,7 @@ sign-offs.
      - whole sign-off (``-j 4 --record``): SIGNOFF FAIL, 27 passed,
        ``slack`` (-0.2 ps, one endpoint), ``mutants`` (80%) and ``goals``
        (221.92 mW, 23,334 um2) failed
-     - +39.5 / -0.2 (sign-off)
+     - -0.2 (sign-off, worst, seg_clk)
      - 0 / -0.0002
      - +7.4 (sign-off, FF)
      - 0

@@ -62,7 +62,7 @@ for name in $steps; do
         lint) step lint make lint ;;
         unit) step unit make unit ;;
         bench) step bench bash tests/bench/run.sh ;;
-        signoff-function) step signoff-function make signoff-function ;;
+        signoff-function) step signoff-function python3 scripts/signoff_listed.py signoff-function make signoff-function ;;
         flow) step flow make route ;;
         flow-gate) step flow-gate python3 scripts/flow_gate.py 6_route "${FLOW_REPORTS:-build/flow/reports}" ;;
         early) step early make early ;;

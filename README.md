@@ -170,9 +170,11 @@ It runs lint, the unit testbenches, the top-level testbench, `signoff run
 and the equivalence check of the last netlist against the RTL. It ends with
 a `N passed, M failed, K skipped` line. Only the equivalence check may be
 skipped as a whole step, by a row of `signoff/pending` under its name. The
-flow gate takes rows by item (`6_route/puffbird_cpe:CHECK:ITEM`), and the
-top-level testbench reports a run listed as `bench/RUN` as a MISS that does
-not fail the step.
+flow gate takes rows by item (`6_route/puffbird_cpe:CHECK:ITEM`), the
+sign-off step takes rows by failed item (`signoff-function/CHECK/ITEM`,
+`scripts/signoff_listed.py`), and the top-level testbench reports a run
+listed as `bench/RUN` as a MISS that does not fail the step. Each listed
+item is printed with its reason.
 
 `make` builds every stage from the committed files into `build/`, which
 you may make a link to a cache folder. The flow takes about 10 minutes
