@@ -281,3 +281,39 @@ that the documents allow, each with its input worked cycle by cycle.
        record marked as a load goes to the core first after either reset.
      - ``time_a``, ``time_b``, ``time_c``, ``time_seg39``, ``time_seg47``,
        ``time_core39``, ``time_core47``
+
+Findings at the verifier lanes after a mismatch
+-----------------------------------------------
+
+Two faults seen at the ports of 4025279 with ``VERIFIERS`` 2 and
+back-to-back 28-byte CapsuleResp PDUs of submission queue 24, whose SQHD
+can read as a header at PDU byte 16 (a look-alike).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - F4
+     - A digest mismatches in sync. The prediction follows the header's
+       PLEN, and in the first beat of the hunt the lanes go in order of
+       start to spans that began before the hunt, so the header that the
+       hunt guarantees goes unchecked and its record is lost without a
+       count.
+     - Candidates that the PLEN of a plausible header earlier in the
+       window reaches (linked spans) take the lanes ahead of the other
+       candidates, and the tracker's hunt takes the good lane that starts
+       last.
+     - ``lanes_digest_error``
+   * - F5
+     - A mismatch in sync, or a hunt that ends at another header than the
+       predicted one (a capture that starts inside a PDU), leaves the
+       prediction on a chain that the tracker does not follow. At line rate
+       look-alikes then take the lanes ahead of boundaries, and responses
+       are lost to ``UNCHECKED``.
+     - As F4: the tracker's boundaries are linked spans, which come before
+       the look-alikes.
+     - ``lanes_resync``, ``lanes_mismatch``

@@ -190,8 +190,12 @@ record. A capsule on the other parity makes none and counts in ``PARITY``.
 
 The block checks up to ``VERIFIERS`` header digests per beat. The spans at
 the stream's predicted boundaries take them first, then the spans at the
-boundaries of its alternative prediction, if it has one, and the other
-plausible spans that end in the beat take the rest in order of start. The
+boundaries of its alternative prediction, if it has one. The other
+plausible spans that end in the beat take the rest, the linked spans
+first and then the others, each in order of start. A span is linked when
+a plausible header that starts at least 24 bytes before it, in the beat or
+in the stream's last 75 bytes before the beat, has a PLEN that ends its PDU
+where the span starts. The
 prediction follows the stream as described here and under Hunting, with
 every digest taken as matching, so a hunting stream is predicted to find
 sync at the last of its checked spans that carries a digest. Where the hunt
@@ -216,11 +220,14 @@ state is the alternative's, the beat steps from the alternative in place of
 the prediction, and the beat's lanes follow the one that is kept.
 So a stream in sync gets a check at every
 boundary in each beat where at most ``VERIFIERS`` spans end at the
-boundaries of its prediction and its alternative, unless its prediction has
-gone wrong since its last beat that came six or more cycles after the one
-before. It goes wrong where a digest mismatched while the stream was in
-sync, or where a hunt found neither the predicted header nor the
-alternative's (see Hunting). The in-sync header that gets no check keeps
+boundaries of its prediction and its alternative. Its prediction goes wrong
+where a digest mismatched while the stream was in sync, or where a hunt
+found neither the predicted header nor the alternative's (see Hunting), and
+stays wrong until a beat of the stream comes six or more cycles after the
+one before. Meanwhile each boundary whose PDU before it starts in the beat
+or in the stream's last 75 bytes before it is a linked span, and it gets
+its check where fewer than ``VERIFIERS`` spans that end in the beat come
+before it in the order above. The in-sync header that gets no check keeps
 the boundaries but makes no record, and counts in ``UNCHECKED``.
 
 Hunting
@@ -234,15 +241,15 @@ it in that beat make no record. The stream is then in sync at that header,
 which makes its record as above, and the rest of the beat is processed in
 sync. ``SYNC_FOUND`` counts these events.
 
-Candidates are checked in the order of their start, up to ``VERIFIERS`` per
-beat. The prediction above takes a header whose digest mismatched as
+Candidates are checked in the order given under In sync, up to
+``VERIFIERS`` per beat. The prediction above takes a header whose digest mismatched as
 matching where the stream was in sync, and where the hunt had checked it
 last and the alternative does not hold either. So while the stream's beats
 come within five cycles of each other the spans at the boundaries that this
 header's PLEN gives are checked first, until the predicted chain meets a
 header that is not plausible. This gives the
 following guarantee, which payload that reads as headers at those predicted
-boundaries can break: a hunting stream is in sync at the
+boundaries or as linked spans can break: a hunting stream is in sync at the
 latest at the first digest-carrying header after the gap whose whole span
 arrives in one run of the stream, that is, in beats of that stream with no
 other accepted beat between them (a configuration beat or a dropped beat

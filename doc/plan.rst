@@ -166,21 +166,32 @@ no special path.
 The filter decodes a possible common header at every start position of the
 window. The candidates whose span ends in the current beat take the
 verifier lanes: first the spans at the boundaries that the predictor
-expects, then the rest in the order of their start. The predictor repeats
+expects, then the linked spans, which start where the PLEN of a plausible
+header earlier in the window ends its PDU, then the rest, each in the order
+of their start. The predictor repeats
 the tracker's boundary loop in the filter's cycle with every digest taken
 as matching, from its own result for a stream whose previous beat is still
 in the pipeline ahead of the tracker, and from the tracker's state or the
 context otherwise, because the tracker learns a beat's boundaries only
-after its verifiers. A hunting stream's lanes are the candidates in order
-of start, so the predictor takes the last of them with a digest as the
-header that the hunt finds, and keeps the one with a digest before it as an
-alternative, in case the last digest mismatches. The alternative is stepped
+after its verifiers. A digest that mismatches in sync, or a hunt that ends
+at another header than the predicted one, leaves the prediction on a chain
+that the tracker does not follow until the stream pauses for six cycles.
+The linked spans keep the tracker's boundaries checked meanwhile, because
+a stream in sync finds each boundary at the end of the PDU before it. A
+hunting stream's lanes are the linked candidates and then the others,
+held in order of start, so the predictor takes the last of them with a
+digest as the header that the hunt finds, and keeps the one with a digest
+before it as an alternative, in case the last digest mismatches. The
+tracker's hunt likewise takes the good lane that starts last. The
+alternative is stepped
 beside the prediction, its boundary spans take the lanes after the
 prediction's, and the tracker's state after the hunt's beat, six stages
-back, decides between the two. The filter counts the candidates in order of
-start one stage ahead of the lane choice and registers them with their
+back, decides between the two. The filter counts the candidates one stage
+ahead of the lane choice and registers them with their
 PLEN, so that the predictor's loop can step a hunt in the same cycle as the
-lane choice. Each verifier
+lane choice. It matches the predicted boundaries both against the state of
+the predictor's loop and against the state of an earlier beat, and selects
+between the two lane sets at the lane registers. lane choice. Each verifier
 computes CRC32C over the 24 or 72 header bytes and compares the digest. The
 tracker stage follows the verifiers, so for every beat it knows the result
 of each lane. A hunting stream enters sync at the last confirmed header of
@@ -222,14 +233,16 @@ accepts the beat in which its header's span ends.
    * - 4
      - window assembly
    * - 5
-     - window register, filter field compares and candidate decode,
-       crossing flags, stream tail after the beat
+     - window register, filter field compares, candidate decode and link
+       marks, crossing flags, stream tail after the beat
    * - 6
-     - candidate register, candidates counted in order of start with their
-       PLEN, earliest crossing start, predictor's header decode
+     - candidate register, linked and other candidates counted in order of
+       start with their PLEN, earliest crossing start, predictor's header
+       decode
    * - 7
      - order register, boundary prediction and its alternative for the
-       beat or the hunt, lane selection
+       beat or the hunt, lane selection from the loop's state and from an
+       earlier beat's, chosen at the lane registers
    * - 8
      - lane registers and window copies, verifier block and CRC32C parts,
        field alignment
@@ -264,8 +277,10 @@ are zero.
 Each verifier takes a 91-byte block of the window, zeroes the bytes outside
 the span and sums the CRC32C in eight parts in its first stage, and
 compares the sum with a residue that depends on the start offset in its
-second. The filter decodes the candidates in the window register's stage
-and selects the lanes two stages later. Two plausible headers never start
+second. The filter decodes the candidates in the window register's stage,
+with a mark on each one that the PLEN of a plausible header at window
+positions 21 to 80 reaches (PLEN bits 6:4 and 3:0 decoded apart, so that
+each link is one AND), and selects the lanes two stages later. Two plausible headers never start
 closer than three bytes apart (the flags byte after a start has bits 7:4 at
 zero and the byte two after it is HLEN), so the lane count runs over 24
 groups of three starts.

@@ -12,9 +12,10 @@ module filter
   input  logic [1023:0] window_late,
   input  logic [6:0] tail_count,
   input  logic [5:0] beat_count,
-  input  seg_track_t boundary_state,
-  input  logic boundary_alternative_valid,
-  input  seg_track_t boundary_alternative,
+  input  logic boundary_loop,
+  input  seg_track_t [1:0] boundary_state,
+  input  logic [1:0] boundary_alternative_valid,
+  input  seg_track_t [1:0] boundary_alternative,
   output logic [38:0] head_plausible,
   output logic [77:0] head_span,
   output logic [935:0] head_plen,
@@ -181,6 +182,47 @@ module filter
     assign digest[index] = header.digest;
   end
 
+  // Mark each candidate that the PLEN of an earlier plausible header in the
+  // window reaches. A stream in sync finds its boundaries on such a chain,
+  // so these spans take the lanes ahead of other candidates, also while the
+  // prediction has lost the chain after a digest mismatch or a hunt.
+  localparam int SOURCE_FIRST = SEG_TAIL_FIRST;
+  localparam int SOURCE_LAST = SHORT_FIRST + STARTS - 1 - 24;
+
+  logic [SOURCE_LAST:SOURCE_FIRST] source_plausible;
+  logic [SOURCE_LAST:SOURCE_FIRST][7:0] source_high;
+  logic [SOURCE_LAST:SOURCE_FIRST][15:0] source_low;
+
+  for (genvar start = SOURCE_FIRST; start <= SOURCE_LAST; start++) begin : g_source
+    header_t header;
+
+    assign header = decode_header(g_field[start].fields, window[8*start+32 +: 32]);
+    assign source_plausible[start] = header.plausible & (tail_count >= 7'(96 - start));
+
+    // Decode PLEN bits 6:4 and 3:0 apart, so that each link is one AND
+    for (genvar value = 0; value < 8; value++) begin : g_high
+      assign source_high[start][value] = header.plen[23:7] == 17'd0 && header.plen[6:4] == 3'(value);
+    end
+
+    for (genvar value = 0; value < 16; value++) begin : g_low
+      assign source_low[start][value] = header.plen[3:0] == 4'(value);
+    end
+  end
+
+  logic [CANDIDATES-1:0] linked;
+
+  for (genvar index = 0; index < CANDIDATES; index++) begin : g_linked
+    localparam int START = start_of(index);
+
+    always_comb begin
+      linked[index] = 1'b0;
+      for (int source = SOURCE_FIRST; source <= START - 24; source++) begin
+        linked[index] |= source_plausible[source] & source_high[source][(START - source) / 16] &
+                         source_low[source][(START - source) % 16];
+      end
+    end
+  end
+
   // Flag starts whose digest-carrying span may run past the beat end. PLEN is
   // not checked, because a false flag only makes a save longer or needless.
   for (genvar start = SEG_TAIL_FIRST; start < 128; start++) begin : g_cross
@@ -204,6 +246,7 @@ module filter
   // Candidate register
   logic [CANDIDATES-1:0] candidate_q;
   logic [CANDIDATES-1:0] digest_q;
+  logic [CANDIDATES-1:0] linked_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -215,34 +258,53 @@ module filter
 
   always_ff @(posedge clk) begin
     digest_q <= digest;
+    linked_q <= linked;
   end
 
   // Two candidates are at least three starts apart: the byte after a start holds flags whose bits 7:4
   // are 0, and the byte two after it holds HLEN, which is neither a PDU type nor such flags. So each
-  // group of three starts holds one candidate at most, and the count runs over the groups.
-  logic [GROUPS-1:0] occupied;
+  // group of three starts holds one candidate at most, and the counts run over the groups.
+  logic [GROUPS-1:0] occupied_linked;
+  logic [GROUPS-1:0] occupied_other;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    assign occupied[group] = |candidate_q[3*group +: 3];
+    assign occupied_linked[group] = |(candidate_q[3*group +: 3] & linked_q[3*group +: 3]);
+    assign occupied_other[group] = |(candidate_q[3*group +: 3] & ~linked_q[3*group +: 3]);
   end
 
-  // Candidates up to and including each group, by a prefix network
-  for (genvar level = 0; level <= GROUP_LEVELS; level++) begin : g_prefix
-    localparam int HALF = level == 0 ? 1 : 1 << (level - 1);
-    count_t node [GROUPS];
+  // Linked and other candidates up to and including each group, by two prefix networks
+  for (genvar kind = 0; kind < 2; kind++) begin : g_kind
+    logic [GROUPS-1:0] leaf;
 
-    for (genvar index = 0; index < GROUPS; index++) begin : g_node
-      if (level == 0) begin : g_leaf
-        assign node[index] = count_t'(occupied[index]);
-      end else if ((index / HALF) % 2 == 1) begin : g_add
-        assign node[index] = add(g_prefix[level-1].node[index / HALF * HALF - 1], g_prefix[level-1].node[index]);
-      end else begin : g_pass
-        assign node[index] = g_prefix[level-1].node[index];
+    assign leaf = kind == 0 ? occupied_linked : occupied_other;
+
+    for (genvar level = 0; level <= GROUP_LEVELS; level++) begin : g_prefix
+      localparam int HALF = level == 0 ? 1 : 1 << (level - 1);
+      count_t node [GROUPS];
+
+      for (genvar index = 0; index < GROUPS; index++) begin : g_node
+        if (level == 0) begin : g_leaf
+          assign node[index] = count_t'(leaf[index]);
+        end else if ((index / HALF) % 2 == 1) begin : g_add
+          assign node[index] = add(g_prefix[level-1].node[index / HALF * HALF - 1], g_prefix[level-1].node[index]);
+        end else begin : g_pass
+          assign node[index] = g_prefix[level-1].node[index];
+        end
       end
     end
   end
 
-  // Lane n takes the group with exactly n candidates before it
+  count_t linked_total;
+  count_t other_total;
+  count_t all_total;
+
+  assign linked_total = g_kind[0].g_prefix[GROUP_LEVELS].node[GROUPS-1];
+  assign other_total = g_kind[1].g_prefix[GROUP_LEVELS].node[GROUPS-1];
+  assign all_total = add(linked_total, other_total);
+
+  // The lanes take the linked candidates first, then the others, each in
+  // order of start, and hold the chosen ones in order of start. Lane n takes
+  // the chosen group with exactly n chosen groups before it.
   logic [GROUPS-1:0][6:0] group_start;
   logic [GROUPS-1:0][23:0] group_plen;
   logic [GROUPS-1:0] group_digest;
@@ -252,6 +314,12 @@ module filter
   logic [LANES-1:0][1:0] next_span;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_chosen
+    count_t linked_before;
+    count_t other_before;
+    count_t other_taken;
+    count_t taken_before;
+    count_t ahead_of_other;
+    logic selected;
     logic [LANES:0] earlier;
 
     always_comb begin
@@ -264,13 +332,26 @@ module filter
     end
 
     if (group == 0) begin : g_first
-      assign earlier = (LANES+1)'(1);
+      assign linked_before = '0;
+      assign other_before = '0;
     end else begin : g_later
-      assign earlier = {g_prefix[GROUP_LEVELS].node[group-1], 1'b1};
+      assign linked_before = g_kind[0].g_prefix[GROUP_LEVELS].node[group-1];
+      assign other_before = g_kind[1].g_prefix[GROUP_LEVELS].node[group-1];
     end
 
+    // Cap the other candidates before this group at the lanes that the linked ones leave
+    for (genvar count = 1; count <= LANES; count++) begin : g_cap
+      assign other_taken[count] = other_before[count] & !linked_total[LANES - count + 1];
+    end
+
+    assign ahead_of_other = add(linked_total, other_before);
+    assign selected = (occupied_linked[group] & !linked_before[LANES]) |
+                      (occupied_other[group] & !ahead_of_other[LANES]);
+    assign taken_before = add(linked_before, other_taken);
+    assign earlier = {taken_before, 1'b1};
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign chosen[lane][group] = occupied[group] & earlier[lane] & ~earlier[lane+1];
+      assign chosen[lane][group] = selected & earlier[lane] & ~earlier[lane+1];
     end
   end
 
@@ -292,7 +373,7 @@ module filter
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      count_valid[lane] = g_prefix[GROUP_LEVELS].node[GROUPS-1][lane+1];
+      count_valid[lane] = all_total[lane+1];
       count_start[lane] = '0;
       count_span[lane] = '0;
       count_plen[lane] = '0;
@@ -312,7 +393,6 @@ module filter
   logic [CANDIDATES-1:0]        digest_order_q;
   logic [LANES-1:0][GROUPS-1:0] chosen_q;
   logic [LANES-1:0][1:0]        order_span;
-  logic [LANES-1:0]             order_boundary;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -334,10 +414,6 @@ module filter
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      order_boundary[lane] = 1'b0;
-      for (int group = 0; group < GROUPS; group++) begin
-        order_boundary[lane] |= chosen_q[lane][group] & group_boundary[group];
-      end
       order_digest[lane] = order_span[lane][0];
     end
   end
@@ -368,92 +444,112 @@ module filter
     return expected;
   endfunction
 
-  // The prediction's boundaries come first, then the alternative's
+  // Choose the lanes for both states that the predictor may give, the one
+  // of its loop and the one of an earlier beat, and select at the lane
+  // registers, so that the predictor's select does not lead the match.
   localparam int EXPECTED = 4;
 
-  expected_t                   predicted;
-  expected_t                   alternative;
-  logic [EXPECTED-1:0]         expected_possible;
-  logic [EXPECTED-1:0][6:0]    expected_start;
+  logic [1:0][LANES-1:0]      view_valid;
+  logic [1:0][LANES-1:0][6:0] view_start;
+  logic [1:0][LANES-1:0][1:0] view_span;
 
-  assign predicted         = expected_of(boundary_state);
-  assign alternative       = expected_of(boundary_alternative);
-  assign expected_possible = {alternative.second_possible & boundary_alternative_valid,
-                              alternative.first_possible & boundary_alternative_valid,
-                              predicted.second_possible, predicted.first_possible};
-  assign expected_start    = {alternative.second, alternative.first, predicted.second, predicted.first};
+  for (genvar view = 0; view < 2; view++) begin : g_view
+    expected_t                           predicted;
+    expected_t                           alternative;
+    logic [EXPECTED-1:0]                 expected_possible;
+    logic [EXPECTED-1:0][6:0]            expected_start;
+    logic [EXPECTED-1:0][CANDIDATES-1:0] expected_hit;
+    logic [GROUPS-1:0]                   group_boundary;
+    logic [LANES-1:0]                    order_boundary;
+    logic [EXPECTED-1:0]                 boundary_valid;
+    logic [EXPECTED-1:0][1:0]            boundary_span;
 
-  logic [EXPECTED-1:0][CANDIDATES-1:0] expected_hit;
-  logic [GROUPS-1:0]                   group_boundary;
+    // Put the prediction's boundaries first, then the alternative's
+    assign predicted         = expected_of(boundary_state[view]);
+    assign alternative       = expected_of(boundary_alternative[view]);
+    assign expected_possible = {alternative.second_possible & boundary_alternative_valid[view],
+                                alternative.first_possible & boundary_alternative_valid[view],
+                                predicted.second_possible, predicted.first_possible};
+    assign expected_start    = {alternative.second, alternative.first, predicted.second, predicted.first};
 
-  // An alternative's boundary that the prediction has already is left out
-  for (genvar slot = 0; slot < EXPECTED; slot++) begin : g_expected
-    for (genvar index = 0; index < CANDIDATES; index++) begin : g_hit
-      logic hit;
+    // Leave out an alternative's boundary that the prediction has already
+    for (genvar slot = 0; slot < EXPECTED; slot++) begin : g_expected
+      for (genvar index = 0; index < CANDIDATES; index++) begin : g_hit
+        logic hit;
 
-      assign hit = candidate_order_q[index] & expected_possible[slot] &
-                   (expected_start[slot] == 7'(start_of(index)));
+        assign hit = candidate_order_q[index] & expected_possible[slot] &
+                     (expected_start[slot] == 7'(start_of(index)));
 
-      if (slot < 2) begin : g_predicted
-        assign expected_hit[slot][index] = hit;
-      end else begin : g_alternative
-        assign expected_hit[slot][index] = hit & !expected_hit[0][index] & !expected_hit[1][index];
+        if (slot < 2) begin : g_predicted
+          assign expected_hit[slot][index] = hit;
+        end else begin : g_alternative
+          assign expected_hit[slot][index] = hit & !expected_hit[0][index] & !expected_hit[1][index];
+        end
       end
     end
-  end
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_group_boundary
-    logic [2:0] hits;
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group_boundary
+      logic [2:0] hits;
+
+      always_comb begin
+        hits = '0;
+        for (int slot = 0; slot < EXPECTED; slot++) begin
+          hits |= expected_hit[slot][3*group +: 3];
+        end
+      end
+
+      assign group_boundary[group] = |hits;
+    end
 
     always_comb begin
-      hits = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        order_boundary[lane] = 1'b0;
+        for (int group = 0; group < GROUPS; group++) begin
+          order_boundary[lane] |= chosen_q[lane][group] & group_boundary[group];
+        end
+      end
+    end
+
+    // Form each boundary span as a lane
+    always_comb begin
+      boundary_span = '0;
       for (int slot = 0; slot < EXPECTED; slot++) begin
-        hits |= expected_hit[slot][3*group +: 3];
+        boundary_valid[slot] = |expected_hit[slot];
+        for (int index = 0; index < CANDIDATES; index++) begin
+          boundary_span[slot] |= {2{expected_hit[slot][index]}} & {1'(index < STARTS), digest_order_q[index]};
+        end
       end
     end
 
-    assign group_boundary[group] = |hits;
-  end
-
-  // Each boundary span as a lane
-  logic [EXPECTED-1:0]      boundary_valid;
-  logic [EXPECTED-1:0][1:0] boundary_span;
-
-  always_comb begin
-    boundary_span = '0;
-    for (int slot = 0; slot < EXPECTED; slot++) begin
-      boundary_valid[slot] = |expected_hit[slot];
-      for (int index = 0; index < CANDIDATES; index++) begin
-        boundary_span[slot] |= {2{expected_hit[slot][index]}} & {1'(index < STARTS), digest_order_q[index]};
+    // Take the boundary spans first, then the order lanes
+    always_comb begin
+      int taken;
+      view_valid[view] = '0;
+      view_start[view] = '0;
+      view_span[view]  = '0;
+      taken = 0;
+      for (int slot = 0; slot < EXPECTED; slot++) begin
+        if (boundary_valid[slot] && taken < LANES) begin
+          view_valid[view][taken] = 1'b1;
+          view_start[view][taken] = expected_start[slot];
+          view_span[view][taken]  = boundary_span[slot];
+          taken++;
+        end
       end
-    end
-  end
-
-  // Lane selection: the boundary spans first, then the other candidates in
-  // order of start
-  always_comb begin
-    int taken;
-    next_valid = '0;
-    next_start = '0;
-    next_span  = '0;
-    taken = 0;
-    for (int slot = 0; slot < EXPECTED; slot++) begin
-      if (boundary_valid[slot] && taken < LANES) begin
-        next_valid[taken] = 1'b1;
-        next_start[taken] = expected_start[slot];
-        next_span[taken]  = boundary_span[slot];
-        taken++;
-      end
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (order_valid[lane] && !order_boundary[lane] && taken < LANES) begin
-        next_valid[taken] = 1'b1;
-        next_start[taken] = order_start[lane];
-        next_span[taken]  = order_span[lane];
-        taken++;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (order_valid[lane] && !order_boundary[lane] && taken < LANES) begin
+          view_valid[view][taken] = 1'b1;
+          view_start[view][taken] = order_start[lane];
+          view_span[view][taken]  = order_span[lane];
+          taken++;
+        end
       end
     end
   end
+
+  assign next_valid = view_valid[boundary_loop];
+  assign next_start = view_start[boundary_loop];
+  assign next_span  = view_span[boundary_loop];
 
   // Lane registers
   always_ff @(posedge clk) begin

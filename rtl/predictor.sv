@@ -20,17 +20,19 @@ module predictor
   // tracker states of the beats that left the tracker, by age
   input  seg_track_t                    tracked [1:SEG_PIPE_REACH-PREDICT_LEAD-1],
 
-  // loop stage: the filter's candidates in order of start, the lanes of a
-  // hunting stream, with their PLEN
+  // loop stage: the filter's order lanes, the lanes of a hunting stream,
+  // in order of start with their PLEN
   input  logic [VERIFIERS-1:0]          order_valid,
   input  logic [VERIFIERS-1:0][6:0]     order_start,
   input  logic [VERIFIERS-1:0]          order_digest,
   input  logic [VERIFIERS-1:0][23:0]    order_plen,
 
-  // loop stage: the state the beat steps from, and its alternative
-  output seg_track_t                    state,
-  output logic                          alternative_valid,
-  output seg_track_t                    alternative
+  // loop stage: the state the beat steps from and its alternative, each
+  // from the loop (1) and from an earlier beat (0), with the select
+  output logic                          loop,
+  output seg_track_t [1:0]              state,
+  output logic [1:0]                    alternative_valid,
+  output seg_track_t [1:0]              alternative
 );
 
   // The tracker steps a beat PREDICT_LEAD stages after this unit, so its
@@ -494,7 +496,13 @@ module predictor
     earlier_spawn_q     <= earlier_spawn;
   end
 
-  assign state = loop_q ? history_q : earlier_q;
+  logic       current_sync;
+  logic [6:0] current_count;
+
+  assign current_sync  = loop_q ? history_q.sync : earlier_q.sync;
+  assign current_count = loop_q ? history_q.count : earlier_q.count;
+  assign loop    = loop_q;
+  assign state   = {history_q, earlier_q};
 
   always_comb begin
     from_loop    = step(history_q, history_flags_q);
@@ -513,8 +521,8 @@ module predictor
   assign loop_spawn     = loop_q ? {1'b0, alt_spawn_q} + 4'd1 : earlier_spawn_q;
   assign alt_due        = loop_alt_valid & (loop_spawn == 4'(DECIDED - 1));
   assign alt_swap       = alt_due & decided_alt[DECIDED];
-  assign alternative_valid = loop_alt_valid;
-  assign alternative       = loop_q ? alt_q : earlier_alt_q;
+  assign alternative_valid = {alt_valid_q, earlier_alt_valid_q};
+  assign alternative       = {alt_q, earlier_alt_q};
 
   always_comb begin
     from_alt_loop    = step(alt_q, alt_flags_q);
@@ -522,10 +530,10 @@ module predictor
     alt_taken        = loop_q ? from_alt_loop : from_alt_earlier;
   end
 
-  // Hunt in the beat. A hunting stream's lanes are the candidates in order
-  // of start, and the tracker finds sync at the last lane whose digest
-  // matches, if the span's bytes before the beat arrived since the hunt
-  // began. With every digest taken as matching, that is the last lane with
+  // Hunt in the beat. A hunting stream's lanes are the order lanes, held
+  // in order of start, and the tracker finds sync at the last lane whose
+  // digest matches, if the span's bytes before the beat arrived since the
+  // hunt began. With every digest taken as matching, that is the last lane with
   // a digest. Each lane's state after the beat is formed apart, so that
   // only the choice waits for the loop.
   logic [VERIFIERS-1:0] lane_digest;
@@ -555,12 +563,12 @@ module predictor
     assign need   = (order_start[lane] < 7'd96) ? 7'd96 - order_start[lane] : 7'd0;
 
     assign lane_last[lane]  = lane_digest[lane] & !(|(lane_digest >> (lane + 1)));
-    assign lane_found[lane] = lane_last[lane] & (state.count >= need);
+    assign lane_found[lane] = lane_last[lane] & (current_count >= need);
 
     // The lane with a digest before the last one, where the hunt ends if the
     // last digest mismatches
     assign lane_second[lane]       = lane_earlier[lane] & !(|(lane_earlier >> (lane + 1)));
-    assign lane_second_found[lane] = lane_second[lane] & (state.count >= need);
+    assign lane_second_found[lane] = lane_second[lane] & (current_count >= need);
 
     always_comb begin
       lane_after[lane]          = HUNT;
@@ -580,7 +588,7 @@ module predictor
   flags_t     spawn_flags;
 
   always_comb begin
-    hunt_found  = hunt_enable_q & !state.sync & (|lane_found);
+    hunt_found  = hunt_enable_q & !current_sync & (|lane_found);
     hunt_after  = '0;
     hunt_flags  = '0;
     spawn_after = '0;

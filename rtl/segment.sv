@@ -115,9 +115,10 @@ module segment
   logic [VERIFIERS-1:0][23:0]       align_plen;
 
   // boundary predictor
-  seg_track_t                       predicted;
-  logic                             predicted_alternative_valid;
-  seg_track_t                       predicted_alternative;
+  logic                             predicted_loop;
+  seg_track_t [1:0]                 predicted;
+  logic [1:0]                       predicted_alternative_valid;
+  seg_track_t [1:0]                 predicted_alternative;
   logic [VERIFIERS-1:0]             order_valid;
   logic [VERIFIERS-1:0][6:0]        order_start;
   logic [VERIFIERS-1:0]             order_digest;
@@ -443,6 +444,7 @@ module segment
     .order_start      (order_start),
     .order_digest     (order_digest),
     .order_plen       (order_plen),
+    .loop             (predicted_loop),
     .state            (predicted),
     .alternative_valid (predicted_alternative_valid),
     .alternative      (predicted_alternative)
@@ -458,6 +460,7 @@ module segment
     .window_late    (window_late),
     .tail_count     (window_tail_count),
     .beat_count     (window_beat_count),
+    .boundary_loop  (predicted_loop),
     .boundary_state (predicted),
     .boundary_alternative_valid (predicted_alternative_valid),
     .boundary_alternative (predicted_alternative),

@@ -452,10 +452,16 @@ module tracker
     assign lane_offset[lane] = result_plen[lane][4:0] + result_start[lane][4:0];
   end
 
-  // The hunt takes the last lane with a matching digest. The lanes'
+  // The hunt takes the good lane that starts last. The lanes'
   // figures are registered apart, so that no sum waits for a digest.
   for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_star
-    assign star[lane] = lane_good[lane] & !(|(lane_good >> (lane + 1)));
+    logic [VERIFIERS-1:0] later;
+
+    for (genvar other = 0; other < VERIFIERS; other++) begin : g_later
+      assign later[other] = lane_good[other] & (result_start[other] > result_start[lane]);
+    end
+
+    assign star[lane] = lane_good[lane] & !(|later);
   end
 
   logic [VERIFIERS-1:0]       star_q;

@@ -391,6 +391,12 @@ module puffbird_tb;
   bit [15:0] lane_fix_cids[$];
   int lane_fix_unchecked = 0;
   int lane_fixes = 0;
+  typedef bit [15:0] cid_list_t[$];
+  int loose_stream = -1;
+  cid_list_t loose_cids[bit [31:0]];
+  int unchecked_seen = 0;
+  int unchecked_allowed = 0;
+  int last_finding = -1;
 
   // --- clocks -------------------------------------------------------------------
 
@@ -420,6 +426,8 @@ module puffbird_tb;
       seg.step(taken, offered);
     if (taken && seg_live && int'(offered.conn) == lane_fix_stream && offered.seq == lane_fix_seq)
       fix_hunt_lanes();
+    if (taken && seg_live && int'(offered.conn) == loose_stream)
+      loosen_records();
     if (taken) begin
       accepted_beats++;
       accepted_bytes += offered.bytes;
@@ -3019,6 +3027,15 @@ module puffbird_tb;
     bit good;
   } span_t;
 
+  // Whether the PLEN of a plausible header among the 75 stream bytes before
+  // a beat or in the beat reaches the start of a span
+  function automatic bit linked(span_t spans[$], int index, int beat);
+    foreach (spans[i])
+      if (spans[i].start >= 32 * beat - 75 && spans[i].start + spans[i].plen == spans[index].start)
+        return 1;
+    return 0;
+  endfunction
+
   // The model finds the last matching span of a hunt beat however many
   // lanes there are. Where the lanes leave a later span unchecked, the
   // beat's records are replaced with those of the lane rule and the model
@@ -3072,13 +3089,12 @@ module puffbird_tb;
   // status), and its digest, the next response's DW1, does not match.
   //
   // The hunt beat is the first in which a span with a digest ends. Its lanes
-  // go to the plausible spans that end in it in order of start, and the hunt
-  // finds the last checked one that matches. A later response in that beat
+  // go to the plausible spans that end in it, those that an earlier header's
+  // PLEN reaches first, each kind in order of start, and the hunt finds the
+  // checked one that matches and starts last. A later response in that beat
   // makes its record if it has a lane, else it counts in UNCHECKED. Every
   // response in a later beat must make its record at the in_time of the beat
-  // that completes its span. Note that interface.rst (In sync) still lets a
-  // stream lose checks after its hunt has checked a mismatching digest,
-  // while this run expects none lost.
+  // that completes its span.
   task automatic run_lanes_mismatch(int gap = 0);
     localparam int COUNT = 24;
     localparam int OFFSETS = 40;
@@ -3172,12 +3188,14 @@ module puffbird_tb;
             hunt = spans[i].last / 32;
         lane.delete();
         found = -1;
+        for (int pass = 0; pass < 2; pass++)
+          foreach (spans[i])
+            if (spans[i].last / 32 == hunt && linked(spans, i, hunt) == (pass == 0) &&
+                lane.num() < seg.verifiers)
+              lane[i] = 1;
         foreach (spans[i])
-          if (spans[i].last / 32 == hunt && lane.num() < seg.verifiers) begin
-            lane[i] = 1;
-            if (spans[i].good)
-              found = i;
-          end
+          if (lane.exists(i) && spans[i].good)
+            found = i;
         if (found < 0) begin
           fault($sformatf("stream %0d: no lane of the hunt beat matches, which this run does not cover", s));
           continue;
@@ -3286,6 +3304,483 @@ module puffbird_tb;
 
     // expect no digest error, since no look-alike is at a boundary
     expect_register(8'(REG_DIGEST_ERR), 0);
+    log_watch = 0;
+    read_counters();
+  endtask
+
+  // what a case requires of a completion's record
+  localparam int NEED_NONE = 0;
+  localparam int NEED_MAY  = 1;
+  localparam int NEED_MUST = 2;
+
+  // The model's records of a beat of the loose stream are replaced with an
+  // optional record of each completion that the beat completes, so that the
+  // checker takes whichever the block makes and the run's own checks decide.
+  function automatic void loosen_records();
+    fifo_item made[$];
+    fifo_item it;
+    cid_list_t cids;
+    bit exact;
+    int s;
+    s = loose_stream;
+
+    // take the beat's records off the end of the queue
+    while (seg.items.size() > 0 && seg.items[$].kind == ITEM_RESP && seg.items[$].stream == s
+           && seg.items[$].cycle == seg.cycle)
+      made.push_front(seg.items.pop_back());
+    exact = (made.size() > 0) ? made[0].exact : 1'b1;
+
+    // add one optional record per completion
+    if (loose_cids.exists(offered.seq))
+      cids = loose_cids[offered.seq];
+    foreach (cids[i]) begin
+      it = new();
+      it.kind = ITEM_RESP;
+      it.serial = seg.serial++;
+      it.cycle = seg.cycle;
+      it.optional = 1;
+      it.stream = s;
+      it.cid = cids[i];
+      it.stamp = 48'(seg.time_ns());
+      it.exact = exact;
+      seg.items.push_back(it);
+    end
+
+    // The model lets UNCHECKED count any of them, since the run reads the
+    // counter itself after each case.
+    repeat (cids.size())
+      seg.bump(REG_UNCHECKED, 0);
+  endfunction
+
+  // overwrite the PLEN of the header at byte p with 0x00100000, keeping its digest
+  function automatic void break_plen(int s, int p);
+    for (int i = 0; i < 4; i++)
+      src[s].bytes[p + 4 + i] = 8'(32'h0010_0000 >> (8 * i));
+  endfunction
+
+  // A C2HData PDU that the hunt finds in the stream's first beat and that
+  // ends offset bytes into its third beat, then 28-byte completions with
+  // CID 0x1000 + n and the given SQHD. The one at corrupt gets PLEN
+  // 0x00100000 after its digest. Gives each completion's first byte.
+  function automatic void queue_in_sync(int s, int offset, bit [15:0] sqhd[$], int corrupt, ref int start[$]);
+    longint unsigned at;
+    fresh(s);
+    void'(writer.other(src[s], 8'h07, 36 + offset));
+    start.delete();
+    foreach (sqhd[n]) begin
+      at = writer.completion(src[s], 32'd0, 32'd0, sqhd[n], 16'd24, 16'(16'h1000 + n), 16'd0, 1);
+      start.push_back(int'(at));
+    end
+    writer.pad(src[s]);
+    if (corrupt >= 0)
+      break_plen(s, start[corrupt]);
+  endfunction
+
+  // completions on a stream with no history, whose capture starts cut bytes
+  // into the first one
+  function automatic void queue_cut(int s, int cut, bit [15:0] sqhd[$], ref int start[$]);
+    longint unsigned at;
+    fresh(s);
+    start.delete();
+    foreach (sqhd[n]) begin
+      at = writer.completion(src[s], 32'd0, 32'd0, sqhd[n], 16'd24, 16'(16'h1000 + n), 16'd0, 1);
+      start.push_back(int'(at) - cut);
+    end
+    src[s].skip(cut);
+    writer.pad(src[s]);
+  endfunction
+
+  // Completions before the broken one must make their records. The hunt
+  // gives its lanes to the plausible spans that end in a beat and start in
+  // the stream's 75 bytes before it or in it, those that an earlier
+  // header's PLEN reaches first, each kind in order of start, and finds the
+  // lane that matches and starts last at or after hunt_from. A completion
+  // that ends before that beat, or in it ahead of the found one, may make
+  // its record or not, and so may a later one there that gets no lane,
+  // which then counts in UNCHECKED. Every other completion must make its
+  // record.
+  function automatic void plan_needs(bit [7:0] image[$], int start[$], int corrupt, int hunt_from, ref int need[$],
+                                     output int found, output int hunt, output int unchecked);
+    header_t h;
+    span_t span;
+    span_t spans[$];
+    bit lane[int];
+    int lanes;
+    int ends;
+
+    // list the plausible spans in order of start
+    for (int b = 0; b + 8 <= image.size(); b++) begin
+      for (int i = 0; i < 8; i++)
+        h[i] = image[b + i];
+      if (!plausible(h) || b + span_of(h) > image.size())
+        continue;
+      for (int i = 8; i < span_of(h); i++)
+        h[i] = image[b + i];
+      span.start = b;
+      span.last = b + span_of(h) - 1;
+      span.plen = int'({h[7], h[6], h[5], h[4]});
+      span.digest = h[1][0];
+      span.good = h[1][0] && digest_ok(h);
+      spans.push_back(span);
+    end
+
+    // find the first beat where a lane matches
+    found = -1;
+    hunt = -1;
+    for (int beat = hunt_from / 32; beat * 32 < image.size() && hunt < 0; beat++) begin
+      lane.delete();
+      lanes = 0;
+      for (int pass = 0; pass < 2; pass++)
+        foreach (spans[i])
+          if (spans[i].last / 32 == beat && spans[i].start >= 32 * beat - 75 &&
+              linked(spans, i, beat) == (pass == 0) && lanes < seg.verifiers) begin
+            lane[spans[i].start] = 1;
+            lanes++;
+          end
+      foreach (spans[i])
+        if (lane.exists(spans[i].start) && spans[i].good && spans[i].start >= hunt_from) begin
+          found = spans[i].start;
+          hunt = beat;
+        end
+    end
+
+    // give each completion its need
+    unchecked = 0;
+    need.delete();
+    foreach (start[n]) begin
+      ends = (start[n] + 27) / 32;
+      if (start[n] < 0 || n == corrupt) begin
+        need.push_back(NEED_NONE);
+      end else if (n < corrupt || ends > hunt || start[n] == found) begin
+        need.push_back(NEED_MUST);
+      end else if (ends < hunt || start[n] < found) begin
+        need.push_back(NEED_MAY);
+      end else if (lane.exists(start[n])) begin
+        need.push_back(NEED_MUST);
+      end else begin
+        need.push_back(NEED_MAY);
+        unchecked++;
+      end
+    end
+  endfunction
+
+  // Send a case's bytes one beat per cycle, then compare the records of its
+  // completions with their needs. Gives the number of required records lost.
+  task automatic play_case(string run, int s, string what, int start[$], int need[$], output int lost);
+    bit [31:0] isn;
+    bit [31:0] key;
+    bit [15:0] cid;
+    bit [255:0] wanted;
+    bit [255:0] answer;
+    int first_tag;
+    int beats;
+    int at;
+    int unchecked;
+    int made;
+    int required;
+    int optional;
+    int optional_made;
+    string lost_text;
+    string wrong;
+
+    // list the completions that each beat completes
+    isn = src[s].seq;
+    loose_cids.delete();
+    foreach (start[n])
+      if (need[n] != NEED_NONE) begin
+        key = isn + 32'(32 * ((start[n] + 27) / 32));
+        loose_cids[key].push_back(16'(16'h1000 + n));
+      end
+    loose_stream = s;
+    record_log.delete();
+
+    // send every beat back to back
+    first_tag = next_tag;
+    beats = 0;
+    while (src[s].queued() > 0) begin
+      emit(s, 32, first_tag + beats);
+      beats++;
+    end
+    next_tag += beats;
+    drain();
+    loose_stream = -1;
+
+    // read how many headers of the case UNCHECKED counted
+    read(8'(REG_UNCHECKED));
+    drain(40);
+    answer = chk.last_record;
+    unchecked = 0;
+    if (answer[255:252] != 4'(KIND_READBACK) || answer[239:232] != 8'(REG_UNCHECKED)) begin
+      fault($sformatf("stream %0d: UNCHECKED not answered last", s));
+    end else begin
+      unchecked = int'(answer[31:0]) - unchecked_seen;
+      unchecked_seen = int'(answer[31:0]);
+    end
+
+    // compare the records with the needs
+    lost = 0;
+    made = 0;
+    required = 0;
+    optional = 0;
+    optional_made = 0;
+    lost_text = "";
+    wrong = "";
+    foreach (start[n]) begin
+      cid = 16'(16'h1000 + n);
+      at = logged(pack_record(KIND_UNMATCHED, s, cid, 8'd0, 32'd0, 16'd0, 16'd0, 40'd0, 48'd0, 40'd0));
+      if (need[n] == NEED_NONE) begin
+        if (at >= 0)
+          wrong = {wrong, $sformatf(" 0x%04h (none expected)", cid)};
+        continue;
+      end
+      if (need[n] == NEED_MUST)
+        required++;
+      else
+        optional++;
+      wanted = pack_record(KIND_UNMATCHED, s, cid, 8'd0, 32'd0, 16'd0, 16'd0, 40'd0,
+                           tag_stamp[first_tag + (start[n] + 27) / 32], 40'd0);
+      if (at < 0) begin
+        if (need[n] == NEED_MUST) begin
+          lost++;
+          lost_text = {lost_text, $sformatf(" 0x%04h", cid)};
+        end
+      end else if (record_log[at] != wanted) begin
+        wrong = {wrong, $sformatf(" 0x%04h (time 0x%012h, 0x%012h expected)", cid, record_log[at][113:66],
+                                  wanted[113:66])};
+      end else if (need[n] == NEED_MUST) begin
+        made++;
+      end else begin
+        optional_made++;
+      end
+    end
+    $display("%s: stream %0d, %s, %0d of %0d required and %0d of %0d optional records made, %0d unchecked%s", run, s,
+             what, made, required, optional_made, optional, unchecked, (lost_text == "") ? "" : {", lost CID", lost_text});
+
+    // Lost records fail the run once, in its totals, so that a broken block
+    // still reaches them.
+    if (wrong != "")
+      fault($sformatf("stream %0d: wrong CID%s", s, wrong));
+  endtask
+
+  // a stream in sync whose completion corrupt fails its digest check
+  task automatic broken_case(string run, int s, int offset, bit [15:0] sqhd[$], int corrupt, output int lost);
+    int start[$];
+    int need[$];
+    int loss;
+    queue_in_sync(s, offset, sqhd, corrupt, start);
+    loss = (start[corrupt] + 27) / 32;
+
+    // number the beats from the one that holds completion 0
+    planned_case(run, s, $sformatf("%0d bytes before completion 0, SQHD from 0x%04h, completion %0d fails in beat %0d",
+                                   offset, sqhd[0], corrupt, loss - 2),
+                 start, corrupt, 32 * (loss + 1), 2, lost);
+  endtask
+
+  // a stream with no history whose capture starts inside completion 0
+  task automatic cut_case(string run, int s, int cut, bit [15:0] sqhd[$], output int lost);
+    int start[$];
+    queue_cut(s, cut, sqhd, start);
+    planned_case(run, s, $sformatf("no history, capture from byte %0d of completion 0, SQHD from 0x%04h", cut, sqhd[0]),
+                 start, -1, 0, 0, lost);
+  endtask
+
+  // plan the needs of a queued case, then play it
+  task automatic planned_case(string run, int s, string what, int start[$], int corrupt, int hunt_from, int first_beat,
+                              output int lost);
+    bit [7:0] image[$];
+    int need[$];
+    int found;
+    int hunt;
+    int unchecked;
+    int finding;
+    image = src[s].bytes;
+    plan_needs(image, start, corrupt, hunt_from, need, found, hunt, unchecked);
+    finding = -1;
+    foreach (start[n])
+      if (start[n] == found)
+        finding = n;
+    if (finding < 0) begin
+      fault($sformatf("stream %0d: the hunt finds no completion, which this run does not cover", s));
+      lost = 0;
+      return;
+    end
+    unchecked_allowed += unchecked;
+    last_finding = finding;
+    play_case(run, s, $sformatf("%s, the hunt finds completion %0d in beat %0d, %0d may go unchecked", what, finding,
+                                hunt - first_beat, unchecked),
+              start, need, lost);
+  endtask
+
+  // next odd stream of a sweep, past those of the base cases
+  function automatic int next_odd(int s);
+    s += 2;
+    while (s == 301 || s == 303)
+      s += 2;
+    return s;
+  endfunction
+
+  // Streams in sync at a beat start, then 12 completions back to back. One
+  // completion gets PLEN 0x00100000 after its digest was computed, so its
+  // digest check fails and the stream hunts from the next beat. The hunt
+  // finds the completion that plan_needs gives, and from there on every
+  // record must appear.
+  task automatic run_lanes_digest_error();
+    localparam int COUNT = 12;
+    localparam int OFFSETS = 28;
+    localparam int SQHD_VALUES = 12;
+    localparam bit [15:0] FIRST_SQHD = 16'h00FE;
+    bit [15:0] sqhd[$];
+    int s;
+    int lost;
+    int base_lost;
+    int streams;
+    int streams_lost;
+    int responses_lost;
+
+    expect_that(seg.verifiers_known, $sformatf("PARAMS gives the number of verifiers (%0d)", seg.verifiers));
+    log_watch = 1;
+
+    // The model's records are optional, so that a lost record is reported
+    // once, by the run's own checks, and the run reaches its end.
+    seg.optional_window = 1;
+
+    // base case: completion 5 fails, completion 7 lies wholly in beat 6
+    for (int n = 0; n < COUNT; n++)
+      sqhd.push_back((n == 6) ? 16'h0102 : 16'(16'h0110 + n));
+    broken_case("lanes_digest_error", 301, 0, sqhd, 5, base_lost);
+    expect_that(last_finding == 7, $sformatf("the hunt finds completion 7 in the base case (%0d)", last_finding));
+    expect_register(8'(REG_DIGEST_ERR), 1);
+    expect_register(8'(REG_SYNC_FOUND), 2);
+    expect_register(8'(REG_UNCHECKED), 32'(unchecked_allowed));
+
+    // sweep the offset, the failing completion and the SQHD
+    streams = 1;
+    streams_lost = (base_lost > 0) ? 1 : 0;
+    responses_lost = base_lost;
+    s = -1;
+    for (int v = 0; v < SQHD_VALUES; v++)
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        s = next_odd(s);
+        sqhd.delete();
+        for (int n = 0; n < COUNT; n++)
+          sqhd.push_back(FIRST_SQHD + 16'(v + n));
+        broken_case("lanes_digest_error", s, offset, sqhd, 3 + (offset + 2 * v) % 5, lost);
+        streams++;
+        if (lost > 0)
+          streams_lost++;
+        responses_lost += lost;
+      end
+    seg.optional_window = 0;
+
+    // report the totals and check the counters
+    $display("lanes_digest_error: %0d of %0d streams lost %0d required responses (base case %0d), %0d headers unchecked (%0d allowed)",
+             streams_lost, streams, responses_lost, base_lost, unchecked_seen, unchecked_allowed);
+    expect_that(streams_lost == 0, $sformatf("no stream lost a required response (%0d of %0d lost %0d)",
+                                             streams_lost, streams, responses_lost));
+    expect_that(chk.kinds[KIND_DROP] == 0, $sformatf("no DROP notice (%0d)", chk.kinds[KIND_DROP]));
+    expect_register(8'(REG_FIFO_DROP), 0);
+    expect_register(8'(REG_UNCHECKED), 32'(unchecked_allowed));
+    expect_register(8'(REG_DIGEST_ERR), 32'(streams));
+    expect_register(8'(REG_SYNC_FOUND), 32'(2 * streams));
+    log_watch = 0;
+    read_counters();
+  endtask
+
+  // Streams that find sync after a hunt checked a mismatching digest. In
+  // input A a stream in sync fails the digest check of completion 1 and the
+  // hunt finds completion 3. In input B a stream with no history starts
+  // 12 bytes into completion 0, whose look-alike header fails its check in
+  // beat 0, and the hunt finds completion 1. From the header that the hunt
+  // finds on, no completion may lose its record.
+  task automatic run_lanes_resync();
+    localparam int COUNT = 24;
+    localparam int CUTS = 27;
+    localparam int BREAKS = 6;
+    localparam int SQHD_VALUES = 12;
+    localparam bit [15:0] FIRST_SQHD = 16'h00FE;
+    bit [15:0] sqhd[$];
+    int s;
+    int lost;
+    int lost_a;
+    int lost_b;
+    int broken_streams_lost;
+    int broken_lost;
+    int broken_streams;
+    int cut_streams_lost;
+    int cut_lost;
+    int cut_streams;
+
+    expect_that(seg.verifiers_known, $sformatf("PARAMS gives the number of verifiers (%0d)", seg.verifiers));
+    log_watch = 1;
+    seg.optional_window = 1;
+
+    // input A: completion 1 fails, the hunt finds completion 3 in beat 3
+    for (int n = 0; n < COUNT; n++)
+      sqhd.push_back(16'(16'h0100 + n));
+    broken_case("lanes_resync", 301, 0, sqhd, 1, lost_a);
+    expect_that(last_finding == 3, $sformatf("the hunt finds completion 3 in input A (%0d)", last_finding));
+    expect_register(8'(REG_DIGEST_ERR), 1);
+    expect_register(8'(REG_SYNC_FOUND), 2);
+    expect_register(8'(REG_UNCHECKED), 32'(unchecked_allowed));
+
+    // input B: capture from byte 12 of completion 0
+    sqhd.delete();
+    for (int n = 0; n <= COUNT; n++)
+      sqhd.push_back(16'(16'h0102 + n));
+    cut_case("lanes_resync", 303, 12, sqhd, lost_b);
+    expect_that(last_finding == 1, $sformatf("the hunt finds completion 1 in input B (%0d)", last_finding));
+    expect_register(8'(REG_DIGEST_ERR), 1);
+    expect_register(8'(REG_SYNC_FOUND), 3);
+    expect_register(8'(REG_UNCHECKED), 32'(unchecked_allowed));
+
+    // sweep inputs of kind B over the SQHD and the capture start
+    cut_streams_lost = 0;
+    cut_lost = 0;
+    cut_streams = 0;
+    s = -1;
+    for (int v = 0; v < SQHD_VALUES; v++)
+      for (int c = 1; c <= CUTS; c++) begin
+        s = next_odd(s);
+        sqhd.delete();
+        for (int n = 0; n <= COUNT; n++)
+          sqhd.push_back(FIRST_SQHD + 16'(v + n));
+        cut_case("lanes_resync", s, c, sqhd, lost);
+        cut_streams++;
+        if (lost > 0)
+          cut_streams_lost++;
+        cut_lost += lost;
+      end
+
+    // sweep inputs of kind A over the failing completion and the SQHD
+    broken_streams_lost = 0;
+    broken_lost = 0;
+    broken_streams = 0;
+    for (int v = 0; v < SQHD_VALUES; v++)
+      for (int k = 1; k <= BREAKS; k++) begin
+        s = next_odd(s);
+        sqhd.delete();
+        for (int n = 0; n < COUNT; n++)
+          sqhd.push_back(FIRST_SQHD + 16'(v + n));
+        broken_case("lanes_resync", s, 0, sqhd, k, lost);
+        broken_streams++;
+        if (lost > 0)
+          broken_streams_lost++;
+        broken_lost += lost;
+      end
+    seg.optional_window = 0;
+
+    // report the totals and check the counters
+    $display("lanes_resync: input A lost %0d, input B lost %0d, kind A %0d of %0d streams lost %0d, kind B %0d of %0d streams lost %0d, %0d headers unchecked (%0d allowed)",
+             lost_a, lost_b, broken_streams_lost, broken_streams, broken_lost, cut_streams_lost, cut_streams, cut_lost,
+             unchecked_seen, unchecked_allowed);
+    expect_that(lost_a + lost_b + broken_streams_lost + cut_streams_lost == 0,
+                $sformatf("no stream lost a required response (inputs A and B %0d and %0d, kinds A and B %0d and %0d)",
+                          lost_a, lost_b, broken_lost, cut_lost));
+    expect_that(chk.kinds[KIND_DROP] == 0, $sformatf("no DROP notice (%0d)", chk.kinds[KIND_DROP]));
+    expect_register(8'(REG_FIFO_DROP), 0);
+    expect_register(8'(REG_UNCHECKED), 32'(unchecked_allowed));
+    expect_register(8'(REG_DIGEST_ERR), 32'(broken_streams + 1));
+    expect_register(8'(REG_SYNC_FOUND), 32'(2 * (broken_streams + 1) + cut_streams + 1));
     log_watch = 0;
     read_counters();
   endtask
@@ -3803,6 +4298,8 @@ module puffbird_tb;
       "lanes", "lanes_found", "lanes_hunt": limit_us = 20.0;
       "lanes_mismatch":                  limit_us = 350.0;
       "lanes_mismatch_gap":              limit_us = 700.0;
+      "lanes_digest_error":              limit_us = 250.0;
+      "lanes_resync":                    limit_us = 300.0;
       "hunt_idle":                       limit_us = 40.0;
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                                          limit_us = 30.0;
@@ -3872,6 +4369,8 @@ module puffbird_tb;
       "lanes_hunt": run_lanes_hunt();
       "lanes_mismatch": run_lanes_mismatch();
       "lanes_mismatch_gap": run_lanes_mismatch(1);
+      "lanes_digest_error": run_lanes_digest_error();
+      "lanes_resync": run_lanes_resync();
       "hunt_idle":  run_hunt_idle();
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                     run_time();
