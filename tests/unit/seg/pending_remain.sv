@@ -25,13 +25,15 @@ module pending_remain
 
   localparam int LANES = 4;
 
-  seg_track_t tracked [1:SEG_PIPE_REACH-PREDICT_LEAD-1];
-  seg_track_t state_clean;
-  seg_track_t state_mutant;
-  logic       alternative_valid_clean;
-  logic       alternative_valid_mutant;
-  seg_track_t alternative_clean;
-  seg_track_t alternative_mutant;
+  seg_track_t       tracked [1:SEG_PIPE_REACH-PREDICT_LEAD-1];
+  logic             loop_clean;
+  logic             loop_mutant;
+  seg_track_t [1:0] state_clean;
+  seg_track_t [1:0] state_mutant;
+  logic [1:0]       alternative_valid_clean;
+  logic [1:0]       alternative_valid_mutant;
+  seg_track_t [1:0] alternative_clean;
+  seg_track_t [1:0] alternative_mutant;
 
   // One filter behind each predictor, all other inputs shared
   logic [LANES-1:0]        order_valid_clean;
@@ -64,6 +66,7 @@ module pending_remain
     .order_start      (order_start_clean),
     .order_digest     (order_digest_clean),
     .order_plen       (order_plen_clean),
+    .loop             (loop_clean),
     .state            (state_clean),
     .alternative_valid (alternative_valid_clean),
     .alternative      (alternative_clean)
@@ -85,6 +88,7 @@ module pending_remain
     .order_start      (order_start_mutant),
     .order_digest     (order_digest_mutant),
     .order_plen       (order_plen_mutant),
+    .loop             (loop_mutant),
     .state            (state_mutant),
     .alternative_valid (alternative_valid_mutant),
     .alternative      (alternative_mutant)
@@ -107,6 +111,7 @@ module pending_remain
     .tail_count     (tail_count),
     .beat_count     (beat_count),
     .window_late    (window_late),
+    .boundary_loop  (loop_clean),
     .boundary_state (state_clean),
     .boundary_alternative_valid (alternative_valid_clean),
     .boundary_alternative (alternative_clean),
@@ -133,6 +138,7 @@ module pending_remain
     .tail_count     (tail_count),
     .beat_count     (beat_count),
     .window_late    (window_late),
+    .boundary_loop  (loop_mutant),
     .boundary_state (state_mutant),
     .boundary_alternative_valid (alternative_valid_mutant),
     .boundary_alternative (alternative_mutant),
@@ -233,6 +239,7 @@ module pending_remain
     same_flags(clean.alt_q, clean.alt_flags_q, mutant.alt_flags_q) &&
     filter_clean.candidate_q == filter_mutant.candidate_q &&
     filter_clean.digest_q == filter_mutant.digest_q &&
+    filter_clean.linked_q == filter_mutant.linked_q &&
     filter_clean.candidate_order_q == filter_mutant.candidate_order_q &&
     filter_clean.digest_order_q == filter_mutant.digest_order_q &&
     filter_clean.chosen_q == filter_mutant.chosen_q &&
@@ -257,13 +264,15 @@ module pending_remain
     end
 `ifdef STRICT
     // Check that the mutant's change reaches the predictor's output
-    assert (state_clean == state_mutant);
+    assert (state_clean[loop_clean] == state_mutant[loop_mutant]);
 `else
     // Check that the registers stay matched and the lanes equal
     assert (registers_match);
-    assert (same_track(state_clean, state_mutant));
+    assert (loop_clean == loop_mutant && same_track(state_clean[0], state_mutant[0]) &&
+            same_track(state_clean[1], state_mutant[1]));
     assert (alternative_valid_clean == alternative_valid_mutant &&
-            same_track(alternative_clean, alternative_mutant));
+            same_track(alternative_clean[0], alternative_mutant[0]) &&
+            same_track(alternative_clean[1], alternative_mutant[1]));
     assert (lane_valid_clean == lane_valid_mutant && lane_start_clean == lane_start_mutant &&
             lane_span_clean == lane_span_mutant);
 `endif

@@ -192,6 +192,8 @@ module segment_tb;
   stream_t   predicted [STREAMS];
   int        guesses_apart = 0;
   int        lanes_moved = 0;
+  int        linked_moved = 0;
+  int        hunts_reordered = 0;
 
   // Alternative prediction of each stream, with the cycle of the hunt that
   // made it and whether the stream's true state after that beat was its own
@@ -455,6 +457,10 @@ module segment_tb;
     longint other_boundaries [$];
     longint unused [$];
     longint ends [$];
+    longint reached [$];
+    longint order [$];
+    int order_spans [$];
+    int order_plens [$];
     longint chosen [$];
     int span;
     int plen;
@@ -540,16 +546,39 @@ module segment_tb;
       predict(conn, other, last, other_boundaries);
     end
 
-    // Plausible spans that end in the beat
+    // Plausible spans that end in the beat, and the starts that the PLEN of
+    // a plausible header reaches
     for (longint at = first - tail; at < last - 7; at++) begin
-      if (at >= first - SEG_TAIL_BYTES && plausible(conn, at, span, plen) &&
-          at + span - 1 >= first && at + span - 1 < last) begin
-        ends.push_back(at);
+      if (at >= first - SEG_TAIL_BYTES && plausible(conn, at, span, plen)) begin
+        reached.push_back(at + plen);
+        if (at + span - 1 >= first && at + span - 1 < last) begin
+          ends.push_back(at);
+        end
       end
     end
 
+    // Pick the order lanes: the spans that a header's PLEN in the tail
+    // reaches first, then the others, all held in order of start
+    foreach (ends[index]) begin
+      if (listed(reached, ends[index]) && order.size() < VERIFIERS) begin
+        order.push_back(ends[index]);
+        if (index >= VERIFIERS) linked_moved++;
+      end
+    end
+    foreach (ends[index]) begin
+      if (!listed(order, ends[index]) && order.size() < VERIFIERS) begin
+        order.push_back(ends[index]);
+      end
+    end
+    order.sort();
+    foreach (order[index]) begin
+      void'(plausible(conn, order[index], span, plen));
+      order_spans.push_back(span);
+      order_plens.push_back(plen);
+    end
+
     // Predicted boundary spans take the lanes first, then the alternative's
-    // that the prediction does not have, and the others go by start
+    // that the prediction does not have, then the order lanes
     foreach (boundaries[index]) begin
       if (listed(ends, boundaries[index]) && chosen.size() < VERIFIERS) begin
         chosen.push_back(boundaries[index]);
@@ -562,13 +591,13 @@ module segment_tb;
         alternative_lanes++;
       end
     end
-    foreach (ends[index]) begin
-      if (!listed(chosen, ends[index]) && chosen.size() < VERIFIERS) begin
-        chosen.push_back(ends[index]);
+    foreach (order[index]) begin
+      if (!listed(chosen, order[index]) && chosen.size() < VERIFIERS) begin
+        chosen.push_back(order[index]);
       end
     end
     for (int index = VERIFIERS; index < ends.size(); index++) begin
-      if (listed(chosen, ends[index])) begin
+      if (listed(chosen, ends[index]) && !listed(order, ends[index])) begin
         lanes_moved++;
         break;
       end
@@ -584,21 +613,21 @@ module segment_tb;
       end
     end
 
-    // A predicted hunt finds the last lane with a digest, if its span's
-    // bytes arrived since the predicted hunt began
+    // A predicted hunt finds the last order lane with a digest, if its
+    // span's bytes arrived since the predicted hunt began
     if (guess_hunting && model_hunt_enable) begin
-      found = last_digest(conn, candidates, candidates.size());
-      if (found >= 0 && candidates[found] >= guess.hunt_from) begin
-        second = last_digest(conn, candidates, found);
+      found = last_digest(conn, order, order.size());
+      if (found >= 0 && order[found] >= guess.hunt_from) begin
+        second = last_digest(conn, order, found);
 
         // Make an alternative at the lane with a digest before it, unless
         // the stream had one that this beat does not decide against
         if ((!other_before || ((deciding || decided) && !alternative_right[conn])) &&
-            second >= 0 && candidates[second] >= guess.hunt_from) begin
-          fresh = found_at(conn, candidates[second], spans[second], plens[second], last, unused);
+            second >= 0 && order[second] >= guess.hunt_from) begin
+          fresh = found_at(conn, order[second], order_spans[second], order_plens[second], last, unused);
           fresh_valid = 1'b1;
         end
-        guess = found_at(conn, candidates[found], spans[found], plens[found], last, boundaries);
+        guess = found_at(conn, order[found], order_spans[found], order_plens[found], last, boundaries);
       end
     end
 
@@ -631,9 +660,12 @@ module segment_tb;
     alternative[conn] = other;
     alternative_valid[conn] = other_valid;
 
+    // A hunt takes the good lane that starts last, if its span's bytes
+    // arrived since the hunt began
     hunt_next = 1'b0;
     if (!s.sync) begin
       found = -1;
+      second = -1;
       if (model_hunt_enable) begin
         foreach (candidates[index]) begin
           if (received[conn][candidates[index] + 1][0] && candidates[index] >= s.hunt_from &&
@@ -641,6 +673,15 @@ module segment_tb;
             found = index;
           end
         end
+
+        // Count the hunts where the good lane last by index is another
+        foreach (chosen[lane]) begin
+          if (received[conn][chosen[lane] + 1][0]) begin
+            void'(plausible(conn, chosen[lane], span, plen));
+            if (digest_ok(conn, chosen[lane], span)) second = lane;
+          end
+        end
+        if (found >= 0 && second >= 0 && chosen[second] != candidates[found]) hunts_reordered++;
       end
       if (found >= 0) begin
         if (debug) $display("model: stream %0d sync at %0d cycle %0d", conn, candidates[found], cycle);
@@ -1301,8 +1342,10 @@ module segment_tb;
     int conn;
     int apart;
     int moved;
+    int linked;
     apart = guesses_apart;
     moved = lanes_moved;
+    linked = linked_moved;
     start_streams(6, 100, 90, 0, 10);
     foreach (streams_used[index]) begin
       conn = streams_used[index];
@@ -1382,8 +1425,9 @@ module segment_tb;
     // Check that both parts of the rule were reached, or the case tests little
     apart = guesses_apart - apart;
     moved = lanes_moved - moved;
-    $display("lanes: prediction apart from the stream in %0d beats, boundary spans moved ahead in %0d",
-             apart, moved);
+    linked = linked_moved - linked;
+    $display("lanes: prediction apart from the stream in %0d beats, boundary spans moved ahead in %0d, linked spans in %0d",
+             apart, moved, linked);
     if (apart == 0 || moved == 0) begin
       $display("ERROR: lanes: the prediction parted from the stream in %0d beats and moved the lanes in %0d",
                apart, moved);
@@ -1392,6 +1436,7 @@ module segment_tb;
 
     test_alternative();
     test_decide();
+    test_hunt_order();
   endtask
 
   // Completion with a header digest whose queue fields read as a second
@@ -1596,6 +1641,85 @@ module segment_tb;
     if (early == 0 || late == 0 || ended == 0) begin
       $display("ERROR: lanes: %0d alternatives decided before the lanes, %0d after, %0d ended out of sync", early,
                late, ended);
+      errors++;
+    end
+  endtask
+
+  // Streams of responses whose second header fails its digest while the
+  // prediction stays in sync. Its data holds a look-alike response with a
+  // good digest at byte 69 to 72, which ends in the same beat as the next
+  // response at byte 97 to 100. That response is a predicted boundary and
+  // takes lane 0 ahead of the look-alike, so the hunt must take lane 0,
+  // the lane that starts last.
+  task automatic test_hunt_order();
+    int conn;
+    int look_alike_at;
+    int reordered;
+    logic [31:0] crc;
+    reordered = hunts_reordered;
+
+    conn = 601;
+    while (conn < 617) begin
+      look_alike_at = 69 + (conn - 601) / 2 % 4;
+      content[conn].delete();
+      starts[conn].delete();
+      sent[conn] = 0;
+      seq_base[conn] = $urandom;
+      add_pdu(conn, 1, 1'b1, 0, 1'b0);
+      add_pdu(conn, 1, 1'b1, look_alike_at - 28, 1'b1);
+
+      // Clear the data, then write the look-alike into it
+      for (int at = 56; at < content[conn].size(); at++) content[conn][at] = 8'd0;
+      begin
+        byte unsigned header [];
+        header = new[24];
+        foreach (header[index]) header[index] = 8'd0;
+        header[0] = 8'h05;
+        header[1] = 8'h01;
+        header[2] = 8'd24;
+        header[4] = 8'd28;
+        header[20] = 8'(conn);
+        header[21] = 8'hF0;
+        crc = crc32c(header, 0, 24);
+        foreach (header[index]) content[conn][look_alike_at + index] = header[index];
+        for (int index = 0; index < 4; index++) content[conn][look_alike_at + 24 + index] = crc[8*index +: 8];
+      end
+      while (starts[conn].size() < 12) begin
+        add_pdu(conn, 1, 1'b1, int'($urandom % 40), 1'b0);
+      end
+      queue_run(conn, content[conn].size(), 1'b0, 1);
+      conn += 2;
+    end
+    wait_drain();
+    compare_capsules("a digest error ahead of a look-alike and a predicted boundary that end in one beat");
+
+    // A hunt finds the first response, whose PLEN of 100 or 132 puts the
+    // next one past the window's reach, so no header links it. Look-alikes
+    // end in its beat ahead of it, so only the predicted boundary gives it
+    // a lane.
+    conn = 621;
+    while (conn < 629) begin
+      content[conn].delete();
+      starts[conn].delete();
+      sent[conn] = 0;
+      seq_base[conn] = $urandom;
+      look_alike = 1'b1;
+      add_pdu(conn, 1, 1'b1, conn < 625 ? 72 : 104, 1'b0);
+      look_alike = 1'b0;
+      while (starts[conn].size() < 8) begin
+        add_pdu(conn, 1, 1'b1, int'($urandom % 20), 1'b0);
+      end
+      queue_run(conn, content[conn].size(), 1'b0, 1);
+      conn += 2;
+    end
+    wait_drain();
+    compare_capsules("a response found by a hunt and the next one beyond its link, behind look-alikes");
+
+    // Check that the hunts met lanes out of start order
+    reordered = hunts_reordered - reordered;
+    $display("lanes: %0d hunts where the good lane that starts last is not the last lane", reordered);
+    if (reordered == 0) begin
+      $display("ERROR: lanes: no hunt found good lanes out of start order");
       errors++;
     end
   endtask

@@ -19,6 +19,8 @@ module filter_tb #(
     logic [VERIFIERS-1:0][1:0] span;
     logic [VERIFIERS-1:0] digest_ok;
     logic [VERIFIERS-1:0][7:0] pdu_type;
+    logic [VERIFIERS-1:0] order_valid;
+    logic [VERIFIERS-1:0][6:0] order_start;
     int candidates;
     seg_track_t state;
     logic alternative_valid;
@@ -48,16 +50,26 @@ module filter_tb #(
 
   // The lane stage reads the predicted state FILTER_LANE_LATENCY - 1 cycles
   // after the window, so step() moves beat_state to boundary_state
-  // FILTER_LANE_LATENCY - 2 steps later, and the alternative with it.
+  // FILTER_LANE_LATENCY - 2 steps later, and the alternative with it. They
+  // go to the view that boundary_loop selects, and a decoy to the other.
   seg_track_t beat_state = '0;
-  seg_track_t boundary_state = '0;
+  seg_track_t [1:0] boundary_state = '0;
   seg_track_t state_queue [$];
   logic beat_alternative_valid = 1'b0;
   seg_track_t beat_alternative = '0;
-  logic boundary_alternative_valid = 1'b0;
-  seg_track_t boundary_alternative = '0;
+  logic [1:0] boundary_alternative_valid = '0;
+  seg_track_t [1:0] boundary_alternative = '0;
   logic alternative_valid_queue [$];
   seg_track_t alternative_queue [$];
+  logic boundary_loop = 1'b0;
+  logic beat_loop = 1'b0;
+  seg_track_t beat_decoy = '0;
+  logic beat_decoy_alternative_valid = 1'b0;
+  seg_track_t beat_decoy_alternative = '0;
+  logic loop_queue [$];
+  seg_track_t decoy_queue [$];
+  logic decoy_alternative_valid_queue [$];
+  seg_track_t decoy_alternative_queue [$];
 
   logic [VERIFIERS-1:0] result_valid;
   logic [VERIFIERS-1:0][6:0] result_start;
@@ -69,6 +81,7 @@ module filter_tb #(
   head_t head_pending [$];
   lanes_t lane_pending [$];
   lanes_t result_pending [$];
+  lanes_t order_pending [$];
   int checks = 0;
   int errors = 0;
   int cycles = 0;
@@ -92,6 +105,8 @@ module filter_tb #(
   int hunt_aimed = 0;
   int capsule_reordered = 0;
   int capsule_kept = 0;
+  int linked_beats = 0;
+  int linked_moved = 0;
 
   // Coverage of the alternative
   int alternative_beats = 0;
@@ -122,7 +137,8 @@ module filter_tb #(
           end
         end
       end
-      if (!boundary_state.sync && !(boundary_alternative_valid && boundary_alternative.sync)) begin
+      if (!boundary_state[boundary_loop].sync &&
+          !(boundary_alternative_valid[boundary_loop] && boundary_alternative[boundary_loop].sync)) begin
         order_checks++;
         if (dut.next_valid !== order_valid || dut.next_start !== order_start) begin
           errors++;
@@ -224,6 +240,19 @@ module filter_tb #(
     return first >= 96 - int'(tail_count) && first + count - 1 <= 95 + int'(beat_count);
   endfunction
 
+  // Tell whether the PLEN of a plausible header in the tail reaches a start
+  function automatic bit linked_at(input int start);
+    int span;
+    int hlen;
+    for (int source = SEG_TAIL_FIRST; source <= start - 24; source++) begin
+      if (present(source, 8) && plausible_at(source, span, hlen) &&
+          window[8*(source + 4) +: 32] == 32'(start - source)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic string state_text(input seg_track_t state);
     return $sformatf("sync %b pending %b known %b count %0d remain %0d", state.sync, state.pending, state.known,
                      state.count, state.remain);
@@ -263,6 +292,7 @@ module filter_tb #(
     int alternatives [$];
     int ignored [$];
     int found [$];
+    int picked [$];
     int order [$];
     int kind;
     int taken;
@@ -299,8 +329,40 @@ module filter_tb #(
       previous = start;
     end
 
+    // Pick the order lanes: the linked candidates first, then the others,
+    // and hold them in order of start
+    foreach (found[candidate]) begin
+      if (linked_at(found[candidate]) && picked.size() < VERIFIERS) picked.push_back(candidate);
+    end
+    if (picked.size() > 0) linked_beats++;
+    foreach (picked[index]) begin
+      if (picked[index] >= VERIFIERS) begin
+        linked_moved++;
+        break;
+      end
+    end
+    foreach (found[candidate]) begin
+      if (!(candidate inside {picked}) && picked.size() < VERIFIERS) picked.push_back(candidate);
+    end
+    picked.sort();
+
+    // Aim the other view's state at a candidate, so that a lane stage that
+    // reads the wrong view misplaces it
+    beat_loop = $urandom_range(0, 1);
+    beat_decoy = seg_track_t'({$urandom, $urandom});
+    beat_decoy_alternative_valid = $urandom_range(0, 1);
+    beat_decoy_alternative = seg_track_t'({$urandom, $urandom});
+    if (found.size() > 0 && $urandom_range(0, 1) == 1) begin
+      int start;
+      start = found[$urandom_range(0, found.size() - 1)];
+      beat_decoy.sync = 1'b1;
+      beat_decoy.pending = start < 96;
+      beat_decoy.count = 7'(96 - start);
+      beat_decoy.remain = 25'(start - 96);
+    end
+
     // Boundary spans of the prediction first, then those of the alternative
-    // that the prediction does not have, then the rest by start
+    // that the prediction does not have, then the order lanes by start
     foreach (boundaries[index]) begin
       foreach (found[candidate]) begin
         if (found[candidate] == boundaries[index]) order.push_back(candidate);
@@ -319,13 +381,13 @@ module filter_tb #(
       end
     end
     taken = order.size();
-    foreach (found[candidate]) begin
+    foreach (picked[index]) begin
       bit boundary;
       boundary = 1'b0;
-      for (int index = 0; index < taken; index++) begin
-        if (order[index] == candidate) boundary = 1'b1;
+      for (int slot = 0; slot < taken; slot++) begin
+        if (order[slot] == picked[index]) boundary = 1'b1;
       end
-      if (!boundary) order.push_back(candidate);
+      if (!boundary) order.push_back(picked[index]);
     end
 
     lanes.valid = '0;
@@ -333,6 +395,12 @@ module filter_tb #(
     lanes.span = '0;
     lanes.digest_ok = '0;
     lanes.pdu_type = '0;
+    lanes.order_valid = '0;
+    lanes.order_start = '0;
+    foreach (picked[lane]) begin
+      lanes.order_valid[lane] = 1'b1;
+      lanes.order_start[lane] = 7'(found[picked[lane]]);
+    end
     lanes.candidates = found.size();
     lanes.state = beat_state;
     lanes.alternative_valid = beat_alternative_valid;
@@ -389,6 +457,7 @@ module filter_tb #(
     head_pending.push_back(head);
     lane_pending.push_back(lanes);
     result_pending.push_back(lanes);
+    order_pending.push_back(lanes);
   endtask
 
   task automatic compare();
@@ -408,6 +477,21 @@ module filter_tb #(
                                    head_span[2*offset +: 2], head_plen[24*offset +: 24], head.span[offset],
                                    head.plen[offset]));
           end
+        end
+      end
+    end
+
+    if (order_pending.size() >= FILTER_LANE_LATENCY - 1) begin
+      lanes = order_pending.pop_front();
+      checks++;
+      if (order_valid !== lanes.order_valid) begin
+        report_error($sformatf("order_valid %b expected %b (%0d candidates)", order_valid, lanes.order_valid,
+                               lanes.candidates));
+      end
+      for (int lane = 0; lane < VERIFIERS; lane++) begin
+        if (lanes.order_valid[lane] && order_start[lane] !== lanes.order_start[lane]) begin
+          report_error($sformatf("order lane %0d start %0d expected %0d", lane, order_start[lane],
+                                 lanes.order_start[lane]));
         end
       end
     end
@@ -453,10 +537,18 @@ module filter_tb #(
     state_queue.push_back(beat_state);
     alternative_valid_queue.push_back(beat_alternative_valid);
     alternative_queue.push_back(beat_alternative);
+    loop_queue.push_back(beat_loop);
+    decoy_queue.push_back(beat_decoy);
+    decoy_alternative_valid_queue.push_back(beat_decoy_alternative_valid);
+    decoy_alternative_queue.push_back(beat_decoy_alternative);
     if (state_queue.size() > FILTER_LANE_LATENCY - 2) begin
-      boundary_state = state_queue.pop_front();
-      boundary_alternative_valid = alternative_valid_queue.pop_front();
-      boundary_alternative = alternative_queue.pop_front();
+      boundary_loop = loop_queue.pop_front();
+      boundary_state[boundary_loop] = state_queue.pop_front();
+      boundary_alternative_valid[boundary_loop] = alternative_valid_queue.pop_front();
+      boundary_alternative[boundary_loop] = alternative_queue.pop_front();
+      boundary_state[!boundary_loop] = decoy_queue.pop_front();
+      boundary_alternative_valid[!boundary_loop] = decoy_alternative_valid_queue.pop_front();
+      boundary_alternative[!boundary_loop] = decoy_alternative_queue.pop_front();
     end
     cycles++;
     compare();
@@ -529,6 +621,8 @@ module filter_tb #(
 
   // Plausible headers every eight bytes, more than any lane count
   task automatic crowded_window();
+    int starts [$];
+    int spans [$];
     for (int index = 0; index < 32; index++) begin
       window[32*index +: 32] = $urandom;
     end
@@ -536,11 +630,27 @@ module filter_tb #(
       bit digest;
       digest = start <= 52 && (start < 25 || $urandom_range(0, 1) == 1);
       plant(start, 1'b1, digest, 0);
+      starts.push_back(start);
+      spans.push_back(digest ? 76 : 72);
     end
     for (int start = 69 + $urandom_range(0, 3); start <= 120; start += 8) begin
       bit digest;
       digest = start <= 100 && (start < 73 || $urandom_range(0, 1) == 1);
       plant(start, 1'b0, digest, 0);
+      starts.push_back(start);
+      spans.push_back(digest ? 28 : 24);
+    end
+
+    // Point the PLEN of a few headers at later ones, leaving their digests
+    // stale, because a new digest would overwrite the header after them
+    repeat ($urandom_range(0, 3)) begin
+      int source;
+      int target;
+      source = $urandom_range(0, starts.size() - 1);
+      target = $urandom_range(0, starts.size() - 1);
+      if (starts[source] <= 80 && starts[target] - starts[source] >= spans[source]) begin
+        set_plen(starts[source], spans[source] >= 72, 1'b0, starts[target] - starts[source]);
+      end
     end
     window_valid = 1'b1;
     tail_count = 7'd96;
@@ -562,6 +672,33 @@ module filter_tb #(
     window_valid = 1'b1;
     tail_count = 7'd96;
     beat_count = 6'($urandom_range(1, 32));
+  endtask
+
+  // Candidates in order of start, with the one at index VERIFIERS or later
+  // linked by a header at byte 21. A tail that stops one byte short of that
+  // header leaves it unlinked.
+  task automatic linked_window(input int round, input bit source_present);
+    int starts [8] = '{29, 37, 45, 69, 77, 85, 93, 101};
+    int target;
+    for (int index = 0; index < 32; index++) begin
+      window[32*index +: 32] = $urandom;
+    end
+    target = starts[VERIFIERS + round % (8 - VERIFIERS)];
+
+    // Plant the source, then the candidates with PLEN that links nothing
+    plant(SEG_TAIL_FIRST, 1'b0, 1'b0, 0);
+    set_plen(SEG_TAIL_FIRST, 1'b0, 1'b0, target - SEG_TAIL_FIRST);
+    foreach (starts[index]) begin
+      plant(starts[index], index < 3, index == 3, 0);
+      set_plen(starts[index], index < 3, 1'b0, 1000 + index);
+    end
+
+    beat_state = '0;
+    beat_alternative_valid = 1'b0;
+    beat_alternative = '0;
+    window_valid = 1'b1;
+    tail_count = source_present ? 7'(96 - SEG_TAIL_FIRST) : 7'(95 - SEG_TAIL_FIRST);
+    beat_count = 6'd32;
   endtask
 
   // One clean header per window, so its digest survives
@@ -846,6 +983,16 @@ module filter_tb #(
     end
     $display("ok   crowded windows: %0d checks, %0d errors", checks, errors);
 
+    // Skip the linked windows where the candidates do not outnumber the lanes
+    if (VERIFIERS < 8) begin
+      for (int index = 0; index < 40; index++) begin
+        linked_window(index / 2, index % 2 == 0);
+        step();
+      end
+    end
+    $display("ok   linked windows: %0d checks, %0d errors, %0d beats with a linked candidate past start order",
+             checks, errors, linked_moved);
+
     for (int index = 0; index < 400; index++) begin
       dense_window();
       step();
@@ -956,6 +1103,12 @@ module filter_tb #(
     if (VERIFIERS <= 2 && capsule_alternative_kept == 0) begin
       errors++;
       $display("FAIL no CapsuleResp boundary of the alternative kept from a look-alike");
+    end
+    $display("filter_tb: %0d beats with a linked candidate, %0d with one past start order", linked_beats,
+             linked_moved);
+    if (linked_moved == 0) begin
+      errors++;
+      $display("FAIL no linked candidate took an order lane past start order");
     end
     if (order_checks == 0) begin
       errors++;

@@ -149,7 +149,7 @@ else
 
     # The alternative's boundaries get no lane
     for width in 2 5; do
-        broken no_alternative "$width" "_possible & boundary_alternative_valid," "_possible & 1'b0,"
+        broken no_alternative "$width" "_possible & boundary_alternative_valid[view]," "_possible & 1'b0,"
     done
 
     # The alternative's boundaries go ahead of the prediction's
@@ -165,7 +165,23 @@ else
     done
 
     # The alternative counts while not valid
-    broken alternative_always 2 "_possible & boundary_alternative_valid," "_possible,"
+    broken alternative_always 2 "_possible & boundary_alternative_valid[view]," "_possible,"
+
+    # The lanes follow the view that the predictor did not select
+    for width in 2 5; do
+        broken other_view "$width" "[boundary_loop];" "[!boundary_loop];"
+    done
+
+    # Linked candidates go by start with the others
+    for width in 2 5; do
+        broken unlinked "$width" "linked_q <= linked;" "linked_q <= '0;"
+    done
+
+    # A header before the tail links a candidate
+    broken link_tail 2 "header.plausible & (tail_count >= 7'(96 - start));" "header.plausible;"
+
+    # Every other candidate ahead of a group counts, also those left without a lane
+    broken uncapped 2 "other_before[count] & !linked_total[LANES - count + 1];" "other_before[count];"
 fi
 
 echo "$passed passed, $failed failed"
