@@ -22,6 +22,29 @@ set_mode [lindex $modes 0]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 remove_fillers
 
+# Move the scan flops at either end of the paths under the setup margin (up to eight an end) to SLVT, in
+# every mode at SS. Repair leaves the scan flops alone (they are dont_use), and an RVT SDFHx1 at the head
+# of a failing path took 106 ps from clock to output. The flavors share footprint and pins, so no cell or
+# wire moves.
+set slow_flops [dict create]
+foreach scene {func_ss capture_ss shift_ss} {
+    foreach path [find_timing_paths -scenes $scene -group_path_count 20000 -endpoint_path_count 8 -slack_max 12] {
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} continue
+            set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+            if {$inst eq "NULL"} continue
+            if {[regexp {^(SDFH\w+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} {
+                dict set slow_flops [$inst getName] $base
+            }
+        }
+    }
+}
+dict for {name base} $slow_flops {
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+puts "eco: [dict size $slow_flops] scan flops on paths under the setup margin moved to SLVT"
+
 # Note each cell's master, so that only new and resized cells move
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -37,6 +60,51 @@ repair_setup_routed 12
 # Repair slew and load after the setup repair, whose new buffer trees can leave a weak driver on many pins
 # (an INVx1 on ten inverters read 0.33 ns of slew at SS against 0.32)
 repair_design -slew_margin 10 -cap_margin 10
+
+# Move SLVT logic cells back to LVT, those with the most setup slack first, until SLVT holds at most 31.8%
+# of the cells (the limit is 32%). The setup repair of the lane logic took the share to 32.6% on the layout
+# of 6f7e435. Clock tree cells keep their flavor, and a swap needs no new placement or wire.
+set slvt_cells {}
+set cell_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master] || [[$inst getMaster] isBlock]} continue
+    incr cell_count
+    if {![regexp {^(\w+)_ASAP7_75t_SL$} $master -> base]} continue
+    lappend slvt_cells $inst
+}
+set excess [expr {[llength $slvt_cells] - int(0.318 * $cell_count)}]
+set spare {}
+if {$excess > 0} {
+    foreach inst $slvt_cells {
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]] || [string match clk* [$inst getName]]} continue
+        regexp {^(\w+)_ASAP7_75t_SL$} [$master getName] -> base
+        if {[[ord::get_db] findMaster ${base}_ASAP7_75t_L] eq "NULL"} continue
+        set slack 1e9
+        set clocked 0
+        foreach pin [$inst getITerms] {
+            if {![$pin isOutputSignal]} continue
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { set clocked 1; continue }
+            foreach mode $modes {
+                set_mode $mode
+                set pin_slack [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slack_max]
+                if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
+            }
+        }
+        if {$clocked || $slack < 80} continue
+        lappend spare [list $slack [$inst getName] $base]
+    }
+    set_mode [lindex $modes 0]
+    set spare [lrange [lsort -real -decreasing -index 0 $spare] 0 [expr {$excess - 1}]]
+    foreach entry $spare {
+        lassign $entry slack name base
+        [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    }
+}
+puts "eco: [llength $spare] SLVT cells with 80 ps or more of setup slack moved to LVT, SLVT [llength $slvt_cells] of $cell_count cells before"
+
 repair_hold 8
 
 set locked {}
