@@ -79,9 +79,9 @@ Rates).
 The table below is the insertion delay that the hub must balance against,
 from the clock pin through the OCC to the flop and memory clock pins of each
 domain. The block's limits are 380 ps of insertion and 60 ps of skew in
-each mode and domain. The current layout misses the first: its ``seg_clk``
-tree reaches 390.1 ps at SS in ``func`` and ``capture`` mode, at a flop of a
-gated branch in the splitter, and ``signoff/pending`` lists the miss.
+each mode and domain. The current layout meets both: 372.1 ps of
+``core_clk`` and 356.5 ps of ``seg_clk`` insertion at SS in ``func`` and
+``capture`` mode, and at most 31.5 ps of skew.
 
 .. include:: generated/clocks.rst
 
@@ -266,13 +266,14 @@ is missing or unfinished. It prints ``PASS`` at the end.
 Open items
 ----------
 
-* The block is signed off on the layout of 2cae223 (RTL of 09f1d9d,
-  stage 7_eco): the whole sign-off ended in SIGNOFF PASS
-  (``runs/closure.rst``, ``runs/signoff_excerpt.txt``), and the tables
-  here are generated from that layout, its sign-off run and ``make
-  check-clocks`` on it. Release 1.0, built from a clean checkout of
-  fc69a75, gave the same layout and ended in SIGNOFF PASS with the
-  release bars (``doc/release-1.0.rst``).
+* The head of main is not signed off. The tables here are generated from
+  the layout of 6f7e435 with the ECO of 3ad8eef, its whole sign-off
+  (SIGNOFF FAIL: setup misses by 16.4 ps at SS on 30 ``seg_clk``
+  endpoints, listed in ``signoff/pending``; ``mutants`` and the release
+  1.1 goals of power and cell area fail) and ``make check-clocks`` on it
+  (``runs/lane_link.rst``). Release 1.0 is signed off on the layout of
+  2cae223 (RTL of 09f1d9d), rebuilt from a clean checkout of fc69a75 with
+  the release bars (``doc/release-1.0.rst``).
 * The SS and FF parasitics are one extraction, so the corners differ only
   in the libraries (``runs/occ/gate.rst``).
 * The Liberty models cover func mode only, and the model writer leaves

@@ -496,3 +496,58 @@ sign-offs.
      - 0
      - 118,989 synthesized (sign-off's count); IR 2.14% / 2.22%
      - ``lane_alternative.rst``, ``lane_alternative_signoff.txt``
+   * - 44
+     - 6f7e435 with the boundary match as constant compares (edits)
+     - detailed routing and ECO (``make gds THREADS=6``), dropped: 36.4%
+       of the cells in SLVT after repair
+     - -27.1 (route stage's repair, its own figure)
+     - -3.4 (route stage, seg)
+     -
+     -
+     - 0
+     - 153,893 cells before the ECO's SLVT recovery
+     - ``lane_link.rst``
+   * - 45
+     - 6f7e435 with the loop state registers ungated in synthesis (edits)
+     - detailed routing, stopped
+     - -139.5 (clock trees), -142.5 (route stage's repair)
+     - -75.1 (clock trees)
+     -
+     -
+     -
+     - 122,546 synthesized
+     - ``lane_link.rst``
+   * - 46
+     - 6f7e435
+     - GDS (``make gds THREADS=8``), ECO of 4025279, then the ECO with the
+       scan flop swap; ``signoff run --only slack,electrical``
+     - +22.1 / -24.7 (route stage); -17.2 (sign-off, after the ECO)
+     - 0 / -1.94 (route stage); 0 / -0.151 (sign-off)
+     - +7.6 (sign-off, FF)
+     - 769 at the first incremental pass, rerouted
+     - 0
+     - 123,678 synthesized; SLVT 32.56%, over the 32% limit
+     - ``lane_link.rst``
+   * - 47
+     - 6f7e435, ECO of 3ad8eef (layout of run 46 to the route stage)
+     - GDS; ``signoff run --only slack`` stopped after func at SS
+     - -16.4 (sign-off, func at SS)
+     -
+     -
+     -
+     - 0
+     - 150,561 cells, cell area 23,809.7 um2, 1,370 hold buffers; SLVT
+       31.77%
+     - ``lane_link.rst``
+   * - 48
+     - 6f7e435, ECO of 3ad8eef (layout of run 47)
+     - whole sign-off (``-j 4 --record``): SIGNOFF FAIL, 27 passed,
+       ``slack`` open (-16.4 ps, 30 endpoints, listed), ``mutants``
+       (76.7%) and ``goals`` (221.51 mW, 23,810 um2) failed
+     - -16.4 (sign-off, worst, seg_clk)
+     - 0 / -0.184
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0
+     - 123,650 synthesized (sign-off's count); IR 2.35% / 2.54%
+     - ``lane_link.rst``, ``lane_link_signoff.txt``

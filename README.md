@@ -13,17 +13,16 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 ![Layout](runs/layout.png)
 
 **The head of main: not signed off.** Its whole sign-off ended in
-SIGNOFF FAIL: 27 checks passed, and three failed. `slack` misses setup by
-0.2 ps at SS on one endpoint (the predictor's `loop_q` to the filter's
-`lane_start`), which the ECO stage left; `mutants` caught 24 of the 30
-mutants of its draw, 80% against 85%, because three survivors lie in the
-new lane logic that sign-off's bench did not exercise; and the two release
-1.1 goals of `signoff/puffbird_cpe.toml` failed, power at the workload
-221.92 mW (at most 200) and cell area 23,334 um2 (at most 18,600). The
-bench list of `design.json` now adds the `lanes` and `time` runs; they kill
-survivor 10 in the project's own simulation, and whether sign-off's
-mutants check reaches 85% with them is shown by `make signoff-function`
-(`runs/lane_alternative.rst`).
+SIGNOFF FAIL: 27 checks passed, `slack` is open on two rows of
+`signoff/pending`, and two checks failed. Setup misses by 16.4 ps at SS on
+30 `seg_clk` endpoints in func and capture, from the beat registers to the
+per-offset operands of the tracker and the predictor and on the lane loop,
+which the ECO stage could not close; `mutants` caught 23 of the 30 mutants
+of its draw, 76.7% against 85%, with survivors in the lane logic that
+sign-off's 12-run bench does not exercise; and the two release 1.1 goals
+of `signoff/puffbird_cpe.toml` failed, power at the workload 221.51 mW (at
+most 200) and cell area 23,810 um2 (at most 18,600)
+(`runs/lane_link.rst`).
 
 Its RTL repairs faults seen at the ports of 1.1. A hunting stream keeps
 the bytes of a header that may cross a pause, so idle cycles no longer end
@@ -34,46 +33,53 @@ completions no longer take their checks, in sync or after a hunt: the
 predictor steps a hunt as the tracker will, with every digest taken as
 matching, and keeps the hunt's outcome for the case that the last checked
 digest mismatches as an alternative, whose boundary spans take the next
-lanes until the tracker's state decides between the two. The lane choice
+lanes until the tracker's state decides between the two. After those, the
+lanes go to linked spans, which start where the PLEN of a plausible header
+earlier in the window ends its PDU, and then to the other candidates, so
+a stream's boundaries keep their checks when a digest mismatched in sync
+or a hunt ended at another header than the predicted one; the hunt takes
+the good lane that starts last. With `VERIFIERS` 2 to 5 the testbench's
+`lanes_digest_error`, `lanes_resync` and `lanes_mismatch` runs (1,215
+streams) lose no record and leave no header unchecked. The lane choice
 takes a pipeline stage of its own, so a record is written into the FIFO
 14 `seg_clk` edges after the beat that ends its header
 (`runs/lane_repair.rst`, `runs/hunt_prediction.rst`,
-`runs/lane_alternative.rst`). After a segment reset the record FIFO's read
-side waits until its synchronized write pointer reads zero, so the two
-clocks may run at any ratio (`runs/flush_ratio.rst`). The predictor, its
-stage and its alternative give up the 1.1 goals of power and cell area and
-fill the frozen outline to 67.12% at the floorplan, against the plan's
-62%. The `core_clk` tree now meets 380 ps of insertion (360.4 ps at SS),
-since a clock gate's root buffer that drives a memory keeps its size, but
-the `seg_clk` tree reaches 390.1 ps at SS at gated branches of two buffer
-levels, listed in `signoff/pending`; a trial that sizes those branches up
-reached 380.0 ps without margin (`runs/clock_gate_trial.patch`, not
-applied). The table is of this layout: the whole sign-off (`signoff run -j
-4 --record`, 00:55 to 03:01 UTC on 2026-12-26) and the project's own
-checks, on the layout built from a346191 with the clock trees of c68c483.
+`runs/lane_alternative.rst`, `runs/lane_link.rst`). After a segment reset
+the record FIFO's read side waits until its synchronized write pointer
+reads zero, so the two clocks may run at any ratio
+(`runs/flush_ratio.rst`). The predictor and its lane logic give up the
+1.1 goals of power and cell area and fill the frozen outline to 67.68% at
+the floorplan, against the plan's 62%. Both clock trees meet 380 ps of
+insertion (`core_clk` 372.1 ps, `seg_clk` 356.5 ps at SS), so the clock
+gate trial of the previous layout (`runs/clock_gate_trial.patch`, which
+applies to `flow/cts.tcl` of c68c483 and of 3ad8eef) is not needed and
+stays out of the build. The table is of
+this layout: the whole sign-off (`signoff run -j 4 --record`, 17:13 to
+19:26 UTC on 2026-12-26) and the project's own checks, on the layout built
+from 6f7e435 with the ECO of 3ad8eef.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Cells after synthesis | about 83,000 | 119,016 (93,930 without the boundary predictor, its stage and its alternative) | synthesis of a346191, `VERIFIERS` 2 |
+| Cells after synthesis | about 83,000 | 123,678 (93,930 before the boundary predictor and its lane logic) | synthesis of 6f7e435, `VERIFIERS` 2 |
 | `VERIFIERS` | 2 to 5, nearest 83,000 cells | 2, the lowest allowed | first synthesis, e7b567d: 144,886 cells at 4, 123,921 at 2 (`runs/verifiers.rst`) |
-| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | missed: -0.2 ps on 1 of 65,386 endpoints in func and capture (`seg_clk`) | whole sign-off |
-| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +7.4 ps worst (FF) | whole sign-off |
-| Insertion delay per domain, every mode | <= 380 ps | missed, listed `check-clocks/seg_clk`: `seg_clk` 390.1 ps at SS in func and capture mode (376.3 ps in shift); `core_clk` 360.4 ps at SS; 245.0 ps at most at FF; macro clock pins at most 383.1 ps | `make check-clocks` |
-| Clock skew per domain, every mode | <= 60 ps | 35.7 ps at most | `make check-clocks` |
+| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | missed, listed: -16.4 ps on 30 of 65,514 endpoints in func and capture (`seg_clk`) | whole sign-off |
+| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +7.3 ps worst (FF) | whole sign-off |
+| Insertion delay per domain, every mode | <= 380 ps | `core_clk` 372.1 ps and `seg_clk` 356.5 ps at SS in func and capture; 237.6 ps at most at FF; macro clock pins at most 356.3 ps | `make check-clocks` |
+| Clock skew per domain, every mode | <= 60 ps | 31.5 ps at most | `make check-clocks` |
 | Slew, capacitance, fanout | within limits | pass (19 of 19) | whole sign-off |
-| SLVT share of cells | <= 32% | 31.04% of 143,838 cells | `make check-slvt` |
-| `scan_en` tree, latest arrival | within the check's 10,240 ps | 2,569.3 ps through 1,732 buffers | `make check-scan-enable` |
+| SLVT share of cells | <= 32% | 31.77% of 150,561 cells | `make check-slvt` |
+| `scan_en` tree, latest arrival | within the check's 10,240 ps | 2,885.4 ps through 1,747 buffers | `make check-scan-enable` |
 | Reset, OCC (RTL) and scan shift simulations | pass | 25, 20 and 26 checks passed | `make reset`, `tests/occ`, `tests/scan` |
-| Static IR drop per rail | <= 3% | 2.14% VDD, 2.22% VSS (14.9 and 15.5 mV) at the 35 bump points of each rail | whole sign-off |
-| Power at the workload | <= 200 mW (1.1 goal) | 221.92 mW: missed (197.58 mW in 1.1) | whole sign-off `goals` |
-| DRC, LVS, routing | clean | pass: DRC 3 of 3 on 175 of the 875 windows (the 15 rules that stock blocks break too are not judged), LVS 7 of 7, routing 6 of 6 | whole sign-off |
+| Static IR drop per rail | <= 3% | 2.35% VDD, 2.54% VSS (16.5 and 17.8 mV) at the 35 bump points of each rail | whole sign-off |
+| Power at the workload | <= 200 mW (1.1 goal) | 221.51 mW: missed (197.58 mW in 1.1) | whole sign-off `goals` |
+| DRC, LVS, routing | clean | pass: DRC 3 of 3 on 175 of the 875 windows (the 16 rules that stock blocks break too are not judged), LVS 7 of 7, routing 6 of 6 | whole sign-off |
 | Die area, outline frozen with the 1.1 RTL | <= 83,860 um2 | 83,141 um2 (340.632 x 244.080 um) | whole sign-off |
-| Utilization at floorplan | 62% | 67.12%, listed miss `floorplan/utilization` | `make check-floorplan` |
-| Cell area | <= 18,600 um2 (1.1 goal) | 23,334.1 um2 in 143,838 cells, 1,126 hold buffers: missed | `make cell-area`; whole sign-off `goals` |
+| Utilization at floorplan | 62% | 67.68%, listed miss `floorplan/utilization` | `make check-floorplan` |
+| Cell area | <= 18,600 um2 (1.1 goal) | 23,809.7 um2 in 150,561 cells, 1,370 hold buffers: missed | `make cell-area`; whole sign-off `goals` |
 | `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, whole sign-off |
 | `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, whole sign-off |
-| Bench, gate-level runs, coverage, mutants, equivalence | pass | bench 17 of 17, gate-level runs 24 of 24, coverage 3 of 3, equivalence 6 of 6; mutants missed: 24 of 30 caught (80%, at least 85%), survivors 3, 5, 10, 11, 12 and 18 | whole sign-off; `make eqcheck` EQUIVALENT |
-| Project testbench | pass | 24 passed | `tests/bench/run.sh` |
+| Bench, gate-level runs, coverage, mutants, equivalence | pass | bench 17 of 17, gate-level runs 24 of 24, coverage 3 of 3, equivalence 6 of 6; mutants missed: 23 of 30 caught (76.7%, at least 85%), survivors 3, 10, 11, 12, 18, 28 and 30 | whole sign-off; `make eqcheck` EQUIVALENT |
+| Project testbench | pass | 27 passed | `tests/bench/run.sh` |
 | OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | 318 checks passed at SS and FF; fails 84 windows on a netlist with the gate enable tied high | `make occ-gate` |
 | Hand-off views equal the committed ones | equal | 9 of 9 | whole sign-off (`rebuilt`) |
 | Planted faults caught | every one | 6 of 6 | whole sign-off |
@@ -129,12 +135,13 @@ The repairs of faults seen at the ports of 1.1 change the RTL once more
 (`doc/design_review.rst`, F1 to F3): 5a9940c for hunting across idle
 cycles and the times after a reset, f0aee3c for the boundary predictor of
 the verifier lanes, d551d7c for the predictor's step of a hunt and its
-lane stage, e7a3023 for the record FIFO's flush at any clock ratio, and
-a346191 for the predictor's alternative after a hunt. The outline of 1.1
-stays, and the netlist fills it to 67.12% at the floorplan, a miss of the
-62% starting utilization that `signoff/pending` lists
-(`runs/lane_repair.rst`, `runs/hunt_prediction.rst`,
-`runs/lane_alternative.rst`).
+lane stage, e7a3023 for the record FIFO's flush at any clock ratio,
+a346191 for the predictor's alternative after a hunt, and 6f7e435 for the
+lanes after a digest mismatch (F4, F5). The outline of 1.1 stays, and the
+netlist fills it to 67.68% at the floorplan, a miss of the 62% starting
+utilization that `signoff/pending` lists (`runs/lane_repair.rst`,
+`runs/hunt_prediction.rst`, `runs/lane_alternative.rst`,
+`runs/lane_link.rst`).
 
 The block is one flat level, so its own timing is the flat timing; no
 hierarchy has to be timed across.
@@ -181,8 +188,10 @@ you may make a link to a cache folder. The flow takes about 10 minutes
 from synthesis to detailed routing at 8 threads. The final stage is a
 timing ECO: sign-off's own extraction runs alone on the finished layout
 (`signoff run --only parasitics`, about 15 minutes), and `flow/eco.tcl`
-repairs setup and hold on those parasitics and routes the changes (stage
-`7_eco`, which sign-off and the views read). `make signoff` builds the
+moves the scan flops of the paths under its margin to SLVT, repairs setup
+and hold on those parasitics, moves SLVT logic with 80 ps or more of slack
+back to LVT while SLVT holds over 31.8% of the cells, and routes the
+changes (stage `7_eco`, which sign-off and the views read). `make signoff` builds the
 GDS, runs the whole sign-off on it with `--record` (about 105 minutes with
 `-j 4`) and then the project's own checks: floorplan, clock insertion and
 skew per domain and mode (macro clock pins included), SLVT share, the
