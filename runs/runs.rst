@@ -551,3 +551,16 @@ sign-offs.
      - 0
      - 123,650 synthesized (sign-off's count); IR 2.35% / 2.54%
      - ``lane_link.rst``, ``lane_link_signoff.txt``
+   * - 49
+     - 247ac36 with the pending rows of 3915677 (layout of run 47,
+       rebuilt from an empty build folder by ``make signoff``)
+     - whole sign-off (``-j 4 --record``): SIGNOFF OPEN, 27 passed,
+       ``slack``, ``mutants`` and ``goals`` (221.51 mW, 23,810 um2) open
+       on their rows of ``signoff/pending``
+     - -16.4 (sign-off, worst, seg_clk)
+     - 0 / -0.184
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0
+     - 150,561 cells, cell area 23,809.7 um2; power split by unit
+     - ``goals_lanes.rst``

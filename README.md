@@ -12,17 +12,19 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 
 ![Layout](runs/layout.png)
 
-**The head of main: not signed off.** Its whole sign-off ended in
-SIGNOFF FAIL: 27 checks passed, `slack` is open on two rows of
-`signoff/pending`, and two checks failed. Setup misses by 16.4 ps at SS on
-30 `seg_clk` endpoints in func and capture, from the beat registers to the
-per-offset operands of the tracker and the predictor and on the lane loop,
-which the ECO stage could not close; `mutants` caught 23 of the 30 mutants
+**The head of main: not signed off.** `make signoff` from an empty
+build folder ends in SIGNOFF OPEN: 27 checks passed, and `slack`,
+`mutants` and `goals` are open, each failed item on its row of
+`signoff/pending` with its figure and cause (`runs/goals_lanes.rst`).
+Setup misses by 16.4 ps at SS on 30 `seg_clk` endpoints in func and
+capture, from the beat registers to the per-offset operands of the
+tracker and the predictor and on the lane loop, which the ECO stage could
+not close (`runs/lane_link.rst`); `mutants` caught 23 of the 30 mutants
 of its draw, 76.7% against 85%, with survivors in the lane logic that
 sign-off's 12-run bench does not exercise; and the two release 1.1 goals
-of `signoff/puffbird_cpe.toml` failed, power at the workload 221.51 mW (at
-most 200) and cell area 23,810 um2 (at most 18,600)
-(`runs/lane_link.rst`).
+of `signoff/puffbird_cpe.toml` are missed, power at the workload
+221.51 mW (at most 200) and cell area 23,810 um2 (at most 18,600), by
+the logic of the verifier-lane repairs.
 
 Its RTL repairs faults seen at the ports of 1.1. A hunting stream keeps
 the bytes of a header that may cross a pause, so idle cycles no longer end
@@ -71,11 +73,11 @@ from 6f7e435 with the ECO of 3ad8eef.
 | `scan_en` tree, latest arrival | within the check's 10,240 ps | 2,885.4 ps through 1,747 buffers | `make check-scan-enable` |
 | Reset, OCC (RTL) and scan shift simulations | pass | 25, 20 and 26 checks passed | `make reset`, `tests/occ`, `tests/scan` |
 | Static IR drop per rail | <= 3% | 2.35% VDD, 2.54% VSS (16.5 and 17.8 mV) at the 35 bump points of each rail | whole sign-off |
-| Power at the workload | <= 200 mW (1.1 goal) | 221.51 mW: missed (197.58 mW in 1.1) | whole sign-off `goals` |
+| Power at the workload | <= 200 mW (1.1 goal) | 221.51 mW: missed, listed (197.58 mW in 1.1) | whole sign-off `goals` |
 | DRC, LVS, routing | clean | pass: DRC 3 of 3 on 175 of the 875 windows (the 16 rules that stock blocks break too are not judged), LVS 7 of 7, routing 6 of 6 | whole sign-off |
 | Die area, outline frozen with the 1.1 RTL | <= 83,860 um2 | 83,141 um2 (340.632 x 244.080 um) | whole sign-off |
 | Utilization at floorplan | 62% | 67.68%, listed miss `floorplan/utilization` | `make check-floorplan` |
-| Cell area | <= 18,600 um2 (1.1 goal) | 23,809.7 um2 in 150,561 cells, 1,370 hold buffers: missed | `make cell-area`; whole sign-off `goals` |
+| Cell area | <= 18,600 um2 (1.1 goal) | 23,809.7 um2 in 150,561 cells, 1,370 hold buffers: missed, listed (18,597.9 um2 in 1.1) | `make cell-area`; whole sign-off `goals` |
 | `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, whole sign-off |
 | `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, whole sign-off |
 | Bench, gate-level runs, coverage, mutants, equivalence | pass | bench 17 of 17, gate-level runs 24 of 24, coverage 3 of 3, equivalence 6 of 6; mutants missed: 23 of 30 caught (76.7%, at least 85%), survivors 3, 10, 11, 12, 18, 28 and 30 | whole sign-off; `make eqcheck` EQUIVALENT |
@@ -181,7 +183,10 @@ flow gate takes rows by item (`6_route/puffbird_cpe:CHECK:ITEM`), the
 sign-off step takes rows by failed item (`signoff-function/CHECK/ITEM`,
 `scripts/signoff_listed.py`), and the top-level testbench reports a run
 listed as `bench/RUN` as a MISS that does not fail the step. Each listed
-item is printed with its reason.
+item is printed with its reason. Rows under sign-off's own keys
+(`puffbird_cpe:CHECK:ITEM`) are read by the `signoff` command itself, in
+that step and in `make signoff`, which then ends in SIGNOFF OPEN rather
+than SIGNOFF FAIL when every failed item is listed.
 
 `make` builds every stage from the committed files into `build/`, which
 you may make a link to a cache folder. The flow takes about 10 minutes
