@@ -12,6 +12,10 @@ module filter
   input  logic [1023:0] window_late,
   input  logic [6:0] tail_count,
   input  logic [5:0] beat_count,
+  input  logic [6:0] floor_recent,
+  input  logic [6:0] floor_older,
+  input  logic floor_pick_recent,
+  input  logic floor_pick_new,
   input  logic boundary_loop,
   input  seg_track_t [1:0] boundary_state,
   input  logic [1:0] boundary_alternative_valid,
@@ -22,10 +26,11 @@ module filter
   output logic [VERIFIERS-1:0] lane_valid,
   output logic [7*VERIFIERS-1:0] lane_start,
   output logic [2*VERIFIERS-1:0] lane_span,
-  output logic [VERIFIERS-1:0] order_valid,
-  output logic [VERIFIERS-1:0][6:0] order_start,
-  output logic [VERIFIERS-1:0] order_digest,
-  output logic [VERIFIERS-1:0][23:0] order_plen,
+  output logic [1:0][VERIFIERS-1:0] order_valid,
+  output logic [1:0][VERIFIERS-1:0][6:0] order_start,
+  output logic [1:0][VERIFIERS-1:0] order_digest,
+  output logic [1:0][VERIFIERS-1:0][23:0] order_plen,
+  output logic [1:0][VERIFIERS-1:0][4:0] order_offset,
   output logic [127-SEG_TAIL_FIRST:0] crossing
 );
 
@@ -182,6 +187,29 @@ module filter
     assign digest[index] = header.digest;
   end
 
+  // A hunt from the stream's latest possible loss of sync can take a span
+  // whose bytes all arrived since, and the other spans that are not linked
+  // get no lane. The predictor gives two floors for that loss, and the
+  // beat's own start is the third; each set of candidates takes the lanes
+  // of its own, and the predictor picks one a stage later.
+  localparam int FLOORS = 3;
+
+  logic [FLOORS-1:0][CANDIDATES-1:0] fresh;
+
+  for (genvar index = 0; index < CANDIDATES; index++) begin : g_fresh
+    localparam int START = start_of(index);
+
+    if (START >= 96) begin : g_in_beat
+      assign fresh[0][index] = 1'b1;
+      assign fresh[1][index] = 1'b1;
+      assign fresh[2][index] = 1'b1;
+    end else begin : g_in_tail
+      assign fresh[0][index] = floor_older >= 7'(96 - START);
+      assign fresh[1][index] = floor_recent >= 7'(96 - START);
+      assign fresh[2][index] = 1'b0;
+    end
+  end
+
   // Mark each candidate that the PLEN of an earlier plausible header in the
   // window reaches. A stream in sync finds its boundaries on such a chain,
   // so these spans take the lanes ahead of other candidates, also while the
@@ -243,16 +271,21 @@ module filter
     assign crossing[start - SEG_TAIL_FIRST] = window_valid & in_stream & flags_fit & (long_open | short_open);
   end
 
-  // Candidate register
+  // Candidate register, with the candidates of the two floors that the
+  // predictor gives
   logic [CANDIDATES-1:0] candidate_q;
   logic [CANDIDATES-1:0] digest_q;
   logic [CANDIDATES-1:0] linked_q;
+  logic [1:0][CANDIDATES-1:0] fresh_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_q <= '0;
+      fresh_q     <= '0;
     end else begin
       candidate_q <= candidate;
+      fresh_q[0]  <= candidate & fresh[0];
+      fresh_q[1]  <= candidate & fresh[1];
     end
   end
 
@@ -261,162 +294,229 @@ module filter
     linked_q <= linked;
   end
 
+  // Start, digest, PLEN and next boundary offset of each group's candidate,
+  // the PLEN from the window a stage on
+  logic [GROUPS-1:0][6:0]  group_start;
+  logic [GROUPS-1:0][23:0] group_plen;
+  logic [GROUPS-1:0][4:0]  group_offset;
+  logic [GROUPS-1:0]       group_digest;
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_start[group]  = '0;
+      group_digest[group] = 1'b0;
+      group_plen[group]   = '0;
+      group_offset[group] = '0;
+      for (int member = 3 * group; member < 3 * group + 3; member++) begin
+        group_start[group]  |= {7{candidate_q[member]}} & 7'(start_of(member));
+        group_digest[group] |= candidate_q[member] & digest_q[member];
+        group_plen[group]   |= {24{candidate_q[member]}} & window_late[8*start_of(member)+32 +: 24];
+        group_offset[group] |= {5{candidate_q[member]}} &
+                               5'(window_late[8*start_of(member)+32 +: 5] + 5'(start_of(member)));
+      end
+    end
+  end
+
   // Two candidates are at least three starts apart: the byte after a start holds flags whose bits 7:4
   // are 0, and the byte two after it holds HLEN, which is neither a PDU type nor such flags. So each
   // group of three starts holds one candidate at most, and the counts run over the groups.
-  logic [GROUPS-1:0] occupied_linked;
-  logic [GROUPS-1:0] occupied_other;
+  for (genvar floor = 0; floor < FLOORS; floor++) begin : g_floor
+    logic [CANDIDATES-1:0] present;
+    logic [GROUPS-1:0]     occupied_linked;
+    logic [GROUPS-1:0]     occupied_other;
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    assign occupied_linked[group] = |(candidate_q[3*group +: 3] & linked_q[3*group +: 3]);
-    assign occupied_other[group] = |(candidate_q[3*group +: 3] & ~linked_q[3*group +: 3]);
-  end
+    if (floor < 2) begin : g_given
+      assign present = fresh_q[floor];
+    end else begin : g_beat
+      assign present = candidate_q & fresh[2];
+    end
 
-  // Linked and other candidates up to and including each group, by two prefix networks
-  for (genvar kind = 0; kind < 2; kind++) begin : g_kind
-    logic [GROUPS-1:0] leaf;
+    // Linked spans keep their lanes from any floor, because a stream in
+    // sync finds its boundaries on them also where the prediction has lost
+    // the chain
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      assign occupied_linked[group] = |(candidate_q[3*group +: 3] & linked_q[3*group +: 3]);
+      assign occupied_other[group] = |(present[3*group +: 3] & ~linked_q[3*group +: 3]);
+    end
 
-    assign leaf = kind == 0 ? occupied_linked : occupied_other;
+    // Linked and other candidates up to and including each group, by two prefix networks
+    for (genvar kind = 0; kind < 2; kind++) begin : g_kind
+      logic [GROUPS-1:0] leaf;
 
-    for (genvar level = 0; level <= GROUP_LEVELS; level++) begin : g_prefix
-      localparam int HALF = level == 0 ? 1 : 1 << (level - 1);
-      count_t node [GROUPS];
+      assign leaf = kind == 0 ? occupied_linked : occupied_other;
 
-      for (genvar index = 0; index < GROUPS; index++) begin : g_node
-        if (level == 0) begin : g_leaf
-          assign node[index] = count_t'(leaf[index]);
-        end else if ((index / HALF) % 2 == 1) begin : g_add
-          assign node[index] = add(g_prefix[level-1].node[index / HALF * HALF - 1], g_prefix[level-1].node[index]);
-        end else begin : g_pass
-          assign node[index] = g_prefix[level-1].node[index];
+      for (genvar level = 0; level <= GROUP_LEVELS; level++) begin : g_prefix
+        localparam int HALF = level == 0 ? 1 : 1 << (level - 1);
+        count_t node [GROUPS];
+
+        for (genvar index = 0; index < GROUPS; index++) begin : g_node
+          if (level == 0) begin : g_leaf
+            assign node[index] = count_t'(leaf[index]);
+          end else if ((index / HALF) % 2 == 1) begin : g_add
+            assign node[index] = add(g_prefix[level-1].node[index / HALF * HALF - 1], g_prefix[level-1].node[index]);
+          end else begin : g_pass
+            assign node[index] = g_prefix[level-1].node[index];
+          end
         end
       end
     end
-  end
 
-  count_t linked_total;
-  count_t other_total;
-  count_t all_total;
+    count_t linked_total;
+    count_t other_total;
+    count_t all_total;
 
-  assign linked_total = g_kind[0].g_prefix[GROUP_LEVELS].node[GROUPS-1];
-  assign other_total = g_kind[1].g_prefix[GROUP_LEVELS].node[GROUPS-1];
-  assign all_total = add(linked_total, other_total);
+    assign linked_total = g_kind[0].g_prefix[GROUP_LEVELS].node[GROUPS-1];
+    assign other_total = g_kind[1].g_prefix[GROUP_LEVELS].node[GROUPS-1];
+    assign all_total = add(linked_total, other_total);
 
-  // The lanes take the linked candidates first, then the others, each in
-  // order of start, and hold the chosen ones in order of start. Lane n takes
-  // the chosen group with exactly n chosen groups before it.
-  logic [GROUPS-1:0][6:0] group_start;
-  logic [GROUPS-1:0][23:0] group_plen;
-  logic [GROUPS-1:0] group_digest;
-  logic [LANES-1:0][GROUPS-1:0] chosen;
-  logic [LANES-1:0] next_valid;
-  logic [LANES-1:0][6:0] next_start;
-  logic [LANES-1:0][1:0] next_span;
+    // The lanes take the linked candidates first, then the others, each in
+    // order of start, and hold the chosen ones in order of start. Lane n takes
+    // the chosen group with exactly n chosen groups before it.
+    logic [LANES-1:0][GROUPS-1:0] chosen;
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_chosen
-    count_t linked_before;
-    count_t other_before;
-    count_t other_taken;
-    count_t taken_before;
-    count_t ahead_of_other;
-    logic selected;
-    logic [LANES:0] earlier;
+    for (genvar group = 0; group < GROUPS; group++) begin : g_chosen
+      count_t linked_before;
+      count_t other_before;
+      count_t other_taken;
+      count_t taken_before;
+      count_t ahead_of_other;
+      logic selected;
+      logic [LANES:0] earlier;
+
+      if (group == 0) begin : g_first
+        assign linked_before = '0;
+        assign other_before = '0;
+      end else begin : g_later
+        assign linked_before = g_kind[0].g_prefix[GROUP_LEVELS].node[group-1];
+        assign other_before = g_kind[1].g_prefix[GROUP_LEVELS].node[group-1];
+      end
+
+      // Cap the other candidates before this group at the lanes that the linked ones leave
+      for (genvar count = 1; count <= LANES; count++) begin : g_cap
+        assign other_taken[count] = other_before[count] & !linked_total[LANES - count + 1];
+      end
+
+      assign ahead_of_other = add(linked_total, other_before);
+      assign selected = (occupied_linked[group] & !linked_before[LANES]) |
+                        (occupied_other[group] & !ahead_of_other[LANES]);
+      assign taken_before = add(linked_before, other_taken);
+      assign earlier = {taken_before, 1'b1};
+
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        assign chosen[lane][group] = selected & earlier[lane] & ~earlier[lane+1];
+      end
+    end
+
+    // Lanes in start order, with each one's PLEN and next boundary offset
+    logic [LANES-1:0]       count_valid;
+    logic [LANES-1:0][6:0]  count_start;
+    logic [LANES-1:0][1:0]  count_span;
+    logic [LANES-1:0][23:0] count_plen;
+    logic [LANES-1:0][4:0]  count_offset;
 
     always_comb begin
-      group_start[group] = '0;
-      group_digest[group] = 1'b0;
-      for (int member = 3 * group; member < 3 * group + 3; member++) begin
-        group_start[group] |= {7{candidate_q[member]}} & 7'(start_of(member));
-        group_digest[group] |= candidate_q[member] & digest_q[member];
+      for (int lane = 0; lane < LANES; lane++) begin
+        count_valid[lane] = all_total[lane+1];
+        count_start[lane] = '0;
+        count_span[lane] = '0;
+        count_plen[lane] = '0;
+        count_offset[lane] = '0;
+        for (int group = 0; group < GROUPS; group++) begin
+          count_start[lane] |= {7{chosen[lane][group]}} & group_start[group];
+          count_span[lane] |= {chosen[lane][group] & (group < GROUPS / 2), chosen[lane][group] & group_digest[group]};
+          count_plen[lane] |= {24{chosen[lane][group]}} & group_plen[group];
+          count_offset[lane] |= {5{chosen[lane][group]}} & group_offset[group];
+        end
       end
     end
 
-    if (group == 0) begin : g_first
-      assign linked_before = '0;
-      assign other_before = '0;
-    end else begin : g_later
-      assign linked_before = g_kind[0].g_prefix[GROUP_LEVELS].node[group-1];
-      assign other_before = g_kind[1].g_prefix[GROUP_LEVELS].node[group-1];
-    end
+    // Order register of this floor
+    logic [LANES-1:0]             valid_q;
+    logic [LANES-1:0][GROUPS-1:0] chosen_q;
+    logic [LANES-1:0][6:0]        start_q;
+    logic [LANES-1:0][1:0]        span_q;
+    logic [LANES-1:0][23:0]       plen_q;
+    logic [LANES-1:0][4:0]        offset_q;
 
-    // Cap the other candidates before this group at the lanes that the linked ones leave
-    for (genvar count = 1; count <= LANES; count++) begin : g_cap
-      assign other_taken[count] = other_before[count] & !linked_total[LANES - count + 1];
-    end
-
-    assign ahead_of_other = add(linked_total, other_before);
-    assign selected = (occupied_linked[group] & !linked_before[LANES]) |
-                      (occupied_other[group] & !ahead_of_other[LANES]);
-    assign taken_before = add(linked_before, other_taken);
-    assign earlier = {taken_before, 1'b1};
-
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign chosen[lane][group] = selected & earlier[lane] & ~earlier[lane+1];
-    end
-  end
-
-  // PLEN of each group's candidate, from the window a stage on
-  always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      group_plen[group] = '0;
-      for (int member = 3 * group; member < 3 * group + 3; member++) begin
-        group_plen[group] |= {24{candidate_q[member]}} & window_late[8*start_of(member)+32 +: 24];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= '0;
+      end else begin
+        valid_q <= count_valid;
       end
     end
-  end
 
-  // Lanes in start order, with each one's PLEN
-  logic [LANES-1:0]       count_valid;
-  logic [LANES-1:0][6:0]  count_start;
-  logic [LANES-1:0][1:0]  count_span;
-  logic [LANES-1:0][23:0] count_plen;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      count_valid[lane] = all_total[lane+1];
-      count_start[lane] = '0;
-      count_span[lane] = '0;
-      count_plen[lane] = '0;
-      for (int group = 0; group < GROUPS; group++) begin
-        count_start[lane] |= {7{chosen[lane][group]}} & group_start[group];
-        count_span[lane] |= {chosen[lane][group] & (group < GROUPS / 2), chosen[lane][group] & group_digest[group]};
-        count_plen[lane] |= {24{chosen[lane][group]}} & group_plen[group];
-      end
+    always_ff @(posedge clk) begin
+      chosen_q <= chosen;
+      start_q  <= count_start;
+      span_q   <= count_span;
+      plen_q   <= count_plen;
+      offset_q <= count_offset;
     end
   end
 
   // Order register: the lanes in start order, the candidates and the group
   // of each lane, so that the lane stage only matches them against the
   // predicted boundaries. A hunting stream takes these lanes, and the
-  // predictor reads them in the same stage.
+  // predictor reads them in the same stage, from the floor that it picks.
   logic [CANDIDATES-1:0]        candidate_order_q;
   logic [CANDIDATES-1:0]        digest_order_q;
   logic [LANES-1:0][GROUPS-1:0] chosen_q;
-  logic [LANES-1:0][1:0]        order_span;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_order_q <= '0;
-      order_valid       <= '0;
     end else begin
       candidate_order_q <= candidate_q;
-      order_valid       <= count_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     digest_order_q <= digest_q;
-    chosen_q       <= chosen;
-    order_start    <= count_start;
-    order_span     <= count_span;
-    order_plen     <= count_plen;
   end
 
+  // Lanes of the given floors, picked by a register, and of the beat start
+  logic [1:0][LANES-1:0][GROUPS-1:0] order_chosen;
+  logic [1:0][LANES-1:0][1:0]        order_spans;
+
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      order_digest[lane] = order_span[lane][0];
+    if (floor_pick_recent) begin
+      order_valid[0]  = g_floor[1].valid_q;
+      order_chosen[0] = g_floor[1].chosen_q;
+      order_start[0]  = g_floor[1].start_q;
+      order_spans[0]  = g_floor[1].span_q;
+      order_plen[0]   = g_floor[1].plen_q;
+      order_offset[0] = g_floor[1].offset_q;
+    end else begin
+      order_valid[0]  = g_floor[0].valid_q;
+      order_chosen[0] = g_floor[0].chosen_q;
+      order_start[0]  = g_floor[0].start_q;
+      order_spans[0]  = g_floor[0].span_q;
+      order_plen[0]   = g_floor[0].plen_q;
+      order_offset[0] = g_floor[0].offset_q;
+    end
+    order_valid[1]  = g_floor[2].valid_q;
+    order_chosen[1] = g_floor[2].chosen_q;
+    order_start[1]  = g_floor[2].start_q;
+    order_spans[1]  = g_floor[2].span_q;
+    order_plen[1]   = g_floor[2].plen_q;
+    order_offset[1] = g_floor[2].offset_q;
+    for (int set = 0; set < 2; set++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        order_digest[set][lane] = order_spans[set][lane][0];
+      end
     end
   end
+
+  // The lane stage takes the set of the floor that holds
+  logic [LANES-1:0]            lane_order_valid;
+  logic [LANES-1:0][6:0]       lane_order_start;
+  logic [LANES-1:0][1:0]       order_span;
+
+  assign lane_order_valid = order_valid[floor_pick_new];
+  assign chosen_q         = order_chosen[floor_pick_new];
+  assign lane_order_start = order_start[floor_pick_new];
+  assign order_span       = order_spans[floor_pick_new];
 
   // Boundary spans of a stream in sync, from a state the predictor expects
   // before the beat: the pending header's span, then the boundary after it,
@@ -537,15 +637,19 @@ module filter
         end
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (order_valid[lane] && !order_boundary[lane] && taken < LANES) begin
+        if (lane_order_valid[lane] && !order_boundary[lane] && taken < LANES) begin
           view_valid[view][taken] = 1'b1;
-          view_start[view][taken] = order_start[lane];
+          view_start[view][taken] = lane_order_start[lane];
           view_span[view][taken]  = order_span[lane];
           taken++;
         end
       end
     end
   end
+
+  logic [LANES-1:0]      next_valid;
+  logic [LANES-1:0][6:0] next_start;
+  logic [LANES-1:0][1:0] next_span;
 
   assign next_valid = view_valid[boundary_loop];
   assign next_start = view_start[boundary_loop];

@@ -7,6 +7,12 @@ module predictor
   input  logic                          clk,
   input  logic                          rst_n,
 
+  // stage ahead of the early stage
+  input  logic                          ahead_contiguous,
+  input  logic [SEG_DISTANCE_BITS-1:0]  ahead_distance,
+  input  logic                          ahead_sync,
+  input  logic [6:0]                    ahead_count,
+
   // stage ahead of the loop
   input  logic                          early_stream,
   input  logic                          early_hunt_enable,
@@ -21,18 +27,29 @@ module predictor
   input  seg_track_t                    tracked [1:SEG_PIPE_REACH-PREDICT_LEAD-1],
 
   // loop stage: the filter's order lanes, the lanes of a hunting stream,
-  // in order of start with their PLEN
-  input  logic [VERIFIERS-1:0]          order_valid,
-  input  logic [VERIFIERS-1:0][6:0]     order_start,
-  input  logic [VERIFIERS-1:0]          order_digest,
-  input  logic [VERIFIERS-1:0][23:0]    order_plen,
+  // in order of start with their PLEN and next boundary offset, for the
+  // floor given two stages ahead (0) and for the beat's own start (1)
+  input  logic [1:0][VERIFIERS-1:0]       order_valid,
+  input  logic [1:0][VERIFIERS-1:0][6:0]  order_start,
+  input  logic [1:0][VERIFIERS-1:0]       order_digest,
+  input  logic [1:0][VERIFIERS-1:0][23:0] order_plen,
+  input  logic [1:0][VERIFIERS-1:0][4:0]  order_offset,
 
   // loop stage: the state the beat steps from and its alternative, each
   // from the loop (1) and from an earlier beat (0), with the select
   output logic                          loop,
   output seg_track_t [1:0]              state,
   output logic [1:0]                    alternative_valid,
-  output seg_track_t [1:0]              alternative
+  output seg_track_t [1:0]              alternative,
+
+  // bytes that a hunt from the stream's latest possible loss of sync has
+  // seen before the beat, two stages ahead of the loop, where that loss
+  // lies in the beat before (recent) or earlier (older), and at the loop
+  // stage which of these holds, or the beat's own start (new)
+  output logic [6:0]                    floor_recent,
+  output logic [6:0]                    floor_older,
+  output logic                          floor_pick_recent,
+  output logic                          floor_pick_new
 );
 
   // The tracker steps a beat PREDICT_LEAD stages after this unit, so its
@@ -332,12 +349,14 @@ module predictor
   typedef struct packed {
     seg_track_t after;
     flags_t     flags;
+    logic       closed;
   } step_t;
 
   function automatic step_t step(input seg_track_t from, input flags_t flags);
     step_t      result;
     logic       use_entry;
     seg_track_t chosen;
+    logic       chosen_judged;
     operands_t  chosen_operands;
     logic [7:0] count_sum;
 
@@ -346,6 +365,7 @@ module predictor
     result.after    = from;
     use_entry       = 1'b0;
     chosen          = entry[7 + int'(from.remain[4:0])].track;
+    chosen_judged   = entry[7 + int'(from.remain[4:0])].judged;
     chosen_operands = entry_operands[7 + int'(from.remain[4:0])];
 
     if (!from.sync) begin
@@ -360,11 +380,13 @@ module predictor
       if (flags.known_soon) begin
         use_entry       = 1'b1;
         chosen          = entry[7 - int'(from.count[2:0])].track;
+        chosen_judged   = entry[7 - int'(from.count[2:0])].judged;
         chosen_operands = entry_operands[7 - int'(from.count[2:0])];
       end else begin
         result.after.count = count_sum[6:0];
       end
     end else if (flags.span_done) begin
+      result.closed = 1'b1;
       if (flags.boundary) begin
         use_entry = 1'b1;
       end else begin
@@ -378,8 +400,9 @@ module predictor
     end
 
     if (use_entry) begin
-      result.after = chosen;
-      result.flags = flags_from(chosen_operands, bytes_after);
+      result.after  = chosen;
+      result.flags  = flags_from(chosen_operands, bytes_after);
+      result.closed = result.closed | chosen_judged;
     end else begin
       result.flags.boundary   = !flags.boundary & ({1'b0, from.remain} < 26'(bytes_both));
       result.flags.span_done  = {1'b0, from.count} + {1'b0, bytes_both} >= {1'b0, span_bytes(from.span)};
@@ -431,6 +454,23 @@ module predictor
   step_t      from_alt_earlier;
   step_t      alt_taken;
 
+  // Bytes seen by a hunt from the latest point where the stream may have
+  // lost sync unseen, for each state: a hunt's own count, or the bytes
+  // since the beat in which the last header span closed, whose digest the
+  // prediction took as matching. A state of the tracker has no such point.
+  logic [6:0] seen_history [1:OWN];
+  logic [6:0] seen_q;
+  logic [6:0] earlier_seen;
+  logic [6:0] earlier_seen_q;
+  logic [6:0] current_seen;
+  logic [7:0] seen_sum;
+  logic [6:0] seen_after;
+  logic [6:0] seen_early;
+
+  function automatic logic [6:0] seen_of(input logic sync, input logic [6:0] count);
+    return sync ? 7'd127 : count;
+  endfunction
+
   // Whether the tracker ended each beat from DECIDED stages back on in the
   // state of that beat's alternative
   logic [SEG_PIPE_REACH:DECIDED] decided_alt;
@@ -446,14 +486,16 @@ module predictor
     logic [3:0] spawn;
     spawn             = '0;
     earlier           = early_context;
+    earlier_seen      = seen_of(early_context.sync, early_context.count);
     earlier_alt       = HUNT;
     earlier_alt_valid = 1'b0;
     earlier_spawn     = '0;
     for (int distance = 2; distance <= SEG_PIPE_REACH; distance++) begin
       if (early_distance == SEG_DISTANCE_BITS'(distance)) begin
         if (distance <= OWN + 1) begin
-          earlier     = history[distance-1];
-          earlier_alt = alt_history[distance-1];
+          earlier      = history[distance-1];
+          earlier_seen = seen_history[distance-1];
+          earlier_alt  = alt_history[distance-1];
           spawn       = {1'b0, alt_spawn_history[distance-1]} + 4'(distance);
           if (alt_valid_history[distance-1]) begin
             if (spawn < 4'(DECIDED)) begin
@@ -468,12 +510,14 @@ module predictor
             end
           end
         end else begin
-          earlier = tracked[distance-OWN-1];
+          earlier      = tracked[distance-OWN-1];
+          earlier_seen = seen_of(tracked[distance-OWN-1].sync, tracked[distance-OWN-1].count);
         end
       end
     end
     if (!early_contiguous) begin
       earlier           = HUNT;
+      earlier_seen      = '0;
       earlier_alt_valid = 1'b0;
     end
   end
@@ -494,6 +538,7 @@ module predictor
     earlier_alt_q       <= earlier_alt;
     earlier_alt_flags_q <= flags_of(earlier_alt.remain, earlier_alt.count, earlier_alt.span, early_bytes);
     earlier_spawn_q     <= earlier_spawn;
+    earlier_seen_q      <= earlier_seen;
   end
 
   logic       current_sync;
@@ -501,6 +546,54 @@ module predictor
 
   assign current_sync  = loop_q ? history_q.sync : earlier_q.sync;
   assign current_count = loop_q ? history_q.count : earlier_q.count;
+  assign current_seen  = loop_q ? seen_q : earlier_seen_q;
+
+  // The early beat's count where the beat in the loop closes no span
+  assign seen_sum   = {1'b0, current_seen} + {2'b00, bytes_q};
+  assign seen_early = (early_stream & early_contiguous & (early_distance == SEG_DISTANCE_BITS'(1))) ?
+                      (seen_sum[7] ? 7'd127 : seen_sum[6:0]) : earlier_seen;
+
+  // Floors of the beat two stages ahead. A beat right behind the early one
+  // counts from that beat's start where the beat before it closed a span,
+  // and from its count otherwise; a beat two behind the loop's counts from
+  // the loop's sum; an older one's count is known.
+  always_comb begin
+    logic [7:0] sum;
+    sum          = {1'b0, seen_early} + {2'b00, early_bytes};
+    floor_recent = {1'b0, early_bytes};
+    floor_older  = seen_of(ahead_sync, ahead_count);
+    for (int distance = 1; distance <= SEG_PIPE_REACH; distance++) begin
+      if (ahead_distance == SEG_DISTANCE_BITS'(distance)) begin
+        if (distance == 1) begin
+          floor_older = sum[7] ? 7'd127 : sum[6:0];
+        end else if (distance == 2) begin
+          floor_older = seen_sum[7] ? 7'd127 : seen_sum[6:0];
+        end else if (distance <= OWN + 2) begin
+          floor_older = seen_history[distance-2];
+        end else begin
+          floor_older = seen_of(tracked[distance-OWN-2].sync, tracked[distance-OWN-2].count);
+        end
+      end
+    end
+    if (!ahead_contiguous) begin
+      floor_older = '0;
+    end
+  end
+
+  // The loop's beat counts from its own start where the beat before it
+  // closed a span, from that beat's start where the one before closed one,
+  // and from the older floor otherwise. The first is known only as the beat
+  // steps, so the hunt is formed for both and chosen at its end.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      floor_pick_recent <= 1'b0;
+    end else begin
+      floor_pick_recent <= early_stream & early_contiguous & (early_distance == SEG_DISTANCE_BITS'(1)) &
+                           (current_seen == '0);
+    end
+  end
+
+  assign floor_pick_new = loop_q ? (seen_q == '0) : (earlier_seen_q == '0);
   assign loop    = loop_q;
   assign state   = {history_q, earlier_q};
 
@@ -536,77 +629,107 @@ module predictor
   // hunt began. With every digest taken as matching, that is the last lane with
   // a digest. Each lane's state after the beat is formed apart, so that
   // only the choice waits for the loop.
-  logic [VERIFIERS-1:0] lane_digest;
-  logic [VERIFIERS-1:0] lane_last;
-  logic [VERIFIERS-1:0] lane_found;
-  logic [VERIFIERS-1:0] lane_earlier;
-  logic [VERIFIERS-1:0] lane_second;
-  logic [VERIFIERS-1:0] lane_second_found;
-  seg_track_t           lane_after [VERIFIERS];
-  flags_t               lane_flags [VERIFIERS];
-  logic                 hunt_found;
-  seg_track_t           hunt_after;
-  flags_t               hunt_flags;
+  logic [1:0] set_found;
+  logic [1:0] set_second_found;
 
-  assign lane_digest  = order_valid & order_digest;
-  assign lane_earlier = lane_digest & ~lane_last;
+  seg_track_t set_after [2];
+  flags_t     set_flags [2];
+  seg_track_t set_spawn_after [2];
+  flags_t     set_spawn_flags [2];
 
-  for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_hunt
-    logic [25:0] next;
-    logic [4:0]  offset;
-    logic [6:0]  need;
+  for (genvar set = 0; set < 2; set++) begin : g_set
+    logic [VERIFIERS-1:0] lane_digest;
+    logic [VERIFIERS-1:0] lane_last;
+    logic [VERIFIERS-1:0] lane_found;
+    logic [VERIFIERS-1:0] lane_earlier;
+    logic [VERIFIERS-1:0] lane_second;
+    logic [VERIFIERS-1:0] lane_second_found;
+    seg_track_t           lane_after [VERIFIERS];
+    flags_t               lane_flags [VERIFIERS];
 
-    // Next boundary from the start of the next beat; when it comes sooner,
-    // its offset in this beat
-    assign next   = plus_small(order_plen[lane], {1'b0, order_start[lane]} - 8'd96 - {2'b00, bytes_q});
-    assign offset = order_plen[lane][4:0] + order_start[lane][4:0];
-    assign need   = (order_start[lane] < 7'd96) ? 7'd96 - order_start[lane] : 7'd0;
+    assign lane_digest  = order_valid[set] & order_digest[set];
+    assign lane_earlier = lane_digest & ~lane_last;
 
-    assign lane_last[lane]  = lane_digest[lane] & !(|(lane_digest >> (lane + 1)));
-    assign lane_found[lane] = lane_last[lane] & (current_count >= need);
+    for (genvar lane = 0; lane < VERIFIERS; lane++) begin : g_hunt
+      logic [25:0] next;
+      logic [4:0]  offset;
+      logic [6:0]  need;
 
-    // The lane with a digest before the last one, where the hunt ends if the
-    // last digest mismatches
-    assign lane_second[lane]       = lane_earlier[lane] & !(|(lane_earlier >> (lane + 1)));
-    assign lane_second_found[lane] = lane_second[lane] & (current_count >= need);
+      // Next boundary from the start of the next beat; when it comes sooner,
+      // its offset in this beat
+      assign next   = plus_small(order_plen[set][lane], {1'b0, order_start[set][lane]} - 8'd96 - {2'b00, bytes_q});
+      assign offset = order_offset[set][lane];
+      assign need   = (order_start[set][lane] < 7'd96) ? 7'd96 - order_start[set][lane] : 7'd0;
+
+      assign lane_last[lane]  = lane_digest[lane] & !(|(lane_digest >> (lane + 1)));
+      assign lane_found[lane] = lane_last[lane] & (current_count >= need);
+
+      // The lane with a digest before the last one, where the hunt ends if the
+      // last digest mismatches
+      assign lane_second[lane]       = lane_earlier[lane] & !(|(lane_earlier >> (lane + 1)));
+      assign lane_second_found[lane] = lane_second[lane] & (current_count >= need);
+
+      always_comb begin
+        lane_after[lane]          = HUNT;
+        lane_after[lane].sync     = 1'b1;
+        lane_after[lane].remain   = next[24:0];
+        lane_flags[lane]          = '0;
+        lane_flags[lane].boundary = next[24:0] < 25'(bytes_after);
+        if (next[25]) begin
+          lane_after[lane] = entry[7 + int'(offset)].track;
+          lane_flags[lane] = flags_from(entry_operands[7 + int'(offset)], bytes_after);
+        end
+      end
+    end
 
     always_comb begin
-      lane_after[lane]          = HUNT;
-      lane_after[lane].sync     = 1'b1;
-      lane_after[lane].remain   = next[24:0];
-      lane_flags[lane]          = '0;
-      lane_flags[lane].boundary = next[24:0] < 25'(bytes_after);
-      if (next[25]) begin
-        lane_after[lane] = entry[7 + int'(offset)].track;
-        lane_flags[lane] = flags_from(entry_operands[7 + int'(offset)], bytes_after);
+      set_found[set]        = |lane_found;
+      set_second_found[set] = |lane_second_found;
+      set_after[set]        = '0;
+      set_flags[set]        = '0;
+      set_spawn_after[set]  = '0;
+      set_spawn_flags[set]  = '0;
+      for (int lane = 0; lane < VERIFIERS; lane++) begin
+        if (lane_last[lane]) begin
+          set_after[set] = lane_after[lane];
+          set_flags[set] = lane_flags[lane];
+        end
+        if (lane_second[lane]) begin
+          set_spawn_after[set] = lane_after[lane];
+          set_spawn_flags[set] = lane_flags[lane];
+        end
       end
     end
   end
 
+  logic       hunt_found;
+  seg_track_t hunt_after;
+  flags_t     hunt_flags;
   logic       alt_spawn;
   seg_track_t spawn_after;
   flags_t     spawn_flags;
+  logic       second_found;
 
   always_comb begin
-    hunt_found  = hunt_enable_q & !current_sync & (|lane_found);
-    hunt_after  = '0;
-    hunt_flags  = '0;
-    spawn_after = '0;
-    spawn_flags = '0;
-    for (int lane = 0; lane < VERIFIERS; lane++) begin
-      if (lane_last[lane]) begin
-        hunt_after = lane_after[lane];
-        hunt_flags = lane_flags[lane];
-      end
-      if (lane_second[lane]) begin
-        spawn_after = lane_after[lane];
-        spawn_flags = lane_flags[lane];
-      end
+    if (floor_pick_new) begin
+      hunt_found   = hunt_enable_q & !current_sync & set_found[1];
+      second_found = set_second_found[1];
+      hunt_after   = set_after[1];
+      hunt_flags   = set_flags[1];
+      spawn_after  = set_spawn_after[1];
+      spawn_flags  = set_spawn_flags[1];
+    end else begin
+      hunt_found   = hunt_enable_q & !current_sync & set_found[0];
+      second_found = set_second_found[0];
+      hunt_after   = set_after[0];
+      hunt_flags   = set_flags[0];
+      spawn_after  = set_spawn_after[0];
+      spawn_flags  = set_spawn_flags[0];
     end
   end
 
   // A hunt makes an alternative where the stream keeps none
-  assign alt_spawn = hunt_found & (|lane_second_found) & !alt_swap & (!loop_alt_valid | alt_due);
+  assign alt_spawn = hunt_found & second_found & !alt_swap & (!loop_alt_valid | alt_due);
 
   always_ff @(posedge clk) begin
     if (alt_swap) begin
@@ -616,6 +739,33 @@ module predictor
       history_q       <= hunt_found ? hunt_after : taken.after;
       history_flags_q <= hunt_found ? hunt_flags : taken.flags;
     end
+  end
+
+  // Restart the count where a hunt begins or a header span closes
+  always_comb begin
+    logic       after_sync;
+    logic [6:0] after_count;
+    logic       closed;
+    if (alt_swap) begin
+      after_sync  = alt_taken.after.sync;
+      after_count = alt_taken.after.count;
+      closed      = alt_taken.closed;
+    end else begin
+      after_sync  = hunt_found ? hunt_after.sync : taken.after.sync;
+      after_count = hunt_found ? hunt_after.count : taken.after.count;
+      closed      = !hunt_found & taken.closed;
+    end
+    if (!after_sync) begin
+      seen_after = after_count;
+    end else if (closed) begin
+      seen_after = '0;
+    end else begin
+      seen_after = seen_sum[7] ? 7'd127 : seen_sum[6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seen_q <= seen_after;
   end
 
   always_ff @(posedge clk) begin
@@ -633,17 +783,20 @@ module predictor
   end
 
   assign history[1]           = history_q;
+  assign seen_history[1]      = seen_q;
   assign alt_history[1]       = alt_q;
   assign alt_valid_history[1] = alt_valid_q;
   assign alt_spawn_history[1] = alt_spawn_q;
 
   for (genvar age = 2; age <= OWN; age++) begin : g_age
     seg_track_t aged_q;
+    logic [6:0] seen_aged_q;
     logic       alt_valid_aged_q;
     logic [2:0] alt_spawn_aged_q;
 
     always_ff @(posedge clk) begin
       aged_q           <= history[age-1];
+      seen_aged_q      <= seen_history[age-1];
       alt_spawn_aged_q <= alt_spawn_history[age-1];
     end
 
@@ -656,6 +809,7 @@ module predictor
     end
 
     assign history[age]           = aged_q;
+    assign seen_history[age]      = seen_aged_q;
     assign alt_valid_history[age] = alt_valid_aged_q;
     assign alt_spawn_history[age] = alt_spawn_aged_q;
   end

@@ -119,10 +119,15 @@ module segment
   seg_track_t [1:0]                 predicted;
   logic [1:0]                       predicted_alternative_valid;
   seg_track_t [1:0]                 predicted_alternative;
-  logic [VERIFIERS-1:0]             order_valid;
-  logic [VERIFIERS-1:0][6:0]        order_start;
-  logic [VERIFIERS-1:0]             order_digest;
-  logic [VERIFIERS-1:0][23:0]       order_plen;
+  logic [6:0]                       predicted_floor_recent;
+  logic [6:0]                       predicted_floor_older;
+  logic                             predicted_floor_pick_recent;
+  logic                             predicted_floor_pick_new;
+  logic [1:0][VERIFIERS-1:0][4:0]   order_offset;
+  logic [1:0][VERIFIERS-1:0]        order_valid;
+  logic [1:0][VERIFIERS-1:0][6:0]   order_start;
+  logic [1:0][VERIFIERS-1:0]        order_digest;
+  logic [1:0][VERIFIERS-1:0][23:0]  order_plen;
   seg_track_t                       track_aged [1:REACH-1];
   seg_track_t                       track_left [1:REACH-PREDICT_LEAD-1];
 
@@ -431,6 +436,10 @@ module segment
   ) u_predictor (
     .clk              (clk),
     .rst_n            (rst_n),
+    .ahead_contiguous (beat[WINDOW+1].contiguous),
+    .ahead_distance   (beat[WINDOW+1].distance),
+    .ahead_sync       (stream_state[WINDOW+1].sync),
+    .ahead_count      (stream_state[WINDOW+1].count),
     .early_stream     (beat[WINDOW+2].stream),
     .early_hunt_enable (beat[WINDOW+2].hunt_enable),
     .early_contiguous (beat[WINDOW+2].contiguous),
@@ -444,10 +453,15 @@ module segment
     .order_start      (order_start),
     .order_digest     (order_digest),
     .order_plen       (order_plen),
+    .order_offset     (order_offset),
     .loop             (predicted_loop),
     .state            (predicted),
     .alternative_valid (predicted_alternative_valid),
-    .alternative      (predicted_alternative)
+    .alternative      (predicted_alternative),
+    .floor_recent     (predicted_floor_recent),
+    .floor_older      (predicted_floor_older),
+    .floor_pick_recent (predicted_floor_pick_recent),
+    .floor_pick_new   (predicted_floor_pick_new)
   );
 
   filter #(
@@ -460,6 +474,10 @@ module segment
     .window_late    (window_late),
     .tail_count     (window_tail_count),
     .beat_count     (window_beat_count),
+    .floor_recent   (predicted_floor_recent),
+    .floor_older    (predicted_floor_older),
+    .floor_pick_recent (predicted_floor_pick_recent),
+    .floor_pick_new (predicted_floor_pick_new),
     .boundary_loop  (predicted_loop),
     .boundary_state (predicted),
     .boundary_alternative_valid (predicted_alternative_valid),
@@ -474,6 +492,7 @@ module segment
     .order_start    (order_start),
     .order_digest   (order_digest),
     .order_plen     (order_plen),
+    .order_offset   (order_offset),
     .crossing       (crossing)
   );
 

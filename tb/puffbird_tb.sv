@@ -397,6 +397,8 @@ module puffbird_tb;
   int unchecked_seen = 0;
   int unchecked_allowed = 0;
   int last_finding = -1;
+  int case_lost[$];
+  int case_unchecked = 0;
 
   // --- clocks -------------------------------------------------------------------
 
@@ -3467,6 +3469,17 @@ module puffbird_tb;
   // Send a case's bytes one beat per cycle, then compare the records of its
   // completions with their needs. Gives the number of required records lost.
   task automatic play_case(string run, int s, string what, int start[$], int need[$], output int lost);
+    bit [15:0] cids[$];
+    foreach (start[n])
+      cids.push_back(16'(16'h1000 + n));
+    play_listed(run, s, what, start, cids, need, lost);
+  endtask
+
+  // play_case with the CID of each completion given. The lost completions
+  // and the headers that UNCHECKED counted are left in case_lost and
+  // case_unchecked.
+  task automatic play_listed(string run, int s, string what, int start[$], bit [15:0] cids[$], int need[$],
+                             output int lost);
     bit [31:0] isn;
     bit [31:0] key;
     bit [15:0] cid;
@@ -3489,7 +3502,7 @@ module puffbird_tb;
     foreach (start[n])
       if (need[n] != NEED_NONE) begin
         key = isn + 32'(32 * ((start[n] + 27) / 32));
-        loose_cids[key].push_back(16'(16'h1000 + n));
+        loose_cids[key].push_back(cids[n]);
       end
     loose_stream = s;
     record_log.delete();
@@ -3516,6 +3529,7 @@ module puffbird_tb;
       unchecked = int'(answer[31:0]) - unchecked_seen;
       unchecked_seen = int'(answer[31:0]);
     end
+    case_unchecked = unchecked;
 
     // compare the records with the needs
     lost = 0;
@@ -3525,8 +3539,9 @@ module puffbird_tb;
     optional_made = 0;
     lost_text = "";
     wrong = "";
+    case_lost.delete();
     foreach (start[n]) begin
-      cid = 16'(16'h1000 + n);
+      cid = cids[n];
       at = logged(pack_record(KIND_UNMATCHED, s, cid, 8'd0, 32'd0, 16'd0, 16'd0, 40'd0, 48'd0, 40'd0));
       if (need[n] == NEED_NONE) begin
         if (at >= 0)
@@ -3542,6 +3557,7 @@ module puffbird_tb;
       if (at < 0) begin
         if (need[n] == NEED_MUST) begin
           lost++;
+          case_lost.push_back(n);
           lost_text = {lost_text, $sformatf(" 0x%04h", cid)};
         end
       end else if (record_log[at] != wanted) begin
@@ -3781,6 +3797,379 @@ module puffbird_tb;
     expect_register(8'(REG_UNCHECKED), 32'(unchecked_allowed));
     expect_register(8'(REG_DIGEST_ERR), 32'(broken_streams + 1));
     expect_register(8'(REG_SYNC_FOUND), 32'(2 * (broken_streams + 1) + cut_streams + 1));
+    log_watch = 0;
+    read_counters();
+  endtask
+
+  // A stream in sync at byte 0 of beat 0. The hunt finds a C2HData PDU with
+  // HDGSTF and 20 bytes of payload in the stream's first beat, and a beat of
+  // 16 bytes ends it. Lead zero bytes added to its payload open beat 0.
+  function automatic void lead_in(int s, int lead);
+    fresh(s);
+    void'(writer.other(src[s], 8'h07, 20 + lead));
+    for (int i = 28; i < 48 + lead; i++)
+      src[s].bytes[i] = 8'h00;
+    emit(s, 32);
+    emit(s, 16);
+  endfunction
+
+  // The needs that the guarantee gives. The first kept completions are in
+  // sync and the broken one makes no record. From the first completion that
+  // starts at or after hunt_from, the hunt finds the last one that ends in
+  // its beat, and that one and all later ones must make their records. Those
+  // in between may or may not. Gives the found completion, or -1.
+  function automatic int guarantee_needs(int start[$], int kept, int broken, int hunt_from, ref int need[$]);
+    int first;
+    int found;
+    first = -1;
+    foreach (start[n])
+      if (first < 0 && start[n] >= hunt_from)
+        first = n;
+    found = first;
+    foreach (start[n])
+      if (first >= 0 && n > first && (start[n] + 27) / 32 == (start[first] + 27) / 32)
+        found = n;
+    need.delete();
+    foreach (start[n])
+      if (start[n] < 0 || n == broken)
+        need.push_back(NEED_NONE);
+      else if (n < kept || (found >= 0 && n >= found))
+        need.push_back(NEED_MUST);
+      else
+        need.push_back(NEED_MAY);
+    return found;
+  endfunction
+
+  // first byte of a queued span with HDGSTF and a matching digest that is not
+  // a completion's header, up to the last completion, or -1
+  function automatic int stray_match(int s, int start[$]);
+    bit [7:0] image[$];
+    bit header_at[int];
+    header_t h;
+    image = src[s].bytes;
+    foreach (start[n])
+      header_at[start[n]] = 1;
+    for (int b = 0; b + 8 <= image.size() && b <= start[$]; b++) begin
+      if (header_at.exists(b))
+        continue;
+      for (int i = 0; i < 8; i++)
+        h[i] = image[b + i];
+      if (!plausible(h) || !h[1][0] || b + span_of(h) > image.size())
+        continue;
+      for (int i = 8; i < span_of(h); i++)
+        h[i] = image[b + i];
+      if (digest_ok(h))
+        return b;
+    end
+    return -1;
+  endfunction
+
+  // Play a queued case against the guarantee's needs. Lost records and
+  // unchecked headers fail the case, and where loud is set, each failed case
+  // is a mismatch.
+  task automatic judge_case(string run, int s, string what, int start[$], bit [15:0] cids[$], int kept, int broken,
+                            int hunt_from, bit loud, output bit failed);
+    int need[$];
+    int found;
+    int stray;
+    int lost;
+    string text;
+    failed = 0;
+    found = guarantee_needs(start, kept, broken, hunt_from, need);
+    stray = stray_match(s, start);
+    if (found < 0 || stray >= 0) begin
+      fault($sformatf("%s: stream %0d, %s: %s, which this run does not cover", run, s, what,
+                      (found < 0) ? "no completion starts in the hunt"
+                                  : $sformatf("a span at byte %0d has a matching digest", stray)));
+      return;
+    end
+    last_finding = found;
+    play_listed(run, s, $sformatf("%s, the hunt must find completion %0d (CID 0x%04h) in beat %0d", what, found,
+                                  cids[found], (start[found] + 27) / 32),
+                start, cids, need, lost);
+
+    // name each lost record with its beat
+    text = "";
+    foreach (case_lost[i])
+      text = {text, $sformatf(", completion %0d (CID 0x%04h) made no record in beat %0d", case_lost[i],
+                              cids[case_lost[i]], (start[case_lost[i]] + 27) / 32)};
+    if (case_unchecked != 0)
+      text = {text, $sformatf(", UNCHECKED counted %0d (0 allowed)", case_unchecked)};
+    failed = text != "";
+    if (failed && loud)
+      fault($sformatf("%s: stream %0d%s", run, s, text));
+    else if (failed)
+      $display("%s: stream %0d%s", run, s, text);
+  endtask
+
+  // Completions 0 to 15 in sync from beat 0 after lead bytes, with CID
+  // 0x1000 + n and SQHD 0x0110 + n. The carrier has SQHD 0x0104 and SQID 72,
+  // so its bytes from 16 on read as a 76-byte CapsuleCmd header with HDGSTF.
+  // The broken one has SQHD 0x0100 plus the short type, a 28-byte
+  // look-alike, and PLEN 0x00100000 after its digest, so its check fails in
+  // sync.
+  task automatic tail_case(int s, int lead, int carrier, int broken, bit [7:0] short_type, string label, bit loud,
+                           output bit failed);
+    localparam int COUNT = 16;
+    int start[$];
+    bit [15:0] cids[$];
+    bit [15:0] sqhd;
+    bit [15:0] sqid;
+    lead_in(s, lead);
+    for (int n = 0; n < COUNT; n++) begin
+      sqhd = 16'(16'h0110 + n);
+      sqid = 16'd24;
+      if (n == carrier) begin
+        sqhd = 16'h0104;
+        sqid = 16'd72;
+      end
+      if (n == broken)
+        sqhd = {8'h01, short_type};
+      cids.push_back(16'(16'h1000 + n));
+      start.push_back(int'(writer.completion(src[s], 32'd0, 32'd0, sqhd, sqid, cids[n], 16'd0, 1)) - 48);
+    end
+    writer.pad(src[s]);
+    break_plen(s, start[broken]);
+    judge_case("lanes_hunt_tail", s,
+               $sformatf("%s%0d lead bytes, CapsuleCmd look-alike in completion %0d, type 0x%02h look-alike in completion %0d, which fails in beat %0d",
+                         label, lead, carrier, short_type, broken, (start[broken] + 27) / 32),
+               start, cids, broken, broken, 32 * ((start[broken] + 27) / 32 + 1), loud, failed);
+  endtask
+
+  // Completions 0 to ahead - 1 in sync after lead bytes, then a C2HData PDU
+  // with HDGSTF and size bytes of payload whose PLEN becomes 0x00100000 after
+  // its digest, then ten completions. At byte at of the payload, zero
+  // elsewhere, the bytes t 01 18 00 t 01 18 00 00 01 00 00 read as two
+  // headers of type t with HDGSTF. The lead puts the data PDU's end at the
+  // end of a beat. Payloads of up to 31 bytes keep the look-alikes ahead of
+  // the hunt, which starts in the next beat after the data PDU's header.
+  task automatic payload_case(int s, int ahead, int size, int at, bit [7:0] look_type, string label, bit loud,
+                              output bit failed);
+    int start[$];
+    bit [15:0] cids[$];
+    bit [7:0] pattern[12];
+    int lead;
+    int data;
+    lead = (32 - (28 * ahead + 28 + size) % 32) % 32;
+    lead_in(s, lead);
+    for (int n = 0; n < ahead; n++) begin
+      cids.push_back(16'(16'h1000 + n));
+      start.push_back(int'(writer.completion(src[s], 32'd0, 32'd0, 16'(16'h0110 + n), 16'd24, cids[n], 16'd0, 1))
+                      - 48);
+    end
+
+    // the data PDU and its payload
+    data = int'(writer.other(src[s], 8'h07, size)) - 48;
+    pattern = '{look_type, 8'h01, 8'h18, 8'h00, look_type, 8'h01, 8'h18, 8'h00, 8'h00, 8'h01, 8'h00, 8'h00};
+    for (int i = 0; i < size; i++)
+      src[s].bytes[data + 28 + i] = (i >= at && i < at + 12) ? pattern[i - at] : 8'h00;
+    break_plen(s, data);
+
+    for (int n = ahead; n < ahead + 10; n++) begin
+      cids.push_back(16'(16'h1000 + n));
+      start.push_back(int'(writer.completion(src[s], 32'd0, 32'd0, 16'(16'h0110 + n), 16'd24, cids[n], 16'd0, 1))
+                      - 48);
+    end
+    writer.pad(src[s]);
+    judge_case("lanes_hunt_tail", s,
+               $sformatf("%s%0d lead bytes, data PDU at byte %0d fails in beat %0d, type 0x%02h look-alikes at bytes %0d and %0d",
+                         label, lead, data, (data + 27) / 32, look_type, data + 28 + at, data + 32 + at),
+               start, cids, ahead, -1, 32 * ((data + 27) / 32 + 1), loud, failed);
+  endtask
+
+  // Streams in sync whose digest check fails where the header that the
+  // guarantee names is not linked, while spans that began before the hunt
+  // end in its beat. Inputs A and B, then a sweep of each kind over the lead
+  // bytes and the look-alikes' places and types. Every record from the
+  // guaranteed header on must appear, and UNCHECKED and FIFO_DROP stay 0.
+  task automatic run_lanes_hunt_tail();
+    bit [7:0] short_types[3] = '{8'h02, 8'h05, 8'h09};
+    bit [7:0] payload_types[2] = '{8'h02, 8'h06};
+    int sizes[7] = '{12, 16, 20, 24, 28, 28, 28};
+    int places[7] = '{0, 0, 0, 0, 1, 16, 0};
+    bit failed;
+    bit failed_a;
+    bit failed_b;
+    int broken;
+    int s;
+    int streams;
+    int streams_failed;
+
+    expect_that(seg.verifiers_known, $sformatf("PARAMS gives the number of verifiers (%0d)", seg.verifiers));
+    log_watch = 1;
+    seg.optional_window = 1;
+
+    // input A: completion 7 fails in beat 6, completion 8 lies wholly in beat 7
+    tail_case(301, 0, 5, 7, 8'h02, "input A, ", 1, failed_a);
+    expect_that(last_finding == 8, $sformatf("the guarantee names completion 8 in input A (%0d)", last_finding));
+    expect_register(8'(REG_DIGEST_ERR), 1);
+    expect_register(8'(REG_FIFO_DROP), 0);
+
+    // input B: the data PDU fails in beat 2, completion 2 lies wholly in beat 3
+    payload_case(303, 2, 12, 0, 8'h02, "input B, ", 1, failed_b);
+    expect_that(last_finding == 2, $sformatf("the guarantee names completion 2 in input B (%0d)", last_finding));
+    expect_register(8'(REG_DIGEST_ERR), 2);
+    expect_register(8'(REG_FIFO_DROP), 0);
+
+    // Sweep kind A. The broken completion ends a beat, so the next one is
+    // guaranteed and not linked. The carrier sits one to three completions
+    // before it.
+    streams = 2;
+    streams_failed = int'(failed_a) + int'(failed_b);
+    s = -1;
+    for (int lead = 0; lead < 32; lead += 4) begin
+      broken = 4;
+      while ((lead + 28 * broken) % 32 != 4)
+        broken++;
+      for (int d = 1; d <= 3; d++)
+        foreach (short_types[t]) begin
+          s = next_odd(s);
+          tail_case(s, lead, broken - d, broken, short_types[t], "", streams_failed < 8, failed);
+          streams++;
+          streams_failed += int'(failed);
+        end
+    end
+
+    // Sweep kind B over the completions ahead of the data PDU and the
+    // payload. The last payload puts one look-alike's end before the hunt.
+    for (int ahead = 1; ahead <= 3; ahead++)
+      foreach (sizes[i])
+        foreach (payload_types[t]) begin
+          s = next_odd(s);
+          payload_case(s, ahead, sizes[i], places[i], payload_types[t], "", streams_failed < 8, failed);
+          streams++;
+          streams_failed += int'(failed);
+        end
+    seg.optional_window = 0;
+
+    // report the totals and check the counters
+    $display("lanes_hunt_tail: %0d of %0d streams lost a required record or counted UNCHECKED (input A %0d, input B %0d)",
+             streams_failed, streams, failed_a, failed_b);
+    expect_that(streams_failed == 0, $sformatf("no stream lost a required record (%0d of %0d did)", streams_failed,
+                                               streams));
+    expect_that(chk.kinds[KIND_DROP] == 0, $sformatf("no DROP notice (%0d)", chk.kinds[KIND_DROP]));
+    expect_register(8'(REG_FIFO_DROP), 0);
+    expect_register(8'(REG_UNCHECKED), 0);
+    expect_register(8'(REG_DIGEST_ERR), 32'(streams));
+    expect_register(8'(REG_SYNC_FOUND), 32'(2 * streams));
+    log_watch = 0;
+    read_counters();
+  endtask
+
+  // whether SQHD and SQID 24 read as a header with HDGSTF at PDU byte 16
+  function automatic bit resembles(bit [15:0] sqhd);
+    return sqhd[15:8] == 8'h01 && sqhd[7:0] inside {8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h09};
+  endfunction
+
+  // Completions with SQHD first + n. The carrier has CID 28 * step, so the
+  // PLEN of its look-alike ends where the look-alike of the completion step
+  // places later starts. With cut 0 the stream is in sync from beat 0 and
+  // completion 1 gets PLEN 0x00100000 after its digest, so its check fails.
+  // Otherwise the stream has no history and its capture starts cut bytes
+  // into completion 0.
+  task automatic chain_case(int s, int cut, bit [15:0] first, int carrier, int step, string label, bit loud,
+                            output bit failed);
+    int start[$];
+    bit [15:0] cids[$];
+    int count;
+    int origin;
+    if (cut == 0) begin
+      lead_in(s, 0);
+      origin = 48;
+      count = 24;
+    end else begin
+      fresh(s);
+      origin = cut;
+      count = 25;
+    end
+    for (int n = 0; n < count; n++) begin
+      cids.push_back((n == carrier) ? 16'(28 * step) : 16'(16'h1000 + n));
+      start.push_back(int'(writer.completion(src[s], 32'd0, 32'd0, first + 16'(n), 16'd24, cids[n], 16'd0, 1))
+                      - origin);
+    end
+    if (cut == 0) begin
+      break_plen(s, start[1]);
+    end else begin
+      src[s].skip(cut);
+    end
+    writer.pad(src[s]);
+    judge_case("lanes_chain", s,
+               $sformatf("%s%s, SQHD from 0x%04h, CID 0x%04h in completion %0d links the look-alike of completion %0d",
+                         label, (cut == 0) ? "completion 1 fails in beat 1" : $sformatf("capture from byte %0d", cut),
+                         first, cids[carrier], carrier, carrier + step),
+               start, cids, (cut == 0) ? 1 : 0, (cut == 0) ? 1 : -1, (cut == 0) ? 64 : 0, loud, failed);
+  endtask
+
+  // Streams whose boundary predictor goes wrong, after a digest mismatch in
+  // sync or after a hunt whose checked spans all mismatch, while the PLEN
+  // of a look-alike ends at a later look-alike. Inputs A and B, then a sweep
+  // of both kinds over the SQHD values and the CIDs that do so. Every record
+  // from the found header on must appear, and UNCHECKED stays 0.
+  task automatic run_lanes_chain();
+    localparam int CARRIERS = 12;
+    bit failed;
+    bit failed_a;
+    bit failed_b;
+    int s;
+    int cut;
+    int found;
+    int broken_streams;
+    int cut_streams;
+    int streams;
+    int streams_failed;
+    bit [15:0] first;
+
+    expect_that(seg.verifiers_known, $sformatf("PARAMS gives the number of verifiers (%0d)", seg.verifiers));
+    log_watch = 1;
+    seg.optional_window = 1;
+
+    // input A: completion 1 fails, CID 0x001C in completion 5
+    chain_case(301, 0, 16'h0100, 5, 1, "input A, ", 1, failed_a);
+    expect_that(last_finding == 3, $sformatf("the hunt finds completion 3 in input A (%0d)", last_finding));
+    expect_register(8'(REG_DIGEST_ERR), 1);
+
+    // input B: capture from byte 12 of completion 0, CID 0x0038 in completion 1
+    chain_case(303, 12, 16'h0102, 1, 2, "input B, ", 1, failed_b);
+    expect_that(last_finding == 1, $sformatf("the hunt finds completion 1 in input B (%0d)", last_finding));
+    expect_register(8'(REG_DIGEST_ERR), 1);
+    expect_register(8'(REG_FIFO_DROP), 0);
+
+    // sweep both kinds over the SQHD values, the carriers and the steps
+    broken_streams = 1;
+    cut_streams = 1;
+    streams_failed = int'(failed_a) + int'(failed_b);
+    s = -1;
+    for (int kind = 0; kind < 2; kind++)
+      for (int v = -5; v <= 2; v++) begin
+        cut = (kind == 0) ? 0 : 12;
+        first = (kind == 0) ? 16'(16'h0100 + v) : 16'(16'h0102 + v);
+        found = (kind == 0) ? 3 : 1;
+        for (int carrier = found - 1; carrier < found - 1 + CARRIERS; carrier++)
+          for (int step = 1; step <= 3; step++) begin
+            if (!resembles(first + 16'(carrier)) || !resembles(first + 16'(carrier + step)))
+              continue;
+            s = next_odd(s);
+            chain_case(s, cut, first, carrier, step, "", streams_failed < 8, failed);
+            if (kind == 0)
+              broken_streams++;
+            else
+              cut_streams++;
+            streams_failed += int'(failed);
+          end
+      end
+    seg.optional_window = 0;
+
+    // report the totals and check the counters
+    streams = broken_streams + cut_streams;
+    $display("lanes_chain: %0d of %0d streams lost a required record or counted UNCHECKED (input A %0d, input B %0d)",
+             streams_failed, streams, failed_a, failed_b);
+    expect_that(streams_failed == 0, $sformatf("no stream lost a required record (%0d of %0d did)", streams_failed,
+                                               streams));
+    expect_that(chk.kinds[KIND_DROP] == 0, $sformatf("no DROP notice (%0d)", chk.kinds[KIND_DROP]));
+    expect_register(8'(REG_FIFO_DROP), 0);
+    expect_register(8'(REG_UNCHECKED), 0);
+    expect_register(8'(REG_DIGEST_ERR), 32'(broken_streams));
+    expect_register(8'(REG_SYNC_FOUND), 32'(2 * broken_streams + cut_streams));
     log_watch = 0;
     read_counters();
   endtask
@@ -4300,6 +4689,8 @@ module puffbird_tb;
       "lanes_mismatch_gap":              limit_us = 700.0;
       "lanes_digest_error":              limit_us = 250.0;
       "lanes_resync":                    limit_us = 300.0;
+      "lanes_hunt_tail":                 limit_us = 120.0;
+      "lanes_chain":                     limit_us = 150.0;
       "hunt_idle":                       limit_us = 40.0;
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                                          limit_us = 30.0;
@@ -4371,6 +4762,8 @@ module puffbird_tb;
       "lanes_mismatch_gap": run_lanes_mismatch(1);
       "lanes_digest_error": run_lanes_digest_error();
       "lanes_resync": run_lanes_resync();
+      "lanes_hunt_tail": run_lanes_hunt_tail();
+      "lanes_chain": run_lanes_chain();
       "hunt_idle":  run_hunt_idle();
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                     run_time();
