@@ -19,9 +19,13 @@ module filter_tb #(
     logic [VERIFIERS-1:0][1:0] span;
     logic [VERIFIERS-1:0] digest_ok;
     logic [VERIFIERS-1:0][7:0] pdu_type;
-    logic [VERIFIERS-1:0] order_valid;
-    logic [VERIFIERS-1:0][6:0] order_start;
+    logic [1:0][VERIFIERS-1:0] order_valid;
+    logic [1:0][VERIFIERS-1:0][6:0] order_start;
+    logic [1:0][VERIFIERS-1:0] order_digest;
+    logic [1:0][VERIFIERS-1:0][23:0] order_plen;
+    logic [1:0][VERIFIERS-1:0][4:0] order_offset;
     int candidates;
+    string sets_text;
     seg_track_t state;
     logic alternative_valid;
     seg_track_t alternative;
@@ -33,6 +37,10 @@ module filter_tb #(
   logic [1023:0] window = '0;
   logic [6:0] tail_count = '0;
   logic [5:0] beat_count = 6'd1;
+  logic [6:0] floor_recent = '0;
+  logic [6:0] floor_older = '0;
+  logic floor_pick_recent = 1'b0;
+  logic floor_pick_new = 1'b0;
   logic [38:0] head_plausible;
   logic [77:0] head_span;
   logic [935:0] head_plen;
@@ -42,10 +50,11 @@ module filter_tb #(
   logic [127-SEG_TAIL_FIRST:0] crossing;
   logic [1023:0] window_delay [FILTER_LANE_LATENCY];
   logic [1023:0] window_late;
-  logic [VERIFIERS-1:0] order_valid;
-  logic [VERIFIERS-1:0][6:0] order_start;
-  logic [VERIFIERS-1:0] order_digest;
-  logic [VERIFIERS-1:0][23:0] order_plen;
+  logic [1:0][VERIFIERS-1:0] order_valid;
+  logic [1:0][VERIFIERS-1:0][6:0] order_start;
+  logic [1:0][VERIFIERS-1:0] order_digest;
+  logic [1:0][VERIFIERS-1:0][23:0] order_plen;
+  logic [1:0][VERIFIERS-1:0][4:0] order_offset;
   int order_checks = 0;
 
   // The lane stage reads the predicted state FILTER_LANE_LATENCY - 1 cycles
@@ -70,6 +79,13 @@ module filter_tb #(
   seg_track_t decoy_queue [$];
   logic decoy_alternative_valid_queue [$];
   seg_track_t decoy_alternative_queue [$];
+
+  // The floors of a beat go with its window, and the picks to the order
+  // register's cycle, along with boundary_state.
+  logic beat_pick_recent = 1'b0;
+  logic beat_pick_new = 1'b0;
+  logic pick_recent_queue [$];
+  logic pick_new_queue [$];
 
   logic [VERIFIERS-1:0] result_valid;
   logic [VERIFIERS-1:0][6:0] result_start;
@@ -108,6 +124,18 @@ module filter_tb #(
   int linked_beats = 0;
   int linked_moved = 0;
 
+  // Order sets: the older and the recent floor, then the beat's own start
+  localparam int SETS = 3;
+  localparam string SET_NAMES [SETS] = '{"older", "recent", "new"};
+
+  // Coverage of the sets, each counted while an output shows it
+  int stale_left [SETS];
+  int stale_linked [SETS];
+  int linked_over_fresh [2];
+  int floor_edge [2][2];
+  int pick_recent_mattered [2];
+  int pick_new_mattered [2];
+
   // Coverage of the alternative
   int alternative_beats = 0;
   int alternative_behind = 0;
@@ -122,28 +150,13 @@ module filter_tb #(
   // The window a stage on, as the segment gives it
   assign window_late = window_delay[0];
 
-  // Check the lanes in order of start: each one's PLEN from the window of
-  // its stage, and the lanes of a hunting beat equal to them
+  // Check that a hunting beat takes the order lanes of the set that floor_pick_new picks
   always @(negedge clk) begin
-    if (rst_n) begin
-      for (int lane = 0; lane < VERIFIERS; lane++) begin
-        if (order_valid[lane]) begin
-          order_checks++;
-          if (order_plen[lane] !== window_delay[FILTER_LANE_LATENCY-2][8*order_start[lane]+32 +: 24]) begin
-            errors++;
-            $display("ERROR: order lane %0d at start %0d has PLEN 0x%06h, the window holds 0x%06h", lane,
-                     order_start[lane], order_plen[lane],
-                     window_delay[FILTER_LANE_LATENCY-2][8*order_start[lane]+32 +: 24]);
-          end
-        end
-      end
-      if (!boundary_state[boundary_loop].sync &&
-          !(boundary_alternative_valid[boundary_loop] && boundary_alternative[boundary_loop].sync)) begin
-        order_checks++;
-        if (dut.next_valid !== order_valid || dut.next_start !== order_start) begin
-          errors++;
-          $display("ERROR: a hunting beat's lanes differ from the lanes in order of start");
-        end
+    if (rst_n && !boundary_state[boundary_loop].sync &&
+        !(boundary_alternative_valid[boundary_loop] && boundary_alternative[boundary_loop].sync)) begin
+      order_checks++;
+      if (dut.next_valid !== order_valid[floor_pick_new] || dut.next_start !== order_start[floor_pick_new]) begin
+        report_error($sformatf("a hunting beat's lanes differ from the order lanes of set %0d", floor_pick_new));
       end
     end
   end
@@ -282,6 +295,110 @@ module filter_tb #(
     return state.remain <= 25'd8 ? 4 : 5;
   endfunction
 
+  // Tell whether a candidate starts late enough for a set's floor. The set
+  // of the beat's own start has no floor.
+  function automatic bit fresh_at(input int start, input int set, input int floor);
+    return start >= 96 || (set < 2 && floor >= 96 - start);
+  endfunction
+
+  // Order lanes of a set as a mask of starts: the linked candidates, then
+  // the fresh ones that are not linked, each by start, up to VERIFIERS
+  function automatic logic [127:0] pick_lanes(ref int found [$], ref bit linked [$], input int set, input int floor);
+    logic [127:0] chosen;
+    int taken;
+    chosen = '0;
+    taken = 0;
+    foreach (found[candidate]) begin
+      if (taken < VERIFIERS && linked[candidate]) begin
+        chosen[found[candidate]] = 1'b1;
+        taken++;
+      end
+    end
+    foreach (found[candidate]) begin
+      if (taken < VERIFIERS && !linked[candidate] && fresh_at(found[candidate], set, floor)) begin
+        chosen[found[candidate]] = 1'b1;
+        taken++;
+      end
+    end
+    return chosen;
+  endfunction
+
+  // Draw a floor, mostly within the tail
+  function automatic logic [6:0] draw_floor();
+    return $urandom_range(0, 7) == 0 ? 7'($urandom_range(97, 127)) : 7'($urandom_range(0, 96));
+  endfunction
+
+  // Count the beats in which the links, a floor or a pick decided the
+  // order lanes of the sets that the outputs show
+  function automatic void count_sets(ref int found [$], ref bit linked [$], ref logic [127:0] chosen [SETS],
+                                     ref int floors [SETS], input int shown, input bit pick_recent);
+    int sets [2];
+    bit linked_past;
+    bit linked_shown;
+
+    sets = '{shown, 2};
+    linked_past = 1'b0;
+    linked_shown = 1'b0;
+    foreach (sets[index]) begin
+      int set;
+      int taken;
+      bit left;
+      bit stale_taken;
+      bit fresh_left;
+      set = sets[index];
+      taken = $countones(chosen[set]);
+      left = 1'b0;
+      stale_taken = 1'b0;
+      fresh_left = 1'b0;
+      foreach (found[candidate]) begin
+        bit fresh;
+        bit lane;
+        fresh = fresh_at(found[candidate], set, floors[set]);
+        lane = chosen[set][found[candidate]];
+        if (!linked[candidate] && !fresh && taken < VERIFIERS) left = 1'b1;
+        if (linked[candidate] && !fresh && lane) stale_taken = 1'b1;
+        if (!linked[candidate] && fresh && !lane) fresh_left = 1'b1;
+        if (linked[candidate] && lane && set == shown) linked_shown = 1'b1;
+      end
+
+      // Linked lanes past an earlier fresh candidate left without one
+      foreach (found[early]) begin
+        foreach (found[late]) begin
+          if (late > early && linked[late] && chosen[set][found[late]] && !linked[early] &&
+              !chosen[set][found[early]] && fresh_at(found[early], set, floors[set])) begin
+            linked_past = 1'b1;
+          end
+        end
+      end
+
+      if (left) stale_left[set]++;
+      if (stale_taken) stale_linked[set]++;
+      if (set < 2 && stale_taken && fresh_left) linked_over_fresh[set]++;
+    end
+    if (linked_shown) linked_beats++;
+    if (linked_past) linked_moved++;
+
+    // Floors one either side of the shown one that would give other lanes
+    if (floors[shown] > 0 && pick_lanes(found, linked, shown, floors[shown] - 1) != chosen[shown]) begin
+      floor_edge[shown][0]++;
+    end
+    if (floors[shown] < 127 && pick_lanes(found, linked, shown, floors[shown] + 1) != chosen[shown]) begin
+      floor_edge[shown][1]++;
+    end
+    if (chosen[0] != chosen[1]) pick_recent_mattered[pick_recent]++;
+  endfunction
+
+  // Lanes of the lane registers: the boundary candidates, then the order
+  // lanes of a set that are not boundaries, up to VERIFIERS
+  function automatic void fill_lanes(ref int found [$], ref int boundary [$], input logic [127:0] chosen,
+                                     ref int order [$]);
+    order = boundary;
+    foreach (found[candidate]) begin
+      if (chosen[found[candidate]] && !(candidate inside {boundary})) order.push_back(candidate);
+    end
+    while (order.size() > VERIFIERS) void'(order.pop_back());
+  endfunction
+
   task automatic expect_current();
     head_t head;
     lanes_t lanes;
@@ -292,8 +409,13 @@ module filter_tb #(
     int alternatives [$];
     int ignored [$];
     int found [$];
-    int picked [$];
+    bit linked [$];
+    int floors [SETS];
+    int shown;
+    logic [127:0] chosen [SETS];
+    int boundary [$];
     int order [$];
+    int other_order [$];
     int kind;
     int taken;
     int predicted_taken;
@@ -329,22 +451,20 @@ module filter_tb #(
       previous = start;
     end
 
-    // Pick the order lanes: the linked candidates first, then the others,
-    // and hold them in order of start
-    foreach (found[candidate]) begin
-      if (linked_at(found[candidate]) && picked.size() < VERIFIERS) picked.push_back(candidate);
+    // Draw the floors, which the filter reads with the window, and the picks, which go with the state
+    floor_older = draw_floor();
+    floor_recent = draw_floor();
+    floors = '{int'(floor_older), int'(floor_recent), 0};
+    beat_pick_recent = $urandom_range(0, 1);
+    beat_pick_new = $urandom_range(0, 1);
+    shown = beat_pick_recent ? 1 : 0;
+
+    // Pick the order lanes of each set
+    foreach (found[candidate]) linked.push_back(linked_at(found[candidate]));
+    for (int set = 0; set < SETS; set++) begin
+      chosen[set] = pick_lanes(found, linked, set, floors[set]);
     end
-    if (picked.size() > 0) linked_beats++;
-    foreach (picked[index]) begin
-      if (picked[index] >= VERIFIERS) begin
-        linked_moved++;
-        break;
-      end
-    end
-    foreach (found[candidate]) begin
-      if (!(candidate inside {picked}) && picked.size() < VERIFIERS) picked.push_back(candidate);
-    end
-    picked.sort();
+    count_sets(found, linked, chosen, floors, shown, beat_pick_recent);
 
     // Aim the other view's state at a candidate, so that a lane stage that
     // reads the wrong view misplaces it
@@ -362,33 +482,30 @@ module filter_tb #(
     end
 
     // Boundary spans of the prediction first, then those of the alternative
-    // that the prediction does not have, then the order lanes by start
+    // that the prediction does not have, then the order lanes of the picked set
     foreach (boundaries[index]) begin
       foreach (found[candidate]) begin
-        if (found[candidate] == boundaries[index]) order.push_back(candidate);
+        if (found[candidate] == boundaries[index]) boundary.push_back(candidate);
       end
     end
-    predicted_taken = order.size();
+    predicted_taken = boundary.size();
     foreach (alternatives[index]) begin
       foreach (found[candidate]) begin
         if (found[candidate] == alternatives[index]) begin
           if (found[candidate] inside {boundaries}) begin
             alternative_shared++;
           end else begin
-            order.push_back(candidate);
+            boundary.push_back(candidate);
           end
         end
       end
     end
-    taken = order.size();
-    foreach (picked[index]) begin
-      bit boundary;
-      boundary = 1'b0;
-      for (int slot = 0; slot < taken; slot++) begin
-        if (order[slot] == picked[index]) boundary = 1'b1;
-      end
-      if (!boundary) order.push_back(picked[index]);
-    end
+    taken = boundary.size();
+    fill_lanes(found, boundary, chosen[beat_pick_new ? 2 : shown], order);
+
+    // Coverage: lane registers that floor_pick_new decides
+    fill_lanes(found, boundary, chosen[beat_pick_new ? shown : 2], other_order);
+    if (order != other_order) pick_new_mattered[beat_pick_new]++;
 
     lanes.valid = '0;
     lanes.start = '0;
@@ -397,11 +514,41 @@ module filter_tb #(
     lanes.pdu_type = '0;
     lanes.order_valid = '0;
     lanes.order_start = '0;
-    foreach (picked[lane]) begin
-      lanes.order_valid[lane] = 1'b1;
-      lanes.order_start[lane] = 7'(found[picked[lane]]);
+    lanes.order_digest = '0;
+    lanes.order_plen = '0;
+    lanes.order_offset = '0;
+
+    // Order lanes of both outputs, in order of start. The window a stage on
+    // holds the same bytes, so PLEN comes from this window.
+    for (int output_set = 0; output_set < 2; output_set++) begin
+      int lane;
+      lane = 0;
+      foreach (found[candidate]) begin
+        int start;
+        logic [23:0] plen;
+        start = found[candidate];
+        if (!chosen[output_set == 0 ? shown : 2][start]) continue;
+        plen = window[8*(start + 4) +: 24];
+        lanes.order_valid[output_set][lane] = 1'b1;
+        lanes.order_start[output_set][lane] = 7'(start);
+        lanes.order_digest[output_set][lane] = window[8*(start + 1)];
+        lanes.order_plen[output_set][lane] = plen;
+        lanes.order_offset[output_set][lane] = 5'(int'(plen[4:0]) + start);
+        lane++;
+      end
     end
     lanes.candidates = found.size();
+    lanes.sets_text = $sformatf("floor_older %0d floor_recent %0d pick_recent %b pick_new %b, candidates with",
+                                floors[0], floors[1], beat_pick_recent, beat_pick_new);
+    lanes.sets_text = {lanes.sets_text, " L linked and o, r, n fresh for older, recent, new:"};
+    foreach (found[candidate]) begin
+      lanes.sets_text = {lanes.sets_text, $sformatf(" %0d%s", found[candidate], linked[candidate] ? "L" : "")};
+      for (int set = 0; set < SETS; set++) begin
+        if (fresh_at(found[candidate], set, floors[set])) begin
+          lanes.sets_text = {lanes.sets_text, SET_NAMES[set].substr(0, 0)};
+        end
+      end
+    end
     lanes.state = beat_state;
     lanes.alternative_valid = beat_alternative_valid;
     lanes.alternative = beat_alternative;
@@ -483,15 +630,25 @@ module filter_tb #(
 
     if (order_pending.size() >= FILTER_LANE_LATENCY - 1) begin
       lanes = order_pending.pop_front();
-      checks++;
-      if (order_valid !== lanes.order_valid) begin
-        report_error($sformatf("order_valid %b expected %b (%0d candidates)", order_valid, lanes.order_valid,
-                               lanes.candidates));
-      end
-      for (int lane = 0; lane < VERIFIERS; lane++) begin
-        if (lanes.order_valid[lane] && order_start[lane] !== lanes.order_start[lane]) begin
-          report_error($sformatf("order lane %0d start %0d expected %0d", lane, order_start[lane],
-                                 lanes.order_start[lane]));
+      for (int set = 0; set < 2; set++) begin
+        checks++;
+        if (order_valid[set] !== lanes.order_valid[set]) begin
+          report_error($sformatf("order_valid[%0d] %b expected %b (%s)", set, order_valid[set],
+                                 lanes.order_valid[set], lanes.sets_text));
+        end
+        for (int lane = 0; lane < VERIFIERS; lane++) begin
+          if (!lanes.order_valid[set][lane]) continue;
+          order_checks++;
+          if (order_start[set][lane] !== lanes.order_start[set][lane] ||
+              order_digest[set][lane] !== lanes.order_digest[set][lane] ||
+              order_plen[set][lane] !== lanes.order_plen[set][lane] ||
+              order_offset[set][lane] !== lanes.order_offset[set][lane]) begin
+            report_error($sformatf("order lane %0d/%0d start %0d digest %b plen %06x offset %0d expected %0d %b %06x %0d (%s)",
+                                   set, lane, order_start[set][lane], order_digest[set][lane], order_plen[set][lane],
+                                   order_offset[set][lane], lanes.order_start[set][lane],
+                                   lanes.order_digest[set][lane], lanes.order_plen[set][lane],
+                                   lanes.order_offset[set][lane], lanes.sets_text));
+          end
         end
       end
     end
@@ -500,15 +657,15 @@ module filter_tb #(
       lanes = lane_pending.pop_front();
       checks++;
       if (lane_valid !== lanes.valid) begin
-        report_error($sformatf("lane_valid %b expected %b (%0d candidates, %s)", lane_valid, lanes.valid,
-                               lanes.candidates, states_text(lanes)));
+        report_error($sformatf("lane_valid %b expected %b (%0d candidates, %s, %s)", lane_valid, lanes.valid,
+                               lanes.candidates, states_text(lanes), lanes.sets_text));
       end
       for (int lane = 0; lane < VERIFIERS; lane++) begin
         if (lanes.valid[lane] &&
             (lane_start[7*lane +: 7] !== lanes.start[lane] || lane_span[2*lane +: 2] !== lanes.span[lane])) begin
           report_error($sformatf("lane %0d start %0d span %b expected %0d %b (%s)", lane,
                                  lane_start[7*lane +: 7], lane_span[2*lane +: 2], lanes.start[lane], lanes.span[lane],
-                                 states_text(lanes)));
+                                 states_text(lanes), lanes.sets_text));
         end
       end
     end
@@ -541,7 +698,11 @@ module filter_tb #(
     decoy_queue.push_back(beat_decoy);
     decoy_alternative_valid_queue.push_back(beat_decoy_alternative_valid);
     decoy_alternative_queue.push_back(beat_decoy_alternative);
+    pick_recent_queue.push_back(beat_pick_recent);
+    pick_new_queue.push_back(beat_pick_new);
     if (state_queue.size() > FILTER_LANE_LATENCY - 2) begin
+      floor_pick_recent = pick_recent_queue.pop_front();
+      floor_pick_new = pick_new_queue.pop_front();
       boundary_loop = loop_queue.pop_front();
       boundary_state[boundary_loop] = state_queue.pop_front();
       boundary_alternative_valid[boundary_loop] = alternative_valid_queue.pop_front();
@@ -551,6 +712,9 @@ module filter_tb #(
       boundary_alternative[!boundary_loop] = decoy_alternative_queue.pop_front();
     end
     cycles++;
+
+    // Wait for the order outputs, which floor_pick_recent selects without a register
+    #0.01;
     compare();
   endtask
 
@@ -698,6 +862,34 @@ module filter_tb #(
     beat_alternative = '0;
     window_valid = 1'b1;
     tail_count = source_present ? 7'(96 - SEG_TAIL_FIRST) : 7'(95 - SEG_TAIL_FIRST);
+    beat_count = 6'd32;
+  endtask
+
+  // A long header linked from byte 21 ahead of five short ones. A floor
+  // between the two starts leaves the linked one stale and the short ones
+  // fresh, and the linked one must keep its lane while they outnumber the rest.
+  task automatic fresh_window();
+    int target;
+    int first;
+    for (int index = 0; index < 32; index++) begin
+      window[32*index +: 32] = $urandom;
+    end
+    target = $urandom_range(45, 56);
+    first = $urandom_range(69, 72);
+
+    // Plant in order of start, so each header's own bytes stay whole
+    plant(SEG_TAIL_FIRST, 1'b0, 1'b0, 0);
+    set_plen(SEG_TAIL_FIRST, 1'b0, 1'b0, target - SEG_TAIL_FIRST);
+    plant(target, 1'b1, 1'b0, 0);
+    for (int start = first; start <= 104; start += 8) begin
+      plant(start, 1'b0, start + 23 < 96 || ($urandom_range(0, 1) == 1 && start <= 100), 0);
+    end
+
+    beat_state = '0;
+    beat_alternative_valid = 1'b0;
+    beat_alternative = '0;
+    window_valid = 1'b1;
+    tail_count = 7'(96 - SEG_TAIL_FIRST);
     beat_count = 6'd32;
   endtask
 
@@ -993,6 +1185,13 @@ module filter_tb #(
     $display("ok   linked windows: %0d checks, %0d errors, %0d beats with a linked candidate past start order",
              checks, errors, linked_moved);
 
+    for (int index = 0; index < 600; index++) begin
+      fresh_window();
+      step();
+    end
+    $display("ok   fresh windows: %0d checks, %0d errors, %0d beats with a stale linked candidate ahead of a fresh one",
+             checks, errors, linked_over_fresh[0] + linked_over_fresh[1]);
+
     for (int index = 0; index < 400; index++) begin
       dense_window();
       step();
@@ -1057,6 +1256,10 @@ module filter_tb #(
       errors++;
       $display("FAIL no two candidates three starts apart");
     end
+    if (digest_hits == 0) begin
+      errors++;
+      $display("FAIL no matching digest through the lanes");
+    end
 
     // Check the coverage of the predicted states
     for (int kind = 0; kind < KINDS; kind++) begin
@@ -1104,11 +1307,38 @@ module filter_tb #(
       errors++;
       $display("FAIL no CapsuleResp boundary of the alternative kept from a look-alike");
     end
-    $display("filter_tb: %0d beats with a linked candidate, %0d with one past start order", linked_beats,
-             linked_moved);
-    if (linked_moved == 0) begin
+    $display("filter_tb: %0d beats with a linked candidate in a shown lane, %0d with one past an earlier fresh candidate",
+             linked_beats, linked_moved);
+    if (linked_beats == 0 || linked_moved == 0) begin
       errors++;
       $display("FAIL no linked candidate took an order lane past start order");
+    end
+
+    // Check the coverage of the floors and the picks
+    for (int set = 0; set < SETS; set++) begin
+      $display("filter_tb: set %s shown: %0d beats with a stale candidate left out beside a free lane, %0d with a stale linked lane",
+               SET_NAMES[set], stale_left[set], stale_linked[set]);
+      if (stale_left[set] == 0 || stale_linked[set] == 0) begin
+        errors++;
+        $display("FAIL set %s never decided a lane by its floor", SET_NAMES[set]);
+      end
+    end
+    for (int set = 0; set < 2; set++) begin
+      $display("filter_tb: set %s shown: %0d beats with a stale linked lane ahead of a fresh candidate, %0d decided by a floor one lower, %0d one higher",
+               SET_NAMES[set], linked_over_fresh[set], floor_edge[set][0], floor_edge[set][1]);
+      if (linked_over_fresh[set] == 0 || floor_edge[set][0] == 0 || floor_edge[set][1] == 0) begin
+        errors++;
+        $display("FAIL floor cases of set %s not reached", SET_NAMES[set]);
+      end
+    end
+    $display("filter_tb: older and recent lanes differ in %0d beats with floor_pick_recent 0 and %0d with 1",
+             pick_recent_mattered[0], pick_recent_mattered[1]);
+    $display("filter_tb: the lane registers follow floor_pick_new in %0d beats with it 0 and %0d with 1",
+             pick_new_mattered[0], pick_new_mattered[1]);
+    if (pick_recent_mattered[0] == 0 || pick_recent_mattered[1] == 0 || pick_new_mattered[0] == 0 ||
+        pick_new_mattered[1] == 0) begin
+      errors++;
+      $display("FAIL pick cases not reached");
     end
     if (order_checks == 0) begin
       errors++;
