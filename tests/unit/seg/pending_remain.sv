@@ -4,6 +4,10 @@ module pending_remain
 (
   input logic                         clk,
   input logic                         rst_n,
+  input logic                         ahead_contiguous,
+  input logic [SEG_DISTANCE_BITS-1:0] ahead_distance,
+  input logic                         ahead_sync,
+  input logic [6:0]                   ahead_count,
   input logic                         early_stream,
   input logic                         early_hunt_enable,
   input logic                         early_contiguous,
@@ -36,14 +40,24 @@ module pending_remain
   seg_track_t [1:0] alternative_mutant;
 
   // One filter behind each predictor, all other inputs shared
-  logic [LANES-1:0]        order_valid_clean;
-  logic [LANES-1:0][6:0]   order_start_clean;
-  logic [LANES-1:0]        order_digest_clean;
-  logic [LANES-1:0][23:0]  order_plen_clean;
-  logic [LANES-1:0]        order_valid_mutant;
-  logic [LANES-1:0][6:0]   order_start_mutant;
-  logic [LANES-1:0]        order_digest_mutant;
-  logic [LANES-1:0][23:0]  order_plen_mutant;
+  logic [1:0][LANES-1:0]        order_valid_clean;
+  logic [1:0][LANES-1:0][6:0]   order_start_clean;
+  logic [1:0][LANES-1:0]        order_digest_clean;
+  logic [1:0][LANES-1:0][23:0]  order_plen_clean;
+  logic [1:0][LANES-1:0][4:0]   order_offset_clean;
+  logic [1:0][LANES-1:0]        order_valid_mutant;
+  logic [1:0][LANES-1:0][6:0]   order_start_mutant;
+  logic [1:0][LANES-1:0]        order_digest_mutant;
+  logic [1:0][LANES-1:0][23:0]  order_plen_mutant;
+  logic [1:0][LANES-1:0][4:0]   order_offset_mutant;
+  logic [6:0]                   floor_recent_clean;
+  logic [6:0]                   floor_older_clean;
+  logic                         floor_pick_recent_clean;
+  logic                         floor_pick_new_clean;
+  logic [6:0]                   floor_recent_mutant;
+  logic [6:0]                   floor_older_mutant;
+  logic                         floor_pick_recent_mutant;
+  logic                         floor_pick_new_mutant;
 
   assign tracked[1] = tracked_1;
   assign tracked[2] = tracked_2;
@@ -53,6 +67,10 @@ module pending_remain
   predictor #(.VERIFIERS(LANES)) clean (
     .clk              (clk),
     .rst_n            (rst_n),
+    .ahead_contiguous (ahead_contiguous),
+    .ahead_distance   (ahead_distance),
+    .ahead_sync       (ahead_sync),
+    .ahead_count      (ahead_count),
     .early_stream     (early_stream),
     .early_hunt_enable (early_hunt_enable),
     .early_contiguous (early_contiguous),
@@ -66,15 +84,24 @@ module pending_remain
     .order_start      (order_start_clean),
     .order_digest     (order_digest_clean),
     .order_plen       (order_plen_clean),
+    .order_offset     (order_offset_clean),
     .loop             (loop_clean),
     .state            (state_clean),
     .alternative_valid (alternative_valid_clean),
-    .alternative      (alternative_clean)
+    .alternative      (alternative_clean),
+    .floor_recent     (floor_recent_clean),
+    .floor_older      (floor_older_clean),
+    .floor_pick_recent (floor_pick_recent_clean),
+    .floor_pick_new   (floor_pick_new_clean)
   );
 
   predictor_mutant #(.VERIFIERS(LANES)) mutant (
     .clk              (clk),
     .rst_n            (rst_n),
+    .ahead_contiguous (ahead_contiguous),
+    .ahead_distance   (ahead_distance),
+    .ahead_sync       (ahead_sync),
+    .ahead_count      (ahead_count),
     .early_stream     (early_stream),
     .early_hunt_enable (early_hunt_enable),
     .early_contiguous (early_contiguous),
@@ -88,10 +115,15 @@ module pending_remain
     .order_start      (order_start_mutant),
     .order_digest     (order_digest_mutant),
     .order_plen       (order_plen_mutant),
+    .order_offset     (order_offset_mutant),
     .loop             (loop_mutant),
     .state            (state_mutant),
     .alternative_valid (alternative_valid_mutant),
-    .alternative      (alternative_mutant)
+    .alternative      (alternative_mutant),
+    .floor_recent     (floor_recent_mutant),
+    .floor_older      (floor_older_mutant),
+    .floor_pick_recent (floor_pick_recent_mutant),
+    .floor_pick_new   (floor_pick_new_mutant)
   );
 
   logic [LANES-1:0]   lane_valid_clean;
@@ -111,6 +143,10 @@ module pending_remain
     .tail_count     (tail_count),
     .beat_count     (beat_count),
     .window_late    (window_late),
+    .floor_recent   (floor_recent_clean),
+    .floor_older    (floor_older_clean),
+    .floor_pick_recent (floor_pick_recent_clean),
+    .floor_pick_new (floor_pick_new_clean),
     .boundary_loop  (loop_clean),
     .boundary_state (state_clean),
     .boundary_alternative_valid (alternative_valid_clean),
@@ -125,9 +161,13 @@ module pending_remain
     .order_start    (order_start_clean),
     .order_digest   (order_digest_clean),
     .order_plen     (order_plen_clean),
+    .order_offset   (order_offset_clean),
     .crossing       ()
   );
 
+  // The mutant's filter takes the clean predictor's floors, which the
+  // assertions below hold equal to the mutant's, so that the two filters
+  // share the logic ahead of the lane stage
   filter #(
     .VERIFIERS (LANES)
   ) filter_mutant (
@@ -138,6 +178,10 @@ module pending_remain
     .tail_count     (tail_count),
     .beat_count     (beat_count),
     .window_late    (window_late),
+    .floor_recent   (floor_recent_clean),
+    .floor_older    (floor_older_clean),
+    .floor_pick_recent (floor_pick_recent_clean),
+    .floor_pick_new (floor_pick_new_clean),
     .boundary_loop  (loop_mutant),
     .boundary_state (state_mutant),
     .boundary_alternative_valid (alternative_valid_mutant),
@@ -152,6 +196,7 @@ module pending_remain
     .order_start    (order_start_mutant),
     .order_digest   (order_digest_mutant),
     .order_plen     (order_plen_mutant),
+    .order_offset   (order_offset_mutant),
     .crossing       ()
   );
 
@@ -212,8 +257,21 @@ module pending_remain
 
   for (genvar age = 2; age <= PREDICT_LEAD; age++) begin : g_age_match
     assign age_match[age] = same_track(clean.g_age[age].aged_q, mutant.g_age[age].aged_q) &&
+                            clean.g_age[age].seen_aged_q == mutant.g_age[age].seen_aged_q &&
                             clean.g_age[age].alt_valid_aged_q == mutant.g_age[age].alt_valid_aged_q &&
                             clean.g_age[age].alt_spawn_aged_q == mutant.g_age[age].alt_spawn_aged_q;
+  end
+
+  // Order registers of the filters' three floors
+  logic [2:0] floor_match;
+
+  for (genvar floor = 0; floor < 3; floor++) begin : g_floor_match
+    assign floor_match[floor] = filter_clean.g_floor[floor].valid_q == filter_mutant.g_floor[floor].valid_q &&
+                                filter_clean.g_floor[floor].chosen_q == filter_mutant.g_floor[floor].chosen_q &&
+                                filter_clean.g_floor[floor].start_q == filter_mutant.g_floor[floor].start_q &&
+                                filter_clean.g_floor[floor].span_q == filter_mutant.g_floor[floor].span_q &&
+                                filter_clean.g_floor[floor].plen_q == filter_mutant.g_floor[floor].plen_q &&
+                                filter_clean.g_floor[floor].offset_q == filter_mutant.g_floor[floor].offset_q;
   end
 
   for (genvar age = 2; age < SEG_PIPE_REACH; age++) begin : g_alt_age_match
@@ -221,8 +279,12 @@ module pending_remain
   end
 
   assign registers_match =
-    &entry_match && &age_match && &alt_age_match &&
+    &entry_match && &age_match && &alt_age_match && &floor_match &&
     clean.bytes_q == mutant.bytes_q &&
+    clean.seen_q == mutant.seen_q &&
+    clean.earlier_seen_q == mutant.earlier_seen_q &&
+    clean.floor_pick_recent == mutant.floor_pick_recent &&
+    filter_clean.fresh_q == filter_mutant.fresh_q &&
     clean.hunt_enable_q == mutant.hunt_enable_q &&
     clean.loop_q == mutant.loop_q &&
     same_track(clean.earlier_q, mutant.earlier_q) &&
@@ -242,7 +304,6 @@ module pending_remain
     filter_clean.linked_q == filter_mutant.linked_q &&
     filter_clean.candidate_order_q == filter_mutant.candidate_order_q &&
     filter_clean.digest_order_q == filter_mutant.digest_order_q &&
-    filter_clean.chosen_q == filter_mutant.chosen_q &&
     order_valid_clean == order_valid_mutant &&
     order_start_clean == order_start_mutant &&
     filter_clean.order_span == filter_mutant.order_span &&
@@ -275,6 +336,8 @@ module pending_remain
             same_track(alternative_clean[1], alternative_mutant[1]));
     assert (lane_valid_clean == lane_valid_mutant && lane_start_clean == lane_start_mutant &&
             lane_span_clean == lane_span_mutant);
+    assert (floor_recent_clean == floor_recent_mutant && floor_older_clean == floor_older_mutant &&
+            floor_pick_recent_clean == floor_pick_recent_mutant && floor_pick_new_clean == floor_pick_new_mutant);
 `endif
   end
 
