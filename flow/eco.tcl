@@ -63,10 +63,10 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # Move SLVT logic cells back to LVT, those with the most setup slack first, until SLVT holds at most 31.8%
 # of the cells (the limit is 32%). The setup repair of the lane logic took the share to 32.6% on the layout
-# of 6f7e435, and to 36.2% on that of 339429d, where the cells with 80 ps of slack were too few. So the swaps
-# go in rounds of at most 600 cells at a falling slack floor, and each round reads the slacks that the
-# swaps before it left, since cells on one path add their delays. Clock tree cells keep their flavor, and a
-# swap needs no new placement or wire.
+# of 6f7e435 and to 36.2% on that of 339429d, where the cells with 80 ps of slack were too few. Each cell's
+# slack is read again just before its swap, because cells on one path add their delays: swapped in rounds
+# on the slacks of the round's start, an all-LVT counter path of 339429d missed by 33.8 ps at sign-off.
+# Clock tree cells keep their flavor, and a swap needs no new placement or wire.
 proc slvt_census {} {
     set cells {}
     set count 0
@@ -79,52 +79,54 @@ proc slvt_census {} {
     return [list $count $cells]
 }
 
-proc setup_slack {inst} {
+proc setup_slack {name} {
     global modes
     set slack 1e9
+    set inst [[ord::get_db_block] findInst $name]
     foreach pin [$inst getITerms] {
         if {![$pin isOutputSignal]} continue
         set net [$pin getNet]
         if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { return "" }
         foreach mode $modes {
             set_mode $mode
-            set pin_slack [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slack_max]
+            set pin_slack [get_property [get_pins $name/[[$pin getMTerm] getName]] slack_max]
             if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
         }
     }
     return $slack
 }
 
+set slack_floor 45
 lassign [slvt_census] cell_count slvt_cells
 set slvt_before [llength $slvt_cells]
-set moved 0
-foreach floor {80 80 80 80 60 60 60 60 45 45 45 45} {
-    lassign [slvt_census] cell_count slvt_cells
-    set excess [expr {[llength $slvt_cells] - int(0.318 * $cell_count)}]
-    if {$excess <= 0} break
-    set spare {}
-    foreach inst $slvt_cells {
-        set master [$inst getMaster]
-        if {[string match ICG* [$master getName]] || [string match clk* [$inst getName]]} continue
-        regexp {^(\w+)_ASAP7_75t_SL$} [$master getName] -> base
-        if {[[ord::get_db] findMaster ${base}_ASAP7_75t_L] eq "NULL"} continue
-        set slack [setup_slack $inst]
-        if {$slack eq "" || $slack < $floor} continue
-        lappend spare [list $slack [$inst getName] $base]
-    }
-    set_mode [lindex $modes 0]
-    set take [expr {min($excess, 600)}]
-    set spare [lrange [lsort -real -decreasing -index 0 $spare] 0 [expr {$take - 1}]]
-    foreach entry $spare {
-        lassign $entry slack name base
-        [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
-    }
-    incr moved [llength $spare]
-    puts "eco: [llength $spare] SLVT cells with $floor ps or more of setup slack moved to LVT"
+set excess [expr {$slvt_before - int(0.318 * $cell_count)}]
+set spare {}
+foreach inst $slvt_cells {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]] || [string match clk* [$inst getName]]} continue
+    regexp {^(\w+)_ASAP7_75t_SL$} [$master getName] -> base
+    if {[[ord::get_db] findMaster ${base}_ASAP7_75t_L] eq "NULL"} continue
+    set slack [setup_slack [$inst getName]]
+    if {$slack eq "" || $slack < $slack_floor} continue
+    lappend spare [list $slack [$inst getName] $base]
 }
+set moved 0
+set skipped 0
+foreach entry [lsort -real -decreasing -index 0 $spare] {
+    if {$moved >= $excess} break
+    lassign $entry slack name base
+    set slack [setup_slack $name]
+    if {$slack eq "" || $slack < $slack_floor} {
+        incr skipped
+        continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_ASAP7_75t_L] 0]
+    incr moved
+}
+set_mode [lindex $modes 0]
 lassign [slvt_census] cell_count slvt_cells
-puts "eco: $moved SLVT cells moved to LVT in all, SLVT $slvt_before of $cell_count cells before,\
-    [llength $slvt_cells] after"
+puts "eco: $moved SLVT cells with $slack_floor ps or more of setup slack moved to LVT, $skipped passed over\
+    as their slack fell, SLVT $slvt_before of $cell_count cells before, [llength $slvt_cells] after"
 
 repair_hold 8
 
