@@ -317,3 +317,42 @@ can read as a header at PDU byte 16 (a look-alike).
      - As F4: the tracker's boundaries are linked spans, which come before
        the look-alikes.
      - ``lanes_resync``, ``lanes_mismatch``
+
+Findings at the verifier lanes where the hunt's header is not linked
+--------------------------------------------------------------------
+
+Two faults seen at the ports of f441044 with ``VERIFIERS`` 2, in the same
+kind of traffic, where no header's PLEN reaches the header that the hunt
+guarantees, or where look-alikes link to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - F6
+     - A digest mismatches in sync, or a data PDU's header does, and the
+       first beats of the hunt give their lanes to spans that began before
+       the hunt. The guaranteed header is not linked, gets no check and
+       makes no record, and no counter shows the loss.
+     - Spans that are not linked take the order lanes only where all their
+       bytes arrived since the stream's latest possible loss of sync: where
+       its hunt began, or the start of the beat after its last header span
+       in sync. The filter chooses the lanes for that point at the beat
+       start and for the two points that the predictor gives two stages
+       ahead, and the predictor picks one at the lane stage.
+     - ``lanes_hunt_tail``
+   * - F7
+     - After a mismatch in sync, or a hunt whose checked spans all
+       mismatch, the prediction follows a chain that the tracker does not
+       follow while the stream's beats come within five cycles. Where a
+       look-alike's PLEN (a CID of 28, for example) links it to a later
+       look-alike, linked look-alikes take the lanes of the tracker's
+       boundaries and ``UNCHECKED`` counts the loss.
+     - Open. The prediction takes every checked digest as matching,
+       because the verifiers' results reach the tracker after the lanes of
+       the next four beats of the stream are chosen.
+     - ``lanes_chain`` (a listed miss)

@@ -167,7 +167,8 @@ The filter decodes a possible common header at every start position of the
 window. The candidates whose span ends in the current beat take the
 verifier lanes: first the spans at the boundaries that the predictor
 expects, then the linked spans, which start where the PLEN of a plausible
-header earlier in the window ends its PDU, then the rest, each in the order
+header earlier in the window ends its PDU, then the others whose bytes all
+arrived since the stream's latest possible loss of sync, each in the order
 of their start. The predictor repeats
 the tracker's boundary loop in the filter's cycle with every digest taken
 as matching, from its own result for a stream whose previous beat is still
@@ -178,8 +179,8 @@ at another header than the predicted one, leaves the prediction on a chain
 that the tracker does not follow until the stream pauses for six cycles.
 The linked spans keep the tracker's boundaries checked meanwhile, because
 a stream in sync finds each boundary at the end of the PDU before it. A
-hunting stream's lanes are the linked candidates and then the others,
-held in order of start, so the predictor takes the last of them with a
+hunting stream's lanes are the linked candidates and then the others that
+the hunt can take, held in order of start, so the predictor takes the last of them with a
 digest as the header that the hunt finds, and keeps the one with a digest
 before it as an alternative, in case the last digest mismatches. The
 tracker's hunt likewise takes the good lane that starts last. The
@@ -187,11 +188,15 @@ alternative is stepped
 beside the prediction, its boundary spans take the lanes after the
 prediction's, and the tracker's state after the hunt's beat, six stages
 back, decides between the two. The filter counts the candidates one stage
-ahead of the lane choice and registers them with their
-PLEN, so that the predictor's loop can step a hunt in the same cycle as the
-lane choice. It matches the predicted boundaries both against the state of
+ahead of the lane choice, for three points of possible loss of sync (the
+beat's start and two that the predictor gives two stages ahead), and
+registers each set of lanes with their PLEN and the offset of the next
+boundary, so that the predictor's loop can step a hunt in the same cycle as
+the lane choice. The predictor forms the hunt for the set of its own point
+and for the beat's start, and picks between them at the end of its loop.
+The filter matches the predicted boundaries both against the state of
 the predictor's loop and against the state of an earlier beat, and selects
-between the two lane sets at the lane registers. lane choice. Each verifier
+between the two lane sets at the lane registers. Each verifier
 computes CRC32C over the 24 or 72 header bytes and compares the digest. The
 tracker stage follows the verifiers, so for every beat it knows the result
 of each lane. A hunting stream enters sync at the last confirmed header of
@@ -233,12 +238,12 @@ accepts the beat in which its header's span ends.
    * - 4
      - window assembly
    * - 5
-     - window register, filter field compares, candidate decode and link
-       marks, crossing flags, stream tail after the beat
+     - window register, filter field compares, candidate decode, floor
+       masks and link marks, crossing flags, stream tail after the beat
    * - 6
      - candidate register, linked and other candidates counted in order of
-       start with their PLEN, earliest crossing start, predictor's header
-       decode
+       start for three floors with their PLEN and next boundary offset,
+       earliest crossing start, predictor's header decode and floors
    * - 7
      - order register, boundary prediction and its alternative for the
        beat or the hunt, lane selection from the loop's state and from an

@@ -63,9 +63,9 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # Move SLVT logic cells back to LVT, those with the most setup slack first, until SLVT holds at most 31.8%
 # of the cells (the limit is 32%). The setup repair of the lane logic took the share to 32.6% on the layout
-# of 6f7e435 and to 36.2% on that of 339429d, where the cells with 80 ps of slack were too few. Each cell's
+# of 6f7e435 and to 36.2% on that of ffec72a, where the cells with 80 ps of slack were too few. Each cell's
 # slack is read again just before its swap, because cells on one path add their delays: swapped in rounds
-# on the slacks of the round's start, an all-LVT counter path of 339429d missed by 33.8 ps at sign-off.
+# on the slacks of the round's start, an all-LVT counter path of ffec72a missed by 33.8 ps at sign-off.
 # Clock tree cells keep their flavor, and a swap needs no new placement or wire.
 proc slvt_census {} {
     set cells {}
