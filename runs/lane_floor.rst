@@ -179,3 +179,30 @@ had ``signoff run --only slack,electrical`` only.
    * - ``core_clk`` / ``seg_clk`` insertion at SS (``make check-clocks``)
      - 372.1 / 356.5 ps
      - 380.9 / 345.4 ps: ``core_clk`` misses the 380 ps limit, listed
+
+Sign-off
+--------
+
+The sign-off of this layout (``signoff run -j 4 --record``, from 23:39 UTC
+on 2026-12-27) was killed by the kernel for want of memory at 01:03, while
+the ECO of 4659160 was built and timed in a copy of the build folder and
+the project's own checks ran beside it. By then 20 checks had reported:
+``slack`` open (above), ``rebuilt`` failed on the views of 6f7e435, which
+were committed before this layout's views (9 of 9 pass with them,
+``signoff run --only rebuilt``), and 18 passed, among them LVS 7 of 7, the
+bench 17 of 17, equivalence 6 of 6, electrical 19 of 19 and IR drop. A run
+of the remaining checks (``--only``, from 01:32) had not reported when this
+record was written, so DRC, routing, the gate-level runs, the mutants, the
+goals and the planted faults were not measured on this layout, and
+``runs/signoff.csv`` still holds the figures of the layout of 6f7e435.
+``lane_floor_signoff.txt`` holds the check lines.
+
+The project's own checks on this layout: ``make check-floorplan`` passes
+with utilization listed (68.30%), ``make check-clocks`` fails on the
+``core_clk`` tree (380.9 ps against 380 ps, listed; skew 40.6 ps),
+``make check-slvt`` passes (31.78%), ``make check-scan-enable`` passes
+(3,010.0 ps through 1,816 buffers), ``make reset`` 25, ``tests/occ`` 20 and
+``tests/scan`` 26 checks pass, ``make occ-gate`` passes 318 checks and fails
+84 windows on the bad netlist, as it must, and ``make eqcheck`` on the route
+netlist is EQUIVALENT. The cell area is 24,951.5 um2 in 158,583 cells
+(``scripts/cell_area.py``), against 23,809.7 um2 on the layout of 6f7e435.

@@ -564,3 +564,28 @@ sign-offs.
      - 0
      - 150,561 cells, cell area 23,809.7 um2; power split by unit
      - ``goals_lanes.rst``
+   * - 50
+     - ffec72a, ECO of 8ae2886
+     - GDS (``make gds THREADS=8``, the ECO stage run again with the rounds
+       of 8ae2886); sign-off in two runs: ``signoff run -j 4 --record``
+       killed for want of memory after ``ir`` (``rebuilt`` failed on the
+       views of 6f7e435, ``slack`` open), then ``--only`` the remaining
+       checks
+     - +24.8 / -36.3 (route stage); -33.8 (sign-off, SS)
+     - 0 / -3.09 (route stage); 0 / -0.846 (sign-off)
+     - +8.1 (sign-off, FF)
+     - 0
+     - not reported (the run for it had not ended)
+     - 158,583 cells; utilization 68.30% at the floorplan; SLVT 31.78%
+     - ``lane_floor.rst``
+   * - 51
+     - ffec72a, ECO of 4659160 (layout of run 50 to the route stage)
+     - ECO and GDS in a copy of the build folder; ``signoff run --only
+       slack,electrical``
+     - -21.6 (sign-off, SS)
+     - 0 / -0.747 (sign-off)
+     - +8.1 (sign-off, FF)
+     - 0
+     -
+     - SLVT 31.78%
+     - ``lane_floor.rst``

@@ -12,19 +12,26 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 
 ![Layout](runs/layout.png)
 
-**The head of main: not signed off.** `make signoff` from an empty
-build folder ends in SIGNOFF OPEN: 27 checks passed, and `slack`,
-`mutants` and `goals` are open, each failed item on its row of
-`signoff/pending` with its figure and cause (`runs/goals_lanes.rst`).
-Setup misses by 16.4 ps at SS on 30 `seg_clk` endpoints in func and
-capture, from the beat registers to the per-offset operands of the
-tracker and the predictor and on the lane loop, which the ECO stage could
-not close (`runs/lane_link.rst`); `mutants` caught 23 of the 30 mutants
-of its draw, 76.7% against 85%, with survivors in the lane logic that
-sign-off's 12-run bench does not exercise; and the two release 1.1 goals
-of `signoff/puffbird_cpe.toml` are missed, power at the workload
-221.51 mW (at most 200) and cell area 23,810 um2 (at most 18,600), by
-the logic of the verifier-lane repairs.
+**The head of main: not signed off.** The last finished layout is that of
+ffec72a with the ECO of 8ae2886 (`runs/lane_floor.rst`). Its sign-off
+(`signoff run -j 4 --record`, 23:39 UTC on 2026-12-27) was killed for want
+of memory at 01:03, after 20 of its checks had reported: `slack` open,
+`rebuilt` failed on the views of the previous layout (9 of 9 pass with this
+layout's views committed), and the other 18 passed, IR drop and LVS among
+them. A second run for the remaining checks (`--only`, from 01:32) had not
+reported when this was written, so DRC, routing, the gate-level runs,
+`mutants`, `goals` and the planted faults are not measured on this layout.
+Setup misses by 33.8 ps at SS on 106
+`seg_clk` endpoints in func and capture, worst on a counter path whose
+cells the ECO's moves to LVT had slowed, then on the lane loop and the
+predictor's hunt. The head's ECO (4659160) reads each cell's slack before
+its move, and `signoff run --only slack,electrical` on its layout gives
+-21.6 ps on 100 endpoints, all in the lane logic; that layout had no other
+check. `make check-clocks` fails on the `core_clk` tree, 380.9 ps of
+insertion against 380 ps. The records of ordinary completions that linked
+look-alikes take after a mismatch (`lanes_chain`, design review F7) are
+still lost at `VERIFIERS` 2. Each miss is on its row of `signoff/pending`
+with its figure and cause.
 
 Its RTL repairs faults seen at the ports of 1.1. A hunting stream keeps
 the bytes of a header that may cross a pause, so idle cycles no longer end
@@ -37,56 +44,62 @@ matching, and keeps the hunt's outcome for the case that the last checked
 digest mismatches as an alternative, whose boundary spans take the next
 lanes until the tracker's state decides between the two. After those, the
 lanes go to linked spans, which start where the PLEN of a plausible header
-earlier in the window ends its PDU, and then to the other candidates, so
-a stream's boundaries keep their checks when a digest mismatched in sync
-or a hunt ended at another header than the predicted one; the hunt takes
-the good lane that starts last. With `VERIFIERS` 2 to 5 the testbench's
-`lanes_digest_error`, `lanes_resync` and `lanes_mismatch` runs (1,215
-streams) lose no record and leave no header unchecked. The lane choice
+earlier in the window ends its PDU, and then to the other candidates whose
+bytes all arrived since the stream's latest possible loss of sync, so a
+stream's boundaries keep their checks when a digest mismatched in sync or a
+hunt ended at another header than the predicted one, and the first header
+of a hunt keeps its check where spans begun before the hunt end in the same
+beat; the hunt takes the good lane that starts last. With `VERIFIERS` 2 to
+5 the testbench's `lanes_hunt_tail`, `lanes_digest_error`, `lanes_resync`
+and `lanes_mismatch` runs (1,331 streams) lose no record and leave no
+header unchecked. Records are still lost where look-alikes link to each
+other after a mismatch or a failed hunt (`lanes_chain`, 13 of 134 streams
+at `VERIFIERS` 2, a listed miss; design review F7). The lane choice
 takes a pipeline stage of its own, so a record is written into the FIFO
 14 `seg_clk` edges after the beat that ends its header
 (`runs/lane_repair.rst`, `runs/hunt_prediction.rst`,
-`runs/lane_alternative.rst`, `runs/lane_link.rst`). After a segment reset
+`runs/lane_alternative.rst`, `runs/lane_link.rst`, `runs/lane_floor.rst`).
+After a segment reset
 the record FIFO's read side waits until its synchronized write pointer
 reads zero, so the two clocks may run at any ratio
 (`runs/flush_ratio.rst`). The predictor and its lane logic give up the
-1.1 goals of power and cell area and fill the frozen outline to 67.68% at
-the floorplan, against the plan's 62%. Both clock trees meet 380 ps of
-insertion (`core_clk` 372.1 ps, `seg_clk` 356.5 ps at SS), so the clock
-gate trial of the previous layout (`runs/clock_gate_trial.patch`, which
-applies to `flow/cts.tcl` of c68c483 and of 3ad8eef) is not needed and
-stays out of the build. The table is of
-this layout: the whole sign-off (`signoff run -j 4 --record`, 17:13 to
-19:26 UTC on 2026-12-26) and the project's own checks, on the layout built
-from 6f7e435 with the ECO of 3ad8eef.
+1.1 goals of power and cell area and fill the frozen outline to 68.30% at
+the floorplan, against the plan's 62%. The `core_clk` tree misses 380 ps
+of insertion by 0.9 ps (380.9 ps at SS; `seg_clk` 345.4 ps); the clock gate
+trial of an earlier layout (`runs/clock_gate_trial.patch`, which applies to
+`flow/cts.tcl` of c68c483 and of 3ad8eef) was not tried on this one. The
+table is of the layout built from ffec72a with the ECO of 8ae2886: its
+sign-off in the two runs above and the project's own checks. To rebuild
+it, you check out 8ae2886 and run `make gds`; the head builds the same
+layout up to the route stage and then the ECO of 4659160.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Cells after synthesis | about 83,000 | 123,678 (93,930 before the boundary predictor and its lane logic) | synthesis of 6f7e435, `VERIFIERS` 2 |
+| Cells after synthesis | about 83,000 | 127,104 (93,930 before the boundary predictor and its lane logic) | synthesis of ffec72a, `VERIFIERS` 2 |
 | `VERIFIERS` | 2 to 5, nearest 83,000 cells | 2, the lowest allowed | first synthesis, e7b567d: 144,886 cells at 4, 123,921 at 2 (`runs/verifiers.rst`) |
-| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | missed, listed: -16.4 ps on 30 of 65,514 endpoints in func and capture (`seg_clk`) | whole sign-off |
-| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +7.3 ps worst (FF) | whole sign-off |
-| Insertion delay per domain, every mode | <= 380 ps | `core_clk` 372.1 ps and `seg_clk` 356.5 ps at SS in func and capture; 237.6 ps at most at FF; macro clock pins at most 356.3 ps | `make check-clocks` |
-| Clock skew per domain, every mode | <= 60 ps | 31.5 ps at most | `make check-clocks` |
-| Slew, capacitance, fanout | within limits | pass (19 of 19) | whole sign-off |
-| SLVT share of cells | <= 32% | 31.77% of 150,561 cells | `make check-slvt` |
-| `scan_en` tree, latest arrival | within the check's 10,240 ps | 2,885.4 ps through 1,747 buffers | `make check-scan-enable` |
+| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | missed, listed: -33.8 ps on 106 of 66,391 endpoints in func and capture (`seg_clk`); -21.6 ps on 100 with the head's ECO | sign-off, first run; `--only slack,electrical` on the head's ECO |
+| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +8.1 ps worst (FF) | sign-off, first run |
+| Insertion delay per domain, every mode | <= 380 ps | missed, listed: `core_clk` 380.9 ps at SS in func and capture; `seg_clk` 345.4 ps; 246.9 ps at most at FF; macro clock pins at most 374.4 ps | `make check-clocks` |
+| Clock skew per domain, every mode | <= 60 ps | 40.6 ps at most | `make check-clocks` |
+| Slew, capacitance, fanout | within limits | pass (19 of 19) | sign-off, first run |
+| SLVT share of cells | <= 32% | 31.78% of 158,583 cells | `make check-slvt` |
+| `scan_en` tree, latest arrival | within the check's 10,240 ps | 3,010.0 ps through 1,816 buffers | `make check-scan-enable` |
 | Reset, OCC (RTL) and scan shift simulations | pass | 25, 20 and 26 checks passed | `make reset`, `tests/occ`, `tests/scan` |
-| Static IR drop per rail | <= 3% | 2.35% VDD, 2.54% VSS (16.5 and 17.8 mV) at the 35 bump points of each rail | whole sign-off |
-| Power at the workload | <= 200 mW (1.1 goal) | 221.51 mW: missed, listed (197.58 mW in 1.1) | whole sign-off `goals` |
-| DRC, LVS, routing | clean | pass: DRC 3 of 3 on 175 of the 875 windows (the 16 rules that stock blocks break too are not judged), LVS 7 of 7, routing 6 of 6 | whole sign-off |
-| Die area, outline frozen with the 1.1 RTL | <= 83,860 um2 | 83,141 um2 (340.632 x 244.080 um) | whole sign-off |
-| Utilization at floorplan | 62% | 67.68%, listed miss `floorplan/utilization` | `make check-floorplan` |
-| Cell area | <= 18,600 um2 (1.1 goal) | 23,809.7 um2 in 150,561 cells, 1,370 hold buffers: missed, listed (18,597.9 um2 in 1.1) | `make cell-area`; whole sign-off `goals` |
-| `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload`, whole sign-off |
-| `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload`, whole sign-off |
-| Bench, gate-level runs, coverage, mutants, equivalence | pass | bench 17 of 17, gate-level runs 24 of 24, coverage 3 of 3, equivalence 6 of 6; mutants missed: 23 of 30 caught (76.7%, at least 85%), survivors 3, 10, 11, 12, 18, 28 and 30 | whole sign-off; `make eqcheck` EQUIVALENT |
-| Project testbench | pass | 27 passed | `tests/bench/run.sh` |
+| Static IR drop per rail | <= 3% | 2.01% VDD, 2.09% VSS (14.0 and 14.6 mV) at the 35 bump points of each rail | sign-off, first run |
+| Power at the workload | <= 200 mW (1.1 goal) | not measured by `goals` on this layout (its power check passed, 5 of 5, with 156.2 mW in the cells alone, before the macros' stated power); 221.51 mW on the layout of 6f7e435: missed, listed | sign-off, first run |
+| DRC, LVS, routing | clean | LVS 7 of 7; DRC and routing had not reported on this layout | sign-off |
+| Die area, outline frozen with the 1.1 RTL | <= 83,860 um2 | 83,141 um2 (340.632 x 244.080 um), `size` 2 of 2 | sign-off, first run |
+| Utilization at floorplan | 62% | 68.30%, listed miss `floorplan/utilization` | `make check-floorplan` |
+| Cell area | <= 18,600 um2 (1.1 goal) | 24,951.5 um2 in 158,583 cells, 2,055 hold buffers: missed, listed (18,597.9 um2 in 1.1) | `make cell-area`'s script on this layout |
+| `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload` |
+| `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload` |
+| Bench, gate-level runs, coverage, mutants, equivalence | pass | bench 17 of 17, coverage 3 of 3, equivalence 6 of 6; gate-level runs and mutants had not reported on this layout (mutants missed on the RTL of 6f7e435: 23 of 30 caught, 76.7%, listed) | sign-off, first run; `make eqcheck` EQUIVALENT (route netlist, 70 s) |
+| Project testbench | pass | 28 passed, 1 listed miss (`lanes_chain`, F7) | `tests/bench/run.sh` |
 | OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | 318 checks passed at SS and FF; fails 84 windows on a netlist with the gate enable tied high | `make occ-gate` |
-| Hand-off views equal the committed ones | equal | 9 of 9 | whole sign-off (`rebuilt`) |
-| Planted faults caught | every one | 6 of 6 | whole sign-off |
+| Hand-off views equal the committed ones | equal | 9 of 9 with the views of this layout committed (4814294); the first sign-off run, on the views of 6f7e435, passed 2 of 9 | `signoff run --only rebuilt` |
+| Planted faults caught | every one | not run on this layout (6 of 6 on the layout of 6f7e435) | sign-off |
 
-The figures of the whole sign-off are recorded in `runs/signoff.csv`.
+`runs/signoff.csv` holds the figures of the last whole sign-off, of the layout of 6f7e435; the killed run of this layout wrote none.
 
 **Release 1.1 (respin of the base layers for power, area and spare
 cells): not signed off.** Its release run ended in SIGNOFF FAIL on
@@ -134,16 +147,17 @@ netlist, as the plan asks: a die of 340.632 x 244.080 um around a core of
 and 1.1's power and area work took that to 61.4%.
 
 The repairs of faults seen at the ports of 1.1 change the RTL once more
-(`doc/design_review.rst`, F1 to F3): 5a9940c for hunting across idle
+(`doc/design_review.rst`, F1 to F6): 5a9940c for hunting across idle
 cycles and the times after a reset, f0aee3c for the boundary predictor of
 the verifier lanes, d551d7c for the predictor's step of a hunt and its
 lane stage, e7a3023 for the record FIFO's flush at any clock ratio,
-a346191 for the predictor's alternative after a hunt, and 6f7e435 for the
-lanes after a digest mismatch (F4, F5). The outline of 1.1 stays, and the
-netlist fills it to 67.68% at the floorplan, a miss of the 62% starting
+a346191 for the predictor's alternative after a hunt, 6f7e435 for the
+lanes after a digest mismatch (F4, F5), and ffec72a for the lanes where
+the hunt's header is not linked (F6). The outline of 1.1 stays, and the
+netlist fills it to 68.30% at the floorplan, a miss of the 62% starting
 utilization that `signoff/pending` lists (`runs/lane_repair.rst`,
 `runs/hunt_prediction.rst`, `runs/lane_alternative.rst`,
-`runs/lane_link.rst`).
+`runs/lane_link.rst`, `runs/lane_floor.rst`).
 
 The block is one flat level, so its own timing is the flat timing; no
 hierarchy has to be timed across.
