@@ -72,8 +72,9 @@ run_test() {
     fi
 }
 
-# Run one task of a formal check and judge its verdict (a task that cannot
-# run fails)
+# Start one task of a formal check in the background; judge_formal waits for it and judges its verdict (a task
+# that cannot run fails). The tasks run beside the simulations, each in a folder of its own.
+formal_tasks=()
 formal() {
     local check=$1
     local task=$2
@@ -81,23 +82,41 @@ formal() {
     local limit=${4:-${RUN_LIMIT:-120}}
     wanted formal "$task" || return 0
     local log="$build/formal/$task.log"
-    local started=$SECONDS
+    rm -f "$log" "$build/formal/$task.seconds"
     if ! command -v sby > /dev/null; then
         echo "FAIL formal $task: sby not found"
         failed=$((failed + 1))
         return
     fi
-    timeout "$limit" sby -f "$build/formal/$check.sby" "$task" > "$log" 2>&1
-    local verdict
-    verdict=$(grep -o 'DONE ([A-Z]*' "$log" | tail -1 | sed 's/DONE (//')
-    if [ "$verdict" = "$want" ]; then
-        echo "PASS formal $task ($((SECONDS - started)) s): $want as expected, $(grep -m 1 -o -E 'successful proof[^.]*|reached cover statement.*|failed assertion .*' "$log")"
-        passed=$((passed + 1))
-    else
-        echo "FAIL formal $task ($((SECONDS - started)) s): ${verdict:-no verdict}, expected $want; see $log"
-        grep -m 1 -o 'failed assertion .*' "$log" | sed 's/^/    /'
-        failed=$((failed + 1))
-    fi
+    # Each task runs from a copy of its file in a folder of its own, since tasks of one file that start together
+    # share sby's status database and can stop each other
+    mkdir -p "$build/formal/$task"
+    cp "$build/formal/$check.sby" "$build/formal/$task/$check.sby"
+    (
+        started=$SECONDS
+        timeout "$limit" sby -f "$build/formal/$task/$check.sby" "$task" > "$log" 2>&1
+        echo $((SECONDS - started)) > "$build/formal/$task.seconds"
+    ) &
+    formal_tasks+=("$task:$want:$!")
+}
+
+judge_formal() {
+    local entry task want pid verdict seconds
+    for entry in "${formal_tasks[@]}"; do
+        IFS=: read -r task want pid <<< "$entry"
+        wait "$pid"
+        local log="$build/formal/$task.log"
+        seconds=$(cat "$build/formal/$task.seconds" 2>/dev/null || echo "?")
+        verdict=$(grep -o 'DONE ([A-Z]*' "$log" 2>/dev/null | tail -1 | sed 's/DONE (//')
+        if [ "$verdict" = "$want" ]; then
+            echo "PASS formal $task ($seconds s): $want as expected, $(grep -m 1 -o -E 'successful proof[^.]*|reached cover statement.*|failed assertion .*' "$log")"
+            passed=$((passed + 1))
+        else
+            echo "FAIL formal $task ($seconds s): ${verdict:-no verdict}, expected $want; see $log"
+            grep -m 1 -o 'failed assertion .*' "$log" | sed 's/^/    /'
+            failed=$((failed + 1))
+        fi
+    done
 }
 
 if [ -z "${ONLY:-}" ] || grep -q -- "\bformal:" <<< "$ONLY"; then
@@ -205,12 +224,6 @@ $PWD/tests/unit/seg/pending_remain.sv
 EOF
 fi
 
-build_bench segment_tb segment_tb
-build_bench segment_tb segment_tb_2 -GVERIFIERS=2
-build_bench segment_tb segment_tb_5 -GVERIFIERS=5
-build_bench context_tb context_tb
-build_bench straddle_tb straddle_tb
-build_bench config_tb config_tb
 
 formal reset_rule prove PASS
 formal reset_rule cover PASS
@@ -218,8 +231,26 @@ formal reset_rule single FAIL
 formal reset_rule beat PASS
 formal late_count late_count PASS
 formal late_count late_power FAIL
-formal pending_remain pending_lanes PASS 3600
+# pending_lanes takes about an hour, so the test command leaves it out: it runs with LONG_PROOFS=1, as
+# make prove-long and the own checks of make signoff run it
+if [ "${LONG_PROOFS:-0}" = 1 ]; then
+    formal pending_remain pending_lanes PASS 5400
+elif wanted formal pending_lanes; then
+    echo "note: formal pending_lanes is not run without LONG_PROOFS=1 (make prove-long)"
+fi
 formal pending_remain pending_state FAIL 1200
+# The builds run at once; each run_test below finds its binary or fails
+build_pids=()
+for bench in "segment_tb segment_tb" "segment_tb segment_tb_2 -GVERIFIERS=2" "segment_tb segment_tb_5 -GVERIFIERS=5" \
+    "context_tb context_tb" "straddle_tb straddle_tb" "config_tb config_tb"; do
+    # shellcheck disable=SC2086
+    build_bench $bench &
+    build_pids+=($!)
+done
+for pid in "${build_pids[@]}"; do
+    wait "$pid"
+done
+
 run_test context_tb random +seed=1
 run_test straddle_tb random +test=random +seed=1
 run_test straddle_tb lengths +test=lengths +seed=2
@@ -252,6 +283,8 @@ run_test segment_tb_2 unlisted +test=unlisted +seed=24 +verilator+rand+reset+1
 run_test segment_tb_5 interleave +test=interleave +seed=12
 run_test segment_tb_5 hunt +test=hunt +seed=13
 run_test segment_tb_5 lanes +test=lanes +seed=16
+
+judge_formal
 
 if [ $((passed + failed)) -eq 0 ]; then
     echo "FAIL no case was run (ONLY=${ONLY:-})"
