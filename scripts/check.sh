@@ -51,7 +51,9 @@ step() {
             tail -n 5 "$log_dir/$name.log" | sed 's/^/    /'
             outcome=miss
         else
-            echo "FAIL $name (${seconds} s); last lines of $log_dir/$name.log:"
+            echo "FAIL $name (${seconds} s); its failed cases and last lines of $log_dir/$name.log:"
+            grep -E '^ *FAIL' "$log_dir/$name.log" | head -n 20 | sed 's/^/    /'
+            echo "    ..."
             tail -n 20 "$log_dir/$name.log" | sed 's/^/    /'
         fi
     } > "$verdict_file"
