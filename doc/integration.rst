@@ -267,16 +267,13 @@ Open items
 ----------
 
 * The head of main is not signed off. The tables here are generated from
-  the layout of 6f7e435 with the ECO of 3ad8eef, its whole sign-off
-  and ``make check-clocks`` on it (``runs/lane_link.rst``). The layout of
-  ffec72a with the ECO of 8ae2886 (``runs/lane_floor.rst``) had its
-  sign-off in two runs, the first killed for want of memory, so no single run
-  holds the figures that the generator reads and the tables were not
-  written again. On that layout setup misses by 33.8 ps at SS on 106
-  ``seg_clk`` endpoints (21.6 ps on 100 with the ECO of 4659160), the
-  ``core_clk`` tree reaches 380.9 ps against 380 ps, and the mutant and
-  goal misses stand as listed, each in ``signoff/pending`` with its figure
-  and cause. Release 1.0 is signed off on the layout of
+  its layout, ffec72a with the ECO of 4659160, its whole sign-off (SIGNOFF
+  OPEN, 27 checks passed) and ``make check-clocks`` on it
+  (``runs/lane_floor.rst``). Setup misses by 21.6 ps at SS on 100
+  ``seg_clk`` endpoints in the lane logic, the ``core_clk`` tree reaches
+  380.9 ps against 380 ps, and the mutant and goal misses stand as
+  listed, each in ``signoff/pending`` with its figure and cause. Release
+  1.0 is signed off on the layout of
   2cae223 (RTL of 09f1d9d), rebuilt from a clean checkout of fc69a75 with
   the release bars (``doc/release-1.0.rst``).
 * The SS and FF parasitics are one extraction, so the corners differ only

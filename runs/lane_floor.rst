@@ -206,3 +206,49 @@ with utilization listed (68.30%), ``make check-clocks`` fails on the
 84 windows on the bad netlist, as it must, and ``make eqcheck`` on the route
 netlist is EQUIVALENT. The cell area is 24,951.5 um2 in 158,583 cells
 (``scripts/cell_area.py``), against 23,809.7 um2 on the layout of 6f7e435.
+
+Whole sign-off of the head's layout
+-----------------------------------
+
+The head's flow rebuilt the ECO stage of 4659160 on this layout in the
+main build folder (05:30 to 05:35 UTC on 2026-12-28), its hand-off views
+were written and committed (a890788), and ``make signoff`` ran the whole
+sign-off alone on the machine (``signoff run -j 4 --record``, 05:38 to
+09:31 UTC) and then the project's own checks. It ends in SIGNOFF OPEN
+with 27 checks passed and ``slack``, ``mutants`` and ``goals`` open on
+their rows of ``signoff/pending``. ``lane_floor_eco_signoff.txt`` holds
+the check lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - Result
+   * - ``slack``: setup at SS, func and capture
+     - -21.6 ps on 100 of 66,391 ``seg_clk`` endpoints (0.747 ns in all):
+       the lane loop from the predictor's history to ``lane_span`` and
+       ``lane_start`` (-21.6 ps), the hunt's floor pick to the
+       predictor's flags and seen count (-20.8 ps), the beat registers to
+       the predictor's per-offset operands (-18.4 ps); shift and the
+       other corners met (TT +109.2 ps, FF +149.1 ps in func)
+   * - ``slack``: hold
+     - +7.5 ps worst (FF), +26.3 ps at SS
+   * - ``mutants``
+     - 23 of 30 caught (76.7%, at least 85); survivors 3, 9, 11, 12, 18,
+       28 and 29
+   * - ``goals``
+     - power 227.72 mW (at most 200), cell area 24,951 um2 (at most
+       18,600); die area and the bench figures pass
+   * - ``ir``
+     - 2.01% VDD, 2.09% VSS
+   * - DRC, LVS, routing, gate-level runs, faults
+     - 3 of 3, 7 of 7, 6 of 6, 24 of 24, 6 of 6
+   * - ``rebuilt``
+     - 9 of 9 with this layout's views committed
+
+The project's own checks after that run: ``make check-clocks`` fails on
+the ``core_clk`` tree (380.9 ps against 380 ps, listed; ``seg_clk``
+345.4 ps, skew 40.5 ps), ``make check-slvt`` passes (31.78%), ``make
+check-scan-enable`` passes (3,010.8 ps through 1,816 buffers),
+``tests/occ`` 20 and ``tests/scan`` 26 checks pass, and ``make occ-gate``
+passes 318 checks (``occ/gate.rst``).

@@ -589,3 +589,18 @@ sign-offs.
      -
      - SLVT 31.78%
      - ``lane_floor.rst``
+   * - 52
+     - ffec72a, ECO of 4659160 (the head's flow; the layout of run 50 to
+       the route stage, the ECO stage run again in the main build folder)
+     - whole sign-off (``make signoff``: ``signoff run -j 4 --record``,
+       05:38 to 09:31 UTC on 2026-12-28, with this layout's views
+       committed first): SIGNOFF OPEN, 27 passed, ``slack``,
+       ``mutants`` (23 of 30, 76.7%) and ``goals`` (227.72 mW,
+       24,951 um2) open on their rows of ``signoff/pending``
+     - met / -21.6 (sign-off, SS, lane logic)
+     - 0 / -0.747 (sign-off)
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0
+     - 158,583 cells; IR 2.09%; power 227.72 mW; SLVT 31.78%
+     - ``lane_floor.rst``, ``lane_floor_eco_signoff.txt``
