@@ -34,10 +34,15 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/puffbird_cpe
 	$(MAKE) own-checks
 
-own-checks: checks reset
+own-checks: checks reset prove-long
 	bash tests/occ/run.sh
 	bash tests/scan/run.sh
 	$(MAKE) occ-gate
+
+# The seg unit suite's long formal task, left out of make check for its length
+.PHONY: prove-long
+prove-long:
+	ONLY=formal:pending_lanes LONG_PROOFS=1 bash tests/unit/seg/run.sh
 
 # The OCC check on the routed netlist with the layout's delays at SS and FF, and its bad netlist
 .PHONY: occ-gate

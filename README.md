@@ -12,23 +12,18 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 
 ![Layout](runs/layout.png)
 
-**The head of main: not signed off.** The last finished layout is that of
-ffec72a with the ECO of 8ae2886 (`runs/lane_floor.rst`). Its sign-off
-(`signoff run -j 4 --record`, 23:39 UTC on 2026-12-27) was killed for want
-of memory at 01:03, after 20 of its checks had reported: `slack` open,
-`rebuilt` failed on the views of the previous layout (9 of 9 pass with this
-layout's views committed), and the other 18 passed, IR drop and LVS among
-them. A second run for the remaining checks (`--only`, from 01:32) had not
-reported when this was written, so DRC, routing, the gate-level runs,
-`mutants`, `goals` and the planted faults are not measured on this layout.
-Setup misses by 33.8 ps at SS on 106
-`seg_clk` endpoints in func and capture, worst on a counter path whose
-cells the ECO's moves to LVT had slowed, then on the lane loop and the
-predictor's hunt. The head's ECO (4659160) reads each cell's slack before
-its move, and `signoff run --only slack,electrical` on its layout gives
--21.6 ps on 100 endpoints, all in the lane logic; that layout had no other
-check. `make check-clocks` fails on the `core_clk` tree, 380.9 ps of
-insertion against 380 ps. The records of ordinary completions that linked
+**The head of main: not signed off.** Its layout is that of ffec72a with
+the ECO of 4659160 (`runs/lane_floor.rst`), and its whole sign-off (`make
+signoff`: `signoff run -j 4 --record`, 05:38 to 09:31 UTC on 2026-12-28)
+ends in SIGNOFF OPEN: 27 checks pass, DRC, LVS, routing, IR drop, the
+gate-level runs and the planted faults among them, and three are open on
+their rows of `signoff/pending`. Setup misses by 21.6 ps at SS on 100
+`seg_clk` endpoints in func and capture, all in the lane logic (the lane
+loop, the hunt's floor pick and the beat registers to the predictor's
+operands). `mutants` catches 23 of 30 (76.7%, against 85%), and `goals`
+misses the 1.1 goals of power (227.72 mW) and cell area (24,951 um2).
+`make check-clocks` fails on the `core_clk` tree, 380.9 ps of insertion
+against 380 ps. The records of ordinary completions that linked
 look-alikes take after a mismatch (`lanes_chain`, design review F7) are
 still lost at `VERIFIERS` 2. Each miss is on its row of `signoff/pending`
 with its figure and cause.
@@ -68,38 +63,37 @@ the floorplan, against the plan's 62%. The `core_clk` tree misses 380 ps
 of insertion by 0.9 ps (380.9 ps at SS; `seg_clk` 345.4 ps); the clock gate
 trial of an earlier layout (`runs/clock_gate_trial.patch`, which applies to
 `flow/cts.tcl` of c68c483 and of 3ad8eef) was not tried on this one. The
-table is of the layout built from ffec72a with the ECO of 8ae2886: its
-sign-off in the two runs above and the project's own checks. To rebuild
-it, you check out 8ae2886 and run `make gds`; the head builds the same
-layout up to the route stage and then the ECO of 4659160.
+table is of the head's layout, ffec72a with the ECO of 4659160: its whole
+sign-off above and the project's own checks. `make gds` at the head
+rebuilds it.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Cells after synthesis | about 83,000 | 127,104 (93,930 before the boundary predictor and its lane logic) | synthesis of ffec72a, `VERIFIERS` 2 |
 | `VERIFIERS` | 2 to 5, nearest 83,000 cells | 2, the lowest allowed | first synthesis, e7b567d: 144,886 cells at 4, 123,921 at 2 (`runs/verifiers.rst`) |
-| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | missed, listed: -33.8 ps on 106 of 66,391 endpoints in func and capture (`seg_clk`); -21.6 ps on 100 with the head's ECO | sign-off, first run; `--only slack,electrical` on the head's ECO |
-| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +8.1 ps worst (FF) | sign-off, first run |
-| Insertion delay per domain, every mode | <= 380 ps | missed, listed: `core_clk` 380.9 ps at SS in func and capture; `seg_clk` 345.4 ps; 246.9 ps at most at FF; macro clock pins at most 374.4 ps | `make check-clocks` |
-| Clock skew per domain, every mode | <= 60 ps | 40.6 ps at most | `make check-clocks` |
-| Slew, capacitance, fanout | within limits | pass (19 of 19) | sign-off, first run |
+| Setup, all modes, SS, 5% OCV | slack >= 0 at 677.9 / 640 ps | missed, listed: -21.6 ps on 100 of 66,391 endpoints in func and capture (`seg_clk`, 0.747 ns in all); `core_clk` and shift met | sign-off |
+| Hold, all modes, SS and FF | slack >= 0, +5 ps kept for flat timing | +7.5 ps worst (FF) | sign-off |
+| Insertion delay per domain, every mode | <= 380 ps | missed, listed: `core_clk` 380.9 ps at SS in func and capture; `seg_clk` 345.4 ps; 246.9 ps at most at FF; macro clock pins at most 374.5 ps | `make check-clocks` |
+| Clock skew per domain, every mode | <= 60 ps | 40.5 ps at most | `make check-clocks` |
+| Slew, capacitance, fanout | within limits | pass (19 of 19) | sign-off |
 | SLVT share of cells | <= 32% | 31.78% of 158,583 cells | `make check-slvt` |
-| `scan_en` tree, latest arrival | within the check's 10,240 ps | 3,010.0 ps through 1,816 buffers | `make check-scan-enable` |
-| Reset, OCC (RTL) and scan shift simulations | pass | 25, 20 and 26 checks passed | `make reset`, `tests/occ`, `tests/scan` |
-| Static IR drop per rail | <= 3% | 2.01% VDD, 2.09% VSS (14.0 and 14.6 mV) at the 35 bump points of each rail | sign-off, first run |
-| Power at the workload | <= 200 mW (1.1 goal) | not measured by `goals` on this layout (its power check passed, 5 of 5, with 156.2 mW in the cells alone, before the macros' stated power); 221.51 mW on the layout of 6f7e435: missed, listed | sign-off, first run |
-| DRC, LVS, routing | clean | LVS 7 of 7; DRC and routing had not reported on this layout | sign-off |
-| Die area, outline frozen with the 1.1 RTL | <= 83,860 um2 | 83,141 um2 (340.632 x 244.080 um), `size` 2 of 2 | sign-off, first run |
+| `scan_en` tree, latest arrival | within the check's 10,240 ps | 3,010.8 ps through 1,816 buffers | `make check-scan-enable` |
+| Reset, OCC (RTL) and scan shift simulations | pass | OCC 20 and scan 26 checks passed after this layout's sign-off; reset 25 on the same RTL (ffec72a) | `make reset`, `tests/occ`, `tests/scan` |
+| Static IR drop per rail | <= 3% | 2.01% VDD, 2.09% VSS (14.0 and 14.6 mV) at the 35 bump points of each rail | sign-off |
+| Power at the workload | <= 200 mW (1.1 goal) | 227.72 mW (macros 108.20 mW as their views state): missed, listed | sign-off |
+| DRC, LVS, routing | clean | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 | sign-off |
+| Die area, outline frozen with the 1.1 RTL | <= 83,860 um2 | 83,141 um2 (340.632 x 244.080 um), `size` 2 of 2 | sign-off |
 | Utilization at floorplan | 62% | 68.30%, listed miss `floorplan/utilization` | `make check-floorplan` |
-| Cell area | <= 18,600 um2 (1.1 goal) | 24,951.5 um2 in 158,583 cells, 2,055 hold buffers: missed, listed (18,597.9 um2 in 1.1) | `make cell-area`'s script on this layout |
+| Cell area | <= 18,600 um2 (1.1 goal) | 24,951 um2 in 158,583 cells: missed, listed (18,597.9 um2 in 1.1) | sign-off; `make cell-area` gives 24,951.5 um2 |
 | `ingress_bytes_per_cycle` | >= 31.9 | 32.000 | testbench `workload` |
 | `pair_capsules_per_cycle` | >= 0.97 | 1.000 | testbench `workload` |
-| Bench, gate-level runs, coverage, mutants, equivalence | pass | bench 17 of 17, coverage 3 of 3, equivalence 6 of 6; gate-level runs and mutants had not reported on this layout (mutants missed on the RTL of 6f7e435: 23 of 30 caught, 76.7%, listed) | sign-off, first run; `make eqcheck` EQUIVALENT (route netlist, 70 s) |
+| Bench, gate-level runs, coverage, mutants, equivalence | pass | bench 17 of 17, gate-level runs 24 of 24, coverage 3 of 3, equivalence 6 of 6; mutants missed, listed: 23 of 30 caught (76.7%, at least 85%) | sign-off; `make eqcheck` EQUIVALENT (route netlist, 70 s) |
 | Project testbench | pass | 28 passed, 1 listed miss (`lanes_chain`, F7) | `tests/bench/run.sh` |
 | OCC capture windows, routed netlist with delays | exact pulses, no edge in shift | 318 checks passed at SS and FF; fails 84 windows on a netlist with the gate enable tied high | `make occ-gate` |
-| Hand-off views equal the committed ones | equal | 9 of 9 with the views of this layout committed (4814294); the first sign-off run, on the views of 6f7e435, passed 2 of 9 | `signoff run --only rebuilt` |
-| Planted faults caught | every one | not run on this layout (6 of 6 on the layout of 6f7e435) | sign-off |
+| Hand-off views equal the committed ones | equal | 9 of 9 with the views of this layout committed (a890788) | sign-off (`rebuilt`) |
+| Planted faults caught | every one | 6 of 6 (3 more are planted only at a release) | sign-off |
 
-`runs/signoff.csv` holds the figures of the last whole sign-off, of the layout of 6f7e435; the killed run of this layout wrote none.
+`runs/signoff.csv` holds the 16 figures that this layout's whole sign-off recorded.
 
 **Release 1.1 (respin of the base layers for power, area and spare
 cells): not signed off.** Its release run ended in SIGNOFF FAIL on
@@ -190,8 +184,16 @@ The test command is
 It runs lint, the unit testbenches, the top-level testbench, `signoff run
 --only lock,design,bench,coverage,mutants`, the flow at full size through detailed routing,
 `signoff run --early` on the placed design, the floorplan and scan checks,
-and the equivalence check of the last netlist against the RTL. It ends with
-a `N passed, M failed, K skipped` line. Only the equivalence check may be
+and the equivalence check of the last netlist against the RTL, in four
+groups that run at once (lint, unit and reset; the testbench; the sign-off
+step; the flow and the steps that read it), each step of a group after the
+one before. It ends with a `N passed, M failed, K skipped` line. One unit
+case is left out of it for its length: the formal task `pending_lanes` of
+`tests/unit/seg`, which proves that the predictor mutant with the pending
+entry's remainder bit inverted gives the same lanes, took 56 minutes
+on the RTL of ffec72a beside a whole sign-off run (the suite's sby file
+run on its own, 06:28 UTC on 2026-12-28) and runs in `make prove-long`,
+which `make signoff` runs with the project's own checks. Only the equivalence check may be
 skipped as a whole step, by a row of `signoff/pending` under its name. The
 flow gate takes rows by item (`6_route/puffbird_cpe:CHECK:ITEM`), the
 sign-off step takes rows by failed item (`signoff-function/CHECK/ITEM`,
