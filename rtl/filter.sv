@@ -188,8 +188,9 @@ module filter
   end
 
   // A hunt from the stream's latest possible loss of sync can take a span
-  // whose bytes all arrived since, and the other spans that are not linked
-  // get no lane. The predictor gives two floors for that loss, and the
+  // whose bytes all arrived since (fresh), and these take the lanes before
+  // the other spans that are not linked (stale), which a hunt that began
+  // earlier may take. The predictor gives two floors for that loss, and the
   // beat's own start is the third; each set of candidates takes the lanes
   // of its own, and the predictor picks one a stage later.
   localparam int FLOORS = 3;
@@ -324,6 +325,7 @@ module filter
     logic [CANDIDATES-1:0] present;
     logic [GROUPS-1:0]     occupied_linked;
     logic [GROUPS-1:0]     occupied_other;
+    logic [GROUPS-1:0]     occupied_stale;
 
     if (floor < 2) begin : g_given
       assign present = fresh_q[floor];
@@ -337,13 +339,14 @@ module filter
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
       assign occupied_linked[group] = |(candidate_q[3*group +: 3] & linked_q[3*group +: 3]);
       assign occupied_other[group] = |(present[3*group +: 3] & ~linked_q[3*group +: 3]);
+      assign occupied_stale[group] = |(candidate_q[3*group +: 3] & ~present[3*group +: 3] & ~linked_q[3*group +: 3]);
     end
 
-    // Linked and other candidates up to and including each group, by two prefix networks
-    for (genvar kind = 0; kind < 2; kind++) begin : g_kind
+    // Linked, fresh and stale candidates up to and including each group, by three prefix networks
+    for (genvar kind = 0; kind < 3; kind++) begin : g_kind
       logic [GROUPS-1:0] leaf;
 
-      assign leaf = kind == 0 ? occupied_linked : occupied_other;
+      assign leaf = kind == 0 ? occupied_linked : kind == 1 ? occupied_other : occupied_stale;
 
       for (genvar level = 0; level <= GROUP_LEVELS; level++) begin : g_prefix
         localparam int HALF = level == 0 ? 1 : 1 << (level - 1);
@@ -363,43 +366,57 @@ module filter
 
     count_t linked_total;
     count_t other_total;
+    count_t stale_total;
+    count_t fresh_total;
     count_t all_total;
 
     assign linked_total = g_kind[0].g_prefix[GROUP_LEVELS].node[GROUPS-1];
     assign other_total = g_kind[1].g_prefix[GROUP_LEVELS].node[GROUPS-1];
-    assign all_total = add(linked_total, other_total);
+    assign stale_total = g_kind[2].g_prefix[GROUP_LEVELS].node[GROUPS-1];
+    assign fresh_total = add(linked_total, other_total);
+    assign all_total = add(fresh_total, stale_total);
 
-    // The lanes take the linked candidates first, then the others, each in
-    // order of start, and hold the chosen ones in order of start. Lane n takes
-    // the chosen group with exactly n chosen groups before it.
+    // The lanes take the linked candidates first, then the fresh ones, then
+    // the stale ones, each in order of start, and hold the chosen ones in
+    // order of start. Lane n takes the chosen group with exactly n chosen
+    // groups before it.
     logic [LANES-1:0][GROUPS-1:0] chosen;
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_chosen
       count_t linked_before;
       count_t other_before;
+      count_t stale_before;
       count_t other_taken;
+      count_t stale_taken;
       count_t taken_before;
       count_t ahead_of_other;
+      count_t ahead_of_stale;
       logic selected;
       logic [LANES:0] earlier;
 
       if (group == 0) begin : g_first
         assign linked_before = '0;
         assign other_before = '0;
+        assign stale_before = '0;
       end else begin : g_later
         assign linked_before = g_kind[0].g_prefix[GROUP_LEVELS].node[group-1];
         assign other_before = g_kind[1].g_prefix[GROUP_LEVELS].node[group-1];
+        assign stale_before = g_kind[2].g_prefix[GROUP_LEVELS].node[group-1];
       end
 
-      // Cap the other candidates before this group at the lanes that the linked ones leave
+      // Cap the fresh candidates before this group at the lanes that the
+      // linked ones leave, and the stale ones at the lanes that both leave
       for (genvar count = 1; count <= LANES; count++) begin : g_cap
         assign other_taken[count] = other_before[count] & !linked_total[LANES - count + 1];
+        assign stale_taken[count] = stale_before[count] & !fresh_total[LANES - count + 1];
       end
 
       assign ahead_of_other = add(linked_total, other_before);
+      assign ahead_of_stale = add(fresh_total, stale_before);
       assign selected = (occupied_linked[group] & !linked_before[LANES]) |
-                        (occupied_other[group] & !ahead_of_other[LANES]);
-      assign taken_before = add(linked_before, other_taken);
+                        (occupied_other[group] & !ahead_of_other[LANES]) |
+                        (occupied_stale[group] & !ahead_of_stale[LANES]);
+      assign taken_before = add(add(linked_before, other_taken), stale_taken);
       assign earlier = {taken_before, 1'b1};
 
       for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

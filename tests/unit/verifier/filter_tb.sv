@@ -129,6 +129,7 @@ module filter_tb #(
   localparam string SET_NAMES [SETS] = '{"older", "recent", "new"};
 
   // Coverage of the sets, each counted while an output shows it
+  int stale_taken [SETS];
   int stale_left [SETS];
   int stale_linked [SETS];
   int linked_over_fresh [2];
@@ -296,28 +297,36 @@ module filter_tb #(
   endfunction
 
   // Tell whether a candidate starts late enough for a set's floor. The set
-  // of the beat's own start has no floor.
+  // of the beat's own start has no floor, so every start in the tail is
+  // stale for it.
   function automatic bit fresh_at(input int start, input int set, input int floor);
     return start >= 96 || (set < 2 && floor >= 96 - start);
   endfunction
 
+  // Lane classes of a set, in the order that they take the lanes
+  localparam int CLASS_LINKED = 0;
+  localparam int CLASS_FRESH = 1;
+  localparam int CLASS_STALE = 2;
+  localparam int CLASSES = 3;
+
+  function automatic int class_of(input int start, input bit linked, input int set, input int floor);
+    if (linked) return CLASS_LINKED;
+    return fresh_at(start, set, floor) ? CLASS_FRESH : CLASS_STALE;
+  endfunction
+
   // Order lanes of a set as a mask of starts: the linked candidates, then
-  // the fresh ones that are not linked, each by start, up to VERIFIERS
+  // the fresh ones, then the stale ones, each class by start, up to VERIFIERS
   function automatic logic [127:0] pick_lanes(ref int found [$], ref bit linked [$], input int set, input int floor);
     logic [127:0] chosen;
     int taken;
     chosen = '0;
     taken = 0;
-    foreach (found[candidate]) begin
-      if (taken < VERIFIERS && linked[candidate]) begin
-        chosen[found[candidate]] = 1'b1;
-        taken++;
-      end
-    end
-    foreach (found[candidate]) begin
-      if (taken < VERIFIERS && !linked[candidate] && fresh_at(found[candidate], set, floor)) begin
-        chosen[found[candidate]] = 1'b1;
-        taken++;
+    for (int rank = 0; rank < CLASSES; rank++) begin
+      foreach (found[candidate]) begin
+        if (taken < VERIFIERS && class_of(found[candidate], linked[candidate], set, floor) == rank) begin
+          chosen[found[candidate]] = 1'b1;
+          taken++;
+        end
       end
     end
     return chosen;
@@ -341,23 +350,27 @@ module filter_tb #(
     linked_shown = 1'b0;
     foreach (sets[index]) begin
       int set;
-      int taken;
-      bit left;
-      bit stale_taken;
+      bit stale_lane;
+      bit stale_out;
+      bit fresh_lane;
       bit fresh_left;
+      bit linked_stale_lane;
       set = sets[index];
-      taken = $countones(chosen[set]);
-      left = 1'b0;
-      stale_taken = 1'b0;
+      stale_lane = 1'b0;
+      stale_out = 1'b0;
+      fresh_lane = 1'b0;
       fresh_left = 1'b0;
+      linked_stale_lane = 1'b0;
       foreach (found[candidate]) begin
-        bit fresh;
+        int rank;
         bit lane;
-        fresh = fresh_at(found[candidate], set, floors[set]);
+        rank = class_of(found[candidate], linked[candidate], set, floors[set]);
         lane = chosen[set][found[candidate]];
-        if (!linked[candidate] && !fresh && taken < VERIFIERS) left = 1'b1;
-        if (linked[candidate] && !fresh && lane) stale_taken = 1'b1;
-        if (!linked[candidate] && fresh && !lane) fresh_left = 1'b1;
+        if (rank == CLASS_STALE && lane) stale_lane = 1'b1;
+        if (rank == CLASS_STALE && !lane) stale_out = 1'b1;
+        if (rank == CLASS_FRESH && lane) fresh_lane = 1'b1;
+        if (rank == CLASS_FRESH && !lane) fresh_left = 1'b1;
+        if (linked[candidate] && !fresh_at(found[candidate], set, floors[set]) && lane) linked_stale_lane = 1'b1;
         if (linked[candidate] && lane && set == shown) linked_shown = 1'b1;
       end
 
@@ -371,9 +384,10 @@ module filter_tb #(
         end
       end
 
-      if (left) stale_left[set]++;
-      if (stale_taken) stale_linked[set]++;
-      if (set < 2 && stale_taken && fresh_left) linked_over_fresh[set]++;
+      if (stale_lane) stale_taken[set]++;
+      if (stale_out && fresh_lane) stale_left[set]++;
+      if (linked_stale_lane) stale_linked[set]++;
+      if (set < 2 && linked_stale_lane && fresh_left) linked_over_fresh[set]++;
     end
     if (linked_shown) linked_beats++;
     if (linked_past) linked_moved++;
@@ -1316,9 +1330,9 @@ module filter_tb #(
 
     // Check the coverage of the floors and the picks
     for (int set = 0; set < SETS; set++) begin
-      $display("filter_tb: set %s shown: %0d beats with a stale candidate left out beside a free lane, %0d with a stale linked lane",
-               SET_NAMES[set], stale_left[set], stale_linked[set]);
-      if (stale_left[set] == 0 || stale_linked[set] == 0) begin
+      $display("filter_tb: set %s shown: %0d beats with a stale lane, %0d with a stale candidate left out behind a fresh one, %0d with a stale linked lane",
+               SET_NAMES[set], stale_taken[set], stale_left[set], stale_linked[set]);
+      if (stale_taken[set] == 0 || stale_left[set] == 0 || stale_linked[set] == 0) begin
         errors++;
         $display("FAIL set %s never decided a lane by its floor", SET_NAMES[set]);
       end

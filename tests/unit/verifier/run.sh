@@ -279,6 +279,47 @@ else
             "assign occupied_other[group] = |(candidate_q[3*group +: 3] & linked_q[3*group +: 3]);"
     done
 
+    # Stale candidates get no lane
+    for width in 2 5; do
+        mutant no_stale "$width" \
+            "assign occupied_stale[group] = |(candidate_q[3*group +: 3] & ~present[3*group +: 3] & ~linked_q[3*group +: 3]);" \
+            "assign occupied_stale[group] = 1'b0;"
+    done
+
+    # Stale candidates go ahead of the fresh ones
+    for width in 2 5; do
+        mutant stale_first "$width" \
+            "assign occupied_other[group] = |(present[3*group +: 3] & ~linked_q[3*group +: 3]);" \
+            "assign occupied_other[group] = |(candidate_q[3*group +: 3] & ~present[3*group +: 3] & ~linked_q[3*group +: 3]);" 0 \
+            "assign occupied_stale[group] = |(candidate_q[3*group +: 3] & ~present[3*group +: 3] & ~linked_q[3*group +: 3]);" \
+            "assign occupied_stale[group] = |(present[3*group +: 3] & ~linked_q[3*group +: 3]);"
+    done
+
+    # Stale candidates go by start with the fresh ones
+    for width in 2 5; do
+        mutant stale_by_start "$width" \
+            "assign occupied_other[group] = |(present[3*group +: 3] & ~linked_q[3*group +: 3]);" \
+            "assign occupied_other[group] = |(candidate_q[3*group +: 3] & ~linked_q[3*group +: 3]);" 0 \
+            "assign occupied_stale[group] = |(candidate_q[3*group +: 3] & ~present[3*group +: 3] & ~linked_q[3*group +: 3]);" \
+            "assign occupied_stale[group] = 1'b0;"
+    done
+
+    # A stale linked candidate counts as stale as well
+    mutant stale_linked_twice 2 \
+        "assign occupied_stale[group] = |(candidate_q[3*group +: 3] & ~present[3*group +: 3] & ~linked_q[3*group +: 3]);" \
+        "assign occupied_stale[group] = |(candidate_q[3*group +: 3] & ~present[3*group +: 3]);"
+
+    # Every stale candidate before a group counts, also those left without a lane
+    for width in 2 5; do
+        mutant stale_uncapped "$width" "stale_before[count] & !fresh_total[LANES - count + 1];" "stale_before[count];"
+    done
+
+    # Stale candidates take the lanes that the linked ones leave, ahead of the fresh ones
+    for width in 2 5; do
+        mutant stale_past_fresh "$width" "assign ahead_of_stale = add(fresh_total, stale_before);" \
+            "assign ahead_of_stale = add(linked_total, stale_before);"
+    done
+
     # The next boundary offset counts from one byte after the start
     for width in 2 5; do
         mutant offset "$width" "+ 5'(start_of(member)));" "+ 5'(start_of(member) + 1));"
