@@ -399,6 +399,7 @@ module puffbird_tb;
   int last_finding = -1;
   int case_lost[$];
   int case_unchecked = 0;
+  int sync_lost_due = 0;
 
   // --- clocks -------------------------------------------------------------------
 
@@ -4174,6 +4175,196 @@ module puffbird_tb;
     read_counters();
   endtask
 
+  // append count zero bytes to a stream
+  function automatic void append_zeros(int s, int count);
+    repeat (count)
+      src[s].bytes.push_back(8'h00);
+    src[s].queued_total += longint'(count);
+  endfunction
+
+  // A C2HData header with HDGSTF, PDO 0 and zero fields. Its digest is that
+  // of the same header with PLEN digest_plen, so it mismatches unless the two
+  // PLEN values agree. Returns the header's position.
+  function automatic int data_header(int s, int plen, int digest_plen);
+    header_t h;
+    bit [31:0] digest;
+    int at;
+    at = int'(src[s].queued_total);
+    foreach (h[i])
+      h[i] = 8'h00;
+    h[0] = 8'h07;
+    h[1] = 8'h01;
+    h[2] = 8'd24;
+    {h[7], h[6], h[5], h[4]} = 32'(digest_plen);
+    digest = crc32c(h, 24);
+    {h[7], h[6], h[5], h[4]} = 32'(plen);
+    {h[27], h[26], h[25], h[24]} = digest;
+    for (int i = 0; i < 28; i++)
+      src[s].bytes.push_back(h[i]);
+    src[s].queued_total += 28;
+    return at;
+  endfunction
+
+  // whether no SQHD from first on, at PDU byte 16, reads as a PDU type
+  function automatic bit types_clear(bit [15:0] first, int count);
+    for (int n = 0; n < count; n++)
+      if (header_length(8'(first + 16'(n))) != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // A stream in sync from lead bytes into beat 0: completion 0, then a
+  // C2HData PDU with size zero bytes of payload whose PLEN becomes 36 after
+  // its digest, then completions 1 to 10. The PLEN of 36 predicts the next
+  // boundary in the zero payload, where no header is plausible.
+  task automatic floor_data_case(int s, int lead, int size, bit [15:0] sqhd, string label, bit loud,
+                                 output bit failed);
+    int start[$];
+    bit [15:0] cids[$];
+    int data;
+    lead_in(s, lead);
+    cids.push_back(16'h1000);
+    start.push_back(int'(writer.completion(src[s], 32'd0, 32'd0, sqhd, 16'd24, cids[0], 16'd0, 1)) - 48);
+    data = data_header(s, 36, 28 + size) - 48;
+    append_zeros(s, size);
+    for (int n = 1; n <= 10; n++) begin
+      cids.push_back(16'(16'h1000 + n));
+      start.push_back(int'(writer.completion(src[s], 32'd0, 32'd0, sqhd + 16'(n), 16'd24, cids[n], 16'd0, 1)) - 48);
+    end
+    writer.pad(src[s]);
+
+    // The block follows the rest of the failing beat from the PLEN of 36 and
+    // counts SYNC_LOST where the zero header there is complete in that beat.
+    // The model stops at the mismatch, so its count is raised here.
+    if ((data + 36 + 7) / 32 == (data + 27) / 32) begin
+      seg.bump(REG_SYNC_LOST);
+      sync_lost_due++;
+    end
+    judge_case("lanes_hunt_floor", s,
+               $sformatf("%s%0d lead bytes, SQHD from 0x%04h, data PDU at byte %0d with %0d bytes of payload fails in beat %0d",
+                         label, lead, sqhd, data, size, (data + 27) / 32),
+               start, cids, 1, -1, 32 * ((data + 27) / 32 + 1), loud, failed);
+  endtask
+
+  // A stream with no history: lead zero bytes, a C2HData look-alike with
+  // HDGSTF and the given PLEN whose digest mismatches, 24 zero bytes, then
+  // completions 0 to 9. The look-alike's PLEN predicts a boundary among the
+  // zeros.
+  task automatic floor_hunt_case(int s, int lead, int plen, bit [15:0] sqhd, string label, bit loud,
+                                 output bit failed);
+    int start[$];
+    bit [15:0] cids[$];
+    fresh(s);
+    append_zeros(s, lead);
+    void'(data_header(s, plen, plen + 4));
+    append_zeros(s, 24);
+    for (int n = 0; n < 10; n++) begin
+      cids.push_back(16'(16'h2000 + n));
+      start.push_back(int'(writer.completion(src[s], 32'd0, 32'd0, sqhd + 16'(n), 16'd24, cids[n], 16'd0, 1)));
+    end
+    writer.pad(src[s]);
+    judge_case("lanes_hunt_floor", s,
+               $sformatf("%sno history, %0d lead bytes, SQHD from 0x%04h, look-alike with PLEN %0d fails in beat 0",
+                         label, lead, sqhd, plen),
+               start, cids, 0, -1, 0, loud, failed);
+  endtask
+
+  // Streams whose hunt starts where the boundary predicted from a header
+  // with a mismatching digest falls on zero bytes. Input A is in sync and
+  // fails the digest of a data PDU, input B has no history and starts with
+  // a look-alike. Then a sweep of each kind over the lead bytes, the payload
+  // or the look-alike's PLEN, and the SQHD. Every record from the guaranteed
+  // header on must appear, and UNCHECKED and FIFO_DROP stay 0.
+  task automatic run_lanes_hunt_floor();
+    localparam int LEADS = 8;
+    int sizes[4] = '{14, 20, 28, 39};
+    int plens[5] = '{32, 36, 40, 44, 48};
+    bit [15:0] bases[4] = '{16'h0110, 16'h0150, 16'h01A0, 16'h01E0};
+    bit failed;
+    bit failed_a;
+    bit failed_b;
+    bit [15:0] sqhd;
+    int s;
+    int lead;
+    int data_streams;
+    int data_failed;
+    int hunt_streams;
+    int hunt_failed;
+    int streams;
+    int streams_failed;
+
+    expect_that(seg.verifiers_known, $sformatf("PARAMS gives the number of verifiers (%0d)", seg.verifiers));
+    foreach (bases[i])
+      expect_that(types_clear(bases[i], 11), $sformatf("SQHD 0x%04h to 0x%04h read as no PDU type", bases[i],
+                                                       bases[i] + 16'd10));
+    log_watch = 1;
+    seg.optional_window = 1;
+
+    // input A: the data PDU fails in beat 1, completion 1 ends in beat 3
+    floor_data_case(301, 0, 28, 16'h0110, "input A, ", 1, failed_a);
+    expect_that(last_finding == 1, $sformatf("the guarantee names completion 1 in input A (%0d)", last_finding));
+    expect_register(8'(REG_DIGEST_ERR), 1);
+    expect_register(8'(REG_SYNC_FOUND), 2);
+    expect_register(8'(REG_FIFO_DROP), 0);
+
+    // input B: the look-alike fails in beat 0, completion 0 ends in beat 2
+    floor_hunt_case(305, 0, 40, 16'h0110, "input B, ", 1, failed_b);
+    expect_that(last_finding == 0, $sformatf("the guarantee names completion 0 in input B (%0d)", last_finding));
+    expect_register(8'(REG_DIGEST_ERR), 1);
+    expect_register(8'(REG_SYNC_FOUND), 3);
+    expect_register(8'(REG_FIFO_DROP), 0);
+
+    // Sweep kind A over the payload and the lead bytes. The SQHD base turns
+    // with both, so that each payload meets every base.
+    data_streams = 1;
+    data_failed = int'(failed_a);
+    hunt_streams = 1;
+    hunt_failed = int'(failed_b);
+    s = -1;
+    foreach (sizes[i])
+      for (int step = 0; step < LEADS; step++) begin
+        s = next_odd(s);
+        if (s == 305)
+          s = next_odd(s);
+        lead = 4 * step;
+        sqhd = bases[(i + step) % 4];
+        floor_data_case(s, lead, sizes[i], sqhd, "", data_failed + hunt_failed < 8, failed);
+        data_streams++;
+        data_failed += int'(failed);
+      end
+
+    // sweep kind B over the look-alike's PLEN and the lead bytes
+    foreach (plens[i])
+      for (int step = 0; step < LEADS; step++) begin
+        s = next_odd(s);
+        if (s == 305)
+          s = next_odd(s);
+        lead = 4 * step;
+        sqhd = bases[(i + step) % 4];
+        floor_hunt_case(s, lead, plens[i], sqhd, "", data_failed + hunt_failed < 8, failed);
+        hunt_streams++;
+        hunt_failed += int'(failed);
+      end
+    seg.optional_window = 0;
+
+    // report the totals and check the counters
+    streams = data_streams + hunt_streams;
+    streams_failed = data_failed + hunt_failed;
+    $display("lanes_hunt_floor: %0d verifiers, %0d of %0d streams lost a required record or counted UNCHECKED (kind A %0d of %0d, kind B %0d of %0d, input A %0d, input B %0d), %0d SYNC_LOST due",
+             seg.verifiers, streams_failed, streams, data_failed, data_streams, hunt_failed, hunt_streams, failed_a,
+             failed_b, sync_lost_due);
+    expect_that(streams_failed == 0, $sformatf("no stream lost a required record (%0d of %0d did)", streams_failed,
+                                               streams));
+    expect_that(chk.kinds[KIND_DROP] == 0, $sformatf("no DROP notice (%0d)", chk.kinds[KIND_DROP]));
+    expect_register(8'(REG_FIFO_DROP), 0);
+    expect_register(8'(REG_UNCHECKED), 0);
+    expect_register(8'(REG_DIGEST_ERR), 32'(data_streams));
+    expect_register(8'(REG_SYNC_FOUND), 32'(2 * data_streams + hunt_streams));
+    expect_register(8'(REG_SYNC_LOST), 32'(sync_lost_due));
+    log_watch = 0;
+    read_counters();
+  endtask
+
   // hunting streams whose beats are separated by idle cycles
   task automatic run_hunt_idle();
     int junk[3] = '{5, 17, 30};
@@ -4691,6 +4882,7 @@ module puffbird_tb;
       "lanes_resync":                    limit_us = 300.0;
       "lanes_hunt_tail":                 limit_us = 120.0;
       "lanes_chain":                     limit_us = 150.0;
+      "lanes_hunt_floor":                limit_us = 80.0;
       "hunt_idle":                       limit_us = 40.0;
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                                          limit_us = 30.0;
@@ -4764,6 +4956,7 @@ module puffbird_tb;
       "lanes_resync": run_lanes_resync();
       "lanes_hunt_tail": run_lanes_hunt_tail();
       "lanes_chain": run_lanes_chain();
+      "lanes_hunt_floor": run_lanes_hunt_floor();
       "hunt_idle":  run_hunt_idle();
       "time_a", "time_b", "time_c", "time_seg39", "time_seg47", "time_core39", "time_core47":
                     run_time();

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 rtl=${RTL_DIR:-rtl}
 out=${OUT_DIR:-build/tb}
-runs=${RUNS:-"workload boundaries hunt pairing overflow straddle aging seg_reset core_reset config egress lanes lanes_found lanes_hunt lanes_mismatch lanes_mismatch_gap lanes_digest_error lanes_resync lanes_hunt_tail lanes_chain hunt_idle time_a time_b time_c time_seg39 time_seg47 time_core39 time_core47"}
+runs=${RUNS:-"workload boundaries hunt pairing overflow straddle aging seg_reset core_reset config egress lanes lanes_found lanes_hunt lanes_mismatch lanes_mismatch_gap lanes_digest_error lanes_resync lanes_hunt_tail lanes_chain lanes_hunt_floor hunt_idle time_a time_b time_c time_seg39 time_seg47 time_core39 time_core47"}
 passed=0
 failed=0
 missed=0
