@@ -323,7 +323,8 @@ Findings at the verifier lanes where the hunt's header is not linked
 
 Two faults seen at the ports of f441044 with ``VERIFIERS`` 2, in the same
 kind of traffic, where no header's PLEN reaches the header that the hunt
-guarantees, or where look-alikes link to each other.
+guarantees, or where look-alikes link to each other, and a third (F8)
+seen at the ports of ffec72a with ``VERIFIERS`` 2 to 5.
 
 .. list-table::
    :header-rows: 1
@@ -338,12 +339,12 @@ guarantees, or where look-alikes link to each other.
        first beats of the hunt give their lanes to spans that began before
        the hunt. The guaranteed header is not linked, gets no check and
        makes no record, and no counter shows the loss.
-     - Spans that are not linked take the order lanes only where all their
-       bytes arrived since the stream's latest possible loss of sync: where
-       its hunt began, or the start of the beat after its last header span
-       in sync. The filter chooses the lanes for that point at the beat
-       start and for the two points that the predictor gives two stages
-       ahead, and the predictor picks one at the lane stage.
+     - Of the spans that are not linked, those whose bytes all arrived
+       since the stream's latest possible loss of sync take the order lanes
+       first: where its hunt began, or the start of the beat after its last
+       header span in sync. The filter chooses the lanes for that point at
+       the beat start and for the two points that the predictor gives two
+       stages ahead, and the predictor picks one at the lane stage.
      - ``lanes_hunt_tail``
    * - F7
      - After a mismatch in sync, or a hunt whose checked spans all
@@ -356,3 +357,16 @@ guarantees, or where look-alikes link to each other.
        because the verifiers' results reach the tracker after the lanes of
        the next four beats of the stream are chosen.
      - ``lanes_chain`` (a listed miss)
+   * - F8
+     - A data PDU's PLEN changed on the line after its digest, or a capture
+       that starts in payload that reads as a header. The prediction takes
+       the mismatched header as matching, follows its PLEN to bytes that
+       are not a plausible header and moves the point of possible loss to
+       its own hunt, past the start of the tracker's hunt. The guaranteed
+       header, neither linked nor at a predicted boundary, gets no lane and
+       no counter shows the loss.
+     - The spans that are neither linked nor fresh take the lanes that
+       those leave, in order of start, so every span that the hunt can take
+       is checked where fewer than ``VERIFIERS`` fresh or linked spans end
+       in the beat.
+     - ``lanes_hunt_floor``

@@ -266,14 +266,17 @@ is missing or unfinished. It prints ``PASS`` at the end.
 Open items
 ----------
 
-* The head of main is not signed off. The tables here are generated from
-  its layout, ffec72a with the ECO of 4659160, its whole sign-off (SIGNOFF
-  OPEN, 27 checks passed) and ``make check-clocks`` on it
-  (``runs/lane_floor.rst``). Setup misses by 21.6 ps at SS on 100
-  ``seg_clk`` endpoints in the lane logic, the ``core_clk`` tree reaches
-  380.9 ps against 380 ps, and the mutant and goal misses stand as
-  listed, each in ``signoff/pending`` with its figure and cause. Release
-  1.0 is signed off on the layout of
+* The head of main is not signed off. Its layout, of c22ba53, has had
+  sign-off's slack and electrical checks and the project's own checks
+  (``runs/lane_hunt_floor.rst``): setup misses by 26.7 ps at SS on 247
+  ``seg_clk`` endpoints in the lane logic, and ``make check-clocks``
+  passes. The tables here are generated from the last layout whose whole
+  sign-off ran to its end, ffec72a with the ECO of 4659160 (SIGNOFF OPEN,
+  27 checks passed), and from ``make check-clocks`` on it
+  (``runs/lane_floor.rst``), where setup missed by 21.6 ps on 100
+  endpoints and the ``core_clk`` tree reached 380.9 ps against 380 ps. The
+  mutant and goal misses stand as listed, each in ``signoff/pending``
+  with its figure and cause. Release 1.0 is signed off on the layout of
   2cae223 (RTL of 09f1d9d), rebuilt from a clean checkout of fc69a75 with
   the release bars (``doc/release-1.0.rst``).
 * The SS and FF parasitics are one extraction, so the corners differ only

@@ -191,15 +191,15 @@ record. A capsule on the other parity makes none and counts in ``PARITY``.
 The block checks up to ``VERIFIERS`` header digests per beat. The spans at
 the stream's predicted boundaries take them first, then the spans at the
 boundaries of its alternative prediction, if it has one. The other
-plausible spans that end in the beat take the rest, first the linked spans
-and then those whose bytes all arrived since the latest point at which the
-stream may have lost sync unseen, each in order of start. Other spans get
-no check. A span is linked when a plausible header that starts at least 24
+plausible spans that end in the beat take the rest: first the linked
+spans, then those whose bytes all arrived since the latest point at which
+the stream may have lost sync unseen, then the others, each in order of
+start. A span is linked when a plausible header that starts at least 24
 bytes before it, in the beat or in the stream's last 75 bytes before the
 beat, has a PLEN that ends its PDU where the span starts. For a stream in
-hunt the point of possible loss is where the hunt began, so of the spans
-that are not linked only those that the hunt can take are checked. For a
-stream in sync it is the start of the beat after the one in which the span
+hunt the point of possible loss is where the hunt began, so the spans that
+the hunt can take come before those that began earlier. For a stream in
+sync it is the start of the beat after the one in which the span
 of its last header ended, because that header's digest may have
 mismatched, or where the hunt that found sync began if no span has ended
 since. The prediction below gives the stream's state for this. Where the
@@ -259,9 +259,11 @@ header's PLEN gives are checked first, until the predicted chain meets a
 header that is not plausible. Where that chain ends a header span or meets
 such a header after the hunt began, the prediction moves the point of
 possible loss past the hunt's start, and the spans that start between the
-two get no check unless they are linked. This gives the following
-guarantee, which payload that reads as headers at those predicted
-boundaries or as linked spans, or such a moved point, can break: a hunting
+two take the lanes that the linked spans and the spans after that point
+leave. This gives the following guarantee, which payload that reads as
+headers at those predicted boundaries, as linked spans or, after such a
+moved point, as ``VERIFIERS`` spans that end in the beat of the guaranteed
+header, can break: a hunting
 stream is in sync at the latest at the first digest-carrying header after
 the gap whose whole span arrives in one run of the stream, that is, in
 beats of that stream with no

@@ -168,8 +168,8 @@ window. The candidates whose span ends in the current beat take the
 verifier lanes: first the spans at the boundaries that the predictor
 expects, then the linked spans, which start where the PLEN of a plausible
 header earlier in the window ends its PDU, then the others whose bytes all
-arrived since the stream's latest possible loss of sync, each in the order
-of their start. The predictor repeats
+arrived since the stream's latest possible loss of sync, then the rest,
+each in the order of their start. The predictor repeats
 the tracker's boundary loop in the filter's cycle with every digest taken
 as matching, from its own result for a stream whose previous beat is still
 in the pipeline ahead of the tracker, and from the tracker's state or the

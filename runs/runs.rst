@@ -604,3 +604,27 @@ sign-offs.
      - 0
      - 158,583 cells; IR 2.09%; power 227.72 mW; SLVT 31.78%
      - ``lane_floor.rst``, ``lane_floor_eco_signoff.txt``
+   * - 53
+     - c22ba53 (edits: the same RTL before its commit)
+     - ``make gds`` from synthesis (23:29 UTC on 2026-12-28 to 00:29 on
+       2026-12-29), then ``signoff run --only slack,electrical``: slack
+       open, electrical 19 of 19
+     - +24.1 / -26.7 (sign-off, SS, lane logic); route stage -42.4
+     - 0 / -2.18 (sign-off); route stage -9.97
+     - +7.2 (sign-off, FF)
+     - 0
+     - 0
+     - 160,602 cells, 25,128.1 um2; SLVT 31.76%
+     - ``lane_hunt_floor.rst``, ``lane_hunt_floor_signoff.txt``
+   * - 54
+     - c22ba53 (edits), ``flow/cts.tcl`` with ``-max_skew 55
+       -useful_skew 30``
+     - the same from the clock trees on, in a copy of the build folder,
+       then ``signoff run --only slack,electrical``
+     - -34.3 (sign-off, seg); route stage -55.9
+     - -1.87 (sign-off)
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0
+     - 158,440 cells; not kept
+     - ``lane_hunt_floor.rst``

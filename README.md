@@ -12,21 +12,25 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 
 ![Layout](runs/layout.png)
 
-**The head of main: not signed off.** Its layout is that of ffec72a with
-the ECO of 4659160 (`runs/lane_floor.rst`), and its whole sign-off (`make
-signoff`: `signoff run -j 4 --record`, 05:38 to 09:31 UTC on 2026-12-28)
-ends in SIGNOFF OPEN: 27 checks pass, DRC, LVS, routing, IR drop, the
-gate-level runs and the planted faults among them, and three are open on
-their rows of `signoff/pending`. Setup misses by 21.6 ps at SS on 100
-`seg_clk` endpoints in func and capture, all in the lane logic (the lane
-loop, the hunt's floor pick and the beat registers to the predictor's
-operands). `mutants` catches 23 of 30 (76.7%, against 85%), and `goals`
-misses the 1.1 goals of power (227.72 mW) and cell area (24,951 um2).
-`make check-clocks` fails on the `core_clk` tree, 380.9 ps of insertion
-against 380 ps. The records of ordinary completions that linked
-look-alikes take after a mismatch (`lanes_chain`, design review F7) are
-still lost at `VERIFIERS` 2. Each miss is on its row of `signoff/pending`
-with its figure and cause.
+**The head of main: not signed off.** Its layout, built by `make gds` from
+c22ba53 (`runs/lane_hunt_floor.rst`), has had `signoff run --only
+slack,electrical` and the project's own checks, not the whole sign-off.
+Setup misses by 26.7 ps at SS on 247 `seg_clk` endpoints in func and
+capture (2.18 ns in all), all in the lane logic (the lane registers to the
+verifiers' first CRC stage, the beat registers to the predictor's operands
+and the lane loop); hold holds +7.2 ps and the electrical checks pass, 19
+of 19. `make check-clocks` passes on this layout (`core_clk` 373.9 ps,
+`seg_clk` 362.4 ps, skew 37.0 ps at most). The last layout whose whole
+sign-off ran to its end is that of ffec72a with the ECO of 4659160
+(`runs/lane_floor.rst`), which `make gds` at 41d88d5 rebuilds: `make
+signoff` (`signoff run -j 4 --record`, 05:38 to 09:31 UTC on 2026-12-28)
+ended in SIGNOFF OPEN with 27 checks passed, DRC, LVS, routing, IR drop,
+the gate-level runs and the planted faults among them, and `slack` (-21.6
+ps on 100 endpoints), `mutants` (23 of 30, 76.7%, against 85%) and `goals`
+(227.72 mW, 24,951 um2) open. The table below is of that layout. The
+records of ordinary completions that linked look-alikes take after a
+mismatch (`lanes_chain`, design review F7) are still lost at `VERIFIERS` 2.
+Each miss is on its row of `signoff/pending` with its figure and cause.
 
 Its RTL repairs faults seen at the ports of 1.1. A hunting stream keeps
 the bytes of a header that may cross a pause, so idle cycles no longer end
@@ -39,33 +43,35 @@ matching, and keeps the hunt's outcome for the case that the last checked
 digest mismatches as an alternative, whose boundary spans take the next
 lanes until the tracker's state decides between the two. After those, the
 lanes go to linked spans, which start where the PLEN of a plausible header
-earlier in the window ends its PDU, and then to the other candidates whose
-bytes all arrived since the stream's latest possible loss of sync, so a
-stream's boundaries keep their checks when a digest mismatched in sync or a
-hunt ended at another header than the predicted one, and the first header
-of a hunt keeps its check where spans begun before the hunt end in the same
-beat; the hunt takes the good lane that starts last. With `VERIFIERS` 2 to
-5 the testbench's `lanes_hunt_tail`, `lanes_digest_error`, `lanes_resync`
-and `lanes_mismatch` runs (1,331 streams) lose no record and leave no
-header unchecked. Records are still lost where look-alikes link to each
+earlier in the window ends its PDU, then to the other candidates whose
+bytes all arrived since the stream's latest possible loss of sync, and then
+to the rest, so a stream's boundaries keep their checks when a digest
+mismatched in sync or a hunt ended at another header than the predicted
+one, the first header of a hunt keeps its check where spans begun before
+the hunt end in the same beat, and also where a wrong prediction put that
+point past the hunt's start; the hunt takes the good lane that starts
+last. With `VERIFIERS` 2 to
+5 the testbench's `lanes_hunt_tail`, `lanes_hunt_floor`,
+`lanes_digest_error`, `lanes_resync` and `lanes_mismatch` runs lose no
+record and leave no header unchecked. Records are still lost where look-alikes link to each
 other after a mismatch or a failed hunt (`lanes_chain`, 13 of 134 streams
 at `VERIFIERS` 2, a listed miss; design review F7). The lane choice
 takes a pipeline stage of its own, so a record is written into the FIFO
 14 `seg_clk` edges after the beat that ends its header
 (`runs/lane_repair.rst`, `runs/hunt_prediction.rst`,
-`runs/lane_alternative.rst`, `runs/lane_link.rst`, `runs/lane_floor.rst`).
+`runs/lane_alternative.rst`, `runs/lane_link.rst`, `runs/lane_floor.rst`,
+`runs/lane_hunt_floor.rst`).
 After a segment reset
 the record FIFO's read side waits until its synchronized write pointer
 reads zero, so the two clocks may run at any ratio
 (`runs/flush_ratio.rst`). The predictor and its lane logic give up the
-1.1 goals of power and cell area and fill the frozen outline to 68.30% at
-the floorplan, against the plan's 62%. The `core_clk` tree misses 380 ps
-of insertion by 0.9 ps (380.9 ps at SS; `seg_clk` 345.4 ps); the clock gate
-trial of an earlier layout (`runs/clock_gate_trial.patch`, which applies to
-`flow/cts.tcl` of c68c483 and of 3ad8eef) was not tried on this one. The
-table is of the head's layout, ffec72a with the ECO of 4659160: its whole
-sign-off above and the project's own checks. `make gds` at the head
-rebuilds it.
+1.1 goals of power and cell area and fill the frozen outline to 68.71% at
+the floorplan, against the plan's 62%. The table is of the layout of
+ffec72a with the ECO of 4659160: its whole sign-off above and the
+project's own checks. There the `core_clk` tree missed 380 ps of insertion
+by 0.9 ps (380.9 ps at SS), which the trees of the head's layout meet. The
+clock gate trial of an earlier layout (`runs/clock_gate_trial.patch`, which
+applies to `flow/cts.tcl` of c68c483 and of 3ad8eef) is not in the flow.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -147,11 +153,13 @@ the verifier lanes, d551d7c for the predictor's step of a hunt and its
 lane stage, e7a3023 for the record FIFO's flush at any clock ratio,
 a346191 for the predictor's alternative after a hunt, 6f7e435 for the
 lanes after a digest mismatch (F4, F5), and ffec72a for the lanes where
-the hunt's header is not linked (F6). The outline of 1.1 stays, and the
-netlist fills it to 68.30% at the floorplan, a miss of the 62% starting
-utilization that `signoff/pending` lists (`runs/lane_repair.rst`,
-`runs/hunt_prediction.rst`, `runs/lane_alternative.rst`,
-`runs/lane_link.rst`, `runs/lane_floor.rst`).
+the hunt's header is not linked (F6), and c22ba53 for the lanes after a
+prediction that moved the point of possible loss (F8). The outline of 1.1
+stays, and the netlist fills it to 68.71% at the floorplan, a miss of the
+62% starting utilization that `signoff/pending` lists
+(`runs/lane_repair.rst`, `runs/hunt_prediction.rst`,
+`runs/lane_alternative.rst`, `runs/lane_link.rst`, `runs/lane_floor.rst`,
+`runs/lane_hunt_floor.rst`).
 
 The block is one flat level, so its own timing is the flat timing; no
 hierarchy has to be timed across.
