@@ -267,7 +267,8 @@ Open items
 ----------
 
 * The head of main is not signed off. Its layout, of c22ba53, has had
-  sign-off's slack and electrical checks and the project's own checks
+  sign-off's slack, electrical, DRC, LVS, routing, IR drop and power
+  checks and the project's own checks
   (``runs/lane_hunt_floor.rst``): setup misses by 26.7 ps at SS on 247
   ``seg_clk`` endpoints in the lane logic, and ``make check-clocks``
   passes. The tables here are generated from the last layout whose whole

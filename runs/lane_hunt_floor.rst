@@ -62,8 +62,14 @@ Tests
        from the guaranteed header on every record must appear,
        ``UNCHECKED`` and ``FIFO_DROP`` 0, no DROP notice
      - passes at ``VERIFIERS`` 2, 3, 4 and 5 (RTL copies with the default
-       changed); fails on the RTL of 37d5c49 (completion 1 of input A
-       makes no record in beat 3)
+       changed), 0 of 74 streams lose a record; on the RTL of 37d5c49, 37
+       of 74 do at ``VERIFIERS`` 2 and the same 37 at 5 (completion 1 of
+       input A in beat 3, completion 0 of input B in beat 2), with
+       ``UNCHECKED`` and ``FIFO_DROP`` at 0. The testbench's model stops
+       following a beat at a digest mismatch, where the block follows the
+       rest of the beat from the discarded header's PLEN, so the run adds
+       the 16 ``SYNC_LOST`` counts of the streams whose zero header at that
+       boundary completes in the failing beat, and requires exactly 16
    * - the lanes runs of the testbench (``lanes`` to ``lanes_chain``)
      - as before
      - at ``VERIFIERS`` 2, 8 passed and ``lanes_chain`` a listed miss with
@@ -91,8 +97,10 @@ Layout
 commit), 23:29 UTC on 2026-12-28 to 00:29 on 2026-12-29, from synthesis on,
 in the outline frozen with the 1.1 RTL, with the flow and ECO of the head
 unchanged. ``signoff run --only slack,electrical`` on it (00:30 to 00:53)
-is in ``lane_hunt_floor_signoff.txt``. The whole sign-off has not run on
-this layout.
+and a second run of ``--only drc,lvs,routing,antenna,ir,power`` (02:35 to
+03:28) are in ``lane_hunt_floor_signoff.txt``: DRC 3 of 3, LVS 7 of 7,
+routing 6 of 6, IR drop 2.15% on VDD and 2.02% on VSS, and the power
+check 5 of 5 pass. The whole sign-off has not run on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +151,14 @@ this layout.
      - 25,128.1 um2, 160,602 cells
 
 The other own checks on this layout: ``make reset`` 25, ``tests/occ`` 20
-and ``tests/scan`` 26 checks pass, and ``make eqcheck`` on the route
-netlist is EQUIVALENT (50 s).
+and ``tests/scan`` 26 checks pass, ``make eqcheck`` on the route netlist
+is EQUIVALENT (50 s), and ``make occ-gate`` passes 318 checks at SS and FF
+on the parasitics of the sign-off run above and fails 84 windows on the
+netlist with the segment clock gate always enabled and 4 closed-gate
+branch checks on the netlist with the gates under test always enabled, as
+it must. Its
+records under ``occ/`` stay those of the layout of ffec72a, which the
+README's table gives.
 
 The worst sign-off paths again have the capture clock about 50 ps ahead of
 the launch: the lane, order and predictor registers sit on branches of the
@@ -160,6 +174,6 @@ Open
 ----
 
 Setup at SS is not met (-26.7 ps), and the whole sign-off of this layout
-has not run, so DRC, LVS, routing, IR drop, power, the gate-level runs,
-the mutants and the goals are not measured on it. The loss of design
+has not run, so the gate-level runs, the mutants, the goals, the planted
+faults and the views are not measured on it. The loss of design
 review F7 (``lanes_chain``) is not repaired.

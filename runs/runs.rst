@@ -608,13 +608,14 @@ sign-offs.
      - c22ba53 (edits: the same RTL before its commit)
      - ``make gds`` from synthesis (23:29 UTC on 2026-12-28 to 00:29 on
        2026-12-29), then ``signoff run --only slack,electrical``: slack
-       open, electrical 19 of 19
+       open, electrical 19 of 19; ``--only drc,lvs,routing,antenna,ir,power``:
+       all pass
      - +24.1 / -26.7 (sign-off, SS, lane logic); route stage -42.4
      - 0 / -2.18 (sign-off); route stage -9.97
      - +7.2 (sign-off, FF)
      - 0
      - 0
-     - 160,602 cells, 25,128.1 um2; SLVT 31.76%
+     - 160,602 cells, 25,128.1 um2; IR 2.15%; SLVT 31.76%
      - ``lane_hunt_floor.rst``, ``lane_hunt_floor_signoff.txt``
    * - 54
      - c22ba53 (edits), ``flow/cts.tcl`` with ``-max_skew 55

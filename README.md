@@ -13,8 +13,10 @@ scan shift at 100 MHz and an on-chip clock controller for each fast clock.
 ![Layout](runs/layout.png)
 
 **The head of main: not signed off.** Its layout, built by `make gds` from
-c22ba53 (`runs/lane_hunt_floor.rst`), has had `signoff run --only
-slack,electrical` and the project's own checks, not the whole sign-off.
+c22ba53 (`runs/lane_hunt_floor.rst`), has had sign-off's slack, electrical, DRC, LVS,
+routing, IR drop and power checks (`signoff run --only`) and the project's
+own checks, not the whole sign-off. DRC (3 of 3), LVS (7 of 7), routing (6
+of 6), IR drop (2.15% VDD, 2.02% VSS) and power (5 of 5) pass.
 Setup misses by 26.7 ps at SS on 247 `seg_clk` endpoints in func and
 capture (2.18 ns in all), all in the lane logic (the lane registers to the
 verifiers' first CRC stage, the beat registers to the predictor's operands
